@@ -1,0 +1,440 @@
+.. ======================================================================
+.. interface.rst
+.. hdr_recon ports, registers and behaviour at them
+.. ======================================================================
+
+###########################
+hdr_recon interface
+###########################
+
+1 Overview
+==========
+
+hdr_recon reads a current raw frame, the previous raw frame, the previous
+luma plane and the previous vectors from memory through an AXI4 read master,
+and writes an HDR frame, the current luma plane and the current vectors
+through an AXI4 write master. Software programs a frame over AXI4-Lite,
+starts it, and waits for the interrupt or polls the status register. The
+frame formats, the algorithm and the figures are given in the plan
+(``doc/plan.rst`` sections 3 and 4), which this document does not repeat.
+
+2 Ports
+=======
+
+The ports are listed below by interface. Every AXI signal follows the AXI4
+and AXI4-Lite protocols.
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 891 MHz
+   * - ``ctrl_phase``
+     - in
+     - 1
+     - ``clk``
+     - high in the core cycle just before each rising edge of the fabric
+       clock (445.5 MHz)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ctrl_rst_n``
+     - in
+     - 1
+     - async
+     - control reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 0 in normal operation
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 0 in normal operation
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - scan chain outputs
+   * - ``m_axi_ar*``, ``m_axi_r*``
+     - AXI4
+     - 256-bit data, 40-bit address, 6-bit ID
+     - ``clk``
+     - read master
+   * - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``
+     - AXI4
+     - 256-bit data, 40-bit address, 6-bit ID
+     - ``clk``
+     - write master
+   * - ``s_axil_*``
+     - AXI4-Lite
+     - 32-bit data, 12-bit address
+     - ``clk_ctrl``
+     - register port
+   * - ``irq``
+     - out
+     - 1
+     - ``clk_ctrl``
+     - interrupt, active high level
+
+The AXI4 master ports are ``m_axi_arid``, ``araddr``, ``arlen``, ``arsize``,
+``arburst``, ``arlock``, ``arcache``, ``arprot``, ``arqos``, ``arvalid``,
+``arready``, ``rid``, ``rdata``, ``rresp``, ``rlast``, ``rvalid``,
+``rready``, and the same set for ``aw``, then ``wdata``, ``wstrb``,
+``wlast``, ``wvalid``, ``wready``, ``bid``, ``bresp``, ``bvalid``,
+``bready``. The AXI4-Lite ports are ``s_axil_awaddr``, ``awprot``,
+``awvalid``, ``awready``, ``wdata``, ``wstrb``, ``wvalid``, ``wready``,
+``bresp``, ``bvalid``, ``bready``, ``araddr``, ``arprot``, ``arvalid``,
+``arready``, ``rdata``, ``rresp``, ``rvalid``, ``rready``.
+
+The control clock ``clk_ctrl`` is derived inside the block from ``clk`` and
+``ctrl_phase``, and its rising edges coincide with those of the fabric clock.
+The register port is sampled on those edges and its outputs change on them.
+
+3 AXI4 master
+=============
+
+3.1 Read bursts
+---------------
+
+Every read is an INCR burst of 32-byte beats (``ARSIZE`` = 5,
+``ARBURST`` = 1) with ``ARLOCK`` = 0, ``ARCACHE`` = 0010 and
+``ARPROT`` = 000. No burst crosses a 4 KB boundary. The block issues the
+following read streams, each on its own ID.
+
+.. list-table:: Read streams
+   :header-rows: 1
+
+   * - ARID
+     - Stream
+     - Burst
+     - ARQOS
+   * - 0
+     - current raw tile
+     - 4 beats at the tile's address
+     - 0
+   * - 1
+     - luma tile above
+     - 1 beat, the pair holding luma tile ``(tx, ty-1)``
+     - 0
+   * - 2
+     - window strip
+     - up to 8 beats, one luma tile column of the search rows, split at
+       4 KB boundaries
+     - 15
+   * - 3
+     - previous vectors
+     - one vector row, in bursts of up to 16 beats, split at 4 KB
+       boundaries
+     - 0
+   * - 4
+     - compensation
+     - 1 beat
+     - 0
+
+Responses of different IDs may interleave at beat granularity, and those of
+one ID must return in request order, as AXI4 requires. ``RREADY`` can be low
+for a few cycles when a destination buffer is full. A response with
+``RRESP`` other than OKAY sets ``STATUS.AXI_ERR``, and its data is used as
+it came.
+
+A luma read of the row above goes out only after the write response of the
+luma write of that tile has been received.
+
+3.2 Write bursts
+----------------
+
+Every write is an INCR burst of 32-byte beats with ``AWLOCK`` = 0,
+``AWCACHE`` = 0010, ``AWPROT`` = 000 and ``AWQOS`` = 0. W beats follow the
+order of the AW requests and are never interleaved. A burst's W beats may be
+presented before its AW.
+
+.. list-table:: Write streams
+   :header-rows: 1
+
+   * - AWID
+     - Stream
+     - Burst
+     - WSTRB
+   * - 0
+     - HDR tile
+     - 4 beats
+     - all ones
+   * - 1
+     - luma tile
+     - 1 beat at the pair address
+     - ``0x0000FFFF`` for even ``ty``, ``0xFFFF0000`` for odd ``ty``
+   * - 2
+     - vectors
+     - 1 beat, 8 vectors of one row
+     - all ones
+
+A response with ``BRESP`` other than OKAY sets ``STATUS.AXI_ERR``. A frame
+is done when every write of the frame has its response.
+
+3.3 Outstanding requests
+------------------------
+
+The block keeps at most the following numbers of requests outstanding, and
+the memory system must accept them without deadlock. The read data channel
+never waits for a write.
+
+.. list-table:: Outstanding limits
+   :header-rows: 1
+
+   * - Stream
+     - Limit
+   * - raw tiles
+     - 16 tiles not yet taken by the estimator, and 32 not yet compensated
+   * - luma above
+     - 12
+   * - window strips
+     - 36 strips not yet released by the estimator
+   * - previous vectors
+     - three rows ahead of the estimator
+   * - compensation
+     - 32 tiles of the cache
+   * - writes
+     - 32 bursts
+
+3.4 Throughput
+--------------
+
+The block sustains one tile per 24 core cycles with coherent motion when the
+read round trip (``ARVALID`` and ``ARREADY`` high to the first ``RVALID`` of
+that burst) is 200 core cycles or less, the read data channel can deliver a
+beat every cycle, and the write channels accept a beat every cycle on
+average. With incoherent motion (every tile's vector differs from its
+neighbour's) the read data channel bounds the rate at about 29 cycles a
+tile. A longer round trip slows the block without a functional error.
+
+4 Registers
+===========
+
+The register port is AXI4-Lite on ``clk_ctrl``. Addresses are byte
+addresses of 32-bit registers. Reads and writes of addresses outside the map
+return SLVERR, with read data 0. Writes honour ``WSTRB`` per byte. Writes to
+read-only fields are ignored. ``AWPROT`` and ``ARPROT`` are ignored.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x48445231
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000000
+     - [0] START (write 1 to start, reads 0), [1] CUR_LONG, [2] IRQ_EN
+   * - 0x008
+     - STATUS
+     - mixed
+     - 0x00000000
+     - [0] BUSY (RO), [1] DONE (W1C), [2] AXI_ERR (W1C), [3] CFG_ERR
+       (W1C), [4] ABORT (W1C), [5] CORE_RST (RO)
+   * - 0x00C
+     - SIZE
+     - RW
+     - 0x00000000
+     - [9:0] WIDTH in tiles, [25:16] HEIGHT in tiles
+   * - 0x010
+     - RAW_CUR
+     - RW
+     - 0
+     - [27:0] address bits 39:12 of the current raw frame
+   * - 0x014
+     - RAW_PREV
+     - RW
+     - 0
+     - [27:0] previous raw frame
+   * - 0x018
+     - LUMA_CUR
+     - RW
+     - 0
+     - [27:0] current luma plane (written)
+   * - 0x01C
+     - LUMA_PREV
+     - RW
+     - 0
+     - [27:0] previous luma plane
+   * - 0x020
+     - VEC_CUR
+     - RW
+     - 0
+     - [27:0] current vectors (written)
+   * - 0x024
+     - VEC_PREV
+     - RW
+     - 0
+     - [27:0] previous vectors
+   * - 0x028
+     - HDR_OUT
+     - RW
+     - 0
+     - [27:0] HDR frame (written)
+   * - 0x030
+     - LUMA_GAIN
+     - RW
+     - 0x00000040
+     - [15:0] luma gain
+   * - 0x034
+     - XGAIN
+     - RW
+     - 0x00000100
+     - [15:0] exposure scale of the current sample, Q8.8
+   * - 0x038
+     - GAIN
+     - RW
+     - 0x01000100
+     - [15:0] GAIN_S, [31:16] GAIN_L, Q8.8
+   * - 0x03C
+     - SAT
+     - RW
+     - 0x00100F00
+     - [11:0] SAT_HI, [23:16] SAT_SLOPE
+   * - 0x040
+     - TOL
+     - RW
+     - 0x00000FFF
+     - [11:0] median tolerance
+   * - 0x044
+     - PENALTY
+     - RW
+     - 0x00000000
+     - [7:0] PEN_S, [15:8] PEN_T, [23:16] PEN_U
+   * - 0x048
+     - SEED
+     - RW
+     - 0x00000001
+     - [15:0] LFSR seed
+   * - 0x050
+     - TILES
+     - RO
+     - 0
+     - [19:0] HDR tiles of the running or last frame whose write response
+       has arrived
+   * - 0x054
+     - CYCLES
+     - RO
+     - 0
+     - core cycles from the start of the running or last frame to its end,
+       saturating at 0xFFFFFFFF
+
+Unused bits read 0. ``irq`` is ``IRQ_EN & (DONE | AXI_ERR | CFG_ERR |
+ABORT)``.
+
+5 Operation
+===========
+
+5.1 Frame sequence
+------------------
+
+1. Write SIZE, the seven base registers, the gains, SAT, TOL, PENALTY and
+   SEED.
+2. Write CTRL with START set, CUR_LONG for the frame and IRQ_EN as wanted.
+3. Wait for ``irq`` or for STATUS.DONE. STATUS.BUSY is 1 from the accepted
+   START until the frame's last write response.
+4. Clear DONE by writing 1 to it.
+
+START is accepted when BUSY and CORE_RST are 0 and SIZE holds a width of 24
+to 960 tiles in steps of 8 and a height of 1 to 540 tiles. With an invalid
+SIZE the block sets CFG_ERR and does not start. A START while BUSY or
+CORE_RST is 1 is ignored and changes nothing. At an accepted START the core
+copies every configuration register, so writes while BUSY take effect at the
+next START. The counters TILES and CYCLES restart at an accepted START.
+
+The block writes every byte of the HDR frame, the current vectors and, for
+each tile, the 16 bytes of its luma tile, and no other byte.
+
+5.2 Requests on one resource
+----------------------------
+
+The outcome is fixed wherever requests meet, as listed below.
+
+.. list-table:: Meeting requests
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Configuration register written while BUSY
+     - the register takes the value; the running frame uses its copy
+   * - START while BUSY, or while CORE_RST
+     - ignored
+   * - Write of 1 to DONE in the cycle in which a frame completes
+     - DONE stays set (setting wins)
+   * - Read and write of the same register in one cycle
+     - the read returns the old value
+   * - Output buffers overlapping input buffers, or each other
+     - undefined contents; software must keep them apart
+   * - A luma read of the row above and the luma write of that row
+     - the read waits for the write's response, so it returns the new data
+
+The AXI4-Lite port handles one transfer at a time. When a read and a write
+address arrive together the write is served first.
+
+6 Resets
+========
+
+Both resets are asserted asynchronously and released synchronously inside
+the block. ``rst_n`` must stay low for at least 4 ``clk`` cycles and
+``ctrl_rst_n`` for at least 4 ``clk_ctrl`` cycles (8 ``clk`` cycles), with
+``clk`` and ``ctrl_phase`` running. While a domain is in reset its port
+drives every VALID and READY low, from the asserting edge on, and no
+transfer is accepted.
+
+.. list-table:: Reset outcomes
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - the core and its AXI4 master return to idle at once; every buffer is
+       emptied; the SoC must reset the adjacent NoC port with it. The
+       registers keep their values, CORE_RST reads 1 during the reset, BUSY
+       reads 0, and if a frame was running ABORT is set. START is ignored
+       until the reset ends.
+   * - ``ctrl_rst_n`` alone
+     - the registers and the interrupt return to their reset values and the
+       register port is idle; the SoC must reset the fabric port with it. A
+       running frame stops issuing requests at once, completes every
+       outstanding read and write (including the W beats of accepted AW
+       requests), discards all prefetched tiles and idles. BUSY reads 1
+       until the core is idle, and a START before that is ignored.
+   * - both
+     - every flop returns to its reset value
+   * - after either
+     - an access in the first cycle after the reset ends is accepted
+       normally (the port's READY rises within a few cycles)
+
+7 Test
+======
+
+With ``test_mode`` high the control clock passes every ``clk`` edge and the
+reset pins drive both domains directly. With ``scan_en`` high the 16 scan
+chains shift from ``scan_in`` to ``scan_out`` at up to 100 MHz. In
+functional mode the scan outputs carry no meaning.

@@ -1,0 +1,619 @@
+.. ======================================================================
+.. plan.rst
+.. hdr_recon specification and implementation plan
+.. ======================================================================
+
+######################################
+hdr_recon motion-compensated HDR block
+######################################
+
+1 Design
+========
+
+hdr_recon builds 16-bit linear HDR frames for an 8K60 camera whose sensor
+alternates long and short exposures. For every frame it estimates motion
+against the previous frame by 3D recursive search (3DRS) on an 8-bit luma
+plane, synthesizes the missing exposure from the previous raw frame with two
+cascaded three-input medians, and blends both exposures by a saturation
+weight. It works memory to memory on 8x8 raw Bayer tiles through one 256-bit
+AXI4 read master and one 256-bit AXI4 write master, and it is programmed
+over AXI4-Lite. The SoC carries one instance.
+
+The block is implemented flat as one level on ASAP7. It is timed at
+SS 0.63 V 100 C with 5% OCV for setup and at SS and FF for hold.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock ``clk``
+     - 891 MHz (1.122 ns)
+   * - Control clock ``clk_ctrl``
+     - 445.5 MHz (2.244 ns), divided from ``clk`` inside the block
+   * - Tile
+     - 8x8 raw samples, 12 bits in 16-bit words
+   * - Tile slot
+     - 24 core cycles, coherent motion at a 200-cycle NoC read round trip
+   * - SAD lanes (``LANES``)
+     - 32 (accepted range 24 to 48, bounded at 32 by the window store)
+   * - Frame size
+     - 24 to 960 tiles wide in steps of 8, 1 to 540 tiles high
+   * - Macros
+     - 21: eight fakeregfile_128x64, five fakeram_256x128, eight fakeram_256x64
+
+8K60 gives 960 x 540 = 518,400 tiles a frame and 31.1 Mtiles/s, so at
+891 MHz a tile may take 891e6 / 31.1e6 = 28.6 cycles. The block sustains 24.
+
+2 Units and data flow
+=====================
+
+The units below are one module each. Every unit runs on ``clk`` except the
+register block, which runs on ``clk_ctrl``.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Macros
+   * - Fetch and write-back
+     - ``hdr_fetch``
+     - Frame control, configuration copy, AXI4 read and write masters,
+       request generation for the raw, luma-above, window and vector
+       streams, response steering, HDR, luma and vector write-back
+     - none
+   * - Luma extraction
+     - ``hdr_luma``
+     - One 8-bit sample per Bayer quad from the raw beats as they arrive,
+       luma tile FIFO for the estimator and the write-back
+     - none
+   * - Motion estimator
+     - ``hdr_me``
+     - Candidate generation, window store, unaligned select, 32 absolute
+       differences, adder tree, penalty, best vector, vector store
+     - 8 window, 5 vector
+   * - Compensator
+     - ``hdr_comp``
+     - Compensation requests, aligned fill of the cache, exposure scaling,
+       two cascaded medians, 4 samples per cycle
+     - 4 cache
+   * - HDR merge
+     - ``hdr_merge``
+     - Merge input buffer, saturation-weighted blend at 4 pixels per cycle,
+       merge output buffer
+     - 2 in, 2 out
+   * - Registers
+     - ``hdr_regs``
+     - AXI4-Lite register file, interrupt, counters
+     - none
+   * - Clocks and resets
+     - ``hdr_clkrst``
+     - ``clk_ctrl`` gate, reset synchronizers
+     - none
+
+Raw beats of the current tile go from fetch into the merge input buffer and,
+in the same cycle, into luma extraction. Luma tiles wait in a FIFO for the
+estimator and for the luma write-back. The estimator reads the previous
+frame's luma from the window store, which fetch fills strip by strip, and the
+previous frame's vectors from the vector store. Each best vector goes to the
+vector write-back and, with its neighbour's vector, to the compensator. The
+compensator requests the previous-frame beats that the two vectors point at,
+aligns them into the cache, reads the current tile once from the merge input
+buffer and hands current and synthesized samples to the merge. The merge
+writes HDR tiles into the merge output buffer, which the write-back empties.
+
+Every stream is in tile order (raster order of tiles, row by row). All flow
+control is by valid and ready or by credits, so NoC latency and
+back-pressure stall whole tiles and never split one.
+
+3 Algorithm
+===========
+
+This section is bit-exact. The reference model ``model/hdr_model.py``
+implements it and the RTL must give identical memory contents.
+
+3.1 Notation
+------------
+
+``W`` and ``H`` are the frame width and height in tiles. Raw coordinates
+are ``0 <= X < 8W`` and ``0 <= Y < 8H``, luma coordinates ``0 <= x < 4W``
+and ``0 <= y < 4H``. ``clamp(a, lo, hi)`` is ``min(max(a, lo), hi)``.
+``Rc`` and ``Rp`` are the current and previous raw frames, using bits 11:0
+of each 16-bit word (bits 15:12 are ignored). ``Yc`` and ``Yp`` are the
+current and previous luma planes. ``med3(a, b, c)`` is the median of three.
+Tile ``(tx, ty)`` has raster index ``t = ty*W + tx``.
+
+3.2 Luma
+--------
+
+Luma sample ``(x, y)`` comes from the Bayer quad at raw ``(2x, 2y)``::
+
+    sum    = Rc(2x, 2y) + Rc(2x+1, 2y) + Rc(2x, 2y+1) + Rc(2x+1, 2y+1)   (14 bits)
+    Yc(x,y) = min(255, (sum * LUMA_GAIN) >> 12)
+
+``LUMA_GAIN`` is 16 bits. Software sets it per frame so that long and short
+frames give comparable luma.
+
+3.3 Motion estimation
+---------------------
+
+Vectors are in luma samples, ``dx`` in -48..48 and ``dy`` in -24..24.
+``clip(v)`` clamps ``dx`` to -48..48 and ``dy`` to -24..24.
+
+The support of tile ``(tx, ty)`` is the 8x8 luma block at origin
+``(ox, oy) = (4tx - 4, 4ty - 4)``, with coordinates clamped to the frame::
+
+    S(i, j)   = Yc(clamp(ox + j, 0, 4W-1), clamp(oy + i, 0, 4H-1))        i, j = 0..7
+    B_v(i, j) = Yp(clamp(ox + j + dx, 0, 4W-1), clamp(oy + i + dy, 0, 4H-1))
+    SAD(v)    = sum over i, j of |S(i, j) - B_v(i, j)|                   (0..16320)
+
+``Vc(tx, ty)`` is the best vector of the current frame and ``Vp(tx, ty)``
+the vector word of the previous frame (only ``dx`` and ``dy`` are used).
+A neighbour outside the frame gives the zero vector. The eight candidates,
+in their index order, are:
+
+.. list-table:: Candidates
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Vector
+     - Penalty
+   * - 0
+     - S0, left
+     - ``clip(Vc(tx-1, ty))``
+     - ``PEN_S``
+   * - 1
+     - S1, above-left
+     - ``clip(Vc(tx-1, ty-1))``
+     - ``PEN_S``
+   * - 2
+     - S2, above-right
+     - ``clip(Vc(tx+1, ty-1))``
+     - ``PEN_S``
+   * - 3
+     - T0, temporal
+     - ``clip(Vp(tx, ty))``
+     - ``PEN_T``
+   * - 4
+     - T1, temporal below-right
+     - ``clip(Vp(tx+1, ty+1))``
+     - ``PEN_T``
+   * - 5
+     - T2, temporal below-left
+     - ``clip(Vp(tx-1, ty+1))``
+     - ``PEN_T``
+   * - 6
+     - U0, update of S2
+     - ``clip(S2 + r0)``
+     - ``PEN_U``
+   * - 7
+     - U1, update of S0
+     - ``clip(S0 + r1)``
+     - ``PEN_U``
+
+The cost of a candidate is ``SAD(v) + 4 * penalty`` (15 bits). The best
+vector has the lowest cost, and of equal costs the lowest index wins.
+``Vc(tx, ty)`` is stored with the SAD of the chosen candidate (without its
+penalty).
+
+The updates ``r0`` and ``r1`` come from a 16-bit LFSR ``L``. At frame start
+``L = SEED`` (``0x0001`` when ``SEED`` is zero). Tile ``t`` uses the value
+after ``t`` steps, where one step is::
+
+    L = {L[14:0], L[15] ^ L[13] ^ L[12] ^ L[10]}
+
+``r0 = TAB[L[2:0]]`` and ``r1 = TAB[L[5:3]]`` with ``TAB`` as (dx, dy):
+(+1, 0), (-1, 0), (0, +1), (0, -1), (+2, 0), (-2, 0), (0, +2), (0, -2).
+
+3.4 Compensation
+----------------
+
+For a vector ``v``, the compensation block of tile ``(tx, ty)`` has its raw
+origin at ``(bx, by) = (8tx + 2dx, 8ty + 2dy)``::
+
+    P_v(i, j) = Rp(clamp(bx + j, 0, 8W-1), clamp(by + i, 0, 8H-1))     i, j = 0..7
+
+``v_self = Vc(tx, ty)``. ``v_nbr`` is ``Vc(tx-1, ty)`` when ``tx > 0``,
+``Vc(tx, ty-1)`` when ``tx = 0`` and ``ty > 0``, and ``v_self`` at tile
+(0, 0). For every sample of the tile::
+
+    C     = Rc(8tx + j, 8ty + i)
+    Cs    = min(4095, (C * XGAIN) >> 8)
+    P1    = P_v_self(i, j)
+    P2    = P_v_nbr(i, j)
+    m1    = med3(P1, P2, Cs)
+    lo    = max(0, Cs - TOL)
+    hi    = min(4095, Cs + TOL)
+    Z     = med3(m1, lo, hi)
+
+``XGAIN`` (Q8.8) scales the current exposure to the previous one. ``Z`` is
+the synthesized sample of the missing exposure. ``TOL`` (12 bits) limits how
+far it may stray from the scaled current sample.
+
+3.5 HDR merge
+-------------
+
+With ``CUR_LONG`` set the current frame is the long exposure::
+
+    L   = CUR_LONG ? C : Z
+    S   = CUR_LONG ? Z : C
+    Lh  = min(65535, (L * GAIN_L) >> 8)
+    Sh  = min(65535, (S * GAIN_S) >> 8)
+    w   = (L >= SAT_HI) ? 0 : min(256, ((SAT_HI - L) * SAT_SLOPE) >> 4)
+    HDR = (Lh * w + Sh * (256 - w) + 128) >> 8
+
+``GAIN_L`` and ``GAIN_S`` are Q8.8, ``SAT_HI`` is 12 bits and ``SAT_SLOPE``
+8 bits. HDR is written as a 16-bit word.
+
+4 Memory formats
+================
+
+All addresses are byte addresses, little-endian, and every base is 4 KB
+aligned (the base registers hold address bits 39:12). ``HP = ceil(H/2)``.
+
+.. list-table:: Frame layouts
+   :header-rows: 1
+
+   * - Buffer
+     - Address of a unit
+     - Contents
+   * - Raw (current, previous), HDR
+     - tile ``(tx, ty)`` at ``BASE + (ty*W + tx)*128``
+     - beat ``b`` (0..3) at ``+32b`` holds rows ``2b`` and ``2b+1``;
+       sample (row ``2b+s``, column ``c``) at ``+32b + 16s + 2c``
+   * - Luma (current, previous)
+     - luma tile ``(tx, ty)`` at ``BASE + (tx*HP + (ty >> 1))*32 + (ty & 1)*16``
+     - byte ``4r + c`` is ``Y(4tx + c, 4ty + r)``
+   * - Vectors (current, previous)
+     - ``BASE + (ty*W + tx)*4``
+     - bits 7:0 ``dx``, 15:8 ``dy`` (two's complement), 31:16 SAD
+
+A luma tile is the 4x4 luma of one raw tile. Two vertically adjacent luma
+tiles share a beat, and the beats of one tile column are contiguous, so a
+window strip (one luma tile column of the search rows) is one burst.
+
+5 Memories
+==========
+
+Every macro stands behind a wrapper of the project (``hdr_sram_256x128``,
+``hdr_sram_256x64``, ``hdr_rf_128x64``). A read returns data in the cycle
+after the cycle with ``ce`` (or ``ren``) high, and the data is undefined in
+any other cycle, so every read is registered where it is used. The kit's
+Liberty views are typical only and are derated by 10%.
+
+.. list-table:: Macro groups
+   :header-rows: 1
+
+   * - Group
+     - Count
+     - Kit macro
+     - Organization and use
+   * - Window
+     - 8
+     - fakeregfile_128x64 (1R1W, bit write mask)
+     - previous-frame luma search window, 36 strip slots
+   * - Vector
+     - 5
+     - fakeram_256x128 (1RW)
+     - macros 0 to 2: previous-frame vector row ``m`` in macro ``m mod 3``;
+       macros 3 and 4: current-frame row ``m`` in macro ``3 + (m mod 2)``;
+       word ``tx >> 2``, lane ``tx & 3`` (bits ``32*lane +: 32``)
+   * - Cache
+     - 4
+     - fakeram_256x64 (1RW), side by side as 256 words of 256 bits
+     - aligned compensation beats, 8 words per tile, 32 tile slots
+   * - Merge in
+     - 2
+     - fakeram_256x64, side by side as 256 words of 128 bits
+     - current raw tiles, word ``8*(t mod 32) + row``, 32 tile slots
+   * - Merge out
+     - 2
+     - fakeram_256x64, side by side as 256 words of 128 bits
+     - HDR tiles, word ``8*(t mod 32) + row``, 32 tile slots
+
+5.1 Window store
+----------------
+
+The window of tile ``(tx, ty)`` covers luma columns ``4tx-52`` to ``4tx+51``
+and rows ``4ty-28`` to ``4ty+27`` (104 x 56 samples), so it covers every
+clamped sample that a candidate can read. A strip is one luma tile column
+(4 columns) of the 56 window rows of one tile row. Strips are counted on
+through the frame: strip ``s`` of tile row ``ty_s`` has the running number
+``S = ty_s*W + s``. Tile ``tx`` reads strips ``tx-13`` to ``tx+12`` of its
+own row (those inside the frame).
+
+A word holds eight horizontally adjacent samples of one row, that is, the
+two strips of a strip pair. A sample at window row ``i = y - (4ty_s - 28)``
+(0..55) of strip ``S`` lives at::
+
+    group  = (S >> 1) mod 18
+    macro  = 2*(i mod 4) + (group mod 2)
+    word   = 9*(i >> 2) + (group >> 1)
+    bytes  = 4*(S mod 2) .. 4*(S mod 2) + 3 of the word
+
+Any four consecutive rows and two consecutive strip pairs then fall in eight
+different macros, so one cycle reads 4 rows of 16 samples and the select
+takes 4 rows of 8 samples at any offset, with clamped rows and columns
+steered from the rows and samples that were read. Each macro uses 126 of its
+128 words. A strip is written through the write mask (half a word).
+
+Strip ``S`` may be requested once strip ``S-36`` is released. The estimator
+releases strip ``s`` of a row after the last candidate issue of tile
+``s+13`` (all remaining strips of a row after its last tile). Tile ``tx``
+needs strip ``tx+12`` landed, which strip ``tx+12-36`` freed at the end of
+tile ``tx-11``. The lead is therefore 10 tile slots, 240 cycles, against a
+read round trip of 200 cycles and at most 8 beats of transfer. At a row
+change the same count holds, because the last tiles of a row use fewer
+strips.
+
+5.2 Vector store
+----------------
+
+The previous-frame row ``m`` is fetched once the estimator has started tile
+row ``m - 2``, and rows 0 and 1 are fetched before the first tile. A tile of
+row ``ty`` reads rows ``ty`` and ``ty+1`` of the previous frame and row
+``ty-1`` of the current frame, and writes row ``ty``. The estimator collects
+four vectors and writes a whole word, because the macro has no write mask.
+
+5.3 Cache
+---------
+
+The compensator fetches each block as 8 single beats, two tile columns by
+four beat rows. For block origin ``(bx, by)``, beat row ``k`` (0..3) reads
+the beats of raw row pair ``clamp(by/2 + k, 0, 4H-1)`` in tile columns
+``clamp(bx, 0, 8W-1) >> 3`` and ``clamp(bx+7, 0, 8W-1) >> 3`` (the same
+column twice where they agree). The two beats of a beat row are combined
+into one aligned beat (the 16 samples of output rows ``2k`` and ``2k+1``),
+with clamped rows replicated, and written to the cache. A block costs 8
+NoC beats and 4 cache writes. The second block is neither fetched nor
+written when ``v_nbr`` equals ``v_self``.
+
+6 Bandwidth
+===========
+
+.. list-table:: NoC beats per tile
+   :header-rows: 1
+
+   * - Stream
+     - Read
+     - Write
+   * - Current raw tile
+     - 4
+     -
+   * - Luma tile above
+     - 1
+     -
+   * - Window strip (7 or 8 beats, by tile row parity)
+     - 7.5
+     -
+   * - Previous vectors
+     - 0.125
+     -
+   * - Compensation, equal vectors
+     - 8
+     -
+   * - Compensation, differing vectors
+     - 16
+     -
+   * - HDR tile, luma tile, vectors
+     -
+     - 4 + 1 + 0.125
+   * - Total, coherent motion
+     - 20.6 of 24
+     - 5.1 of 24
+   * - Total, incoherent motion
+     - 28.6
+     - 5.1
+
+Coherent motion needs 20.6 read beats, so the 24-cycle slot holds with 3.4
+cycles to spare. Incoherent motion is bound by the read data channel at
+about 29 cycles a tile, one cycle over the 28.6 of 8K60. The single-port
+buffers are not the limit: per tile the cache takes at most 8 writes and 8
+reads, the merge input buffer 8 and 8 and the merge output buffer 8 and 8.
+
+7 Motion estimator schedule
+===========================
+
+A candidate takes 64 / LANES = 2 issue cycles (rows 0 to 3, then 4 to 7).
+Only S0 and U1 depend on the tile before. In steady state the slot of tile
+``t`` is:
+
+.. list-table:: Slot of 24 cycles
+   :header-rows: 1
+
+   * - Cycles
+     - Issue
+   * - 0 to 9
+     - S1, S2, T0, T1, T2 of tile ``t``
+   * - 10 to 11
+     - S0 of tile ``t``
+   * - 12 to 13
+     - U1 of tile ``t``
+   * - 14 to 21
+     - idle
+   * - 22 to 23
+     - U0 of tile ``t``
+
+The last issue of tile ``t`` is in cycle 23 and the left candidate of tile
+``t+1`` issues in its cycle 10, 11 cycles later. The readiness of tile
+``t+1`` is checked before U0 of tile ``t`` issues, so a stall falls before
+that issue and the loop stays at 11 cycles. The pipeline from issue to the
+forwarded best vector is:
+
+.. list-table:: Estimator loop
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - issue, window addresses registered
+   * - 1
+     - window read, data registered
+   * - 2 to 3
+     - select, row steering then sample shift
+   * - 4
+     - absolute differences
+   * - 5 to 6
+     - adder tree
+   * - 7
+     - add the halves and the penalty
+   * - 8
+     - compare, best vector registered
+   * - 9
+     - forward to candidate generation
+   * - 10
+     - candidate address computed
+   * - 11
+     - issue of the next tile's left candidate
+
+An assertion in ``hdr_me`` checks that every tile with a successor in the
+same frame has its successor's left candidate issued at most 11 cycles after
+its own last issue.
+
+A tile starts when its current luma tile, its luma tile above (``ty > 0``),
+strip ``min(tx+12, W-1)`` of its row and the previous-frame vector row
+``ty+1`` (``ty+1 < H``) have landed, and when the vector write-back and the
+compensator's vector queue have room.
+
+8 Clocks, resets and test
+=========================
+
+``clk_ctrl`` is ``clk`` through a clock gate whose enable is
+``ctrl_phase | test_mode``. ``ctrl_phase`` is high in the core cycle just
+before each rising edge of the fabric clock, and reaches the gate without a
+register, so ``clk_ctrl`` rises with the fabric clock. The two clocks are
+synchronous and paths between them are timed at the core period.
+
+``rst_n`` resets the core domain and ``ctrl_rst_n`` the control domain.
+Each is asserted asynchronously and released through a two-flop synchronizer
+in its own domain. All other flops reset synchronously. Every unit has clock
+gates (wrapper ``hdr_cg``), whose test enable is ``scan_en`` and which open
+while their domain is in reset. In test mode the synchronizers are bypassed
+and the reset pins drive the domains directly.
+
+.. list-table:: Reset minimum lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Counted
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - synchronizer assertion, gate latch, one edge for every flop, margin
+   * - ``ctrl_rst_n``
+     - 4 ``clk_ctrl`` cycles (8 ``clk`` cycles)
+     - the same, in control cycles
+
+While a domain is in reset its port drives every VALID and READY low (the
+synchronized reset gates them combinationally, so this holds from the
+asserting edge).
+
+Scan is full, with 16 chains whose lengths lie within 5%. Flops are swapped
+for scan flops after the floorplan and stitched by location after global
+placement. ``scan_out`` is tied low in the RTL.
+
+9 Unit interfaces
+=================
+
+All core units take ``clk``, ``rst`` (active high, synchronous: the core
+reset or the flush after a stopped frame) and ``scan_en``. Fetch holds the
+frame's copy of the configuration on ``cfg_*`` outputs from ``frame_start``
+until the next one. A handshake moves data in a cycle with ``valid`` and
+``ready`` both high.
+
+.. list-table:: Streams between units
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Unit of transfer
+   * - fetch to luma and merge
+     - ``raw_valid``, ``raw_data[255:0]``, ``raw_ready`` (luma and merge)
+     - one raw beat, 4 a tile
+   * - luma to me
+     - ``luma_valid``, ``luma_data[127:0]``, ``luma_ready``
+     - one luma tile
+   * - luma to fetch
+     - ``lwb_valid``, ``lwb_data[127:0]``, ``lwb_ready``; ``luma_free``
+       pulse when a FIFO entry has been taken by both readers
+     - one luma tile (FIFO of 16)
+   * - fetch to me, luma above
+     - ``above_valid``, ``above_data[127:0]``, ``above_ready``;
+       ``above_pop`` pulse from me
+     - luma tile ``(tx, ty-1)`` for every tile with ``ty > 0`` (queue of 12)
+   * - fetch to me, window
+     - ``win_valid``, ``win_data[255:0]``, ``win_strip[5:0]`` (S mod 36),
+       ``win_trow[4:0]`` (signed: window luma tile row of bytes 0 to 15,
+       -1 to 13), ``win_last``, ``win_ready``; ``win_free`` pulse from me
+       for each released strip
+     - one luma beat (two luma tiles of one strip)
+   * - fetch to me, previous vectors
+     - ``pvec_valid``, ``pvec_data[255:0]``, ``pvec_last`` (last beat of a
+       row), ``pvec_ready``; ``me_row[9:0]`` from me
+     - 8 vectors
+   * - me to fetch
+     - ``vwb_valid``, ``vwb_data[31:0]``, ``vwb_ready``
+     - one vector word
+   * - me to comp
+     - ``mv_valid``, ``mv_self[15:0]``, ``mv_nbr[15:0]`` (``{dy, dx}``),
+       ``mv_ready``
+     - the two vectors of a tile
+   * - comp to fetch
+     - ``creq_valid``, ``creq_addr[39:0]``, ``creq_ready``
+     - one single-beat read
+   * - fetch to comp
+     - ``cdat_valid``, ``cdat_data[255:0]``, ``cdat_ready``
+     - one beat, in request order
+   * - comp to merge
+     - ``cur_rd_valid``, ``cur_rd_addr[7:0]``, ``cur_rd_ready``; merge
+       returns ``cur_rd_data[127:0]`` with ``cur_rd_data_valid`` two cycles
+       after a handshake; ``cur_free`` pulse from comp to fetch per tile
+     - one row of the current tile
+   * - comp to merge
+     - ``px_valid``, ``px_cur[47:0]``, ``px_syn[47:0]``, ``px_ready``
+     - 4 samples (sample ``n`` in bits ``12n +: 12``), 16 a tile in raster
+       order
+   * - merge to fetch
+     - ``hwb_valid``, ``hwb_data[255:0]``, ``hwb_ready``
+     - one HDR beat, 4 a tile
+
+.. list-table:: Control between registers and core
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``cfg_*`` (live register values)
+     - regs to fetch
+     - copied by fetch at frame start
+   * - ``start_toggle``
+     - regs to fetch
+     - toggles on an accepted START
+   * - ``core_busy``
+     - fetch to regs
+     - a frame runs or drains
+   * - ``done_toggle``
+     - fetch to regs
+     - toggles when a frame has completed
+   * - ``err_pulse``
+     - fetch to regs
+     - high for at least two core cycles on each AXI error response
+   * - ``tiles_done[19:0]``, ``frame_cycles[31:0]``
+     - fetch to regs
+     - counters of the running or last frame
+   * - ``core_rst``, ``ctrl_rst``
+     - clkrst to all
+     - synchronized resets, active high
+
+10 Verification
+===============
+
+The reference model reads the input buffers and the registers of a frame
+and writes the expected output buffers. The testbench loads the inputs into
+its NoC memory model, runs the frame and compares every output byte. Its
+workload run streams coherent motion with a 200-cycle read round trip and
+prints ``FIGURE tile_cycles``, the mean cycles per tile in steady state along
+a row.
