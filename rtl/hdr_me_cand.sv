@@ -1,0 +1,512 @@
+// ----------------------------------------------------------------------
+// hdr_me_cand.sv
+// Candidate generation and window addressing
+// ----------------------------------------------------------------------
+
+module hdr_me_cand (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         frame_start,
+  input  logic [9:0]   cfg_width,
+  input  logic [9:0]   cfg_height,
+  input  logic [15:0]  cfg_seed,
+  input  logic         tile_start,
+  input  logic [4:0]   slot,
+  input  logic [4:0]   slot_next,
+  input  logic         fire_valid,
+  input  logic [2:0]   fire_index,
+  input  logic         fire_half,
+  input  logic [9:0]   next_tx,
+  input  logic [9:0]   next_ty,
+  input  logic [4:0]   next_group,
+  input  logic [1:0]   next_row_mod3,
+  input  logic         prep_go,
+  output logic         prep_busy,
+  output logic         prep_done,
+  output logic         prev_a_en,
+  output logic [1:0]   prev_a_macro,
+  output logic [7:0]   prev_a_word,
+  output logic         prev_b_en,
+  output logic [1:0]   prev_b_macro,
+  output logic [7:0]   prev_b_word,
+  output logic         cur_en,
+  output logic         cur_macro,
+  output logic [7:0]   cur_word,
+  input  logic [127:0] prev_a_data,
+  input  logic [127:0] prev_b_data,
+  input  logic [127:0] cur_data,
+  input  logic [15:0]  best_vec,
+  output logic [15:0]  nbr_vec,
+  output logic         nbr_self,
+  output logic         issue_valid,
+  output logic [2:0]   issue_index,
+  output logic         issue_half,
+  output logic [15:0]  issue_vec,
+  output logic [55:0]  issue_addr,
+  output logic [7:0]   issue_row_sel,
+  output logic [31:0]  issue_lane_sel
+);
+
+  localparam logic [2:0] PREP_IDLE  = 3'd0;
+  localparam logic [2:0] PREP_READ0 = 3'd1;
+  localparam logic [2:0] PREP_READ1 = 3'd2;
+  localparam logic [2:0] PREP_TAKE0 = 3'd3;
+  localparam logic [2:0] PREP_TAKE1 = 3'd4;
+
+  localparam logic [4:0] SLOT_LEFT = 5'd10;
+
+  // ----------------------------------------------------------------------
+  // Vector helpers
+  // ----------------------------------------------------------------------
+
+  function automatic logic [15:0] clip_vector(input logic [15:0] vector);
+    logic signed [7:0] dx;
+    logic signed [7:0] dy;
+    dx = vector[7:0];
+    dy = vector[15:8];
+    if (dx > 8'sd48) begin
+      dx = 8'sd48;
+    end else if (dx < -8'sd48) begin
+      dx = -8'sd48;
+    end
+    if (dy > 8'sd24) begin
+      dy = 8'sd24;
+    end else if (dy < -8'sd24) begin
+      dy = -8'sd24;
+    end
+    return {dy, dx};
+  endfunction
+
+  function automatic logic [15:0] add_vectors(input logic [15:0] a, input logic [15:0] b);
+    return {a[15:8] + b[15:8], a[7:0] + b[7:0]};
+  endfunction
+
+  function automatic logic [15:0] lane_vector(input logic [127:0] word, input logic [1:0] lane);
+    return word[32*lane +: 16];
+  endfunction
+
+  // Random update table, {dy, dx}
+  function automatic logic [15:0] update_vector(input logic [2:0] code);
+    case (code)
+      3'd0:    return {8'sd0,  8'sd1};
+      3'd1:    return {8'sd0, -8'sd1};
+      3'd2:    return {8'sd1,  8'sd0};
+      3'd3:    return {-8'sd1, 8'sd0};
+      3'd4:    return {8'sd0,  8'sd2};
+      3'd5:    return {8'sd0, -8'sd2};
+      3'd6:    return {8'sd2,  8'sd0};
+      default: return {-8'sd2, 8'sd0};
+    endcase
+  endfunction
+
+  function automatic logic [4:0] wrap_group(input logic [5:0] group);
+    return (group >= 6'd18) ? 5'(group - 6'd18) : group[4:0];
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Next tile position
+  // ----------------------------------------------------------------------
+
+  logic [9:0] width_last;
+  logic [9:0] height_last;
+  logic       next_tx0;
+  logic       next_ty0;
+  logic       next_tx_last;
+  logic       next_ty_last;
+  logic [9:0] next_tx_right;
+  logic [9:0] next_tx_left;
+
+  assign width_last    = cfg_width - 10'd1;
+  assign height_last   = cfg_height - 10'd1;
+  assign next_tx0      = (next_tx == 10'd0);
+  assign next_ty0      = (next_ty == 10'd0);
+  assign next_tx_last  = (next_tx == width_last);
+  assign next_ty_last  = (next_ty == height_last);
+  assign next_tx_right = next_tx + 10'd1;
+  assign next_tx_left  = next_tx - 10'd1;
+
+  // ----------------------------------------------------------------------
+  // Candidate fetch from the vector store
+  // ----------------------------------------------------------------------
+
+  logic [2:0]  prep_state;
+  logic [15:0] cand_s1;
+  logic [15:0] cand_s2;
+  logic [15:0] cand_t0;
+  logic [15:0] cand_t1;
+  logic [15:0] cand_t2;
+  logic [15:0] cand_nbr;
+  logic        prep_take;
+  logic        cand_gclk;
+
+  assign prep_busy = (prep_state != PREP_IDLE);
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      prep_state <= PREP_IDLE;
+      prep_done  <= 1'b0;
+    end else begin
+      if (tile_start) begin
+        prep_done <= 1'b0;
+      end
+      case (prep_state)
+        PREP_IDLE: begin
+          if (prep_go) begin
+            prep_state <= PREP_READ0;
+          end
+        end
+        PREP_READ0: prep_state <= PREP_READ1;
+        PREP_READ1: prep_state <= PREP_TAKE0;
+        PREP_TAKE0: prep_state <= PREP_TAKE1;
+        default: begin
+          prep_state <= PREP_IDLE;
+          prep_done  <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // Read 0 serves T0, T1 and S1, read 1 serves T2 and S2. Reads outside
+  // the frame go ahead anyway and their data is dropped, which keeps the
+  // macro enables off the configuration compares.
+  assign prev_a_en    = (prep_state == PREP_READ0);
+  assign prev_a_macro = next_row_mod3;
+  assign prev_a_word  = next_tx[9:2];
+  assign prev_b_en    = (prep_state == PREP_READ0) || (prep_state == PREP_READ1);
+  assign prev_b_macro = (next_row_mod3 == 2'd2) ? 2'd0 : next_row_mod3 + 2'd1;
+  assign prev_b_word  = (prep_state == PREP_READ0) ? next_tx_right[9:2] : next_tx_left[9:2];
+  assign cur_en       = (prep_state == PREP_READ0) || (prep_state == PREP_READ1);
+  assign cur_macro    = !next_ty[0];
+  assign cur_word     = (prep_state == PREP_READ0) ? next_tx_left[9:2] : next_tx_right[9:2];
+
+  assign prep_take = (prep_state == PREP_TAKE0) || (prep_state == PREP_TAKE1);
+
+  hdr_cg u_cg_cand (
+    .clk     (clk),
+    .en      (prep_take),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (cand_gclk)
+  );
+
+  // Current-frame vectors are clipped candidates already, so only the
+  // previous-frame ones pass through the clip.
+  always_ff @(posedge cand_gclk) begin
+    if (prep_state == PREP_TAKE0) begin
+      cand_t0 <= clip_vector(lane_vector(prev_a_data, next_tx[1:0]));
+      cand_t1 <= (next_tx_last || next_ty_last) ? 16'd0 : clip_vector(lane_vector(prev_b_data, next_tx_right[1:0]));
+      cand_s1 <= (next_tx0 || next_ty0) ? 16'd0 : lane_vector(cur_data, next_tx_left[1:0]);
+    end
+    if (prep_state == PREP_TAKE1) begin
+      cand_t2  <= (next_tx0 || next_ty_last) ? 16'd0 : clip_vector(lane_vector(prev_b_data, next_tx_left[1:0]));
+      cand_s2  <= (next_tx_last || next_ty0) ? 16'd0 : lane_vector(cur_data, next_tx_right[1:0]);
+      cand_nbr <= lane_vector(cur_data, 2'd0);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Tile constants
+  // ----------------------------------------------------------------------
+
+  logic [4:0]        ref_group;
+  logic [9:0]        tiles_right;
+  logic [9:0]        rows_left;
+  logic [7:0]        left_offset;
+  logic [7:0]        right_offset;
+  logic              const_gclk;
+
+  logic              tile_tx0;
+  logic              tile_ty0;
+  logic signed [7:0] tile_lo_x;
+  logic signed [7:0] tile_hi_x;
+  logic [4:0]        tile_group_left;
+  logic [4:0]        tile_group_right;
+  logic [7:0]        tile_col_offset;
+  logic signed [7:0] tile_lo_y0;
+  logic signed [7:0] tile_lo_y1;
+  logic signed [7:0] tile_hi_y0;
+  logic signed [7:0] tile_hi_y1;
+  logic [5:0]        tile_row_top;
+  logic [5:0]        tile_row_bottom;
+
+  // Group of the strip pair seven pairs left of the tile's own pair
+  assign ref_group    = (next_group >= 5'd7) ? next_group - 5'd7 : next_group + 5'd11;
+  assign tiles_right  = width_last - next_tx;
+  assign rows_left    = cfg_height - next_ty;
+  assign left_offset  = 8'd56 - {next_tx[5:0], 2'b00} + {5'd0, next_tx[0], 2'b00};
+  assign right_offset = {tiles_right[5:0], 2'b00} + 8'd52 + {5'd0, next_tx[0], 2'b00};
+
+  hdr_cg u_cg_const (
+    .clk     (clk),
+    .en      (tile_start),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (const_gclk)
+  );
+
+  always_ff @(posedge const_gclk) begin
+    if (tile_start) begin
+      tile_tx0         <= next_tx0;
+      tile_ty0         <= next_ty0;
+      tile_lo_x        <= (next_tx > 10'd16) ? -8'sd64 : 8'sd4 - $signed({1'b0, next_tx[4:0], 2'b00});
+      tile_hi_x        <= (tiles_right > 10'd15) ? 8'sd63 : $signed({2'b00, tiles_right[3:0], 2'b00});
+      tile_group_left  <= wrap_group({1'b0, ref_group} + {3'd0, left_offset[5:3]});
+      tile_group_right <= wrap_group({1'b0, ref_group} + {2'd0, right_offset[6:3]});
+      tile_col_offset  <= {ref_group, 3'b000} + 8'd52 + {5'd0, next_tx[0], 2'b00};
+      tile_lo_y0       <= (next_ty > 10'd8) ? -8'sd32 : 8'sd4 - $signed({2'b00, next_ty[3:0], 2'b00});
+      tile_lo_y1       <= (next_ty > 10'd8) ? -8'sd36 : 8'sd0 - $signed({2'b00, next_ty[3:0], 2'b00});
+      tile_hi_y0       <= (rows_left > 10'd7) ? 8'sd31 : $signed({3'b000, rows_left[2:0], 2'b00});
+      tile_hi_y1       <= (rows_left > 10'd7) ? 8'sd27 : $signed({3'b000, rows_left[2:0], 2'b00}) - 8'sd4;
+      tile_row_top     <= 6'd28 - {next_ty[3:0], 2'b00};
+      tile_row_bottom  <= {rows_left[3:0], 2'b00} + 6'd24;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Update generator
+  // ----------------------------------------------------------------------
+
+  logic [15:0] lfsr;
+  logic        lfsr_fresh;
+  logic [15:0] update_0;
+  logic [15:0] update_1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lfsr       <= 16'd1;
+      lfsr_fresh <= 1'b0;
+    end else if (frame_start) begin
+      lfsr       <= (cfg_seed == 16'd0) ? 16'd1 : cfg_seed;
+      lfsr_fresh <= 1'b1;
+    end else if (tile_start) begin
+      lfsr_fresh <= 1'b0;
+      if (!lfsr_fresh) begin
+        lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+      end
+    end
+  end
+
+  assign update_0 = update_vector(lfsr[2:0]);
+  assign update_1 = update_vector(lfsr[5:3]);
+
+  // ----------------------------------------------------------------------
+  // Candidate order
+  // ----------------------------------------------------------------------
+
+  logic [15:0] cand_s0;
+  logic [15:0] cand_u0;
+  logic [15:0] cand_u1;
+  logic [15:0] vec_q;
+  logic        slot_left;
+
+  assign slot_left = fire_valid && (slot == SLOT_LEFT);
+  assign cand_s0   = tile_tx0 ? 16'd0 : best_vec;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cand_u0  <= '0;
+      cand_u1  <= '0;
+      nbr_vec  <= '0;
+      nbr_self <= 1'b0;
+      vec_q    <= '0;
+    end else begin
+      if (fire_valid && (slot == 5'd0)) begin
+        cand_u0 <= clip_vector(add_vectors(cand_s2, update_0));
+      end
+      if (slot_left) begin
+        cand_u1  <= clip_vector(add_vectors(cand_s0, update_1));
+        nbr_vec  <= tile_tx0 ? cand_nbr : best_vec;
+        nbr_self <= tile_tx0 && tile_ty0;
+      end
+      case (slot_next[4:1])
+        4'd0:    vec_q <= cand_s1;
+        4'd1:    vec_q <= cand_s2;
+        4'd2:    vec_q <= cand_t0;
+        4'd3:    vec_q <= cand_t1;
+        4'd4:    vec_q <= cand_t2;
+        4'd5:    vec_q <= cand_s0;
+        4'd6:    vec_q <= cand_u1;
+        default: vec_q <= cand_u0;
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Frame edge clamps
+  // ----------------------------------------------------------------------
+
+  logic [15:0]       stage_vec;
+  logic signed [7:0] stage_dx;
+  logic signed [7:0] stage_dy;
+  logic signed [7:0] lo_y;
+  logic signed [7:0] hi_y;
+  logic              row_top;
+  logic              row_bottom;
+  logic signed [7:0] dy_minus_lo;
+  logic signed [7:0] dy_minus_hi;
+  logic              col_left;
+  logic              col_right;
+  logic signed [7:0] dx_minus_lo;
+  logic signed [7:0] dx_minus_hi;
+  logic [7:0]        col_sum;
+  logic [4:0]        group_inner;
+
+  // The left candidate comes straight from the compare stage, which
+  // closes the 11-cycle loop.
+  assign stage_vec = (slot == SLOT_LEFT) ? cand_s0 : vec_q;
+  assign stage_dx  = stage_vec[7:0];
+  assign stage_dy  = stage_vec[15:8];
+
+  assign lo_y        = fire_half ? tile_lo_y1 : tile_lo_y0;
+  assign hi_y        = fire_half ? tile_hi_y1 : tile_hi_y0;
+  assign row_top     = (stage_dy < lo_y);
+  assign row_bottom  = (stage_dy > hi_y);
+  assign dy_minus_lo = stage_dy - lo_y;
+  assign dy_minus_hi = stage_dy - hi_y;
+
+  assign col_left    = (stage_dx < tile_lo_x);
+  assign col_right   = (stage_dx > tile_hi_x);
+  assign dx_minus_lo = stage_dx - tile_lo_x;
+  assign dx_minus_hi = stage_dx - tile_hi_x;
+  assign col_sum     = stage_dx + tile_col_offset;
+  assign group_inner = wrap_group({1'b0, col_sum[7:3]});
+
+  logic              a_valid;
+  logic [2:0]        a_index;
+  logic              a_half;
+  logic [15:0]       a_vec;
+  logic [5:0]        a_row_base;
+  logic signed [5:0] a_row_shift;
+  logic [4:0]        a_group;
+  logic [2:0]        a_sample;
+  logic signed [6:0] a_col_shift;
+  logic              a_gclk;
+
+  hdr_cg u_cg_a (
+    .clk     (clk),
+    .en      (fire_valid),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (a_gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+    end else begin
+      a_valid <= fire_valid;
+    end
+  end
+
+  always_ff @(posedge a_gclk) begin
+    if (fire_valid) begin
+      a_index     <= fire_index;
+      a_half      <= fire_half;
+      a_vec       <= stage_vec;
+      a_row_base  <= row_top    ? tile_row_top :
+                     row_bottom ? tile_row_bottom :
+                                  6'(stage_dy[5:0] + 6'd24 + {3'd0, fire_half, 2'b00});
+      a_row_shift <= row_top    ? dy_minus_lo[5:0] :
+                     row_bottom ? dy_minus_hi[5:0] : 6'sd0;
+      a_group     <= col_left   ? tile_group_left :
+                     col_right  ? tile_group_right : group_inner;
+      a_sample    <= (col_left || col_right) ? 3'd0 : col_sum[2:0];
+      a_col_shift <= col_left   ? dx_minus_lo[6:0] :
+                     col_right  ? dx_minus_hi[6:0] : 7'sd0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Macro words and select controls
+  // ----------------------------------------------------------------------
+
+  logic [3:0] base_quad;
+  logic [1:0] base_class;
+  logic [6:0] row_words;
+  logic [6:0] row_words_next;
+  logic       group_odd;
+  logic [3:0] word_col;
+  logic [3:0] word_col_next;
+  logic [3:0] word_col_even;
+  logic [6:0] addr_even;
+  logic [6:0] addr_odd;
+  logic [6:0] addr_even_next;
+  logic [6:0] addr_odd_next;
+  logic [55:0] b_addr;
+  logic [7:0]  b_row_sel;
+  logic [31:0] b_lane_sel;
+  logic        b_gclk;
+
+  assign base_quad      = a_row_base[5:2];
+  assign base_class     = a_row_base[1:0];
+  assign row_words      = {base_quad, 3'b000} + {3'b000, base_quad};
+  assign row_words_next = row_words + 7'd9;
+  assign group_odd      = a_group[0];
+  assign word_col       = a_group[4:1];
+  assign word_col_next  = (word_col == 4'd8) ? 4'd0 : word_col + 4'd1;
+  assign word_col_even  = group_odd ? word_col_next : word_col;
+  assign addr_even      = row_words + {3'd0, word_col_even};
+  assign addr_odd       = row_words + {3'd0, word_col};
+  assign addr_even_next = row_words_next + {3'd0, word_col_even};
+  assign addr_odd_next  = row_words_next + {3'd0, word_col};
+
+  // Rows below the base row's class sit one word row further down
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      if (2'(m) < base_class) begin
+        b_addr[14*m +: 7]     = addr_even_next;
+        b_addr[14*m + 7 +: 7] = addr_odd_next;
+      end else begin
+        b_addr[14*m +: 7]     = addr_even;
+        b_addr[14*m + 7 +: 7] = addr_odd;
+      end
+    end
+  end
+
+  // Row steering and sample index per lane, clamped rows and columns
+  always_comb begin
+    logic signed [6:0] row_pos;
+    logic signed [7:0] col_pos;
+    logic [1:0]        row_off;
+    logic [2:0]        col_off;
+    for (int k = 0; k < 4; k++) begin
+      row_pos = 7'(a_row_shift) + 7'(k);
+      row_off = (row_pos < 7'sd0) ? 2'd0 : (row_pos > 7'sd3) ? 2'd3 : row_pos[1:0];
+      b_row_sel[2*k +: 2] = base_class + row_off;
+    end
+    for (int j = 0; j < 8; j++) begin
+      col_pos = 8'(a_col_shift) + 8'(j);
+      col_off = (col_pos < 8'sd0) ? 3'd0 : (col_pos > 8'sd7) ? 3'd7 : col_pos[2:0];
+      b_lane_sel[4*j +: 4] = ({1'b0, a_sample} + {1'b0, col_off}) ^ {group_odd, 3'b000};
+    end
+  end
+
+  hdr_cg u_cg_b (
+    .clk     (clk),
+    .en      (a_valid),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (b_gclk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= a_valid;
+    end
+  end
+
+  always_ff @(posedge b_gclk) begin
+    if (a_valid) begin
+      issue_index    <= a_index;
+      issue_half     <= a_half;
+      issue_vec      <= a_vec;
+      issue_addr     <= b_addr;
+      issue_row_sel  <= b_row_sel;
+      issue_lane_sel <= b_lane_sel;
+    end
+  end
+
+endmodule

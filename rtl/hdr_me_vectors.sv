@@ -1,0 +1,352 @@
+// ----------------------------------------------------------------------
+// hdr_me_vectors.sv
+// Vector store and queue of luma tiles above
+// ----------------------------------------------------------------------
+
+module hdr_me_vectors (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         frame_start,
+  input  logic [9:0]   cfg_width,
+  input  logic         pvec_valid,
+  input  logic [255:0] pvec_data,
+  input  logic         pvec_last,
+  output logic         pvec_ready,
+  output logic [9:0]   vector_rows,
+  input  logic         prev_a_en,
+  input  logic [1:0]   prev_a_macro,
+  input  logic [7:0]   prev_a_word,
+  input  logic         prev_b_en,
+  input  logic [1:0]   prev_b_macro,
+  input  logic [7:0]   prev_b_word,
+  input  logic         cur_en,
+  input  logic         cur_macro,
+  input  logic [7:0]   cur_word,
+  output logic [127:0] prev_a_data,
+  output logic [127:0] prev_b_data,
+  output logic [127:0] cur_data,
+  input  logic         tile_done,
+  input  logic [31:0]  tile_word,
+  input  logic         above_valid,
+  input  logic [127:0] above_data,
+  output logic         above_ready,
+  input  logic         above_take,
+  output logic         above_avail,
+  output logic [127:0] above_tile
+);
+
+  localparam logic [3:0] ABOVE_DEPTH = 4'd12;
+  localparam logic [3:0] ABOVE_PAGE  = 4'hF;
+
+  // ----------------------------------------------------------------------
+  // Read requests
+  // ----------------------------------------------------------------------
+
+  logic [4:0]   read_req;
+  logic [7:0]   read_addr  [5];
+  logic [4:0]   write_en;
+  logic [4:0]   read_en_d;
+  logic [127:0] macro_data [5];
+  logic [127:0] data_q     [5];
+
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      read_req[m]  = (prev_a_en && (prev_a_macro == 2'(m))) || (prev_b_en && (prev_b_macro == 2'(m)));
+      read_addr[m] = (prev_a_en && (prev_a_macro == 2'(m))) ? prev_a_word : prev_b_word;
+    end
+    for (int m = 3; m < 5; m++) begin
+      read_req[m]  = cur_en && (cur_macro == 1'(m - 3));
+      read_addr[m] = cur_word;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Previous-frame rows
+  // ----------------------------------------------------------------------
+
+  // Row m goes to macro m mod 3, a beat as two whole words. The low word
+  // is written as the beat arrives and the high word waits one free
+  // cycle of the macro. Reads of the candidate fetch go first.
+  logic         prev_hold_full;
+  logic [127:0] prev_hold;
+  logic         prev_hold_last;
+  logic [1:0]   prev_macro;
+  logic [6:0]   prev_beat;
+  logic         prev_macro_busy;
+  logic         prev_take;
+  logic         prev_flush;
+  logic         prev_grant;
+  logic         prev_gclk;
+
+  assign prev_macro_busy = read_req[{1'b0, prev_macro}];
+  assign pvec_ready      = !prev_hold_full && !prev_macro_busy && !rst;
+  assign prev_take       = pvec_valid && pvec_ready;
+  assign prev_flush      = prev_hold_full && !prev_macro_busy;
+  assign prev_grant      = prev_take || prev_flush;
+
+  hdr_cg u_cg_pvec (
+    .clk     (clk),
+    .en      (prev_take),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (prev_gclk)
+  );
+
+  always_ff @(posedge prev_gclk) begin
+    if (prev_take) begin
+      prev_hold      <= pvec_data[255:128];
+      prev_hold_last <= pvec_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      prev_hold_full <= 1'b0;
+      prev_macro     <= '0;
+      prev_beat      <= '0;
+      vector_rows    <= '0;
+    end else begin
+      if (prev_take) begin
+        prev_hold_full <= 1'b1;
+      end
+      if (prev_flush) begin
+        prev_hold_full <= 1'b0;
+        if (prev_hold_last) begin
+          prev_beat   <= '0;
+          prev_macro  <= (prev_macro == 2'd2) ? 2'd0 : prev_macro + 2'd1;
+          vector_rows <= vector_rows + 10'd1;
+        end else begin
+          prev_beat <= prev_beat + 7'd1;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Current-frame rows
+  // ----------------------------------------------------------------------
+
+  // Four best vectors make one word of row ty in macro 3 + (ty mod 2)
+  logic [9:0]   out_tx;
+  logic         out_row_odd;
+  logic [127:0] word_data;
+  logic         word_pending;
+  logic         word_macro;
+  logic [7:0]   word_addr;
+  logic         word_grant;
+  logic         word_gclk;
+
+  assign word_grant = word_pending && !read_req[3 + word_macro];
+
+  hdr_cg u_cg_word (
+    .clk     (clk),
+    .en      (tile_done),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (word_gclk)
+  );
+
+  always_ff @(posedge word_gclk) begin
+    if (tile_done) begin
+      word_data[32*out_tx[1:0] +: 32] <= tile_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      out_tx       <= '0;
+      out_row_odd  <= 1'b0;
+      word_pending <= 1'b0;
+      word_macro   <= 1'b0;
+      word_addr    <= '0;
+    end else begin
+      if (word_grant) begin
+        word_pending <= 1'b0;
+      end
+      if (tile_done) begin
+        if (out_tx[1:0] == 2'd3) begin
+          word_pending <= 1'b1;
+          word_macro   <= out_row_odd;
+          word_addr    <= out_tx[9:2];
+        end
+        if (out_tx == cfg_width - 10'd1) begin
+          out_tx      <= '0;
+          out_row_odd <= !out_row_odd;
+        end else begin
+          out_tx <= out_tx + 10'd1;
+        end
+      end
+    end
+  end
+
+  // A word waits for at most one candidate fetch, well inside a slot
+  assert property (@(posedge clk) disable iff (rst) tile_done |-> !word_pending);
+
+  // ----------------------------------------------------------------------
+  // Tiles above
+  // ----------------------------------------------------------------------
+
+  // The queue of twelve luma tiles above lives in words 240 to 251 of
+  // macro 3, which a row of at most 960 tiles leaves free. A tile is
+  // written as it arrives, in a cycle that the candidate fetch, the row
+  // writes and the queue's own read leave free.
+  logic [3:0]   above_write_ptr;
+  logic [3:0]   above_read_ptr;
+  logic [3:0]   above_count;
+  logic         above_read;
+  logic         above_write;
+  logic         above_read_d1;
+  logic         above_read_d2;
+  logic         above_macro_busy;
+  logic         above_tile_gclk;
+
+  assign above_macro_busy = read_req[3] || (word_grant && !word_macro);
+  assign above_read       = !above_macro_busy && (above_count != 4'd0) && !above_avail && !above_read_d1 && !above_read_d2;
+  assign above_ready      = !above_macro_busy && !above_read && !rst;
+  assign above_write      = above_valid && above_ready;
+
+  hdr_cg u_cg_above (
+    .clk     (clk),
+    .en      (above_read_d2),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (above_tile_gclk)
+  );
+
+  always_ff @(posedge above_tile_gclk) begin
+    if (above_read_d2) begin
+      above_tile <= data_q[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      above_write_ptr <= '0;
+      above_read_ptr  <= '0;
+      above_count     <= '0;
+      above_read_d1   <= 1'b0;
+      above_read_d2   <= 1'b0;
+      above_avail     <= 1'b0;
+    end else begin
+      if (above_write) begin
+        above_write_ptr <= (above_write_ptr == ABOVE_DEPTH - 4'd1) ? 4'd0 : above_write_ptr + 4'd1;
+      end
+      if (above_read) begin
+        above_read_ptr <= (above_read_ptr == ABOVE_DEPTH - 4'd1) ? 4'd0 : above_read_ptr + 4'd1;
+      end
+      above_count   <= above_count + 4'(above_write) - 4'(above_read);
+      above_read_d1 <= above_read;
+      above_read_d2 <= above_read_d1;
+      if (above_read_d2) begin
+        above_avail <= 1'b1;
+      end else if (above_take) begin
+        above_avail <= 1'b0;
+      end
+    end
+  end
+
+  // Fetch sends at most twelve tiles beyond the ones taken
+  assert property (@(posedge clk) disable iff (rst) above_write |-> above_count < ABOVE_DEPTH);
+
+  // ----------------------------------------------------------------------
+  // Macros
+  // ----------------------------------------------------------------------
+
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      write_en[m] = prev_grant && (prev_macro == 2'(m));
+    end
+    for (int m = 3; m < 5; m++) begin
+      write_en[m] = word_grant && (word_macro == 1'(m - 3));
+    end
+  end
+
+  for (genvar m = 0; m < 5; m++) begin : g_macro
+    logic         gclk;
+    logic [127:0] word_q;
+
+    if (m < 3) begin : g_prev
+      hdr_sram_256x128 u_sram (
+        .clk   (clk),
+        .ce    (read_req[m] || write_en[m]),
+        .we    (write_en[m]),
+        .addr  (write_en[m] ? {prev_beat, prev_hold_full} : read_addr[m]),
+        .wdata (prev_hold_full ? prev_hold : pvec_data[127:0]),
+        .rdata (macro_data[m])
+      );
+    end else if (m == 3) begin : g_above
+      hdr_sram_256x128 u_sram (
+        .clk   (clk),
+        .ce    (read_req[m] || write_en[m] || above_read || above_write),
+        .we    (write_en[m] || above_write),
+        .addr  (read_req[m] ? read_addr[m] :
+                write_en[m] ? word_addr :
+                above_read     ? {ABOVE_PAGE, above_read_ptr} : {ABOVE_PAGE, above_write_ptr}),
+        .wdata (write_en[m] ? word_data : above_data),
+        .rdata (macro_data[m])
+      );
+    end else begin : g_cur
+      hdr_sram_256x128 u_sram (
+        .clk   (clk),
+        .ce    (read_req[m] || write_en[m]),
+        .we    (write_en[m]),
+        .addr  (write_en[m] ? word_addr : read_addr[m]),
+        .wdata (word_data),
+        .rdata (macro_data[m])
+      );
+    end
+
+    hdr_cg u_cg_data (
+      .clk     (clk),
+      .en      (read_en_d[m]),
+      .test_en (scan_en),
+      .rst     (rst),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (read_en_d[m]) begin
+        word_q <= macro_data[m];
+      end
+    end
+
+    assign data_q[m] = word_q;
+  end
+
+  // ----------------------------------------------------------------------
+  // Read data
+  // ----------------------------------------------------------------------
+
+  logic [1:0] prev_a_sel_d1;
+  logic [1:0] prev_a_sel_d2;
+  logic [1:0] prev_b_sel_d1;
+  logic [1:0] prev_b_sel_d2;
+  logic       cur_sel_d1;
+  logic       cur_sel_d2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_en_d     <= '0;
+      prev_a_sel_d1 <= '0;
+      prev_a_sel_d2 <= '0;
+      prev_b_sel_d1 <= '0;
+      prev_b_sel_d2 <= '0;
+      cur_sel_d1    <= 1'b0;
+      cur_sel_d2    <= 1'b0;
+    end else begin
+      read_en_d     <= read_req | {1'b0, above_read, 3'b000};
+      prev_a_sel_d1 <= prev_a_macro;
+      prev_a_sel_d2 <= prev_a_sel_d1;
+      prev_b_sel_d1 <= prev_b_macro;
+      prev_b_sel_d2 <= prev_b_sel_d1;
+      cur_sel_d1    <= cur_macro;
+      cur_sel_d2    <= cur_sel_d1;
+    end
+  end
+
+  assign prev_a_data = data_q[{1'b0, prev_a_sel_d2}];
+  assign prev_b_data = data_q[{1'b0, prev_b_sel_d2}];
+  assign cur_data    = cur_sel_d2 ? data_q[4] : data_q[3];
+
+endmodule
