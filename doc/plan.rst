@@ -300,7 +300,8 @@ Liberty views are typical only and are derated by 10%.
      - fakeram_256x128 (1RW)
      - macros 0 to 2: previous-frame vector row ``m`` in macro ``m mod 3``;
        macros 3 and 4: current-frame row ``m`` in macro ``3 + (m mod 2)``;
-       word ``tx >> 2``, lane ``tx & 3`` (bits ``32*lane +: 32``)
+       word ``tx >> 2``, lane ``tx & 3`` (bits ``32*lane +: 32``);
+       words 240 to 251 of macro 3 hold the queue of 12 luma tiles above
    * - Cache
      - 4
      - fakeram_256x64 (1RW), side by side as 256 words of 256 bits
@@ -357,6 +358,8 @@ row ``m - 2``, and rows 0 and 1 are fetched before the first tile. A tile of
 row ``ty`` reads rows ``ty`` and ``ty+1`` of the previous frame and row
 ``ty-1`` of the current frame, and writes row ``ty``. The estimator collects
 four vectors and writes a whole word, because the macro has no write mask.
+A row takes at most 240 words, so the queue of luma tiles above uses words
+240 to 251 of macro 3 instead of 1,536 flops.
 
 5.3 Cache
 ---------
