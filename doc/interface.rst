@@ -387,15 +387,17 @@ The outcome is fixed wherever requests meet, as listed below.
      - ignored
    * - Write of 1 to DONE in the cycle in which a frame completes
      - DONE stays set (setting wins)
-   * - Read and write of the same register in one cycle
-     - the read returns the old value
+   * - Read and write addresses of the same register in one cycle
+     - the write is served first, so the read returns the new value
    * - Output buffers overlapping input buffers, or each other
      - undefined contents; software must keep them apart
    * - A luma read of the row above and the luma write of that row
      - the read waits for the write's response, so it returns the new data
 
 The AXI4-Lite port handles one transfer at a time. When a read and a write
-address arrive together the write is served first.
+address arrive together the write is served first. An address that is not a
+multiple of 4 gets SLVERR. DONE is set only by a frame that completes; a
+frame lost to a reset never sets it.
 
 6 Resets
 ========
