@@ -39,9 +39,11 @@ module hdr_me (
   output logic         mv_valid,
   output logic [15:0]  mv_self,
   output logic [15:0]  mv_nbr,
-  input  logic         mv_ready,
-  output logic         busy
+  input  logic         mv_ready
 );
+
+  // Frame in progress
+  logic         busy;
 
   // Schedule
   logic         tile_start;

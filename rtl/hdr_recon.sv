@@ -490,8 +490,7 @@ module hdr_recon (
     .mv_valid    (mv_valid),
     .mv_self     (mv_self),
     .mv_nbr      (mv_nbr),
-    .mv_ready    (mv_ready),
-    .busy        ()
+    .mv_ready    (mv_ready)
   );
 
   // ====================================================================

@@ -66,7 +66,7 @@ module tb_me;
   logic [15:0]  mv_self;
   logic [15:0]  mv_nbr;
   logic         mv_ready;
-  logic         busy;
+  wire          busy = u_dut.busy;
 
   hdr_me u_dut (.*, .scan_en(1'b0));
 
