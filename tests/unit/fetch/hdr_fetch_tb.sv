@@ -1,0 +1,1361 @@
+// ----------------------------------------------------------------------
+// hdr_fetch_tb.sv
+// Unit testbench of the fetch and write-back unit
+// ----------------------------------------------------------------------
+
+`timescale 1ps / 1ps
+
+module hdr_fetch_tb;
+
+  // ====================================================================
+  // Clock and control
+  // ====================================================================
+
+  localparam int CLK_HALF_PS = 561;
+
+  logic clk = 1'b0;
+  int   cycle = 0;
+
+  always #CLK_HALF_PS clk = !clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  logic        rst          = 1'b1;
+  logic        ctrl_rst     = 1'b0;
+  logic        start_toggle = 1'b0;
+  logic [9:0]  reg_width    = '0;
+  logic [9:0]  reg_height   = '0;
+  logic [27:0] reg_raw_cur  = '0;
+  logic [27:0] reg_raw_prev = '0;
+  logic [27:0] reg_luma_cur = '0;
+  logic [27:0] reg_luma_prev = '0;
+  logic [27:0] reg_vec_cur  = '0;
+  logic [27:0] reg_vec_prev = '0;
+  logic [27:0] reg_hdr_out  = '0;
+
+  // ====================================================================
+  // Device under test
+  // ====================================================================
+
+  logic              core_busy;
+  logic              done_toggle;
+  logic              err_pulse;
+  logic [19:0]       tiles_done;
+  logic [31:0]       frame_cycles;
+  logic              frame_start;
+  logic              flush;
+  logic [9:0]        cfg_width;
+  logic [9:0]        cfg_height;
+  logic [39:0]       cfg_raw_prev;
+  logic [15:0]       cfg_luma_gain;
+  logic [15:0]       cfg_xgain;
+  logic [15:0]       cfg_gain_l;
+  logic [15:0]       cfg_gain_s;
+  logic [11:0]       cfg_sat_hi;
+  logic [7:0]        cfg_sat_slope;
+  logic [11:0]       cfg_tol;
+  logic [7:0]        cfg_pen_s;
+  logic [7:0]        cfg_pen_t;
+  logic [7:0]        cfg_pen_u;
+  logic [15:0]       cfg_seed;
+  logic              cfg_cur_long;
+
+  logic              raw_valid;
+  logic [255:0]      raw_data;
+  logic              raw_ready   = 1'b0;
+  logic              lwb_valid   = 1'b0;
+  logic [127:0]      lwb_data    = '0;
+  logic              lwb_ready;
+  logic              luma_free   = 1'b0;
+  logic              above_valid;
+  logic [127:0]      above_data;
+  logic              above_ready = 1'b0;
+  logic              above_pop   = 1'b0;
+  logic              win_valid;
+  logic [255:0]      win_data;
+  logic [5:0]        win_strip;
+  logic signed [4:0] win_trow;
+  logic              win_last;
+  logic              win_ready   = 1'b0;
+  logic              win_free    = 1'b0;
+  logic              pvec_valid;
+  logic [255:0]      pvec_data;
+  logic              pvec_last;
+  logic              pvec_ready  = 1'b0;
+  logic [9:0]        me_row      = '0;
+  logic              vwb_valid   = 1'b0;
+  logic [31:0]       vwb_data    = '0;
+  logic              vwb_ready;
+  logic              creq_valid  = 1'b0;
+  logic [39:0]       creq_addr   = '0;
+  logic              creq_ready;
+  logic              cdat_valid;
+  logic [255:0]      cdat_data;
+  logic              cdat_ready  = 1'b0;
+  logic              cur_free    = 1'b0;
+  logic              hwb_valid   = 1'b0;
+  logic [255:0]      hwb_data    = '0;
+  logic              hwb_ready;
+
+  logic [5:0]        arid;
+  logic [39:0]       araddr;
+  logic [7:0]        arlen;
+  logic [2:0]        arsize;
+  logic [1:0]        arburst;
+  logic              arlock;
+  logic [3:0]        arcache;
+  logic [2:0]        arprot;
+  logic [3:0]        arqos;
+  logic              arvalid;
+  logic              arready = 1'b0;
+  logic [5:0]        rid     = '0;
+  logic [255:0]      rdata   = '0;
+  logic [1:0]        rresp   = '0;
+  logic              rlast   = 1'b0;
+  logic              rvalid  = 1'b0;
+  logic              rready;
+  logic [5:0]        awid;
+  logic [39:0]       awaddr;
+  logic [7:0]        awlen;
+  logic [2:0]        awsize;
+  logic [1:0]        awburst;
+  logic              awlock;
+  logic [3:0]        awcache;
+  logic [2:0]        awprot;
+  logic [3:0]        awqos;
+  logic              awvalid;
+  logic              awready = 1'b0;
+  logic [255:0]      wdata;
+  logic [31:0]       wstrb;
+  logic              wlast;
+  logic              wvalid;
+  logic              wready  = 1'b0;
+  logic [5:0]        bid     = '0;
+  logic [1:0]        bresp   = '0;
+  logic              bvalid  = 1'b0;
+  logic              bready;
+
+  hdr_fetch u_dut (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (1'b0),
+    .ctrl_rst       (ctrl_rst),
+    .reg_width      (reg_width),
+    .reg_height     (reg_height),
+    .reg_raw_cur    (reg_raw_cur),
+    .reg_raw_prev   (reg_raw_prev),
+    .reg_luma_cur   (reg_luma_cur),
+    .reg_luma_prev  (reg_luma_prev),
+    .reg_vec_cur    (reg_vec_cur),
+    .reg_vec_prev   (reg_vec_prev),
+    .reg_hdr_out    (reg_hdr_out),
+    .reg_luma_gain  (16'h0040),
+    .reg_xgain      (16'h0100),
+    .reg_gain_l     (16'h0100),
+    .reg_gain_s     (16'h0100),
+    .reg_sat_hi     (12'hF00),
+    .reg_sat_slope  (8'h10),
+    .reg_tol        (12'hFFF),
+    .reg_pen_s      (8'd1),
+    .reg_pen_t      (8'd2),
+    .reg_pen_u      (8'd3),
+    .reg_seed       (16'h1234),
+    .reg_cur_long   (1'b1),
+    .start_toggle   (start_toggle),
+    .core_busy      (core_busy),
+    .done_toggle    (done_toggle),
+    .err_pulse      (err_pulse),
+    .tiles_done     (tiles_done),
+    .frame_cycles   (frame_cycles),
+    .frame_start    (frame_start),
+    .flush          (flush),
+    .cfg_width      (cfg_width),
+    .cfg_height     (cfg_height),
+    .cfg_raw_prev   (cfg_raw_prev),
+    .cfg_luma_gain  (cfg_luma_gain),
+    .cfg_xgain      (cfg_xgain),
+    .cfg_gain_l     (cfg_gain_l),
+    .cfg_gain_s     (cfg_gain_s),
+    .cfg_sat_hi     (cfg_sat_hi),
+    .cfg_sat_slope  (cfg_sat_slope),
+    .cfg_tol        (cfg_tol),
+    .cfg_pen_s      (cfg_pen_s),
+    .cfg_pen_t      (cfg_pen_t),
+    .cfg_pen_u      (cfg_pen_u),
+    .cfg_seed       (cfg_seed),
+    .cfg_cur_long   (cfg_cur_long),
+    .raw_valid      (raw_valid),
+    .raw_data       (raw_data),
+    .raw_ready      (raw_ready),
+    .lwb_valid      (lwb_valid),
+    .lwb_data       (lwb_data),
+    .lwb_ready      (lwb_ready),
+    .luma_free      (luma_free),
+    .above_valid    (above_valid),
+    .above_data     (above_data),
+    .above_ready    (above_ready),
+    .above_pop      (above_pop),
+    .win_valid      (win_valid),
+    .win_data       (win_data),
+    .win_strip      (win_strip),
+    .win_trow       (win_trow),
+    .win_last       (win_last),
+    .win_ready      (win_ready),
+    .win_free       (win_free),
+    .pvec_valid     (pvec_valid),
+    .pvec_data      (pvec_data),
+    .pvec_last      (pvec_last),
+    .pvec_ready     (pvec_ready),
+    .me_row         (me_row),
+    .vwb_valid      (vwb_valid),
+    .vwb_data       (vwb_data),
+    .vwb_ready      (vwb_ready),
+    .creq_valid     (creq_valid),
+    .creq_addr      (creq_addr),
+    .creq_ready     (creq_ready),
+    .cdat_valid     (cdat_valid),
+    .cdat_data      (cdat_data),
+    .cdat_ready     (cdat_ready),
+    .cur_free       (cur_free),
+    .hwb_valid      (hwb_valid),
+    .hwb_data       (hwb_data),
+    .hwb_ready      (hwb_ready),
+    .m_axi_arid     (arid),
+    .m_axi_araddr   (araddr),
+    .m_axi_arlen    (arlen),
+    .m_axi_arsize   (arsize),
+    .m_axi_arburst  (arburst),
+    .m_axi_arlock   (arlock),
+    .m_axi_arcache  (arcache),
+    .m_axi_arprot   (arprot),
+    .m_axi_arqos    (arqos),
+    .m_axi_arvalid  (arvalid),
+    .m_axi_arready  (arready),
+    .m_axi_rid      (rid),
+    .m_axi_rdata    (rdata),
+    .m_axi_rresp    (rresp),
+    .m_axi_rlast    (rlast),
+    .m_axi_rvalid   (rvalid),
+    .m_axi_rready   (rready),
+    .m_axi_awid     (awid),
+    .m_axi_awaddr   (awaddr),
+    .m_axi_awlen    (awlen),
+    .m_axi_awsize   (awsize),
+    .m_axi_awburst  (awburst),
+    .m_axi_awlock   (awlock),
+    .m_axi_awcache  (awcache),
+    .m_axi_awprot   (awprot),
+    .m_axi_awqos    (awqos),
+    .m_axi_awvalid  (awvalid),
+    .m_axi_awready  (awready),
+    .m_axi_wdata    (wdata),
+    .m_axi_wstrb    (wstrb),
+    .m_axi_wlast    (wlast),
+    .m_axi_wvalid   (wvalid),
+    .m_axi_wready   (wready),
+    .m_axi_bid      (bid),
+    .m_axi_bresp    (bresp),
+    .m_axi_bvalid   (bvalid),
+    .m_axi_bready   (bready)
+  );
+
+  // ====================================================================
+  // Errors
+  // ====================================================================
+
+  int errors = 0;
+
+  function automatic void fail(input string msg);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, msg);
+    end
+    if (errors == 100) begin
+      $display("FAIL hdr_fetch: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // ====================================================================
+  // Data patterns
+  // ====================================================================
+
+  function automatic logic [255:0] pattern(input longint beat);
+    logic [255:0] d;
+    for (int k = 0; k < 8; k++) begin
+      d[32*k +: 32] = 32'(beat) * 32'h9E3779B1 ^ 32'(k) * 32'h85EBCA6B ^ 32'(beat >> 32) ^ 32'h5A5A0000;
+    end
+    return d;
+  endfunction
+
+  function automatic logic [127:0] luma_value(input int frame, input int tile);
+    logic [127:0] d;
+    for (int k = 0; k < 4; k++) begin
+      d[32*k +: 32] = 32'(tile) * 32'h01000193 ^ 32'(k) * 32'h7F4A7C15 ^ 32'(frame) << 24;
+    end
+    return d;
+  endfunction
+
+  function automatic logic [255:0] hdr_value(input int frame, input int tile, input int beat);
+    logic [255:0] d;
+    for (int k = 0; k < 8; k++) begin
+      d[32*k +: 32] = 32'(tile * 4 + beat) * 32'hC2B2AE35 ^ 32'(k) * 32'h27D4EB2F ^ 32'(frame) << 20;
+    end
+    return d;
+  endfunction
+
+  function automatic logic [31:0] vec_value(input int frame, input int tile);
+    return 32'(tile) * 32'h165667B1 ^ 32'(frame) << 28;
+  endfunction
+
+  // ====================================================================
+  // Memory
+  // ====================================================================
+
+  logic [255:0] mem_data [longint];
+  logic [31:0]  mem_mask [longint];
+
+  function automatic logic [255:0] mem_read(input longint beat);
+    logic [255:0] d;
+    d = pattern(beat);
+    if (mem_mask.exists(beat)) begin
+      for (int b = 0; b < 32; b++) begin
+        if (mem_mask[beat][b]) begin
+          d[8*b +: 8] = mem_data[beat][8*b +: 8];
+        end
+      end
+    end
+    return d;
+  endfunction
+
+  function automatic void mem_write(input longint beat, input logic [255:0] data, input logic [31:0] strb);
+    if (!mem_mask.exists(beat)) begin
+      mem_mask[beat] = '0;
+      mem_data[beat] = '0;
+    end
+    for (int b = 0; b < 32; b++) begin
+      if (strb[b]) begin
+        mem_data[beat][8*b +: 8] = data[8*b +: 8];
+      end
+    end
+    mem_mask[beat] = mem_mask[beat] | strb;
+  endfunction
+
+  // ====================================================================
+  // Frame description
+  // ====================================================================
+
+  typedef struct {
+    longint addr;
+    int     len;
+    int     tag;
+  } burst_t;
+
+  typedef struct {
+    logic [255:0]      data;
+    logic [5:0]        slot;
+    logic signed [4:0] trow;
+    logic              last;
+  } win_beat_t;
+
+  typedef struct {
+    logic [255:0] data;
+    logic         last;
+  } pvec_beat_t;
+
+  int      frame_id = 0;
+  int      fw;
+  int      fh;
+  int      ftotal;
+  int      fpairs;
+  longint  b_raw;
+  longint  b_raw_prev;
+  longint  b_luma;
+  longint  b_luma_prev;
+  longint  b_vec;
+  longint  b_vec_prev;
+  longint  b_hdr;
+
+  // One queue per ID behind an accessor, because an array of queues
+  // under a variable index loses entries in the compiled model.
+  burst_t     exp_ar0[$];
+  burst_t     exp_ar1[$];
+  burst_t     exp_ar2[$];
+  burst_t     exp_ar3[$];
+  burst_t     exp_ar4[$];
+  burst_t     exp_aw0[$];
+  burst_t     exp_aw1[$];
+  burst_t     exp_aw2[$];
+
+  function automatic void ar_push(input int id, input burst_t b);
+    case (id)
+      0: exp_ar0.push_back(b);
+      1: exp_ar1.push_back(b);
+      2: exp_ar2.push_back(b);
+      3: exp_ar3.push_back(b);
+      default: exp_ar4.push_back(b);
+    endcase
+  endfunction
+
+  function automatic int ar_size(input int id);
+    case (id)
+      0: return exp_ar0.size();
+      1: return exp_ar1.size();
+      2: return exp_ar2.size();
+      3: return exp_ar3.size();
+      default: return exp_ar4.size();
+    endcase
+  endfunction
+
+  function automatic burst_t ar_pop(input int id);
+    case (id)
+      0: return exp_ar0.pop_front();
+      1: return exp_ar1.pop_front();
+      2: return exp_ar2.pop_front();
+      3: return exp_ar3.pop_front();
+      default: return exp_ar4.pop_front();
+    endcase
+  endfunction
+
+  function automatic void aw_push(input int id, input burst_t b);
+    case (id)
+      0: exp_aw0.push_back(b);
+      1: exp_aw1.push_back(b);
+      default: exp_aw2.push_back(b);
+    endcase
+  endfunction
+
+  function automatic int aw_size(input int id);
+    case (id)
+      0: return exp_aw0.size();
+      1: return exp_aw1.size();
+      default: return exp_aw2.size();
+    endcase
+  endfunction
+
+  function automatic burst_t aw_pop(input int id);
+    case (id)
+      0: return exp_aw0.pop_front();
+      1: return exp_aw1.pop_front();
+      default: return exp_aw2.pop_front();
+    endcase
+  endfunction
+  win_beat_t  exp_win[$];
+  pvec_beat_t exp_pvec[$];
+
+  function automatic void push_split(input int id, input longint addr, input int beats, input int cap, input int tag);
+    burst_t b;
+    while (beats > 0) begin
+      int room;
+      int len;
+      room = 128 - int'(addr % 128);
+      len  = beats;
+      if (len > cap) len = cap;
+      if (len > room) len = room;
+      b.addr = addr;
+      b.len  = len - 1;
+      b.tag  = tag;
+      ar_push(id, b);
+      addr  += len;
+      beats -= len;
+    end
+  endfunction
+
+  function automatic void build_expectations();
+    burst_t b;
+    exp_ar0.delete();
+    exp_ar1.delete();
+    exp_ar2.delete();
+    exp_ar3.delete();
+    exp_ar4.delete();
+    exp_aw0.delete();
+    exp_aw1.delete();
+    exp_aw2.delete();
+    exp_win.delete();
+    exp_pvec.delete();
+
+    // Raw tiles
+    for (int t = 0; t < ftotal; t++) begin
+      b.addr = b_raw + 4 * t;
+      b.len  = 3;
+      b.tag  = t;
+      exp_ar0.push_back(b);
+    end
+
+    // Luma above
+    for (int u = 0; u < ftotal - fw; u++) begin
+      b.addr = b_luma + (u % fw) * fpairs + (u / fw) / 2;
+      b.len  = 0;
+      b.tag  = u;
+      exp_ar1.push_back(b);
+    end
+
+    // Window strips
+    for (int s_run = 0; s_run < ftotal; s_run++) begin
+      int tys;
+      int s;
+      int mlo;
+      int mhi;
+      int jlo;
+      int jhi;
+      longint a;
+      win_beat_t wb;
+      tys = s_run / fw;
+      s   = s_run % fw;
+      mlo = (tys - 7 < 0) ? 0 : tys - 7;
+      mhi = (tys + 6 > fh - 1) ? fh - 1 : tys + 6;
+      jlo = mlo / 2;
+      jhi = mhi / 2;
+      a   = b_luma_prev + longint'(s) * fpairs + jlo;
+      push_split(2, a, jhi - jlo + 1, 8, s_run);
+      for (int j = jlo; j <= jhi; j++) begin
+        wb.data = pattern(a + j - jlo);
+        wb.slot = 6'(s_run % 36);
+        wb.trow = 5'(2 * j - (tys - 7));
+        wb.last = (j == jhi);
+        exp_win.push_back(wb);
+      end
+    end
+
+    // Previous vector rows
+    for (int m = 0; m < fh; m++) begin
+      longint a;
+      pvec_beat_t pb;
+      a = b_vec_prev + longint'(m) * (fw / 8);
+      push_split(3, a, fw / 8, 16, m);
+      for (int k = 0; k < fw / 8; k++) begin
+        pb.data = pattern(a + k);
+        pb.last = (k == fw / 8 - 1);
+        exp_pvec.push_back(pb);
+      end
+    end
+
+    // Writes
+    for (int t = 0; t < ftotal; t++) begin
+      b.addr = b_hdr + 4 * t;
+      b.len  = 3;
+      b.tag  = t;
+      exp_aw0.push_back(b);
+      b.addr = b_luma + (t % fw) * fpairs + (t / fw) / 2;
+      b.len  = 0;
+      b.tag  = (t / fw) % 2;
+      exp_aw1.push_back(b);
+    end
+    for (int k = 0; k < ftotal / 8; k++) begin
+      b.addr = b_vec + k;
+      b.len  = 0;
+      b.tag  = k;
+      exp_aw2.push_back(b);
+    end
+  endfunction
+
+  // ====================================================================
+  // Unit and memory models
+  // ====================================================================
+
+  typedef struct {
+    logic [255:0] data;
+    logic         last;
+    logic         err;
+    int           due;
+    int           id;
+  } rbeat_t;
+
+  typedef struct {
+    int     id;
+    longint addr;
+    int     len;
+  } aw_t;
+
+  typedef struct {
+    logic [255:0] data;
+    logic [31:0]  strb;
+    logic         last;
+  } wbeat_t;
+
+  typedef struct {
+    int           due;
+    int           id;
+    longint       addr;
+    int           beats;
+    logic [255:0] data [4];
+    logic [31:0]  strb [4];
+  } bresp_t;
+
+  rbeat_t  rq[$];
+  aw_t     awq[$];
+  wbeat_t  wq[$];
+  bresp_t  bq[$];
+  longint  comp_exp[$];
+  int      vwb_q[$];
+  int      mv_q[$];
+  int      merge_q[$];
+
+  // Knobs
+  int  ready_pct   = 70;
+  int  lat_max     = 120;
+  int  b_lat_min   = 4;
+  int  r_lat_min   = 4;
+  int  me_slot     = 0;
+  int  rate_first;
+  int  rate_last;
+  int  wready_pct  = 70;
+  int  rvalid_pct  = 85;
+  int  r_err_at    = -1;
+  int  b_err_at    = -1;
+  bit  models_on   = 1'b0;
+
+  // Counters
+  int  r_beats;
+  int  b_count;
+  int  raw_rx;
+  int  lwb_tx;
+  int  luma_freed;
+  int  above_rx;
+  int  above_ar;
+  int  above_popped;
+  int  strips_rx;
+  int  win_freed;
+  int  pvec_rows_rx;
+  int  me_tile;
+  int  me_busy;
+  int  pend_above_pop;
+  int  pend_win_free;
+  int  pend_cur_free;
+  int  cur_freed;
+  int  comp_req_sent;
+  int  comp_req_tile;
+  int  comp_data_rx;
+  int  merge_beat;
+  int  hdr_sent;
+  int  luma_b;
+  int  ar_count;
+  int  aw_count;
+  int  err_edges;
+  int  err_len;
+  int  err_short;
+  logic err_prev = 1'b0;
+  int unsigned lfsr = 32'h1;
+
+  function automatic void reset_models();
+    rq.delete();
+    bq.delete();
+    awq.delete();
+    wq.delete();
+    comp_exp.delete();
+    vwb_q.delete();
+    mv_q.delete();
+    merge_q.delete();
+    r_beats = 0;
+    b_count = 0;
+    raw_rx = 0;
+    lwb_tx = 0;
+    luma_freed = 0;
+    above_rx = 0;
+    above_ar = 0;
+    above_popped = 0;
+    strips_rx = 0;
+    win_freed = 0;
+    pvec_rows_rx = 0;
+    me_tile = 0;
+    me_busy = 0;
+    pend_above_pop = 0;
+    pend_win_free = 0;
+    pend_cur_free = 0;
+    cur_freed = 0;
+    comp_req_sent = 0;
+    comp_req_tile = 0;
+    comp_data_rx = 0;
+    merge_beat = 0;
+    hdr_sent = 0;
+    luma_b = 0;
+  endfunction
+
+  function automatic bit chance(input int pct);
+    return ($urandom % 100) < pct;
+  endfunction
+
+  function automatic int next_rand();
+    lfsr = lfsr * 1103515245 + 12345;
+    return int'(lfsr >> 8);
+  endfunction
+
+  // --------------------------------------------------------------------
+  // AR and R
+  // --------------------------------------------------------------------
+
+  task automatic model_ar();
+    burst_t e;
+    int id;
+    longint a;
+    int lat;
+    rbeat_t r;
+    if (!(arvalid && arready)) return;
+    ar_count++;
+    id = int'(arid);
+    a  = longint'(araddr >> 5);
+    if (araddr[4:0] != 0) fail("AR address not beat aligned");
+    if (arsize != 3'd5 || arburst != 2'd1 || arlock || arcache != 4'b0010 || arprot != 0) fail("AR fixed fields");
+    if (id > 4) begin
+      fail($sformatf("AR id %0d", id));
+      return;
+    end
+    if (arqos != ((id == 2) ? 4'd15 : 4'd0)) fail($sformatf("AR qos %0d on id %0d", arqos, id));
+    if ((a % 128) + arlen + 1 > 128) fail($sformatf("AR crosses 4 KB: id %0d addr %h len %0d", id, araddr, arlen));
+    if (ar_size(id) == 0) begin
+      fail($sformatf("unexpected AR id %0d addr %h", id, araddr));
+    end else begin
+      e = ar_pop(id);
+      if (e.addr != a || e.len != int'(arlen)) begin
+        fail($sformatf("AR id %0d: addr %h len %0d, expected %h len %0d", id, araddr, arlen, e.addr << 5, e.len));
+      end
+      case (id)
+        0: begin
+          if (e.tag - luma_freed >= 16) fail("raw read beyond the luma credit");
+          if (e.tag - cur_freed >= 32) fail("raw read beyond the compensation credit");
+        end
+        1: begin
+          above_ar++;
+          if (luma_b < e.tag + 1) fail($sformatf("above read %0d before its luma write response", e.tag));
+          if (above_ar - above_popped > 12) fail("more than 12 above tiles outstanding");
+        end
+        2: begin
+          if (e.tag >= 36 + win_freed) fail($sformatf("strip %0d beyond the window credit", e.tag));
+        end
+        3: begin
+          if (e.tag > int'(me_row) + 2) fail($sformatf("vector row %0d before estimator row %0d", e.tag, me_row));
+        end
+        default: begin
+        end
+      endcase
+    end
+    lat = r_lat_min + int'($urandom % lat_max);
+    for (int k = 0; k <= int'(arlen); k++) begin
+      r.data = mem_read(a + k);
+      r.last = (k == int'(arlen));
+      r.err  = 1'b0;
+      r.due  = cycle + lat;
+      r.id   = id;
+      rq.push_back(r);
+    end
+  endtask
+
+  // Index of the oldest beat of each ID, or -1
+  function automatic int r_head(input int id);
+    for (int i = 0; i < rq.size(); i++) begin
+      if (rq[i].id == id) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic model_r();
+    int ready_ids[$];
+    int pick;
+    int head;
+    rbeat_t r;
+    if (rvalid && rready) begin
+      rq.delete(r_head(int'(rid)));
+      r_beats++;
+      rvalid <= 1'b0;
+    end else if (rvalid) begin
+      return;
+    end
+    for (int i = 0; i < 5; i++) begin
+      head = r_head(i);
+      if (head >= 0 && rq[head].due <= cycle) ready_ids.push_back(head);
+    end
+    if (ready_ids.size() == 0 || !chance(rvalid_pct)) return;
+    pick = ready_ids[$urandom % ready_ids.size()];
+    r = rq[pick];
+    rvalid <= 1'b1;
+    rid    <= 6'(r.id);
+    rdata  <= r.data;
+    rlast  <= r.last;
+    rresp  <= (r_beats == r_err_at) ? 2'b10 : 2'b00;
+  endtask
+
+  // --------------------------------------------------------------------
+  // AW, W and B
+  // --------------------------------------------------------------------
+
+  task automatic model_aw_w();
+    burst_t e;
+    aw_t aw;
+    wbeat_t w;
+    bresp_t b;
+    if (awvalid && awready) begin
+      aw_count++;
+      aw.id   = int'(awid);
+      aw.addr = longint'(awaddr >> 5);
+      aw.len  = int'(awlen);
+      if (awaddr[4:0] != 0) fail("AW address not beat aligned");
+      if (awsize != 3'd5 || awburst != 2'd1 || awlock || awcache != 4'b0010 || awprot != 0 || awqos != 0) fail("AW fixed fields");
+      if (aw.id > 2) begin
+        fail($sformatf("AW id %0d", aw.id));
+      end else if (aw_size(aw.id) == 0) begin
+        fail($sformatf("unexpected AW id %0d addr %h", aw.id, awaddr));
+      end else begin
+        e = aw_pop(aw.id);
+        if (e.addr != aw.addr || e.len != aw.len) begin
+          fail($sformatf("AW id %0d: addr %h len %0d, expected %h len %0d", aw.id, awaddr, awlen, e.addr << 5, e.len));
+        end
+        aw.len = e.len;
+        if (aw.id == 1) aw.len = aw.len | (e.tag << 8);
+      end
+      awq.push_back(aw);
+    end
+    if (wvalid && wready) begin
+      w.data = wdata;
+      w.strb = wstrb;
+      w.last = wlast;
+      wq.push_back(w);
+    end
+    while (awq.size() > 0 && wq.size() >= (awq[0].len & 255) + 1) begin
+      int beats;
+      aw = awq.pop_front();
+      beats = (aw.len & 255) + 1;
+      b.due   = cycle + b_lat_min + int'($urandom % lat_max);
+      b.id    = aw.id;
+      b.addr  = aw.addr;
+      b.beats = beats;
+      for (int k = 0; k < beats; k++) begin
+        logic [31:0] want;
+        w = wq.pop_front();
+        if (w.last != (k == beats - 1)) fail($sformatf("WLAST wrong on beat %0d of id %0d", k, aw.id));
+        want = '1;
+        if (aw.id == 1) want = (aw.len >> 8) ? 32'hFFFF0000 : 32'h0000FFFF;
+        if (w.strb != want) fail($sformatf("WSTRB %h on id %0d, expected %h", w.strb, aw.id, want));
+        b.data[k] = w.data;
+        b.strb[k] = w.strb;
+      end
+      if (aw.id <= 2) bq.push_back(b);
+    end
+  endtask
+
+  function automatic int b_head(input int id);
+    for (int i = 0; i < bq.size(); i++) begin
+      if (bq[i].id == id) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic model_b();
+    int ready_ids[$];
+    int pick;
+    int head;
+    bresp_t b;
+    if (bvalid && bready) begin
+      head = b_head(int'(bid));
+      b = bq[head];
+      bq.delete(head);
+      for (int k = 0; k < b.beats; k++) begin
+        mem_write(b.addr + k, b.data[k], b.strb[k]);
+      end
+      if (b.id == 1) luma_b++;
+      b_count++;
+      bvalid <= 1'b0;
+    end else if (bvalid) begin
+      return;
+    end
+    for (int i = 0; i < 3; i++) begin
+      head = b_head(i);
+      if (head >= 0 && bq[head].due <= cycle) ready_ids.push_back(i);
+    end
+    if (ready_ids.size() == 0 || !chance(80)) return;
+    pick = ready_ids[$urandom % ready_ids.size()];
+    bvalid <= 1'b1;
+    bid    <= 6'(pick);
+    bresp  <= (b_count == b_err_at) ? 2'b10 : 2'b00;
+  endtask
+
+  // --------------------------------------------------------------------
+  // Luma extraction, raw beats in and luma write-back out
+  // --------------------------------------------------------------------
+
+  task automatic model_luma();
+    if (raw_valid && raw_ready) begin
+      logic [255:0] want;
+      want = pattern(b_raw + raw_rx);
+      if (raw_data !== want) fail($sformatf("raw beat %0d data", raw_rx));
+      raw_rx++;
+    end
+    if (lwb_valid && lwb_ready) begin
+      lwb_tx++;
+    end
+    if (luma_free) luma_freed++;
+    luma_free <= 1'b0;
+    if (luma_freed < lwb_tx && luma_freed < me_tile && !luma_free) begin
+      luma_free <= 1'b1;
+    end
+    raw_ready <= chance(ready_pct);
+    if (lwb_tx < raw_rx / 4 && chance(ready_pct)) begin
+      lwb_valid <= 1'b1;
+      lwb_data  <= luma_value(frame_id, lwb_tx);
+    end else begin
+      lwb_valid <= 1'b0;
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // Motion estimator
+  // --------------------------------------------------------------------
+
+  task automatic model_me();
+    int tx;
+    int ty;
+    int need_strip;
+    if (above_valid && above_ready) begin
+      logic [127:0] want;
+      want = luma_value(frame_id, above_rx);
+      if (above_data !== want) fail($sformatf("above tile %0d data %h, expected %h", above_rx, above_data, want));
+      above_rx++;
+    end
+    if (win_valid && win_ready) begin
+      if (exp_win.size() == 0) begin
+        fail("unexpected window beat");
+      end else begin
+        win_beat_t e;
+        e = exp_win.pop_front();
+        if (win_data !== e.data || win_strip != e.slot || win_trow != e.trow || win_last != e.last) begin
+          fail($sformatf("window beat of strip %0d: slot %0d trow %0d last %0d, expected slot %0d trow %0d last %0d%s",
+                         strips_rx, win_strip, win_trow, win_last, e.slot, e.trow, e.last,
+                         (win_data !== e.data) ? ", data differs" : ""));
+        end
+        if (e.last) strips_rx++;
+      end
+    end
+    if (pvec_valid && pvec_ready) begin
+      if (exp_pvec.size() == 0) begin
+        fail("unexpected vector beat");
+      end else begin
+        pvec_beat_t e;
+        e = exp_pvec.pop_front();
+        if (pvec_data !== e.data || pvec_last != e.last) fail($sformatf("vector beat of row %0d", pvec_rows_rx));
+        if (e.last) pvec_rows_rx++;
+      end
+    end
+    if (vwb_valid && vwb_ready) begin
+      void'(vwb_q.pop_front());
+    end
+    if (above_pop) above_popped++;
+    if (win_free) win_freed++;
+
+    // Tile slot
+    if (me_busy > 0) begin
+      me_busy--;
+      if (me_busy == 0) begin
+        tx = me_tile % fw;
+        ty = me_tile / fw;
+        if (ty > 0) pend_above_pop++;
+        if (tx >= 13) pend_win_free++;
+        if (tx == fw - 1) pend_win_free += 13;
+        vwb_q.push_back(me_tile);
+        mv_q.push_back(me_tile);
+        me_tile++;
+      end
+    end else if (me_tile < ftotal) begin
+      tx = me_tile % fw;
+      ty = me_tile / fw;
+      need_strip = ty * fw + ((tx + 12 > fw - 1) ? fw - 1 : tx + 12);
+      if (raw_rx / 4 > me_tile &&
+          (ty == 0 || above_rx > me_tile - fw) &&
+          strips_rx > need_strip &&
+          (ty + 1 >= fh || pvec_rows_rx > ty + 1) &&
+          vwb_q.size() < 4 && mv_q.size() < 16) begin
+        me_busy = (me_slot != 0) ? me_slot : 4 + int'($urandom % 24);
+        if (me_tile == fw) rate_first = cycle;
+        if (me_tile == ftotal - fw) rate_last = cycle;
+        if (tx == 0) me_row <= 10'(ty);
+      end
+    end
+
+    above_pop <= 1'b0;
+    win_free  <= 1'b0;
+    if (pend_above_pop > 0) begin
+      above_pop <= 1'b1;
+      pend_above_pop--;
+    end
+    if (pend_win_free > 0) begin
+      win_free <= 1'b1;
+      pend_win_free--;
+    end
+    above_ready <= chance(ready_pct + 20);
+    win_ready   <= chance(ready_pct + 10);
+    pvec_ready  <= chance(ready_pct);
+    if (vwb_q.size() > 0 && chance(ready_pct)) begin
+      vwb_valid <= 1'b1;
+      vwb_data  <= vec_value(frame_id, vwb_q[0]);
+    end else begin
+      vwb_valid <= 1'b0;
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // Compensator and merge
+  // --------------------------------------------------------------------
+
+  task automatic model_comp();
+    if (creq_valid && creq_ready) begin
+      comp_exp.push_back(longint'(creq_addr >> 5));
+      begin
+        burst_t b;
+        b.addr = longint'(creq_addr >> 5);
+        b.len  = 0;
+        b.tag  = 0;
+        exp_ar4.push_back(b);
+      end
+      comp_req_sent++;
+      if (comp_req_sent == 8) begin
+        comp_req_sent = 0;
+        comp_req_tile++;
+      end
+    end
+    if (cdat_valid && cdat_ready) begin
+      longint a;
+      if (comp_exp.size() == 0) begin
+        fail("unexpected compensation beat");
+      end else begin
+        a = comp_exp.pop_front();
+        if (cdat_data !== pattern(a)) fail("compensation beat data");
+      end
+      comp_data_rx++;
+      if (comp_data_rx == 8) begin
+        comp_data_rx = 0;
+        comp_req_tile--;
+        merge_q.push_back(mv_q.pop_front());
+        pend_cur_free++;
+      end
+    end
+    if (cur_free) cur_freed++;
+    cur_free <= 1'b0;
+    if (pend_cur_free > 0) begin
+      cur_free <= 1'b1;
+      pend_cur_free--;
+    end
+    if (comp_req_tile < mv_q.size() && !(creq_valid && !creq_ready) && chance(ready_pct)) begin
+      creq_valid <= 1'b1;
+      creq_addr  <= 40'(b_raw_prev + longint'(next_rand() % (ftotal * 4))) << 5;
+    end else if (!(creq_valid && !creq_ready)) begin
+      creq_valid <= 1'b0;
+    end
+    cdat_ready <= chance(ready_pct);
+
+    if (hwb_valid && hwb_ready) begin
+      merge_beat++;
+      if (merge_beat == 4) begin
+        merge_beat = 0;
+        void'(merge_q.pop_front());
+        hdr_sent++;
+      end
+    end
+    if (merge_q.size() > 0 && chance(ready_pct)) begin
+      hwb_valid <= 1'b1;
+      hwb_data  <= hdr_value(frame_id, merge_q[0], merge_beat);
+    end else begin
+      hwb_valid <= 1'b0;
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // Channel readiness and error pulse
+  // --------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (models_on) begin
+      model_ar();
+      model_r();
+      model_aw_w();
+      model_b();
+      model_luma();
+      model_me();
+      model_comp();
+    end
+    arready <= chance(ready_pct);
+    awready <= chance(ready_pct);
+    wready  <= chance(wready_pct);
+    if (err_pulse && !err_prev) err_edges++;
+    if (err_pulse) err_len++;
+    if (!err_pulse && err_prev) begin
+      if (err_len < 2) err_short++;
+      err_len = 0;
+    end
+    err_prev <= err_pulse;
+  end
+
+  // ====================================================================
+  // Final checks
+  // ====================================================================
+
+  function automatic void check_memory();
+    int bad;
+    bad = 0;
+    for (int t = 0; t < ftotal; t++) begin
+      for (int k = 0; k < 4; k++) begin
+        longint a;
+        a = b_hdr + 4 * t + k;
+        if (!mem_mask.exists(a) || mem_mask[a] != '1 || mem_data[a] !== hdr_value(frame_id, t, k)) bad++;
+      end
+    end
+    for (int tx = 0; tx < fw; tx++) begin
+      for (int j = 0; j < fpairs; j++) begin
+        longint a;
+        logic [31:0] want_mask;
+        a = b_luma + tx * fpairs + j;
+        want_mask = (2 * j + 1 < fh) ? 32'hFFFFFFFF : 32'h0000FFFF;
+        if (!mem_mask.exists(a) || mem_mask[a] != want_mask) begin
+          bad++;
+        end else begin
+          if (mem_data[a][127:0] !== luma_value(frame_id, 2 * j * fw + tx)) bad++;
+          if (2 * j + 1 < fh && mem_data[a][255:128] !== luma_value(frame_id, (2 * j + 1) * fw + tx)) bad++;
+        end
+      end
+    end
+    for (int k = 0; k < ftotal / 8; k++) begin
+      longint a;
+      logic [255:0] want;
+      a = b_vec + k;
+      for (int i = 0; i < 8; i++) want[32*i +: 32] = vec_value(frame_id, 8 * k + i);
+      if (!mem_mask.exists(a) || mem_mask[a] != '1 || mem_data[a] !== want) bad++;
+    end
+    if (bad != 0) fail($sformatf("%0d output beats wrong in memory", bad));
+  endfunction
+
+  function automatic void check_queues_empty(input string when);
+    for (int i = 0; i < 5; i++) begin
+      if (ar_size(i) != 0) fail($sformatf("%s: %0d AR of id %0d missing", when, ar_size(i), i));
+    end
+    if (rq.size() != 0) fail($sformatf("%s: %0d R beats pending", when, rq.size()));
+    for (int i = 0; i < 3; i++) begin
+      if (aw_size(i) != 0) fail($sformatf("%s: %0d AW of id %0d missing", when, aw_size(i), i));
+    end
+    if (bq.size() != 0) fail($sformatf("%s: %0d B pending", when, bq.size()));
+    if (exp_win.size() != 0) fail($sformatf("%s: %0d window beats missing", when, exp_win.size()));
+    if (exp_pvec.size() != 0) fail($sformatf("%s: %0d vector beats missing", when, exp_pvec.size()));
+  endfunction
+
+  // ====================================================================
+  // Sequencer
+  // ====================================================================
+
+  int frame_starts = 0;
+  int flush_count  = 0;
+
+  // Queues must be empty and the channels quiet whenever flush is high
+  always @(posedge clk) begin
+    if (frame_start) frame_starts++;
+    if (flush) begin
+      flush_count++;
+      if (!core_busy) fail("busy dropped before flush");
+      if (rq.size() != 0) fail("flush with read beats outstanding");
+      if (bq.size() != 0) fail("flush with write responses outstanding");
+      if (awq.size() != 0 || wq.size() != 0) fail("flush with an incomplete write burst");
+      if (rvalid || bvalid) fail("flush with a response on the bus");
+    end
+  end
+
+  task automatic configure(input int w, input int h, input int page);
+    fw     = w;
+    fh     = h;
+    ftotal = w * h;
+    fpairs = (h + 1) / 2;
+    reg_width     = 10'(w);
+    reg_height    = 10'(h);
+    reg_raw_cur   = 28'(page + 28'h0001000);
+    reg_raw_prev  = 28'(page + 28'h0002000);
+    reg_luma_cur  = 28'(page + 28'h0003000);
+    reg_luma_prev = 28'(page + 28'h0004000);
+    reg_vec_cur   = 28'(page + 28'h0005000);
+    reg_vec_prev  = 28'(page + 28'h0006000);
+    reg_hdr_out   = 28'(page + 28'h0007000);
+    b_raw       = longint'(reg_raw_cur) << 7;
+    b_raw_prev  = longint'(reg_raw_prev) << 7;
+    b_luma      = longint'(reg_luma_cur) << 7;
+    b_luma_prev = longint'(reg_luma_prev) << 7;
+    b_vec       = longint'(reg_vec_cur) << 7;
+    b_vec_prev  = longint'(reg_vec_prev) << 7;
+    b_hdr       = longint'(reg_hdr_out) << 7;
+    frame_id++;
+    reset_models();
+    build_expectations();
+    me_row = 10'd0;
+  endtask
+
+  task automatic start_frame();
+    int starts;
+    starts = frame_starts;
+    @(negedge clk);
+    start_toggle = !start_toggle;
+    models_on    = 1'b1;
+    repeat (3) @(negedge clk);
+    if (frame_starts != starts + 1) fail("START not taken");
+    if (cfg_width != reg_width || cfg_height != reg_height || cfg_raw_prev != {reg_raw_prev, 12'd0}) fail("configuration copy");
+    if (!core_busy) fail("not busy after START");
+  endtask
+
+  task automatic run_frame(input string name, input int w, input int h, input int page);
+    logic done_before;
+    int   t0;
+    int   starts;
+    configure(w, h, page);
+    done_before = done_toggle;
+    t0 = cycle;
+    start_frame();
+    // A second START while busy changes nothing
+    repeat (50) @(negedge clk);
+    starts = frame_starts;
+    start_toggle = !start_toggle;
+    while (done_toggle == done_before && cycle - t0 < 20000 + 200 * ftotal) @(negedge clk);
+    if (done_toggle == done_before) fail($sformatf("%s: frame did not finish", name));
+    @(negedge clk);
+    if (core_busy) fail($sformatf("%s: busy after done", name));
+    if (frame_starts != starts) fail($sformatf("%s: START while busy was taken", name));
+    if (tiles_done != 20'(ftotal)) fail($sformatf("%s: tiles_done %0d", name, tiles_done));
+    if (frame_cycles == 0) fail($sformatf("%s: frame_cycles zero", name));
+    repeat (20) @(negedge clk);
+    check_queues_empty(name);
+    check_memory();
+    $display("frame %-10s %4d x %-4d tiles %6d  cycles %7d  AR %6d  AW %6d  errors %0d",
+             name, w, h, ftotal, frame_cycles, ar_count, aw_count, errors);
+    ar_count = 0;
+    aw_count = 0;
+    models_on = 1'b0;
+  endtask
+
+  // Stopped frame: control reset in mid-traffic
+  task automatic run_stopped_frame(input int w, input int h, input int page, input int stop_after);
+    int allow_ar;
+    int allow_aw;
+    int ar_at_stop;
+    int aw_at_stop;
+    int starts;
+    int t0;
+    int flushes;
+    int drain_cycles;
+    configure(w, h, page);
+    start_frame();
+    repeat (stop_after) @(negedge clk);
+
+    // Requests already in the pin register or its skid entry may complete
+    allow_ar   = arvalid ? 2 : 0;
+    allow_aw   = awvalid ? 2 : 0;
+    ar_at_stop = ar_count;
+    aw_at_stop = aw_count;
+    starts     = frame_starts;
+    flushes    = flush_count;
+    t0         = cycle;
+    ctrl_rst   = 1'b1;
+
+    // The register block clears its toggle in reset, and a START after
+    // the reset while still busy must be dropped.
+    repeat (2) @(negedge clk);
+    start_toggle = 1'b0;
+    repeat (6) @(negedge clk);
+    ctrl_rst = 1'b0;
+    @(negedge clk);
+    if (core_busy) start_toggle = !start_toggle;
+
+    while (flush_count == flushes && cycle - t0 < 20000) @(negedge clk);
+    if (flush_count != flushes + 1) fail("no flush after control reset");
+    while (!flush && core_busy) @(negedge clk);
+    drain_cycles = cycle - t0;
+    if (ar_count - ar_at_stop > allow_ar) fail($sformatf("%0d AR after control reset", ar_count - ar_at_stop));
+    if (aw_count - aw_at_stop > allow_aw) fail($sformatf("%0d AW after control reset", aw_count - aw_at_stop));
+    @(negedge clk);
+    if (flush) fail("flush longer than one cycle");
+    if (core_busy) fail("busy after flush");
+    if (frame_starts != starts) fail("START during the drain was taken");
+    models_on = 1'b0;
+    ar_at_stop = ar_count;
+    aw_at_stop = aw_count;
+    repeat (200) @(negedge clk);
+    if (arvalid || awvalid || wvalid) fail("request after the drain");
+    $display("frame %-10s %4d x %-4d stopped after %0d cycles, drained in %0d, errors %0d",
+             "stopped", w, h, stop_after, drain_cycles, errors);
+    ar_count = 0;
+    aw_count = 0;
+  endtask
+
+  // Core reset in mid-traffic, with the NoC port reset alongside
+  task automatic run_reset_frame(input int w, input int h, input int page, input int reset_after);
+    int starts;
+    configure(w, h, page);
+    start_frame();
+    repeat (reset_after) @(negedge clk);
+    starts    = frame_starts;
+    models_on = 1'b0;
+    rst       = 1'b1;
+    rvalid    = 1'b0;
+    bvalid    = 1'b0;
+    reset_models();
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    repeat (20) @(negedge clk);
+    if (core_busy || arvalid || awvalid || wvalid) fail("active after core reset");
+    if (frame_starts != starts) fail("frame started by the core reset");
+    $display("frame %-10s %4d x %-4d reset after %0d cycles, errors %0d", "reset", w, h, reset_after, errors);
+    ar_count = 0;
+    aw_count = 0;
+  endtask
+
+  real tile_cycles;
+
+  initial begin
+    rst = 1'b1;
+    repeat (8) @(negedge clk);
+    rst = 1'b0;
+    repeat (4) @(negedge clk);
+    if (core_busy || arvalid || awvalid || wvalid) fail("active after reset");
+
+    run_frame("small", 24, 5, 28'h0000000);
+    run_frame("one-row", 24, 1, 28'h0100000);
+    lat_max = 200;
+    run_frame("wide", 136, 3, 28'h0200000);
+    lat_max = 120;
+    ready_pct = 50;
+    r_err_at = 300;
+    b_err_at = 40;
+    err_edges = 0;
+    err_short = 0;
+    run_frame("errors", 32, 12, 28'h0300000);
+    if (err_edges != 2 || err_short != 0) fail($sformatf("error pulses: %0d edges, %0d short", err_edges, err_short));
+    r_err_at = -1;
+    b_err_at = -1;
+    ready_pct = 90;
+    run_frame("fast", 48, 10, 28'h0400000);
+    ready_pct = 70;
+    b_lat_min = 400;
+    run_stopped_frame(48, 10, 28'h0500000, 1500);
+    run_stopped_frame(40, 8, 28'h0600000, 40);
+    run_stopped_frame(24, 4, 28'h0640000, 0);
+    b_lat_min = 4;
+    wready_pct = 15;
+    run_stopped_frame(32, 6, 28'h0680000, 900);
+    wready_pct = 70;
+    run_frame("after", 24, 9, 28'h0700000);
+    run_reset_frame(40, 6, 28'h0740000, 700);
+    run_frame("after-rst", 32, 4, 28'h0780000);
+
+    // Sustained rate with 200-cycle reads, every channel ready and a
+    // 24-cycle estimator slot
+    ready_pct = 100;
+    wready_pct = 100;
+    r_lat_min = 200;
+    lat_max = 1;
+    me_slot = 23;
+    rvalid_pct = 100;
+    run_frame("rate", 96, 6, 28'h0800000);
+    tile_cycles = real'(rate_last - rate_first) / real'(ftotal - 2 * fw);
+    $display("FIGURE tile_cycles %0.2f", tile_cycles);
+    if (tile_cycles > 24.5) fail("fetch does not sustain 24 cycles a tile");
+
+    if (errors == 0) begin
+      $display("PASS hdr_fetch");
+    end else begin
+      $display("FAIL hdr_fetch: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
