@@ -423,9 +423,11 @@ transfer is accepted.
    * - ``ctrl_rst_n`` alone
      - the registers and the interrupt return to their reset values and the
        register port is idle; the SoC must reset the fabric port with it. A
-       running frame stops issuing requests at once, completes every
-       outstanding read and write (including the W beats of accepted AW
-       requests), discards all prefetched tiles and idles. BUSY reads 1
+       running frame stops granting new requests at once (an AR or AW
+       already presented on the port, at most two of each, still
+       completes, as AXI4 requires), completes every outstanding read and
+       write (including the W beats of accepted AW requests), discards all
+       prefetched tiles and idles. BUSY reads 1
        until the core is idle, and a START before that is ignored.
    * - both
      - every flop returns to its reset value
