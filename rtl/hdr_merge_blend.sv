@@ -45,17 +45,33 @@ module hdr_merge_blend (
     .gclk    (pipe_clk)
   );
 
+  // Local copies of the frame configuration, so that the multipliers
+  // start from a register
+  logic        cur_long;
+  logic [15:0] gain_long;
+  logic [15:0] gain_short;
+  logic [11:0] sat_hi;
+  logic [7:0]  sat_slope;
+
+  always_ff @(posedge clk) begin
+    cur_long   <= cfg_cur_long;
+    gain_long  <= cfg_gain_l;
+    gain_short <= cfg_gain_s;
+    sat_hi     <= cfg_sat_hi;
+    sat_slope  <= cfg_sat_slope;
+  end
+
   // ----------------------------------------------------------------------
   // Exposure order
   // ----------------------------------------------------------------------
 
-  logic [11:0] long_px  [4];
-  logic [11:0] short_px [4];
+  logic [3:0][11:0] long_px;
+  logic [3:0][11:0] short_px;
 
   always_ff @(posedge pipe_clk) begin
     for (int q = 0; q < 4; q++) begin
-      long_px[q]  <= cfg_cur_long ? px_cur[12*q +: 12] : px_syn[12*q +: 12];
-      short_px[q] <= cfg_cur_long ? px_syn[12*q +: 12] : px_cur[12*q +: 12];
+      long_px[q]  <= cur_long ? px_cur[12*q +: 12] : px_syn[12*q +: 12];
+      short_px[q] <= cur_long ? px_syn[12*q +: 12] : px_cur[12*q +: 12];
     end
   end
 
@@ -63,30 +79,30 @@ module hdr_merge_blend (
   // Gains and weight ramp
   // ----------------------------------------------------------------------
 
-  logic [19:0] long_low   [4];
-  logic [19:0] long_high  [4];
-  logic [19:0] short_low  [4];
-  logic [19:0] short_high [4];
-  logic [11:0] headroom   [4];
-  logic        saturated  [4];
+  logic [3:0][19:0] long_low;
+  logic [3:0][19:0] long_high;
+  logic [3:0][19:0] short_low;
+  logic [3:0][19:0] short_high;
+  logic [3:0][11:0] headroom;
+  logic [3:0]       saturated;
 
   always_ff @(posedge pipe_clk) begin
     for (int q = 0; q < 4; q++) begin
-      long_low[q]   <= long_px[q] * cfg_gain_l[7:0];
-      long_high[q]  <= long_px[q] * cfg_gain_l[15:8];
-      short_low[q]  <= short_px[q] * cfg_gain_s[7:0];
-      short_high[q] <= short_px[q] * cfg_gain_s[15:8];
-      headroom[q]   <= cfg_sat_hi - long_px[q];
-      saturated[q]  <= long_px[q] >= cfg_sat_hi;
+      long_low[q]   <= long_px[q] * gain_long[7:0];
+      long_high[q]  <= long_px[q] * gain_long[15:8];
+      short_low[q]  <= short_px[q] * gain_short[7:0];
+      short_high[q] <= short_px[q] * gain_short[15:8];
+      headroom[q]   <= sat_hi - long_px[q];
+      saturated[q]  <= long_px[q] >= sat_hi;
     end
   end
 
-  logic [27:0] long_sum  [4];
-  logic [27:0] short_sum [4];
-  logic [15:0] long_hdr  [4];
-  logic [15:0] short_hdr [4];
-  logic [19:0] ramp      [4];
-  logic        ramp_zero [4];
+  logic [3:0][27:0] long_sum;
+  logic [3:0][27:0] short_sum;
+  logic [3:0][15:0] long_hdr;
+  logic [3:0][15:0] short_hdr;
+  logic [3:0][19:0] ramp;
+  logic [3:0]       ramp_zero;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -99,17 +115,17 @@ module hdr_merge_blend (
     for (int q = 0; q < 4; q++) begin
       long_hdr[q]  <= long_sum[q][27:24] != '0 ? 16'hffff : long_sum[q][23:8];
       short_hdr[q] <= short_sum[q][27:24] != '0 ? 16'hffff : short_sum[q][23:8];
-      ramp[q]      <= headroom[q] * cfg_sat_slope;
+      ramp[q]      <= headroom[q] * sat_slope;
       ramp_zero[q] <= saturated[q];
     end
   end
 
   // The blend is rewritten as Sh*256 + (Lh - Sh)*w, which needs one
   // product a sample instead of two.
-  logic [8:0]         weight      [4];
-  logic [8:0]         wt_weight   [4];
-  logic signed [16:0] wt_spread   [4];
-  logic [15:0]        wt_short    [4];
+  logic [3:0][8:0]  weight;
+  logic [3:0][8:0]  wt_weight;
+  logic [3:0][16:0] wt_spread;
+  logic [3:0][15:0] wt_short;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -135,23 +151,23 @@ module hdr_merge_blend (
   // Weighted sum
   // ----------------------------------------------------------------------
 
-  logic signed [21:0] part_low   [4];
-  logic signed [22:0] part_high  [4];
-  logic [15:0]        part_short [4];
+  logic [3:0][21:0] part_low;
+  logic [3:0][22:0] part_high;
+  logic [3:0][15:0] part_short;
 
   always_ff @(posedge pipe_clk) begin
     for (int q = 0; q < 4; q++) begin
-      part_low[q]   <= wt_spread[q] * $signed({1'b0, wt_weight[q][3:0]});
-      part_high[q]  <= wt_spread[q] * $signed({1'b0, wt_weight[q][8:4]});
+      part_low[q]   <= $signed(wt_spread[q]) * $signed({1'b0, wt_weight[q][3:0]});
+      part_high[q]  <= $signed(wt_spread[q]) * $signed({1'b0, wt_weight[q][8:4]});
       part_short[q] <= wt_short[q];
     end
   end
 
-  logic signed [26:0] total [4];
+  logic [3:0][26:0] total;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      total[q] = $signed({3'd0, part_short[q], 8'd0}) + 27'(part_low[q]) + (27'(part_high[q]) <<< 4) + 27'sd128;
+      total[q] = {3'd0, part_short[q], 8'd0} + 27'($signed(part_low[q])) + (27'($signed(part_high[q])) << 4) + 27'd128;
     end
   end
 

@@ -29,15 +29,15 @@ module hdr_merge_input (
   // ----------------------------------------------------------------------
 
   // Two beats of 16 samples, kept as 12 bits
-  logic [1:0]   held;
-  logic         head;
-  logic         tail;
-  logic         half;
-  logic         accept;
-  logic         writing;
-  logic         pop;
-  logic [191:0] beat_data [2];
-  logic [191:0] raw_samples;
+  logic [1:0]        held;
+  logic              head;
+  logic              tail;
+  logic              half;
+  logic              accept;
+  logic              writing;
+  logic              pop;
+  logic [1:0][191:0] beat_data;
+  logic [191:0]      raw_samples;
 
   assign raw_ready = !rst && !held[1];
   assign accept    = raw_valid && raw_ready;
@@ -140,9 +140,9 @@ module hdr_merge_input (
   // Read data
   // ----------------------------------------------------------------------
 
-  logic        landing;
-  logic        data_clk;
-  logic [11:0] row_samples [8];
+  logic             landing;
+  logic             data_clk;
+  logic [7:0][11:0] row_samples;
 
   always_ff @(posedge clk) begin
     if (clear) begin

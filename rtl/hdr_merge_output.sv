@@ -27,7 +27,7 @@ module hdr_merge_output (
   // Tile slots
   // ----------------------------------------------------------------------
 
-  // Word counters are {tile, row}; the low 8 bits address the buffer
+  // Word counters hold {tile, row}, and their low 8 bits address the buffer
   logic [3:0] px_count;
   logic [5:0] px_tile;
   logic [8:0] write_word;
@@ -129,12 +129,12 @@ module hdr_merge_output (
   // ----------------------------------------------------------------------
 
   // Beat b of a tile holds rows 2b and 2b+1; beat parity picks the register
-  logic         land_valid;
-  logic         land_beat;
-  logic         land_half;
-  logic [1:0]   full;
-  logic         out_beat;
-  logic [255:0] beat_data [2];
+  logic              land_valid;
+  logic              land_beat;
+  logic              land_half;
+  logic [1:0]        full;
+  logic              out_beat;
+  logic [1:0][255:0] beat_data;
 
   always_ff @(posedge clk) begin
     if (clear) begin

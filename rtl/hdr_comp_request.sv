@@ -1,0 +1,352 @@
+// ----------------------------------------------------------------------
+// hdr_comp_request.sv
+// Compensation block setup and beat requests
+// ----------------------------------------------------------------------
+
+module hdr_comp_request (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         frame_start,
+  input  logic [9:0]   cfg_width,
+  input  logic [9:0]   cfg_height,
+  input  logic [39:0]  cfg_raw_prev,
+
+  input  logic         mv_valid,
+  input  logic [15:0]  mv_self,
+  input  logic [15:0]  mv_nbr,
+  output logic         mv_ready,
+
+  output logic         creq_valid,
+  output logic [39:0]  creq_addr,
+  input  logic         creq_ready,
+
+  input  logic [5:0]   done_tile,
+  output logic [5:0]   accepted_tile,
+  output logic [31:0]  tile_skip,
+
+  output logic         desc_push,
+  output logic [17:0]  desc_data,
+  input  logic         desc_room
+);
+
+  logic clear;
+  logic setup_load;
+  logic tile_done;
+  logic creq_pending;
+
+  assign clear      = rst | frame_start;
+  assign creq_valid = creq_pending && !rst;
+
+  // ----------------------------------------------------------------------
+  // Frame limits
+  // ----------------------------------------------------------------------
+
+  logic [12:0] x_end;
+  logic [12:0] x_tail;
+  logic [11:0] y_end;
+  logic [11:0] y_tail;
+  logic [11:0] pair_last;
+  logic [9:0]  column_last;
+  logic [9:0]  width;
+
+  always_ff @(posedge clk) begin
+    width       <= cfg_width;
+    x_end       <= {cfg_width, 3'd0};
+    x_tail      <= {cfg_width, 3'd0} - 13'd8;
+    y_end       <= {cfg_height, 2'd0};
+    y_tail      <= {cfg_height, 2'd0} - 12'd4;
+    pair_last   <= {cfg_height, 2'd0} - 12'd1;
+    column_last <= cfg_width - 10'd1;
+  end
+
+  // ----------------------------------------------------------------------
+  // Vector intake
+  // ----------------------------------------------------------------------
+
+  logic             tile_valid;
+  logic             tile_second;
+  logic             tile_equal;
+  logic [1:0][13:0] tile_bx;
+  logic [1:0][13:0] tile_py;
+  logic [9:0]       tile_x;
+  logic [9:0]       tile_y;
+  logic [5:0]       used_tiles;
+  logic             mv_accept;
+
+  assign used_tiles = accepted_tile - done_tile;
+  assign mv_ready   = !rst && !tile_valid && !used_tiles[5];
+  assign mv_accept  = mv_valid && mv_ready;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      tile_x        <= '0;
+      tile_y        <= '0;
+      accepted_tile <= '0;
+    end else if (mv_accept) begin
+      accepted_tile <= accepted_tile + 6'd1;
+      if (tile_x == column_last) begin
+        tile_x <= '0;
+        tile_y <= tile_y + 10'd1;
+      end else begin
+        tile_x <= tile_x + 10'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      tile_valid  <= 1'b0;
+      tile_second <= 1'b0;
+    end else if (mv_accept) begin
+      tile_valid  <= 1'b1;
+      tile_second <= 1'b0;
+    end else if (tile_done) begin
+      tile_valid  <= 1'b0;
+    end else if (setup_load) begin
+      tile_second <= 1'b1;
+    end
+  end
+
+  // Block origins as raw column 8tx + 2dx and row pair 4ty + dy
+  always_ff @(posedge clk) begin
+    if (mv_accept) begin
+      tile_equal <= mv_self == mv_nbr;
+      tile_bx[0] <= $signed({1'b0, tile_x, 3'd0}) + $signed({{5{mv_self[7]}}, mv_self[7:0], 1'b0});
+      tile_bx[1] <= $signed({1'b0, tile_x, 3'd0}) + $signed({{5{mv_nbr[7]}}, mv_nbr[7:0], 1'b0});
+      tile_py[0] <= $signed({2'd0, tile_y, 2'd0}) + $signed({{6{mv_self[15]}}, mv_self[15:8]});
+      tile_py[1] <= $signed({2'd0, tile_y, 2'd0}) + $signed({{6{mv_nbr[15]}}, mv_nbr[15:8]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mv_accept) begin
+      tile_skip[accepted_tile[4:0]] <= mv_self == mv_nbr;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Block setup
+  // ----------------------------------------------------------------------
+
+  logic               setup_valid;
+  logic               setup_take;
+  logic signed [13:0] bx;
+  logic signed [13:0] py;
+  logic signed [13:0] bx_right;
+  logic signed [13:0] bx_over;
+  logic signed [13:0] py_over;
+  logic signed [13:0] bx_neg;
+  logic signed [13:0] py_neg;
+  logic [9:0]         column_a;
+  logic [9:0]         column_b;
+  logic [3:0]         left_count;
+  logic [3:0]         right_count;
+  logic [2:0]         top_count;
+  logic [2:0]         bottom_count;
+  logic               last_block;
+
+  assign bx         = tile_second ? tile_bx[1] : tile_bx[0];
+  assign py         = tile_second ? tile_py[1] : tile_py[0];
+  assign bx_right   = bx + 14'sd7;
+  assign bx_over    = bx - $signed({1'b0, x_tail});
+  assign py_over    = py - $signed({2'd0, y_tail});
+  assign bx_neg     = -bx;
+  assign py_neg     = -py;
+  assign last_block = tile_second || tile_equal;
+  assign setup_load = tile_valid && (!setup_valid || setup_take);
+  assign tile_done  = setup_load && last_block;
+
+  // Tile columns of the two beats of a beat row
+  always_comb begin
+    if (bx < 0) begin
+      column_a = '0;
+    end else if (bx >= $signed({1'b0, x_end})) begin
+      column_a = column_last;
+    end else begin
+      column_a = bx[12:3];
+    end
+    if (bx_right < 0) begin
+      column_b = '0;
+    end else if (bx_right >= $signed({1'b0, x_end})) begin
+      column_b = column_last;
+    end else begin
+      column_b = bx_right[12:3];
+    end
+  end
+
+  // Samples replaced by the frame edge, and beat rows clamped to the frame
+  always_comb begin
+    if (bx >= 0) begin
+      left_count = '0;
+    end else if (bx_neg >= 14'sd8) begin
+      left_count = 4'd8;
+    end else begin
+      left_count = bx_neg[3:0];
+    end
+    if (bx_over <= 0) begin
+      right_count = '0;
+    end else if (bx_over >= 14'sd8) begin
+      right_count = 4'd8;
+    end else begin
+      right_count = bx_over[3:0];
+    end
+    if (py >= 0) begin
+      top_count = '0;
+    end else if (py_neg >= 14'sd4) begin
+      top_count = 3'd4;
+    end else begin
+      top_count = py_neg[2:0];
+    end
+    if (py_over <= 0) begin
+      bottom_count = '0;
+    end else if (py_over >= 14'sd4) begin
+      bottom_count = 3'd4;
+    end else begin
+      bottom_count = py_over[2:0];
+    end
+  end
+
+  logic               setup_clk;
+  logic [9:0]         setup_column_a;
+  logic [9:0]         setup_column_b;
+  logic signed [13:0] setup_py;
+  logic [17:0]        setup_desc;
+
+  hdr_cg u_cg_setup (
+    .clk     (clk),
+    .en      (setup_load),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    setup_column_a <= column_a;
+    setup_column_b <= column_b;
+    setup_py       <= py;
+    setup_desc     <= {tile_second, last_block, bx[2:1], left_count, right_count, top_count, bottom_count};
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      setup_valid <= 1'b0;
+    end else if (setup_load) begin
+      setup_valid <= 1'b1;
+    end else if (setup_take) begin
+      setup_valid <= 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Beat sequencer
+  // ----------------------------------------------------------------------
+
+  logic               advance;
+  logic               block_valid;
+  logic [2:0]         block_count;
+  logic [9:0]         block_column_a;
+  logic [9:0]         block_column_b;
+  logic signed [13:0] block_py;
+  logic               emit;
+  logic signed [13:0] pair;
+  logic [11:0]        pair_clamped;
+
+  assign advance    = !creq_pending || creq_ready;
+  assign emit       = block_valid && advance;
+  assign setup_take = setup_valid && desc_room && (!block_valid || (emit && block_count == 3'd7));
+  assign desc_push  = setup_take;
+  assign desc_data  = setup_desc;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      block_valid <= 1'b0;
+      block_count <= '0;
+    end else if (setup_take) begin
+      block_valid <= 1'b1;
+      block_count <= '0;
+    end else if (emit) begin
+      block_count <= block_count + 3'd1;
+      if (block_count == 3'd7) begin
+        block_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_take) begin
+      block_column_a <= setup_column_a;
+      block_column_b <= setup_column_b;
+      block_py       <= setup_py;
+    end
+  end
+
+  // Beat row k of the block reads raw row pair clamp(py + k, 0, 4H-1)
+  assign pair = block_py + $signed({12'd0, block_count[2:1]});
+
+  always_comb begin
+    if (pair < 0) begin
+      pair_clamped = '0;
+    end else if (pair >= $signed({2'd0, y_end})) begin
+      pair_clamped = pair_last;
+    end else begin
+      pair_clamped = pair[11:0];
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Address pipeline
+  // ----------------------------------------------------------------------
+
+  logic        pipe_clk;
+  logic        pipe_en;
+  logic        pair_valid;
+  logic [11:0] pair_row;
+  logic [9:0]  pair_column;
+  logic        part_valid;
+  logic [14:0] part_low;
+  logic [14:0] part_high;
+  logic [9:0]  part_column;
+  logic [1:0]  part_beat;
+  logic        index_valid;
+  logic [19:0] index_tile;
+  logic [1:0]  index_beat;
+
+  assign pipe_en = advance && (emit || pair_valid || part_valid || index_valid);
+
+  hdr_cg u_cg_pipe (
+    .clk     (clk),
+    .en      (pipe_en),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (pipe_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      pair_valid   <= 1'b0;
+      part_valid   <= 1'b0;
+      index_valid  <= 1'b0;
+      creq_pending <= 1'b0;
+    end else if (advance) begin
+      pair_valid   <= emit;
+      part_valid   <= pair_valid;
+      index_valid  <= part_valid;
+      creq_pending <= index_valid;
+    end
+  end
+
+  // Tile index (row * W + column) as two partial products, then the sum
+  always_ff @(posedge pipe_clk) begin
+    pair_row    <= pair_clamped;
+    pair_column <= block_count[0] ? block_column_b : block_column_a;
+    part_low    <= pair_row[11:2] * width[4:0];
+    part_high   <= pair_row[11:2] * width[9:5];
+    part_column <= pair_column;
+    part_beat   <= pair_row[1:0];
+    index_tile  <= 20'(part_low) + {part_high, 5'd0} + 20'(part_column);
+    index_beat  <= part_beat;
+    creq_addr   <= {cfg_raw_prev[39:12] + 28'(index_tile[19:5]), index_tile[4:0], index_beat, 5'd0};
+  end
+
+endmodule

@@ -1,0 +1,306 @@
+// ----------------------------------------------------------------------
+// tb_comp.sv
+// Unit testbench of hdr_comp
+// ----------------------------------------------------------------------
+
+module tb_comp;
+
+  localparam int MAX_TILES = 1024;
+  localparam int MAX_REQS  = 16 * MAX_TILES;
+
+  logic         clk = 1'b0;
+  logic         rst = 1'b1;
+  logic         frame_start = 1'b0;
+  logic         restart;
+  logic [9:0]   width;
+  logic [9:0]   height;
+  logic [39:0]  base;
+  logic [15:0]  xgain;
+  logic [11:0]  tol;
+
+  logic         mv_valid = 1'b0;
+  logic [15:0]  mv_self = '0;
+  logic [15:0]  mv_nbr = '0;
+  logic         mv_ready;
+  logic         creq_valid;
+  logic [39:0]  creq_addr;
+  logic         creq_ready = 1'b0;
+  logic         cdat_valid = 1'b0;
+  logic [255:0] cdat_data = '0;
+  logic         cdat_ready;
+  logic         cur_rd_valid;
+  logic [7:0]   cur_rd_addr;
+  logic         cur_rd_ready = 1'b0;
+  logic         cur_rd_data_valid = 1'b0;
+  logic [127:0] cur_rd_data = '0;
+  logic         cur_free;
+  logic         px_valid;
+  logic [47:0]  px_cur;
+  logic [47:0]  px_syn;
+  logic         px_ready = 1'b0;
+
+  always #1 clk = !clk;
+
+  hdr_comp u_dut (
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (1'b0),
+    .frame_start       (frame_start),
+    .cfg_width         (width),
+    .cfg_height        (height),
+    .cfg_raw_prev      (base),
+    .cfg_xgain         (xgain),
+    .cfg_tol           (tol),
+    .mv_valid          (mv_valid),
+    .mv_self           (mv_self),
+    .mv_nbr            (mv_nbr),
+    .mv_ready          (mv_ready),
+    .creq_valid        (creq_valid),
+    .creq_addr         (creq_addr),
+    .creq_ready        (creq_ready),
+    .cdat_valid        (cdat_valid),
+    .cdat_data         (cdat_data),
+    .cdat_ready        (cdat_ready),
+    .cur_rd_valid      (cur_rd_valid),
+    .cur_rd_addr       (cur_rd_addr),
+    .cur_rd_ready      (cur_rd_ready),
+    .cur_rd_data_valid (cur_rd_data_valid),
+    .cur_rd_data       (cur_rd_data),
+    .cur_free          (cur_free),
+    .px_valid          (px_valid),
+    .px_cur            (px_cur),
+    .px_syn            (px_syn),
+    .px_ready          (px_ready)
+  );
+
+  // ----------------------------------------------------------------------
+  // Case data
+  // ----------------------------------------------------------------------
+
+  logic [39:0]  cfg       [6];
+  logic [255:0] prev      [4 * MAX_TILES];
+  logic [127:0] cur_rows  [8 * MAX_TILES];
+  logic [31:0]  mvs       [MAX_TILES];
+  logic [39:0]  addresses [MAX_REQS];
+  logic [47:0]  exp_cur   [16 * MAX_TILES];
+  logic [47:0]  exp_syn   [16 * MAX_TILES];
+
+  int tiles;
+  int requests;
+  int rate;
+  int latency;
+  int frames;
+
+  initial begin
+    $readmemh("cfg.hex", cfg);
+    $readmemh("prev.hex", prev);
+    $readmemh("cur.hex", cur_rows);
+    $readmemh("mv.hex", mvs);
+    $readmemh("addr.hex", addresses);
+    $readmemh("px_cur.hex", exp_cur);
+    $readmemh("px_syn.hex", exp_syn);
+    width    = cfg[0][9:0];
+    height   = cfg[1][9:0];
+    base     = cfg[2];
+    xgain    = cfg[3][15:0];
+    tol      = cfg[4][11:0];
+    requests = int'(cfg[5]);
+    tiles    = int'(width) * int'(height);
+    if (!$value$plusargs("rate=%d", rate)) begin
+      rate = 100;
+    end
+    if (!$value$plusargs("latency=%d", latency)) begin
+      latency = 8;
+    end
+    if (!$value$plusargs("frames=%d", frames)) begin
+      frames = 2;
+    end
+  end
+
+  int cycle = 0;
+  int errors = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    rst   <= cycle < 4;
+  end
+
+  // ----------------------------------------------------------------------
+  // Frames
+  // ----------------------------------------------------------------------
+
+  // The same case runs again after a frame_start, which must restart
+  // every tile counter.
+  int   frame;
+  logic frame_done;
+
+  assign restart = rst || frame_start;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      frame       <= 0;
+      frame_start <= 1'b0;
+    end else begin
+      frame_start <= frame_done && frame < frames - 1 && !frame_start;
+      if (frame_start) begin
+        frame <= frame + 1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Vectors
+  // ----------------------------------------------------------------------
+
+  int next_mv;
+
+  always @(posedge clk) begin
+    if (restart) begin
+      mv_valid <= 1'b0;
+      next_mv  <= 0;
+    end else if (!mv_valid || mv_ready) begin
+      if (next_mv < tiles && $urandom_range(99) < rate) begin
+        mv_valid <= 1'b1;
+        mv_self  <= mvs[next_mv][31:16];
+        mv_nbr   <= mvs[next_mv][15:0];
+        next_mv  <= next_mv + 1;
+      end else begin
+        mv_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Previous-frame reads
+  // ----------------------------------------------------------------------
+
+  int          req_count;
+  int          beat_count;
+  logic [39:0] req_addr [MAX_REQS];
+  int          req_time [MAX_REQS];
+
+  always @(posedge clk) begin
+    creq_ready <= $urandom_range(99) < rate;
+  end
+
+  always @(posedge clk) begin
+    if (restart) begin
+      req_count <= 0;
+    end else if (creq_valid && creq_ready) begin
+      if (req_count >= requests || creq_addr !== addresses[req_count]) begin
+        $display("request %0d: got %h expected %h", req_count, creq_addr, addresses[req_count]);
+        errors <= errors + 1;
+      end
+      req_addr[req_count] <= creq_addr;
+      req_time[req_count] <= cycle + latency;
+      req_count           <= req_count + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (restart) begin
+      cdat_valid <= 1'b0;
+      beat_count <= 0;
+    end else if (!cdat_valid || cdat_ready) begin
+      if (beat_count < req_count && req_time[beat_count] <= cycle && $urandom_range(99) < rate) begin
+        cdat_valid <= 1'b1;
+        cdat_data  <= prev[(req_addr[beat_count] - base) >> 5];
+        beat_count <= beat_count + 1;
+      end else begin
+        cdat_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Merge input buffer
+  // ----------------------------------------------------------------------
+
+  // A freed slot is refilled at once, so an early cur_free shows up as
+  // wrong samples.
+  logic [127:0] slots [256];
+  logic [127:0] read_pipe;
+  logic         read_pending;
+  int           freed;
+
+  always @(posedge clk) begin
+    cur_rd_ready <= $urandom_range(99) < rate;
+  end
+
+  always @(posedge clk) begin
+    if (restart) begin
+      freed             <= 0;
+      read_pending      <= 1'b0;
+      cur_rd_data_valid <= 1'b0;
+      for (int t = 0; t < 32; t++) begin
+        for (int r = 0; r < 8; r++) begin
+          slots[8 * t + r] <= cur_rows[8 * t + r];
+        end
+      end
+    end else begin
+      read_pending      <= cur_rd_valid && cur_rd_ready;
+      read_pipe         <= slots[cur_rd_addr];
+      cur_rd_data_valid <= read_pending;
+      cur_rd_data       <= read_pending ? read_pipe : 'x;
+      if (cur_free) begin
+        freed <= freed + 1;
+        for (int r = 0; r < 8; r++) begin
+          slots[8 * ((freed + 32) % 32) + r] <= cur_rows[8 * (freed + 32) + r];
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Samples
+  // ----------------------------------------------------------------------
+
+  int px_count;
+  int first_cycle [MAX_TILES];
+
+  always @(posedge clk) begin
+    px_ready <= $urandom_range(99) < rate;
+  end
+
+  always @(posedge clk) begin
+    if (restart) begin
+      px_count <= 0;
+    end else if (px_valid && px_ready) begin
+      if (px_cur !== exp_cur[px_count] || px_syn !== exp_syn[px_count]) begin
+        $display("px %0d (tile %0d row %0d): cur %h/%h syn %h/%h", px_count, px_count / 16,
+                 (px_count % 16) / 2, px_cur, exp_cur[px_count], px_syn, exp_syn[px_count]);
+        errors <= errors + 1;
+      end
+      if (px_count % 16 == 0) begin
+        first_cycle[px_count / 16] <= cycle;
+      end
+      px_count <= px_count + 1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // End of test
+  // ----------------------------------------------------------------------
+
+  assign frame_done = px_count == 16 * tiles && freed == tiles && req_count == requests;
+
+  initial begin
+    wait (cycle > 10 && (cycle == 400000 || (frame == frames - 1 && frame_done)));
+    repeat (20) @(posedge clk);
+    if (px_count != 16 * tiles || req_count != requests || freed != tiles) begin
+      $display("incomplete: px %0d of %0d, requests %0d of %0d, freed %0d", px_count, 16 * tiles,
+               req_count, requests, freed);
+      errors = errors + 1;
+    end
+    if (tiles > 32) begin
+      $display("FIGURE comp_tile_cycles %0.2f", real'(first_cycle[tiles - 8] - first_cycle[16]) / real'(tiles - 24));
+    end
+    if (errors == 0) begin
+      $display("PASS tb_comp frames %0d tiles %0d requests %0d", frames, tiles, requests);
+    end else begin
+      $display("FAIL tb_comp errors %0d", errors);
+    end
+    $finish;
+  end
+
+endmodule
