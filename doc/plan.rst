@@ -620,7 +620,7 @@ its NoC memory model, runs the frame and compares every output byte. Its
 workload run streams coherent motion with a 200-cycle read round trip and
 prints ``FIGURE tile_cycles``, the mean cycles per tile in steady state along
 a row. It is measured over whole rows, so that the costs at a row change are
-counted once a row: the cycles between the write responses of HDR tile
+counted once a row: the cycles between the AW handshakes of HDR tile
 ``(tx, ty)`` and HDR tile ``(tx, ty+1)``, divided by ``W``, averaged over
 ``tx`` for every row after the first. The interval between single tiles
 varies by up to about 30 cycles, because window strips released at a row

@@ -1,0 +1,1443 @@
+// ----------------------------------------------------------------------
+// hdr_recon_tb.sv
+// Self-checking testbench of hdr_recon
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module hdr_recon_tb;
+
+  // ======================================================================
+  // Constants
+  // ======================================================================
+
+  localparam logic [39:0] WINDOW_BASE  = 40'h00_8000_0000;
+  localparam int          WINDOW_BEATS = 8192;
+  localparam int          MAX_LINES    = 8200;
+  localparam int          MAX_REGS     = 64;
+  localparam logic [1:0]  OKAY         = 2'b00;
+  localparam logic [1:0]  SLVERR       = 2'b10;
+
+  localparam logic [11:0] ID_REG       = 12'h000;
+  localparam logic [11:0] CTRL         = 12'h004;
+  localparam logic [11:0] STATUS       = 12'h008;
+  localparam logic [11:0] SIZE         = 12'h00C;
+  localparam logic [11:0] RAW_CUR      = 12'h010;
+  localparam logic [11:0] RAW_PREV     = 12'h014;
+  localparam logic [11:0] LUMA_CUR     = 12'h018;
+  localparam logic [11:0] LUMA_PREV    = 12'h01C;
+  localparam logic [11:0] VEC_CUR      = 12'h020;
+  localparam logic [11:0] VEC_PREV     = 12'h024;
+  localparam logic [11:0] HDR_OUT      = 12'h028;
+  localparam logic [11:0] LUMA_GAIN    = 12'h030;
+  localparam logic [11:0] XGAIN        = 12'h034;
+  localparam logic [11:0] GAIN         = 12'h038;
+  localparam logic [11:0] SAT          = 12'h03C;
+  localparam logic [11:0] TOL          = 12'h040;
+  localparam logic [11:0] PENALTY      = 12'h044;
+  localparam logic [11:0] SEED         = 12'h048;
+  localparam logic [11:0] TILES        = 12'h050;
+  localparam logic [11:0] CYCLES       = 12'h054;
+
+  localparam logic [31:0] START        = 32'h01;
+  localparam logic [31:0] CUR_LONG     = 32'h02;
+  localparam logic [31:0] IRQ_EN       = 32'h04;
+
+  localparam logic [31:0] BUSY         = 32'h01;
+  localparam logic [31:0] DONE         = 32'h02;
+  localparam logic [31:0] AXI_ERR      = 32'h04;
+  localparam logic [31:0] CFG_ERR      = 32'h08;
+  localparam logic [31:0] ABORT        = 32'h10;
+  localparam logic [31:0] CORE_RST     = 32'h20;
+
+  localparam logic [31:0] BLOCK_ID     = 32'h4844_5231;
+
+  localparam int          REGISTERS    = 20;
+
+  localparam logic [11:0] REG_OFFSET   [REGISTERS] = '{
+    12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024,
+    12'h028, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h044, 12'h048, 12'h050, 12'h054};
+
+  localparam logic [31:0] REG_RESET    [REGISTERS] = '{
+    32'h4844_5231, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000,
+    32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000,
+    32'h0000_0000, 32'h0000_0040, 32'h0000_0100, 32'h0100_0100, 32'h0010_0F00,
+    32'h0000_0FFF, 32'h0000_0000, 32'h0000_0001, 32'h0000_0000, 32'h0000_0000};
+
+  localparam logic [31:0] REG_WRITABLE [REGISTERS] = '{
+    32'h0000_0000, 32'h0000_0006, 32'h0000_0000, 32'h03FF_03FF, 32'h0FFF_FFFF,
+    32'h0FFF_FFFF, 32'h0FFF_FFFF, 32'h0FFF_FFFF, 32'h0FFF_FFFF, 32'h0FFF_FFFF,
+    32'h0FFF_FFFF, 32'h0000_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'h00FF_0FFF,
+    32'h0000_0FFF, 32'h00FF_FFFF, 32'h0000_FFFF, 32'h0000_0000, 32'h0000_0000};
+
+  // ======================================================================
+  // Run settings
+  // ======================================================================
+
+  real         period_ns       = 1.122;
+  string       test_name       = "workload";
+  int unsigned seed            = 1;
+  int          fabric_parity   = 0;
+  longint      watchdog_cycles = 100000;
+  bit          clocks_on       = 1'b0;
+
+  // ======================================================================
+  // Pins
+  // ======================================================================
+
+  logic         clk          = 1'b0;
+  logic         clk_fabric   = 1'b0;
+  logic         ctrl_phase   = 1'b0;
+  logic         rst_n        = 1'b0;
+  logic         ctrl_rst_n   = 1'b0;
+  logic         test_mode    = 1'b0;
+  logic         scan_en      = 1'b0;
+  logic [15:0]  scan_in      = '0;
+  logic [15:0]  scan_out;
+
+  logic [5:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arlock;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic [3:0]   m_axi_arqos;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [5:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [5:0]   m_axi_awid;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awlock;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
+  logic [3:0]   m_axi_awqos;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [5:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+
+  logic [11:0]  s_axil_awaddr;
+  logic [2:0]   s_axil_awprot;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [11:0]  s_axil_araddr;
+  logic [2:0]   s_axil_arprot;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic         irq;
+
+  // ======================================================================
+  // Design, NoC and fabric
+  // ======================================================================
+
+  hdr_recon dut (
+    .clk            (clk),
+    .ctrl_phase     (ctrl_phase),
+    .rst_n          (rst_n),
+    .ctrl_rst_n     (ctrl_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .m_axi_arid     (m_axi_arid),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arsize   (m_axi_arsize),
+    .m_axi_arburst  (m_axi_arburst),
+    .m_axi_arlock   (m_axi_arlock),
+    .m_axi_arcache  (m_axi_arcache),
+    .m_axi_arprot   (m_axi_arprot),
+    .m_axi_arqos    (m_axi_arqos),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_rid      (m_axi_rid),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .m_axi_awid     (m_axi_awid),
+    .m_axi_awaddr   (m_axi_awaddr),
+    .m_axi_awlen    (m_axi_awlen),
+    .m_axi_awsize   (m_axi_awsize),
+    .m_axi_awburst  (m_axi_awburst),
+    .m_axi_awlock   (m_axi_awlock),
+    .m_axi_awcache  (m_axi_awcache),
+    .m_axi_awprot   (m_axi_awprot),
+    .m_axi_awqos    (m_axi_awqos),
+    .m_axi_awvalid  (m_axi_awvalid),
+    .m_axi_awready  (m_axi_awready),
+    .m_axi_wdata    (m_axi_wdata),
+    .m_axi_wstrb    (m_axi_wstrb),
+    .m_axi_wlast    (m_axi_wlast),
+    .m_axi_wvalid   (m_axi_wvalid),
+    .m_axi_wready   (m_axi_wready),
+    .m_axi_bid      (m_axi_bid),
+    .m_axi_bresp    (m_axi_bresp),
+    .m_axi_bvalid   (m_axi_bvalid),
+    .m_axi_bready   (m_axi_bready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awprot  (s_axil_awprot),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arprot  (s_axil_arprot),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .irq            (irq)
+  );
+
+  hdr_noc_model noc (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arlock  (m_axi_arlock),
+    .arcache (m_axi_arcache),
+    .arprot  (m_axi_arprot),
+    .arqos   (m_axi_arqos),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awsize  (m_axi_awsize),
+    .awburst (m_axi_awburst),
+    .awlock  (m_axi_awlock),
+    .awcache (m_axi_awcache),
+    .awprot  (m_axi_awprot),
+    .awqos   (m_axi_awqos),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready)
+  );
+
+  hdr_fabric_driver fabric (
+    .clk     (clk_fabric),
+    .rst_n   (ctrl_rst_n),
+    .awaddr  (s_axil_awaddr),
+    .awprot  (s_axil_awprot),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .wvalid  (s_axil_wvalid),
+    .wready  (s_axil_wready),
+    .bresp   (s_axil_bresp),
+    .bvalid  (s_axil_bvalid),
+    .bready  (s_axil_bready),
+    .araddr  (s_axil_araddr),
+    .arprot  (s_axil_arprot),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp),
+    .rvalid  (s_axil_rvalid),
+    .rready  (s_axil_rready)
+  );
+
+  // ======================================================================
+  // Clocks
+  // ======================================================================
+
+  longint  edge_count       = 0;
+  realtime fabric_rise_time = -1.0;
+
+  // Both clocks come from one process, so a fabric edge and its core edge
+  // fall in the same time step in every simulator.
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      edge_count++;
+      if ((edge_count % 2) == fabric_parity) begin
+        clk_fabric       = 1'b1;
+        fabric_rise_time = $realtime;
+      end else
+        clk_fabric = 1'b0;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    ctrl_phase <= ((edge_count + 1) % 2) == fabric_parity;
+
+  // ======================================================================
+  // Failure reporting
+  // ======================================================================
+
+  int    errors        = 0;
+  string first_failure = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (first_failure == "")
+      first_failure = message;
+    if (errors <= 20)
+      $display("ERROR: %s (cycle %0d, test %s)", message, noc.cycle, test_name);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + noc.errors + fabric.errors;
+  endfunction
+
+  function automatic void finish_bench();
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL: test %s, %0d errors (bench %0d, NoC %0d, register port %0d), first: %s", test_name,
+               total_errors(), errors, noc.errors, fabric.errors, first_failure);
+      $error("hdr_recon_tb: test %s failed", test_name);
+    end
+    $finish;
+  endfunction
+
+  always @(posedge clk)
+    if (total_errors() > 40)
+      finish_bench();
+
+  initial begin
+    wait (clocks_on);
+    #(watchdog_cycles * period_ns);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    finish_bench();
+  end
+
+  // ======================================================================
+  // Monitors
+  // ======================================================================
+
+  bit      align_check       = 1'b0;
+  realtime ctrl_reset_time   = -1.0;
+  int      ctrl_reset_edges  = 0;
+  longint  reg_write_cycle   = 0;
+  int      reg_aw_handshakes = 0;
+  longint  irq_rise_cycle    = -1;
+  bit      irq_seen          = 1'b0;
+
+  // Register-port outputs may change only with the fabric clock, apart
+  // from the asynchronous drop at a control reset.
+  always @(s_axil_awready or s_axil_wready or s_axil_bvalid or s_axil_bresp or s_axil_arready or
+           s_axil_rvalid or s_axil_rdata or s_axil_rresp or irq)
+    if (align_check && !test_mode && $realtime != fabric_rise_time && $realtime != ctrl_reset_time)
+      fail($sformatf("register port output changed at %0.3f ns, between fabric clock edges", $realtime));
+
+  always @(negedge ctrl_rst_n) begin
+    #0.001;
+    if (align_check && !ctrl_rst_n)
+      check_register_port_idle("at the control reset edge");
+  end
+
+  always @(posedge clk_fabric) begin
+    if (!ctrl_rst_n) begin
+      ctrl_reset_edges++;
+      if (align_check) begin
+        check_register_port_idle("during the control reset");
+        if (ctrl_reset_edges >= 2 && irq !== 1'b0)
+          fail("irq not low during the control reset");
+      end
+    end else begin
+      ctrl_reset_edges = 0;
+      if (align_check && $isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq}))
+        fail("unknown VALID, READY or irq on the register port");
+    end
+    if (s_axil_wvalid && s_axil_wready)
+      reg_write_cycle = noc.cycle;
+    if (s_axil_awvalid && s_axil_awready)
+      reg_aw_handshakes++;
+  end
+
+  always @(posedge irq)
+    if (irq_rise_cycle < 0)
+      irq_rise_cycle = noc.cycle;
+
+  always @(posedge clk)
+    if (irq === 1'b1)
+      irq_seen = 1'b1;
+
+  function automatic void check_register_port_idle(string when);
+    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
+        s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0)
+      fail($sformatf("register port VALID or READY not low %s", when));
+  endfunction
+
+  // ======================================================================
+  // Settings and waits
+  // ======================================================================
+
+  function automatic void read_settings();
+    string name;
+
+    if ($value$plusargs("test=%s", name))
+      test_name = name;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    if (test_name == "phase")
+      fabric_parity = 1;
+
+    case (test_name)
+      "registers", "reset_core", "reset_both", "phase", "latency": watchdog_cycles = 120000;
+      default:                                                   watchdog_cycles = 60000;
+    endcase
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_fabric(int count);
+    repeat (count) @(posedge clk_fabric);
+  endtask
+
+  // Reset pins move at a fraction of a core cycle after an edge, never on it.
+  task automatic after_edge(real fraction);
+    @(posedge clk);
+    #(fraction * period_ns);
+  endtask
+
+  // ======================================================================
+  // Register access
+  // ======================================================================
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
+                           input logic [1:0] expected = 2'b00);
+    logic [1:0] resp;
+    bit         completed;
+
+    fabric.write(addr, data, strb, resp, completed);
+    if (!completed)
+      fail($sformatf("register write to %h not completed", addr));
+    else if (resp !== expected)
+      fail($sformatf("register write to %h: response %b, expected %b", addr, resp, expected));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] expected = 2'b00);
+    logic [1:0] resp;
+    bit         completed;
+
+    fabric.read(addr, data, resp, completed);
+    if (!completed)
+      fail($sformatf("register read of %h not completed", addr));
+    else if (resp !== expected)
+      fail($sformatf("register read of %h: response %b, expected %b", addr, resp, expected));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, addr, data, expected, mask));
+  endtask
+
+  task automatic check_reset_values(input string what, input bit with_state);
+    for (int i = 0; i < REGISTERS; i++) begin
+      if (!with_state && (REG_OFFSET[i] == STATUS || REG_OFFSET[i] == TILES || REG_OFFSET[i] == CYCLES))
+        continue;
+      expect_reg(REG_OFFSET[i], REG_RESET[i], '1, what);
+    end
+  endtask
+
+  task automatic check_irq(input logic expected, input string what);
+    wait_fabric(2);
+    if (irq !== expected)
+      fail($sformatf("%s: irq %b, expected %b", what, irq, expected));
+  endtask
+
+  // ======================================================================
+  // Resets
+  // ======================================================================
+
+  task automatic core_reset(input int length);
+    rst_n = 1'b0;
+    #(length * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic control_reset(input int length);
+    ctrl_rst_n      = 1'b0;
+    ctrl_reset_time = $realtime;
+    #(length * period_ns);
+    ctrl_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up(input bit random_start);
+    noc.checking = 1'b0;
+
+    // A random start asserts both resets before the first clock edge and
+    // holds each for exactly its minimum length, so nothing runs unreset.
+    if (random_start) begin
+      rst_n      = 1'b1;
+      ctrl_rst_n = 1'b1;
+      #(0.3 * period_ns);
+      noc.checking    = 1'b1;
+      rst_n           = 1'b0;
+      ctrl_rst_n      = 1'b0;
+      ctrl_reset_time = $realtime;
+      #(4 * period_ns);
+      rst_n = 1'b1;
+      #(4 * period_ns);
+    end else begin
+      rst_n      = 1'b0;
+      ctrl_rst_n = 1'b0;
+      wait_cycles(2);
+      noc.checking = 1'b1;
+      wait_cycles(10);
+      after_edge(0.3);
+    end
+    rst_n      = 1'b1;
+    ctrl_rst_n = 1'b1;
+    wait_fabric(1);
+    align_check = 1'b1;
+  endtask
+
+  // ======================================================================
+  // Test cases
+  // ======================================================================
+
+  typedef struct {
+    int          width;
+    int          height;
+    logic [39:0] raw_cur;
+    logic [39:0] raw_prev;
+    logic [39:0] luma_cur;
+    logic [39:0] luma_prev;
+    logic [39:0] vec_cur;
+    logic [39:0] vec_prev;
+    logic [39:0] hdr_out;
+    logic [31:0] ctrl;
+  } frame_t;
+
+  logic [295:0] mem_in_lines  [0:MAX_LINES-1];
+  logic [295:0] mem_out_lines [0:MAX_LINES-1];
+  logic [63:0]  reg_lines     [0:MAX_REGS-1];
+  int           mem_in_count;
+  int           mem_out_count;
+  int           reg_count;
+  string        case_name;
+  frame_t       frame;
+  longint       start_cycle;
+  logic [31:0]  frame_cycles;
+
+  function automatic int tiles();
+    return frame.width * frame.height;
+  endfunction
+
+  function automatic int luma_bytes();
+    return frame.width * ((frame.height + 1) / 2) * 32;
+  endfunction
+
+  function automatic bit in_range(logic [39:0] addr, logic [39:0] base, int bytes);
+    return addr >= base && {24'b0, addr} < {24'b0, base} + bytes;
+  endfunction
+
+  function automatic bit in_outputs(logic [39:0] addr);
+    return in_range(addr, frame.hdr_out, tiles() * 128) || in_range(addr, frame.luma_cur, luma_bytes()) ||
+           in_range(addr, frame.vec_cur, tiles() * 4);
+  endfunction
+
+  task automatic load_case(input string name);
+    logic [31:0] addr;
+    logic [31:0] data;
+
+    case_name = name;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      mem_in_lines[i]  = '1;
+      mem_out_lines[i] = '1;
+    end
+    for (int i = 0; i < MAX_REGS; i++)
+      reg_lines[i] = '1;
+    $readmemh({"tests/cases/", name, "/mem_in.hex"}, mem_in_lines);
+    $readmemh({"tests/cases/", name, "/mem_out.hex"}, mem_out_lines);
+    $readmemh({"tests/cases/", name, "/regs.hex"}, reg_lines);
+
+    mem_in_count = 0;
+    while (mem_in_count < MAX_LINES && mem_in_lines[mem_in_count][295:256] !== 40'hFF_FFFF_FFFF)
+      mem_in_count++;
+    mem_out_count = 0;
+    while (mem_out_count < MAX_LINES && mem_out_lines[mem_out_count][295:256] !== 40'hFF_FFFF_FFFF)
+      mem_out_count++;
+    reg_count = 0;
+    while (reg_count < MAX_REGS && reg_lines[reg_count] !== 64'hFFFF_FFFF_FFFF_FFFF)
+      reg_count++;
+    if (mem_in_count == 0 || mem_in_count == MAX_LINES || mem_out_count == 0 || mem_out_count == MAX_LINES ||
+        reg_count < 2 || reg_count == MAX_REGS)
+      fail($sformatf("case %s: files missing or without their end line", name));
+
+    frame = '{default: '0};
+    for (int i = 0; i < reg_count; i++) begin
+      addr = reg_lines[i][63:32];
+      data = reg_lines[i][31:0];
+      case (addr[11:0])
+        SIZE: begin
+          frame.width  = int'(data[9:0]);
+          frame.height = int'(data[25:16]);
+        end
+        RAW_CUR:   frame.raw_cur   = {data[27:0], 12'h000};
+        RAW_PREV:  frame.raw_prev  = {data[27:0], 12'h000};
+        LUMA_CUR:  frame.luma_cur  = {data[27:0], 12'h000};
+        LUMA_PREV: frame.luma_prev = {data[27:0], 12'h000};
+        VEC_CUR:   frame.vec_cur   = {data[27:0], 12'h000};
+        VEC_PREV:  frame.vec_prev  = {data[27:0], 12'h000};
+        HDR_OUT:   frame.hdr_out   = {data[27:0], 12'h000};
+        CTRL:      frame.ctrl      = data;
+        default: ;
+      endcase
+    end
+    if (reg_lines[reg_count-1][43:32] != CTRL || !reg_lines[reg_count-1][0])
+      fail($sformatf("case %s: last register write is not a START", name));
+  endtask
+
+  task automatic preload_memory();
+    logic [39:0] addr;
+
+    for (int i = 0; i < WINDOW_BEATS; i++)
+      noc.memory[i] = '0;
+    for (int i = 0; i < mem_in_count; i++) begin
+      addr = mem_in_lines[i][295:256];
+      if (addr < WINDOW_BASE || addr >= WINDOW_BASE + WINDOW_BEATS * 32 || addr[4:0] != 0)
+        fail($sformatf("case %s: input beat at %h outside the window", case_name, addr));
+      else
+        noc.memory[(addr - WINDOW_BASE) >> 5] = mem_in_lines[i][255:0];
+    end
+  endtask
+
+  task automatic program_case();
+    for (int i = 0; i < reg_count - 1; i++)
+      reg_write(reg_lines[i][43:32], reg_lines[i][31:0]);
+  endtask
+
+  task automatic arm_model();
+    noc.frame_start(frame.width, frame.height, frame.raw_cur, frame.raw_prev, frame.luma_cur, frame.luma_prev,
+                    frame.vec_cur, frame.vec_prev, frame.hdr_out);
+  endtask
+
+  task automatic start_frame(input logic [31:0] ctrl);
+    arm_model();
+    irq_rise_cycle = -1;
+    irq_seen       = 1'b0;
+    reg_write(CTRL, ctrl);
+    start_cycle = reg_write_cycle;
+  endtask
+
+  // ======================================================================
+  // Frame end
+  // ======================================================================
+
+  task automatic wait_frame(input bit by_irq);
+    logic [31:0] status;
+    longint      deadline;
+
+    deadline = noc.cycle + 80000;
+    status   = '0;
+    if (by_irq) begin
+      while (irq !== 1'b1 && noc.cycle < deadline)
+        @(posedge clk);
+      reg_read(STATUS, status);
+    end
+
+    // An error raises irq before DONE, so polling takes over
+    while (!status[1] && noc.cycle < deadline) begin
+      wait_cycles(64);
+      reg_read(STATUS, status);
+    end
+    if (noc.cycle >= deadline)
+      fail($sformatf("case %s: frame not done after 80000 cycles", case_name));
+  endtask
+
+  task automatic compare_memory();
+    logic [39:0]  addr;
+    logic [255:0] got;
+    logic [255:0] expected;
+    int           differing;
+    int           byte_index;
+
+    differing = 0;
+    for (int i = 0; i < mem_out_count; i++) begin
+      addr     = mem_out_lines[i][295:256];
+      expected = mem_out_lines[i][255:0];
+      got      = noc.memory[(addr - WINDOW_BASE) >> 5];
+      if (got !== expected) begin
+        if (differing == 0) begin
+          byte_index = 0;
+          while (byte_index < 31 && got[8*byte_index +: 8] === expected[8*byte_index +: 8])
+            byte_index++;
+          fail($sformatf("case %s: output beat at %h differs first at byte %0d (address %h): got %h, expected %h",
+                         case_name, addr, byte_index, addr + byte_index, got, expected));
+        end
+        differing++;
+      end
+    end
+    if (differing > 0)
+      fail($sformatf("case %s: %0d of %0d output beats differ", case_name, differing, mem_out_count));
+
+    for (int i = 0; i < mem_in_count; i++) begin
+      addr = mem_in_lines[i][295:256];
+      if (!in_outputs(addr) && noc.memory[(addr - WINDOW_BASE) >> 5] !== mem_in_lines[i][255:0])
+        fail($sformatf("case %s: input beat at %h was overwritten", case_name, addr));
+    end
+  endtask
+
+  task automatic check_frame_end(input bit axi_error);
+    logic [31:0] data;
+    longint      measured;
+
+    expect_reg(STATUS, DONE | (axi_error ? AXI_ERR : 32'h0), '1, "status after the frame");
+
+    if (!noc.idle())
+      fail($sformatf("case %s: NoC transfers outstanding after DONE (reads %0d, writes %0d, W beats %0d)",
+                     case_name, noc.reads_open(), noc.aw_queue.size() + noc.b_queue.size(), noc.w_queue.size()));
+    if (noc.raw_reads != tiles())
+      fail($sformatf("case %s: %0d raw tile reads, expected %0d", case_name, noc.raw_reads, tiles()));
+    if (noc.above_reads != tiles() - frame.width)
+      fail($sformatf("case %s: %0d luma above reads, expected %0d", case_name, noc.above_reads,
+                     tiles() - frame.width));
+    if (noc.hdr_writes != tiles() || noc.hdr_responses != tiles())
+      fail($sformatf("case %s: %0d HDR writes and %0d responses, expected %0d", case_name, noc.hdr_writes,
+                     noc.hdr_responses, tiles()));
+    if (noc.luma_writes != tiles())
+      fail($sformatf("case %s: %0d luma writes, expected %0d", case_name, noc.luma_writes, tiles()));
+    if (noc.vector_writes != tiles() / 8)
+      fail($sformatf("case %s: %0d vector writes, expected %0d", case_name, noc.vector_writes, tiles() / 8));
+    for (int t = 0; t < tiles(); t++)
+      if (noc.hdr_written[t] != 1) begin
+        fail($sformatf("case %s: HDR tile %0d written %0d times", case_name, t, noc.hdr_written[t]));
+        break;
+      end
+
+    expect_reg(TILES, tiles(), '1, "TILES after the frame");
+    reg_read(CYCLES, data);
+    frame_cycles = data;
+    measured     = noc.last_b_cycle - start_cycle;
+    if (longint'(data) < measured - 16 || longint'(data) > measured + 16)
+      fail($sformatf("case %s: CYCLES %0d, the bench counts %0d from START to the last write response", case_name,
+                     data, measured));
+
+    compare_memory();
+  endtask
+
+  task automatic clear_done();
+    reg_write(STATUS, DONE);
+    expect_reg(STATUS, 32'h0, '1, "status after clearing DONE");
+    check_irq(1'b0, "after clearing DONE");
+  endtask
+
+  task automatic run_case(input string name, input bit axi_error = 1'b0);
+    load_case(name);
+    preload_memory();
+    program_case();
+    start_frame(frame.ctrl);
+    wait_frame(frame.ctrl[2]);
+    check_frame_end(axi_error);
+  endtask
+
+  // Mean core cycles per tile along a row, from the AW handshakes of the
+  // HDR tiles. Each tile is measured against the tile at the same column
+  // one row earlier, so that a whole row period is counted and the row
+  // change enters once a row; the frame's first row has no predecessor.
+  function automatic real tile_cycles();
+    longint gap;
+    longint row_span;
+    longint span;
+    int     intervals;
+
+    span      = 0;
+    intervals = 0;
+    for (int ty = 1; ty < frame.height; ty++) begin
+      row_span = 0;
+      for (int tx = 0; tx < frame.width; tx++) begin
+        row_span += noc.hdr_aw_cycle[ty * frame.width + tx] - noc.hdr_aw_cycle[(ty - 1) * frame.width + tx];
+      end
+      span      += row_span;
+      intervals += frame.width * frame.width;
+      $display("row %0d: %0.2f cycles a tile over the row period", ty,
+               real'(row_span) / real'(frame.width * frame.width));
+      for (int tx = 1; tx < frame.width; tx++) begin
+        gap = noc.hdr_aw_cycle[ty * frame.width + tx] - noc.hdr_aw_cycle[ty * frame.width + tx - 1];
+        if (gap > 24)
+          $display("row %0d: tile %0d follows tile %0d after %0d cycles", ty, tx, tx - 1, gap);
+      end
+    end
+    if (intervals <= 0)
+      return 0.0;
+    return real'(span) / real'(intervals);
+  endfunction
+
+  function automatic int traffic();
+    return noc.ar_count + noc.aw_count + noc.w_beat_count;
+  endfunction
+
+  task automatic expect_no_traffic(input int cycles, input string what);
+    int traffic_before;
+
+    traffic_before = traffic();
+    wait_cycles(cycles);
+    if (traffic() != traffic_before)
+      fail($sformatf("%s: NoC traffic without an accepted START", what));
+  endtask
+
+  // ======================================================================
+  // Runs
+  // ======================================================================
+
+  task automatic test_workload();
+    real figure;
+
+    power_up(1'b0);
+    run_case("workload");
+    figure = tile_cycles();
+    $display("FIGURE tile_cycles %0.2f", figure);
+    $display("FIGURE cycles %0d", frame_cycles);
+    $display("FIGURE frame_start_ns %0.1f", start_cycle * period_ns);
+    $display("FIGURE frame_end_ns %0.1f", noc.last_b_cycle * period_ns);
+    if (figure <= 0.0 || figure > 24.0)
+      fail($sformatf("workload: %0.2f cycles a tile, the specification allows 24", figure));
+    clear_done();
+  endtask
+
+  task automatic test_incoherent();
+    real figure;
+
+    power_up(1'b0);
+    run_case("incoherent");
+    figure = tile_cycles();
+    $display("FIGURE tile_cycles_incoherent %0.2f", figure);
+    if (figure <= 0.0 || figure > 30.0)
+      fail($sformatf("incoherent: %0.2f cycles a tile, the specification gives about 29", figure));
+    clear_done();
+  endtask
+
+  task automatic test_case(input string name, input bit random_traffic);
+    power_up(1'b0);
+    if (random_traffic) begin
+      noc.random_state     = 32'h9E37_79B9 ^ seed ^ name.len();
+      noc.interleave       = 1'b1;
+      noc.reorder_writes   = 1'b1;
+      noc.ar_ready_percent = 70;
+      noc.aw_ready_percent = 60;
+      noc.w_ready_percent  = 75;
+      noc.write_latency    = 12;
+    end
+    run_case(name);
+    $display("FIGURE cycles %0d", frame_cycles);
+    clear_done();
+  endtask
+
+  task automatic test_latency();
+    power_up(1'b0);
+    noc.round_trip = 400;
+    noc.honour_qos = 1'b1;
+    fork
+      begin
+        wait (noc.hdr_writes >= 4);
+        noc.w_stall_until = noc.cycle + 1000;
+      end
+    join_none
+    run_case("workload");
+    $display("latency: %0.2f cycles a tile at a 400-cycle round trip, frame of %0d cycles", tile_cycles(),
+             frame_cycles);
+    if (noc.stalled_w_cycles < 800)
+      fail($sformatf("latency: W beats waited %0d cycles in the stall, expected more than 800",
+                     noc.stalled_w_cycles));
+    clear_done();
+  endtask
+
+  task automatic test_axierr();
+    power_up(1'b0);
+    noc.read_error_beat  = 150;
+    noc.write_error_resp = 12;
+    run_case("short", 1'b1);
+    if (noc.first_error_cycle < 0)
+      fail("axierr: no error response was sent");
+    else if (irq_rise_cycle < noc.first_error_cycle || irq_rise_cycle >= noc.last_b_cycle)
+      fail($sformatf("axierr: irq rose at cycle %0d, the first error response was at %0d and the frame ended at %0d",
+                     irq_rise_cycle, noc.first_error_cycle, noc.last_b_cycle));
+    reg_write(STATUS, AXI_ERR);
+    expect_reg(STATUS, DONE, '1, "status after clearing AXI_ERR");
+    check_irq(1'b1, "DONE still set");
+    clear_done();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Registers
+  // ----------------------------------------------------------------------
+
+  task automatic refuse_size(input logic [31:0] size, input logic [31:0] ctrl);
+    int traffic_before;
+
+    reg_write(SIZE, size);
+    traffic_before = traffic();
+    reg_write(CTRL, ctrl);
+    wait_fabric(2);
+    expect_reg(STATUS, CFG_ERR, '1, $sformatf("START with SIZE %h", size));
+    check_irq(ctrl[2], $sformatf("CFG_ERR with IRQ_EN %b", ctrl[2]));
+    wait_cycles(64);
+    if (traffic() != traffic_before)
+      fail($sformatf("NoC traffic after a refused START with SIZE %h", size));
+    reg_write(STATUS, 32'h0);
+    expect_reg(STATUS, CFG_ERR, '1, "CFG_ERR after writing 0");
+    reg_write(STATUS, CFG_ERR);
+    expect_reg(STATUS, 32'h0, '1, "CFG_ERR after writing 1");
+    check_irq(1'b0, "after clearing CFG_ERR");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] ones;
+    logic [31:0] previous;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    longint      write_cycle;
+    longint      read_cycle;
+    bit          completed;
+    logic [11:0] bad_addr [6] = '{12'h02C, 12'h04C, 12'h058, 12'h0FC, 12'h7FC, 12'hFFC};
+    logic [31:0] busy_value [18];
+
+    power_up(1'b0);
+
+    // Reset values
+    check_reset_values("after power-up", 1'b1);
+    check_irq(1'b0, "after power-up");
+
+    // Field widths and read-only registers
+    for (int i = 0; i < REGISTERS; i++) begin
+      ones = (REG_OFFSET[i] == CTRL) ? 32'hFFFF_FFFE : 32'hFFFF_FFFF;
+      if (REG_OFFSET[i] == STATUS)
+        continue;
+      reg_write(REG_OFFSET[i], ones);
+      expect_reg(REG_OFFSET[i], (REG_WRITABLE[i] == 0) ? REG_RESET[i] : REG_WRITABLE[i], '1,
+                 "after writing ones");
+      reg_write(REG_OFFSET[i], 32'h0);
+      expect_reg(REG_OFFSET[i], (REG_WRITABLE[i] == 0) ? REG_RESET[i] : 32'h0, '1, "after writing zeros");
+      reg_write(REG_OFFSET[i], REG_RESET[i]);
+    end
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    expect_reg(STATUS, 32'h0, '1, "STATUS after writing ones while idle");
+    check_irq(1'b0, "after the field sweep");
+
+    // Byte strobes
+    reg_write(GAIN, 32'h1122_3344);
+    reg_write(GAIN, 32'hAABB_CCDD, 4'b0101);
+    expect_reg(GAIN, 32'h11BB_33DD, '1, "GAIN after strobes 0101");
+    reg_write(GAIN, 32'h5566_7788, 4'b1010);
+    expect_reg(GAIN, 32'h55BB_77DD, '1, "GAIN after strobes 1010");
+    reg_write(GAIN, 32'h0000_0000, 4'b0000);
+    expect_reg(GAIN, 32'h55BB_77DD, '1, "GAIN after strobes 0000");
+    reg_write(SIZE, 32'h0000_0120, 4'b0001);
+    expect_reg(SIZE, 32'h0000_0020, '1, "SIZE after strobe 0001");
+    reg_write(GAIN, REG_RESET[13]);
+
+    // Addresses outside the map
+    reg_write(SIZE, 32'h0002_0018);
+    foreach (bad_addr[i]) begin
+      reg_read(bad_addr[i], data, SLVERR);
+      if (data !== 32'h0)
+        fail($sformatf("read of unmapped %h returned %h", bad_addr[i], data));
+      reg_write(bad_addr[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+    reg_write(12'h40C, 32'h0005_0030, 4'hF, SLVERR);
+    reg_write(12'h80C, 32'h0005_0030, 4'hF, SLVERR);
+    expect_reg(SIZE, 32'h0002_0018, '1, "SIZE after unmapped writes");
+
+    // Read and write arriving together
+    fabric.transfer(1'b1, SEED, 32'h0000_BEEF, 4'hF, 1'b1, SEED, write_resp, data, read_resp, write_cycle,
+                    read_cycle, completed);
+    if (!completed || write_resp !== OKAY || read_resp !== OKAY)
+      fail("read and write of SEED together not completed");
+    else if (read_cycle < write_cycle)
+      fail($sformatf("read of SEED answered at fabric cycle %0d before the write at %0d", read_cycle, write_cycle));
+    else if (data !== 32'h0000_BEEF)
+      fail($sformatf("read of SEED served after the write returned %h", data));
+    reg_write(SEED, REG_RESET[17]);
+
+    // Refused sizes
+    load_case("short");
+    preload_memory();
+    program_case();
+    refuse_size(32'h0002_0010, START | IRQ_EN);
+    refuse_size(32'h0002_03C8, START | IRQ_EN);
+    refuse_size(32'h0002_0019, START | IRQ_EN);
+    refuse_size(32'h0002_0000, START | IRQ_EN);
+    refuse_size(32'h0000_0018, START | IRQ_EN);
+    refuse_size(32'h021D_0018, START | IRQ_EN);
+    refuse_size(32'h0002_0010, START);
+
+    // Accepted at width 24, with writes while busy
+    reg_write(SIZE, {6'b0, 10'(frame.height), 6'b0, 10'(frame.width)});
+    start_frame(frame.ctrl & ~IRQ_EN);
+    expect_reg(STATUS, BUSY, '1, "status of a running frame");
+
+    for (int i = 3; i < 18; i++) begin
+      busy_value[i] = (32'hA5C3_96E1 ^ (32'h0101_0101 * i)) & REG_WRITABLE[i];
+      reg_write(REG_OFFSET[i], busy_value[i]);
+    end
+    reg_write(CTRL, START | (frame.ctrl & ~IRQ_EN) ^ CUR_LONG);
+
+    previous = 0;
+    for (int i = 0; i < 4; i++) begin
+      reg_read(TILES, data);
+      if (data < previous || data > noc.hdr_responses)
+        fail($sformatf("TILES %0d while %0d HDR tiles have their response (previous read %0d)", data,
+                       noc.hdr_responses, previous));
+      previous = data;
+      wait_cycles(200);
+    end
+
+    wait_frame(1'b0);
+    check_frame_end(1'b0);
+    if (irq_seen)
+      fail("irq rose with IRQ_EN clear");
+    for (int i = 3; i < 18; i++)
+      expect_reg(REG_OFFSET[i], busy_value[i], '1, "configuration written while busy");
+    expect_reg(CTRL, ((frame.ctrl & ~IRQ_EN) ^ CUR_LONG) & ~START, '1, "CTRL written while busy");
+    expect_no_traffic(300, "START while busy");
+    expect_reg(STATUS, DONE, '1, "status after START while busy");
+    reg_write(CTRL, IRQ_EN);
+    check_irq(1'b1, "IRQ_EN set with DONE pending");
+    clear_done();
+
+    // Counters restart at the next START
+    preload_memory();
+    program_case();
+    start_frame(frame.ctrl);
+    wait_cycles(150);
+    reg_read(TILES, data);
+    if (data >= tiles())
+      fail($sformatf("TILES %0d early in the next frame, not restarted", data));
+    reg_read(CYCLES, data);
+    if (data >= frame_cycles)
+      fail($sformatf("CYCLES %0d early in the next frame, the last frame took %0d", data, frame_cycles));
+    wait_frame(1'b1);
+    check_frame_end(1'b0);
+    clear_done();
+
+    // Largest size accepted
+    noc.ar_hold = 1'b1;
+    frame.width  = 960;
+    frame.height = 540;
+    arm_model();
+    reg_write(SIZE, 32'h021C_03C0);
+    reg_write(CTRL, START | IRQ_EN);
+    expect_reg(STATUS, BUSY, '1, "START with 960 x 540 tiles");
+    after_edge(0.4);
+    core_reset(4);
+    wait_cycles(8);
+    expect_reg(STATUS, ABORT, '1, "status after a core reset of the 960 x 540 frame");
+    check_irq(1'b1, "ABORT with IRQ_EN");
+    reg_write(STATUS, ABORT);
+    expect_reg(STATUS, 32'h0, '1, "status after clearing ABORT");
+    check_irq(1'b0, "after clearing ABORT");
+    noc.ar_hold = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Core reset alone
+  // ----------------------------------------------------------------------
+
+  task automatic check_config_kept(input string what);
+    for (int i = 0; i < reg_count - 1; i++)
+      expect_reg(reg_lines[i][43:32], reg_lines[i][31:0], '1, what);
+  endtask
+
+  task automatic abort_by_core_reset(input string what);
+    int traffic_before;
+
+    core_reset(4);
+    expect_reg(STATUS, ABORT, ~CORE_RST, $sformatf("first access after the core reset %s", what));
+    traffic_before = traffic();
+    wait_cycles(8);
+    expect_reg(STATUS, ABORT, '1, $sformatf("status after the core reset %s", what));
+    check_config_kept($sformatf("registers after the core reset %s", what));
+    expect_reg(CTRL, frame.ctrl & ~START, '1, $sformatf("CTRL after the core reset %s", what));
+    check_irq(frame.ctrl[2], "ABORT");
+    if (traffic() != traffic_before)
+      fail($sformatf("NoC traffic after the core reset %s", what));
+    reg_write(STATUS, ABORT);
+    expect_reg(STATUS, 32'h0, '1, "status after clearing ABORT");
+    check_irq(1'b0, "after clearing ABORT");
+  endtask
+
+  task automatic rerun_frame();
+    preload_memory();
+    start_frame(frame.ctrl);
+    wait_frame(frame.ctrl[2]);
+    check_frame_end(1'b0);
+    clear_done();
+  endtask
+
+  task automatic test_reset_core();
+    int traffic_before;
+
+    power_up(1'b0);
+    load_case("short");
+    preload_memory();
+    program_case();
+
+    // During a write burst
+    start_frame(frame.ctrl);
+    do
+      @(posedge clk);
+    while (!(m_axi_wvalid && m_axi_wready && !m_axi_wlast));
+    #(0.3 * period_ns);
+    abort_by_core_reset("during a write burst");
+    rerun_frame();
+
+    // During a read burst
+    start_frame(frame.ctrl);
+    wait_cycles(300);
+    do
+      @(posedge clk);
+    while (!(m_axi_rvalid && m_axi_rready && !m_axi_rlast));
+    #(0.6 * period_ns);
+    abort_by_core_reset("during a read burst");
+    rerun_frame();
+
+    // Long reset while idle, with a START inside it
+    after_edge(0.2);
+    fork
+      core_reset(60);
+      begin
+        wait_cycles(4);
+        expect_reg(STATUS, CORE_RST, '1, "status during the core reset");
+        reg_write(CTRL, frame.ctrl);
+        expect_reg(STATUS, CORE_RST, '1, "status after START during the core reset");
+      end
+    join
+    expect_reg(STATUS, 32'h0, ~CORE_RST, "first access after the long core reset");
+    traffic_before = traffic();
+    wait_cycles(300);
+    if (traffic() != traffic_before)
+      fail("NoC traffic after a START during the core reset");
+    expect_reg(STATUS, 32'h0, '1, "status after the long core reset");
+
+    rerun_frame();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Control reset alone
+  // ----------------------------------------------------------------------
+
+  task automatic test_reset_ctrl();
+    logic [31:0] status;
+    logic [1:0]  unused_resp;
+    bit          completed;
+    bit          draining;
+    int          handshakes_before;
+    longint      deadline;
+    longint      idle_since;
+
+    power_up(1'b0);
+    load_case("short");
+    preload_memory();
+    program_case();
+    start_frame(frame.ctrl);
+    wait (noc.hdr_writes >= 6);
+    while (noc.reads_open() == 0)
+      @(posedge clk);
+
+    // Reset during a register write, with the frame in flight
+    handshakes_before = reg_aw_handshakes;
+    fork
+      fabric.write(SEED, 32'h0000_1357, 4'hF, unused_resp, completed);
+      begin
+        do
+          @(posedge clk_fabric);
+        while (reg_aw_handshakes == handshakes_before && !(s_axil_awvalid && s_axil_awready));
+        #(0.3 * period_ns);
+        noc.stop_cycle = noc.cycle + 8;
+        control_reset(8);
+      end
+    join
+    if (noc.idle())
+      fail("control reset: the frame had nothing outstanding, the test proves nothing");
+
+    expect_reg(STATUS, BUSY, '1, "first access after the control reset");
+
+    // START while draining
+    reg_write(SIZE, {6'b0, 10'(frame.height), 6'b0, 10'(frame.width)});
+    draining = !noc.idle();
+    reg_write(CTRL, START);
+    if (!draining)
+      fail("control reset: the core drained before the START, the test proves nothing");
+
+    for (int i = 0; i < REGISTERS; i++)
+      if (REG_OFFSET[i] != STATUS && REG_OFFSET[i] != TILES && REG_OFFSET[i] != CYCLES && REG_OFFSET[i] != SIZE)
+        expect_reg(REG_OFFSET[i], REG_RESET[i], '1, "register after the control reset");
+    check_irq(1'b0, "after the control reset");
+
+    // Drain
+    deadline   = noc.cycle + 4000;
+    idle_since = -1;
+    status     = BUSY;
+    while (status[0] && noc.cycle < deadline) begin
+      reg_read(STATUS, status);
+      if (noc.idle() && idle_since < 0)
+        idle_since = noc.cycle;
+      if (status[0] && idle_since >= 0 && noc.cycle - idle_since > 100)
+        break;
+    end
+    if (status[0])
+      fail($sformatf("BUSY still 1 %0d cycles after the control reset, the last transfer ended at cycle %0d",
+                     noc.cycle - noc.stop_cycle, idle_since));
+    else if (!noc.idle())
+      fail($sformatf("BUSY read 0 with transfers outstanding (reads %0d, writes %0d, W beats %0d)", noc.reads_open(),
+                     noc.aw_queue.size() + noc.b_queue.size(), noc.w_queue.size()));
+    if (status & (DONE | AXI_ERR | CFG_ERR | ABORT | CORE_RST))
+      fail($sformatf("status %h after the drain", status));
+    noc.stop_cycle = -1;
+    expect_no_traffic(300, "START during the drain");
+    expect_reg(STATUS, 32'h0, '1, "status after the drain");
+    check_irq(1'b0, "after the drain");
+
+    // Clean frame
+    preload_memory();
+    program_case();
+    start_frame(frame.ctrl);
+    wait_frame(frame.ctrl[2]);
+    check_frame_end(1'b0);
+    clear_done();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Both resets
+  // ----------------------------------------------------------------------
+
+  task automatic test_reset_both();
+    int unsigned state;
+    int          phase;
+    int          mode;
+    int          lag;
+    real         fraction;
+    int          traffic_before;
+    logic [31:0] data;
+
+    state = 32'h2545_F491 ^ seed;
+    power_up(1'b1);
+    expect_reg(ID_REG, BLOCK_ID, '1, "first access after power-up");
+    check_reset_values("after power-up from a random state", 1'b1);
+    load_case("short");
+
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      phase = iteration % 2;
+      mode  = iteration / 2;
+      state = state * 1103515245 + 12345;
+      lag   = 1 + (state >> 16) % 3;
+      fraction = 0.2 + 0.3 * ((state >> 8) % 3);
+
+      preload_memory();
+      program_case();
+      start_frame(frame.ctrl);
+      wait_cycles(200 + (state >> 4) % 1200);
+
+      do
+        @(posedge clk);
+      while (((edge_count - fabric_parity) % 2) != phase);
+      #(fraction * period_ns);
+      noc.stop_cycle = noc.cycle + 8;
+
+      case (mode)
+        0:
+          fork
+            core_reset(4);
+            control_reset(8);
+          join
+        1:
+          fork
+            core_reset(4);
+            begin
+              #(lag * period_ns);
+              control_reset(8);
+            end
+          join
+        default:
+          fork
+            control_reset(8);
+            begin
+              #((lag + 4) * period_ns);
+              core_reset(4);
+            end
+          join
+      endcase
+      noc.stop_cycle = -1;
+
+      expect_reg(ID_REG, BLOCK_ID, '1, $sformatf("first access after both resets, phase %0d mode %0d", phase, mode));
+      traffic_before = traffic();
+      wait_cycles(16);
+      check_reset_values($sformatf("after both resets, phase %0d mode %0d", phase, mode), 1'b0);
+      expect_reg(STATUS, 32'h0, (mode == 0) ? '1 : ~ABORT, $sformatf("status after both resets, mode %0d", mode));
+      if (mode == 0) begin
+        expect_reg(TILES, 32'h0, '1, "TILES after both resets");
+        expect_reg(CYCLES, 32'h0, '1, "CYCLES after both resets");
+      end else begin
+        reg_read(STATUS, data);
+        if (data[4])
+          reg_write(STATUS, ABORT);
+      end
+      check_irq(1'b0, "after both resets");
+      if (traffic() != traffic_before)
+        fail($sformatf("NoC traffic after both resets, phase %0d mode %0d", phase, mode));
+    end
+
+    preload_memory();
+    program_case();
+    start_frame(frame.ctrl);
+    wait_frame(frame.ctrl[2]);
+    check_frame_end(1'b0);
+    clear_done();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Opposite fabric phase
+  // ----------------------------------------------------------------------
+
+  task automatic register_traffic(input string what);
+    expect_reg(ID_REG, BLOCK_ID, '1, what);
+    reg_write(SEED, 32'h0000_C0DE);
+    reg_write(GAIN, 32'h0203_0405);
+    expect_reg(SEED, 32'h0000_C0DE, '1, what);
+    expect_reg(GAIN, 32'h0203_0405, '1, what);
+    refuse_size(32'h0001_0010, START | IRQ_EN);
+    reg_write(SEED, REG_RESET[17]);
+    reg_write(GAIN, REG_RESET[13]);
+  endtask
+
+  task automatic test_phase();
+    power_up(1'b0);
+    check_reset_values("after power-up in the opposite phase", 1'b1);
+    register_traffic("register traffic in the opposite phase");
+    run_case("short");
+    clear_done();
+
+    for (int phase = 0; phase < 2; phase++) begin
+      do
+        @(posedge clk);
+      while (((edge_count - fabric_parity) % 2) != phase);
+      #(0.5 * period_ns);
+      control_reset(8);
+      expect_reg(ID_REG, BLOCK_ID, '1, $sformatf("first access after a control reset in cycle %0d", phase));
+      check_reset_values("after a control reset in the opposite phase", 1'b0);
+      register_traffic("register traffic after a control reset");
+    end
+
+    // Scan shift, then both resets
+    after_edge(0.5);
+    align_check = 1'b0;
+    test_mode   = 1'b1;
+    scan_en     = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      scan_in = 16'(i * 40503);
+      @(posedge clk);
+    end
+    #(0.5 * period_ns);
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+    after_edge(0.5);
+    fork
+      core_reset(4);
+      control_reset(8);
+    join
+    align_check = 1'b1;
+    expect_reg(ID_REG, BLOCK_ID, '1, "first access after scan shift and reset");
+    check_reset_values("after scan shift and reset", 1'b1);
+    register_traffic("register traffic after scan shift");
+
+    preload_memory();
+    program_case();
+    start_frame(frame.ctrl);
+    wait_frame(frame.ctrl[2]);
+    check_frame_end(1'b0);
+    clear_done();
+  endtask
+
+  // ======================================================================
+  // Main
+  // ======================================================================
+
+  initial begin
+    read_settings();
+    fabric.drive_delay = period_ns * 0.1;
+    noc.random_state   = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
+    clocks_on          = 1'b1;
+    $display("hdr_recon_tb: test %s, clock period %0.3f ns, fabric phase %0d", test_name, period_ns, fabric_parity);
+
+    case (test_name)
+      "workload":   test_workload();
+      "incoherent": test_incoherent();
+      "registers":  test_registers();
+      "narrow":     test_case("narrow", 1'b0);
+      "edges":      test_case("edges", 1'b1);
+      "oddrows":    test_case("oddrows", 1'b1);
+      "reset_core": test_reset_core();
+      "reset_ctrl": test_reset_ctrl();
+      "reset_both": test_reset_both();
+      "phase":      test_phase();
+      "latency":    test_latency();
+      "axierr":     test_axierr();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(20);
+    finish_bench();
+  end
+
+endmodule
