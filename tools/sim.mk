@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------
+# sim.mk
+# Simulator calls of the scan and four-state checks
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Cell models
+# ======================================================================
+
+# The kit models only the RVT cells. The LVT and SLVT cells behave the
+# same, so each model file is copied with the Vt suffix renamed. Every
+# flop and latch output also gets 10 ps of delay: the simulation runs
+# without specify blocks, and with a zero-delay Q a flop behind a clock
+# gate, whose edge comes a few delta cycles later, would take the value
+# that its predecessor in the chain has just launched.
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS    := $(addprefix $(CELL_MODEL_DIR)/, \
+    asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SIM_CELLS      := $(BUILD)/sim/cells.v
+MACRO_MODELS   := sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv
+
+$(SIM_CELLS): $(CELL_MODELS)
+	mkdir -p $(dir $@)
+	for vt in R L SL; do \
+	    for model in $(CELL_MODELS); do \
+	        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	            -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.01 (\2, /' $$model; \
+	    done; \
+	done > $@
+
+# ======================================================================
+# Scan shift
+# ======================================================================
+
+# $(1) netlist, $(2) chain table, $(3) log
+define SCAN_SIM
+	$(SIM) --top hdr_scan_tb --timescale 1ns/1ps -nospecify --seed 1 \
+	    $(SIM_CELLS) $(MACRO_MODELS) $(1) tests/scan/hdr_scan_tb.sv +chains=$(2) > $(3) 2>&1; \
+	status=$$?; grep -E '^(chain|SCAN)' $(3); \
+	grep -q '^SCAN PASS' $(3) && exit $$status || exit 1
+endef
+
+# ======================================================================
+# Four-state check
+# ======================================================================
+
+# $(1) design files, $(2) log. The netlist starts from X, as does the RTL.
+define XCHECK_SIM
+	$(SIM) --top hdr_xcheck_tb --timescale 1ns/1ps -nospecify --seed 1 \
+	    $(1) tests/xcheck/hdr_xcheck_tb.sv > $(2) 2>&1; \
+	status=$$?; grep -E '^(unknown|XCHECK)' $(2); \
+	grep -q '^XCHECK PASS' $(2) && exit $$status || exit 1
+endef
