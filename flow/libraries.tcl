@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------
+# libraries.tcl
+# Views of the kit read by every layout stage
+# ----------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+set lib_dir  $platform/lib/NLDM
+set macros   {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+
+# ======================================================================
+# Physical views
+# ======================================================================
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+
+# ======================================================================
+# Timing views, slow corner
+# ======================================================================
+
+foreach vt {LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+}
