@@ -25,6 +25,80 @@ name = "shift"
 sdc  = ["constraints/hdr_recon_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------
+
+# The scan ports carry no functional traffic; they get a core-port budget
+# in func and 2 ns of the 10 ns shift clock in shift. In shift mode the
+# functional ports keep their func budgets.
+[[timing.clock]]
+name           = "clk_ctrl"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.034]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name   = "*rst_n"
+modes  = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "m_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name     = "ctrl_phase"
+modes    = ["shift"]
+input_ns = [0.0, 0.5]
+driver   = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 1.1]
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+driver   = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name     = "*rst_n"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+driver   = "BUFx2_ASAP7_75t_L"
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
@@ -70,3 +144,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 workload = "test=workload"
 from_ns  = "frame_start_ns"
 to_ns    = "frame_end_ns"
+
+# Bump feed points on M9, written by flow/floorplan.tcl for the frozen
+# outline: VDD and VSS bumps on 50 um arrays offset by 25 um, each fed at
+# the straps under its 16 um pad.
+sources.VDD = [["M9", 17.960, 25.000], ["M9", 24.360, 25.000], ["M9", 30.760, 25.000], ["M9", 69.160, 25.000], ["M9", 75.560, 25.000], ["M9", 81.960, 25.000], ["M9", 120.360, 25.000], ["M9", 126.760, 25.000], ["M9", 171.560, 25.000], ["M9", 177.960, 25.000], ["M9", 222.760, 25.000], ["M9", 229.160, 25.000], ["M9", 17.960, 75.000], ["M9", 24.360, 75.000], ["M9", 30.760, 75.000], ["M9", 69.160, 75.000], ["M9", 75.560, 75.000], ["M9", 81.960, 75.000], ["M9", 120.360, 75.000], ["M9", 126.760, 75.000], ["M9", 171.560, 75.000], ["M9", 177.960, 75.000], ["M9", 222.760, 75.000], ["M9", 229.160, 75.000], ["M9", 17.960, 125.000], ["M9", 24.360, 125.000], ["M9", 30.760, 125.000], ["M9", 69.160, 125.000], ["M9", 75.560, 125.000], ["M9", 81.960, 125.000], ["M9", 120.360, 125.000], ["M9", 126.760, 125.000], ["M9", 171.560, 125.000], ["M9", 177.960, 125.000], ["M9", 222.760, 125.000], ["M9", 229.160, 125.000], ["M9", 17.960, 175.000], ["M9", 24.360, 175.000], ["M9", 30.760, 175.000], ["M9", 69.160, 175.000], ["M9", 75.560, 175.000], ["M9", 81.960, 175.000], ["M9", 120.360, 175.000], ["M9", 126.760, 175.000], ["M9", 171.560, 175.000], ["M9", 177.960, 175.000], ["M9", 222.760, 175.000], ["M9", 229.160, 175.000]]
+sources.VSS = [["M9", 46.760, 50.000], ["M9", 53.160, 50.000], ["M9", 97.960, 50.000], ["M9", 104.360, 50.000], ["M9", 142.760, 50.000], ["M9", 149.160, 50.000], ["M9", 155.560, 50.000], ["M9", 193.960, 50.000], ["M9", 200.360, 50.000], ["M9", 206.760, 50.000], ["M9", 245.160, 50.000], ["M9", 251.560, 50.000], ["M9", 46.760, 100.000], ["M9", 53.160, 100.000], ["M9", 97.960, 100.000], ["M9", 104.360, 100.000], ["M9", 142.760, 100.000], ["M9", 149.160, 100.000], ["M9", 155.560, 100.000], ["M9", 193.960, 100.000], ["M9", 200.360, 100.000], ["M9", 206.760, 100.000], ["M9", 245.160, 100.000], ["M9", 251.560, 100.000], ["M9", 46.760, 150.000], ["M9", 53.160, 150.000], ["M9", 97.960, 150.000], ["M9", 104.360, 150.000], ["M9", 142.760, 150.000], ["M9", 149.160, 150.000], ["M9", 155.560, 150.000], ["M9", 193.960, 150.000], ["M9", 200.360, 150.000], ["M9", 206.760, 150.000], ["M9", 245.160, 150.000], ["M9", 251.560, 150.000], ["M9", 46.760, 200.000], ["M9", 53.160, 200.000], ["M9", 97.960, 200.000], ["M9", 104.360, 200.000], ["M9", 142.760, 200.000], ["M9", 149.160, 200.000], ["M9", 155.560, 200.000], ["M9", 193.960, 200.000], ["M9", 200.360, 200.000], ["M9", 206.760, 200.000], ["M9", 245.160, 200.000], ["M9", 251.560, 200.000]]
