@@ -164,10 +164,16 @@ module hdr_merge_blend (
   end
 
   logic [3:0][26:0] total;
+  logic [3:0][26:0] low_wide;
+  logic [3:0][26:0] high_wide;
 
+  // Sign extension is written out, because tools disagree on size casts
+  // of signed operands.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      total[q] = {3'd0, part_short[q], 8'd0} + 27'($signed(part_low[q])) + (27'($signed(part_high[q])) << 4) + 27'd128;
+      low_wide[q]  = {{5{part_low[q][21]}}, part_low[q]};
+      high_wide[q] = {part_high[q], 4'd0};
+      total[q]     = {3'd0, part_short[q], 8'd0} + low_wide[q] + high_wide[q] + 27'd128;
     end
   end
 
