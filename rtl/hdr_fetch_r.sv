@@ -261,8 +261,9 @@ module hdr_fetch_r (
   // ====================================================================
 
   assign head_valid = (count != 2'd0);
-  assign head_tag   = entry_tag[rd_ptr];
-  assign head_data  = entry_data[rd_ptr];
+  // The pointer never reaches 3; the guard keeps that read defined.
+  assign head_tag   = (rd_ptr == 2'd3) ? '0 : entry_tag[rd_ptr];
+  assign head_data  = (rd_ptr == 2'd3) ? '0 : entry_data[rd_ptr];
   assign head_id    = head_tag[15:13];
 
   assign raw_valid   = head_valid & ~discard & (head_id == ID_RAW);
