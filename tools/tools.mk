@@ -49,7 +49,7 @@ PNR_RUN = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FUNC_SDC) BUILD=$(BUILD) \
 # below it. The proof has two steps: the RTL against the synthesized
 # netlist, guided by the stages of synthesis, then that netlist against
 # the placed one register by register. Both sides lose scan_out, which
-# the chains drive only after stitching.
+# the chains drive only after stitching, and both jobs take THREADS.
 EQ_DIR := $(BUILD)/eq
 EQ_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
     asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
@@ -72,8 +72,8 @@ define EQUIV_RUN
 	python3 tools/remove_port.py scan_out $(BUILD)/syn/hdr_recon.v $(EQ_DIR)/in/syn.v
 	python3 tools/remove_port.py scan_out $(1) $(EQ_DIR)/in/net.v
 	cp -r $(BUILD)/syn/stages $(EQ_DIR)/in/stages
-	cp tools/hdr_recon_layout.eq.yaml $(EQ_DIR)/layout.yaml
-	cp tools/hdr_recon.eq.yaml $(EQ_DIR)/rtl.yaml
+	{ cat tools/hdr_recon_layout.eq.yaml; echo 'threads: $(THREADS)'; } > $(EQ_DIR)/layout.yaml
+	{ cat tools/hdr_recon.eq.yaml; echo 'threads: $(THREADS)'; } > $(EQ_DIR)/rtl.yaml
 	cd $(EQ_DIR) && $(EQUIV) --config layout.yaml > layout.log 2>&1; status=$$?; tail -1 layout.log; exit $$status
 	cd $(EQ_DIR) && $(EQUIV) --config rtl.yaml > rtl.log 2>&1; status=$$?; tail -1 rtl.log; exit $$status
 endef
