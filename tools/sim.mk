@@ -38,18 +38,20 @@ $(SIM_CELLS): $(CELL_MODELS)
 define SCAN_SIM
 	$(SIM) --top hdr_scan_tb --timescale 1ns/1ps -nospecify --seed 1 \
 	    $(SIM_CELLS) $(MACRO_MODELS) $(1) tests/scan/hdr_scan_tb.sv +chains=$(2) > $(3) 2>&1; \
-	status=$$?; grep -E '^(chain|SCAN)' $(3); \
-	grep -q '^SCAN PASS' $(3) && exit $$status || exit 1
+	status=$$?; grep -E '^(chain|PASS|FAIL)' $(3); \
+	grep -q '^PASS scan shift' $(3) && exit $$status || exit 1
 endef
 
 # ======================================================================
 # Four-state check
 # ======================================================================
 
-# $(1) design files, $(2) log. The netlist starts from X, as does the RTL.
+# $(1) name, $(2) design files, $(3) log. The netlist starts from X, as
+# does the RTL.
 define XCHECK_SIM
 	$(SIM) --top hdr_xcheck_tb --timescale 1ns/1ps -nospecify --seed 1 \
-	    $(1) tests/xcheck/hdr_xcheck_tb.sv > $(2) 2>&1; \
-	status=$$?; grep -E '^(unknown|XCHECK)' $(2); \
-	grep -q '^XCHECK PASS' $(2) && exit $$status || exit 1
+	    $(2) tests/xcheck/hdr_xcheck_tb.sv > $(3) 2>&1; \
+	status=$$?; grep '^unknown' $(3) | head -3; \
+	sed -n 's/^XCHECK \(PASS\|FAIL\): /\1 four-state $(1): /p' $(3) | grep . || echo "FAIL four-state $(1): no result in $(3)"; \
+	grep -q '^XCHECK PASS' $(3) && exit $$status || exit 1
 endef
