@@ -11,6 +11,8 @@ SHIFT_SDC          := constraints/hdr_recon_shift.sdc
 DETAILED_PLACEMENT ?= 1
 
 include tools/tools.mk
+include flow/backend.mk
+include scripts/checks.mk
 
 .PHONY: all synth floorplan scan place picture check check-flow check-floorplan equiv early ci-flow clean FORCE
 .DELETE_ON_ERROR:

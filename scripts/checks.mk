@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------
+# checks.mk
+# Checks of the targets that sign-off does not measure
+# ----------------------------------------------------------------------
+
+include tools/sim.mk
+
+# ======================================================================
+# Layout under check
+# ======================================================================
+
+# The final layout once it exists, else the placed one for trial runs.
+LAYOUT_DIR    ?= $(if $(wildcard $(BUILD)/final/hdr_recon.def),$(BUILD)/final,$(BUILD)/place)
+CHECK_DEF     ?= $(LAYOUT_DIR)/hdr_recon.def
+CHECK_NETLIST ?= $(LAYOUT_DIR)/hdr_recon.v
+START_DEF     ?= $(BUILD)/floorplan/hdr_recon.def
+CHECK_DIR     ?= $(BUILD)/checks
+
+CLOCK_RUN     ?= $(PNR_RUN)
+CLOCK_CORNERS := SS TT FF
+CLOCK_MODES   := func shift
+SDC_func      := $(FUNC_SDC)
+SDC_shift     := $(SHIFT_SDC)
+
+CLOCK_CHECKS  := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),own-clock-$(mode)-$(corner)))
+OWN_CHECKS    := own-vt own-outline $(CLOCK_CHECKS) own-rules own-scan own-xcheck-rtl own-xcheck-netlist
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every check runs even when one before it fails.
+own-checks:
+	@echo "own checks on $(CHECK_DEF)"
+	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(OWN_CHECKS)
+
+# ======================================================================
+# Vt mix
+# ======================================================================
+
+own-vt:
+	@python3 scripts/check_vt_mix.py $(CHECK_DEF)
+
+# ======================================================================
+# Outline
+# ======================================================================
+
+# The floorplan check holds the layout to the aspect ratio and the flow
+# to its 52% setting. The utilization that the floorplan really starts
+# at is read from the same script's figure on the floorplan's DEF, whose
+# chains are not yet stitched, so only that line of its output counts.
+START_UTILIZATION ?= 52
+START_TOLERANCE   ?= 1
+
+own-outline:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/tech_rules.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
+	status=$$?; grep '^FAIL' $(CHECK_DIR)/floorplan.log; \
+	aspect=$$(sed -n 's/^die .*aspect \([0-9.]*\)$$/\1/p' $(CHECK_DIR)/floorplan.log); \
+	final=$$(sed -n 's/^core .*utilization \([0-9.]*\)%$$/\1/p' $(CHECK_DIR)/floorplan.log); \
+	python3 scripts/check_floorplan.py $(START_DEF) --settings flow/tech_rules.tcl > $(CHECK_DIR)/floorplan_start.log 2>&1; \
+	start=$$(sed -n 's/^core .*utilization \([0-9.]*\)%$$/\1/p' $(CHECK_DIR)/floorplan_start.log); \
+	if [ -z "$$aspect" ] || [ -z "$$final" ] || [ -z "$$start" ]; then \
+	    echo "FAIL outline: no figures from the floorplan check (see $(CHECK_DIR)/floorplan*.log)"; exit 1; fi; \
+	figure="aspect $$aspect, starting utilization $$start% (target $(START_UTILIZATION)%), now $$final%"; \
+	if [ $$status -eq 0 ] && awk -v s=$$start 'BEGIN { exit !(s >= $(START_UTILIZATION) - $(START_TOLERANCE) && s <= $(START_UTILIZATION) + $(START_TOLERANCE)) }'; then \
+	    echo "PASS outline: $$figure"; else echo "FAIL outline: $$figure"; exit 1; fi
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# Parasitics are CLOCK_SPEF where given, else the sign-off run's
+# extraction where it is newer than the layout, else the layout's own:
+# extracted from its wires once routed, estimated by global routing before.
+CLOCK_SPEF       ?=
+SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/hdr_recon/parasitics
+LAYOUT_SPEF      := $(CHECK_DIR)/clock/$(subst /,_,$(CHECK_DEF:.def=)).spef
+spef_names_SS    := SS ss slow
+spef_names_TT    := TT tt typical typ
+spef_names_FF    := FF ff fast
+signoff_spef      = $(shell for name in $(spef_names_$(1)); do \
+                        file=$(SIGNOFF_SPEF_DIR)/$$name.spef; \
+                        if [ -f $$file ] && [ $$file -nt $(CHECK_DEF) ]; then echo $$file; break; fi; done)
+needs_layout_spef = $(if $(CLOCK_SPEF),,$(foreach corner,$(CLOCK_CORNERS),$(if $(call signoff_spef,$(corner)),,$(corner))))
+
+$(LAYOUT_SPEF): $(CHECK_DEF) scripts/clock_parasitics.tcl
+	@mkdir -p $(dir $@)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$@ $(CLOCK_RUN) scripts/clock_parasitics.tcl > $(CHECK_DIR)/clock/parasitics.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/clock/parasitics.log; echo "FAIL clock tree: no parasitics of $(CHECK_DEF)"; exit 1; }
+
+$(CLOCK_CHECKS): own-clock-%: $(if $(needs_layout_spef),$(LAYOUT_SPEF))
+	@mkdir -p $(CHECK_DIR)/clock
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	spef="$(call signoff_spef,$(word 2,$(subst -, ,$*)))"; source="extracted by sign-off"; \
+	if [ -n "$(CLOCK_SPEF)" ]; then spef=$(CLOCK_SPEF); source="from $(CLOCK_SPEF)"; \
+	elif [ -z "$$spef" ]; then spef=$(LAYOUT_SPEF); source=$$(cat $(LAYOUT_SPEF).source) || exit 1; fi; \
+	CHECK_DEF=$(CHECK_DEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$(SDC_$(word 1,$(subst -, ,$*))) \
+	    CHECK_SPEF=$$spef CHECK_PARASITICS="$$source" \
+	    $(CLOCK_RUN) scripts/clock_tree.tcl > $(CHECK_DIR)/clock/$*.log 2>&1; \
+	status=$$?; sed -n '/^clock tree /,$$p' $(CHECK_DIR)/clock/$*.log | grep -v '^\[' ; \
+	grep -q '^PASS clock tree' $(CHECK_DIR)/clock/$*.log && exit $$status || exit 1
+
+# ======================================================================
+# Technology rules
+# ======================================================================
+
+own-rules:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/check_tech_rules.py $(CHECK_DEF) --platform $(PLATFORM_DIR) --report $(CHECK_DIR)/rules_report.txt
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+own-scan: $(SIM_CELLS)
+	@mkdir -p $(CHECK_DIR)/scan
+	@python3 scripts/scan_chains.py $(CHECK_NETLIST) --table $(CHECK_DIR)/scan/chains.hex
+	@$(call SCAN_SIM,$(CHECK_NETLIST),$(CHECK_DIR)/scan/chains.hex,$(CHECK_DIR)/scan/sim.log)
+
+# ======================================================================
+# Four-state check
+# ======================================================================
+
+own-xcheck-rtl:
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@$(call XCHECK_SIM,rtl,$(RTL_FILES) sim/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS),$(CHECK_DIR)/xcheck/rtl.log)
+
+own-xcheck-netlist: $(SIM_CELLS)
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@$(call XCHECK_SIM,netlist,$(SIM_CELLS) $(MACRO_MODELS) $(CHECK_NETLIST),$(CHECK_DIR)/xcheck/netlist.log)
