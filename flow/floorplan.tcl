@@ -35,16 +35,22 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 # The die, not the core, keeps the aspect ratio exactly. Its height is a
-# multiple of 8.64 um, so that both sides sit on the 2.16 um grid on which
-# rows and M4 tracks line up with the macro pins.
+# multiple of 1.08 um, so that the width (1.35 um steps) lies on the site
+# grid and the rows fill the core; of the two heights around the target the
+# one nearer 52% is taken.
 set grid       2.16
-set step       [expr {4 * $grid}]
+set step       1.08
 set die_height [expr {$step * ceil(sqrt($core_area / $aspect) / $step)}]
-set die_width  [expr {$die_height * $aspect}]
-while {($die_width - 2 * $margin) * ($die_height - 2 * $margin) < $core_area} {
+while {(($die_height * $aspect) - 2 * $margin) * ($die_height - 2 * $margin) < $core_area} {
     set die_height [expr {$die_height + $step}]
-    set die_width  [expr {$die_height * $aspect}]
 }
+set lower_height [expr {$die_height - $step}]
+set lower_area   [expr {(($lower_height * $aspect) - 2 * $margin) * ($lower_height - 2 * $margin)}]
+set upper_area   [expr {(($die_height * $aspect) - 2 * $margin) * ($die_height - 2 * $margin)}]
+if {abs($lower_area - $core_area) < abs($upper_area - $core_area)} {
+    set die_height $lower_height
+}
+set die_width  [expr {$die_height * $aspect}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
