@@ -147,9 +147,14 @@ module hdr_me_vectors (
     .gclk    (word_gclk)
   );
 
+  // Each lane is written through a constant slice. A slice indexed by
+  // out_tx is written out after flattening as a part-select with a
+  // negative base, which Verilator reads without its offset.
   always_ff @(posedge word_gclk) begin
-    if (tile_done) begin
-      word_data[32*out_tx[1:0] +: 32] <= tile_word;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (tile_done && (out_tx[1:0] == 2'(lane))) begin
+        word_data[32*lane +: 32] <= tile_word;
+      end
     end
   end
 
