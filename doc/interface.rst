@@ -441,4 +441,7 @@ transfer is accepted.
 With ``test_mode`` high the control clock passes every ``clk`` edge and the
 reset pins drive both domains directly. With ``scan_en`` high the 16 scan
 chains shift from ``scan_in`` to ``scan_out`` at up to 100 MHz. In
-functional mode the scan outputs carry no meaning.
+functional mode the scan outputs carry no meaning. Shifting leaves every
+register with pattern data, so both resets must be asserted before
+``test_mode`` rises and held until it has fallen, for at least their
+minimum lengths, with the adjacent NoC and fabric ports reset alongside.

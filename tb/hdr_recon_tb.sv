@@ -1378,11 +1378,14 @@ module hdr_recon_tb;
       register_traffic("register traffic after a control reset");
     end
 
-    // Scan shift, then both resets
+    // Scan shift under both resets, then release at the minimum lengths
     after_edge(0.5);
-    align_check = 1'b0;
-    test_mode   = 1'b1;
-    scan_en     = 1'b1;
+    align_check     = 1'b0;
+    rst_n           = 1'b0;
+    ctrl_rst_n      = 1'b0;
+    ctrl_reset_time = $realtime;
+    test_mode       = 1'b1;
+    scan_en         = 1'b1;
     for (int i = 0; i < 40; i++) begin
       scan_in = 16'(i * 40503);
       @(posedge clk);
