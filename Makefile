@@ -115,3 +115,27 @@ ci-flow:
 
 clean:
 	rm -rf $(BUILD)/syn $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place $(BUILD)/eq
+
+# ======================================================================
+# Continuous integration and sign-off
+# ======================================================================
+
+.PHONY: ci ci-model ci-function signoff
+
+# The test command of the README: the model's own tests, the function
+# checks of sign-off on the RTL and testbench, and the flow through
+# global placement with its checks, equivalence and early sign-off.
+ci: ci-model ci-function ci-flow
+
+ci-model:
+	python3 model/test_model.py
+
+ci-function:
+	signoff run signoff/hdr_recon.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+
+# The whole sign-off from the committed files: layout to GDS, the sign-off
+# command, then the project's own checks. Both halves always run.
+signoff: gds
+	signoff run signoff/hdr_recon.toml; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
