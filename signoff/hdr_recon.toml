@@ -121,8 +121,21 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ctrl_rst_n"]
+to     = ["u_clkrst.u_core_sync.*", "u_clkrst.u_ctrl_sync.*"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each released through a two-flop synchronizer in its own domain"
+
+# The synchronizers assert their output at once, so the assertion reaches
+# the synchronous resets, the clock-gate enables and the port gating of
+# its domain without a clock. A flop that samples it mid-cycle can go
+# metastable for one cycle only: the reset is held for at least 4 cycles of
+# its domain, every flop takes it on the following edges, and release is
+# synchronous through the second stage.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ctrl_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion of a synchronized reset into its own domain's synchronous resets; held 4 cycles, released synchronously"
 
 [[crossing]]
 scheme = "other"
@@ -135,6 +148,20 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock", "m_axi_arcache", "m_axi_arprot", "m_axi_arid[3]", "m_axi_arid[4]", "m_axi_arid[5]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awlen[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "m_axi_awsize", "m_axi_awburst", "m_axi_awlock", "m_axi_awcache", "m_axi_awprot", "m_axi_awqos", "m_axi_awid[2]", "m_axi_awid[3]", "m_axi_awid[4]", "m_axi_awid[5]"]
+reason = "fixed AXI4 fields (32-byte INCR beats, aligned addresses, no lock, cache 0010, prot 000, write QoS 0), ID and length bits above the block's largest ID and burst"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bid[2]", "m_axi_bid[3]", "m_axi_bid[4]", "m_axi_bid[5]", "m_axi_rid[3]", "m_axi_rid[4]", "m_axi_rid[5]", "s_axil_arprot", "s_axil_awprot"]
+reason = "response ID bits above the block's largest ID, and AXI4-Lite protection bits, which the register port ignores"
 
 # ----------------------------------------------------------------------
 # Power
