@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Last timing and clock slew repairs on the routed block
+# ----------------------------------------------------------------------
+
+source flow/corners.tcl
+read_db $::env(ROUTE_DIR)/hdr_recon.odb
+set ::clock_tree_built 1
+source flow/settings.tcl
+source flow/tech_rules.tcl
+source flow/report.tcl
+set_propagated_clock [all_clocks]
+set_thread_count $::env(THREADS)
+
+set out   $::env(ROUTE_DIR)/eco
+set block [ord::get_db_block]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+file mkdir $out
+
+# ======================================================================
+# Misses on extracted wires
+# ======================================================================
+
+extract_parasitics -for_timing -ext_model_file $rules
+
+# Clock buffers are sized up where any pin they drive, register, gate or
+# buffer, ends over 55 ps at the slow corner, 5 ps inside the limit.
+set clock_slew_limit 55.0
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc slow_clock_drivers {limit sizes} {
+    set network [all_registers -clock_pins]
+    foreach cell [get_cells -filter "ref_name =~ BUF* || ref_name =~ ICG*" *] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin is_clock]} {
+                lappend network $pin
+            }
+        }
+    }
+    set drivers {}
+    foreach pin $network {
+        if {[get_property $pin slew_max] <= $limit} {
+            continue
+        }
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_property $driver instance]
+            if {[get_property $cell ref_name] in [lrange $sizes 0 end-1]} {
+                dict set drivers [get_full_name $cell] [get_property $cell ref_name]
+            }
+        }
+    }
+    return $drivers
+}
+
+set setup_worst [worst_slack max]
+set hold_worst  [worst_slack min]
+set drivers     [slow_clock_drivers $clock_slew_limit $clock_sizes]
+with_output_to_variable limits {
+    report_check_types -max_slew -max_capacitance -violators
+}
+set limit_misses [regexp -all -line {VIOLATED} $limits]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slow clock drivers, %d limit misses" \
+    $setup_worst $hold_worst [dict size $drivers] $limit_misses]
+
+# ======================================================================
+# Repair round
+# ======================================================================
+
+if {$setup_worst < 0 || $hold_worst < 0 || [dict size $drivers] > 0 || $limit_misses > 0} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+
+    dict for {name master} $drivers {
+        set next [lindex $clock_sizes [expr {[lsearch $clock_sizes $master] + 1}]]
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $next]
+    }
+
+    repair_design
+    repair_timing -setup -setup_margin 5
+    repair_timing -hold -hold_margin 3
+
+    # Only new and resized cells move; the rest stay where routing put them.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    global_route -end_incremental
+    detailed_route \
+        -output_drc        $out/drc.rpt \
+        -droute_end_iter   64 \
+        -verbose           1
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+stage_report eco $out
+
+# ======================================================================
+# Results
+# ======================================================================
+
+write_db $::env(ROUTE_DIR)/hdr_recon_eco.odb
