@@ -625,3 +625,139 @@ counted once a row: the cycles between the AW handshakes of HDR tile
 ``tx`` for every row after the first. The interval between single tiles
 varies by up to about 30 cycles, because window strips released at a row
 end take the read channel ahead of compensation reads for a while.
+
+11 Size
+=======
+
+The first synthesis at ``LANES`` = 32 gave the cell counts below, against
+the plan's estimates. Every unit and macro is at full size. The store
+bounds ``LANES`` at 32, and a smaller ``LANES`` would miss the 24-cycle
+slot, so the planned size is corrected to the measured one and no logic
+is added or removed to reach a figure.
+
+.. list-table:: Synthesized cells by unit (SS, LVT and SLVT)
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesized
+     - Main cause of the difference
+   * - ``hdr_me``
+     - 22,000
+     - 23,199
+     -
+   * - ``hdr_fetch``
+     - 9,000
+     - 11,794
+     - pin register stages and the HDR write queue
+   * - ``hdr_comp``
+     - 7,000
+     - 9,825
+     - four 12x16 scale products, aligned fill
+   * - ``hdr_merge``
+     - 6,000
+     - 9,277
+     - gain and weight products at 4 pixels a cycle
+   * - ``hdr_luma``
+     - 3,000
+     - 6,342
+     - the 16-tile FIFO (2,048 flops) and its two read ports
+   * - ``hdr_regs``
+     - 2,000
+     - 2,553
+     -
+   * - ``hdr_clkrst`` and top
+     - 50
+     - 140
+     -
+   * - Total
+     - 49,000
+     - 63,130
+     - 17,795 flops
+
+The tree, the hold buffers at the macro inputs, the port buffers and
+repair bring the placed standard cells to about 80,000.
+
+12 Floorplan
+============
+
+The outline is sized from the synthesized area at 52% starting
+utilization and 1.25:1. Cells take 10,106 um2 and the macros 14,888 um2,
+so the core needs 48,065 um2. The die height is stepped in 1.08 um, which
+keeps the width on the site grid, and the step nearest 52% gives:
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 249.75 x 199.80 um (1.25:1)
+   * - Core
+     - 245.43 x 195.48 um, 2.16 um inside the die
+   * - Starting utilization
+     - 52.5% (cells, macros and taps)
+
+The macros are placed from the data flow. The eight 256x64 buffers stand
+in one row 20 um below the north edge, under the NoC pins, with the two
+cache pairs at the centre and the merge pairs to the east. The pairs face
+each other across a 12 um channel that holds their pin logic and hold
+buffers. The five vector macros stand in a row flush with the south edge
+at the east, one facing west and two facing pairs. The eight window
+register files form two facing pairs of two-high columns in the west half,
+14 um above the south edge, with the select and SAD lanes in their 24 um
+channels. The registers sit on the west edge beside their pins, and the
+clock gate and the reset synchronizers in the southwest corner beside the
+clock pin. NoC pins are on the north edge. AXI4-Lite, interrupt, scan,
+resets and ``ctrl_phase`` are on the west edge, and ``clk`` is at its south
+end.
+
+The three product rules are applied over the installed kit at build time
+by ``flow/tech_rules.tcl``. Clock nets above the leaf level route on M6
+and M7 only. Cells with more than four signal pins get one site of padding
+on each side in every legalization. Every fifth M7 track, counted from the
+first, carries a routing obstruction across the block, and the power via
+stacks stand between those tracks.
+
+13 Clocking
+===========
+
+The tree is built from the ``clk`` pin in the southwest corner with its
+upper levels on M6 and M7. The macro clock pins are taken off the tree
+while it is built and hung on the register tree afterwards, so that the
+macros are clocked with the registers and need no extra hold buffers.
+``clk_ctrl`` leaves the gate in ``hdr_clkrst`` and has its own small tree.
+Insertion delay must stay within 350 ps to core registers and 420 ps to
+control registers, with skew within 80 ps, at every corner.
+
+14 Power grid
+=============
+
+Cells draw from M1 rails with M2 followpins. The straps are on M8 and M9
+only, and via stacks from M2 and from the macros' M4 supply pins reach M8
+between the reserved M7 tracks, so M3 to M7 carry no power straps. VDD
+and VSS bumps each lie on a 50 um array, offset by 25 um, and feed the M9
+straps under their pads. The static drop limit is 3% of 0.63 V per rail,
+with the macros counted at 4 mW per 256x128, 2.5 mW per 256x64 and
+1.5 mW per 128x64, 52 mW in all.
+
+15 Timing budgets
+=================
+
+The period is 1,122 ps. Setup uncertainty takes 34 ps, and 5% OCV applies
+to cells and nets, 10% to the typical-only macros. The NoC ports are
+registered at the pins, so an input arriving 500 ps after the edge leaves
+588 ps for the port buffer, the wire to the pin register and its setup,
+and an output leaves the same for clock-to-output and wire. The register
+port runs at 2,244 ps with 1,100 ps outside, so its flops have 1,110 ps
+for the inside path. Registers on port paths lie within 30 ps of the mean
+clock arrival. A macro read costs about 240 ps with its derate, so every
+macro output is registered before use.
+
+16 RTL freeze
+=============
+
+The RTL is frozen at the revision that carries this section. The outline
+for the limits is the die of 249.75 x 199.80 um from section 12. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
