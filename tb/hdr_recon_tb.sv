@@ -882,6 +882,16 @@ module hdr_recon_tb;
     clear_done();
   endtask
 
+  // The smallest frame, then a tall one in the same run, so that a frame
+  // also starts right after another and middle rows see the whole
+  // vertical search range inside the frame.
+  task automatic test_narrow_tall();
+    test_case("narrow", 1'b0);
+    run_case("tall");
+    $display("FIGURE cycles_tall %0d", frame_cycles);
+    clear_done();
+  endtask
+
   task automatic test_latency();
     power_up(1'b0);
     noc.round_trip = 400;
@@ -973,6 +983,41 @@ module hdr_recon_tb;
     reg_write(STATUS, 32'hFFFF_FFFF);
     expect_reg(STATUS, 32'h0, '1, "STATUS after writing ones while idle");
     check_irq(1'b0, "after the field sweep");
+
+    // Writes elsewhere leave CTRL and irq alone: with CFG_ERR pending and
+    // IRQ_EN clear, writes of bit 2 to other registers must not raise irq
+    // in any cycle, and with IRQ_EN set, writes that clear bit 2 must not
+    // drop it.
+    for (int enable = 0; enable < 2; enable++) begin
+      reg_write(CTRL, enable ? 32'h0000_0006 : 32'h0000_0002);
+      reg_write(SIZE, 32'h0000_0010);
+      reg_write(CTRL, enable ? 32'h0000_0007 : 32'h0000_0003);
+      wait_fabric(4);
+      fork
+        begin : irq_watch
+          forever begin
+            @(posedge clk_fabric);
+            if (irq !== 1'(enable))
+              fail($sformatf("irq %b during writes to other registers with IRQ_EN %0d", irq, enable));
+          end
+        end
+        begin
+          for (int i = 0; i < REGISTERS; i++) begin
+            if (REG_OFFSET[i] != CTRL && REG_OFFSET[i] != STATUS)
+              reg_write(REG_OFFSET[i], enable ? (REG_RESET[i] & ~32'h0000_0004) : (REG_RESET[i] | 32'h0000_0004));
+          end
+          wait_fabric(4);
+          disable irq_watch;
+        end
+      join
+      expect_reg(CTRL, enable ? 32'h0000_0006 : 32'h0000_0002, '1, "CTRL after writes to the other registers");
+      reg_write(STATUS, CFG_ERR);
+    end
+    for (int i = 0; i < REGISTERS; i++) begin
+      if (REG_OFFSET[i] != STATUS)
+        reg_write(REG_OFFSET[i], REG_RESET[i]);
+    end
+    check_irq(1'b0, "after the CTRL isolation writes");
 
     // Byte strobes
     reg_write(GAIN, 32'h1122_3344);
@@ -1427,7 +1472,7 @@ module hdr_recon_tb;
       "workload":   test_workload();
       "incoherent": test_incoherent();
       "registers":  test_registers();
-      "narrow":     test_case("narrow", 1'b0);
+      "narrow":     test_narrow_tall();
       "edges":      test_case("edges", 1'b1);
       "oddrows":    test_case("oddrows", 1'b1);
       "reset_core": test_reset_core();
