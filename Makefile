@@ -14,7 +14,7 @@ include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
 
-.PHONY: all synth floorplan scan place picture check check-flow check-floorplan equiv early ci-flow clean FORCE
+.PHONY: all synth floorplan scan place picture picture-final check check-flow check-floorplan equiv early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -84,8 +84,15 @@ picture: runs/hdr_recon_place.png
 
 runs/hdr_recon_place.png: $(BUILD)/place/hdr_recon.odb flow/picture.tcl
 	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/place/hdr_recon.def \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/place/hdr_recon.def VIEW=density \
 	    IMAGE=$(abspath $@) openroad -no_init -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+picture-final: runs/hdr_recon_layout.png
+
+runs/hdr_recon_layout.png: $(BUILD)/final/hdr_recon.def flow/picture.tcl
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/final/hdr_recon.def VIEW=wires \
+	    IMAGE=$(abspath $@) openroad -no_init -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 # ======================================================================
 # Checks
@@ -135,7 +142,7 @@ ci-function:
 
 # The whole sign-off from the committed files: layout to GDS, the sign-off
 # command, then the project's own checks. Both halves always run.
-signoff: gds
+signoff: gds picture-final
 	signoff run signoff/hdr_recon.toml; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # picture.tcl
-# Placement density picture for the run records
+# Layout pictures for the run records
 # ----------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -11,10 +11,18 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5
 }
 read_def $::env(DEF_FILE)
 
-# Cells are too small to draw at this scale, so the picture shows their
-# density; the supply straps would hide it.
-save_image -width 640 \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {{Heat Maps/Placement Density} true} \
-    $::env(IMAGE)
+# A placed block shows its cell density, since single cells are too small
+# at this scale; a routed block shows its signal wires. The supply straps
+# would hide both.
+if {$::env(VIEW) eq "density"} {
+    save_image -width 640 \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
+        -display_option {{Heat Maps/Placement Density} true} \
+        $::env(IMAGE)
+} else {
+    save_image -width 640 \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
+        $::env(IMAGE)
+}
