@@ -950,6 +950,8 @@ module hdr_recon_tb;
     check_irq(1'b0, "after clearing CFG_ERR");
   endtask
 
+  bit irq_watching = 1'b0;
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] ones;
@@ -993,13 +995,12 @@ module hdr_recon_tb;
       reg_write(SIZE, 32'h0000_0010);
       reg_write(CTRL, enable ? 32'h0000_0007 : 32'h0000_0003);
       wait_fabric(4);
+      irq_watching = 1'b1;
       fork
-        begin : irq_watch
-          forever begin
-            @(posedge clk_fabric);
-            if (irq !== 1'(enable))
-              fail($sformatf("irq %b during writes to other registers with IRQ_EN %0d", irq, enable));
-          end
+        while (irq_watching) begin
+          @(posedge clk_fabric);
+          if (irq_watching && irq !== 1'(enable))
+            fail($sformatf("irq %b during writes to other registers with IRQ_EN %0d", irq, enable));
         end
         begin
           for (int i = 0; i < REGISTERS; i++) begin
@@ -1007,7 +1008,7 @@ module hdr_recon_tb;
               reg_write(REG_OFFSET[i], enable ? (REG_RESET[i] & ~32'h0000_0004) : (REG_RESET[i] | 32'h0000_0004));
           end
           wait_fabric(4);
-          disable irq_watch;
+          irq_watching = 1'b0;
         end
       join
       expect_reg(CTRL, enable ? 32'h0000_0006 : 32'h0000_0002, '1, "CTRL after writes to the other registers");
