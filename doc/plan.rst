@@ -723,9 +723,9 @@ stacks stand between those tracks.
 ===========
 
 The tree is built from the ``clk`` pin in the southwest corner with its
-upper levels on M6 and M7. The macro clock pins are taken off the tree
-while it is built and hung on the register tree afterwards, so that the
-macros are clocked with the registers and need no extra hold buffers.
+upper levels on M6 and M7. The macro clock pins stay on the tree and are
+balanced with the registers: hung on the nearest leaf afterwards, a window
+macro was clocked at 850 ps and needed 11,497 hold buffers.
 ``clk_ctrl`` leaves the gate in ``hdr_clkrst`` and has its own small tree.
 Insertion delay must stay within 350 ps to core registers and 420 ps to
 control registers, with skew within 80 ps, at every corner.

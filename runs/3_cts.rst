@@ -49,5 +49,6 @@ instead sizes up each clock buffer that drives a pin over 55 ps after
 routing: 23 buffers, which brought the worst pin to 54.9 ps at SS with
 no change in arrival (mean 293.4 ps, spread 29.4 ps).
 
-The typical corner, at which the limit is judged, was not loaded here;
-its slews lie below the slow corner's.
+Sign-off read 38.3 ps as the worst clock slew at the typical corner on
+that layout. The sizing in the ECO was later made unnecessary by a slew
+limit on every clock path (run 4).
