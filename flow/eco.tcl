@@ -78,9 +78,10 @@ if {$setup_worst < 0 || $hold_worst < 0 || [dict size $drivers] > 0 || $limit_mi
         [$block findInst $name] swapMaster [[ord::get_db] findMaster $next]
     }
 
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5
     repair_timing -hold -hold_margin 3
+    repair_design -slew_margin 10 -cap_margin 10
 
     # Only new and resized cells move; the rest stay where routing put them.
     set locked {}

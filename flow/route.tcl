@@ -80,9 +80,13 @@ stage_report groute $out/groute
 # ======================================================================
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
+
+# Hold buffers can land on slow nets, and extraction reads slews a few ps
+# above the global-route estimate, so slew is repaired again with margin.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
