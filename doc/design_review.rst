@@ -99,8 +99,10 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
      - Incoherent motion misses the 24-cycle rate, and the workload run
        cannot show it.
      - serious
-     - Not fixed: the design reaches about 29 cycles a tile (section 2).
-     - run ``incoherent`` prints its figure
+     - Not fixed: with every vector differing the design reaches about 29
+       cycles a tile (section 2), listed as open in ``signoff/pending``.
+     - run ``incoherent`` prints its figure (23.88 cycles with 48 of 72
+       tiles differing); the all-differing case is derived, not run
    * - R2-2
      - A control reset in mid-frame could send writes to reset base
        addresses and leave prefetched tiles for the next frame.
@@ -121,7 +123,8 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
      - serious
      - The strip count runs on through the frame, so the next row's strips
        take other slots (plan 5.1).
-     - runs ``workload``, ``edges``, ``oddrows``
+     - runs ``workload``, ``edges``, ``oddrows``, and the tall frame of
+       run ``narrow``, whose motion reads the top window rows
 
 2 Open points
 =============

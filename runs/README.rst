@@ -1,0 +1,99 @@
+.. ======================================================================
+.. README.rst
+.. Run table of hdr_recon
+.. ======================================================================
+
+####
+Runs
+####
+
+Each row is a run that decided something. Slack is at SS for setup and
+the worse of SS and FF for hold, in ps. Overflow counts global-route gcell
+edges, DRC counts markers beyond a stock block's (sign-off) or router
+violations on signal nets (flow), and area is the standard-cell and macro
+area in um2. The records beside this file give cause, fix and figures.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - Placement, first floorplan
+     - detailed placement
+     - +40
+     - 0
+     - +3.6 (ideal clocks)
+     -
+     -
+     - 24,730 (synthesis)
+     - none; figures in ``doc/plan.rst`` section 11
+   * - 1 macro clock pins
+     - clock tree
+     - +69.4
+     - 0
+     - -0.2
+     -
+     -
+     -
+     - ``1_cts.rst``
+   * - 2 window macro pin access
+     - detailed route
+     - +83.9
+     - 0
+     - +3.2
+     - 12
+     - 484 -> 0
+     - 27,902
+     - ``2_route.rst``
+   * - 3 clock slew
+     - GDS
+     - +83.9
+     - 0
+     - +3.2
+     - 12
+     - 0
+     - 27,902
+     - ``3_cts.rst``
+   * - 4 port buffers, M6 capacity
+     - GDS
+     - +59.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 27,909
+     - ``4_route.rst``
+   * - 5 first whole sign-off
+     - sign-off
+     - +97
+     - 0
+     - +4.4
+     - 12
+     - 6,566 (grid)
+     - 27,679
+     - ``5_signoff.rst``
+   * - 6 frozen outline, reworked grid
+     - sign-off
+     - +71.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 27,688
+     - ``6_signoff.rst``
+   * - 7 slew margin, final
+     - sign-off
+     - RUN7_WNS
+     - 0
+     - RUN7_HOLD
+     - 0
+     - RUN7_DRC
+     - RUN7_AREA
+     - ``7_signoff.rst``
