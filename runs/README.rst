@@ -90,10 +90,10 @@ area in um2. The records beside this file give cause, fix and figures.
      - ``6_signoff.rst``
    * - 7 slew margin, final
      - sign-off
-     - RUN7_WNS
+     - +70.3
      - 0
-     - RUN7_HOLD
+     - +7.8
      - 0
-     - RUN7_DRC
-     - RUN7_AREA
+     - 0
+     - 27,689
      - ``7_signoff.rst``
