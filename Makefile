@@ -142,7 +142,7 @@ ci-function:
 
 # The whole sign-off from the committed files: layout to GDS, the sign-off
 # command, then the project's own checks. Both halves always run.
-signoff: gds picture-final
+signoff: gds picture-final views
 	signoff run signoff/hdr_recon.toml; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -70,3 +70,25 @@ $(FINAL_DIR)/hdr_recon.gds: $(FINAL_DIR)/hdr_recon.def flow/gds_merge.py
 	$(PIN) klayout -zz -r flow/gds_merge.py -rd def_file=$< -rd gds_file=$@ \
 	    -rd platform=$(PLATFORM_DIR) -rd top=hdr_recon > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	tail -1 $(FINAL_DIR)/gds.log
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+VIEWS_DIR := $(BUILD)/views
+
+.PHONY: views
+
+# LEF, one Liberty view a corner, and the netlist, parasitics, SDC and GDS
+# of the final layout, gathered in one folder.
+views: $(VIEWS_DIR)/hdr_recon_SS.lib
+
+$(VIEWS_DIR)/hdr_recon_SS.lib: $(FINAL_DIR)/hdr_recon.gds flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	for corner in FF TT SS; do \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_RUN) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/hdr_recon.v $(FINAL_DIR)/hdr_recon.spef $(FINAL_DIR)/hdr_recon.sdc $(FINAL_DIR)/hdr_recon.gds $(VIEWS_DIR)/
+	cp $(FINAL_DIR)/hdr_recon.def $(VIEWS_DIR)/hdr_recon.def
+	ls $(VIEWS_DIR)
