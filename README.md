@@ -77,6 +77,7 @@ open stands in `signoff/pending`.
 |---|---|
 | `doc/plan.rst` | Specification: algorithm, memory formats, memories, schedule, clocks, floorplan, budgets |
 | `doc/interface.rst` | Ports, AXI behaviour, register map, resets, test |
+| `doc/integration.rst` | Views, clocks, resets and physical notes for the SoC |
 | `doc/design_review.rst` | Review findings and the test or run that covers each |
 | `rtl/` | SystemVerilog, one module per file; macros, clock gates and synchronizers behind wrappers |
 | `model/` | Bit-exact reference model and its tests |
