@@ -77,3 +77,15 @@ driver = "BUFx8_ASAP7_75t_L"
 [[goal]]
 figure = "bench_tile_cycles"
 max = 24.0
+
+# Throughput with every tile's vector differing from its neighbours',
+# from the incoherent run's FIGURE tile_cycles_incoherent
+[[goal]]
+figure = "bench_tile_cycles_incoherent"
+max = 24.0
+
+# Outline fixed at RTL freeze: 249.75 x 199.80 um, 1.25:1, 52% start
+[[goal]]
+figure = "die_area_um2"
+min = 49899.0
+max = 49901.0
