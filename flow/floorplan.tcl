@@ -15,11 +15,19 @@ set dbu   [[$db getTech] getDbUnitsPerMicron]
 # Outline
 # ======================================================================
 
-# Until RTL freeze the core follows the synthesized area (cells and
-# macros) at 52% utilization, 1.25 times as wide as high.
+# The outline is frozen at RTL freeze (doc/plan.rst section 16): the die
+# is 249.75 x 199.80 um, 1.25 times as wide as high, chosen when the
+# synthesized cells and macros filled 52% of the core. Later netlists keep
+# it; their utilization is measured against it below and by the floorplan
+# check. The height is a multiple of 1.08 um and the width of 1.35 um, so
+# the rows and the site grid fill the core.
+set die_width   249.75
+set die_height  199.80
 set utilization 0.52
 set aspect      1.25
 set margin      2.16
+set grid        2.16
+set step        1.08
 
 set cell_area  0.0
 set macro_area 0.0
@@ -32,25 +40,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# The die, not the core, keeps the aspect ratio exactly. Its height is a
-# multiple of 1.08 um, so that the width (1.35 um steps) lies on the site
-# grid and the rows fill the core; of the two heights around the target the
-# one nearer 52% is taken.
-set grid       2.16
-set step       1.08
-set die_height [expr {$step * ceil(sqrt($core_area / $aspect) / $step)}]
-while {(($die_height * $aspect) - 2 * $margin) * ($die_height - 2 * $margin) < $core_area} {
-    set die_height [expr {$die_height + $step}]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+set start_utilization [expr {($cell_area + $macro_area) / $core_area}]
+if {$start_utilization > 0.60} {
+    error [format "floorplan: the netlist fills %.1f%% of the frozen core, over 60%%" \
+        [expr {100.0 * $start_utilization}]]
 }
-set lower_height [expr {$die_height - $step}]
-set lower_area   [expr {(($lower_height * $aspect) - 2 * $margin) * ($lower_height - 2 * $margin)}]
-set upper_area   [expr {(($die_height * $aspect) - 2 * $margin) * ($die_height - 2 * $margin)}]
-if {abs($lower_area - $core_area) < abs($upper_area - $core_area)} {
-    set die_height $lower_height
-}
-set die_width  [expr {$die_height * $aspect}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -60,8 +55,8 @@ set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$die_width - $margin}]
 set core_y1 [expr {$die_height - $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um" \
-    $cell_area $macro_area $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um, %.1f%% of the core" \
+    $cell_area $macro_area $die_width $die_height [expr {100.0 * $start_utilization}]]
 
 # ======================================================================
 # Macro groups

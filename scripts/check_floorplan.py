@@ -12,6 +12,7 @@ from collections import defaultdict
 
 ASPECT = 1.25
 UTILIZATION = 0.52
+DIE = (249.75, 199.80)
 EDGE_CLEARANCE = 14.0
 CHANNEL = 8.0
 CHAINS = 16
@@ -133,9 +134,12 @@ def main():
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 0.27)
     floorplan_text = open(args.floorplan).read()
-    setting = re.search(r"^set utilization\s+([\d.]+)", floorplan_text, re.M)
-    if not setting or abs(float(setting.group(1)) - UTILIZATION) > 1e-6:
-        faults.append(f"the floorplan does not start at {UTILIZATION:.0%} utilization")
+    if abs(width - DIE[0]) > 0.001 or abs(height - DIE[1]) > 0.001:
+        faults.append(f"die {width:.2f} x {height:.2f} um, frozen outline {DIE[0]:.2f} x {DIE[1]:.2f} um")
+    for name, value in (("die_width", DIE[0]), ("die_height", DIE[1])):
+        setting = re.search(rf"^set {name}\s+([\d.]+)", floorplan_text, re.M)
+        if not setting or abs(float(setting.group(1)) - value) > 1e-6:
+            faults.append(f"the floorplan script does not fix {name} at {value:.2f} um")
     setting = re.search(r"^set aspect\s+([\d.]+)", floorplan_text, re.M)
     if not setting or abs(float(setting.group(1)) - ASPECT) > 1e-6:
         faults.append(f"the floorplan's aspect is not {ASPECT}")

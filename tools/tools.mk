@@ -7,11 +7,20 @@
 # Threads
 # ======================================================================
 
-# Tools run on at most eight cores, pinned, so that runs side by side do
-# not slow one another.
-THREADS ?= 8
-CPUS    ?= 0-7
-PIN     := taskset -c $(CPUS)
+# Tools run eight threads, so that a run repeats exactly, pinned to the
+# core set of their run slot: slot 0 (the default) takes cores 0 to 7 and
+# slot 1 takes cores 8 up to the machine's last, so that two runs side by
+# side, each with its own BUILD, never share a core. CPUS overrides both.
+THREADS  ?= 8
+RUN_SLOT ?= 0
+LAST_CPU := $(shell echo $$(( $$(nproc --all) - 1 )))
+SLOT_CPUS_0 := 0-7
+SLOT_CPUS_1 := 8-$(LAST_CPU)
+CPUS     ?= $(SLOT_CPUS_$(RUN_SLOT))
+ifeq ($(strip $(CPUS)),)
+$(error RUN_SLOT $(RUN_SLOT) has no core set; use 0 or 1)
+endif
+PIN      := taskset -c $(CPUS)
 
 # ======================================================================
 # Tools
