@@ -10,7 +10,7 @@ module hdr_comp_fill (
   input  logic         frame_start,
 
   input  logic         desc_push,
-  input  logic [17:0]  desc_data,
+  input  logic [22:0]  desc_data,
   output logic         desc_room,
 
   input  logic         cdat_valid,
@@ -37,10 +37,10 @@ module hdr_comp_fill (
   logic [4:0]        desc_write;
   logic [4:0]        desc_read;
   logic [4:0]        desc_held;
-  logic [15:0][17:0] desc_entry;
+  logic [15:0][22:0] desc_entry;
   logic              head_valid;
   logic              head_load;
-  logic [17:0]       head;
+  logic [22:0]       head;
   logic              head_block;
   logic              head_last;
   logic [1:0]        head_shift;
@@ -48,13 +48,16 @@ module hdr_comp_fill (
   logic [3:0]        head_right;
   logic [2:0]        head_top;
   logic [2:0]        head_bottom;
+  logic              head_dup;
+  logic [3:0]        head_reuse;
   logic              desc_pop;
 
   assign desc_held = desc_write - desc_read;
   assign desc_room = !desc_held[4];
   assign head_load = (!head_valid || desc_pop) && desc_held != 5'd0;
 
-  assign {head_block, head_last, head_shift, head_left, head_right, head_top, head_bottom} = head;
+  assign {head_block, head_last, head_shift, head_left, head_right, head_top, head_bottom,
+          head_dup, head_reuse} = head;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -84,7 +87,7 @@ module hdr_comp_fill (
 
   for (genvar e = 0; e < 16; e++) begin : g_desc
     logic        entry_clk;
-    logic [17:0] entry_data;
+    logic [22:0] entry_data;
 
     hdr_cg u_cg_entry (
       .clk     (clk),
@@ -105,10 +108,15 @@ module hdr_comp_fill (
   // Beat intake
   // ----------------------------------------------------------------------
 
+  // A beat row is written with the beat of its second column. Its first
+  // column comes from an earlier beat of the row, from the beat kept for
+  // that row of the last block (reuse), or from the same beat when both
+  // columns are one (dup).
   logic       beat;
-  logic [2:0] beat_count;
   logic [1:0] beat_row;
-  logic       beat_second;
+  logic       got_first;
+  logic       row_reuse;
+  logic       row_done;
   logic [4:0] fill_slot;
   logic       row_top;
   logic       row_bottom;
@@ -116,34 +124,76 @@ module hdr_comp_fill (
 
   assign cdat_ready  = !rst;
   assign beat        = cdat_valid && cdat_ready;
-  assign beat_row    = beat_count[2:1];
-  assign beat_second = beat_count[0];
-  assign desc_pop    = beat && beat_count == 3'd7;
+  assign row_reuse   = head_reuse[beat_row];
+  assign row_done    = beat && (got_first || row_reuse || head_dup);
+  assign desc_pop    = row_done && beat_row == 2'd3;
   assign bottom_sum  = {1'b0, beat_row} + head_bottom;
   assign row_top     = {1'b0, beat_row} < head_top;
   assign row_bottom  = bottom_sum[2];
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      beat_count <= '0;
-      fill_slot  <= '0;
-    end else if (beat) begin
-      beat_count <= beat_count + 3'd1;
-      if (beat_count == 3'd7 && head_last) begin
+      beat_row  <= '0;
+      got_first <= 1'b0;
+      fill_slot <= '0;
+    end else if (row_done) begin
+      beat_row  <= beat_row + 2'd1;
+      got_first <= 1'b0;
+      if (beat_row == 2'd3 && head_last) begin
         fill_slot <= fill_slot + 5'd1;
       end
+    end else if (beat) begin
+      got_first <= 1'b1;
     end
   end
 
   // A pair clamped above the frame repeats raw row 0 of its beat, one
   // clamped below repeats raw row 1.
-  logic [7:0][11:0] even_row;
-  logic [7:0][11:0] odd_row;
+  logic [15:0][11:0] raw_beat;
+  logic [7:0][11:0]  even_row;
+  logic [7:0][11:0]  odd_row;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      raw_beat[c] = cdat_data[16*c +: 12];
+    end
+    for (int c = 0; c < 8; c++) begin
+      even_row[c] = row_bottom ? raw_beat[8 + c] : raw_beat[c];
+      odd_row[c]  = row_top    ? raw_beat[c]     : raw_beat[8 + c];
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Kept beats
+  // ----------------------------------------------------------------------
+
+  logic [15:0][11:0]      kept [4];
+  logic [15:0][11:0]      kept_beat;
+  logic [7:0][11:0]       kept_even;
+  logic [7:0][11:0]       kept_odd;
+
+  for (genvar k = 0; k < 4; k++) begin : g_kept
+    logic kept_clk;
+
+    hdr_cg u_cg_kept (
+      .clk     (clk),
+      .en      (row_done && beat_row == 2'(k)),
+      .test_en (scan_en),
+      .rst     (rst),
+      .gclk    (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk) begin
+      kept[k] <= raw_beat;
+    end
+  end
+
+  assign kept_beat = kept[beat_row];
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      even_row[c] = row_bottom ? cdat_data[128 + 16*c +: 12] : cdat_data[16*c +: 12];
-      odd_row[c]  = row_top    ? cdat_data[16*c +: 12]       : cdat_data[128 + 16*c +: 12];
+      kept_even[c] = row_bottom ? kept_beat[8 + c] : kept_beat[c];
+      kept_odd[c]  = row_top    ? kept_beat[c]     : kept_beat[8 + c];
     end
   end
 
@@ -157,7 +207,7 @@ module hdr_comp_fill (
 
   hdr_cg u_cg_first (
     .clk     (clk),
-    .en      (beat && !beat_second),
+    .en      (beat && !row_done),
     .test_en (scan_en),
     .rst     (rst),
     .gclk    (first_clk)
@@ -169,21 +219,33 @@ module hdr_comp_fill (
   end
 
   // Funnel over {second, first} by the even offset, then edge samples
+  logic [7:0][11:0]  source_even;
+  logic [7:0][11:0]  source_odd;
   logic [15:0][11:0] joined_even;
   logic [15:0][11:0] joined_odd;
   logic [15:0][11:0] aligned;
 
   always_comb begin
+    if (row_reuse) begin
+      source_even = kept_even;
+      source_odd  = kept_odd;
+    end else if (!got_first) begin
+      source_even = even_row;
+      source_odd  = odd_row;
+    end else begin
+      source_even = first_even;
+      source_odd  = first_odd;
+    end
     for (int c = 0; c < 8; c++) begin
-      joined_even[c]     = first_even[c];
+      joined_even[c]     = source_even[c];
       joined_even[c + 8] = even_row[c];
-      joined_odd[c]      = first_odd[c];
+      joined_odd[c]      = source_odd[c];
       joined_odd[c + 8]  = odd_row[c];
     end
     for (int j = 0; j < 8; j++) begin
       if (j < 32'(head_left)) begin
-        aligned[j]     = first_even[0];
-        aligned[j + 8] = first_odd[0];
+        aligned[j]     = source_even[0];
+        aligned[j + 8] = source_odd[0];
       end else if (j + 32'(head_right) >= 8) begin
         aligned[j]     = even_row[7];
         aligned[j + 8] = odd_row[7];
@@ -203,7 +265,7 @@ module hdr_comp_fill (
 
   hdr_cg u_cg_write (
     .clk     (clk),
-    .en      (beat && beat_second),
+    .en      (row_done),
     .test_en (scan_en),
     .rst     (rst),
     .gclk    (write_clk)
@@ -230,7 +292,7 @@ module hdr_comp_fill (
       write_valid <= 1'b0;
       filled_tile <= '0;
     end else begin
-      write_valid <= beat && beat_second;
+      write_valid <= row_done;
       if (write_valid && write_last) begin
         filled_tile <= filled_tile + 6'd1;
       end

@@ -26,7 +26,7 @@ module hdr_comp_request (
   output logic [31:0]  tile_skip,
 
   output logic         desc_push,
-  output logic [17:0]  desc_data,
+  output logic [22:0]  desc_data,
   input  logic         desc_room
 );
 
@@ -145,9 +145,14 @@ module hdr_comp_request (
   logic [2:0]         top_count;
   logic [2:0]         bottom_count;
   logic               last_block;
+  logic               use_self;
+  logic [3:0][11:0]   pairs;
 
-  assign bx         = tile_second ? tile_bx[1] : tile_bx[0];
-  assign py         = tile_second ? tile_py[1] : tile_py[0];
+  // The neighbour's block goes first, so that it can take the beats of
+  // the column that the left tile's own block ended on.
+  assign use_self   = tile_second || tile_equal;
+  assign bx         = use_self ? tile_bx[0] : tile_bx[1];
+  assign py         = use_self ? tile_py[0] : tile_py[1];
   assign bx_right   = bx + 14'sd7;
   assign bx_over    = bx - $signed({1'b0, x_tail});
   assign py_over    = py - $signed({2'd0, y_tail});
@@ -207,10 +212,26 @@ module hdr_comp_request (
     end
   end
 
+  // Beat row k reads raw row pair clamp(py + k, 0, 4H-1)
+  logic signed [13:0] pair_sum [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pair_sum[k] = py + 14'(k);
+      if (pair_sum[k] < 0) begin
+        pairs[k] = '0;
+      end else if (pair_sum[k] >= $signed({2'd0, y_end})) begin
+        pairs[k] = pair_last;
+      end else begin
+        pairs[k] = pair_sum[k][11:0];
+      end
+    end
+  end
+
   logic               setup_clk;
   logic [9:0]         setup_column_a;
   logic [9:0]         setup_column_b;
-  logic signed [13:0] setup_py;
+  logic [3:0][11:0]   setup_pairs;
   logic [17:0]        setup_desc;
 
   hdr_cg u_cg_setup (
@@ -224,8 +245,8 @@ module hdr_comp_request (
   always_ff @(posedge setup_clk) begin
     setup_column_a <= column_a;
     setup_column_b <= column_b;
-    setup_py       <= py;
-    setup_desc     <= {tile_second, last_block, bx[2:1], left_count, right_count, top_count, bottom_count};
+    setup_pairs    <= pairs;
+    setup_desc     <= {!use_self, last_block, bx[2:1], left_count, right_count, top_count, bottom_count};
   end
 
   always_ff @(posedge clk) begin
@@ -239,24 +260,68 @@ module hdr_comp_request (
   end
 
   // ----------------------------------------------------------------------
+  // Beat reuse
+  // ----------------------------------------------------------------------
+
+  // The fill keeps the second-column beat of each beat row of the last
+  // block. A block whose first column and row pairs match them takes those
+  // beats instead of fetching them, and a block within one tile column
+  // fetches each beat row once. Every beat row still fetches at least one
+  // beat, so the fill never waits without read data.
+  logic             tag_valid;
+  logic [9:0]       tag_column;
+  logic [3:0][11:0] tag_pairs;
+  logic [3:0]       setup_reuse;
+  logic             setup_dup;
+
+  assign setup_dup = setup_column_a == setup_column_b;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      setup_reuse[k] = tag_valid && tag_column == setup_column_a && tag_pairs[k] == setup_pairs[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      tag_valid <= 1'b0;
+    end else if (setup_take) begin
+      tag_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_take) begin
+      tag_column <= setup_column_b;
+      tag_pairs  <= setup_pairs;
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Beat sequencer
   // ----------------------------------------------------------------------
 
+  // A beat row fetches its second column alone when its first is kept,
+  // its first column alone when both columns are one, and both otherwise.
+  // A beat that is not fetched still takes its cycle, which spaces the
+  // cache writes of the fill.
   logic               advance;
   logic               block_valid;
   logic [2:0]         block_count;
   logic [9:0]         block_column_a;
   logic [9:0]         block_column_b;
-  logic signed [13:0] block_py;
+  logic [3:0][11:0]   block_pairs;
+  logic [3:0]         block_reuse;
+  logic               block_dup;
   logic               emit;
-  logic signed [13:0] pair;
+  logic               skip;
   logic [11:0]        pair_clamped;
 
   assign advance    = !creq_pending || creq_ready;
   assign emit       = block_valid && advance;
   assign setup_take = setup_valid && desc_room && (!block_valid || (emit && block_count == 3'd7));
   assign desc_push  = setup_take;
-  assign desc_data  = setup_desc;
+  assign desc_data  = {setup_desc, setup_dup, setup_reuse};
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -277,22 +342,15 @@ module hdr_comp_request (
     if (setup_take) begin
       block_column_a <= setup_column_a;
       block_column_b <= setup_column_b;
-      block_py       <= setup_py;
+      block_pairs    <= setup_pairs;
+      block_reuse    <= setup_reuse;
+      block_dup      <= setup_dup;
     end
   end
 
-  // Beat row k of the block reads raw row pair clamp(py + k, 0, 4H-1)
-  assign pair = block_py + $signed({12'd0, block_count[2:1]});
-
-  always_comb begin
-    if (pair < 0) begin
-      pair_clamped = '0;
-    end else if (pair >= $signed({2'd0, y_end})) begin
-      pair_clamped = pair_last;
-    end else begin
-      pair_clamped = pair[11:0];
-    end
-  end
+  assign pair_clamped = block_pairs[block_count[2:1]];
+  assign skip         = block_count[0] ? block_dup && !block_reuse[block_count[2:1]]
+                                       : block_reuse[block_count[2:1]];
 
   // ----------------------------------------------------------------------
   // Address pipeline
@@ -329,7 +387,7 @@ module hdr_comp_request (
       index_valid  <= 1'b0;
       creq_pending <= 1'b0;
     end else if (advance) begin
-      pair_valid   <= emit;
+      pair_valid   <= emit && !skip;
       part_valid   <= pair_valid;
       index_valid  <= part_valid;
       creq_pending <= index_valid;

@@ -93,6 +93,7 @@ def main():
 
     mvs = []
     addresses = []
+    kept = None
     px_cur = []
     px_syn = []
     for ty in range(height):
@@ -102,16 +103,22 @@ def main():
             mvs.append(((v_self[1] & 0xFF) << 24) | ((v_self[0] & 0xFF) << 16)
                        | ((v_nbr[1] & 0xFF) << 8) | (v_nbr[0] & 0xFF))
 
-            blocks = [v_self] if v_nbr == v_self else [v_self, v_nbr]
+            # Neighbour's block first. A beat row whose first beat is the
+            # kept second-column beat of the last block is not fetched,
+            # and a block within one column fetches each row once.
+            blocks = [v_self] if v_nbr == v_self else [v_nbr, v_self]
             for dx, dy in blocks:
                 bx = 8 * tx + 2 * dx
                 pair0 = 4 * ty + dy
                 column_a = model.clamp(bx, 0, 8 * width - 1) >> 3
                 column_b = model.clamp(bx + 7, 0, 8 * width - 1) >> 3
-                for k in range(4):
-                    pair = model.clamp(pair0 + k, 0, 4 * height - 1)
-                    for column in (column_a, column_b):
+                pairs = [model.clamp(pair0 + k, 0, 4 * height - 1) for k in range(4)]
+                for k, pair in enumerate(pairs):
+                    reuse = kept is not None and kept[0] == column_a and kept[1][k] == pair
+                    wanted = [column_b] if reuse else ([column_a] if column_a == column_b else [column_a, column_b])
+                    for column in wanted:
                         addresses.append(base + ((pair >> 2) * width + column) * 128 + (pair & 3) * 32)
+                kept = (column_b, pairs)
 
             cur = current[8 * ty:8 * ty + 8, 8 * tx:8 * tx + 8]
             first = model.compensation_block(previous, tx, ty, v_self)

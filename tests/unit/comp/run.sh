@@ -23,6 +23,9 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   "$here/tb_comp.sv" > "$build/build.log"
 
 # seed motion width height rate latency limit (cycles a tile, 0 for none)
+# The single-port cache takes 8 writes and 8 reads a tile. Beat rows that
+# take a kept beat write in consecutive cycles, so at the full read rate
+# the unit runs at up to 17 cycles a tile, against the block's 24.
 status=0
 while read -r seed motion width height rate latency limit; do
   name=${seed}_${motion}_${rate}
@@ -38,15 +41,15 @@ while read -r seed motion width height rate latency limit; do
   fi
 done <<CASES
 1 mixed 24 4 60 20 0
-2 mixed 24 4 100 8 16
+2 mixed 24 4 100 8 17
 3 random 24 3 70 30 0
-4 coherent 24 4 100 8 16
-5 random 24 4 100 8 16
+4 coherent 24 4 100 8 17
+5 random 24 4 100 8 17
 6 mixed 24 2 40 50 0
 7 random 40 7 80 12 0
-8 mixed 500 2 100 8 16.5
-9 random 24 3 100 1 16
-10 coherent 40 4 100 200 16
+8 mixed 500 2 100 8 17
+9 random 24 3 100 1 17
+10 coherent 40 4 100 200 17
 11 random 40 4 100 200 0
 CASES
 exit $status
