@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 source flow/settings.tcl
 source flow/tech_rules.tcl
 source flow/report.tcl
+source $::env(TRUNK_HOOK)
 set_propagated_clock [all_clocks]
 set_thread_count $::env(THREADS)
 

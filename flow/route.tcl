@@ -59,6 +59,9 @@ puts "route: $blocked macro pin edges kept free of M5 vias"
 # Global route
 # ======================================================================
 
+# Clock trunks that drive only clock gates and buffers (tech_rules.tcl)
+source $::env(TRUNK_HOOK)
+
 # Wires from the estimator cross the vector row on M6 to reach the
 # macros' pin channels, and those tracks overflowed at any cut. M6 and M7
 # keep their whole capacity, as they carry little else but clock trunks.

@@ -15,6 +15,51 @@ set dbu   [$tech getDbUnitsPerMicron]
 # every level above the leaves.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+# The router counts a clock-gate clock input as a register pin, so a net
+# that drives only clock gates and buffers would route as a leaf. Such
+# nets are trunks by the rule. The router's hook (TRUNK_HOOK) gives them
+# M6 and M7 net by net once the tree stands; pin access may still leave
+# the range.
+proc trunk_nets {} {
+    set block [ord::get_db_block]
+    set pending {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] eq "clk"} {
+            lappend pending [$bterm getNet]
+        }
+    }
+    set trunks {}
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]} {
+                incr sinks
+            } elseif {[regexp {^(BUF|INV|HB|ICG|CKINV|CKBUF)} [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+        if {$sinks == 0} {
+            lappend trunks $net
+        }
+    }
+    return $trunks
+}
+
 # ======================================================================
 # Rule 2: padding of pin-dense cells
 # ======================================================================
