@@ -364,18 +364,51 @@ A row takes at most 240 words, so the queue of luma tiles above uses words
 5.3 Cache
 ---------
 
-The compensator fetches each block as 8 single beats, two tile columns by
-four beat rows. For block origin ``(bx, by)``, beat row ``k`` (0..3) reads
-the beats of raw row pair ``clamp(by/2 + k, 0, 4H-1)`` in tile columns
-``clamp(bx, 0, 8W-1) >> 3`` and ``clamp(bx+7, 0, 8W-1) >> 3`` (the same
-column twice where they agree). The two beats of a beat row are combined
-into one aligned beat (the 16 samples of output rows ``2k`` and ``2k+1``),
-with clamped rows replicated, and written to the cache. A block costs 8
-NoC beats and 4 cache writes. The second block is neither fetched nor
-written when ``v_nbr`` equals ``v_self``.
+The compensator fetches each block in four beat rows of two tile columns.
+For block origin ``(bx, by)``, beat row ``k`` (0..3) reads the beats of raw
+row pair ``clamp(by/2 + k, 0, 4H-1)`` in tile columns
+``a = clamp(bx, 0, 8W-1) >> 3`` and ``b = clamp(bx+7, 0, 8W-1) >> 3``. The
+two beats of a beat row are combined into one aligned beat (the 16 samples
+of output rows ``2k`` and ``2k+1``), with clamped rows replicated, and
+written to the cache. A block costs 4 cache writes, and the second block is
+neither fetched nor written when ``v_nbr`` equals ``v_self``.
+
+Blocks are fetched in the order ``v_nbr``, then ``v_self``. The fill keeps
+the raw beat of column ``b`` of each beat row of the last block (four beats
+of 192 bits), and the request side keeps their column and row pairs. A beat
+row is then fetched as follows:
+
+.. list-table:: Beats fetched for beat row ``k``
+   :header-rows: 1
+
+   * - Condition
+     - Beats fetched
+     - First column taken from
+   * - kept column equals ``a`` and kept pair ``k`` equals this pair
+     - column ``b`` only
+     - the kept beat
+   * - otherwise, ``a`` equals ``b``
+     - column ``a`` only
+     - the same beat
+   * - otherwise
+     - columns ``a`` and ``b``
+     - the first beat
+
+With ``v_nbr = Vc(tx-1, ty)`` the neighbour's block lies one tile column to
+the right of the left tile's own block at the same rows, so its column
+``a`` is the left tile's column ``b`` whenever that block spans two columns.
+Every beat row fetches at least one beat, so the fill never waits on a kept
+beat without read data. The request sequencer still spends one cycle on a
+beat that is not fetched, which spaces the cache writes.
 
 6 Bandwidth
 ===========
+
+The read data channel carries one beat a cycle, so the read beats of a tile
+bound its slot. A compensation block spans two tile columns unless ``dx`` is
+a multiple of 4 (``bx`` a multiple of 8), where it spans one. The table
+gives the read beats of a tile in the row interior, away from the frame
+edges, where clamping only saves beats.
 
 .. list-table:: NoC beats per tile
    :header-rows: 1
@@ -395,27 +428,47 @@ written when ``v_nbr`` equals ``v_self``.
    * - Previous vectors
      - 0.125
      -
-   * - Compensation, equal vectors
-     - 8
+   * - Compensation, ``v_self`` equals ``v_nbr`` (one block, column ``a``
+       kept from the left tile)
+     - 4
      -
-   * - Compensation, differing vectors
-     - 16
+   * - Compensation, vectors differ, ``dx`` of ``v_self`` a multiple of 4
+     - 4 + 4
+     -
+   * - Compensation, vectors differ, other ``dx``
+     - 4 + 8
      -
    * - HDR tile, luma tile, vectors
      -
      - 4 + 1 + 0.125
    * - Total, coherent motion
+     - 16.6 of 24
+     - 5.1 of 24
+   * - Total, differing vectors, aligned ``dx``
      - 20.6 of 24
      - 5.1 of 24
-   * - Total, incoherent motion
-     - 28.6
-     - 5.1
+   * - Total, differing vectors, other ``dx``
+     - 24.6 of 24
+     - 5.1 of 24
 
-Coherent motion needs 20.6 read beats, so the 24-cycle slot holds with 3.4
-cycles to spare. Incoherent motion is bound by the read data channel at
-about 29 cycles a tile, one cycle over the 28.6 of 8K60. The single-port
-buffers are not the limit: per tile the cache takes at most 8 writes and 8
-reads, the merge input buffer 8 and 8 and the merge output buffer 8 and 8.
+The neighbour's block costs 4 beats when the vectors differ because its
+column ``a`` is kept from the left tile's own block (section 5.3). Without
+that reuse a tile with differing vectors read 28.6 beats. With every vector differing
+from its left neighbour's and a uniform spread of ``dx``, a quarter of the
+tiles are aligned and a tile reads 23.6 beats on average. The worst case,
+every tile's vector differing and no ``dx`` a multiple of 4, reads 24.6
+beats and bounds the block at about 25 cycles a tile, under the 28.6 of
+8K60 and over the 24-cycle slot. The streams other than compensation cannot
+shrink with the memories of section 5: the window strips of a row are
+fetched once each, and a row of luma tiles above (15 KB at 960 tiles) does
+not fit the free words of the vector macros. The estimator's own slot is
+24 cycles (section 7), so no motion runs faster than that.
+
+Per tile the single-port buffers take at most 8 writes and 8 reads (cache),
+8 and 8 (merge input) and 8 and 8 (merge output), 16 of the 24 cycles.
+Beat rows that take a kept beat complete on one beat, so cache writes can
+come in consecutive cycles. At the full read rate the compensator alone
+then runs at up to 17 cycles a tile.
 
 7 Motion estimator schedule
 ===========================
