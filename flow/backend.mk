@@ -75,20 +75,46 @@ $(FINAL_DIR)/hdr_recon.gds: $(FINAL_DIR)/hdr_recon.def flow/gds_merge.py
 # Hand-off views
 # ======================================================================
 
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR    ?= $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_RUN      = VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_RUN)
+FINAL_FILES  := $(addprefix $(FINAL_DIR)/hdr_recon.,odb def v spef gds)
+VIEW_SCRIPTS := flow/views.tcl flow/view_corner.tcl flow/view_sdc.tcl flow/tech_rules.tcl \
+                scripts/pin_order.py scripts/check_tech_rules.py
 
 .PHONY: views
 
-# LEF, one Liberty view a corner, and the netlist, parasitics, SDC and GDS
-# of the final layout, gathered in one folder.
-views: $(VIEWS_DIR)/hdr_recon_SS.lib
+views: $(VIEWS_DIR)/views_check.txt
 
-$(VIEWS_DIR)/hdr_recon_SS.lib: $(FINAL_DIR)/hdr_recon.gds flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
-	for corner in FF TT SS; do \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_RUN) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
-	        || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+$(VIEWS_DIR)/inputs.sha: $(FINAL_FILES) $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(call stamp,$(PLATFORM_DIR))
+
+# LEF and one Liberty model a corner, the constraints of both modes, the
+# pin order, the rule script with its report, and the final layout's
+# netlist, parasitics, DEF and GDS. The rule report goes out with whatever
+# it finds, so only a missing report stops the views.
+$(VIEWS_DIR)/hdr_recon_SS.lib: $(VIEWS_DIR)/inputs.sha
+	find $(VIEWS_DIR) -maxdepth 1 -type f ! -name inputs.sha -delete
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(VIEW_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL_DIR)/hdr_recon.v $(FINAL_DIR)/hdr_recon.spef $(FINAL_DIR)/hdr_recon.sdc $(FINAL_DIR)/hdr_recon.gds $(VIEWS_DIR)/
-	cp $(FINAL_DIR)/hdr_recon.def $(VIEWS_DIR)/hdr_recon.def
-	ls $(VIEWS_DIR)
+	VIEW_CORNER=SS VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) $(VIEW_RUN) flow/view_sdc.tcl > $(VIEWS_DIR)/sdc_func.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/sdc_func.log; exit 1; }
+	VIEW_CORNER=SS VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC) $(VIEW_RUN) flow/view_sdc.tcl > $(VIEWS_DIR)/sdc_shift.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/sdc_shift.log; exit 1; }
+	python3 scripts/pin_order.py $(FINAL_DIR)/hdr_recon.def --output $(VIEWS_DIR)/hdr_recon.pins
+	cp flow/tech_rules.tcl $(VIEWS_DIR)/tech_rules.tcl
+	python3 scripts/check_tech_rules.py $(FINAL_DIR)/hdr_recon.def --platform $(PLATFORM_DIR) \
+	    --report $(VIEWS_DIR)/rules_report.txt > $(VIEWS_DIR)/rules.log 2>&1 || true
+	grep -E '^(PASS|FAIL) tech rules' $(VIEWS_DIR)/rules_report.txt
+	cp $(FINAL_DIR)/hdr_recon.v $(FINAL_DIR)/hdr_recon.spef $(FINAL_DIR)/hdr_recon.def $(FINAL_DIR)/hdr_recon.gds $(VIEWS_DIR)/
+
+# The views held against each other, and the model's port arcs against
+# the block's own timing at SS.
+$(VIEWS_DIR)/views_check.txt: $(VIEWS_DIR)/hdr_recon_SS.lib scripts/port_timing.tcl scripts/check_views.py
+	VIEW_CORNER=SS $(VIEW_RUN) scripts/port_timing.tcl > $(VIEWS_DIR)/port_timing.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/port_timing.log; exit 1; }
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/hdr_recon.def \
+	    --timing $(VIEWS_DIR)/port_timing.log > $@ || { cat $@; exit 1; }
+	cat $@
