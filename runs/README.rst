@@ -97,3 +97,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 27,689
      - ``7_signoff.rst``
+   * - 8 hand-off views of run 7
+     - views
+     - +70.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 27,689
+     - ``8_views.rst``

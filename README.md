@@ -62,7 +62,7 @@ installed (`$FLOW_HOME/platforms/asap7`).
 |---|---|
 | `make ci` | The test command: model tests; `signoff run --only lock,design,bench,mutants,coverage`; synthesis, floorplan, scan and global placement with the flow checks; equivalence of the RTL, the synthesized and the placed netlist; `signoff run --early` on the placed DEF |
 | `make gds` | RTL to GDS: synthesis, floorplan and power grid, scan, placement, clock tree, routing, ECO, fill, GDS |
-| `make views` | Hand-off views in `build/views/`: LEF, Liberty at SS, TT and FF (one corner a session, without port drivers), netlist, SPEF, SDC, DEF and GDS |
+| `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF (one corner a session, without port drivers), netlist, SPEF, SDC of both modes, pin order, the rule script and its report; then checks them against each other (`doc/integration.rst` section 1) |
 | `make signoff` | `make gds` and `make views`, then the whole `signoff run signoff/hdr_recon.toml` and the project's own checks (`make own-checks`) |
 | `make own-checks` | Vt mix, outline, insertion delay and skew in both modes at SS, TT and FF, the technology-rule compliance report, scan chain trace and shift simulation, four-state reset check on RTL and netlist |
 
