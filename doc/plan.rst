@@ -685,8 +685,8 @@ end take the read channel ahead of compensation reads for a while.
 The first synthesis at ``LANES`` = 32 gave the cell counts below, against
 the plan's estimates. Every unit and macro is at full size. The store
 bounds ``LANES`` at 32, and a smaller ``LANES`` would miss the 24-cycle
-slot, so the planned size is corrected to the measured one and no logic
-is added or removed to reach a figure.
+slot (section 11.1), so the planned size is corrected to the measured one
+and no logic is added or removed to reach a figure.
 
 .. list-table:: Synthesized cells by unit (SS, LVT and SLVT)
    :header-rows: 1
@@ -730,6 +730,52 @@ is added or removed to reach a figure.
 
 The tree, the hold buffers at the macro inputs, the port buffers and
 repair bring the placed standard cells to about 80,000.
+
+11.1 Lane count
+---------------
+
+One cycle reads four window rows at the position of one vector (section
+5.1), so the lanes serve one candidate a cycle, and a candidate issues in
+consecutive cycles as in section 7. A candidate of 64 samples then takes
+``ceil(64 / LANES)`` issue cycles: 2 at 32 lanes, and 3 at 24 lanes (rows 0
+to 2, 3 to 5, then 6 and 7). Only S0 and U1 need the vector of the tile
+before, and S0 issues 11 cycles after that tile's last issue, because the
+estimator loop of section 7 takes exactly that long and may take no longer.
+The 10 cycles between can hold only whole candidates that do not depend on
+that vector, and the remaining candidates issue from S0 on. At 32 lanes
+five candidates fill the 10 cycles, and a tile needs 10 + 3 x 2 = 16
+cycles. At 24 lanes three candidates fill 9 of them and one cycle stays
+idle, so a tile needs 10 + 5 x 3 = 25 cycles, one over the slot. Every
+``LANES`` from 24 to 31 gives the same 3 cycles a candidate and the same
+25. Both lane counts are compared below.
+
+.. list-table:: Tile slot by lane count (core cycles)
+   :header-rows: 1
+
+   * - Figure
+     - 32 lanes
+     - 24 lanes
+   * - SAD work a tile, 512 / ``LANES``
+     - 16
+     - 21.3
+   * - Issue cycles a candidate, ``ceil(64 / LANES)``
+     - 2
+     - 3
+   * - Issue cycles a tile, eight candidates
+     - 16
+     - 24
+   * - Candidates in the 10 cycles before S0
+     - 5, filling 10 cycles
+     - 3, filling 9 cycles
+   * - Idle cycles forced by the loop
+     - 0
+     - 1
+   * - Shortest tile slot
+     - 16
+     - 25
+   * - Against the 24-cycle slot
+     - 8 spare (cycles 14 to 21 of section 7)
+     - 1 over
 
 12 Floorplan
 ============
