@@ -7,6 +7,19 @@
 hdr_recon integration notes
 ##############################
 
+hdr_recon is the motion-compensated HDR reconstructor of the 8K camera
+SoC. It works memory to memory through a 256-bit AXI4 read master and
+write master on the NoC at 891 MHz, and it is programmed over AXI4-Lite
+on a 445.5 MHz control clock that it derives from its core clock. It is
+one flat ASAP7 block of 249.75 x 199.80 um with 21 SRAM macros, and the
+SoC carries one instance. The block was closed at SS 0.63 V 100 C with 5%
+OCV, and for hold also at FF. Its final layout is that of run 7, which
+has SIGNOFF PASS from the sign-off command while three of the project's
+own items stay open (section 9), so the block is not signed off.
+
+Every figure below names the run that gave it. Figures that rest on the
+macros' typical-only views are marked as estimates.
+
 1 Hand-off views
 ================
 
@@ -164,39 +177,501 @@ the setup arcs agreed to 0.01 ps and the clock-to-output arcs to 0.8 ps.
 No port path starts or ends at a macro, so no port arc rests on a
 typical-only macro view.
 
-2 Clocks and resets
-===================
+2 Ports and boundary budgets
+============================
 
-``clk`` enters at the southwest corner and must come from the SoC clock
-generator with at most a ``BUFx8`` drive. ``ctrl_phase`` must be high in
-the ``clk`` cycle just before each rising edge of the peripheral fabric
-clock and reach the block within 500 ps of the ``clk`` edge, from the
-same generator, so that the block's control clock stays in phase with the
-fabric through every reset and after scan. The block's registers reach
-their clock about 315 ps after the pin at SS and 190 ps at FF, and port
-timing is closed against that mean arrival.
+The ports are grouped by interface below, with the budgets that the block
+was closed against in the functional mode (``clk`` at 1,122 ps) and in
+scan shift (``clk`` at 10 ns). A budget is the delay outside the block,
+counted from the clock edge as it reaches the block's registers, which is
+the mean arrival of section 3. Every minimum delay is 0 ps. The driver and
+load are those that the block's constraints assume at the port. The
+functional budgets of the NoC port, ``ctrl_phase``, the register port and
+``irq`` are the specification's. The scan budgets, and the shift-mode
+budgets of the functional ports, are the block's own. The
+signals and their behaviour are specified in *hdr_recon interface*,
+sections 2 and 3.
 
-``rst_n`` must reset the adjacent NoC router port and ``ctrl_rst_n`` the
-adjacent fabric port at the same time, because no transaction survives a
-reset on either side. Both resets must stay low for at least their minimum
-lengths (``doc/interface.rst`` section 6), and both must be held from
-before ``test_mode`` rises until after it falls.
+.. list-table:: Ports and budgets
+   :header-rows: 1
 
-3 Physical
+   * - Interface
+     - Ports
+     - Clock
+     - Functional mode
+     - Scan shift
+     - Driver, load
+   * - NoC read and write master
+     - ``m_axi_*``
+     - ``clk``
+     - 500 ps in, 500 ps out
+     - 500 ps in, 500 ps out
+     - ``BUFx4``, 5 fF
+   * - Control clock phase
+     - ``ctrl_phase``
+     - ``clk``
+     - 500 ps in
+     - 500 ps in
+     - ``BUFx4``
+   * - Register port
+     - ``s_axil_*``
+     - ``clk_ctrl``
+     - 1,100 ps in, 1,100 ps out, of 2,244 ps
+     - 1,100 ps in, 1,100 ps out, of 10 ns
+     - ``BUFx2``, 10 fF
+   * - Interrupt
+     - ``irq``
+     - ``clk_ctrl``
+     - 1,100 ps out
+     - 1,100 ps out
+     - 10 fF
+   * - Scan data
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 500 ps in, 500 ps out
+     - 2,000 ps in, 2,000 ps out
+     - ``BUFx2``, 10 fF
+   * - Scan enable
+     - ``scan_en``
+     - ``clk``
+     - 500 ps in, held low
+     - 2,000 ps in, held high
+     - ``BUFx2``
+   * - Test mode
+     - ``test_mode``
+     - none
+     - static, held low
+     - 2,000 ps in, held high
+     - ``BUFx2``
+   * - Resets
+     - ``rst_n``, ``ctrl_rst_n``
+     - none
+     - asynchronous (section 4)
+     - 2,000 ps in
+     - ``BUFx2``
+   * - Core clock
+     - ``clk``
+     -
+     -
+     -
+     - ``BUFx8``
+
+The timing models relate every arc to ``clk``, so the SoC times the
+register port and ``irq`` as two-cycle paths of ``clk`` (section 1). The
+worst slack of the whole block in each mode and corner is given
+below (run 7, sign-off).
+
+.. list-table:: Worst slack of the block (ps)
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - Setup, functional mode
+     - +70.3
+     - +279.5
+     - +347.8
+   * - Setup, scan shift
+     - +6,509
+     - +6,604
+     - +6,656
+   * - Hold, both modes
+     - +18.1
+     - +14.1
+     - +7.8
+
+3 Clocks
+========
+
+``clk`` is the core clock of 891 MHz. It enters on the west edge 2.75 um
+above the south-west corner, next to the SoC's clock generator, and the
+block's tree is built from that pin. Both clocks were closed with
+34 ps of setup and 8 ps of hold uncertainty.
+
+The control clock ``clk_ctrl`` of 445.5 MHz is ``clk`` through a clock
+gate in the south-west corner, whose enable is ``ctrl_phase`` or
+``test_mode``. ``ctrl_phase`` must be high in exactly the ``clk`` cycle
+before each rising edge of the fabric clock, so that ``clk_ctrl`` rises
+with the fabric clock. It reaches the gate without a register and is timed
+as an input of ``clk`` with 500 ps outside the block. It must come from
+the same generator as ``clk`` and keep its phase through every reset and
+after scan, because the control clock follows it directly. With
+``test_mode`` high the gate passes every ``clk`` pulse.
+
+The latency from the ``clk`` pin to the registers of each clock is given
+below for each corner. The mean arrival is the reference of every budget
+in section 2, so the adjacent NoC router port and the fabric port are
+balanced with the block when their own port registers see the clock that
+much later than the block's ``clk`` pin. The mean is taken midway between
+the early and late arrival with 5% OCV. The latest register carries the
+5% late derate, and the skew is the spread of the late arrivals over all
+registers of the clock. The figures are the same in scan shift.
+
+.. list-table:: Clock latency from the clk pin (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``clk``, mean arrival at the registers
+     - 313
+     - 233
+     - 189
+     - run 7, sign-off
+   * - ``clk``, port registers from the mean, at most
+     - 8.9
+     - 8.1
+     - 8.2
+     - run 7, sign-off
+   * - ``clk``, latest register
+     - 351
+     - 261
+     - 211
+     - run 7, own check
+   * - ``clk``, skew
+     - 31
+     - 23
+     - 20
+     - run 7, own check
+   * - ``clk_ctrl``, mean arrival at the registers
+     - 315
+     - 233
+     - 187
+     - run 7, sign-off
+   * - ``clk_ctrl``, port registers from the mean, at most
+     - 5.1
+     - 3.3
+     - 2.6
+     - run 7, sign-off
+   * - ``clk_ctrl``, latest register
+     - 345
+     - 253
+     - 203
+     - run 7, own check
+   * - ``clk_ctrl``, skew
+     - 13
+     - 9
+     - 7
+     - run 7, own check
+
+The insertion delay limits are 350 ps for ``clk`` and 420 ps for
+``clk_ctrl``, and the ``clk`` figure at SS is 1 ps over (section 9).
+The timing models carry the tree as their clock delay at the ``clk`` pin
+(section 1.2).
+
+4 Resets
+========
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, so the SoC needs no synchronizer of its
+own. ``clk`` and ``ctrl_phase`` must run while either reset is low. While
+a domain is in reset its port drives every VALID and READY low from the
+asserting edge and accepts no transfer. An access in the first cycle after
+a reset ends is accepted normally, and the port's READY rises within a
+few cycles. What each reset does alone is summarized below, and the
+outcomes are specified in *hdr_recon interface*, section 6.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Alone
+     - Adjacent port
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - The core and its AXI4 master return to idle at once and every
+       buffer is emptied. The registers keep their values,
+       STATUS.CORE_RST reads 1, and a running frame sets ABORT.
+     - The SoC resets the NoC router port with it.
+   * - ``ctrl_rst_n``
+     - 4 ``clk_ctrl`` cycles (8 ``clk`` cycles)
+     - The registers, the interrupt and the register port return to reset.
+       A running frame stops issuing requests, completes those
+       outstanding, discards its prefetched tiles and idles.
+     - The SoC resets the fabric port with it.
+
+Each reset must reach its adjacent port at the same time, because no
+transaction survives a reset on either side. Both resets together return
+every flop to its reset value. Inside the block a reset reaches both
+stages of its synchronizer within one core period of the pin, with +920 ps
+of recovery slack at SS (run 7, sign-off). In scan shift the resets are
+timed as inputs of the shift clock (section 2).
+
+5 Test
+======
+
+The block has full scan in 16 chains, stitched by location after
+placement. Every flop is on a chain except the four stages of the two
+reset synchronizers. To shift, the SoC asserts both resets, raises
+``test_mode`` and holds ``scan_en`` high, and the chains shift from
+``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz. In test mode the
+control clock follows every ``clk`` pulse and the reset pins drive both
+domains directly, past the synchronizers. ``scan_en`` is also the test
+enable of every clock gate, so every gate is open during shift. Both
+resets stay asserted until ``test_mode`` has fallen, and the adjacent NoC
+and fabric ports are reset with them, because shifting leaves every
+register with pattern data. In functional mode ``test_mode`` and
+``scan_en`` are held low and ``scan_out`` carries no meaning.
+
+The chains of the final netlist are given below (run 7, own check). The
+netlist is the only record of the chain order. Each chain runs from
+``scan_in[i]`` through the SI pins of its flops to ``scan_out[i]``, and no
+separate order file is delivered. The chains lie in horizontal bands from
+south to north, and each starts and ends near the scan pins on the west
+edge.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Scan flops in each
+     - Polarity at ``scan_out``
+   * - 0 to 8 and 10 to 15
+     - 1,112
+     - as shifted in
+   * - 9
+     - 1,111
+     - inverted
+   * - All
+     - 17,791 in total
+     -
+
+Shift met timing at 10 ns with +6.51 ns of setup slack at SS and +7.8 ps
+of hold slack at FF (run 7, sign-off). A shift simulation of the final
+netlist passed 256 bits through each of the 16 chains (run 7, own check).
+
+6 Power
+=======
+
+The block's power in the sustained workload run at TT is given below (run
+7, sign-off). The run streams coherent motion at 891 MHz with a 200-cycle
+read round trip, and its activity is counted over the frame, from 189.6 to
+6,121.6 ns.
+
+.. list-table:: Workload power at TT (mW)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Clock tree
+     - 4.3
+   * - Registers
+     - 8.7
+   * - Combinational cells
+     - 4.4
+   * - Macros (estimate)
+     - 124.7
+   * - Total
+     - 142.1
+
+The total includes 2.8 mW of leakage. The macro figure is the macros'
+Liberty power in the run (72.7 mW) plus the per-macro figures that the
+specification sets for IR analysis (4 mW per 256x128, 2.5 mW per 256x64,
+1.5 mW per 128x64, 52 mW in all), which the sign-off command adds. Both
+rest on typical-only views.
+
+The block's own static drop on each rail is given below with the share of
+the 3% limit that is left for the SoC (run 7, sign-off). The drop was
+found at the workload power of 142.1 mW, on the 0.7 V supply of the TT
+corner, with an ideal source at each bump feed point named below. The
+limit is then 21.0 mV per rail.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Rail
+     - Drop in the block
+     - Worst point
+     - Left for the SoC
+   * - VDD
+     - 13.8 mV, 1.97%
+     - window macro 2, at (38.7, 34.2) um
+     - 7.2 mV, 1.03%
+   * - VSS
+     - 18.4 mV, 2.62%
+     - window macro 1, at (6.3, 67.4) um
+     - 2.6 mV, 0.38%
+
+The share that is left covers the SoC's grid from the supply to the bumps,
+the bumps themselves and anything above the block's M9. The block was fed
+from VDD and VSS bumps on the 50 um arrays below, in um from the block's
+south-west corner, which together are centred on the block. Each bump fed
+the M9 straps of its net under its 16 um pad, at five points 3 um apart
+along each strap. The SoC's bumps must stand at these positions, or the
+drop must be found again.
+
+.. list-table:: Supply bumps
+   :header-rows: 1
+
+   * - Net
+     - Bump centres, x
+     - Bump centres, y
+     - Bumps
+   * - VDD
+     - 12.375 + 50i, i = 0 to 4
+     - 37.4 + 50j, j = 0 to 3
+     - 20
+   * - VSS
+     - 37.375 + 50i, i = 0 to 4
+     - 12.4 + 50j, j = 0 to 3
+     - 20
+
+The block's supply straps are on M8 and M9 only, and M3 to M7 carry no
+power. The straps are listed below.
+
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Positions (um)
+     - Extent
+   * - M9
+     - north to south
+     - 1.6 um
+     - VDD at x = 5.16 + 6.4k, VSS at x = 8.36 + 6.4k, k = 0 to 37
+     - full height
+   * - M8
+     - east to west
+     - 0.144 um
+     - over every row edge at y = 2.16 + 0.27n, n = 0 to 724, VSS for
+       even n and VDD for odd n
+     - full width
+
+7 Physical
 ==========
 
-The NoC ports sit on the north edge, the register port, interrupt, scan,
-resets and ``ctrl_phase`` on the west edge. The block routes signals on
-M1 to M7 and keeps every fifth M7 track, counted from the first M7 track
-of the kit's grid, free for the SoC's sensor-interface routing. Its
-supply comes from M8 and M9 straps under the SoC's VDD and VSS bump
-arrays, each on a 50 um pitch and offset 25 um from the other, centred on
-the block. The block's own static drop is 1.97% on VDD and 2.62% on VSS
-of the 3% limit (run 7), which the SoC's share of the drop must allow for.
+The outline was frozen at RTL freeze as a rectangle of 249.75 x 199.80 um
+(1.25:1), and every position in this document is in um from its
+south-west corner. The rows and cells stand 2.16 um inside the outline.
+Signals are routed on M1 to M7, and the supply on M8 and M9. The pins
+stand on two edges as given below. The exact position of every pin is in
+the pin order (section 1.1).
 
-4 Software
-==========
+.. list-table:: Pin sides (run 7)
+   :header-rows: 1
 
-Software programs a frame as ``doc/interface.rst`` section 5 describes.
-The output buffers must not overlap the input buffers. Frames of
-incoherent motion may take up to about 29 core cycles a tile.
+   * - Edge
+     - Ports
+     - Layer
+     - Span of the pin centres
+   * - North
+     - ``m_axi_*``, 714 pins
+     - M5
+     - x = 12.25 to 237.08
+   * - West
+     - ``clk``
+     - M4
+     - y = 2.75
+   * - West
+     - ``rst_n``, ``ctrl_rst_n``, ``ctrl_phase``
+     - M4
+     - y = 11.96 to 12.16
+   * - West
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - M4
+     - y = 88.57 to 116.41
+   * - West
+     - ``s_axil_*``, ``irq``
+     - M4
+     - y = 118.52 to 193.60
+   * - East, south
+     - none
+     -
+     -
+
+Each signal pin is 0.084 um deep from the edge and 0.024 um wide. The
+macros stand in three groups. Eight 128x64 window register files lie in
+the west half near the south edge, five 256x128 vector macros along the
+south edge in the east, and eight 256x64 buffers in one row below the
+north edge.
+
+Technology rule 3 keeps one M7 track in five free for the SoC's
+sensor-interface routing. M7 runs north to south on the kit's 0.064 um
+pitch from x = 0.016, and the reserved tracks are every fifth one from the
+first. They lie at x = 0.016 + 0.32k for k = 0 to 780, 781 tracks over
+the full height, each kept clear over the 0.032 um width of an M7 wire.
+The compliance report finds no block shape on any of them (run 7). The
+tracks fall on the SoC's M7 grid when the block's x origin is a multiple
+of 0.064 um, and they continue a pattern counted the same way from the
+SoC's origin when it is a multiple of 0.32 um.
+
+At the block's edges the SoC must respect the following:
+
+- The SoC must place nothing inside the outline on M1 to M9, except its
+  wires on the reserved M7 tracks and its connections to the M9 straps
+  under the bumps.
+- The M8 straps end on the west and east edges, and the M9 straps on the
+  north and south edges. A SoC shape on M8 or M9 at those edges must
+  continue a strap of the same net at the same position, or keep the
+  layer's spacing from the edge.
+- The signal pins must be reached from outside the outline on their own
+  layer, M5 on the north edge and M4 on the west edge.
+
+8 Programming
+=============
+
+Software programs a frame as *hdr_recon interface*, section 5, describes.
+The output buffers must not overlap the input buffers or each other. With
+coherent motion the block sustains one tile in 24 core cycles as long as
+the NoC's read round trip stays within 200 core cycles, and the workload
+run measured 23.97 cycles a tile (run 7, bench). A longer round trip only
+slows the block. Incoherent motion is slower (section 9).
+
+9 Known limits and open items
+=============================
+
+The items below are either open, and listed in ``signoff/pending``, or
+limits of the block or its views that the SoC has to allow for. Each
+names its figure and the run that gave it.
+
+.. list-table:: Known limits and open items
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+     - Status
+   * - Core clock insertion delay at SS
+     - 351 ps against 350 ps with the 5% late derate, 333 ps without it
+     - run 7, own check
+     - open
+   * - Clock trunk layers (technology rule 1)
+     - 197 trunk shapes below M6 beyond 1 um of a pin, on 23 nets, none
+       on a reserved M7 track
+     - run 7, compliance report
+     - open
+   * - Throughput when every tile's vector differs from its neighbour's
+     - About 29 cycles a tile, derived from 28.6 read beats a tile and
+       not run. The run with 48 of 72 tiles differing gave 23.88.
+     - run 7, bench
+     - open
+   * - Static IR drop against 0.63 V
+     - The specification states the limit as 3% of 0.63 V (18.9 mV).
+       Against it the drops of section 6 leave 5.1 mV on VDD and 0.5 mV
+       on VSS for the SoC.
+     - run 7, sign-off
+     - limit
+   * - M7 in the abstract LEF
+     - One obstruction covers the whole outline, the reserved tracks
+       included, so the SoC takes the tracks from section 7.
+     - views of run 7
+     - limit
+   * - Macro timing and power
+     - Typical-only views, with timing derated by 10% and 124.7 mW of
+       power
+     - run 7, sign-off
+     - estimate
+   * - Capture cycles
+     - ``test_mode`` high with ``scan_en`` low is timed in neither mode.
+     - no run
+     - not timed
+   * - DRC
+     - No marker beyond a stock block's, in 100 of the die's 500 windows
+     - run 7, sign-off
+     - sampled
