@@ -10,6 +10,9 @@ flat ASAP7 block at 891 MHz with 21 SRAM macros.
 
 ![Routed hdr_recon](runs/hdr_recon_layout.png)
 
+The picture shows the macros by group, the pins on the north and west
+edges and the clock trunk (M6 cyan, M7 pink), with the signal wiring hidden.
+
 **Status.** The RTL is frozen (outline 249.75 x 199.80 um, `doc/plan.rst`
 section 16). The final layout (run 7) gets SIGNOFF PASS from the sign-off
 command, but the block is **not signed off**: two of the project's own
@@ -77,7 +80,7 @@ open stands in `signoff/pending`.
 |---|---|
 | `doc/plan.rst` | Specification: algorithm, memory formats, memories, schedule, clocks, floorplan, budgets |
 | `doc/interface.rst` | Ports, AXI behaviour, register map, resets, test |
-| `doc/integration.rst` | Views, clocks, resets and physical notes for the SoC |
+| `doc/integration.rst` | Datasheet for the SoC: hand-off views, ports and budgets, clocks, resets, test, power, physical, open items |
 | `doc/design_review.rst` | Review findings and the test or run that covers each |
 | `rtl/` | SystemVerilog, one module per file; macros, clock gates and synchronizers behind wrappers |
 | `model/` | Bit-exact reference model and its tests |
