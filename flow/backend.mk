@@ -80,7 +80,8 @@ VIEW_CORNERS := SS TT FF
 VIEW_RUN      = VIEWS_DIR=$(VIEWS_DIR) $(BACKEND_RUN)
 FINAL_FILES  := $(addprefix $(FINAL_DIR)/hdr_recon.,odb def v spef gds)
 VIEW_SCRIPTS := flow/views.tcl flow/view_corner.tcl flow/view_sdc.tcl flow/tech_rules.tcl \
-                scripts/pin_order.py scripts/check_tech_rules.py
+                scripts/open_reserved_tracks.py scripts/pin_order.py scripts/check_tech_rules.py
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 .PHONY: views
 
@@ -92,13 +93,15 @@ $(VIEWS_DIR)/inputs.sha: $(FINAL_FILES) $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC)
 # LEF and one Liberty model a corner, the constraints of both modes, the
 # pin order, the rule script with its report, and the final layout's
 # netlist, parasitics, DEF and GDS. The rule report goes out with whatever
-# it finds, so only a missing report stops the views.
+# it finds, so only a missing report stops the views. The abstract covers
+# all of M7, so the reserved tracks are opened in it afterwards.
 $(VIEWS_DIR)/hdr_recon_SS.lib: $(VIEWS_DIR)/inputs.sha
 	find $(VIEWS_DIR) -maxdepth 1 -type f ! -name inputs.sha -delete
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner $(VIEW_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
+	python3 scripts/open_reserved_tracks.py $(VIEWS_DIR)/hdr_recon.lef --def $(FINAL_DIR)/hdr_recon.def --tech $(TECH_LEF)
 	VIEW_CORNER=SS VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) $(VIEW_RUN) flow/view_sdc.tcl > $(VIEWS_DIR)/sdc_func.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/sdc_func.log; exit 1; }
 	VIEW_CORNER=SS VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC) $(VIEW_RUN) flow/view_sdc.tcl > $(VIEWS_DIR)/sdc_shift.log 2>&1 \
@@ -116,5 +119,5 @@ $(VIEWS_DIR)/views_check.txt: $(VIEWS_DIR)/hdr_recon_SS.lib scripts/port_timing.
 	VIEW_CORNER=SS $(VIEW_RUN) scripts/port_timing.tcl > $(VIEWS_DIR)/port_timing.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/port_timing.log; exit 1; }
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/hdr_recon.def \
-	    --timing $(VIEWS_DIR)/port_timing.log > $@ || { cat $@; exit 1; }
+	    --timing $(VIEWS_DIR)/port_timing.log --tech $(TECH_LEF) > $@ || { cat $@; exit 1; }
 	cat $@

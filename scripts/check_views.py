@@ -18,6 +18,8 @@ TOLERANCE = 5.0
 POSITION_TOLERANCE = 0.0011
 CLOCK_CORNER = 12.0
 LISTED = 12
+RESERVED_LAYER = "M7"
+RESERVED_EVERY = 5
 
 NORTH_PORTS = [r"m_axi_"]
 WEST_PORTS = [r"s_axil_", r"irq$", r"scan_", r"test_mode$", r"rst_n$", r"ctrl_rst_n$", r"ctrl_phase$"]
@@ -64,10 +66,11 @@ def ports_from_bits(bits, view):
 # ======================================================================
 
 def read_lef(path):
-    lef = {"size": None, "pins": {}}
+    lef = {"size": None, "pins": {}, "obstructions": []}
     pin = None
     layer = None
     in_macro = False
+    in_obs = False
     with open(path) as text:
         for line in text:
             words = line.replace(";", " ; ").split()
@@ -80,6 +83,19 @@ def read_lef(path):
                 in_macro = True
             elif not in_macro:
                 continue
+            elif in_obs:
+                if key == "END":
+                    in_obs = False
+                elif key == "LAYER":
+                    layer = words[1]
+                    if len(words) != 3 and layer == RESERVED_LAYER:
+                        raise Unreadable(f"{path}: obstruction '{line.strip()}'")
+                elif layer != RESERVED_LAYER:
+                    continue
+                elif key == "RECT" and len(words) == 6:
+                    lef["obstructions"].append(tuple(float(w) for w in words[1:5]))
+                else:
+                    raise Unreadable(f"{path}: {RESERVED_LAYER} obstruction '{line.strip()}'")
             elif pin is not None:
                 if key == "END" and words[1:2] == [pin["name"]]:
                     pin = None
@@ -96,6 +112,9 @@ def read_lef(path):
             elif key == "PIN":
                 pin = {"name": words[1], "direction": None, "use": "signal", "shapes": []}
                 lef["pins"][words[1]] = pin
+            elif key == "OBS":
+                in_obs = True
+                layer = None
     if lef["size"] is None or not lef["pins"]:
         raise Unreadable(f"{path}: no SIZE or no pins")
     for pin in lef["pins"].values():
@@ -381,21 +400,57 @@ def read_pin_order(path):
     return rows
 
 
-def read_die(path):
+def read_def_header(path):
+    """Die size in um, and the x of each reserved-layer track from the die's west edge in database units."""
     units = None
+    die = None
+    tracks = []
     with open(path) as text:
         for line in text:
             words = line.split()
             if words[:1] == ["UNITS"]:
                 units = float(words[3])
             elif words[:1] == ["DIEAREA"]:
-                numbers = [float(w) for w in re.findall(r"-?\d+", line)]
-                if units is None or len(numbers) != 4:
+                die = [float(w) for w in re.findall(r"-?\d+", line)]
+                if units is None or len(die) != 4:
                     raise Unreadable(f"{path}: die area before UNITS or not a rectangle")
-                return ((numbers[2] - numbers[0]) / units, (numbers[3] - numbers[1]) / units)
+            elif words[:2] == ["TRACKS", "X"] and words[-2] == RESERVED_LAYER:
+                start, count, step = int(words[2]), int(words[4]), int(words[6])
+                tracks.extend(start + k * step for k in range(count))
             elif words[:1] in (["COMPONENTS"], ["PINS"]):
                 break
-    raise Unreadable(f"{path}: no DIEAREA")
+    if die is None:
+        raise Unreadable(f"{path}: no DIEAREA")
+    if not tracks:
+        raise Unreadable(f"{path}: no {RESERVED_LAYER} tracks in x")
+    return {"units": units,
+            "die": ((die[2] - die[0]) / units, (die[3] - die[1]) / units),
+            "tracks": sorted({x - die[0] for x in tracks})}
+
+
+def read_layer_width(path, layer):
+    inside = False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words == ["LAYER", layer]:
+                inside = True
+            elif inside and words == ["END", layer]:
+                break
+            elif inside and len(words) == 3 and words[0] == "WIDTH" and words[2] == ";":
+                return float(words[1])
+    raise Unreadable(f"{path}: no WIDTH of {layer}")
+
+
+def read_rule_report(path):
+    """Shapes on the reserved tracks and the track count, from the compliance report's last line."""
+    with open(path) as text:
+        for line in text:
+            match = re.match(r"(PASS|FAIL) tech rules: .*, (\d+) shapes on (\d+) reserved "
+                             + RESERVED_LAYER + r" tracks$", line.strip())
+            if match:
+                return int(match.group(2)), int(match.group(3))
+    raise Unreadable(f"{path}: no rule 3 count")
 
 
 def read_derates(path):
@@ -670,6 +725,69 @@ def check_pins(lef, rows, die, faults):
     return lines
 
 
+def check_reserved_tracks(lef, header, width, rule_counts, faults):
+    # A reserved track is free when no obstruction overlaps the band of one
+    # wire width centred on it, which is the band that rule 3 keeps clear
+    # of block shapes. The rest of the outline must stay covered, so the
+    # channels can be no wider than that band.
+    units = header["units"]
+    right, top = (round(side * units) for side in header["die"])
+    half = round(width * units) / 2
+    tracks = header["tracks"]
+    reserved = tracks[::RESERVED_EVERY]
+    rects = []
+    for rect in lef["obstructions"]:
+        x0, y0, x1, y1 = (round(value * units) for value in rect)
+        x0, y0, x1, y1 = max(x0, 0), max(y0, 0), min(x1, right), min(y1, top)
+        if x0 < x1 and y0 < y1:
+            rects.append((x0, y0, x1, y1))
+
+    # Reserved tracks
+    covered = [x for x in reserved if any(r[0] < x + half and r[2] > x - half for r in rects)]
+    if covered:
+        faults.append(f"{len(covered)} of {len(reserved)} reserved {RESERVED_LAYER} tracks lie under an "
+                      f"obstruction, the first at x {covered[0] / units:.3f}")
+
+    # Outline off the reserved tracks
+    edges = {0, right}
+    edges.update(min(max(x, 0), right) for r in rects for x in (r[0], r[2]))
+    edges.update(min(max(x + side, 0), right) for x in reserved for side in (-half, half))
+    edges = sorted(edges)
+    gaps = []
+    for left, east in zip(edges, edges[1:]):
+        middle = (left + east) / 2
+        k = bisect.bisect_left(reserved, middle - half)
+        if k < len(reserved) and abs(reserved[k] - middle) < half:
+            continue
+        spans = sorted((r[1], r[3]) for r in rects if r[0] <= left and r[2] >= east)
+        reached = 0
+        for bottom, upper in spans + [(top, top)]:
+            if bottom > reached:
+                gaps.append((left, reached, east, bottom))
+            reached = max(reached, upper)
+    area = sum((g[2] - g[0]) * (g[3] - g[1]) for g in gaps) / units ** 2
+    if gaps:
+        first = " ".join(f"{value / units:.3f}" for value in gaps[0])
+        faults.append(f"{RESERVED_LAYER} is left open off the reserved tracks over {area:.3f} um2, "
+                      f"the first at ({first})")
+
+    # Compliance report
+    shapes, count = rule_counts
+    if shapes:
+        faults.append(f"the compliance report finds {shapes} block shapes on the reserved tracks, "
+                      f"which the LEF leaves open")
+    if count != len(reserved):
+        faults.append(f"the compliance report counts {count} reserved tracks, the DEF gives {len(reserved)}")
+
+    return ["Reserved tracks",
+            f"  DEF {RESERVED_LAYER} tracks {len(tracks)}, from x {tracks[0] / units:.3f} um at "
+            f"{(tracks[1] - tracks[0]) / units:.3f} um, reserved {len(reserved)} (index 0 mod {RESERVED_EVERY})",
+            f"  LEF {RESERVED_LAYER} obstruction {len(rects)} rectangles, reserved tracks under it "
+            f"{len(covered)} (band {2 * half / units:.3f} um)",
+            f"  outline off the reserved tracks left open {area:.3f} um2",
+            f"  compliance report {shapes} block shapes on {count} reserved tracks"]
+
+
 def check_timing(library, bits, paths, macro_paths, derates, path, faults):
     # A setup arc of the model is the data path from the port to the
     # register, less the capture clock's latency from clk, plus the
@@ -723,11 +841,13 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--timing", required=True)
+    parser.add_argument("--tech", required=True)
     parser.add_argument("--top", default="hdr_recon")
     args = parser.parse_args()
 
     top = args.top
-    files = {"lef": f"{top}.lef", "netlist": f"{top}.v", "pins": f"{top}.pins", "sdc": f"views_{TIMING_CORNER}.sdc"}
+    files = {"lef": f"{top}.lef", "netlist": f"{top}.v", "pins": f"{top}.pins", "sdc": f"views_{TIMING_CORNER}.sdc",
+             "rules": "rules_report.txt"}
     files.update({corner: f"{top}_{corner}.lib" for corner in CORNERS})
     files = {key: os.path.join(args.views, name) for key, name in files.items()}
     faults = []
@@ -743,7 +863,10 @@ def main():
             libraries[corner] = (library, cell) + liberty_ports(library, cell, files[corner])
         netlist = read_netlist(files["netlist"], top)
         rows = read_pin_order(files["pins"])
-        die = read_die(args.def_file)
+        header = read_def_header(args.def_file)
+        die = header["die"]
+        width = read_layer_width(args.tech, RESERVED_LAYER)
+        rule_counts = read_rule_report(files["rules"])
         derates = read_derates(files["sdc"])
         paths, macro_paths = read_port_paths(args.timing)
 
@@ -751,6 +874,7 @@ def main():
         lines = check_ports(lef, libraries, netlist, rows, faults)
         lines += [""] + check_outline(lef, die, faults)
         lines += [""] + check_pins(lef, rows, die, faults)
+        lines += [""] + check_reserved_tracks(lef, header, width, rule_counts, faults)
         lines += [""] + check_timing(library, bits, paths, macro_paths, derates, files[TIMING_CORNER], faults)
     except (OSError, Unreadable, ValueError, IndexError, KeyError) as error:
         print(f"FAIL views: cannot read the views: {error}")
@@ -761,7 +885,8 @@ def main():
     if len(faults) > LISTED:
         lines.append(f"  and {len(faults) - LISTED} more")
     verdict = "PASS" if not faults else "FAIL"
-    lines.append(f"{verdict} views: {len(faults)} mismatches in ports, outline, pins and {len(paths)} port arcs")
+    lines.append(f"{verdict} views: {len(faults)} mismatches in ports, outline, pins, reserved tracks "
+                 f"and {len(paths)} port arcs")
     print("\n".join(lines))
     return 0 if not faults else 1
 
