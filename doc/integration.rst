@@ -39,8 +39,10 @@ was made are listed below.
      - the GDS merge of the final DEF (``flow/gds_merge.py``)
    * - ``hdr_recon.lef``
      - abstract, 249.75 x 199.80 um, signal pins on M4 (west) and M5
-       (north), supply pins on M8 and M9, obstructions
-     - ``write_abstract_lef`` in the SS session of ``flow/views.tcl``
+       (north), supply pins on M8 and M9, obstructions, with M7 open over
+       the reserved tracks (section 7)
+     - ``write_abstract_lef`` in the SS session of ``flow/views.tcl``,
+       then ``scripts/open_reserved_tracks.py``
    * - ``hdr_recon_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models, one corner each
      - ``write_timing_model`` in ``flow/views.tcl``, one session a corner
@@ -161,6 +163,12 @@ the following mismatches:
   ``s_axil_*``, ``irq``, ``scan_*``, ``test_mode``, both resets and
   ``ctrl_phase`` west, with ``clk`` on the west edge within 12 um of the
   south-west corner.
+- The LEF's M7 obstruction overlaps a reserved track over the 0.032 um
+  width of an M7 wire, or leaves any other part of the outline open on
+  M7. The reserved tracks are taken from the final DEF as rule 3 takes
+  them (section 7).
+- The compliance report finds a block shape on a reserved track, or
+  counts a different number of reserved tracks from the DEF.
 - A port arc of the SS model is more than 5 ps from the block's own
   timing of the same path, which ``scripts/port_timing.tcl`` reports from
   the final layout and SPEF under the SDC that the model was written
@@ -601,6 +609,20 @@ tracks fall on the SoC's M7 grid when the block's x origin is a multiple
 of 0.064 um, and they continue a pattern counted the same way from the
 SoC's origin when it is a multiple of 0.32 um.
 
+The abstract LEF shows each reserved track as a channel in its M7
+obstruction. The obstruction is 781 rectangles over the full height, one
+between each pair of neighbouring reserved tracks and one at the east
+edge, and the channel over the track at x = 0.016 + 0.32k runs from
+x = 0.32k to 0.032 + 0.32k. The channel width is the M7 pitch less the M7
+spacing of the kit's technology LEF (0.064 - 0.032 um), one wire of the
+default width, so it is no wider than the band that rule 3 keeps free. A
+SoC wire on a reserved track must therefore be of the default width and
+centred on the track. The nearest block shapes on M7 lie on the
+neighbouring tracks, 0.032 um from the channel edges, which is the M7
+spacing (run 8, measured by hand). The compliance report does not check
+this spacing. The other layers keep the obstructions that
+``write_abstract_lef`` gives them.
+
 At the block's edges the SoC must respect the following:
 
 - The SoC must place nothing inside the outline on M1 to M9, except its
@@ -656,11 +678,6 @@ names its figure and the run that gave it.
        Against it the drops of section 6 leave 5.1 mV on VDD and 0.5 mV
        on VSS for the SoC.
      - run 7, sign-off
-     - limit
-   * - M7 in the abstract LEF
-     - One obstruction covers the whole outline, the reserved tracks
-       included, so the SoC takes the tracks from section 7.
-     - views of run 7
      - limit
    * - Macro timing and power
      - Typical-only views, with timing derated by 10% and 124.7 mW of

@@ -71,6 +71,83 @@ again.
 The compliance report is carried as it stands: rule 1 still finds 197
 clock trunk shapes below M6 beyond pin access, rules 2 and 3 none.
 
+Reserved M7 tracks in the LEF
+-----------------------------
+
+The abstract LEF carried one M7 obstruction over the outline
+(``RECT 0 0 249.632 199.8``), the reserved tracks included, so the SoC
+could not route its sensor-interface wires over the block.
+``write_abstract_lef`` has no option to leave tracks open, so
+``scripts/open_reserved_tracks.py`` now replaces the M7 obstruction after
+the SS session. It takes every fifth M7 track of the final DEF from the
+first, as rule 3 does, and covers the outline on M7 except a channel over
+each of them. The channel is the M7 pitch less the M7 spacing of the
+kit's technology LEF wide, 0.032 um, which is the band that rule 3 keeps
+free. The other layers keep their obstructions. The LEF before and after
+is compared below.
+
+.. list-table:: M7 in the abstract LEF
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - M7 obstruction rectangles
+     - 1
+     - 781
+   * - Reserved tracks under the obstruction
+     - 781 of 781
+     - 0 of 781
+   * - Outline left open off the reserved tracks
+     - 23.576 um2 (x = 249.632 to 249.750)
+     - 0
+
+The view check now also fails when the M7 obstruction overlaps the
+0.032 um band of a reserved track, when any other part of the outline is
+open on M7, or when the compliance report finds a block shape on a
+reserved track. A LEF reader of the layout tool read the new LEF with 781
+M7 obstructions over 44,906.6 of the outline's 49,900.1 um2, that is 781
+channels of 0.032 x 199.8 um.
+
+The views were written again for this from a copy of the final layout
+that the flow wrote after run 7, whose compliance report is clean on all
+three rules. A first attempt read ``build/final`` directly, and the flow
+replaced the layout there during the step. The SS model then came from
+one layout and the port timing from the next, 18 of the 20 port arcs
+differed by 13 to 45 ps, and the check failed. From the copy the step
+took 1 minute 52 seconds on three cores and the check passed::
+
+    DEF M7 tracks 3902, from x 0.016 um at 0.064 um, reserved 781 (index 0 mod 5)
+    LEF M7 obstruction 781 rectangles, reserved tracks under it 0 (band 0.032 um)
+    outline off the reserved tracks left open 0.000 um2
+    compliance report 0 block shapes on 781 reserved tracks
+    m_axi_arvalid      rise  clock-to-out                                661.38    662.21   +0.83
+    PASS views: 0 mismatches in ports, outline, pins, reserved tracks and 20 port arcs
+
+The check was seen to fail on three bad inputs, each a copy of these
+views with one file changed: the LEF as ``write_abstract_lef`` wrote it
+in the same session, the new LEF with every channel widened to 0.064 um,
+and a compliance report that counts three shapes on the reserved tracks::
+
+    781 of 781 reserved M7 tracks lie under an obstruction, the first at x 0.016
+    M7 is left open off the reserved tracks over 23.576 um2, the first at (249.632 0.000 249.750 199.800)
+    FAIL views: 2 mismatches in ports, outline, pins, reserved tracks and 20 port arcs
+
+    M7 is left open off the reserved tracks over 4990.205 um2, the first at (0.032 0.000 0.048 199.800)
+    FAIL views: 1 mismatches in ports, outline, pins, reserved tracks and 20 port arcs
+
+    the compliance report finds 3 block shapes on the reserved tracks, which the LEF leaves open
+    FAIL views: 1 mismatches in ports, outline, pins, reserved tracks and 20 port arcs
+
+Without the compliance report the check stopped with ``FAIL views: cannot
+read the views``.
+
+The spacing from the channels to the block was measured once by hand on
+the same layout, with the DEF reader of ``scripts/check_tech_rules.py``.
+Of the 75,507 block shapes on M7, 14,702 lie 0.032 um from a channel edge
+on the neighbouring track, and none lies closer. The compliance report
+and the view check do not measure this spacing.
+
 Not checked: the hold and early clock-to-output arcs, the TT and FF models
 against the block's timing, the other port bits, and the arcs of the two
 resets, whose maximum-delay exceptions the models leave out. The GDS,
