@@ -25,10 +25,11 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # ======================================================================
 
 # The RTL's clock gates are the kit's smallest, in RVT. Every gated branch
-# hangs below one, so the deepest paths of the tree run through them: the
-# LVT gate of twice the drive took 34 ps off the latest register (358 to
-# 324 ps at SS before routing) for one site more a gate.
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+# hangs below one, so the deepest paths of the tree run through them. The
+# LVT gate of four times the drive, three sites wider, brought the latest
+# register at SS, derated and extracted, from 351 ps (ICGx1 RVT) and 338 ps
+# (ICGx2 LVT) to 315 ps.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gate_count  0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
