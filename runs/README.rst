@@ -106,3 +106,21 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 27,689
      - ``8_views.rst``
+   * - 9 trunk nets on M6 and M7
+     - GDS
+     - +58.7
+     - 0
+     - +7.7
+     - 2
+     - 0
+     - 28,240
+     - ``9_trunk_layers.rst``
+   * - 10 LVT clock gates of four times the drive
+     - GDS
+     - +117.9
+     - 0
+     - +8.0
+     - 1
+     - 0
+     - 28,360
+     - ``10_clock_gates.rst``
