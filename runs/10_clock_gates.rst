@@ -8,9 +8,10 @@ Run 10: core insertion delay at SS
 
 The own clock check of run 7 measured 351 ps to the latest core register
 at SS with the 5% late derate on extracted wires, against the limit of
-350 ps (333 ps without the derate). The latest sinks were the write-back
-registers in the northeast. Their clock path from the southwest pin had
-nine cell stages::
+350 ps (333 ps without the derate). The latest sink was a vector write-back
+register (``u_fetch.u_w.g_vec[5].word[7]``) west of the middle of the
+die, not a far corner. Its clock path from the southwest pin had nine cell
+stages::
 
     port                                  15.8 ps (input slew)
     clkbuf_0_clk        BUFx16f_ASAP7_75t_L   out  46.9   wire 14.4
