@@ -144,6 +144,12 @@ def best_vector(candidates, sads, penalties):
     return candidates[best_index], sads[best_index]
 
 
+def estimate_tile(luma_cur, luma_prev, vectors_cur, vectors_prev, tx, ty, state, penalties):
+    candidates = candidate_vectors(vectors_cur, vectors_prev, tx, ty, state)
+    sads = [sad(luma_cur, luma_prev, tx, ty, v) for v in candidates]
+    return best_vector(candidates, sads, penalties)
+
+
 def estimate_motion(luma_cur, luma_prev, vectors_prev, regs):
     width, height = regs["W"], regs["H"]
     penalties = candidate_penalties(regs)
@@ -153,9 +159,8 @@ def estimate_motion(luma_cur, luma_prev, vectors_prev, regs):
 
     for ty in range(height):
         for tx in range(width):
-            candidates = candidate_vectors(vectors_cur, vectors_prev, tx, ty, state)
-            sads = [sad(luma_cur, luma_prev, tx, ty, v) for v in candidates]
-            vectors_cur[ty][tx], sads_cur[ty][tx] = best_vector(candidates, sads, penalties)
+            vectors_cur[ty][tx], sads_cur[ty][tx] = estimate_tile(luma_cur, luma_prev, vectors_cur, vectors_prev,
+                                                                  tx, ty, state, penalties)
             state = lfsr_step(state)
 
     return vectors_cur, sads_cur
