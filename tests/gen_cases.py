@@ -52,7 +52,12 @@ CASES = [
          scene_seed=1101, seed=0xACE1, tol=160, penalties=(2, 4, 8), sat=(3600, 8),
          order=("RAW_CUR", "RAW_PREV", "HDR_OUT", "LUMA_PREV", "LUMA_CUR", "VEC_PREV", "VEC_CUR"),
          note="coherent global motion, used for throughput"),
-    dict(name="incoherent", W=24, H=3, motion="random", cur_long=1, ratio=4,
+    dict(name="incoherent", W=24, H=20, motion="differing", scene="noise", cur_long=1, ratio=4,
+         scene_seed=8808, seed=0x6B2D, tol=300, penalties=(16, 0, 64), sat=(3800, 6),
+         order=("RAW_PREV", "LUMA_PREV", "RAW_CUR", "VEC_PREV", "HDR_OUT", "VEC_CUR", "LUMA_CUR"),
+         packed=True,
+         note="every tile's vector differs from its left and upper neighbours', used for the worst-case tile rate"),
+    dict(name="scatter", W=24, H=3, motion="random", cur_long=1, ratio=4,
          scene_seed=2202, seed=0x5A5A, tol=300, penalties=(1, 1, 2), sat=(3800, 6),
          order=("LUMA_PREV", "RAW_PREV", "VEC_PREV", "RAW_CUR", "HDR_OUT", "VEC_CUR", "LUMA_CUR"),
          note="random motion per tile and unrelated previous vectors"),
@@ -122,6 +127,11 @@ def scene(rng, rows, columns):
         area += ramp[:area.shape[1]]
 
     return np.clip(radiance, 0, 12000)
+
+
+def noise_scene(rng, rows, columns):
+    # Independent samples, so that every displacement gives another block
+    return rng.integers(200, 3900, size=(rows, columns), dtype=np.int64)
 
 
 def expose(rng, radiance, divisor):
@@ -202,6 +212,147 @@ def current_radiance(radiance, case, motion):
 
 
 # ----------------------------------------------------------------------
+# Differing motion
+# ----------------------------------------------------------------------
+
+# A tile's estimate depends only on its own raw tile and on earlier tiles
+# in raster order, so the frame is built tile by tile. A previous vector is
+# drawn when the first tile in raster order reads it as a temporal
+# candidate, and may be drawn again while that tile is built. The tile
+# takes the scene patch at one of its candidates until the model's best
+# vector differs from the left and upper neighbours' and from the zero
+# vector of neighbours outside the frame. Vectors whose block shares a NoC
+# beat with the neighbour's block are taken only when no other is found.
+# The last column and row draw no vector of their own, so when one of their
+# tiles fails, the row above and the row are built again.
+DRAWS = 64
+ROW_RETRIES = 20
+
+
+def compensation_beats(width, height, tx, ty, vector):
+    dx, dy = vector
+    left = model.clamp(8 * tx + 2 * dx, 0, 8 * width - 1) >> 3
+    right = model.clamp(8 * tx + 2 * dx + 7, 0, 8 * width - 1) >> 3
+    pairs = [model.clamp(4 * ty + dy + k, 0, 4 * height - 1) for k in range(4)]
+    return {(pair, column) for pair in pairs for column in (left, right)}
+
+
+def shares_beats(width, height, tx, ty, first, second):
+    return bool(compensation_beats(width, height, tx, ty, first) & compensation_beats(width, height, tx, ty, second))
+
+
+def quad_block(plane, luma_x, luma_y):
+    # Clamped by whole Bayer quads, so that its luma is the clamped luma block
+    height, width = plane.shape[0] // 2, plane.shape[1] // 2
+    offsets = np.arange(8)
+    rows = 2 * np.clip(luma_y + offsets // 2, 0, height - 1) + offsets % 2
+    columns = 2 * np.clip(luma_x + offsets // 2, 0, width - 1) + offsets % 2
+    return plane[np.ix_(rows, columns)]
+
+
+def neighbour_vectors(vectors, tx, ty):
+    found = []
+    if tx > 0:
+        found.append(vectors[ty][tx - 1])
+    if ty > 0:
+        found.append(vectors[ty - 1][tx])
+    return found
+
+
+class DifferingFrame:
+    def __init__(self, rng, case, regs, radiance_prev, raw_prev):
+        self.rng = rng
+        self.regs = regs
+        self.width, self.height = regs["W"], regs["H"]
+        self.divisor = 1 if case["cur_long"] else case["ratio"]
+        self.radiance_prev = radiance_prev
+        self.luma_prev = model.luma_frame(raw_prev, previous_luma_gain(case))
+        self.penalties = model.candidate_penalties(regs)
+        self.raw_cur = np.zeros((8 * self.height, 8 * self.width), dtype=np.int64)
+        self.luma_cur = np.zeros((4 * self.height, 4 * self.width), dtype=np.int64)
+        self.vectors_cur = [[None] * self.width for _ in range(self.height)]
+        self.vectors_prev = [[None] * self.width for _ in range(self.height)]
+
+    def snapshot(self):
+        return (self.raw_cur.copy(), self.luma_cur.copy(),
+                [row[:] for row in self.vectors_cur], [row[:] for row in self.vectors_prev])
+
+    def restore(self, saved):
+        raw_cur, luma_cur, vectors_cur, vectors_prev = saved
+        self.raw_cur, self.luma_cur = raw_cur.copy(), luma_cur.copy()
+        self.vectors_cur = [row[:] for row in vectors_cur]
+        self.vectors_prev = [row[:] for row in vectors_prev]
+
+    def place(self, tx, ty, state, vector):
+        dx, dy = vector
+        tile = expose(self.rng, quad_block(self.radiance_prev, 4 * tx + dx, 4 * ty + dy), self.divisor)
+        self.raw_cur[8 * ty:8 * ty + 8, 8 * tx:8 * tx + 8] = tile
+        self.luma_cur[4 * ty:4 * ty + 4, 4 * tx:4 * tx + 4] = model.luma_frame(tile, self.regs["LUMA_GAIN"])
+        return model.estimate_tile(self.luma_cur, self.luma_prev, self.vectors_cur, self.vectors_prev,
+                                   tx, ty, state, self.penalties)[0]
+
+    def build_tile(self, tx, ty, state):
+        neighbours = neighbour_vectors(self.vectors_cur, tx, ty)
+        excluded = neighbours + [(0, 0)]
+        positions = [(tx, ty), (tx + 1, ty + 1), (tx - 1, ty + 1)]
+        fresh = [(x, y) for x, y in positions
+                 if 0 <= x < self.width and 0 <= y < self.height and self.vectors_prev[y][x] is None]
+
+        def acceptable(vector, strict):
+            if vector in excluded:
+                return False
+            return not (strict and neighbours and
+                        shares_beats(self.width, self.height, tx, ty, vector, neighbours[0]))
+
+        for strict in (True, False):
+            if fresh:
+                for _ in range(DRAWS):
+                    for x, y in fresh:
+                        self.vectors_prev[y][x] = random_vector(self.rng)
+                    x, y = fresh[int(self.rng.integers(0, len(fresh)))]
+                    vector = self.place(tx, ty, state, self.vectors_prev[y][x])
+                    if acceptable(vector, strict):
+                        return vector
+            else:
+                candidates = model.candidate_vectors(self.vectors_cur, self.vectors_prev, tx, ty, state)
+                for target in dict.fromkeys(candidates):
+                    if target in excluded:
+                        continue
+                    vector = self.place(tx, ty, state, target)
+                    if acceptable(vector, strict):
+                        return vector
+        return None
+
+    def build_row(self, ty, state):
+        for tx in range(self.width):
+            vector = self.build_tile(tx, ty, state)
+            if vector is None:
+                return False
+            self.vectors_cur[ty][tx] = vector
+            state = model.lfsr_step(state)
+        return True
+
+    def build(self):
+        starts = [(model.lfsr_start(self.regs["SEED"]), self.snapshot())]
+        retries = 0
+        ty = 0
+        while ty < self.height:
+            state = starts[ty][0]
+            if self.build_row(ty, state):
+                for _ in range(self.width):
+                    state = model.lfsr_step(state)
+                ty += 1
+                del starts[ty:]
+                starts.append((state, self.snapshot()))
+                continue
+            retries += 1
+            if retries > ROW_RETRIES:
+                raise RuntimeError("row %d: no differing vectors after %d retries" % (ty, ROW_RETRIES))
+            ty = max(0, ty - 1)
+            self.restore(starts[ty][1])
+
+
+# ----------------------------------------------------------------------
 # Registers
 # ----------------------------------------------------------------------
 
@@ -219,8 +370,16 @@ def case_registers(case):
                 SAT_HI=case["sat"][0], SAT_SLOPE=case["sat"][1], TOL=case["tol"],
                 PEN_S=case["penalties"][0], PEN_T=case["penalties"][1], PEN_U=case["penalties"][2],
                 SEED=case["seed"], CUR_LONG=case["cur_long"], IRQ_EN=1)
+
+    # Frames too large for the 32 KB slots are packed at 4 KB steps.
+    sizes = buffer_sizes(regs)
+    offset = 0
     for slot, name in enumerate(case["order"]):
-        regs[name] = WINDOW + slot * SLOT_BYTES
+        if case.get("packed"):
+            regs[name] = WINDOW + offset
+            offset += -(-sizes[name] // 4096) * 4096
+        else:
+            regs[name] = WINDOW + slot * SLOT_BYTES
     return regs
 
 
@@ -267,10 +426,12 @@ def beats_of(regs, names):
 
 def check_layout(regs):
     sizes = buffer_sizes(regs)
-    for name in BUFFERS:
+    end = WINDOW
+    for name in sorted(BUFFERS, key=lambda item: regs[item]):
         assert regs[name] % 4096 == 0
-        assert sizes[name] <= SLOT_BYTES
-        assert WINDOW <= regs[name] and regs[name] + sizes[name] <= WINDOW + WINDOW_BYTES
+        assert regs[name] >= end, "buffers overlap"
+        end = regs[name] + sizes[name]
+    assert end <= WINDOW + WINDOW_BYTES, "buffers beyond the window"
 
 
 # ----------------------------------------------------------------------
@@ -309,7 +470,31 @@ def crossing_strips(regs):
     return count
 
 
-def write_description(path, case, regs):
+def vector_statistics(regs, result):
+    width, height = regs["W"], regs["H"]
+    vectors, _ = model.Memory(result, WINDOW).read_vectors(regs["VEC_CUR"], width, height)
+    tiles = [(tx, ty) for ty in range(height) for tx in range(width)]
+    flat = [vectors[ty][tx] for tx, ty in tiles]
+    return dict(
+        left=sum(vectors[ty][tx] != vectors[ty][tx - 1] for tx, ty in tiles if tx > 0),
+        left_tiles=(width - 1) * height,
+        above=sum(vectors[ty][tx] != vectors[ty - 1][tx] for tx, ty in tiles if ty > 0),
+        above_tiles=width * (height - 1),
+        shared=sum(shares_beats(width, height, tx, ty, vectors[ty][tx], model.neighbour_vector(vectors, tx, ty))
+                   for tx, ty in tiles[1:]),
+        aligned=sum(dx % 4 == 0 for dx, _ in flat),
+        distinct=len(set(flat)),
+        mean_dx=sum(abs(dx) for dx, _ in flat) / len(flat),
+        mean_dy=sum(abs(dy) for _, dy in flat) / len(flat))
+
+
+def check_differing(statistics):
+    if statistics["left"] != statistics["left_tiles"] or statistics["above"] != statistics["above_tiles"]:
+        raise RuntimeError("%d of %d vectors differ from the left neighbour's and %d of %d from the upper's" % (
+            statistics["left"], statistics["left_tiles"], statistics["above"], statistics["above_tiles"]))
+
+
+def write_description(path, case, regs, statistics):
     lines = [
         "Generated by tests/gen_cases.py.",
         "Case %s: %s." % (case["name"], case["note"]),
@@ -320,6 +505,9 @@ def write_description(path, case, regs):
         lines.append("Motion global, dx %d dy %d luma samples." % case["shift"])
     elif case["motion"] == "random":
         lines.append("Motion random per tile within the search range.")
+    elif case["motion"] == "differing":
+        lines.append("Motion drawn per tile from the temporal candidates, so that every vector differs from "
+                     "its neighbours'.")
     else:
         lines.append("Motion of +/-48 by +/-24 luma samples pointing out of the frame.")
     lines += [
@@ -332,6 +520,16 @@ def write_description(path, case, regs):
     ]
     if case.get("prefill_luma_cur"):
         lines.append("LUMA_CUR is filled with random bytes before the frame.")
+    if statistics:
+        lines += [
+            "Vectors of the reference model:",
+            "  differing from the left neighbour's   %3d of %d" % (statistics["left"], statistics["left_tiles"]),
+            "  differing from the upper neighbour's  %3d of %d" % (statistics["above"], statistics["above_tiles"]),
+            "  with both blocks sharing a NoC beat   %3d of %d" % (statistics["shared"], regs["W"] * regs["H"] - 1),
+            "  with dx a multiple of 4               %3d of %d" % (statistics["aligned"], regs["W"] * regs["H"]),
+            "  distinct                              %3d" % statistics["distinct"],
+            "  mean |dx| %.1f, mean |dy| %.1f luma samples" % (statistics["mean_dx"], statistics["mean_dy"]),
+        ]
     lines.append("Buffers:")
     sizes = buffer_sizes(regs)
     for name in sorted(BUFFERS, key=lambda item: regs[item]):
@@ -349,16 +547,27 @@ def build_inputs(case, regs):
     width, height = regs["W"], regs["H"]
     rows, columns = 8 * height, 8 * width
 
-    radiance = scene(rng, rows + 2 * SCENE_MARGIN, columns + 2 * SCENE_MARGIN)
-    motion = tile_motion(rng, case)
-    radiance_prev = radiance[SCENE_MARGIN:SCENE_MARGIN + rows, SCENE_MARGIN:SCENE_MARGIN + columns]
-    radiance_cur = current_radiance(radiance, case, motion)
-
-    long_divisor, short_divisor = 1, case["ratio"]
-    if case["cur_long"]:
-        raw_cur, raw_prev = expose(rng, radiance_cur, long_divisor), expose(rng, radiance_prev, short_divisor)
+    if case.get("scene") == "noise":
+        radiance = noise_scene(rng, rows + 2 * SCENE_MARGIN, columns + 2 * SCENE_MARGIN)
     else:
-        raw_cur, raw_prev = expose(rng, radiance_cur, short_divisor), expose(rng, radiance_prev, long_divisor)
+        radiance = scene(rng, rows + 2 * SCENE_MARGIN, columns + 2 * SCENE_MARGIN)
+    radiance_prev = radiance[SCENE_MARGIN:SCENE_MARGIN + rows, SCENE_MARGIN:SCENE_MARGIN + columns]
+    long_divisor, short_divisor = 1, case["ratio"]
+    vectors = None
+
+    if case["motion"] == "differing":
+        raw_prev = expose(rng, radiance_prev, short_divisor if case["cur_long"] else long_divisor)
+        frame = DifferingFrame(rng, case, regs, radiance_prev, raw_prev)
+        frame.build()
+        raw_cur, vectors = frame.raw_cur, frame.vectors_prev
+        sads = rng.integers(0, 65536, size=(height, width)).tolist()
+    else:
+        motion = tile_motion(rng, case)
+        radiance_cur = current_radiance(radiance, case, motion)
+        if case["cur_long"]:
+            raw_cur, raw_prev = expose(rng, radiance_cur, long_divisor), expose(rng, radiance_prev, short_divisor)
+        else:
+            raw_cur, raw_prev = expose(rng, radiance_cur, short_divisor), expose(rng, radiance_prev, long_divisor)
 
     image = bytearray(WINDOW_BYTES)
     memory = model.Memory(image, WINDOW)
@@ -370,7 +579,8 @@ def build_inputs(case, regs):
     memory.write(regs["LUMA_PREV"], rng.integers(0, 256, size=sizes["LUMA_PREV"], dtype=np.uint8).tobytes())
     memory.write_luma_frame(regs["LUMA_PREV"], model.luma_frame(raw_prev, previous_luma_gain(case)))
 
-    vectors, sads = previous_vectors(rng, case, motion)
+    if vectors is None:
+        vectors, sads = previous_vectors(rng, case, motion)
     memory.write_vectors(regs["VEC_PREV"], vectors, sads)
 
     inputs = ["RAW_CUR", "RAW_PREV", "LUMA_PREV", "VEC_PREV"]
@@ -406,6 +616,11 @@ def generate(case):
     image, inputs = build_inputs(case, regs)
     result = model.run_frame(image, WINDOW, regs)
     check_untouched(image, result, regs)
+    statistics = None
+    if case["motion"] in ("random", "differing"):
+        statistics = vector_statistics(regs, result)
+    if case["motion"] == "differing":
+        check_differing(statistics)
 
     directory = os.path.join(CASES_DIR, case["name"])
     os.makedirs(directory, exist_ok=True)
@@ -413,7 +628,7 @@ def generate(case):
     write_memory_file(os.path.join(directory, "mem_out.hex"), result,
                       beats_of(regs, ("HDR_OUT", "LUMA_CUR", "VEC_CUR")))
     write_register_file(os.path.join(directory, "regs.hex"), regs)
-    write_description(os.path.join(directory, "case.txt"), case, regs)
+    write_description(os.path.join(directory, "case.txt"), case, regs, statistics)
     return regs
 
 
