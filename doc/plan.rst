@@ -679,6 +679,12 @@ counted once a row: the cycles between the AW handshakes of HDR tile
 varies by up to about 30 cycles, because window strips released at a row
 end take the read channel ahead of compensation reads for a while.
 
+The incoherent run prints ``FIGURE tile_cycles_incoherent`` by the same
+measure on a frame of 24 x 20 tiles in which every tile's vector differs
+from its left and upper neighbours', averaged only over the tile rows whose
+search window (tile rows ``ty-7`` to ``ty+6``) lies inside the frame. The
+run fails above 28.6 cycles, the bound of 8K60.
+
 11 Size
 =======
 

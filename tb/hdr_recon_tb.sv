@@ -54,6 +54,11 @@ module hdr_recon_tb;
 
   localparam int          REGISTERS    = 20;
 
+  // Search window in tile rows around the estimated row
+  localparam int          WINDOW_ROWS_ABOVE = 7;
+  localparam int          WINDOW_ROWS_BELOW = 6;
+  localparam real         TILE_CYCLES_8K60  = 28.6;
+
   localparam logic [11:0] REG_OFFSET   [REGISTERS] = '{
     12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024,
     12'h028, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h044, 12'h048, 12'h050, 12'h054};
@@ -794,7 +799,9 @@ module hdr_recon_tb;
   // HDR tiles. Each tile is measured against the tile at the same column
   // one row earlier, so that a whole row period is counted and the row
   // change enters once a row; the frame's first row has no predecessor.
-  function automatic real tile_cycles();
+  // Every row is printed, and the mean is taken over rows first_row to
+  // last_row.
+  function automatic real tile_cycles(int first_row, int last_row, bit show_gaps);
     longint gap;
     longint row_span;
     longint span;
@@ -807,11 +814,15 @@ module hdr_recon_tb;
       for (int tx = 0; tx < frame.width; tx++) begin
         row_span += noc.hdr_aw_cycle[ty * frame.width + tx] - noc.hdr_aw_cycle[(ty - 1) * frame.width + tx];
       end
-      span      += row_span;
-      intervals += frame.width * frame.width;
-      $display("row %0d: %0.2f cycles a tile over the row period", ty,
-               real'(row_span) / real'(frame.width * frame.width));
-      for (int tx = 1; tx < frame.width; tx++) begin
+      if (ty >= first_row && ty <= last_row) begin
+        span      += row_span;
+        intervals += frame.width * frame.width;
+        $display("row %0d: %0.2f cycles a tile over the row period", ty,
+                 real'(row_span) / real'(frame.width * frame.width));
+      end else
+        $display("row %0d: %0.2f cycles a tile over the row period, not measured", ty,
+                 real'(row_span) / real'(frame.width * frame.width));
+      for (int tx = 1; tx < frame.width && show_gaps; tx++) begin
         gap = noc.hdr_aw_cycle[ty * frame.width + tx] - noc.hdr_aw_cycle[ty * frame.width + tx - 1];
         if (gap > 24)
           $display("row %0d: tile %0d follows tile %0d after %0d cycles", ty, tx, tx - 1, gap);
@@ -844,7 +855,7 @@ module hdr_recon_tb;
 
     power_up(1'b0);
     run_case("workload");
-    figure = tile_cycles();
+    figure = tile_cycles(1, frame.height - 1, 1'b1);
     $display("FIGURE tile_cycles %0.2f", figure);
     $display("FIGURE cycles %0d", frame_cycles);
     $display("FIGURE frame_start_ns %0.1f", start_cycle * period_ns);
@@ -854,15 +865,25 @@ module hdr_recon_tb;
     clear_done();
   endtask
 
+  // Only rows whose search window lies inside the frame are measured, so
+  // that every window strip is read at its full height.
   task automatic test_incoherent();
     real figure;
+    int  first_row;
+    int  last_row;
 
     power_up(1'b0);
     run_case("incoherent");
-    figure = tile_cycles();
+    first_row = WINDOW_ROWS_ABOVE;
+    last_row  = frame.height - 1 - WINDOW_ROWS_BELOW;
+    if (last_row < first_row)
+      fail($sformatf("incoherent: no tile row of %0d has its window inside the frame", frame.height));
+    figure = tile_cycles(first_row, last_row, 1'b0);
+    $display("incoherent: rows %0d to %0d measured, %0.2f read beats a tile over the frame", first_row, last_row,
+             real'(noc.r_beat_count) / real'(tiles()));
     $display("FIGURE tile_cycles_incoherent %0.2f", figure);
-    if (figure <= 0.0 || figure > 30.0)
-      fail($sformatf("incoherent: %0.2f cycles a tile, the specification gives about 29", figure));
+    if (figure <= 0.0 || figure > TILE_CYCLES_8K60)
+      fail($sformatf("incoherent: %0.2f cycles a tile, 8K60 allows %0.1f", figure, TILE_CYCLES_8K60));
     clear_done();
   endtask
 
@@ -903,8 +924,8 @@ module hdr_recon_tb;
       end
     join_none
     run_case("workload");
-    $display("latency: %0.2f cycles a tile at a 400-cycle round trip, frame of %0d cycles", tile_cycles(),
-             frame_cycles);
+    $display("latency: %0.2f cycles a tile at a 400-cycle round trip, frame of %0d cycles",
+             tile_cycles(1, frame.height - 1, 1'b1), frame_cycles);
     if (noc.stalled_w_cycles < 800)
       fail($sformatf("latency: W beats waited %0d cycles in the stall, expected more than 800",
                      noc.stalled_w_cycles));
