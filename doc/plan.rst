@@ -301,7 +301,7 @@ Liberty views are typical only and are derated by 10%.
      - macros 0 to 2: previous-frame vector row ``m`` in macro ``m mod 3``;
        macros 3 and 4: current-frame row ``m`` in macro ``3 + (m mod 2)``;
        word ``tx >> 2``, lane ``tx & 3`` (bits ``32*lane +: 32``);
-       words 240 to 251 of macro 3 hold the queue of 12 luma tiles above
+       words 240 to 255 of macro 3 hold the queue of 16 luma tiles above
    * - Cache
      - 4
      - fakeram_256x64 (1RW), side by side as 256 words of 256 bits
@@ -359,7 +359,10 @@ row ``ty`` reads rows ``ty`` and ``ty+1`` of the previous frame and row
 ``ty-1`` of the current frame, and writes row ``ty``. The estimator collects
 four vectors and writes a whole word, because the macro has no write mask.
 A row takes at most 240 words, so the queue of luma tiles above uses words
-240 to 251 of macro 3 instead of 1,536 flops.
+240 to 255 of macro 3 instead of 2,048 flops. Fetch reads a luma tile above
+only when fewer than 16 are outstanding or queued. Sixteen tiles cover the
+read round trip of some 300 to 370 cycles that a full read channel gives,
+where twelve stalled the estimator by about 3 cycles a tile.
 
 5.3 Cache
 ---------

@@ -31,13 +31,14 @@ module hdr_comp_fill (
   // Block descriptors
   // ----------------------------------------------------------------------
 
-  // Sixteen queued blocks and the one in progress keep 136 beats in
-  // flight, more than a 200-cycle read round trip needs at the tile rate.
+  // Thirty-two queued blocks cover sixteen tiles whose vectors differ.
+  // Sixteen covered only eight, some 200 cycles, which a read round trip
+  // under a full read channel exceeds.
 
-  logic [4:0]        desc_write;
-  logic [4:0]        desc_read;
-  logic [4:0]        desc_held;
-  logic [15:0][22:0] desc_entry;
+  logic [5:0]        desc_write;
+  logic [5:0]        desc_read;
+  logic [5:0]        desc_held;
+  logic [31:0][22:0] desc_entry;
   logic              head_valid;
   logic              head_load;
   logic [22:0]       head;
@@ -53,8 +54,8 @@ module hdr_comp_fill (
   logic              desc_pop;
 
   assign desc_held = desc_write - desc_read;
-  assign desc_room = !desc_held[4];
-  assign head_load = (!head_valid || desc_pop) && desc_held != 5'd0;
+  assign desc_room = !desc_held[5];
+  assign head_load = (!head_valid || desc_pop) && desc_held != 6'd0;
 
   assign {head_block, head_last, head_shift, head_left, head_right, head_top, head_bottom,
           head_dup, head_reuse} = head;
@@ -66,10 +67,10 @@ module hdr_comp_fill (
       head_valid <= 1'b0;
     end else begin
       if (desc_push) begin
-        desc_write <= desc_write + 5'd1;
+        desc_write <= desc_write + 6'd1;
       end
       if (head_load) begin
-        desc_read  <= desc_read + 5'd1;
+        desc_read  <= desc_read + 6'd1;
         head_valid <= 1'b1;
       end else if (desc_pop) begin
         head_valid <= 1'b0;
@@ -81,17 +82,17 @@ module hdr_comp_fill (
   // select, because it steers every sample of the alignment.
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head <= desc_entry[desc_read[3:0]];
+      head <= desc_entry[desc_read[4:0]];
     end
   end
 
-  for (genvar e = 0; e < 16; e++) begin : g_desc
+  for (genvar e = 0; e < 32; e++) begin : g_desc
     logic        entry_clk;
     logic [22:0] entry_data;
 
     hdr_cg u_cg_entry (
       .clk     (clk),
-      .en      (desc_push && desc_write[3:0] == 4'(e)),
+      .en      (desc_push && desc_write[4:0] == 5'(e)),
       .test_en (scan_en),
       .rst     (rst),
       .gclk    (entry_clk)

@@ -113,25 +113,25 @@ module hdr_fetch_ar (
 
   logic [19:0] above_tile;
   logic [19:0] above_ready_tiles;
-  logic [3:0]  above_queued;
+  logic [4:0]  above_queued;
   logic [34:0] above_addr;
   logic        above_req;
 
   // A luma tile is read only after its own write response arrived, and
-  // at most 12 are outstanding or waiting in the estimator's queue.
-  assign above_req = (above_tile != above_total) & (above_ready_tiles != 20'd0) & (above_queued < 4'd12);
+  // at most 16 are outstanding or waiting in the estimator's queue.
+  assign above_req = (above_tile != above_total) & (above_ready_tiles != 20'd0) & (above_queued < 5'd16);
 
   always_ff @(posedge clk) begin
     if (clear | load) begin
       above_tile        <= 20'd0;
       above_ready_tiles <= 20'd0;
-      above_queued      <= 4'd0;
+      above_queued      <= 5'd0;
     end else begin
       if (grant_above) begin
         above_tile <= above_tile + 20'd1;
       end
       above_ready_tiles <= above_ready_tiles + 20'(luma_written) - 20'(grant_above);
-      above_queued      <= above_queued + 4'(grant_above) - 4'(above_pop);
+      above_queued      <= above_queued + 5'(grant_above) - 5'(above_pop);
     end
   end
 

@@ -36,7 +36,7 @@ module hdr_me_vectors (
   output logic [127:0] above_tile
 );
 
-  localparam logic [3:0] ABOVE_DEPTH = 4'd12;
+  localparam logic [4:0] ABOVE_DEPTH = 5'd16;
   localparam logic [3:0] ABOVE_PAGE  = 4'hF;
 
   // ----------------------------------------------------------------------
@@ -192,13 +192,15 @@ module hdr_me_vectors (
   // Tiles above
   // ----------------------------------------------------------------------
 
-  // The queue of twelve luma tiles above lives in words 240 to 251 of
-  // macro 3, which a row of at most 960 tiles leaves free. A tile is
+  // The queue of sixteen luma tiles above lives in words 240 to 255 of
+  // macro 3, which a row of at most 960 tiles leaves free. Sixteen tiles
+  // cover the read round trip under a full read channel, where twelve
+  // stalled the estimator. A tile is
   // written as it arrives, in a cycle that the candidate fetch, the row
   // writes and the queue's own read leave free.
   logic [3:0]   above_write_ptr;
   logic [3:0]   above_read_ptr;
-  logic [3:0]   above_count;
+  logic [4:0]   above_count;
   logic         above_read;
   logic         above_write;
   logic         above_read_d1;
@@ -207,7 +209,7 @@ module hdr_me_vectors (
   logic         above_tile_gclk;
 
   assign above_macro_busy = read_req[3] || (word_grant && !word_macro);
-  assign above_read       = !above_macro_busy && (above_count != 4'd0) && !above_avail && !above_read_d1 && !above_read_d2;
+  assign above_read       = !above_macro_busy && (above_count != 5'd0) && !above_avail && !above_read_d1 && !above_read_d2;
   assign above_ready      = !above_macro_busy && !above_read && !rst;
   assign above_write      = above_valid && above_ready;
 
@@ -235,12 +237,12 @@ module hdr_me_vectors (
       above_avail     <= 1'b0;
     end else begin
       if (above_write) begin
-        above_write_ptr <= (above_write_ptr == ABOVE_DEPTH - 4'd1) ? 4'd0 : above_write_ptr + 4'd1;
+        above_write_ptr <= above_write_ptr + 4'd1;
       end
       if (above_read) begin
-        above_read_ptr <= (above_read_ptr == ABOVE_DEPTH - 4'd1) ? 4'd0 : above_read_ptr + 4'd1;
+        above_read_ptr <= above_read_ptr + 4'd1;
       end
-      above_count   <= above_count + 4'(above_write) - 4'(above_read);
+      above_count   <= above_count + 5'(above_write) - 5'(above_read);
       above_read_d1 <= above_read;
       above_read_d2 <= above_read_d1;
       if (above_read_d2) begin
@@ -251,7 +253,7 @@ module hdr_me_vectors (
     end
   end
 
-  // Fetch sends at most twelve tiles beyond the ones taken
+  // Fetch sends at most sixteen tiles beyond the ones taken
   assert property (@(posedge clk) disable iff (rst) above_write |-> above_count < ABOVE_DEPTH);
 
   // ----------------------------------------------------------------------

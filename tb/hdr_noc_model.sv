@@ -64,7 +64,7 @@ module hdr_noc_model (
   localparam int          SLOTS        = 6;
 
   localparam int          RAW_LIMIT    = 16;
-  localparam int          ABOVE_LIMIT  = 12;
+  localparam int          ABOVE_LIMIT  = 16;
   localparam int          STRIP_LIMIT  = 72;
   localparam int          COMP_LIMIT   = 256;
   localparam int          WRITE_LIMIT  = 32;
