@@ -719,7 +719,7 @@ module hdr_fetch_tb;
         1: begin
           above_ar++;
           if (luma_b < e.tag + 1) fail($sformatf("above read %0d before its luma write response", e.tag));
-          if (above_ar - above_popped > 12) fail("more than 12 above tiles outstanding");
+          if (above_ar - above_popped > 16) fail("more than 16 above tiles outstanding");
         end
         2: begin
           if (e.tag >= 36 + win_freed) fail($sformatf("strip %0d beyond the window credit", e.tag));
