@@ -124,3 +124,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 28,360
      - ``10_clock_gates.rst``
+   * - 11 incoherent tile rate (bench)
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``11_throughput.rst``
