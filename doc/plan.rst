@@ -456,16 +456,65 @@ edges, where clamping only saves beats.
 
 The neighbour's block costs 4 beats when the vectors differ because its
 column ``a`` is kept from the left tile's own block (section 5.3). Without
-that reuse a tile with differing vectors read 28.6 beats. With every vector differing
-from its left neighbour's and a uniform spread of ``dx``, a quarter of the
-tiles are aligned and a tile reads 23.6 beats on average. The worst case,
-every tile's vector differing and no ``dx`` a multiple of 4, reads 24.6
-beats and bounds the block at about 25 cycles a tile, under the 28.6 of
-8K60 and over the 24-cycle slot. The streams other than compensation cannot
-shrink with the memories of section 5: the window strips of a row are
-fetched once each, and a row of luma tiles above (15 KB at 960 tiles) does
-not fit the free words of the vector macros. The estimator's own slot is
-24 cycles (section 7), so no motion runs faster than that.
+that reuse a tile with differing vectors read 28.6 beats. With every vector
+differing from its left neighbour's and a uniform spread of ``dx``, a
+quarter of the tiles are aligned and a tile reads 23.6 beats on average.
+With no ``dx`` a multiple of 4 it reads 24.6 beats, over the 24-cycle slot.
+The estimator's own slot is 24 cycles (section 7), so no motion runs faster
+than that.
+
+Bandwidth alone does not set the rate when vectors differ, because the
+read channel is then some 90% busy and a burst waits behind the ready beats
+of earlier bursts. Each stream needs a lead over its use that covers the
+round trip and that wait:
+
+.. list-table:: Lead of each read stream
+   :header-rows: 1
+
+   * - Stream
+     - Lead over its use
+     - Set by
+   * - Current raw tile
+     - 16 tiles
+     - luma FIFO (16), merge input buffer (32)
+   * - Luma tile above
+     - 16 tiles
+     - queue in vector macro 3 (section 5.2)
+   * - Window strip
+     - 10 tile slots
+     - 36 strip slots of the window store (section 5.1)
+   * - Compensation
+     - 32 blocks, 16 tiles with differing vectors
+     - descriptor queue of the fill
+
+The window strips have the shortest lead, 240 cycles at 24 cycles a tile
+against a round trip of 200, and they bound the rate: with every vector
+differing the block runs at about 28 cycles a tile, the lead then covering
+the wait (bench run ``incoherent``, ``runs/11_throughput.rst``). The
+streams cannot shrink or lead further with the memories of section 5. The
+window strips of a row are fetched once each, and the window store has no
+free words for more slots. A row of luma tiles above (15 KB at 960 tiles)
+does not fit the free words of the vector macros. Two changes were weighed
+and not built:
+
+.. list-table:: Changes weighed for the worst case
+   :header-rows: 1
+
+   * - Change
+     - Read beats a tile
+     - Why it was not built
+   * - Luma tiles paired side by side in a beat, so that a strip pair and
+       the luma tiles above of two tiles take one burst
+     - 23.6 worst, 22.6 average (one less)
+     - Strips are fetched in pairs, whose slots both have to be free, so
+       the lead of an even tile's strip falls to 9 tile slots (216 cycles)
+   * - Strips requested up to two tiles before their slot is released,
+       the window writer holding a beat until then
+     - unchanged
+     - The lead grows by 48 cycles, but a NoC that returns other beats
+       behind a held strip beat stalls the read channel until the release,
+       which those beats may be needed for. Without a deadlock that takes
+       a buffer of two whole strips (16 beats of 268 bits)
 
 Per tile the single-port buffers take at most 8 writes and 8 reads (cache),
 8 and 8 (merge input) and 8 and 8 (merge output), 16 of the 24 cycles.
