@@ -74,10 +74,10 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
      - Incoherent motion needed 43.6 read beats a tile.
      - serious
      - Single-beat compensation reads aligned at fill, second block skipped
-       when vectors agree: 28.6 read beats a tile, bounded by the read data
-       channel at about 29 cycles.
-     - run ``incoherent``; the remaining cycle against 28.6 is open
-       (section 2)
+       when vectors agree, and the neighbour's block takes the left tile's
+       kept column: 24.6 read beats a tile at most (plan 5.3 and 6).
+     - run ``incoherent``, every vector differing: 27.95 cycles a tile,
+       under 28.6
    * - DR-8
      - Narrow frames read the row above before it was written.
      - minor
@@ -99,10 +99,14 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
      - Incoherent motion misses the 24-cycle rate, and the workload run
        cannot show it.
      - serious
-     - Not fixed: with every vector differing the design reaches about 29
-       cycles a tile (section 2), listed as open in ``signoff/pending``.
-     - run ``incoherent`` prints its figure (23.88 cycles with 48 of 72
-       tiles differing); the all-differing case is derived, not run
+     - Partly fixed. The kept-beat reuse cut the read beats from 28.6 to
+       24.6 a tile, and deeper queues for the luma tiles above and the
+       compensation blocks cover the round trip under a full read channel.
+       The window strips' lead of 10 tile slots now bounds the rate (plan
+       6), which misses 24 and stays listed in ``signoff/pending``.
+     - run ``incoherent`` on a 24 x 20 frame with every vector differing
+       from its left and upper neighbours': 35.08 cycles a tile before,
+       27.95 after (``runs/11_throughput.rst``)
    * - R2-2
      - A control reset in mid-frame could send writes to reset base
        addresses and leave prefetched tiles for the next frame.
@@ -129,8 +133,10 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
 2 Open points
 =============
 
-Incoherent motion costs 16 compensation beats a tile, and the read data
-channel then carries 28.6 beats a tile, so the block reaches about 29 cycles
-a tile where 8K60 needs 28.6. Keeping the shared tile column of the left
-tile's first block in registers (1,024 bits) would remove four beats and
-bring the figure to 24.6 beats. That change is not made.
+With every vector differing the block runs at 27.95 cycles a tile against
+the 24 of the specification (bench run ``incoherent``). The compensator now
+keeps the shared tile column of the left tile's own block, which brought the
+read beats from 28.6 to 24.6 a tile, and the queues of luma tiles above and
+compensation blocks were deepened. The window strips' lead, which the 36
+strip slots of the window store fix at 10 tile slots, is the remaining bound
+(plan 6).

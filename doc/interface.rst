@@ -222,8 +222,10 @@ read round trip (``ARVALID`` and ``ARREADY`` high to the first ``RVALID`` of
 that burst) is 200 core cycles or less, the read data channel can deliver a
 beat every cycle, and the write channels accept a beat every cycle on
 average. With incoherent motion (every tile's vector differs from its
-neighbour's) the read data channel bounds the rate at about 29 cycles a
-tile. A longer round trip slows the block without a functional error.
+neighbours') the block runs at about 28 cycles a tile with a 200-cycle
+round trip, bounded by the lead of the window strips over a read channel
+that is then some 90% busy. A longer round trip slows the block without a
+functional error.
 
 4 Registers
 ===========
