@@ -787,7 +787,10 @@ and no logic is added or removed to reach a figure.
      - 17,795 flops
 
 The tree, the hold buffers at the macro inputs, the port buffers and
-repair bring the placed standard cells to about 80,000.
+repair bring the placed standard cells to about 80,000. The table gives the
+frozen RTL. The compensator's kept beats and its deeper descriptor queue,
+added after the freeze (section 16), bring synthesis to 66,194 cells with
+19,152 flops.
 
 11.1 Lane count
 ---------------
@@ -915,6 +918,13 @@ macro output is registered before use.
 =============
 
 The RTL is frozen at the revision that carries this section. The outline
-for the limits is the die of 249.75 x 199.80 um from section 12. After the
-freeze an RTL change needs a reason from a report, a review or a failing
-test.
+for the limits is the die of 249.75 x 199.80 um from section 12, fixed in
+the floorplan script. After the freeze an RTL change needs a reason from a
+report, a review or a failing test.
+
+One change followed, for review finding R2-1 and the failing incoherent
+run: the compensator's kept-beat reuse (section 5.3), the fill's
+descriptor queue of 32 blocks and the queue of 16 luma tiles above
+(section 5.2). It went through every bench run, coverage, mutation,
+equivalence and a new layout in the frozen outline, where the netlist
+fills 53.8% of the core at the start against 52.5% at the freeze.
