@@ -168,13 +168,14 @@ module hdr_comp_fill (
   // Kept beats
   // ----------------------------------------------------------------------
 
-  logic [15:0][11:0]      kept [4];
+  logic [3:0][15:0][11:0] kept;
   logic [15:0][11:0]      kept_beat;
   logic [7:0][11:0]       kept_even;
   logic [7:0][11:0]       kept_odd;
 
   for (genvar k = 0; k < 4; k++) begin : g_kept
-    logic kept_clk;
+    logic              kept_clk;
+    logic [15:0][11:0] kept_data;
 
     hdr_cg u_cg_kept (
       .clk     (clk),
@@ -185,8 +186,10 @@ module hdr_comp_fill (
     );
 
     always_ff @(posedge kept_clk) begin
-      kept[k] <= raw_beat;
+      kept_data <= raw_beat;
     end
+
+    assign kept[k] = kept_data;
   end
 
   assign kept_beat = kept[beat_row];
