@@ -67,7 +67,11 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slow clock drivers, %d limit 
 # Repair round
 # ======================================================================
 
-if {$setup_worst < 0 || $hold_worst < 0 || [dict size $drivers] > 0 || $limit_misses > 0} {
+# Sign-off read a hold path at the fast corner 2 ps worse than this
+# extraction (+1.5 ps here, -0.6 ps there, on an earlier layout of this
+# netlist), so hold is repaired to 8 ps wherever it ends under 5 ps.
+set hold_floor 5.0
+if {$setup_worst < 0 || $hold_worst < $hold_floor || [dict size $drivers] > 0 || $limit_misses > 0} {
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -81,7 +85,7 @@ if {$setup_worst < 0 || $hold_worst < 0 || [dict size $drivers] > 0 || $limit_mi
 
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin 3
+    repair_timing -hold -hold_margin 8
     repair_design -slew_margin 10 -cap_margin 10
 
     # Only new and resized cells move; the rest stay where routing put them.
