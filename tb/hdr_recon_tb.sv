@@ -873,11 +873,27 @@ module hdr_recon_tb;
     int  last_row;
 
     power_up(1'b0);
-    run_case("incoherent");
+    load_case("incoherent");
     first_row = WINDOW_ROWS_ABOVE;
     last_row  = frame.height - 1 - WINDOW_ROWS_BELOW;
     if (last_row < first_row)
       fail($sformatf("incoherent: no tile row of %0d has its window inside the frame", frame.height));
+
+    // In the rows below the measured ones ARREADY is low half the time, so
+    // that a tile's vectors reach the compensator while it still requests
+    // the beats of the tile before.
+    fork
+      begin
+        wait (noc.hdr_writes >= (frame.height - WINDOW_ROWS_BELOW) * frame.width);
+        noc.ar_ready_percent = 50;
+      end
+    join_none
+    preload_memory();
+    program_case();
+    start_frame(frame.ctrl);
+    wait_frame(frame.ctrl[2]);
+    check_frame_end(1'b0);
+
     figure = tile_cycles(first_row, last_row, 1'b0);
     $display("incoherent: rows %0d to %0d measured, %0.2f read beats a tile over the frame", first_row, last_row,
              real'(noc.r_beat_count) / real'(tiles()));
@@ -969,6 +985,54 @@ module hdr_recon_tb;
     reg_write(STATUS, CFG_ERR);
     expect_reg(STATUS, 32'h0, '1, "CFG_ERR after writing 1");
     check_irq(1'b0, "after clearing CFG_ERR");
+  endtask
+
+  // A frame of 512 x 33 tiles takes 16,384 luma above reads, the smallest
+  // count with bit 14 set. Its luma planes span the whole memory window, so
+  // the other buffers lie inside them in columns that the first tiles never
+  // reach, and a core reset stops the frame once the first above reads are
+  // out.
+  task automatic start_wide_frame();
+    longint deadline;
+
+    frame = '{default: '0};
+    frame.width     = 512;
+    frame.height    = 33;
+    frame.luma_prev = WINDOW_BASE;
+    frame.luma_cur  = WINDOW_BASE + 40'h1_0000;
+    frame.raw_cur   = WINDOW_BASE + 40'h2_0000;
+    frame.raw_prev  = WINDOW_BASE + 40'h2_8000;
+    frame.vec_prev  = WINDOW_BASE + 40'h3_0000;
+    frame.vec_cur   = WINDOW_BASE + 40'h3_4000;
+    frame.hdr_out   = WINDOW_BASE + 40'h3_8000;
+    for (int i = 0; i < WINDOW_BEATS; i++)
+      noc.memory[i] = '0;
+
+    reg_write(SIZE, {6'b0, 10'(frame.height), 6'b0, 10'(frame.width)});
+    reg_write(RAW_CUR, 32'(frame.raw_cur >> 12));
+    reg_write(RAW_PREV, 32'(frame.raw_prev >> 12));
+    reg_write(LUMA_CUR, 32'(frame.luma_cur >> 12));
+    reg_write(LUMA_PREV, 32'(frame.luma_prev >> 12));
+    reg_write(VEC_CUR, 32'(frame.vec_cur >> 12));
+    reg_write(VEC_PREV, 32'(frame.vec_prev >> 12));
+    reg_write(HDR_OUT, 32'(frame.hdr_out >> 12));
+    start_frame(START | IRQ_EN);
+
+    deadline = noc.cycle + 1000;
+    while (noc.above_reads < 4 && noc.cycle < deadline)
+      @(posedge clk);
+    if (noc.above_reads < 4)
+      fail($sformatf("512 x 33 frame: %0d luma above reads after %0d luma writes", noc.above_reads,
+                     noc.luma_writes));
+
+    after_edge(0.4);
+    core_reset(4);
+    wait_cycles(8);
+    expect_reg(STATUS, ABORT, '1, "status after a core reset of the 512 x 33 frame");
+    check_irq(1'b1, "ABORT of the 512 x 33 frame");
+    reg_write(STATUS, ABORT);
+    expect_reg(STATUS, 32'h0, '1, "status after clearing ABORT");
+    check_irq(1'b0, "after clearing ABORT");
   endtask
 
   bit irq_watching = 1'b0;
@@ -1154,6 +1218,8 @@ module hdr_recon_tb;
     expect_reg(STATUS, 32'h0, '1, "status after clearing ABORT");
     check_irq(1'b0, "after clearing ABORT");
     noc.ar_hold = 1'b0;
+
+    start_wide_frame();
   endtask
 
   // ----------------------------------------------------------------------
