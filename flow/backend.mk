@@ -44,12 +44,15 @@ $(ROUTE_DIR)/hdr_recon.odb: $(ROUTE_DIR)/inputs.sha
 
 eco: $(ROUTE_DIR)/hdr_recon_eco.odb
 
-$(ROUTE_DIR)/eco.sha: $(ROUTE_DIR)/hdr_recon.odb flow/eco.tcl $(BACKEND_TCL) FORCE
+$(ROUTE_DIR)/eco.sha: $(ROUTE_DIR)/hdr_recon.odb flow/eco.tcl flow/eco_shift.tcl $(SHIFT_SDC) $(BACKEND_TCL) FORCE
 	$(call stamp,$(PLATFORM_DIR))
 
+# The functional round, then a hold round with the shift constraints
 $(ROUTE_DIR)/hdr_recon_eco.odb: $(ROUTE_DIR)/eco.sha
 	$(BACKEND_RUN) flow/eco.tcl > $(ROUTE_DIR)/eco.log 2>&1 || { tail -20 $(ROUTE_DIR)/eco.log; exit 1; }
 	grep '^eco:' $(ROUTE_DIR)/eco.log
+	$(BACKEND_RUN) flow/eco_shift.tcl > $(ROUTE_DIR)/eco_shift.log 2>&1 || { tail -20 $(ROUTE_DIR)/eco_shift.log; exit 1; }
+	grep '^eco shift:' $(ROUTE_DIR)/eco_shift.log
 
 # ======================================================================
 # Fill, checks and views

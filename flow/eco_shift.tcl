@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------
+# eco_shift.tcl
+# Hold and removal repair in scan shift mode
+# ----------------------------------------------------------------------
+
+source flow/corners.tcl
+read_db $::env(ROUTE_DIR)/hdr_recon_eco.odb
+set ::clock_tree_built 1
+
+# The other stages repair against the functional constraints only, where
+# the resets' path to their synchronizers is not checked for hold. In shift
+# the tester moves the resets on the shift clock, and sign-off checks their
+# removal there, so this pass repairs hold with the shift constraints.
+set ::env(FLOW_SDC) $::env(SHIFT_SDC)
+source flow/settings.tcl
+source flow/tech_rules.tcl
+source flow/report.tcl
+source $::env(TRUNK_HOOK)
+set_propagated_clock [all_clocks]
+set_thread_count $::env(THREADS)
+
+set block [ord::get_db_block]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+extract_parasitics -for_timing -ext_model_file $rules
+set hold_worst [worst_slack min]
+puts [format "eco shift: hold %.1f ps" $hold_worst]
+
+# ======================================================================
+# Repair round
+# ======================================================================
+
+set hold_floor 5.0
+if {$hold_worst < $hold_floor} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 8
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    global_route -end_incremental
+    detailed_route \
+        -output_drc        $::env(ROUTE_DIR)/eco/drc_shift.rpt \
+        -droute_end_iter   64 \
+        -verbose           1
+    extract_parasitics -for_timing -ext_model_file $rules
+    puts [format "eco shift: hold %.1f ps after repair" [worst_slack min]]
+}
+
+write_db $::env(ROUTE_DIR)/hdr_recon_eco.odb
