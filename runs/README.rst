@@ -133,3 +133,12 @@ area in um2. The records beside this file give cause, fix and figures.
      -
      -
      - ``11_throughput.rst``
+   * - 12 release 1.0 candidate
+     - sign-off
+     - +85.3
+     - 0
+     - +10.7
+     - 1
+     - 0
+     - 28,528
+     - ``12_signoff.rst``
