@@ -9,13 +9,16 @@ hdr_recon integration notes
 
 hdr_recon is the motion-compensated HDR reconstructor of the 8K camera
 SoC. It works memory to memory through a 256-bit AXI4 read master and
-write master on the NoC at 891 MHz, and it is programmed over AXI4-Lite
-on a 445.5 MHz control clock that it derives from its core clock. It is
-one flat ASAP7 block of 249.75 x 199.80 um with 21 SRAM macros, and the
-SoC carries one instance. The block was closed at SS 0.63 V 100 C with 5%
-OCV, and for hold also at FF. Its final layout is that of run 7, which
-has SIGNOFF PASS from the sign-off command while three of the project's
-own items stay open (section 9), so the block is not signed off.
+write master on the NoC at 891 MHz, and it is programmed over AXI4-Lite on
+a 445.5 MHz control clock that it derives from its core clock. It is one
+flat ASAP7 block of 249.75 x 199.80 um with 21 SRAM macros, and the SoC
+carries one instance. Synthesis gives 66,173 cells, and the final layout
+places 83,550 cells besides taps, fill and decoupling cells (run 12,
+sign-off). The block was closed at SS 0.63 V 100 C with 5% OCV, and for
+hold also at FF. Its final layout is that of run 12. The sign-off command
+gives it SIGNOFF OPEN, with 26 checks passed and one goal open, the tile
+rate when every vector differs (section 9), so the block is not signed
+off. Every one of the project's own checks passes on run 12.
 
 Every figure below names the run that gave it. Figures that rest on the
 macros' typical-only views are marked as estimates.
@@ -75,12 +78,13 @@ was made are listed below.
 
 The committed SDC places the port delays at the mean clock arrival of the
 layout through the sign-off tool's helper. The written SDC views name the
-reference register instead, so they read in any OpenROAD-based timer, and
-they give the same worst setup and hold slack at SS as the committed
-files. The Liberty models were written with no port drivers, so the SoC's
-constraints add its own drivers and loads. The models leave out the reset
-exceptions (the maximum delay to the synchronizer clears), so the arcs of
-``rst_n`` and ``ctrl_rst_n`` can be tighter than the block's own timing.
+reference register instead, so they read in any OpenROAD-based timer. In
+run 8 they gave the same worst setup and hold slack at SS as the committed
+files, and this comparison was not repeated on run 12. The Liberty models
+were written with no port drivers, so the SoC's constraints add its own
+drivers and loads. The models leave out the reset exceptions (the maximum
+delay to the synchronizer clears), so the arcs of ``rst_n`` and
+``ctrl_rst_n`` can be tighter than the block's own timing.
 
 Every arc of the models is related to ``clk``, because the control clock
 is made inside the block. The register port changes and is sampled only
@@ -122,10 +126,10 @@ below.
 -----------------
 
 The clock figures of the models at the ``clk`` pin, with an ideal input
-slew, are given below for the layout of run 7. The minimum period covers
-every path inside the block, macro reads included. The macros have a
-typical view only, which serves every corner, so the minimum period is an
-estimate at each corner.
+slew, are given below (run 12, views). The minimum period covers every
+path inside the block, macro reads included. The macros have a typical
+view only, which serves every corner, so the minimum period is an estimate
+at each corner.
 
 .. list-table:: Model figures (ps)
    :header-rows: 1
@@ -135,17 +139,17 @@ estimate at each corner.
      - Clock tree delay, late
      - Minimum period (estimate)
    * - SS
-     - 275.9
-     - 320.9
-     - 1,058.9
+     - 241.9
+     - 292.4
+     - 1,047.0
    * - TT
-     - 208.2
-     - 241.0
-     - 763.0
+     - 186.0
+     - 223.5
+     - 745.4
    * - FF
-     - 169.3
-     - 196.3
-     - 602.6
+     - 153.0
+     - 184.3
+     - 586.8
 
 1.3 View check
 --------------
@@ -180,9 +184,9 @@ A setup arc of the model equals the data path from the port less the
 capture clock's delay from ``clk`` plus the register's setup time, with
 the SDC's derates and without uncertainty, which the SoC adds. A
 clock-to-output arc is written without derates, because the SoC applies
-its own, so the check scales it by the 5% late derate first. In run 8
-the setup arcs agreed to 0.01 ps and the clock-to-output arcs to 0.8 ps.
-No port path starts or ends at a macro, so no port arc rests on a
+its own, so the check scales it by the 5% late derate first. In run 12
+(views) the setup arcs agreed to 0.01 ps and the clock-to-output arcs to
+0.8 ps. No port path starts or ends at a macro, so no port arc rests on a
 typical-only macro view.
 
 2 Ports and boundary budgets
@@ -267,7 +271,7 @@ sections 2 and 3.
 The timing models relate every arc to ``clk``, so the SoC times the
 register port and ``irq`` as two-cycle paths of ``clk`` (section 1). The
 worst slack of the whole block in each mode and corner is given
-below (run 7, sign-off).
+below (run 12, sign-off).
 
 .. list-table:: Worst slack of the block (ps)
    :header-rows: 1
@@ -277,17 +281,17 @@ below (run 7, sign-off).
      - TT
      - FF
    * - Setup, functional mode
-     - +70.3
-     - +279.5
-     - +347.8
+     - +85.3
+     - +268.9
+     - +344.2
    * - Setup, scan shift
-     - +6,509
-     - +6,604
-     - +6,656
+     - +6,588
+     - +6,662
+     - +6,704
    * - Hold, both modes
-     - +18.1
-     - +14.1
-     - +7.8
+     - +28.5
+     - +16.9
+     - +10.7
 
 3 Clocks
 ========
@@ -312,9 +316,12 @@ below for each corner. The mean arrival is the reference of every budget
 in section 2, so the adjacent NoC router port and the fabric port are
 balanced with the block when their own port registers see the clock that
 much later than the block's ``clk`` pin. The mean is taken midway between
-the early and late arrival with 5% OCV. The latest register carries the
-5% late derate, and the skew is the spread of the late arrivals over all
-registers of the clock. The figures are the same in scan shift.
+the early and late arrival with 5% OCV. The latest register carries the 5%
+late derate, and the skew is the spread of the late arrivals over all
+registers of the clock. The arrivals and skews are the same in scan shift.
+More registers lie on port paths there, because the resets are timed as
+inputs of the shift clock, and those of ``clk`` lie within 21.1 ps of the
+mean at SS (run 12, sign-off).
 
 .. list-table:: Clock latency from the clk pin (ps)
    :header-rows: 1
@@ -325,48 +332,49 @@ registers of the clock. The figures are the same in scan shift.
      - FF
      - Run
    * - ``clk``, mean arrival at the registers
-     - 313
-     - 233
-     - 189
-     - run 7, sign-off
+     - 286
+     - 216
+     - 177
+     - run 12, sign-off
    * - ``clk``, port registers from the mean, at most
-     - 8.9
-     - 8.1
-     - 8.2
-     - run 7, sign-off
+     - 9.5
+     - 7.0
+     - 5.7
+     - run 12, sign-off
    * - ``clk``, latest register
-     - 351
-     - 261
-     - 211
-     - run 7, own check
+     - 325
+     - 246
+     - 201
+     - run 12, own check
    * - ``clk``, skew
+     - 42
      - 31
-     - 23
-     - 20
-     - run 7, own check
+     - 27
+     - run 12, own check
    * - ``clk_ctrl``, mean arrival at the registers
-     - 315
-     - 233
-     - 187
-     - run 7, sign-off
+     - 293
+     - 223
+     - 183
+     - run 12, sign-off
    * - ``clk_ctrl``, port registers from the mean, at most
-     - 5.1
-     - 3.3
-     - 2.6
-     - run 7, sign-off
+     - 1.7
+     - 3.2
+     - 4.6
+     - run 12, sign-off
    * - ``clk_ctrl``, latest register
-     - 345
-     - 253
-     - 203
-     - run 7, own check
+     - 317
+     - 241
+     - 198
+     - run 12, own check
    * - ``clk_ctrl``, skew
-     - 13
-     - 9
+     - 6
      - 7
-     - run 7, own check
+     - 8
+     - run 12, own check
 
 The insertion delay limits are 350 ps for ``clk`` and 420 ps for
-``clk_ctrl``, and the ``clk`` figure at SS is 1 ps over (section 9).
+``clk_ctrl``, with skew within 80 ps. Both clocks meet them at every
+corner, and the latest ``clk`` register at SS leaves 25 ps.
 The timing models carry the tree as their clock delay at the ``clk`` pin
 (section 1.2).
 
@@ -405,9 +413,14 @@ outcomes are specified in *hdr_recon interface*, section 6.
 Each reset must reach its adjacent port at the same time, because no
 transaction survives a reset on either side. Both resets together return
 every flop to its reset value. Inside the block a reset reaches both
-stages of its synchronizer within one core period of the pin, with +920 ps
-of recovery slack at SS (run 7, sign-off). In scan shift the resets are
-timed as inputs of the shift clock (section 2).
+stages of its synchronizer within one core period of the pin, with +962 ps
+of recovery slack at SS (run 12, sign-off). In scan shift the resets are
+timed as inputs of the shift clock (section 2). There the worst recovery
+slack is +7.76 ns at SS, and the worst removal slack is +11.6 ps at FF,
+from ``ctrl_rst_n`` to the first stage of its synchronizer (run 12,
+sign-off). The layout's hold repair is also run under the shift
+constraints, because the functional constraints give this removal path no
+check.
 
 5 Test
 ======
@@ -425,7 +438,7 @@ and fabric ports are reset with them, because shifting leaves every
 register with pattern data. In functional mode ``test_mode`` and
 ``scan_en`` are held low and ``scan_out`` carries no meaning.
 
-The chains of the final netlist are given below (run 7, own check). The
+The chains of the final netlist are given below (run 12, own check). The
 netlist is the only record of the chain order. Each chain runs from
 ``scan_in[i]`` through the SI pins of its flops to ``scan_out[i]``, and no
 separate order file is delivered. The chains lie in horizontal bands from
@@ -438,25 +451,25 @@ edge.
    * - Chains
      - Scan flops in each
      - Polarity at ``scan_out``
-   * - 0 to 8 and 10 to 15
-     - 1,112
-     - as shifted in
-   * - 9
-     - 1,111
+   * - 0, 2 to 4, 6 to 8, 10, 11 and 13 to 15
+     - 1,197
      - inverted
+   * - 1, 5, 9 and 12
+     - 1,196
+     - as shifted in
    * - All
-     - 17,791 in total
+     - 19,148 in total
      -
 
-Shift met timing at 10 ns with +6.51 ns of setup slack at SS and +7.8 ps
-of hold slack at FF (run 7, sign-off). A shift simulation of the final
-netlist passed 256 bits through each of the 16 chains (run 7, own check).
+Shift met timing at 10 ns with +6.59 ns of setup slack at SS and +10.7 ps
+of hold slack at FF (run 12, sign-off). A shift simulation of the final
+netlist passed 256 bits through each of the 16 chains (run 12, own check).
 
 6 Power
 =======
 
 The block's power in the sustained workload run at TT is given below (run
-7, sign-off). The run streams coherent motion at 891 MHz with a 200-cycle
+12, sign-off). The run streams coherent motion at 891 MHz with a 200-cycle
 read round trip, and its activity is counted over the frame, from 189.6 to
 6,121.6 ns.
 
@@ -466,15 +479,15 @@ read round trip, and its activity is counted over the frame, from 189.6 to
    * - Part
      - Power
    * - Clock tree
-     - 4.3
+     - 4.2
    * - Registers
-     - 8.7
+     - 8.8
    * - Combinational cells
-     - 4.4
+     - 4.2
    * - Macros (estimate)
      - 124.7
-   * - Total
-     - 142.1
+   * - Total (estimate)
+     - 141.9
 
 The total includes 2.8 mW of leakage. The macro figure is the macros'
 Liberty power in the run (72.7 mW) plus the per-macro figures that the
@@ -483,10 +496,11 @@ specification sets for IR analysis (4 mW per 256x128, 2.5 mW per 256x64,
 rest on typical-only views.
 
 The block's own static drop on each rail is given below with the share of
-the 3% limit that is left for the SoC (run 7, sign-off). The drop was
-found at the workload power of 142.1 mW, on the 0.7 V supply of the TT
+the 3% limit that is left for the SoC (run 12, sign-off). The drop was
+found at the workload power of 141.9 mW, on the 0.7 V supply of the TT
 corner, with an ideal source at each bump feed point named below. The
-limit is then 21.0 mV per rail.
+limit is then 21.0 mV per rail. The drop rests on the estimated macro
+power, so it is an estimate too.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -555,13 +569,13 @@ power. The straps are listed below.
 ==========
 
 The outline was frozen at RTL freeze as a rectangle of 249.75 x 199.80 um
-(1.25:1), and every position in this document is in um from its
-south-west corner. The rows and cells stand 2.16 um inside the outline.
-Signals are routed on M1 to M7, and the supply on M8 and M9. The pins
-stand on two edges as given below. The exact position of every pin is in
-the pin order (section 1.1).
+(1.25:1), and every position in this document is in um from its south-west
+corner. The rows and cells stand 2.16 um inside the outline. Signals are
+routed on M1 to M7, and the supply on M8 and M9. The pins stand on two
+edges as given below, as the final DEF places them. The exact position of
+every pin is in the pin order (section 1.1).
 
-.. list-table:: Pin sides (run 7)
+.. list-table:: Pin sides (run 12)
    :header-rows: 1
 
    * - Edge
@@ -602,25 +616,26 @@ north edge.
 Technology rule 3 keeps one M7 track in five free for the SoC's
 sensor-interface routing. M7 runs north to south on the kit's 0.064 um
 pitch from x = 0.016, and the reserved tracks are every fifth one from the
-first. They lie at x = 0.016 + 0.32k for k = 0 to 780, 781 tracks over
-the full height, each kept clear over the 0.032 um width of an M7 wire.
-The compliance report finds no block shape on any of them (run 7). The
-tracks fall on the SoC's M7 grid when the block's x origin is a multiple
-of 0.064 um, and they continue a pattern counted the same way from the
-SoC's origin when it is a multiple of 0.32 um.
+first. They lie at x = 0.016 + 0.32k for k = 0 to 780, 781 tracks over the
+full height, each kept clear over the 0.032 um width of an M7 wire. The
+compliance report finds no block shape on any of them (run 12). The tracks
+fall on the SoC's M7 grid when the block's x origin is a multiple of 0.064
+um, and they continue a pattern counted the same way from the SoC's origin
+when it is a multiple of 0.32 um.
 
 The abstract LEF shows each reserved track as a channel in its M7
 obstruction. The obstruction is 781 rectangles over the full height, one
 between each pair of neighbouring reserved tracks and one at the east
-edge, and the channel over the track at x = 0.016 + 0.32k runs from
-x = 0.32k to 0.032 + 0.32k. The channel width is the M7 pitch less the M7
+edge, and the channel over the track at x = 0.016 + 0.32k runs from x =
+0.32k to 0.032 + 0.32k. The channel width is the M7 pitch less the M7
 spacing of the kit's technology LEF (0.064 - 0.032 um), one wire of the
 default width, so it is no wider than the band that rule 3 keeps free. A
 SoC wire on a reserved track must therefore be of the default width and
 centred on the track. The nearest block shapes on M7 lie on the
 neighbouring tracks, 0.032 um from the channel edges, which is the M7
-spacing (run 8, measured by hand). The compliance report does not check
-this spacing. The other layers keep the obstructions that
+spacing. This was measured by hand on the layout of run 7 (run 8) and has
+not been measured on run 12. Neither the compliance report nor the view
+check measures this spacing. The other layers keep the obstructions that
 ``write_abstract_lef`` gives them.
 
 At the block's edges the SoC must respect the following:
@@ -642,8 +657,9 @@ Software programs a frame as *hdr_recon interface*, section 5, describes.
 The output buffers must not overlap the input buffers or each other. With
 coherent motion the block sustains one tile in 24 core cycles as long as
 the NoC's read round trip stays within 200 core cycles, and the workload
-run measured 23.97 cycles a tile (run 7, bench). A longer round trip only
-slows the block. Incoherent motion is slower (section 9).
+run measured 23.97 cycles a tile (run 12, bench run ``workload``). A
+longer round trip only slows the block. When every vector differs from its
+neighbours' the block runs at 27.95 cycles a tile (section 9).
 
 9 Known limits and open items
 =============================
@@ -659,30 +675,22 @@ names its figure and the run that gave it.
      - Figure
      - Run
      - Status
-   * - Core clock insertion delay at SS
-     - 351 ps against 350 ps with the 5% late derate, 333 ps without it
-     - run 7, own check
-     - open
-   * - Clock trunk layers (technology rule 1)
-     - 197 trunk shapes below M6 beyond 1 um of a pin, on 23 nets, none
-       on a reserved M7 track
-     - run 7, compliance report
-     - open
-   * - Throughput when every tile's vector differs from its neighbour's
-     - About 29 cycles a tile, derived from 28.6 read beats a tile and
-       not run. The run with 48 of 72 tiles differing gave 23.88.
-     - run 7, bench
+   * - Throughput when every tile's vector differs from its neighbours'
+     - 27.95 cycles a tile over tile rows 7 to 13 of a 24 x 20 frame,
+       against 24. The lead of the window strips over their use bounds
+       the rate (*hdr_recon motion-compensated HDR block*, section 6).
+     - run 12, bench run ``incoherent``
      - open
    * - Static IR drop against 0.63 V
      - The specification states the limit as 3% of 0.63 V (18.9 mV).
        Against it the drops of section 6 leave 5.1 mV on VDD and 0.5 mV
        on VSS for the SoC.
-     - run 7, sign-off
+     - run 12, sign-off
      - limit
    * - Macro timing and power
      - Typical-only views, with timing derated by 10% and 124.7 mW of
        power
-     - run 7, sign-off
+     - run 12, sign-off
      - estimate
    * - Capture cycles
      - ``test_mode`` high with ``scan_en`` low is timed in neither mode.
@@ -690,5 +698,12 @@ names its figure and the run that gave it.
      - not timed
    * - DRC
      - No marker beyond a stock block's, in 100 of the die's 500 windows
-     - run 7, sign-off
+     - run 12, sign-off
      - sampled
+
+The incoherent rate stays under the 28.6 cycles a tile of 8K60. Two items
+that were open on the layout of run 7 are closed on run 12. The latest
+core register sees the clock 325 ps after the pin at SS with the 5% late
+derate, within the 350 ps limit (run 12, own check). Of the 23,294 clock
+trunk shapes below M6, none lies beyond 1 um of a pin of its net, so
+technology rule 1 is met (run 12, compliance report).
