@@ -890,6 +890,13 @@ macro was clocked at 850 ps and needed 11,497 hold buffers.
 Insertion delay must stay within 350 ps to core registers and 420 ps to
 control registers, with skew within 80 ps, at every corner.
 
+Every gated branch hangs below a clock gate, so the deepest paths of the
+tree run through one. The layout replaces the RTL's ICGx1 RVT gates with
+ICGx4 LVT before the tree is built, which drive their registers through one
+buffer level, and the latest register comes at about 325 ps at SS with the
+5% derate. A clock net whose loads are only clock gates and buffers is a
+trunk by the technology rule and is routed on M6 and M7, beyond pin access.
+
 14 Power grid
 =============
 
