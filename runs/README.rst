@@ -142,3 +142,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 28,528
      - ``12_signoff.rst``
+   * - 13 release 1.0, clean checkout
+     - sign-off and release bars
+     - +85.3
+     - 0
+     - +10.7
+     - 1
+     - 0
+     - 28,528
+     - ``13_release.rst``
