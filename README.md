@@ -52,7 +52,7 @@ and are estimates.
 
 ## Closed and open
 
-Closed since the last landing:
+Closed in release 1.0:
 
 - Core insertion delay. The RTL's ICGx1 RVT clock gates now become ICGx4
   LVT ahead of the tree, which took the latest register from 351 ps to
@@ -74,6 +74,22 @@ Open:
   (`doc/plan.rst` section 6, `runs/11_throughput.rst`). It stands in
   [signoff/pending](signoff/pending), so the block is **not signed off**:
   run 12 gives SIGNOFF OPEN with every other check passing.
+
+Limits of what was run:
+
+- The equivalence of RTL and netlists rests, for 405 of 60,397 compare
+  points in the compensator's exposure scaling, on 20,000 random cycles
+  instead of a proof, and compares with `scan_en` at 0 only. Capture timing
+  (`test_mode` high, `scan_en` low) is timed in neither mode.
+- DRC ran on 100 of the die's 500 windows, as the sign-off command samples
+  them.
+- The tile rates come from the NoC model of the testbench at a 200-cycle
+  read round trip, in-order per ID. With every vector differing and no
+  `dx` a multiple of 4 a tile reads 24.6 beats, which no queue depth can
+  bring under 24 cycles (`doc/plan.rst` section 6).
+- At the full read rate the compensator alone runs at up to 17 cycles a
+  tile in its unit testbench, since kept-beat rows write the single-port
+  cache in consecutive cycles.
 
 ## Release 1.0
 
