@@ -110,23 +110,48 @@ def vector_at(vectors, tx, ty):
     return (0, 0)
 
 
+def estimated_vector(vectors, tx, ty):
+    height, width = len(vectors), len(vectors[0])
+    if 0 <= tx < width and 0 <= ty < height and vectors[ty][tx] is None:
+        raise ValueError("spatial candidate (%d, %d) is not estimated yet" % (tx, ty))
+    return vector_at(vectors, tx, ty)
+
+
+def walk_order(width, height):
+    """Tile positions in processing order: passes of two tile rows, a column at a time."""
+    order = []
+    for top in range(0, height, 2):
+        rows = range(top, min(top + 2, height))
+        for tx in range(width):
+            order.extend((tx, ty) for ty in rows)
+    return order
+
+
+def spatial_positions(tx, ty, height):
+    """Positions of S0, S1 and S2. S0 is the tile estimated just before in the pass."""
+    two_rows = (ty | 1) < height
+    if not two_rows:
+        return (tx - 1, ty), (tx - 1, ty - 1), (tx + 1, ty - 1)
+    if ty % 2 == 0:
+        return (tx - 1, ty + 1), (tx - 1, ty - 1), (tx + 1, ty - 1)
+    return (tx, ty - 1), (tx - 1, ty - 1), (tx - 1, ty)
+
+
 def candidate_vectors(vectors_cur, vectors_prev, tx, ty, state):
     r0, r1 = updates(state)
 
-    left = clip_vector(vector_at(vectors_cur, tx - 1, ty))
-    above_left = clip_vector(vector_at(vectors_cur, tx - 1, ty - 1))
-    above_right = clip_vector(vector_at(vectors_cur, tx + 1, ty - 1))
+    s0, s1, s2 = [clip_vector(estimated_vector(vectors_cur, x, y)) for x, y in spatial_positions(tx, ty, len(vectors_cur))]
 
     temporal = clip_vector(vector_at(vectors_prev, tx, ty))
     below_right = clip_vector(vector_at(vectors_prev, tx + 1, ty + 1))
     below_left = clip_vector(vector_at(vectors_prev, tx - 1, ty + 1))
 
-    update_above_right = clip_vector(add_vectors(above_right, r0))
-    update_left = clip_vector(add_vectors(left, r1))
+    update_s2 = clip_vector(add_vectors(s2, r0))
+    update_s0 = clip_vector(add_vectors(s0, r1))
 
-    return [left, above_left, above_right,
+    return [s0, s1, s2,
             temporal, below_right, below_left,
-            update_above_right, update_left]
+            update_s2, update_s0]
 
 
 def candidate_penalties(regs):
@@ -157,11 +182,10 @@ def estimate_motion(luma_cur, luma_prev, vectors_prev, regs):
     sads_cur = [[0] * width for _ in range(height)]
     state = lfsr_start(regs["SEED"])
 
-    for ty in range(height):
-        for tx in range(width):
-            vectors_cur[ty][tx], sads_cur[ty][tx] = estimate_tile(luma_cur, luma_prev, vectors_cur, vectors_prev,
-                                                                  tx, ty, state, penalties)
-            state = lfsr_step(state)
+    for tx, ty in walk_order(width, height):
+        vectors_cur[ty][tx], sads_cur[ty][tx] = estimate_tile(luma_cur, luma_prev, vectors_cur, vectors_prev,
+                                                              tx, ty, state, penalties)
+        state = lfsr_step(state)
 
     return vectors_cur, sads_cur
 

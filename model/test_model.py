@@ -86,14 +86,37 @@ def test_neighbour_vector():
     assert model.neighbour_vector(vectors, 1, 1) == (3, 0)
 
 
+def test_walk_order():
+    assert model.walk_order(3, 3) == [(0, 0), (0, 1), (1, 0), (1, 1), (2, 0), (2, 1), (0, 2), (1, 2), (2, 2)]
+    assert model.walk_order(2, 1) == [(0, 0), (1, 0)]
+
+
 def test_candidates():
     vectors_cur = [[(5, 1), (6, 2), (7, 3)], [(8, 4), None, None]]
     vectors_prev = [[(0, 0), (40, -20), (0, 0)], [(0, 0), (0, 0), (100, 30)]]
-    # tile (1, 1) of a 3 x 2 frame with the updates (0, -1) and (0, +1)
+    # lower tile (1, 1) of a 3 x 2 frame with the updates (0, -1) and (0, +1)
     assert model.candidate_vectors(vectors_cur, vectors_prev, 1, 1, 0x0013) == [
-        (8, 4), (5, 1), (7, 3), (0, 0), (0, 0), (0, 0), (7, 2), (8, 5)]
-    assert model.candidate_vectors(vectors_cur, vectors_prev, 1, 0, 0x0013)[:6] == [
-        (5, 1), (0, 0), (0, 0), (40, -20), (48, 24), (0, 0)]
+        (6, 2), (5, 1), (8, 4), (0, 0), (0, 0), (0, 0), (8, 3), (6, 3)]
+    # upper tile (1, 0): S0 is the lower tile of the column before
+    vectors_cur = [[(5, 1), None, None], [(8, 4), None, None]]
+    assert model.candidate_vectors(vectors_cur, vectors_prev, 1, 0, 0x0013) == [
+        (8, 4), (0, 0), (0, 0), (40, -20), (48, 24), (0, 0), (0, -1), (8, 5)]
+
+
+def test_candidates_one_row_pass():
+    vectors_cur = [[(1, 1), (2, 2), (3, 3)], [(4, 4), (5, 5), (6, 6)], [(7, 7), None, None]]
+    vectors_prev = [[(0, 0)] * 3 for _ in range(3)]
+    assert model.candidate_vectors(vectors_cur, vectors_prev, 1, 2, 0x0013)[:3] == [(7, 7), (4, 4), (6, 6)]
+
+
+def test_candidates_order_checked():
+    vectors_cur = [[(5, 1), None, None], [None, None, None]]
+    vectors_prev = [[(0, 0)] * 3 for _ in range(2)]
+    try:
+        model.candidate_vectors(vectors_cur, vectors_prev, 1, 0, 0x0013)
+    except ValueError:
+        return
+    assert False
 
 
 def test_best_vector_tie():
