@@ -34,7 +34,10 @@ SS 0.63 V 100 C with 5% OCV for setup and at SS and FF for hold.
    * - Tile
      - 8x8 raw samples, 12 bits in 16-bit words
    * - Tile slot
-     - 24 core cycles, coherent motion at a 200-cycle NoC read round trip
+     - 20 core cycles
+   * - Tile rate
+     - 24 core cycles or less at a 200-cycle NoC read round trip, for any
+       motion
    * - SAD lanes (``LANES``)
      - 32 (accepted range 24 to 48, bounded at 32 by the window store)
    * - Frame size
@@ -43,7 +46,9 @@ SS 0.63 V 100 C with 5% OCV for setup and at SS and FF for hold.
      - 21: eight fakeregfile_128x64, five fakeram_256x128, eight fakeram_256x64
 
 8K60 gives 960 x 540 = 518,400 tiles a frame and 31.1 Mtiles/s, so at
-891 MHz a tile may take 891e6 / 31.1e6 = 28.6 cycles. The block sustains 24.
+891 MHz a tile may take 891e6 / 31.1e6 = 28.6 cycles. The block's target
+is 24, and its slot of 20 cycles leaves room to make up NoC stalls
+(section 6.4).
 
 2 Units and data flow
 =====================
@@ -104,7 +109,7 @@ aligns them into the cache, reads the current tile once from the merge input
 buffer and hands current and synthesized samples to the merge. The merge
 writes HDR tiles into the merge output buffer, which the write-back empties.
 
-Every stream is in tile order (raster order of tiles, row by row). All flow
+Every stream is in walk order (section 3.1), two tile rows at a time. All flow
 control is by valid and ready or by credits, so NoC latency and
 back-pressure stall whole tiles and never split one.
 
@@ -123,7 +128,17 @@ and ``0 <= y < 4H``. ``clamp(a, lo, hi)`` is ``min(max(a, lo), hi)``.
 ``Rc`` and ``Rp`` are the current and previous raw frames, using bits 11:0
 of each 16-bit word (bits 15:12 are ignored). ``Yc`` and ``Yp`` are the
 current and previous luma planes. ``med3(a, b, c)`` is the median of three.
-Tile ``(tx, ty)`` has raster index ``t = ty*W + tx``.
+The block processes tiles in passes of two tile rows. Pass ``p`` covers
+tile rows ``2p`` and ``2p+1`` and walks the columns, the upper tile of a
+column before the lower one::
+
+    (0, 2p), (0, 2p+1), (1, 2p), (1, 2p+1), ..., (W-1, 2p), (W-1, 2p+1)
+
+With ``H`` odd the last row is a pass of its own, walked left to right. The
+walk index of a tile is ``t = 2Wp + 2tx + (ty - 2p)`` in a pass of two rows
+and ``t = 2Wp + tx`` in the last pass of one row. The upper tile of a column
+is the one with ``ty = 2p``, which includes the tile of a one-row pass.
+Every unit reads, computes and writes tiles in walk order.
 
 3.2 Luma
 --------
@@ -151,8 +166,10 @@ The support of tile ``(tx, ty)`` is the 8x8 luma block at origin
 
 ``Vc(tx, ty)`` is the best vector of the current frame and ``Vp(tx, ty)``
 the vector word of the previous frame (only ``dx`` and ``dy`` are used).
-A neighbour outside the frame gives the zero vector. The eight candidates,
-in their index order, are:
+A neighbour outside the frame gives the zero vector. The spatial
+candidates come from tiles that the walk has already estimated, and S0 is
+always the tile estimated just before in the same pass. The eight
+candidates, in their index order, are:
 
 .. list-table:: Candidates
    :header-rows: 1
@@ -162,16 +179,18 @@ in their index order, are:
      - Vector
      - Penalty
    * - 0
-     - S0, left
-     - ``clip(Vc(tx-1, ty))``
+     - S0, tile before
+     - upper tile of a two-row pass ``clip(Vc(tx-1, ty+1))``, lower tile
+       ``clip(Vc(tx, ty-1))``, tile of a one-row pass ``clip(Vc(tx-1, ty))``
      - ``PEN_S``
    * - 1
      - S1, above-left
      - ``clip(Vc(tx-1, ty-1))``
      - ``PEN_S``
    * - 2
-     - S2, above-right
-     - ``clip(Vc(tx+1, ty-1))``
+     - S2
+     - upper tile ``clip(Vc(tx+1, ty-1))`` (above-right), lower tile
+       ``clip(Vc(tx-1, ty))`` (left)
      - ``PEN_S``
    * - 3
      - T0, temporal
@@ -200,8 +219,8 @@ vector has the lowest cost, and of equal costs the lowest index wins.
 penalty).
 
 The updates ``r0`` and ``r1`` come from a 16-bit LFSR ``L``. At frame start
-``L = SEED`` (``0x0001`` when ``SEED`` is zero). Tile ``t`` uses the value
-after ``t`` steps, where one step is::
+``L = SEED`` (``0x0001`` when ``SEED`` is zero). The tile of walk index
+``t`` uses the value after ``t`` steps, where one step is::
 
     L = {L[14:0], L[15] ^ L[13] ^ L[12] ^ L[10]}
 
@@ -294,12 +313,12 @@ Liberty views are typical only and are derated by 10%.
    * - Window
      - 8
      - fakeregfile_128x64 (1R1W, bit write mask)
-     - previous-frame luma search window, 36 strip slots
+     - previous-frame luma search window, 32 strip slots
    * - Vector
      - 5
      - fakeram_256x128 (1RW)
      - macros 0 to 2: previous-frame vector row ``m`` in macro ``m mod 3``;
-       macros 3 and 4: current-frame row ``m`` in macro ``3 + (m mod 2)``;
+       macros 3 and 4: current-frame row ``2p+1`` in macro ``3 + (p mod 2)``;
        word ``tx >> 2``, lane ``tx & 3`` (bits ``32*lane +: 32``);
        words 240 to 255 of macro 3 hold the queue of 16 luma tiles above
    * - Cache
@@ -318,51 +337,87 @@ Liberty views are typical only and are derated by 10%.
 5.1 Window store
 ----------------
 
-The window of tile ``(tx, ty)`` covers luma columns ``4tx-52`` to ``4tx+51``
-and rows ``4ty-28`` to ``4ty+27`` (104 x 56 samples), so it covers every
-clamped sample that a candidate can read. A strip is one luma tile column
-(4 columns) of the 56 window rows of one tile row. Strips are counted on
-through the frame: strip ``s`` of tile row ``ty_s`` has the running number
-``S = ty_s*W + s``. Tile ``tx`` reads strips ``tx-13`` to ``tx+12`` of its
-own row (those inside the frame).
+The window of pass ``p`` covers luma rows ``8p-32`` to ``8p+31`` (64 rows)
+and, for column ``tx``, luma columns ``4tx-52`` to ``4tx+51``. The support
+of the upper tile spans rows ``8p-4`` to ``8p+3`` and that of the lower tile
+rows ``8p`` to ``8p+7``, so with ``dy`` in -24..24 the candidates read
+window rows 4 to 59 and 8 to 63, and one window serves both tiles of a
+column. A strip is one luma tile column (4 columns) of the 64 window rows,
+which is exactly 8 beats, luma pairs ``p-4`` to ``p+3``. Strips are counted
+on through the frame: strip ``s`` of pass ``p`` has the running number
+``S = pW + s``, and ``pW`` is even because ``W`` is a multiple of 8.
+Column ``tx`` reads strips ``tx-13`` to ``tx+12`` of its pass (those inside
+the frame).
 
 A word holds eight horizontally adjacent samples of one row, that is, the
-two strips of a strip pair. A sample at window row ``i = y - (4ty_s - 28)``
-(0..55) of strip ``S`` lives at::
+two strips of a strip pair. A sample at window row ``i = y - (8p - 32)``
+(0..63) of strip ``S`` lives at::
 
-    group  = (S >> 1) mod 18
+    group  = (S >> 1) mod 16
     macro  = 2*(i mod 4) + (group mod 2)
-    word   = 9*(i >> 2) + (group >> 1)
+    word   = 8*(i >> 2) + (group >> 1)
     bytes  = 4*(S mod 2) .. 4*(S mod 2) + 3 of the word
 
 Any four consecutive rows and two consecutive strip pairs then fall in eight
 different macros, so one cycle reads 4 rows of 16 samples and the select
-takes 4 rows of 8 samples at any offset, with clamped rows and columns
-steered from the rows and samples that were read. Each macro uses 126 of its
-128 words. A strip is written through the write mask (half a word).
+takes 4 rows of 8 samples at any offset. Each macro holds one row in four of
+the 64 for 8 of the 16 strip pairs, all 128 words, so the store has 32 strip
+slots against the 26 that a column reads. Rows outside the frame are not
+fetched, and the select clamps a row to the first and last frame rows held,
+window rows ``max(0, 32-8p)`` and ``min(63, 4H+31-8p)``. Columns are clamped
+as in release 1.0. A strip beat is written through the write mask (half a
+word). Its rows ``i`` and ``i+4`` share a macro, so a beat takes two cycles
+of the write ports, 8 of the 20 cycles of a tile.
 
-Strip ``S`` may be requested once strip ``S-36`` is released. The estimator
-releases strip ``s`` of a row after the last candidate issue of tile
-``s+13`` (all remaining strips of a row after its last tile). Tile ``tx``
-needs strip ``tx+12`` landed, which strip ``tx+12-36`` freed at the end of
-tile ``tx-11``. The lead is therefore 10 tile slots, 240 cycles, against a
-read round trip of 200 cycles and at most 8 beats of transfer. At a row
-change the same count holds, because the last tiles of a row use fewer
-strips.
+Strip ``S`` may be requested once strip ``S-32`` is released. The estimator
+releases strip ``s`` of a pass after the last candidate issue of the last
+tile of column ``s+13`` (the lower tile, or the only one in a one-row pass),
+and all remaining strips of a pass after its last tile. Column ``tx`` needs
+strip ``min(tx+12, W-1)`` landed. Strip ``tx+12`` reuses the slot of strip
+``tx-20``, which column ``tx-7`` releases, so a strip leads its use by 6
+columns, 12 tile slots (240 cycles at the 20-cycle slot), against a read
+round trip of 200 cycles and 8 beats of transfer. At a pass change the
+count holds, because the first 13 strips of the next pass reuse slots that
+the last 13 columns of the pass free one a column. In the one-row last pass
+a column is one tile, the lead is 6 tile slots (120 cycles), and that row
+runs at the round trip's pace, about 35 cycles a tile (section 6.4).
 
 5.2 Vector store
 ----------------
 
-The previous-frame row ``m`` is fetched once the estimator has started tile
-row ``m - 2``, and rows 0 and 1 are fetched before the first tile. A tile of
-row ``ty`` reads rows ``ty`` and ``ty+1`` of the previous frame and row
-``ty-1`` of the current frame, and writes row ``ty``. The estimator collects
-four vectors and writes a whole word, because the macro has no write mask.
+A pass reads the previous-frame rows ``2p`` to ``2p+2``: the upper tile's
+T0 from row ``2p`` and T1 and T2 from row ``2p+1``, the lower tile's T0 from
+row ``2p+1`` and T1 and T2 from row ``2p+2``. Row ``r`` lives in macro
+``r mod 3``. The previous vectors arrive in groups, one group for each 8
+tile columns of a pass: group ``b`` of pass ``p`` holds positions ``8b`` to
+``8b+7`` of rows 0, 1 and 2 for ``p = 0``, and of rows ``2p+1`` and
+``2p+2`` for ``p > 0``, each row only where it is inside the frame. A tile
+of column ``tx`` waits for group ``min(tx+1, W-1) >> 3`` of its pass, so it
+waits for the beat that it needs and not for a whole row, and the one-row
+last pass (``H`` odd and above 1) fetches nothing and waits for nothing.
+
+Row ``r`` overwrites row ``r-3`` word by word. Group ``b`` of rows
+``2p+1`` and ``2p+2`` overwrites positions ``8b`` to ``8b+7`` of rows
+``2p-2`` and ``2p-1``, whose last reads are by the upper tiles of columns
+``8b+7`` and ``8b+8`` of pass ``p-1``. The group goes out no earlier than 12
+tile slots before column ``max(8b-1, 0)`` of pass ``p``, at least ``2W-30``
+slots after those reads, 18 slots at the smallest width of 24 tiles. An assertion in the
+store checks that no word is written before the last read of the row that it
+replaces.
+
+The current frame's row ``2p+1`` is written by the lower tiles to macro
+``3 + (p mod 2)``, four vectors a word, because the macro has no write mask.
+The upper tiles of pass ``p`` read row ``2p-1`` from the other macro for S1,
+S2 and, at ``tx = 0``, the neighbour vector of the compensator. Row ``2p``
+is never stored: a lower tile takes S1 and S2 from the tiles three and two
+back, held in registers. Writing row ``2p+1`` overwrites row ``2p-3``, which
+pass ``p-1`` read last.
+
 A row takes at most 240 words, so the queue of luma tiles above uses words
-240 to 255 of macro 3 instead of 2,048 flops. Fetch reads a luma tile above
-only when fewer than 16 are outstanding or queued. Sixteen tiles cover the
-read round trip of some 300 to 370 cycles that a full read channel gives,
-where twelve stalled the estimator by about 3 cycles a tile.
+240 to 255 of macro 3 instead of 2,048 flops. Only upper tiles with
+``ty > 0`` take a luma tile above, one a column, because the lower tile's
+upper neighbour is the upper tile, which the pass extracts itself. Fetch
+reads a luma tile above only when fewer than 16 are outstanding or queued.
 
 5.3 Cache
 ---------
@@ -377,9 +432,12 @@ written to the cache. A block costs 4 cache writes, and the second block is
 neither fetched nor written when ``v_nbr`` equals ``v_self``.
 
 Blocks are fetched in the order ``v_nbr``, then ``v_self``. The fill keeps
-the raw beat of column ``b`` of each beat row of the last block (four beats
-of 192 bits), and the request side keeps their column and row pairs. A beat
-row is then fetched as follows:
+the raw beat of column ``b`` of each beat row of the last block of a tile
+(four beats of 192 bits), and the request side keeps their column and row
+pairs. There are two such sets, one for each row of a pass, selected by
+``ty mod 2``: a tile compares with and replaces the set of its own row, whose
+last user is the left tile, two tiles back in a two-row pass. A beat row is
+then fetched as follows:
 
 .. list-table:: Beats fetched for beat row ``k``
    :header-rows: 1
@@ -408,119 +466,222 @@ beat that is not fetched, which spaces the cache writes.
 ===========
 
 The read data channel carries one beat a cycle, so the read beats of a tile
-bound its slot. A compensation block spans two tile columns unless ``dx`` is
-a multiple of 4 (``bx`` a multiple of 8), where it spans one. The table
-gives the read beats of a tile in the row interior, away from the frame
+bound its rate. Release 1.0 walked the frame row by row, and with every
+vector differing from its neighbours' it ran at 27.95 cycles a tile for two
+causes: a tile read 24.6 beats when no ``dx`` was a multiple of 4, and the
+window strips, with a lead of 10 tile slots, waited in the NoC behind beats
+of other streams that were needed later (``runs/11_throughput.rst``). The
+walk in passes of two tile rows (section 3.1) removes the first cause, and
+the request order of section 6.2 the second.
+
+6.1 Read and write beats
+------------------------
+
+A compensation block spans two tile columns unless ``dx`` is a multiple of
+4 (``bx`` a multiple of 8), where it spans one. The neighbour's block costs
+4 beats when the vectors differ because its column ``a`` is kept from the
+left tile's own block (section 5.3). A 64-row strip of 8 beats serves the
+two tiles of a column where a 56-row strip of 7 or 8 beats served one tile,
+and the luma tile above is read once a column. The table gives the beats of
+a tile in the interior of a frame of two-row passes, away from the frame
 edges, where clamping only saves beats.
 
-.. list-table:: NoC beats per tile
+.. list-table:: NoC beats per tile, release 1.0 and 1.1
    :header-rows: 1
 
    * - Stream
-     - Read
-     - Write
+     - 1.0 read
+     - 1.1 read
+     - 1.1 write
    * - Current raw tile
+     - 4
      - 4
      -
    * - Luma tile above
      - 1
+     - 0.5
      -
-   * - Window strip (7 or 8 beats, by tile row parity)
+   * - Window strip
      - 7.5
+     - 4
      -
    * - Previous vectors
      - 0.125
+     - 0.125
      -
-   * - Compensation, ``v_self`` equals ``v_nbr`` (one block, column ``a``
-       kept from the left tile)
+   * - Compensation, ``v_self`` equals ``v_nbr``
+     - 4
      - 4
      -
    * - Compensation, vectors differ, ``dx`` of ``v_self`` a multiple of 4
-     - 4 + 4
+     - 8
+     - 8
      -
    * - Compensation, vectors differ, other ``dx``
-     - 4 + 8
+     - 12
+     - 12
      -
-   * - HDR tile, luma tile, vectors
+   * - HDR tile, luma, vectors
      -
-     - 4 + 1 + 0.125
+     -
+     - 4 + 0.5 + 0.125
    * - Total, coherent motion
-     - 16.6 of 24
-     - 5.1 of 24
+     - 16.6
+     - 12.6
+     - 4.6
    * - Total, differing vectors, aligned ``dx``
-     - 20.6 of 24
-     - 5.1 of 24
+     - 20.6
+     - 16.6
+     - 4.6
    * - Total, differing vectors, other ``dx``
-     - 24.6 of 24
-     - 5.1 of 24
+     - 24.6
+     - 20.6
+     - 4.6
 
-The neighbour's block costs 4 beats when the vectors differ because its
-column ``a`` is kept from the left tile's own block (section 5.3). Without
-that reuse a tile with differing vectors read 28.6 beats. With every vector
-differing from its left neighbour's and a uniform spread of ``dx``, a
-quarter of the tiles are aligned and a tile reads 23.6 beats on average.
-With no ``dx`` a multiple of 4 it reads 24.6 beats, over the 24-cycle slot.
-The estimator's own slot is 24 cycles (section 7), so no motion runs faster
-than that.
+A pass writes the two luma tiles of a column as one beat, so the writes
+fall from 5.1 to 4.6 beats a tile. The worst case, every vector differing
+from its left and upper neighbours' and no ``dx`` a multiple of 4, reads
+20.6 beats a tile, so the read channel alone allows 20.6 cycles a tile
+against the target of 24.
 
-Bandwidth alone does not set the rate when vectors differ, because the
-read channel is then some 90% busy and a burst waits behind the ready beats
-of earlier bursts. Each stream needs a lead over its use that covers the
-round trip and that wait:
+6.2 Request order and leads
+---------------------------
 
-.. list-table:: Lead of each read stream
+The read master issues the requests of the raw tiles, the luma tiles above
+and the previous vectors in the order of the tile slot that first uses
+their data, and none more than 12 tile slots ahead of the estimator. The
+key of a request is the walk index of that tile:
+
+.. list-table:: Read streams and their keys
    :header-rows: 1
 
    * - Stream
-     - Lead over its use
-     - Set by
+     - Key
+     - Issued
    * - Current raw tile
-     - 16 tiles
-     - luma FIFO (16), merge input buffer (32)
+     - the tile's own walk index
+     - key below the estimator's started tiles plus 12
    * - Luma tile above
-     - 16 tiles
-     - queue in vector macro 3 (section 5.2)
-   * - Window strip
-     - 10 tile slots
-     - 36 strip slots of the window store (section 5.1)
+     - the upper tile of its column
+     - the same, and after the write response of that luma beat
+   * - Previous vectors, group ``b`` of pass ``p``
+     - the upper tile of column ``max(8b-1, 0)`` of pass ``p``
+     - the same
    * - Compensation
-     - 32 blocks, 16 tiles with differing vectors
-     - descriptor queue of the fill
+     - a tile already estimated
+     - ahead of the three streams above
+   * - Window strip
+     - its own running order, one strip a column
+     - when its slot is free, ahead of every other stream
 
-The window strips have the shortest lead, 240 cycles at 24 cycles a tile
-against a round trip of 200, and they bound the rate: with every vector
-differing the block runs at about 28 cycles a tile, the lead then covering
-the wait (bench run ``incoherent``, ``runs/11_throughput.rst``). The
-streams cannot shrink or lead further with the memories of section 5. The
-window strips of a row are fetched once each, and the window store has no
-free words for more slots. A row of luma tiles above (15 KB at 960 tiles)
-does not fit the free words of the vector macros. Two changes were weighed
-and not built:
+The compensation requests belong to estimated tiles, whose keys are lower
+than those of every raw, above and vector request still waiting, so
+issuing them first keeps the order. Among the other three the lowest key
+goes first, and equal keys go in the order vectors, above, raw.
 
-.. list-table:: Changes weighed for the worst case
+The window strips keep their own running order because a first column of a
+pass needs 13 strips, 104 beats, which in slot order would go out together
+behind the compensation beats of the pass before and hold the read channel
+for some 100 cycles, as the store writes a beat every two cycles. With
+their own order they go out one a column as the last columns of the pass
+before free their slots. Strict QoS priority for every strip was weighed in
+release 1.0 and not taken: the raw tiles then waited instead.
+
+A NoC that returns bursts in issue order, as the testbench's model does,
+then never holds a beat behind one that is needed later. The integration
+notes state this as an assumption on the NoC. The leads that result are:
+
+.. list-table:: Lead of each read stream over its use
    :header-rows: 1
 
-   * - Change
-     - Read beats a tile
-     - Why it was not built
-   * - Luma tiles paired side by side in a beat, so that a strip pair and
-       the luma tiles above of two tiles take one burst
-     - 23.6 worst, 22.6 average (one less)
-     - Strips are fetched in pairs, whose slots both have to be free, so
-       the lead of an even tile's strip falls to 9 tile slots (216 cycles)
-   * - Strips requested up to two tiles before their slot is released,
-       the window writer holding a beat until then
-     - unchanged
-     - The lead grows by 48 cycles, but a NoC that returns other beats
-       behind a held strip beat stalls the read channel until the release,
-       which those beats may be needed for. Without a deadlock that takes
-       a buffer of two whole strips (16 beats of 268 bits)
+   * - Stream
+     - Tile slots
+     - Cycles at 20 a slot
+     - Set by
+   * - Current raw tile
+     - 12
+     - 240
+     - lookahead (luma FIFO of 16, merge input buffer of 32)
+   * - Luma tile above
+     - 12
+     - 240
+     - lookahead (queue of 16 columns in vector macro 3)
+   * - Previous vectors
+     - 12
+     - 240
+     - lookahead
+   * - Window strip
+     - 12
+     - 240
+     - 32 strip slots (section 5.1)
+   * - Compensation
+     - up to 32 blocks
+     - 16 tiles with differing vectors
+     - descriptor queue of the fill
 
-Per tile the single-port buffers take at most 8 writes and 8 reads (cache),
-8 and 8 (merge input) and 8 and 8 (merge output), 16 of the 24 cycles.
+Every lead covers the round trip of 200 cycles and the 8 beats of a strip
+when the block runs at its slot. When the read channel is full the block
+slows, and a lead in slots then grows in cycles by the same factor.
+
+6.3 Single-port buffers
+-----------------------
+
+The accesses a tile makes on each single-port buffer are below. The window
+macros have a read and a write port, and the estimator's 16 issue cycles
+and the strips' 8 write cycles a tile use them separately.
+
+.. list-table:: Accesses a tile on the single-port buffers
+   :header-rows: 1
+
+   * - Buffer
+     - Coherent
+     - Differing, aligned ``dx``
+     - Differing, other ``dx``
+   * - Cache (256 bits)
+     - 4 writes, 8 reads
+     - 8 writes, 8 reads
+     - 8 writes, 8 reads
+   * - Merge input (128 bits)
+     - 8 writes, 8 reads
+     - 8 writes, 8 reads
+     - 8 writes, 8 reads
+   * - Merge output (128 bits)
+     - 8 writes, 8 reads
+     - 8 writes, 8 reads
+     - 8 writes, 8 reads
+   * - Previous vector macro, most used
+     - 2 reads, 0.25 writes
+     - the same
+     - the same
+   * - Current vector macro 3 (rows and queue above)
+     - 2 reads, 0.125 writes, 0.5 and 0.5 for the queue
+     - the same
+     - the same
+
 Beat rows that take a kept beat complete on one beat, so cache writes can
 come in consecutive cycles. At the full read rate the compensator alone
-then runs at up to 17 cycles a tile.
+runs at up to 17 cycles a tile, and the merge at 16.
+
+6.4 Slot and tile rate
+----------------------
+
+The slot of release 1.0 was 24 cycles with 8 idle, so the block never ran
+faster than 24 and every NoC stall showed in the tile rate. The coherent
+workload measured 23.97 against the target of 24. The 11-cycle loop allows
+a slot of 16 cycles at 32 lanes, S0, U1 and U0 back to back and the next
+tile's five independent candidates in the 10 cycles after U0. The slot is
+set to 20 cycles (section 7): the compensator at 17 and the merge and the
+single-port buffers at 16 fit with three cycles to spare, the estimator's
+candidate fetch for the next tile fits in cycles 10 to 16, and the block
+makes up a stall by running faster than 24 after it. Coherent motion then
+runs at the slot, 20 cycles, a margin of 4 cycles (17%) on the target. In
+the worst case the read channel bounds the rate at 20.6 cycles plus the
+stalls that queueing at full load adds.
+
+A one-row last pass (``H`` odd) has a strip lead of 6 tile slots, so it
+runs at the round trip's pace, about 35 cycles a tile. At ``W = 960`` that
+adds some 14,000 cycles, 16 us, to a frame. An 8K frame has 540 tile rows
+and no such pass.
 
 7 Motion estimator schedule
 ===========================
@@ -529,7 +690,7 @@ A candidate takes 64 / LANES = 2 issue cycles (rows 0 to 3, then 4 to 7).
 Only S0 and U1 depend on the tile before. In steady state the slot of tile
 ``t`` is:
 
-.. list-table:: Slot of 24 cycles
+.. list-table:: Slot of 20 cycles
    :header-rows: 1
 
    * - Cycles
@@ -540,13 +701,13 @@ Only S0 and U1 depend on the tile before. In steady state the slot of tile
      - S0 of tile ``t``
    * - 12 to 13
      - U1 of tile ``t``
-   * - 14 to 21
+   * - 14 to 17
      - idle
-   * - 22 to 23
+   * - 18 to 19
      - U0 of tile ``t``
 
-The last issue of tile ``t`` is in cycle 23 and the left candidate of tile
-``t+1`` issues in its cycle 10, 11 cycles later. The readiness of tile
+The last issue of tile ``t`` is in cycle 19 and S0 of tile ``t+1`` issues
+in its cycle 10, 11 cycles later. The readiness of tile
 ``t+1`` is checked before U0 of tile ``t`` issues, so a stall falls before
 that issue and the loop stays at 11 cycles. The pipeline from issue to the
 forwarded best vector is:
@@ -578,13 +739,21 @@ forwarded best vector is:
      - issue of the next tile's left candidate
 
 An assertion in ``hdr_me`` checks that every tile with a successor in the
-same frame has its successor's left candidate issued at most 11 cycles after
-its own last issue.
+same frame has its successor's S0 issued at most 11 cycles after its own
+last issue.
 
-A tile starts when its current luma tile, its luma tile above (``ty > 0``),
-strip ``min(tx+12, W-1)`` of its row and the previous-frame vector row
-``ty+1`` (``ty+1 < H``) have landed, and when the vector write-back and the
-compensator's vector queue have room.
+A tile starts when its current luma tile, its luma tile above (an upper
+tile with ``ty > 0``), strip ``min(tx+12, W-1)`` of its pass and vector
+group ``min(tx+1, W-1) >> 3`` of its pass (section 5.2) have landed, when
+its candidates have been fetched from the vector store, and when the vector
+write-back and the compensator's vector queue have room.
+
+The S0 of every tile is the best vector just compared. A lower tile takes
+S2 and S1 from the tiles two and three back: while the candidates of tile
+``t`` are fetched, in cycles 10 to 16 of tile ``t-1``, the compare register
+still holds the vector of tile ``t-2``, and a register loaded at each
+compare holds that of tile ``t-3``. An upper tile takes S1 and S2 from the
+current-frame row above in the vector store.
 
 8 Clocks, resets and test
 =========================
@@ -626,8 +795,9 @@ placement. ``scan_out`` is tied low in the RTL.
 9 Unit interfaces
 =================
 
-All core units take ``clk``, ``rst`` (active high, synchronous: the core
-reset or the flush after a stopped frame) and ``scan_en``. Fetch holds the
+Every stream between units is in walk order. All core units take ``clk``,
+``rst`` (active high, synchronous: the core reset or the flush after a
+stopped frame) and ``scan_en``. Fetch holds the
 frame's copy of the configuration on ``cfg_*`` outputs from ``frame_start``
 until the next one. A handshake moves data in a cycle with ``valid`` and
 ``ready`` both high.
@@ -651,17 +821,20 @@ until the next one. A handshake moves data in a cycle with ``valid`` and
    * - fetch to me, luma above
      - ``above_valid``, ``above_data[127:0]``, ``above_ready``;
        ``above_pop`` pulse from me
-     - luma tile ``(tx, ty-1)`` for every tile with ``ty > 0`` (queue of 12)
+     - luma tile ``(tx, ty-1)`` for every upper tile with ``ty > 0``
+       (queue of 16)
    * - fetch to me, window
-     - ``win_valid``, ``win_data[255:0]``, ``win_strip[5:0]`` (S mod 36),
-       ``win_trow[4:0]`` (signed: window luma tile row of bytes 0 to 15,
-       -1 to 13), ``win_last``, ``win_ready``; ``win_free`` pulse from me
-       for each released strip
+     - ``win_valid``, ``win_data[255:0]``, ``win_strip[4:0]`` (S mod 32),
+       ``win_trow[3:0]`` (window luma tile row of bytes 0 to 15, even, 0 to
+       14), ``win_last``, ``win_ready``; ``win_free`` pulse from me for each
+       released strip
      - one luma beat (two luma tiles of one strip)
    * - fetch to me, previous vectors
-     - ``pvec_valid``, ``pvec_data[255:0]``, ``pvec_last`` (last beat of a
-       row), ``pvec_ready``; ``me_row[9:0]`` from me
-     - 8 vectors
+     - ``pvec_valid``, ``pvec_data[255:0]``, ``pvec_macro[1:0]`` (row mod
+       3), ``pvec_beat[6:0]`` (words ``2b`` and ``2b+1``), ``pvec_last``
+       (last beat of a group), ``pvec_ready``; ``me_tiles[19:0]`` (tiles
+       started in the frame) from me
+     - 8 vectors of one row
    * - me to fetch
      - ``vwb_valid``, ``vwb_data[31:0]``, ``vwb_ready``
      - one vector word
@@ -935,3 +1108,10 @@ descriptor queue of 32 blocks and the queue of 16 luma tiles above
 (section 5.2). It went through every bench run, coverage, mutation,
 equivalence and a new layout in the frozen outline, where the netlist
 fills 53.8% of the core at the start against 52.5% at the freeze.
+
+Release 1.1 changed the walk order for the open incoherent tile rate and
+review findings DR-11 to DR-13: passes of two tile rows (section 3.1), the
+64-row window of 32 strip slots (section 5.1), the vector store by groups
+(section 5.2), two sets of kept beats (section 5.3), the ordered read requests
+(section 6.2) and the 20-cycle slot (section 6.4). It went through the same
+regression and a new layout in the frozen outline (``runs/``).
