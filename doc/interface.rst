@@ -132,25 +132,32 @@ following read streams, each on its own ID.
      - 0
    * - 1
      - luma tile above
-     - 1 beat, the pair holding luma tile ``(tx, ty-1)``
+     - 1 beat, the pair holding luma tile ``(tx, 2p-1)``, for the upper
+       tile of each column of pass ``p > 0``
      - 0
    * - 2
      - window strip
-     - up to 8 beats, one luma tile column of the search rows, split at
-       4 KB boundaries
+     - up to 8 beats, luma pairs ``p-4`` to ``p+3`` of one luma tile
+       column, split at 4 KB boundaries
      - 15
    * - 3
      - previous vectors
-     - one vector row, in bursts of up to 16 beats, split at 4 KB
-       boundaries
+     - 1 beat, 8 vectors of one row
      - 0
    * - 4
      - compensation
      - 1 beat
      - 0
 
-Responses of different IDs may interleave at beat granularity, and those of
-one ID must return in request order, as AXI4 requires. ``RREADY`` can be low
+The block processes tiles in passes of two tile rows, a column at a time
+(plan section 3.1), and issues the requests of streams 0, 1 and 3 in the
+order of the tile that first uses their data, none more than 12 tiles
+ahead of the tile that the estimator runs (plan section 6.2). Compensation
+reads come first among those three, and window strips go out in their own
+order whenever the window store has room. Responses of different IDs may
+interleave at beat granularity, and those of one ID must return in request
+order, as AXI4 requires. The throughput of section 3.4 assumes a NoC that
+returns bursts in the order of their requests across IDs. ``RREADY`` can be low
 for a few cycles when a destination buffer is full. A response with
 ``RRESP`` other than OKAY sets ``STATUS.AXI_ERR``, and its data is used as
 it came.
@@ -178,16 +185,20 @@ presented before its AW.
      - 4 beats
      - all ones
    * - 1
-     - luma tile
-     - 1 beat at the pair address
-     - ``0x0000FFFF`` for even ``ty``, ``0xFFFF0000`` for odd ``ty``
+     - luma tiles
+     - 1 beat at the pair address, the two luma tiles of a column of a
+       two-row pass, or one luma tile of a one-row pass
+     - all ones for a column of a two-row pass, ``0x0000FFFF`` for the tile
+       of a one-row pass
    * - 2
      - vectors
      - 1 beat, 8 vectors of one row
      - all ones
 
-A response with ``BRESP`` other than OKAY sets ``STATUS.AXI_ERR``. A frame
-is done when every write of the frame has its response.
+HDR tiles, luma beats and vector beats are written in walk order, and the
+vectors of each tile row are gathered into beats of their own. A response
+with ``BRESP`` other than OKAY sets ``STATUS.AXI_ERR``. A frame is done when
+every write of the frame has its response.
 
 3.3 Outstanding requests
 ------------------------
@@ -202,13 +213,14 @@ never waits for a write.
    * - Stream
      - Limit
    * - raw tiles
-     - 16 tiles not yet taken by the estimator, and 32 not yet compensated
+     - 16 tiles not yet taken by the estimator, 32 not yet compensated, and
+       none more than 12 tiles ahead of the estimator
    * - luma above
-     - 12
+     - 16, none more than 12 tiles ahead of the estimator
    * - window strips
-     - 36 strips not yet released by the estimator
+     - 32 strips not yet released by the estimator
    * - previous vectors
-     - three rows ahead of the estimator
+     - none more than 12 tiles ahead of the estimator
    * - compensation
      - 32 tiles of the cache
    * - writes
@@ -217,15 +229,16 @@ never waits for a write.
 3.4 Throughput
 --------------
 
-The block sustains one tile per 24 core cycles with coherent motion when the
-read round trip (``ARVALID`` and ``ARREADY`` high to the first ``RVALID`` of
-that burst) is 200 core cycles or less, the read data channel can deliver a
-beat every cycle, and the write channels accept a beat every cycle on
-average. With incoherent motion (every tile's vector differs from its
-neighbours') the block runs at about 28 cycles a tile with a 200-cycle
-round trip, bounded by the lead of the window strips over a read channel
-that is then some 90% busy. A longer round trip slows the block without a
-functional error.
+The block sustains one tile per 24 core cycles or less for any motion when
+the read round trip (``ARVALID`` and ``ARREADY`` high to the first
+``RVALID`` of that burst) is 200 core cycles or less, the NoC returns read
+bursts in issue order, the read data channel can deliver a beat every
+cycle, and the write channels accept a beat every cycle on average. Its
+tile slot is 20 cycles. A tile reads 12.6 beats with coherent motion and
+20.6 in the worst case, every vector differing from its neighbours' and no
+``dx`` a multiple of 4 (plan section 6). In the last pass of a frame with an
+odd height the strip lead is 6 tiles and that row runs at about 35 cycles a
+tile. A longer round trip slows the block without a functional error.
 
 4 Registers
 ===========
