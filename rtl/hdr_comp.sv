@@ -45,7 +45,7 @@ module hdr_comp (
   logic [5:0]   filled_tile;
   logic [31:0]  tile_skip;
   logic         desc_push;
-  logic [22:0]  desc_data;
+  logic [23:0]  desc_data;
   logic         desc_room;
   logic         write_valid;
   logic [7:0]   write_addr;

@@ -10,7 +10,7 @@ module hdr_comp_fill (
   input  logic         frame_start,
 
   input  logic         desc_push,
-  input  logic [22:0]  desc_data,
+  input  logic [23:0]  desc_data,
   output logic         desc_room,
 
   input  logic         cdat_valid,
@@ -38,10 +38,11 @@ module hdr_comp_fill (
   logic [5:0]        desc_write;
   logic [5:0]        desc_read;
   logic [5:0]        desc_held;
-  logic [31:0][22:0] desc_entry;
+  logic [31:0][23:0] desc_entry;
   logic              head_valid;
   logic              head_load;
-  logic [22:0]       head;
+  logic [23:0]       head;
+  logic              head_set;
   logic              head_block;
   logic              head_last;
   logic [1:0]        head_shift;
@@ -57,7 +58,7 @@ module hdr_comp_fill (
   assign desc_room = !desc_held[5];
   assign head_load = (!head_valid || desc_pop) && desc_held != 6'd0;
 
-  assign {head_block, head_last, head_shift, head_left, head_right, head_top, head_bottom,
+  assign {head_set, head_block, head_last, head_shift, head_left, head_right, head_top, head_bottom,
           head_dup, head_reuse} = head;
 
   always_ff @(posedge clk) begin
@@ -88,7 +89,7 @@ module hdr_comp_fill (
 
   for (genvar e = 0; e < 32; e++) begin : g_desc
     logic        entry_clk;
-    logic [22:0] entry_data;
+    logic [23:0] entry_data;
 
     hdr_cg u_cg_entry (
       .clk     (clk),
@@ -168,31 +169,35 @@ module hdr_comp_fill (
   // Kept beats
   // ----------------------------------------------------------------------
 
-  logic [3:0][15:0][11:0] kept;
-  logic [15:0][11:0]      kept_beat;
-  logic [7:0][11:0]       kept_even;
-  logic [7:0][11:0]       kept_odd;
+  // One set of four beats for each tile row parity, since the left tile
+  // of a two-row pass is two tiles back.
+  logic [1:0][3:0][15:0][11:0] kept;
+  logic [15:0][11:0]           kept_beat;
+  logic [7:0][11:0]            kept_even;
+  logic [7:0][11:0]            kept_odd;
 
-  for (genvar k = 0; k < 4; k++) begin : g_kept
-    logic              kept_clk;
-    logic [15:0][11:0] kept_data;
+  for (genvar t = 0; t < 2; t++) begin : g_set
+    for (genvar k = 0; k < 4; k++) begin : g_kept
+      logic              kept_clk;
+      logic [15:0][11:0] kept_data;
 
-    hdr_cg u_cg_kept (
-      .clk     (clk),
-      .en      (row_done && beat_row == 2'(k)),
-      .test_en (scan_en),
-      .rst     (rst),
-      .gclk    (kept_clk)
-    );
+      hdr_cg u_cg_kept (
+        .clk     (clk),
+        .en      (row_done && head_set == 1'(t) && beat_row == 2'(k)),
+        .test_en (scan_en),
+        .rst     (rst),
+        .gclk    (kept_clk)
+      );
 
-    always_ff @(posedge kept_clk) begin
-      kept_data <= raw_beat;
+      always_ff @(posedge kept_clk) begin
+        kept_data <= raw_beat;
+      end
+
+      assign kept[t][k] = kept_data;
     end
-
-    assign kept[k] = kept_data;
   end
 
-  assign kept_beat = kept[beat_row];
+  assign kept_beat = kept[head_set][beat_row];
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin

@@ -26,7 +26,7 @@ module hdr_comp_request (
   output logic [31:0]  tile_skip,
 
   output logic         desc_push,
-  output logic [22:0]  desc_data,
+  output logic [23:0]  desc_data,
   input  logic         desc_room
 );
 
@@ -49,9 +49,11 @@ module hdr_comp_request (
   logic [11:0] pair_last;
   logic [9:0]  column_last;
   logic [9:0]  width;
+  logic [9:0]  height;
 
   always_ff @(posedge clk) begin
     width       <= cfg_width;
+    height      <= cfg_height;
     x_end       <= {cfg_width, 3'd0};
     x_tail      <= {cfg_width, 3'd0} - 13'd8;
     y_end       <= {cfg_height, 2'd0};
@@ -67,6 +69,7 @@ module hdr_comp_request (
   logic             tile_valid;
   logic             tile_second;
   logic             tile_equal;
+  logic             tile_set;
   logic [1:0][13:0] tile_bx;
   logic [1:0][13:0] tile_py;
   logic [9:0]       tile_x;
@@ -78,19 +81,29 @@ module hdr_comp_request (
   assign mv_ready   = !rst && !tile_valid && !used_tiles[5];
   assign mv_accept  = mv_valid && mv_ready;
 
+  // Tiles arrive in pass order
+  hdr_walk u_walk (
+    .clk        (clk),
+    .rst        (rst),
+    .load       (frame_start),
+    .step       (mv_accept),
+    .width      (width),
+    .height     (height),
+    .tx         (tile_x),
+    .ty         (tile_y),
+    .pass       (),
+    .lower      (),
+    .two_rows   (),
+    .column_end (),
+    .pass_end   (),
+    .last       ()
+  );
+
   always_ff @(posedge clk) begin
     if (clear) begin
-      tile_x        <= '0;
-      tile_y        <= '0;
       accepted_tile <= '0;
     end else if (mv_accept) begin
       accepted_tile <= accepted_tile + 6'd1;
-      if (tile_x == column_last) begin
-        tile_x <= '0;
-        tile_y <= tile_y + 10'd1;
-      end else begin
-        tile_x <= tile_x + 10'd1;
-      end
     end
   end
 
@@ -112,6 +125,7 @@ module hdr_comp_request (
   always_ff @(posedge clk) begin
     if (mv_accept) begin
       tile_equal <= mv_self == mv_nbr;
+      tile_set   <= tile_y[0];
       tile_bx[0] <= $signed({1'b0, tile_x, 3'd0}) + $signed({{5{mv_self[7]}}, mv_self[7:0], 1'b0});
       tile_bx[1] <= $signed({1'b0, tile_x, 3'd0}) + $signed({{5{mv_nbr[7]}}, mv_nbr[7:0], 1'b0});
       tile_py[0] <= $signed({2'd0, tile_y, 2'd0}) + $signed({{6{mv_self[15]}}, mv_self[15:8]});
@@ -232,6 +246,7 @@ module hdr_comp_request (
   logic [9:0]         setup_column_a;
   logic [9:0]         setup_column_b;
   logic [3:0][11:0]   setup_pairs;
+  logic               setup_set;
   logic [17:0]        setup_desc;
 
   hdr_cg u_cg_setup (
@@ -246,6 +261,7 @@ module hdr_comp_request (
     setup_column_a <= column_a;
     setup_column_b <= column_b;
     setup_pairs    <= pairs;
+    setup_set      <= tile_set;
     setup_desc     <= {!use_self, last_block, bx[2:1], left_count, right_count, top_count, bottom_count};
   end
 
@@ -264,37 +280,62 @@ module hdr_comp_request (
   // ----------------------------------------------------------------------
 
   // The fill keeps the second-column beat of each beat row of the last
-  // block. A block whose first column and row pairs match them takes those
-  // beats instead of fetching them, and a block within one tile column
-  // fetches each beat row once. Every beat row still fetches at least one
-  // beat, so the fill never waits without read data.
-  logic             tag_valid;
-  logic [9:0]       tag_column;
-  logic [3:0][11:0] tag_pairs;
-  logic [3:0]       setup_reuse;
-  logic             setup_dup;
+  // block of each tile row parity. A block whose first column and row
+  // pairs match those kept for its own parity takes those beats instead
+  // of fetching them, and a block within one tile column fetches each beat
+  // row once. Every beat row still fetches at least one beat, so the fill
+  // never waits without read data.
+  logic [1:0]             tag_valid;
+  logic [1:0][9:0]        tag_column;
+  logic [1:0][3:0][11:0]  tag_pairs;
+  logic [9:0]             set_column;
+  logic [3:0][11:0]       set_pairs;
+  logic [3:0]             setup_reuse;
+  logic                   setup_dup;
 
-  assign setup_dup = setup_column_a == setup_column_b;
+  assign setup_dup  = setup_column_a == setup_column_b;
+  assign set_column = tag_column[setup_set];
+  assign set_pairs  = tag_pairs[setup_set];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      setup_reuse[k] = tag_valid && tag_column == setup_column_a && tag_pairs[k] == setup_pairs[k];
+      setup_reuse[k] = tag_valid[setup_set] && set_column == setup_column_a && set_pairs[k] == setup_pairs[k];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      tag_valid <= 1'b0;
-    end else if (setup_take) begin
-      tag_valid <= 1'b1;
-    end
-  end
+  for (genvar t = 0; t < 2; t++) begin : g_tag
+    logic             tag_load;
+    logic             tag_clk;
+    logic             held_valid;
+    logic [9:0]       held_column;
+    logic [3:0][11:0] held_pairs;
 
-  always_ff @(posedge clk) begin
-    if (setup_take) begin
-      tag_column <= setup_column_b;
-      tag_pairs  <= setup_pairs;
+    assign tag_load = setup_take && setup_set == 1'(t);
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        held_valid <= 1'b0;
+      end else if (tag_load) begin
+        held_valid <= 1'b1;
+      end
     end
+
+    hdr_cg u_cg_tag (
+      .clk     (clk),
+      .en      (tag_load),
+      .test_en (scan_en),
+      .rst     (rst),
+      .gclk    (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      held_column <= setup_column_b;
+      held_pairs  <= setup_pairs;
+    end
+
+    assign tag_valid[t]  = held_valid;
+    assign tag_column[t] = held_column;
+    assign tag_pairs[t]  = held_pairs;
   end
 
   // ----------------------------------------------------------------------
@@ -321,7 +362,7 @@ module hdr_comp_request (
   assign emit       = block_valid && advance;
   assign setup_take = setup_valid && desc_room && (!block_valid || (emit && block_count == 3'd7));
   assign desc_push  = setup_take;
-  assign desc_data  = {setup_desc, setup_dup, setup_reuse};
+  assign desc_data  = {setup_set, setup_desc, setup_dup, setup_reuse};
 
   always_ff @(posedge clk) begin
     if (clear) begin
