@@ -82,6 +82,7 @@ module tb_comp;
   logic [127:0] cur_rows  [8 * MAX_TILES];
   logic [31:0]  mvs       [MAX_TILES];
   logic [39:0]  addresses [MAX_REQS];
+  logic [11:0]  tile_info [MAX_TILES];
   logic [47:0]  exp_cur   [16 * MAX_TILES];
   logic [47:0]  exp_syn   [16 * MAX_TILES];
 
@@ -97,6 +98,7 @@ module tb_comp;
     $readmemh("cur.hex", cur_rows);
     $readmemh("mv.hex", mvs);
     $readmemh("addr.hex", addresses);
+    $readmemh("tile.hex", tile_info);
     $readmemh("px_cur.hex", exp_cur);
     $readmemh("px_syn.hex", exp_syn);
     width    = cfg[0][9:0];
@@ -213,6 +215,67 @@ module tb_comp;
   end
 
   // ----------------------------------------------------------------------
+  // Beats a tile
+  // ----------------------------------------------------------------------
+
+  // The descriptors give each block's fetched beats: one for a beat row
+  // that takes a kept beat or lies in one column, else two. A tile's count
+  // and kept set are checked when its last block is pushed.
+  logic [23:0] desc;
+  int          desc_tile;
+  int          desc_beats;
+  int          block_beats;
+  int          interior_tiles;
+  int          interior_beats;
+  int          interior_min;
+  int          interior_max;
+  int          all_beats;
+
+  assign desc = u_dut.desc_data;
+
+  always_comb begin
+    block_beats = 0;
+    for (int k = 0; k < 4; k++) begin
+      block_beats += (desc[k] || desc[4]) ? 1 : 2;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (restart) begin
+      desc_tile      <= 0;
+      desc_beats     <= 0;
+      interior_tiles <= 0;
+      interior_beats <= 0;
+      interior_min   <= 99;
+      interior_max   <= 0;
+      all_beats      <= 0;
+    end else if (u_dut.desc_push) begin
+      if (desc_tile >= tiles || desc[23] !== tile_info[desc_tile][8]) begin
+        $display("tile %0d: block of kept set %0d, expected %0d", desc_tile, desc[23], tile_info[desc_tile][8]);
+        errors <= errors + 1;
+      end
+      if (desc[21]) begin
+        if (desc_beats + block_beats != int'(tile_info[desc_tile][7:0])) begin
+          $display("tile %0d: %0d beats, expected %0d", desc_tile, desc_beats + block_beats,
+                   tile_info[desc_tile][7:0]);
+          errors <= errors + 1;
+        end
+        if (tile_info[desc_tile][9]) begin
+          interior_tiles <= interior_tiles + 1;
+          interior_beats <= interior_beats + desc_beats + block_beats;
+          interior_min   <= desc_beats + block_beats < interior_min ? desc_beats + block_beats : interior_min;
+          interior_max   <= desc_beats + block_beats > interior_max ? desc_beats + block_beats : interior_max;
+        end
+        all_beats  <= all_beats + desc_beats + block_beats;
+        desc_tile  <= desc_tile + 1;
+        desc_beats <= 0;
+      end else begin
+        desc_beats <= desc_beats + block_beats;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Merge input buffer
   // ----------------------------------------------------------------------
 
@@ -282,15 +345,20 @@ module tb_comp;
   // End of test
   // ----------------------------------------------------------------------
 
-  assign frame_done = px_count == 16 * tiles && freed == tiles && req_count == requests;
+  assign frame_done = px_count == 16 * tiles && freed == tiles && req_count == requests && desc_tile == tiles;
 
   initial begin
     wait (cycle > 10 && (cycle == 400000 || (frame == frames - 1 && frame_done)));
     repeat (20) @(posedge clk);
-    if (px_count != 16 * tiles || req_count != requests || freed != tiles) begin
-      $display("incomplete: px %0d of %0d, requests %0d of %0d, freed %0d", px_count, 16 * tiles,
-               req_count, requests, freed);
+    if (px_count != 16 * tiles || req_count != requests || freed != tiles || desc_tile != tiles) begin
+      $display("incomplete: px %0d of %0d, requests %0d of %0d, freed %0d, tiles described %0d", px_count,
+               16 * tiles, req_count, requests, freed, desc_tile);
       errors = errors + 1;
+    end
+    $display("FIGURE comp_beats_per_tile %0.2f", real'(all_beats) / real'(tiles));
+    if (interior_tiles > 0) begin
+      $display("FIGURE comp_interior_beats %0.2f min %0d max %0d tiles %0d",
+               real'(interior_beats) / real'(interior_tiles), interior_min, interior_max, interior_tiles);
     end
     if (tiles > 32) begin
       $display("FIGURE comp_tile_cycles %0.2f", real'(first_cycle[tiles - 8] - first_cycle[16]) / real'(tiles - 24));
