@@ -90,9 +90,17 @@ module hdr_comp_median (
   logic            land_block;
   logic [1:0][1:0] beat_ok;
 
+  // A group may also be read into the buffer of the group in use, in the
+  // cycle that issues that group's last step, because the beat lands a
+  // cycle after the step has taken it. The reads of a group then have four
+  // port cycles instead of three, which the fill's writes every other
+  // cycle would leave short.
+  logic read_early;
+
   assign read_ahead = read_group - use_group;
   assign read_skip  = tile_skip[read_group[6:2]];
-  assign cache_read = !cache_busy && read_ahead[7:1] == '0 && read_group[7:2] != filled_tile;
+  assign read_early = read_ahead == 8'd2 && issue && use_step == 2'd3;
+  assign cache_read = !cache_busy && (read_ahead[7:1] == '0 || read_early) && read_group[7:2] != filled_tile;
   assign cache_addr = {read_group[6:2], read_block, read_group[1:0]};
 
   always_ff @(posedge clk) begin

@@ -24,11 +24,11 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   "$here/tb_comp.sv" > "$build/build.log"
 
 # seed motion width height rate latency limit (cycles a tile, 0 for none)
-# The single-port cache takes 8 writes and 8 reads a tile. Beat rows that
-# take a kept beat write in consecutive cycles, so at the full read rate
-# the unit runs at up to 17 cycles a tile. A case whose motion has one
-# figure (coherent, aligned, incoherent) is refused by gen.py when a tile
-# in the row interior would take another beat count.
+# The single-port cache takes 8 writes and 8 reads a tile, so the unit
+# needs 16 cycles a tile at the full read rate, and the limit is 17. A
+# case whose motion has one figure (coherent, aligned, incoherent) is
+# refused by gen.py when a tile in the row interior takes another beat
+# count.
 status=0
 while read -r seed motion width height rate latency limit; do
   name=${seed}_${motion}_${width}x${height}_${rate}
