@@ -66,8 +66,10 @@ def fits(width, tx, ty, vectors, vector, motion):
 
 def make_vectors(rng, width, height, motion):
     vectors = [[None] * width for _ in range(height)]
+    # A coherent vector spans two tile columns, so that its tiles take the
+    # kept beats of the left tile.
     if motion == "coherent":
-        vector = random_vector(rng, "random")
+        vector = random_vector(rng, "incoherent")
         return [[vector] * width for _ in range(height)]
     for ty in range(height):
         for tx in range(width):
