@@ -6,6 +6,7 @@
     "rtl/hdr_sram_256x128.sv",
     "rtl/hdr_sram_256x64.sv",
     "rtl/hdr_rf_128x64.sv",
+    "rtl/hdr_walk.sv",
     "rtl/hdr_clkrst.sv",
     "rtl/hdr_regs.sv",
     "rtl/hdr_fetch_ar.sv",
