@@ -23,16 +23,18 @@ module hdr_me (
   output logic         above_pop,
   input  logic         win_valid,
   input  logic [255:0] win_data,
-  input  logic [5:0]   win_strip,
-  input  logic [4:0]   win_trow,
+  input  logic [4:0]   win_strip,
+  input  logic [3:0]   win_trow,
   input  logic         win_last,
   output logic         win_ready,
   output logic         win_free,
   input  logic         pvec_valid,
   input  logic [255:0] pvec_data,
+  input  logic [1:0]   pvec_macro,
+  input  logic [6:0]   pvec_beat,
   input  logic         pvec_last,
   output logic         pvec_ready,
-  output logic [9:0]   me_row,
+  output logic [19:0]  me_tiles,
   output logic         vwb_valid,
   output logic [31:0]  vwb_data,
   input  logic         vwb_ready,
@@ -54,8 +56,17 @@ module hdr_me (
   logic         fire_half;
   logic [9:0]   next_tx;
   logic [9:0]   next_ty;
-  logic [4:0]   next_group;
+  logic [8:0]   next_pass;
+  logic         next_lower;
+  logic [3:0]   next_group;
   logic [1:0]   next_row_mod3;
+  logic         tile_tx0;
+  logic         tile_ty0;
+  logic         tile_lower;
+  logic         tile_two_rows;
+  logic [9:0]   done_tx;
+  logic         done_lower;
+  logic         done_odd_pass;
   logic         prep_go;
   logic         prep_busy;
   logic         prep_done;
@@ -66,9 +77,10 @@ module hdr_me (
   logic         above_avail;
   logic [127:0] above_tile;
   logic         above_take;
-  logic [9:0]   strip_row;
+  logic [8:0]   strip_pass;
   logic [9:0]   strip_col;
-  logic [9:0]   vector_rows;
+  logic [8:0]   group_pass;
+  logic [6:0]   group_count;
 
   // Vector store reads
   logic         prev_a_en;
@@ -131,9 +143,10 @@ module hdr_me (
     .cfg_height    (cfg_height),
     .luma_avail    (luma_avail),
     .above_avail   (above_avail),
-    .strip_row     (strip_row),
+    .strip_pass    (strip_pass),
     .strip_col     (strip_col),
-    .vector_rows   (vector_rows),
+    .group_pass    (group_pass),
+    .group_count   (group_count),
     .prep_done     (prep_done),
     .prep_busy     (prep_busy),
     .vwb_pop       (vwb_valid && vwb_ready),
@@ -148,10 +161,19 @@ module hdr_me (
     .fire_half     (fire_half),
     .next_tx       (next_tx),
     .next_ty       (next_ty),
+    .next_pass     (next_pass),
+    .next_lower    (next_lower),
     .next_group    (next_group),
     .next_row_mod3 (next_row_mod3),
+    .tile_tx0      (tile_tx0),
+    .tile_ty0      (tile_ty0),
+    .tile_lower    (tile_lower),
+    .tile_two_rows (tile_two_rows),
+    .done_tx       (done_tx),
+    .done_lower    (done_lower),
+    .done_odd_pass (done_odd_pass),
     .prep_go       (prep_go),
-    .me_row        (me_row),
+    .me_tiles      (me_tiles),
     .win_free      (win_free),
     .busy          (busy),
     .loop_start    (loop_start)
@@ -173,8 +195,15 @@ module hdr_me (
     .fire_half      (fire_half),
     .next_tx        (next_tx),
     .next_ty        (next_ty),
+    .next_pass      (next_pass),
+    .next_lower     (next_lower),
     .next_group     (next_group),
     .next_row_mod3  (next_row_mod3),
+    .tile_tx0       (tile_tx0),
+    .tile_ty0       (tile_ty0),
+    .tile_lower     (tile_lower),
+    .tile_two_rows  (tile_two_rows),
+    .tile_done      (tile_done),
     .prep_go        (prep_go),
     .prep_busy      (prep_busy),
     .prep_done      (prep_done),
@@ -218,7 +247,7 @@ module hdr_me (
     .win_trow    (win_trow),
     .win_last    (win_last),
     .win_ready   (win_ready),
-    .strip_row   (strip_row),
+    .strip_pass  (strip_pass),
     .strip_col   (strip_col),
     .read_en     (issue_valid),
     .read_addr   (issue_addr),
@@ -226,36 +255,45 @@ module hdr_me (
   );
 
   hdr_me_vectors u_vectors (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .frame_start  (frame_start),
-    .cfg_width    (cfg_width),
-    .pvec_valid   (pvec_valid),
-    .pvec_data    (pvec_data),
-    .pvec_last    (pvec_last),
-    .pvec_ready   (pvec_ready),
-    .vector_rows  (vector_rows),
-    .prev_a_en    (prev_a_en),
-    .prev_a_macro (prev_a_macro),
-    .prev_a_word  (prev_a_word),
-    .prev_b_en    (prev_b_en),
-    .prev_b_macro (prev_b_macro),
-    .prev_b_word  (prev_b_word),
-    .cur_en       (cur_en),
-    .cur_macro    (cur_macro),
-    .cur_word     (cur_word),
-    .prev_a_data  (prev_a_data),
-    .prev_b_data  (prev_b_data),
-    .cur_data     (cur_data),
-    .tile_done    (tile_done),
-    .tile_word    ({2'b00, best_sad, best_vec}),
-    .above_valid  (above_valid),
-    .above_data   (above_data),
-    .above_ready  (above_ready),
-    .above_take   (above_take),
-    .above_avail  (above_avail),
-    .above_tile   (above_tile)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .frame_start   (frame_start),
+    .cfg_width     (cfg_width),
+    .cfg_height    (cfg_height),
+    .pvec_valid    (pvec_valid),
+    .pvec_data     (pvec_data),
+    .pvec_macro    (pvec_macro),
+    .pvec_beat     (pvec_beat),
+    .pvec_last     (pvec_last),
+    .pvec_ready    (pvec_ready),
+    .group_pass    (group_pass),
+    .group_count   (group_count),
+    .next_pass     (next_pass),
+    .next_tx       (next_tx),
+    .prev_a_en     (prev_a_en),
+    .prev_a_macro  (prev_a_macro),
+    .prev_a_word   (prev_a_word),
+    .prev_b_en     (prev_b_en),
+    .prev_b_macro  (prev_b_macro),
+    .prev_b_word   (prev_b_word),
+    .cur_en        (cur_en),
+    .cur_macro     (cur_macro),
+    .cur_word      (cur_word),
+    .prev_a_data   (prev_a_data),
+    .prev_b_data   (prev_b_data),
+    .cur_data      (cur_data),
+    .tile_done     (tile_done),
+    .tile_word     ({2'b00, best_sad, best_vec}),
+    .done_tx       (done_tx),
+    .done_lower    (done_lower),
+    .done_odd_pass (done_odd_pass),
+    .above_valid   (above_valid),
+    .above_data    (above_data),
+    .above_ready   (above_ready),
+    .above_take    (above_take),
+    .above_avail   (above_avail),
+    .above_tile    (above_tile)
   );
 
   // ----------------------------------------------------------------------
@@ -288,20 +326,22 @@ module hdr_me (
   assign support_load = steer_valid && (steer_index == 3'd1) && !steer_half;
 
   hdr_me_support u_support (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .frame_start (frame_start),
-    .cfg_width   (cfg_width),
-    .luma_valid  (luma_valid),
-    .luma_data   (luma_data),
-    .luma_ready  (luma_ready),
-    .above_tile  (above_tile),
-    .above_take  (above_take),
-    .above_pop   (above_pop),
-    .load        (support_load),
-    .luma_avail  (luma_avail),
-    .support     (support)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .luma_valid    (luma_valid),
+    .luma_data     (luma_data),
+    .luma_ready    (luma_ready),
+    .above_tile    (above_tile),
+    .above_take    (above_take),
+    .above_pop     (above_pop),
+    .tile_tx0      (tile_tx0),
+    .tile_ty0      (tile_ty0),
+    .tile_lower    (tile_lower),
+    .tile_two_rows (tile_two_rows),
+    .load          (support_load),
+    .luma_avail    (luma_avail),
+    .support       (support)
   );
 
   hdr_me_sad u_sad (

@@ -19,8 +19,15 @@ module hdr_me_cand (
   input  logic         fire_half,
   input  logic [9:0]   next_tx,
   input  logic [9:0]   next_ty,
-  input  logic [4:0]   next_group,
+  input  logic [8:0]   next_pass,
+  input  logic         next_lower,
+  input  logic [3:0]   next_group,
   input  logic [1:0]   next_row_mod3,
+  input  logic         tile_tx0,
+  input  logic         tile_ty0,
+  input  logic         tile_lower,
+  input  logic         tile_two_rows,
+  input  logic         tile_done,
   input  logic         prep_go,
   output logic         prep_busy,
   output logic         prep_done,
@@ -100,10 +107,6 @@ module hdr_me_cand (
     endcase
   endfunction
 
-  function automatic logic [4:0] wrap_group(input logic [5:0] group);
-    return (group >= 6'd18) ? 5'(group - 6'd18) : group[4:0];
-  endfunction
-
   // ----------------------------------------------------------------------
   // Next tile position
   // ----------------------------------------------------------------------
@@ -139,6 +142,9 @@ module hdr_me_cand (
   logic [15:0] cand_nbr;
   logic        prep_take;
   logic        cand_gclk;
+  logic [15:0] back_two;
+  logic [15:0] back_three;
+  logic        back_gclk;
 
   assign prep_busy = (prep_state != PREP_IDLE);
 
@@ -169,16 +175,37 @@ module hdr_me_cand (
 
   // Read 0 serves T0, T1 and S1, read 1 serves T2 and S2. Reads outside
   // the frame go ahead anyway and their data is dropped, which keeps the
-  // macro enables off the configuration compares.
+  // macro enables off the configuration compares. Only an upper tile
+  // reads the current-frame row above its pass, from the macro that the
+  // pass before wrote.
   assign prev_a_en    = (prep_state == PREP_READ0);
   assign prev_a_macro = next_row_mod3;
   assign prev_a_word  = next_tx[9:2];
   assign prev_b_en    = (prep_state == PREP_READ0) || (prep_state == PREP_READ1);
   assign prev_b_macro = (next_row_mod3 == 2'd2) ? 2'd0 : next_row_mod3 + 2'd1;
   assign prev_b_word  = (prep_state == PREP_READ0) ? next_tx_right[9:2] : next_tx_left[9:2];
-  assign cur_en       = (prep_state == PREP_READ0) || (prep_state == PREP_READ1);
-  assign cur_macro    = !next_ty[0];
+  assign cur_en       = ((prep_state == PREP_READ0) || (prep_state == PREP_READ1)) && !next_lower;
+  assign cur_macro    = !next_pass[0];
   assign cur_word     = (prep_state == PREP_READ0) ? next_tx_left[9:2] : next_tx_right[9:2];
+
+  // The last two best vectors, shifted at tile_done. During the
+  // candidate fetch of tile t they hold Vc(t-2) and Vc(t-3), the left and
+  // upper-left tiles of a lower tile. The compare register cannot serve,
+  // since tile t-1's first candidate replaces it before the fetch.
+  hdr_cg u_cg_back (
+    .clk     (clk),
+    .en      (tile_done),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (back_gclk)
+  );
+
+  always_ff @(posedge back_gclk) begin
+    if (tile_done) begin
+      back_two   <= best_vec;
+      back_three <= back_two;
+    end
+  end
 
   assign prep_take = (prep_state == PREP_TAKE0) || (prep_state == PREP_TAKE1);
 
@@ -196,11 +223,19 @@ module hdr_me_cand (
     if (prep_state == PREP_TAKE0) begin
       cand_t0 <= clip_vector(lane_vector(prev_a_data, next_tx[1:0]));
       cand_t1 <= (next_tx_last || next_ty_last) ? 16'd0 : clip_vector(lane_vector(prev_b_data, next_tx_right[1:0]));
-      cand_s1 <= (next_tx0 || next_ty0) ? 16'd0 : lane_vector(cur_data, next_tx_left[1:0]);
+      if (next_lower) begin
+        cand_s1 <= next_tx0 ? 16'd0 : back_three;
+      end else begin
+        cand_s1 <= (next_tx0 || next_ty0) ? 16'd0 : lane_vector(cur_data, next_tx_left[1:0]);
+      end
     end
     if (prep_state == PREP_TAKE1) begin
       cand_t2  <= (next_tx0 || next_ty_last) ? 16'd0 : clip_vector(lane_vector(prev_b_data, next_tx_left[1:0]));
-      cand_s2  <= (next_tx_last || next_ty0) ? 16'd0 : lane_vector(cur_data, next_tx_right[1:0]);
+      if (next_lower) begin
+        cand_s2 <= next_tx0 ? 16'd0 : back_two;
+      end else begin
+        cand_s2 <= (next_tx_last || next_ty0) ? 16'd0 : lane_vector(cur_data, next_tx_right[1:0]);
+      end
       cand_nbr <= lane_vector(cur_data, 2'd0);
     end
   end
@@ -209,33 +244,39 @@ module hdr_me_cand (
   // Tile constants
   // ----------------------------------------------------------------------
 
-  logic [4:0]        ref_group;
+  logic [3:0]        ref_group;
   logic [9:0]        tiles_right;
   logic [9:0]        rows_left;
   logic [7:0]        left_offset;
   logic [7:0]        right_offset;
+  logic [5:0]        row_offset;
   logic              const_gclk;
 
-  logic              tile_tx0;
-  logic              tile_ty0;
+  logic              tile_left_zero;
   logic signed [7:0] tile_lo_x;
   logic signed [7:0] tile_hi_x;
-  logic [4:0]        tile_group_left;
-  logic [4:0]        tile_group_right;
-  logic [7:0]        tile_col_offset;
+  logic [3:0]        tile_group_left;
+  logic [3:0]        tile_group_right;
+  logic [6:0]        tile_col_offset;
   logic signed [7:0] tile_lo_y0;
   logic signed [7:0] tile_lo_y1;
   logic signed [7:0] tile_hi_y0;
   logic signed [7:0] tile_hi_y1;
+  logic [5:0]        tile_row_y0;
+  logic [5:0]        tile_row_y1;
   logic [5:0]        tile_row_top;
   logic [5:0]        tile_row_bottom;
 
   // Group of the strip pair seven pairs left of the tile's own pair
-  assign ref_group    = (next_group >= 5'd7) ? next_group - 5'd7 : next_group + 5'd11;
+  assign ref_group    = next_group - 4'd7;
   assign tiles_right  = width_last - next_tx;
   assign rows_left    = cfg_height - next_ty;
   assign left_offset  = 8'd56 - {next_tx[5:0], 2'b00} + {5'd0, next_tx[0], 2'b00};
   assign right_offset = {tiles_right[5:0], 2'b00} + 8'd52 + {5'd0, next_tx[0], 2'b00};
+
+  // Window row of the support's first row at dy = 0. The window of a pass
+  // starts 32 rows above its upper tile row.
+  assign row_offset = next_lower ? 6'd32 : 6'd28;
 
   hdr_cg u_cg_const (
     .clk     (clk),
@@ -247,19 +288,20 @@ module hdr_me_cand (
 
   always_ff @(posedge const_gclk) begin
     if (tile_start) begin
-      tile_tx0         <= next_tx0;
-      tile_ty0         <= next_ty0;
+      tile_left_zero   <= next_tx0 && !next_lower;
       tile_lo_x        <= (next_tx > 10'd16) ? -8'sd64 : 8'sd4 - $signed({1'b0, next_tx[4:0], 2'b00});
       tile_hi_x        <= (tiles_right > 10'd15) ? 8'sd63 : $signed({2'b00, tiles_right[3:0], 2'b00});
-      tile_group_left  <= wrap_group({1'b0, ref_group} + {3'd0, left_offset[5:3]});
-      tile_group_right <= wrap_group({1'b0, ref_group} + {2'd0, right_offset[6:3]});
-      tile_col_offset  <= {ref_group, 3'b000} + 8'd52 + {5'd0, next_tx[0], 2'b00};
+      tile_group_left  <= ref_group + {1'b0, left_offset[5:3]};
+      tile_group_right <= ref_group + right_offset[6:3];
+      tile_col_offset  <= {ref_group, 3'b000} + 7'd52 + {4'd0, next_tx[0], 2'b00};
       tile_lo_y0       <= (next_ty > 10'd8) ? -8'sd32 : 8'sd4 - $signed({2'b00, next_ty[3:0], 2'b00});
       tile_lo_y1       <= (next_ty > 10'd8) ? -8'sd36 : 8'sd0 - $signed({2'b00, next_ty[3:0], 2'b00});
       tile_hi_y0       <= (rows_left > 10'd7) ? 8'sd31 : $signed({3'b000, rows_left[2:0], 2'b00});
       tile_hi_y1       <= (rows_left > 10'd7) ? 8'sd27 : $signed({3'b000, rows_left[2:0], 2'b00}) - 8'sd4;
-      tile_row_top     <= 6'd28 - {next_ty[3:0], 2'b00};
-      tile_row_bottom  <= {rows_left[3:0], 2'b00} + 6'd24;
+      tile_row_y0      <= row_offset;
+      tile_row_y1      <= row_offset + 6'd4;
+      tile_row_top     <= 6'd32 - {next_pass[2:0], 3'b000};
+      tile_row_bottom  <= {rows_left[3:0], 2'b00} + row_offset;
     end
   end
 
@@ -301,7 +343,7 @@ module hdr_me_cand (
   logic        slot_left;
 
   assign slot_left = fire_valid && (slot == SLOT_LEFT);
-  assign cand_s0   = tile_tx0 ? 16'd0 : best_vec;
+  assign cand_s0   = tile_left_zero ? 16'd0 : best_vec;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -314,10 +356,16 @@ module hdr_me_cand (
       if (fire_valid && (slot == 5'd0)) begin
         cand_u0 <= clip_vector(add_vectors(cand_s2, update_0));
       end
+      // The neighbour is the left tile, two back in a pass of two rows,
+      // or at column 0 the tile above, one back for a lower tile.
       if (slot_left) begin
         cand_u1  <= clip_vector(add_vectors(cand_s0, update_1));
-        nbr_vec  <= tile_tx0 ? cand_nbr : best_vec;
         nbr_self <= tile_tx0 && tile_ty0;
+        if (tile_tx0) begin
+          nbr_vec <= tile_lower ? best_vec : cand_nbr;
+        end else begin
+          nbr_vec <= tile_two_rows ? back_two : best_vec;
+        end
       end
       case (slot_next[4:1])
         4'd0:    vec_q <= cand_s1;
@@ -349,8 +397,8 @@ module hdr_me_cand (
   logic              col_right;
   logic signed [7:0] dx_minus_lo;
   logic signed [7:0] dx_minus_hi;
-  logic [7:0]        col_sum;
-  logic [4:0]        group_inner;
+  logic [6:0]        col_sum;
+  logic [5:0]        row_sum;
 
   // The left candidate comes straight from the compare stage, which
   // closes the 11-cycle loop.
@@ -360,6 +408,7 @@ module hdr_me_cand (
 
   assign lo_y        = fire_half ? tile_lo_y1 : tile_lo_y0;
   assign hi_y        = fire_half ? tile_hi_y1 : tile_hi_y0;
+  assign row_sum     = stage_dy[5:0] + (fire_half ? tile_row_y1 : tile_row_y0);
   assign row_top     = (stage_dy < lo_y);
   assign row_bottom  = (stage_dy > hi_y);
   assign dy_minus_lo = stage_dy - lo_y;
@@ -369,8 +418,7 @@ module hdr_me_cand (
   assign col_right   = (stage_dx > tile_hi_x);
   assign dx_minus_lo = stage_dx - tile_lo_x;
   assign dx_minus_hi = stage_dx - tile_hi_x;
-  assign col_sum     = stage_dx + tile_col_offset;
-  assign group_inner = wrap_group({1'b0, col_sum[7:3]});
+  assign col_sum     = stage_dx[6:0] + tile_col_offset;
 
   logic              a_valid;
   logic [2:0]        a_index;
@@ -378,7 +426,7 @@ module hdr_me_cand (
   logic [15:0]       a_vec;
   logic [5:0]        a_row_base;
   logic signed [5:0] a_row_shift;
-  logic [4:0]        a_group;
+  logic [3:0]        a_group;
   logic [2:0]        a_sample;
   logic signed [6:0] a_col_shift;
   logic              a_gclk;
@@ -405,12 +453,11 @@ module hdr_me_cand (
       a_half      <= fire_half;
       a_vec       <= stage_vec;
       a_row_base  <= row_top    ? tile_row_top :
-                     row_bottom ? tile_row_bottom :
-                                  6'(stage_dy[5:0] + 6'd24 + {3'd0, fire_half, 2'b00});
+                     row_bottom ? tile_row_bottom : row_sum;
       a_row_shift <= row_top    ? dy_minus_lo[5:0] :
                      row_bottom ? dy_minus_hi[5:0] : 6'sd0;
       a_group     <= col_left   ? tile_group_left :
-                     col_right  ? tile_group_right : group_inner;
+                     col_right  ? tile_group_right : col_sum[6:3];
       a_sample    <= (col_left || col_right) ? 3'd0 : col_sum[2:0];
       a_col_shift <= col_left   ? dx_minus_lo[6:0] :
                      col_right  ? dx_minus_hi[6:0] : 7'sd0;
@@ -422,13 +469,11 @@ module hdr_me_cand (
   // ----------------------------------------------------------------------
 
   logic [3:0] base_quad;
+  logic [3:0] base_quad_next;
   logic [1:0] base_class;
-  logic [6:0] row_words;
-  logic [6:0] row_words_next;
   logic       group_odd;
-  logic [3:0] word_col;
-  logic [3:0] word_col_next;
-  logic [3:0] word_col_even;
+  logic [2:0] word_col;
+  logic [2:0] word_col_even;
   logic [6:0] addr_even;
   logic [6:0] addr_odd;
   logic [6:0] addr_even_next;
@@ -438,18 +483,17 @@ module hdr_me_cand (
   logic [31:0] b_lane_sel;
   logic        b_gclk;
 
+  // A row quad takes eight words, one for each pair of strip pairs
   assign base_quad      = a_row_base[5:2];
+  assign base_quad_next = base_quad + 4'd1;
   assign base_class     = a_row_base[1:0];
-  assign row_words      = {base_quad, 3'b000} + {3'b000, base_quad};
-  assign row_words_next = row_words + 7'd9;
   assign group_odd      = a_group[0];
-  assign word_col       = a_group[4:1];
-  assign word_col_next  = (word_col == 4'd8) ? 4'd0 : word_col + 4'd1;
-  assign word_col_even  = group_odd ? word_col_next : word_col;
-  assign addr_even      = row_words + {3'd0, word_col_even};
-  assign addr_odd       = row_words + {3'd0, word_col};
-  assign addr_even_next = row_words_next + {3'd0, word_col_even};
-  assign addr_odd_next  = row_words_next + {3'd0, word_col};
+  assign word_col       = a_group[3:1];
+  assign word_col_even  = word_col + {2'b00, group_odd};
+  assign addr_even      = {base_quad, word_col_even};
+  assign addr_odd       = {base_quad, word_col};
+  assign addr_even_next = {base_quad_next, word_col_even};
+  assign addr_odd_next  = {base_quad_next, word_col};
 
   // Rows below the base row's class sit one word row further down
   always_comb begin

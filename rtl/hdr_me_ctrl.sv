@@ -4,68 +4,89 @@
 // ----------------------------------------------------------------------
 
 module hdr_me_ctrl (
-  input  logic       clk,
-  input  logic       rst,
-  input  logic       frame_start,
-  input  logic [9:0] cfg_width,
-  input  logic [9:0] cfg_height,
-  input  logic       luma_avail,
-  input  logic       above_avail,
-  input  logic [9:0] strip_row,
-  input  logic [9:0] strip_col,
-  input  logic [9:0] vector_rows,
-  input  logic       prep_done,
-  input  logic       prep_busy,
-  input  logic       vwb_pop,
-  input  logic       mv_pop,
-  input  logic       tile_done,
-  input  logic       last_issue,
-  output logic       tile_start,
-  output logic [4:0] slot,
-  output logic [4:0] slot_next,
-  output logic       fire_valid,
-  output logic [2:0] fire_index,
-  output logic       fire_half,
-  output logic [9:0] next_tx,
-  output logic [9:0] next_ty,
-  output logic [4:0] next_group,
-  output logic [1:0] next_row_mod3,
-  output logic       prep_go,
-  output logic [9:0] me_row,
-  output logic       win_free,
-  output logic       busy,
-  output logic       loop_start
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        frame_start,
+  input  logic [9:0]  cfg_width,
+  input  logic [9:0]  cfg_height,
+  input  logic        luma_avail,
+  input  logic        above_avail,
+  input  logic [8:0]  strip_pass,
+  input  logic [9:0]  strip_col,
+  input  logic [8:0]  group_pass,
+  input  logic [6:0]  group_count,
+  input  logic        prep_done,
+  input  logic        prep_busy,
+  input  logic        vwb_pop,
+  input  logic        mv_pop,
+  input  logic        tile_done,
+  input  logic        last_issue,
+  output logic        tile_start,
+  output logic [4:0]  slot,
+  output logic [4:0]  slot_next,
+  output logic        fire_valid,
+  output logic [2:0]  fire_index,
+  output logic        fire_half,
+  output logic [9:0]  next_tx,
+  output logic [9:0]  next_ty,
+  output logic [8:0]  next_pass,
+  output logic        next_lower,
+  output logic [3:0]  next_group,
+  output logic [1:0]  next_row_mod3,
+  output logic        tile_tx0,
+  output logic        tile_ty0,
+  output logic        tile_lower,
+  output logic        tile_two_rows,
+  output logic [9:0]  done_tx,
+  output logic        done_lower,
+  output logic        done_odd_pass,
+  output logic        prep_go,
+  output logic [19:0] me_tiles,
+  output logic        win_free,
+  output logic        busy,
+  output logic        loop_start
 );
 
-  localparam logic [4:0] SLOT_LEFT      = 5'd10;
-  localparam logic [4:0] SLOT_IDLE      = 5'd14;
-  localparam logic [4:0] SLOT_UPDATE    = 5'd22;
-  localparam logic [4:0] SLOT_LAST      = 5'd23;
-  localparam logic [4:0] STRIPS_AT_END  = 5'd14;
-  localparam logic [9:0] STRIPS_AHEAD   = 10'd12;
-  localparam logic [9:0] STRIPS_BEHIND  = 10'd13;
+  localparam logic [4:0] SLOT_LENGTH   = 5'd20;
+  localparam logic [4:0] SLOT_LEFT     = 5'd10;
+  localparam logic [4:0] SLOT_IDLE     = 5'd14;
+  localparam logic [4:0] SLOT_UPDATE   = SLOT_LENGTH - 5'd2;
+  localparam logic [4:0] SLOT_LAST     = SLOT_LENGTH - 5'd1;
+  localparam logic [4:0] STRIPS_AT_END = 5'd14;
+  localparam logic [9:0] STRIPS_AHEAD  = 10'd12;
+  localparam logic [9:0] STRIPS_BEHIND = 10'd13;
 
   logic       frame_on;
   logic       running;
   logic       next_valid;
-  logic [9:0] run_tx;
   logic       ready_q;
   logic [1:0] vwb_used;
   logic [1:0] mv_used;
-  logic [9:0] done_tx;
-  logic [9:0] done_ty;
+  logic [9:0] run_tx;
+  logic       run_column_end;
+  logic       run_odd_pass;
+  logic       run_last;
   logic [9:0] finish_tx;
+  logic       finish_column_end;
+  logic       finish_lower;
+  logic       finish_odd_pass;
+  logic       finish_last;
   logic       finish_next;
   logic [4:0] free_count;
+  logic [1:0] pass_row_mod3;
+
+  logic       next_two_rows;
+  logic       next_column_end;
+  logic       next_pass_end;
+  logic       next_last;
 
   logic [9:0] width_last;
-  logic [9:0] height_last;
   logic       next_tx_last;
-  logic       next_ty_last;
   logic [9:0] need_col;
-  logic [9:0] need_row;
+  logic [6:0] need_group;
   logic       strips_ok;
-  logic       rows_ok;
+  logic       rows_fetched;
+  logic       groups_ok;
   logic       above_ok;
   logic       room_ok;
   logic       ready_now;
@@ -74,21 +95,46 @@ module hdr_me_ctrl (
   logic [4:0] free_add;
 
   assign width_last   = cfg_width - 10'd1;
-  assign height_last  = cfg_height - 10'd1;
   assign next_tx_last = (next_tx == width_last);
-  assign next_ty_last = (next_ty == height_last);
+
+  // ----------------------------------------------------------------------
+  // Walk positions
+  // ----------------------------------------------------------------------
+
+  hdr_walk u_next (
+    .clk        (clk),
+    .rst        (rst),
+    .load       (frame_start),
+    .step       (tile_start),
+    .width      (cfg_width),
+    .height     (cfg_height),
+    .tx         (next_tx),
+    .ty         (next_ty),
+    .pass       (next_pass),
+    .lower      (next_lower),
+    .two_rows   (next_two_rows),
+    .column_end (next_column_end),
+    .pass_end   (next_pass_end),
+    .last       (next_last)
+  );
+
+  // Previous-frame macro of row ty, from that of the pass's upper row
+  assign next_row_mod3 = !next_lower ? pass_row_mod3 :
+                         (pass_row_mod3 == 2'd2) ? 2'd0 : pass_row_mod3 + 2'd1;
 
   // ----------------------------------------------------------------------
   // Readiness of the next tile
   // ----------------------------------------------------------------------
 
-  assign need_col  = (next_tx + STRIPS_AHEAD > width_last) ? width_last : next_tx + STRIPS_AHEAD;
-  assign strips_ok = (strip_row > next_ty) || ((strip_row == next_ty) && (strip_col > need_col));
-  assign need_row  = next_ty_last ? next_ty : next_ty + 10'd1;
-  assign rows_ok   = (vector_rows > need_row);
-  assign above_ok  = (next_ty == 10'd0) || above_avail;
-  assign room_ok   = !vwb_used[1] && !mv_used[1];
-  assign ready_now = frame_on && next_valid && luma_avail && above_ok && strips_ok && prep_done && room_ok;
+  assign need_col     = (next_tx + STRIPS_AHEAD > width_last) ? width_last : next_tx + STRIPS_AHEAD;
+  assign strips_ok    = (strip_pass > next_pass) || ((strip_pass == next_pass) && (strip_col > need_col));
+  assign need_group   = next_tx_last ? width_last[9:3] : 7'(next_tx[9:3] + 7'(next_tx[2:0] == 3'd7));
+  assign rows_fetched = (next_pass == 9'd0) || next_two_rows;
+  assign groups_ok    = !rows_fetched || (group_pass > next_pass)
+                        || ((group_pass == next_pass) && (group_count > need_group));
+  assign above_ok     = (next_ty == 10'd0) || next_lower || above_avail;
+  assign room_ok      = !vwb_used[1] && !mv_used[1];
+  assign ready_now    = frame_on && next_valid && luma_avail && above_ok && strips_ok && prep_done && room_ok;
 
   // ----------------------------------------------------------------------
   // Slot schedule
@@ -117,7 +163,8 @@ module hdr_me_ctrl (
     endcase
   end
 
-  assign prep_go = frame_on && next_valid && !prep_done && !prep_busy && rows_ok
+  // The vector groups gate the candidate fetch, which reads them
+  assign prep_go = frame_on && next_valid && !prep_done && !prep_busy && groups_ok
                    && (!running || (slot >= SLOT_LEFT));
 
   // ----------------------------------------------------------------------
@@ -129,49 +176,34 @@ module hdr_me_ctrl (
       frame_on      <= 1'b0;
       running       <= 1'b0;
       next_valid    <= 1'b0;
-      next_tx       <= '0;
-      next_ty       <= '0;
       next_group    <= '0;
-      next_row_mod3 <= '0;
-      run_tx        <= '0;
-      me_row        <= '0;
+      pass_row_mod3 <= '0;
+      me_tiles      <= '0;
       slot          <= '0;
       ready_q       <= 1'b0;
-      done_tx       <= '0;
-      done_ty       <= '0;
     end else if (frame_start) begin
       frame_on      <= 1'b1;
       running       <= 1'b0;
       next_valid    <= 1'b1;
-      next_tx       <= '0;
-      next_ty       <= '0;
       next_group    <= '0;
-      next_row_mod3 <= '0;
-      run_tx        <= '0;
-      me_row        <= '0;
+      pass_row_mod3 <= '0;
+      me_tiles      <= '0;
       slot          <= '0;
       ready_q       <= 1'b0;
-      done_tx       <= '0;
-      done_ty       <= '0;
     end else begin
       ready_q <= ready_now && !tile_start;
 
       if (tile_start) begin
         running    <= 1'b1;
         slot       <= 5'd0;
-        run_tx     <= next_tx;
-        me_row     <= next_ty;
-        next_valid <= !(next_tx_last && next_ty_last);
-        if (next_tx_last) begin
-          next_tx       <= '0;
-          next_ty       <= next_ty + 10'd1;
-          next_row_mod3 <= (next_row_mod3 == 2'd2) ? 2'd0 : next_row_mod3 + 2'd1;
-        end else begin
-          next_tx <= next_tx + 10'd1;
-        end
+        me_tiles   <= me_tiles + 20'd1;
+        next_valid <= !next_last;
         // The strip pair group steps when the next column is even
-        if (next_tx[0]) begin
-          next_group <= (next_group == 5'd17) ? 5'd0 : next_group + 5'd1;
+        if (next_column_end && next_tx[0]) begin
+          next_group <= next_group + 4'd1;
+        end
+        if (next_pass_end) begin
+          pass_row_mod3 <= (pass_row_mod3 == 2'd0) ? 2'd2 : pass_row_mod3 - 2'd1;
         end
       end else if (slot_go) begin
         slot <= slot + 5'd1;
@@ -180,17 +212,32 @@ module hdr_me_ctrl (
         end
       end
 
-      if (tile_done) begin
-        if (done_tx == width_last) begin
-          done_tx <= '0;
-          done_ty <= done_ty + 10'd1;
-          if (done_ty == height_last) begin
-            frame_on <= 1'b0;
-          end
-        end else begin
-          done_tx <= done_tx + 10'd1;
-        end
+      if (tile_done && finish_last) begin
+        frame_on <= 1'b0;
       end
+    end
+  end
+
+  // Position of the tile in its slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_tx         <= '0;
+      run_column_end <= 1'b0;
+      run_odd_pass   <= 1'b0;
+      run_last       <= 1'b0;
+      tile_tx0       <= 1'b0;
+      tile_ty0       <= 1'b0;
+      tile_lower     <= 1'b0;
+      tile_two_rows  <= 1'b0;
+    end else if (tile_start) begin
+      run_tx         <= next_tx;
+      run_column_end <= next_column_end;
+      run_odd_pass   <= next_pass[0];
+      run_last       <= next_last;
+      tile_tx0       <= (next_tx == 10'd0);
+      tile_ty0       <= (next_ty == 10'd0);
+      tile_lower     <= next_lower;
+      tile_two_rows  <= next_two_rows;
     end
   end
 
@@ -214,27 +261,47 @@ module hdr_me_ctrl (
   // Strip release
   // ----------------------------------------------------------------------
 
-  assign free_add = !last_issue                    ? 5'd0 :
-                    (finish_tx == width_last)      ? STRIPS_AT_END :
-                    (finish_tx >= STRIPS_BEHIND)   ? 5'd1 : 5'd0;
+  // The position of a tile moves on to these registers after its last
+  // issue and stays there until the next tile's, so it still stands at
+  // the tile's tile_done, 11 cycles later. Strips are released by the
+  // last tile of a column only.
+  assign free_add = (!last_issue || !finish_column_end) ? 5'd0 :
+                    (finish_tx == width_last)           ? STRIPS_AT_END :
+                    (finish_tx >= STRIPS_BEHIND)        ? 5'd1 : 5'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      finish_tx   <= '0;
-      finish_next <= 1'b0;
-      free_count  <= '0;
-      win_free    <= 1'b0;
+      finish_tx         <= '0;
+      finish_column_end <= 1'b0;
+      finish_lower      <= 1'b0;
+      finish_odd_pass   <= 1'b0;
+      finish_last       <= 1'b0;
+      finish_next       <= 1'b0;
+      free_count        <= '0;
+      win_free          <= 1'b0;
     end else begin
       if (slot_go && (slot == SLOT_LAST)) begin
-        finish_tx   <= run_tx;
-        finish_next <= next_valid;
+        finish_tx         <= run_tx;
+        finish_column_end <= run_column_end;
+        finish_lower      <= tile_lower;
+        finish_odd_pass   <= run_odd_pass;
+        finish_last       <= run_last;
+        finish_next       <= next_valid;
       end
       free_count <= free_count + free_add - 5'(free_count != 5'd0);
       win_free   <= (free_count != 5'd0);
     end
   end
 
-  assign loop_start = last_issue && finish_next;
-  assign busy       = frame_on || (vwb_used != 2'd0) || (mv_used != 2'd0) || (free_count != 5'd0) || win_free;
+  // A tile is done in its successor's left slot, which the neighbour and
+  // lower-tile candidates in hdr_me_cand also count on
+  assert property (@(posedge clk) disable iff (rst)
+                   tile_done |-> (running && (slot == SLOT_LEFT)) || (!running && !next_valid));
+
+  assign done_tx       = finish_tx;
+  assign done_lower    = finish_lower;
+  assign done_odd_pass = finish_odd_pass;
+  assign loop_start    = last_issue && finish_next;
+  assign busy          = frame_on || (vwb_used != 2'd0) || (mv_used != 2'd0) || (free_count != 5'd0) || win_free;
 
 endmodule

@@ -9,11 +9,17 @@ module hdr_me_vectors (
   input  logic         scan_en,
   input  logic         frame_start,
   input  logic [9:0]   cfg_width,
+  input  logic [9:0]   cfg_height,
   input  logic         pvec_valid,
   input  logic [255:0] pvec_data,
+  input  logic [1:0]   pvec_macro,
+  input  logic [6:0]   pvec_beat,
   input  logic         pvec_last,
   output logic         pvec_ready,
-  output logic [9:0]   vector_rows,
+  output logic [8:0]   group_pass,
+  output logic [6:0]   group_count,
+  input  logic [8:0]   next_pass,
+  input  logic [9:0]   next_tx,
   input  logic         prev_a_en,
   input  logic [1:0]   prev_a_macro,
   input  logic [7:0]   prev_a_word,
@@ -28,6 +34,9 @@ module hdr_me_vectors (
   output logic [127:0] cur_data,
   input  logic         tile_done,
   input  logic [31:0]  tile_word,
+  input  logic [9:0]   done_tx,
+  input  logic         done_lower,
+  input  logic         done_odd_pass,
   input  logic         above_valid,
   input  logic [127:0] above_data,
   output logic         above_ready,
@@ -65,25 +74,31 @@ module hdr_me_vectors (
   // Previous-frame rows
   // ----------------------------------------------------------------------
 
-  // Row m goes to macro m mod 3, a beat as two whole words. The low word
-  // is written as the beat arrives and the high word waits one free
-  // cycle of the macro. Reads of the candidate fetch go first.
+  // Row r goes to macro r mod 3, a beat as two whole words, 2b and
+  // 2b+1. The low word is written as the beat arrives and the high word
+  // waits for a free cycle of its macro. Reads of the candidate fetch go
+  // first, and a beat is not taken while any of the three is read, which
+  // keeps the ready off the beat's own macro number.
   logic         prev_hold_full;
   logic [127:0] prev_hold;
   logic         prev_hold_last;
-  logic [1:0]   prev_macro;
-  logic [6:0]   prev_beat;
+  logic [1:0]   prev_hold_macro;
+  logic [6:0]   prev_hold_beat;
   logic         prev_macro_busy;
   logic         prev_take;
   logic         prev_flush;
   logic         prev_grant;
+  logic [1:0]   prev_macro;
+  logic [7:0]   prev_word;
   logic         prev_gclk;
 
-  assign prev_macro_busy = read_req[{1'b0, prev_macro}];
-  assign pvec_ready      = !prev_hold_full && !prev_macro_busy && !rst;
+  assign prev_macro_busy = read_req[{1'b0, prev_hold_macro}];
+  assign pvec_ready      = !prev_hold_full && !prev_b_en && !rst;
   assign prev_take       = pvec_valid && pvec_ready;
   assign prev_flush      = prev_hold_full && !prev_macro_busy;
   assign prev_grant      = prev_take || prev_flush;
+  assign prev_macro      = prev_hold_full ? prev_hold_macro : pvec_macro;
+  assign prev_word       = prev_hold_full ? {prev_hold_beat, 1'b1} : {pvec_beat, 1'b0};
 
   hdr_cg u_cg_pvec (
     .clk     (clk),
@@ -95,17 +110,24 @@ module hdr_me_vectors (
 
   always_ff @(posedge prev_gclk) begin
     if (prev_take) begin
-      prev_hold      <= pvec_data[255:128];
-      prev_hold_last <= pvec_last;
+      prev_hold       <= pvec_data[255:128];
+      prev_hold_last  <= pvec_last;
+      prev_hold_macro <= pvec_macro;
+      prev_hold_beat  <= pvec_beat;
     end
   end
+
+  // Landed groups of eight positions, counted through the passes. A group
+  // has landed once the high word of its last beat is written.
+  logic [6:0] group_last;
+
+  assign group_last = cfg_width[9:3] - 7'd1;
 
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       prev_hold_full <= 1'b0;
-      prev_macro     <= '0;
-      prev_beat      <= '0;
-      vector_rows    <= '0;
+      group_pass     <= '0;
+      group_count    <= '0;
     end else begin
       if (prev_take) begin
         prev_hold_full <= 1'b1;
@@ -113,23 +135,89 @@ module hdr_me_vectors (
       if (prev_flush) begin
         prev_hold_full <= 1'b0;
         if (prev_hold_last) begin
-          prev_beat   <= '0;
-          prev_macro  <= (prev_macro == 2'd2) ? 2'd0 : prev_macro + 2'd1;
-          vector_rows <= vector_rows + 10'd1;
-        end else begin
-          prev_beat <= prev_beat + 7'd1;
+          if (group_count == group_last) begin
+            group_count <= '0;
+            group_pass  <= group_pass + 9'd1;
+          end else begin
+            group_count <= group_count + 7'd1;
+          end
         end
       end
     end
   end
 
+  // Beats come in group order
+  assert property (@(posedge clk) disable iff (rst) prev_take |-> (pvec_beat == group_count) && (pvec_macro != 2'd3));
+
+  // ----------------------------------------------------------------------
+  // Overwrite check
+  // ----------------------------------------------------------------------
+
+  // Pass 0 fetches rows 0 to 2 into empty macros, and pass q > 0 fetches
+  // rows 2q+1 and 2q+2 over rows 2q-2 and 2q-1. Each macro's row is kept
+  // here, and a beat may only replace the row three above its own. That
+  // row's last reads are by pass (r-3) >> 1. Reads still to come are by
+  // the next tile to start or later tiles, which read no word below
+  // (tx-1) >> 2 of that pass, so a replaced word must lie below it.
+  logic [9:0] check_row;
+  logic [9:0] check_old;
+  logic [8:0] check_old_pass;
+  logic [7:0] check_low;
+  logic       check_done;
+  logic [1:0] check_base;
+  logic [1:0] check_base_next;
+  logic [9:0] kept_row   [3];
+  logic [2:0] kept_valid;
+
+  // check_base is (2q+1) mod 3 for the pass q of the stream
+  assign check_base_next = (check_base == 2'd2) ? 2'd0 : check_base + 2'd1;
+
+  always_comb begin
+    if (group_pass == 9'd0) begin
+      check_row = {8'd0, pvec_macro};
+    end else if (pvec_macro == check_base) begin
+      check_row = {group_pass, 1'b1};
+    end else begin
+      check_row = {group_pass, 1'b0} + 10'd2;
+    end
+    check_old      = check_row - 10'd3;
+    check_old_pass = check_old[9:1];
+    check_low      = (next_tx == 10'd0) ? 8'd0 : 8'((next_tx - 10'd1) >> 2);
+    check_done     = (check_row < 10'd3) || (next_pass > check_old_pass)
+                     || ((next_pass == check_old_pass) && ({pvec_beat, 1'b1} < check_low));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      check_base <= 2'd1;
+      kept_valid <= '0;
+    end else begin
+      if (prev_flush && prev_hold_last && (group_count == group_last)) begin
+        check_base <= (check_base == 2'd0) ? 2'd2 : check_base - 2'd1;
+      end
+      if (prev_take) begin
+        kept_valid[pvec_macro] <= 1'b1;
+        kept_row[pvec_macro]   <= check_row;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+                   prev_take |-> (check_row < cfg_height)
+                                 && ((group_pass == 9'd0) || (pvec_macro == check_base) || (pvec_macro == check_base_next)));
+  assert property (@(posedge clk) disable iff (rst)
+                   prev_take |-> kept_valid[pvec_macro] ? ((kept_row[pvec_macro] == check_row) || (kept_row[pvec_macro] == check_old))
+                                                        : (check_row < 10'd3));
+  overwrite_after_last_read: assert property (@(posedge clk) disable iff (rst) prev_take |-> check_done);
+
   // ----------------------------------------------------------------------
   // Current-frame rows
   // ----------------------------------------------------------------------
 
-  // Four best vectors make one word of row ty in macro 3 + (ty mod 2)
-  logic [9:0]   out_tx;
-  logic         out_row_odd;
+  // Lower tiles write row 2p+1 of pass p to macro 3 + (p mod 2), four
+  // best vectors a word. The upper row of a pass is never stored, since
+  // the lower tiles take its vectors from registers.
+  logic         word_push;
   logic [127:0] word_data;
   logic         word_pending;
   logic         word_macro;
@@ -138,21 +226,22 @@ module hdr_me_vectors (
   logic         word_gclk;
 
   assign word_grant = word_pending && !read_req[3 + word_macro];
+  assign word_push  = tile_done && done_lower;
 
   hdr_cg u_cg_word (
     .clk     (clk),
-    .en      (tile_done),
+    .en      (word_push),
     .test_en (scan_en),
     .rst     (rst),
     .gclk    (word_gclk)
   );
 
   // Each lane is written through a constant slice. A slice indexed by
-  // out_tx is written out after flattening as a part-select with a
+  // the column is written out after flattening as a part-select with a
   // negative base, which Verilator reads without its offset.
   always_ff @(posedge word_gclk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (tile_done && (out_tx[1:0] == 2'(lane))) begin
+      if (word_push && (done_tx[1:0] == 2'(lane))) begin
         word_data[32*lane +: 32] <= tile_word;
       end
     end
@@ -160,8 +249,6 @@ module hdr_me_vectors (
 
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
-      out_tx       <= '0;
-      out_row_odd  <= 1'b0;
       word_pending <= 1'b0;
       word_macro   <= 1'b0;
       word_addr    <= '0;
@@ -169,24 +256,16 @@ module hdr_me_vectors (
       if (word_grant) begin
         word_pending <= 1'b0;
       end
-      if (tile_done) begin
-        if (out_tx[1:0] == 2'd3) begin
-          word_pending <= 1'b1;
-          word_macro   <= out_row_odd;
-          word_addr    <= out_tx[9:2];
-        end
-        if (out_tx == cfg_width - 10'd1) begin
-          out_tx      <= '0;
-          out_row_odd <= !out_row_odd;
-        end else begin
-          out_tx <= out_tx + 10'd1;
-        end
+      if (word_push && (done_tx[1:0] == 2'd3)) begin
+        word_pending <= 1'b1;
+        word_macro   <= done_odd_pass;
+        word_addr    <= done_tx[9:2];
       end
     end
   end
 
   // A word waits for at most one candidate fetch, well inside a slot
-  assert property (@(posedge clk) disable iff (rst) tile_done |-> !word_pending);
+  assert property (@(posedge clk) disable iff (rst) word_push |-> !word_pending);
 
   // ----------------------------------------------------------------------
   // Tiles above
@@ -278,7 +357,7 @@ module hdr_me_vectors (
         .clk   (clk),
         .ce    (read_req[m] || write_en[m]),
         .we    (write_en[m]),
-        .addr  (write_en[m] ? {prev_beat, prev_hold_full} : read_addr[m]),
+        .addr  (write_en[m] ? prev_word : read_addr[m]),
         .wdata (prev_hold_full ? prev_hold : pvec_data[127:0]),
         .rdata (macro_data[m])
       );

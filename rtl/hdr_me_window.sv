@@ -11,11 +11,11 @@ module hdr_me_window (
   input  logic [9:0]   cfg_width,
   input  logic         win_valid,
   input  logic [255:0] win_data,
-  input  logic [5:0]   win_strip,
-  input  logic [4:0]   win_trow,
+  input  logic [4:0]   win_strip,
+  input  logic [3:0]   win_trow,
   input  logic         win_last,
   output logic         win_ready,
-  output logic [9:0]   strip_row,
+  output logic [8:0]   strip_pass,
   output logic [9:0]   strip_col,
   input  logic         read_en,
   input  logic [55:0]  read_addr,
@@ -26,13 +26,13 @@ module hdr_me_window (
   // Beat queue
   // ----------------------------------------------------------------------
 
-  logic [267:0] beat;
+  logic [265:0] beat;
   logic         beat_empty;
   logic         beat_full;
   logic         beat_pop;
 
   hdr_me_queue #(
-    .WIDTH     (268),
+    .WIDTH     (266),
     .DEPTH     (4),
     .PTR_WIDTH (2)
   ) u_beats (
@@ -49,51 +49,55 @@ module hdr_me_window (
 
   assign win_ready = !beat_full && !rst;
 
+  // A beat starts on an even luma tile row of the window
+  assert property (@(posedge clk) disable iff (rst) win_valid && win_ready |-> !win_trow[0]);
+
   // ----------------------------------------------------------------------
   // Strip writes
   // ----------------------------------------------------------------------
 
   // A beat carries two luma tile rows of one strip. Each takes one cycle
-  // on the four macros of the strip's group parity. Rows below the frame
-  // are written too, since reads clamp to the frame and never reach them.
-  logic               write_phase;
-  logic [255:0]       beat_data;
-  logic [5:0]         beat_strip;
-  logic signed [4:0]  beat_trow;
-  logic               beat_last;
-  logic signed [5:0]  write_trow;
-  logic               write_row_ok;
-  logic [4:0]         write_group;
-  logic [6:0]         write_word;
-  logic [127:0]       write_tile;
-  logic [63:0]        write_mask;
-  logic               write_go;
+  // on the four macros of the strip's group parity, at the word of its
+  // row quad and strip pair. The lower tile row of the frame's last beat
+  // is written too when the height is odd, since reads clamp to the
+  // frame and never reach it.
+  logic         write_phase;
+  logic [255:0] beat_data;
+  logic [4:0]   beat_strip;
+  logic [3:0]   beat_trow;
+  logic         beat_last;
+  logic [3:0]   write_trow;
+  logic [3:0]   write_group;
+  logic [6:0]   write_word;
+  logic [127:0] write_tile;
+  logic [63:0]  write_mask;
+  logic         write_go;
 
   assign beat_data  = beat[255:0];
-  assign beat_strip = beat[261:256];
-  assign beat_trow  = beat[266:262];
-  assign beat_last  = beat[267];
+  assign beat_strip = beat[260:256];
+  assign beat_trow  = beat[264:261];
+  assign beat_last  = beat[265];
   assign write_go   = !beat_empty;
   assign beat_pop   = write_go && write_phase;
 
-  assign write_trow   = 6'(beat_trow) + $signed({5'd0, write_phase});
-  assign write_row_ok = (write_trow >= 6'sd0) && (write_trow <= 6'sd13);
-  assign write_group  = beat_strip[5:1];
-  assign write_word   = {write_trow[3:0], 3'b000} + {3'b000, write_trow[3:0]} + {3'b000, write_group[4:1]};
-  assign write_tile   = write_phase ? beat_data[255:128] : beat_data[127:0];
-  assign write_mask   = beat_strip[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign write_trow  = {beat_trow[3:1], write_phase};
+  assign write_group = beat_strip[4:1];
+  assign write_word  = {write_trow, write_group[3:1]};
+  assign write_tile  = write_phase ? beat_data[255:128] : beat_data[127:0];
+  assign write_mask  = beat_strip[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
+  // Landed strips, counted through the passes
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       write_phase <= 1'b0;
-      strip_row   <= '0;
+      strip_pass  <= '0;
       strip_col   <= '0;
     end else if (write_go) begin
       write_phase <= !write_phase;
       if (write_phase && beat_last) begin
         if (strip_col == cfg_width - 10'd1) begin
-          strip_col <= '0;
-          strip_row <= strip_row + 10'd1;
+          strip_col  <= '0;
+          strip_pass <= strip_pass + 9'd1;
         end else begin
           strip_col <= strip_col + 10'd1;
         end
@@ -112,7 +116,7 @@ module hdr_me_window (
   for (genvar m = 0; m < 8; m++) begin : g_macro
     hdr_rf_128x64 u_rf (
       .clk   (clk),
-      .wen   (write_go && write_row_ok && (write_group[0] == m[0])),
+      .wen   (write_go && (write_group[0] == m[0])),
       .waddr (write_word),
       .wdata ({2{write_tile[32*(m/2) +: 32]}}),
       .wmask (write_mask),

@@ -8,15 +8,18 @@ set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${1:-$root/build/me}
+jobs=${JOBS:-3}
 
 python3 "$root/tests/unit/me/me_stimulus.py" "$out"
 
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_me -Mdir "$out/obj" \
   "$root"/sim/*.sv \
   "$root"/rtl/hdr_cg.sv "$root"/rtl/hdr_rf_128x64.sv "$root"/rtl/hdr_sram_256x128.sv \
-  "$root"/rtl/hdr_me.sv "$root"/rtl/hdr_me_*.sv \
+  "$root"/rtl/hdr_walk.sv "$root"/rtl/hdr_me.sv "$root"/rtl/hdr_me_*.sv \
   "$root/tests/unit/me/tb_me.sv"
 
 cd "$out"
-./obj/Vtb_me
+./obj/Vtb_me | tee run.log
+grep -q '^PASS' run.log
+

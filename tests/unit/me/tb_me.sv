@@ -7,11 +7,15 @@
 
 module tb_me;
 
-  localparam int FRAME_WORDS = 16;
-  localparam int MAX_FRAMES  = 16;
-  localparam int MAX_TILES   = 8192;
-  localparam int MAX_BEATS   = 65536;
-  localparam int MAX_PVEC    = 4096;
+  localparam int FRAME_WORDS  = 32;
+  localparam int MAX_FRAMES   = 16;
+  localparam int MAX_TILES    = 8192;
+  localparam int MAX_BEATS    = 16384;
+  localparam int MAX_PVEC     = 2048;
+  localparam int MAX_ABOVE    = 4096;
+  localparam int LEAD_TILES   = 12;
+  localparam int STRIP_SLOTS  = 32;
+  localparam int ABOVE_DEPTH  = 16;
 
   // ----------------------------------------------------------------------
   // Stimulus
@@ -19,9 +23,12 @@ module tb_me;
 
   logic [31:0]  frame_table [FRAME_WORDS * MAX_FRAMES];
   logic [127:0] luma_mem    [MAX_TILES];
+  logic [127:0] above_mem   [MAX_ABOVE];
+  logic [31:0]  above_key   [MAX_ABOVE];
   logic [255:0] win_mem     [MAX_BEATS];
   logic [31:0]  win_info    [MAX_BEATS];
   logic [255:0] pvec_mem    [MAX_PVEC];
+  logic [31:0]  pvec_info   [MAX_PVEC];
   logic [63:0]  expect_mem  [MAX_TILES];
 
   logic clk = 1'b0;
@@ -49,16 +56,18 @@ module tb_me;
   logic         above_pop;
   logic         win_valid;
   logic [255:0] win_data;
-  logic [5:0]   win_strip;
-  logic [4:0]   win_trow;
+  logic [4:0]   win_strip;
+  logic [3:0]   win_trow;
   logic         win_last;
   logic         win_ready;
   logic         win_free;
   logic         pvec_valid;
   logic [255:0] pvec_data;
+  logic [1:0]   pvec_macro;
+  logic [6:0]   pvec_beat;
   logic         pvec_last;
   logic         pvec_ready;
-  logic [9:0]   me_row;
+  logic [19:0]  me_tiles;
   logic         vwb_valid;
   logic [31:0]  vwb_data;
   logic         vwb_ready;
@@ -66,7 +75,8 @@ module tb_me;
   logic [15:0]  mv_self;
   logic [15:0]  mv_nbr;
   logic         mv_ready;
-  wire          busy = u_dut.busy;
+  wire          busy      = u_dut.busy;
+  wire          tile_done = u_dut.tile_done;
 
   hdr_me u_dut (.*, .scan_en(1'b0));
 
@@ -77,10 +87,14 @@ module tb_me;
   logic        active;
   int          tiles;
   int          width;
+  int          height;
   int          luma_base;
+  int          above_base;
+  int          above_count;
   int          win_base;
   int          win_count;
   int          pvec_base;
+  int          pvec_count;
   int          expect_base;
   int          valid_pct;
   int          ready_pct;
@@ -94,12 +108,8 @@ module tb_me;
   int          mv_seen;
   int          released;
   int          errors;
+  int          compared;
   longint      cycle;
-  longint      done_first;
-  longint      done_last;
-  longint      row_first;
-  longint      row_last;
-  int          done_count;
   logic [255:0] release_pipe;
 
   function automatic bit chance(int pct);
@@ -110,7 +120,7 @@ module tb_me;
     cycle <= cycle + 1;
   end
 
-  // Current luma, tile order
+  // Current luma, walk order
   always @(posedge clk) begin
     int next;
     if (rst || frame_start) begin
@@ -126,25 +136,28 @@ module tb_me;
     end
   end
 
-  // Tiles above, at most twelve beyond the popped ones
+  // Tiles above, within the lead of the estimator and the queue's depth
   always @(posedge clk) begin
     int next;
+    int popped;
     if (rst || frame_start) begin
       above_valid  <= 1'b0;
       above_sent   <= 0;
       above_popped <= 0;
     end else begin
-      next = above_sent + ((above_valid && above_ready) ? 1 : 0);
+      next   = above_sent + ((above_valid && above_ready) ? 1 : 0);
+      popped = above_popped + (above_pop ? 1 : 0);
       above_sent   <= next;
-      above_popped <= above_popped + (above_pop ? 1 : 0);
+      above_popped <= popped;
       if (!above_valid || above_ready) begin
-        above_valid <= active && (next + width < tiles) && (next - above_popped < 12) && chance(valid_pct);
-        above_data  <= luma_mem[luma_base + next];
+        above_valid <= active && (next < above_count) && (next - popped < ABOVE_DEPTH)
+                       && (int'(above_key[above_base + next]) < int'(me_tiles) + LEAD_TILES) && chance(valid_pct);
+        above_data  <= above_mem[above_base + next];
       end
     end
   end
 
-  // Window beats, strip S once strip S-36 has been released
+  // Window beats, strip S once strip S-32 has been released
   always @(posedge clk) begin
     int next;
     int strip;
@@ -160,32 +173,36 @@ module tb_me;
       end
       next = win_sent + ((win_valid && win_ready) ? 1 : 0);
       win_sent <= next;
-      strip = int'(win_info[win_base + next][31:12]);
+      strip = int'(win_info[win_base + next][31:10]);
       if (!win_valid || win_ready) begin
-        win_valid <= active && (next < win_count) && (strip < 36 || released >= strip - 35) && chance(valid_pct);
+        win_valid <= active && (next < win_count) && (strip < STRIP_SLOTS || released > strip - STRIP_SLOTS)
+                     && chance(valid_pct);
         win_data  <= win_mem[win_base + next];
-        win_strip <= win_info[win_base + next][5:0];
-        win_trow  <= win_info[win_base + next][10:6];
-        win_last  <= win_info[win_base + next][11];
+        win_strip <= win_info[win_base + next][4:0];
+        win_trow  <= win_info[win_base + next][8:5];
+        win_last  <= win_info[win_base + next][9];
       end
     end
   end
 
-  // Previous vectors, row m once me_row >= m - 2
+  // Previous vectors, a beat once its key is within the estimator's lead
   always @(posedge clk) begin
     int next;
-    int beats;
+    int key;
     if (rst || frame_start) begin
       pvec_valid <= 1'b0;
       pvec_sent  <= 0;
     end else begin
-      beats = width / 8;
       next = pvec_sent + ((pvec_valid && pvec_ready) ? 1 : 0);
       pvec_sent <= next;
+      key = int'(pvec_info[pvec_base + next][31:10]);
       if (!pvec_valid || pvec_ready) begin
-        pvec_valid <= active && (next < tiles / 8) && (next / beats <= int'(me_row) + 2) && chance(valid_pct);
+        pvec_valid <= active && (next < pvec_count) && (key < int'(me_tiles) + LEAD_TILES)
+                      && chance(valid_pct);
         pvec_data  <= pvec_mem[pvec_base + next];
-        pvec_last  <= (next % beats) == beats - 1;
+        pvec_macro <= pvec_info[pvec_base + next][1:0];
+        pvec_beat  <= pvec_info[pvec_base + next][8:2];
+        pvec_last  <= pvec_info[pvec_base + next][9];
       end
     end
   end
@@ -204,6 +221,7 @@ module tb_me;
       vwb_ready <= chance(ready_pct);
       mv_ready  <= chance(ready_pct);
       if (vwb_valid && vwb_ready) begin
+        compared <= compared + 1;
         if (vwb_data !== expect_mem[expect_base + vwb_seen][31:0]) begin
           errors <= errors + 1;
           $display("vwb tile %0d: got %08x expected %08x", vwb_seen, vwb_data,
@@ -222,21 +240,43 @@ module tb_me;
     end
   end
 
-  // Tile rate: whole frame, and the middle row from its third tile on
+  // ----------------------------------------------------------------------
+  // Tile rate
+  // ----------------------------------------------------------------------
+
+  // Intervals between consecutive tile_done pulses: the whole frame, and
+  // the middle pass from its column 2 to the end (steady state)
+  longint done_first;
+  longint done_last;
+  longint done_prev;
+  longint steady_first;
+  longint steady_last;
+  int     done_count;
+  int     steady_from;
+  int     steady_to;
+  int     gap_min;
+  int     gap_max;
+
   always @(posedge clk) begin
     if (rst || frame_start) begin
       done_count <= 0;
-    end else if (u_dut.tile_done) begin
+      gap_min    <= 1 << 30;
+      gap_max    <= 0;
+    end else if (tile_done) begin
       done_count <= done_count + 1;
+      done_prev  <= cycle;
       if (done_count == 0) begin
         done_first <= cycle;
+      end else begin
+        gap_min <= (int'(cycle - done_prev) < gap_min) ? int'(cycle - done_prev) : gap_min;
+        gap_max <= (int'(cycle - done_prev) > gap_max) ? int'(cycle - done_prev) : gap_max;
       end
       done_last <= cycle;
-      if (done_count == (tiles / width / 2) * width + 2) begin
-        row_first <= cycle;
+      if (done_count == steady_from) begin
+        steady_first <= cycle;
       end
-      if (done_count == (tiles / width / 2) * width + width - 1) begin
-        row_last <= cycle;
+      if (done_count == steady_to) begin
+        steady_last <= cycle;
       end
     end
   end
@@ -246,22 +286,33 @@ module tb_me;
   // ----------------------------------------------------------------------
 
   initial begin
-    int frames;
+    int  frames;
+    int  base;
+    int  passes;
+    int  middle;
+    int  row_tiles;
     longint limit;
     $readmemh("frames.hex", frame_table);
     $readmemh("luma.hex", luma_mem);
+    $readmemh("above.hex", above_mem);
+    $readmemh("above_key.hex", above_key);
     $readmemh("win_data.hex", win_mem);
     $readmemh("win_info.hex", win_info);
     $readmemh("pvec.hex", pvec_mem);
+    $readmemh("pvec_info.hex", pvec_info);
     $readmemh("expect.hex", expect_mem);
 
     frames      = 0;
     errors      = 0;
+    compared    = 0;
     cycle       = 0;
     active      = 1'b0;
     frame_start = 1'b0;
     tiles       = 0;
-    width       = 8;
+    width       = 24;
+    height      = 1;
+    steady_from = 0;
+    steady_to   = 0;
     valid_pct   = 100;
     ready_pct   = 100;
     latency     = 0;
@@ -277,25 +328,37 @@ module tb_me;
     repeat (4) @(negedge clk);
 
     for (int f = 0; f < MAX_FRAMES; f++) begin
-      if (frame_table[FRAME_WORDS * f] === 32'bx || frame_table[FRAME_WORDS * f] == 0) begin
+      base = FRAME_WORDS * f;
+      if (frame_table[base] === 32'bx || frame_table[base] == 0) begin
         break;
       end
-      width       = int'(frame_table[FRAME_WORDS * f + 0]);
-      tiles       = width * int'(frame_table[FRAME_WORDS * f + 1]);
-      cfg_width   = 10'(frame_table[FRAME_WORDS * f + 0]);
-      cfg_height  = 10'(frame_table[FRAME_WORDS * f + 1]);
-      cfg_pen_s   = 8'(frame_table[FRAME_WORDS * f + 2]);
-      cfg_pen_t   = 8'(frame_table[FRAME_WORDS * f + 3]);
-      cfg_pen_u   = 8'(frame_table[FRAME_WORDS * f + 4]);
-      cfg_seed    = 16'(frame_table[FRAME_WORDS * f + 5]);
-      luma_base   = int'(frame_table[FRAME_WORDS * f + 6]);
-      win_base    = int'(frame_table[FRAME_WORDS * f + 7]);
-      win_count   = int'(frame_table[FRAME_WORDS * f + 8]);
-      pvec_base   = int'(frame_table[FRAME_WORDS * f + 9]);
-      expect_base = int'(frame_table[FRAME_WORDS * f + 10]);
-      valid_pct   = int'(frame_table[FRAME_WORDS * f + 11]);
-      ready_pct   = int'(frame_table[FRAME_WORDS * f + 12]);
-      latency     = int'(frame_table[FRAME_WORDS * f + 13]);
+      width       = int'(frame_table[base + 0]);
+      height      = int'(frame_table[base + 1]);
+      tiles       = width * height;
+      cfg_width   = 10'(frame_table[base + 0]);
+      cfg_height  = 10'(frame_table[base + 1]);
+      cfg_pen_s   = 8'(frame_table[base + 2]);
+      cfg_pen_t   = 8'(frame_table[base + 3]);
+      cfg_pen_u   = 8'(frame_table[base + 4]);
+      cfg_seed    = 16'(frame_table[base + 5]);
+      luma_base   = int'(frame_table[base + 6]);
+      win_base    = int'(frame_table[base + 7]);
+      win_count   = int'(frame_table[base + 8]);
+      pvec_base   = int'(frame_table[base + 9]);
+      pvec_count  = int'(frame_table[base + 10]);
+      above_base  = int'(frame_table[base + 11]);
+      above_count = int'(frame_table[base + 12]);
+      expect_base = int'(frame_table[base + 13]);
+      valid_pct   = int'(frame_table[base + 14]);
+      ready_pct   = int'(frame_table[base + 15]);
+      latency     = int'(frame_table[base + 16]);
+
+      // Steady state: the middle pass, from its third column to its end
+      passes    = (height + 1) / 2;
+      middle    = (passes - 1) / 2;
+      row_tiles = (2 * middle + 1 < height) ? 2 * width : width;
+      steady_from = 2 * width * middle + 2 * (row_tiles / width);
+      steady_to   = 2 * width * middle + row_tiles - 1;
 
       frame_start = 1'b1;
       @(negedge clk);
@@ -311,15 +374,15 @@ module tb_me;
         errors = errors + 1;
         $display("frame %0d: stalled at %0d of %0d tiles", f, vwb_seen, tiles);
       end
-      $display("frame %0d: %0dx%0d tiles, %.2f cycles a tile over the frame, %.2f along the middle row",
-               f, width, tiles / width, real'(done_last - done_first) / real'(tiles - 1),
-               real'(row_last - row_first) / real'(width - 3));
+      $display("frame %0d: %0dx%0d tiles, %0d compared, %.2f cycles a tile over the frame, %.2f in the middle pass, interval %0d to %0d",
+               f, width, height, vwb_seen, real'(done_last - done_first) / real'(tiles - 1),
+               real'(steady_last - steady_first) / real'(steady_to - steady_from), gap_min, gap_max);
       frames = frames + 1;
       repeat (3) @(negedge clk);
     end
 
     if (errors == 0) begin
-      $display("PASS %0d frames", frames);
+      $display("PASS %0d frames, %0d tiles compared", frames, compared);
     end else begin
       $display("FAIL %0d errors", errors);
     end
