@@ -34,6 +34,7 @@ FRAMES = [
     dict(width=48,  height=4,  pens=(2, 2, 2),     seed=0x4321, content="split",      vectors="wild",   valid=100, ready=100, latency=200),
     dict(width=960, height=2,  pens=(1, 3, 2),     seed=0x7777, content="pan",        vectors="wild",   valid=85,  ready=85,  latency=40),
     dict(width=32,  height=9,  pens=(7, 4, 1),     seed=0x1357, content="limits",     vectors="limits", valid=100, ready=100, latency=0),
+    dict(width=24,  height=6,  pens=(0, 9, 9),     seed=0x2468, content="right",      vectors="limits", valid=100, ready=100, latency=250),
 ]
 
 
@@ -77,6 +78,8 @@ def current_luma(rng, previous, content, vectors_prev):
         return displaced(rng, previous, [(13, -6)], 3)
     if content == "split":
         return displaced(rng, previous, [(30, 11), (-2, 1), (-45, -20)], 4)
+    if content == "right":
+        return displaced(rng, previous, [(48, 5), (48, -24), (47, 24)], 1)
     if content == "limits":
         return displaced(rng, previous, [(48, 24), (-48, -24), (48, -24), (-48, 24)], 2)
     if content == "incoherent":
