@@ -23,3 +23,12 @@ cd "$out"
 ./obj/Vtb_me | tee run.log
 grep -q '^PASS' run.log
 
+# Previous vectors sent without the estimator's lead must trip the
+# overwrite check of the vector store.
+if ./obj/Vtb_me +pvec_early > early.log 2>&1; then
+  echo "FAIL early previous vectors ran through"
+  exit 1
+fi
+grep 'Assertion failed' early.log | head -1
+grep -q 'Assertion failed in tb_me.u_dut.u_vectors.overwrite_after_last_read' early.log
+echo "PASS early previous vectors stopped by the overwrite check"

@@ -85,6 +85,7 @@ module tb_me;
   // ----------------------------------------------------------------------
 
   logic        active;
+  bit          pvec_early;
   int          tiles;
   int          width;
   int          height;
@@ -197,7 +198,7 @@ module tb_me;
       pvec_sent <= next;
       key = int'(pvec_info[pvec_base + next][31:10]);
       if (!pvec_valid || pvec_ready) begin
-        pvec_valid <= active && (next < pvec_count) && (key < int'(me_tiles) + LEAD_TILES)
+        pvec_valid <= active && (next < pvec_count) && (pvec_early || key < int'(me_tiles) + LEAD_TILES)
                       && chance(valid_pct);
         pvec_data  <= pvec_mem[pvec_base + next];
         pvec_macro <= pvec_info[pvec_base + next][1:0];
@@ -302,6 +303,7 @@ module tb_me;
     $readmemh("pvec_info.hex", pvec_info);
     $readmemh("expect.hex", expect_mem);
 
+    pvec_early  = $test$plusargs("pvec_early");
     frames      = 0;
     errors      = 0;
     compared    = 0;
