@@ -19,7 +19,9 @@ WINDOW_PAIRS_BELOW = 3
 FRAME_WORDS = 32
 
 # Each frame: size, penalties, seed, content, previous vectors and stream
-# timing (valid and ready percentages, release latency in cycles)
+# timing: valid and ready percentages, the round trip of every read and
+# the return of strip credits in cycles (latency), and extra cycles on the
+# tiles above and the previous vectors (lags)
 FRAMES = [
     dict(width=24,  height=1,  pens=(3, 5, 7),     seed=0x8001, content="split",      vectors="wild",   valid=60,  ready=60,  latency=20),
     dict(width=24,  height=2,  pens=(4, 8, 12),    seed=0x1234, content="pan",        vectors="wild",   valid=70,  ready=70,  latency=30),
@@ -35,6 +37,8 @@ FRAMES = [
     dict(width=960, height=2,  pens=(1, 3, 2),     seed=0x7777, content="pan",        vectors="wild",   valid=85,  ready=85,  latency=40),
     dict(width=32,  height=9,  pens=(7, 4, 1),     seed=0x1357, content="limits",     vectors="limits", valid=100, ready=100, latency=0),
     dict(width=24,  height=6,  pens=(0, 9, 9),     seed=0x2468, content="right",      vectors="limits", valid=100, ready=100, latency=250),
+    dict(width=24,  height=8,  pens=(255, 0, 255), seed=0x9753, content="incoherent", vectors="spread", valid=100, ready=100, latency=100, above_lag=200),
+    dict(width=32,  height=7,  pens=(3, 3, 3),     seed=0x8642, content="split",      vectors="wild",   valid=100, ready=100, latency=100, pvec_lag=200),
 ]
 
 
@@ -244,7 +248,8 @@ def main():
 
         row = [width, height, spec["pens"][0], spec["pens"][1], spec["pens"][2], spec["seed"],
                len(luma), len(win_data), len(strips), len(pvec), len(vectors), len(above), len(tiles_above),
-               len(expect), spec["valid"], spec["ready"], spec["latency"]]
+               len(expect), spec["valid"], spec["ready"], spec["latency"],
+               spec.get("above_lag", 0), spec.get("pvec_lag", 0)]
         table.extend(row + [0] * (FRAME_WORDS - len(row)))
 
         for tx, ty in walk:

@@ -100,6 +100,8 @@ module tb_me;
   int          valid_pct;
   int          ready_pct;
   int          latency;
+  int          above_lag;
+  int          pvec_lag;
   int          luma_sent;
   int          above_sent;
   int          above_popped;
@@ -121,6 +123,37 @@ module tb_me;
     cycle <= cycle + 1;
   end
 
+  // Requests within the lead of the estimator, each stream in key order.
+  // Data may arrive one round trip (latency) after its request, the tiles
+  // above and the previous vectors later still by their own lags.
+  longint luma_asked  [MAX_TILES];
+  longint above_asked [MAX_ABOVE];
+  longint pvec_asked  [MAX_PVEC];
+  int     luma_next;
+  int     above_next;
+  int     pvec_next;
+
+  always @(posedge clk) begin
+    if (rst || frame_start) begin
+      luma_next  <= 0;
+      above_next <= 0;
+      pvec_next  <= 0;
+    end else begin
+      if (luma_next < tiles && luma_next < int'(me_tiles) + LEAD_TILES) begin
+        luma_asked[luma_next] <= cycle;
+        luma_next <= luma_next + 1;
+      end
+      if (above_next < above_count && int'(above_key[above_base + above_next]) < int'(me_tiles) + LEAD_TILES) begin
+        above_asked[above_next] <= cycle;
+        above_next <= above_next + 1;
+      end
+      if (pvec_next < pvec_count && int'(pvec_info[pvec_base + pvec_next][31:10]) < int'(me_tiles) + LEAD_TILES) begin
+        pvec_asked[pvec_next] <= cycle;
+        pvec_next <= pvec_next + 1;
+      end
+    end
+  end
+
   // Current luma, walk order
   always @(posedge clk) begin
     int next;
@@ -131,13 +164,13 @@ module tb_me;
       next = luma_sent + ((luma_valid && luma_ready) ? 1 : 0);
       luma_sent <= next;
       if (!luma_valid || luma_ready) begin
-        luma_valid <= active && (next < tiles) && chance(valid_pct);
+        luma_valid <= active && (next < luma_next) && (cycle >= luma_asked[next] + latency) && chance(valid_pct);
         luma_data  <= luma_mem[luma_base + next];
       end
     end
   end
 
-  // Tiles above, within the lead of the estimator and the queue's depth
+  // Tiles above, within the queue's depth
   always @(posedge clk) begin
     int next;
     int popped;
@@ -151,8 +184,8 @@ module tb_me;
       above_sent   <= next;
       above_popped <= popped;
       if (!above_valid || above_ready) begin
-        above_valid <= active && (next < above_count) && (next - popped < ABOVE_DEPTH)
-                       && (int'(above_key[above_base + next]) < int'(me_tiles) + LEAD_TILES) && chance(valid_pct);
+        above_valid <= active && (next < above_next) && (cycle >= above_asked[next] + latency + above_lag)
+                       && (next - popped < ABOVE_DEPTH) && chance(valid_pct);
         above_data  <= above_mem[above_base + next];
       end
     end
@@ -186,19 +219,19 @@ module tb_me;
     end
   end
 
-  // Previous vectors, a beat once its key is within the estimator's lead
+  // Previous vectors. With +pvec_early they come without waiting for
+  // their requests.
   always @(posedge clk) begin
     int next;
-    int key;
     if (rst || frame_start) begin
       pvec_valid <= 1'b0;
       pvec_sent  <= 0;
     end else begin
       next = pvec_sent + ((pvec_valid && pvec_ready) ? 1 : 0);
       pvec_sent <= next;
-      key = int'(pvec_info[pvec_base + next][31:10]);
       if (!pvec_valid || pvec_ready) begin
-        pvec_valid <= active && (next < pvec_count) && (pvec_early || key < int'(me_tiles) + LEAD_TILES)
+        pvec_valid <= active && (next < pvec_count)
+                      && (pvec_early || ((next < pvec_next) && (cycle >= pvec_asked[next] + latency + pvec_lag)))
                       && chance(valid_pct);
         pvec_data  <= pvec_mem[pvec_base + next];
         pvec_macro <= pvec_info[pvec_base + next][1:0];
@@ -318,6 +351,8 @@ module tb_me;
     valid_pct   = 100;
     ready_pct   = 100;
     latency     = 0;
+    above_lag   = 0;
+    pvec_lag    = 0;
     cfg_width   = '0;
     cfg_height  = '0;
     cfg_pen_s   = '0;
@@ -354,6 +389,8 @@ module tb_me;
       valid_pct   = int'(frame_table[base + 14]);
       ready_pct   = int'(frame_table[base + 15]);
       latency     = int'(frame_table[base + 16]);
+      above_lag   = int'(frame_table[base + 17]);
+      pvec_lag    = int'(frame_table[base + 18]);
 
       // Steady state: the middle pass, from its third column to its end
       passes    = (height + 1) / 2;
