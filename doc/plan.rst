@@ -749,11 +749,13 @@ its candidates have been fetched from the vector store, and when the vector
 write-back and the compensator's vector queue have room.
 
 The S0 of every tile is the best vector just compared. A lower tile takes
-S2 and S1 from the tiles two and three back: while the candidates of tile
-``t`` are fetched, in cycles 10 to 16 of tile ``t-1``, the compare register
-still holds the vector of tile ``t-2``, and a register loaded at each
-compare holds that of tile ``t-3``. An upper tile takes S1 and S2 from the
-current-frame row above in the vector store.
+S2 and S1 from the tiles two and three back, from two registers shifted at
+each compare: the candidates of tile ``t`` are fetched in cycles 13 to 16 of
+tile ``t-1``, after that tile's first candidate has entered the compare
+stage, so the compare register itself no longer holds tile ``t-2``. An upper
+tile takes S1 and S2 from the current-frame row above in the vector store.
+An assertion checks that every tile's result arrives in its successor's S0
+cycle, on which these registers rely.
 
 8 Clocks, resets and test
 =========================
