@@ -73,16 +73,18 @@ module hdr_fetch (
   input  logic              above_pop,
   output logic              win_valid,
   output logic [255:0]      win_data,
-  output logic [5:0]        win_strip,
-  output logic signed [4:0] win_trow,
+  output logic [4:0]        win_strip,
+  output logic [3:0]        win_trow,
   output logic              win_last,
   input  logic              win_ready,
   input  logic              win_free,
   output logic              pvec_valid,
   output logic [255:0]      pvec_data,
+  output logic [1:0]        pvec_macro,
+  output logic [6:0]        pvec_beat,
   output logic              pvec_last,
   input  logic              pvec_ready,
-  input  logic [9:0]        me_row,
+  input  logic [19:0]       me_tiles,
   input  logic              vwb_valid,
   input  logic [31:0]       vwb_data,
   output logic              vwb_ready,
@@ -287,15 +289,18 @@ module hdr_fetch (
   // ====================================================================
 
   // W*H by shift and add over the first ten setup cycles, to keep a
-  // 10x10 multiplier out of the core clock.
+  // 10x10 multiplier out of the core clock. A pass of each pair of rows
+  // writes a luma beat and reads a window strip for each column, so the
+  // pass totals are W*ceil(H/2).
   logic [19:0] total;
+  logic [19:0] pass_total;
   logic [19:0] above_total;
   logic [19:0] mul_cand;
   logic [9:0]  mul_plier;
   logic [9:0]  width_m1;
   logic [9:0]  pairs;
   logic [6:0]  row_beats;
-  logic [6:0]  row_beats_m1;
+  logic        lower_skip;
 
   always_ff @(posedge clk) begin
     if (rst | start_accept) begin
@@ -311,19 +316,22 @@ module hdr_fetch (
     end
   end
 
+  // The row length is valid from the second setup cycle on
+  assign lower_skip = setup & (setup_count == 4'd1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      above_total  <= 20'd0;
-      width_m1     <= 10'd0;
-      pairs        <= 10'd0;
-      row_beats    <= 7'd0;
-      row_beats_m1 <= 7'd0;
+      pass_total  <= 20'd0;
+      above_total <= 20'd0;
+      width_m1    <= 10'd0;
+      pairs       <= 10'd0;
+      row_beats   <= 7'd0;
     end else if (setup) begin
-      above_total  <= total - {10'd0, cfg_width};
-      width_m1     <= cfg_width - 10'd1;
-      pairs        <= (cfg_height + 10'd1) >> 1;
-      row_beats    <= cfg_width[9:3];
-      row_beats_m1 <= cfg_width[9:3] - 7'd1;
+      pass_total  <= 20'((21'(total) + (cfg_height[0] ? 21'(cfg_width) : 21'd0)) >> 1);
+      above_total <= pass_total - {10'd0, cfg_width};
+      width_m1    <= cfg_width - 10'd1;
+      pairs       <= (cfg_height + 10'd1) >> 1;
+      row_beats   <= cfg_width[9:3];
     end
   end
 
@@ -352,7 +360,7 @@ module hdr_fetch (
       luma_count    <= luma_count + 20'(luma_written);
       vec_count     <= vec_count + 17'(vec_written);
       hdr_complete  <= (tiles_done == total);
-      luma_complete <= (luma_count == total);
+      luma_complete <= (luma_count == pass_total);
       vec_complete  <= (vec_count == total[19:3]);
     end
   end
@@ -395,18 +403,20 @@ module hdr_fetch (
     .base_luma      (reg_luma_cur),
     .base_luma_prev (reg_luma_prev),
     .base_vec_prev  (reg_vec_prev),
+    .width          (cfg_width),
     .height         (cfg_height),
     .width_m1       (width_m1),
     .pairs          (pairs),
     .row_beats      (row_beats),
     .total          (total),
+    .strip_total    (pass_total),
     .above_total    (above_total),
     .luma_free      (luma_free),
     .cur_free       (cur_free),
     .luma_written   (luma_written),
     .above_pop      (above_pop),
     .win_free       (win_free),
-    .me_row         (me_row),
+    .me_tiles       (me_tiles),
     .creq_valid     (creq_valid),
     .creq_addr      (creq_addr),
     .creq_ready     (creq_ready),
@@ -438,7 +448,8 @@ module hdr_fetch (
     .discard      (discard),
     .height       (cfg_height),
     .width_m1     (width_m1),
-    .row_beats_m1 (row_beats_m1),
+    .pairs        (pairs),
+    .row_beats    (row_beats),
     .m_axi_rid    (m_axi_rid),
     .m_axi_rdata  (m_axi_rdata),
     .m_axi_rresp  (m_axi_rresp),
@@ -459,6 +470,8 @@ module hdr_fetch (
     .win_ready    (win_ready),
     .pvec_valid   (pvec_valid),
     .pvec_data    (pvec_data),
+    .pvec_macro   (pvec_macro),
+    .pvec_beat    (pvec_beat),
     .pvec_last    (pvec_last),
     .pvec_ready   (pvec_ready),
     .cdat_valid   (cdat_valid),
@@ -478,13 +491,17 @@ module hdr_fetch (
     .clear         (clear),
     .scan_en       (scan_en),
     .load          (start_accept),
+    .lower_skip    (lower_skip),
     .issue_en      (issue_en),
     .accept_en     (accept_en),
     .base_hdr      (reg_hdr_out),
     .base_luma     (reg_luma_cur),
     .base_vec      (reg_vec_cur),
+    .width         (cfg_width),
+    .height        (cfg_height),
     .width_m1      (width_m1),
     .pairs         (pairs),
+    .row_beats     (row_beats),
     .hwb_valid     (hwb_valid),
     .hwb_data      (hwb_data),
     .hwb_ready     (hwb_ready),

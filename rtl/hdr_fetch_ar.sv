@@ -16,11 +16,13 @@ module hdr_fetch_ar (
   input  logic [27:0] base_luma,
   input  logic [27:0] base_luma_prev,
   input  logic [27:0] base_vec_prev,
+  input  logic [9:0]  width,
   input  logic [9:0]  height,
   input  logic [9:0]  width_m1,
   input  logic [9:0]  pairs,
   input  logic [6:0]  row_beats,
   input  logic [19:0] total,
+  input  logic [19:0] strip_total,
   input  logic [19:0] above_total,
 
   // Credits and progress from the units
@@ -29,7 +31,7 @@ module hdr_fetch_ar (
   input  logic        luma_written,
   input  logic        above_pop,
   input  logic        win_free,
-  input  logic [9:0]  me_row,
+  input  logic [19:0] me_tiles,
 
   // Compensation requests
   input  logic        creq_valid,
@@ -62,6 +64,8 @@ module hdr_fetch_ar (
 
   localparam int REQ_WIDTH = 3 + 35 + 4 + 1;
 
+  localparam logic [19:0] LOOKAHEAD = 20'd12;
+
   logic                 stage_ready;
   logic                 can_issue;
   logic                 grant_raw;
@@ -69,6 +73,7 @@ module hdr_fetch_ar (
   logic                 grant_win;
   logic                 grant_pvec;
   logic                 grant_comp;
+  logic                 grant_ordered;
   logic                 grant_any;
   logic [REQ_WIDTH-1:0] req_data;
   logic [REQ_WIDTH-1:0] pin_data;
@@ -81,45 +86,56 @@ module hdr_fetch_ar (
   logic [34:0] raw_addr;
   logic [4:0]  raw_lead_luma;
   logic [5:0]  raw_lead_cur;
-  logic        raw_req;
+  logic        raw_open;
 
-  // At most 16 tiles ahead of the luma FIFO and 32 ahead of compensation
-  assign raw_req = (raw_tile != total) & ~raw_lead_luma[4] & ~raw_lead_cur[5];
+  // At most 16 tiles ahead of the luma FIFO and 32 ahead of compensation.
+  // The tile count is also the key of the next raw request.
+  assign raw_open = (raw_tile != total) & ~raw_lead_luma[4] & ~raw_lead_cur[5];
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (clear | load) begin
       raw_tile      <= 20'd0;
-      raw_addr      <= 35'd0;
-      raw_lead_luma <= 5'd0;
-      raw_lead_cur  <= 6'd0;
-    end else if (load) begin
-      raw_tile      <= 20'd0;
-      raw_addr      <= {base_raw, 7'd0};
       raw_lead_luma <= 5'd0;
       raw_lead_cur  <= 6'd0;
     end else begin
       if (grant_raw) begin
         raw_tile <= raw_tile + 20'd1;
-        raw_addr <= raw_addr + 35'd4;
       end
       raw_lead_luma <= raw_lead_luma + 5'(grant_raw) - 5'(luma_free);
       raw_lead_cur  <= raw_lead_cur + 6'(grant_raw) - 6'(cur_free);
     end
   end
 
+  hdr_fetch_twalk u_raw_walk (
+    .clk    (clk),
+    .rst    (clear),
+    .load   (load),
+    .base   (base_raw),
+    .step   (grant_raw),
+    .width  (width),
+    .height (height),
+    .addr   (raw_addr)
+  );
+
   // ====================================================================
-  // Luma tiles of the row above
+  // Luma tiles above the pass
   // ====================================================================
 
   logic [19:0] above_tile;
   logic [19:0] above_ready_tiles;
+  logic [19:0] above_key;
+  logic [9:0]  above_lower_row;
   logic [4:0]  above_queued;
   logic [34:0] above_addr;
-  logic        above_req;
+  logic        above_last_column;
+  logic        above_single;
+  logic        above_open;
 
-  // A luma tile is read only after its own write response arrived, and
-  // at most 16 are outstanding or waiting in the estimator's queue.
-  assign above_req = (above_tile != above_total) & (above_ready_tiles != 20'd0) & (above_queued < 5'd16);
+  // Column tx of pass p reads the pair beat that pass p-1 wrote, only
+  // after its write response, and at most 16 are outstanding or waiting
+  // in the estimator's queue.
+  assign above_open   = (above_tile != above_total) & (above_ready_tiles != 20'd0) & (above_queued < 5'd16);
+  assign above_single = (above_lower_row == height);
 
   always_ff @(posedge clk) begin
     if (clear | load) begin
@@ -135,16 +151,32 @@ module hdr_fetch_ar (
     end
   end
 
+  // Key of column tx of pass p: 2Wp + 2tx, or 2Wp + tx in a one-row pass
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      above_key       <= 20'd0;
+      above_lower_row <= 10'd0;
+    end else if (setup) begin
+      above_key       <= {9'd0, width, 1'b0};
+      above_lower_row <= 10'd3;
+    end else if (grant_above) begin
+      above_key <= above_key + (above_single ? 20'd1 : 20'd2);
+      if (above_last_column) begin
+        above_lower_row <= above_lower_row + 10'd2;
+      end
+    end
+  end
+
   hdr_fetch_lwalk u_above_walk (
-    .clk      (clk),
-    .rst      (clear),
-    .load     (load),
-    .base     (base_luma),
-    .step     (grant_above),
-    .width_m1 (width_m1),
-    .pairs    (pairs),
-    .addr     (above_addr),
-    .odd      ()
+    .clk         (clk),
+    .rst         (clear),
+    .load        (load),
+    .base        (base_luma),
+    .step        (grant_above),
+    .width_m1    (width_m1),
+    .pairs       (pairs),
+    .addr        (above_addr),
+    .last_column (above_last_column)
   );
 
   // ====================================================================
@@ -156,31 +188,29 @@ module hdr_fetch_ar (
   localparam logic [1:0] WS_LEN  = 2'd2;
   localparam logic [1:0] WS_REQ  = 2'd3;
 
-  logic [1:0]        win_state;
-  logic              win_start;
-  logic [19:0]       win_strip;
-  logic [9:0]        win_column;
-  logic [34:0]       win_column_addr;
-  logic [34:0]       win_base;
-  logic [5:0]        win_credit;
-  logic [34:0]       win_addr;
-  logic [3:0]        win_left;
-  logic [2:0]        win_len_m1;
-  logic              win_row_step;
-  logic              win_strip_end;
-  logic              win_req;
-  logic [8:0]        win_pair_lo;
-  logic [2:0]        win_last_beat;
+  logic [1:0]  win_state;
+  logic        win_start;
+  logic [19:0] win_strip;
+  logic [9:0]  win_column;
+  logic [34:0] win_column_addr;
+  logic [34:0] win_base;
+  logic [5:0]  win_credit;
+  logic [34:0] win_addr;
+  logic [3:0]  win_left;
+  logic [2:0]  win_len_m1;
+  logic        win_pass_step;
+  logic        win_strip_end;
+  logic        win_req;
+  logic [8:0]  win_pair_lo;
+  logic [2:0]  win_last_beat;
 
-  assign win_start     = (win_state == WS_IDLE) & issue_en & (win_strip != total) & (win_credit != 6'd0);
+  assign win_start     = (win_state == WS_IDLE) & issue_en & (win_strip != strip_total) & (win_credit != 6'd0);
   assign win_req       = (win_state == WS_REQ);
   assign win_strip_end = grant_win & (win_left == 4'(win_len_m1) + 4'd1);
-  assign win_row_step  = win_strip_end & (win_column == width_m1);
+  assign win_pass_step = win_strip_end & (win_column == width_m1);
 
   always_ff @(posedge clk) begin
-    if (clear) begin
-      win_state <= WS_IDLE;
-    end else if (load) begin
+    if (clear | load) begin
       win_state <= WS_IDLE;
     end else begin
       case (win_state)
@@ -206,16 +236,16 @@ module hdr_fetch_ar (
     end
   end
 
-  // 36 strip slots, one returned for each released strip
+  // 32 strip slots, one returned for each released strip
   always_ff @(posedge clk) begin
     if (clear | load) begin
-      win_credit <= 6'd36;
+      win_credit <= 6'd32;
     end else begin
       win_credit <= win_credit - 6'(win_start) + 6'(win_free);
     end
   end
 
-  // Column address s*HP kept as a running sum
+  // Column address s*pairs kept as a running sum
   always_ff @(posedge clk) begin
     if (clear) begin
       win_strip       <= 20'd0;
@@ -260,83 +290,94 @@ module hdr_fetch_ar (
     end
   end
 
-  hdr_fetch_strip u_win_rows (
+  hdr_fetch_strip u_win_pass (
     .clk        (clk),
     .rst        (clear),
     .setup      (setup),
-    .step       (win_row_step),
-    .height     (height),
+    .step       (win_pass_step),
+    .pairs      (pairs),
     .pair_lo    (win_pair_lo),
     .last_beat  (win_last_beat),
     .trow_first ()
   );
 
   // ====================================================================
-  // Previous vector rows
+  // Previous vector beats
   // ====================================================================
 
-  localparam logic [1:0] PV_IDLE = 2'd0;
-  localparam logic [1:0] PV_LEN  = 2'd1;
-  localparam logic [1:0] PV_REQ  = 2'd2;
-
-  logic [1:0]  pvec_state;
-  logic [9:0]  pvec_row;
   logic [34:0] pvec_addr;
-  logic [6:0]  pvec_left;
-  logic [3:0]  pvec_len_m1;
-  logic [6:0]  pvec_left_m1;
-  logic        pvec_row_end;
-  logic        pvec_req;
+  logic [12:0] pvec_rows;
+  logic [12:0] pvec_back;
+  logic [19:0] pvec_key;
+  logic [1:0]  pvec_row;
+  logic [6:0]  pvec_beat;
+  logic        pvec_last;
+  logic        pvec_pass_end;
+  logic        pvec_single;
+  logic        pvec_done;
+  logic        pvec_open;
+  logic [3:0]  pvec_columns;
+  logic [4:0]  pvec_step;
 
-  // Row m goes out once the estimator has started row m-2
-  assign pvec_req     = (pvec_state == PV_REQ);
-  assign pvec_left_m1 = pvec_left - 7'd1;
-  assign pvec_row_end = grant_pvec & (pvec_left == 7'(pvec_len_m1) + 7'd1);
+  assign pvec_open = ~pvec_done;
+
+  hdr_fetch_vwalk u_pvec_walk (
+    .clk       (clk),
+    .rst       (clear),
+    .setup     (setup),
+    .step      (grant_pvec),
+    .height    (height),
+    .row_beats (row_beats),
+    .row       (pvec_row),
+    .macro     (),
+    .beat      (pvec_beat),
+    .last      (pvec_last),
+    .pass_end  (pvec_pass_end),
+    .done      (pvec_done)
+  );
+
+  // Beat address r*W/8 + b. A new group returns from its last row to its
+  // first and one beat on, and a new pass starts one beat after the last
+  // beat of the pass before.
+  assign pvec_rows = pvec_row[1] ? {5'd0, row_beats, 1'b0} : (pvec_row[0] ? {6'd0, row_beats} : 13'd0);
+  assign pvec_back = 13'd1 - pvec_rows;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      pvec_state  <= PV_IDLE;
-      pvec_row    <= 10'd0;
-      pvec_addr   <= 35'd0;
-      pvec_left   <= 7'd0;
-      pvec_len_m1 <= 4'd0;
+      pvec_addr <= 35'd0;
     end else if (load) begin
-      pvec_state  <= PV_IDLE;
-      pvec_row    <= 10'd0;
-      pvec_addr   <= {base_vec_prev, 7'd0};
-      pvec_left   <= 7'd0;
-      pvec_len_m1 <= 4'd0;
-    end else begin
-      case (pvec_state)
-        PV_IDLE: begin
-          if (issue_en & (pvec_row != height) & ({1'b0, pvec_row} <= {1'b0, me_row} + 11'd2)) begin
-            pvec_state <= PV_LEN;
-            pvec_left  <= row_beats;
-          end
-        end
-        PV_LEN: begin
-          pvec_state <= PV_REQ;
-          if ((pvec_left_m1 > 7'd15) && (~pvec_addr[6:0] > 7'd15)) begin
-            pvec_len_m1 <= 4'd15;
-          end else if (pvec_left_m1 > ~pvec_addr[6:0]) begin
-            pvec_len_m1 <= ~pvec_addr[3:0];
-          end else begin
-            pvec_len_m1 <= 4'(pvec_left_m1);
-          end
-        end
-        default: begin
-          if (grant_pvec) begin
-            pvec_addr <= pvec_addr + 35'(pvec_len_m1) + 35'd1;
-            pvec_left <= pvec_left - 7'(pvec_len_m1) - 7'd1;
-            if (pvec_row_end) begin
-              pvec_state <= PV_IDLE;
-              pvec_row   <= pvec_row + 10'd1;
-            end else begin
-              pvec_state <= PV_LEN;
-            end
-          end
-        end
-      endcase
+      pvec_addr <= {base_vec_prev, 7'd0};
+    end else if (grant_pvec) begin
+      if (!pvec_last) begin
+        pvec_addr <= pvec_addr + 35'(row_beats);
+      end else if (!pvec_pass_end) begin
+        pvec_addr <= pvec_addr + {{22{pvec_back[12]}}, pvec_back};
+      end else begin
+        pvec_addr <= pvec_addr + 35'd1;
+      end
+    end
+  end
+
+  // The key of group b is the walk index of the upper tile of column
+  // max(8b-1, 0), the first tile that waits for it: steps of 7 columns,
+  // then 8, two tiles a column unless the frame has one row. From the
+  // last group, at column W-9, the next pass starts 18 tiles on.
+  assign pvec_columns = (pvec_beat == 7'd0) ? 4'd7 : 4'd8;
+  assign pvec_step    = pvec_single ? {1'b0, pvec_columns} : {pvec_columns, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      pvec_key    <= 20'd0;
+      pvec_single <= 1'b0;
+    end else if (setup) begin
+      pvec_key    <= 20'd0;
+      pvec_single <= (height == 10'd1);
+    end else if (grant_pvec & pvec_last) begin
+      if (!pvec_pass_end) begin
+        pvec_key <= pvec_key + 20'(pvec_step);
+      end else begin
+        pvec_key <= pvec_key + 20'd18;
+      end
     end
   end
 
@@ -378,66 +419,69 @@ module hdr_fetch_ar (
   end
 
   // ====================================================================
+  // Ordered streams
+  // ====================================================================
+
+  // Raw tiles, tiles above and vector beats go out by the walk index of
+  // the first tile that uses them, ties to vectors, then above, then raw,
+  // and never 12 tiles or more ahead of the estimator. A stream held by
+  // its own credit does not hold back the others. The choice is
+  // registered, and it is dropped in the cycle after an ordered grant
+  // because that grant moved the keys it was made from.
+  logic [19:0] me_limit;
+  logic        raw_ok;
+  logic        above_ok;
+  logic        pvec_ok;
+  logic        pvec_first;
+  logic        above_first;
+  logic        raw_first;
+  logic [2:0]  pick;
+
+  always_ff @(posedge clk) begin
+    me_limit <= me_tiles + LOOKAHEAD;
+  end
+
+  assign raw_ok      = raw_open & (raw_tile < me_limit);
+  assign above_ok    = above_open & (above_key < me_limit);
+  assign pvec_ok     = pvec_open & (pvec_key < me_limit);
+  assign pvec_first  = pvec_ok & (~above_ok | (pvec_key <= above_key)) & (~raw_ok | (pvec_key <= raw_tile));
+  assign above_first = above_ok & ~pvec_first & (~raw_ok | (above_key <= raw_tile));
+  assign raw_first   = raw_ok & ~pvec_first & ~above_first;
+
+  always_ff @(posedge clk) begin
+    if (clear | load | grant_ordered) begin
+      pick <= 3'd0;
+    end else begin
+      pick <= {pvec_first, above_first, raw_first};
+    end
+  end
+
+  // ====================================================================
   // Arbitration
   // ====================================================================
 
-  // Window strips first, the other four in turn
-  logic [3:0] rr_req;
-  logic [3:0] rr_grant;
-  logic [1:0] rr_last;
-  logic [1:0] rr_index;
-  logic       rr_found;
-
-  assign can_issue = issue_en & stage_ready;
-  assign grant_win = can_issue & win_req;
-  assign rr_req    = {comp_req, pvec_req, above_req, raw_req};
-
-  always_comb begin
-    rr_grant = 4'd0;
-    rr_found = 1'b0;
-    rr_index = 2'd0;
-    for (int k = 1; k <= 4; k++) begin
-      rr_index = rr_last + 2'(k);
-      if (!rr_found && rr_req[rr_index]) begin
-        rr_grant[rr_index] = 1'b1;
-        rr_found           = 1'b1;
-      end
-    end
-  end
-
-  assign grant_raw   = can_issue & ~win_req & rr_grant[0];
-  assign grant_above = can_issue & ~win_req & rr_grant[1];
-  assign grant_pvec  = can_issue & ~win_req & rr_grant[2];
-  assign grant_comp  = can_issue & ~win_req & rr_grant[3];
-  assign grant_any   = grant_win | grant_raw | grant_above | grant_pvec | grant_comp;
-
-  always_ff @(posedge clk) begin
-    if (clear | load) begin
-      rr_last <= 2'd3;
-    end else if (grant_raw) begin
-      rr_last <= 2'd0;
-    end else if (grant_above) begin
-      rr_last <= 2'd1;
-    end else if (grant_pvec) begin
-      rr_last <= 2'd2;
-    end else if (grant_comp) begin
-      rr_last <= 2'd3;
-    end
-  end
+  // Window strips first, then compensation, then the ordered streams
+  assign can_issue     = issue_en & stage_ready;
+  assign grant_win     = can_issue & win_req;
+  assign grant_comp    = can_issue & ~win_req & comp_req;
+  assign grant_pvec    = can_issue & ~win_req & ~comp_req & pick[2];
+  assign grant_above   = can_issue & ~win_req & ~comp_req & pick[1];
+  assign grant_raw     = can_issue & ~win_req & ~comp_req & pick[0];
+  assign grant_ordered = grant_pvec | grant_above | grant_raw;
+  assign grant_any     = grant_win | grant_comp | grant_ordered;
 
   // Request word of ID, beat address, length less one and QoS flag
   always_comb begin
-    req_data = '0;
-    if (grant_win) begin
+    if (win_req) begin
       req_data = {ID_WIN, win_addr, 1'b0, win_len_m1, 1'b1};
-    end else if (rr_grant[0]) begin
-      req_data = {ID_RAW, raw_addr, 4'd3, 1'b0};
-    end else if (rr_grant[1]) begin
-      req_data = {ID_ABOVE, above_addr, 4'd0, 1'b0};
-    end else if (rr_grant[2]) begin
-      req_data = {ID_PVEC, pvec_addr, pvec_len_m1, 1'b0};
-    end else if (rr_grant[3]) begin
+    end else if (comp_req) begin
       req_data = {ID_COMP, comp_addr[comp_rd], 4'd0, 1'b0};
+    end else if (pick[2]) begin
+      req_data = {ID_PVEC, pvec_addr, 4'd0, 1'b0};
+    end else if (pick[1]) begin
+      req_data = {ID_ABOVE, above_addr, 4'd0, 1'b0};
+    end else begin
+      req_data = {ID_RAW, raw_addr, 4'd3, 1'b0};
     end
   end
 

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // hdr_fetch_lwalk.sv
-// Luma tile pair address in tile order
+// Luma pair beat address, columns in pass order
 // ----------------------------------------------------------------------
 
 module hdr_fetch_lwalk (
@@ -12,36 +12,30 @@ module hdr_fetch_lwalk (
   input  logic [9:0]  width_m1,
   input  logic [9:0]  pairs,
   output logic [34:0] addr,
-  output logic        odd
+  output logic        last_column
 );
 
-  // Beat addresses (bits 39:5). A step to the next tile column adds one
-  // luma column of pairs. A new tile row returns to the pair row of
-  // column 0.
+  // Beat addresses (bits 39:5). A step to the next column adds one luma
+  // column of pairs, and a new pass returns to column 0 one pair lower.
   logic [9:0]  column;
-  logic [34:0] row_addr;
+  logic [34:0] pass_addr;
+
+  assign last_column = (column == width_m1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      column   <= 10'd0;
-      odd      <= 1'b0;
-      addr     <= 35'd0;
-      row_addr <= 35'd0;
+      column    <= 10'd0;
+      addr      <= 35'd0;
+      pass_addr <= 35'd0;
     end else if (load) begin
-      column   <= 10'd0;
-      odd      <= 1'b0;
-      addr     <= {base, 7'd0};
-      row_addr <= {base, 7'd0};
+      column    <= 10'd0;
+      addr      <= {base, 7'd0};
+      pass_addr <= {base, 7'd0};
     end else if (step) begin
-      if (column == width_m1) begin
-        column <= 10'd0;
-        odd    <= ~odd;
-        if (odd) begin
-          addr     <= row_addr + 35'd1;
-          row_addr <= row_addr + 35'd1;
-        end else begin
-          addr <= row_addr;
-        end
+      if (last_column) begin
+        column    <= 10'd0;
+        addr      <= pass_addr + 35'd1;
+        pass_addr <= pass_addr + 35'd1;
       end else begin
         column <= column + 10'd1;
         addr   <= addr + 35'(pairs);

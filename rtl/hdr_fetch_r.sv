@@ -12,7 +12,8 @@ module hdr_fetch_r (
   input  logic              discard,
   input  logic [9:0]        height,
   input  logic [9:0]        width_m1,
-  input  logic [6:0]        row_beats_m1,
+  input  logic [9:0]        pairs,
+  input  logic [6:0]        row_beats,
 
   // AXI4 R
   input  logic [5:0]        m_axi_rid,
@@ -31,12 +32,14 @@ module hdr_fetch_r (
   input  logic              above_ready,
   output logic              win_valid,
   output logic [255:0]      win_data,
-  output logic [5:0]        win_strip,
-  output logic signed [4:0] win_trow,
+  output logic [4:0]        win_strip,
+  output logic [3:0]        win_trow,
   output logic              win_last,
   input  logic              win_ready,
   output logic              pvec_valid,
   output logic [255:0]      pvec_data,
+  output logic [1:0]        pvec_macro,
+  output logic [6:0]        pvec_beat,
   output logic              pvec_last,
   input  logic              pvec_ready,
   output logic              cdat_valid,
@@ -54,7 +57,7 @@ module hdr_fetch_r (
   localparam logic [2:0] ID_PVEC  = 3'd3;
   localparam logic [2:0] ID_COMP  = 3'd4;
 
-  localparam int TAG_WIDTH = 3 + 6 + 5 + 1 + 1;
+  localparam int TAG_WIDTH = 3 + 7 + 4 + 1;
 
   // ====================================================================
   // Pin register
@@ -97,59 +100,38 @@ module hdr_fetch_r (
   assign resp_error = pin_valid & pin_error;
 
   // ====================================================================
-  // Half of the luma pair beat
-  // ====================================================================
-
-  logic [9:0] above_column;
-  logic       above_odd;
-
-  always_ff @(posedge clk) begin
-    if (clear | setup) begin
-      above_column <= 10'd0;
-      above_odd    <= 1'b0;
-    end else if (pin_valid & (pin_id == ID_ABOVE)) begin
-      if (above_column == width_m1) begin
-        above_column <= 10'd0;
-        above_odd    <= ~above_odd;
-      end else begin
-        above_column <= above_column + 10'd1;
-      end
-    end
-  end
-
-  // ====================================================================
   // Window strip tags
   // ====================================================================
 
   // Beats of ID 2 return in strip order, so the response side walks the
   // same strips as the requests instead of queueing a tag per burst.
-  logic [2:0]        strip_beat;
-  logic signed [4:0] strip_trow;
-  logic [5:0]        strip_slot;
-  logic [9:0]        strip_column;
-  logic              strip_row_step;
-  logic [2:0]        strip_last_beat;
-  logic signed [4:0] strip_trow_first;
-  logic              win_beat;
-  logic              win_beat_last;
-  logic signed [4:0] win_beat_trow;
+  logic [2:0] strip_beat;
+  logic [3:0] strip_trow;
+  logic [4:0] strip_slot;
+  logic [9:0] strip_column;
+  logic       strip_pass_step;
+  logic [2:0] strip_last_beat;
+  logic [3:0] strip_trow_first;
+  logic       win_beat;
+  logic       win_beat_last;
+  logic [3:0] win_beat_trow;
 
-  assign win_beat       = pin_valid & (pin_id == ID_WIN);
-  assign win_beat_last  = (strip_beat == strip_last_beat);
-  assign win_beat_trow  = (strip_beat == 3'd0) ? strip_trow_first : strip_trow;
-  assign strip_row_step = win_beat & win_beat_last & (strip_column == width_m1);
+  assign win_beat        = pin_valid & (pin_id == ID_WIN);
+  assign win_beat_last   = (strip_beat == strip_last_beat);
+  assign win_beat_trow   = (strip_beat == 3'd0) ? strip_trow_first : strip_trow;
+  assign strip_pass_step = win_beat & win_beat_last & (strip_column == width_m1);
 
   always_ff @(posedge clk) begin
     if (clear | setup) begin
       strip_beat   <= 3'd0;
-      strip_trow   <= 5'sd0;
-      strip_slot   <= 6'd0;
+      strip_trow   <= 4'd0;
+      strip_slot   <= 5'd0;
       strip_column <= 10'd0;
     end else if (win_beat) begin
-      strip_trow <= win_beat_trow + 5'sd2;
+      strip_trow <= win_beat_trow + 4'd2;
       if (win_beat_last) begin
         strip_beat <= 3'd0;
-        strip_slot <= (strip_slot == 6'd35) ? 6'd0 : strip_slot + 6'd1;
+        strip_slot <= strip_slot + 5'd1;
         if (strip_column == width_m1) begin
           strip_column <= 10'd0;
         end else begin
@@ -161,33 +143,40 @@ module hdr_fetch_r (
     end
   end
 
-  hdr_fetch_strip u_strip_rows (
+  hdr_fetch_strip u_strip_pass (
     .clk        (clk),
     .rst        (clear),
     .setup      (setup),
-    .step       (strip_row_step),
-    .height     (height),
+    .step       (strip_pass_step),
+    .pairs      (pairs),
     .pair_lo    (),
     .last_beat  (strip_last_beat),
     .trow_first (strip_trow_first)
   );
 
   // ====================================================================
-  // Previous vector row ends
+  // Previous vector tags
   // ====================================================================
 
-  logic [6:0] pvec_beat;
-  logic       pvec_beat_last;
+  // Beats of ID 3 also return in request order
+  logic [1:0] vec_macro;
+  logic [6:0] vec_beat;
+  logic       vec_last;
 
-  assign pvec_beat_last = (pvec_beat == row_beats_m1);
-
-  always_ff @(posedge clk) begin
-    if (clear | setup) begin
-      pvec_beat <= 7'd0;
-    end else if (pin_valid & (pin_id == ID_PVEC)) begin
-      pvec_beat <= pvec_beat_last ? 7'd0 : pvec_beat + 7'd1;
-    end
-  end
+  hdr_fetch_vwalk u_pvec_walk (
+    .clk       (clk),
+    .rst       (clear),
+    .setup     (setup),
+    .step      (pin_valid & (pin_id == ID_PVEC)),
+    .height    (height),
+    .row_beats (row_beats),
+    .row       (),
+    .macro     (vec_macro),
+    .beat      (vec_beat),
+    .last      (vec_last),
+    .pass_end  (),
+    .done      ()
+  );
 
   // ====================================================================
   // Skid queue
@@ -209,11 +198,9 @@ module hdr_fetch_r (
   logic [2:0]           head_id;
   logic                 take;
 
-  assign push_tag = {pin_id,
-                     strip_slot,
-                     win_beat_trow,
-                     (pin_id == ID_WIN) ? win_beat_last : pvec_beat_last,
-                     above_odd};
+  // The window and vector fields share the tag
+  assign push_tag = (pin_id == ID_WIN) ? {pin_id, 2'd0, strip_slot, win_beat_trow, win_beat_last}
+                                       : {pin_id, vec_beat, 2'd0, vec_macro, vec_last};
 
   for (genvar i = 0; i < 3; i++) begin : g_entry
     hdr_cg u_cg_entry (
@@ -264,7 +251,7 @@ module hdr_fetch_r (
   // The pointer never reaches 3; the guard keeps that read defined.
   assign head_tag   = (rd_ptr == 2'd3) ? '0 : entry_tag[rd_ptr];
   assign head_data  = (rd_ptr == 2'd3) ? '0 : entry_data[rd_ptr];
-  assign head_id    = head_tag[15:13];
+  assign head_id    = head_tag[14:12];
 
   assign raw_valid   = head_valid & ~discard & (head_id == ID_RAW);
   assign above_valid = head_valid & ~discard & (head_id == ID_ABOVE);
@@ -288,10 +275,12 @@ module hdr_fetch_r (
   assign win_data   = head_data;
   assign pvec_data  = head_data;
   assign cdat_data  = head_data;
-  assign above_data = head_tag[0] ? head_data[255:128] : head_data[127:0];
-  assign win_strip  = head_tag[12:7];
-  assign win_trow   = head_tag[6:2];
-  assign win_last   = head_tag[1];
-  assign pvec_last  = head_tag[1];
+  assign above_data = head_data[255:128];
+  assign win_strip  = head_tag[9:5];
+  assign win_trow   = head_tag[4:1];
+  assign win_last   = head_tag[0];
+  assign pvec_beat  = head_tag[11:5];
+  assign pvec_macro = head_tag[2:1];
+  assign pvec_last  = head_tag[0];
 
 endmodule

@@ -9,6 +9,7 @@ module hdr_fetch_w (
   input  logic         clear,
   input  logic         scan_en,
   input  logic         load,
+  input  logic         lower_skip,
   input  logic         issue_en,
   input  logic         accept_en,
 
@@ -16,8 +17,11 @@ module hdr_fetch_w (
   input  logic [27:0]  base_hdr,
   input  logic [27:0]  base_luma,
   input  logic [27:0]  base_vec,
+  input  logic [9:0]   width,
+  input  logic [9:0]   height,
   input  logic [9:0]   width_m1,
   input  logic [9:0]   pairs,
+  input  logic [6:0]   row_beats,
 
   // Write-back streams
   input  logic         hwb_valid,
@@ -60,9 +64,10 @@ module hdr_fetch_w (
   output logic         m_axi_bready
 );
 
-  localparam logic [1:0] SRC_HDR  = 2'd0;
-  localparam logic [1:0] SRC_LUMA = 2'd1;
-  localparam logic [1:0] SRC_VEC  = 2'd2;
+  localparam logic [1:0] SRC_HDR       = 2'd0;
+  localparam logic [1:0] SRC_LUMA      = 2'd1;
+  localparam logic [1:0] SRC_VEC_UPPER = 2'd2;
+  localparam logic [1:0] SRC_VEC_LOWER = 2'd3;
 
   localparam int REQ_WIDTH = 2 + 35 + 1;
 
@@ -72,7 +77,8 @@ module hdr_fetch_w (
   logic       w_last_beat;
   logic       grant_hdr;
   logic       grant_luma;
-  logic       grant_vec;
+  logic       grant_upper;
+  logic       grant_lower;
   logic       grant_any;
 
   // ====================================================================
@@ -123,7 +129,6 @@ module hdr_fetch_w (
       hdr_count   <= 3'd0;
       hdr_beat    <= 2'd0;
       hdr_granted <= 1'b0;
-      hdr_addr    <= 35'd0;
     end else begin
       if (hdr_push) begin
         hdr_wr <= hdr_wr + 2'd1;
@@ -138,72 +143,102 @@ module hdr_fetch_w (
       end else if (hdr_pop & (hdr_beat == 2'd3)) begin
         hdr_granted <= 1'b0;
       end
-      if (load) begin
-        hdr_addr <= {base_hdr, 7'd0};
-      end else if (grant_hdr) begin
-        hdr_addr <= hdr_addr + 35'd4;
-      end
     end
   end
 
+  hdr_fetch_twalk u_hdr_walk (
+    .clk    (clk),
+    .rst    (clear),
+    .load   (load),
+    .base   (base_hdr),
+    .step   (grant_hdr),
+    .width  (width),
+    .height (height),
+    .addr   (hdr_addr)
+  );
+
   // ====================================================================
-  // Luma tile queue
+  // Luma column beat
   // ====================================================================
 
-  logic [127:0] luma_data [2];
-  logic [1:0]   luma_gclk;
-  logic         luma_wr;
-  logic         luma_rd;
-  logic [1:0]   luma_count;
+  // The upper and lower luma tiles of a column share one pair beat, which
+  // is requested once the column is complete. A one-row pass writes
+  // bytes 0 to 15 only.
+  logic [127:0] luma_upper;
+  logic [127:0] luma_lower;
+  logic         luma_upper_gclk;
+  logic         luma_lower_gclk;
+  logic         luma_have;
   logic         luma_granted;
-  logic         luma_upper;
+  logic         luma_pair;
   logic [34:0]  luma_addr;
-  logic         luma_odd;
+  logic         luma_tile_lower;
+  logic         luma_tile_pair;
+  logic         luma_column_end;
   logic         luma_push;
   logic         luma_pop;
   logic         luma_req;
 
-  assign lwb_ready = accept_en & (luma_count != 2'd2);
+  assign lwb_ready = accept_en & ~luma_have;
   assign luma_push = lwb_valid & lwb_ready;
   assign luma_pop  = w_fire & (w_source == SRC_LUMA);
-  assign luma_req  = (luma_count != 2'd0) & ~luma_granted;
+  assign luma_req  = luma_have & ~luma_granted;
 
-  for (genvar i = 0; i < 2; i++) begin : g_luma
-    hdr_cg u_cg_luma (
-      .clk     (clk),
-      .en      (luma_push & (luma_wr == 1'(i))),
-      .test_en (scan_en),
-      .rst     (rst),
-      .gclk    (luma_gclk[i])
-    );
+  hdr_walk u_luma_tile (
+    .clk        (clk),
+    .rst        (clear),
+    .load       (load),
+    .step       (luma_push),
+    .width      (width),
+    .height     (height),
+    .tx         (),
+    .ty         (),
+    .pass       (),
+    .lower      (luma_tile_lower),
+    .two_rows   (luma_tile_pair),
+    .column_end (luma_column_end),
+    .pass_end   (),
+    .last       ()
+  );
 
-    logic [127:0] data;
+  hdr_cg u_cg_luma_upper (
+    .clk     (clk),
+    .en      (luma_push & ~luma_tile_lower),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (luma_upper_gclk)
+  );
 
-    always_ff @(posedge luma_gclk[i]) begin
-      data <= lwb_data;
-    end
+  hdr_cg u_cg_luma_lower (
+    .clk     (clk),
+    .en      (luma_push & luma_tile_lower),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (luma_lower_gclk)
+  );
 
-    assign luma_data[i] = data;
+  always_ff @(posedge luma_upper_gclk) begin
+    luma_upper <= lwb_data;
+  end
+
+  always_ff @(posedge luma_lower_gclk) begin
+    luma_lower <= lwb_data;
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      luma_wr      <= 1'b0;
-      luma_rd      <= 1'b0;
-      luma_count   <= 2'd0;
+      luma_have    <= 1'b0;
       luma_granted <= 1'b0;
-      luma_upper   <= 1'b0;
+      luma_pair    <= 1'b0;
     end else begin
-      if (luma_push) begin
-        luma_wr <= ~luma_wr;
+      if (luma_push & luma_column_end) begin
+        luma_have <= 1'b1;
+        luma_pair <= luma_tile_pair;
+      end else if (luma_pop) begin
+        luma_have <= 1'b0;
       end
-      if (luma_pop) begin
-        luma_rd <= ~luma_rd;
-      end
-      luma_count <= luma_count + 2'(luma_push) - 2'(luma_pop);
       if (grant_luma) begin
         luma_granted <= 1'b1;
-        luma_upper   <= luma_odd;
       end else if (luma_pop) begin
         luma_granted <= 1'b0;
       end
@@ -211,77 +246,92 @@ module hdr_fetch_w (
   end
 
   hdr_fetch_lwalk u_luma_walk (
-    .clk      (clk),
-    .rst      (clear),
-    .load     (load),
-    .base     (base_luma),
-    .step     (grant_luma),
-    .width_m1 (width_m1),
-    .pairs    (pairs),
-    .addr     (luma_addr),
-    .odd      (luma_odd)
+    .clk         (clk),
+    .rst         (clear),
+    .load        (load),
+    .base        (base_luma),
+    .step        (grant_luma),
+    .width_m1    (width_m1),
+    .pairs       (pairs),
+    .addr        (luma_addr),
+    .last_column ()
   );
 
   // ====================================================================
-  // Vector collector
+  // Vector beats
   // ====================================================================
 
-  // Eight vectors of one tile row make a beat (W is a multiple of 8)
-  logic [31:0] vec_word [8];
-  logic [7:0]  vec_gclk;
-  logic [3:0]  vec_count;
-  logic        vec_granted;
-  logic [34:0] vec_addr;
-  logic        vec_push;
-  logic        vec_pop;
-  logic        vec_req;
+  // One assembler for each tile row of the pass. Both load the base of
+  // row 0, and the lower one moves to row 1 in setup, once the row length
+  // is known.
+  logic         vec_tile_lower;
+  logic         vec_upper_full;
+  logic         vec_lower_full;
+  logic         vec_push;
+  logic         upper_req;
+  logic         lower_req;
+  logic [34:0]  upper_addr;
+  logic [34:0]  lower_addr;
+  logic [255:0] upper_beat;
+  logic [255:0] lower_beat;
 
-  assign vwb_ready = accept_en & (vec_count != 4'd8);
+  assign vwb_ready = accept_en & (vec_tile_lower ? ~vec_lower_full : ~vec_upper_full);
   assign vec_push  = vwb_valid & vwb_ready;
-  assign vec_pop   = w_fire & (w_source == SRC_VEC);
-  assign vec_req   = (vec_count == 4'd8) & ~vec_granted;
 
-  for (genvar i = 0; i < 8; i++) begin : g_vec
-    hdr_cg u_cg_vec (
-      .clk     (clk),
-      .en      (vec_push & (vec_count[2:0] == 3'(i))),
-      .test_en (scan_en),
-      .rst     (rst),
-      .gclk    (vec_gclk[i])
-    );
+  hdr_walk u_vec_tile (
+    .clk        (clk),
+    .rst        (clear),
+    .load       (load),
+    .step       (vec_push),
+    .width      (width),
+    .height     (height),
+    .tx         (),
+    .ty         (),
+    .pass       (),
+    .lower      (vec_tile_lower),
+    .two_rows   (),
+    .column_end (),
+    .pass_end   (),
+    .last       ()
+  );
 
-    logic [31:0] word;
+  hdr_fetch_vbeat u_vec_upper (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (clear),
+    .scan_en   (scan_en),
+    .load      (load),
+    .load_addr ({base_vec, 7'd0}),
+    .skip      (1'b0),
+    .row_beats (row_beats),
+    .push      (vec_push & ~vec_tile_lower),
+    .data      (vwb_data),
+    .full      (vec_upper_full),
+    .req       (upper_req),
+    .grant     (grant_upper),
+    .pop       (w_fire & (w_source == SRC_VEC_UPPER)),
+    .addr      (upper_addr),
+    .beat      (upper_beat)
+  );
 
-    always_ff @(posedge vec_gclk[i]) begin
-      word <= vwb_data;
-    end
-
-    assign vec_word[i] = word;
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      vec_count   <= 4'd0;
-      vec_granted <= 1'b0;
-      vec_addr    <= 35'd0;
-    end else begin
-      if (vec_pop) begin
-        vec_count <= 4'd0;
-      end else if (vec_push) begin
-        vec_count <= vec_count + 4'd1;
-      end
-      if (grant_vec) begin
-        vec_granted <= 1'b1;
-      end else if (vec_pop) begin
-        vec_granted <= 1'b0;
-      end
-      if (load) begin
-        vec_addr <= {base_vec, 7'd0};
-      end else if (grant_vec) begin
-        vec_addr <= vec_addr + 35'd1;
-      end
-    end
-  end
+  hdr_fetch_vbeat u_vec_lower (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (clear),
+    .scan_en   (scan_en),
+    .load      (load),
+    .load_addr ({base_vec, 7'd0}),
+    .skip      (lower_skip),
+    .row_beats (row_beats),
+    .push      (vec_push & vec_tile_lower),
+    .data      (vwb_data),
+    .full      (vec_lower_full),
+    .req       (lower_req),
+    .grant     (grant_lower),
+    .pop       (w_fire & (w_source == SRC_VEC_LOWER)),
+    .addr      (lower_addr),
+    .beat      (lower_beat)
+  );
 
   // ====================================================================
   // AW arbitration
@@ -294,18 +344,21 @@ module hdr_fetch_w (
   logic [REQ_WIDTH-1:0] pin_data;
   logic                 b_done;
 
-  // Luma first, since the row below waits for its response
-  assign can_issue  = issue_en & stage_ready & ~writes_open[5];
-  assign grant_luma = can_issue & luma_req;
-  assign grant_vec  = can_issue & ~luma_req & vec_req;
-  assign grant_hdr  = can_issue & ~luma_req & ~vec_req & hdr_req;
-  assign grant_any  = grant_luma | grant_vec | grant_hdr;
+  // Luma first, since the next pass waits for its response
+  assign can_issue   = issue_en & stage_ready & ~writes_open[5];
+  assign grant_luma  = can_issue & luma_req;
+  assign grant_upper = can_issue & ~luma_req & upper_req;
+  assign grant_lower = can_issue & ~luma_req & ~upper_req & lower_req;
+  assign grant_hdr   = can_issue & ~luma_req & ~upper_req & ~lower_req & hdr_req;
+  assign grant_any   = grant_luma | grant_upper | grant_lower | grant_hdr;
 
   always_comb begin
     if (luma_req) begin
       req_data = {SRC_LUMA, luma_addr, 1'b0};
-    end else if (vec_req) begin
-      req_data = {SRC_VEC, vec_addr, 1'b0};
+    end else if (upper_req) begin
+      req_data = {SRC_VEC_UPPER, upper_addr, 1'b0};
+    end else if (lower_req) begin
+      req_data = {SRC_VEC_LOWER, lower_addr, 1'b0};
     end else begin
       req_data = {SRC_HDR, hdr_addr, 1'b1};
     end
@@ -332,7 +385,7 @@ module hdr_fetch_w (
     .out_ready (m_axi_awready)
   );
 
-  assign m_axi_awid    = {4'd0, pin_data[37:36]};
+  assign m_axi_awid    = {4'd0, pin_data[37], pin_data[36] & ~pin_data[37]};
   assign m_axi_awaddr  = {pin_data[35:1], 5'd0};
   assign m_axi_awlen   = {6'd0, {2{pin_data[0]}}};
   assign m_axi_awsize  = 3'd5;
@@ -386,7 +439,6 @@ module hdr_fetch_w (
 
   // WREADY reaches only the load enable and the queue pops, and the beat
   // itself comes from registers.
-  logic         w_strobe_lo;
   logic         w_strobe_hi;
   logic         w_gclk;
   logic [255:0] w_beat;
@@ -396,10 +448,10 @@ module hdr_fetch_w (
 
   always_comb begin
     case (w_source)
-      SRC_LUMA: w_beat = {luma_data[luma_rd], luma_data[luma_rd]};
-      SRC_VEC:  w_beat = {vec_word[7], vec_word[6], vec_word[5], vec_word[4],
-                          vec_word[3], vec_word[2], vec_word[1], vec_word[0]};
-      default:  w_beat = hdr_data[hdr_rd];
+      SRC_LUMA:      w_beat = {luma_lower, luma_upper};
+      SRC_VEC_UPPER: w_beat = upper_beat;
+      SRC_VEC_LOWER: w_beat = lower_beat;
+      default:       w_beat = hdr_data[hdr_rd];
     endcase
   end
 
@@ -419,7 +471,6 @@ module hdr_fetch_w (
     if (clear) begin
       m_axi_wvalid <= 1'b0;
       m_axi_wlast  <= 1'b0;
-      w_strobe_lo  <= 1'b0;
       w_strobe_hi  <= 1'b0;
     end else begin
       if (w_load) begin
@@ -427,13 +478,13 @@ module hdr_fetch_w (
       end
       if (w_fire) begin
         m_axi_wlast <= w_last_beat;
-        w_strobe_lo <= (w_source != SRC_LUMA) | ~luma_upper;
-        w_strobe_hi <= (w_source != SRC_LUMA) | luma_upper;
+        w_strobe_hi <= (w_source != SRC_LUMA) | luma_pair;
       end
     end
   end
 
-  assign m_axi_wstrb = {{16{w_strobe_hi}}, {16{w_strobe_lo}}};
+  // Every beat writes its lower half
+  assign m_axi_wstrb = {{16{w_strobe_hi}}, 16'hFFFF};
 
   // ====================================================================
   // B register

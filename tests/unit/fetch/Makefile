@@ -11,9 +11,13 @@ IVERILOG_FLAGS  := -g2012
 
 RTL_FILES := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv \
              $(ROOT)/rtl/hdr_cg.sv \
+             $(ROOT)/rtl/hdr_walk.sv \
              $(ROOT)/rtl/hdr_fetch_ostage.sv \
              $(ROOT)/rtl/hdr_fetch_strip.sv \
              $(ROOT)/rtl/hdr_fetch_lwalk.sv \
+             $(ROOT)/rtl/hdr_fetch_twalk.sv \
+             $(ROOT)/rtl/hdr_fetch_vwalk.sv \
+             $(ROOT)/rtl/hdr_fetch_vbeat.sv \
              $(ROOT)/rtl/hdr_fetch_ar.sv \
              $(ROOT)/rtl/hdr_fetch_r.sv \
              $(ROOT)/rtl/hdr_fetch_w.sv \

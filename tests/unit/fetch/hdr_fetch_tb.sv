@@ -75,16 +75,18 @@ module hdr_fetch_tb;
   logic              above_pop   = 1'b0;
   logic              win_valid;
   logic [255:0]      win_data;
-  logic [5:0]        win_strip;
-  logic signed [4:0] win_trow;
+  logic [4:0]        win_strip;
+  logic [3:0]        win_trow;
   logic              win_last;
   logic              win_ready   = 1'b0;
   logic              win_free    = 1'b0;
   logic              pvec_valid;
   logic [255:0]      pvec_data;
+  logic [1:0]        pvec_macro;
+  logic [6:0]        pvec_beat;
   logic              pvec_last;
   logic              pvec_ready  = 1'b0;
-  logic [9:0]        me_row      = '0;
+  logic [19:0]       me_tiles    = '0;
   logic              vwb_valid   = 1'b0;
   logic [31:0]       vwb_data    = '0;
   logic              vwb_ready;
@@ -206,9 +208,11 @@ module hdr_fetch_tb;
     .win_free       (win_free),
     .pvec_valid     (pvec_valid),
     .pvec_data      (pvec_data),
+    .pvec_macro     (pvec_macro),
+    .pvec_beat      (pvec_beat),
     .pvec_last      (pvec_last),
     .pvec_ready     (pvec_ready),
-    .me_row         (me_row),
+    .me_tiles       (me_tiles),
     .vwb_valid      (vwb_valid),
     .vwb_data       (vwb_data),
     .vwb_ready      (vwb_ready),
@@ -350,18 +354,21 @@ module hdr_fetch_tb;
   typedef struct {
     longint addr;
     int     len;
+    int     key;
     int     tag;
   } burst_t;
 
   typedef struct {
-    logic [255:0]      data;
-    logic [5:0]        slot;
-    logic signed [4:0] trow;
-    logic              last;
+    logic [255:0] data;
+    logic [4:0]   slot;
+    logic [3:0]   trow;
+    logic         last;
   } win_beat_t;
 
   typedef struct {
     logic [255:0] data;
+    logic [1:0]   macro;
+    logic [6:0]   beat;
     logic         last;
   } pvec_beat_t;
 
@@ -370,6 +377,7 @@ module hdr_fetch_tb;
   int      fh;
   int      ftotal;
   int      fpairs;
+  int      frow_beats;
   longint  b_raw;
   longint  b_raw_prev;
   longint  b_luma;
@@ -377,6 +385,23 @@ module hdr_fetch_tb;
   longint  b_vec;
   longint  b_vec_prev;
   longint  b_hdr;
+
+  // Walk order: passes of two tile rows, a column at a time, upper first
+  int walk_tx[$];
+  int walk_ty[$];
+  int walk_at[int];
+
+  function automatic int walk_index(input int tx, input int ty);
+    return walk_at[ty * 1024 + tx];
+  endfunction
+
+  function automatic bit pass_two_rows(input int p);
+    return 2 * p + 1 < fh;
+  endfunction
+
+  function automatic bit pass_fetches(input int p);
+    return p == 0 || 2 * p + 1 < fh;
+  endfunction
 
   // One queue per ID behind an accessor, because an array of queues
   // under a variable index loses entries in the compiled model.
@@ -387,7 +412,11 @@ module hdr_fetch_tb;
   burst_t     exp_ar4[$];
   burst_t     exp_aw0[$];
   burst_t     exp_aw1[$];
-  burst_t     exp_aw2[$];
+  burst_t     exp_awu[$];
+  burst_t     exp_awl[$];
+  win_beat_t  exp_win[$];
+  pvec_beat_t exp_pvec[$];
+  int         exp_above_tile[$];
 
   function automatic void ar_push(input int id, input burst_t b);
     case (id)
@@ -419,34 +448,11 @@ module hdr_fetch_tb;
     endcase
   endfunction
 
-  function automatic void aw_push(input int id, input burst_t b);
-    case (id)
-      0: exp_aw0.push_back(b);
-      1: exp_aw1.push_back(b);
-      default: exp_aw2.push_back(b);
-    endcase
-  endfunction
-
-  function automatic int aw_size(input int id);
-    case (id)
-      0: return exp_aw0.size();
-      1: return exp_aw1.size();
-      default: return exp_aw2.size();
-    endcase
-  endfunction
-
-  function automatic burst_t aw_pop(input int id);
-    case (id)
-      0: return exp_aw0.pop_front();
-      1: return exp_aw1.pop_front();
-      default: return exp_aw2.pop_front();
-    endcase
-  endfunction
-  win_beat_t  exp_win[$];
-  pvec_beat_t exp_pvec[$];
+  int split_strips = 0;
 
   function automatic void push_split(input int id, input longint addr, input int beats, input int cap, input int tag);
     burst_t b;
+    if ((addr % 128) + beats > 128) split_strips++;
     while (beats > 0) begin
       int room;
       int len;
@@ -456,6 +462,7 @@ module hdr_fetch_tb;
       if (len > room) len = room;
       b.addr = addr;
       b.len  = len - 1;
+      b.key  = 0;
       b.tag  = tag;
       ar_push(id, b);
       addr  += len;
@@ -472,82 +479,128 @@ module hdr_fetch_tb;
     exp_ar4.delete();
     exp_aw0.delete();
     exp_aw1.delete();
-    exp_aw2.delete();
+    exp_awu.delete();
+    exp_awl.delete();
     exp_win.delete();
     exp_pvec.delete();
+    exp_above_tile.delete();
+    walk_tx.delete();
+    walk_ty.delete();
+    walk_at.delete();
 
-    // Raw tiles
+    // Walk order
+    for (int p = 0; p < fpairs; p++) begin
+      for (int tx = 0; tx < fw; tx++) begin
+        for (int ty = 2 * p; ty < 2 * p + 2 && ty < fh; ty++) begin
+          walk_at[ty * 1024 + tx] = walk_tx.size();
+          walk_tx.push_back(tx);
+          walk_ty.push_back(ty);
+        end
+      end
+    end
+
+    // Raw tiles in walk order, keyed by their own index
     for (int t = 0; t < ftotal; t++) begin
-      b.addr = b_raw + 4 * t;
+      b.addr = b_raw + 4 * (walk_ty[t] * fw + walk_tx[t]);
       b.len  = 3;
+      b.key  = t;
       b.tag  = t;
       exp_ar0.push_back(b);
     end
 
-    // Luma above
-    for (int u = 0; u < ftotal - fw; u++) begin
-      b.addr = b_luma + (u % fw) * fpairs + (u / fw) / 2;
-      b.len  = 0;
-      b.tag  = u;
-      exp_ar1.push_back(b);
-    end
-
-    // Window strips
-    for (int s_run = 0; s_run < ftotal; s_run++) begin
-      int tys;
-      int s;
-      int mlo;
-      int mhi;
-      int jlo;
-      int jhi;
-      longint a;
-      win_beat_t wb;
-      tys = s_run / fw;
-      s   = s_run % fw;
-      mlo = (tys - 7 < 0) ? 0 : tys - 7;
-      mhi = (tys + 6 > fh - 1) ? fh - 1 : tys + 6;
-      jlo = mlo / 2;
-      jhi = mhi / 2;
-      a   = b_luma_prev + longint'(s) * fpairs + jlo;
-      push_split(2, a, jhi - jlo + 1, 8, s_run);
-      for (int j = jlo; j <= jhi; j++) begin
-        wb.data = pattern(a + j - jlo);
-        wb.slot = 6'(s_run % 36);
-        wb.trow = 5'(2 * j - (tys - 7));
-        wb.last = (j == jhi);
-        exp_win.push_back(wb);
+    // Luma tiles above: upper tiles of passes 1 on, the pair beat that
+    // the pass before wrote, keyed by the upper tile
+    for (int p = 1; p < fpairs; p++) begin
+      for (int tx = 0; tx < fw; tx++) begin
+        b.addr = b_luma + tx * fpairs + (p - 1);
+        b.len  = 0;
+        b.key  = walk_index(tx, 2 * p);
+        b.tag  = (p - 1) * fw + tx;
+        exp_ar1.push_back(b);
+        exp_above_tile.push_back(walk_index(tx, 2 * p - 1));
       end
     end
 
-    // Previous vector rows
-    for (int m = 0; m < fh; m++) begin
-      longint a;
-      pvec_beat_t pb;
-      a = b_vec_prev + longint'(m) * (fw / 8);
-      push_split(3, a, fw / 8, 16, m);
-      for (int k = 0; k < fw / 8; k++) begin
-        pb.data = pattern(a + k);
-        pb.last = (k == fw / 8 - 1);
-        exp_pvec.push_back(pb);
+    // Window strips: pairs max(0,p-4) to min(pairs-1,p+3) of each column
+    for (int p = 0; p < fpairs; p++) begin
+      for (int s = 0; s < fw; s++) begin
+        int run;
+        int qlo;
+        int qhi;
+        longint a;
+        win_beat_t wb;
+        run = p * fw + s;
+        qlo = (p - 4 < 0) ? 0 : p - 4;
+        qhi = (p + 3 > fpairs - 1) ? fpairs - 1 : p + 3;
+        a   = b_luma_prev + longint'(s) * fpairs + qlo;
+        push_split(2, a, qhi - qlo + 1, 8, run);
+        for (int q = qlo; q <= qhi; q++) begin
+          wb.data = pattern(a + q - qlo);
+          wb.slot = 5'(run % 32);
+          wb.trow = 4'(2 * (q - p + 4));
+          wb.last = (q == qhi);
+          exp_win.push_back(wb);
+        end
+      end
+    end
+
+    // Previous vectors: rows 0-2 in pass 0, rows 2p+1 and 2p+2 in pass
+    // p, a group of single beats for each 8 columns
+    for (int p = 0; p < fpairs; p++) begin
+      int rows[$];
+      if (!pass_fetches(p)) continue;
+      if (p == 0) begin
+        for (int r = 0; r < 3 && r < fh; r++) rows.push_back(r);
+      end else begin
+        for (int r = 2 * p + 1; r <= 2 * p + 2 && r < fh; r++) rows.push_back(r);
+      end
+      for (int g = 0; g < frow_beats; g++) begin
+        int key;
+        key = walk_index((8 * g - 1 < 0) ? 0 : 8 * g - 1, 2 * p);
+        foreach (rows[i]) begin
+          pvec_beat_t pb;
+          b.addr = b_vec_prev + longint'(rows[i]) * frow_beats + g;
+          b.len  = 0;
+          b.key  = key;
+          b.tag  = rows[i];
+          exp_ar3.push_back(b);
+          pb.data  = pattern(b.addr);
+          pb.macro = 2'(rows[i] % 3);
+          pb.beat  = 7'(g);
+          pb.last  = (i == rows.size() - 1);
+          exp_pvec.push_back(pb);
+        end
       end
     end
 
     // Writes
     for (int t = 0; t < ftotal; t++) begin
-      b.addr = b_hdr + 4 * t;
+      b.addr = b_hdr + 4 * (walk_ty[t] * fw + walk_tx[t]);
       b.len  = 3;
+      b.key  = t;
       b.tag  = t;
       exp_aw0.push_back(b);
-      b.addr = b_luma + (t % fw) * fpairs + (t / fw) / 2;
-      b.len  = 0;
-      b.tag  = (t / fw) % 2;
-      exp_aw1.push_back(b);
     end
-    for (int k = 0; k < ftotal / 8; k++) begin
-      b.addr = b_vec + k;
-      b.len  = 0;
-      b.tag  = k;
-      exp_aw2.push_back(b);
+    for (int p = 0; p < fpairs; p++) begin
+      for (int tx = 0; tx < fw; tx++) begin
+        b.addr = b_luma + tx * fpairs + p;
+        b.len  = 0;
+        b.key  = p * fw + tx;
+        b.tag  = pass_two_rows(p);
+        exp_aw1.push_back(b);
+      end
+      for (int k = 0; k < frow_beats; k++) begin
+        b.addr = b_vec + longint'(2 * p) * frow_beats + k;
+        b.len  = 0;
+        b.key  = 0;
+        b.tag  = 2 * p;
+        exp_awu.push_back(b);
+        if (pass_two_rows(p)) begin
+          b.addr = b_vec + longint'(2 * p + 1) * frow_beats + k;
+          b.tag  = 2 * p + 1;
+          exp_awl.push_back(b);
+        end
+      end
     end
   endfunction
 
@@ -558,15 +611,15 @@ module hdr_fetch_tb;
   typedef struct {
     logic [255:0] data;
     logic         last;
-    logic         err;
     int           due;
     int           id;
   } rbeat_t;
 
   typedef struct {
-    int     id;
-    longint addr;
-    int     len;
+    int           id;
+    longint       addr;
+    int           len;
+    logic [31:0]  strb;
   } aw_t;
 
   typedef struct {
@@ -592,6 +645,15 @@ module hdr_fetch_tb;
   int      vwb_q[$];
   int      mv_q[$];
   int      merge_q[$];
+  bit      luma_done[longint];
+
+  // Cycles at which a count reached the value of the index, for the
+  // order check
+  int      me_time[$];
+  int      luma_free_time[$];
+  int      cur_free_time[$];
+  int      luma_b_time[$];
+  int      above_pop_time[$];
 
   // Knobs
   int  ready_pct   = 70;
@@ -601,6 +663,8 @@ module hdr_fetch_tb;
   int  me_slot     = 0;
   int  rate_first;
   int  rate_last;
+  int  rate_from   = -1;
+  int  rate_to     = -1;
   int  wready_pct  = 70;
   int  rvalid_pct  = 85;
   int  r_err_at    = -1;
@@ -611,6 +675,7 @@ module hdr_fetch_tb;
   int  r_beats;
   int  b_count;
   int  raw_rx;
+  int  raw_ar;
   int  lwb_tx;
   int  luma_freed;
   int  above_rx;
@@ -618,7 +683,7 @@ module hdr_fetch_tb;
   int  above_popped;
   int  strips_rx;
   int  win_freed;
-  int  pvec_rows_rx;
+  int  groups_rx;
   int  me_tile;
   int  me_busy;
   int  pend_above_pop;
@@ -633,11 +698,20 @@ module hdr_fetch_tb;
   int  luma_b;
   int  ar_count;
   int  aw_count;
+  int  ar_prev1;
+  int  ar_prev2;
+  int  last_key;
   int  err_edges;
   int  err_len;
   int  err_short;
   logic err_prev = 1'b0;
   int unsigned lfsr = 32'h1;
+
+  // Coverage of the rules, over all frames
+  int  order_blocked = 0;
+  int  key_ties      = 0;
+  int  at_lookahead  = 0;
+  int  win_at_credit = 0;
 
   function automatic void reset_models();
     rq.delete();
@@ -648,9 +722,21 @@ module hdr_fetch_tb;
     vwb_q.delete();
     mv_q.delete();
     merge_q.delete();
+    luma_done.delete();
+    me_time.delete();
+    luma_free_time.delete();
+    cur_free_time.delete();
+    luma_b_time.delete();
+    above_pop_time.delete();
+    me_time.push_back(cycle);
+    luma_free_time.push_back(cycle);
+    cur_free_time.push_back(cycle);
+    luma_b_time.push_back(cycle);
+    above_pop_time.push_back(cycle);
     r_beats = 0;
     b_count = 0;
     raw_rx = 0;
+    raw_ar = 0;
     lwb_tx = 0;
     luma_freed = 0;
     above_rx = 0;
@@ -658,7 +744,7 @@ module hdr_fetch_tb;
     above_popped = 0;
     strips_rx = 0;
     win_freed = 0;
-    pvec_rows_rx = 0;
+    groups_rx = 0;
     me_tile = 0;
     me_busy = 0;
     pend_above_pop = 0;
@@ -671,6 +757,9 @@ module hdr_fetch_tb;
     merge_beat = 0;
     hdr_sent = 0;
     luma_b = 0;
+    ar_prev1 = -1000000;
+    ar_prev2 = -1000000;
+    last_key = -1;
   endfunction
 
   function automatic bit chance(input int pct);
@@ -680,6 +769,87 @@ module hdr_fetch_tb;
   function automatic int next_rand();
     lfsr = lfsr * 1103515245 + 12345;
     return int'(lfsr >> 8);
+  endfunction
+
+  // --------------------------------------------------------------------
+  // Order of the keyed streams
+  // --------------------------------------------------------------------
+
+  // A request was granted after the AR two before it left the pins, so a
+  // stream with a lower key that was ready more than ORDER_SLACK cycles
+  // before that should have gone first. ORDER_SLACK covers the registered
+  // inputs, the registered choice and the cycle after a grant.
+  localparam int ORDER_SLACK = 6;
+  localparam int LOOKAHEAD   = 12;
+
+  function automatic int later(input int a, input int b);
+    return (a < 0 || b < 0) ? -1 : ((a > b) ? a : b);
+  endfunction
+
+  function automatic int at_count(ref int times[$], input int n);
+    if (n <= 0) return times[0];
+    if (n < times.size()) return times[n];
+    return -1;
+  endfunction
+
+  function automatic int lookahead_time(input int key);
+    return at_count(me_time, key - LOOKAHEAD + 1);
+  endfunction
+
+  function automatic int raw_ready_time();
+    int t;
+    t = lookahead_time(exp_ar0[0].key);
+    t = later(t, at_count(luma_free_time, raw_ar - 15));
+    t = later(t, at_count(cur_free_time, raw_ar - 31));
+    return t;
+  endfunction
+
+  function automatic int above_ready_time();
+    int t;
+    t = lookahead_time(exp_ar1[0].key);
+    t = later(t, at_count(luma_b_time, above_ar + 1));
+    t = later(t, at_count(above_pop_time, above_ar - 15));
+    return t;
+  endfunction
+
+  function automatic void order_check(input int id, input int key);
+    int bound;
+    int t;
+    string name;
+    bound = ar_prev2 + 1 - ORDER_SLACK;
+    if (id != 3 && exp_ar3.size() > 0 && exp_ar3[0].key <= key) begin
+      t = lookahead_time(exp_ar3[0].key);
+      if (t >= 0 && t <= bound) begin
+        fail($sformatf("AR id %0d key %0d went before vector key %0d, ready since cycle %0d",
+                       id, key, exp_ar3[0].key, t));
+      end else begin
+        order_blocked++;
+      end
+    end
+    if (exp_ar1.size() > 0 && ((id == 0 && exp_ar1[0].key <= key) || (id == 3 && exp_ar1[0].key < key))) begin
+      t = above_ready_time();
+      if (t >= 0 && t <= bound) begin
+        fail($sformatf("AR id %0d key %0d went before above key %0d, ready since cycle %0d",
+                       id, key, exp_ar1[0].key, t));
+      end else begin
+        order_blocked++;
+      end
+    end
+    if (id != 0 && exp_ar0.size() > 0 && exp_ar0[0].key < key) begin
+      t = raw_ready_time();
+      if (t >= 0 && t <= bound) begin
+        fail($sformatf("AR id %0d key %0d went before raw key %0d, ready since cycle %0d",
+                       id, key, exp_ar0[0].key, t));
+      end else begin
+        order_blocked++;
+      end
+    end
+    if (key >= int'(me_tiles) + LOOKAHEAD) begin
+      fail($sformatf("AR id %0d key %0d with the estimator at %0d tiles", id, key, me_tiles));
+    end
+    if (key == int'(me_tiles) + LOOKAHEAD - 1) at_lookahead++;
+    if (key == last_key) key_ties++;
+    last_key = key;
   endfunction
 
   // --------------------------------------------------------------------
@@ -715,27 +885,33 @@ module hdr_fetch_tb;
         0: begin
           if (e.tag - luma_freed >= 16) fail("raw read beyond the luma credit");
           if (e.tag - cur_freed >= 32) fail("raw read beyond the compensation credit");
+          order_check(id, e.key);
+          raw_ar++;
         end
         1: begin
+          if (!luma_done.exists(a)) fail($sformatf("above read %0d at %h before its luma write response", e.tag, araddr));
+          if (luma_b < e.tag + 1) fail($sformatf("above read %0d before luma write response %0d", e.tag, e.tag));
+          if (above_ar + 1 - above_popped > 16) fail("more than 16 above tiles outstanding");
+          order_check(id, e.key);
           above_ar++;
-          if (luma_b < e.tag + 1) fail($sformatf("above read %0d before its luma write response", e.tag));
-          if (above_ar - above_popped > 16) fail("more than 16 above tiles outstanding");
         end
         2: begin
-          if (e.tag >= 36 + win_freed) fail($sformatf("strip %0d beyond the window credit", e.tag));
+          if (e.tag >= 32 + win_freed) fail($sformatf("strip %0d beyond the window credit", e.tag));
+          if (e.tag == 31 + win_freed) win_at_credit++;
         end
         3: begin
-          if (e.tag > int'(me_row) + 2) fail($sformatf("vector row %0d before estimator row %0d", e.tag, me_row));
+          order_check(id, e.key);
         end
         default: begin
         end
       endcase
     end
+    ar_prev2 = ar_prev1;
+    ar_prev1 = cycle;
     lat = r_lat_min + int'($urandom % lat_max);
     for (int k = 0; k <= int'(arlen); k++) begin
       r.data = mem_read(a + k);
       r.last = (k == int'(arlen));
-      r.err  = 1'b0;
       r.due  = cycle + lat;
       r.id   = id;
       rq.push_back(r);
@@ -790,19 +966,30 @@ module hdr_fetch_tb;
       aw.id   = int'(awid);
       aw.addr = longint'(awaddr >> 5);
       aw.len  = int'(awlen);
+      aw.strb = '1;
       if (awaddr[4:0] != 0) fail("AW address not beat aligned");
       if (awsize != 3'd5 || awburst != 2'd1 || awlock || awcache != 4'b0010 || awprot != 0 || awqos != 0) fail("AW fixed fields");
       if (aw.id > 2) begin
         fail($sformatf("AW id %0d", aw.id));
-      end else if (aw_size(aw.id) == 0) begin
-        fail($sformatf("unexpected AW id %0d addr %h", aw.id, awaddr));
       end else begin
-        e = aw_pop(aw.id);
-        if (e.addr != aw.addr || e.len != aw.len) begin
+        bit found;
+        found = 1'b1;
+        if (aw.id == 0 && exp_aw0.size() > 0) begin
+          e = exp_aw0.pop_front();
+        end else if (aw.id == 1 && exp_aw1.size() > 0) begin
+          e = exp_aw1.pop_front();
+          if (e.tag == 0) aw.strb = 32'h0000FFFF;
+        end else if (aw.id == 2 && exp_awu.size() > 0 && exp_awu[0].addr == aw.addr) begin
+          e = exp_awu.pop_front();
+        end else if (aw.id == 2 && exp_awl.size() > 0) begin
+          e = exp_awl.pop_front();
+        end else begin
+          found = 1'b0;
+          fail($sformatf("unexpected AW id %0d addr %h", aw.id, awaddr));
+        end
+        if (found && (e.addr != aw.addr || e.len != aw.len)) begin
           fail($sformatf("AW id %0d: addr %h len %0d, expected %h len %0d", aw.id, awaddr, awlen, e.addr << 5, e.len));
         end
-        aw.len = e.len;
-        if (aw.id == 1) aw.len = aw.len | (e.tag << 8);
       end
       awq.push_back(aw);
     end
@@ -812,21 +999,18 @@ module hdr_fetch_tb;
       w.last = wlast;
       wq.push_back(w);
     end
-    while (awq.size() > 0 && wq.size() >= (awq[0].len & 255) + 1) begin
+    while (awq.size() > 0 && wq.size() >= awq[0].len + 1) begin
       int beats;
       aw = awq.pop_front();
-      beats = (aw.len & 255) + 1;
+      beats = aw.len + 1;
       b.due   = cycle + b_lat_min + int'($urandom % lat_max);
       b.id    = aw.id;
       b.addr  = aw.addr;
       b.beats = beats;
       for (int k = 0; k < beats; k++) begin
-        logic [31:0] want;
         w = wq.pop_front();
         if (w.last != (k == beats - 1)) fail($sformatf("WLAST wrong on beat %0d of id %0d", k, aw.id));
-        want = '1;
-        if (aw.id == 1) want = (aw.len >> 8) ? 32'hFFFF0000 : 32'h0000FFFF;
-        if (w.strb != want) fail($sformatf("WSTRB %h on id %0d, expected %h", w.strb, aw.id, want));
+        if (w.strb != aw.strb) fail($sformatf("WSTRB %h on id %0d at %h, expected %h", w.strb, aw.id, aw.addr << 5, aw.strb));
         b.data[k] = w.data;
         b.strb[k] = w.strb;
       end
@@ -853,7 +1037,11 @@ module hdr_fetch_tb;
       for (int k = 0; k < b.beats; k++) begin
         mem_write(b.addr + k, b.data[k], b.strb[k]);
       end
-      if (b.id == 1) luma_b++;
+      if (b.id == 1) begin
+        luma_b++;
+        luma_b_time.push_back(cycle);
+        luma_done[b.addr] = 1'b1;
+      end
       b_count++;
       bvalid <= 1'b0;
     end else if (bvalid) begin
@@ -876,15 +1064,20 @@ module hdr_fetch_tb;
 
   task automatic model_luma();
     if (raw_valid && raw_ready) begin
+      int t;
       logic [255:0] want;
-      want = pattern(b_raw + raw_rx);
+      t = raw_rx / 4;
+      want = pattern(b_raw + 4 * (walk_ty[t] * fw + walk_tx[t]) + raw_rx % 4);
       if (raw_data !== want) fail($sformatf("raw beat %0d data", raw_rx));
       raw_rx++;
     end
     if (lwb_valid && lwb_ready) begin
       lwb_tx++;
     end
-    if (luma_free) luma_freed++;
+    if (luma_free) begin
+      luma_freed++;
+      luma_free_time.push_back(cycle);
+    end
     luma_free <= 1'b0;
     if (luma_freed < lwb_tx && luma_freed < me_tile && !luma_free) begin
       luma_free <= 1'b1;
@@ -905,10 +1098,14 @@ module hdr_fetch_tb;
   task automatic model_me();
     int tx;
     int ty;
+    int p;
     int need_strip;
+    int need_group;
+    bit above_in;
+    bit vectors_in;
     if (above_valid && above_ready) begin
       logic [127:0] want;
-      want = luma_value(frame_id, above_rx);
+      want = luma_value(frame_id, exp_above_tile[above_rx]);
       if (above_data !== want) fail($sformatf("above tile %0d data %h, expected %h", above_rx, above_data, want));
       above_rx++;
     end
@@ -932,42 +1129,53 @@ module hdr_fetch_tb;
       end else begin
         pvec_beat_t e;
         e = exp_pvec.pop_front();
-        if (pvec_data !== e.data || pvec_last != e.last) fail($sformatf("vector beat of row %0d", pvec_rows_rx));
-        if (e.last) pvec_rows_rx++;
+        if (pvec_data !== e.data || pvec_macro != e.macro || pvec_beat != e.beat || pvec_last != e.last) begin
+          fail($sformatf("vector beat of group %0d: macro %0d beat %0d last %0d, expected macro %0d beat %0d last %0d%s",
+                         groups_rx, pvec_macro, pvec_beat, pvec_last, e.macro, e.beat, e.last,
+                         (pvec_data !== e.data) ? ", data differs" : ""));
+        end
+        if (e.last) groups_rx++;
       end
     end
     if (vwb_valid && vwb_ready) begin
       void'(vwb_q.pop_front());
     end
-    if (above_pop) above_popped++;
+    if (above_pop) begin
+      above_popped++;
+      above_pop_time.push_back(cycle);
+    end
     if (win_free) win_freed++;
 
     // Tile slot
     if (me_busy > 0) begin
       me_busy--;
       if (me_busy == 0) begin
-        tx = me_tile % fw;
-        ty = me_tile / fw;
-        if (ty > 0) pend_above_pop++;
-        if (tx >= 13) pend_win_free++;
-        if (tx == fw - 1) pend_win_free += 13;
+        tx = walk_tx[me_tile];
+        ty = walk_ty[me_tile];
+        if (ty % 2 == 0 && ty > 0) pend_above_pop++;
+        if (ty % 2 == 1 || !pass_two_rows(ty / 2)) begin
+          if (tx >= 13) pend_win_free++;
+          if (tx == fw - 1) pend_win_free += 13;
+        end
         vwb_q.push_back(me_tile);
         mv_q.push_back(me_tile);
         me_tile++;
       end
     end else if (me_tile < ftotal) begin
-      tx = me_tile % fw;
-      ty = me_tile / fw;
-      need_strip = ty * fw + ((tx + 12 > fw - 1) ? fw - 1 : tx + 12);
-      if (raw_rx / 4 > me_tile &&
-          (ty == 0 || above_rx > me_tile - fw) &&
-          strips_rx > need_strip &&
-          (ty + 1 >= fh || pvec_rows_rx > ty + 1) &&
+      tx = walk_tx[me_tile];
+      ty = walk_ty[me_tile];
+      p  = ty / 2;
+      need_strip = p * fw + ((tx + 12 > fw - 1) ? fw - 1 : tx + 12);
+      need_group = p * frow_beats + (((tx + 1 > fw - 1) ? fw - 1 : tx + 1) >> 3);
+      above_in   = (ty % 2 == 1) || ty == 0 || above_rx > (p - 1) * fw + tx;
+      vectors_in = !pass_fetches(p) || groups_rx > need_group;
+      if (raw_rx / 4 > me_tile && above_in && strips_rx > need_strip && vectors_in &&
           vwb_q.size() < 4 && mv_q.size() < 16) begin
         me_busy = (me_slot != 0) ? me_slot : 4 + int'($urandom % 24);
-        if (me_tile == fw) rate_first = cycle;
-        if (me_tile == ftotal - fw) rate_last = cycle;
-        if (tx == 0) me_row <= 10'(ty);
+        if (me_tile == rate_from) rate_first = cycle;
+        if (me_tile == rate_to) rate_last = cycle;
+        me_tiles <= 20'(me_tile + 1);
+        me_time.push_back(cycle);
       end
     end
 
@@ -1003,6 +1211,7 @@ module hdr_fetch_tb;
         burst_t b;
         b.addr = longint'(creq_addr >> 5);
         b.len  = 0;
+        b.key  = 0;
         b.tag  = 0;
         exp_ar4.push_back(b);
       end
@@ -1028,7 +1237,10 @@ module hdr_fetch_tb;
         pend_cur_free++;
       end
     end
-    if (cur_free) cur_freed++;
+    if (cur_free) begin
+      cur_freed++;
+      cur_free_time.push_back(cycle);
+    end
     cur_free <= 1'b0;
     if (pend_cur_free > 0) begin
       cur_free <= 1'b1;
@@ -1088,14 +1300,18 @@ module hdr_fetch_tb;
   // Final checks
   // ====================================================================
 
+  // Every output beat in memory, at its raster address, with the values
+  // that the walk order put there
   function automatic void check_memory();
     int bad;
     bad = 0;
-    for (int t = 0; t < ftotal; t++) begin
-      for (int k = 0; k < 4; k++) begin
-        longint a;
-        a = b_hdr + 4 * t + k;
-        if (!mem_mask.exists(a) || mem_mask[a] != '1 || mem_data[a] !== hdr_value(frame_id, t, k)) bad++;
+    for (int ty = 0; ty < fh; ty++) begin
+      for (int tx = 0; tx < fw; tx++) begin
+        for (int k = 0; k < 4; k++) begin
+          longint a;
+          a = b_hdr + 4 * (ty * fw + tx) + k;
+          if (!mem_mask.exists(a) || mem_mask[a] != '1 || mem_data[a] !== hdr_value(frame_id, walk_index(tx, ty), k)) bad++;
+        end
       end
     end
     for (int tx = 0; tx < fw; tx++) begin
@@ -1107,17 +1323,19 @@ module hdr_fetch_tb;
         if (!mem_mask.exists(a) || mem_mask[a] != want_mask) begin
           bad++;
         end else begin
-          if (mem_data[a][127:0] !== luma_value(frame_id, 2 * j * fw + tx)) bad++;
-          if (2 * j + 1 < fh && mem_data[a][255:128] !== luma_value(frame_id, (2 * j + 1) * fw + tx)) bad++;
+          if (mem_data[a][127:0] !== luma_value(frame_id, walk_index(tx, 2 * j))) bad++;
+          if (2 * j + 1 < fh && mem_data[a][255:128] !== luma_value(frame_id, walk_index(tx, 2 * j + 1))) bad++;
         end
       end
     end
-    for (int k = 0; k < ftotal / 8; k++) begin
-      longint a;
-      logic [255:0] want;
-      a = b_vec + k;
-      for (int i = 0; i < 8; i++) want[32*i +: 32] = vec_value(frame_id, 8 * k + i);
-      if (!mem_mask.exists(a) || mem_mask[a] != '1 || mem_data[a] !== want) bad++;
+    for (int ty = 0; ty < fh; ty++) begin
+      for (int k = 0; k < frow_beats; k++) begin
+        longint a;
+        logic [255:0] want;
+        a = b_vec + ty * frow_beats + k;
+        for (int i = 0; i < 8; i++) want[32*i +: 32] = vec_value(frame_id, walk_index(8 * k + i, ty));
+        if (!mem_mask.exists(a) || mem_mask[a] != '1 || mem_data[a] !== want) bad++;
+      end
     end
     if (bad != 0) fail($sformatf("%0d output beats wrong in memory", bad));
   endfunction
@@ -1127,9 +1345,9 @@ module hdr_fetch_tb;
       if (ar_size(i) != 0) fail($sformatf("%s: %0d AR of id %0d missing", when, ar_size(i), i));
     end
     if (rq.size() != 0) fail($sformatf("%s: %0d R beats pending", when, rq.size()));
-    for (int i = 0; i < 3; i++) begin
-      if (aw_size(i) != 0) fail($sformatf("%s: %0d AW of id %0d missing", when, aw_size(i), i));
-    end
+    if (exp_aw0.size() != 0) fail($sformatf("%s: %0d HDR AW missing", when, exp_aw0.size()));
+    if (exp_aw1.size() != 0) fail($sformatf("%s: %0d luma AW missing", when, exp_aw1.size()));
+    if (exp_awu.size() + exp_awl.size() != 0) fail($sformatf("%s: %0d vector AW missing", when, exp_awu.size() + exp_awl.size()));
     if (bq.size() != 0) fail($sformatf("%s: %0d B pending", when, bq.size()));
     if (exp_win.size() != 0) fail($sformatf("%s: %0d window beats missing", when, exp_win.size()));
     if (exp_pvec.size() != 0) fail($sformatf("%s: %0d vector beats missing", when, exp_pvec.size()));
@@ -1160,6 +1378,7 @@ module hdr_fetch_tb;
     fh     = h;
     ftotal = w * h;
     fpairs = (h + 1) / 2;
+    frow_beats = w / 8;
     reg_width     = 10'(w);
     reg_height    = 10'(h);
     reg_raw_cur   = 28'(page + 28'h0001000);
@@ -1179,7 +1398,7 @@ module hdr_fetch_tb;
     frame_id++;
     reset_models();
     build_expectations();
-    me_row = 10'd0;
+    me_tiles = 20'd0;
   endtask
 
   task automatic start_frame();
@@ -1192,6 +1411,18 @@ module hdr_fetch_tb;
     if (frame_starts != starts + 1) fail("START not taken");
     if (cfg_width != reg_width || cfg_height != reg_height || cfg_raw_prev != {reg_raw_prev, 12'd0}) fail("configuration copy");
     if (!core_busy) fail("not busy after START");
+
+    // Register writes while busy, in the setup cycles, belong to the next
+    // frame
+    reg_width     = 10'd40;
+    reg_height    = 10'd7;
+    reg_raw_cur   = 28'h0F00000;
+    reg_raw_prev  = 28'h0F10000;
+    reg_luma_cur  = 28'h0F20000;
+    reg_luma_prev = 28'h0F30000;
+    reg_vec_cur   = 28'h0F40000;
+    reg_vec_prev  = 28'h0F50000;
+    reg_hdr_out   = 28'h0F60000;
   endtask
 
   task automatic run_frame(input string name, input int w, input int h, input int page);
@@ -1208,6 +1439,9 @@ module hdr_fetch_tb;
     start_toggle = !start_toggle;
     while (done_toggle == done_before && cycle - t0 < 20000 + 200 * ftotal) @(negedge clk);
     if (done_toggle == done_before) fail($sformatf("%s: frame did not finish", name));
+    if (b_count != ftotal + fpairs * fw + fh * frow_beats || bq.size() != 0 || awq.size() != 0) begin
+      fail($sformatf("%s: done with %0d write responses of %0d", name, b_count, ftotal + fpairs * fw + fh * frow_beats));
+    end
     @(negedge clk);
     if (core_busy) fail($sformatf("%s: busy after done", name));
     if (frame_starts != starts) fail($sformatf("%s: START while busy was taken", name));
@@ -1310,6 +1544,10 @@ module hdr_fetch_tb;
 
     run_frame("small", 24, 5, 28'h0000000);
     run_frame("one-row", 24, 1, 28'h0100000);
+    run_frame("two-row", 24, 2, 28'h0120000);
+    run_frame("three-row", 24, 3, 28'h0140000);
+    run_frame("tall", 24, 20, 28'h0160000);
+    run_frame("four-row", 48, 4, 28'h0180000);
     lat_max = 200;
     run_frame("wide", 136, 3, 28'h0200000);
     lat_max = 120;
@@ -1334,21 +1572,36 @@ module hdr_fetch_tb;
     run_stopped_frame(32, 6, 28'h0680000, 900);
     wready_pct = 70;
     run_frame("after", 24, 9, 28'h0700000);
+
+    // Slow write responses hold the luma tiles above behind their luma
+    // writes while the raw tiles go on
+    b_lat_min = 900;
+    run_frame("slow-b", 24, 6, 28'h0720000);
+    b_lat_min = 4;
     run_reset_frame(40, 6, 28'h0740000, 700);
     run_frame("after-rst", 32, 4, 28'h0780000);
 
-    // Sustained rate with 200-cycle reads, every channel ready and a
-    // 24-cycle estimator slot
+    // Sustained rate over the inner passes with 200-cycle reads, every
+    // channel ready and a 20-cycle estimator slot
     ready_pct = 100;
     wready_pct = 100;
     r_lat_min = 200;
     lat_max = 1;
-    me_slot = 23;
+    me_slot = 19;
     rvalid_pct = 100;
-    run_frame("rate", 96, 6, 28'h0800000);
-    tile_cycles = real'(rate_last - rate_first) / real'(ftotal - 2 * fw);
+    rate_from = 2 * 96;
+    rate_to = 6 * 96;
+    run_frame("rate", 96, 8, 28'h0800000);
+    tile_cycles = real'(rate_last - rate_first) / real'(rate_to - rate_from);
     $display("FIGURE tile_cycles %0.2f", tile_cycles);
-    if (tile_cycles > 24.5) fail("fetch does not sustain 24 cycles a tile");
+    if (tile_cycles > 20.5) fail("fetch does not sustain 20 cycles a tile");
+
+    // The rules must have been reached, not only kept
+    $display("rules: %0d lower keys held by credit, %0d equal keys, %0d requests at the lookahead, %0d strips at the credit, %0d strips split",
+             order_blocked, key_ties, at_lookahead, win_at_credit, split_strips);
+    if (order_blocked == 0 || key_ties == 0 || at_lookahead == 0 || win_at_credit == 0 || split_strips == 0) begin
+      fail("a request rule was never reached");
+    end
 
     if (errors == 0) begin
       $display("PASS hdr_fetch");
