@@ -8,11 +8,15 @@
     "rtl/hdr_rf_128x64.sv",
     "rtl/hdr_clkrst.sv",
     "rtl/hdr_regs.sv",
+    "rtl/hdr_walk.sv",
     "rtl/hdr_fetch_ar.sv",
     "rtl/hdr_fetch_lwalk.sv",
     "rtl/hdr_fetch_ostage.sv",
     "rtl/hdr_fetch_r.sv",
     "rtl/hdr_fetch_strip.sv",
+    "rtl/hdr_fetch_twalk.sv",
+    "rtl/hdr_fetch_vbeat.sv",
+    "rtl/hdr_fetch_vwalk.sv",
     "rtl/hdr_fetch_w.sv",
     "rtl/hdr_fetch.sv",
     "rtl/hdr_luma.sv",

@@ -243,17 +243,19 @@ module hdr_recon (
 
   logic         win_valid;
   logic [255:0] win_data;
-  logic [5:0]   win_strip;
-  logic [4:0]   win_trow;
+  logic [4:0]   win_strip;
+  logic [3:0]   win_trow;
   logic         win_last;
   logic         win_ready;
   logic         win_free;
 
   logic         pvec_valid;
   logic [255:0] pvec_data;
+  logic [1:0]   pvec_macro;
+  logic [6:0]   pvec_beat;
   logic         pvec_last;
   logic         pvec_ready;
-  logic [9:0]   me_row;
+  logic [19:0]  me_tiles;
 
   logic         vwb_valid;
   logic [31:0]  vwb_data;
@@ -346,9 +348,11 @@ module hdr_recon (
     .win_free      (win_free),
     .pvec_valid    (pvec_valid),
     .pvec_data     (pvec_data),
+    .pvec_macro    (pvec_macro),
+    .pvec_beat     (pvec_beat),
     .pvec_last     (pvec_last),
     .pvec_ready    (pvec_ready),
-    .me_row        (me_row),
+    .me_tiles      (me_tiles),
     .vwb_valid     (vwb_valid),
     .vwb_data      (vwb_data),
     .vwb_ready     (vwb_ready),
@@ -481,9 +485,11 @@ module hdr_recon (
     .win_free    (win_free),
     .pvec_valid  (pvec_valid),
     .pvec_data   (pvec_data),
+    .pvec_macro  (pvec_macro),
+    .pvec_beat   (pvec_beat),
     .pvec_last   (pvec_last),
     .pvec_ready  (pvec_ready),
-    .me_row      (me_row),
+    .me_tiles    (me_tiles),
     .vwb_valid   (vwb_valid),
     .vwb_data    (vwb_data),
     .vwb_ready   (vwb_ready),
