@@ -654,6 +654,9 @@ module hdr_fetch_tb;
   int      cur_free_time[$];
   int      luma_b_time[$];
   int      above_pop_time[$];
+  int      win_free_time[$];
+  int      creq_time[$];
+  int      win_ar_time;
 
   // Knobs
   int  ready_pct   = 70;
@@ -712,6 +715,7 @@ module hdr_fetch_tb;
   int  key_ties      = 0;
   int  at_lookahead  = 0;
   int  win_at_credit = 0;
+  int  fixed_waits   = 0;
 
   function automatic void reset_models();
     rq.delete();
@@ -728,11 +732,15 @@ module hdr_fetch_tb;
     cur_free_time.delete();
     luma_b_time.delete();
     above_pop_time.delete();
+    win_free_time.delete();
+    creq_time.delete();
     me_time.push_back(cycle);
     luma_free_time.push_back(cycle);
     cur_free_time.push_back(cycle);
     luma_b_time.push_back(cycle);
     above_pop_time.push_back(cycle);
+    win_free_time.push_back(cycle);
+    win_ar_time = cycle + 16;
     r_beats = 0;
     b_count = 0;
     raw_rx = 0;
@@ -852,6 +860,31 @@ module hdr_fetch_tb;
     last_key = key;
   endfunction
 
+  // Window strips go first and compensation second. A strip is ready once
+  // its slot is free and the strip before it has left (the setup cycles
+  // after START are skipped), and a compensation read once it has been
+  // accepted.
+  function automatic void priority_check(input int id);
+    int bound;
+    int t;
+    bound = ar_prev2 + 1 - ORDER_SLACK;
+    if (exp_ar2.size() > 0) begin
+      t = later(win_ar_time, at_count(win_free_time, exp_ar2[0].tag - 31));
+      if (t >= 0 && t <= bound) begin
+        fail($sformatf("AR id %0d went before window strip %0d, ready since cycle %0d", id, exp_ar2[0].tag, t));
+      end else begin
+        fixed_waits++;
+      end
+    end
+    if (id != 4 && creq_time.size() > 0) begin
+      if (creq_time[0] <= bound) begin
+        fail($sformatf("AR id %0d went before a compensation read accepted at cycle %0d", id, creq_time[0]));
+      end else begin
+        fixed_waits++;
+      end
+    end
+  endfunction
+
   // --------------------------------------------------------------------
   // AR and R
   // --------------------------------------------------------------------
@@ -881,6 +914,7 @@ module hdr_fetch_tb;
       if (e.addr != a || e.len != int'(arlen)) begin
         fail($sformatf("AR id %0d: addr %h len %0d, expected %h len %0d", id, araddr, arlen, e.addr << 5, e.len));
       end
+      if (id != 2) priority_check(id);
       case (id)
         0: begin
           if (e.tag - luma_freed >= 16) fail("raw read beyond the luma credit");
@@ -898,11 +932,13 @@ module hdr_fetch_tb;
         2: begin
           if (e.tag >= 32 + win_freed) fail($sformatf("strip %0d beyond the window credit", e.tag));
           if (e.tag == 31 + win_freed) win_at_credit++;
+          win_ar_time = cycle;
         end
         3: begin
           order_check(id, e.key);
         end
         default: begin
+          void'(creq_time.pop_front());
         end
       endcase
     end
@@ -1144,7 +1180,10 @@ module hdr_fetch_tb;
       above_popped++;
       above_pop_time.push_back(cycle);
     end
-    if (win_free) win_freed++;
+    if (win_free) begin
+      win_freed++;
+      win_free_time.push_back(cycle);
+    end
 
     // Tile slot
     if (me_busy > 0) begin
@@ -1207,6 +1246,7 @@ module hdr_fetch_tb;
   task automatic model_comp();
     if (creq_valid && creq_ready) begin
       comp_exp.push_back(longint'(creq_addr >> 5));
+      creq_time.push_back(cycle);
       begin
         burst_t b;
         b.addr = longint'(creq_addr >> 5);
@@ -1597,9 +1637,9 @@ module hdr_fetch_tb;
     if (tile_cycles > 20.5) fail("fetch does not sustain 20 cycles a tile");
 
     // The rules must have been reached, not only kept
-    $display("rules: %0d lower keys held by credit, %0d equal keys, %0d requests at the lookahead, %0d strips at the credit, %0d strips split",
-             order_blocked, key_ties, at_lookahead, win_at_credit, split_strips);
-    if (order_blocked == 0 || key_ties == 0 || at_lookahead == 0 || win_at_credit == 0 || split_strips == 0) begin
+    $display("rules: %0d lower keys held by credit, %0d equal keys, %0d requests at the lookahead, %0d strips at the credit, %0d strips split, %0d requests with a strip or compensation read waiting",
+             order_blocked, key_ties, at_lookahead, win_at_credit, split_strips, fixed_waits);
+    if (order_blocked == 0 || key_ties == 0 || at_lookahead == 0 || win_at_credit == 0 || split_strips == 0 || fixed_waits == 0) begin
       fail("a request rule was never reached");
     end
 
