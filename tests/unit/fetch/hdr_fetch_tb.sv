@@ -1590,6 +1590,7 @@ module hdr_fetch_tb;
     run_frame("four-row", 48, 4, 28'h0180000);
     lat_max = 200;
     run_frame("wide", 136, 3, 28'h0200000);
+    run_frame("widest", 960, 3, 28'h0240000);
     lat_max = 120;
     ready_pct = 50;
     r_err_at = 300;
