@@ -25,18 +25,18 @@ module hdr_walk (
   logic [9:0] width_last;
   logic [9:0] height_last;
 
-  assign width_last = width - 10'd1;
+  assign pass        = ty[9:1];
+  assign width_last  = width - 10'd1;
   assign height_last = height - 10'd1;
-  assign two_rows   = ({ty[9:1], 1'b1} <= height_last);
-  assign column_end = lower || !two_rows;
-  assign pass_end   = column_end && (tx == width_last);
-  assign last       = pass_end && (ty == height_last);
+  assign two_rows    = ({ty[9:1], 1'b1} <= height_last);
+  assign column_end  = lower || !two_rows;
+  assign pass_end    = column_end && (tx == width_last);
+  assign last        = pass_end && (ty == height_last);
 
   always_ff @(posedge clk) begin
     if (rst || load) begin
       tx    <= '0;
       ty    <= '0;
-      pass  <= '0;
       lower <= 1'b0;
     end else if (step) begin
       if (!column_end) begin
@@ -49,7 +49,6 @@ module hdr_walk (
       end else begin
         tx    <= '0;
         ty    <= {ty[9:1], 1'b0} + 10'd2;
-        pass  <= pass + 9'd1;
         lower <= 1'b0;
       end
     end
