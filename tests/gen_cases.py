@@ -52,11 +52,12 @@ CASES = [
          scene_seed=1101, seed=0xACE1, tol=160, penalties=(2, 4, 8), sat=(3600, 8),
          order=("RAW_CUR", "RAW_PREV", "HDR_OUT", "LUMA_PREV", "LUMA_CUR", "VEC_PREV", "VEC_CUR"),
          note="coherent global motion, used for throughput"),
-    dict(name="incoherent", W=24, H=20, motion="differing", scene="noise", cur_long=1, ratio=4,
-         scene_seed=8808, seed=0x6B2D, tol=300, penalties=(16, 0, 64), sat=(3800, 6),
+    dict(name="incoherent", W=24, H=20, motion="differing", cur_long=1, ratio=4,
+         scene_seed=8808, seed=0x6B2D, tol=300, penalties=(255, 0, 255), sat=(3800, 6),
          order=("RAW_PREV", "LUMA_PREV", "RAW_CUR", "VEC_PREV", "HDR_OUT", "VEC_CUR", "LUMA_CUR"),
          packed=True,
-         note="every tile's vector differs from its left and upper neighbours', used for the worst-case tile rate"),
+         note="every tile's vector differs from its left and upper neighbours' and no dx is a multiple of 4, "
+              "used for the worst-case tile rate"),
     dict(name="scatter", W=24, H=3, motion="random", cur_long=1, ratio=4,
          scene_seed=2202, seed=0x5A5A, tol=300, penalties=(1, 1, 2), sat=(3800, 6),
          order=("LUMA_PREV", "RAW_PREV", "VEC_PREV", "RAW_CUR", "HDR_OUT", "VEC_CUR", "LUMA_CUR"),
@@ -127,11 +128,6 @@ def scene(rng, rows, columns):
         area += ramp[:area.shape[1]]
 
     return np.clip(radiance, 0, 12000)
-
-
-def noise_scene(rng, rows, columns):
-    # Independent samples, so that every displacement gives another block
-    return rng.integers(200, 3900, size=(rows, columns), dtype=np.int64)
 
 
 def expose(rng, radiance, divisor):
@@ -215,18 +211,28 @@ def current_radiance(radiance, case, motion):
 # Differing motion
 # ----------------------------------------------------------------------
 
-# A tile's estimate depends only on its own raw tile and on earlier tiles
-# in raster order, so the frame is built tile by tile. A previous vector is
-# drawn when the first tile in raster order reads it as a temporal
-# candidate, and may be drawn again while that tile is built. The tile
-# takes the scene patch at one of its candidates until the model's best
-# vector differs from the left and upper neighbours' and from the zero
-# vector of neighbours outside the frame. Vectors whose block shares a NoC
-# beat with the neighbour's block are taken only when no other is found.
-# The last column and row draw no vector of their own, so when one of their
-# tiles fails, the row above and the row are built again.
-DRAWS = 64
-ROW_RETRIES = 20
+# The previous luma is the ramp 1 + x + 2y, so a 4x4 luma tile whose match
+# lies u away adds 16 |ux + 2uy| to a SAD. Every current tile is the
+# previous frame at its own previous vector (candidate T0), and the vector
+# is constant along each diagonal (tx - ty), so the tile and its above-left
+# neighbour, two of the four luma tiles of its support, match at T0. Their
+# ramp value is then the median of the four, and no vector gives a lower
+# SAD, in any walk order and with any spatial candidates. T0 wins the ties
+# by its index and by PEN_T at 0 below PEN_S and PEN_U. The left and upper
+# neighbours lie on the adjacent diagonals and differ.
+#
+# Clamping at the left and top frame edges takes that margin away, so the
+# ramp values of nearby diagonals are kept RAMP_STEP apart and on one side
+# of zero, and the reference model is run on the frame, which is drawn
+# again until every estimate is the tile's previous vector.
+ATTEMPTS = 20
+RAMP_STEP = 8
+DY_STEP = 4
+DIAGONAL_MEMORY = 3
+
+
+def ramp(vector):
+    return vector[0] + 2 * vector[1]
 
 
 def compensation_beats(width, height, tx, ty, vector):
@@ -241,6 +247,10 @@ def shares_beats(width, height, tx, ty, first, second):
     return bool(compensation_beats(width, height, tx, ty, first) & compensation_beats(width, height, tx, ty, second))
 
 
+def block_columns(width, tx, vector):
+    return len({column for _, column in compensation_beats(width, 1, tx, 0, vector)})
+
+
 def quad_block(plane, luma_x, luma_y):
     # Clamped by whole Bayer quads, so that its luma is the clamped luma block
     height, width = plane.shape[0] // 2, plane.shape[1] // 2
@@ -250,106 +260,88 @@ def quad_block(plane, luma_x, luma_y):
     return plane[np.ix_(rows, columns)]
 
 
-def neighbour_vectors(vectors, tx, ty):
-    found = []
-    if tx > 0:
-        found.append(vectors[ty][tx - 1])
-    if ty > 0:
-        found.append(vectors[ty - 1][tx])
-    return found
+def ramp_previous(rng, width, height):
+    # Each Bayer quad sums to 16 L + 8, which is luma L at gain 256, and the
+    # current exposure (four times, with sensor noise) to 64 L + 32 +/- 24,
+    # which is luma L at gain 64.
+    luma = 1 + np.arange(4 * width)[None, :] + 2 * np.arange(4 * height)[:, None]
+    assert luma.max() <= model.LUMA_MAX, "frame too large for the luma ramp"
+    base = 4 * luma + 2
+    spread = np.minimum(96, np.minimum(base, 1023 - base) // 3)
+    quads = np.zeros((4 * height, 4 * width, 4), dtype=np.int64)
+    quads[:, :, :3] = rng.integers(-spread[:, :, None], spread[:, :, None] + 1)
+    quads[:, :, 3] = -quads[:, :, :3].sum(axis=2)
+    quads += base[:, :, None]
+    raw = np.zeros((8 * height, 8 * width), dtype=np.int64)
+    for index, (row, column) in enumerate(((0, 0), (0, 1), (1, 0), (1, 1))):
+        raw[row::2, column::2] = quads[:, :, index]
+    return raw
 
 
-class DifferingFrame:
-    def __init__(self, rng, case, regs, radiance_prev, raw_prev):
-        self.rng = rng
-        self.regs = regs
-        self.width, self.height = regs["W"], regs["H"]
-        self.divisor = 1 if case["cur_long"] else case["ratio"]
-        self.radiance_prev = radiance_prev
-        self.luma_prev = model.luma_frame(raw_prev, previous_luma_gain(case))
-        self.penalties = model.candidate_penalties(regs)
-        self.raw_cur = np.zeros((8 * self.height, 8 * self.width), dtype=np.int64)
-        self.luma_cur = np.zeros((4 * self.height, 4 * self.width), dtype=np.int64)
-        self.vectors_cur = [[None] * self.width for _ in range(self.height)]
-        self.vectors_prev = [[None] * self.width for _ in range(self.height)]
+def diagonal_vectors(rng, width, height):
+    # Depth first, because the short diagonals through the middle of the
+    # frame leave few dx that keep their blocks inside.
+    diagonals = list(range(1 - height, width))
+    columns = [[tx for tx in range(width) if 0 <= tx - diagonal < height] for diagonal in diagonals]
+    drawn = []
+    untried = []
+    while len(drawn) < len(diagonals):
+        if len(untried) == len(drawn):
+            # Blocks inside the frame's columns, each spanning two tile columns
+            span = columns[len(drawn)]
+            low = max(-model.DX_LIMIT, -4 * span[0])
+            high = min(model.DX_LIMIT, 4 * (width - 1 - span[-1]))
+            choices = [(dx, dy) for dx in range(low, high + 1) if dx % 4
+                       for dy in range(-model.DY_LIMIT, model.DY_LIMIT + 1)
+                       if diagonal_fits(drawn, (dx, dy))]
+            untried.append([choices[index] for index in rng.permutation(len(choices))])
+        if untried[-1]:
+            drawn.append(untried[-1].pop())
+        else:
+            untried.pop()
+            drawn.pop()
 
-    def snapshot(self):
-        return (self.raw_cur.copy(), self.luma_cur.copy(),
-                [row[:] for row in self.vectors_cur], [row[:] for row in self.vectors_prev])
+    field = [[None] * width for _ in range(height)]
+    for diagonal, vector, span in zip(diagonals, drawn, columns):
+        for tx in span:
+            field[tx - diagonal][tx] = vector
+    return field
 
-    def restore(self, saved):
-        raw_cur, luma_cur, vectors_cur, vectors_prev = saved
-        self.raw_cur, self.luma_cur = raw_cur.copy(), luma_cur.copy()
-        self.vectors_cur = [row[:] for row in vectors_cur]
-        self.vectors_prev = [row[:] for row in vectors_prev]
 
-    def place(self, tx, ty, state, vector):
-        dx, dy = vector
-        tile = expose(self.rng, quad_block(self.radiance_prev, 4 * tx + dx, 4 * ty + dy), self.divisor)
-        self.raw_cur[8 * ty:8 * ty + 8, 8 * tx:8 * tx + 8] = tile
-        self.luma_cur[4 * ty:4 * ty + 4, 4 * tx:4 * tx + 4] = model.luma_frame(tile, self.regs["LUMA_GAIN"])
-        return model.estimate_tile(self.luma_cur, self.luma_prev, self.vectors_cur, self.vectors_prev,
-                                   tx, ty, state, self.penalties)[0]
+def diagonal_fits(drawn, vector):
+    value = ramp(vector)
+    if value < RAMP_STEP:
+        return False
+    if any(abs(value - ramp(other)) < RAMP_STEP for other in drawn[-DIAGONAL_MEMORY:]):
+        return False
 
-    def build_tile(self, tx, ty, state):
-        neighbours = neighbour_vectors(self.vectors_cur, tx, ty)
-        excluded = neighbours + [(0, 0)]
-        positions = [(tx, ty), (tx + 1, ty + 1), (tx - 1, ty + 1)]
-        fresh = [(x, y) for x, y in positions
-                 if 0 <= x < self.width and 0 <= y < self.height and self.vectors_prev[y][x] is None]
+    # T2 of a top-row tile outside the ramp values of the tile and its left neighbour
+    if len(drawn) >= 2:
+        low = min(value, ramp(drawn[-1])) - RAMP_STEP
+        high = max(value, ramp(drawn[-1])) + RAMP_STEP
+        if low <= ramp(drawn[-2]) <= high:
+            return False
 
-        def acceptable(vector, strict):
-            if vector in excluded:
-                return False
-            return not (strict and neighbours and
-                        shares_beats(self.width, self.height, tx, ty, vector, neighbours[0]))
+    # No beat row shared by a tile's two blocks
+    return not drawn or abs(vector[1] - drawn[-1][1]) >= DY_STEP
 
-        for strict in (True, False):
-            if fresh:
-                for _ in range(DRAWS):
-                    for x, y in fresh:
-                        self.vectors_prev[y][x] = random_vector(self.rng)
-                    x, y = fresh[int(self.rng.integers(0, len(fresh)))]
-                    vector = self.place(tx, ty, state, self.vectors_prev[y][x])
-                    if acceptable(vector, strict):
-                        return vector
-            else:
-                candidates = model.candidate_vectors(self.vectors_cur, self.vectors_prev, tx, ty, state)
-                for target in dict.fromkeys(candidates):
-                    if target in excluded:
-                        continue
-                    vector = self.place(tx, ty, state, target)
-                    if acceptable(vector, strict):
-                        return vector
-        return None
 
-    def build_row(self, ty, state):
-        for tx in range(self.width):
-            vector = self.build_tile(tx, ty, state)
-            if vector is None:
-                return False
-            self.vectors_cur[ty][tx] = vector
-            state = model.lfsr_step(state)
-        return True
+def differing_frame(rng, raw_prev, field, ratio):
+    height, width = len(field), len(field[0])
+    raw_cur = np.zeros_like(raw_prev)
+    for ty in range(height):
+        for tx in range(width):
+            dx, dy = field[ty][tx]
+            raw_cur[8 * ty:8 * ty + 8, 8 * tx:8 * tx + 8] = quad_block(raw_prev, 4 * tx + dx, 4 * ty + dy)
+    sensor_noise = rng.integers(-6, 7, size=raw_cur.shape, dtype=np.int64)
+    return np.clip(raw_cur * ratio + sensor_noise, 0, model.SAMPLE_MAX)
 
-    def build(self):
-        starts = [(model.lfsr_start(self.regs["SEED"]), self.snapshot())]
-        retries = 0
-        ty = 0
-        while ty < self.height:
-            state = starts[ty][0]
-            if self.build_row(ty, state):
-                for _ in range(self.width):
-                    state = model.lfsr_step(state)
-                ty += 1
-                del starts[ty:]
-                starts.append((state, self.snapshot()))
-                continue
-            retries += 1
-            if retries > ROW_RETRIES:
-                raise RuntimeError("row %d: no differing vectors after %d retries" % (ty, ROW_RETRIES))
-            ty = max(0, ty - 1)
-            self.restore(starts[ty][1])
+
+def measured_passes(height):
+    # Pass p holds tile rows 2p and 2p+1, and its window luma rows 8p-32 to 8p+31.
+    first = 4
+    last = (height - 8) // 2
+    return first, last
 
 
 # ----------------------------------------------------------------------
@@ -470,12 +462,12 @@ def crossing_strips(regs):
     return count
 
 
-def vector_statistics(regs, result):
+def vector_statistics(regs, result, field=None):
     width, height = regs["W"], regs["H"]
     vectors, _ = model.Memory(result, WINDOW).read_vectors(regs["VEC_CUR"], width, height)
     tiles = [(tx, ty) for ty in range(height) for tx in range(width)]
     flat = [vectors[ty][tx] for tx, ty in tiles]
-    return dict(
+    statistics = dict(
         left=sum(vectors[ty][tx] != vectors[ty][tx - 1] for tx, ty in tiles if tx > 0),
         left_tiles=(width - 1) * height,
         above=sum(vectors[ty][tx] != vectors[ty - 1][tx] for tx, ty in tiles if ty > 0),
@@ -486,12 +478,35 @@ def vector_statistics(regs, result):
         distinct=len(set(flat)),
         mean_dx=sum(abs(dx) for dx, _ in flat) / len(flat),
         mean_dy=sum(abs(dy) for _, dy in flat) / len(flat))
+    if field is not None:
+        first, last = measured_passes(height)
+        measured = [(tx, ty) for tx, ty in tiles if 2 * first <= ty <= 2 * last + 1]
+        statistics.update(
+            temporal=sum(vectors[ty][tx] == field[ty][tx] for tx, ty in tiles),
+            two_columns=sum(block_columns(width, tx, vectors[ty][tx]) == 2 for tx, ty in tiles),
+            measured=len(measured),
+            measured_shared=sum(shares_beats(width, height, tx, ty, vectors[ty][tx],
+                                             model.neighbour_vector(vectors, tx, ty)) for tx, ty in measured))
+    return statistics
 
 
-def check_differing(statistics):
-    if statistics["left"] != statistics["left_tiles"] or statistics["above"] != statistics["above_tiles"]:
-        raise RuntimeError("%d of %d vectors differ from the left neighbour's and %d of %d from the upper's" % (
-            statistics["left"], statistics["left_tiles"], statistics["above"], statistics["above_tiles"]))
+def differing_faults(statistics, tiles):
+    faults = []
+    if statistics["left"] != statistics["left_tiles"]:
+        faults.append("%d of %d vectors differ from the left neighbour's" % (
+            statistics["left"], statistics["left_tiles"]))
+    if statistics["above"] != statistics["above_tiles"]:
+        faults.append("%d of %d vectors differ from the upper neighbour's" % (
+            statistics["above"], statistics["above_tiles"]))
+    if statistics["aligned"]:
+        faults.append("%d vectors have dx a multiple of 4" % statistics["aligned"])
+    if statistics["temporal"] != tiles:
+        faults.append("%d of %d tiles estimated their previous vector" % (statistics["temporal"], tiles))
+    if statistics["two_columns"] != tiles:
+        faults.append("%d of %d blocks span two tile columns" % (statistics["two_columns"], tiles))
+    if statistics["measured_shared"]:
+        faults.append("%d tiles of the measured rows have blocks sharing a beat" % statistics["measured_shared"])
+    return faults
 
 
 def write_description(path, case, regs, statistics):
@@ -506,8 +521,8 @@ def write_description(path, case, regs, statistics):
     elif case["motion"] == "random":
         lines.append("Motion random per tile within the search range.")
     elif case["motion"] == "differing":
-        lines.append("Motion drawn per tile from the temporal candidates, so that every vector differs from "
-                     "its neighbours'.")
+        lines.append("Motion constant along each diagonal, drawn anew for every diagonal, and estimated as "
+                     "the temporal candidate T0.")
     else:
         lines.append("Motion of +/-48 by +/-24 luma samples pointing out of the frame.")
     lines += [
@@ -530,6 +545,18 @@ def write_description(path, case, regs, statistics):
             "  distinct                              %3d" % statistics["distinct"],
             "  mean |dx| %.1f, mean |dy| %.1f luma samples" % (statistics["mean_dx"], statistics["mean_dy"]),
         ]
+    if statistics and "temporal" in statistics:
+        first, last = measured_passes(regs["H"])
+        lines += [
+            "  estimated as the tile's previous vector %d of %d" % (statistics["temporal"], regs["W"] * regs["H"]),
+            "  with the own block spanning two tile columns %d of %d" % (
+                statistics["two_columns"], regs["W"] * regs["H"]),
+            "  in the measured rows, with both blocks sharing a NoC beat %d of %d" % (
+                statistics["measured_shared"], statistics["measured"]),
+            "Frames drawn until every estimate was the previous vector: %d." % statistics["attempts"],
+            "Tile rate measured over passes %d to %d, tile rows %d to %d, whose windows (luma rows 8p-32 to "
+            "8p+31 of pass p) lie inside the frame." % (first, last, 2 * first, 2 * last + 1),
+        ]
     lines.append("Buffers:")
     sizes = buffer_sizes(regs)
     for name in sorted(BUFFERS, key=lambda item: regs[item]):
@@ -542,26 +569,22 @@ def write_description(path, case, regs, statistics):
 # One case
 # ----------------------------------------------------------------------
 
-def build_inputs(case, regs):
-    rng = np.random.default_rng(case["scene_seed"])
+def build_inputs(rng, case, regs):
     width, height = regs["W"], regs["H"]
     rows, columns = 8 * height, 8 * width
 
-    if case.get("scene") == "noise":
-        radiance = noise_scene(rng, rows + 2 * SCENE_MARGIN, columns + 2 * SCENE_MARGIN)
-    else:
-        radiance = scene(rng, rows + 2 * SCENE_MARGIN, columns + 2 * SCENE_MARGIN)
-    radiance_prev = radiance[SCENE_MARGIN:SCENE_MARGIN + rows, SCENE_MARGIN:SCENE_MARGIN + columns]
     long_divisor, short_divisor = 1, case["ratio"]
     vectors = None
 
     if case["motion"] == "differing":
-        raw_prev = expose(rng, radiance_prev, short_divisor if case["cur_long"] else long_divisor)
-        frame = DifferingFrame(rng, case, regs, radiance_prev, raw_prev)
-        frame.build()
-        raw_cur, vectors = frame.raw_cur, frame.vectors_prev
+        assert case["cur_long"] and case["ratio"] == 4, "the luma ramp is built for a long current frame at ratio 4"
+        raw_prev = ramp_previous(rng, width, height)
+        vectors = diagonal_vectors(rng, width, height)
+        raw_cur = differing_frame(rng, raw_prev, vectors, case["ratio"])
         sads = rng.integers(0, 65536, size=(height, width)).tolist()
     else:
+        radiance = scene(rng, rows + 2 * SCENE_MARGIN, columns + 2 * SCENE_MARGIN)
+        radiance_prev = radiance[SCENE_MARGIN:SCENE_MARGIN + rows, SCENE_MARGIN:SCENE_MARGIN + columns]
         motion = tile_motion(rng, case)
         radiance_cur = current_radiance(radiance, case, motion)
         if case["cur_long"]:
@@ -587,7 +610,7 @@ def build_inputs(case, regs):
     if case.get("prefill_luma_cur"):
         memory.write(regs["LUMA_CUR"], rng.integers(0, 256, size=sizes["LUMA_CUR"], dtype=np.uint8).tobytes())
         inputs.append("LUMA_CUR")
-    return image, inputs
+    return image, inputs, vectors
 
 
 def written_mask(regs):
@@ -613,14 +636,31 @@ def check_untouched(before, after, regs):
 def generate(case):
     regs = case_registers(case)
     check_layout(regs)
-    image, inputs = build_inputs(case, regs)
-    result = model.run_frame(image, WINDOW, regs)
-    check_untouched(image, result, regs)
+    rng = np.random.default_rng(case["scene_seed"])
     statistics = None
-    if case["motion"] in ("random", "differing"):
-        statistics = vector_statistics(regs, result)
+
     if case["motion"] == "differing":
-        check_differing(statistics)
+        first, last = measured_passes(regs["H"])
+        if last - first + 1 < 3:
+            raise RuntimeError("%s: %d tile rows give fewer than three passes inside the frame" % (
+                case["name"], regs["H"]))
+        for attempt in range(1, ATTEMPTS + 1):
+            image, inputs, field = build_inputs(rng, case, regs)
+            result = model.run_frame(image, WINDOW, regs)
+            statistics = vector_statistics(regs, result, field)
+            faults = differing_faults(statistics, regs["W"] * regs["H"])
+            if not faults:
+                break
+            print("%s: frame %d drawn again: %s" % (case["name"], attempt, "; ".join(faults)))
+        if faults:
+            raise RuntimeError("%s: no frame without faults in %d attempts" % (case["name"], ATTEMPTS))
+        statistics["attempts"] = attempt
+    else:
+        image, inputs, _ = build_inputs(rng, case, regs)
+        result = model.run_frame(image, WINDOW, regs)
+        if case["motion"] == "random":
+            statistics = vector_statistics(regs, result)
+    check_untouched(image, result, regs)
 
     directory = os.path.join(CASES_DIR, case["name"])
     os.makedirs(directory, exist_ok=True)
