@@ -54,9 +54,10 @@ module hdr_recon_tb;
 
   localparam int          REGISTERS    = 20;
 
-  // Search window in tile rows around the estimated row
-  localparam int          WINDOW_ROWS_ABOVE = 7;
-  localparam int          WINDOW_ROWS_BELOW = 6;
+  // Tile rows are measured in passes of two. The search window of pass p
+  // covers luma rows 8p-32 to 8p+31.
+  localparam int          PASS_ROWS         = 2;
+  localparam int          FIRST_INSIDE_PASS = 4;
   localparam real         TILE_CYCLES_8K60  = 28.6;
 
   localparam logic [11:0] REG_OFFSET   [REGISTERS] = '{
@@ -82,6 +83,8 @@ module hdr_recon_tb;
   real         period_ns       = 1.122;
   string       test_name       = "workload";
   int unsigned seed            = 1;
+  int          first_row       = -1;
+  int          last_row        = -1;
   int          fabric_parity   = 0;
   longint      watchdog_cycles = 100000;
   bit          clocks_on       = 1'b0;
@@ -418,6 +421,21 @@ module hdr_recon_tb;
     if (irq === 1'b1)
       irq_seen = 1'b1;
 
+  // AW handshakes of the HDR tiles, for the tile rate
+  typedef struct {
+    logic [39:0] addr;
+    longint      cycle;
+  } hdr_aw_t;
+
+  hdr_aw_t hdr_aw_log[$];
+  int      hdr_aw_count = 0;
+
+  always @(posedge clk)
+    if (m_axi_awvalid && m_axi_awready && m_axi_awid == 6'd0) begin
+      hdr_aw_log.push_back('{m_axi_awaddr, noc.cycle});
+      hdr_aw_count++;
+    end
+
   function automatic void check_register_port_idle(string when);
     if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
         s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0)
@@ -435,6 +453,8 @@ module hdr_recon_tb;
       test_name = name;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("first_row=%d", first_row));
+    void'($value$plusargs("last_row=%d", last_row));
     if (test_name == "phase")
       fabric_parity = 1;
 
@@ -672,6 +692,8 @@ module hdr_recon_tb;
   endtask
 
   task automatic arm_model();
+    hdr_aw_log.delete();
+    hdr_aw_count = 0;
     noc.frame_start(frame.width, frame.height, frame.raw_cur, frame.raw_prev, frame.luma_cur, frame.luma_prev,
                     frame.vec_cur, frame.vec_prev, frame.hdr_out);
   endtask
@@ -795,43 +817,143 @@ module hdr_recon_tb;
     check_frame_end(axi_error);
   endtask
 
-  // Mean core cycles per tile along a row, from the AW handshakes of the
-  // HDR tiles. Each tile is measured against the tile at the same column
-  // one row earlier, so that a whole row period is counted and the row
-  // change enters once a row; the frame's first row has no predecessor.
-  // Every row is printed, and the mean is taken over rows first_row to
-  // last_row.
-  function automatic real tile_cycles(int first_row, int last_row, bit show_gaps);
-    longint gap;
-    longint row_span;
-    longint span;
-    int     intervals;
+  // ======================================================================
+  // Tile rate
+  // ======================================================================
 
-    span      = 0;
-    intervals = 0;
-    for (int ty = 1; ty < frame.height; ty++) begin
-      row_span = 0;
-      for (int tx = 0; tx < frame.width; tx++) begin
-        row_span += noc.hdr_aw_cycle[ty * frame.width + tx] - noc.hdr_aw_cycle[(ty - 1) * frame.width + tx];
-      end
-      if (ty >= first_row && ty <= last_row) begin
-        span      += row_span;
-        intervals += frame.width * frame.width;
-        $display("row %0d: %0.2f cycles a tile over the row period", ty,
-                 real'(row_span) / real'(frame.width * frame.width));
-      end else
-        $display("row %0d: %0.2f cycles a tile over the row period, not measured", ty,
-                 real'(row_span) / real'(frame.width * frame.width));
-      for (int tx = 1; tx < frame.width && show_gaps; tx++) begin
-        gap = noc.hdr_aw_cycle[ty * frame.width + tx] - noc.hdr_aw_cycle[ty * frame.width + tx - 1];
-        if (gap > 24)
-          $display("row %0d: tile %0d follows tile %0d after %0d cycles", ty, tx, tx - 1, gap);
-      end
+  // Mean cycles a tile over tile rows first to last, from the AW handshake
+  // of the last HDR tile written before them to that of their last tile,
+  // over the tiles written in between. The tile comes from the address, so
+  // any walk order is measured alike, provided the rows are written as one
+  // unbroken run, each tile once, after some other tile. Returns why the
+  // log cannot be measured, or an empty string.
+  function automatic string measure_tile_cycles(input hdr_aw_t log[$], input logic [39:0] base, input int width,
+                                                input int height, input int first, input int last,
+                                                output real cycles);
+    int     position [];
+    int     tiles;
+    int     tile;
+    int     earliest;
+    int     latest;
+    longint offset;
+
+    cycles = 0.0;
+    if (first < 0 || last < first)
+      return $sformatf("no rows %0d to %0d", first, last);
+    if (last >= height)
+      return $sformatf("the frame has %0d tile rows, too few for row %0d", height, last);
+
+    tiles    = width * (last - first + 1);
+    position = new[width * height];
+    foreach (position[t])
+      position[t] = -1;
+    earliest = log.size();
+    latest   = -1;
+    foreach (log[i]) begin
+      offset = longint'(log[i].addr) - longint'(base);
+      if (offset < 0 || offset % 128 != 0 || offset >= longint'(width) * height * 128)
+        return $sformatf("HDR write %0d at %h is no tile of the frame", i, log[i].addr);
+      tile = int'(offset / 128);
+      if (tile / width < first || tile / width > last)
+        continue;
+      if (position[tile] >= 0)
+        return $sformatf("tile (%0d, %0d) written twice", tile % width, tile / width);
+      position[tile] = i;
+      if (i < earliest)
+        earliest = i;
+      latest = i;
     end
-    if (intervals <= 0)
-      return 0.0;
-    return real'(span) / real'(intervals);
+
+    for (int t = first * width; t < (last + 1) * width; t++)
+      if (position[t] < 0)
+        return $sformatf("tile (%0d, %0d) not written", t % width, t / width);
+    if (latest - earliest + 1 != tiles)
+      return $sformatf("rows %0d to %0d not contiguous in write order, %0d other tiles written among them", first,
+                       last, latest - earliest + 1 - tiles);
+    if (earliest == 0)
+      return $sformatf("no tile written before row %0d", first);
+
+    cycles = real'(log[latest].cycle - log[earliest - 1].cycle) / real'(tiles);
+    return "";
   endfunction
+
+  // A rate that a run requires fails it when it cannot be measured. Each
+  // pass of the rows is also shown on its own where it can be measured.
+  function automatic real tile_rate(input string what, input int first, input int last, input bit required);
+    real   cycles;
+    real   pass_cycles;
+    string problem;
+
+    problem = measure_tile_cycles(hdr_aw_log, frame.hdr_out, frame.width, frame.height, first, last, cycles);
+    if (problem != "") begin
+      if (required)
+        fail($sformatf("%s: tile rate over rows %0d to %0d not measured: %s", what, first, last, problem));
+      else
+        $display("%s: tile rate over rows %0d to %0d not measured: %s", what, first, last, problem);
+      return 0.0;
+    end
+    for (int row = first; row <= last && last - first >= PASS_ROWS; row += PASS_ROWS)
+      if (measure_tile_cycles(hdr_aw_log, frame.hdr_out, frame.width, frame.height, row,
+                              (row + PASS_ROWS - 1 < last) ? row + PASS_ROWS - 1 : last, pass_cycles) == "")
+        $display("%s: rows %0d to %0d, %0.2f cycles a tile", what, row,
+                 (row + PASS_ROWS - 1 < last) ? row + PASS_ROWS - 1 : last, pass_cycles);
+    $display("%s: rows %0d to %0d, %0.2f cycles a tile", what, first, last, cycles);
+    return cycles;
+  endfunction
+
+  // Measures synthetic logs of a 4 x 6 frame whose tiles follow each other
+  // at uneven intervals: two that must measure and seven that must not.
+  task automatic check_measurement();
+    logic [39:0] base;
+    hdr_aw_t     rows_log[$];
+    hdr_aw_t     passes_log[$];
+    hdr_aw_t     bad_log[$];
+    hdr_aw_t     entry;
+    real         cycles;
+    string       problem;
+    int          cases;
+
+    base = 40'h00_8000_1000;
+    for (int i = 0; i < 24; i++) begin
+      rows_log.push_back('{base + 40'(i * 128), longint'(100 + 24 * i + (i * 7) % 5)});
+      entry.addr  = base + 40'((((i / 8) * 2 + i % 2) * 4 + (i % 8) / 2) * 128);
+      entry.cycle = rows_log[i].cycle;
+      passes_log.push_back(entry);
+    end
+
+    cases   = 0;
+    problem = measure_tile_cycles(rows_log, base, 4, 6, 2, 3, cycles);
+    cases++;
+    if (problem != "" || cycles != real'(rows_log[15].cycle - rows_log[7].cycle) / 8.0)
+      fail($sformatf("measurement self-test: rows in row order give %0.3f (%s)", cycles, problem));
+    problem = measure_tile_cycles(passes_log, base, 4, 6, 2, 5, cycles);
+    cases++;
+    if (problem != "" || cycles != real'(passes_log[23].cycle - passes_log[7].cycle) / 16.0)
+      fail($sformatf("measurement self-test: passes give %0.3f (%s)", cycles, problem));
+
+    for (int fault = 0; fault < 7; fault++) begin
+      bad_log = rows_log;
+      case (fault)
+        0: bad_log.delete(13);
+        1: bad_log.insert(12, bad_log[9]);
+        2: bad_log.insert(13, bad_log[21]);
+        3: bad_log[14].addr = base + 40'(24 * 128);
+        default: ;
+      endcase
+      case (fault)
+        4:       problem = measure_tile_cycles(passes_log, base, 4, 6, 3, 4, cycles);
+        5:       problem = measure_tile_cycles(bad_log, base, 4, 6, 4, 7, cycles);
+        6:       problem = measure_tile_cycles(bad_log, base, 4, 6, 0, 1, cycles);
+        default: problem = measure_tile_cycles(bad_log, base, 4, 6, 2, 3, cycles);
+      endcase
+      cases++;
+      if (problem == "")
+        fail($sformatf("measurement self-test: faulty log %0d measured %0.2f cycles a tile", fault, cycles));
+      else
+        $display("measurement self-test: faulty log %0d refused: %s", fault, problem);
+    end
+    $display("measurement self-test: %0d logs", cases);
+  endtask
 
   function automatic int traffic();
     return noc.ar_count + noc.aw_count + noc.w_beat_count;
@@ -850,41 +972,53 @@ module hdr_recon_tb;
   // Runs
   // ======================================================================
 
+  // The workload is measured over the passes after the first.
   task automatic test_workload();
     real figure;
 
+    check_measurement();
     power_up(1'b0);
     run_case("workload");
-    figure = tile_cycles(1, frame.height - 1, 1'b1);
-    $display("FIGURE tile_cycles %0.2f", figure);
+    if (first_row < 0)
+      first_row = PASS_ROWS;
+    if (last_row < 0)
+      last_row = frame.height - 1;
+    figure = tile_rate("workload", first_row, last_row, 1'b1);
+    if (figure > 0.0)
+      $display("FIGURE tile_cycles %0.2f", figure);
     $display("FIGURE cycles %0d", frame_cycles);
     $display("FIGURE frame_start_ns %0.1f", start_cycle * period_ns);
     $display("FIGURE frame_end_ns %0.1f", noc.last_b_cycle * period_ns);
-    if (figure <= 0.0 || figure > 24.0)
+    if (figure > 24.0)
       fail($sformatf("workload: %0.2f cycles a tile, the specification allows 24", figure));
     clear_done();
   endtask
 
-  // Only rows whose search window lies inside the frame are measured, so
-  // that every window strip is read at its full height.
+  // Only the passes whose search window lies inside the frame are measured,
+  // so that every window strip is read at its full height, and there must
+  // be three of them.
   task automatic test_incoherent();
     real figure;
-    int  first_row;
-    int  last_row;
+    int  last_pass;
 
+    check_measurement();
     power_up(1'b0);
     load_case("incoherent");
-    first_row = WINDOW_ROWS_ABOVE;
-    last_row  = frame.height - 1 - WINDOW_ROWS_BELOW;
-    if (last_row < first_row)
-      fail($sformatf("incoherent: no tile row of %0d has its window inside the frame", frame.height));
+    last_pass = (4 * frame.height - 32) / 8;
+    if (last_pass - FIRST_INSIDE_PASS + 1 < 3)
+      fail($sformatf("incoherent: a frame of %0d tile rows has %0d passes whose window lies inside it, not 3",
+                     frame.height, last_pass - FIRST_INSIDE_PASS + 1));
+    if (first_row < 0)
+      first_row = FIRST_INSIDE_PASS * PASS_ROWS;
+    if (last_row < 0)
+      last_row = last_pass * PASS_ROWS + PASS_ROWS - 1;
 
-    // In the rows below the measured ones ARREADY is low half the time, so
+    // Once the measured rows are written ARREADY is low half the time, so
     // that a tile's vectors reach the compensator while it still requests
     // the beats of the tile before.
     fork
       begin
-        wait (noc.hdr_writes >= (frame.height - WINDOW_ROWS_BELOW) * frame.width);
+        wait (hdr_aw_count >= (last_row + 1) * frame.width);
         noc.ar_ready_percent = 50;
       end
     join_none
@@ -894,11 +1028,11 @@ module hdr_recon_tb;
     wait_frame(frame.ctrl[2]);
     check_frame_end(1'b0);
 
-    figure = tile_cycles(first_row, last_row, 1'b0);
-    $display("incoherent: rows %0d to %0d measured, %0.2f read beats a tile over the frame", first_row, last_row,
-             real'(noc.r_beat_count) / real'(tiles()));
-    $display("FIGURE tile_cycles_incoherent %0.2f", figure);
-    if (figure <= 0.0 || figure > TILE_CYCLES_8K60)
+    figure = tile_rate("incoherent", first_row, last_row, 1'b1);
+    $display("incoherent: %0.2f read beats a tile over the frame", real'(noc.r_beat_count) / real'(tiles()));
+    if (figure > 0.0)
+      $display("FIGURE tile_cycles_incoherent %0.2f", figure);
+    if (figure > TILE_CYCLES_8K60)
       fail($sformatf("incoherent: %0.2f cycles a tile, 8K60 allows %0.1f", figure, TILE_CYCLES_8K60));
     clear_done();
   endtask
@@ -941,7 +1075,7 @@ module hdr_recon_tb;
     join_none
     run_case("workload");
     $display("latency: %0.2f cycles a tile at a 400-cycle round trip, frame of %0d cycles",
-             tile_cycles(1, frame.height - 1, 1'b1), frame_cycles);
+             tile_rate("latency", PASS_ROWS, frame.height - 1, 1'b0), frame_cycles);
     if (noc.stalled_w_cycles < 800)
       fail($sformatf("latency: W beats waited %0d cycles in the stall, expected more than 800",
                      noc.stalled_w_cycles));
