@@ -59,6 +59,7 @@
     "files": [
       "tb/hdr_fabric_driver.sv",
       "tb/hdr_noc_model.sv",
+      "tb/hdr_noc_checker.sv",
       "tb/hdr_recon_tb.sv"
     ],
     "inc": [],

@@ -163,7 +163,7 @@ module hdr_recon_tb;
   logic         irq;
 
   // ======================================================================
-  // Design, NoC and fabric
+  // Design, NoC, its checks and fabric
   // ======================================================================
 
   hdr_recon dut (
@@ -276,6 +276,48 @@ module hdr_recon_tb;
     .bready  (m_axi_bready)
   );
 
+  hdr_noc_checker noc_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arlock  (m_axi_arlock),
+    .arcache (m_axi_arcache),
+    .arprot  (m_axi_arprot),
+    .arqos   (m_axi_arqos),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awsize  (m_axi_awsize),
+    .awburst (m_axi_awburst),
+    .awlock  (m_axi_awlock),
+    .awcache (m_axi_awcache),
+    .awprot  (m_axi_awprot),
+    .awqos   (m_axi_awqos),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready)
+  );
+
   hdr_fabric_driver fabric (
     .clk     (clk_fabric),
     .rst_n   (ctrl_rst_n),
@@ -344,7 +386,7 @@ module hdr_recon_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + noc.errors + fabric.errors;
+    return errors + noc_check.errors + fabric.errors;
   endfunction
 
   function automatic void finish_bench();
@@ -352,7 +394,7 @@ module hdr_recon_tb;
       $display("BENCH PASS");
     else begin
       $display("BENCH FAIL: test %s, %0d errors (bench %0d, NoC %0d, register port %0d), first: %s", test_name,
-               total_errors(), errors, noc.errors, fabric.errors, first_failure);
+               total_errors(), errors, noc_check.errors, fabric.errors, first_failure);
       $error("hdr_recon_tb: test %s failed", test_name);
     end
     $finish;
@@ -545,8 +587,13 @@ module hdr_recon_tb;
     ctrl_rst_n = 1'b1;
   endtask
 
+  function automatic void noc_enable(input bit on);
+    noc.enabled        = on;
+    noc_check.checking = on;
+  endfunction
+
   task automatic power_up(input bit random_start);
-    noc.checking = 1'b0;
+    noc_enable(1'b0);
 
     // A random start asserts both resets before the first clock edge and
     // holds each for exactly its minimum length, so nothing runs unreset.
@@ -554,7 +601,7 @@ module hdr_recon_tb;
       rst_n      = 1'b1;
       ctrl_rst_n = 1'b1;
       #(0.3 * period_ns);
-      noc.checking    = 1'b1;
+      noc_enable(1'b1);
       rst_n           = 1'b0;
       ctrl_rst_n      = 1'b0;
       ctrl_reset_time = $realtime;
@@ -565,7 +612,7 @@ module hdr_recon_tb;
       rst_n      = 1'b0;
       ctrl_rst_n = 1'b0;
       wait_cycles(2);
-      noc.checking = 1'b1;
+      noc_enable(1'b1);
       wait_cycles(10);
       after_edge(0.3);
     end
@@ -694,8 +741,9 @@ module hdr_recon_tb;
   task automatic arm_model();
     hdr_aw_log.delete();
     hdr_aw_count = 0;
-    noc.frame_start(frame.width, frame.height, frame.raw_cur, frame.raw_prev, frame.luma_cur, frame.luma_prev,
-                    frame.vec_cur, frame.vec_prev, frame.hdr_out);
+    noc.frame_start();
+    noc_check.frame_start(frame.width, frame.height, frame.raw_cur, frame.raw_prev, frame.luma_cur,
+                          frame.luma_prev, frame.vec_cur, frame.vec_prev, frame.hdr_out);
   endtask
 
   task automatic start_frame(input logic [31:0] ctrl);
@@ -773,21 +821,22 @@ module hdr_recon_tb;
     if (!noc.idle())
       fail($sformatf("case %s: NoC transfers outstanding after DONE (reads %0d, writes %0d, W beats %0d)",
                      case_name, noc.reads_open(), noc.aw_queue.size() + noc.b_queue.size(), noc.w_queue.size()));
-    if (noc.raw_reads != tiles())
-      fail($sformatf("case %s: %0d raw tile reads, expected %0d", case_name, noc.raw_reads, tiles()));
-    if (noc.above_reads != tiles() - frame.width)
-      fail($sformatf("case %s: %0d luma above reads, expected %0d", case_name, noc.above_reads,
+    if (noc_check.raw_reads != tiles())
+      fail($sformatf("case %s: %0d raw tile reads, expected %0d", case_name, noc_check.raw_reads, tiles()));
+    if (noc_check.above_reads != tiles() - frame.width)
+      fail($sformatf("case %s: %0d luma above reads, expected %0d", case_name, noc_check.above_reads,
                      tiles() - frame.width));
-    if (noc.hdr_writes != tiles() || noc.hdr_responses != tiles())
-      fail($sformatf("case %s: %0d HDR writes and %0d responses, expected %0d", case_name, noc.hdr_writes,
-                     noc.hdr_responses, tiles()));
-    if (noc.luma_writes != tiles())
-      fail($sformatf("case %s: %0d luma writes, expected %0d", case_name, noc.luma_writes, tiles()));
-    if (noc.vector_writes != tiles() / 8)
-      fail($sformatf("case %s: %0d vector writes, expected %0d", case_name, noc.vector_writes, tiles() / 8));
+    if (noc_check.hdr_writes != tiles() || noc_check.hdr_responses != tiles())
+      fail($sformatf("case %s: %0d HDR writes and %0d responses, expected %0d", case_name, noc_check.hdr_writes,
+                     noc_check.hdr_responses, tiles()));
+    if (noc_check.luma_writes != tiles())
+      fail($sformatf("case %s: %0d luma writes, expected %0d", case_name, noc_check.luma_writes, tiles()));
+    if (noc_check.vector_writes != tiles() / 8)
+      fail($sformatf("case %s: %0d vector writes, expected %0d", case_name, noc_check.vector_writes,
+                     tiles() / 8));
     for (int t = 0; t < tiles(); t++)
-      if (noc.hdr_written[t] != 1) begin
-        fail($sformatf("case %s: HDR tile %0d written %0d times", case_name, t, noc.hdr_written[t]));
+      if (noc_check.hdr_written[t] != 1) begin
+        fail($sformatf("case %s: HDR tile %0d written %0d times", case_name, t, noc_check.hdr_written[t]));
         break;
       end
 
@@ -1069,7 +1118,7 @@ module hdr_recon_tb;
     noc.honour_qos = 1'b1;
     fork
       begin
-        wait (noc.hdr_writes >= 4);
+        wait (noc_check.hdr_writes >= 4);
         noc.w_stall_until = noc.cycle + 1000;
       end
     join_none
@@ -1153,11 +1202,11 @@ module hdr_recon_tb;
     start_frame(START | IRQ_EN);
 
     deadline = noc.cycle + 1000;
-    while (noc.above_reads < 4 && noc.cycle < deadline)
+    while (noc_check.above_reads < 4 && noc.cycle < deadline)
       @(posedge clk);
-    if (noc.above_reads < 4)
-      fail($sformatf("512 x 33 frame: %0d luma above reads after %0d luma writes", noc.above_reads,
-                     noc.luma_writes));
+    if (noc_check.above_reads < 4)
+      fail($sformatf("512 x 33 frame: %0d luma above reads after %0d luma writes", noc_check.above_reads,
+                     noc_check.luma_writes));
 
     after_edge(0.4);
     core_reset(4);
@@ -1300,9 +1349,9 @@ module hdr_recon_tb;
     previous = 0;
     for (int i = 0; i < 4; i++) begin
       reg_read(TILES, data);
-      if (data < previous || data > noc.hdr_responses)
+      if (data < previous || data > noc_check.hdr_responses)
         fail($sformatf("TILES %0d while %0d HDR tiles have their response (previous read %0d)", data,
-                       noc.hdr_responses, previous));
+                       noc_check.hdr_responses, previous));
       previous = data;
       wait_cycles(200);
     end
@@ -1457,7 +1506,7 @@ module hdr_recon_tb;
     preload_memory();
     program_case();
     start_frame(frame.ctrl);
-    wait (noc.hdr_writes >= 6);
+    wait (noc_check.hdr_writes >= 6);
     while (noc.reads_open() == 0)
       @(posedge clk);
 
@@ -1470,7 +1519,7 @@ module hdr_recon_tb;
           @(posedge clk_fabric);
         while (reg_aw_handshakes == handshakes_before && !(s_axil_awvalid && s_axil_awready));
         #(0.3 * period_ns);
-        noc.stop_cycle = noc.cycle + 8;
+        noc_check.stop_cycle = noc.cycle + 8;
         control_reset(8);
       end
     join
@@ -1504,13 +1553,13 @@ module hdr_recon_tb;
     end
     if (status[0])
       fail($sformatf("BUSY still 1 %0d cycles after the control reset, the last transfer ended at cycle %0d",
-                     noc.cycle - noc.stop_cycle, idle_since));
+                     noc.cycle - noc_check.stop_cycle, idle_since));
     else if (!noc.idle())
       fail($sformatf("BUSY read 0 with transfers outstanding (reads %0d, writes %0d, W beats %0d)", noc.reads_open(),
                      noc.aw_queue.size() + noc.b_queue.size(), noc.w_queue.size()));
     if (status & (DONE | AXI_ERR | CFG_ERR | ABORT | CORE_RST))
       fail($sformatf("status %h after the drain", status));
-    noc.stop_cycle = -1;
+    noc_check.stop_cycle = -1;
     expect_no_traffic(300, "START during the drain");
     expect_reg(STATUS, 32'h0, '1, "status after the drain");
     check_irq(1'b0, "after the drain");
@@ -1559,7 +1608,7 @@ module hdr_recon_tb;
         @(posedge clk);
       while (((edge_count - fabric_parity) % 2) != phase);
       #(fraction * period_ns);
-      noc.stop_cycle = noc.cycle + 8;
+      noc_check.stop_cycle = noc.cycle + 8;
 
       case (mode)
         0:
@@ -1584,7 +1633,7 @@ module hdr_recon_tb;
             end
           join
       endcase
-      noc.stop_cycle = -1;
+      noc_check.stop_cycle = -1;
 
       expect_reg(ID_REG, BLOCK_ID, '1, $sformatf("first access after both resets, phase %0d mode %0d", phase, mode));
       traffic_before = traffic();
