@@ -723,19 +723,51 @@ The reference model reads the input buffers and the registers of a frame
 and writes the expected output buffers. The testbench loads the inputs into
 its NoC memory model, runs the frame and compares every output byte. Its
 workload run streams coherent motion with a 200-cycle read round trip and
-prints ``FIGURE tile_cycles``, the mean cycles per tile in steady state along
-a row. It is measured over whole rows, so that the costs at a row change are
-counted once a row: the cycles between the AW handshakes of HDR tile
-``(tx, ty)`` and HDR tile ``(tx, ty+1)``, divided by ``W``, averaged over
-``tx`` for every row after the first. The interval between single tiles
-varies by up to about 30 cycles, because window strips released at a row
-end take the read channel ahead of compensation reads for a while.
+prints ``FIGURE tile_cycles``, the mean cycles a tile in steady state, and
+its incoherent run prints ``FIGURE tile_cycles_incoherent``.
 
-The incoherent run prints ``FIGURE tile_cycles_incoherent`` by the same
-measure on a frame of 24 x 20 tiles in which every tile's vector differs
-from its left and upper neighbours', averaged only over the tile rows whose
-search window (tile rows ``ty-7`` to ``ty+6``) lies inside the frame. The
-run fails above 28.6 cycles, the bound of 8K60.
+The tile rate is measured over a set of whole passes of two tile rows, so
+that the costs at a pass change enter once a pass, and the measure holds for
+any walk order. The testbench records the AW handshake of every HDR tile
+burst and takes the tile from its address. The rate is the number of cycles
+from the handshake of the last tile written before the set to that of the
+last tile of the set, divided by the number of tiles in the set. The AW
+handshake is used, as in release 1.0, because a burst's W beats may come
+before its AW. The run fails when the tiles of the set are not written as
+one unbroken run, when a tile of the set is missing or written twice, or
+when the frame has too few rows. A self-test of synthetic write logs checks
+each of these refusals in both runs. The measured sets are given below.
+
+.. list-table:: Measured tile rows
+   :header-rows: 1
+
+   * - Run
+     - Frame
+     - Passes
+     - Tile rows
+     - The run fails above
+   * - workload
+     - 48 x 4
+     - 1
+     - 2 and 3
+     - 24 cycles
+   * - incoherent
+     - 24 x 20
+     - 4 to 6
+     - 8 to 13
+     - 28.6 cycles (8K60)
+
+In the incoherent frame every tile's vector differs from its left and upper
+neighbours' and no ``dx`` is a multiple of 4, so every tile reads two
+blocks of two tile columns (``tests/cases/README.rst``). Its measured passes
+are those whose search window, luma rows ``8p-32`` to ``8p+31`` of pass
+``p`` in the walk of release 1.1, lies inside the frame, so that every
+window strip is read at its full height. The windows of these rows in the
+row order of release 1.0 (tile rows ``ty-7`` to ``ty+6``) lie inside the
+frame as well. The frame needs at least three such passes, and the run
+fails with fewer. The interval between single tiles varies by up to about
+30 cycles, because window strips released at a row end take the read
+channel ahead of compensation reads for a while.
 
 11 Size
 =======

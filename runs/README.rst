@@ -151,3 +151,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 28,528
      - ``13_release.rst``
+   * - 14 tile-rate measure, worst-case frame (bench)
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``14_measurement.rst``
