@@ -54,9 +54,10 @@ module hdr_recon_tb;
 
   localparam int          REGISTERS    = 20;
 
-  // Search window in tile rows around the estimated row
-  localparam int          WINDOW_ROWS_ABOVE = 7;
-  localparam int          WINDOW_ROWS_BELOW = 6;
+  // Tile rows are measured in passes of two. The search window of pass p
+  // covers luma rows 8p-32 to 8p+31.
+  localparam int          PASS_ROWS         = 2;
+  localparam int          FIRST_INSIDE_PASS = 4;
   localparam real         TILE_CYCLES_8K60  = 28.6;
 
   localparam logic [11:0] REG_OFFSET   [REGISTERS] = '{
@@ -82,6 +83,8 @@ module hdr_recon_tb;
   real         period_ns       = 1.122;
   string       test_name       = "workload";
   int unsigned seed            = 1;
+  int          first_row       = -1;
+  int          last_row        = -1;
   int          fabric_parity   = 0;
   longint      watchdog_cycles = 100000;
   bit          clocks_on       = 1'b0;
@@ -160,7 +163,7 @@ module hdr_recon_tb;
   logic         irq;
 
   // ======================================================================
-  // Design, NoC and fabric
+  // Design, NoC, its checks and fabric
   // ======================================================================
 
   hdr_recon dut (
@@ -273,6 +276,48 @@ module hdr_recon_tb;
     .bready  (m_axi_bready)
   );
 
+  hdr_noc_checker noc_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arlock  (m_axi_arlock),
+    .arcache (m_axi_arcache),
+    .arprot  (m_axi_arprot),
+    .arqos   (m_axi_arqos),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awsize  (m_axi_awsize),
+    .awburst (m_axi_awburst),
+    .awlock  (m_axi_awlock),
+    .awcache (m_axi_awcache),
+    .awprot  (m_axi_awprot),
+    .awqos   (m_axi_awqos),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready)
+  );
+
   hdr_fabric_driver fabric (
     .clk     (clk_fabric),
     .rst_n   (ctrl_rst_n),
@@ -341,7 +386,7 @@ module hdr_recon_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + noc.errors + fabric.errors;
+    return errors + noc_check.errors + fabric.errors;
   endfunction
 
   function automatic void finish_bench();
@@ -349,7 +394,7 @@ module hdr_recon_tb;
       $display("BENCH PASS");
     else begin
       $display("BENCH FAIL: test %s, %0d errors (bench %0d, NoC %0d, register port %0d), first: %s", test_name,
-               total_errors(), errors, noc.errors, fabric.errors, first_failure);
+               total_errors(), errors, noc_check.errors, fabric.errors, first_failure);
       $error("hdr_recon_tb: test %s failed", test_name);
     end
     $finish;
@@ -418,6 +463,21 @@ module hdr_recon_tb;
     if (irq === 1'b1)
       irq_seen = 1'b1;
 
+  // AW handshakes of the HDR tiles, for the tile rate
+  typedef struct {
+    logic [39:0] addr;
+    longint      cycle;
+  } hdr_aw_t;
+
+  hdr_aw_t hdr_aw_log[$];
+  int      hdr_aw_count = 0;
+
+  always @(posedge clk)
+    if (m_axi_awvalid && m_axi_awready && m_axi_awid == 6'd0) begin
+      hdr_aw_log.push_back('{m_axi_awaddr, noc.cycle});
+      hdr_aw_count++;
+    end
+
   function automatic void check_register_port_idle(string when);
     if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
         s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0)
@@ -435,6 +495,8 @@ module hdr_recon_tb;
       test_name = name;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("first_row=%d", first_row));
+    void'($value$plusargs("last_row=%d", last_row));
     if (test_name == "phase")
       fabric_parity = 1;
 
@@ -525,8 +587,13 @@ module hdr_recon_tb;
     ctrl_rst_n = 1'b1;
   endtask
 
+  function automatic void noc_enable(input bit on);
+    noc.enabled        = on;
+    noc_check.checking = on;
+  endfunction
+
   task automatic power_up(input bit random_start);
-    noc.checking = 1'b0;
+    noc_enable(1'b0);
 
     // A random start asserts both resets before the first clock edge and
     // holds each for exactly its minimum length, so nothing runs unreset.
@@ -534,7 +601,7 @@ module hdr_recon_tb;
       rst_n      = 1'b1;
       ctrl_rst_n = 1'b1;
       #(0.3 * period_ns);
-      noc.checking    = 1'b1;
+      noc_enable(1'b1);
       rst_n           = 1'b0;
       ctrl_rst_n      = 1'b0;
       ctrl_reset_time = $realtime;
@@ -545,7 +612,7 @@ module hdr_recon_tb;
       rst_n      = 1'b0;
       ctrl_rst_n = 1'b0;
       wait_cycles(2);
-      noc.checking = 1'b1;
+      noc_enable(1'b1);
       wait_cycles(10);
       after_edge(0.3);
     end
@@ -672,8 +739,11 @@ module hdr_recon_tb;
   endtask
 
   task automatic arm_model();
-    noc.frame_start(frame.width, frame.height, frame.raw_cur, frame.raw_prev, frame.luma_cur, frame.luma_prev,
-                    frame.vec_cur, frame.vec_prev, frame.hdr_out);
+    hdr_aw_log.delete();
+    hdr_aw_count = 0;
+    noc.frame_start();
+    noc_check.frame_start(frame.width, frame.height, frame.raw_cur, frame.raw_prev, frame.luma_cur,
+                          frame.luma_prev, frame.vec_cur, frame.vec_prev, frame.hdr_out);
   endtask
 
   task automatic start_frame(input logic [31:0] ctrl);
@@ -751,21 +821,22 @@ module hdr_recon_tb;
     if (!noc.idle())
       fail($sformatf("case %s: NoC transfers outstanding after DONE (reads %0d, writes %0d, W beats %0d)",
                      case_name, noc.reads_open(), noc.aw_queue.size() + noc.b_queue.size(), noc.w_queue.size()));
-    if (noc.raw_reads != tiles())
-      fail($sformatf("case %s: %0d raw tile reads, expected %0d", case_name, noc.raw_reads, tiles()));
-    if (noc.above_reads != tiles() - frame.width)
-      fail($sformatf("case %s: %0d luma above reads, expected %0d", case_name, noc.above_reads,
+    if (noc_check.raw_reads != tiles())
+      fail($sformatf("case %s: %0d raw tile reads, expected %0d", case_name, noc_check.raw_reads, tiles()));
+    if (noc_check.above_reads != tiles() - frame.width)
+      fail($sformatf("case %s: %0d luma above reads, expected %0d", case_name, noc_check.above_reads,
                      tiles() - frame.width));
-    if (noc.hdr_writes != tiles() || noc.hdr_responses != tiles())
-      fail($sformatf("case %s: %0d HDR writes and %0d responses, expected %0d", case_name, noc.hdr_writes,
-                     noc.hdr_responses, tiles()));
-    if (noc.luma_writes != tiles())
-      fail($sformatf("case %s: %0d luma writes, expected %0d", case_name, noc.luma_writes, tiles()));
-    if (noc.vector_writes != tiles() / 8)
-      fail($sformatf("case %s: %0d vector writes, expected %0d", case_name, noc.vector_writes, tiles() / 8));
+    if (noc_check.hdr_writes != tiles() || noc_check.hdr_responses != tiles())
+      fail($sformatf("case %s: %0d HDR writes and %0d responses, expected %0d", case_name, noc_check.hdr_writes,
+                     noc_check.hdr_responses, tiles()));
+    if (noc_check.luma_writes != tiles())
+      fail($sformatf("case %s: %0d luma writes, expected %0d", case_name, noc_check.luma_writes, tiles()));
+    if (noc_check.vector_writes != tiles() / 8)
+      fail($sformatf("case %s: %0d vector writes, expected %0d", case_name, noc_check.vector_writes,
+                     tiles() / 8));
     for (int t = 0; t < tiles(); t++)
-      if (noc.hdr_written[t] != 1) begin
-        fail($sformatf("case %s: HDR tile %0d written %0d times", case_name, t, noc.hdr_written[t]));
+      if (noc_check.hdr_written[t] != 1) begin
+        fail($sformatf("case %s: HDR tile %0d written %0d times", case_name, t, noc_check.hdr_written[t]));
         break;
       end
 
@@ -795,43 +866,143 @@ module hdr_recon_tb;
     check_frame_end(axi_error);
   endtask
 
-  // Mean core cycles per tile along a row, from the AW handshakes of the
-  // HDR tiles. Each tile is measured against the tile at the same column
-  // one row earlier, so that a whole row period is counted and the row
-  // change enters once a row; the frame's first row has no predecessor.
-  // Every row is printed, and the mean is taken over rows first_row to
-  // last_row.
-  function automatic real tile_cycles(int first_row, int last_row, bit show_gaps);
-    longint gap;
-    longint row_span;
-    longint span;
-    int     intervals;
+  // ======================================================================
+  // Tile rate
+  // ======================================================================
 
-    span      = 0;
-    intervals = 0;
-    for (int ty = 1; ty < frame.height; ty++) begin
-      row_span = 0;
-      for (int tx = 0; tx < frame.width; tx++) begin
-        row_span += noc.hdr_aw_cycle[ty * frame.width + tx] - noc.hdr_aw_cycle[(ty - 1) * frame.width + tx];
-      end
-      if (ty >= first_row && ty <= last_row) begin
-        span      += row_span;
-        intervals += frame.width * frame.width;
-        $display("row %0d: %0.2f cycles a tile over the row period", ty,
-                 real'(row_span) / real'(frame.width * frame.width));
-      end else
-        $display("row %0d: %0.2f cycles a tile over the row period, not measured", ty,
-                 real'(row_span) / real'(frame.width * frame.width));
-      for (int tx = 1; tx < frame.width && show_gaps; tx++) begin
-        gap = noc.hdr_aw_cycle[ty * frame.width + tx] - noc.hdr_aw_cycle[ty * frame.width + tx - 1];
-        if (gap > 24)
-          $display("row %0d: tile %0d follows tile %0d after %0d cycles", ty, tx, tx - 1, gap);
-      end
+  // Mean cycles a tile over tile rows first to last, from the AW handshake
+  // of the last HDR tile written before them to that of their last tile,
+  // over the tiles written in between. The tile comes from the address, so
+  // any walk order is measured alike, provided the rows are written as one
+  // unbroken run, each tile once, after some other tile. Returns why the
+  // log cannot be measured, or an empty string.
+  function automatic string measure_tile_cycles(input hdr_aw_t log[$], input logic [39:0] base, input int width,
+                                                input int height, input int first, input int last,
+                                                output real cycles);
+    int     position [];
+    int     tiles;
+    int     tile;
+    int     earliest;
+    int     latest;
+    longint offset;
+
+    cycles = 0.0;
+    if (first < 0 || last < first)
+      return $sformatf("no rows %0d to %0d", first, last);
+    if (last >= height)
+      return $sformatf("the frame has %0d tile rows, too few for row %0d", height, last);
+
+    tiles    = width * (last - first + 1);
+    position = new[width * height];
+    foreach (position[t])
+      position[t] = -1;
+    earliest = log.size();
+    latest   = -1;
+    foreach (log[i]) begin
+      offset = longint'(log[i].addr) - longint'(base);
+      if (offset < 0 || offset % 128 != 0 || offset >= longint'(width) * height * 128)
+        return $sformatf("HDR write %0d at %h is no tile of the frame", i, log[i].addr);
+      tile = int'(offset / 128);
+      if (tile / width < first || tile / width > last)
+        continue;
+      if (position[tile] >= 0)
+        return $sformatf("tile (%0d, %0d) written twice", tile % width, tile / width);
+      position[tile] = i;
+      if (i < earliest)
+        earliest = i;
+      latest = i;
     end
-    if (intervals <= 0)
-      return 0.0;
-    return real'(span) / real'(intervals);
+
+    for (int t = first * width; t < (last + 1) * width; t++)
+      if (position[t] < 0)
+        return $sformatf("tile (%0d, %0d) not written", t % width, t / width);
+    if (latest - earliest + 1 != tiles)
+      return $sformatf("rows %0d to %0d not contiguous in write order, %0d other tiles written among them", first,
+                       last, latest - earliest + 1 - tiles);
+    if (earliest == 0)
+      return $sformatf("no tile written before row %0d", first);
+
+    cycles = real'(log[latest].cycle - log[earliest - 1].cycle) / real'(tiles);
+    return "";
   endfunction
+
+  // A rate that a run requires fails it when it cannot be measured. Each
+  // pass of the rows is also shown on its own where it can be measured.
+  function automatic real tile_rate(input string what, input int first, input int last, input bit required);
+    real   cycles;
+    real   pass_cycles;
+    string problem;
+
+    problem = measure_tile_cycles(hdr_aw_log, frame.hdr_out, frame.width, frame.height, first, last, cycles);
+    if (problem != "") begin
+      if (required)
+        fail($sformatf("%s: tile rate over rows %0d to %0d not measured: %s", what, first, last, problem));
+      else
+        $display("%s: tile rate over rows %0d to %0d not measured: %s", what, first, last, problem);
+      return 0.0;
+    end
+    for (int row = first; row <= last && last - first >= PASS_ROWS; row += PASS_ROWS)
+      if (measure_tile_cycles(hdr_aw_log, frame.hdr_out, frame.width, frame.height, row,
+                              (row + PASS_ROWS - 1 < last) ? row + PASS_ROWS - 1 : last, pass_cycles) == "")
+        $display("%s: rows %0d to %0d, %0.2f cycles a tile", what, row,
+                 (row + PASS_ROWS - 1 < last) ? row + PASS_ROWS - 1 : last, pass_cycles);
+    $display("%s: rows %0d to %0d, %0.2f cycles a tile", what, first, last, cycles);
+    return cycles;
+  endfunction
+
+  // Measures synthetic logs of a 4 x 6 frame whose tiles follow each other
+  // at uneven intervals: two that must measure and seven that must not.
+  task automatic check_measurement();
+    logic [39:0] base;
+    hdr_aw_t     rows_log[$];
+    hdr_aw_t     passes_log[$];
+    hdr_aw_t     bad_log[$];
+    hdr_aw_t     entry;
+    real         cycles;
+    string       problem;
+    int          cases;
+
+    base = 40'h00_8000_1000;
+    for (int i = 0; i < 24; i++) begin
+      rows_log.push_back('{base + 40'(i * 128), longint'(100 + 24 * i + (i * 7) % 5)});
+      entry.addr  = base + 40'((((i / 8) * 2 + i % 2) * 4 + (i % 8) / 2) * 128);
+      entry.cycle = rows_log[i].cycle;
+      passes_log.push_back(entry);
+    end
+
+    cases   = 0;
+    problem = measure_tile_cycles(rows_log, base, 4, 6, 2, 3, cycles);
+    cases++;
+    if (problem != "" || cycles != real'(rows_log[15].cycle - rows_log[7].cycle) / 8.0)
+      fail($sformatf("measurement self-test: rows in row order give %0.3f (%s)", cycles, problem));
+    problem = measure_tile_cycles(passes_log, base, 4, 6, 2, 5, cycles);
+    cases++;
+    if (problem != "" || cycles != real'(passes_log[23].cycle - passes_log[7].cycle) / 16.0)
+      fail($sformatf("measurement self-test: passes give %0.3f (%s)", cycles, problem));
+
+    for (int fault = 0; fault < 7; fault++) begin
+      bad_log = rows_log;
+      case (fault)
+        0: bad_log.delete(13);
+        1: bad_log.insert(12, bad_log[9]);
+        2: bad_log.insert(13, bad_log[21]);
+        3: bad_log[14].addr = base + 40'(24 * 128);
+        default: ;
+      endcase
+      case (fault)
+        4:       problem = measure_tile_cycles(passes_log, base, 4, 6, 3, 4, cycles);
+        5:       problem = measure_tile_cycles(bad_log, base, 4, 6, 4, 7, cycles);
+        6:       problem = measure_tile_cycles(bad_log, base, 4, 6, 0, 1, cycles);
+        default: problem = measure_tile_cycles(bad_log, base, 4, 6, 2, 3, cycles);
+      endcase
+      cases++;
+      if (problem == "")
+        fail($sformatf("measurement self-test: faulty log %0d measured %0.2f cycles a tile", fault, cycles));
+      else
+        $display("measurement self-test: faulty log %0d refused: %s", fault, problem);
+    end
+    $display("measurement self-test: %0d logs", cases);
+  endtask
 
   function automatic int traffic();
     return noc.ar_count + noc.aw_count + noc.w_beat_count;
@@ -850,41 +1021,53 @@ module hdr_recon_tb;
   // Runs
   // ======================================================================
 
+  // The workload is measured over the passes after the first.
   task automatic test_workload();
     real figure;
 
+    check_measurement();
     power_up(1'b0);
     run_case("workload");
-    figure = tile_cycles(1, frame.height - 1, 1'b1);
-    $display("FIGURE tile_cycles %0.2f", figure);
+    if (first_row < 0)
+      first_row = PASS_ROWS;
+    if (last_row < 0)
+      last_row = frame.height - 1;
+    figure = tile_rate("workload", first_row, last_row, 1'b1);
+    if (figure > 0.0)
+      $display("FIGURE tile_cycles %0.2f", figure);
     $display("FIGURE cycles %0d", frame_cycles);
     $display("FIGURE frame_start_ns %0.1f", start_cycle * period_ns);
     $display("FIGURE frame_end_ns %0.1f", noc.last_b_cycle * period_ns);
-    if (figure <= 0.0 || figure > 24.0)
+    if (figure > 24.0)
       fail($sformatf("workload: %0.2f cycles a tile, the specification allows 24", figure));
     clear_done();
   endtask
 
-  // Only rows whose search window lies inside the frame are measured, so
-  // that every window strip is read at its full height.
+  // Only the passes whose search window lies inside the frame are measured,
+  // so that every window strip is read at its full height, and there must
+  // be three of them.
   task automatic test_incoherent();
     real figure;
-    int  first_row;
-    int  last_row;
+    int  last_pass;
 
+    check_measurement();
     power_up(1'b0);
     load_case("incoherent");
-    first_row = WINDOW_ROWS_ABOVE;
-    last_row  = frame.height - 1 - WINDOW_ROWS_BELOW;
-    if (last_row < first_row)
-      fail($sformatf("incoherent: no tile row of %0d has its window inside the frame", frame.height));
+    last_pass = (4 * frame.height - 32) / 8;
+    if (last_pass - FIRST_INSIDE_PASS + 1 < 3)
+      fail($sformatf("incoherent: a frame of %0d tile rows has %0d passes whose window lies inside it, not 3",
+                     frame.height, last_pass - FIRST_INSIDE_PASS + 1));
+    if (first_row < 0)
+      first_row = FIRST_INSIDE_PASS * PASS_ROWS;
+    if (last_row < 0)
+      last_row = last_pass * PASS_ROWS + PASS_ROWS - 1;
 
-    // In the rows below the measured ones ARREADY is low half the time, so
+    // Once the measured rows are written ARREADY is low half the time, so
     // that a tile's vectors reach the compensator while it still requests
     // the beats of the tile before.
     fork
       begin
-        wait (noc.hdr_writes >= (frame.height - WINDOW_ROWS_BELOW) * frame.width);
+        wait (hdr_aw_count >= (last_row + 1) * frame.width);
         noc.ar_ready_percent = 50;
       end
     join_none
@@ -894,11 +1077,11 @@ module hdr_recon_tb;
     wait_frame(frame.ctrl[2]);
     check_frame_end(1'b0);
 
-    figure = tile_cycles(first_row, last_row, 1'b0);
-    $display("incoherent: rows %0d to %0d measured, %0.2f read beats a tile over the frame", first_row, last_row,
-             real'(noc.r_beat_count) / real'(tiles()));
-    $display("FIGURE tile_cycles_incoherent %0.2f", figure);
-    if (figure <= 0.0 || figure > TILE_CYCLES_8K60)
+    figure = tile_rate("incoherent", first_row, last_row, 1'b1);
+    $display("incoherent: %0.2f read beats a tile over the frame", real'(noc.r_beat_count) / real'(tiles()));
+    if (figure > 0.0)
+      $display("FIGURE tile_cycles_incoherent %0.2f", figure);
+    if (figure > TILE_CYCLES_8K60)
       fail($sformatf("incoherent: %0.2f cycles a tile, 8K60 allows %0.1f", figure, TILE_CYCLES_8K60));
     clear_done();
   endtask
@@ -935,13 +1118,13 @@ module hdr_recon_tb;
     noc.honour_qos = 1'b1;
     fork
       begin
-        wait (noc.hdr_writes >= 4);
+        wait (noc_check.hdr_writes >= 4);
         noc.w_stall_until = noc.cycle + 1000;
       end
     join_none
     run_case("workload");
     $display("latency: %0.2f cycles a tile at a 400-cycle round trip, frame of %0d cycles",
-             tile_cycles(1, frame.height - 1, 1'b1), frame_cycles);
+             tile_rate("latency", PASS_ROWS, frame.height - 1, 1'b0), frame_cycles);
     if (noc.stalled_w_cycles < 800)
       fail($sformatf("latency: W beats waited %0d cycles in the stall, expected more than 800",
                      noc.stalled_w_cycles));
@@ -1019,11 +1202,11 @@ module hdr_recon_tb;
     start_frame(START | IRQ_EN);
 
     deadline = noc.cycle + 1000;
-    while (noc.above_reads < 4 && noc.cycle < deadline)
+    while (noc_check.above_reads < 4 && noc.cycle < deadline)
       @(posedge clk);
-    if (noc.above_reads < 4)
-      fail($sformatf("512 x 33 frame: %0d luma above reads after %0d luma writes", noc.above_reads,
-                     noc.luma_writes));
+    if (noc_check.above_reads < 4)
+      fail($sformatf("512 x 33 frame: %0d luma above reads after %0d luma writes", noc_check.above_reads,
+                     noc_check.luma_writes));
 
     after_edge(0.4);
     core_reset(4);
@@ -1166,9 +1349,9 @@ module hdr_recon_tb;
     previous = 0;
     for (int i = 0; i < 4; i++) begin
       reg_read(TILES, data);
-      if (data < previous || data > noc.hdr_responses)
+      if (data < previous || data > noc_check.hdr_responses)
         fail($sformatf("TILES %0d while %0d HDR tiles have their response (previous read %0d)", data,
-                       noc.hdr_responses, previous));
+                       noc_check.hdr_responses, previous));
       previous = data;
       wait_cycles(200);
     end
@@ -1323,7 +1506,7 @@ module hdr_recon_tb;
     preload_memory();
     program_case();
     start_frame(frame.ctrl);
-    wait (noc.hdr_writes >= 6);
+    wait (noc_check.hdr_writes >= 6);
     while (noc.reads_open() == 0)
       @(posedge clk);
 
@@ -1336,7 +1519,7 @@ module hdr_recon_tb;
           @(posedge clk_fabric);
         while (reg_aw_handshakes == handshakes_before && !(s_axil_awvalid && s_axil_awready));
         #(0.3 * period_ns);
-        noc.stop_cycle = noc.cycle + 8;
+        noc_check.stop_cycle = noc.cycle + 8;
         control_reset(8);
       end
     join
@@ -1370,13 +1553,13 @@ module hdr_recon_tb;
     end
     if (status[0])
       fail($sformatf("BUSY still 1 %0d cycles after the control reset, the last transfer ended at cycle %0d",
-                     noc.cycle - noc.stop_cycle, idle_since));
+                     noc.cycle - noc_check.stop_cycle, idle_since));
     else if (!noc.idle())
       fail($sformatf("BUSY read 0 with transfers outstanding (reads %0d, writes %0d, W beats %0d)", noc.reads_open(),
                      noc.aw_queue.size() + noc.b_queue.size(), noc.w_queue.size()));
     if (status & (DONE | AXI_ERR | CFG_ERR | ABORT | CORE_RST))
       fail($sformatf("status %h after the drain", status));
-    noc.stop_cycle = -1;
+    noc_check.stop_cycle = -1;
     expect_no_traffic(300, "START during the drain");
     expect_reg(STATUS, 32'h0, '1, "status after the drain");
     check_irq(1'b0, "after the drain");
@@ -1425,7 +1608,7 @@ module hdr_recon_tb;
         @(posedge clk);
       while (((edge_count - fabric_parity) % 2) != phase);
       #(fraction * period_ns);
-      noc.stop_cycle = noc.cycle + 8;
+      noc_check.stop_cycle = noc.cycle + 8;
 
       case (mode)
         0:
@@ -1450,7 +1633,7 @@ module hdr_recon_tb;
             end
           join
       endcase
-      noc.stop_cycle = -1;
+      noc_check.stop_cycle = -1;
 
       expect_reg(ID_REG, BLOCK_ID, '1, $sformatf("first access after both resets, phase %0d mode %0d", phase, mode));
       traffic_before = traffic();
