@@ -49,9 +49,13 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 # Mode pins
 # ======================================================================
 
-# Shift: test mode on, every flop takes its scan input.
+# Test mode on, so that the reset pins drive both domains and the control
+# clock gate passes every shift clock pulse.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is left free with the input budget of the other test pins, so
+# that this mode times the capture cycle (scan_en low, every flop and
+# clock gate on its functional input) as well as shift, at the same clock.
 
 # ======================================================================
 # Port loads
