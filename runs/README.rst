@@ -151,3 +151,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 28,528
      - ``13_release.rst``
+   * - 14 capture cycle timed in the shift mode
+     - sign-off timing and crossings
+     - +85.3
+     - 0
+     - +10.7
+     -
+     -
+     - 28,528
+     - ``14_capture.rst``
