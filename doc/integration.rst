@@ -194,13 +194,13 @@ typical-only macro view.
 
 The ports are grouped by interface below, with the budgets that the block
 was closed against in the functional mode (``clk`` at 1,122 ps) and in
-scan shift (``clk`` at 10 ns). A budget is the delay outside the block,
-counted from the clock edge as it reaches the block's registers, which is
-the mean arrival of section 3. Every minimum delay is 0 ps. The driver and
-load are those that the block's constraints assume at the port. The
-functional budgets of the NoC port, ``ctrl_phase``, the register port and
-``irq`` are the specification's. The scan budgets, and the shift-mode
-budgets of the functional ports, are the block's own. The
+scan shift and capture (``clk`` at 10 ns). A budget is the delay outside
+the block, counted from the clock edge as it reaches the block's
+registers, which is the mean arrival of section 3. Every minimum delay is
+0 ps. The driver and load are those that the block's constraints assume
+at the port. The functional budgets of the NoC port, ``ctrl_phase``, the
+register port and ``irq`` are the specification's. The scan budgets, and
+the shift-mode budgets of the functional ports, are the block's own. The
 signals and their behaviour are specified in *hdr_recon interface*,
 sections 2 and 3.
 
@@ -211,7 +211,7 @@ sections 2 and 3.
      - Ports
      - Clock
      - Functional mode
-     - Scan shift
+     - Scan shift and capture
      - Driver, load
    * - NoC read and write master
      - ``m_axi_*``
@@ -247,7 +247,7 @@ sections 2 and 3.
      - ``scan_en``
      - ``clk``
      - 500 ps in, held low
-     - 2,000 ps in, held high
+     - 2,000 ps in
      - ``BUFx2``
    * - Test mode
      - ``test_mode``
@@ -271,7 +271,8 @@ sections 2 and 3.
 The timing models relate every arc to ``clk``, so the SoC times the
 register port and ``irq`` as two-cycle paths of ``clk`` (section 1). The
 worst slack of the whole block in each mode and corner is given
-below (run 12, sign-off).
+below (run 12, sign-off). Run 14 gave the same figures with the capture
+cycle timed in the scan shift mode.
 
 .. list-table:: Worst slack of the block (ps)
    :header-rows: 1
@@ -284,7 +285,7 @@ below (run 12, sign-off).
      - +85.3
      - +268.9
      - +344.2
-   * - Setup, scan shift
+   * - Setup, scan shift and capture
      - +6,588
      - +6,662
      - +6,704
@@ -438,6 +439,15 @@ and fabric ports are reset with them, because shifting leaves every
 register with pattern data. In functional mode ``test_mode`` and
 ``scan_en`` are held low and ``scan_out`` carries no meaning.
 
+To capture, the SoC lowers ``scan_en`` with ``test_mode`` still high for
+one or more ``clk`` pulses of the shift clock. Every flop then takes its
+functional input, the unit clock gates follow their enables, and the
+control clock still follows every ``clk`` pulse. The block's shift
+constraints leave ``scan_en`` free, so one mode times shift and capture at
+10 ns, with ``scan_en`` budgeted as the other test inputs (section 2). The
+SoC's scan constraints must likewise time ``scan_en`` to the block's
+``scan_en`` pin, not hold it.
+
 The chains of the final netlist are given below (run 12, own check). The
 netlist is the only record of the chain order. Each chain runs from
 ``scan_in[i]`` through the SI pins of its flops to ``scan_out[i]``, and no
@@ -461,9 +471,12 @@ edge.
      - 19,148 in total
      -
 
-Shift met timing at 10 ns with +6.59 ns of setup slack at SS and +10.7 ps
-of hold slack at FF (run 12, sign-off). A shift simulation of the final
-netlist passed 256 bits through each of the 16 chains (run 12, own check).
+Shift and capture met timing at 10 ns with +6.59 ns of setup slack at SS
+and +10.7 ps of hold slack at FF (run 14, sign-off). In the capture cycle
+the D pins have +7.01 ns of setup at SS and +13.0 ps of hold at FF, and
+the paths from ``scan_en`` have +7.50 ns of setup at SS and +19.3 ps of
+hold at FF. A shift simulation of the final netlist passed 256 bits
+through each of the 16 chains (run 12, own check).
 
 6 Power
 =======
@@ -692,10 +705,6 @@ names its figure and the run that gave it.
        power
      - run 12, sign-off
      - estimate
-   * - Capture cycles
-     - ``test_mode`` high with ``scan_en`` low is timed in neither mode.
-     - no run
-     - not timed
    * - DRC
      - No marker beyond a stock block's, in 100 of the die's 500 windows
      - run 12, sign-off

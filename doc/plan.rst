@@ -623,6 +623,14 @@ Scan is full, with 16 chains whose lengths lie within 5%. Flops are swapped
 for scan flops after the floorplan and stitched by location after global
 placement. ``scan_out`` is tied low in the RTL.
 
+A scan test runs with ``test_mode`` high at the shift clock of 100 MHz.
+It alternates shift cycles, with ``scan_en`` high, and capture cycles, with
+``scan_en`` low, in which every flop takes its functional input and the
+unit clock gates follow their enables. The control clock gate stays open
+through ``test_mode``, so ``clk_ctrl`` rises with every ``clk`` edge and a
+path between the two clocks is captured one shift period after its
+launch.
+
 9 Unit interfaces
 =================
 
@@ -920,6 +928,18 @@ port runs at 2,244 ps with 1,100 ps outside, so its flops have 1,110 ps
 for the inside path. Registers on port paths lie within 30 ps of the mean
 clock arrival. A macro read costs about 240 ps with its derate, so every
 macro output is registered before use.
+
+Scan shift and capture are timed in one mode at the 10 ns shift clock,
+with ``test_mode`` held high and ``scan_en`` free. The test inputs, the
+resets and ``scan_en`` arrive 2,000 ps after the mean clock arrival and
+``scan_out`` is sampled 2,000 ps before the next edge. The functional
+ports keep their functional budgets in this mode. The mode therefore
+checks the scan paths, the functional paths of the capture cycle and the
+paths from ``scan_en`` into the scan flops and clock gates, at SS and FF.
+Register-to-register hold is the same as in the functional mode, because
+the tree and the edges that capture are the same. Run 14 measured the
+capture cycle at +7.01 ns of setup at SS and +13.0 ps of hold at FF on the
+D pins, and +19.3 ps of hold at FF from ``scan_en`` (sign-off).
 
 16 RTL freeze
 =============

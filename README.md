@@ -79,8 +79,11 @@ Limits of what was run:
 
 - The equivalence of RTL and netlists rests, for 405 of 60,397 compare
   points in the compensator's exposure scaling, on 20,000 random cycles
-  instead of a proof, and compares with `scan_en` at 0 only. Capture timing
-  (`test_mode` high, `scan_en` low) is timed in neither mode.
+  instead of a proof, and compares with `scan_en` at 0 only. Release 1.0
+  timed no path from `scan_en`, which both modes held. The shift mode now
+  leaves it free and times the capture cycle with shift, which meets on
+  the release 1.0 layout at SS and FF (run 14,
+  [runs/14_capture.rst](runs/14_capture.rst)).
 - DRC ran on 100 of the die's 500 windows, as the sign-off command samples
   them.
 - The tile rates come from the NoC model of the testbench at a 200-cycle
