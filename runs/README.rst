@@ -160,3 +160,21 @@ area in um2. The records beside this file give cause, fix and figures.
      -
      -
      - ``14_measurement.rst``
+   * - 15 proof of the registers left to random cycles
+     - equivalence
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``15_equivalence.rst``
+   * - 16 capture cycle timed in the shift mode
+     - sign-off timing and crossings
+     - +85.3
+     - 0
+     - +10.7
+     -
+     -
+     - 28,528
+     - ``16_capture.rst``
