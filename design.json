@@ -9,7 +9,6 @@
     "rtl/hdr_walk.sv",
     "rtl/hdr_clkrst.sv",
     "rtl/hdr_regs.sv",
-    "rtl/hdr_walk.sv",
     "rtl/hdr_fetch_ar.sv",
     "rtl/hdr_fetch_lwalk.sv",
     "rtl/hdr_fetch_ostage.sv",

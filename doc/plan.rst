@@ -547,10 +547,9 @@ against the target of 24.
 6.2 Request order and leads
 ---------------------------
 
-The read master issues the requests of the raw tiles, the luma tiles above
-and the previous vectors in the order of the tile slot that first uses
-their data, and none more than 12 tile slots ahead of the estimator. The
-key of a request is the walk index of that tile:
+The read master issues its requests in the order of the tile slot that
+first uses their data, and none more than 12 tile slots ahead of the
+estimator. The key of a request is the walk index of that tile:
 
 .. list-table:: Read streams and their keys
    :header-rows: 1
@@ -570,22 +569,29 @@ key of a request is the walk index of that tile:
    * - Compensation
      - a tile already estimated
      - ahead of the three streams above
-   * - Window strip
-     - its own running order, one strip a column
-     - when its slot is free, ahead of every other stream
+   * - Window strip ``s`` of pass ``p``
+     - the upper tile of column ``s-12`` of pass ``p``, counted back into
+       pass ``p-1`` for ``s < 12``
+     - key below the started tiles plus 12 and its slot free, ahead of
+       every other stream
 
 The compensation requests belong to estimated tiles, whose keys are lower
 than those of every raw, above and vector request still waiting, so
 issuing them first keeps the order. Among the other three the lowest key
 goes first, and equal keys go in the order vectors, above, raw.
 
-The window strips keep their own running order because a first column of a
-pass needs 13 strips, 104 beats, which in slot order would go out together
-behind the compensation beats of the pass before and hold the read channel
-for some 100 cycles, as the store writes a beat every two cycles. With
-their own order they go out one a column as the last columns of the pass
-before free their slots. Strict QoS priority for every strip was weighed in
-release 1.0 and not taken: the raw tiles then waited instead.
+The first column of a pass needs 13 strips, 104 beats. Keyed to that
+column they would go out together and hold the read channel for some 100
+cycles, as the store writes a beat every two cycles. Their keys therefore
+count back from column 0 into the pass before, so they go out one a column
+over its last 12 columns, and strip ``s`` keeps its running order. Where
+the frame is narrow the slots of the next pass's strips free early: strip
+``S`` reuses the slot of ``S-32``, at ``W = 24`` a strip of the pass before
+last. Requested as soon as their slots were free, the strips of a pass
+left together at its start, 104 beats ahead of the tiles needed next, and
+the incoherent frame ran at 25.30 cycles a tile (``runs/17_pass_order.rst``).
+The key holds them to one a column. Strict QoS priority for every strip was
+weighed in release 1.0 and not taken: the raw tiles then waited instead.
 
 A NoC that returns bursts in issue order, as the testbench's model does,
 then never holds a beat behind one that is needed later. The integration

@@ -66,6 +66,8 @@ module hdr_fetch_ar (
 
   localparam logic [19:0] LOOKAHEAD = 20'd12;
 
+  logic [19:0] me_limit;
+
   logic                 stage_ready;
   logic                 can_issue;
   logic                 grant_raw;
@@ -203,8 +205,13 @@ module hdr_fetch_ar (
   logic        win_req;
   logic [8:0]  win_pair_lo;
   logic [2:0]  win_last_beat;
+  logic [8:0]  win_pass;
+  logic        win_one_row;
+  logic signed [20:0] win_key;
+  logic        win_key_ok;
 
-  assign win_start     = (win_state == WS_IDLE) & issue_en & (win_strip != strip_total) & (win_credit != 6'd0);
+  assign win_start     = (win_state == WS_IDLE) & issue_en & (win_strip != strip_total) & (win_credit != 6'd0)
+                         & win_key_ok;
   assign win_req       = (win_state == WS_REQ);
   assign win_strip_end = grant_win & (win_left == 4'(win_len_m1) + 4'd1);
   assign win_pass_step = win_strip_end & (win_column == width_m1);
@@ -286,6 +293,31 @@ module hdr_fetch_ar (
       end
       if (win_state == WS_LEN) begin
         win_len_m1 <= (7'(win_left - 4'd1) > ~win_addr[6:0]) ? ~win_addr[2:0] : 3'(win_left - 4'd1);
+      end
+    end
+  end
+
+  // A strip is first used by column s-12 of its pass (by column 0 for
+  // s < 12), and it is keyed to that column's upper tile, counting the
+  // columns before 0 back into the pass before. The first 13 strips of a
+  // pass then go out one a column over the last columns of the pass
+  // before instead of together as soon as their slots are free, which at
+  // small widths would put 104 beats ahead of the tiles needed next.
+  assign win_one_row = ({win_pass, 1'b1} >= height);
+  assign win_key_ok  = (win_key < $signed({1'b0, me_limit}));
+
+  always_ff @(posedge clk) begin
+    if (clear | load) begin
+      win_pass <= 9'd0;
+      win_key  <= -21'sd24;
+    end else if (win_strip_end) begin
+      if (win_pass_step) begin
+        win_pass <= win_pass + 9'd1;
+        win_key  <= win_key + 21'sd2;
+      end else if (win_one_row && (win_column >= 10'd12)) begin
+        win_key <= win_key + 21'sd1;
+      end else begin
+        win_key <= win_key + 21'sd2;
       end
     end
   end
@@ -428,7 +460,6 @@ module hdr_fetch_ar (
   // its own credit does not hold back the others. The choice is
   // registered, and it is dropped in the cycle after an ordered grant
   // because that grant moved the keys it was made from.
-  logic [19:0] me_limit;
   logic        raw_ok;
   logic        above_ok;
   logic        pvec_ok;

@@ -449,6 +449,15 @@ module hdr_fetch_tb;
   endfunction
 
   int split_strips = 0;
+  int split_key    = 0;
+
+  // A strip is keyed to the upper tile of the column that first reads
+  // it, column s-12 of its pass, counted back into the pass before for
+  // s < 12
+  function automatic int strip_key(input int p, input int s);
+    if (pass_two_rows(p) || s < 12) return 2 * fw * p + 2 * (s - 12);
+    return 2 * fw * p + (s - 12);
+  endfunction
 
   function automatic void push_split(input int id, input longint addr, input int beats, input int cap, input int tag);
     burst_t b;
@@ -462,7 +471,7 @@ module hdr_fetch_tb;
       if (len > room) len = room;
       b.addr = addr;
       b.len  = len - 1;
-      b.key  = 0;
+      b.key  = split_key;
       b.tag  = tag;
       ar_push(id, b);
       addr  += len;
@@ -533,7 +542,9 @@ module hdr_fetch_tb;
         qlo = (p - 4 < 0) ? 0 : p - 4;
         qhi = (p + 3 > fpairs - 1) ? fpairs - 1 : p + 3;
         a   = b_luma_prev + longint'(s) * fpairs + qlo;
+        split_key = strip_key(p, s);
         push_split(2, a, qhi - qlo + 1, 8, run);
+        split_key = 0;
         for (int q = qlo; q <= qhi; q++) begin
           wb.data = pattern(a + q - qlo);
           wb.slot = 5'(run % 32);
@@ -714,6 +725,7 @@ module hdr_fetch_tb;
   int  order_blocked = 0;
   int  key_ties      = 0;
   int  at_lookahead  = 0;
+  int  strips_at_lookahead = 0;
   int  win_at_credit = 0;
   int  fixed_waits   = 0;
 
@@ -861,15 +873,16 @@ module hdr_fetch_tb;
   endfunction
 
   // Window strips go first and compensation second. A strip is ready once
-  // its slot is free and the strip before it has left (the setup cycles
-  // after START are skipped), and a compensation read once it has been
-  // accepted.
+  // its slot is free, its key is within the lookahead and the strip before
+  // it has left (the setup cycles after START are skipped), and a
+  // compensation read once it has been accepted.
   function automatic void priority_check(input int id);
     int bound;
     int t;
     bound = ar_prev2 + 1 - ORDER_SLACK;
     if (exp_ar2.size() > 0) begin
       t = later(win_ar_time, at_count(win_free_time, exp_ar2[0].tag - 31));
+      t = later(t, lookahead_time(exp_ar2[0].key));
       if (t >= 0 && t <= bound) begin
         fail($sformatf("AR id %0d went before window strip %0d, ready since cycle %0d", id, exp_ar2[0].tag, t));
       end else begin
@@ -932,6 +945,8 @@ module hdr_fetch_tb;
         2: begin
           if (e.tag >= 32 + win_freed) fail($sformatf("strip %0d beyond the window credit", e.tag));
           if (e.tag == 31 + win_freed) win_at_credit++;
+          if (e.key >= int'(me_tiles) + LOOKAHEAD) fail($sformatf("strip %0d key %0d with the estimator at %0d tiles", e.tag, e.key, me_tiles));
+          if (e.key == int'(me_tiles) + LOOKAHEAD - 1) strips_at_lookahead++;
           win_ar_time = cycle;
         end
         3: begin
@@ -1638,9 +1653,10 @@ module hdr_fetch_tb;
     if (tile_cycles > 20.5) fail("fetch does not sustain 20 cycles a tile");
 
     // The rules must have been reached, not only kept
-    $display("rules: %0d lower keys held by credit, %0d equal keys, %0d requests at the lookahead, %0d strips at the credit, %0d strips split, %0d requests with a strip or compensation read waiting",
-             order_blocked, key_ties, at_lookahead, win_at_credit, split_strips, fixed_waits);
-    if (order_blocked == 0 || key_ties == 0 || at_lookahead == 0 || win_at_credit == 0 || split_strips == 0 || fixed_waits == 0) begin
+    $display("rules: %0d lower keys held by credit, %0d equal keys, %0d requests at the lookahead, %0d strips at the credit, %0d strips at the lookahead, %0d strips split, %0d requests with a strip or compensation read waiting",
+             order_blocked, key_ties, at_lookahead, win_at_credit, strips_at_lookahead, split_strips, fixed_waits);
+    if (order_blocked == 0 || key_ties == 0 || at_lookahead == 0 || win_at_credit == 0 || strips_at_lookahead == 0
+        || split_strips == 0 || fixed_waits == 0) begin
       fail("a request rule was never reached");
     end
 
