@@ -58,14 +58,19 @@ module hdr_noc_checker (
 
   localparam logic [39:0] WINDOW_BASE  = 40'h00_8000_0000;
   localparam int          WINDOW_BEATS = 8192;
-  localparam int          MAX_TILES    = 8192;
   localparam int          SLOTS        = 6;
 
   localparam int          RAW_LIMIT    = 16;
   localparam int          ABOVE_LIMIT  = 16;
-  localparam int          STRIP_LIMIT  = 72;
+  localparam int          STRIP_SLOTS  = 32;
+  localparam int          LOOKAHEAD    = 12;
   localparam int          COMP_LIMIT   = 256;
   localparam int          WRITE_LIMIT  = 32;
+
+  // Order of equal keys among the raw, above and vector streams
+  localparam int          RANK_VECTOR  = 0;
+  localparam int          RANK_ABOVE   = 1;
+  localparam int          RANK_RAW     = 2;
 
   bit     checking   = 1'b0;
   longint stop_cycle = -1;
@@ -88,16 +93,47 @@ module hdr_noc_checker (
   // Statistics read by the testbench
   // ======================================================================
 
-  longint cycle         = 0;
-  int     errors        = 0;
-  int     raw_reads     = 0;
-  int     above_reads   = 0;
-  int     hdr_writes    = 0;
-  int     luma_writes   = 0;
-  int     vector_writes = 0;
-  int     hdr_responses = 0;
-  int     hdr_written [MAX_TILES];
-  bit     luma_done   [MAX_TILES];
+  longint cycle            = 0;
+  int     errors           = 0;
+  int     raw_reads        = 0;
+  int     above_reads      = 0;
+  int     vector_reads     = 0;
+  int     strips_requested = 0;
+  int     hdr_writes       = 0;
+  int     luma_writes      = 0;
+  int     vector_writes    = 0;
+  int     hdr_responses    = 0;
+  int     hdr_written [];
+
+  // ======================================================================
+  // Request streams
+  // ======================================================================
+
+  // Reads that have landed, counted in request order for each ID
+  int          raw_landed    = 0;
+  int          above_landed  = 0;
+  int          vector_landed = 0;
+  int          strips_landed = 0;
+
+  // Leading tiles in walk order whose raw tile, luma tile above, vector
+  // group and window strip have all landed. No tile can have started
+  // beyond them, so they bound the estimator's started tiles from above.
+  int          ready_tiles = 0;
+
+  int          last_key  = -1;
+  int          last_rank = 0;
+  string       last_what = "";
+
+  int          vector_pass     = 0;
+  int          vector_group    = 0;
+  bit          vector_row_seen [3];
+  int          vector_pass_start [];
+
+  int          strip_next       = 0;
+  logic [39:0] strip_part_addr  = '0;
+  int          strip_beats_left = 0;
+
+  bit          luma_pair_done [];
 
   // ======================================================================
   // Outstanding requests
@@ -107,7 +143,8 @@ module hdr_noc_checker (
     logic [5:0]  id;
     logic [39:0] addr;
     int          beats;
-    int          tile;
+    int          pair;
+    logic [31:0] strobe;
   } write_burst_t;
 
   typedef struct {
@@ -115,11 +152,17 @@ module hdr_noc_checker (
     logic        last;
   } write_beat_t;
 
+  typedef struct {
+    int strip;
+    bit last;
+  } strip_burst_t;
+
   int           reads_pending [SLOTS];
   int           writes_open = 0;
   write_burst_t writes_unanswered [64][$];
   write_burst_t aw_queue[$];
   write_beat_t  w_queue[$];
+  strip_burst_t strip_bursts[$];
   int           aw_beat = 0;
 
   logic         ar_waiting = 1'b0;
@@ -149,24 +192,185 @@ module hdr_noc_checker (
     return addr >= base && ({24'b0, addr} + bytes) <= ({24'b0, base} + size);
   endfunction
 
-  function automatic int half_height();
-    return (frame_height + 1) / 2;
-  endfunction
-
-  function automatic logic [39:0] luma_tile_addr(int tile);
-    int tx;
-    int ty;
-    tx = tile % frame_width;
-    ty = tile / frame_width;
-    return luma_cur_base + 40'((tx * half_height() + (ty >> 1)) * 32);
-  endfunction
-
   function automatic int slot_of(logic [5:0] id);
     return (id < 5) ? int'(id) : 5;
   endfunction
 
   function automatic bit overlaps(logic [39:0] a, int a_bytes, logic [39:0] b, int b_bytes);
     return ({24'b0, a} < {24'b0, b} + b_bytes) && ({24'b0, b} < {24'b0, a} + a_bytes);
+  endfunction
+
+  function automatic int minimum(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic int maximum(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // ======================================================================
+  // Walk order
+  // ======================================================================
+
+  function automatic int tiles();
+    return frame_width * frame_height;
+  endfunction
+
+  function automatic int passes();
+    return (frame_height + 1) / 2;
+  endfunction
+
+  function automatic bit two_rows(int pass);
+    return 2 * pass + 1 < frame_height;
+  endfunction
+
+  function automatic int walk_index(int tx, int ty);
+    int pass;
+
+    pass = ty / 2;
+    if (two_rows(pass))
+      return 2 * frame_width * pass + 2 * tx + (ty - 2 * pass);
+    return 2 * frame_width * pass + tx;
+  endfunction
+
+  function automatic void walk_tile(input int index, output int tx, output int ty);
+    int pass;
+    int rest;
+
+    pass = index / (2 * frame_width);
+    rest = index - 2 * frame_width * pass;
+    if (two_rows(pass)) begin
+      tx = rest / 2;
+      ty = 2 * pass + rest % 2;
+    end else begin
+      tx = rest;
+      ty = 2 * pass;
+    end
+  endfunction
+
+  function automatic int upper_index(int tx, int pass);
+    return walk_index(tx, 2 * pass);
+  endfunction
+
+  function automatic int last_index(int tx, int pass);
+    return two_rows(pass) ? walk_index(tx, 2 * pass + 1) : walk_index(tx, 2 * pass);
+  endfunction
+
+  function automatic logic [39:0] luma_pair_addr(logic [39:0] base, int tx, int pair);
+    return base + 40'((tx * passes() + pair) * 32);
+  endfunction
+
+  // ======================================================================
+  // Previous vector groups
+  // ======================================================================
+
+  function automatic int vector_rows(int pass);
+    if (pass == 0)
+      return minimum(3, frame_height);
+    return int'(2 * pass + 1 < frame_height) + int'(2 * pass + 2 < frame_height);
+  endfunction
+
+  function automatic int vector_row(int pass, int index);
+    return (pass == 0) ? index : 2 * pass + 1 + index;
+  endfunction
+
+  function automatic int vector_groups();
+    return frame_width / 8;
+  endfunction
+
+  // Group b of pass p is first used by the upper tile of column 8b-1
+  function automatic int vector_key(int pass, int group);
+    return upper_index(maximum(8 * group - 1, 0), pass);
+  endfunction
+
+  function automatic int expected_vector_reads();
+    return vector_pass_start[passes()];
+  endfunction
+
+  // ======================================================================
+  // Window strips
+  // ======================================================================
+
+  function automatic int strip_first_pair(int pass);
+    return maximum(pass - 4, 0);
+  endfunction
+
+  function automatic int strip_last_pair(int pass);
+    return minimum(pass + 3, passes() - 1);
+  endfunction
+
+  function automatic logic [39:0] strip_addr(int strip);
+    return luma_pair_addr(luma_prev_base, strip % frame_width, strip_first_pair(strip / frame_width));
+  endfunction
+
+  function automatic int strip_beats(int strip);
+    return strip_last_pair(strip / frame_width) - strip_first_pair(strip / frame_width) + 1;
+  endfunction
+
+  function automatic int expected_strips();
+    return frame_width * passes();
+  endfunction
+
+  // The estimator releases strip s of pass p after the lower tile of
+  // column s+13, or after the last tile of the pass when there is none.
+  function automatic int release_index(int strip);
+    int pass;
+    int column;
+
+    pass   = strip / frame_width;
+    column = strip % frame_width + 13;
+    if (column >= frame_width)
+      return last_index(frame_width - 1, pass);
+    return last_index(column, pass);
+  endfunction
+
+  // ======================================================================
+  // Tiles ready to start
+  // ======================================================================
+
+  function automatic bit inputs_landed(int index);
+    int tx;
+    int ty;
+    int pass;
+    int group;
+
+    walk_tile(index, tx, ty);
+    pass = ty / 2;
+    if (index >= raw_landed)
+      return 1'b0;
+    if (ty == 2 * pass && pass > 0 && (pass - 1) * frame_width + tx >= above_landed)
+      return 1'b0;
+    group = minimum(tx + 1, frame_width - 1) >> 3;
+    if (vector_rows(pass) > 0 && vector_landed < vector_pass_start[pass] + (group + 1) * vector_rows(pass))
+      return 1'b0;
+    if (pass * frame_width + minimum(tx + 12, frame_width - 1) >= strips_landed)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void update_ready();
+    while (ready_tiles < tiles() && inputs_landed(ready_tiles))
+      ready_tiles++;
+  endfunction
+
+  // Raw, above and vector requests go out in nondecreasing key order, the
+  // vectors before the above tile and the above tile before the raw tile of
+  // one key, and none for a tile 12 or more past the tiles started. The
+  // tiles ready to start only bound the tiles started from above, so a
+  // design that runs fewer than 12 tiles ahead passes. The ports do not
+  // show, and nothing here checks, that compensation reads go first and
+  // belong to estimated tiles, where window strips fall among the other
+  // streams, or the limits of raw tiles not yet taken or compensated beyond
+  // the 16 reads outstanding.
+  function automatic void check_key(int key, int rank, string what);
+    if (key >= ready_tiles + LOOKAHEAD)
+      error($sformatf("%s for walk index %0d with only %0d tiles ready to start, more than %0d ahead", what, key,
+                      ready_tiles, LOOKAHEAD));
+    if (key < last_key || (key == last_key && rank < last_rank))
+      error($sformatf("%s for walk index %0d after a %s for walk index %0d", what, key, last_what, last_key));
+    last_key  = key;
+    last_rank = rank;
+    last_what = what;
   endfunction
 
   // ======================================================================
@@ -186,30 +390,177 @@ module hdr_noc_checker (
     vec_prev_base  = vec_prev;
     hdr_out_base   = hdr_out;
 
-    raw_reads     = 0;
-    above_reads   = 0;
-    hdr_writes    = 0;
-    luma_writes   = 0;
-    vector_writes = 0;
-    hdr_responses = 0;
-    stop_cycle    = -1;
-    for (int t = 0; t < MAX_TILES; t++) begin
-      hdr_written[t] = 0;
-      luma_done[t]   = 1'b0;
-    end
+    raw_reads        = 0;
+    above_reads      = 0;
+    vector_reads     = 0;
+    strips_requested = 0;
+    hdr_writes       = 0;
+    luma_writes      = 0;
+    vector_writes    = 0;
+    hdr_responses    = 0;
+    stop_cycle       = -1;
+
+    raw_landed       = 0;
+    above_landed     = 0;
+    vector_landed    = 0;
+    strips_landed    = 0;
+    ready_tiles      = 0;
+    last_key         = -1;
+    last_rank        = 0;
+    last_what        = "";
+    vector_pass      = 0;
+    vector_group     = 0;
+    vector_row_seen  = '{default: 1'b0};
+    strip_next       = 0;
+    strip_beats_left = 0;
+    strip_bursts.delete();
+
+    hdr_written          = new[tiles()];
+    luma_pair_done       = new[width * passes()];
+    vector_pass_start    = new[passes() + 1];
+    vector_pass_start[0] = 0;
+    for (int pass = 0; pass < passes(); pass++)
+      vector_pass_start[pass + 1] = vector_pass_start[pass] + vector_rows(pass) * vector_groups();
   endfunction
 
   // ======================================================================
   // Read request checks
   // ======================================================================
 
-  function automatic void check_read_request(logic [5:0] id, logic [39:0] addr, int beats);
-    int          tiles;
-    int          tile;
-    int          bytes;
+  function automatic void check_raw(logic [39:0] addr, int beats);
+    int          tx;
+    int          ty;
     logic [39:0] expected;
 
-    tiles = frame_width * frame_height;
+    if (beats != 4)
+      error($sformatf("raw tile read of %0d beats", beats));
+    if (raw_reads >= tiles()) begin
+      error($sformatf("raw tile read %0d beyond the frame", raw_reads));
+      return;
+    end
+    walk_tile(raw_reads, tx, ty);
+    expected = raw_cur_base + 40'((ty * frame_width + tx) * 128);
+    if (addr != expected)
+      error($sformatf("raw tile read %0d at %h, expected tile (%0d, %0d) at %h", raw_reads, addr, tx, ty, expected));
+    check_key(raw_reads, RANK_RAW, "raw tile read");
+    if (reads_pending[0] >= RAW_LIMIT)
+      error($sformatf("more than %0d raw tile reads outstanding", RAW_LIMIT));
+    raw_reads++;
+  endfunction
+
+  // One read a column for the upper tile of every pass after the first,
+  // of the pair that the column's luma write of the pass before wrote.
+  function automatic void check_above(logic [39:0] addr, int beats);
+    int          tx;
+    int          pass;
+    logic [39:0] expected;
+
+    if (beats != 1)
+      error($sformatf("luma above read of %0d beats", beats));
+    pass = 1 + above_reads / frame_width;
+    tx   = above_reads % frame_width;
+    if (pass >= passes()) begin
+      error($sformatf("luma above read %0d beyond the frame", above_reads));
+      return;
+    end
+    expected = luma_pair_addr(luma_cur_base, tx, pass - 1);
+    if (addr != expected)
+      error($sformatf("luma above read for tile (%0d, %0d) at %h, expected %h", tx, 2 * pass, addr, expected));
+    else if (!luma_pair_done[tx * passes() + pass - 1])
+      error($sformatf("luma above read for tile (%0d, %0d) at %h before the write response of that luma beat", tx,
+                      2 * pass, addr));
+    check_key(upper_index(tx, pass), RANK_ABOVE, "luma above read");
+    if (reads_pending[1] >= ABOVE_LIMIT)
+      error($sformatf("more than %0d luma above reads outstanding", ABOVE_LIMIT));
+    above_reads++;
+  endfunction
+
+  // Groups go out in order, and the rows of one group in any order.
+  function automatic void check_vector_read(logic [39:0] addr, int beats);
+    int          row;
+    bit          matched;
+    bit          complete;
+    logic [39:0] expected;
+
+    if (beats != 1)
+      error($sformatf("previous vector read of %0d beats", beats));
+    if (vector_pass >= passes()) begin
+      error($sformatf("previous vector read %0d at %h beyond the frame", vector_reads, addr));
+      return;
+    end
+
+    matched  = 1'b0;
+    complete = 1'b1;
+    for (int i = 0; i < vector_rows(vector_pass); i++) begin
+      row      = vector_row(vector_pass, i);
+      expected = vec_prev_base + 40'((row * frame_width + 8 * vector_group) * 4);
+      if (!matched && !vector_row_seen[i] && addr == expected) begin
+        matched            = 1'b1;
+        vector_row_seen[i] = 1'b1;
+      end
+      complete &= vector_row_seen[i];
+    end
+    if (!matched)
+      error($sformatf("previous vector read at %h is no row of group %0d of pass %0d still to read", addr,
+                      vector_group, vector_pass));
+    check_key(vector_key(vector_pass, vector_group), RANK_VECTOR, "previous vector read");
+    vector_reads++;
+
+    if (complete) begin
+      vector_row_seen = '{default: 1'b0};
+      vector_group++;
+      if (vector_group == vector_groups()) begin
+        vector_group = 0;
+        vector_pass++;
+        while (vector_pass < passes() && vector_rows(vector_pass) == 0)
+          vector_pass++;
+      end
+    end
+  endfunction
+
+  // Strips go out in their running order, each as one burst or as two
+  // split at 4 KB, and strip S only once strip S-32 can have been released.
+  function automatic void check_strip(logic [39:0] addr, int beats);
+    int strip;
+    int room;
+    int part_beats;
+    bit last;
+
+    if (beats > 8)
+      error($sformatf("window strip read of %0d beats", beats));
+    if (!in_buffer(addr, beats * 32, luma_prev_base, frame_width * passes() * 32))
+      error($sformatf("window strip read at %h outside the previous luma plane", addr));
+    if (strip_next >= expected_strips()) begin
+      error($sformatf("window strip read at %h after the last strip of the frame", addr));
+      return;
+    end
+
+    strip = strip_next;
+    if (strip_beats_left == 0) begin
+      strip_part_addr  = strip_addr(strip);
+      strip_beats_left = strip_beats(strip);
+      if (strip >= STRIP_SLOTS && release_index(strip - STRIP_SLOTS) >= ready_tiles)
+        error($sformatf("window strip %0d before strip %0d can be released: walk index %0d not started, %0d ready",
+                        strip, strip - STRIP_SLOTS, release_index(strip - STRIP_SLOTS), ready_tiles));
+    end
+    room       = (4096 - int'(strip_part_addr[11:0])) / 32;
+    part_beats = minimum(strip_beats_left, room);
+    if (addr != strip_part_addr || beats != part_beats)
+      error($sformatf("window strip %0d (pass %0d, column %0d) read at %h of %0d beats, expected %h of %0d beats",
+                      strip, strip / frame_width, strip % frame_width, addr, beats, strip_part_addr, part_beats));
+    strip_part_addr  += 40'(part_beats * 32);
+    strip_beats_left -= part_beats;
+    last = (strip_beats_left == 0);
+    strip_bursts.push_back('{strip, last});
+    if (last) begin
+      strip_next++;
+      strips_requested++;
+    end
+  endfunction
+
+  function automatic void check_read_request(logic [5:0] id, logic [39:0] addr, int beats);
+    int bytes;
+
     bytes = beats * 32;
 
     if (arsize != 3'd5)
@@ -236,54 +587,18 @@ module hdr_noc_checker (
                           writes_unanswered[i][j].addr));
 
     case (id)
-      6'd0: begin
-        expected = raw_cur_base + 40'(raw_reads * 128);
-        if (beats != 4)
-          error($sformatf("raw tile read of %0d beats", beats));
-        if (raw_reads >= tiles)
-          error($sformatf("raw tile read %0d beyond the frame", raw_reads));
-        else if (addr != expected)
-          error($sformatf("raw tile read %0d at %h, expected %h", raw_reads, addr, expected));
-        raw_reads++;
-        if (reads_pending[0] >= RAW_LIMIT)
-          error($sformatf("more than %0d raw tile reads outstanding", RAW_LIMIT));
-      end
-      6'd1: begin
-        tile = frame_width + above_reads;
-        if (beats != 1)
-          error($sformatf("luma above read of %0d beats", beats));
-        if (tile >= tiles)
-          error($sformatf("luma above read %0d beyond the frame", above_reads));
-        else begin
-          expected = luma_tile_addr(tile - frame_width);
-          if (addr != expected)
-            error($sformatf("luma above read for tile %0d at %h, expected %h", tile, addr, expected));
-          if (!luma_done[tile - frame_width])
-            error($sformatf("luma above read for tile %0d before the write response of tile %0d", tile,
-                            tile - frame_width));
-        end
-        above_reads++;
-        if (reads_pending[1] >= ABOVE_LIMIT)
-          error($sformatf("more than %0d luma above reads outstanding", ABOVE_LIMIT));
-      end
-      6'd2: begin
-        if (beats > 8)
-          error($sformatf("window strip read of %0d beats", beats));
-        if (!in_buffer(addr, bytes, luma_prev_base, frame_width * half_height() * 32))
-          error($sformatf("window strip read at %h outside the previous luma plane", addr));
-        if (reads_pending[2] >= STRIP_LIMIT)
-          error($sformatf("more than %0d window strip reads outstanding", STRIP_LIMIT));
-      end
+      6'd0: check_raw(addr, beats);
+      6'd1: check_above(addr, beats);
+      6'd2: check_strip(addr, beats);
       6'd3: begin
-        if (beats > 16)
-          error($sformatf("previous vector read of %0d beats", beats));
-        if (!in_buffer(addr, bytes, vec_prev_base, tiles * 4))
+        if (!in_buffer(addr, bytes, vec_prev_base, tiles() * 4))
           error($sformatf("previous vector read at %h outside the previous vectors", addr));
+        check_vector_read(addr, beats);
       end
       6'd4: begin
         if (beats != 1)
           error($sformatf("compensation read of %0d beats", beats));
-        if (!in_buffer(addr, bytes, raw_prev_base, tiles * 128))
+        if (!in_buffer(addr, bytes, raw_prev_base, tiles() * 128))
           error($sformatf("compensation read at %h outside the previous raw frame", addr));
         if (reads_pending[4] >= COMP_LIMIT)
           error($sformatf("more than %0d compensation reads outstanding", COMP_LIMIT));
@@ -297,13 +612,24 @@ module hdr_noc_checker (
   // Write request checks
   // ======================================================================
 
-  function automatic int check_write_request(logic [5:0] id, logic [39:0] addr, int beats);
-    int          tiles;
-    int          tile;
-    logic [39:0] expected;
+  // HDR tiles, luma beats and vector beats each follow the walk. A luma
+  // beat holds both tiles of a column of a two-row pass, or the upper half
+  // alone in a one-row pass. A vector beat holds 8 tiles of one row and
+  // is complete at its right-hand tile, so the rows of a pass alternate.
+  function automatic write_burst_t check_write_request(logic [5:0] id, logic [39:0] addr, int beats);
+    write_burst_t burst;
+    int           tx;
+    int           ty;
+    int           pass;
+    int           rest;
+    int           group;
+    logic [39:0]  expected;
 
-    tiles = frame_width * frame_height;
-    tile  = -1;
+    burst.id     = id;
+    burst.addr   = addr;
+    burst.beats  = beats;
+    burst.pair   = -1;
+    burst.strobe = '1;
 
     if (awsize != 3'd5)
       error($sformatf("AWSIZE %0d, not 5", awsize));
@@ -324,56 +650,66 @@ module hdr_noc_checker (
 
     case (id)
       6'd0: begin
-        tile     = hdr_writes;
-        expected = hdr_out_base + 40'(tile * 128);
         if (beats != 4)
           error($sformatf("HDR write of %0d beats", beats));
-        if (tile >= tiles)
-          error($sformatf("HDR write %0d beyond the frame", tile));
-        else if (addr != expected)
-          error($sformatf("HDR write %0d at %h, expected %h", tile, addr, expected));
-        else
-          hdr_written[tile]++;
+        if (hdr_writes >= tiles())
+          error($sformatf("HDR write %0d beyond the frame", hdr_writes));
+        else begin
+          walk_tile(hdr_writes, tx, ty);
+          expected = hdr_out_base + 40'((ty * frame_width + tx) * 128);
+          if (addr != expected)
+            error($sformatf("HDR write %0d at %h, expected tile (%0d, %0d) at %h", hdr_writes, addr, tx, ty,
+                            expected));
+          else
+            hdr_written[ty * frame_width + tx]++;
+        end
         hdr_writes++;
       end
       6'd1: begin
-        tile = luma_writes;
+        pass = luma_writes / frame_width;
+        tx   = luma_writes % frame_width;
         if (beats != 1)
           error($sformatf("luma write of %0d beats", beats));
-        if (tile >= tiles)
-          error($sformatf("luma write %0d beyond the frame", tile));
+        if (pass >= passes())
+          error($sformatf("luma write %0d beyond the frame", luma_writes));
         else begin
-          expected = luma_tile_addr(tile);
+          expected = luma_pair_addr(luma_cur_base, tx, pass);
           if (addr != expected)
-            error($sformatf("luma write of tile %0d at %h, expected %h", tile, addr, expected));
+            error($sformatf("luma write %0d at %h, expected column %0d of pass %0d at %h", luma_writes, addr, tx,
+                            pass, expected));
+          else
+            burst.pair = tx * passes() + pass;
+          burst.strobe = two_rows(pass) ? 32'hFFFF_FFFF : 32'h0000_FFFF;
         end
         luma_writes++;
       end
       6'd2: begin
-        expected = vec_cur_base + 40'(vector_writes * 32);
+        pass = vector_writes / (2 * vector_groups());
+        rest = vector_writes - pass * 2 * vector_groups();
         if (beats != 1)
           error($sformatf("vector write of %0d beats", beats));
-        if (vector_writes * 8 >= tiles)
+        if (vector_writes * 8 >= tiles())
           error($sformatf("vector write %0d beyond the frame", vector_writes));
-        else if (addr != expected)
-          error($sformatf("vector write %0d at %h, expected %h", vector_writes, addr, expected));
+        else begin
+          group    = two_rows(pass) ? rest / 2 : rest;
+          ty       = two_rows(pass) ? 2 * pass + rest % 2 : 2 * pass;
+          expected = vec_cur_base + 40'((ty * frame_width + 8 * group) * 4);
+          if (addr != expected)
+            error($sformatf("vector write %0d at %h, expected row %0d, tiles %0d to %0d at %h", vector_writes, addr,
+                            ty, 8 * group, 8 * group + 7, expected));
+        end
         vector_writes++;
       end
       default:
         error($sformatf("write on unknown ID %0d", id));
     endcase
 
-    return tile;
+    return burst;
   endfunction
 
   function automatic void check_strobe(write_burst_t burst, logic [31:0] strb);
-    logic [31:0] expected;
-
-    expected = '1;
-    if (burst.id == 6'd1 && burst.tile >= 0)
-      expected = ((burst.tile / frame_width) % 2 == 0) ? 32'h0000_FFFF : 32'hFFFF_0000;
-    if (strb != expected)
-      error($sformatf("WSTRB %h on ID %0d at %h, expected %h", strb, burst.id, burst.addr, expected));
+    if (strb != burst.strobe)
+      error($sformatf("WSTRB %h on ID %0d at %h, expected %h", strb, burst.id, burst.addr, burst.strobe));
   endfunction
 
   // W beats are paired with AW requests in order, and a burst ends at its
@@ -427,9 +763,9 @@ module hdr_noc_checker (
   // ======================================================================
 
   always @(posedge clk or negedge rst_n) begin
-    int           tile;
     write_burst_t burst;
     write_beat_t  beat;
+    strip_burst_t strip_burst;
 
     if (!rst_n) begin
       for (int s = 0; s < SLOTS; s++)
@@ -438,6 +774,7 @@ module hdr_noc_checker (
         writes_unanswered[i].delete();
       aw_queue.delete();
       w_queue.delete();
+      strip_bursts.delete();
       aw_beat     = 0;
       writes_open = 0;
       ar_waiting  = 1'b0;
@@ -478,16 +815,31 @@ module hdr_noc_checker (
         writes_open--;
         if (writes_unanswered[bid].size() > 0) begin
           burst = writes_unanswered[bid].pop_front();
-          if (burst.id == 6'd1 && burst.tile >= 0 && burst.tile < MAX_TILES)
-            luma_done[burst.tile] = 1'b1;
+          if (burst.pair >= 0 && burst.pair < luma_pair_done.size())
+            luma_pair_done[burst.pair] = 1'b1;
         end
         if (bid == 6'd0)
           hdr_responses++;
       end
 
       // Last read beats
-      if (rvalid && rready && rlast)
+      if (rvalid && rready && rlast) begin
         reads_pending[slot_of(rid)]--;
+        case (rid)
+          6'd0: raw_landed++;
+          6'd1: above_landed++;
+          6'd3: vector_landed++;
+          6'd2:
+            if (strip_bursts.size() > 0) begin
+              strip_burst = strip_bursts.pop_front();
+              if (strip_burst.last)
+                strips_landed = strip_burst.strip + 1;
+            end
+          default: ;
+        endcase
+      end
+      if (checking)
+        update_ready();
 
       // Read requests
       if (checking && arvalid && arready) begin
@@ -497,11 +849,7 @@ module hdr_noc_checker (
 
       // Write requests and data
       if (checking && awvalid && awready) begin
-        tile = check_write_request(awid, awaddr, int'(awlen) + 1);
-        burst.id    = awid;
-        burst.addr  = awaddr;
-        burst.beats = int'(awlen) + 1;
-        burst.tile  = tile;
+        burst = check_write_request(awid, awaddr, int'(awlen) + 1);
         aw_queue.push_back(burst);
         writes_unanswered[awid].push_back(burst);
         writes_open++;
