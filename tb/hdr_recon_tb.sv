@@ -654,8 +654,12 @@ module hdr_recon_tb;
     return frame.width * frame.height;
   endfunction
 
+  function automatic int passes();
+    return (frame.height + 1) / 2;
+  endfunction
+
   function automatic int luma_bytes();
-    return frame.width * ((frame.height + 1) / 2) * 32;
+    return frame.width * passes() * 32;
   endfunction
 
   function automatic bit in_range(logic [39:0] addr, logic [39:0] base, int bytes);
@@ -823,20 +827,28 @@ module hdr_recon_tb;
                      case_name, noc.reads_open(), noc.aw_queue.size() + noc.b_queue.size(), noc.w_queue.size()));
     if (noc_check.raw_reads != tiles())
       fail($sformatf("case %s: %0d raw tile reads, expected %0d", case_name, noc_check.raw_reads, tiles()));
-    if (noc_check.above_reads != tiles() - frame.width)
+    if (noc_check.above_reads != frame.width * (passes() - 1))
       fail($sformatf("case %s: %0d luma above reads, expected %0d", case_name, noc_check.above_reads,
-                     tiles() - frame.width));
+                     frame.width * (passes() - 1)));
+    if (noc_check.strips_requested != noc_check.expected_strips())
+      fail($sformatf("case %s: %0d window strips, expected %0d", case_name, noc_check.strips_requested,
+                     noc_check.expected_strips()));
+    if (noc_check.vector_reads != noc_check.expected_vector_reads())
+      fail($sformatf("case %s: %0d previous vector reads, expected %0d", case_name, noc_check.vector_reads,
+                     noc_check.expected_vector_reads()));
     if (noc_check.hdr_writes != tiles() || noc_check.hdr_responses != tiles())
       fail($sformatf("case %s: %0d HDR writes and %0d responses, expected %0d", case_name, noc_check.hdr_writes,
                      noc_check.hdr_responses, tiles()));
-    if (noc_check.luma_writes != tiles())
-      fail($sformatf("case %s: %0d luma writes, expected %0d", case_name, noc_check.luma_writes, tiles()));
+    if (noc_check.luma_writes != frame.width * passes())
+      fail($sformatf("case %s: %0d luma writes, expected one a column of each pass, %0d", case_name,
+                     noc_check.luma_writes, frame.width * passes()));
     if (noc_check.vector_writes != tiles() / 8)
       fail($sformatf("case %s: %0d vector writes, expected %0d", case_name, noc_check.vector_writes,
                      tiles() / 8));
     for (int t = 0; t < tiles(); t++)
       if (noc_check.hdr_written[t] != 1) begin
-        fail($sformatf("case %s: HDR tile %0d written %0d times", case_name, t, noc_check.hdr_written[t]));
+        fail($sformatf("case %s: HDR tile (%0d, %0d) written %0d times", case_name, t % frame.width, t / frame.width,
+                       noc_check.hdr_written[t]));
         break;
       end
 
@@ -1170,11 +1182,11 @@ module hdr_recon_tb;
     check_irq(1'b0, "after clearing CFG_ERR");
   endtask
 
-  // A frame of 512 x 33 tiles takes 16,384 luma above reads, the smallest
-  // count with bit 14 set. Its luma planes span the whole memory window, so
-  // the other buffers lie inside them in columns that the first tiles never
-  // reach, and a core reset stops the frame once the first above reads are
-  // out.
+  // A frame of 512 x 33 tiles has 17 luma pairs a column, so its 4-beat
+  // strips lie 544 bytes apart and strip 15 is the first one split at 4 KB.
+  // Its luma planes span the whole memory window, so the other buffers lie
+  // inside them in columns that the first tiles never reach, and a core
+  // reset stops the frame once 16 strips are out.
   task automatic start_wide_frame();
     longint deadline;
 
@@ -1202,11 +1214,11 @@ module hdr_recon_tb;
     start_frame(START | IRQ_EN);
 
     deadline = noc.cycle + 1000;
-    while (noc_check.above_reads < 4 && noc.cycle < deadline)
+    while (noc_check.strips_requested < 16 && noc.cycle < deadline)
       @(posedge clk);
-    if (noc_check.above_reads < 4)
-      fail($sformatf("512 x 33 frame: %0d luma above reads after %0d luma writes", noc_check.above_reads,
-                     noc_check.luma_writes));
+    if (noc_check.strips_requested < 16)
+      fail($sformatf("512 x 33 frame: %0d window strips after %0d raw tile reads", noc_check.strips_requested,
+                     noc_check.raw_reads));
 
     after_edge(0.4);
     core_reset(4);
