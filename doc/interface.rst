@@ -152,7 +152,8 @@ following read streams, each on its own ID.
 The block processes tiles in passes of two tile rows, a column at a time
 (plan section 3.1), and issues the requests of streams 0, 1 and 3 in the
 order of the tile that first uses their data, none more than 12 tiles
-ahead of the tile that the estimator runs (plan section 6.2). Compensation
+ahead of the tile that the estimator runs (plan section 6.2). A stream
+held by its own limit of section 3.3 does not hold back the others. Compensation
 reads come first among those three, and window strips go out in their own
 order whenever the window store has room. Responses of different IDs may
 interleave at beat granularity, and those of one ID must return in request

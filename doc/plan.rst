@@ -578,7 +578,11 @@ estimator. The key of a request is the walk index of that tile:
 The compensation requests belong to estimated tiles, whose keys are lower
 than those of every raw, above and vector request still waiting, so
 issuing them first keeps the order. Among the other three the lowest key
-goes first, and equal keys go in the order vectors, above, raw.
+goes first, and equal keys go in the order vectors, above, raw. A stream
+that its own credit holds (raw tiles 16 ahead of the luma FIFO or 32 ahead
+of the compensator, 16 luma tiles above outstanding or queued) does not
+hold back the others, so after a long stall a vector group can go out
+ahead of raw tiles with lower keys.
 
 The first column of a pass needs 13 strips, 104 beats. Keyed to that
 column they would go out together and hold the read channel for some 100
