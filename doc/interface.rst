@@ -237,9 +237,9 @@ bursts in issue order, the read data channel can deliver a beat every
 cycle, and the write channels accept a beat every cycle on average. Its
 tile slot is 20 cycles. A tile reads 12.6 beats with coherent motion and
 20.6 in the worst case, every vector differing from its neighbours' and no
-``dx`` a multiple of 4 (plan section 6). In the last pass of a frame with an
-odd height the strip lead is 6 tiles and that row runs at about 35 cycles a
-tile. A longer round trip slows the block without a functional error.
+``dx`` a multiple of 4 (plan section 6). The last tile row of a frame with
+an odd height runs at up to about 35 cycles a tile (plan section 6.4). A
+longer round trip slows the block without a functional error.
 
 4 Registers
 ===========

@@ -379,8 +379,8 @@ columns, 12 tile slots (240 cycles at the 20-cycle slot), against a read
 round trip of 200 cycles and 8 beats of transfer. At a pass change the
 count holds, because the first 13 strips of the next pass reuse slots that
 the last 13 columns of the pass free one a column. In the one-row last pass
-a column is one tile, the lead is 6 tile slots (120 cycles), and that row
-runs at the round trip's pace, about 35 cycles a tile (section 6.4).
+a column is one tile, so where the slots bind the lead is 6 tile slots (120
+cycles) and that row runs at the round trip's pace (section 6.4).
 
 5.2 Vector store
 ----------------
@@ -688,10 +688,14 @@ runs at the slot, 20 cycles, a margin of 4 cycles (17%) on the target. In
 the worst case the read channel bounds the rate at 20.6 cycles plus the
 stalls that queueing at full load adds.
 
-A one-row last pass (``H`` odd) has a strip lead of 6 tile slots, so it
-runs at the round trip's pace, about 35 cycles a tile. At ``W = 960`` that
-adds some 14,000 cycles, 16 us, to a frame. An 8K frame has 540 tile rows
-and no such pass.
+A one-row last pass (``H`` odd) reads one tile a column, so its strips lead
+by 6 tile slots where the 32 slots bind (wide frames) and by the 12-tile
+lookahead where they free early (narrow frames). With 6 slots it runs at
+the round trip's pace, (200 + 8) / 6, about 35 cycles a tile, which at
+``W = 960`` adds some 14,000 cycles, 16 us, to a frame. The bench run
+``oddrows`` (48 x 5) measures 26.5 cycles a tile for its last row against
+20.6 for the pass before (``runs/17_pass_order.rst``). An 8K frame has 540
+tile rows and no such pass.
 
 7 Motion estimator schedule
 ===========================
