@@ -99,14 +99,14 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
      - Incoherent motion misses the 24-cycle rate, and the workload run
        cannot show it.
      - serious
-     - Partly fixed. The kept-beat reuse cut the read beats from 28.6 to
-       24.6 a tile, and deeper queues for the luma tiles above and the
-       compensation blocks cover the round trip under a full read channel.
-       The window strips' lead of 10 tile slots now bounds the rate (plan
-       6), which misses 24 and stays listed in ``signoff/pending``.
+     - Fixed in two steps. Release 1.0's kept-beat reuse and deeper
+       queues brought it to 27.95. Release 1.1 walks two tile rows a pass,
+       so a tile reads 20.6 beats in the worst case, and orders its read
+       requests by first use (plan 6).
      - run ``incoherent`` on a 24 x 20 frame with every vector differing
-       from its left and upper neighbours': 35.08 cycles a tile before,
-       27.95 after (``runs/11_throughput.rst``)
+       from its left and upper neighbours' and no ``dx`` a multiple of 4:
+       29.81 cycles a tile on release 1.0 (run 14), 23.67 in release 1.1
+       (run 17)
    * - R2-2
      - A control reset in mid-frame could send writes to reset base
        addresses and leave prefetched tiles for the next frame.
@@ -129,14 +129,57 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
        take other slots (plan 5.1).
      - runs ``workload``, ``edges``, ``oddrows``, and the tall frame of
        run ``narrow``, whose motion reads the top window rows
+   * - R3-1
+     - The shift constraints held ``scan_en`` at 1, so the capture cycle's
+       paths from ``scan_en`` to every scan flop and clock gate were timed
+       in no mode.
+     - serious
+     - ``scan_en`` is left free in the shift mode with the 2 ns budget of
+       the test inputs, and the ECO repairs setup and hold of that mode
+       (plan 8).
+     - run 16 (capture slack at SS and FF), and every sign-off since
+   * - R3-2
+     - The sign-off's RTL check compares 405 product and sum registers on
+       random cycles only.
+     - minor
+     - None needed: the project's own equivalence proof covers them at the
+       outputs and macro pins, with nothing left open.
+     - run 15; ``make equiv`` in CI
+   * - R3-3
+     - The coherent workload measured 23.97 against 24, because the slot
+       was exactly 24 cycles.
+     - minor
+     - Slot of 20 cycles (plan 6.4).
+     - run ``workload``: 19.78 cycles a tile (run 17)
+   * - DR-11
+     - Previous-frame rows overwritten while the last tiles of a pass
+       still read them, and rows ``2p-1`` and ``2p+1`` in one macro.
+     - serious
+     - A tile waits for its vector group, not a whole row; groups go out
+       within the 12-tile lookahead, at least 18 slots after the last read
+       of the row they replace; row ``2p+1`` in macro ``3 + (p mod 2)``,
+       row ``2p`` in registers (plan 5.2).
+     - overwrite assertion in ``hdr_me_vectors`` (seen failing with early
+       vector beats in the estimator's unit bench); runs ``incoherent``
+       (20 rows) and ``narrow`` (tall frame of 10 rows)
+   * - DR-12
+     - The 13 strips of a pass's first column leave together and hold
+       the read channel for some 100 cycles.
+     - serious
+     - Strips keyed to the column that first reads them, counted back
+       into the pass before, under the 12-tile lookahead (plan 6.2).
+     - runs ``workload`` and ``incoherent`` at ``W`` = 24 and 48, with the
+       estimator's stalls by cause in run 17 (25.30 before, 23.67 after)
+   * - DR-13
+     - A one-row last pass has a strip lead of 6 tile slots.
+     - minor
+     - Cost stated in frame time (plan 6.4, interface 3.4).
+     - run ``oddrows``: 26.52 cycles a tile in its last row (run 17)
 
 2 Open points
 =============
 
-With every vector differing the block runs at 27.95 cycles a tile against
-the 24 of the specification (bench run ``incoherent``). The compensator now
-keeps the shared tile column of the left tile's own block, which brought the
-read beats from 28.6 to 24.6 a tile, and the queues of luma tiles above and
-compensation blocks were deepened. The window strips' lead, which the 36
-strip slots of the window store fix at 10 tile slots, is the remaining bound
-(plan 6).
+None of the findings is open. With every vector differing and no ``dx`` a
+multiple of 4 the block runs at 23.67 cycles a tile against the goal of 24
+(run 17). The bound is the read round trip under load over the 12-tile
+lead, so that margin is small.
