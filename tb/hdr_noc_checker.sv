@@ -66,6 +66,13 @@ module hdr_noc_checker (
   localparam int          LOOKAHEAD    = 12;
   localparam int          COMP_LIMIT   = 256;
   localparam int          WRITE_LIMIT  = 32;
+  localparam int          LUMA_FIFO    = 16;
+  localparam int          MERGE_TILES  = 32;
+
+  // The credit bounds are taken this many cycles before ARVALID rises, so
+  // that a free or pop reaches the arbiter through its registers in time.
+  localparam int          CREDIT_DELAY = 8;
+  localparam int          HISTORY      = 16;
 
   // Order of equal keys among the raw, above and vector streams
   localparam int          RANK_VECTOR  = 0;
@@ -105,6 +112,15 @@ module hdr_noc_checker (
   int     hdr_responses    = 0;
   int     hdr_written [];
 
+  // Order check over the whole run: requests of the other streams, those
+  // that found the stream certainly free, and overtakes excused as held
+  int     raw_passed_by    = 0;
+  int     raw_free         = 0;
+  int     raw_excused      = 0;
+  int     above_passed_by  = 0;
+  int     above_free       = 0;
+  int     above_excused    = 0;
+
   // ======================================================================
   // Request streams
   // ======================================================================
@@ -120,9 +136,15 @@ module hdr_noc_checker (
   // beyond them, so they bound the estimator's started tiles from above.
   int          ready_tiles = 0;
 
-  int          last_key  = -1;
-  int          last_rank = 0;
-  string       last_what = "";
+  // Lower bounds on the credits returned, seen at the write port
+  typedef struct {
+    int freed;
+    int compensated;
+    int popped;
+  } credit_t;
+
+  credit_t     credit_history [HISTORY];
+  credit_t     credit_seen;
 
   int          vector_pass     = 0;
   int          vector_group    = 0;
@@ -182,6 +204,11 @@ module hdr_noc_checker (
     errors++;
     if (errors <= 20)
       $display("ERROR: NoC checker, cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void excuse(string message);
+    if (raw_excused + above_excused <= 10)
+      $display("NoC checker, cycle %0d: %s", cycle, message);
   endfunction
 
   function automatic bit in_window(logic [39:0] addr, int bytes);
@@ -353,24 +380,161 @@ module hdr_noc_checker (
       ready_tiles++;
   endfunction
 
+  // ======================================================================
+  // Credits
+  // ======================================================================
+
+  // Tiles whose luma has been written, both tiles of a column in a two-row
+  // pass
+  function automatic int luma_tiles_written();
+    if (luma_writes >= frame_width * passes())
+      return tiles();
+    return upper_index(luma_writes % frame_width, luma_writes / frame_width);
+  endfunction
+
+  // Tiles up to the right-hand tile of the last vector beat written
+  function automatic int vector_tiles_written();
+    int pass;
+    int rest;
+
+    if (vector_writes == 0 || vector_groups() == 0)
+      return 0;
+    pass = (vector_writes - 1) / (2 * vector_groups());
+    rest = vector_writes - 1 - 2 * vector_groups() * pass;
+    if (pass >= passes())
+      return tiles();
+    if (two_rows(pass))
+      return walk_index(8 * (rest / 2) + 7, 2 * pass + rest % 2) + 1;
+    return walk_index(8 * rest + 7, 2 * pass) + 1;
+  endfunction
+
+  // Luma tiles above whose upper tile has been estimated
+  function automatic int above_tiles_done(int done_tiles);
+    int tx;
+    int ty;
+
+    if (done_tiles <= 0)
+      return 0;
+    walk_tile(minimum(done_tiles, tiles()) - 1, tx, ty);
+    if (ty < 2)
+      return 0;
+    return (ty / 2 - 1) * frame_width + tx + 1;
+  endfunction
+
+  // A tile's vectors and its HDR tile are written after its estimate, and
+  // the HDR tile after its compensation too, so these writes bound the
+  // tiles taken by the estimator, done with their luma tile above and
+  // compensated. A FIFO entry is freed once luma write-back has taken it
+  // as well.
+  function automatic credit_t credit_now();
+    credit_t credit;
+    int      estimated;
+
+    estimated          = maximum(vector_tiles_written(), hdr_writes);
+    credit.freed       = minimum(luma_tiles_written(), estimated);
+    credit.compensated = hdr_writes;
+    credit.popped      = above_tiles_done(estimated);
+    return credit;
+  endfunction
+
+  function automatic bit raw_certainly_free();
+    return raw_reads - credit_seen.freed < LUMA_FIFO && raw_reads - credit_seen.compensated < MERGE_TILES;
+  endfunction
+
+  // Outstanding and queued together, the queued part bounded by the pops
+  function automatic bit above_certainly_free();
+    return above_reads - credit_seen.popped < ABOVE_LIMIT;
+  endfunction
+
+  function automatic void clear_credit_history();
+    for (int i = 0; i < HISTORY; i++)
+      credit_history[i] = '{0, 0, 0};
+    credit_seen = '{0, 0, 0};
+  endfunction
+
+  // ======================================================================
+  // Request order
+  // ======================================================================
+
+  function automatic bit precedes(int key, int rank, int other_key, int other_rank);
+    return key < other_key || (key == other_key && rank < other_rank);
+  endfunction
+
+  function automatic int above_key(int index);
+    return upper_index(index % frame_width, 1 + index / frame_width);
+  endfunction
+
   // Raw, above and vector requests go out in nondecreasing key order, the
   // vectors before the above tile and the above tile before the raw tile of
-  // one key, and none for a tile 12 or more past the tiles started. The
-  // tiles ready to start only bound the tiles started from above, so a
-  // design that runs fewer than 12 tiles ahead passes. The ports do not
-  // show, and nothing here checks, that compensation reads go first and
-  // belong to estimated tiles, where window strips fall among the other
-  // streams, or the limits of raw tiles not yet taken or compensated beyond
-  // the 16 reads outstanding.
+  // one key, and none for a tile 12 or more past the tiles started. A
+  // request may pass the next raw or above request only while that stream
+  // can be held by its own credit, so a pass is excused unless the credit
+  // bounds seen before ARVALID rose leave that stream room. The tiles ready
+  // to start only bound the tiles started from above, so a design that runs
+  // fewer than 12 tiles ahead passes. The ports do not show, and nothing
+  // here checks, that compensation reads go first and belong to estimated
+  // tiles, where window strips fall among the other streams, or the raw
+  // tile credits beyond the 12-tile bound and the 16 reads outstanding.
   function automatic void check_key(int key, int rank, string what);
+    int    next_key;
+    int    pair;
+    int    ahead;
+    int    behind;
+    string passed;
+
     if (key >= ready_tiles + LOOKAHEAD)
       error($sformatf("%s for walk index %0d with only %0d tiles ready to start, more than %0d ahead", what, key,
                       ready_tiles, LOOKAHEAD));
-    if (key < last_key || (key == last_key && rank < last_rank))
-      error($sformatf("%s for walk index %0d after a %s for walk index %0d", what, key, last_what, last_key));
-    last_key  = key;
-    last_rank = rank;
-    last_what = what;
+
+    // Previous vectors
+    if (rank != RANK_VECTOR && vector_pass < passes()) begin
+      next_key = vector_key(vector_pass, vector_group);
+      if (precedes(next_key, RANK_VECTOR, key, rank))
+        error($sformatf("previous vector read for walk index %0d passed by a %s for walk index %0d", next_key, what,
+                        key));
+    end
+
+    // Luma above, which also waits for the write response of its pair
+    if (rank != RANK_ABOVE && above_reads < frame_width * (passes() - 1)) begin
+      next_key = above_key(above_reads);
+      pair     = (above_reads % frame_width) * passes() + above_reads / frame_width;
+      ahead    = above_reads - credit_seen.popped;
+      passed   = $sformatf("luma above read for walk index %0d passed by a %s for walk index %0d", next_key, what,
+                           key);
+      above_passed_by++;
+      above_free += int'(above_certainly_free());
+      if (precedes(next_key, RANK_ABOVE, key, rank)) begin
+        if (!luma_pair_done[pair])
+          error($sformatf("%s while waiting for its luma write response", passed));
+        else if (above_certainly_free())
+          error($sformatf("%s, at most %0d outstanding or queued", passed, ahead));
+        else begin
+          above_excused++;
+          excuse($sformatf("%s, excused with up to %0d outstanding or queued", passed, ahead));
+        end
+      end
+    end
+
+    // Raw tiles
+    if (rank != RANK_RAW && raw_reads < tiles()) begin
+      next_key = raw_reads;
+      ahead    = raw_reads - credit_seen.freed;
+      behind   = raw_reads - credit_seen.compensated;
+      passed   = $sformatf("raw tile read for walk index %0d passed by a %s for walk index %0d", next_key, what,
+                           key);
+      raw_passed_by++;
+      raw_free += int'(raw_certainly_free());
+      if (precedes(next_key, RANK_RAW, key, rank)) begin
+        if (raw_certainly_free())
+          error($sformatf("%s, at most %0d ahead of the luma FIFO and %0d of the compensator", passed, ahead,
+                          behind));
+        else begin
+          raw_excused++;
+          excuse($sformatf("%s, excused with up to %0d ahead of the luma FIFO and %0d of the compensator", passed,
+                           ahead, behind));
+        end
+      end
+    end
   endfunction
 
   // ======================================================================
@@ -405,15 +569,13 @@ module hdr_noc_checker (
     vector_landed    = 0;
     strips_landed    = 0;
     ready_tiles      = 0;
-    last_key         = -1;
-    last_rank        = 0;
-    last_what        = "";
     vector_pass      = 0;
     vector_group     = 0;
     vector_row_seen  = '{default: 1'b0};
     strip_next       = 0;
     strip_beats_left = 0;
     strip_bursts.delete();
+    clear_credit_history();
 
     hdr_written          = new[tiles()];
     luma_pair_done       = new[width * passes()];
@@ -799,8 +961,10 @@ module hdr_noc_checker (
           error("W payload changed while waiting for WREADY");
       end
 
-      if (arvalid && !ar_waiting)
+      if (arvalid && !ar_waiting) begin
         ar_valid_since = cycle;
+        credit_seen    = credit_history[(cycle + HISTORY - CREDIT_DELAY) % HISTORY];
+      end
       if (awvalid && !aw_waiting)
         aw_valid_since = cycle;
       ar_waiting = arvalid && !arready;
@@ -860,6 +1024,9 @@ module hdr_noc_checker (
         w_queue.push_back(beat);
       end
       check_write_data();
+
+      if (frame_width > 0)
+        credit_history[cycle % HISTORY] = credit_now();
     end
   end
 

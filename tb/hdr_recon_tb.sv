@@ -390,6 +390,10 @@ module hdr_recon_tb;
   endfunction
 
   function automatic void finish_bench();
+    $display("request order: raw credit certainly free at %0d of %0d other requests, luma above at %0d of %0d",
+             noc_check.raw_free, noc_check.raw_passed_by, noc_check.above_free, noc_check.above_passed_by);
+    $display("request order: overtakes excused as held by credit, %0d of raw tiles and %0d of luma tiles above",
+             noc_check.raw_excused, noc_check.above_excused);
     if (total_errors() == 0)
       $display("BENCH PASS");
     else begin
