@@ -159,6 +159,11 @@ names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr
 reason = "fixed AXI4 fields (32-byte INCR beats, aligned addresses, no lock, cache 0010, prot 000, write QoS 0), ID and length bits above the block's largest ID and burst"
 
 [[allow]]
+what   = "constant_output"
+names  = ["m_axi_wstrb[0]", "m_axi_wstrb[1]", "m_axi_wstrb[2]", "m_axi_wstrb[3]", "m_axi_wstrb[4]", "m_axi_wstrb[5]", "m_axi_wstrb[6]", "m_axi_wstrb[7]", "m_axi_wstrb[8]", "m_axi_wstrb[9]", "m_axi_wstrb[10]", "m_axi_wstrb[11]", "m_axi_wstrb[12]", "m_axi_wstrb[13]", "m_axi_wstrb[14]", "m_axi_wstrb[15]"]
+reason = "every write enables its lower 16 bytes: HDR, vector and two-tile luma beats are whole, and the luma tile of a one-row pass is an even tile row, bytes 0 to 15"
+
+[[allow]]
 what   = "unread_input"
 names  = ["m_axi_bid[2]", "m_axi_bid[3]", "m_axi_bid[4]", "m_axi_bid[5]", "m_axi_rid[3]", "m_axi_rid[4]", "m_axi_rid[5]", "s_axil_arprot", "s_axil_awprot"]
 reason = "response ID bits above the block's largest ID, and AXI4-Lite protection bits, which the register port ignores"
