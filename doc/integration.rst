@@ -10,15 +10,21 @@ hdr_recon integration notes
 hdr_recon is the motion-compensated HDR reconstructor of the 8K camera
 SoC. It works memory to memory through a 256-bit AXI4 read master and
 write master on the NoC at 891 MHz, and it is programmed over AXI4-Lite on
-a 445.5 MHz control clock that it derives from its core clock. It is one
-flat ASAP7 block of 249.75 x 199.80 um with 21 SRAM macros, and the SoC
-carries one instance. Synthesis gives 66,173 cells, and the final layout
-places 83,550 cells besides taps, fill and decoupling cells (run 12,
-sign-off). The block was closed at SS 0.63 V 100 C with 5% OCV, and for
-hold also at FF. Its final layout is that of run 12. The sign-off command
-gives it SIGNOFF OPEN, with 26 checks passed and one goal open, the tile
-rate when every vector differs (section 9), so the block is not signed
-off. Every one of the project's own checks passes on run 12.
+a 445.5 MHz control clock that it derives from its core clock. Release 1.1
+walks each frame in passes of two tile rows and requests its reads in the
+order of use (section 8). It is one flat ASAP7 block of 249.75 x 199.80 um
+with 21 SRAM macros, and the SoC carries one instance. Synthesis gives
+70,604 cells, and the final layout places 90,770 cells besides taps, fill
+and decoupling cells (run 18, sign-off). The block was closed at SS 0.63 V
+100 C with 5% OCV, and for hold also at FF.
+
+Its final layout is that of run 18, the whole sign-off of release 1.1. The
+sign-off command gives it SIGNOFF FAIL, with 26 checks passed and the
+structure check failed, so the block is not signed off. The structure
+check found 16 constant outputs that its configuration does not list,
+``m_axi_wstrb[15:0]``, which are high in every write of release 1.1
+(section 9). Every goal passed, the tile rate with every vector differing
+included, and every one of the project's own checks passes on run 18.
 
 Every figure below names the run that gave it. Figures that rest on the
 macros' typical-only views are marked as estimates.
@@ -80,7 +86,7 @@ The committed SDC places the port delays at the mean clock arrival of the
 layout through the sign-off tool's helper. The written SDC views name the
 reference register instead, so they read in any OpenROAD-based timer. In
 run 8 they gave the same worst setup and hold slack at SS as the committed
-files, and this comparison was not repeated on run 12. The Liberty models
+files, and this comparison was not repeated on run 18. The Liberty models
 were written with no port drivers, so the SoC's constraints add its own
 drivers and loads. The models leave out the reset exceptions (the maximum
 delay to the synchronizer clears), so the arcs of ``rst_n`` and
@@ -126,7 +132,7 @@ below.
 -----------------
 
 The clock figures of the models at the ``clk`` pin, with an ideal input
-slew, are given below (run 12, views). The minimum period covers every
+slew, are given below (run 18, views). The minimum period covers every
 path inside the block, macro reads included. The macros have a typical
 view only, which serves every corner, so the minimum period is an estimate
 at each corner.
@@ -139,17 +145,17 @@ at each corner.
      - Clock tree delay, late
      - Minimum period (estimate)
    * - SS
-     - 241.9
-     - 292.4
-     - 1,047.0
+     - 262.4
+     - 314.9
+     - 1,050.4
    * - TT
-     - 186.0
-     - 223.5
-     - 745.4
+     - 203.3
+     - 241.1
+     - 756.2
    * - FF
-     - 153.0
-     - 184.3
-     - 586.8
+     - 168.2
+     - 200.4
+     - 602.1
 
 1.3 View check
 --------------
@@ -184,9 +190,9 @@ A setup arc of the model equals the data path from the port less the
 capture clock's delay from ``clk`` plus the register's setup time, with
 the SDC's derates and without uncertainty, which the SoC adds. A
 clock-to-output arc is written without derates, because the SoC applies
-its own, so the check scales it by the 5% late derate first. In run 12
+its own, so the check scales it by the 5% late derate first. In run 18
 (views) the setup arcs agreed to 0.01 ps and the clock-to-output arcs to
-0.8 ps. No port path starts or ends at a macro, so no port arc rests on a
+0.9 ps. No port path starts or ends at a macro, so no port arc rests on a
 typical-only macro view.
 
 2 Ports and boundary budgets
@@ -271,8 +277,8 @@ sections 2 and 3.
 The timing models relate every arc to ``clk``, so the SoC times the
 register port and ``irq`` as two-cycle paths of ``clk`` (section 1). The
 worst slack of the whole block in each mode and corner is given
-below (run 12, sign-off). Run 16 gave the same figures with the capture
-cycle timed in the scan shift mode.
+below (run 18, sign-off). The scan shift mode also times the capture
+cycle (section 5).
 
 .. list-table:: Worst slack of the block (ps)
    :header-rows: 1
@@ -282,17 +288,17 @@ cycle timed in the scan shift mode.
      - TT
      - FF
    * - Setup, functional mode
-     - +85.3
-     - +268.9
-     - +344.2
+     - +77.5
+     - +263.5
+     - +336.7
    * - Setup, scan shift and capture
-     - +6,588
-     - +6,662
-     - +6,704
+     - +6,497
+     - +6,599
+     - +6,656
    * - Hold, both modes
-     - +28.5
-     - +16.9
-     - +10.7
+     - +22.0
+     - +15.5
+     - +8.9
 
 3 Clocks
 ========
@@ -321,8 +327,8 @@ the early and late arrival with 5% OCV. The latest register carries the 5%
 late derate, and the skew is the spread of the late arrivals over all
 registers of the clock. The arrivals and skews are the same in scan shift.
 More registers lie on port paths there, because the resets are timed as
-inputs of the shift clock, and those of ``clk`` lie within 21.1 ps of the
-mean at SS (run 12, sign-off).
+inputs of the shift clock, and those of ``clk`` lie within 17.5 ps of the
+mean at SS (run 18, sign-off).
 
 .. list-table:: Clock latency from the clk pin (ps)
    :header-rows: 1
@@ -333,49 +339,50 @@ mean at SS (run 12, sign-off).
      - FF
      - Run
    * - ``clk``, mean arrival at the registers
-     - 286
-     - 216
-     - 177
-     - run 12, sign-off
+     - 310
+     - 235
+     - 193
+     - run 18, sign-off
    * - ``clk``, port registers from the mean, at most
-     - 9.5
-     - 7.0
-     - 5.7
-     - run 12, sign-off
+     - 7.3
+     - 7.3
+     - 7.5
+     - run 18, sign-off
    * - ``clk``, latest register
-     - 325
-     - 246
-     - 201
-     - run 12, own check
+     - 345.8
+     - 261.9
+     - 216.0
+     - run 18, own check
    * - ``clk``, skew
-     - 42
-     - 31
-     - 27
-     - run 12, own check
+     - 43.8
+     - 31.5
+     - 27.7
+     - run 18, own check
    * - ``clk_ctrl``, mean arrival at the registers
-     - 293
-     - 223
-     - 183
-     - run 12, sign-off
+     - 313
+     - 240
+     - 199
+     - run 18, sign-off
    * - ``clk_ctrl``, port registers from the mean, at most
-     - 1.7
+     - 2.2
+     - 2.6
      - 3.2
-     - 4.6
-     - run 12, sign-off
+     - run 18, sign-off
    * - ``clk_ctrl``, latest register
-     - 317
-     - 241
-     - 198
-     - run 12, own check
+     - 337.4
+     - 258.5
+     - 214.1
+     - run 18, own check
    * - ``clk_ctrl``, skew
-     - 6
-     - 7
-     - 8
-     - run 12, own check
+     - 5.8
+     - 6.5
+     - 7.6
+     - run 18, own check
 
 The insertion delay limits are 350 ps for ``clk`` and 420 ps for
 ``clk_ctrl``, with skew within 80 ps. Both clocks meet them at every
-corner, and the latest ``clk`` register at SS leaves 25 ps.
+corner, but the latest ``clk`` register at SS leaves only 4.2 ps
+(section 9).
 The timing models carry the tree as their clock delay at the ``clk`` pin
 (section 1.2).
 
@@ -414,11 +421,11 @@ outcomes are specified in *hdr_recon interface*, section 6.
 Each reset must reach its adjacent port at the same time, because no
 transaction survives a reset on either side. Both resets together return
 every flop to its reset value. Inside the block a reset reaches both
-stages of its synchronizer within one core period of the pin, with +962 ps
-of recovery slack at SS (run 12, sign-off). In scan shift the resets are
+stages of its synchronizer within one core period of the pin, with +924 ps
+of recovery slack at SS (run 18, sign-off). In scan shift the resets are
 timed as inputs of the shift clock (section 2). There the worst recovery
-slack is +7.76 ns at SS, and the worst removal slack is +11.6 ps at FF,
-from ``ctrl_rst_n`` to the first stage of its synchronizer (run 12,
+slack is +7.72 ns at SS, and the worst removal slack is +11.3 ps at FF,
+from ``ctrl_rst_n`` to the first stage of its synchronizer (run 18,
 sign-off). The layout's hold repair is also run under the shift
 constraints, because the functional constraints give this removal path no
 check.
@@ -448,7 +455,7 @@ constraints leave ``scan_en`` free, so one mode times shift and capture at
 SoC's scan constraints must likewise time ``scan_en`` to the block's
 ``scan_en`` pin, not hold it.
 
-The chains of the final netlist are given below (run 12, own check). The
+The chains of the final netlist are given below (run 18, own check). The
 netlist is the only record of the chain order. Each chain runs from
 ``scan_in[i]`` through the SI pins of its flops to ``scan_out[i]``, and no
 separate order file is delivered. The chains lie in horizontal bands from
@@ -458,33 +465,36 @@ edge.
 .. list-table:: Scan chains
    :header-rows: 1
 
+   * - Figure
+     - Value
    * - Chains
-     - Scan flops in each
-     - Polarity at ``scan_out``
-   * - 0, 2 to 4, 6 to 8, 10, 11 and 13 to 15
-     - 1,197
-     - inverted
-   * - 1, 5, 9 and 12
-     - 1,196
-     - as shifted in
-   * - All
-     - 19,148 in total
-     -
+     - 16
+   * - Scan flops in a chain
+     - 1,296 to 1,297
+   * - Scan flops in all
+     - 20,748
+   * - Chains inverted at ``scan_out``
+     - 12
 
-Shift and capture met timing at 10 ns with +6.59 ns of setup slack at SS
-and +10.7 ps of hold slack at FF (run 16, sign-off). In the capture cycle
-the D pins have +7.01 ns of setup at SS and +13.0 ps of hold at FF, and
-the paths from ``scan_en`` have +7.50 ns of setup at SS and +19.3 ps of
-hold at FF. A shift simulation of the final netlist passed 256 bits
-through each of the 16 chains (run 12, own check).
+The lengths add up to 12 chains of 1,297 flops and four of 1,296. The own
+check does not report which chains are the longer ones or which invert, so
+the SoC's test patterns must take both from the netlist.
+
+Shift and capture met timing at 10 ns with +6.50 ns of setup slack at SS
+and +8.9 ps of hold slack at FF (run 18, sign-off). In the capture cycle
+the D pins have +6.92 ns of setup at SS and +11.3 ps of hold at FF, and
+the paths from ``scan_en`` have +7.52 ns of setup at SS and +19.7 ps of
+hold at FF (run 18, sign-off path tables). A shift simulation of the final
+netlist passed 256 bits through each of the 16 chains (run 18, own
+check).
 
 6 Power
 =======
 
 The block's power in the sustained workload run at TT is given below (run
-12, sign-off). The run streams coherent motion at 891 MHz with a 200-cycle
+18, sign-off). The run streams coherent motion at 891 MHz with a 200-cycle
 read round trip, and its activity is counted over the frame, from 189.6 to
-6,121.6 ns.
+5,191.5 ns.
 
 .. list-table:: Workload power at TT (mW)
    :header-rows: 1
@@ -492,25 +502,25 @@ read round trip, and its activity is counted over the frame, from 189.6 to
    * - Part
      - Power
    * - Clock tree
-     - 4.2
+     - 4.7
    * - Registers
-     - 8.8
+     - 9.6
    * - Combinational cells
-     - 4.2
+     - 4.7
    * - Macros (estimate)
      - 124.7
    * - Total (estimate)
-     - 141.9
+     - 143.7
 
-The total includes 2.8 mW of leakage. The macro figure is the macros'
+The total includes 2.9 mW of leakage. The macro figure is the macros'
 Liberty power in the run (72.7 mW) plus the per-macro figures that the
 specification sets for IR analysis (4 mW per 256x128, 2.5 mW per 256x64,
 1.5 mW per 128x64, 52 mW in all), which the sign-off command adds. Both
 rest on typical-only views.
 
 The block's own static drop on each rail is given below with the share of
-the 3% limit that is left for the SoC (run 12, sign-off). The drop was
-found at the workload power of 141.9 mW, on the 0.7 V supply of the TT
+the 3% limit that is left for the SoC (run 18, sign-off). The drop was
+found at the workload power of 143.7 mW, on the 0.7 V supply of the TT
 corner, with an ideal source at each bump feed point named below. The
 limit is then 21.0 mV per rail. The drop rests on the estimated macro
 power, so it is an estimate too.
@@ -523,13 +533,13 @@ power, so it is an estimate too.
      - Worst point
      - Left for the SoC
    * - VDD
-     - 13.8 mV, 1.97%
+     - 13.9 mV, 1.98%
      - window macro 2, at (38.7, 34.2) um
-     - 7.2 mV, 1.03%
+     - 7.1 mV, 1.02%
    * - VSS
-     - 18.4 mV, 2.62%
+     - 18.6 mV, 2.66%
      - window macro 1, at (6.3, 67.4) um
-     - 2.6 mV, 0.38%
+     - 2.4 mV, 0.34%
 
 The share that is left covers the SoC's grid from the supply to the bumps,
 the bumps themselves and anything above the block's M9. The block was fed
@@ -588,7 +598,7 @@ routed on M1 to M7, and the supply on M8 and M9. The pins stand on two
 edges as given below, as the final DEF places them. The exact position of
 every pin is in the pin order (section 1.1).
 
-.. list-table:: Pin sides (run 12)
+.. list-table:: Pin sides (run 18, pin order)
    :header-rows: 1
 
    * - Edge
@@ -631,7 +641,7 @@ sensor-interface routing. M7 runs north to south on the kit's 0.064 um
 pitch from x = 0.016, and the reserved tracks are every fifth one from the
 first. They lie at x = 0.016 + 0.32k for k = 0 to 780, 781 tracks over the
 full height, each kept clear over the 0.032 um width of an M7 wire. The
-compliance report finds no block shape on any of them (run 12). The tracks
+compliance report finds no block shape on any of them (run 18). The tracks
 fall on the SoC's M7 grid when the block's x origin is a multiple of 0.064
 um, and they continue a pattern counted the same way from the SoC's origin
 when it is a multiple of 0.32 um.
@@ -647,7 +657,7 @@ SoC wire on a reserved track must therefore be of the default width and
 centred on the track. The nearest block shapes on M7 lie on the
 neighbouring tracks, 0.032 um from the channel edges, which is the M7
 spacing. This was measured by hand on the layout of run 7 (run 8) and has
-not been measured on run 12. Neither the compliance report nor the view
+not been measured on run 18. Neither the compliance report nor the view
 check measures this spacing. The other layers keep the obstructions that
 ``write_abstract_lef`` gives them.
 
@@ -663,23 +673,221 @@ At the block's edges the SoC must respect the following:
 - The signal pins must be reached from outside the outline on their own
   layer, M5 on the north edge and M4 on the west edge.
 
-8 Programming
-=============
+8 Operation on the NoC
+======================
 
 Software programs a frame as *hdr_recon interface*, section 5, describes.
-The output buffers must not overlap the input buffers or each other. With
-coherent motion the block sustains one tile in 24 core cycles as long as
-the NoC's read round trip stays within 200 core cycles, and the workload
-run measured 23.97 cycles a tile (run 12, bench run ``workload``). A
-longer round trip only slows the block. When every vector differs from its
-neighbours' the block runs at 27.95 cycles a tile (section 9).
+The output buffers must not overlap the input buffers or each other. The
+frame layouts in memory are those of release 1.0, and release 1.1 changes
+only the order and the volume of the traffic, as described below.
+
+8.1 Walk order
+--------------
+
+The block processes a frame in passes of two tile rows. Pass ``p`` covers
+tile rows ``2p`` and ``2p+1`` and walks the columns from the west edge,
+the upper tile of a column before the lower one::
+
+    (0, 2p), (0, 2p+1), (1, 2p), (1, 2p+1), ..., (W-1, 2p), (W-1, 2p+1)
+
+When the frame has an odd number of tile rows, the last row is a pass of
+its own, walked from west to east. HDR tiles, luma beats and vector beats
+are written in walk order, and every read is requested for the tile of the
+walk that first uses its data (*hdr_recon motion-compensated HDR block*,
+sections 3.1 and 6.2).
+
+8.2 Streams
+-----------
+
+Every transfer is an INCR burst of 32-byte beats on the ID of its stream,
+as *hdr_recon interface*, section 3, specifies. The streams are listed
+below with their beats a tile in the interior of a frame of two-row
+passes, since clamping at the frame edges only saves beats. A compensation
+read costs 4 beats a tile when the tile's vector equals its left
+neighbour's, 8 when they differ and ``dx`` is a multiple of 4, and 12
+otherwise.
+
+.. list-table:: NoC streams
+   :header-rows: 1
+
+   * - Channel
+     - ID
+     - Stream
+     - Burst
+     - Beats a tile
+   * - Read
+     - 0
+     - current raw tile
+     - 4 beats
+     - 4
+   * - Read
+     - 1
+     - luma tile above
+     - 1 beat, for the upper tile of each column, in every pass but the
+       first
+     - 0.5
+   * - Read
+     - 2
+     - window strip, ``ARQOS`` 15
+     - up to 8 beats, one luma tile column of 64 rows, split at 4 KB
+       boundaries
+     - 4
+   * - Read
+     - 3
+     - previous vectors
+     - 1 beat of 8 vectors of one row
+     - 0.125
+   * - Read
+     - 4
+     - compensation
+     - 1 beat
+     - 4, 8 or 12
+   * - Write
+     - 0
+     - HDR tile
+     - 4 beats
+     - 4
+   * - Write
+     - 1
+     - luma
+     - 1 beat, the two luma tiles of a column
+     - 0.5
+   * - Write
+     - 2
+     - vectors
+     - 1 beat of 8 vectors of one tile row
+     - 0.125
+
+A tile therefore reads 12.6 beats with coherent motion, 16.6 when the
+vectors differ and ``dx`` is a multiple of 4, and 20.6 when they differ
+and ``dx`` is not, against 16.6, 20.6 and 24.6 in release 1.0. It writes
+4.6 beats, against 5.1. One window strip of 64 rows serves both tiles of a
+column, and the luma tile above is read once a column, because the upper
+neighbour of a lower tile is the upper tile of its own column.
+
+A luma write beat holds the two luma tiles of a column. In a one-row last
+pass it holds one tile and is written with ``WSTRB`` 0x0000FFFF, so the
+low 16 bits of ``m_axi_wstrb`` are high in every write. The vector
+write-back gathers the vectors of each tile row into beats of its own, so
+the two rows of a pass write separate vector beats.
+
+The previous-frame vectors are read in groups, one for each eight tile
+columns of a pass. Group ``b`` of pass ``p`` is one single-beat read of
+each of rows ``2p+1`` and ``2p+2`` at positions ``8b`` to ``8b+7`` (of
+rows 0, 1 and 2 in the first pass), each row only where it lies inside the
+frame. The reads of a group take one place in the request order. A
+one-row last pass reads no vectors. A luma read of the row above goes out
+only after the write response of that luma beat.
+
+8.3 Request order
+-----------------
+
+The raw tiles, luma tiles above and vector groups are requested in the
+order of the tile that first uses their data, and none more than 12 tiles
+ahead of the tile that the estimator runs. Compensation reads belong to
+tiles already estimated, so they go ahead of those three streams without
+breaking the order. Among the three the earliest tile goes first, and
+requests for the same tile go in the order vectors, luma above, raw tile.
+A stream that its own credit holds does not hold back the others. Raw
+tiles wait when 16 are not yet taken by the estimator or 32 not yet
+compensated, and luma tiles above wait when 16 are outstanding or queued.
+After a long stall a vector group can therefore go out ahead of raw tiles
+of earlier tiles.
+
+Window strips are keyed to the first column that reads them. Column ``tx``
+reads strips ``tx-13`` to ``tx+12`` of its pass, so strip ``s`` is keyed to
+the upper tile of column ``s-12``, and for ``s`` below 12 the key counts
+back into the last columns of the pass before. A strip goes out when its
+key is within the 12-tile lookahead and its slot in the window store is
+free. The strips thus leave one a column, also at a pass change, where the
+13 strips that the first column of a pass needs (104 beats) would
+otherwise leave together and hold the read channel for some 100 cycles.
+
+The lead of each read stream over its use is given below, in tile slots
+and in core cycles at the 20-cycle slot. Each lead covers the 200-cycle
+round trip and the 8 beats of a strip while the block runs at its slot.
+
+.. list-table:: Lead of the read streams
+   :header-rows: 1
+
+   * - Stream
+     - Lead
+     - Set by
+   * - Raw tile, luma tile above, previous vectors
+     - 12 tile slots, 240 cycles
+     - the lookahead
+   * - Window strip
+     - 12 tile slots, 240 cycles
+     - the 32 strip slots of the window store
+   * - Compensation
+     - up to 32 blocks
+     - the descriptor queue of the fill
+
+8.4 Assumptions on the NoC
+--------------------------
+
+The throughput figures of section 8.5 rest on a NoC that returns read
+bursts in the order in which it accepted them, across IDs as well as
+within one, as the testbench's NoC model does. The request order then
+never holds a beat behind one that is needed later. AXI4 lets a NoC return
+the bursts of different IDs in any order. The block still writes correct
+frames on such a NoC, because it steers every response by its ID, but a
+burst that is needed early can then wait behind later ones, so the block
+may run slower than section 8.5 gives. No run has measured a NoC that
+reorders.
+
+The figures also assume a read round trip (``ARVALID`` and ``ARREADY``
+high to the first ``RVALID`` of that burst) of at most 200 core cycles, a
+read data channel that can deliver a beat every cycle, and write channels
+that accept a beat every cycle on average. A longer round trip slows the
+block without a functional error. ``RREADY`` can be low for a few cycles
+when a destination buffer is full.
+
+8.5 Tile rate
+-------------
+
+The tile slot is 20 core cycles, so after a NoC stall the block catches up
+by running faster than 24 cycles a tile. The target is 24 cycles a tile,
+and 8K60 needs 28.6. The measured rates are given below.
+
+.. list-table:: Tile rate
+   :header-rows: 1
+
+   * - Case
+     - Cycles a tile
+     - Run
+   * - Coherent motion (bench run ``workload``)
+     - 19.78
+     - run 18, sign-off
+   * - Every vector differs from its left and upper neighbours' and no
+       ``dx`` is a multiple of 4, tile rows 8 to 13 of a 24 x 20 frame
+       (bench run ``incoherent``)
+     - 23.67
+     - run 18, sign-off, as in run 17
+   * - One-row last pass of a 48 x 5 frame with coherent motion (bench
+       run ``oddrows``)
+     - 26.52, against 20.55 in the pass before
+     - run 17, probe run
+
+In the worst case the read channel alone would allow 20.6 cycles a tile.
+The rate is bounded instead by the read round trip of the raw tiles under
+load, which their lead of 12 tile slots must cover. In run 17 the last
+beat of a raw tile returned 262 to 275 cycles after its request in tile
+rows 10 and 11, where the read channel was 87% busy.
+
+In a one-row last pass a column is one tile, so on a wide frame the
+strips lead by only 6 tile slots and that row runs at the pace of the
+round trip, (200 + 8) / 6 or about 35 cycles a tile. At 960 tiles wide this
+adds some 14,000 cycles (16 us) to a frame. This is an estimate, and no
+run has measured a frame of that width with an odd number of tile rows.
+An 8K frame has 540 tile rows and no such pass.
 
 9 Known limits and open items
 =============================
 
-The items below are either open, and listed in ``signoff/pending``, or
-limits of the block or its views that the SoC has to allow for. Each
-names its figure and the run that gave it.
+The items below are either open, and keep the block from signing off, or
+limits of the block, its views or its surroundings that the SoC has to
+allow for. Each names its figure and the run that gave it.
 
 .. list-table:: Known limits and open items
    :header-rows: 1
@@ -688,31 +896,57 @@ names its figure and the run that gave it.
      - Figure
      - Run
      - Status
-   * - Throughput when every tile's vector differs from its neighbours'
-     - 27.95 cycles a tile over tile rows 7 to 13 of a 24 x 20 frame,
-       against 24. The lead of the window strips over their use bounds
-       the rate (*hdr_recon motion-compensated HDR block*, section 6).
-     - run 12, bench run ``incoherent``
+   * - Constant outputs
+     - ``m_axi_wstrb[15:0]`` are high in every write (section 8.2), and
+       the sign-off configuration does not list them among the allowed
+       constant outputs, so the structure check fails on these 16 bits.
+     - run 18, sign-off
      - open
+   * - Throughput when every tile's vector differs from its neighbours'
+     - 23.67 cycles a tile over tile rows 8 to 13 of a 24 x 20 frame,
+       against 24, a margin of 0.33 cycles (1.4%). It rests on the NoC
+       assumptions of section 8.4.
+     - run 17 and run 18, bench run ``incoherent``
+     - met, small margin
+   * - Read return order
+     - The throughput figures assume a NoC that returns read bursts in
+       issue order across IDs. A NoC that reorders gives correct frames
+       but may run slower. Not measured.
+     - none
+     - assumption
+   * - One-row last pass
+     - 26.52 cycles a tile against 20.55 in the pass before, on a frame
+       48 tiles wide. About 35 on a wide frame (estimate).
+     - run 17, probe run
+     - limit
+   * - Core clock insertion delay
+     - The latest ``clk`` register sees the clock 345.8 ps after the pin
+       at SS with the 5% late derate, against 350 ps, so 4.2 ps are left.
+     - run 18, own check
+     - met, small margin
    * - Static IR drop against 0.63 V
      - The specification states the limit as 3% of 0.63 V (18.9 mV).
-       Against it the drops of section 6 leave 5.1 mV on VDD and 0.5 mV
+       Against it the drops of section 6 leave 5.0 mV on VDD and 0.3 mV
        on VSS for the SoC.
-     - run 12, sign-off
+     - run 18, sign-off
      - limit
    * - Macro timing and power
      - Typical-only views, with timing derated by 10% and 124.7 mW of
        power
-     - run 12, sign-off
+     - run 18, sign-off
      - estimate
    * - DRC
      - No marker beyond a stock block's, in 100 of the die's 500 windows
-     - run 12, sign-off
+     - run 18, sign-off
      - sampled
 
-The incoherent rate stays under the 28.6 cycles a tile of 8K60. Two items
-that were open on the layout of run 7 are closed on run 12. The latest
-core register sees the clock 325 ps after the pin at SS with the 5% late
-derate, within the 350 ps limit (run 12, own check). Of the 23,294 clock
-trunk shapes below M6, none lies beyond 1 um of a pin of its net, so
-technology rule 1 is met (run 12, compliance report).
+The tile rate with every vector differing was the open goal of release
+1.0, which ran the same frame and measure at 29.81 cycles a tile (run 14).
+The walk in passes and the request order bring it to 23.67 (run 17, bench
+figures), and the sign-off of run 18 gives the same figure, so the item is
+closed. Its margin is small, and because the rate is set by the read round
+trip over a lead of 12 tile slots, a NoC with a longer round trip under
+load, or one that returns bursts out of issue order, can take it above 24
+while every frame stays correct. Technology rule 1 holds on the layout of
+run 18, where none of the 28,342 clock trunk shapes below M6 lies beyond
+1 um of a pin of its net (run 18, compliance report).
