@@ -178,3 +178,21 @@ area in um2. The records beside this file give cause, fix and figures.
      -
      - 28,528
      - ``16_capture.rst``
+   * - 17 two tile rows a pass (bench)
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``17_pass_order.rst``
+   * - 18 release 1.1 candidate, whole sign-off
+     - sign-off
+     - +77.5
+     - 0
+     - +8.9
+     - 1
+     - 0
+     - 29,652
+     - ``18_signoff.rst``
