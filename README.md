@@ -11,88 +11,92 @@ flat ASAP7 block at 891 MHz with 21 SRAM macros, in a frozen outline of
 
 <img src="runs/hdr_recon_layout.png" alt="Routed hdr_recon" width="560">
 
-The picture shows the routed block of run 12: macros by group, the pins on
+The picture shows the routed block of run 18: macros by group, the pins on
 the north and west edges and the clock trunk (M6 cyan, M7 pink), with the
 signal wiring hidden.
+
+Release 1.1 walks each frame in passes of two tile rows, a column at a
+time, and requests its reads in the order in which the tiles use them
+(`doc/plan.rst` sections 3.1 and 6). Release 1.0, which walked row by row,
+stays buildable from its commit (section Release 1.0 below).
 
 ## Targets and results
 
 Each figure names the run that made it. The records are in
-[runs/](runs/README.rst). Run 12 is the whole sign-off of the release 1.0
-design, and run 13 repeated it from a clean checkout with the same layout
-and figures.
+[runs/](runs/README.rst). Run 18 is the whole sign-off of the release 1.1
+design.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz | +85.3 ps | run 12, sign-off |
-| Control clock | 445.5 MHz, synchronous | met in all 45 slack items | run 12, sign-off |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +28.5 ps SS, +10.7 ps FF | run 12, sign-off |
-| Scan shift | 100 MHz | setup +7.01 ns, hold +10.7 ps | run 12, sign-off |
-| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 23.97 | run 12, bench run `workload` |
-| Throughput, every vector differing | 24 cycles a tile (8K60 needs 28.6) | 27.95 | run 12, bench run `incoherent`; **open** |
-| Estimator loop | 11 cycles | 11, assertion in every run | run 12, bench |
-| Core insertion delay, SS with 5% derate | 350 ps | 325 ps | run 12, own check |
-| Control insertion delay | 420 ps | 317 ps | run 12, own check |
-| Skew | 80 ps | 42 ps | run 12, own check |
-| Clock-pin slew at TT | 60 ps | 38.0 ps | run 12, sign-off |
-| Port registers from mean arrival | 56 ps | 9.5 ps | run 12, sign-off |
-| SLVT share | 35% of instances | 2.0% | run 12, own check |
-| Outline | 1.25:1, 52% at RTL freeze | 249.75 x 199.80 um, 52.5% at freeze, 53.8% for the post-freeze netlist | run 12, own check |
-| Scan | 16 chains within 5% | 1,196 to 1,197 flops, all 16 shift | run 12, own checks |
+| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz | +77.5 ps | run 18, sign-off |
+| Control clock | 445.5 MHz, synchronous | met in all 45 slack items | run 18, sign-off |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +22.0 ps SS, +8.9 ps FF | run 18, sign-off |
+| Scan shift and capture | 100 MHz | setup +6.50 ns at SS, hold +8.9 ps at FF | run 18, sign-off |
+| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | run 18, bench run `workload` |
+| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6) | 23.67 | run 18, bench run `incoherent` |
+| Estimator loop | 11 cycles | 11, assertion in every run | run 18, bench |
+| Core insertion delay, SS with 5% derate | 350 ps | 346 ps | run 18, own check |
+| Control insertion delay | 420 ps | 337 ps | run 18, own check |
+| Skew | 80 ps | 44 ps | run 18, own check |
+| Clock-pin slew at TT | 60 ps | 37.6 ps | run 18, sign-off |
+| Port registers from mean arrival | 56 ps | 7.3 ps | run 18, sign-off |
+| SLVT share | 35% of instances | 1.9% | run 18, own check |
+| Outline | 1.25:1, 52% at RTL freeze | 249.75 x 199.80 um, 52.5% at freeze, 55.4% at the start for release 1.1 | run 18, own check |
+| Scan | 16 chains within 5% | 1,296 to 1,297 flops, all 16 shift | run 18, own checks |
 | Clock gating in every unit | yes | every unit gates through `hdr_cg` | RTL |
-| Static IR drop | 3% per rail | VDD 1.97%, VSS 2.62% | run 12, sign-off |
-| DRC | nothing beyond a stock block | 0 (100 of 500 windows) | run 12, sign-off |
-| Technology rules | compliance report clean | clean on all three rules | run 12, `runs/rules_report.txt` |
-| Size | about 50,000 placed (estimate) | 66,173 synthesized, 83,550 placed | run 12 |
-| Power, workload at TT | | 141.9 mW (macros estimated) | run 12, sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.8% and 99.5%; 100% and 95% | run 12, sign-off |
+| Static IR drop | 3% per rail | VDD 1.98%, VSS 2.66% | run 18, sign-off |
+| DRC | nothing beyond a stock block | 0 (100 of 500 windows) | run 18, sign-off |
+| Technology rules | compliance report clean | clean on all three rules | run 18, `runs/rules_report.txt` |
+| Size | about 50,000 placed (estimate) | 70,604 synthesized, 90,770 placed | run 18 |
+| Power, workload at TT | | 143.7 mW (macros estimated) | run 18, sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% and 99.7%; 93.3% and 90.0% | run 18, sign-off |
 
 Figures that touch the SRAM macros rest on their typical-only timing views
 and are estimates.
 
 ## Closed and open
 
-Closed in release 1.0:
+Closed in release 1.1:
 
-- Core insertion delay. The RTL's ICGx1 RVT clock gates now become ICGx4
-  LVT ahead of the tree, which took the latest register from 351 ps to
-  325 ps at SS with the derate (`runs/10_clock_gates.rst`).
-- Technology rule 1. Clock nets that drive only clock gates and buffers are
-  routed on M6 and M7, and the compliance report is clean
-  (`runs/9_trunk_layers.rst`).
-- The frozen outline is fixed in `flow/floorplan.tcl` and checked.
-- Hand-off views with the pin order, the SDC of both modes and a view
-  consistency check, and the abstract LEF leaves the reserved M7 tracks
-  open (`runs/8_views.rst`).
+- The tile rate with every vector differing. The case is now the worst
+  that the targets name, measured over whole passes by a measure that does
+  not depend on the walk order: release 1.0 ran it at 29.81 cycles a tile
+  (`runs/14_measurement.rst`). Two tile rows a pass cut its read beats from
+  24.6 to 20.6 a tile, and reads ordered by first use, window strips
+  included, bring it to 23.67 (`runs/17_pass_order.rst`).
+- Capture timing. The shift mode leaves `scan_en` free, so the capture
+  cycle is timed with shift at SS and FF (`runs/16_capture.rst`).
+- The slot of 20 cycles gives the coherent workload 19.78 cycles a tile, a
+  margin of 4.2 cycles on the 24 of the target (`doc/plan.rst` section 6.4).
 
-Open:
-
-- The tile rate with every vector differing is 27.95 cycles a tile
-  against 24, under the 28.6 of 8K60. The compensator's kept-beat reuse
-  and deeper queues brought it from 35.08. The window strips' lead of 10
-  tile slots, fixed by the window store's 36 strip slots, bounds it
-  (`doc/plan.rst` section 6, `runs/11_throughput.rst`). It stands in
-  [signoff/pending](signoff/pending), so the block is **not signed off**:
-  run 12 gives SIGNOFF OPEN with every other check passing.
+Open: nothing is listed in [signoff/pending](signoff/pending). Run 18
+failed the structure check on 16 write-strobe bits that are constant in
+pass order; they are now listed with their reason (`runs/18_signoff.rst`).
 
 Limits of what was run:
 
-- The equivalence of RTL and netlists rests, for 405 of 60,397 compare
-  points in the compensator's exposure scaling, on 20,000 random cycles
-  instead of a proof, and compares with `scan_en` at 0 only. Release 1.0
-  timed no path from `scan_en`, which both modes held. The shift mode now
-  leaves it free and times the capture cycle with shift, which meets on
-  the release 1.0 layout at SS and FF (run 16,
-  [runs/16_capture.rst](runs/16_capture.rst)).
+- The worst-case tile rate has a margin of 0.33 cycles. It is bounded by
+  the read round trip under load over a lead of 12 tile slots, and it rests
+  on the testbench's NoC model: a 200-cycle round trip, one beat a cycle,
+  bursts returned in issue order across IDs. A NoC that reorders bursts
+  gives correct frames but was not measured.
+- The core insertion delay is 4 ps inside its limit.
+- The sign-off command's RTL check leaves 405 product and sum registers to
+  random cycles. The project's own equivalence proof covers them at the
+  outputs and macro pins (`runs/15_equivalence.rst`). Equivalence compares
+  with `scan_en` at 0 only.
 - DRC ran on 100 of the die's 500 windows, as the sign-off command samples
   them.
-- The tile rates come from the NoC model of the testbench at a 200-cycle
-  read round trip, in-order per ID. With every vector differing and no
-  `dx` a multiple of 4 a tile reads 24.6 beats, which no queue depth can
-  bring under 24 cycles (`doc/plan.rst` section 6).
-- At the full read rate the compensator alone runs at up to 17 cycles a
-  tile in its unit testbench, since kept-beat rows write the single-port
-  cache in consecutive cycles.
+- A last pass of one tile row (odd frame heights) runs at up to about 35
+  cycles a tile; the `oddrows` run measures 26.5 for it.
+- The mutation check of run 18 left four survivors: three (the kept-beat
+  set stuck at one, a strip key's one-row test, a raw-address step that
+  differs only above 512 tiles of width) need better tests, which were not
+  finished, and one needs a frame beyond the testbench's memory window.
+- The testbench's checks of request order see the credits only through
+  bounds taken at the write port, so they excuse some overtakes that they
+  cannot prove legal. A luma-above count of 16,384 or more, which needs a
+  frame beyond the testbench's memory window, is not reached.
 
 ## Release 1.0
 
