@@ -216,6 +216,54 @@ def compensate(current, previous_self, previous_nbr, xgain, tolerance):
     return med3_array(first, low, high)
 
 
+def block_fetch(width, height, tx, ty, vector):
+    """Tile columns a and b and the four raw row pairs of a compensation block."""
+    dx, dy = vector
+    origin_x = 8 * tx + 2 * dx
+    first = clamp(origin_x, 0, 8 * width - 1) >> 3
+    second = clamp(origin_x + 7, 0, 8 * width - 1) >> 3
+    pairs = [clamp(4 * ty + dy + k, 0, 4 * height - 1) for k in range(4)]
+    return first, second, pairs
+
+
+def compensation_reads(vectors_cur, width, height, replace_per_block=False):
+    """Beats (row pair, tile column) that each block reads, block by block in walk order.
+
+    A tile reads the neighbour's block, then its own unless the vectors are
+    equal. Each row of a pass keeps column b and the row pairs of the last
+    block of its previous tile, and a beat row whose column a and pair match
+    that set reads column b alone. The set that the second block of a tile
+    sees is left open, so replace_per_block selects the one that the first
+    block has just replaced instead of the left tile's.
+    """
+    kept = [None, None]
+    blocks = []
+    for tx, ty in walk_order(width, height):
+        v_self = vectors_cur[ty][tx]
+        v_nbr = neighbour_vector(vectors_cur, tx, ty)
+        vectors = [v_self] if v_nbr == v_self else [v_nbr, v_self]
+        row_set = kept[ty % 2]
+        for vector in vectors:
+            first, second, pairs = block_fetch(width, height, tx, ty, vector)
+            beats = []
+            for k, pair in enumerate(pairs):
+                if row_set is not None and row_set[0] == first and row_set[1][k] == pair:
+                    beats.append((pair, second))
+                elif first == second:
+                    beats.append((pair, first))
+                else:
+                    beats += [(pair, first), (pair, second)]
+            blocks.append(beats)
+            if replace_per_block:
+                row_set = (second, pairs)
+        kept[ty % 2] = (second, pairs)
+    return blocks
+
+
+def beat_address(base, width, pair, column):
+    return raw_tile_address(base, width, column, pair >> 2) + (pair & 3) * 32
+
+
 # ----------------------------------------------------------------------
 # HDR merge
 # ----------------------------------------------------------------------
