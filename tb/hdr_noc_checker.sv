@@ -64,6 +64,7 @@ module hdr_noc_checker (
   localparam int          ABOVE_LIMIT  = 16;
   localparam int          STRIP_SLOTS  = 32;
   localparam int          LOOKAHEAD    = 12;
+  localparam int          STRIP_LEAD   = 12;
   localparam int          COMP_LIMIT   = 256;
   localparam int          WRITE_LIMIT  = 32;
   localparam int          LUMA_FIFO    = 16;
@@ -110,7 +111,11 @@ module hdr_noc_checker (
   int     luma_writes      = 0;
   int     vector_writes    = 0;
   int     hdr_responses    = 0;
+  int     comp_reads       = 0;
   int     hdr_written [];
+
+  // Compensation read addresses in request order
+  logic [39:0] comp_addresses[$];
 
   // Order check over the whole run: requests of the other streams, those
   // that found the stream certainly free, and overtakes excused as held
@@ -338,6 +343,19 @@ module hdr_noc_checker (
     return frame_width * passes();
   endfunction
 
+  // Strip s of pass p is keyed to the upper tile of column s-12, which for
+  // s < 12 lies in the two-row pass before.
+  function automatic int strip_key(int strip);
+    int pass;
+    int column;
+
+    pass   = strip / frame_width;
+    column = strip % frame_width - STRIP_LEAD;
+    if (column < 0 || two_rows(pass))
+      return 2 * frame_width * pass + 2 * column;
+    return 2 * frame_width * pass + column;
+  endfunction
+
   // The estimator releases strip s of pass p after the lower tile of
   // column s+13, or after the last tile of the pass when there is none.
   function automatic int release_index(int strip);
@@ -562,7 +580,9 @@ module hdr_noc_checker (
     luma_writes      = 0;
     vector_writes    = 0;
     hdr_responses    = 0;
+    comp_reads       = 0;
     stop_cycle       = -1;
+    comp_addresses.delete();
 
     raw_landed       = 0;
     above_landed     = 0;
@@ -704,6 +724,10 @@ module hdr_noc_checker (
       if (strip >= STRIP_SLOTS && release_index(strip - STRIP_SLOTS) >= ready_tiles)
         error($sformatf("window strip %0d before strip %0d can be released: walk index %0d not started, %0d ready",
                         strip, strip - STRIP_SLOTS, release_index(strip - STRIP_SLOTS), ready_tiles));
+      if (strip_key(strip) >= ready_tiles + LOOKAHEAD)
+        error($sformatf("window strip %0d (pass %0d, column %0d) for walk index %0d with only %0d tiles ready, %s %0d",
+                        strip, strip / frame_width, strip % frame_width, strip_key(strip), ready_tiles,
+                        "more than", LOOKAHEAD));
     end
     room       = (4096 - int'(strip_part_addr[11:0])) / 32;
     part_beats = minimum(strip_beats_left, room);
@@ -764,6 +788,8 @@ module hdr_noc_checker (
           error($sformatf("compensation read at %h outside the previous raw frame", addr));
         if (reads_pending[4] >= COMP_LIMIT)
           error($sformatf("more than %0d compensation reads outstanding", COMP_LIMIT));
+        comp_addresses.push_back(addr);
+        comp_reads++;
       end
       default:
         error($sformatf("read on unknown ID %0d", id));

@@ -15,6 +15,11 @@ module hdr_recon_tb;
   localparam int          WINDOW_BEATS = 8192;
   localparam int          MAX_LINES    = 8200;
   localparam int          MAX_REGS     = 64;
+  localparam int          MAX_COMP     = 8192;
+  localparam int          WIDE_WIDTH   = 520;
+  localparam int          WIDE_HEIGHT  = 33;
+  localparam int          WIDE_STRIPS  = 16;
+  localparam int          WIDE_RAWS    = 8;
   localparam logic [1:0]  OKAY         = 2'b00;
   localparam logic [1:0]  SLVERR       = 2'b10;
 
@@ -646,6 +651,8 @@ module hdr_recon_tb;
   logic [295:0] mem_in_lines  [0:MAX_LINES-1];
   logic [295:0] mem_out_lines [0:MAX_LINES-1];
   logic [63:0]  reg_lines     [0:MAX_REGS-1];
+  logic [63:0]  comp_lines    [0:MAX_COMP-1];
+  int           comp_count;
   int           mem_in_count;
   int           mem_out_count;
   int           reg_count;
@@ -686,9 +693,12 @@ module hdr_recon_tb;
     end
     for (int i = 0; i < MAX_REGS; i++)
       reg_lines[i] = '1;
+    for (int i = 0; i < MAX_COMP; i++)
+      comp_lines[i] = '1;
     $readmemh({"tests/cases/", name, "/mem_in.hex"}, mem_in_lines);
     $readmemh({"tests/cases/", name, "/mem_out.hex"}, mem_out_lines);
     $readmemh({"tests/cases/", name, "/regs.hex"}, reg_lines);
+    $readmemh({"tests/cases/", name, "/comp.hex"}, comp_lines);
 
     mem_in_count = 0;
     while (mem_in_count < MAX_LINES && mem_in_lines[mem_in_count][295:256] !== 40'hFF_FFFF_FFFF)
@@ -699,8 +709,11 @@ module hdr_recon_tb;
     reg_count = 0;
     while (reg_count < MAX_REGS && reg_lines[reg_count] !== 64'hFFFF_FFFF_FFFF_FFFF)
       reg_count++;
+    comp_count = 0;
+    while (comp_count < MAX_COMP && comp_lines[comp_count] !== 64'hFFFF_FFFF_FFFF_FFFF)
+      comp_count++;
     if (mem_in_count == 0 || mem_in_count == MAX_LINES || mem_out_count == 0 || mem_out_count == MAX_LINES ||
-        reg_count < 2 || reg_count == MAX_REGS)
+        reg_count < 2 || reg_count == MAX_REGS || comp_count == 0 || comp_count == MAX_COMP)
       fail($sformatf("case %s: files missing or without their end line", name));
 
     frame = '{default: '0};
@@ -820,6 +833,81 @@ module hdr_recon_tb;
     end
   endtask
 
+  // True when the reads from position on are the beats of lines first to
+  // last of comp.hex that have the given kind, in any order.
+  function automatic bit block_matches(input int position, input int first, input int last, input int kind,
+                                       output int beats);
+    bit used [8];
+    bit found;
+
+    beats = 0;
+    used  = '{default: 1'b0};
+    for (int i = first; i < last; i++)
+      if (int'(comp_lines[i][63:60]) == kind) begin
+        if (beats == 8 || position + beats >= noc_check.comp_addresses.size())
+          return 1'b0;
+        beats++;
+      end
+    for (int i = first; i < last; i++)
+      if (int'(comp_lines[i][63:60]) == kind) begin
+        found = 1'b0;
+        for (int j = 0; j < beats; j++)
+          if (!found && !used[j] && noc_check.comp_addresses[position + j] == comp_lines[i][39:0]) begin
+            used[j] = 1'b1;
+            found   = 1'b1;
+          end
+        if (!found)
+          return 1'b0;
+      end
+    return beats > 0;
+  endfunction
+
+  // The compensation reads follow the expected blocks one by one. Where the
+  // two readings of the kept set differ, the first such block fixes the
+  // reading for the rest of the frame.
+  task automatic check_compensation_reads();
+    int    position;
+    int    first;
+    int    last;
+    int    reading;
+    int    beats;
+    bit    matched;
+    string seen;
+
+    position = 0;
+    reading  = 0;
+    first    = 0;
+    while (first < comp_count) begin
+      last = first;
+      while (last < comp_count && comp_lines[last][59:40] == comp_lines[first][59:40])
+        last++;
+
+      matched = 1'b0;
+      if (comp_lines[first][63:60] == 4'd0)
+        matched = block_matches(position, first, last, 0, beats);
+      else
+        for (int kind = 1; kind <= 2; kind++)
+          if (!matched && (reading == 0 || reading == kind) && block_matches(position, first, last, kind, beats)) begin
+            matched = 1'b1;
+            reading = kind;
+          end
+
+      if (!matched) begin
+        seen = "";
+        for (int j = position; j < position + 8 && j < noc_check.comp_addresses.size(); j++)
+          seen = {seen, $sformatf(" %h", noc_check.comp_addresses[j])};
+        fail($sformatf("case %s: compensation block %0d differs from read %0d on, expected %0d reads, seen%s",
+                       case_name, comp_lines[first][59:40], position, last - first, seen));
+        return;
+      end
+      position += beats;
+      first     = last;
+    end
+
+    if (noc_check.comp_reads != position)
+      fail($sformatf("case %s: %0d compensation reads, expected %0d", case_name, noc_check.comp_reads, position));
+  endtask
+
   task automatic check_frame_end(input bit axi_error);
     logic [31:0] data;
     longint      measured;
@@ -846,6 +934,7 @@ module hdr_recon_tb;
     if (noc_check.luma_writes != frame.width * passes())
       fail($sformatf("case %s: %0d luma writes, expected one a column of each pass, %0d", case_name,
                      noc_check.luma_writes, frame.width * passes()));
+    check_compensation_reads();
     if (noc_check.vector_writes != tiles() / 8)
       fail($sformatf("case %s: %0d vector writes, expected %0d", case_name, noc_check.vector_writes,
                      tiles() / 8));
@@ -1186,24 +1275,25 @@ module hdr_recon_tb;
     check_irq(1'b0, "after clearing CFG_ERR");
   endtask
 
-  // A frame of 512 x 33 tiles has 17 luma pairs a column, so its 4-beat
+  // A frame of 520 x 33 tiles has 17 luma pairs a column, so its 4-beat
   // strips lie 544 bytes apart and strip 15 is the first one split at 4 KB.
-  // Its luma planes span the whole memory window, so the other buffers lie
-  // inside them in columns that the first tiles never reach, and a core
-  // reset stops the frame once 16 strips are out.
+  // A tile row of raw or HDR data takes 65 KB, more than 512 tiles, and only
+  // the first columns of each buffer lie inside the memory window. A core
+  // reset stops the frame once 16 strips and the raw tiles of the first
+  // four columns of both rows are out.
   task automatic start_wide_frame();
     longint deadline;
 
     frame = '{default: '0};
-    frame.width     = 512;
-    frame.height    = 33;
-    frame.luma_prev = WINDOW_BASE;
-    frame.luma_cur  = WINDOW_BASE + 40'h1_0000;
-    frame.raw_cur   = WINDOW_BASE + 40'h2_0000;
-    frame.raw_prev  = WINDOW_BASE + 40'h2_8000;
+    frame.width     = WIDE_WIDTH;
+    frame.height    = WIDE_HEIGHT;
+    frame.raw_cur   = WINDOW_BASE;
+    frame.raw_prev  = WINDOW_BASE + 40'h0_2000;
+    frame.hdr_out   = WINDOW_BASE + 40'h0_4000;
+    frame.luma_prev = WINDOW_BASE + 40'h2_0000;
+    frame.luma_cur  = WINDOW_BASE + 40'h2_8000;
     frame.vec_prev  = WINDOW_BASE + 40'h3_0000;
     frame.vec_cur   = WINDOW_BASE + 40'h3_4000;
-    frame.hdr_out   = WINDOW_BASE + 40'h3_8000;
     for (int i = 0; i < WINDOW_BEATS; i++)
       noc.memory[i] = '0;
 
@@ -1217,18 +1307,19 @@ module hdr_recon_tb;
     reg_write(HDR_OUT, 32'(frame.hdr_out >> 12));
     start_frame(START | IRQ_EN);
 
-    deadline = noc.cycle + 1000;
-    while (noc_check.strips_requested < 16 && noc.cycle < deadline)
+    deadline = noc.cycle + 2000;
+    while ((noc_check.strips_requested < WIDE_STRIPS || noc_check.raw_reads < WIDE_RAWS) &&
+           noc.cycle < deadline)
       @(posedge clk);
-    if (noc_check.strips_requested < 16)
-      fail($sformatf("512 x 33 frame: %0d window strips after %0d raw tile reads", noc_check.strips_requested,
-                     noc_check.raw_reads));
+    if (noc_check.strips_requested < WIDE_STRIPS || noc_check.raw_reads < WIDE_RAWS)
+      fail($sformatf("520 x 33 frame: %0d window strips and %0d raw tile reads, expected %0d and %0d",
+                     noc_check.strips_requested, noc_check.raw_reads, WIDE_STRIPS, WIDE_RAWS));
 
     after_edge(0.4);
     core_reset(4);
     wait_cycles(8);
-    expect_reg(STATUS, ABORT, '1, "status after a core reset of the 512 x 33 frame");
-    check_irq(1'b1, "ABORT of the 512 x 33 frame");
+    expect_reg(STATUS, ABORT, '1, "status after a core reset of the 520 x 33 frame");
+    check_irq(1'b1, "ABORT of the 520 x 33 frame");
     reg_write(STATUS, ABORT);
     expect_reg(STATUS, 32'h0, '1, "status after clearing ABORT");
     check_irq(1'b0, "after clearing ABORT");
