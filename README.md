@@ -89,14 +89,17 @@ Limits of what was run:
   them.
 - A last pass of one tile row (odd frame heights) runs at up to about 35
   cycles a tile; the `oddrows` run measures 26.5 for it.
-- The mutation check of run 18 left four survivors: three (the kept-beat
-  set stuck at one, a strip key's one-row test, a raw-address step that
-  differs only above 512 tiles of width) need better tests, which were not
-  finished, and one needs a frame beyond the testbench's memory window.
+- The mutation check of run 18 left four survivors. New checks catch three
+  of them (compensation reads of every frame against the cases, the window
+  strips' lookahead, a frame 520 tiles wide): a mutants run on the new
+  testbench left one survivor, which needs a luma-above count of 16,384 or
+  more, beyond the testbench's memory window. The compensation check
+  accepts, for the second block of a tile, the kept beats of the left tile
+  or those that the tile's first block has just left, because the plan's
+  wording allows both; the RTL uses the second.
 - The testbench's checks of request order see the credits only through
   bounds taken at the write port, so they excuse some overtakes that they
-  cannot prove legal. A luma-above count of 16,384 or more, which needs a
-  frame beyond the testbench's memory window, is not reached.
+  cannot prove legal.
 
 ## Release 1.0
 
