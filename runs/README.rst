@@ -196,3 +196,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 29,652
      - ``18_signoff.rst``
+   * - 19 release 1.1, clean checkout
+     - sign-off and own checks
+     - +77.5
+     - 0
+     - +8.9
+     - 1
+     - 0
+     - 29,652
+     - ``19_release.rst``

@@ -35,7 +35,7 @@ design.
 | Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | run 18, bench run `workload` |
 | Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6) | 23.67 | run 18, bench run `incoherent` |
 | Estimator loop | 11 cycles | 11, assertion in every run | run 18, bench |
-| Core insertion delay, SS with 5% derate | 350 ps | 346 ps | run 18, own check |
+| Core insertion delay, SS with 5% derate | 350 ps | 345.8 ps on the flow's extraction; **350.2 ps** on sign-off's | runs 18 and 19, own check; **open** |
 | Control insertion delay | 420 ps | 337 ps | run 18, own check |
 | Skew | 80 ps | 44 ps | run 18, own check |
 | Clock-pin slew at TT | 60 ps | 37.6 ps | run 18, sign-off |
@@ -69,9 +69,12 @@ Closed in release 1.1:
 - The slot of 20 cycles gives the coherent workload 19.78 cycles a tile, a
   margin of 4.2 cycles on the 24 of the target (`doc/plan.rst` section 6.4).
 
-Open: nothing is listed in [signoff/pending](signoff/pending). Run 18
-failed the structure check on 16 write-strobe bits that are constant in
-pass order; they are now listed with their reason (`runs/18_signoff.rst`).
+Open: the core insertion delay. On the sign-off command's parasitics of the
+clean-checkout run 19 the latest core register is 350.2 ps from the clock
+pin at SS with the derate, against 350 ps, so the project's own check fails
+and the item stands in [signoff/pending](signoff/pending). Run 18 failed
+the structure check on 16 write-strobe bits that are constant in pass
+order; they are now listed with their reason (`runs/18_signoff.rst`).
 
 Limits of what was run:
 
@@ -80,7 +83,6 @@ Limits of what was run:
   on the testbench's NoC model: a 200-cycle round trip, one beat a cycle,
   bursts returned in issue order across IDs. A NoC that reorders bursts
   gives correct frames but was not measured.
-- The core insertion delay is 4 ps inside its limit.
 - The sign-off command's RTL check leaves 405 product and sum registers to
   random cycles. The project's own equivalence proof covers them at the
   outputs and macro pins (`runs/15_equivalence.rst`). Equivalence compares
@@ -100,6 +102,15 @@ Limits of what was run:
 - The testbench's checks of request order see the credits only through
   bounds taken at the write port, so they excuse some overtakes that they
   cannot prove legal.
+
+## Release 1.1
+
+The release 1.1 candidate is commit `cb70085`. From a clean clone of it
+with an empty `build/`, `make signoff` gave **SIGNOFF PASS** from the
+sign-off command (29 checks passed, the record equal to run 18's), and the
+project's own checks failed the core insertion delay at SS by 0.2 ps
+(`runs/19_release.rst`). `signoff run --release` was not run on it. The
+block is **not signed off**.
 
 ## Release 1.0
 
