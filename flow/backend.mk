@@ -7,7 +7,7 @@ CTS_DIR   := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 
-BACKEND_TCL := flow/corners.tcl flow/report.tcl flow/settings.tcl flow/tech_rules.tcl $(FUNC_SDC) $(ROUTER_HOOKS)
+BACKEND_TCL := flow/clock_cells.tcl flow/corners.tcl flow/report.tcl flow/settings.tcl flow/tech_rules.tcl $(FUNC_SDC) $(ROUTER_HOOKS)
 BACKEND_RUN  = CTS_DIR=$(CTS_DIR) ROUTE_DIR=$(ROUTE_DIR) FINAL_DIR=$(FINAL_DIR) THREADS=$(THREADS) $(PNR_RUN)
 
 .PHONY: cts route eco finish gds

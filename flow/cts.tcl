@@ -6,6 +6,7 @@
 source flow/corners.tcl
 read_db $::env(PLACE_DIR)/hdr_recon.odb
 source flow/settings.tcl
+source flow/clock_cells.tcl
 source flow/tech_rules.tcl
 source flow/report.tcl
 
@@ -26,10 +27,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # The RTL's clock gates are the kit's smallest, in RVT. Every gated branch
 # hangs below one, so the deepest paths of the tree run through them. The
-# LVT gate of four times the drive, three sites wider, brought the latest
-# register at SS, derated and extracted, from 351 ps (ICGx1 RVT) and 338 ps
-# (ICGx2 LVT) to 315 ps.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# SLVT gate of four times the drive, three sites wider, brought the latest
+# register at SS, derated and extracted, from 351 ps (ICGx1 RVT), 338 ps
+# (ICGx2 LVT) and 325 ps (ICGx4 LVT, release 1.0) down; with the release
+# 1.1 netlist the LVT gate and tree gave 350 ps on sign-off's extraction.
+set gate_name   $::clock_gate
+set gate_master [[ord::get_db] findMaster $gate_name]
 set gate_count  0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
@@ -37,7 +40,7 @@ foreach inst [$block getInsts] {
         incr gate_count
     }
 }
-puts "cts: $gate_count clock gates to ICGx2_ASAP7_75t_L"
+puts "cts: $gate_count clock gates to $gate_name"
 detailed_placement
 
 # ======================================================================
@@ -57,9 +60,14 @@ set_wire_rc -clock -layer M5
 # it, and branch nets across the die reached 100 ps at gate and buffer
 # inputs. A lower aim at the registers made the branches longer still.
 set_max_transition 60 -clock_path [all_clocks]
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree is built of SLVT buffers. Its latest register sits nine cell
+# stages from the pin (five levels to the leaf of the ungated tree, the
+# gate, two levels below it), and cell delay is about seven tenths of
+# its insertion delay; SLVT cells switch faster than LVT at the same
+# drive. The tree is some 2% of the instances, against the 35% SLVT limit.
+set clock_buffers $::clock_buffers
 clock_tree_synthesis \
-    -root_buf     BUFx16f_ASAP7_75t_L \
+    -root_buf     $::clock_root_buffer \
     -buf_list     $clock_buffers \
     -no_inverters \
     -max_slew     60 \

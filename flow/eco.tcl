@@ -7,6 +7,7 @@ source flow/corners.tcl
 read_db $::env(ROUTE_DIR)/hdr_recon.odb
 set ::clock_tree_built 1
 source flow/settings.tcl
+source flow/clock_cells.tcl
 source flow/tech_rules.tcl
 source flow/report.tcl
 source $::env(TRUNK_HOOK)
@@ -27,7 +28,7 @@ extract_parasitics -for_timing -ext_model_file $rules
 # Clock buffers are sized up where any pin they drive, register, gate or
 # buffer, ends over 55 ps at the slow corner, 5 ps inside the limit.
 set clock_slew_limit 55.0
-set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_sizes [concat $::clock_buffers $::clock_root_buffer]
 
 proc slow_clock_drivers {limit sizes} {
     set network [all_registers -clock_pins]
