@@ -205,3 +205,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 29,652
      - ``19_release.rst``
+   * - 20 clock tree in SLVT, whole sign-off
+     - sign-off and own checks
+     - +60.2
+     - 0
+     - +9.5
+     - 1
+     - 0
+     - 29,447
+     - ``20_clock_tree.rst``
