@@ -435,9 +435,10 @@ Blocks are fetched in the order ``v_nbr``, then ``v_self``. The fill keeps
 the raw beat of column ``b`` of each beat row of the last block of a tile
 (four beats of 192 bits), and the request side keeps their column and row
 pairs. There are two such sets, one for each row of a pass, selected by
-``ty mod 2``: a tile compares with and replaces the set of its own row, whose
-last user is the left tile, two tiles back in a two-row pass. A beat row is
-then fetched as follows:
+``ty mod 2``. Each block compares with the set of its tile's row and then
+replaces it, so the first block of a tile meets the last block of the left
+tile (two tiles back in a two-row pass) and the second block meets the
+first. A beat row is then fetched as follows:
 
 .. list-table:: Beats fetched for beat row ``k``
    :header-rows: 1
