@@ -226,15 +226,15 @@ def block_fetch(width, height, tx, ty, vector):
     return first, second, pairs
 
 
-def compensation_reads(vectors_cur, width, height, replace_per_block=False):
+def compensation_reads(vectors_cur, width, height):
     """Beats (row pair, tile column) that each block reads, block by block in walk order.
 
     A tile reads the neighbour's block, then its own unless the vectors are
-    equal. Each row of a pass keeps column b and the row pairs of the last
-    block of its previous tile, and a beat row whose column a and pair match
-    that set reads column b alone. The set that the second block of a tile
-    sees is left open, so replace_per_block selects the one that the first
-    block has just replaced instead of the left tile's.
+    equal. Each row of a pass keeps column b and the row pairs of its last
+    block. A block compares with the set of its tile's row and then replaces
+    it, so the first block of a tile meets the left tile's last block and the
+    second meets the first. A beat row whose column a and pair match the set
+    reads column b alone.
     """
     kept = [None, None]
     blocks = []
@@ -242,9 +242,9 @@ def compensation_reads(vectors_cur, width, height, replace_per_block=False):
         v_self = vectors_cur[ty][tx]
         v_nbr = neighbour_vector(vectors_cur, tx, ty)
         vectors = [v_self] if v_nbr == v_self else [v_nbr, v_self]
-        row_set = kept[ty % 2]
         for vector in vectors:
             first, second, pairs = block_fetch(width, height, tx, ty, vector)
+            row_set = kept[ty % 2]
             beats = []
             for k, pair in enumerate(pairs):
                 if row_set is not None and row_set[0] == first and row_set[1][k] == pair:
@@ -254,9 +254,7 @@ def compensation_reads(vectors_cur, width, height, replace_per_block=False):
                 else:
                     beats += [(pair, first), (pair, second)]
             blocks.append(beats)
-            if replace_per_block:
-                row_set = (second, pairs)
-        kept[ty % 2] = (second, pairs)
+            kept[ty % 2] = (second, pairs)
     return blocks
 
 

@@ -136,6 +136,27 @@ def test_compensate():
     assert list(model.compensate(np.array([4000]), np.array([0]), np.array([0]), 512, 10)) == [4085]
 
 
+def test_compensation_reads():
+    vectors = [[(1, 0), (5, 0)] + [(1, 0)] * 4, [(1, 0)] * 6]
+    blocks = model.compensation_reads(vectors, 6, 2)
+
+    # Tiles (0, 0) and (0, 1) find their sets empty
+    assert blocks[0] == [(pair, column) for pair in range(4) for column in (0, 1)]
+    assert blocks[1] == [(pair, column) for pair in range(4, 8) for column in (0, 1)]
+
+    # Tile (1, 0): the neighbour's block meets tile (0, 0), its own block the neighbour's
+    assert blocks[2] == [(pair, 2) for pair in range(4)]
+    assert blocks[3] == [(pair, 3) for pair in range(4)]
+
+    # Tile (1, 1) meets the set of its own row, kept by tile (0, 1)
+    assert blocks[4] == [(pair, 2) for pair in range(4, 8)]
+
+    # Tile (2, 0): the own block at columns 2 and 3 finds column 4 kept
+    assert blocks[5] == [(pair, 4) for pair in range(4)]
+    assert blocks[6] == [(pair, column) for pair in range(4) for column in (2, 3)]
+    assert len(blocks) == 14
+
+
 def test_merge_weight():
     assert model.merge_weight(3500, 3600, 8) == 50
     assert model.merge_weight(3600, 3600, 8) == 0
