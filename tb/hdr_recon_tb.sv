@@ -834,73 +834,51 @@ module hdr_recon_tb;
   endtask
 
   // True when the reads from position on are the beats of lines first to
-  // last of comp.hex that have the given kind, in any order.
-  function automatic bit block_matches(input int position, input int first, input int last, input int kind,
-                                       output int beats);
+  // last of comp.hex, in any order.
+  function automatic bit block_matches(input int position, input int first, input int last);
     bit used [8];
     bit found;
 
-    beats = 0;
-    used  = '{default: 1'b0};
-    for (int i = first; i < last; i++)
-      if (int'(comp_lines[i][63:60]) == kind) begin
-        if (beats == 8 || position + beats >= noc_check.comp_addresses.size())
-          return 1'b0;
-        beats++;
-      end
-    for (int i = first; i < last; i++)
-      if (int'(comp_lines[i][63:60]) == kind) begin
-        found = 1'b0;
-        for (int j = 0; j < beats; j++)
-          if (!found && !used[j] && noc_check.comp_addresses[position + j] == comp_lines[i][39:0]) begin
-            used[j] = 1'b1;
-            found   = 1'b1;
-          end
-        if (!found)
-          return 1'b0;
-      end
-    return beats > 0;
+    if (last - first > 8 || position + (last - first) > noc_check.comp_addresses.size())
+      return 1'b0;
+
+    used = '{default: 1'b0};
+    for (int i = first; i < last; i++) begin
+      found = 1'b0;
+      for (int j = 0; j < last - first; j++)
+        if (!found && !used[j] && noc_check.comp_addresses[position + j] == comp_lines[i][39:0]) begin
+          used[j] = 1'b1;
+          found   = 1'b1;
+        end
+      if (!found)
+        return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
-  // The compensation reads follow the expected blocks one by one. Where the
-  // two readings of the kept set differ, the first such block fixes the
-  // reading for the rest of the frame.
+  // The compensation reads follow the expected blocks one by one.
   task automatic check_compensation_reads();
     int    position;
     int    first;
     int    last;
-    int    reading;
-    int    beats;
-    bit    matched;
     string seen;
 
     position = 0;
-    reading  = 0;
     first    = 0;
     while (first < comp_count) begin
       last = first;
-      while (last < comp_count && comp_lines[last][59:40] == comp_lines[first][59:40])
+      while (last < comp_count && comp_lines[last][63:40] == comp_lines[first][63:40])
         last++;
 
-      matched = 1'b0;
-      if (comp_lines[first][63:60] == 4'd0)
-        matched = block_matches(position, first, last, 0, beats);
-      else
-        for (int kind = 1; kind <= 2; kind++)
-          if (!matched && (reading == 0 || reading == kind) && block_matches(position, first, last, kind, beats)) begin
-            matched = 1'b1;
-            reading = kind;
-          end
-
-      if (!matched) begin
+      if (!block_matches(position, first, last)) begin
         seen = "";
         for (int j = position; j < position + 8 && j < noc_check.comp_addresses.size(); j++)
           seen = {seen, $sformatf(" %h", noc_check.comp_addresses[j])};
         fail($sformatf("case %s: compensation block %0d differs from read %0d on, expected %0d reads, seen%s",
-                       case_name, comp_lines[first][59:40], position, last - first, seen));
+                       case_name, comp_lines[first][63:40], position, last - first, seen));
         return;
       end
-      position += beats;
+      position += last - first;
       first     = last;
     end
 
