@@ -438,7 +438,9 @@ pairs. There are two such sets, one for each row of a pass, selected by
 ``ty mod 2``. Each block compares with the set of its tile's row and then
 replaces it, so the first block of a tile meets the last block of the left
 tile (two tiles back in a two-row pass) and the second block meets the
-first. A beat row is then fetched as follows:
+first. Both sets are emptied at the start of a frame and are kept across
+passes, so the first tile of a pass meets the last block that the previous
+pass left in the set of its parity. A beat row is then fetched as follows:
 
 .. list-table:: Beats fetched for beat row ``k``
    :header-rows: 1
