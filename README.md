@@ -11,7 +11,7 @@ flat ASAP7 block at 891 MHz with 21 SRAM macros, in a frozen outline of
 
 <img src="runs/hdr_recon_layout.png" alt="Routed hdr_recon" width="560">
 
-The picture shows the routed block of run 18: macros by group, the pins on
+The picture shows the routed block of run 20: macros by group, the pins on
 the north and west edges and the clock trunk (M6 cyan, M7 pink), with the
 signal wiring hidden.
 
@@ -23,33 +23,34 @@ stays buildable from its commit (section Release 1.0 below).
 ## Targets and results
 
 Each figure names the run that made it. The records are in
-[runs/](runs/README.rst). Run 18 is the whole sign-off of the release 1.1
-design.
+[runs/](runs/README.rst). Run 20 is the latest whole sign-off of the
+release 1.1 design, with the clock tree of run 18 rebuilt in SLVT on the
+same placement.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz | +77.5 ps | run 18, sign-off |
-| Control clock | 445.5 MHz, synchronous | met in all 45 slack items | run 18, sign-off |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +22.0 ps SS, +8.9 ps FF | run 18, sign-off |
-| Scan shift and capture | 100 MHz | setup +6.50 ns at SS, hold +8.9 ps at FF | run 18, sign-off |
-| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | run 18, bench run `workload` |
-| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6) | 23.67 | run 18, bench run `incoherent` |
-| Estimator loop | 11 cycles | 11, assertion in every run | run 18, bench |
-| Core insertion delay, SS with 5% derate | 350 ps | 345.8 ps on the flow's extraction; **350.2 ps** on sign-off's | runs 18 and 19, own check; **open** |
-| Control insertion delay | 420 ps | 337 ps | run 18, own check |
-| Skew | 80 ps | 44 ps | run 18, own check |
-| Clock-pin slew at TT | 60 ps | 37.6 ps | run 18, sign-off |
-| Port registers from mean arrival | 56 ps | 7.3 ps | run 18, sign-off |
-| SLVT share | 35% of instances | 1.9% | run 18, own check |
-| Outline | 1.25:1, 52% at RTL freeze | 249.75 x 199.80 um, 52.5% at freeze, 55.4% at the start for release 1.1 | run 18, own check |
-| Scan | 16 chains within 5% | 1,296 to 1,297 flops, all 16 shift | run 18, own checks |
+| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz | +60.2 ps | run 20, sign-off |
+| Control clock | 445.5 MHz, synchronous | met in all 45 slack items | run 20, sign-off |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +22.4 ps SS, +9.5 ps FF | run 20, sign-off |
+| Scan shift and capture | 100 MHz | setup +6.48 ns at SS, hold +9.5 ps at FF | run 20, sign-off |
+| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | run 20, bench run `workload` |
+| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6) | 23.67 | run 20, bench run `incoherent` |
+| Estimator loop | 11 cycles | 11, assertion in every run | run 20, bench |
+| Core insertion delay, SS with 5% derate | 350 ps | 278.5 ps on sign-off's parasitics, met | run 20, own check |
+| Control insertion delay | 420 ps | 270.4 ps | run 20, own check |
+| Skew | 80 ps | 42 ps | run 20, own check |
+| Clock-pin slew at TT | 60 ps | 38.4 ps | run 20, sign-off |
+| Port registers from mean arrival | 56 ps | 10.9 ps | run 20, sign-off |
+| SLVT share | 35% of instances | 3.0% of placed logic cells | run 20, own check |
+| Outline | 1.25:1, 52% at RTL freeze | 249.75 x 199.80 um, 52.5% at freeze, 55.4% at the start for release 1.1, 61.4% placed | run 20, own check |
+| Scan | 16 chains within 5% | 1,296 to 1,297 flops, all 16 shift | run 20, own checks |
 | Clock gating in every unit | yes | every unit gates through `hdr_cg` | RTL |
-| Static IR drop | 3% per rail | VDD 1.98%, VSS 2.66% | run 18, sign-off |
-| DRC | nothing beyond a stock block | 0 (100 of 500 windows) | run 18, sign-off |
-| Technology rules | compliance report clean | clean on all three rules | run 18, `runs/rules_report.txt` |
-| Size | about 50,000 placed (estimate) | 70,604 synthesized, 90,770 placed | run 18 |
-| Power, workload at TT | | 143.7 mW (macros estimated) | run 18, sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% and 99.7%; 93.3% and 90.0% | run 18, sign-off |
+| Static IR drop | 3% per rail | VDD 1.98%, VSS 2.66% | run 20, sign-off |
+| DRC | nothing beyond a stock block | 0 (100 of 500 windows) | run 20, sign-off |
+| Technology rules | compliance report clean | clean on all three rules | run 20, `runs/rules_report.txt` |
+| Size | about 50,000 placed (estimate) | 70,604 synthesized, 88,167 placed | run 20, sign-off |
+| Power, workload at TT | | 143.8 mW (macros estimated) | run 20, sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% and 99.7%; 96.7% and 100% | run 20, sign-off |
 
 Figures that touch the SRAM macros rest on their typical-only timing views
 and are estimates.
@@ -68,13 +69,16 @@ Closed in release 1.1:
   cycle is timed with shift at SS and FF (`runs/16_capture.rst`).
 - The slot of 20 cycles gives the coherent workload 19.78 cycles a tile, a
   margin of 4.2 cycles on the 24 of the target (`doc/plan.rst` section 6.4).
-
-Open: the core insertion delay. On the sign-off command's parasitics of the
-clean-checkout run 19 the latest core register is 350.2 ps from the clock
-pin at SS with the derate, against 350 ps, so the project's own check fails
-and the item stands in [signoff/pending](signoff/pending). Run 18 failed
-the structure check on 16 write-strobe bits that are constant in pass
-order; they are now listed with their reason (`runs/18_signoff.rst`).
+- The structure check, which run 18 failed on 16 write-strobe bits that are
+  constant in pass order. They are listed with their reason
+  (`runs/18_signoff.rst`).
+- The core insertion delay. With an LVT tree the latest core register of
+  run 19 saw the clock 350.2 ps after the pin at SS with the derate, on the
+  sign-off command's parasitics, against 350 ps. Run 20 rebuilt the tree
+  from the placement of run 18 with SLVT buffers and clock gates
+  (`flow/clock_cells.tcl`), which brings it to 278.5 ps
+  (`runs/20_clock_tree.rst`). [signoff/pending](signoff/pending) is now
+  empty.
 
 Limits of what was run:
 
@@ -83,22 +87,23 @@ Limits of what was run:
   on the testbench's NoC model: a 200-cycle round trip, one beat a cycle,
   bursts returned in issue order across IDs. A NoC that reorders bursts
   gives correct frames but was not measured.
-- The sign-off command's RTL check leaves 405 product and sum registers to
-  random cycles. The project's own equivalence proof covers them at the
-  outputs and macro pins (`runs/15_equivalence.rst`). Equivalence compares
-  with `scan_en` at 0 only.
+- The sign-off command's RTL check leaves 711 registers to random cycles
+  (run 20). The project's own equivalence proof covers such registers at
+  the outputs and macro pins (`runs/15_equivalence.rst`, on the 405 of
+  release 1.0). Equivalence compares with `scan_en` at 0 only.
 - DRC ran on 100 of the die's 500 windows, as the sign-off command samples
-  them.
+  them. The sign-off of run 20 was made in a checkout without the locked
+  limits beside it, so its lock check did not apply.
 - A last pass of one tile row (odd frame heights) runs at up to about 35
   cycles a tile; the `oddrows` run measures 26.5 for it.
-- The mutation check of run 18 left four survivors. New checks catch three
-  of them (compensation reads of every frame against the cases, the window
-  strips' lookahead, a frame 520 tiles wide): a mutants run on the new
-  testbench left one survivor, which needs a luma-above count of 16,384 or
-  more, beyond the testbench's memory window. The compensation check
-  accepts, for the second block of a tile, the kept beats of the left tile
-  or those that the tile's first block has just left, because the plan's
-  wording allows both; the RTL uses the second.
+- The mutation check of run 20 left one survivor of 30, which needs a
+  luma-above count of 16,384 or more, beyond the testbench's memory window.
+- The compensation check holds each block's reads to the one list that the
+  rule of `doc/plan.rst` section 5.3 gives, and the frame's read count to
+  its total. The beats of one block may come in any order. The sign-off of
+  run 20 ran the testbench from before this change, which accepted either
+  of two readings of the kept beats, so its bench, coverage and mutant
+  figures are those of the looser check.
 - The testbench's checks of request order see the credits only through
   bounds taken at the write port, so they excuse some overtakes that they
   cannot prove legal.
@@ -120,8 +125,8 @@ check passed, one goal open), and `signoff run signoff/hdr_recon.toml
 --release` gave **SIGNOFF FAIL**: the release bars allow nothing open, and
 the incoherent tile rate (27.95 cycles a tile against 24) is open. Release
 1.0 therefore does not pass the release bars and is not signed off. The
-layout of that run is byte for byte the one of run 12, so the figures above
-are also those of the release (`runs/13_release.rst`).
+layout of that run is byte for byte the one of run 12, so the figures of
+run 12 are also those of the release (`runs/13_release.rst`).
 
 ## Building and testing
 
