@@ -14,17 +14,18 @@ a 445.5 MHz control clock that it derives from its core clock. Release 1.1
 walks each frame in passes of two tile rows and requests its reads in the
 order of use (section 8). It is one flat ASAP7 block of 249.75 x 199.80 um
 with 21 SRAM macros, and the SoC carries one instance. Synthesis gives
-70,604 cells, and the final layout places 90,770 cells besides taps, fill
-and decoupling cells (run 18, sign-off). The block was closed at SS 0.63 V
+70,604 cells, and the final layout places 88,167 cells besides taps, fill
+and decoupling cells (run 20, sign-off). The block was closed at SS 0.63 V
 100 C with 5% OCV, and for hold also at FF.
 
-Its final layout is that of run 18, the whole sign-off of release 1.1. The
-sign-off command gave it SIGNOFF FAIL, with 26 checks passed and the
-structure check failed on 16 constant outputs that its configuration did
-not list, ``m_axi_wstrb[15:0]``, which are high in every write of release
-1.1. They are now listed with their reason, and the structure check passes
-(section 9). Every goal passed, the tile rate with every vector differing
-included, and every one of the project's own checks passes on run 18.
+Its final layout is that of run 20, which rebuilt the clock tree of run 18
+in SLVT on the same placement (section 3). The whole sign-off of run 20
+gave SIGNOFF PASS, with 27 checks passed and every goal met, and every one
+of the project's own checks passes on it. Its lock check did not apply,
+because the run was made in a checkout without the locked limits beside
+it. Run 18 had failed the structure check on 16 constant outputs,
+``m_axi_wstrb[15:0]``, which are high in every write of release 1.1. They
+are now listed with their reason (section 9).
 
 Every figure below names the run that gave it. Figures that rest on the
 macros' typical-only views are marked as estimates.
@@ -86,7 +87,7 @@ The committed SDC places the port delays at the mean clock arrival of the
 layout through the sign-off tool's helper. The written SDC views name the
 reference register instead, so they read in any OpenROAD-based timer. In
 run 8 they gave the same worst setup and hold slack at SS as the committed
-files, and this comparison was not repeated on run 18. The Liberty models
+files, and this comparison was not repeated on run 20. The Liberty models
 were written with no port drivers, so the SoC's constraints add its own
 drivers and loads. The models leave out the reset exceptions (the maximum
 delay to the synchronizer clears), so the arcs of ``rst_n`` and
@@ -132,7 +133,7 @@ below.
 -----------------
 
 The clock figures of the models at the ``clk`` pin, with an ideal input
-slew, are given below (run 18, views). The minimum period covers every
+slew, are given below (run 20, views). The minimum period covers every
 path inside the block, macro reads included. The macros have a typical
 view only, which serves every corner, so the minimum period is an estimate
 at each corner.
@@ -145,17 +146,17 @@ at each corner.
      - Clock tree delay, late
      - Minimum period (estimate)
    * - SS
-     - 262.4
-     - 314.9
-     - 1,050.4
+     - 203.9
+     - 250.9
+     - 1,065.0
    * - TT
-     - 203.3
-     - 241.1
-     - 756.2
+     - 160.4
+     - 199.7
+     - 766.8
    * - FF
-     - 168.2
-     - 200.4
-     - 602.1
+     - 137.4
+     - 172.9
+     - 605.6
 
 1.3 View check
 --------------
@@ -190,9 +191,9 @@ A setup arc of the model equals the data path from the port less the
 capture clock's delay from ``clk`` plus the register's setup time, with
 the SDC's derates and without uncertainty, which the SoC adds. A
 clock-to-output arc is written without derates, because the SoC applies
-its own, so the check scales it by the 5% late derate first. In run 18
+its own, so the check scales it by the 5% late derate first. In run 20
 (views) the setup arcs agreed to 0.01 ps and the clock-to-output arcs to
-0.9 ps. No port path starts or ends at a macro, so no port arc rests on a
+0.8 ps. No port path starts or ends at a macro, so no port arc rests on a
 typical-only macro view.
 
 2 Ports and boundary budgets
@@ -277,7 +278,7 @@ sections 2 and 3.
 The timing models relate every arc to ``clk``, so the SoC times the
 register port and ``irq`` as two-cycle paths of ``clk`` (section 1). The
 worst slack of the whole block in each mode and corner is given
-below (run 18, sign-off). The scan shift mode also times the capture
+below (run 20, sign-off). The scan shift mode also times the capture
 cycle (section 5).
 
 .. list-table:: Worst slack of the block (ps)
@@ -288,17 +289,17 @@ cycle (section 5).
      - TT
      - FF
    * - Setup, functional mode
-     - +77.5
-     - +263.5
-     - +336.7
+     - +60.2
+     - +261.1
+     - +335.4
    * - Setup, scan shift and capture
-     - +6,497
-     - +6,599
-     - +6,656
+     - +6,478
+     - +6,584
+     - +6,642
    * - Hold, both modes
-     - +22.0
-     - +15.5
-     - +8.9
+     - +22.4
+     - +15.1
+     - +9.5
 
 3 Clocks
 ========
@@ -327,8 +328,8 @@ the early and late arrival with 5% OCV. The latest register carries the 5%
 late derate, and the skew is the spread of the late arrivals over all
 registers of the clock. The arrivals and skews are the same in scan shift.
 More registers lie on port paths there, because the resets are timed as
-inputs of the shift clock, and those of ``clk`` lie within 17.5 ps of the
-mean at SS (run 18, sign-off).
+inputs of the shift clock, and those of ``clk`` lie within 13.2 ps of the
+mean at SS (run 20, sign-off).
 
 .. list-table:: Clock latency from the clk pin (ps)
    :header-rows: 1
@@ -339,50 +340,52 @@ mean at SS (run 18, sign-off).
      - FF
      - Run
    * - ``clk``, mean arrival at the registers
-     - 310
-     - 235
+     - 247
      - 193
-     - run 18, sign-off
+     - 164
+     - run 20, sign-off
    * - ``clk``, port registers from the mean, at most
-     - 7.3
-     - 7.3
-     - 7.5
-     - run 18, sign-off
+     - 10.9
+     - 7.8
+     - 6.2
+     - run 20, sign-off
    * - ``clk``, latest register
-     - 345.8
-     - 261.9
-     - 216.0
-     - run 18, own check
+     - 278.5
+     - 221.0
+     - 190.3
+     - run 20, own check
    * - ``clk``, skew
-     - 43.8
-     - 31.5
-     - 27.7
-     - run 18, own check
+     - 41.6
+     - 37.3
+     - 34.4
+     - run 20, own check
    * - ``clk_ctrl``, mean arrival at the registers
-     - 313
-     - 240
-     - 199
-     - run 18, sign-off
+     - 250
+     - 195
+     - 166
+     - run 20, sign-off
    * - ``clk_ctrl``, port registers from the mean, at most
-     - 2.2
      - 2.6
-     - 3.2
-     - run 18, sign-off
+     - 1.2
+     - 1.7
+     - run 20, sign-off
    * - ``clk_ctrl``, latest register
-     - 337.4
-     - 258.5
-     - 214.1
-     - run 18, own check
+     - 270.4
+     - 210.8
+     - 179.9
+     - run 20, own check
    * - ``clk_ctrl``, skew
-     - 5.8
-     - 6.5
-     - 7.6
-     - run 18, own check
+     - 5.2
+     - 4.9
+     - 5.1
+     - run 20, own check
 
 The insertion delay limits are 350 ps for ``clk`` and 420 ps for
 ``clk_ctrl``, with skew within 80 ps. Both clocks meet them at every
-corner, but the latest ``clk`` register at SS leaves only 4.2 ps
-(section 9).
+corner, and the latest ``clk`` register at SS leaves 71.5 ps. The own
+check reads the arrivals on the sign-off command's parasitics. The tree's
+buffers and clock gates are SLVT, because with LVT cells the latest
+``clk`` register of run 19 came 350.2 ps after the pin at SS (section 9).
 The timing models carry the tree as their clock delay at the ``clk`` pin
 (section 1.2).
 
@@ -421,11 +424,11 @@ outcomes are specified in *hdr_recon interface*, section 6.
 Each reset must reach its adjacent port at the same time, because no
 transaction survives a reset on either side. Both resets together return
 every flop to its reset value. Inside the block a reset reaches both
-stages of its synchronizer within one core period of the pin, with +924 ps
-of recovery slack at SS (run 18, sign-off). In scan shift the resets are
+stages of its synchronizer within one core period of the pin, with +976 ps
+of recovery slack at SS (run 20, sign-off). In scan shift the resets are
 timed as inputs of the shift clock (section 2). There the worst recovery
-slack is +7.72 ns at SS, and the worst removal slack is +11.3 ps at FF,
-from ``ctrl_rst_n`` to the first stage of its synchronizer (run 18,
+slack is +7.78 ns at SS, and the worst removal slack is +22.3 ps at FF,
+from ``ctrl_rst_n`` to the first stage of its synchronizer (run 20,
 sign-off). The layout's hold repair is also run under the shift
 constraints, because the functional constraints give this removal path no
 check.
@@ -455,7 +458,7 @@ constraints leave ``scan_en`` free, so one mode times shift and capture at
 SoC's scan constraints must likewise time ``scan_en`` to the block's
 ``scan_en`` pin, not hold it.
 
-The chains of the final netlist are given below (run 18, own check). The
+The chains of the final netlist are given below (run 20, own check). The
 netlist is the only record of the chain order. Each chain runs from
 ``scan_in[i]`` through the SI pins of its flops to ``scan_out[i]``, and no
 separate order file is delivered. The chains lie in horizontal bands from
@@ -480,19 +483,19 @@ The lengths add up to 12 chains of 1,297 flops and four of 1,296. The own
 check does not report which chains are the longer ones or which invert, so
 the SoC's test patterns must take both from the netlist.
 
-Shift and capture met timing at 10 ns with +6.50 ns of setup slack at SS
-and +8.9 ps of hold slack at FF (run 18, sign-off). In the capture cycle
-the D pins have +6.92 ns of setup at SS and +11.3 ps of hold at FF, and
-the paths from ``scan_en`` have +7.52 ns of setup at SS and +19.7 ps of
-hold at FF (run 18, sign-off path tables). A shift simulation of the final
-netlist passed 256 bits through each of the 16 chains (run 18, own
+Shift and capture met timing at 10 ns with +6.48 ns of setup slack at SS
+and +9.5 ps of hold slack at FF (run 20, sign-off). In the capture cycle
+the D pins have +6.86 ns of setup at SS and +9.9 ps of hold at FF, and
+the paths from ``scan_en`` have +7.55 ns of setup at SS and +15.5 ps of
+hold at FF (run 20, sign-off path tables). A shift simulation of the final
+netlist passed 256 bits through each of the 16 chains (run 20, own
 check).
 
 6 Power
 =======
 
 The block's power in the sustained workload run at TT is given below (run
-18, sign-off). The run streams coherent motion at 891 MHz with a 200-cycle
+20, sign-off). The run streams coherent motion at 891 MHz with a 200-cycle
 read round trip, and its activity is counted over the frame, from 189.6 to
 5,191.5 ns.
 
@@ -502,15 +505,15 @@ read round trip, and its activity is counted over the frame, from 189.6 to
    * - Part
      - Power
    * - Clock tree
-     - 4.7
+     - 4.8
    * - Registers
      - 9.6
    * - Combinational cells
-     - 4.7
+     - 4.6
    * - Macros (estimate)
      - 124.7
    * - Total (estimate)
-     - 143.7
+     - 143.8
 
 The total includes 2.9 mW of leakage. The macro figure is the macros'
 Liberty power in the run (72.7 mW) plus the per-macro figures that the
@@ -519,8 +522,8 @@ specification sets for IR analysis (4 mW per 256x128, 2.5 mW per 256x64,
 rest on typical-only views.
 
 The block's own static drop on each rail is given below with the share of
-the 3% limit that is left for the SoC (run 18, sign-off). The drop was
-found at the workload power of 143.7 mW, on the 0.7 V supply of the TT
+the 3% limit that is left for the SoC (run 20, sign-off). The drop was
+found at the workload power of 143.8 mW, on the 0.7 V supply of the TT
 corner, with an ideal source at each bump feed point named below. The
 limit is then 21.0 mV per rail. The drop rests on the estimated macro
 power, so it is an estimate too.
@@ -598,7 +601,7 @@ routed on M1 to M7, and the supply on M8 and M9. The pins stand on two
 edges as given below, as the final DEF places them. The exact position of
 every pin is in the pin order (section 1.1).
 
-.. list-table:: Pin sides (run 18, pin order)
+.. list-table:: Pin sides (run 20, pin order)
    :header-rows: 1
 
    * - Edge
@@ -641,7 +644,7 @@ sensor-interface routing. M7 runs north to south on the kit's 0.064 um
 pitch from x = 0.016, and the reserved tracks are every fifth one from the
 first. They lie at x = 0.016 + 0.32k for k = 0 to 780, 781 tracks over the
 full height, each kept clear over the 0.032 um width of an M7 wire. The
-compliance report finds no block shape on any of them (run 18). The tracks
+compliance report finds no block shape on any of them (run 20). The tracks
 fall on the SoC's M7 grid when the block's x origin is a multiple of 0.064
 um, and they continue a pattern counted the same way from the SoC's origin
 when it is a multiple of 0.32 um.
@@ -657,7 +660,7 @@ SoC wire on a reserved track must therefore be of the default width and
 centred on the track. The nearest block shapes on M7 lie on the
 neighbouring tracks, 0.032 um from the channel edges, which is the M7
 spacing. This was measured by hand on the layout of run 7 (run 8) and has
-not been measured on run 18. Neither the compliance report nor the view
+not been measured on run 20. Neither the compliance report nor the view
 check measures this spacing. The other layers keep the obstructions that
 ``write_abstract_lef`` gives them.
 
@@ -858,12 +861,12 @@ and 8K60 needs 28.6. The measured rates are given below.
      - Run
    * - Coherent motion (bench run ``workload``)
      - 19.78
-     - run 18, sign-off
+     - run 20, sign-off
    * - Every vector differs from its left and upper neighbours' and no
        ``dx`` is a multiple of 4, tile rows 8 to 13 of a 24 x 20 frame
        (bench run ``incoherent``)
      - 23.67
-     - run 18, sign-off, as in run 17
+     - run 20, sign-off, as in run 17
    * - One-row last pass of a 48 x 5 frame with coherent motion (bench
        run ``oddrows``)
      - 26.52, against 20.55 in the pass before
@@ -885,9 +888,10 @@ An 8K frame has 540 tile rows and no such pass.
 9 Known limits and open items
 =============================
 
-The items below are either open, and keep the block from signing off, or
-limits of the block, its views or its surroundings that the SoC has to
-allow for. Each names its figure and the run that gave it.
+The items below are limits of the block, its views or its surroundings
+that the SoC has to allow for, and items of release 1.1 that were open and
+are now closed or met. None is open on run 20. Each names its figure and
+the run that gave it.
 
 .. list-table:: Known limits and open items
    :header-rows: 1
@@ -906,7 +910,7 @@ allow for. Each names its figure and the run that gave it.
      - 23.67 cycles a tile over tile rows 8 to 13 of a 24 x 20 frame,
        against 24, a margin of 0.33 cycles (1.4%). It rests on the NoC
        assumptions of section 8.4.
-     - run 17 and run 18, bench run ``incoherent``
+     - run 17 and run 20, bench run ``incoherent``
      - met, small margin
    * - Read return order
      - The throughput figures assume a NoC that returns read bursts in
@@ -920,33 +924,35 @@ allow for. Each names its figure and the run that gave it.
      - run 17, probe run
      - limit
    * - Core clock insertion delay
-     - The latest ``clk`` register sees the clock 345.8 ps after the pin
-       at SS with the 5% late derate, against 350 ps, so 4.2 ps are left.
-     - run 18, own check
-     - met, small margin
+     - The latest ``clk`` register sees the clock 278.5 ps after the pin
+       at SS with the 5% late derate, on the sign-off command's
+       parasitics, against 350 ps, so 71.5 ps are left. With LVT clock
+       cells run 19 gave 350.2 ps.
+     - run 20, own check
+     - met
    * - Static IR drop against 0.63 V
      - The specification states the limit as 3% of 0.63 V (18.9 mV).
        Against it the drops of section 6 leave 5.0 mV on VDD and 0.3 mV
        on VSS for the SoC.
-     - run 18, sign-off
+     - run 20, sign-off
      - limit
    * - Macro timing and power
      - Typical-only views, with timing derated by 10% and 124.7 mW of
        power
-     - run 18, sign-off
+     - run 20, sign-off
      - estimate
    * - DRC
      - No marker beyond a stock block's, in 100 of the die's 500 windows
-     - run 18, sign-off
+     - run 20, sign-off
      - sampled
 
 The tile rate with every vector differing was the open goal of release
 1.0, which ran the same frame and measure at 29.81 cycles a tile (run 14).
 The walk in passes and the request order bring it to 23.67 (run 17, bench
-figures), and the sign-off of run 18 gives the same figure, so the item is
-closed. Its margin is small, and because the rate is set by the read round
-trip over a lead of 12 tile slots, a NoC with a longer round trip under
-load, or one that returns bursts out of issue order, can take it above 24
-while every frame stays correct. Technology rule 1 holds on the layout of
-run 18, where none of the 28,342 clock trunk shapes below M6 lies beyond
-1 um of a pin of its net (run 18, compliance report).
+figures), and the sign-offs of runs 18 and 20 give the same figure, so the
+item is closed. Its margin is small, and because the rate is set by the
+read round trip over a lead of 12 tile slots, a NoC with a longer round
+trip under load, or one that returns bursts out of issue order, can take it
+above 24 while every frame stays correct. Technology rule 1 holds on the layout of
+run 20, where none of the 22,683 clock trunk shapes below M6 lies beyond
+1 um of a pin of its net (run 20, compliance report).

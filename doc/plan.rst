@@ -1124,9 +1124,13 @@ control registers, with skew within 80 ps, at every corner.
 
 Every gated branch hangs below a clock gate, so the deepest paths of the
 tree run through one. The layout replaces the RTL's ICGx1 RVT gates with
-ICGx4 LVT before the tree is built, which drive their registers through one
-buffer level, and the latest register comes at about 325 ps at SS with the
-5% derate. A clock net whose loads are only clock gates and buffers is a
+ICGx4 SLVT before the tree is built, which drive their registers through
+one buffer level, and the tree's buffers are SLVT as well. SLVT cells
+switch faster than LVT at the same drive. With LVT buffers and gates the
+latest register came 350.2 ps after the pin at SS with the 5% derate on
+the sign-off parasitics (run 19). With SLVT it comes at about 279 ps (run
+20), and SLVT makes up 3.0% of the placed logic cells against the 35%
+limit. A clock net whose loads are only clock gates and buffers is a
 trunk by the technology rule and is routed on M6 and M7, beyond pin access.
 
 14 Power grid
