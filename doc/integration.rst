@@ -19,11 +19,12 @@ and decoupling cells (run 20, sign-off). The block was closed at SS 0.63 V
 100 C with 5% OCV, and for hold also at FF.
 
 Its final layout is that of run 20, which rebuilt the clock tree of run 18
-in SLVT on the same placement (section 3). The whole sign-off of run 20
-gave SIGNOFF PASS, with 27 checks passed and every goal met, and every one
-of the project's own checks passes on it. Its lock check did not apply,
-because the run was made in a checkout without the locked limits beside
-it. Run 18 had failed the structure check on 16 constant outputs,
+in SLVT on the same placement (section 3). Release 1.1 is commit
+``78392d9``. From a clean checkout of it with the locked limits beside it,
+``make signoff`` and ``signoff run --release`` both gave SIGNOFF PASS with
+29 checks passed, and every one of the project's own checks passed (run
+21). That run's netlist and final DEF are byte for byte those of run 20.
+Run 18 had failed the structure check on 16 constant outputs,
 ``m_axi_wstrb[15:0]``, which are high in every write of release 1.1. They
 are now listed with their reason (section 9).
 

@@ -214,3 +214,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 29,447
      - ``20_clock_tree.rst``
+   * - 21 release 1.1, clean checkout and release bars
+     - sign-off and own checks
+     - +60.2
+     - 0
+     - +9.5
+     - 1
+     - 0
+     - 29,447
+     - ``21_release.rst``

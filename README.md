@@ -23,9 +23,10 @@ stays buildable from its commit (section Release 1.0 below).
 ## Targets and results
 
 Each figure names the run that made it. The records are in
-[runs/](runs/README.rst). Run 20 is the latest whole sign-off of the
-release 1.1 design, with the clock tree of run 18 rebuilt in SLVT on the
-same placement.
+[runs/](runs/README.rst). Run 20 is the whole sign-off of the release 1.1
+design, with the clock tree of run 18 rebuilt in SLVT on the same
+placement; the clean-checkout release run 21 gave the same layout and
+figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -88,12 +89,14 @@ Limits of what was run:
   bursts returned in issue order across IDs. A NoC that reorders bursts
   gives correct frames but was not measured.
 - The sign-off command's RTL check leaves 711 registers to random cycles
-  (run 20). The project's own equivalence proof covers such registers at
-  the outputs and macro pins (`runs/15_equivalence.rst`, on the 405 of
-  release 1.0). Equivalence compares with `scan_en` at 0 only.
+  (runs 20 and 21). The project's own equivalence proof (`make equiv`)
+  compares the RTL with the synthesized netlist at every output and macro
+  pin with the registers free, so it covers them, and it passed on the
+  release 1.1 netlist in the continuous-integration run of `78392d9`; its
+  method and times are in `runs/15_equivalence.rst` (release 1.0).
+  Equivalence compares with `scan_en` at 0 only.
 - DRC ran on 100 of the die's 500 windows, as the sign-off command samples
-  them. The sign-off of run 20 was made in a checkout without the locked
-  limits beside it, so its lock check did not apply.
+  them.
 - A last pass of one tile row (odd frame heights) runs at up to about 35
   cycles a tile; the `oddrows` run measures 26.5 for it.
 - The mutation check of run 20 left one survivor of 30, which needs a
@@ -102,20 +105,26 @@ Limits of what was run:
   rule of `doc/plan.rst` section 5.3 gives, and the frame's read count to
   its total. The beats of one block may come in any order. The sign-off of
   run 20 ran the testbench from before this change, which accepted either
-  of two readings of the kept beats, so its bench, coverage and mutant
-  figures are those of the looser check.
+  of two readings of the kept beats; run 21 ran the strict check and gave
+  the same bench, coverage and mutant figures.
 - The testbench's checks of request order see the credits only through
   bounds taken at the write port, so they excuse some overtakes that they
   cannot prove legal.
 
 ## Release 1.1
 
-The release 1.1 candidate is commit `cb70085`. From a clean clone of it
-with an empty `build/`, `make signoff` gave **SIGNOFF PASS** from the
-sign-off command (29 checks passed, the record equal to run 18's), and the
-project's own checks failed the core insertion delay at SS by 0.2 ps
-(`runs/19_release.rst`). `signoff run --release` was not run on it. The
-block is **not signed off**.
+Release 1.1 is commit `78392d9`. From a clean clone of it with an empty
+`build/` and the locked limits beside it, `make signoff` gave **SIGNOFF
+PASS** from the sign-off command (29 checks passed, lock and record
+included) with every own check passing, and `signoff run
+signoff/hdr_recon.toml --release` gave **SIGNOFF PASS** (29 checks
+passed). `signoff/pending` is empty, so release 1.1 is **signed off**
+(`runs/21_release.rst`). Its netlist and final DEF are byte for byte those
+of run 20, so the figures above are also those of the release.
+
+An earlier candidate, commit `cb70085`, gave SIGNOFF PASS from the
+sign-off command and failed the project's own insertion-delay check by
+0.2 ps (`runs/19_release.rst`). It is not a release.
 
 ## Release 1.0
 
