@@ -31,6 +31,10 @@ PNR     := $(PIN) laypnr -exit
 SIM     := $(PIN) poppy sim
 EQUIV   := $(PIN) eqcheck
 
+# Versions that the base-layer digest records, without the tools' names
+ROUTER_VERSION = $(shell laypnr -version 2>&1 | head -1 | sed 's/ laypnr//')
+SYNTH_VERSION  = $(shell gatesyn --version 2>&1 | head -1 | sed 's/^gatesyn //')
+
 # ======================================================================
 # Stage commands
 # ======================================================================
