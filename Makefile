@@ -12,6 +12,7 @@ DETAILED_PLACEMENT ?= 1
 
 include tools/tools.mk
 include flow/backend.mk
+include flow/metal_eco.mk
 include scripts/checks.mk
 
 .PHONY: all synth floorplan scan place picture picture-final check check-flow check-floorplan equiv early ci-flow clean FORCE

@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------
+# metal_eco.mk
+# Base-layer digest and the metal-only change stage
+# ----------------------------------------------------------------------
+
+.PHONY: base-digest base-digest-check metal-eco
+
+# ======================================================================
+# Base-layer digest
+# ======================================================================
+
+BASE_DIGEST ?= signoff/base_digest.json
+DIGEST_DIR  ?= $(FINAL_DIR)
+DIGEST_ARGS  = --def $(DIGEST_DIR)/hdr_recon.def --gds $(DIGEST_DIR)/hdr_recon.gds --digest $(BASE_DIGEST) \
+               --platform $(PLATFORM_DIR)
+
+# Written from the released final layout and committed with the release
+base-digest: $(FINAL_DIR)/hdr_recon.gds
+	python3 scripts/base_digest.py write $(DIGEST_ARGS) \
+	    --tool "router=$(ROUTER_VERSION)" --tool "synthesis=$(SYNTH_VERSION)" --tool "gds=$$(klayout -v)"
+
+base-digest-check:
+	python3 scripts/base_digest.py compare $(DIGEST_ARGS) \
+	    --tool "router=$(ROUTER_VERSION)" --tool "synthesis=$(SYNTH_VERSION)" --tool "gds=$$(klayout -v)"
+
+# ======================================================================
+# Metal-only change
+# ======================================================================
+
+# The start is the release rebuilt by 'make gds'; it is not remade here,
+# only held to the committed digest. Each change list gets its own folder.
+ECO_CHANGES   ?=
+ECO_START_DIR ?= $(FINAL_DIR)
+ECO_DIR       ?= $(BUILD)/metal_eco/$(basename $(notdir $(ECO_CHANGES)))
+ECO_RUN        = ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START_DIR)/hdr_recon.def ECO_CHANGES=$(ECO_CHANGES) \
+                 THREADS=$(THREADS) $(PNR_RUN)
+
+metal-eco:
+	@test -n "$(ECO_CHANGES)" -a -f "$(ECO_CHANGES)" || { echo "metal eco: give ECO_CHANGES=FILE"; exit 1; }
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	$(MAKE) --no-print-directory base-digest-check DIGEST_DIR=$(ECO_START_DIR) > $(ECO_DIR)/start_digest.txt 2>&1; \
+	    status=$$?; cat $(ECO_DIR)/start_digest.txt; \
+	    if [ $$status -ne 0 ]; then echo "metal eco: the start is not the digested release; nothing changed"; exit 1; fi
+	$(ECO_RUN) flow/metal_eco.tcl > $(ECO_DIR)/route.log 2>&1 || { tail -20 $(ECO_DIR)/route.log; exit 1; }
+	grep '^metal eco:' $(ECO_DIR)/route.log
+	python3 scripts/metal_eco.py --start $(ECO_START_DIR)/hdr_recon.def --routed $(ECO_DIR)/routed.def \
+	    --plan $(ECO_DIR)/plan.txt --output $(ECO_DIR)/hdr_recon.def --report $(ECO_DIR)/report.txt
+	$(ECO_RUN) flow/metal_eco_finish.tcl > $(ECO_DIR)/finish.log 2>&1 || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
+	grep '^metal eco:' $(ECO_DIR)/finish.log
+	@echo "router check: $$(grep -c '^violation type' $(ECO_DIR)/drc.rpt) markers, the start has $$(grep -c '^violation type' $(ECO_START_DIR)/drc.rpt)"
+	$(PIN) klayout -zz -r flow/gds_merge.py -rd def_file=$(ECO_DIR)/hdr_recon.def -rd gds_file=$(ECO_DIR)/hdr_recon.gds \
+	    -rd platform=$(PLATFORM_DIR) -rd top=hdr_recon > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	tail -1 $(ECO_DIR)/gds.log
+	cat $(ECO_DIR)/report.txt
