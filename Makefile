@@ -72,7 +72,7 @@ $(BUILD)/scan/hdr_recon.odb: $(BUILD)/scan/inputs.sha
 
 place: $(BUILD)/place/hdr_recon.odb
 
-$(BUILD)/place/inputs.sha: $(BUILD)/scan/hdr_recon.odb flow/place.tcl flow/scan_stitch.tcl \
+$(BUILD)/place/inputs.sha: $(BUILD)/scan/hdr_recon.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
                            flow/settings.tcl flow/libraries.tcl flow/tech_rules.tcl $(FUNC_SDC) FORCE
 	$(call stamp,$(PLATFORM_DIR) $(DETAILED_PLACEMENT))
 

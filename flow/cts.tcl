@@ -73,6 +73,10 @@ clock_tree_synthesis \
     -max_slew     60 \
     -max_skew     40
 
+# A dont_touch sink stops the tree builder, so the spare flops are
+# protected only once the tree stands.
+set_dont_touch [get_cells spare_*_dff*]
+
 # ======================================================================
 # Constraints on the built tree
 # ======================================================================

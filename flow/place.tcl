@@ -15,6 +15,13 @@ source flow/tech_rules.tcl
 global_placement -timing_driven -density 0.62
 
 # ======================================================================
+# Spare cells
+# ======================================================================
+
+# Spare flops are stitched into the chains with the rest.
+source flow/spares.tcl
+
+# ======================================================================
 # Scan chains and design repair
 # ======================================================================
 

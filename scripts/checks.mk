@@ -23,7 +23,7 @@ SDC_func      := $(FUNC_SDC)
 SDC_shift     := $(SHIFT_SDC)
 
 CLOCK_CHECKS  := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),own-clock-$(mode)-$(corner)))
-OWN_CHECKS    := own-vt own-outline $(CLOCK_CHECKS) own-rules own-scan own-xcheck-rtl own-xcheck-netlist
+OWN_CHECKS    := own-vt own-outline $(CLOCK_CHECKS) own-rules own-spares own-scan own-xcheck-rtl own-xcheck-netlist
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -111,6 +111,19 @@ $(CLOCK_CHECKS): own-clock-%: $(if $(needs_layout_spef),$(LAYOUT_SPEF))
 own-rules:
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/check_tech_rules.py $(CHECK_DEF) --platform $(PLATFORM_DIR) --report $(CHECK_DIR)/rules_report.txt
+
+# ======================================================================
+# Spare cells
+# ======================================================================
+
+# The placement stage records every spare as it fixes it; the layout under
+# check must hold each one unchanged.
+SPARE_RECORD ?= $(BUILD)/place/spares.txt
+
+own-spares:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/check_spares.py $(CHECK_DEF) --record $(SPARE_RECORD) --platform $(PLATFORM_DIR) \
+	    --report $(CHECK_DIR)/spares_report.txt
 
 # ======================================================================
 # Scan

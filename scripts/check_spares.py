@@ -1,0 +1,325 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_spares.py
+# Spare cells held in place, tied, clocked and reported
+# ----------------------------------------------------------------------
+
+import argparse
+import collections
+import glob
+import gzip
+import math
+import re
+import sys
+
+REACH_UM = 20.0
+SAMPLE_UM = 1.0
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE", "R90": "W", "R270": "E"}
+TREE_CELL = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
+OUTPUTS = {"Y", "H", "L", "QN", "GCLK", "CON", "SN", "Q"}
+
+
+# ======================================================================
+# Reading
+# ======================================================================
+
+def read_record(path):
+    spares = {}
+    with open(path) as text:
+        for line in text:
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 6:
+                raise ValueError(f"unreadable record line: {line.strip()}")
+            name, master, x, y, orient, clock = words
+            spares[name] = (master, round(float(x) * 1000), round(float(y) * 1000), ORIENT[orient], clock)
+    if not spares:
+        raise ValueError(f"no spare in {path}")
+    return spares
+
+
+def statements(text, section, inside=False):
+    statement = []
+    for line in text:
+        words = line.split()
+        if not words:
+            continue
+        if not inside:
+            if words[0] == section:
+                inside = True
+            continue
+        if words[:2] == ["END", section]:
+            return
+        statement.extend(words)
+        if statement[-1] == ";":
+            yield statement
+            statement = []
+    raise ValueError(f"no complete {section} section")
+
+
+def read_def(path):
+    units = None
+    rows = []
+    components = {}
+    nets = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words and words[0] == "ROW":
+                x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+                rows.append((x, y, x + count * step))
+            elif words and words[0] == "COMPONENTS":
+                break
+        for statement in statements(text, "COMPONENTS", inside=True):
+            name, master = statement[1], statement[2]
+            place = None
+            for status in ("FIXED", "PLACED", "COVER"):
+                if status in statement:
+                    at = statement.index(status)
+                    place = (status, int(statement[at + 2]), int(statement[at + 3]), statement[at + 5])
+            components[name.replace("\\", "")] = (master, place)
+        for statement in statements(text, "NETS"):
+            pins = []
+            at = 2
+            while at + 3 < len(statement) and statement[at] == "(":
+                pins.append((statement[at + 1].replace("\\", ""), statement[at + 2]))
+                at += 4
+            nets[statement[1].replace("\\", "")] = pins
+    if units != 1000:
+        raise ValueError(f"DEF units {units}, 1000 expected")
+    if not components or not nets:
+        raise ValueError(f"no components or nets in {path}")
+    return rows, components, nets
+
+
+def cell_sizes(platform):
+    sizes = {}
+    for path in glob.glob(f"{platform}/lef/fake*.lef") + glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_*.lef"):
+        name = None
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif words[:1] == ["SIZE"] and name:
+                    sizes[name] = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
+    if not any(name.startswith("fakeram") for name in sizes):
+        raise ValueError(f"no macro LEF under {platform}/lef")
+    return sizes
+
+
+# Leakage of a cell as the mean of its state-dependent values
+def leakage(platform, masters):
+    totals = {}
+    pattern = re.compile(r"cell \((\S+)\)|value : ([-0-9.eE]+);|leakage_power \(\)")
+    for path in glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*.lib*"):
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        in_leakage = False
+        with opener(path, "rt") as text:
+            for line in text:
+                match = pattern.search(line)
+                if not match:
+                    continue
+                if match.group(1):
+                    cell = match.group(1) if match.group(1) in masters else None
+                    in_leakage = False
+                elif match.group(0).startswith("leakage_power"):
+                    in_leakage = cell is not None
+                elif in_leakage:
+                    totals.setdefault(cell, []).append(float(match.group(2)))
+                    in_leakage = False
+    missing = sorted(set(masters) - set(totals))
+    if missing:
+        raise ValueError(f"no TT leakage for {', '.join(missing)}")
+    return {cell: sum(values) / len(values) for cell, values in totals.items()}
+
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--record", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    try:
+        record = read_record(args.record)
+        rows, components, nets = read_def(args.def_file)
+        sizes = cell_sizes(args.platform)
+        power = leakage(args.platform, {entry[0] for entry in record.values()})
+    except (OSError, ValueError, IndexError) as error:
+        print(f"FAIL spares: {error}")
+        return 1
+
+    faults = []
+    lines = []
+
+    # Held in place
+    present = {name for name in components if name.startswith("spare_")}
+    for name in sorted(set(record) - present):
+        faults.append(f"{name} removed")
+    for name in sorted(present - set(record)):
+        faults.append(f"{name} added")
+    for name in sorted(present & set(record)):
+        master, x, y, orient, _ = record[name]
+        found, place = components[name]
+        if found != master:
+            faults.append(f"{name} is {found}, was {master}")
+        if place is None or place[0] != "FIXED":
+            faults.append(f"{name} not fixed")
+        elif (place[1], place[2], place[3]) != (x, y, orient):
+            faults.append(f"{name} moved to ({place[1]}, {place[2]}) {place[3]}, was ({x}, {y}) {orient}")
+
+    # Ties and open outputs
+    pins_of = collections.defaultdict(dict)
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst.startswith("spare_"):
+                pins_of[inst][pin] = net
+    drivers = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if pin in OUTPUTS or inst == "PIN":
+                drivers.setdefault(net, []).append((inst, pin))
+    for name in sorted(present & set(record)):
+        cluster = name.rsplit("_", 1)[0]
+        master = record[name][0]
+        for pin, net in pins_of[name].items():
+            if master.startswith("SDF"):
+                if pin == "D" and net != f"{cluster}_lo":
+                    faults.append(f"{name}/D on {net}, not its tie")
+            elif master.startswith("TIE"):
+                if pin == "L" and net != f"{cluster}_lo":
+                    faults.append(f"{name}/L drives {net}")
+            elif pin in OUTPUTS:
+                faults.append(f"{name}/{pin} drives {net}")
+            elif net != f"{cluster}_lo":
+                faults.append(f"{name}/{pin} on {net}, not its tie")
+
+    # Spare flops: scanned and clocked
+    instance_master = {name: entry[0] for name, entry in components.items()}
+
+    net_at = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            net_at[pin] = net
+
+    def trace_clock(net):
+        for _ in range(40):
+            sources = drivers.get(net, [])
+            if len(sources) != 1:
+                return None
+            inst, pin = sources[0]
+            if inst == "PIN":
+                return f"port {pin}"
+            master = instance_master.get(inst, "")
+            if master.startswith("ICG"):
+                return inst
+            if not TREE_CELL.match(master):
+                return None
+            net = net_at.get((inst, "A"))
+        return None
+
+    net_of_pin = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst.startswith("spare_") and pin in ("CLK", "SE", "SI", "QN"):
+                net_of_pin[(inst, pin)] = net
+    gates = collections.Counter()
+    flops = [name for name in sorted(present & set(record)) if record[name][0].startswith("SDF")]
+    for name in flops:
+        for pin in ("CLK", "SE", "SI", "QN"):
+            if (name, pin) not in net_of_pin:
+                faults.append(f"{name}/{pin} unconnected")
+        if (name, "CLK") in net_of_pin:
+            gate = trace_clock(net_of_pin[(name, "CLK")])
+            if gate is None:
+                faults.append(f"{name}/CLK not on the clock tree")
+            else:
+                gates[gate] += 1
+        if (name, "SE") in net_of_pin:
+            if trace_clock(net_of_pin[(name, "SE")]) != "port scan_en":
+                faults.append(f"{name}/SE not on scan_en")
+
+    # Every standard-cell site within reach of a group centre
+    macros = []
+    for name, (master, place) in components.items():
+        if master.startswith("fake") and master in sizes and place:
+            width, height = sizes[master]
+            if place[3] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            macros.append((place[1], place[2], place[1] + width, place[2] + height))
+    centres = []
+    groups = collections.defaultdict(list)
+    for name in present & set(record):
+        if name.startswith("spare_g"):
+            groups[name.split("_")[1]].append(record[name][1:3])
+    for cells in groups.values():
+        xs = [cell[0] for cell in cells]
+        ys = [cell[1] for cell in cells]
+        centres.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
+    if not centres:
+        faults.append("no group")
+    farthest = 0.0
+    step = round(SAMPLE_UM * 1000)
+    for x0, y, x1 in rows:
+        y += 135
+        for x in range(x0, x1, step):
+            if any(m[0] <= x < m[2] and m[1] <= y < m[3] for m in macros):
+                continue
+            near = min(math.hypot(x - cx, y - cy) for cx, cy in centres) if centres else 1e9
+            farthest = max(farthest, near / 1000)
+    if farthest > REACH_UM:
+        faults.append(f"a site lies {farthest:.1f} um from every group")
+
+    # Figures
+    placed = sum(1 for master, place in components.values()
+                 if place and not master.startswith(PHYSICAL) and not master.startswith("fake"))
+    area = 0.0
+    kinds = collections.Counter()
+    total_leakage = 0.0
+    for name in present & set(record):
+        master = record[name][0]
+        kinds[master] += 1
+        total_leakage += power[master]
+        area += sizes[master][0] * sizes[master][1] / 1e6
+    edges = {name.rsplit("_", 1)[0] for name in present if name.startswith("spare_e")}
+    count = len(present & set(record))
+    lines.append(f"groups {len(groups)}, macro-edge clusters {len(edges)}, spare cells {count} "
+                 f"of {placed} placed logic cells ({100.0 * count / placed:.2f}%), {area:.1f} um2")
+    for master, number in sorted(kinds.items()):
+        lines.append(f"  {master:24s} {number:5d}   leakage {power[master] / 1000:8.2f} nW each at TT")
+    lines.append(f"clock sinks {len(flops)} on {len(gates)} clock gates or ports")
+    for gate, number in gates.most_common():
+        lines.append(f"  {number:3d}  {gate}")
+    lines.append(f"leakage at TT {total_leakage / 1e6:.3f} uW")
+    lines.append(f"farthest standard-cell site from a group centre {farthest:.1f} um (limit {REACH_UM:.0f}, "
+                 f"sampled every {SAMPLE_UM:.0f} um along every row)")
+
+    verdict = "FAIL" if faults else "PASS"
+    summary = (f"{verdict} spares: {count} cells ({100.0 * count / placed:.2f}%), {area:.1f} um2, {len(groups)} groups and {len(edges)} edge clusters, "
+               f"{len(flops)} clock sinks, {total_leakage / 1e6:.2f} uW at TT, every site within "
+               f"{farthest:.1f} um, {len(faults)} faults")
+    with open(args.report, "w") as report:
+        report.write(f"# spare cells of {args.def_file} against {args.record}\n")
+        report.write("\n".join(lines) + "\n")
+        for fault in faults:
+            report.write(f"fault: {fault}\n")
+        report.write(summary + "\n")
+    for fault in faults[:10]:
+        print(f"  {fault}")
+    print(summary)
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
