@@ -3,7 +3,7 @@
 # Base-layer digest and the metal-only change stage
 # ----------------------------------------------------------------------
 
-.PHONY: base-digest base-digest-check metal-eco
+.PHONY: base-digest base-digest-check metal-eco eco-synth
 
 # ======================================================================
 # Base-layer digest
@@ -15,7 +15,7 @@ DIGEST_ARGS  = --def $(DIGEST_DIR)/hdr_recon.def --gds $(DIGEST_DIR)/hdr_recon.g
                --platform $(PLATFORM_DIR)
 
 # Written from the released final layout and committed with the release
-base-digest: $(FINAL_DIR)/hdr_recon.gds
+base-digest:
 	python3 scripts/base_digest.py write $(DIGEST_ARGS) \
 	    --tool "router=$(ROUTER_VERSION)" --tool "synthesis=$(SYNTH_VERSION)" --tool "gds=$$(klayout -v)"
 
@@ -52,3 +52,20 @@ metal-eco:
 	    -rd platform=$(PLATFORM_DIR) -rd top=hdr_recon > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 	tail -1 $(ECO_DIR)/gds.log
 	cat $(ECO_DIR)/report.txt
+
+# ======================================================================
+# Netlist of a changed RTL
+# ======================================================================
+
+# The RTL change of a metal-only fix is a patch applied to a copy in the
+# change's own build folder; its synthesis is what the final netlist is
+# proved against.
+ECO_RTL_PATCH ?=
+ECO_BUILD     ?= $(BUILD)/eco_rtl
+
+eco-synth:
+	@test -n "$(ECO_RTL_PATCH)" -a -f "$(ECO_RTL_PATCH)" || { echo "eco synthesis: give ECO_RTL_PATCH=FILE"; exit 1; }
+	rm -rf $(ECO_BUILD)/rtl && mkdir -p $(ECO_BUILD)/rtl
+	cp $(RTL_FILES) $(ECO_BUILD)/rtl/
+	patch -d $(ECO_BUILD) -p1 < $(ECO_RTL_PATCH)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(addprefix $(ECO_BUILD)/rtl/,$(notdir $(RTL_FILES)))"

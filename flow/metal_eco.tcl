@@ -285,7 +285,7 @@ while {[llength $pending]} {
             }
             if {[dict get $gate clock] ne ""} {
                 set root [clock_root [[dict get $info inst] findITerm CLK]]
-                if {$root ne [dict get $gate clock]} {
+                if {[string map {\\ ""} $root] ne [string map {\\ ""} [dict get $gate clock]]} {
                     continue
                 }
             }

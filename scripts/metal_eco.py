@@ -73,7 +73,7 @@ def read_plan(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "spare" and len(words) == 9:
+            if words[0] == "spare" and len(words) == 8:
                 spares.append({"gate": words[1], "spare": words[2], "master": words[3],
                                "x": float(words[4]), "y": float(words[5]),
                                "distance": float(words[6]), "clock": words[7] if words[7] != "-" else ""})
