@@ -151,6 +151,8 @@ installed (`$FLOW_HOME/platforms/asap7`).
 | `make gds` | RTL to GDS: synthesis, floorplan and power grid, scan, placement, clock tree, routing, ECO in both modes, fill, GDS |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order, the rule script and its report, then a check of the views against each other (`doc/integration.rst` section 1) |
 | `make signoff` | `make gds` and `make views`, then the whole `signoff run signoff/hdr_recon.toml` and the project's own checks (`make own-checks`) |
+| `make base-digest`, `make base-digest-check` | Writes `signoff/base_digest.json` from the final layout, or compares a rebuilt final layout with it (`doc/eco.rst` section 2) |
+| `make metal-eco ECO_CHANGES=FILE` | Metal-only change on the spare cells, after the start is held to the digest; `make eco-synth ECO_RTL_PATCH=FILE` synthesizes the patched RTL (`doc/eco.rst` section 3) |
 | `make own-checks` | Vt mix, outline, insertion delay and skew in both modes at SS, TT and FF, the technology-rule compliance report, scan chain trace and shift simulation, four-state reset check on RTL and netlist |
 
 `build/` holds every result and is never committed; each stage is redone
@@ -166,6 +168,7 @@ and what is still open stands in `signoff/pending`.
 | `doc/plan.rst` | Specification: algorithm, memory formats, memories, bandwidth, schedule, clocks, floorplan, budgets |
 | `doc/interface.rst` | Ports, AXI behaviour, register map, resets, test |
 | `doc/integration.rst` | Datasheet for the SoC: hand-off views, ports and budgets, clocks, resets, test, power, physical, open items |
+| `doc/eco.rst` | Spare cells, the base-layer digest and the metal-only change stage |
 | `doc/design_review.rst` | Review findings and the test or run that covers each |
 | `rtl/` | SystemVerilog, one module per file; macros, clock gates and synchronizers behind wrappers |
 | `model/` | Bit-exact reference model and its tests |
