@@ -253,7 +253,7 @@ while {[llength $pending]} {
                 continue
             }
             dict for {other spare} $mapped {
-                if {$value in [dict get $gates $other pins]} {
+                if {$value in [dict values [dict get $gates $other pins]]} {
                     lappend points [dict get $spares $spare at]
                 }
             }
