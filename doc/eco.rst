@@ -191,8 +191,9 @@ kit's pin names.
      - Meaning
    * - ``gate NAME FUNCTION PIN=NET ...``
      - a new gate on a spare; FUNCTION is INV, BUF, NAND2, NOR2, AOI21,
-       OAI21, XOR2, AO22, DELAY1, DELAY2, DELAY4, SCANFLOP, TIELO, TIEHI,
-       or a cell name such as INVx2 for one drive
+       OAI21, XOR2, AO22, DELAY1, DELAY2, DELAY4, SCANFLOP or TIEHI, or a
+       cell name such as INVx2 for one drive. A constant 0 is the net
+       ``spare_gNN_lo`` of a group, named as an existing net
    * - ``clock=ROOT``
      - on a SCANFLOP gate, the clock gate instance or port whose clock it
        needs

@@ -25,7 +25,9 @@ set_thread_count $::env(THREADS)
 # Change list
 # ======================================================================
 
-# Functions and the spare masters that serve them, first choice first
+# Functions and the spare masters that serve them, first choice first.
+# A low tie already drives its group's spare inputs, so a constant 0 is
+# taken from that net (spare_gNN_lo) by name.
 set functions {
     INV      {INVx1 INVx2}
     BUF      {BUFx2 BUFx4}
@@ -39,7 +41,6 @@ set functions {
     DELAY2   {HB2xp67}
     DELAY4   {HB4xp67}
     SCANFLOP {SDFHx1}
-    TIELO    {TIELOx1}
     TIEHI    {TIEHIx1}
 }
 
@@ -194,7 +195,7 @@ foreach inst [$block getInsts] {
             if {[[$iterm getMTerm] getName] eq "D" && ![string match spare_*_lo [$net getName]]} {
                 set free 0
             }
-        } elseif {[$iterm isOutputSignal] && ![string match TIE* $base]} {
+        } elseif {[$iterm isOutputSignal]} {
             set free 0
         }
     }
