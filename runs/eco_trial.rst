@@ -78,11 +78,11 @@ Equivalence proved 478 outputs, 20,859 next states, the clocks and resets
 of 20,753 registers and 2,463 macro inputs against the patched RTL's
 synthesis, with ``scan_en`` held at 0.
 
-All eleven layout and timing checks passed (antenna is not applicable
-on this kit), and the worst slacks of the block did not move. The same
-timing groups were run on the start with ``signoff/hdr_recon.toml``
-(``--only slack,clocks --out build/trial/signoff_start``) for the
-figures before the change, which the table below compares.
+All ten layout and timing checks passed (antenna is not applicable
+on this kit), and the worst slacks of the block did not move. Slack and
+clocks were also run on the start with ``signoff/hdr_recon.toml``
+(``--only slack,clocks --out build/trial/signoff_start``, both passing)
+for the figures before the change, which the table below compares.
 
 .. list-table:: Start and trial, sign-off parasitics
    :header-rows: 1
@@ -96,7 +96,7 @@ figures before the change, which the table below compares.
    * - Hold at SS and FF, worst
      - +21.4 ps and +6.4 ps
      - +21.4 ps and +6.4 ps
-   * - Setup at SS, shift, worst
+   * - Setup at SS, shift, worst at a register
      - +6.91 ns
      - +6.91 ns
    * - Setup into ``wd_in[0]`` at SS
