@@ -82,6 +82,24 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Spare groups and macro-edge clusters show as placement blockages drawn
+# around them, since single cells vanish at this scale.
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_(g[0-9]+|e[0-9]+_[0-9]+))_} [$inst getName] -> cluster]} {
+        dict lappend clusters $cluster [$inst getBBox]
+    }
+}
+set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+dict for {cluster boxes} $clusters {
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    odb::dbBlockage_create $block [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+        [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+}
+
 # The core read from DEF is the union of the rows, which the viewer
 # outlines piece by piece around every macro. Its bounding box is drawn
 # instead.
@@ -95,7 +113,7 @@ set hidden {
     {Instances/StdCells/Clock tree/Buffer/Inverter} {Instances/StdCells/Clock tree/Clock gate}
     {Instances/Physical/Fill cell} Instances/Physical/Endcap Instances/Physical/Welltap
     {Instances/Physical/Tie high/low} Instances/Physical/Other
-    Blockages/Routing Blockages/Placement
+    Blockages/Routing
     Layers/M8 Layers/M9
 }
 set options {}
@@ -107,4 +125,4 @@ lappend options -display_option {Misc/Instances/Names true}
 
 # A window macro shows its name only from about 1,400 pixels across.
 save_image -width 1400 {*}$options $::env(IMAGE)
-puts "picture: [llength [$block getBTerms]] pins, $trunk clock trunk nets"
+puts "picture: [llength [$block getBTerms]] pins, $trunk clock trunk nets, [dict size $clusters] spare clusters"

@@ -131,7 +131,7 @@ own-spares:
 
 own-scan: $(SIM_CELLS)
 	@mkdir -p $(CHECK_DIR)/scan
-	@python3 scripts/scan_chains.py $(CHECK_NETLIST) --table $(CHECK_DIR)/scan/chains.hex
+	@python3 scripts/scan_chains.py $(CHECK_NETLIST) --table $(CHECK_DIR)/scan/chains.hex --trace $(CHECK_DIR)/scan/chains.txt
 	@$(call SCAN_SIM,$(CHECK_NETLIST),$(CHECK_DIR)/scan/chains.hex,$(CHECK_DIR)/scan/sim.log)
 
 # ======================================================================

@@ -115,6 +115,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--table", help="chain lengths and polarity for the scan testbench")
+    parser.add_argument("--trace", help="every chain's flops from scan in to scan out")
     args = parser.parse_args()
 
     try:
@@ -140,11 +141,20 @@ def main():
         with open(args.table, "w") as table:
             for chain in chains:
                 table.write(f"{len(chain['flops']):05x}{chain['inverts']}\n")
+    if args.trace:
+        with open(args.trace, "w") as trace_file:
+            for chain in chains:
+                for position, name in enumerate(chain["flops"]):
+                    trace_file.write(f"{chain['index']} {position} {name}\n")
     for fault in faults:
         print(f"  {fault}")
+
+    # Spare flops are scanned like any other
+    spares = [sum(1 for name in chain["flops"] if name.startswith("spare_")) for chain in chains]
     figure = f"{sum(lengths)} flops in {CHAINS} chains of {min(lengths)} to {max(lengths)}"
     print(f"{'FAIL' if faults else 'PASS'} scan chains: {figure}, "
-          f"{sum(c['inverts'] for c in chains)} inverting, none ending on a synchronizer")
+          f"{sum(c['inverts'] for c in chains)} inverting, none ending on a synchronizer, "
+          f"{sum(spares)} spare flops chained ({min(spares)} to {max(spares)} a chain)")
     return 1 if faults else 0
 
 
