@@ -105,20 +105,20 @@ module hdr_luma (
     luma_gain <= cfg_luma_gain;
   end
 
-  // Two multiplier lanes take a beat in two cycles. Two beats of quad sums
-  // are queued, which takes beats at the same pace as the merge input skid.
-  logic [1:0]            sums_held;
-  logic                  sums_head;
-  logic                  sums_tail;
+  // Two multiplier lanes take a beat in two cycles. Four beats of quad sums
+  // are queued, a whole raw burst, as in the merge input skid.
+  logic [2:0]            sums_held;
+  logic [1:0]            sums_head;
+  logic [1:0]            sums_tail;
   logic                  lane_half;
   logic                  lane_go;
-  logic [1:0][3:0][13:0] sums;
-  logic [1:0][1:0]       sums_beat;
-  logic [1:0][3:0]       sums_entry;
+  logic [3:0][3:0][13:0] sums;
+  logic [3:0][1:0]       sums_beat;
+  logic [3:0][3:0]       sums_entry;
   logic [3:0][13:0]      quad_sum;
 
-  assign sums_full = sums_held[1];
-  assign lane_go   = sums_held != 2'd0;
+  assign sums_full = sums_held[2];
+  assign lane_go   = sums_held != 3'd0;
 
   // Luma column q takes raw columns 2q and 2q+1 of both rows of the beat
   always_comb begin
@@ -133,29 +133,29 @@ module hdr_luma (
   always_ff @(posedge clk) begin
     if (clear) begin
       sums_held <= '0;
-      sums_head <= 1'b0;
-      sums_tail <= 1'b0;
+      sums_head <= '0;
+      sums_tail <= '0;
       lane_half <= 1'b0;
     end else begin
-      sums_held <= sums_held + 2'(accept) - 2'(lane_go && lane_half);
+      sums_held <= sums_held + 3'(accept) - 3'(lane_go && lane_half);
       if (accept) begin
-        sums_tail <= !sums_tail;
+        sums_tail <= sums_tail + 2'd1;
       end
       if (lane_go) begin
         lane_half <= !lane_half;
       end
       if (lane_go && lane_half) begin
-        sums_head <= !sums_head;
+        sums_head <= sums_head + 2'd1;
       end
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_sums
+  for (genvar e = 0; e < 4; e++) begin : g_sums
     logic sums_clk;
 
     hdr_cg u_cg_sums (
       .clk     (clk),
-      .en      (accept && sums_tail == 1'(e)),
+      .en      (accept && sums_tail == 2'(e)),
       .test_en (scan_en),
       .rst     (rst),
       .gclk    (sums_clk)

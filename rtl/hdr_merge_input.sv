@@ -28,20 +28,22 @@ module hdr_merge_input (
   // Beat skid
   // ----------------------------------------------------------------------
 
-  // Two beats of 16 samples, kept as 12 bits
-  logic [1:0]        held;
-  logic              head;
-  logic              tail;
+  // Four beats of 16 samples, kept as 12 bits. A tile's raw burst lands
+  // whole at one beat a cycle while the buffer writes a beat in two, so
+  // the read data channel is never held behind it.
+  logic [2:0]        held;
+  logic [1:0]        head;
+  logic [1:0]        tail;
   logic              half;
   logic              accept;
   logic              writing;
   logic              pop;
-  logic [1:0][191:0] beat_data;
+  logic [3:0][191:0] beat_data;
   logic [191:0]      raw_samples;
 
-  assign raw_ready = !rst && !held[1];
+  assign raw_ready = !rst && !held[2];
   assign accept    = raw_valid && raw_ready;
-  assign writing   = held != 2'd0;
+  assign writing   = held != 3'd0;
   assign pop       = writing && half;
 
   always_comb begin
@@ -53,30 +55,30 @@ module hdr_merge_input (
   always_ff @(posedge clk) begin
     if (clear) begin
       held <= '0;
-      head <= 1'b0;
-      tail <= 1'b0;
+      head <= '0;
+      tail <= '0;
       half <= 1'b0;
     end else begin
-      held <= held + 2'(accept) - 2'(pop);
+      held <= held + 3'(accept) - 3'(pop);
       if (accept) begin
-        tail <= !tail;
+        tail <= tail + 2'd1;
       end
       if (writing) begin
         half <= !half;
       end
       if (pop) begin
-        head <= !head;
+        head <= head + 2'd1;
       end
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_skid
+  for (genvar e = 0; e < 4; e++) begin : g_skid
     logic         entry_clk;
     logic [191:0] entry;
 
     hdr_cg u_cg_entry (
       .clk     (clk),
-      .en      (accept && tail == 1'(e)),
+      .en      (accept && tail == 2'(e)),
       .test_en (scan_en),
       .rst     (rst),
       .gclk    (entry_clk)
