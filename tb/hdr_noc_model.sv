@@ -79,6 +79,13 @@ module hdr_noc_model (
   bit          enabled          = 1'b0;
   int unsigned random_state     = 32'h1234_5678;
 
+  // Read latency and return order of a run. The spread is a percentage of
+  // the round trip, drawn uniformly for each burst from its own seeded
+  // sequence, so the other random settings draw as they did without it.
+  int          latency_spread   = 0;
+  bit          reorder_reads    = 1'b0;
+  int unsigned latency_state    = 32'h2545_F491;
+
   // ======================================================================
   // Statistics read by the testbench
   // ======================================================================
@@ -148,6 +155,26 @@ module hdr_noc_model (
     return random_state;
   endfunction
 
+  function automatic int unsigned next_draw();
+    latency_state ^= latency_state << 13;
+    latency_state ^= latency_state >> 17;
+    latency_state ^= latency_state << 5;
+    return latency_state;
+  endfunction
+
+  function automatic int read_latency();
+    int span;
+
+    if (latency_spread <= 0)
+      return round_trip;
+    span = round_trip * latency_spread / 100;
+    return maximum_of(1, round_trip - span + int'(next_draw() % (2 * span + 1)));
+  endfunction
+
+  function automatic int maximum_of(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
   function automatic bit chance(int percent);
     if (percent >= 100)
       return 1'b1;
@@ -195,14 +222,20 @@ module hdr_noc_model (
   // Returns the index in read_list of the burst that sends the next beat:
   // the burst in progress, else the oldest ready head of an ID with the
   // highest QoS, or a random ready head when beats of different IDs
-  // interleave.
+  // interleave or bursts of different IDs are reordered. In issue order
+  // only the oldest burst of all may send, which with a fixed round trip
+  // is always the oldest ready head.
   function automatic int pick_read();
     int ready_heads[$];
     bit seen_slot [SLOTS];
+    bit issue_order;
     int current;
     int best;
 
+    issue_order = !interleave && !honour_qos && !reorder_reads;
     foreach (read_list[i]) begin
+      if (issue_order && i > 0)
+        break;
       if (!seen_slot[read_list[i].slot] && read_list[i].ready_cycle <= cycle)
         ready_heads.push_back(i);
       seen_slot[read_list[i].slot] = 1'b1;
@@ -214,6 +247,8 @@ module hdr_noc_model (
     current = find_read(current_order);
     if (current >= 0 && read_list[current].next_beat > 0)
       return current;
+    if (reorder_reads)
+      return ready_heads[next_draw() % ready_heads.size()];
     best = ready_heads[0];
     if (honour_qos)
       foreach (ready_heads[i])
@@ -288,6 +323,22 @@ module hdr_noc_model (
   // Channel process
   // ======================================================================
 
+  initial begin
+    int setting;
+
+    void'($value$plusargs("noc_round_trip=%d", round_trip));
+    void'($value$plusargs("noc_spread=%d", latency_spread));
+    if ($value$plusargs("noc_reorder=%d", setting))
+      reorder_reads = (setting != 0);
+    if ($value$plusargs("noc_seed=%d", setting))
+      latency_state = 32'h2545_F491 ^ (setting * 32'h9E37_79B9);
+    if (latency_state == 0)
+      latency_state = 32'h2545_F491;
+    if (round_trip != 200 || latency_spread != 0 || reorder_reads)
+      $display("NoC model: read round trip %0d cycles, spread %0d%%, %s", round_trip, latency_spread,
+               reorder_reads ? "bursts of different IDs reordered" : "bursts in issue order");
+  end
+
   always @(posedge clk)
     cycle <= cycle + 1;
 
@@ -356,7 +407,7 @@ module hdr_noc_model (
         burst.addr        = araddr;
         burst.beats       = int'(arlen) + 1;
         burst.next_beat   = 0;
-        burst.ready_cycle = cycle + round_trip - 1;
+        burst.ready_cycle = cycle + read_latency() - 1;
         burst.order       = read_order++;
         read_list.push_back(burst);
         ar_count++;
