@@ -55,3 +55,23 @@ define XCHECK_SIM
 	sed -n 's/^XCHECK \(PASS\|FAIL\): /\1 four-state $(1): /p' $(3) | grep . || echo "FAIL four-state $(1): no result in $(3)"; \
 	grep -q '^XCHECK PASS' $(3) && exit $$status || exit 1
 endef
+
+# ======================================================================
+# Testbench build for the NoC sweep
+# ======================================================================
+
+# The same sources and options as the sign-off bench, read from
+# design.json, with the project's own clock-gate model.
+BENCH_DIR     := $(BUILD)/sweep
+BENCH_EXE     := $(BENCH_DIR)/obj/bench
+BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_THREADS ?= 3
+
+$(BENCH_EXE): $(MACRO_MODELS) sim/ICGx1_ASAP7_75t_R.sv $(BENCH_SOURCES) design.json
+	rm -rf $(BENCH_DIR)/obj
+	mkdir -p $(BENCH_DIR)
+	$(PIN) poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(BENCH_THREADS) \
+	    --Mdir $(BENCH_DIR)/obj --top-module hdr_recon_tb -o bench \
+	    $(MACRO_MODELS) sim/ICGx1_ASAP7_75t_R.sv $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	    || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
