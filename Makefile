@@ -146,3 +146,15 @@ signoff: gds picture-final views
 	signoff run signoff/hdr_recon.toml; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# ======================================================================
+# NoC tolerance
+# ======================================================================
+
+.PHONY: noc-sweep
+
+# Workload and incoherent tile rates over read round trips of 100 to 400
+# cycles, in issue order and reordered, at a fixed and a spread latency.
+# Runs past a rate limit are expected; any other error fails the target.
+noc-sweep: $(BENCH_EXE)
+	$(PIN) python3 scripts/noc_sweep.py --bench $(BENCH_EXE) --out $(BENCH_DIR) --jobs $(BENCH_THREADS)
