@@ -832,20 +832,17 @@ round trip and the 8 beats of a strip while the block runs at its slot.
 
 The throughput figures of section 8.5 rest on a NoC that returns read
 bursts in the order in which it accepted them, across IDs as well as
-within one, as the testbench's NoC model does. The request order then
-never holds a beat behind one that is needed later. AXI4 lets a NoC return
-the bursts of different IDs in any order. The block still writes correct
-frames on such a NoC, because it steers every response by its ID, but a
-burst that is needed early can then wait behind later ones, so the block
-may run slower than section 8.5 gives. No run has measured a NoC that
-reorders.
-
-The figures also assume a read round trip (``ARVALID`` and ``ARREADY``
-high to the first ``RVALID`` of that burst) of at most 200 core cycles, a
-read data channel that can deliver a beat every cycle, and write channels
-that accept a beat every cycle on average. A longer round trip slows the
-block without a functional error. ``RREADY`` can be low for a few cycles
-when a destination buffer is full.
+within one, after a fixed read round trip (``ARVALID`` and ``ARREADY``
+high to the first ``RVALID`` of that burst) of 200 core cycles, as the
+testbench's NoC model does by default. They also assume a read data
+channel that can deliver a beat every cycle, and write channels that
+accept a beat every cycle on average. AXI4 lets a NoC return the bursts of
+different IDs in any order, and the block writes correct frames on such a
+NoC because it steers every response by its ID. A longer round trip, a
+latency that varies, or bursts returned out of issue order slow the block
+without a functional error. Section 8.6 gives the rates for these cases,
+and so the block's requirement on the NoC. ``RREADY`` can be low for a
+few cycles when a destination buffer is full.
 
 8.5 Tile rate
 -------------
@@ -873,11 +870,15 @@ and 8K60 needs 28.6. The measured rates are given below.
      - 26.52, against 20.55 in the pass before
      - run 17, probe run
 
-In the worst case the read channel alone would allow 20.6 cycles a tile.
-The rate is bounded instead by the read round trip of the raw tiles under
-load, which their lead of 12 tile slots must cover. In run 17 the last
-beat of a raw tile returned 262 to 275 cycles after its request in tile
-rows 10 and 11, where the read channel was 87% busy.
+In the worst case the read beats alone would allow 20.6 cycles a tile. At
+round trips of 100 to 200 cycles the rate does not change with the round
+trip (section 8.6), because it is set by the read data channel. Over the
+measured tiles no cycle passes without a beat while a read is
+outstanding, and ``RREADY`` is low in 3.1 cycles a tile, so the channel
+carries 20.7 beats and waits 3.1 cycles for each tile (run 22, probe
+run). Section 9 gives the cause of the waits. In run 17 the last beat of a
+raw tile returned 262 to 275 cycles after its request in tile rows 10 and
+11, which is this queueing and not the round trip.
 
 In a one-row last pass a column is one tile, so on a wide frame the
 strips lead by only 6 tile slots and that row runs at the pace of the
@@ -885,6 +886,264 @@ round trip, (200 + 8) / 6 or about 35 cycles a tile. At 960 tiles wide this
 adds some 14,000 cycles (16 us) to a frame. This is an estimate, and no
 run has measured a frame of that width with an odd number of tile rows.
 An 8K frame has 540 tile rows and no such pass.
+
+8.6 Requirement on the NoC
+--------------------------
+
+The block's requirement on the NoC is the read round trip at which its
+tile rates cross the target of 24 cycles a tile and the 28.6 of 8K60,
+for a NoC that returns bursts in issue order or reorders them, at a fixed
+or a varying latency. The rates were measured with the testbench's NoC
+model (``make noc-sweep``, run 22) in the four cases below. A burst is
+returned whole, without interleaving, one beat a cycle, and bursts of one
+ID always return in their issue order.
+
+.. list-table:: NoC cases of the sweep
+   :header-rows: 1
+
+   * - Case
+     - Order across IDs
+     - Round trip of each burst
+   * - In order
+     - issue order
+     - the mean, fixed
+   * - Reordered
+     - when a burst ends, the next is drawn uniformly among the oldest
+       burst of each ID whose round trip has passed
+     - the mean, fixed
+   * - Spread
+     - issue order
+     - drawn uniformly from the mean +/-50%, in whole cycles
+   * - Reordered and spread
+     - as reordered
+     - as spread
+
+The random cases run with eight seeds at each point. The rates are given
+below in cycles a tile, the mean over the seeds with the worst in
+parentheses, for the bench runs ``workload`` (coherent motion) and
+``incoherent`` (every vector differing, tile rows 8 to 13). The default
+bench runs are the in-order rates at 200 cycles.
+
+.. list-table:: Tile rate against the mean read round trip (run 22)
+   :header-rows: 1
+
+   * - Round trip
+     - In order, workload
+     - In order, incoherent
+     - Reordered, workload
+     - Reordered, incoherent
+     - Spread, workload
+     - Spread, incoherent
+     - Reordered and spread, workload
+     - Reordered and spread, incoherent
+   * - 100
+     - 19.78
+     - 23.99
+     - 19.78 (19.84)
+     - 23.48 (23.51)
+     - 20.10 (20.20)
+     - 23.58 (23.60)
+     - 20.90 (21.03)
+     - 24.41 (24.82)
+   * - 125
+     - 19.64
+     - 23.97
+     - 19.65 (19.73)
+     - 23.56 (23.61)
+     - 20.15 (20.33)
+     - 23.66 (23.66)
+     - 21.21 (21.46)
+     - 24.41 (24.88)
+   * - 150
+     - 19.73
+     - 23.60
+     - 19.73 (19.75)
+     - 23.47 (23.52)
+     - 20.39 (20.59)
+     - 23.60 (23.72)
+     - 21.49 (21.70)
+     - 24.90 (25.30)
+   * - 175
+     - 19.73
+     - 23.60
+     - 19.73 (19.75)
+     - 23.46 (23.59)
+     - 22.58 (22.89)
+     - 24.49 (24.60)
+     - 21.82 (22.14)
+     - 25.03 (25.48)
+   * - 200
+     - 19.78
+     - 23.67
+     - 19.79 (19.84)
+     - 23.52 (23.58)
+     - 25.56 (26.09)
+     - 26.98 (27.10)
+     - 24.64 (25.30)
+     - 25.72 (25.96)
+   * - 225
+     - 20.62
+     - 23.80
+     - 20.65 (20.65)
+     - 23.55 (23.59)
+     - 28.27 (29.20)
+     - 29.64 (30.03)
+     - 27.03 (27.39)
+     - 28.17 (28.62)
+   * - 250
+     - 22.58
+     - 24.10
+     - 22.63 (22.66)
+     - 23.84 (24.10)
+     - 30.82 (31.04)
+     - 32.47 (32.66)
+     - 29.78 (30.34)
+     - 31.02 (31.57)
+   * - 275
+     - 24.54
+     - 25.69
+     - 24.57 (24.58)
+     - 25.64 (25.73)
+     - 33.33 (33.69)
+     - 35.13 (35.40)
+     - 32.60 (33.33)
+     - 33.42 (34.14)
+   * - 300
+     - 26.36
+     - 27.65
+     - 26.40 (26.41)
+     - 27.68 (27.71)
+     - 36.12 (36.58)
+     - 37.93 (38.22)
+     - 35.29 (36.00)
+     - 35.94 (36.68)
+   * - 325
+     - 28.19
+     - 29.73
+     - 28.22 (28.23)
+     - 29.76 (29.79)
+     - 38.73 (39.86)
+     - 40.77 (41.26)
+     - 37.80 (39.78)
+     - 39.51 (40.43)
+   * - 350
+     - 30.01
+     - 31.81
+     - 30.04 (30.05)
+     - 31.85 (31.88)
+     - 41.69 (42.65)
+     - 43.72 (44.38)
+     - 40.95 (41.94)
+     - 41.62 (42.33)
+   * - 375
+     - 31.83
+     - 33.90
+     - 31.87 (31.88)
+     - 33.93 (33.96)
+     - 44.58 (45.64)
+     - 46.35 (46.49)
+     - 43.40 (45.89)
+     - 44.44 (45.71)
+   * - 400
+     - 33.66
+     - 35.98
+     - 33.69 (33.70)
+     - 36.01 (36.04)
+     - 47.78 (48.65)
+     - 49.13 (50.10)
+     - 45.94 (48.14)
+     - 46.91 (48.15)
+
+The round trips at which each rate crosses 24 and 28.6 cycles a tile are
+given below, interpolated linearly between the points of the sweep, which
+are 25 cycles apart. The worst rate is that of the worst seed at each
+point.
+
+.. list-table:: Round trip in core cycles at which the tile rate crosses each limit (run 22)
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - 24, mean
+     - 24, worst
+     - 28.6, mean
+     - 28.6, worst
+   * - In order
+     - workload
+     - 268
+     - 268
+     - 331
+     - 331
+   * - In order
+     - incoherent
+     - 242
+     - 242
+     - 311
+     - 311
+   * - Reordered
+     - workload
+     - 268
+     - 267
+     - 330
+     - 330
+   * - Reordered
+     - incoherent
+     - 252
+     - 245
+     - 311
+     - 311
+   * - Spread
+     - workload
+     - 187
+     - 184
+     - 228
+     - 220
+   * - Spread
+     - incoherent
+     - 161
+     - 158
+     - 215
+     - 213
+   * - Reordered and spread
+     - workload
+     - 194
+     - 190
+     - 239
+     - 235
+   * - Reordered and spread
+     - incoherent
+     - above 24 at 100
+     - above 24 at 100
+     - 229
+     - 225
+
+The block therefore needs the NoC to meet one of the following for the
+target of 24 cycles a tile in the worst case:
+
+- Bursts in issue order, or reordered across IDs, at a round trip of at
+  most 240 cycles under load.
+- Bursts in issue order at a varying latency whose mean is at most 155
+  cycles and whose longest is at most 1.5 times the mean.
+
+For 8K60 alone the limits are 310 cycles, and a mean of 210 cycles with
+the same spread. A NoC that both reorders and varies its latency by
++/-50% misses 24 at every mean round trip of the sweep, by 0.41 to 0.88
+cycles a tile at 100 cycles, and meets 8K60 up to a mean of 225 cycles.
+
+In issue order a burst also waits for every older burst, so under load a
+varying latency acts close to a fixed round trip at its longest value. The
+spread case crosses each limit at about 1/1.45 of the in-order round trip.
+Above 200 cycles (workload) and 225 cycles (incoherent) in issue order
+each rate grows by about 1/12 cycle a tile for each cycle of round trip, because the raw tiles, luma tiles
+above, vector groups and window strips all lead their use by 12 tile
+slots (section 8.3). At 100 to 200 cycles reordering alone changes the
+incoherent rate by less than 0.6 cycles. Reordering together with a spread
+latency moves the limit from the read data channel to the compensator. In
+the incoherent run at 100 cycles the estimator then waits 612 cycles over
+the 144 measured tiles for the compensator to take a vector, against none
+in order at 200, while the compensator's requests wait for room in the
+fill's queue of 32 blocks for 2,130 cycles (run 22, probe run). Every run
+of the sweep wrote correct frames, and the NoC checker passed in each.
 
 9 Known limits and open items
 =============================
@@ -910,15 +1169,33 @@ the run that gave it.
    * - Throughput when every tile's vector differs from its neighbours'
      - 23.67 cycles a tile over tile rows 8 to 13 of a 24 x 20 frame,
        against 24, a margin of 0.33 cycles (1.4%). It rests on the NoC
-       assumptions of section 8.4.
+       assumptions of section 8.4. The estimator starts the same tiles
+       at 23.85 cycles a tile, and the figure moves between 23.60 and
+       23.99 at round trips of 100 to 200 cycles while the estimator's
+       rate stays the same (run 22), so the margin is nearer 0.15 cycles.
      - run 17 and run 20, bench run ``incoherent``
      - met, small margin
-   * - Read return order
-     - The throughput figures assume a NoC that returns read bursts in
-       issue order across IDs. A NoC that reorders gives correct frames
-       but may run slower. Not measured.
-     - none
-     - assumption
+   * - Read round trip and return order
+     - The worst case meets 24 cycles a tile up to a round trip of 240
+       cycles in issue order or reordered, and up to a mean of 155 cycles
+       at a latency spread by +/-50% in issue order. Reordered with that
+       spread it misses 24 at every round trip from 100 cycles
+       (section 8.6).
+     - run 22, sweep
+     - requirement on the NoC
+   * - Read data channel in the worst case
+     - ``RREADY`` is low in 453 cycles over the 144 measured tiles of the
+       incoherent run at 200 cycles, 3.1 cycles a tile, while no cycle
+       passes without a beat with reads outstanding. The raw tile beats
+       take 288 of them, two a tile. The merge input buffer's two-beat
+       skid and the luma extraction take a beat every other cycle and
+       both refuse the third and fourth beats of a raw burst, which then
+       hold the channel. The window strips take 130, the luma tiles above
+       28 and the previous vectors 7. If a raw burst landed without a
+       wait, up to 2 cycles a tile would go back to the channel in that
+       case (estimate).
+     - run 22, probe run
+     - limit
    * - One-row last pass
      - 26.52 cycles a tile against 20.55 in the pass before, on a frame
        48 tiles wide. About 35 on a wide frame (estimate).
@@ -951,9 +1228,10 @@ The tile rate with every vector differing was the open goal of release
 1.0, which ran the same frame and measure at 29.81 cycles a tile (run 14).
 The walk in passes and the request order bring it to 23.67 (run 17, bench
 figures), and the sign-offs of runs 18 and 20 give the same figure, so the
-item is closed. Its margin is small, and because the rate is set by the
-read round trip over a lead of 12 tile slots, a NoC with a longer round
-trip under load, or one that returns bursts out of issue order, can take it
-above 24 while every frame stays correct. Technology rule 1 holds on the layout of
+item is closed. Its margin is small. Up to a round trip of 200 cycles the rate is
+set by the read data channel, and beyond about 225 cycles by the round
+trip over a lead of 12 tile slots, so a NoC with a longer or more varying
+round trip can take it above 24 while every frame stays correct (section
+8.6). Technology rule 1 holds on the layout of
 run 20, where none of the 22,683 clock trunk shapes below M6 lies beyond
 1 um of a pin of its net (run 20, compliance report).
