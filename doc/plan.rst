@@ -984,6 +984,32 @@ fails with fewer. The interval between single tiles varies by up to about
 30 cycles, because window strips released at a row end take the read
 channel ahead of compensation reads for a while.
 
+The NoC model returns read bursts in issue order after a fixed round trip
+of 200 cycles unless a run sets otherwise. The settings below change its
+read side only, and ``make noc-sweep`` uses them to measure both runs
+against the round trip (integration notes, section 8.6).
+
+.. list-table:: NoC model settings
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Effect
+   * - ``+noc_round_trip=N``
+     - 200
+     - mean read round trip in core cycles
+   * - ``+noc_spread=P``
+     - 0
+     - each burst's round trip drawn uniformly from the mean +/-P%
+   * - ``+noc_reorder=1``
+     - 0
+     - the next burst drawn uniformly among the oldest ready burst of each
+       ID, so bursts of different IDs leave issue order
+   * - ``+noc_seed=S``
+     - a fixed start
+     - seed of the spread and reorder draws, apart from the other random
+       settings
+
 11 Size
 =======
 

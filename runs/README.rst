@@ -223,3 +223,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 29,447
      - ``21_release.rst``
+   * - 22 NoC round trip and return order (bench)
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``22_noc_tolerance.rst``
