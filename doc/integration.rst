@@ -1127,16 +1127,18 @@ target of 24 cycles a tile in the worst case:
 
 For 8K60 alone the limits are 310 cycles, and a mean of 210 cycles with
 the same spread. A NoC that both reorders and varies its latency by
-+/-50% misses 24 at every mean round trip of the sweep, by 0.41 to 0.88
-cycles a tile at 100 cycles, and meets 8K60 up to a mean of 225 cycles.
++/-50% misses 24 at every mean round trip of the sweep, at 100 cycles by
+0.41 cycles a tile on the mean and 0.82 on the worst seed, and meets 8K60
+up to a mean of 225 cycles.
 
 In issue order a burst also waits for every older burst, so under load a
-varying latency acts close to a fixed round trip at its longest value. The
-spread case crosses each limit at about 1/1.45 of the in-order round trip.
-Above 200 cycles (workload) and 225 cycles (incoherent) in issue order
-each rate grows by about 1/12 cycle a tile for each cycle of round trip, because the raw tiles, luma tiles
-above, vector groups and window strips all lead their use by 12 tile
-slots (section 8.3). At 100 to 200 cycles reordering alone changes the
+varying latency acts close to a fixed round trip at its longest value, and
+the spread case crosses each limit at 0.65 to 0.7 times the in-order round
+trip. Above 200 cycles (workload) and 225 cycles (incoherent) in issue
+order each rate grows by 1/14 (workload) to 1/12 (incoherent) cycle a tile
+for each cycle of round trip, because the raw tiles, luma tiles above,
+vector groups and window strips all lead their use by 12 tile slots
+(section 8.3). At 100 to 200 cycles reordering alone changes the
 incoherent rate by less than 0.6 cycles. Reordering together with a spread
 latency moves the limit from the read data channel to the compensator. In
 the incoherent run at 100 cycles the estimator then waits 612 cycles over

@@ -57,9 +57,9 @@ these beats itself, so up to 2 of the 3.1 cycles a tile that the channel
 waits are inside the block (estimate). The RTL is unchanged.
 
 Above 225 cycles in issue order the four streams that lead by 12 tile
-slots stall together, and the rate grows by about 1/12 cycle a tile for
-each cycle of round trip (35.98 at 400). At 100 cycles, reordered and
-spread, the limit moves to the compensator::
+slots stall together, and the rate grows by 1/14 (workload) to 1/12
+(incoherent) cycle a tile for each cycle of round trip (35.98 at 400). At
+100 cycles, reordered and spread, the limit moves to the compensator::
 
     estimator waits for the compensator to take a vector    612 cycles (0 in order at 200)
     compensation requests wait for room in the fill queue  2130 cycles (0 in order at 200)

@@ -83,11 +83,14 @@ Closed in release 1.1:
 
 Limits of what was run:
 
-- The worst-case tile rate has a margin of 0.33 cycles. It is bounded by
-  the read round trip under load over a lead of 12 tile slots, and it rests
-  on the testbench's NoC model: a 200-cycle round trip, one beat a cycle,
-  bursts returned in issue order across IDs. A NoC that reorders bursts
-  gives correct frames but was not measured.
+- The worst-case tile rate has a margin of 0.33 cycles at the testbench
+  NoC model's 200-cycle round trip with bursts in issue order. It is set
+  there by the read data channel, and it stays under 24 up to a round trip
+  of 240 cycles in issue order or reordered, and up to a mean of 155 cycles
+  at a latency spread by +/-50%. Reordered with that spread it misses 24
+  at every round trip from 100 cycles. These figures are the block's
+  requirement on the NoC (`doc/integration.rst` section 8.6, run 22,
+  `make noc-sweep`), and every frame stays correct in each case.
 - The sign-off command's RTL check leaves 711 registers to random cycles
   (runs 20 and 21). The project's own equivalence proof (`make equiv`)
   compares the RTL with the synthesized netlist at every output and macro
