@@ -691,6 +691,21 @@ runs at the slot, 20 cycles, a margin of 4 cycles (17%) on the target. In
 the worst case the read channel bounds the rate at 20.6 cycles plus the
 stalls that queueing at full load adds.
 
+Run 22 measured what those stalls are and how the rate depends on the NoC.
+In the worst case the read data channel is busy in every cycle, 20.7 of
+them a tile with beats and 3.1 with ``RREADY`` low, mostly behind raw
+beats that the merge input skid and the luma extraction take one every
+other cycle. The rate is therefore the same at round trips of 100 to 200
+cycles. The 12-slot lead of section 6.2 covers a round trip of up to 200
+cycles for coherent motion and 225 for the worst case, and beyond that the
+rate rises by 1/14 (coherent) to 1/12 (worst case) cycle a tile for each
+cycle. The worst case then meets 24 cycles a tile up to a round trip of
+240 cycles with bursts in issue order or reordered, and 28.6 up to 310. A
+latency that varies by +/-50% lowers these limits to means of about 155
+and 210 cycles, and with reordering as well the worst case misses 24 at
+every mean round trip from 100 cycles. The integration notes, section 8.6,
+give the figures as the block's requirement on the NoC.
+
 A one-row last pass (``H`` odd) reads one tile a column, so its strips lead
 by 6 tile slots where the 32 slots bind (wide frames) and by the 12-tile
 lookahead where they free early (narrow frames). With 6 slots it runs at
@@ -968,6 +983,32 @@ frame as well. The frame needs at least three such passes, and the run
 fails with fewer. The interval between single tiles varies by up to about
 30 cycles, because window strips released at a row end take the read
 channel ahead of compensation reads for a while.
+
+The NoC model returns read bursts in issue order after a fixed round trip
+of 200 cycles unless a run sets otherwise. The settings below change its
+read side only, and ``make noc-sweep`` uses them to measure both runs
+against the round trip (integration notes, section 8.6).
+
+.. list-table:: NoC model settings
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Effect
+   * - ``+noc_round_trip=N``
+     - 200
+     - mean read round trip in core cycles
+   * - ``+noc_spread=P``
+     - 0
+     - each burst's round trip drawn uniformly from the mean +/-P%
+   * - ``+noc_reorder=1``
+     - 0
+     - the next burst drawn uniformly among the oldest ready burst of each
+       ID, so bursts of different IDs leave issue order
+   * - ``+noc_seed=S``
+     - a fixed start
+     - seed of the spread and reorder draws, apart from the other random
+       settings
 
 11 Size
 =======
