@@ -1152,6 +1152,64 @@ on each side in every legalization. Every fifth M7 track, counted from the
 first, carries a routing obstruction across the block, and the power via
 stacks stand between those tracks.
 
+12.1 Spare cells
+----------------
+
+A change after tape-out that touches only metal and via layers needs
+cells already on the base layers. ``flow/spares.tcl`` places them after
+global placement and before the chains are stitched, fixes them, and
+records each one in ``build/place/spares.txt``. A group's contents are
+taken from the design's own mix, all LVT:
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - Inverters
+     - ``INVx1`` (2), ``INVx2``
+   * - Buffers
+     - ``BUFx2``, ``BUFx4``
+   * - Gates
+     - ``NAND2x1`` (2), ``NOR2x1`` (2), ``AOI21x1``, ``OAI21x1``,
+       ``XOR2x1``
+   * - 2:1 select
+     - ``AO22x1``, with a group inverter for the select (the kit has no
+       multiplexer)
+   * - Hold delay
+     - ``HB1xp67``, ``HB2xp67``, ``HB4xp67``
+   * - Scan flops
+     - ``SDFHx1`` (2), the kind of the scan swap
+   * - Ties
+     - ``TIELOx1``, ``TIEHIx1``
+
+Every site must lie within 20 um of a group centre, so the grid pitch is
+at most 20 x 1.414 = 28.3 um: 9 columns of 27.3 um and 7 lines of 27.9 um
+over the core. A grid point on a macro or its 2 um halo moves to the
+nearest site outside, points closer than half a pitch merge, and a group
+is added wherever a site is still beyond reach, which the channels
+between facing macros need. A group takes two rows, about 5 um wide, so
+that it fits a 12 um macro channel, with two free sites between its
+cells for the padding of technology rule 2. Along the pin edge of every
+macro, just outside its halo where the hold buffers of its inputs go, a
+cluster of ``HB1xp67``, ``HB2xp67`` and ``HB4xp67`` with its own tie
+stands every 20 um or less, because a fix into a macro input needs 25 to
+30 ps of hold at FF.
+
+Every input of a spare, and the D pin of a spare flop, is tied low by its
+group's ``TIELOx1``, so a single via cut frees it, and every output is
+open. Each spare flop takes its clock net from the nearest design flop,
+the second flop of a group from the nearest flop on another clock net
+within 20 um, so that a group offers two leaves of the tree. The flops
+are stitched into the chains with the rest, with scan enable on
+``scan_en``, so a flop that a later change uses is already scanned and
+clocked. The combinational spares, the ties and the tie nets are
+``dont_touch`` from placement on. The flops become ``dont_touch`` once
+the clock tree is built, because the tree builder stops at a
+``dont_touch`` sink. The own check ``own-spares`` holds the final layout
+to the record and fails on any spare moved, resized, removed or
+disconnected.
+
 13 Clocking
 ===========
 
