@@ -859,26 +859,27 @@ and 8K60 needs 28.6. The measured rates are given below.
      - Run
    * - Coherent motion (bench run ``workload``)
      - 19.78
-     - run 20, sign-off
+     - run 20, sign-off, and run 22, sign-off bench
    * - Every vector differs from its left and upper neighbours' and no
        ``dx`` is a multiple of 4, tile rows 8 to 13 of a 24 x 20 frame
        (bench run ``incoherent``)
-     - 23.67
-     - run 20, sign-off, as in run 17
+     - 21.47, against 23.67 in release 1.1
+     - run 22, sign-off bench, after the raw-burst fix (23.67 in run 20,
+       sign-off, as in run 17)
    * - One-row last pass of a 48 x 5 frame with coherent motion (bench
        run ``oddrows``)
      - 26.52, against 20.55 in the pass before
      - run 17, probe run
 
 In the worst case the read beats alone would allow 20.6 cycles a tile. At
-round trips of 100 to 200 cycles the rate does not change with the round
+round trips of 100 to 200 cycles the rate changes little with the round
 trip (section 8.6), because it is set by the read data channel. Over the
 measured tiles no cycle passes without a beat while a read is
-outstanding, and ``RREADY`` is low in 3.1 cycles a tile, so the channel
-carries 20.7 beats and waits 3.1 cycles for each tile (run 22, probe
-run). Section 9 gives the cause of the waits. In run 17 the last beat of a
-raw tile returned 262 to 275 cycles after its request in tile rows 10 and
-11, which is this queueing and not the round trip.
+outstanding, and ``RREADY`` is low in 1.0 cycle a tile, so the channel
+carries 20.7 beats and waits 1.0 cycle for each tile (run 22, probe run).
+Nearly all the waits follow window strip beats, which the store writes
+one every two cycles. In release 1.1 the channel waited 3.1 cycles a
+tile, mostly behind raw beats (plan, section 6.4).
 
 In a one-row last pass a column is one tile, so on a wide frame the
 strips lead by only 6 tile slots and that row runs at the pace of the
@@ -924,7 +925,7 @@ parentheses, for the bench runs ``workload`` (coherent motion) and
 ``incoherent`` (every vector differing, tile rows 8 to 13). The default
 bench runs are the in-order rates at 200 cycles.
 
-.. list-table:: Tile rate against the mean read round trip (run 22)
+.. list-table:: Tile rate against the mean read round trip (run 22, after the raw-burst fix)
    :header-rows: 1
 
    * - Round trip
@@ -938,128 +939,128 @@ bench runs are the in-order rates at 200 cycles.
      - Reordered and spread, incoherent
    * - 100
      - 19.78
-     - 23.99
-     - 19.78 (19.84)
-     - 23.48 (23.51)
-     - 20.10 (20.20)
-     - 23.58 (23.60)
-     - 20.90 (21.03)
-     - 24.41 (24.82)
+     - 21.85
+     - 19.78 (19.78)
+     - 21.34 (21.51)
+     - 20.10 (20.29)
+     - 21.54 (21.81)
+     - 20.94 (21.00)
+     - 23.77 (24.06)
    * - 125
      - 19.64
-     - 23.97
-     - 19.65 (19.73)
-     - 23.56 (23.61)
-     - 20.15 (20.33)
-     - 23.66 (23.66)
-     - 21.21 (21.46)
-     - 24.41 (24.88)
+     - 21.48
+     - 19.70 (19.73)
+     - 21.32 (21.53)
+     - 20.27 (20.43)
+     - 21.79 (21.89)
+     - 21.32 (21.64)
+     - 24.09 (24.26)
    * - 150
      - 19.73
-     - 23.60
-     - 19.73 (19.75)
-     - 23.47 (23.52)
-     - 20.39 (20.59)
-     - 23.60 (23.72)
-     - 21.49 (21.70)
-     - 24.90 (25.30)
+     - 21.74
+     - 19.73 (19.73)
+     - 21.37 (21.51)
+     - 20.43 (20.69)
+     - 22.46 (22.72)
+     - 21.54 (21.73)
+     - 24.28 (24.46)
    * - 175
      - 19.73
-     - 23.60
-     - 19.73 (19.75)
-     - 23.46 (23.59)
-     - 22.58 (22.89)
-     - 24.49 (24.60)
-     - 21.82 (22.14)
-     - 25.03 (25.48)
+     - 21.69
+     - 19.73 (19.73)
+     - 21.42 (21.65)
+     - 22.60 (22.85)
+     - 24.25 (24.40)
+     - 21.94 (22.17)
+     - 24.48 (24.74)
    * - 200
      - 19.78
-     - 23.67
-     - 19.79 (19.84)
-     - 23.52 (23.58)
+     - 21.47
+     - 19.78 (19.78)
+     - 21.44 (21.58)
      - 25.56 (26.09)
-     - 26.98 (27.10)
-     - 24.64 (25.30)
-     - 25.72 (25.96)
+     - 26.92 (27.21)
+     - 24.45 (25.03)
+     - 25.34 (26.04)
    * - 225
-     - 20.62
-     - 23.80
-     - 20.65 (20.65)
-     - 23.55 (23.59)
-     - 28.27 (29.20)
-     - 29.64 (30.03)
-     - 27.03 (27.39)
-     - 28.17 (28.62)
+     - 20.65
+     - 22.97
+     - 20.67 (20.67)
+     - 22.18 (22.35)
+     - 28.28 (29.22)
+     - 29.53 (29.89)
+     - 27.10 (27.59)
+     - 28.24 (29.25)
    * - 250
-     - 22.58
-     - 24.10
-     - 22.63 (22.66)
-     - 23.84 (24.10)
-     - 30.82 (31.04)
-     - 32.47 (32.66)
-     - 29.78 (30.34)
-     - 31.02 (31.57)
+     - 22.60
+     - 23.90
+     - 22.64 (22.68)
+     - 23.67 (23.76)
+     - 30.85 (31.07)
+     - 32.44 (32.76)
+     - 29.94 (30.42)
+     - 30.95 (32.06)
    * - 275
-     - 24.54
-     - 25.69
-     - 24.57 (24.58)
-     - 25.64 (25.73)
-     - 33.33 (33.69)
-     - 35.13 (35.40)
-     - 32.60 (33.33)
-     - 33.42 (34.14)
+     - 24.56
+     - 25.68
+     - 24.59 (24.60)
+     - 25.58 (25.61)
+     - 33.34 (33.69)
+     - 35.11 (35.34)
+     - 32.58 (33.59)
+     - 33.43 (34.85)
    * - 300
-     - 26.36
-     - 27.65
-     - 26.40 (26.41)
-     - 27.68 (27.71)
-     - 36.12 (36.58)
-     - 37.93 (38.22)
-     - 35.29 (36.00)
-     - 35.94 (36.68)
+     - 26.39
+     - 27.60
+     - 26.41 (26.43)
+     - 27.64 (27.67)
+     - 36.15 (36.64)
+     - 37.84 (38.30)
+     - 35.28 (36.18)
+     - 36.23 (36.61)
    * - 325
-     - 28.19
-     - 29.73
-     - 28.22 (28.23)
-     - 29.76 (29.79)
-     - 38.73 (39.86)
-     - 40.77 (41.26)
-     - 37.80 (39.78)
-     - 39.51 (40.43)
+     - 28.21
+     - 29.69
+     - 28.23 (28.25)
+     - 29.72 (29.75)
+     - 38.74 (39.86)
+     - 40.72 (41.09)
+     - 37.91 (39.92)
+     - 38.88 (39.42)
    * - 350
-     - 30.01
-     - 31.81
-     - 30.04 (30.05)
-     - 31.85 (31.88)
-     - 41.69 (42.65)
-     - 43.72 (44.38)
-     - 40.95 (41.94)
-     - 41.62 (42.33)
+     - 30.03
+     - 31.77
+     - 30.05 (30.07)
+     - 31.80 (31.83)
+     - 41.70 (42.65)
+     - 43.66 (44.16)
+     - 40.68 (41.39)
+     - 41.61 (42.68)
    * - 375
-     - 31.83
-     - 33.90
-     - 31.87 (31.88)
-     - 33.93 (33.96)
-     - 44.58 (45.64)
-     - 46.35 (46.49)
-     - 43.40 (45.89)
-     - 44.44 (45.71)
+     - 31.85
+     - 33.85
+     - 31.88 (31.90)
+     - 33.89 (33.92)
+     - 44.59 (45.64)
+     - 46.30 (46.46)
+     - 43.05 (46.12)
+     - 44.06 (45.99)
    * - 400
-     - 33.66
-     - 35.98
-     - 33.69 (33.70)
-     - 36.01 (36.04)
-     - 47.78 (48.65)
-     - 49.13 (50.10)
-     - 45.94 (48.14)
-     - 46.91 (48.15)
+     - 33.68
+     - 35.94
+     - 33.70 (33.72)
+     - 35.97 (36.00)
+     - 47.79 (48.66)
+     - 49.13 (50.15)
+     - 45.56 (47.86)
+     - 46.79 (48.12)
 
 The round trips at which each rate crosses 24 and 28.6 cycles a tile are
 given below, interpolated linearly between the points of the sweep, which
 are 25 cycles apart. The worst rate is that of the worst seed at each
 point.
 
-.. list-table:: Round trip in core cycles at which the tile rate crosses each limit (run 22)
+.. list-table:: Round trip in core cycles at which the tile rate crosses each limit (run 22, after the raw-burst fix)
    :header-rows: 1
 
    * - Case
@@ -1072,25 +1073,25 @@ point.
      - workload
      - 268
      - 268
-     - 331
-     - 331
+     - 330
+     - 330
    * - In order
      - incoherent
-     - 242
-     - 242
-     - 311
-     - 311
+     - 251
+     - 251
+     - 312
+     - 312
    * - Reordered
      - workload
-     - 268
+     - 267
      - 267
      - 330
      - 330
    * - Reordered
      - incoherent
-     - 252
-     - 245
-     - 311
+     - 254
+     - 253
+     - 312
      - 311
    * - Spread
      - workload
@@ -1100,52 +1101,64 @@ point.
      - 220
    * - Spread
      - incoherent
-     - 161
-     - 158
-     - 215
+     - 171
+     - 169
+     - 216
      - 213
    * - Reordered and spread
      - workload
-     - 194
-     - 190
-     - 239
-     - 235
+     - 195
+     - 191
+     - 238
+     - 234
    * - Reordered and spread
      - incoherent
+     - 118
      - above 24 at 100
-     - above 24 at 100
-     - 229
-     - 225
+     - 228
+     - 220
 
 The block therefore needs the NoC to meet one of the following for the
 target of 24 cycles a tile in the worst case:
 
 - Bursts in issue order, or reordered across IDs, at a round trip of at
-  most 240 cycles under load.
-- Bursts in issue order at a varying latency whose mean is at most 155
+  most 250 cycles under load.
+- Bursts in issue order at a varying latency whose mean is at most 165
   cycles and whose longest is at most 1.5 times the mean.
 
 For 8K60 alone the limits are 310 cycles, and a mean of 210 cycles with
 the same spread. A NoC that both reorders and varies its latency by
-+/-50% misses 24 at every mean round trip of the sweep, at 100 cycles by
-0.41 cycles a tile on the mean and 0.82 on the worst seed, and meets 8K60
-up to a mean of 225 cycles.
++/-50% meets 24 on the mean over the seeds up to a mean round trip of 118
+cycles, but its worst seed misses it at every point of the sweep, at 100
+cycles by 0.06 cycles a tile (24.06). It meets 8K60 up to a mean of 220
+cycles.
 
 In issue order a burst also waits for every older burst, so under load a
 varying latency acts close to a fixed round trip at its longest value, and
 the spread case crosses each limit at 0.65 to 0.7 times the in-order round
-trip. Above 200 cycles (workload) and 225 cycles (incoherent) in issue
-order each rate grows by 1/14 (workload) to 1/12 (incoherent) cycle a tile
-for each cycle of round trip, because the raw tiles, luma tiles above,
-vector groups and window strips all lead their use by 12 tile slots
-(section 8.3). At 100 to 200 cycles reordering alone changes the
-incoherent rate by less than 0.6 cycles. Reordering together with a spread
-latency moves the limit from the read data channel to the compensator. In
-the incoherent run at 100 cycles the estimator then waits 612 cycles over
-the 144 measured tiles for the compensator to take a vector, against none
-in order at 200, while the compensator's requests wait for room in the
-fill's queue of 32 blocks for 2,130 cycles (run 22, probe run). Every run
-of the sweep wrote correct frames, and the NoC checker passed in each.
+trip. Above 200 cycles in issue order each rate grows by 1/14 (workload)
+to 1/12 (incoherent) cycle a tile for each cycle of round trip, because
+the raw tiles, luma tiles above, vector groups and window strips all lead
+their use by 12 tile slots (section 8.3). Up to 200 cycles the worst case
+is set by the read data channel (section 8.5), and reordering alone
+changes it by less than 0.6 cycles. With reordering the compensator's
+requests can fill the fill's descriptor queue of 32 blocks: at a fixed
+100 cycles they wait 2,015 to 2,120 cycles for room over the 144 measured
+tiles of the incoherent run, and the estimator waits 138 to 153 cycles for
+the compensator to take a vector, but the rate stays at 21.26 to 21.49
+cycles a tile (seeds 1 to 3, run 22, probe run).
+
+Reordering together with a spread latency holds the raw tiles instead. In
+the incoherent run at 100 cycles the estimator waits 492 to 578 cycles for
+the raw tile's luma over the 144 measured tiles (180 in order at 200), and
+none for the compensator. The read data channel is then without a beat
+for 86 to 147 cycles while reads are outstanding, and ``RREADY`` is low
+for 315 to 367 cycles, in which raw beats are refused 107 to 150 times
+(8 in order at 200). Such a NoC returns raw bursts back to back, and a
+raw burst that follows the one before within a few cycles finds the merge
+input skid and the quad-sum queue, which hold one burst, still partly
+full (run 22, probe run). Every run of the sweep wrote
+correct frames, and the NoC checker passed in each.
 
 9 Known limits and open items
 =============================
@@ -1169,34 +1182,33 @@ the run that gave it.
      - run 18, sign-off; ``--only structure`` after the change
      - closed
    * - Throughput when every tile's vector differs from its neighbours'
-     - 23.67 cycles a tile over tile rows 8 to 13 of a 24 x 20 frame,
-       against 24, a margin of 0.33 cycles (1.4%). It rests on the NoC
+     - 21.47 cycles a tile over tile rows 8 to 13 of a 24 x 20 frame,
+       against 24, a margin of 2.53 cycles (10.5%). It rests on the NoC
        assumptions of section 8.4. The estimator starts the same tiles
-       at 23.85 cycles a tile, and the figure moves between 23.60 and
-       23.99 at round trips of 100 to 200 cycles while the estimator's
-       rate stays the same (run 22), so the margin is nearer 0.15 cycles.
-     - run 17 and run 20, bench run ``incoherent``
-     - met, small margin
+       at 21.53 to 21.69 cycles a tile at round trips of 100 to 200
+       cycles, and the figure moves between 21.47 and 21.85. Release 1.1
+       ran 23.67, a margin of 0.33 cycles.
+     - run 22, sign-off bench and probe run, after the raw-burst fix;
+       runs 17 and 20 for release 1.1
+     - met
    * - Read round trip and return order
-     - The worst case meets 24 cycles a tile up to a round trip of 240
-       cycles in issue order or reordered, and up to a mean of 155 cycles
+     - The worst case meets 24 cycles a tile up to a round trip of 250
+       cycles in issue order or reordered, and up to a mean of 165 cycles
        at a latency spread by +/-50% in issue order. Reordered with that
-       spread it misses 24 at every round trip from 100 cycles
-       (section 8.6).
-     - run 22, sweep
+       spread it meets 24 on the mean up to 118 cycles, and its worst
+       seed misses 24 at every round trip from 100 cycles (section 8.6).
+     - run 22, sweep, after the raw-burst fix
      - requirement on the NoC
    * - Read data channel in the worst case
-     - ``RREADY`` is low in 453 cycles over the 144 measured tiles of the
-       incoherent run at 200 cycles, 3.1 cycles a tile, while no cycle
-       passes without a beat with reads outstanding. The raw tile beats
-       take 288 of them, two a tile. The merge input buffer's two-beat
-       skid and the luma extraction take a beat every other cycle and
-       both refuse the third and fourth beats of a raw burst, which then
-       hold the channel. The window strips take 130, the luma tiles above
-       28 and the previous vectors 7. If a raw burst landed without a
-       wait, up to 2 cycles a tile would go back to the channel in that
-       case (estimate).
-     - run 22, probe run
+     - ``RREADY`` is low in 141 cycles over the 144 measured tiles of the
+       incoherent run at 200 cycles, 1.0 cycle a tile, while no cycle
+       passes without a beat with reads outstanding, so the channel sets
+       the worst case at 21.7 cycles a tile. The waits follow window
+       strip beats, which the store takes one every two cycles (129
+       refusals), raw beats (8) and previous vectors (3). Release 1.1
+       waited 453 cycles, 288 refusals of them on raw beats (plan,
+       section 6.4).
+     - run 22, probe run, after the raw-burst fix
      - limit
    * - One-row last pass
      - 26.52 cycles a tile against 20.55 in the pass before, on a frame
@@ -1230,10 +1242,10 @@ The tile rate with every vector differing was the open goal of release
 1.0, which ran the same frame and measure at 29.81 cycles a tile (run 14).
 The walk in passes and the request order bring it to 23.67 (run 17, bench
 figures), and the sign-offs of runs 18 and 20 give the same figure, so the
-item is closed. Its margin is small. Up to a round trip of 200 cycles the rate is
-set by the read data channel, and beyond about 225 cycles by the round
-trip over a lead of 12 tile slots, so a NoC with a longer or more varying
-round trip can take it above 24 while every frame stays correct (section
-8.6). Technology rule 1 holds on the layout of
+item is closed. The raw-burst fix brings it to 21.47 (run 22). Up to a
+round trip of 200 cycles the rate is set by the read data channel, and
+beyond that by the round trip over a lead of 12 tile slots, so a NoC with
+a longer or more varying round trip can take it above 24 while every frame
+stays correct (section 8.6). Technology rule 1 holds on the layout of
 run 20, where none of the 22,683 clock trunk shapes below M6 lies beyond
 1 um of a pin of its net (run 20, compliance report).
