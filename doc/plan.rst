@@ -692,19 +692,27 @@ the worst case the read channel bounds the rate at 20.6 cycles plus the
 stalls that queueing at full load adds.
 
 Run 22 measured what those stalls are and how the rate depends on the NoC.
-In the worst case the read data channel is busy in every cycle, 20.7 of
-them a tile with beats and 3.1 with ``RREADY`` low, mostly behind raw
-beats that the merge input skid and the luma extraction take one every
-other cycle. The rate is therefore the same at round trips of 100 to 200
-cycles. The 12-slot lead of section 6.2 covers a round trip of up to 200
-cycles for coherent motion and 225 for the worst case, and beyond that the
-rate rises by 1/14 (coherent) to 1/12 (worst case) cycle a tile for each
-cycle. The worst case then meets 24 cycles a tile up to a round trip of
-240 cycles with bursts in issue order or reordered, and 28.6 up to 310. A
-latency that varies by +/-50% lowers these limits to means of about 155
-and 210 cycles, and with reordering as well the worst case misses 24 at
-every mean round trip from 100 cycles. The integration notes, section 8.6,
-give the figures as the block's requirement on the NoC.
+In the worst case the read data channel is busy in every cycle. In release
+1.1 it carried 20.7 beats a tile and waited 3.1 cycles with ``RREADY``
+low, 2 of them behind raw beats: the merge input skid and the luma
+extraction's queue of quad sums held two beats each and took one every
+other cycle, so both refused the third and fourth beats of every raw
+burst. Both now hold four beats, a whole raw burst, so a tile's raw burst
+lands at one beat a cycle and does not hold the read channel. The channel
+then waits 1.0 cycle a tile, nearly all behind window strip beats, and the
+worst case runs at 21.47 cycles a tile at a round trip of 200 cycles
+(23.67 before) and at 21.5 to 21.9 from 100 to 200 cycles. The 12-slot
+lead of section 6.2 covers a round trip of up to 200 cycles, and beyond
+that the rate rises by 1/14 (coherent) to 1/12 (worst case) cycle a tile
+for each cycle. The worst case then meets 24 cycles a tile up to a round
+trip of 250 cycles with bursts in issue order or reordered, and 28.6 up to
+310. A latency that varies by +/-50% lowers these limits to means of about
+165 and 210 cycles. With reordering as well, the worst case meets 24 on
+the mean over the seeds only up to about 118 cycles, and 28.6 up to 220.
+The raw tiles then come late, because the channel idles while reads are
+outstanding and raw bursts returned back to back find the skid and the
+queue still partly full. The integration notes, section 8.6, give the
+figures as the block's requirement on the NoC.
 
 A one-row last pass (``H`` odd) reads one tile a column, so its strips lead
 by 6 tile slots where the 32 slots bind (wide frames) and by the 12-tile
