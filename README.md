@@ -83,14 +83,18 @@ Closed in release 1.1:
 
 Limits of what was run:
 
-- The worst-case tile rate has a margin of 0.33 cycles at the testbench
-  NoC model's 200-cycle round trip with bursts in issue order. It is set
-  there by the read data channel, and it stays under 24 up to a round trip
-  of 240 cycles in issue order or reordered, and up to a mean of 155 cycles
-  at a latency spread by +/-50%. Reordered with that spread it misses 24
-  at every round trip from 100 cycles. These figures are the block's
-  requirement on the NoC (`doc/integration.rst` section 8.6, run 22,
-  `make noc-sweep`), and every frame stays correct in each case.
+- The worst-case tile rate is 21.47 cycles a tile at the testbench NoC
+  model's 200-cycle round trip with bursts in issue order, a margin of
+  2.53 cycles, since the merge input skid and the quad-sum queue hold a
+  whole raw burst (run 22, bench and sweep only; release 1.1 ran 23.67,
+  as the table gives). It is set there by the read data channel, and it
+  stays under 24 up to a round trip of 250 cycles in issue order or
+  reordered, and up to a mean of 165 cycles at a latency spread by +/-50%.
+  Reordered with that spread it meets 24 on the mean up to 118 cycles,
+  and the worst of eight seeds misses it at every round trip from 100
+  cycles. These figures are the block's requirement on the NoC
+  (`doc/integration.rst` section 8.6, run 22, `make noc-sweep`), and every
+  frame stays correct in each case.
 - The sign-off command's RTL check leaves 711 registers to random cycles
   (runs 20 and 21). The project's own equivalence proof (`make equiv`)
   compares the RTL with the synthesized netlist at every output and macro
