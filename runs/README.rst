@@ -223,7 +223,7 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 29,447
      - ``21_release.rst``
-   * - 22 NoC round trip and return order (bench)
+   * - 22 NoC round trip and return order, before and after the raw-burst fix (bench)
      - bench
      -
      -
