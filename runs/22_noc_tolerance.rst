@@ -114,12 +114,12 @@ coherent workload stays at 19.78 cycles a tile, the pace of the 20-cycle
 slot.
 
 The fix moves the crossings of the worst case by less than it moves the
-rate at 200 cycles, because above about 200 cycles the 12-slot lead
-binds, and the fix leaves it as it was. The rates above 200 cycles in issue order
-still grow by 1/14 (workload) to 1/12 (incoherent) cycle a tile for each
-cycle. The crossings before and after the fix, in core cycles of round
-trip, mean over the seeds with the worst seed in parentheses, are given
-below.
+rate at 200 cycles, because above about 200 cycles the 12-slot lead binds,
+and the fix does not change that lead. The rates above 200 cycles in issue
+order still grow by 1/14 (workload) to 1/12 (incoherent) cycle a tile for
+each cycle. The crossings before and after the fix, in core cycles of
+round trip, mean over the seeds with the worst seed in parentheses, are
+given below.
 
 .. list-table:: Crossings of 24 and 28.6 cycles a tile, release 1.1 and after the fix
    :header-rows: 1
@@ -193,12 +193,14 @@ within 12 cycles of the end of the raw burst before it, and 54 to 62 of
 the 143 to 145 raw bursts start within 4 cycles of the end of the one
 before, against 30 of 144 in issue order at 200 cycles with 8 refusals.
 Reordering returns raw bursts back to back, and a second burst then finds
-the four-beat skid and queue still partly full. The descriptor queue binds in another case: reordered at a
-fixed 100 cycles (seeds 1 to 3) the compensation requests wait 2,015 to
-2,120 cycles for room in the fill queue of 32 blocks and the estimator
-waits 138 to 153 cycles for the compensator to take a vector, while the
-channel carries a beat or waits in every cycle and the rate, 21.26 to
-21.49, is no worse than in order. The RTL is unchanged by this run.
+the four-beat skid and queue still partly full.
+
+The descriptor queue fills in another case. Reordered at a fixed 100
+cycles (seeds 1 to 3) the compensation requests wait 2,015 to 2,120 cycles
+for room in the fill queue of 32 blocks and the estimator waits 138 to 153
+cycles for the compensator to take a vector, while the channel carries a
+beat or waits in every cycle and the rate, 21.26 to 21.49, is no worse
+than in order. The RTL is unchanged by this run.
 
 Not run: a reordering policy other than a uniform draw among ready
 bursts, a latency distribution other than uniform, read interleaving
