@@ -677,6 +677,47 @@ At the block's edges the SoC must respect the following:
 - The signal pins must be reached from outside the outline on their own
   layer, M5 on the north edge and M4 on the west edge.
 
+7.1 Spare cells
+---------------
+
+The block carries spare cells for changes after tape-out that touch only
+metal and via layers. They are fixed at placement and no later stage
+moves, resizes or removes them, which the own check ``own-spares`` holds
+against the placement's record. Their figures from the final layout are
+given below (run 24, own check).
+
+.. list-table:: Spare cells (run 24)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Groups
+     - 57, each of 20 cells in two rows about 5 um wide
+   * - Macro-edge clusters
+     - 44, each of ``HB1xp67``, ``HB2xp67``, ``HB4xp67`` and a tie
+   * - Spare cells
+     - 1,316, 1.46% of the 90,071 placed cells, 141.0 um2
+   * - Reach
+     - every site within 19.7 um of a group centre
+   * - Clock sinks
+     - 114 scan flops on 55 clock gates or the ``clk`` net
+   * - Leakage at TT
+     - 0.64 uW
+
+A group holds two ``INVx1``, an ``INVx2``, a ``BUFx2`` and a ``BUFx4``,
+two ``NAND2x1`` and two ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an
+``XOR2x1``, an ``AO22x1`` as a 2:1 select, ``HB1xp67``, ``HB2xp67`` and
+``HB4xp67``, two ``SDFHx1`` scan flops, and a ``TIELOx1`` and a
+``TIEHIx1``, all LVT. Every spare input and each spare flop's D pin is on
+the group's low tie net (``spare_gNN_lo``), and every output is open. The
+spare flops are in the scan chains (0 to 18 a chain), with scan enable on
+``scan_en``, and each is clocked from a leaf near it. The groups stand on
+a grid of about 27 um with extra groups in the macro channels, and the
+clusters along the pin edge of every macro, outside its 2 um halo, at
+most 20 um apart. Their places are in ``build/place/spares.txt`` and on
+the layout picture as hatched boxes. The ECO guide (``doc/eco.rst``)
+describes how a change uses them.
+
 8 Operation on the NoC
 ======================
 
