@@ -677,6 +677,47 @@ At the block's edges the SoC must respect the following:
 - The signal pins must be reached from outside the outline on their own
   layer, M5 on the north edge and M4 on the west edge.
 
+7.1 Spare cells
+---------------
+
+The block carries spare cells for changes after tape-out that touch only
+metal and via layers. They are fixed at placement and no later stage
+moves, resizes or removes them, which the own check ``own-spares`` holds
+against the placement's record. Their figures from the final layout are
+given below (run 24, own check).
+
+.. list-table:: Spare cells (run 24)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Groups
+     - 57, each of 20 cells in two rows about 5 um wide
+   * - Macro-edge clusters
+     - 44, each of ``HB1xp67``, ``HB2xp67``, ``HB4xp67`` and a tie
+   * - Spare cells
+     - 1,316, 1.46% of the 90,071 placed cells, 141.0 um2
+   * - Reach
+     - every site within 19.7 um of a group centre
+   * - Clock sinks
+     - 114 scan flops on 55 clock gates or the ``clk`` net
+   * - Leakage at TT
+     - 0.64 uW
+
+A group holds two ``INVx1``, an ``INVx2``, a ``BUFx2`` and a ``BUFx4``,
+two ``NAND2x1`` and two ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an
+``XOR2x1``, an ``AO22x1`` as a 2:1 select, ``HB1xp67``, ``HB2xp67`` and
+``HB4xp67``, two ``SDFHx1`` scan flops, and a ``TIELOx1`` and a
+``TIEHIx1``, all LVT. Every spare input and each spare flop's D pin is on
+the group's low tie net (``spare_gNN_lo``), and every output is open. The
+spare flops are in the scan chains (0 to 18 a chain), with scan enable on
+``scan_en``, and each is clocked from a leaf near it. The groups stand on
+a grid of about 27 um with extra groups in the macro channels, and the
+clusters along the pin edge of every macro, outside its 2 um halo, at
+most 20 um apart. Their places are in ``build/place/spares.txt`` and on
+the layout picture as hatched boxes. The ECO guide (``doc/eco.rst``)
+describes how a change uses them.
+
 8 Operation on the NoC
 ======================
 
@@ -832,20 +873,17 @@ round trip and the 8 beats of a strip while the block runs at its slot.
 
 The throughput figures of section 8.5 rest on a NoC that returns read
 bursts in the order in which it accepted them, across IDs as well as
-within one, as the testbench's NoC model does. The request order then
-never holds a beat behind one that is needed later. AXI4 lets a NoC return
-the bursts of different IDs in any order. The block still writes correct
-frames on such a NoC, because it steers every response by its ID, but a
-burst that is needed early can then wait behind later ones, so the block
-may run slower than section 8.5 gives. No run has measured a NoC that
-reorders.
-
-The figures also assume a read round trip (``ARVALID`` and ``ARREADY``
-high to the first ``RVALID`` of that burst) of at most 200 core cycles, a
-read data channel that can deliver a beat every cycle, and write channels
-that accept a beat every cycle on average. A longer round trip slows the
-block without a functional error. ``RREADY`` can be low for a few cycles
-when a destination buffer is full.
+within one, after a fixed read round trip (``ARVALID`` and ``ARREADY``
+high to the first ``RVALID`` of that burst) of 200 core cycles, as the
+testbench's NoC model does by default. They also assume a read data
+channel that can deliver a beat every cycle, and write channels that
+accept a beat every cycle on average. AXI4 lets a NoC return the bursts of
+different IDs in any order, and the block writes correct frames on such a
+NoC because it steers every response by its ID. A longer round trip, a
+latency that varies, or bursts returned out of issue order slow the block
+without a functional error. Section 8.6 gives the rates for these cases,
+and so the block's requirement on the NoC. ``RREADY`` can be low for a
+few cycles when a destination buffer is full.
 
 8.5 Tile rate
 -------------
@@ -862,22 +900,27 @@ and 8K60 needs 28.6. The measured rates are given below.
      - Run
    * - Coherent motion (bench run ``workload``)
      - 19.78
-     - run 20, sign-off
+     - run 20, sign-off, and run 22, sign-off bench
    * - Every vector differs from its left and upper neighbours' and no
        ``dx`` is a multiple of 4, tile rows 8 to 13 of a 24 x 20 frame
        (bench run ``incoherent``)
-     - 23.67
-     - run 20, sign-off, as in run 17
+     - 21.47, against 23.67 in release 1.1
+     - run 22, sign-off bench, after the raw-burst fix (23.67 in run 20,
+       sign-off, as in run 17)
    * - One-row last pass of a 48 x 5 frame with coherent motion (bench
        run ``oddrows``)
      - 26.52, against 20.55 in the pass before
      - run 17, probe run
 
-In the worst case the read channel alone would allow 20.6 cycles a tile.
-The rate is bounded instead by the read round trip of the raw tiles under
-load, which their lead of 12 tile slots must cover. In run 17 the last
-beat of a raw tile returned 262 to 275 cycles after its request in tile
-rows 10 and 11, where the read channel was 87% busy.
+In the worst case the read beats alone would allow 20.6 cycles a tile. At
+round trips of 100 to 200 cycles the rate changes little with the round
+trip (section 8.6), because it is set by the read data channel. Over the
+measured tiles no cycle passes without a beat while a read is
+outstanding, and ``RREADY`` is low in 1.0 cycle a tile, so the channel
+carries 20.7 beats and waits 1.0 cycle for each tile (run 22, probe run).
+Nearly all the waits follow window strip beats, which the store writes
+one every two cycles. In release 1.1 the channel waited 3.1 cycles a
+tile, mostly behind raw beats (plan, section 6.4).
 
 In a one-row last pass a column is one tile, so on a wide frame the
 strips lead by only 6 tile slots and that row runs at the pace of the
@@ -885,6 +928,278 @@ round trip, (200 + 8) / 6 or about 35 cycles a tile. At 960 tiles wide this
 adds some 14,000 cycles (16 us) to a frame. This is an estimate, and no
 run has measured a frame of that width with an odd number of tile rows.
 An 8K frame has 540 tile rows and no such pass.
+
+8.6 Requirement on the NoC
+--------------------------
+
+The block's requirement on the NoC is the read round trip at which its
+tile rates cross the target of 24 cycles a tile and the 28.6 of 8K60,
+for a NoC that returns bursts in issue order or reorders them, at a fixed
+or a varying latency. The rates were measured with the testbench's NoC
+model (``make noc-sweep``, run 22) in the four cases below. A burst is
+returned whole, without interleaving, one beat a cycle, and bursts of one
+ID always return in their issue order.
+
+.. list-table:: NoC cases of the sweep
+   :header-rows: 1
+
+   * - Case
+     - Order across IDs
+     - Round trip of each burst
+   * - In order
+     - issue order
+     - the mean, fixed
+   * - Reordered
+     - when a burst ends, the next is drawn uniformly among the oldest
+       burst of each ID whose round trip has passed
+     - the mean, fixed
+   * - Spread
+     - issue order
+     - drawn uniformly from the mean +/-50%, in whole cycles
+   * - Reordered and spread
+     - as reordered
+     - as spread
+
+The random cases run with eight seeds at each point. The rates are given
+below in cycles a tile, the mean over the seeds with the worst in
+parentheses, for the bench runs ``workload`` (coherent motion) and
+``incoherent`` (every vector differing, tile rows 8 to 13). The default
+bench runs are the in-order rates at 200 cycles.
+
+.. list-table:: Tile rate against the mean read round trip (run 22, after the raw-burst fix)
+   :header-rows: 1
+
+   * - Round trip
+     - In order, workload
+     - In order, incoherent
+     - Reordered, workload
+     - Reordered, incoherent
+     - Spread, workload
+     - Spread, incoherent
+     - Reordered and spread, workload
+     - Reordered and spread, incoherent
+   * - 100
+     - 19.78
+     - 21.85
+     - 19.78 (19.78)
+     - 21.34 (21.51)
+     - 20.10 (20.29)
+     - 21.54 (21.81)
+     - 20.94 (21.00)
+     - 23.77 (24.06)
+   * - 125
+     - 19.64
+     - 21.48
+     - 19.70 (19.73)
+     - 21.32 (21.53)
+     - 20.27 (20.43)
+     - 21.79 (21.89)
+     - 21.32 (21.64)
+     - 24.09 (24.26)
+   * - 150
+     - 19.73
+     - 21.74
+     - 19.73 (19.73)
+     - 21.37 (21.51)
+     - 20.43 (20.69)
+     - 22.46 (22.72)
+     - 21.54 (21.73)
+     - 24.28 (24.46)
+   * - 175
+     - 19.73
+     - 21.69
+     - 19.73 (19.73)
+     - 21.42 (21.65)
+     - 22.60 (22.85)
+     - 24.25 (24.40)
+     - 21.94 (22.17)
+     - 24.48 (24.74)
+   * - 200
+     - 19.78
+     - 21.47
+     - 19.78 (19.78)
+     - 21.44 (21.58)
+     - 25.56 (26.09)
+     - 26.92 (27.21)
+     - 24.45 (25.03)
+     - 25.34 (26.04)
+   * - 225
+     - 20.65
+     - 22.97
+     - 20.67 (20.67)
+     - 22.18 (22.35)
+     - 28.28 (29.22)
+     - 29.53 (29.89)
+     - 27.10 (27.59)
+     - 28.24 (29.25)
+   * - 250
+     - 22.60
+     - 23.90
+     - 22.64 (22.68)
+     - 23.67 (23.76)
+     - 30.85 (31.07)
+     - 32.44 (32.76)
+     - 29.94 (30.42)
+     - 30.95 (32.06)
+   * - 275
+     - 24.56
+     - 25.68
+     - 24.59 (24.60)
+     - 25.58 (25.61)
+     - 33.34 (33.69)
+     - 35.11 (35.34)
+     - 32.58 (33.59)
+     - 33.43 (34.85)
+   * - 300
+     - 26.39
+     - 27.60
+     - 26.41 (26.43)
+     - 27.64 (27.67)
+     - 36.15 (36.64)
+     - 37.84 (38.30)
+     - 35.28 (36.18)
+     - 36.23 (36.61)
+   * - 325
+     - 28.21
+     - 29.69
+     - 28.23 (28.25)
+     - 29.72 (29.75)
+     - 38.74 (39.86)
+     - 40.72 (41.09)
+     - 37.91 (39.92)
+     - 38.88 (39.42)
+   * - 350
+     - 30.03
+     - 31.77
+     - 30.05 (30.07)
+     - 31.80 (31.83)
+     - 41.70 (42.65)
+     - 43.66 (44.16)
+     - 40.68 (41.39)
+     - 41.61 (42.68)
+   * - 375
+     - 31.85
+     - 33.85
+     - 31.88 (31.90)
+     - 33.89 (33.92)
+     - 44.59 (45.64)
+     - 46.30 (46.46)
+     - 43.05 (46.12)
+     - 44.06 (45.99)
+   * - 400
+     - 33.68
+     - 35.94
+     - 33.70 (33.72)
+     - 35.97 (36.00)
+     - 47.79 (48.66)
+     - 49.13 (50.15)
+     - 45.56 (47.86)
+     - 46.79 (48.12)
+
+The round trips at which each rate crosses 24 and 28.6 cycles a tile are
+given below, interpolated linearly between the points of the sweep, which
+are 25 cycles apart. The worst rate is that of the worst seed at each
+point.
+
+.. list-table:: Round trip in core cycles at which the tile rate crosses each limit (run 22, after the raw-burst fix)
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - 24, mean
+     - 24, worst
+     - 28.6, mean
+     - 28.6, worst
+   * - In order
+     - workload
+     - 268
+     - 268
+     - 330
+     - 330
+   * - In order
+     - incoherent
+     - 251
+     - 251
+     - 312
+     - 312
+   * - Reordered
+     - workload
+     - 267
+     - 267
+     - 330
+     - 330
+   * - Reordered
+     - incoherent
+     - 254
+     - 253
+     - 312
+     - 311
+   * - Spread
+     - workload
+     - 187
+     - 184
+     - 228
+     - 220
+   * - Spread
+     - incoherent
+     - 171
+     - 169
+     - 216
+     - 213
+   * - Reordered and spread
+     - workload
+     - 195
+     - 191
+     - 238
+     - 234
+   * - Reordered and spread
+     - incoherent
+     - 118
+     - above 24 at 100
+     - 228
+     - 220
+
+The block therefore needs the NoC to meet one of the following for the
+target of 24 cycles a tile in the worst case:
+
+- Bursts in issue order, or reordered across IDs, at a round trip of at
+  most 250 cycles under load.
+- Bursts in issue order at a varying latency whose mean is at most 165
+  cycles and whose longest is at most 1.5 times the mean.
+
+For 8K60 alone the limits are 310 cycles, and a mean of 210 cycles with
+the same spread. A NoC that both reorders and varies its latency by
++/-50% meets 24 on the mean over the seeds up to a mean round trip of 118
+cycles, but its worst seed misses it at every point of the sweep, at 100
+cycles by 0.06 cycles a tile (24.06). It meets 8K60 up to a mean of 220
+cycles.
+
+In issue order a burst also waits for every older burst, so under load a
+varying latency acts close to a fixed round trip at its longest value, and
+the spread case crosses each limit at 0.65 to 0.7 times the in-order round
+trip. Above 200 cycles in issue order each rate grows by 1/14 (workload)
+to 1/12 (incoherent) cycle a tile for each cycle of round trip, because
+the raw tiles, luma tiles above, vector groups and window strips all lead
+their use by 12 tile slots (section 8.3). Up to 200 cycles the worst case
+is set by the read data channel (section 8.5), and reordering alone
+changes it by less than 0.6 cycles. With reordering the compensator's
+requests can fill the fill's descriptor queue of 32 blocks: at a fixed
+100 cycles they wait 2,015 to 2,120 cycles for room over the 144 measured
+tiles of the incoherent run, and the estimator waits 138 to 153 cycles for
+the compensator to take a vector, but the rate stays at 21.26 to 21.49
+cycles a tile (seeds 1 to 3, run 22, probe run).
+
+Reordering together with a spread latency holds the raw tiles instead. In
+the incoherent run at 100 cycles the estimator waits 492 to 578 cycles for
+the raw tile's luma over the 144 measured tiles (180 in order at 200), and
+none for the compensator. The read data channel is then without a beat
+for 86 to 147 cycles while reads are outstanding, and ``RREADY`` is low
+for 315 to 367 cycles, in which raw beats are refused 107 to 150 times
+(8 in order at 200). Such a NoC returns raw bursts back to back, and a
+raw burst that follows the one before within a few cycles finds the merge
+input skid and the quad-sum queue, which hold one burst, still partly
+full (run 22, probe run). Every run of the sweep wrote
+correct frames, and the NoC checker passed in each.
 
 9 Known limits and open items
 =============================
@@ -908,17 +1223,34 @@ the run that gave it.
      - run 18, sign-off; ``--only structure`` after the change
      - closed
    * - Throughput when every tile's vector differs from its neighbours'
-     - 23.67 cycles a tile over tile rows 8 to 13 of a 24 x 20 frame,
-       against 24, a margin of 0.33 cycles (1.4%). It rests on the NoC
-       assumptions of section 8.4.
-     - run 17 and run 20, bench run ``incoherent``
-     - met, small margin
-   * - Read return order
-     - The throughput figures assume a NoC that returns read bursts in
-       issue order across IDs. A NoC that reorders gives correct frames
-       but may run slower. Not measured.
-     - none
-     - assumption
+     - 21.47 cycles a tile over tile rows 8 to 13 of a 24 x 20 frame,
+       against 24, a margin of 2.53 cycles (10.5%). It rests on the NoC
+       assumptions of section 8.4. The estimator starts the same tiles
+       at 21.53 to 21.69 cycles a tile at round trips of 100 to 200
+       cycles, and the figure moves between 21.47 and 21.85. Release 1.1
+       ran 23.67, a margin of 0.33 cycles.
+     - run 22, sign-off bench and probe run, after the raw-burst fix;
+       runs 17 and 20 for release 1.1
+     - met
+   * - Read round trip and return order
+     - The worst case meets 24 cycles a tile up to a round trip of 250
+       cycles in issue order or reordered, and up to a mean of 165 cycles
+       at a latency spread by +/-50% in issue order. Reordered with that
+       spread it meets 24 on the mean up to 118 cycles, and its worst
+       seed misses 24 at every round trip from 100 cycles (section 8.6).
+     - run 22, sweep, after the raw-burst fix
+     - requirement on the NoC
+   * - Read data channel in the worst case
+     - ``RREADY`` is low in 141 cycles over the 144 measured tiles of the
+       incoherent run at 200 cycles, 1.0 cycle a tile, while no cycle
+       passes without a beat with reads outstanding, so the channel sets
+       the worst case at 21.7 cycles a tile. The waits follow window
+       strip beats, which the store takes one every two cycles (129
+       refusals), raw beats (8) and previous vectors (3). Release 1.1
+       waited 453 cycles, 288 refusals of them on raw beats (plan,
+       section 6.4).
+     - run 22, probe run, after the raw-burst fix
+     - limit
    * - One-row last pass
      - 26.52 cycles a tile against 20.55 in the pass before, on a frame
        48 tiles wide. About 35 on a wide frame (estimate).
@@ -951,9 +1283,10 @@ The tile rate with every vector differing was the open goal of release
 1.0, which ran the same frame and measure at 29.81 cycles a tile (run 14).
 The walk in passes and the request order bring it to 23.67 (run 17, bench
 figures), and the sign-offs of runs 18 and 20 give the same figure, so the
-item is closed. Its margin is small, and because the rate is set by the
-read round trip over a lead of 12 tile slots, a NoC with a longer round
-trip under load, or one that returns bursts out of issue order, can take it
-above 24 while every frame stays correct. Technology rule 1 holds on the layout of
+item is closed. The raw-burst fix brings it to 21.47 (run 22). Up to a
+round trip of 200 cycles the rate is set by the read data channel, and
+beyond that by the round trip over a lead of 12 tile slots, so a NoC with
+a longer or more varying round trip can take it above 24 while every frame
+stays correct (section 8.6). Technology rule 1 holds on the layout of
 run 20, where none of the 22,683 clock trunk shapes below M6 lies beyond
 1 um of a pin of its net (run 20, compliance report).

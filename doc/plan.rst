@@ -691,6 +691,29 @@ runs at the slot, 20 cycles, a margin of 4 cycles (17%) on the target. In
 the worst case the read channel bounds the rate at 20.6 cycles plus the
 stalls that queueing at full load adds.
 
+Run 22 measured what those stalls are and how the rate depends on the NoC.
+In the worst case the read data channel is busy in every cycle. In release
+1.1 it carried 20.7 beats a tile and waited 3.1 cycles with ``RREADY``
+low, 2 of them behind raw beats: the merge input skid and the luma
+extraction's queue of quad sums held two beats each and took one every
+other cycle, so both refused the third and fourth beats of every raw
+burst. Both now hold four beats, a whole raw burst, so a tile's raw burst
+lands at one beat a cycle and does not hold the read channel. The channel
+then waits 1.0 cycle a tile, nearly all behind window strip beats, and the
+worst case runs at 21.47 cycles a tile at a round trip of 200 cycles
+(23.67 before) and at 21.5 to 21.9 from 100 to 200 cycles. The 12-slot
+lead of section 6.2 covers a round trip of up to 200 cycles, and beyond
+that the rate rises by 1/14 (coherent) to 1/12 (worst case) cycle a tile
+for each cycle. The worst case then meets 24 cycles a tile up to a round
+trip of 250 cycles with bursts in issue order or reordered, and 28.6 up to
+310. A latency that varies by +/-50% lowers these limits to means of about
+165 and 210 cycles. With reordering as well, the worst case meets 24 on
+the mean over the seeds only up to about 118 cycles, and 28.6 up to 220.
+The raw tiles then come late, because the channel idles while reads are
+outstanding and raw bursts returned back to back find the skid and the
+queue still partly full. The integration notes, section 8.6, give the
+figures as the block's requirement on the NoC.
+
 A one-row last pass (``H`` odd) reads one tile a column, so its strips lead
 by 6 tile slots where the 32 slots bind (wide frames) and by the 12-tile
 lookahead where they free early (narrow frames). With 6 slots it runs at
@@ -969,6 +992,32 @@ fails with fewer. The interval between single tiles varies by up to about
 30 cycles, because window strips released at a row end take the read
 channel ahead of compensation reads for a while.
 
+The NoC model returns read bursts in issue order after a fixed round trip
+of 200 cycles unless a run sets otherwise. The settings below change its
+read side only, and ``make noc-sweep`` uses them to measure both runs
+against the round trip (integration notes, section 8.6).
+
+.. list-table:: NoC model settings
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Effect
+   * - ``+noc_round_trip=N``
+     - 200
+     - mean read round trip in core cycles
+   * - ``+noc_spread=P``
+     - 0
+     - each burst's round trip drawn uniformly from the mean +/-P%
+   * - ``+noc_reorder=1``
+     - 0
+     - the next burst drawn uniformly among the oldest ready burst of each
+       ID, so bursts of different IDs leave issue order
+   * - ``+noc_seed=S``
+     - a fixed start
+     - seed of the spread and reorder draws, apart from the other random
+       settings
+
 11 Size
 =======
 
@@ -1110,6 +1159,64 @@ and M7 only. Cells with more than four signal pins get one site of padding
 on each side in every legalization. Every fifth M7 track, counted from the
 first, carries a routing obstruction across the block, and the power via
 stacks stand between those tracks.
+
+12.1 Spare cells
+----------------
+
+A change after tape-out that touches only metal and via layers needs
+cells already on the base layers. ``flow/spares.tcl`` places them after
+global placement and before the chains are stitched, fixes them, and
+records each one in ``build/place/spares.txt``. A group's contents are
+taken from the design's own mix, all LVT:
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - Inverters
+     - ``INVx1`` (2), ``INVx2``
+   * - Buffers
+     - ``BUFx2``, ``BUFx4``
+   * - Gates
+     - ``NAND2x1`` (2), ``NOR2x1`` (2), ``AOI21x1``, ``OAI21x1``,
+       ``XOR2x1``
+   * - 2:1 select
+     - ``AO22x1``, with a group inverter for the select (the kit has no
+       multiplexer)
+   * - Hold delay
+     - ``HB1xp67``, ``HB2xp67``, ``HB4xp67``
+   * - Scan flops
+     - ``SDFHx1`` (2), the kind of the scan swap
+   * - Ties
+     - ``TIELOx1``, ``TIEHIx1``
+
+Every site must lie within 20 um of a group centre, so the grid pitch is
+at most 20 x 1.414 = 28.3 um: 9 columns of 27.3 um and 7 lines of 27.9 um
+over the core. A grid point on a macro or its 2 um halo moves to the
+nearest site outside, points closer than half a pitch merge, and a group
+is added wherever a site is still beyond reach, which the channels
+between facing macros need. A group takes two rows, about 5 um wide, so
+that it fits a 12 um macro channel, with two free sites between its
+cells for the padding of technology rule 2. Along the pin edge of every
+macro, just outside its halo where the hold buffers of its inputs go, a
+cluster of ``HB1xp67``, ``HB2xp67`` and ``HB4xp67`` with its own tie
+stands every 20 um or less, because a fix into a macro input needs 25 to
+30 ps of hold at FF.
+
+Every input of a spare, and the D pin of a spare flop, is tied low by its
+group's ``TIELOx1``, so a single via cut frees it, and every output is
+open. Each spare flop takes its clock net from the nearest design flop,
+the second flop of a group from the nearest flop on another clock net
+within 20 um, so that a group offers two leaves of the tree. The flops
+are stitched into the chains with the rest, with scan enable on
+``scan_en``, so a flop that a later change uses is already scanned and
+clocked. The combinational spares, the ties and the tie nets are
+``dont_touch`` from placement on. The flops become ``dont_touch`` once
+the clock tree is built, because the tree builder stops at a
+``dont_touch`` sink. The own check ``own-spares`` holds the final layout
+to the record and fails on any spare moved, resized, removed or
+disconnected.
 
 13 Clocking
 ===========
