@@ -13,8 +13,8 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5
     read_lef $platform/lef/$lef.lef
 }
 
-# The session starts from the DEF, since the router crashes on the
-# released database once its nets are made special.
+# The session starts from the DEF, so that the special nets made below
+# never reach a database of the release.
 read_def $::env(ECO_START)
 set block [ord::get_db_block]
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
