@@ -175,11 +175,83 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
      - minor
      - Cost stated in frame time (plan 6.4, interface 3.4).
      - run ``oddrows``: 26.52 cycles a tile in its last row (run 17)
+   * - R4-1
+     - No run had processed a frame of the product's size (960 x 540
+       tiles), and the mutation survivor at bit 14 of the luma-above count
+       needed a count that every 8K frame passes.
+     - serious
+     - The NoC model generates memory beyond its window from the address;
+       a reset run programs product-size frames; a whole 960 x 540 frame
+       is an own check once a release (plan 10).
+     - run ``reset_core`` and ``make own-frame8k`` (run 23); the survivor
+       caught in the mutation report
+   * - R4-2
+     - The worst-case tile rate had 0.33 cycles of margin at a fixed
+       200-cycle round trip in issue order, and in that case the read data
+       channel waited 2 cycles a tile behind raw beats that the merge
+       input skid and the quad-sum queue took one every other cycle.
+     - serious
+     - Both hold a whole raw burst of four beats (plan 6.4); the tile
+       rates against round trip, return order and latency spread are the
+       block's requirement on the NoC (integration 8.6).
+     - run ``incoherent``: 21.47 cycles a tile (was 23.67); ``make
+       noc-sweep`` (run 22)
+   * - R4-3
+     - A change after tape-out needed new base layers, because the block
+       had no spare cells and no metal-only stage.
+     - serious
+     - Spare groups within 20 um of every site and delay clusters at the
+       macro pin edges (plan 12.1); the metal-only stage and its guide
+       (``doc/eco.rst``).
+     - ``own-spares`` (seen failing with one spare removed); the trial of
+       run 25
+   * - DR-14
+     - Spare flops created before stitching would stop the chains, and
+       after it would stay unscanned.
+     - serious
+     - Spare scan flops clocked from their nearest leaf and stitched when
+       created (plan 12.1).
+     - ``own-scan``: 114 spare flops named in the chain trace, chains of
+       1,336, shift simulation passes (run 24)
+   * - DR-15
+     - A thirteenth bench run would fail every sign-off run, and a
+       960-wide frame passes a luma-above count of 16,384 only after some
+       34,000 tiles.
+     - serious
+     - No run is added: ``reset_core`` stops product-size frames part-way;
+       the whole frame is an own check.
+     - the mutation report of run 23
+   * - DR-16
+     - On a patched database the router rips up neighbours and clock
+       trunks, so a frozen check of the base layers alone would pass a
+       change that reworked every metal mask.
+     - serious
+     - The stage routes the changed nets in a scratch session with every
+       other net held as special wiring, and splices them back; the ECO
+       configuration freezes the base layers and every metal and via
+       layer but the changed nets.
+     - run 25: nets rerouted equal to the nets changed
+   * - DR-17
+     - A fix into a macro input needs 25 to 30 ps of hold at FF, which a
+       group without delay cells cannot give.
+     - serious
+     - ``HB1xp67``, ``HB2xp67`` and ``HB4xp67`` in every group, and
+       delay clusters along every macro pin edge.
+     - run 25: the trial's path into a macro input meets hold at FF
+   * - DR-18
+     - A rebuild that differs from the taped-out layout by one cell or
+       filler would pass the frozen check with masks that no longer fit.
+     - serious
+     - The release commits a digest of its base layers
+       (``signoff/base_digest.json``), and the stage refuses a start that
+       differs from it.
+     - the stage refusing a start with one filler moved by one site
+       (run 25)
 
 2 Open points
 =============
 
 None of the findings is open. With every vector differing and no ``dx`` a
-multiple of 4 the block runs at 23.67 cycles a tile against the goal of 24
-(run 17). The bound is the read round trip under load over the 12-tile
-lead, so that margin is small.
+multiple of 4 the block runs at 21.47 cycles a tile against the goal of 24
+(run 24), and it meets 24 up to a read round trip of about 250 cycles with
+bursts returned in issue order (run 22).
