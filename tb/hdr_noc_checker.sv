@@ -83,6 +83,9 @@ module hdr_noc_checker (
   bit     checking   = 1'b0;
   longint stop_cycle = -1;
 
+  // Frames larger than the stored window use the generated memory beyond it
+  bit     window_only = 1'b1;
+
   // ======================================================================
   // Frame under test
   // ======================================================================
@@ -761,7 +764,7 @@ module hdr_noc_checker (
       error($sformatf("read address %h not beat aligned", addr));
     if ({20'b0, addr[11:0]} + bytes > 4096)
       error($sformatf("read burst at %h of %0d beats crosses 4 KB", addr, beats));
-    if (!in_window(addr, bytes))
+    if (window_only && !in_window(addr, bytes))
       error($sformatf("read of %0d beats at %h outside the memory window", beats, addr));
     if (stop_cycle >= 0 && ar_valid_since > stop_cycle)
       error($sformatf("read request at %h after the stop", addr));
@@ -829,7 +832,7 @@ module hdr_noc_checker (
       error($sformatf("write address %h not beat aligned", addr));
     if ({20'b0, addr[11:0]} + beats * 32 > 4096)
       error($sformatf("write burst at %h of %0d beats crosses 4 KB", addr, beats));
-    if (!in_window(addr, beats * 32))
+    if (window_only && !in_window(addr, beats * 32))
       error($sformatf("write of %0d beats at %h outside the memory window", beats, addr));
     if (stop_cycle >= 0 && aw_valid_since > stop_cycle && w_queue.size() == 0)
       error($sformatf("write request at %h after the stop", addr));

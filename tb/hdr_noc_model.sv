@@ -158,10 +158,54 @@ module hdr_noc_model (
     return addr >= WINDOW_BASE && ({24'b0, addr} + bytes) <= ({24'b0, WINDOW_BASE} + WINDOW_BEATS * 32);
   endfunction
 
+  // Writes outside the window are kept by beat address with a count, so
+  // that a frame of any size can be checked beat by beat.
+  typedef struct {
+    int           count;
+    logic [255:0] data;
+  } outside_write_t;
+
+  outside_write_t outside_writes [longint];
+
+  // Memory outside the window reads as a hash of the address of each
+  // 32-bit word, so that frames of any size need no stored input, unless
+  // the beat has been written since.
+  function automatic logic [31:0] generated_word(logic [39:0] addr);
+    longint unsigned mixed;
+
+    mixed = {24'b0, addr} + 64'h9E37_79B9_7F4A_7C15;
+    mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+    mixed = mixed ^ (mixed >> 31);
+    return mixed[31:0];
+  endfunction
+
   function automatic logic [255:0] read_beat(logic [39:0] addr);
-    if (!in_window(addr, 32))
-      return '0;
+    logic [255:0] data;
+
+    if (!in_window(addr, 32)) begin
+      if (outside_writes.exists(longint'(addr >> 5)))
+        return outside_writes[longint'(addr >> 5)].data;
+      for (int w = 0; w < 8; w++)
+        data[32*w +: 32] = generated_word(addr + 40'(4 * w));
+      return data;
+    end
     return memory[(addr - WINDOW_BASE) >> 5];
+  endfunction
+
+  function automatic void record_outside(logic [39:0] addr, write_beat_t data);
+    longint         key;
+    outside_write_t entry;
+
+    key   = longint'(addr >> 5);
+    entry = '{0, '0};
+    if (outside_writes.exists(key))
+      entry = outside_writes[key];
+    entry.count++;
+    for (int k = 0; k < 32; k++)
+      if (data.strb[k])
+        entry.data[8*k +: 8] = data.data[8*k +: 8];
+    outside_writes[key] = entry;
   endfunction
 
   function automatic int slot_of(logic [5:0] id);
@@ -250,8 +294,10 @@ module hdr_noc_model (
     int          index;
 
     addr = burst.addr + 40'(beat * 32);
-    if (!in_window(addr, 32))
+    if (!in_window(addr, 32)) begin
+      record_outside(addr, data);
       return;
+    end
     index = int'((addr - WINDOW_BASE) >> 5);
     for (int k = 0; k < 32; k++)
       if (data.strb[k])
