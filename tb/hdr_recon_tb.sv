@@ -20,6 +20,9 @@ module hdr_recon_tb;
   localparam int          WIDE_HEIGHT  = 33;
   localparam int          WIDE_STRIPS  = 16;
   localparam int          WIDE_RAWS    = 8;
+  localparam int          ABOVE_STOP   = 16400;
+  localparam int          SHORT_STOP_TILES = 5760;
+  localparam longint      PRODUCT_FRAME_CYCLES = 14000000;
   localparam logic [1:0]  OKAY         = 2'b00;
   localparam logic [1:0]  SLVERR       = 2'b10;
 
@@ -510,8 +513,10 @@ module hdr_recon_tb;
       fabric_parity = 1;
 
     case (test_name)
-      "registers", "reset_core", "reset_both", "phase", "latency": watchdog_cycles = 120000;
-      default:                                                   watchdog_cycles = 60000;
+      "registers", "reset_both", "phase", "latency": watchdog_cycles = 120000;
+      "reset_core":                                 watchdog_cycles = 1200000;
+      "frame8k":                                    watchdog_cycles = PRODUCT_FRAME_CYCLES + 100000;
+      default:                                      watchdog_cycles = 60000;
     endcase
   endfunction
 
@@ -646,6 +651,7 @@ module hdr_recon_tb;
     logic [39:0] vec_prev;
     logic [39:0] hdr_out;
     logic [31:0] ctrl;
+    int          luma_gain;
   } frame_t;
 
   logic [295:0] mem_in_lines  [0:MAX_LINES-1];
@@ -683,9 +689,6 @@ module hdr_recon_tb;
   endfunction
 
   task automatic load_case(input string name);
-    logic [31:0] addr;
-    logic [31:0] data;
-
     case_name = name;
     for (int i = 0; i < MAX_LINES; i++) begin
       mem_in_lines[i]  = '1;
@@ -716,6 +719,13 @@ module hdr_recon_tb;
         reg_count < 2 || reg_count == MAX_REGS || comp_count == 0 || comp_count == MAX_COMP)
       fail($sformatf("case %s: files missing or without their end line", name));
 
+    parse_registers(name);
+  endtask
+
+  task automatic parse_registers(input string name);
+    logic [31:0] addr;
+    logic [31:0] data;
+
     frame = '{default: '0};
     for (int i = 0; i < reg_count; i++) begin
       addr = reg_lines[i][63:32];
@@ -733,6 +743,7 @@ module hdr_recon_tb;
         VEC_PREV:  frame.vec_prev  = {data[27:0], 12'h000};
         HDR_OUT:   frame.hdr_out   = {data[27:0], 12'h000};
         CTRL:      frame.ctrl      = data;
+        LUMA_GAIN: frame.luma_gain = int'(data[15:0]);
         default: ;
       endcase
     end
@@ -1491,6 +1502,319 @@ module hdr_recon_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Product-size frame
+  // ----------------------------------------------------------------------
+
+  // Inputs come from the NoC model's generated memory above the window and
+  // the outputs are kept there by beat address.
+  function automatic int clamp(int value, int low, int high);
+    return (value < low) ? low : (value > high) ? high : value;
+  endfunction
+
+  function automatic logic [31:0] beat_digest(logic [255:0] data);
+    logic [31:0] digest;
+
+    digest = 32'h811C_9DC5;
+    for (int w = 0; w < 8; w++)
+      digest = (digest ^ data[32*w +: 32]) * 32'h0100_0193;
+    return digest;
+  endfunction
+
+  // Sum of the raw samples at columns 2x and 2x+1 of raw row y, one word
+  function automatic int raw_pair_sum(int x, int y);
+    logic [39:0] addr;
+    logic [31:0] word;
+
+    addr = frame.raw_cur + 40'(((y >> 3) * frame.width + (x >> 2)) * 128 + 32 * ((y & 7) >> 1) + 16 * (y & 1) +
+                               4 * (x & 3));
+    word = noc.generated_word(addr);
+    return int'(word[11:0]) + int'(word[27:16]);
+  endfunction
+
+  function automatic int luma_cur_sample(int x, int y);
+    int sum;
+
+    sum = raw_pair_sum(x, 2 * y) + raw_pair_sum(x, 2 * y + 1);
+    return clamp((sum * frame.luma_gain) >> 12, 0, 255);
+  endfunction
+
+  function automatic int luma_prev_sample(int x, int y);
+    logic [39:0] addr;
+    logic [31:0] word;
+
+    addr = frame.luma_prev + 40'(((x >> 2) * passes() + (y >> 3)) * 32 + ((y >> 2) & 1) * 16 + 4 * (y & 3) + (x & 3));
+    word = noc.generated_word({addr[39:2], 2'b00});
+    return int'(word[8*addr[1:0] +: 8]);
+  endfunction
+
+  function automatic logic [255:0] expected_luma_beat(int tx, int pair);
+    logic [255:0] data;
+
+    data = '0;
+    for (int half = 0; half < 2; half++)
+      for (int r = 0; r < 4; r++)
+        for (int c = 0; c < 4; c++)
+          data[8 * (16 * half + 4 * r + c) +: 8] = 8'(luma_cur_sample(4 * tx + c, 4 * (2 * pair + half) + r));
+    return data;
+  endfunction
+
+  function automatic int support_sad(int tx, int ty, int dx, int dy);
+    int sum;
+    int current;
+    int previous;
+
+    sum = 0;
+    for (int i = 0; i < 8; i++)
+      for (int j = 0; j < 8; j++) begin
+        current  = luma_cur_sample(clamp(4 * tx - 4 + j, 0, 4 * frame.width - 1),
+                                   clamp(4 * ty - 4 + i, 0, 4 * frame.height - 1));
+        previous = luma_prev_sample(clamp(4 * tx - 4 + j + dx, 0, 4 * frame.width - 1),
+                                    clamp(4 * ty - 4 + i + dy, 0, 4 * frame.height - 1));
+        sum += (current > previous) ? current - previous : previous - current;
+      end
+    return sum;
+  endfunction
+
+  task automatic start_product_frame(input int height);
+    for (int i = 0; i < MAX_REGS; i++)
+      reg_lines[i] = '1;
+    $readmemh("tests/cases/frame8k/regs.hex", reg_lines);
+    reg_count = 0;
+    while (reg_count < MAX_REGS && reg_lines[reg_count] !== 64'hFFFF_FFFF_FFFF_FFFF)
+      reg_count++;
+    case_name = "frame8k";
+    parse_registers(case_name);
+    if (frame.width != 960 || frame.height != 540 || frame.raw_cur < 40'h10_0000_0000)
+      fail($sformatf("frame8k: registers give %0d x %0d tiles at %h, not the product frame at high addresses",
+                     frame.width, frame.height, frame.raw_cur));
+
+    noc.outside_writes.delete();
+    noc_check.window_only = 1'b0;
+    program_case();
+    if (height != frame.height) begin
+      frame.height = height;
+      reg_write(SIZE, {6'b0, 10'(frame.height), 6'b0, 10'(frame.width)});
+    end
+    start_frame(frame.ctrl);
+  endtask
+
+  // Walk indices of the tiles whose HDR, luma and vector beats must have
+  // been written, every beat exactly once at its address and nothing else
+  // outside the window. The luma beats and the vector beats of complete
+  // groups also carry the data checked here: luma from the generated raw
+  // frame, and vectors within the search range with the SAD of their own
+  // support and match.
+  task automatic check_product_outputs(input int done, input bit with_properties);
+    logic [39:0]  addr;
+    longint       key;
+    int           expected;
+    int           required;
+    int           tx;
+    int           ty;
+    int           pass;
+    int           rest;
+    int           group;
+    int           bad_data;
+    int           bad_vectors;
+    int           word;
+    int           dx;
+    int           dy;
+    int           sad;
+    logic [255:0] data;
+
+    expected = 0;
+    for (int t = 0; t < done; t++) begin
+      noc_check.walk_tile(t, tx, ty);
+      for (int b = 0; b < 4; b++) begin
+        addr = frame.hdr_out + 40'((ty * frame.width + tx) * 128 + 32 * b);
+        expect_written(addr, $sformatf("HDR beat %0d of tile (%0d, %0d)", b, tx, ty));
+        expected++;
+      end
+    end
+
+    noc_check.walk_tile(done - 1, tx, ty);
+    required = (ty / 2) * frame.width + tx + 1;
+    if (noc_check.luma_writes < required)
+      fail($sformatf("%s: %0d luma beats written, the %0d tiles done need %0d", case_name, noc_check.luma_writes,
+                     done, required));
+    bad_data = 0;
+    for (int k = 0; k < noc_check.luma_writes; k++) begin
+      addr = noc_check.luma_pair_addr(frame.luma_cur, k % frame.width, k / frame.width);
+      expect_written(addr, $sformatf("luma beat of column %0d, pass %0d", k % frame.width, k / frame.width));
+      expected++;
+      key = longint'(addr >> 5);
+      if (with_properties && noc.outside_writes.exists(key)) begin
+        data = expected_luma_beat(k % frame.width, k / frame.width);
+        if (noc.outside_writes[key].data !== data) begin
+          if (bad_data == 0)
+            fail($sformatf("%s: luma beat at %h is %h, expected %h", case_name, addr, noc.outside_writes[key].data,
+                           data));
+          bad_data++;
+        end
+      end
+    end
+
+    required    = 0;
+    bad_vectors = 0;
+    for (int k = 0; k < noc_check.vector_writes; k++) begin
+      pass  = k / (2 * noc_check.vector_groups());
+      rest  = k - 2 * noc_check.vector_groups() * pass;
+      group = rest / 2;
+      ty    = 2 * pass + rest % 2;
+      addr  = frame.vec_cur + 40'((ty * frame.width + 8 * group) * 4);
+      expect_written(addr, $sformatf("vector beat of row %0d, tiles %0d to %0d", ty, 8 * group, 8 * group + 7));
+      expected++;
+      key = longint'(addr >> 5);
+      if (with_properties && noc.outside_writes.exists(key))
+        for (int i = 0; i < 8; i++) begin
+          data = noc.outside_writes[key].data;
+          dx   = int'($signed(data[32*i +: 8]));
+          dy   = int'($signed(data[32*i + 8 +: 8]));
+          sad  = int'(data[32*i + 16 +: 16]);
+          if (dx < -48 || dx > 48 || dy < -24 || dy > 24 || sad != support_sad(8 * group + i, ty, dx, dy)) begin
+            if (bad_vectors == 0)
+              fail($sformatf("%s: vector of tile (%0d, %0d) is (%0d, %0d) with SAD %0d, its support gives %0d",
+                             case_name, 8 * group + i, ty, dx, dy, sad, support_sad(8 * group + i, ty, dx, dy)));
+            bad_vectors++;
+          end
+        end
+    end
+    while (required < frame.height * noc_check.vector_groups() &&
+           noc_check.walk_index(8 * ((required % (2 * noc_check.vector_groups())) / 2) + 7,
+                                2 * (required / (2 * noc_check.vector_groups())) + required % 2) < done)
+      required++;
+    if (noc_check.vector_writes < required)
+      fail($sformatf("%s: %0d vector beats written, the %0d tiles done complete %0d", case_name,
+                     noc_check.vector_writes, done, required));
+
+    if (bad_data > 0)
+      fail($sformatf("%s: %0d of %0d luma beats differ from the generated raw frame", case_name, bad_data,
+                     noc_check.luma_writes));
+    if (bad_vectors > 0)
+      fail($sformatf("%s: %0d of %0d vectors outside the search range or with another SAD", case_name, bad_vectors,
+                     8 * noc_check.vector_writes));
+    if (noc.outside_writes.size() != expected)
+      fail($sformatf("%s: %0d beats written outside the window, expected %0d", case_name,
+                     noc.outside_writes.size(), expected));
+    $display("%s: %0d tiles done, %0d HDR, %0d luma and %0d vector beats written once each%s", case_name, done,
+             4 * done, noc_check.luma_writes, noc_check.vector_writes,
+             with_properties ? ", luma and vectors checked against the generated inputs" : "");
+  endtask
+
+  function automatic void expect_written(input logic [39:0] addr, input string what);
+    longint key;
+
+    key = longint'(addr >> 5);
+    if (!noc.outside_writes.exists(key))
+      fail($sformatf("%s: %s at %h not written", case_name, what, addr));
+    else if (noc.outside_writes[key].count != 1)
+      fail($sformatf("%s: %s at %h written %0d times", case_name, what, addr, noc.outside_writes[key].count));
+  endfunction
+
+  // Compares the written beats with the reference model's digests, one
+  // line {address, digest} each. Returns the number of lines compared.
+  task automatic compare_digests(input string path, output int compared);
+    int           file;
+    int           differing;
+    string        line;
+    logic [71:0]  entry;
+    longint       key;
+    logic [31:0]  got;
+
+    compared  = 0;
+    differing = 0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("%s: cannot read %s", case_name, path));
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() < 18 || line.substr(0, 1) == "//")
+        continue;
+      if ($sscanf(line, "%h", entry) != 1) begin
+        fail($sformatf("%s: unreadable line in %s: %s", case_name, path, line));
+        break;
+      end
+      if (entry == '1)
+        break;
+      key = longint'(entry[71:37]);
+      if (!noc.outside_writes.exists(key)) begin
+        if (differing == 0)
+          fail($sformatf("%s: beat at %h not written", case_name, entry[71:32]));
+        differing++;
+      end else begin
+        got = beat_digest(noc.outside_writes[key].data);
+        if (got !== entry[31:0]) begin
+          if (differing < 4)
+            fail($sformatf("%s: beat at %h has digest %h, the model gives %h", case_name, entry[71:32], got,
+                           entry[31:0]));
+          differing++;
+        end
+      end
+      compared++;
+    end
+    $fclose(file);
+    if (compared == 0)
+      fail($sformatf("%s: no expected beats in %s", case_name, path));
+    if (differing > 0)
+      fail($sformatf("%s: %0d of %0d beats differ from the reference model", case_name, differing, compared));
+    $display("%s: %0d beats compared with the reference model (%s), %0d differ", case_name, compared, path,
+             differing);
+  endtask
+
+  // The frame runs until the given numbers of luma tiles above have been
+  // requested and of tiles done, then the read channel is held until the
+  // writes have stopped, and a core reset ends it.
+  task automatic stop_product_frame(input int height, input int above_target, input int tile_target,
+                                    input longint cycles, input string expect_path);
+    longint deadline;
+    int     traffic_before;
+    int     done;
+    int     compared;
+    longint stop_cycle;
+
+    start_product_frame(height);
+    case_name = $sformatf("frame %0d x %0d", frame.width, frame.height);
+    deadline  = noc.cycle + cycles;
+    while ((noc_check.above_reads < above_target || noc_check.hdr_responses < tile_target) && noc.cycle < deadline)
+      wait_cycles(256);
+    if (noc_check.above_reads < above_target || noc_check.hdr_responses < tile_target)
+      fail($sformatf("%s: %0d luma above reads and %0d tiles done after %0d cycles, expected %0d and %0d", case_name,
+                     noc_check.above_reads, noc_check.hdr_responses, cycles, above_target,
+                     tile_target));
+    stop_cycle = noc.cycle;
+
+    noc.ar_hold = 1'b1;
+    do begin
+      traffic_before = traffic();
+      wait_cycles(1000);
+    end while ((traffic() != traffic_before || noc.aw_queue.size() + noc.w_queue.size() + noc.b_queue.size() > 0) &&
+               noc.cycle < deadline + 20000);
+    done = noc_check.hdr_responses;
+    expect_reg(TILES, done, '1, $sformatf("TILES of the stopped %s", case_name));
+    $display("%s: %0d luma above reads, %0d window strips and %0d tiles done in %0d cycles, %0.2f cycles a tile",
+             case_name, noc_check.above_reads, noc_check.strips_requested, done, stop_cycle - start_cycle,
+             real'(stop_cycle - start_cycle) / real'(done));
+
+    after_edge(0.4);
+    core_reset(4);
+    wait_cycles(8);
+    expect_reg(STATUS, ABORT, '1, $sformatf("status after a core reset of the %s", case_name));
+    check_irq(1'b1, $sformatf("ABORT of the %s", case_name));
+    reg_write(STATUS, ABORT);
+    expect_reg(STATUS, 32'h0, '1, "status after clearing ABORT");
+    noc.ar_hold = 1'b0;
+
+    if (done > 0)
+      check_product_outputs(done, 1'b1);
+    if (expect_path != "")
+      compare_digests(expect_path, compared);
+    noc_check.window_only = 1'b1;
+  endtask
+
+  // ----------------------------------------------------------------------
   // Core reset alone
   // ----------------------------------------------------------------------
 
@@ -1571,6 +1895,13 @@ module hdr_recon_tb;
     expect_reg(STATUS, 32'h0, '1, "status after the long core reset");
 
     rerun_frame();
+
+    // Product-size frames stopped part-way. The 540 rows take the luma
+    // above reads past 16,384. At 38 rows the frame's total of luma above
+    // reads, 17,280, passes 16,384 itself, and the first passes run through
+    // reads that a total without its bit 14 would not allow.
+    stop_product_frame(540, ABOVE_STOP, 0, 1000000, "tests/cases/frame8k/expect.hex");
+    stop_product_frame(38, 0, SHORT_STOP_TILES, 200000, "");
   endtask
 
   // ----------------------------------------------------------------------
@@ -1813,6 +2144,67 @@ module hdr_recon_tb;
     clear_done();
   endtask
 
+  // ----------------------------------------------------------------------
+  // Whole product-size frame, outside the sign-off runs
+  // ----------------------------------------------------------------------
+
+  task automatic test_frame8k();
+    string       expect_path;
+    logic [31:0] status;
+    logic [31:0] data;
+    longint      deadline;
+    longint      measured;
+    int          compared;
+    real         steady;
+    string       problem;
+
+    if (!$value$plusargs("expect=%s", expect_path))
+      expect_path = "";
+    power_up(1'b0);
+    start_product_frame(540);
+
+    deadline = noc.cycle + PRODUCT_FRAME_CYCLES;
+    while (irq !== 1'b1 && noc.cycle < deadline)
+      wait_cycles(1000);
+    reg_read(STATUS, status);
+    if (status !== DONE)
+      fail($sformatf("frame8k: status %h after %0d cycles, expected DONE alone", status, noc.cycle - start_cycle));
+
+    if (!noc.idle())
+      fail("frame8k: NoC transfers outstanding after DONE");
+    if (noc_check.raw_reads != tiles() || noc_check.above_reads != frame.width * (passes() - 1) ||
+        noc_check.strips_requested != noc_check.expected_strips() ||
+        noc_check.vector_reads != noc_check.expected_vector_reads())
+      fail($sformatf("frame8k: reads raw %0d, above %0d, strips %0d, vectors %0d", noc_check.raw_reads,
+                     noc_check.above_reads, noc_check.strips_requested, noc_check.vector_reads));
+    if (noc_check.hdr_writes != tiles() || noc_check.hdr_responses != tiles() ||
+        noc_check.luma_writes != frame.width * passes() || noc_check.vector_writes != tiles() / 8)
+      fail($sformatf("frame8k: writes HDR %0d (%0d answered), luma %0d, vectors %0d", noc_check.hdr_writes,
+                     noc_check.hdr_responses, noc_check.luma_writes, noc_check.vector_writes));
+    expect_reg(TILES, tiles(), '1, "TILES after the product frame");
+    reg_read(CYCLES, data);
+    frame_cycles = data;
+    measured     = noc.last_b_cycle - start_cycle;
+    if (longint'(data) < measured - 16 || longint'(data) > measured + 16)
+      fail($sformatf("frame8k: CYCLES %0d, the bench counts %0d", data, measured));
+
+    check_product_outputs(tiles(), 1'b0);
+    if (expect_path == "")
+      fail("frame8k: no +expect file of the reference model");
+    else
+      compare_digests(expect_path, compared);
+
+    problem = measure_tile_cycles(hdr_aw_log, frame.hdr_out, frame.width, frame.height, PASS_ROWS, frame.height - 1,
+                                  steady);
+    if (problem != "")
+      fail($sformatf("frame8k: tile rate not measured: %s", problem));
+    $display("FIGURE frame8k_cycles %0d", frame_cycles);
+    $display("FIGURE frame8k_tile_cycles %0.2f", real'(frame_cycles) / real'(tiles()));
+    $display("FIGURE frame8k_steady_tile_cycles %0.2f", steady);
+    $display("FIGURE frame8k_compared_beats %0d", compared);
+    clear_done();
+  endtask
+
   // ======================================================================
   // Main
   // ======================================================================
@@ -1837,6 +2229,7 @@ module hdr_recon_tb;
       "phase":      test_phase();
       "latency":    test_latency();
       "axierr":     test_axierr();
+      "frame8k":    test_frame8k();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
