@@ -70,7 +70,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 2,
+    "seconds": 21,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

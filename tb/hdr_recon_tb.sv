@@ -1506,7 +1506,14 @@ module hdr_recon_tb;
   // ----------------------------------------------------------------------
 
   // Inputs come from the NoC model's generated memory above the window and
-  // the outputs are kept there by beat address.
+  // the outputs are kept there by beat address. The loop bounds below are
+  // variables, which keeps the simulator from unrolling the sample loops
+  // into the run's process.
+  int beat_bytes      = 32;
+  int support_samples = 64;
+  int beat_words      = 8;
+  int tile_beats      = 4;
+
   function automatic int clamp(int value, int low, int high);
     return (value < low) ? low : (value > high) ? high : value;
   endfunction
@@ -1515,7 +1522,7 @@ module hdr_recon_tb;
     logic [31:0] digest;
 
     digest = 32'h811C_9DC5;
-    for (int w = 0; w < 8; w++)
+    for (int w = 0; w < beat_words; w++)
       digest = (digest ^ data[32*w +: 32]) * 32'h0100_0193;
     return digest;
   endfunction
@@ -1549,12 +1556,13 @@ module hdr_recon_tb;
 
   function automatic logic [255:0] expected_luma_beat(int tx, int pair);
     logic [255:0] data;
+    int           ty;
 
     data = '0;
-    for (int half = 0; half < 2; half++)
-      for (int r = 0; r < 4; r++)
-        for (int c = 0; c < 4; c++)
-          data[8 * (16 * half + 4 * r + c) +: 8] = 8'(luma_cur_sample(4 * tx + c, 4 * (2 * pair + half) + r));
+    for (int k = 0; k < beat_bytes; k++) begin
+      ty = 2 * pair + k / 16;
+      data[8*k +: 8] = 8'(luma_cur_sample(4 * tx + k % 4, 4 * ty + (k % 16) / 4));
+    end
     return data;
   endfunction
 
@@ -1564,14 +1572,13 @@ module hdr_recon_tb;
     int previous;
 
     sum = 0;
-    for (int i = 0; i < 8; i++)
-      for (int j = 0; j < 8; j++) begin
-        current  = luma_cur_sample(clamp(4 * tx - 4 + j, 0, 4 * frame.width - 1),
-                                   clamp(4 * ty - 4 + i, 0, 4 * frame.height - 1));
-        previous = luma_prev_sample(clamp(4 * tx - 4 + j + dx, 0, 4 * frame.width - 1),
-                                    clamp(4 * ty - 4 + i + dy, 0, 4 * frame.height - 1));
-        sum += (current > previous) ? current - previous : previous - current;
-      end
+    for (int k = 0; k < support_samples; k++) begin
+      current  = luma_cur_sample(clamp(4 * tx - 4 + k % 8, 0, 4 * frame.width - 1),
+                                 clamp(4 * ty - 4 + k / 8, 0, 4 * frame.height - 1));
+      previous = luma_prev_sample(clamp(4 * tx - 4 + k % 8 + dx, 0, 4 * frame.width - 1),
+                                  clamp(4 * ty - 4 + k / 8 + dy, 0, 4 * frame.height - 1));
+      sum += (current > previous) ? current - previous : previous - current;
+    end
     return sum;
   endfunction
 
@@ -1620,12 +1627,13 @@ module hdr_recon_tb;
     int           dx;
     int           dy;
     int           sad;
+    int           match;
     logic [255:0] data;
 
     expected = 0;
     for (int t = 0; t < done; t++) begin
       noc_check.walk_tile(t, tx, ty);
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < tile_beats; b++) begin
         addr = frame.hdr_out + 40'((ty * frame.width + tx) * 128 + 32 * b);
         expect_written(addr, $sformatf("HDR beat %0d of tile (%0d, %0d)", b, tx, ty));
         expected++;
@@ -1666,15 +1674,16 @@ module hdr_recon_tb;
       expected++;
       key = longint'(addr >> 5);
       if (with_properties && noc.outside_writes.exists(key))
-        for (int i = 0; i < 8; i++) begin
-          data = noc.outside_writes[key].data;
-          dx   = int'($signed(data[32*i +: 8]));
-          dy   = int'($signed(data[32*i + 8 +: 8]));
-          sad  = int'(data[32*i + 16 +: 16]);
-          if (dx < -48 || dx > 48 || dy < -24 || dy > 24 || sad != support_sad(8 * group + i, ty, dx, dy)) begin
+        for (int i = 0; i < beat_words; i++) begin
+          data  = noc.outside_writes[key].data;
+          dx    = int'($signed(data[32*i +: 8]));
+          dy    = int'($signed(data[32*i + 8 +: 8]));
+          sad   = int'(data[32*i + 16 +: 16]);
+          match = support_sad(8 * group + i, ty, dx, dy);
+          if (dx < -48 || dx > 48 || dy < -24 || dy > 24 || sad != match) begin
             if (bad_vectors == 0)
               fail($sformatf("%s: vector of tile (%0d, %0d) is (%0d, %0d) with SAD %0d, its support gives %0d",
-                             case_name, 8 * group + i, ty, dx, dy, sad, support_sad(8 * group + i, ty, dx, dy)));
+                             case_name, 8 * group + i, ty, dx, dy, sad, match));
             bad_vectors++;
           end
         end
