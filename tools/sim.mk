@@ -55,3 +55,20 @@ define XCHECK_SIM
 	sed -n 's/^XCHECK \(PASS\|FAIL\): /\1 four-state $(1): /p' $(3) | grep . || echo "FAIL four-state $(1): no result in $(3)"; \
 	grep -q '^XCHECK PASS' $(3) && exit $$status || exit 1
 endef
+
+# ======================================================================
+# Testbench runs outside sign-off
+# ======================================================================
+
+# $(1) name, $(2) test and plusargs, $(3) log. The testbench runs on the
+# RTL with the macro models, in four states as the other checks do.
+BENCH_FILES := tb/hdr_fabric_driver.sv tb/hdr_noc_model.sv tb/hdr_noc_checker.sv tb/hdr_recon_tb.sv
+
+define BENCH_SIM
+	$(SIM) --top hdr_recon_tb --timescale 1ns/1ps --seed 1 \
+	    $(RTL_FILES) sim/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) $(BENCH_FILES) $(2) +period_ns=1.122 > $(3) 2>&1; \
+	status=$$?; grep '^ERROR' $(3) | head -5; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(3))" = "BENCH PASS" ]; then exit 0; fi; \
+	if grep -q '^BENCH FAIL' $(3); then sed -n 's/^BENCH FAIL: /FAIL $(1): /p' $(3); \
+	else echo "FAIL $(1): simulator exit $$status without a verdict (see $(3))"; fi; exit 1
+endef
