@@ -23,7 +23,7 @@ SDC_func      := $(FUNC_SDC)
 SDC_shift     := $(SHIFT_SDC)
 
 CLOCK_CHECKS  := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),own-clock-$(mode)-$(corner)))
-OWN_CHECKS    := own-vt own-outline $(CLOCK_CHECKS) own-rules own-scan own-xcheck-rtl own-xcheck-netlist
+OWN_CHECKS    := own-vt own-outline $(CLOCK_CHECKS) own-rules own-scan own-xcheck-rtl own-xcheck-netlist own-frame8k
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -132,3 +132,29 @@ own-xcheck-rtl:
 own-xcheck-netlist: $(SIM_CELLS)
 	@mkdir -p $(CHECK_DIR)/xcheck
 	@$(call XCHECK_SIM,netlist,$(SIM_CELLS) $(MACRO_MODELS) $(CHECK_NETLIST),$(CHECK_DIR)/xcheck/netlist.log)
+
+# ======================================================================
+# Product-size frame
+# ======================================================================
+
+# A whole 960 x 540 frame on the RTL, compared beat by beat with the
+# reference model. FRAME8K_EXPECT may name another file of expected beats.
+FRAME8K_DIR    ?= $(BUILD)/frame8k
+FRAME8K_EXPECT ?= $(FRAME8K_DIR)/expect.hex
+FRAME8K_LOG    ?= $(FRAME8K_DIR)/sim.log
+
+$(FRAME8K_DIR)/expect.hex: tests/gen_frame8k.py tests/gen_cases.py model/hdr_model.py
+	@mkdir -p $(dir $@)
+	@python3 tests/gen_frame8k.py --whole $@.new > $(FRAME8K_DIR)/model.log 2>&1 \
+	    || { tail -5 $(FRAME8K_DIR)/model.log; echo "FAIL frame8k: no expected beats from the reference model"; exit 1; }
+	@mv $@.new $@
+
+own-frame8k: $(FRAME8K_DIR)/expect.hex
+	@$(call BENCH_SIM,frame8k,+test=frame8k +expect=$(FRAME8K_EXPECT),$(FRAME8K_LOG))
+	@log=$(FRAME8K_LOG); figure() { sed -n "s/^FIGURE $$1 //p" $$log; }; \
+	cycles=$$(figure frame8k_cycles); rate=$$(figure frame8k_tile_cycles); steady=$$(figure frame8k_steady_tile_cycles); \
+	beats=$$(figure frame8k_compared_beats); \
+	if [ -z "$$cycles" ] || [ -z "$$rate" ] || [ -z "$$steady" ] || [ -z "$$beats" ]; then \
+	    echo "FAIL frame8k: figures missing from $$log"; exit 1; fi; \
+	echo "PASS frame8k: 960 x 540 tiles done (irq, STATUS DONE, TILES 518400), $$cycles cycles, $$rate cycles a tile" \
+	     "($$steady after the first pass), every write once at its address, $$beats beats equal to the reference model"
