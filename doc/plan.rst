@@ -969,6 +969,75 @@ fails with fewer. The interval between single tiles varies by up to about
 30 cycles, because window strips released at a row end take the read
 channel ahead of compensation reads for a while.
 
+Every case frame fits the NoC model's stored window of 256 KB, which no
+frame of the product's size does (an 8K raw frame alone takes 63 MB). The
+model therefore also serves the memory beyond the window. A read there
+returns, for each 32-bit word, the low half of the splitmix64 finalizer of
+the word's byte address, unless the beat has been written, and a write is
+kept by beat address with a count. ``tests/gen_frame8k.py`` computes the
+same inputs with numpy and runs the reference model on them. The product
+frame of ``tests/cases/frame8k`` is 960 x 540 tiles with its buffers
+around address bit 39, the highest that the base registers hold, so that
+the raw frame crosses 2^39 at tile 16,384 and the HDR frame a 64 MB
+boundary at tile 8,192.
+
+The bench has twelve runs, which is all that the sign-off command takes,
+so ``reset_core`` carries the product frames after its own checks. It
+programs two frames of 960 tiles in width and stops each part-way: the
+read channel is held once the frame has gone far enough, the writes of the
+tiles in flight complete, and a core reset ends the frame (ABORT, irq). A
+frame of 540 rows has 258,240 luma reads of the tile above, so a total
+that lost bit 14 would stop the reads only at 241,856, at 93% of the
+frame. The second frame is therefore 38 rows high: its total of 17,280 has
+bit 14 set, and without it the reads would stop at the 896th, in the
+second pass. Both stops are given below with the figures of
+``runs/22_product_frame.rst``.
+
+.. list-table:: Product-size frames of the reset_core run
+   :header-rows: 1
+
+   * - Frame
+     - Stopped after
+     - Tiles done
+     - Cycles to the stop
+     - Checked against the reference model
+   * - 960 x 540
+     - 16,400 luma reads of the tile above
+     - 34,707 (18 passes)
+     - 727,300 (20.96 a tile)
+     - every output beat of the first pass (8,880)
+   * - 960 x 38
+     - 5,760 tiles
+     - 5,780 (3 passes)
+     - 120,068 (20.77 a tile)
+     - none
+
+For both frames the run checks that every HDR beat of the tiles done,
+every luma beat and every vector beat that the walk had reached is written
+exactly once at its address, that the luma beats cover the tiles done and
+the vector beats every group whose tiles are all done, that nothing else
+beyond the window is written, and that TILES equals the tiles done. Every
+written luma beat is compared with the luma of the generated raw frame,
+and every written vector must lie within the search range and carry the
+SAD of its own support and match on the generated planes. The NoC checker
+holds every request to its address and order as in the other runs.
+
+The run does not compare HDR data beyond the first pass of the 540-row
+frame, nor in the 38-row frame, and beyond that pass it checks the SAD of
+the chosen vector but not that it is the best candidate. The exact
+compensation reads are checked only in the case frames. Neither frame
+reaches its end, so DONE, CYCLES and the last passes are left to the
+whole frame below.
+
+A whole 960 x 540 frame runs on the RTL once a release, as the project's
+own check ``make own-frame8k``: about 10.9 million cycles in the
+simulator and some minutes of the reference model. It requires DONE with
+irq and TILES of 518,400, every read stream complete, every output beat
+written once at its address and nothing else, and every output beat
+(2,073,600 HDR, 259,200 luma and 64,800 vector beats) equal to the
+reference model's, compared by a 32-bit digest of each beat. It prints the
+frame's cycles and tile rate and fails on any difference.
+
 11 Size
 =======
 
