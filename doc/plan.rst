@@ -1036,7 +1036,9 @@ irq and TILES of 518,400, every read stream complete, every output beat
 written once at its address and nothing else, and every output beat
 (2,073,600 HDR, 259,200 luma and 64,800 vector beats) equal to the
 reference model's, compared by a 32-bit digest of each beat. It prints the
-frame's cycles and tile rate and fails on any difference.
+frame's cycles and tile rate and fails on any difference. In
+``runs/22_product_frame.rst`` the frame took 10,880,016 cycles, 20.99 a
+tile, and all 2,397,600 beats matched.
 
 11 Size
 =======

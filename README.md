@@ -99,8 +99,10 @@ Limits of what was run:
   them.
 - A last pass of one tile row (odd frame heights) runs at up to about 35
   cycles a tile; the `oddrows` run measures 26.5 for it.
-- The mutation check of run 20 left one survivor of 30, which needs a
-  luma-above count of 16,384 or more, beyond the testbench's memory window.
+- The mutation check of run 20 left one survivor of 30, bit 14 of the
+  frame's total of luma-above reads. The `reset_core` run now also stops a
+  960 x 540 and a 960 x 38 frame at high addresses, and the 38-row frame
+  catches it (`doc/plan.rst` section 10).
 - The compensation check holds each block's reads to the one list that the
   rule of `doc/plan.rst` section 5.3 gives, and the frame's read count to
   its total. The beats of one block may come in any order. The sign-off of
