@@ -983,15 +983,17 @@ boundary at tile 8,192.
 
 The bench has twelve runs, which is all that the sign-off command takes,
 so ``reset_core`` carries the product frames after its own checks. It
-programs two frames of 960 tiles in width and stops each part-way: the
+programs three frames of 960 tiles in width and stops the first two
+part-way: the
 read channel is held once the frame has gone far enough, the writes of the
 tiles in flight complete, and a core reset ends the frame (ABORT, irq). A
 frame of 540 rows has 258,240 luma reads of the tile above, so a total
 that lost bit 14 would stop the reads only at 241,856, at 93% of the
 frame. The second frame is therefore 38 rows high: its total of 17,280 has
 bit 14 set, and without it the reads would stop at the 896th, in the
-second pass. Both stops are given below with the figures of
-``runs/22_product_frame.rst``.
+second pass. The third frame, of three rows, runs to its end, so that a
+last pass of one row is walked at the full width. The frames are given
+below with the figures of ``runs/22_product_frame.rst``.
 
 .. list-table:: Product-size frames of the reset_core run
    :header-rows: 1
@@ -1011,6 +1013,11 @@ second pass. Both stops are given below with the figures of
      - 5,780 (3 passes)
      - 120,068 (20.77 a tile)
      - none
+   * - 960 x 3
+     - its end (DONE)
+     - 2,880
+     - 74,833 (25.98 a tile)
+     - none
 
 For both frames the run checks that every HDR beat of the tiles done,
 every luma beat and every vector beat that the walk had reached is written
@@ -1023,11 +1030,17 @@ SAD of its own support and match on the generated planes. The NoC checker
 holds every request to its address and order as in the other runs.
 
 The run does not compare HDR data beyond the first pass of the 540-row
-frame, nor in the 38-row frame, and beyond that pass it checks the SAD of
+frame, nor in the other two, and beyond that pass it checks the SAD of
 the chosen vector but not that it is the best candidate. The exact
-compensation reads are checked only in the case frames. Neither frame
-reaches its end, so DONE, CYCLES and the last passes are left to the
-whole frame below.
+compensation reads are checked only in the case frames. Only the 3-row
+frame reaches its end, so CYCLES and the last passes of a tall frame are
+left to the whole frame below.
+
+The ``phase`` run also asserts the control reset while ``test_mode`` is
+high, with the register SEED written beforehand, and releases it long
+enough before ``test_mode`` falls that the synchronizer has released too.
+SEED must then read its reset value, which only the direct path of the
+reset pin in test mode can have given it.
 
 A whole 960 x 540 frame runs on the RTL once a release, as the project's
 own check ``make own-frame8k``: about 10.9 million cycles in the

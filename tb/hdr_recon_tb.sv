@@ -1561,7 +1561,8 @@ module hdr_recon_tb;
     data = '0;
     for (int k = 0; k < beat_bytes; k++) begin
       ty = 2 * pair + k / 16;
-      data[8*k +: 8] = 8'(luma_cur_sample(4 * tx + k % 4, 4 * ty + (k % 16) / 4));
+      if (ty < frame.height)
+        data[8*k +: 8] = 8'(luma_cur_sample(4 * tx + k % 4, 4 * ty + (k % 16) / 4));
     end
     return data;
   endfunction
@@ -1605,6 +1606,22 @@ module hdr_recon_tb;
     start_frame(frame.ctrl);
   endtask
 
+  // Group and row of the vector beat written k-th
+  function automatic void vector_beat_place(input int k, output int group, output int ty);
+    int pass;
+    int rest;
+
+    pass = k / (2 * noc_check.vector_groups());
+    rest = k - 2 * noc_check.vector_groups() * pass;
+    if (noc_check.two_rows(pass)) begin
+      group = rest / 2;
+      ty    = 2 * pass + rest % 2;
+    end else begin
+      group = rest;
+      ty    = 2 * pass;
+    end
+  endfunction
+
   // Walk indices of the tiles whose HDR, luma and vector beats must have
   // been written, every beat exactly once at its address and nothing else
   // outside the window. The luma beats and the vector beats of complete
@@ -1618,8 +1635,6 @@ module hdr_recon_tb;
     int           required;
     int           tx;
     int           ty;
-    int           pass;
-    int           rest;
     int           group;
     int           bad_data;
     int           bad_vectors;
@@ -1665,11 +1680,8 @@ module hdr_recon_tb;
     required    = 0;
     bad_vectors = 0;
     for (int k = 0; k < noc_check.vector_writes; k++) begin
-      pass  = k / (2 * noc_check.vector_groups());
-      rest  = k - 2 * noc_check.vector_groups() * pass;
-      group = rest / 2;
-      ty    = 2 * pass + rest % 2;
-      addr  = frame.vec_cur + 40'((ty * frame.width + 8 * group) * 4);
+      vector_beat_place(k, group, ty);
+      addr = frame.vec_cur + 40'((ty * frame.width + 8 * group) * 4);
       expect_written(addr, $sformatf("vector beat of row %0d, tiles %0d to %0d", ty, 8 * group, 8 * group + 7));
       expected++;
       key = longint'(addr >> 5);
@@ -1688,10 +1700,12 @@ module hdr_recon_tb;
           end
         end
     end
-    while (required < frame.height * noc_check.vector_groups() &&
-           noc_check.walk_index(8 * ((required % (2 * noc_check.vector_groups())) / 2) + 7,
-                                2 * (required / (2 * noc_check.vector_groups())) + required % 2) < done)
+    while (required < frame.height * noc_check.vector_groups()) begin
+      vector_beat_place(required, group, ty);
+      if (noc_check.walk_index(8 * group + 7, ty) >= done)
+        break;
       required++;
+    end
     if (noc_check.vector_writes < required)
       fail($sformatf("%s: %0d vector beats written, the %0d tiles done complete %0d", case_name,
                      noc_check.vector_writes, done, required));
@@ -1823,6 +1837,31 @@ module hdr_recon_tb;
     noc_check.window_only = 1'b1;
   endtask
 
+  // A frame of three rows runs to its end, so that the last pass is one
+  // tile row of the full width.
+  task automatic finish_product_frame(input int height, input longint cycles);
+    longint deadline;
+
+    start_product_frame(height);
+    case_name = $sformatf("frame %0d x %0d", frame.width, frame.height);
+    deadline  = noc.cycle + cycles;
+    while (irq !== 1'b1 && noc.cycle < deadline)
+      wait_cycles(256);
+    expect_reg(STATUS, DONE, '1, $sformatf("status at the end of the %s", case_name));
+    expect_reg(TILES, tiles(), '1, $sformatf("TILES at the end of the %s", case_name));
+    if (!noc.idle())
+      fail($sformatf("%s: NoC transfers outstanding after DONE", case_name));
+    if (noc_check.hdr_responses != tiles() || noc_check.luma_writes != frame.width * passes() ||
+        noc_check.vector_writes != tiles() / 8)
+      fail($sformatf("%s: %0d HDR tiles answered, %0d luma and %0d vector beats written", case_name,
+                     noc_check.hdr_responses, noc_check.luma_writes, noc_check.vector_writes));
+    $display("%s: done in %0d cycles, %0.2f cycles a tile", case_name, noc.last_b_cycle - start_cycle,
+             real'(noc.last_b_cycle - start_cycle) / real'(tiles()));
+    check_product_outputs(tiles(), 1'b1);
+    noc_check.window_only = 1'b1;
+    clear_done();
+  endtask
+
   // ----------------------------------------------------------------------
   // Core reset alone
   // ----------------------------------------------------------------------
@@ -1911,6 +1950,7 @@ module hdr_recon_tb;
     // reads that a total without its bit 14 would not allow.
     stop_product_frame(540, ABOVE_STOP, 0, 1000000, "tests/cases/frame8k/expect.hex");
     stop_product_frame(38, 0, SHORT_STOP_TILES, 200000, "");
+    finish_product_frame(3, 150000);
   endtask
 
   // ----------------------------------------------------------------------
@@ -2144,6 +2184,29 @@ module hdr_recon_tb;
     expect_reg(ID_REG, BLOCK_ID, '1, "first access after scan shift and reset");
     check_reset_values("after scan shift and reset", 1'b1);
     register_traffic("register traffic after scan shift");
+
+    // Control reset in test mode, where the pin drives the domain past its
+    // synchronizer. The pin is released long enough before test_mode falls
+    // that the synchronizer has released too, so only the direct path can
+    // have reset SEED.
+    reg_write(SEED, 32'h0000_C0DE);
+    after_edge(0.2);
+    align_check = 1'b0;
+    test_mode   = 1'b1;
+    wait_cycles(4);
+    after_edge(0.3);
+    ctrl_rst_n      = 1'b0;
+    ctrl_reset_time = $realtime;
+    wait_cycles(8);
+    after_edge(0.3);
+    ctrl_rst_n = 1'b1;
+    wait_cycles(8);
+    after_edge(0.2);
+    test_mode = 1'b0;
+    wait_fabric(2);
+    align_check = 1'b1;
+    expect_reg(SEED, REG_RESET[17], '1, "SEED after a control reset in test mode");
+    expect_reg(ID_REG, BLOCK_ID, '1, "ID after a control reset in test mode");
 
     preload_memory();
     program_case();
