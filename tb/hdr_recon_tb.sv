@@ -1924,6 +1924,15 @@ module hdr_recon_tb;
     abort_by_core_reset("during a read burst");
     rerun_frame();
 
+    // While BREADY is high, which must fall with the reset itself
+    start_frame(frame.ctrl);
+    wait_cycles(300);
+    do
+      after_edge(0.3);
+    while (m_axi_bready !== 1'b1);
+    abort_by_core_reset("with BREADY high");
+    rerun_frame();
+
     // Long reset while idle, with a START inside it
     after_edge(0.2);
     fork
