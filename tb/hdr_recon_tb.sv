@@ -1215,6 +1215,16 @@ module hdr_recon_tb;
         wait (noc_check.hdr_writes >= 4);
         noc.w_stall_until = noc.cycle + 1000;
       end
+      begin
+        wait (noc_check.hdr_writes >= 80);
+        noc.aw_ready_percent = 0;
+        wait_cycles(300);
+        noc.aw_ready_percent = 100;
+        wait (noc_check.hdr_writes >= 120);
+        noc.ar_ready_percent = 0;
+        wait_cycles(300);
+        noc.ar_ready_percent = 100;
+      end
     join_none
     run_case("workload");
     $display("latency: %0.2f cycles a tile at a 400-cycle round trip, frame of %0d cycles",
