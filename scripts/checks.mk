@@ -145,7 +145,7 @@ FRAME8K_LOG    ?= $(FRAME8K_DIR)/sim.log
 
 $(FRAME8K_DIR)/expect.hex: tests/gen_frame8k.py tests/gen_cases.py model/hdr_model.py
 	@mkdir -p $(dir $@)
-	@python3 tests/gen_frame8k.py --whole $@.new > $(FRAME8K_DIR)/model.log 2>&1 \
+	@$(PIN) python3 tests/gen_frame8k.py --whole $@.new > $(FRAME8K_DIR)/model.log 2>&1 \
 	    || { tail -5 $(FRAME8K_DIR)/model.log; echo "FAIL frame8k: no expected beats from the reference model"; exit 1; }
 	@mv $@.new $@
 
