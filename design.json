@@ -70,7 +70,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 21,
+    "seconds": 22,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
