@@ -984,9 +984,9 @@ boundary at tile 8,192.
 The bench has twelve runs, which is all that the sign-off command takes,
 so ``reset_core`` carries the product frames after its own checks. It
 programs three frames of 960 tiles in width and stops the first two
-part-way: the
-read channel is held once the frame has gone far enough, the writes of the
-tiles in flight complete, and a core reset ends the frame (ABORT, irq). A
+part-way: the read channel is held once the frame has gone far enough,
+the writes of the tiles in flight complete, and a core reset ends the
+frame (ABORT, irq). A
 frame of 540 rows has 258,240 luma reads of the tile above, so a total
 that lost bit 14 would stop the reads only at 241,856, at 93% of the
 frame. The second frame is therefore 38 rows high: its total of 17,280 has
@@ -1019,7 +1019,7 @@ below with the figures of ``runs/22_product_frame.rst``.
      - 74,833 (25.98 a tile)
      - none
 
-For both frames the run checks that every HDR beat of the tiles done,
+For every frame the run checks that every HDR beat of the tiles done,
 every luma beat and every vector beat that the walk had reached is written
 exactly once at its address, that the luma beats cover the tiles done and
 the vector beats every group whose tiles are all done, that nothing else
@@ -1036,11 +1036,13 @@ compensation reads are checked only in the case frames. Only the 3-row
 frame reaches its end, so CYCLES and the last passes of a tall frame are
 left to the whole frame below.
 
-The ``phase`` run also asserts the control reset while ``test_mode`` is
-high, with the register SEED written beforehand, and releases it long
-enough before ``test_mode`` falls that the synchronizer has released too.
-SEED must then read its reset value, which only the direct path of the
-reset pin in test mode can have given it.
+The ``reset_core`` run also asserts the core reset once while BREADY is
+high, and the ``latency`` run holds AWREADY and then ARREADY low for 300
+cycles each in mid-frame. The ``phase`` run asserts the control reset
+while ``test_mode`` is high, with the register SEED written beforehand,
+and releases it long enough before ``test_mode`` falls that the
+synchronizer has released too. SEED must then read its reset value, which
+only the direct path of the reset pin in test mode can have given it.
 
 A whole 960 x 540 frame runs on the RTL once a release, as the project's
 own check ``make own-frame8k``: about 10.9 million cycles in the
