@@ -11,118 +11,119 @@ flat ASAP7 block at 891 MHz with 21 SRAM macros, in a frozen outline of
 
 <img src="runs/hdr_recon_layout.png" alt="Routed hdr_recon" width="560">
 
-The picture shows the routed block of run 20: macros by group, the pins on
-the north and west edges and the clock trunk (M6 cyan, M7 pink), with the
-signal wiring hidden.
+The picture shows the routed block of run 24: macros by group, the pins on
+the north and west edges, the clock trunk (M6 cyan, M7 pink) and the spare
+cell groups as small hatched boxes, with the signal wiring hidden.
 
-Release 1.1 walks each frame in passes of two tile rows, a column at a
-time, and requests its reads in the order in which the tiles use them
-(`doc/plan.rst` sections 3.1 and 6). Release 1.0, which walked row by row,
-stays buildable from its commit (section Release 1.0 below).
+The block walks each frame in passes of two tile rows, a column at a time,
+and requests its reads in the order in which the tiles use them
+(`doc/plan.rst` sections 3.1 and 6). Release 1.2 adds spare cells and a
+metal-only change stage for fixes after tape-out (`doc/eco.rst`), lets a
+tile's raw burst land at one beat a cycle, and runs frames of the
+product's size. Releases 1.1 and 1.0 stay buildable from their commits
+(sections below).
 
 ## Targets and results
 
 Each figure names the run that made it. The records are in
-[runs/](runs/README.rst). Run 20 is the whole sign-off of the release 1.1
-design, with the clock tree of run 18 rebuilt in SLVT on the same
-placement; the clean-checkout release run 21 gave the same layout and
+[runs/](runs/README.rst). Run 24 is the whole sign-off of the release 1.2
+layout, and the clean-checkout release run 26 gave the same layout and
 figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz | +60.2 ps | run 20, sign-off |
-| Control clock | 445.5 MHz, synchronous | met in all 45 slack items | run 20, sign-off |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +22.4 ps SS, +9.5 ps FF | run 20, sign-off |
-| Scan shift and capture | 100 MHz | setup +6.48 ns at SS, hold +9.5 ps at FF | run 20, sign-off |
-| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | run 20, bench run `workload` |
-| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6) | 23.67 | run 20, bench run `incoherent` |
-| Estimator loop | 11 cycles | 11, assertion in every run | run 20, bench |
-| Core insertion delay, SS with 5% derate | 350 ps | 278.5 ps on sign-off's parasitics, met | run 20, own check |
-| Control insertion delay | 420 ps | 270.4 ps | run 20, own check |
-| Skew | 80 ps | 42 ps | run 20, own check |
-| Clock-pin slew at TT | 60 ps | 38.4 ps | run 20, sign-off |
-| Port registers from mean arrival | 56 ps | 10.9 ps | run 20, sign-off |
-| SLVT share | 35% of instances | 3.0% of placed logic cells | run 20, own check |
-| Outline | 1.25:1, 52% at RTL freeze | 249.75 x 199.80 um, 52.5% at freeze, 55.4% at the start for release 1.1, 61.4% placed | run 20, own check |
-| Scan | 16 chains within 5% | 1,296 to 1,297 flops, all 16 shift | run 20, own checks |
+| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz | +71.0 ps | run 24, sign-off |
+| Control clock | 445.5 MHz, synchronous | met in all 45 slack items | run 24, sign-off |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +25.1 ps SS, +9.6 ps FF | run 24, sign-off |
+| Scan shift and capture | 100 MHz | setup +6.48 ns at SS, hold +9.6 ps at FF | run 24, sign-off |
+| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | run 24, bench run `workload` |
+| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6) | 21.47 | run 24, bench run `incoherent` |
+| Whole 960 x 540 frame on the RTL | 24 cycles a tile | 20.97, 10,871,179 cycles, every beat equal to the model | run 24, `make own-frame8k` |
+| Estimator loop | 11 cycles | 11, assertion in every run | run 24, bench |
+| Core insertion delay, SS with 5% derate | 350 ps | 278.3 ps on sign-off's parasitics | run 24, own check |
+| Control insertion delay | 420 ps | 271.7 ps | run 24, own check |
+| Skew | 80 ps | 39 ps | run 24, own check |
+| Clock-pin slew at TT | 60 ps | 38.9 ps | run 24, sign-off |
+| Port registers from mean arrival | 56 ps | 15.7 ps | run 24, sign-off |
+| SLVT share | 35% of instances | 2.4% of placed logic cells | run 24, own check |
+| Outline | 1.25:1, 52% at RTL freeze | 249.75 x 199.80 um, 52.5% at freeze, 55.8% at the start, 62.2% placed | run 24, own check |
+| Scan | 16 chains within 5% | 1,336 flops each, 114 spare flops among them, all 16 shift | run 24, own checks |
+| Spare cells | about 1% of instances, every site within 20 um of a group | 1,316 (1.46%), 57 groups and 44 macro-edge clusters, 19.7 um | run 24, own check |
 | Clock gating in every unit | yes | every unit gates through `hdr_cg` | RTL |
-| Static IR drop | 3% per rail | VDD 1.98%, VSS 2.66% | run 20, sign-off |
-| DRC | nothing beyond a stock block | 0 (100 of 500 windows) | run 20, sign-off |
-| Technology rules | compliance report clean | clean on all three rules | run 20, `runs/rules_report.txt` |
-| Size | about 50,000 placed (estimate) | 70,604 synthesized, 88,167 placed | run 20, sign-off |
-| Power, workload at TT | | 143.8 mW (macros estimated) | run 20, sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% and 99.7%; 96.7% and 100% | run 20, sign-off |
+| Static IR drop | 3% per rail | IRDROP | run 24, sign-off |
+| DRC | nothing beyond a stock block | 0 in each of 7 draws, DRCCOVER of 500 windows | runs 24 and 27 |
+| Technology rules | compliance report clean | clean on all three rules | run 24, `runs/rules_report.txt` |
+| Size | about 50,000 placed (estimate) | 71,158 synthesized, 90,071 placed | run 24, sign-off |
+| Power, workload at TT | | 144.2 mW (macros estimated) | run 24, sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | COVMUT | run 24, sign-off |
 
 Figures that touch the SRAM macros rest on their typical-only timing views
 and are estimates.
 
 ## Closed and open
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- The tile rate with every vector differing. The case is now the worst
-  that the targets name, measured over whole passes by a measure that does
-  not depend on the walk order: release 1.0 ran it at 29.81 cycles a tile
-  (`runs/14_measurement.rst`). Two tile rows a pass cut its read beats from
-  24.6 to 20.6 a tile, and reads ordered by first use, window strips
-  included, bring it to 23.67 (`runs/17_pass_order.rst`).
-- Capture timing. The shift mode leaves `scan_en` free, so the capture
-  cycle is timed with shift at SS and FF (`runs/16_capture.rst`).
-- The slot of 20 cycles gives the coherent workload 19.78 cycles a tile, a
-  margin of 4.2 cycles on the 24 of the target (`doc/plan.rst` section 6.4).
-- The structure check, which run 18 failed on 16 write-strobe bits that are
-  constant in pass order. They are listed with their reason
-  (`runs/18_signoff.rst`).
-- The core insertion delay. With an LVT tree the latest core register of
-  run 19 saw the clock 350.2 ps after the pin at SS with the derate, on the
-  sign-off command's parasitics, against 350 ps. Run 20 rebuilt the tree
-  from the placement of run 18 with SLVT buffers and clock gates
-  (`flow/clock_cells.tcl`), which brings it to 278.5 ps
-  (`runs/20_clock_tree.rst`). [signoff/pending](signoff/pending) is now
-  empty.
+- The product frame. The `reset_core` run programs frames of 960 tiles at
+  high addresses, with input generated from the address, and checks every
+  write of the tiles done. A whole 960 x 540 frame runs as an own check
+  and matches the reference model in every output beat (run 23,
+  `doc/plan.rst` section 10). The survivor of release 1.1, bit 14 of the
+  frame's total of luma-above reads, is caught by the run's 38-row frame.
+- The read data channel in the worst case. The merge input skid and the
+  luma quad-sum queue held two raw beats and took one every other cycle,
+  so the channel waited about 2 cycles a tile behind them. Both hold a
+  whole raw burst now: 23.67 became 21.47 cycles a tile (run 22).
+- The block's requirement on the NoC: the tile rates against round trip,
+  return order and latency spread (`doc/integration.rst` section 8.6,
+  run 22, `make noc-sweep`).
+- Spare cells and the metal-only stage. 57 spare groups and 44 delay
+  clusters at the macro pin edges are fixed after global placement and
+  held by the own check `own-spares`. The stage maps a change list onto
+  them, routes only the changed nets and refuses a start that differs from
+  the committed base-layer digest (`signoff/base_digest.json`). Its trial
+  is run 25 (`doc/eco.rst`).
 
 Limits of what was run:
 
 - The worst-case tile rate is 21.47 cycles a tile at the testbench NoC
   model's 200-cycle round trip with bursts in issue order, a margin of
-  2.53 cycles, since the merge input skid and the quad-sum queue hold a
-  whole raw burst (run 22, bench and sweep only; release 1.1 ran 23.67,
-  as the table gives). It is set there by the read data channel, and it
-  stays under 24 up to a round trip of 250 cycles in issue order or
-  reordered, and up to a mean of 165 cycles at a latency spread by +/-50%.
-  Reordered with that spread it meets 24 on the mean up to 118 cycles,
-  and the worst of eight seeds misses it at every round trip from 100
-  cycles. These figures are the block's requirement on the NoC
-  (`doc/integration.rst` section 8.6, run 22, `make noc-sweep`), and every
-  frame stays correct in each case.
-- The sign-off command's RTL check leaves 711 registers to random cycles
-  (runs 20 and 21). The project's own equivalence proof (`make equiv`)
-  compares the RTL with the synthesized netlist at every output and macro
-  pin with the registers free, so it covers them, and it passed on the
-  release 1.1 netlist in the continuous-integration run of `78392d9`; its
-  method and times are in `runs/15_equivalence.rst` (release 1.0).
-  Equivalence compares with `scan_en` at 0 only.
-- DRC ran on 100 of the die's 500 windows, as the sign-off command samples
-  them.
+  2.53 cycles. It stays under 24 up to a round trip of 250 cycles in issue
+  order or reordered, and up to a mean of 165 cycles at a latency spread
+  by +/-50%. Reordered with that spread it meets 24 on the mean up to 118
+  cycles, and the worst of eight seeds misses it at every round trip from
+  100 cycles. These figures are the block's requirement on the NoC
+  (`doc/integration.rst` section 8.6, run 22), and every frame stays
+  correct in each case.
+- The placed utilization is 62.2%, over the plan's budget of 62%: the
+  spares take 141 um2 (0.3 points) and the four-beat raw buffers about as
+  much.
+- The sign-off command's RTL check leaves some 700 registers to random
+  cycles. The project's own equivalence proof (`make equiv`) compares the
+  RTL with the synthesized netlist at every output and macro pin with the
+  registers free, and it runs in CI. Equivalence compares with `scan_en`
+  at 0 only.
+- DRC ran on DRCCOVER of the die's 500 windows over seven draws
+  (`runs/27_drc_draws.rst`, which lists the windows left unsampled).
+- MUTDRAWS
 - A last pass of one tile row (odd frame heights) runs at up to about 35
-  cycles a tile; the `oddrows` run measures 26.5 for it.
-- The mutation check of run 20 left one survivor of 30, bit 14 of the
-  frame's total of luma-above reads. The `reset_core` run now also stops a
-  960 x 540 and a 960 x 38 frame at high addresses, and the 38-row frame
-  catches it (`doc/plan.rst` section 10).
+  cycles a tile; the `oddrows` run measures 26.5 for it, and the 960 x 3
+  frame of `reset_core` 25.98 over the whole frame.
 - The compensation check holds each block's reads to the one list that the
-  rule of `doc/plan.rst` section 5.3 gives, and the frame's read count to
-  its total. The beats of one block may come in any order. The sign-off of
-  run 20 ran the testbench from before this change, which accepted either
-  of two readings of the kept beats; run 21 ran the strict check and gave
-  the same bench, coverage and mutant figures.
+  rule of `doc/plan.rst` section 5.3 gives; the beats of one block may come
+  in any order. The product frames do not check the compensation reads,
+  nor HDR data beyond the first pass of the 540-row frame.
 - The testbench's checks of request order see the credits only through
   bounds taken at the write port, so they excuse some overtakes that they
   cannot prove legal.
 
+## Release 1.2
+
+RELEASE12
+
 ## Release 1.1
 
-Release 1.1 is commit `78392d9`. From a clean clone of it with an empty
+Release 1.1 is commit `78392d9`, which stays buildable from its commit. From a clean clone of it with an empty
 `build/` and the locked limits beside it, `make signoff` gave **SIGNOFF
 PASS** from the sign-off command (29 checks passed, lock and record
 included) with every own check passing, and `signoff run
@@ -162,7 +163,8 @@ installed (`$FLOW_HOME/platforms/asap7`).
 | `make signoff` | `make gds` and `make views`, then the whole `signoff run signoff/hdr_recon.toml` and the project's own checks (`make own-checks`) |
 | `make base-digest`, `make base-digest-check` | Writes `signoff/base_digest.json` from the final layout, or compares a rebuilt final layout with it (`doc/eco.rst` section 2) |
 | `make metal-eco ECO_CHANGES=FILE` | Metal-only change on the spare cells, after the start is held to the digest; `make eco-synth ECO_RTL_PATCH=FILE` synthesizes the patched RTL (`doc/eco.rst` section 3) |
-| `make own-checks` | Vt mix, outline, insertion delay and skew in both modes at SS, TT and FF, the technology-rule compliance report, scan chain trace and shift simulation, four-state reset check on RTL and netlist |
+| `make own-checks` | Vt mix, outline, insertion delay and skew in both modes at SS, TT and FF, the technology-rule compliance report, the spare cells against their placement record, scan chain trace and shift simulation, four-state reset check on RTL and netlist, and a whole 960 x 540 frame on the RTL against the reference model (`make own-frame8k`, about 10 minutes) |
+| `make noc-sweep` | Tile rates of the `workload` and `incoherent` runs at read round trips of 100 to 400 cycles, in issue order and reordered, fixed and spread (`doc/integration.rst` section 8.6) |
 
 `build/` holds every result and is never committed; each stage is redone
 when the content of its inputs changes. Two runs side by side take
