@@ -232,3 +232,48 @@ area in um2. The records beside this file give cause, fix and figures.
      -
      -
      - ``22_noc_tolerance.rst``
+   * - 23 product-size frames in ``reset_core``, the whole 960 x 540 frame, mutant draws (bench)
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``23_product_frame.rst``
+   * - 24 release 1.2 layout: spare cells and the four-beat raw skid, whole sign-off
+     - sign-off and own checks
+     - +71.0
+     - 0
+     - +9.6
+     - 2
+     - 0
+     - 29,854
+     - ``24_release12_layout.rst``
+   * - 25 metal-only change trial on the release 1.2 layout (not released)
+     - sign-off groups of the ECO configuration
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``25_eco_trial.rst``
+   * - 26 release 1.2, clean checkout and release bars
+     - sign-off and own checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``26_release.rst``
+   * - 27 DRC draws on the release 1.2 layout
+     - sign-off DRC
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``27_drc_draws.rst``
