@@ -21,7 +21,7 @@ gds   = "build/trial/metal_eco/hdr_recon.gds"
 start  = "build/final/hdr_recon.def"
 keep   = ["base_layers", "pins", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-except = ["eco_mixed_bit", "eco_mixed_bit_late", "net9763", "spare_g45_lo", "spare_g53_dff1_scan_q", "spare_g53_lo", "u_merge._00001_"]
+except = ["eco_mixed_bit", "eco_mixed_bit_late", "net10101", "spare_g45_lo", "spare_g54_dff1_scan_q", "spare_g54_lo", "u_merge._00001_"]
 reason = "the trial change: the spares' new nets, the nets that gained or lost a pin, and the spare groups' tie nets whose inputs were cut"
 
 # ----------------------------------------------------------------------
