@@ -40,6 +40,27 @@ def read_record(path):
     return spares
 
 
+# Spares that a metal-only change took, from the stage's plan
+def read_used(path, record):
+    used = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:1] != ["spare"]:
+                continue
+            if len(words) != 8:
+                raise ValueError(f"unreadable plan line: {line.strip()}")
+            name, master = words[2], words[3]
+            if name not in record:
+                raise ValueError(f"{name} of {path} is not in the spare record")
+            if master != record[name][0]:
+                raise ValueError(f"{name} of {path} is {master}, the record has {record[name][0]}")
+            used[name] = words[1]
+    if not used:
+        raise ValueError(f"no spare used in {path}")
+    return used
+
+
 def statements(text, section, inside=False):
     statement = []
     for line in text:
@@ -149,10 +170,12 @@ def main():
     parser.add_argument("--record", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--used", help="plan of a metal-only change, whose spares may leave their ties")
     args = parser.parse_args()
 
     try:
         record = read_record(args.record)
+        used = read_used(args.used, record) if args.used else {}
         rows, components, nets = read_def(args.def_file)
         sizes = cell_sizes(args.platform)
         power = leakage(args.platform, {entry[0] for entry in record.values()})
@@ -190,7 +213,16 @@ def main():
         for inst, pin in pins:
             if pin in OUTPUTS or inst == "PIN":
                 drivers.setdefault(net, []).append((inst, pin))
-    for name in sorted(present & set(record)):
+    # A used spare keeps its place, master, clock and scan pins only
+    for name in sorted(set(used) & present):
+        cluster = name.rsplit("_", 1)[0]
+        master = record[name][0]
+        moved = [pin for pin, net in pins_of[name].items()
+                 if net != f"{cluster}_lo" and (pin not in OUTPUTS or not master.startswith("SDF"))
+                 and pin not in ("CLK", "SE", "SI")]
+        if not moved:
+            faults.append(f"{name} listed as used, but no pin of it left its tie")
+    for name in sorted(present & set(record) - set(used)):
         cluster = name.rsplit("_", 1)[0]
         master = record[name][0]
         for pin, net in pins_of[name].items():
@@ -298,6 +330,11 @@ def main():
                  f"of {placed} placed logic cells ({100.0 * count / placed:.2f}%), {area:.1f} um2")
     for master, number in sorted(kinds.items()):
         lines.append(f"  {master:24s} {number:5d}   leakage {power[master] / 1000:8.2f} nW each at TT")
+    if used:
+        lines.append(f"spares used by the change of {args.used}: {len(used)}")
+        for name, gate in sorted(used.items()):
+            connections = " ".join(f"{pin}={net}" for pin, net in sorted(pins_of[name].items()))
+            lines.append(f"  {name:24s} {gate:16s} {connections}")
     lines.append(f"clock sinks {len(flops)} on {len(gates)} clock gates or ports")
     for gate, number in gates.most_common():
         lines.append(f"  {number:3d}  {gate}")
@@ -308,7 +345,7 @@ def main():
     verdict = "FAIL" if faults else "PASS"
     summary = (f"{verdict} spares: {count} cells ({100.0 * count / placed:.2f}%), {area:.1f} um2, {len(groups)} groups and {len(edges)} edge clusters, "
                f"{len(flops)} clock sinks, {total_leakage / 1e6:.2f} uW at TT, every site within "
-               f"{farthest:.1f} um, {len(faults)} faults")
+               f"{farthest:.1f} um, {len(used)} used by a change, {len(faults)} faults")
     with open(args.report, "w") as report:
         report.write(f"# spare cells of {args.def_file} against {args.record}\n")
         report.write("\n".join(lines) + "\n")

@@ -119,11 +119,12 @@ own-rules:
 # The placement stage records every spare as it fixes it; the layout under
 # check must hold each one unchanged.
 SPARE_RECORD ?= $(BUILD)/place/spares.txt
+SPARES_USED  ?=
 
 own-spares:
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/check_spares.py $(CHECK_DEF) --record $(SPARE_RECORD) --platform $(PLATFORM_DIR) \
-	    --report $(CHECK_DIR)/spares_report.txt
+	    --report $(CHECK_DIR)/spares_report.txt $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # ======================================================================
 # Scan
