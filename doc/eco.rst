@@ -21,11 +21,11 @@ base layers and every metal and via layer frozen except the changed nets.
 The spares are created after global placement (``flow/spares.tcl``),
 placed in the gaps nearest their grid points and fixed. Groups stand on a
 regular grid over the standard-cell area, so that every standard-cell
-site lies within 20 um of a group centre (19.7 um at most on the layout of
-the trial). Further clusters of delay cells stand along the pin edge of
+site lies within 20 um of a group centre (19.7 um at most on the release
+1.2 layout, run 25). Further clusters of delay cells stand along the pin edge of
 each macro, just outside its halo, where the hold buffers of its inputs
-are placed. The layout of the trial holds 57 groups and 44 macro-edge
-clusters, 1,316 cells in all, which is 1.45% of the placed logic cells and
+are placed. The release 1.2 layout holds 57 groups and 44 macro-edge
+clusters, 1,316 cells in all, which is 1.46% of the placed logic cells and
 141 um2.
 
 Each group holds the cells in the table below. Every instance is named
@@ -80,9 +80,9 @@ of each spare flop, is on its cluster's low tie net ``spare_gNN_lo`` (or
 open. The flops have SE on ``scan_en`` and are stitched into the scan
 chains by SI and QN. Each takes the clock of the design flop nearest to
 it, the second flop of a group the nearest other clock, so that a group
-offers two leaves of the tree. Of the 114 spare flops of the trial layout,
-15 hang on the ungated clock ``clk`` and the others behind 54 different
-clock gates (``own-spares`` lists them). Combinational spares and ties
+offers two leaves of the tree. Of the 114 spare flops of the release 1.2
+layout, 17 hang on the ungated clock ``clk`` and the others behind 53
+different clock gates (``own-spares`` lists them). Combinational spares and ties
 are dont_touch. The flops are dont_touch from the clock tree on, since the
 tree builder stops at a dont_touch flop.
 
@@ -139,7 +139,7 @@ digest's is printed as a note and does not fail the check.
 The check was seen to fail on a copy of the final layout with one filler
 cell moved by one site (0.054 um) in both the DEF and the GDS. It named
 the row and the 10 um band that changed, the 73 instances in them, and the
-top cell's GDS placements (run record of the trial).
+top cell's GDS placements (run 25).
 
 3 Running a change
 ==================
@@ -215,6 +215,17 @@ synthesis of the patched RTL. Timing, the rule report
 (``make own-rules``) and the clock checks (``make own-clock-*``) are rerun
 with ``CHECK_DEF`` and ``CHECK_DIR`` set to the change's folder.
 
+The ``own-spares`` check holds every spare to its placement record, with
+its inputs tied and its output open. After a change, ``SPARES_USED`` names
+the stage's ``plan.txt``, and the spares listed there may leave their ties
+and drive nets. They still keep their place, master, clock and scan
+connections, and a listed spare that left no tie is a fault.
+
+.. code-block:: sh
+
+   make own-spares CHECK_DEF=build/fix/metal_eco/hdr_recon.def CHECK_DIR=build/fix/checks \
+       SPARES_USED=build/fix/metal_eco/plan.txt
+
 4 Limits of a metal-only change
 ===============================
 
@@ -234,7 +245,3 @@ needs new base layers:
   and HB4, the macro-edge cluster one more set.
 - A change of a cell's size or threshold voltage, or a new buffer on a
   long net: those are base-layer changes.
-
-The ``own-spares`` check of the release holds every spare to its
-placement record with its inputs tied, so it reports the spares that a
-change uses as faults.
