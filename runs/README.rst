@@ -232,3 +232,12 @@ area in um2. The records beside this file give cause, fix and figures.
      -
      -
      - ``22_noc_tolerance.rst``
+   * - 25 metal-only trial on the release 1.2 layout (three spares, not released)
+     - metal-only change, sign-off groups and own checks
+     - +71.0
+     - 0
+     - +9.6
+     -
+     - 0
+     - 29,642
+     - ``25_eco_trial.rst``
