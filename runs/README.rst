@@ -250,14 +250,14 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 29,854
      - ``24_release12_layout.rst``
-   * - 25 metal-only change trial on the release 1.2 layout (not released)
-     - sign-off groups of the ECO configuration
+   * - 25 metal-only trial on the release 1.2 layout (three spares, not released)
+     - metal-only change, sign-off groups and own checks
+     - +71.0
+     - 0
+     - +9.6
      -
-     -
-     -
-     -
-     -
-     -
+     - 0
+     - 29,642
      - ``25_eco_trial.rst``
    * - 26 release 1.2, clean checkout and release bars
      - sign-off and own checks
