@@ -257,7 +257,7 @@ area in um2. The records beside this file give cause, fix and figures.
      - +9.6
      -
      - 0
-     - 29,642
+     - 29,854
      - ``25_eco_trial.rst``
    * - 26 release 1.2, clean checkout and release bars
      - sign-off and own checks
