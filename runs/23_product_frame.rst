@@ -29,6 +29,11 @@ second pass, and ``reset_core`` caught it there::
     ERROR: frame 960 x 38: 896 luma above reads and 3711 tiles done after 200000 cycles,
     expected 0 and 5760
 
+These runs used the RTL of release 1.1, before the four-beat raw skid of
+run 22, with the testbench of release 1.2. On the release 1.2 RTL the
+whole frame takes 10,871,179 cycles, 20.97 a tile, with every beat equal
+to the model (run 24), and the default mutant draw is that of run 24.
+
 The frames of ``reset_core`` (Verilator, sign-off's bench) gave:
 
 .. list-table:: Product-size frames of reset_core
