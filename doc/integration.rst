@@ -10,23 +10,23 @@ hdr_recon integration notes
 hdr_recon is the motion-compensated HDR reconstructor of the 8K camera
 SoC. It works memory to memory through a 256-bit AXI4 read master and
 write master on the NoC at 891 MHz, and it is programmed over AXI4-Lite on
-a 445.5 MHz control clock that it derives from its core clock. Release 1.1
-walks each frame in passes of two tile rows and requests its reads in the
-order of use (section 8). It is one flat ASAP7 block of 249.75 x 199.80 um
-with 21 SRAM macros, and the SoC carries one instance. Synthesis gives
-70,604 cells, and the final layout places 88,167 cells besides taps, fill
-and decoupling cells (run 20, sign-off). The block was closed at SS 0.63 V
+a 445.5 MHz control clock that it derives from its core clock. It walks
+each frame in passes of two tile rows and requests its reads in the order
+of use (section 8). It is one flat ASAP7 block of 249.75 x 199.80 um with
+21 SRAM macros, and the SoC carries one instance. Synthesis gives 71,158
+cells, and the final layout places 90,071 cells besides taps, fill and
+decoupling cells (run 24, sign-off). The block was closed at SS 0.63 V
 100 C with 5% OCV, and for hold also at FF.
 
-Its final layout is that of run 20, which rebuilt the clock tree of run 18
-in SLVT on the same placement (section 3). Release 1.1 is commit
-``78392d9``. From a clean checkout of it with the locked limits beside it,
-``make signoff`` and ``signoff run --release`` both gave SIGNOFF PASS with
-29 checks passed, and every one of the project's own checks passed (run
-21). That run's netlist and final DEF are byte for byte those of run 20.
-Run 18 had failed the structure check on 16 constant outputs,
-``m_axi_wstrb[15:0]``, which are high in every write of release 1.1. They
-are now listed with their reason (section 9).
+The final layout is that of run 24, the layout of release 1.2. Release 1.2
+adds spare cells for changes that touch only metal and via layers (section
+7.1), and a four-beat skid at the merge input and in the luma quad-sum
+queue, which take a whole raw burst, so a tile's raw beats land at one a
+cycle (section 8.5). Run 24 is the whole sign-off of that layout with the
+project's own checks (SIGNOFF PASS, 28 checks, every own check passing). The clean-checkout release of
+release 1.2 is run 26, which is still to be run, so no figure below comes
+from it. Release 1.1 is commit ``78392d9``, and its clean-checkout release
+gave SIGNOFF PASS (run 21).
 
 Every figure below names the run that gave it. Figures that rest on the
 macros' typical-only views are marked as estimates.
@@ -88,7 +88,7 @@ The committed SDC places the port delays at the mean clock arrival of the
 layout through the sign-off tool's helper. The written SDC views name the
 reference register instead, so they read in any OpenROAD-based timer. In
 run 8 they gave the same worst setup and hold slack at SS as the committed
-files, and this comparison was not repeated on run 20. The Liberty models
+files, and this comparison was not repeated on run 24. The Liberty models
 were written with no port drivers, so the SoC's constraints add its own
 drivers and loads. The models leave out the reset exceptions (the maximum
 delay to the synchronizer clears), so the arcs of ``rst_n`` and
@@ -134,7 +134,7 @@ below.
 -----------------
 
 The clock figures of the models at the ``clk`` pin, with an ideal input
-slew, are given below (run 20, views). The minimum period covers every
+slew, are given below (run 24, views). The minimum period covers every
 path inside the block, macro reads included. The macros have a typical
 view only, which serves every corner, so the minimum period is an estimate
 at each corner.
@@ -147,17 +147,17 @@ at each corner.
      - Clock tree delay, late
      - Minimum period (estimate)
    * - SS
-     - 203.9
-     - 250.9
-     - 1,065.0
+     - 203.4
+     - 250.4
+     - 1,055.5
    * - TT
-     - 160.4
-     - 199.7
-     - 766.8
+     - 162.3
+     - 196.7
+     - 752.1
    * - FF
-     - 137.4
-     - 172.9
-     - 605.6
+     - 140.4
+     - 171.4
+     - 589.8
 
 1.3 View check
 --------------
@@ -192,9 +192,9 @@ A setup arc of the model equals the data path from the port less the
 capture clock's delay from ``clk`` plus the register's setup time, with
 the SDC's derates and without uncertainty, which the SoC adds. A
 clock-to-output arc is written without derates, because the SoC applies
-its own, so the check scales it by the 5% late derate first. In run 20
-(views) the setup arcs agreed to 0.01 ps and the clock-to-output arcs to
-0.8 ps. No port path starts or ends at a macro, so no port arc rests on a
+its own, so the check scales it by the 5% late derate first. In run 24
+(views) the setup arcs agreed to within 0.01 ps and the clock-to-output
+arcs to 1.0 ps. No port path starts or ends at a macro, so no port arc rests on a
 typical-only macro view.
 
 2 Ports and boundary budgets
@@ -459,12 +459,12 @@ constraints leave ``scan_en`` free, so one mode times shift and capture at
 SoC's scan constraints must likewise time ``scan_en`` to the block's
 ``scan_en`` pin, not hold it.
 
-The chains of the final netlist are given below (run 20, own check). The
+The chains of the final netlist are given below (run 24, own check). The
 netlist is the only record of the chain order. Each chain runs from
 ``scan_in[i]`` through the SI pins of its flops to ``scan_out[i]``, and no
-separate order file is delivered. The chains lie in horizontal bands from
-south to north, and each starts and ends near the scan pins on the west
-edge.
+separate order file is delivered. The chains lie in horizontal bands
+stacked from the south edge to the north edge, and each starts and ends
+near the west edge.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -474,15 +474,16 @@ edge.
    * - Chains
      - 16
    * - Scan flops in a chain
-     - 1,296 to 1,297
+     - 1,336
    * - Scan flops in all
-     - 20,748
+     - 21,376, of them 114 spare flops
    * - Chains inverted at ``scan_out``
-     - 12
+     - none
 
-The lengths add up to 12 chains of 1,297 flops and four of 1,296. The own
-check does not report which chains are the longer ones or which invert, so
-the SoC's test patterns must take both from the netlist.
+Every chain holds exactly 1,336 flops, and the spare flops of section 7.1
+lie 0 to 18 on a chain. The own check reads the length and the polarity
+of each chain from the netlist, and the SoC's test patterns must take the
+order of the flops from the netlist too.
 
 Shift and capture met timing at 10 ns with +6.48 ns of setup slack at SS
 and +9.5 ps of hold slack at FF (run 20, sign-off). In the capture cycle
@@ -597,12 +598,14 @@ power. The straps are listed below.
 
 The outline was frozen at RTL freeze as a rectangle of 249.75 x 199.80 um
 (1.25:1), and every position in this document is in um from its south-west
-corner. The rows and cells stand 2.16 um inside the outline. Signals are
+corner. The rows and cells stand 2.16 um inside the outline. The cells and
+macros, fill and decoupling cells aside, cover 62.2% of the core of
+245.43 x 195.48 um (run 24, own check). Signals are
 routed on M1 to M7, and the supply on M8 and M9. The pins stand on two
 edges as given below, as the final DEF places them. The exact position of
 every pin is in the pin order (section 1.1).
 
-.. list-table:: Pin sides (run 20, pin order)
+.. list-table:: Pin sides (run 24, pin order)
    :header-rows: 1
 
    * - Edge
@@ -645,7 +648,7 @@ sensor-interface routing. M7 runs north to south on the kit's 0.064 um
 pitch from x = 0.016, and the reserved tracks are every fifth one from the
 first. They lie at x = 0.016 + 0.32k for k = 0 to 780, 781 tracks over the
 full height, each kept clear over the 0.032 um width of an M7 wire. The
-compliance report finds no block shape on any of them (run 20). The tracks
+compliance report finds no block shape on any of them (run 24). The tracks
 fall on the SoC's M7 grid when the block's x origin is a multiple of 0.064
 um, and they continue a pattern counted the same way from the SoC's origin
 when it is a multiple of 0.32 um.
@@ -661,7 +664,7 @@ SoC wire on a reserved track must therefore be of the default width and
 centred on the track. The nearest block shapes on M7 lie on the
 neighbouring tracks, 0.032 um from the channel edges, which is the M7
 spacing. This was measured by hand on the layout of run 7 (run 8) and has
-not been measured on run 20. Neither the compliance report nor the view
+not been measured on run 24. Neither the compliance report nor the view
 check measures this spacing. The other layers keep the obstructions that
 ``write_abstract_lef`` gives them.
 
@@ -723,8 +726,9 @@ describes how a change uses them.
 
 Software programs a frame as *hdr_recon interface*, section 5, describes.
 The output buffers must not overlap the input buffers or each other. The
-frame layouts in memory are those of release 1.0, and release 1.1 changes
-only the order and the volume of the traffic, as described below.
+frame layouts in memory are those of release 1.0, and release 1.1 changed
+only the order and the volume of the traffic, as described below. Release
+1.2 keeps that traffic.
 
 8.1 Walk order
 --------------
@@ -1288,5 +1292,5 @@ round trip of 200 cycles the rate is set by the read data channel, and
 beyond that by the round trip over a lead of 12 tile slots, so a NoC with
 a longer or more varying round trip can take it above 24 while every frame
 stays correct (section 8.6). Technology rule 1 holds on the layout of
-run 20, where none of the 22,683 clock trunk shapes below M6 lies beyond
-1 um of a pin of its net (run 20, compliance report).
+run 24, where none of the 27,324 clock trunk shapes below M6 lies beyond
+1 um of a pin of its net (run 24, compliance report).

@@ -50,12 +50,12 @@ figures.
 | Scan | 16 chains within 5% | 1,336 flops each, 114 spare flops among them, all 16 shift | run 24, own checks |
 | Spare cells | about 1% of instances, every site within 20 um of a group | 1,316 (1.46%), 57 groups and 44 macro-edge clusters, 19.7 um | run 24, own check |
 | Clock gating in every unit | yes | every unit gates through `hdr_cg` | RTL |
-| Static IR drop | 3% per rail | IRDROP | run 24, sign-off |
-| DRC | nothing beyond a stock block | 0 in each of 7 draws, DRCCOVER of 500 windows | runs 24 and 27 |
+| Static IR drop | 3% per rail | VDD 1.98%, VSS 2.66% | run 24, sign-off |
+| DRC | nothing beyond a stock block | 0 in each of 7 draws, 313 of 500 windows | runs 24 and 27 |
 | Technology rules | compliance report clean | clean on all three rules | run 24, `runs/rules_report.txt` |
 | Size | about 50,000 placed (estimate) | 71,158 synthesized, 90,071 placed | run 24, sign-off |
 | Power, workload at TT | | 144.2 mW (macros estimated) | run 24, sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | COVMUT | run 24, sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% and 99.7%; 100% (30 of 30) and 100% (20 of 20) | run 24, sign-off |
 
 Figures that touch the SRAM macros rest on their typical-only timing views
 and are estimates.
@@ -103,9 +103,12 @@ Limits of what was run:
   RTL with the synthesized netlist at every output and macro pin with the
   registers free, and it runs in CI. Equivalence compares with `scan_en`
   at 0 only.
-- DRC ran on DRCCOVER of the die's 500 windows over seven draws
+- DRC ran on 313 of the die's 500 windows over seven draws
   (`runs/27_drc_draws.rst`, which lists the windows left unsampled).
-- MUTDRAWS
+- The default mutant draw catches every mutant (run 24). Three further
+  draws (run 23, on the RTL before the four-beat skid) leave 10 survivors
+  that pass every bench run, three of them the whole 8K frame compared
+  with the model; each draw still meets the mutation bars.
 - A last pass of one tile row (odd frame heights) runs at up to about 35
   cycles a tile; the `oddrows` run measures 26.5 for it, and the 960 x 3
   frame of `reset_core` 25.98 over the whole frame.
@@ -119,7 +122,8 @@ Limits of what was run:
 
 ## Release 1.2
 
-RELEASE12
+Release 1.2 is the commit that this section's run 26 names
+(`runs/26_release.rst`). Its layout is that of run 24.
 
 ## Release 1.1
 
