@@ -279,7 +279,7 @@ sections 2 and 3.
 The timing models relate every arc to ``clk``, so the SoC times the
 register port and ``irq`` as two-cycle paths of ``clk`` (section 1). The
 worst slack of the whole block in each mode and corner is given
-below (run 20, sign-off). The scan shift mode also times the capture
+below (run 24, sign-off). The scan shift mode also times the capture
 cycle (section 5).
 
 .. list-table:: Worst slack of the block (ps)
@@ -290,17 +290,17 @@ cycle (section 5).
      - TT
      - FF
    * - Setup, functional mode
-     - +60.2
-     - +261.1
-     - +335.4
+     - +71.0
+     - +236.1
+     - +315.3
    * - Setup, scan shift and capture
-     - +6,478
-     - +6,584
-     - +6,642
+     - +6,485
+     - +6,590
+     - +6,649
    * - Hold, both modes
-     - +22.4
-     - +15.1
-     - +9.5
+     - +25.1
+     - +15.5
+     - +9.6
 
 3 Clocks
 ========
@@ -329,8 +329,8 @@ the early and late arrival with 5% OCV. The latest register carries the 5%
 late derate, and the skew is the spread of the late arrivals over all
 registers of the clock. The arrivals and skews are the same in scan shift.
 More registers lie on port paths there, because the resets are timed as
-inputs of the shift clock, and those of ``clk`` lie within 13.2 ps of the
-mean at SS (run 20, sign-off).
+inputs of the shift clock, and those of ``clk`` lie within 15.7 ps of the
+mean at SS (run 24, sign-off).
 
 .. list-table:: Clock latency from the clk pin (ps)
    :header-rows: 1
@@ -344,46 +344,46 @@ mean at SS (run 20, sign-off).
      - 247
      - 193
      - 164
-     - run 20, sign-off
+     - run 24, sign-off
    * - ``clk``, port registers from the mean, at most
-     - 10.9
-     - 7.8
-     - 6.2
-     - run 20, sign-off
+     - 9.6
+     - 10.0
+     - 11.3
+     - run 24, sign-off
    * - ``clk``, latest register
-     - 278.5
-     - 221.0
-     - 190.3
-     - run 20, own check
+     - 278.3
+     - 218.8
+     - 188.3
+     - run 24, own check
    * - ``clk``, skew
-     - 41.6
-     - 37.3
-     - 34.4
-     - run 20, own check
+     - 39.4
+     - 31.6
+     - 28.2
+     - run 24, own check
    * - ``clk_ctrl``, mean arrival at the registers
-     - 250
-     - 195
-     - 166
-     - run 20, sign-off
+     - 248
+     - 193
+     - 163
+     - run 24, sign-off
    * - ``clk_ctrl``, port registers from the mean, at most
-     - 2.6
-     - 1.2
-     - 1.7
-     - run 20, sign-off
+     - 5.6
+     - 5.3
+     - 5.4
+     - run 24, sign-off
    * - ``clk_ctrl``, latest register
-     - 270.4
-     - 210.8
-     - 179.9
-     - run 20, own check
+     - 271.7
+     - 211.6
+     - 180.0
+     - run 24, own check
    * - ``clk_ctrl``, skew
-     - 5.2
-     - 4.9
-     - 5.1
-     - run 20, own check
+     - 12.4
+     - 11.4
+     - 11.4
+     - run 24, own check
 
 The insertion delay limits are 350 ps for ``clk`` and 420 ps for
 ``clk_ctrl``, with skew within 80 ps. Both clocks meet them at every
-corner, and the latest ``clk`` register at SS leaves 71.5 ps. The own
+corner, and the latest ``clk`` register at SS leaves 71.7 ps. The own
 check reads the arrivals on the sign-off command's parasitics. The tree's
 buffers and clock gates are SLVT, because with LVT cells the latest
 ``clk`` register of run 19 came 350.2 ps after the pin at SS (section 9).
@@ -425,11 +425,11 @@ outcomes are specified in *hdr_recon interface*, section 6.
 Each reset must reach its adjacent port at the same time, because no
 transaction survives a reset on either side. Both resets together return
 every flop to its reset value. Inside the block a reset reaches both
-stages of its synchronizer within one core period of the pin, with +976 ps
-of recovery slack at SS (run 20, sign-off). In scan shift the resets are
+stages of its synchronizer within one core period of the pin, with +949 ps
+of recovery slack at SS (run 24, sign-off). In scan shift the resets are
 timed as inputs of the shift clock (section 2). There the worst recovery
-slack is +7.78 ns at SS, and the worst removal slack is +22.3 ps at FF,
-from ``ctrl_rst_n`` to the first stage of its synchronizer (run 20,
+slack is +7.75 ns at SS, and the worst removal slack is +26.6 ps at FF,
+from ``ctrl_rst_n`` to the first stage of its synchronizer (run 24,
 sign-off). The layout's hold repair is also run under the shift
 constraints, because the functional constraints give this removal path no
 check.
@@ -486,20 +486,19 @@ of each chain from the netlist, and the SoC's test patterns must take the
 order of the flops from the netlist too.
 
 Shift and capture met timing at 10 ns with +6.48 ns of setup slack at SS
-and +9.5 ps of hold slack at FF (run 20, sign-off). In the capture cycle
-the D pins have +6.86 ns of setup at SS and +9.9 ps of hold at FF, and
-the paths from ``scan_en`` have +7.55 ns of setup at SS and +15.5 ps of
-hold at FF (run 20, sign-off path tables). A shift simulation of the final
-netlist passed 256 bits through each of the 16 chains (run 20, own
-check).
+and +9.6 ps of hold slack at FF (run 24, sign-off). The capture paths of
+the D pins and of ``scan_en`` were not read separately from the path
+tables of run 24 (run 20 gave +6.86 ns and +7.55 ns of setup at SS, +9.9
+and +15.5 ps of hold at FF). A shift simulation of the final netlist
+passed 256 bits through each of the 16 chains (run 24, own check).
 
 6 Power
 =======
 
 The block's power in the sustained workload run at TT is given below (run
-20, sign-off). The run streams coherent motion at 891 MHz with a 200-cycle
+24, sign-off). The run streams coherent motion at 891 MHz with a 200-cycle
 read round trip, and its activity is counted over the frame, from 189.6 to
-5,191.5 ns.
+5,187 ns.
 
 .. list-table:: Workload power at TT (mW)
    :header-rows: 1
@@ -507,15 +506,15 @@ read round trip, and its activity is counted over the frame, from 189.6 to
    * - Part
      - Power
    * - Clock tree
-     - 4.8
+     - 4.9
    * - Registers
-     - 9.6
+     - 9.8
    * - Combinational cells
-     - 4.6
+     - 4.8
    * - Macros (estimate)
      - 124.7
    * - Total (estimate)
-     - 143.8
+     - 144.2
 
 The total includes 2.9 mW of leakage. The macro figure is the macros'
 Liberty power in the run (72.7 mW) plus the per-macro figures that the
@@ -524,8 +523,8 @@ specification sets for IR analysis (4 mW per 256x128, 2.5 mW per 256x64,
 rest on typical-only views.
 
 The block's own static drop on each rail is given below with the share of
-the 3% limit that is left for the SoC (run 20, sign-off). The drop was
-found at the workload power of 143.8 mW, on the 0.7 V supply of the TT
+the 3% limit that is left for the SoC (run 24, sign-off). The drop was
+found at the workload power of 144.2 mW, on the 0.7 V supply of the TT
 corner, with an ideal source at each bump feed point named below. The
 limit is then 21.0 mV per rail. The drop rests on the estimated macro
 power, so it is an estimate too.
@@ -538,9 +537,9 @@ power, so it is an estimate too.
      - Worst point
      - Left for the SoC
    * - VDD
-     - 13.9 mV, 1.98%
+     - 13.8 mV, 1.98%
      - window macro 2, at (38.7, 34.2) um
-     - 7.1 mV, 1.02%
+     - 7.2 mV, 1.02%
    * - VSS
      - 18.6 mV, 2.66%
      - window macro 1, at (6.3, 67.4) um
@@ -703,7 +702,7 @@ given below (run 24, own check).
    * - Reach
      - every site within 19.7 um of a group centre
    * - Clock sinks
-     - 114 scan flops on 55 clock gates or the ``clk`` net
+     - 114 scan flops, 17 on the ``clk`` net and 97 on 53 clock gates
    * - Leakage at TT
      - 0.64 uW
 
@@ -904,13 +903,12 @@ and 8K60 needs 28.6. The measured rates are given below.
      - Run
    * - Coherent motion (bench run ``workload``)
      - 19.78
-     - run 20, sign-off, and run 22, sign-off bench
+     - run 24, sign-off
    * - Every vector differs from its left and upper neighbours' and no
        ``dx`` is a multiple of 4, tile rows 8 to 13 of a 24 x 20 frame
        (bench run ``incoherent``)
      - 21.47, against 23.67 in release 1.1
-     - run 22, sign-off bench, after the raw-burst fix (23.67 in run 20,
-       sign-off, as in run 17)
+     - run 24, sign-off (23.67 in release 1.1, run 20)
    * - One-row last pass of a 48 x 5 frame with coherent motion (bench
        run ``oddrows``)
      - 26.52, against 20.55 in the pass before
@@ -1210,7 +1208,7 @@ correct frames, and the NoC checker passed in each.
 
 The items below are limits of the block, its views or its surroundings
 that the SoC has to allow for, and items of release 1.1 that were open and
-are now closed or met. None is open on run 20. Each names its figure and
+are now closed or met. None is open on run 24. Each names its figure and
 the run that gave it.
 
 .. list-table:: Known limits and open items
@@ -1261,26 +1259,28 @@ the run that gave it.
      - run 17, probe run
      - limit
    * - Core clock insertion delay
-     - The latest ``clk`` register sees the clock 278.5 ps after the pin
+     - The latest ``clk`` register sees the clock 278.3 ps after the pin
        at SS with the 5% late derate, on the sign-off command's
-       parasitics, against 350 ps, so 71.5 ps are left. With LVT clock
+       parasitics, against 350 ps, so 71.7 ps are left. With LVT clock
        cells run 19 gave 350.2 ps.
-     - run 20, own check
+     - run 24, own check
      - met
    * - Static IR drop against 0.63 V
      - The specification states the limit as 3% of 0.63 V (18.9 mV).
        Against it the drops of section 6 leave 5.0 mV on VDD and 0.3 mV
        on VSS for the SoC.
-     - run 20, sign-off
+     - run 24, sign-off
      - limit
    * - Macro timing and power
      - Typical-only views, with timing derated by 10% and 124.7 mW of
        power
-     - run 20, sign-off
+     - run 24, sign-off
      - estimate
    * - DRC
-     - No marker beyond a stock block's, in 100 of the die's 500 windows
-     - run 20, sign-off
+     - No marker beyond a stock block's, in 313 of the die's 500 windows
+       over seven draws; the windows left are listed in
+       ``runs/drc_windows.txt``
+     - runs 24 and 27, sign-off
      - sampled
 
 The tile rate with every vector differing was the open goal of release

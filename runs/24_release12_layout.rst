@@ -36,7 +36,7 @@ fault).
       none ending on a synchronizer, 114 spare flops chained (0 to 18 a chain)
     PASS scan shift: 16 chains of up to 1336 flops, 256 bits each checked
 
-The 114 spare flops hang on 54 clock gates and the ungated ``clk`` net (15
+The 114 spare flops hang on 53 clock gates and the ungated ``clk`` net (17
 of them). The full report is ``runs/spares_report.txt``.
 
 Layout
@@ -72,4 +72,76 @@ The flow's own figures before and after, at the final stage:
      - +10.2
      - +10.3
 
-SIGNOFF
+Sign-off
+--------
+
+The whole sign-off was run with ``--record`` and ``-j 8``, alone on the
+machine. Two earlier attempts with other runs beside it were stopped by
+the kernel for lack of memory in the mutation stage, whose bench runs now
+carry the product-size frames. Before that, a run without ``--record`` on
+the same layout had passed every check but the record. The recorded run
+gave::
+
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS hdr_recon: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 41 minutes, 24 of them in the gate-level runs of ``reset_core``.
+Against run 20 (release 1.1):
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Run 20
+     - Run 24
+   * - Setup at SS, ps
+     - +60.2
+     - +71.0
+   * - Hold at SS / FF, ps
+     - +22.4 / +9.5
+     - +25.1 / +9.6
+   * - Shift setup at SS, ns
+     - +6.48
+     - +6.48
+   * - Core insertion delay at SS, ps (own check)
+     - 278.5
+     - 278.3
+   * - Clock slew at TT, ps
+     - 38.4
+     - 38.9
+   * - Worst case tile rate, cycles a tile
+     - 23.67
+     - 21.47
+   * - IR drop VDD / VSS
+     - 1.98% / 2.66%
+     - 1.98% / 2.66%
+   * - Power at TT, mW
+     - 143.8
+     - 144.2
+   * - Placed cells, utilization
+     - 88,167, 61.4%
+     - 90,071, 62.2%
+   * - Lines and branches covered
+     - 99.9% / 99.7%
+     - 99.9% / 99.7%
+   * - Mutants caught, all / control
+     - 29 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+
+Every own check passed (``runs/own_checks.txt``), the whole 960 x 540
+frame included: 10,871,179 cycles, 20.97 cycles a tile, 2,397,600 beats
+equal to the reference model. The views were regenerated and their check
+passed (0 mismatches in ports, outline, pins, reserved tracks and 20 port
+arcs). The base-layer digest of this layout is committed as
+``signoff/base_digest.json``.
+
+The placed utilization, 62.2%, is over the plan's 62% budget: the spares
+take 141 um2 and the four-beat raw buffers some 500 flops. DRC ran on 100
+windows here, and on 313 of 500 over seven draws (run 27).
