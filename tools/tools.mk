@@ -64,7 +64,8 @@ PNR_RUN = TRUNK_HOOK=tools/trunk_layers.tcl PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SD
 # below it. The proof has two steps: the RTL against the synthesized
 # netlist, guided by the stages of synthesis, then that netlist against
 # the placed one register by register. Both sides lose scan_out, which
-# the chains drive only after stitching, and both jobs take THREADS.
+# the chains drive only after stitching, the placed netlist loses its
+# spare flops, which have no partner, and both jobs take THREADS.
 EQ_DIR := $(BUILD)/eq
 EQ_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
     asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
@@ -85,7 +86,8 @@ define EQUIV_RUN
 	$(SYNTH) ref --top hdr_recon $(addprefix --lib ,$(EQ_LIB_COPIES)) --remove-port scan_out \
 	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
 	python3 tools/remove_port.py scan_out $(BUILD)/syn/hdr_recon.v $(EQ_DIR)/in/syn.v
-	python3 tools/remove_port.py scan_out $(1) $(EQ_DIR)/in/net.v
+	python3 tools/remove_port.py scan_out $(1) $(EQ_DIR)/net_ports.v
+	python3 scripts/drop_spare_flops.py $(EQ_DIR)/net_ports.v $(EQ_DIR)/in/net.v
 	cp -r $(BUILD)/syn/stages $(EQ_DIR)/in/stages
 	{ cat tools/hdr_recon_layout.eq.yaml; echo 'threads: $(THREADS)'; } > $(EQ_DIR)/layout.yaml
 	{ cat tools/hdr_recon.eq.yaml; echo 'threads: $(THREADS)'; } > $(EQ_DIR)/rtl.yaml
