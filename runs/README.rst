@@ -259,14 +259,14 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 29,854
      - ``25_eco_trial.rst``
-   * - 26 release 1.2, clean checkout and release bars
+   * - 26 release 1.2 (55763c8), clean checkout and release bars
      - sign-off and own checks
-     -
-     -
-     -
-     -
-     -
-     -
+     - +71.0
+     - 0
+     - +9.6
+     - 2
+     - 0
+     - 29,854
      - ``26_release.rst``
    * - 27 DRC draws on the release 1.2 layout
      - sign-off DRC

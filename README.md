@@ -122,8 +122,21 @@ Limits of what was run:
 
 ## Release 1.2
 
-Release 1.2 is the commit that this section's run 26 names
-(`runs/26_release.rst`). Its layout is that of run 24.
+Release 1.2 is commit `55763c8`. From a clean clone of it with an empty
+`build/` and the locked limits beside it, `make signoff` gave **SIGNOFF
+PASS** from the sign-off command (29 checks passed, lock and record
+included) with every own check passing, the whole 960 x 540 frame
+included, and `signoff run signoff/hdr_recon.toml --release` gave
+**SIGNOFF PASS** (29 checks passed), so release 1.2 is **signed off** (`runs/26_release.rst`). Its synthesized netlist and final
+DEF are byte for byte those of run 24, and its base layers equal the
+committed digest. `signoff/pending` is empty.
+
+In the continuous-integration run of `55763c8` the layout equivalence
+step (`make equiv`) stopped on the 114 spare flops, which have no partner
+in the synthesized netlist. Commit `88db70c` compares the placed netlist
+without them (`scripts/drop_spare_flops.py`), which changes no input of
+the layout or the sign-off, and CI passed on it. The trial metal-only
+change of run 25 is not part of the release.
 
 ## Release 1.1
 
