@@ -59,8 +59,9 @@ checker answers such a case with no verdict. Commit ``88db70c`` compares
 the placed netlist without the spare flops, each spare's scan input
 joined to the net that its output drove, so with ``scan_en`` held low
 nothing is hidden. Both proofs then passed and CI passed in 9.6 minutes.
-The change touches only the equivalence job, which no stage of the layout
-or the sign-off reads.
+The change touches only the equivalence job. Its make include is among
+the stamped inputs of synthesis, so a build of ``88db70c`` redoes every
+stage with the same commands; that build was not run.
 
 What was not run: DRC covered 100 of the die's 500 windows here (313 over
 the draws of run 27), and no antenna, frozen, rebuilt, levels or faults

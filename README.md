@@ -134,8 +134,11 @@ committed digest. `signoff/pending` is empty.
 In the continuous-integration run of `55763c8` the layout equivalence
 step (`make equiv`) stopped on the 114 spare flops, which have no partner
 in the synthesized netlist. Commit `88db70c` compares the placed netlist
-without them (`scripts/drop_spare_flops.py`), which changes no input of
-the layout or the sign-off, and CI passed on it. The trial metal-only
+without them (`scripts/drop_spare_flops.py`), which changes no command of
+the layout or the sign-off, and CI passed on it. The make include that
+holds the job is among the stamped inputs of synthesis, so a build of
+`88db70c` redoes every stage with the same commands; that build was not
+run. The trial metal-only
 change of run 25 is not part of the release.
 
 ## Release 1.1
