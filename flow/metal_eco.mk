@@ -69,3 +69,34 @@ eco-synth:
 	cp $(RTL_FILES) $(ECO_BUILD)/rtl/
 	patch -d $(ECO_BUILD) -p1 < $(ECO_RTL_PATCH)
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(addprefix $(ECO_BUILD)/rtl/,$(notdir $(RTL_FILES)))"
+
+# ======================================================================
+# Release 1.3: patched copies of the frozen RTL and bench
+# ======================================================================
+
+# rtl/ and tb/ stay those of release 1.2. The change's RTL and bench are
+# copies in R13_DIR with the patches of eco/r13 applied in name order.
+R13_DIR     ?= $(BUILD)/r13
+R13_PATCHES := $(sort $(wildcard eco/r13/*.patch))
+R13_RTL      = $(addprefix $(R13_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
+.PHONY: r13-copy r13-synth
+
+r13-copy: $(R13_DIR)/copy.sha
+
+$(R13_DIR)/copy.inputs.sha: $(RTL_FILES) $(wildcard tb/*.sv) $(R13_PATCHES) FORCE
+	$(call stamp,$(R13_PATCHES))
+
+$(R13_DIR)/copy.sha: $(R13_DIR)/copy.inputs.sha
+	rm -rf $(R13_DIR)/rtl $(R13_DIR)/tb && mkdir -p $(R13_DIR)/rtl $(R13_DIR)/tb
+	cp $(RTL_FILES) $(R13_DIR)/rtl/
+	cp tb/*.sv $(R13_DIR)/tb/
+	for patch in $(R13_PATCHES); do \
+	    patch -d $(R13_DIR) -p1 --forward --no-backup-if-mismatch -r - < $$patch || { echo "r13: $$patch does not apply"; exit 1; }; \
+	done
+	cp $< $@
+
+r13-synth: $(R13_DIR)/syn/hdr_recon.v
+
+$(R13_DIR)/syn/hdr_recon.v: $(R13_DIR)/copy.sha tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+	$(MAKE) --no-print-directory synth BUILD=$(R13_DIR) RTL_FILES="$(R13_RTL)"
