@@ -100,3 +100,4 @@ r13-synth: $(R13_DIR)/syn/hdr_recon.v
 
 $(R13_DIR)/syn/hdr_recon.v: $(R13_DIR)/copy.sha tools/synth.tcl tools/tools.mk $(FUNC_SDC)
 	$(MAKE) --no-print-directory synth BUILD=$(R13_DIR) RTL_FILES="$(R13_RTL)"
+include tools/eco_equiv.mk

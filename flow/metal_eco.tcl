@@ -230,7 +230,7 @@ proc net_points {net} {
 set new_nets {}
 dict for {name gate} $gates {
     foreach {pin value} [dict get $gate pins] {
-        if {[find_net $value] eq "NULL"} {
+        if {$value ne "@lo" && [find_net $value] eq "NULL"} {
             dict set new_nets $value 1
         }
     }
@@ -249,6 +249,9 @@ while {[llength $pending]} {
         set gate [dict get $gates $name]
         set points {}
         foreach {pin value} [dict get $gate pins] {
+            if {$value eq "@lo"} {
+                continue
+            }
             if {![dict exists $new_nets $value]} {
                 lappend points {*}[net_points [find_net $value]]
                 continue
@@ -310,16 +313,134 @@ while {[llength $pending]} {
     set pending $waiting
 }
 
+# The greedy pass above gives early gates the nearest cells, and a later
+# gate of a scarce kind can land far away. Moves and swaps among cells of
+# the same master follow while they shorten the summed distance from each
+# gate to the pins that it joins. Flops keep their clock's cell.
+proc gate_anchor {name} {
+    global gates mapped spares new_nets edits
+    set points {}
+    foreach {pin value} [dict get $gates $name pins] {
+        if {$value eq "@lo"} {
+            continue
+        }
+        if {![dict exists $new_nets $value]} {
+            lappend points {*}[net_points [find_net $value]]
+            continue
+        }
+        dict for {other spare} $mapped {
+            if {$other ne $name && $value in [dict values [dict get $gates $other pins]]} {
+                lappend points [dict get $spares $spare at]
+            }
+        }
+        foreach edit $edits {
+            if {[lindex $edit 0] eq "connect" && [lindex $edit 2] eq $value} {
+                lappend points [center [[[find_iterm [lindex $edit 1]] getInst] getBBox]]
+            }
+        }
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    set count [expr {max(1, [llength $points])}]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc mapping_cost {} {
+    global mapped spares
+    set total 0
+    dict for {name spare} $mapped {
+        set anchor [gate_anchor $name]
+        set at [dict get $spares $spare at]
+        set total [expr {$total + abs([lindex $at 0] - [lindex $anchor 0]) + abs([lindex $at 1] - [lindex $anchor 1])}]
+    }
+    return $total
+}
+
+set reach [expr {60 * $dbu}]
+set cost  [mapping_cost]
+set start_cost $cost
+for {set pass 0} {$pass < 20} {incr pass} {
+    set improved 0
+    foreach name [dict keys $mapped] {
+        if {[dict get $gates $name clock] ne ""} {
+            continue
+        }
+        set current [dict get $mapped $name]
+        set base    [dict get $spares $current base]
+        set anchor  [gate_anchor $name]
+        dict for {spare info} $spares {
+            if {$spare eq $current || [dict get $info base] ne $base} {
+                continue
+            }
+            set at [dict get $info at]
+            if {abs([lindex $at 0] - [lindex $anchor 0]) + abs([lindex $at 1] - [lindex $anchor 1]) > $reach} {
+                continue
+            }
+            set other ""
+            dict for {gate used} $mapped {
+                if {$used eq $spare} {
+                    set other $gate
+                }
+            }
+            if {$other ne "" && [dict get $gates $other clock] ne ""} {
+                continue
+            }
+            dict set mapped $name $spare
+            if {$other ne ""} {
+                dict set mapped $other $current
+            }
+            set trial [mapping_cost]
+            if {$trial < $cost} {
+                set cost     $trial
+                set current  $spare
+                set improved 1
+            } else {
+                dict set mapped $name $current
+                if {$other ne ""} {
+                    dict set mapped $other $spare
+                }
+            }
+        }
+    }
+    if {!$improved} {
+        break
+    }
+}
+dict for {name spare} $mapped {
+    set anchor [gate_anchor $name]
+    set at [dict get $spares $spare at]
+    dict set gates $name distance [expr {double(abs([lindex $at 0] - [lindex $anchor 0]) + abs([lindex $at 1] - [lindex $anchor 1])) / $dbu}]
+}
+puts [format "metal eco: summed gate distance %.1f um after greedy mapping, %.1f um after %d passes of moves" \
+    [expr {double($start_cost) / $dbu}] [expr {double($cost) / $dbu}] $pass]
+
 # ======================================================================
 # Connections
 # ======================================================================
 
+# A net that only gains pins keeps its wire and gets the new connections
+# routed to it; a net that loses a pin is routed again whole.
 set touched {}
-proc touch {net} {
-    global touched
+set losing  {}
+proc touch {net {lost 0}} {
+    global touched losing
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set touched [$net getName] 1
+        if {$lost} {
+            dict set losing [$net getName] 1
+        }
     }
+}
+
+proc group_tie {spare} {
+    if {![regexp {^(spare_(g[0-9]+|e[0-9]+_[0-9]+))_} $spare - group]} {
+        eco_error "$spare belongs to no spare group"
+    }
+    return ${group}_lo
 }
 
 proc target_net {name} {
@@ -352,12 +473,15 @@ dict for {name spare} $mapped {
 dict for {name spare} $mapped {
     set inst [dict get $spares $spare inst]
     foreach {pin value} [dict get $gates $name pins] {
+        if {$value eq "@lo"} {
+            set value [group_tie $spare]
+        }
         set iterm [$inst findITerm $pin]
         set net   [target_net $value]
         if {[$iterm getNet] eq $net} {
             continue
         }
-        touch [$iterm getNet]
+        touch [$iterm getNet] 1
         $iterm disconnect
         $iterm connect $net
         touch $net
@@ -366,7 +490,7 @@ dict for {name spare} $mapped {
 
 foreach edit $edits {
     set iterm [find_iterm [lindex $edit 1]]
-    touch [$iterm getNet]
+    touch [$iterm getNet] 1
     $iterm disconnect
     if {[lindex $edit 0] eq "connect"} {
         set net [target_net [lindex $edit 2]]
@@ -424,26 +548,54 @@ foreach net [$block getNets] {
     incr held
 }
 
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    set result {}
+    if {$wire eq "NULL"} {
+        return $result
+    }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
+        lappend result [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    return $result
+}
+
+set kept_shapes {}
 foreach name [dict keys $touched] {
-    set wire [[find_net $name] getWire]
-    if {$wire ne "NULL"} {
+    set net  [find_net $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    if {[dict exists $losing $name]} {
         odb::dbWire_destroy $wire
+    } else {
+        dict set kept_shapes $name [wire_shapes $net]
     }
 }
-puts "metal eco: [dict size $touched] nets to route, $held held with $held_boxes shapes"
+puts "metal eco: [dict size $touched] nets to route, [dict size $kept_shapes] of them keep their wire, $held held with $held_boxes shapes"
 
 # ======================================================================
 # Routing of the touched nets
 # ======================================================================
 
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.0
+# New wiring stays at or below ECO_TOP_LAYER (M4 unless a recorded timing
+# reason needs more), so that the masks above are those of the release.
+set top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M4"}]
+set_routing_layers -signal M2-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route \
     -guide_file             $out/eco.guide \
     -congestion_report_file $out/congestion.rpt \
     -verbose
 
 detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer $top_layer \
     -output_drc        $out/drc.rpt \
     -droute_end_iter   64 \
     -verbose           1
@@ -464,14 +616,29 @@ dict for {name spare} $mapped {
         [expr {double([lindex $at 0]) / $dbu}] [expr {double([lindex $at 1]) / $dbu}] \
         [dict get $gate distance] [expr {$clock eq "" ? "-" : $clock}]]
 }
+# A kept net is one whose every start shape is still in its routed wire.
 foreach name [lsort [dict keys $touched]] {
     set net  [find_net $name]
     set wire [$net getWire]
     set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
     set pins [llength [$net getITerms]]
     set clock [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
-    puts $plan [format "net %s %s %d %.3f %s" $name \
-        [expr {[dict exists $new_nets $name] ? "new" : "changed"}] $pins $length $clock]
+    if {[dict exists $new_nets $name]} {
+        set how new
+    } elseif {[dict exists $kept_shapes $name]} {
+        set now [wire_shapes $net]
+        set how kept
+        foreach item [dict get $kept_shapes $name] {
+            if {$item ni $now} {
+                set how whole
+                break
+            }
+        }
+    } else {
+        set how whole
+    }
+    puts $plan [format "net %s %s %d %.3f %s %s" $name \
+        [expr {[dict exists $new_nets $name] ? "new" : "changed"}] $pins $length $clock $how]
 }
 close $plan
 puts "metal eco: [dict size $mapped] spares used, [dict size $touched] nets routed"

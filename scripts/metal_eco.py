@@ -77,9 +77,9 @@ def read_plan(path):
                 spares.append({"gate": words[1], "spare": words[2], "master": words[3],
                                "x": float(words[4]), "y": float(words[5]),
                                "distance": float(words[6]), "clock": words[7] if words[7] != "-" else ""})
-            elif words[0] == "net" and len(words) == 6:
+            elif words[0] == "net" and len(words) == 7:
                 nets.append({"name": words[1], "kind": words[2], "pins": int(words[3]),
-                             "length": float(words[4]), "use": words[5]})
+                             "length": float(words[4]), "use": words[5], "routing": words[6]})
             else:
                 raise Unreadable(f"{path}: unreadable line: {line.strip()}")
     if not nets:
@@ -125,11 +125,15 @@ def report(spares, nets, start, output, replaced, added):
                      f"{spare['x']:9.3f} {spare['y']:9.3f} {spare['distance']:8.2f}  {spare['clock'] or '-'}")
     lines.append("")
     lines.append("Nets rerouted")
-    lines.append(f"  {'net':<48} {'kind':<8} {'use':<7} {'pins':>5} {'wire um':>9}")
+    lines.append(f"  {'net':<48} {'kind':<8} {'use':<7} {'pins':>5} {'wire um':>9}  routing")
     for net in nets:
-        lines.append(f"  {net['name']:<48} {net['kind']:<8} {net['use']:<7} {net['pins']:5d} {net['length']:9.2f}")
+        lines.append(f"  {net['name']:<48} {net['kind']:<8} {net['use']:<7} {net['pins']:5d} {net['length']:9.2f}"
+                     f"  {net['routing']}")
     lines.append("")
     total = sum(net["length"] for net in nets)
+    whole = [net["name"] for net in nets if net["routing"] == "whole"]
+    kept = sum(1 for net in nets if net["routing"] == "kept")
+    lines.append(f"existing nets that kept their wire: {kept}; routed whole: {len(whole)}")
     lines.append(f"spares used {len(spares)}, nets rerouted {len(nets)} ({replaced} changed, {added} new), "
                  f"wirelength {total:.2f} um")
     with open(output, "w") as text:
