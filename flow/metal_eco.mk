@@ -101,3 +101,38 @@ r13-synth: $(R13_DIR)/syn/hdr_recon.v
 $(R13_DIR)/syn/hdr_recon.v: $(R13_DIR)/copy.sha tools/synth.tcl tools/tools.mk $(FUNC_SDC)
 	$(MAKE) --no-print-directory synth BUILD=$(R13_DIR) RTL_FILES="$(R13_RTL)"
 include tools/eco_equiv.mk
+
+# ======================================================================
+# Release 1.3: the change on the rebuilt release 1.2 layout
+# ======================================================================
+
+R13_CHANGES := eco/r13/changes.eco
+R13_ECO_DIR := $(R13_DIR)/metal_eco
+R13_STAGE    = flow/metal_eco.tcl flow/metal_eco_finish.tcl scripts/metal_eco.py scripts/base_digest.py $(BASE_DIGEST)
+
+.PHONY: r13 r13-views r13-own-checks
+
+r13: $(R13_ECO_DIR)/hdr_recon.gds
+
+$(R13_DIR)/stage.inputs.sha: $(FINAL_DIR)/hdr_recon.def $(FINAL_DIR)/hdr_recon.gds $(R13_CHANGES) $(R13_STAGE) FORCE
+	$(call stamp,$(PLATFORM_DIR) $(THREADS))
+
+$(R13_ECO_DIR)/hdr_recon.gds: $(R13_DIR)/stage.inputs.sha $(R13_DIR)/syn/hdr_recon.v
+	$(MAKE) --no-print-directory metal-eco ECO_CHANGES=$(R13_CHANGES) ECO_DIR=$(R13_ECO_DIR)
+
+# Hand-off views of the changed layout; LEF and pins must come out as the
+# release's.
+r13-views: $(R13_ECO_DIR)/hdr_recon.gds
+	$(MAKE) --no-print-directory views FINAL_DIR=$(R13_ECO_DIR) VIEWS_DIR=$(R13_DIR)/views
+	cmp $(R13_DIR)/views/hdr_recon.lef $(VIEWS_DIR)/hdr_recon.lef && cmp $(R13_DIR)/views/hdr_recon.pins $(VIEWS_DIR)/hdr_recon.pins \
+	    && echo "r13 views: LEF and pin order equal to the release's" || { echo "FAIL r13 views: LEF or pins differ"; exit 1; }
+
+# The project's own checks on the changed layout, its netlist and the
+# patched RTL. The whole frame runs on the release configuration only.
+R13_CHECKS := own-vt own-outline $(CLOCK_CHECKS) own-rules own-spares own-scan own-xcheck-rtl own-xcheck-netlist
+
+r13-own-checks: $(R13_ECO_DIR)/hdr_recon.gds
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(R13_CHECKS)" \
+	    CHECK_DEF=$(R13_ECO_DIR)/hdr_recon.def CHECK_NETLIST=$(R13_ECO_DIR)/hdr_recon.v CHECK_DIR=$(R13_DIR)/checks \
+	    SIGNOFF_SPEF_DIR=$(BUILD)/signoff/hdr_recon_r13/parasitics SPARES_USED=$(R13_ECO_DIR)/plan.txt \
+	    RTL_FILES="$(R13_RTL)"

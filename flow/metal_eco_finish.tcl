@@ -45,10 +45,22 @@ puts "metal eco: dont_touch on $kept unused spares, cleared on [dict size $used]
 # ======================================================================
 
 detailed_route -check_only -output_drc $out/drc.rpt
+check_antennas -report_file $out/antenna.rpt
 
 # ======================================================================
 # Results
 # ======================================================================
 
+# Written ahead of extraction, which drops the router's patches.
 write_db      $out/hdr_recon.odb
 write_verilog $out/hdr_recon.v
+
+# ======================================================================
+# Parasitics
+# ======================================================================
+
+# The kit gives M8 and M9 no resistance, as in the release's finish stage.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/hdr_recon.spef
