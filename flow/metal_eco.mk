@@ -136,3 +136,13 @@ r13-own-checks: $(R13_ECO_DIR)/hdr_recon.gds
 	    CHECK_DEF=$(R13_ECO_DIR)/hdr_recon.def CHECK_NETLIST=$(R13_ECO_DIR)/hdr_recon.v CHECK_DIR=$(R13_DIR)/checks \
 	    SIGNOFF_SPEF_DIR=$(BUILD)/signoff/hdr_recon_r13/parasitics SPARES_USED=$(R13_ECO_DIR)/plan.txt \
 	    RTL_FILES="$(R13_RTL)"
+
+# Sign-off slack at the endpoints that the changed nets reach, read from
+# the change's sign-off run: a report beside it.
+R13_SIGNOFF_DIR ?= $(BUILD)/signoff/hdr_recon_r13
+
+.PHONY: r13-paths
+r13-paths:
+	@mkdir -p $(R13_DIR)/checks
+	@python3 scripts/eco_paths.py --netlist $(R13_ECO_DIR)/hdr_recon.v --plan $(R13_ECO_DIR)/plan.txt \
+	    --timing $(R13_SIGNOFF_DIR)/timing --report $(R13_DIR)/checks/changed_paths.txt

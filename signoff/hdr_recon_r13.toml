@@ -22,8 +22,25 @@ gds   = "build/r13/metal_eco/hdr_recon.gds"
 start  = "build/final/hdr_recon.def"
 keep   = ["base_layers", "pins", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-except = []
-reason = "the change of metal revision 1"
+except = [
+    # new nets between the spares of the change
+    "r13_ctrl_read", "r13_ctrl_write", "r13_err_irq_en_d", "r13_err_irq_en_next", "r13_error_next",
+    "r13_irq_gate", "r13_irq_gate_n", "r13_no_abort", "r13_no_axi_cfg", "r13_rdata0_d",
+    "r13_rdata0_d_n", "r13_rdata1_d", "r13_rdata1_d_n", "r13_rdata2_d", "r13_rdata2_d_n",
+    "r13_rdata3_d", "r13_rdata3_d_n", "r13_rdata3_terms", "r13_read_n", "r13_revision_low",
+    "r13_revision_low_a_n", "r13_revision_low_b_n", "r13_revision_one", "r13_revision_read",
+    "r13_revision_sel_n", "r13_unmapped", "r13_unmapped_n",
+    # nets that gained a spare's input or lost a pin to the change's logic
+    "net5245", "u_regs._0423_", "u_regs._0462_", "u_regs._0477_", "u_regs._0492_", "u_regs._0493_",
+    "u_regs._0618_", "u_regs._0822_", "u_regs._1086_", "u_regs._1197_", "u_regs._1201_",
+    "u_regs._1498_", "u_regs._1730_", "u_regs._1738_", "u_regs._2093_", "u_regs._2175_",
+    "u_regs._2176_", "u_regs._2177_", "u_regs._2199_",
+    # the used flop's output, which keeps its scan connection
+    "spare_g39_dff1_scan_q",
+    # low ties of the spare groups whose inputs left them
+    "spare_g21_lo", "spare_g30_lo", "spare_g31_lo", "spare_g39_lo", "spare_g40_lo"
+]
+reason = "the nets of the change of metal revision 1 (eco/r13/changes.eco): its new nets, the nets that it reads or cuts, the used flop's scan output and the low ties of the spare groups that it used; every other net keeps every shape on every layer"
 
 # ----------------------------------------------------------------------
 # Modes
