@@ -129,7 +129,7 @@ r13-views: $(R13_ECO_DIR)/hdr_recon.gds
 
 # The project's own checks on the changed layout, its netlist and the
 # patched RTL. The whole frame runs on the release configuration only.
-R13_CHECKS := own-vt own-outline $(CLOCK_CHECKS) own-rules own-spares own-scan own-xcheck-rtl own-xcheck-netlist
+R13_CHECKS  = own-vt own-outline $(CLOCK_CHECKS) own-rules own-spares own-scan own-xcheck-rtl own-xcheck-netlist
 
 r13-own-checks: $(R13_ECO_DIR)/hdr_recon.gds
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(R13_CHECKS)" \
