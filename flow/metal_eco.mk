@@ -32,11 +32,15 @@ base-digest-check:
 ECO_CHANGES   ?=
 ECO_START_DIR ?= $(FINAL_DIR)
 ECO_DIR       ?= $(BUILD)/metal_eco/$(basename $(notdir $(ECO_CHANGES)))
+# The router's result depends on its thread count, so the stage keeps its
+# own, whatever the rest of the build runs with.
+ECO_THREADS   := 4
 ECO_RUN        = ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START_DIR)/hdr_recon.def ECO_CHANGES=$(ECO_CHANGES) \
-                 THREADS=$(THREADS) $(PNR_RUN)
+                 THREADS=$(ECO_THREADS) $(PNR_RUN)
 
 metal-eco:
 	@test -n "$(ECO_CHANGES)" -a -f "$(ECO_CHANGES)" || { echo "metal eco: give ECO_CHANGES=FILE"; exit 1; }
+	@test "$(abspath $(ECO_DIR))" != "$(abspath $(ECO_START_DIR))" || { echo "metal eco: ECO_DIR is the start"; exit 1; }
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
 	$(MAKE) --no-print-directory base-digest-check DIGEST_DIR=$(ECO_START_DIR) > $(ECO_DIR)/start_digest.txt 2>&1; \
 	    status=$$?; cat $(ECO_DIR)/start_digest.txt; \
@@ -115,17 +119,23 @@ R13_STAGE    = flow/metal_eco.tcl flow/metal_eco_finish.tcl scripts/metal_eco.py
 r13: $(R13_ECO_DIR)/hdr_recon.gds
 
 $(R13_DIR)/stage.inputs.sha: $(FINAL_DIR)/hdr_recon.def $(FINAL_DIR)/hdr_recon.gds $(R13_CHANGES) $(R13_STAGE) FORCE
-	$(call stamp,$(PLATFORM_DIR) $(THREADS))
+	$(call stamp,$(PLATFORM_DIR) $(ECO_THREADS))
 
 $(R13_ECO_DIR)/hdr_recon.gds: $(R13_DIR)/stage.inputs.sha $(R13_DIR)/syn/hdr_recon.v
 	$(MAKE) --no-print-directory metal-eco ECO_CHANGES=$(R13_CHANGES) ECO_DIR=$(R13_ECO_DIR)
 
-# Hand-off views of the changed layout; LEF and pins must come out as the
-# release's.
+# Hand-off views of the changed layout. Pins, pin order and size must come
+# out as the release's; the abstract's obstructions may change only on the
+# layers that the stage routes.
+# The changed layout's files are taken as they are (-o), so that the views'
+# sub-make never remakes them from the release's stages.
+R13_FINAL_FILES = $(addprefix $(R13_ECO_DIR)/hdr_recon.,odb def v spef gds)
+
 r13-views: $(R13_ECO_DIR)/hdr_recon.gds
-	$(MAKE) --no-print-directory views FINAL_DIR=$(R13_ECO_DIR) VIEWS_DIR=$(R13_DIR)/views
-	cmp $(R13_DIR)/views/hdr_recon.lef $(VIEWS_DIR)/hdr_recon.lef && cmp $(R13_DIR)/views/hdr_recon.pins $(VIEWS_DIR)/hdr_recon.pins \
-	    && echo "r13 views: LEF and pin order equal to the release's" || { echo "FAIL r13 views: LEF or pins differ"; exit 1; }
+	$(MAKE) --no-print-directory views FINAL_DIR=$(R13_ECO_DIR) VIEWS_DIR=$(R13_DIR)/views \
+	    R13_ECO_DIR=$(R13_DIR)/unused $(addprefix -o ,$(R13_FINAL_FILES))
+	python3 scripts/same_lef.py $(R13_DIR)/views/hdr_recon.lef $(VIEWS_DIR)/hdr_recon.lef --layers M1,M2,M3,M4
+	cmp $(R13_DIR)/views/hdr_recon.pins $(VIEWS_DIR)/hdr_recon.pins && echo "r13 views: pin order equal to the release's"
 
 # The project's own checks on the changed layout, its netlist and the
 # patched RTL. The whole frame runs on the release configuration only.
