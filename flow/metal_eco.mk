@@ -3,25 +3,56 @@
 # Base-layer digest and the metal-only change stage
 # ----------------------------------------------------------------------
 
-.PHONY: base-digest base-digest-check metal-eco eco-synth
+.PHONY: base-digest base-digest-check base-masks digest-refusal metal-eco eco-synth
 
 # ======================================================================
 # Base-layer digest
 # ======================================================================
 
-BASE_DIGEST ?= signoff/base_digest.json
-DIGEST_DIR  ?= $(FINAL_DIR)
-DIGEST_ARGS  = --def $(DIGEST_DIR)/hdr_recon.def --gds $(DIGEST_DIR)/hdr_recon.gds --digest $(BASE_DIGEST) \
-               --platform $(PLATFORM_DIR)
+BASE_DIGEST  ?= signoff/base_digest.json
+DIGEST_DIR   ?= $(FINAL_DIR)
+DIGEST_FLAGS ?=
+DIGEST_ARGS   = --def $(DIGEST_DIR)/hdr_recon.def --gds $(DIGEST_DIR)/hdr_recon.gds --digest $(BASE_DIGEST) \
+                --platform $(PLATFORM_DIR)
+DIGEST_TOOLS  = --tool "router=$(ROUTER_VERSION)" --tool "synthesis=$(SYNTH_VERSION)" --tool "gds=$$(klayout -v)"
 
 # Written from the released final layout and committed with the release
 base-digest:
-	python3 scripts/base_digest.py write $(DIGEST_ARGS) \
-	    --tool "router=$(ROUTER_VERSION)" --tool "synthesis=$(SYNTH_VERSION)" --tool "gds=$$(klayout -v)"
+	$(PIN) python3 scripts/base_digest.py write $(DIGEST_ARGS) $(DIGEST_TOOLS)
 
+# DIGEST_FLAGS=--metal-only fails on any routing or metal layer difference
 base-digest-check:
-	python3 scripts/base_digest.py compare $(DIGEST_ARGS) \
-	    --tool "router=$(ROUTER_VERSION)" --tool "synthesis=$(SYNTH_VERSION)" --tool "gds=$$(klayout -v)"
+	$(PIN) python3 scripts/base_digest.py compare $(DIGEST_FLAGS) $(DIGEST_ARGS) $(DIGEST_TOOLS)
+
+# Masks of a changed GDS, each layer reused or changed against the digest
+MASK_GDS ?= $(ECO_DIR)/hdr_recon.gds
+
+base-masks:
+	@test -f "$(MASK_GDS)" || { echo "base masks: no $(MASK_GDS); give MASK_GDS=FILE"; exit 1; }
+	$(PIN) python3 scripts/base_digest.py masks --gds $(MASK_GDS) --digest $(BASE_DIGEST) --platform $(PLATFORM_DIR)
+
+# ======================================================================
+# Refused metal-only start
+# ======================================================================
+
+# A copy of the final layout and one with a single wire moved by one
+# track in both its DEF and GDS. The metal-only check must pass on the
+# first and fail on the second, naming the moved wire's layer.
+REFUSAL_DIR   ?= $(BUILD)/digest_refusal
+REFUSAL_LAYER ?= M3
+
+digest-refusal:
+	rm -rf $(REFUSAL_DIR) && mkdir -p $(REFUSAL_DIR)
+	$(PIN) python3 scripts/move_wire.py --final $(FINAL_DIR) --output $(REFUSAL_DIR) --layer $(REFUSAL_LAYER) \
+	    | tee $(REFUSAL_DIR)/move.txt
+	$(MAKE) -s --no-print-directory base-digest-check DIGEST_DIR=$(REFUSAL_DIR)/same DIGEST_FLAGS=--metal-only \
+	    > $(REFUSAL_DIR)/same.txt 2>&1 || { cat $(REFUSAL_DIR)/same.txt; echo "digest refusal: the unmodified copy fails"; exit 1; }
+	grep '^PASS' $(REFUSAL_DIR)/same.txt
+	if $(MAKE) -s --no-print-directory base-digest-check DIGEST_DIR=$(REFUSAL_DIR)/moved DIGEST_FLAGS=--metal-only \
+	    > $(REFUSAL_DIR)/moved.txt 2>&1; then cat $(REFUSAL_DIR)/moved.txt; echo "digest refusal: the moved wire passes"; exit 1; fi
+	grep -v '^make' $(REFUSAL_DIR)/moved.txt
+	grep -q '^  GDS $(REFUSAL_LAYER):' $(REFUSAL_DIR)/moved.txt || { echo "digest refusal: $(REFUSAL_LAYER) is not named"; exit 1; }
+	@echo "digest refusal: the metal-only check passes the copy and refuses the moved wire on $(REFUSAL_LAYER)"
 
 # ======================================================================
 # Metal-only change
@@ -38,7 +69,8 @@ ECO_RUN        = ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START_DIR)/hdr_recon.def ECO
 metal-eco:
 	@test -n "$(ECO_CHANGES)" -a -f "$(ECO_CHANGES)" || { echo "metal eco: give ECO_CHANGES=FILE"; exit 1; }
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
-	$(MAKE) --no-print-directory base-digest-check DIGEST_DIR=$(ECO_START_DIR) > $(ECO_DIR)/start_digest.txt 2>&1; \
+	$(MAKE) --no-print-directory base-digest-check DIGEST_DIR=$(ECO_START_DIR) DIGEST_FLAGS=--metal-only \
+	    > $(ECO_DIR)/start_digest.txt 2>&1; \
 	    status=$$?; cat $(ECO_DIR)/start_digest.txt; \
 	    if [ $$status -ne 0 ]; then echo "metal eco: the start is not the digested release; nothing changed"; exit 1; fi
 	$(ECO_RUN) flow/metal_eco.tcl > $(ECO_DIR)/route.log 2>&1 || { tail -20 $(ECO_DIR)/route.log; exit 1; }
@@ -52,6 +84,8 @@ metal-eco:
 	    -rd platform=$(PLATFORM_DIR) -rd top=hdr_recon > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 	tail -1 $(ECO_DIR)/gds.log
 	cat $(ECO_DIR)/report.txt
+	$(MAKE) --no-print-directory base-masks MASK_GDS=$(ECO_DIR)/hdr_recon.gds > $(ECO_DIR)/masks.txt 2>&1; \
+	    status=$$?; cat $(ECO_DIR)/masks.txt; exit $$status
 
 # ======================================================================
 # Netlist of a changed RTL
