@@ -302,6 +302,45 @@ cycle (section 5).
      - +15.5
      - +9.6
 
+2.1 Registers of metal revision 1
+---------------------------------
+
+Release 1.3 changes the register file in metal and via layers only, on
+the masks of release 1.2, and its register map is metal revision 1. The
+register port's budgets and every other register stay as in release
+1.2. The map is specified in *hdr_recon interface*, section 4, and the
+registers that software sees differently are listed below.
+
+.. list-table:: Register changes of metal revision 1
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Release 1.2 (metal revision 0)
+     - Metal revision 1
+   * - 0x004
+     - CTRL
+     - bits [2:0] START, CUR_LONG, IRQ_EN, bit 3 reads 0
+     - bit 3 is ERR_IRQ_EN, read-write, reset 0
+   * - 0x058
+     - REVISION
+     - outside the map, SLVERR with read data 0
+     - read-only, reads 0x00000001 (metal revision in bits [3:0]) with
+       OKAY, and a write is ignored and answered OKAY
+
+With ERR_IRQ_EN set, ``irq`` rises for AXI_ERR, CFG_ERR and ABORT whatever
+IRQ_EN holds, and ERR_IRQ_EN alone gives no interrupt for DONE, so software
+that polls STATUS.DONE for frames can still take an interrupt on every
+error. IRQ_EN keeps its meaning, and with both enables set ``irq`` rises
+for every flag. ``irq`` is a level and stays
+high until software clears each flag that holds it by writing 1 to it.
+
+Software tells the revisions apart by a read of 0x058, which release 1.2
+answers with SLVERR and metal revision 1 with OKAY and 1. A later change
+of the same kind counts REVISION up. A driver written for release 1.2 runs
+unchanged, unless it writes CTRL with bit 3 set, which release 1.2
+ignored and which now enables the error interrupt.
+
 3 Clocks
 ========
 

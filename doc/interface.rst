@@ -245,11 +245,18 @@ longer round trip slows the block without a functional error.
 ===========
 
 The register port is AXI4-Lite on ``clk_ctrl``. Addresses are byte
-addresses of 32-bit registers. Reads and writes of addresses outside the map
+addresses of 32-bit registers, decoded on all 12 address bits. Reads and
+writes of addresses outside the map (0x02C, 0x04C, and 0x05C to 0xFFC)
 return SLVERR, with read data 0. Writes honour ``WSTRB`` per byte. Writes to
-read-only fields are ignored. ``AWPROT`` and ``ARPROT`` are ignored.
+read-only fields are ignored and answered OKAY. ``AWPROT`` and ``ARPROT``
+are ignored.
 
-.. list-table:: Register map
+The map below is that of metal revision 1, the revision that REVISION
+reads. Metal revision 1 is a change made in metal and via layers on the
+masks of release 1.2, whose map is metal revision 0. The rows that it
+changes are marked (rev. 1).
+
+.. list-table:: Register map of metal revision 1
    :header-rows: 1
 
    * - Offset
@@ -266,7 +273,8 @@ read-only fields are ignored. ``AWPROT`` and ``ARPROT`` are ignored.
      - CTRL
      - RW
      - 0x00000000
-     - [0] START (write 1 to start, reads 0), [1] CUR_LONG, [2] IRQ_EN
+     - [0] START (write 1 to start, reads 0), [1] CUR_LONG, [2] IRQ_EN,
+       [3] ERR_IRQ_EN (rev. 1)
    * - 0x008
      - STATUS
      - mixed
@@ -360,9 +368,47 @@ read-only fields are ignored. ``AWPROT`` and ``ARPROT`` are ignored.
      - 0
      - core cycles from the start of the running or last frame to its end,
        saturating at 0xFFFFFFFF
+   * - 0x058
+     - REVISION (rev. 1)
+     - RO
+     - 0x00000001
+     - [3:0] metal revision, 1
 
-Unused bits read 0. ``irq`` is ``IRQ_EN & (DONE | AXI_ERR | CFG_ERR |
-ABORT)``.
+Unused bits read 0. REVISION is tied off in the layout, so no reset
+changes it, and a write to it is ignored and answered OKAY.
+
+``irq`` is driven from a flop, so it changes only on ``clk_ctrl`` edges,
+and follows the equation below::
+
+    irq = IRQ_EN & (DONE | AXI_ERR | CFG_ERR | ABORT) | ERR_IRQ_EN & (AXI_ERR | CFG_ERR | ABORT)
+
+ERR_IRQ_EN alone therefore gives an interrupt on every error flag and none
+on DONE. Where a register write and a flag update fall in the same cycle,
+the write is served first and ``irq`` is computed from the new values of
+both, so it never shows an old enable with a new flag, or a new enable
+with an old flag, for even one cycle (section 5.2).
+
+The changes of metal revision 1 against metal revision 0 are listed below.
+Every other address, field and response is that of metal revision 0, and
+so is every rule of this section and of section 5.2, which gains rows for
+ERR_IRQ_EN and REVISION.
+
+.. list-table:: Changes of metal revision 1
+   :header-rows: 1
+
+   * - Item
+     - Metal revision 0 (release 1.2)
+     - Metal revision 1
+   * - CTRL bit 3
+     - reads 0, writes ignored
+     - ERR_IRQ_EN, read-write, reset 0, written with ``WSTRB[0]`` like
+       the other CTRL fields
+   * - Offset 0x058
+     - outside the map, SLVERR with read data 0
+     - REVISION, reads 0x00000001 with OKAY, writes ignored with OKAY
+   * - ``irq``
+     - ``IRQ_EN & (DONE | AXI_ERR | CFG_ERR | ABORT)``
+     - the equation above
 
 5 Operation
 ===========
@@ -372,7 +418,8 @@ ABORT)``.
 
 1. Write SIZE, the seven base registers, the gains, SAT, TOL, PENALTY and
    SEED.
-2. Write CTRL with START set, CUR_LONG for the frame and IRQ_EN as wanted.
+2. Write CTRL with START set, CUR_LONG for the frame, and IRQ_EN and
+   ERR_IRQ_EN as wanted.
 3. Wait for ``irq`` or for STATUS.DONE. STATUS.BUSY is 1 from the accepted
    START until the frame's last write response.
 4. Clear DONE by writing 1 to it.
@@ -409,9 +456,35 @@ The outcome is fixed wherever requests meet, as listed below.
      - undefined contents; software must keep them apart
    * - A luma read of the row above and the luma write of that row
      - the read waits for the write's response, so it returns the new data
+   * - CTRL write that sets ERR_IRQ_EN, with IRQ_EN clear, in the cycle in
+       which AXI_ERR, CFG_ERR or ABORT is set
+     - the flag is set, and ``irq`` rises in the same cycle as it would
+       for the flag alone (the write is served first)
+   * - CTRL write that clears ERR_IRQ_EN, with IRQ_EN clear, in the cycle
+       in which an error flag is set
+     - the flag is set, and ``irq`` stays low without a pulse
+   * - CTRL write that clears ERR_IRQ_EN and sets IRQ_EN in the cycle in
+       which an error flag is set
+     - ``irq`` rises with the flag and stays high
+   * - START refused for its SIZE, in a CTRL write that also sets or
+       clears IRQ_EN or ERR_IRQ_EN
+     - CFG_ERR is set, and ``irq`` follows the enables of that write,
+       without a pulse where both are cleared
+   * - Write of 1 to the last pending error flag, with ERR_IRQ_EN set and
+       IRQ_EN clear
+     - ``irq`` falls, also with DONE pending
+   * - Write of 1 to the last pending error flag in the cycle in which
+       another error flag is set, with ERR_IRQ_EN set
+     - ``irq`` stays high without a gap
+   * - Write of 1 to an error flag in the cycle in which that flag is set
+       again
+     - the flag stays set (setting wins) and ``irq`` stays high
+   * - Write to REVISION, alone or with a read of it in the same cycle
+     - the write is ignored and answered OKAY, and the read returns 1
 
 The AXI4-Lite port handles one transfer at a time. When a read and a write
-address arrive together the write is served first. An address that is not a
+address arrive together the write is served first. CFG_ERR is set only by
+a CTRL write, so a write to STATUS never meets it. An address that is not a
 multiple of 4 gets SLVERR. DONE is set only by a frame that completes; a
 frame lost to a reset never sets it.
 
