@@ -18,3 +18,22 @@ hdr_recon,setup_slack_ns,0.071048
 hdr_recon,synth_cells,71158
 hdr_recon,timed_endpoints,112742
 hdr_recon,wire_length_um,769201
+hdr_recon_r13,bench_cycles,4454
+hdr_recon_r13,bench_cycles_tall,5513
+hdr_recon_r13,bench_frame_end_ns,5187
+hdr_recon_r13,bench_frame_start_ns,189.6
+hdr_recon_r13,bench_tile_cycles,19.78
+hdr_recon_r13,bench_tile_cycles_incoherent,21.47
+hdr_recon_r13,cell_area_um2,14754.7
+hdr_recon_r13,core_area_um2,47976.7
+hdr_recon_r13,die_area_um2,49900.1
+hdr_recon_r13,excepted_endpoints,8
+hdr_recon_r13,exceptions,5
+hdr_recon_r13,hold_slack_ns,0.009552
+hdr_recon_r13,max_delays_ns,1.122
+hdr_recon_r13,period_ns,1.122
+hdr_recon_r13,power_mw,144.183
+hdr_recon_r13,setup_slack_ns,0.071047
+hdr_recon_r13,synth_cells,71225
+hdr_recon_r13,timed_endpoints,112744
+hdr_recon_r13,wire_length_um,770059
