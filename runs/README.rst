@@ -277,3 +277,21 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      -
      - ``27_drc_draws.rst``
+   * - 29 release 1.2 base rebuilt from a clean export, digest with the metal layers
+     - GDS and metal-only digest check
+     - +71.0
+     - 0
+     - +9.6
+     - 2
+     - 0
+     - 29,854
+     - ``29_base_rebuild.rst``
+   * - 30 metal revision 1 on the release 1.2 layout (28 spares, 52 nets)
+     - metal-only change, sign-off, own checks and views
+     - +71.0
+     - 0
+     - +9.6
+     -
+     - run 31
+     - 29,854
+     - ``30_metal_revision1.rst``
