@@ -247,11 +247,93 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
        differs from it.
      - the stage refusing a start with one filler moved by one site
        (run 25)
+   * - R5-1
+     - The release 1.2 commit's own ``make ci`` stops at the layout
+       equivalence of the spare flops, and the fix after it restamps
+       synthesis, so the layout that a metal change must start from had
+       not been built by any commit whose CI passes.
+     - serious
+     - The base is rebuilt by the frozen flow from an export without
+       history and held to the digest with its routing; the README names
+       the commit that is release 1.2 and the commits that build and test
+       it.
+     - run 29: final DEF and netlist byte for byte those of run 24, the
+       metal-only digest check passes
+   * - R5-2
+     - Ten mutants of the seed 1 to 3 draws survive every run with
+       neither a better test nor a proof, and were drawn on the RTL
+       before the four-beat skid.
+     - minor
+     - Seeds 1 to 3 drawn again on the release RTL, and a fourth seed.
+       Each survivor gets a better test, a run that holds the specified
+       rate or order, or a complete equivalence proof against the
+       original RTL, and one that stays is listed with what it changes.
+       The design is not changed for a mutant.
+     - run 28
+   * - DR-19
+     - A rebuilt base that routes one net differently passes the digest,
+       whose GDS part leaves out metal, so the reused metal masks no
+       longer match the signed-off GDS.
+     - serious
+     - The digest holds a hash of each metal and via layer of release
+       1.2, and a metal-only start fails on any routing or metal
+       difference; the new masks are found layer by layer (``make
+       base-masks``).
+     - ``make digest-refusal``: one M3 wire moved by a track is refused,
+       the unaltered copy passes (run 29); the list of new masks (run 30)
+   * - DR-20
+     - With the changed RTL in ``rtl/``, a clean clone synthesizes the
+       changed design, the digest check stops every build, and no release
+       1.2 RTL is left to build or prove the base.
+     - serious
+     - ``rtl/``, ``tb/``, ``tests/`` and the flow stay those of release
+       1.2; the RTL and bench changes are patches in ``eco/r13`` that
+       ``make r13-copy`` applies to a copy; the change has its own
+       configuration, ``signoff/hdr_recon_r13.toml``, with the same
+       limits.
+     - run 29 (a clean export builds the base and passes the digest
+       check); run 30 (patched bench passes on the patched copy, six runs
+       fail on the frozen RTL); run 32 for both configurations from a
+       clean clone
+   * - DR-21
+     - The layout equivalence removes every spare flop, the used one
+       included, so the proof of the changed netlist fails on every
+       landing.
+     - serious
+     - CI proves the base placement against the frozen RTL; the changed
+       netlist is proved against the patched RTL's synthesis with the used
+       flop paired to its register and only the unused spare flops left
+       out.
+     - run 30: ``make r13-equiv`` equivalent; ``make r13-equiv-fault``,
+       with the used flop's D tied to its group's low tie, not equivalent
+       (an open D is refused by the checker as an undriven pin)
+   * - DR-22
+     - Each touched net is routed again whole with M6 and M7 open, so
+       masks above M4 change with no timing reason.
+     - serious
+     - A net that only gains pins keeps its wire; the stage routes on M2
+       to M4 (``ECO_TOP_LAYER``); the change list leaves every net routed
+       above M4 alone.
+     - run 30: seven new masks, M1 to M4 and V1 to V3, with V4 to M9
+       reused; the first change list, which cut the D net of ``irq``,
+       changed M5, M6, V4 and V5
+   * - DR-23
+     - A draw checks 100 of the 500 DRC windows, so most windows of the
+       new wiring could go unchecked, as 8 of 9 did in the trial.
+     - serious
+     - Draws run until every window crossed by a changed net has been
+       checked, found with the window map; a window that no draw reaches
+       is listed as unchecked.
+     - run 31
 
 2 Open points
 =============
 
-None of the findings is open. With every vector differing and no ``dx`` a
-multiple of 4 the block runs at 21.47 cycles a tile against the goal of 24
-(run 24), and it meets 24 up to a read round trip of about 250 cycles with
-bursts returned in issue order (run 22).
+None of the findings up to DR-18 is open. With every vector differing and
+no ``dx`` a multiple of 4 the block runs at 21.47 cycles a tile against
+the goal of 24 (run 24), and it meets 24 up to a read round trip of about
+250 cycles with bursts returned in issue order (run 22).
+
+The findings of release 1.3 rest on runs 28 to 32. Runs 28 and 31 have
+records of their own, and the run of release 1.3 from a clean clone,
+which completes the test of DR-20, is run 32.

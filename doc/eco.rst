@@ -90,12 +90,13 @@ tree builder stops at a dont_touch flop.
 ===================
 
 A metal-only change must start from the taped-out layout, not from a
-rebuild that happens to differ in one legalized cell or filler. The
-release commits a digest of its base layers, ``signoff/base_digest.json``,
-which ``scripts/base_digest.py`` writes from ``build/final`` with
-``make base-digest``. ``make base-digest-check`` compares a rebuilt final
-layout with it and fails on any difference. The digest holds the items in
-the table below.
+rebuild that happens to differ in one legalized cell, one filler or one
+wire. Every metal and via mask that the change does not touch is reused
+from the release, so the routing must match as well as the base layers.
+The release commits a digest of its layout, ``signoff/base_digest.json``,
+which ``scripts/base_digest.py`` writes from ``build/final`` with ``make
+base-digest``. ``make base-digest-check`` compares a rebuilt final layout
+with it. The digest holds the items in the table below.
 
 .. list-table:: Contents of the digest
    :header-rows: 1
@@ -117,29 +118,54 @@ the table below.
      - for every cell under the top cell, a SHA-256 of its shapes on the
        base layers and of its placements of cells that hold base shapes;
        the same for the top cell; shape counts by layer
+   * - ``masks``
+     - GDS
+     - for every GDS layer, a SHA-256 over the whole tree under the top
+       cell, with its shape count, area and placements; for each metal and
+       via layer also the hash of every cell and of each 10 um column and
+       row of the top cell
+   * - ``routing``
+     - DEF
+     - hashes of each section after the components, of the wiring on each
+       layer and of 1,024 groups of nets by name
+   * - ``routing_sha256``
+     - DEF
+     - SHA-256 of the DEF after its components
    * - ``tools``
      - tool commands
      - versions of the router, synthesis and the GDS tool
-   * - ``routing_sha256``
-     - DEF
-     - SHA-256 of the DEF after its components (pins, blockages and
-       wiring); compared as a note only
 
 The base layers are every GDS layer of the kit except the routing metal
 and its vias. Metal is taken from the layer map of the kit's KLayout
 technology file (M1 to M9 and V1 to V9, layers 19, 20, 21, 25, 30, 35, 40,
 45, 50, 55, 60, 65, 70, 75, 80, 85, 90 and 95). V0, which joins the cells'
 local interconnect to M1 inside the cell layouts, is held with the base
-layers. Via cells of the top hold only metal and are left out, so a
-change of wiring does not change the GDS part of the digest. Shapes are
+layers. Via cells of the top hold only metal, so a change of wiring leaves
+the ``gds`` part alone and shows in ``masks`` and ``routing``. Shapes are
 hashed as KLayout prints them, sorted, so the order in the file and the
-GDS header's date do not count. A tool version that differs from the
+GDS header's dates do not count. A tool version that differs from the
 digest's is printed as a note and does not fail the check.
 
-The check was seen to fail on a copy of the final layout with one filler
-cell moved by one site (0.054 um) in both the DEF and the GDS. It named
-the row and the 10 um band that changed, the 73 instances in them, and the
-top cell's GDS placements (run 25).
+By default the check fails on the base layers and the instances and
+prints a routing difference as a note. With ``DIGEST_FLAGS=--metal-only``,
+which ``make metal-eco`` always passes, any difference in the DEF's
+routing or in a metal or via layer fails it too. It then names the layers,
+their 10 um columns and rows, and the nets of the changed groups that have
+wiring on a changed layer in a changed band.
+
+The check was seen to fail on two altered copies of the release 1.2
+layout. With one filler moved by one site (0.054 um) in both the DEF and
+the GDS it named the row and band that changed, the 73 instances in them,
+and the top cell's GDS placements (run 25). With one M3 wire moved by one
+track (0.036 um), which ``make digest-refusal`` makes and checks, the
+metal-only check named M3, column 3, row 17 and the moved net, and it
+passed the unaltered copy (run 29).
+
+``make base-masks MASK_GDS=FILE`` compares a changed GDS with the digest
+layer by layer. It prints each layer as reused or changed, with the change
+in shapes, area and placements and the columns and rows where it lies, and
+fails if a base layer changed. Its list is the list of new masks in the
+release record.
 
 3 Running a change
 ==================
@@ -159,26 +185,43 @@ refuses to go on if they differ.
 against its synthesis. ``metal-eco`` runs these steps in ``ECO_DIR``:
 
 #. The start (``ECO_START_DIR``, by default ``build/final``) is compared
-   with ``signoff/base_digest.json``.
+   with ``signoff/base_digest.json`` by the metal-only check.
 #. In a scratch session read from the start's DEF, each new gate is mapped
    onto the nearest free spare of its function, measured from the pins
    that it will join (``flow/metal_eco.tcl``). A flop goes only to a spare
    whose clock, traced back through the tree's buffers and inverters,
    comes from the clock gate or port that the change names.
-#. Inputs that the change uses are cut from the tie and connected.
-   Every net that gained or lost a pin is to be routed. The others become
-   special nets, their wires turned into special shapes, so that the
-   router keeps them. The clock trunks keep M6 and M7
+#. The greedy pass gives early gates the nearest cells, so a later gate of
+   a scarce kind can land far away. Moves and swaps among spares of the
+   same master, within 60 um of the centre of a gate's pins, follow while
+   they shorten the summed distance from each gate to the pins that it
+   joins. Flops keep their cells.
+#. Inputs that the change uses are cut from the tie and connected. A net
+   that only gains pins keeps its wire, and only its new connections are
+   routed. A net that loses a pin is routed again whole. Every other net
+   becomes a special net, its wires turned into special shapes, so that
+   the router keeps them. The clock trunks keep M6 and M7
    (``flow/tech_rules.tcl`` and the router's hook).
-#. Global and detailed routing of the changed nets only.
+#. Global and detailed routing of the touched nets only, on M2 to
+   ``ECO_TOP_LAYER``, which is M4 unless set otherwise.
 #. Their wiring is spliced into a copy of the start's DEF
    (``scripts/metal_eco.py``), which leaves every other line as it was.
 #. From the spliced DEF, a database with dont_touch on every spare but
-   those used, the netlist, a routing check that must find as many
-   markers as the start's, and the GDS (``flow/gds_merge.py``).
+   those used, the netlist, parasitics, a routing check that must find as
+   many markers as the start's, and the GDS (``flow/gds_merge.py``).
+#. ``make base-masks`` on the new GDS, written to ``masks.txt``.
+
+Every layer that the stage routes on becomes a new mask, so
+``ECO_TOP_LAYER`` is raised only for a recorded timing reason. The router's
+result depends on its thread count, so the stage runs on its own
+``ECO_THREADS`` (4) whatever the rest of the build uses, and a build of any
+width routes a change alike.
 
 ``report.txt`` lists the spares used with their distance from the pins
-that they serve, the nets rerouted and their wirelength.
+that they serve, and the nets rerouted with their wirelength. Each
+existing net is marked ``kept`` when every shape of its start wire is
+still there, and ``whole`` when the router rebuilt it, which it may do
+even to a net that only gained pins.
 
 The change list has one statement a line. Net names are those of the
 final layout, and a name that no net has makes a new net. Pins are the
@@ -193,7 +236,8 @@ kit's pin names.
      - a new gate on a spare; FUNCTION is INV, BUF, NAND2, NOR2, AOI21,
        OAI21, XOR2, AO22, DELAY1, DELAY2, DELAY4, SCANFLOP or TIEHI, or a
        cell name such as INVx2 for one drive. A constant 0 is the net
-       ``spare_gNN_lo`` of a group, named as an existing net
+       ``spare_gNN_lo`` of a group, named as an existing net, or ``@lo``,
+       the low tie of the group that the gate lands in
    * - ``clock=ROOT``
      - on a SCANFLOP gate, the clock gate instance or port whose clock it
        needs
@@ -206,8 +250,14 @@ A spare flop's QN already drives the next flop's SI in its chain. A net
 named on QN stands for that chain net, so the flop stays in the chain and
 its output gains the change's loads.
 
+A change list should neither cut nor load a net whose release wiring
+reaches above ``ECO_TOP_LAYER``. The router may rebuild such a net whole
+within the cap, which removes its upper wiring and makes new masks above
+M4 (run 30). The logic can usually be joined one gate earlier or later,
+on a net that stays low.
+
 The change is signed off by a configuration of its own, such as
-``signoff/hdr_recon_eco.toml`` for the trial. Its ``[frozen]`` table
+``signoff/hdr_recon_r13.toml`` for release 1.3. Its ``[frozen]`` table
 starts from the release's final DEF and keeps ``base_layers``, ``pins``
 and ``outline`` and every metal and via layer, except the nets of
 ``report.txt`` by name. Equivalence compares the final netlist with the
@@ -226,7 +276,282 @@ connections, and a listed spare that left no tie is a fault.
    make own-spares CHECK_DEF=build/fix/metal_eco/hdr_recon.def CHECK_DIR=build/fix/checks \
        SPARES_USED=build/fix/metal_eco/plan.txt
 
-4 Limits of a metal-only change
+4 Release 1.3
+=============
+
+Release 1.3 is the first release whose layout is not built from the RTL
+in ``rtl/``. ``rtl/``, ``tb/``, ``tests/`` and the flow stay those of
+release 1.2, so ``make gds`` still builds the release 1.2 layout, which the
+change starts from. The change is kept in ``eco/r13``, whose files are
+listed below.
+
+.. list-table:: Files of the release 1.3 change
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``01-rtl.patch``
+     - the register change on ``rtl/hdr_regs.sv``, written in the form
+       that the spares make
+   * - ``02-bench-registers.patch``
+     - the register tests, added to existing runs of
+       ``tb/hdr_recon_tb.sv``
+   * - ``changes.eco``
+     - the change list of metal revision 1
+   * - ``design.json``
+     - the design description for sign-off, naming the patched copies
+
+``make r13-copy`` copies ``rtl/`` and ``tb/`` into ``build/r13`` and
+applies the patches in name order. The targets of the release are listed
+below.
+
+.. list-table:: Targets of release 1.3
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make r13``
+     - synthesis of the patched copy (``r13-synth``), then the metal-only
+       stage with ``eco/r13/changes.eco`` on ``build/final`` into
+       ``build/r13/metal_eco``, ending with the list of masks
+   * - ``make r13-equiv``
+     - the patched RTL against its synthesis, and that synthesis against
+       the changed netlist register by register, with the used spare flop
+       paired to its register and the unused spare flops left out
+       (``tools/eco_equiv.mk``)
+   * - ``make r13-equiv-fault``
+     - the second proof with the used flop's D tied to its group's low
+       tie; passes only when the checker answers not equivalent
+   * - ``make r13-own-checks``
+     - Vt mix, outline, clock checks, rule report, spares with the stage's
+       plan, scan chain trace and shift, and the four-state checks of the
+       patched RTL and the changed netlist, into ``build/r13/checks``
+   * - ``make r13-paths``
+     - the sign-off's slack at every endpoint that the changed nets reach,
+       into ``build/r13/checks/changed_paths.txt``
+   * - ``make r13-views``
+     - the hand-off views of the changed layout in ``build/r13/views`` and
+       their check, with the LEF's pins and header held to the release's
+       (``scripts/same_lef.py``, obstructions free to change on M1 to M4)
+       and the pin order equal
+   * - ``make ci-r13``
+     - part of ``make ci``: ``r13-copy`` and the lock, design and bench
+       checks of ``signoff/hdr_recon_r13.toml``
+
+``signoff/hdr_recon_r13.toml`` takes the locked limits of
+``signoff/hdr_recon.limits.toml``, the patched copies, the patched
+synthesis and the changed DEF and GDS. Its ``[frozen]`` table holds the
+base layers, pins, outline and all 18 metal and via layers to
+``build/final/hdr_recon.def``, except the 52 nets of the change, named in
+groups with their reason. ``make signoff`` builds and signs off the
+release 1.2 layout with ``signoff/hdr_recon.toml`` and its own checks,
+then runs ``make r13``, the change's sign-off, ``r13-own-checks`` and
+``r13-views``. A failed ``make r13`` stops it, and any other failure is
+reported when every part has run. The whole 960 x 540 frame runs with the
+release 1.2 checks only, because the change touches the register file
+alone.
+
+CI proves the placed netlist of the base against the frozen RTL, as
+before, and runs the patched bench on the patched copy.
+
+5 First use: metal revision 1
+=============================
+
+Metal revision 1 makes CTRL bit 3 ERR_IRQ_EN and adds REVISION at 0x058
+(*hdr_recon interface*, section 4). The change list maps 28 gates: 4 for
+ERR_IRQ_EN and its flop, 5 for the error term of ``irq``, 6 for the
+REVISION decode and the SLVERR response, and 13 for the read data. Its
+result is run 30.
+
+5.1 Spares used
+---------------
+
+The stage used the 28 spares below, in five groups west of the register
+file. The flop is ``spare_g39_dff1``, one of the two spare flops on the
+register file's clock gate ``u_regs.u_reg_cg.u_icg``.
+
+.. list-table:: Spares used by metal revision 1 (run 30)
+   :header-rows: 1
+
+   * - Group
+     - Place (um)
+     - Spares
+     - Gates of the change
+   * - g30
+     - x 13 to 19, y 128
+     - ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``inv0``, ``inv1``,
+       ``inv2``, ``aoi``, ``sel``, ``tiehi``
+     - ``rev_low_a``, ``rev_low_b``, ``rev_read``, ``ctrl_read``,
+       ``read_n``, ``rdata0``, ``rdata2``, ``rdata0_n``,
+       ``rdata3_terms``, ``rev_one``
+   * - g31
+     - x 40 to 44, y 128
+     - ``inv0``, ``inv1``, ``inv2``, ``nand0``, ``nor0``, ``aoi``,
+       ``sel``
+     - ``err_write``, ``irq_abort``, ``irq_gate``, ``irq_error``,
+       ``irq_axi_cfg``, ``irq_merge``, ``err_next``
+   * - g39
+     - x 13 to 18, y 156
+     - ``dff1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``inv0``,
+       ``inv1``, ``aoi``
+     - ``err_flop``, ``err_d``, ``rev_select``, ``rev_low``,
+       ``rdata3_n``, ``rdata1``, ``rdata3``, ``rdata1_n``
+   * - g40
+     - x 42 to 43, y 156
+     - ``nand0``, ``inv0``
+     - ``map_miss_n``, ``map_miss``
+   * - g21
+     - x 13, y 100
+     - ``aoi``
+     - ``rdata2_n``
+
+The farthest gate is ``rdata2_n``, 33.6 um from its pins, and the flop
+lies 24.6 um from its pins. The moves after the greedy pass shortened the
+summed distance from 410.6 to 404.9 um.
+
+5.2 Spares left near the register file
+--------------------------------------
+
+The spares still free in the groups around the register file are listed
+below. Every group keeps its low tie, which still drives its free inputs.
+
+.. list-table:: Free spares near the register file after metal revision 1
+   :header-rows: 1
+
+   * - Group
+     - Free spares
+   * - g30
+     - ``buf0``, ``buf1``, ``oai``, ``xor``, ``hb1``, ``hb2``, ``hb4``,
+       ``dff0``, ``dff1``
+   * - g31
+     - ``nand1``, ``nor1``, ``oai``, ``xor``, ``buf0``, ``buf1``,
+       ``hb1``, ``hb2``, ``hb4``, ``dff0``, ``dff1``, ``tiehi``
+   * - g39
+     - ``inv2``, ``buf0``, ``buf1``, ``oai``, ``xor``, ``sel``, ``hb1``,
+       ``hb2``, ``hb4``, ``dff0``, ``tiehi``
+   * - g40
+     - every cell but ``nand0`` and ``inv0``
+   * - g21
+     - every cell but ``aoi``
+   * - g46
+     - every cell; ``dff1`` is now the only free flop on the register
+       file's clock gate
+
+The AOI21s of groups 21, 30, 31 and 39 and the NAND2s of groups 30 and 39
+are gone, and ``spare_g46_dff1`` is the last free spare flop on the
+register file's clock gate.
+
+5.3 REVISION and its bump
+-------------------------
+
+Each bit of REVISION comes from one input of the gate that puts it into
+the read data, tied high or low inside its own spare group. The
+connections of metal revision 1 are given below.
+
+.. list-table:: REVISION bits of metal revision 1
+   :header-rows: 1
+
+   * - Bit
+     - Value
+     - Pin
+     - Net
+   * - 0
+     - 1
+     - ``spare_g30_aoi/A2`` (``rdata0_n``)
+     - ``r13_revision_one``, from ``spare_g30_tiehi``
+   * - 1
+     - 0
+     - ``spare_g39_aoi/A2`` (``rdata1_n``)
+     - ``spare_g39_lo``
+   * - 2
+     - 0
+     - ``spare_g21_aoi/A2`` (``rdata2_n``)
+     - ``spare_g21_lo``
+   * - 3
+     - 0
+     - ``spare_g30_sel/A2`` (``rdata3_terms``)
+     - ``spare_g30_lo``
+
+A later metal revision moves the pin of each bit that changes between its
+group's low tie and a TIEHI output of the same group. For metal revision
+2, ``spare_g30_aoi/A2`` moves to ``spare_g30_lo`` and ``spare_g39_aoi/A2``
+to a net driven by ``spare_g39_tiehi``, which is free. The bump takes
+these steps:
+
+#. Write a digest of the release 1.3 layout into a file of its own
+   (``make base-digest DIGEST_DIR=build/r13/metal_eco
+   BASE_DIGEST=FILE``) and commit it, since the next change starts from
+   that layout. ``signoff/base_digest.json`` stays that of release 1.2,
+   because ``make r13`` holds its own start to it.
+#. Add the new value of ``METAL_REVISION`` to the next change's RTL patch,
+   and the value read at 0x058 to its bench patch.
+#. In the change list, ``connect`` the pins above to their new nets, with
+   a TIEHI gate for each high bit whose group has no tie net yet.
+#. Run the stage with ``ECO_START_DIR`` on the release 1.3 layout and
+   ``BASE_DIGEST`` on the new digest, and list the new masks.
+
+This procedure has not been run.
+
+5.4 Masks
+---------
+
+The base layers are reused, and so are V4, M5, V5, M6, V6, M7, V7, M8, V8
+and M9. The seven masks below are new (``make base-masks``, run 30), each
+with the reason that it changed. Every change lies in the 10 um columns 0
+to 4 and rows 9 to 17, x 0 to 50 um and y 90 to 180 um.
+
+.. list-table:: Masks of metal revision 1
+   :header-rows: 1
+
+   * - Mask
+     - Change
+     - Reason
+   * - M1
+     - 26 more via placements
+     - the VIA12 landings on the pins of the used spares and of the
+       design cells that the change reconnects
+   * - V1
+     - 26 more placements
+     - the same vias
+   * - M2
+     - 96 more shapes, 224 more via placements
+     - wiring of the change, lowest routing layer of the stage
+   * - V2
+     - 198 more placements
+     - vias of the change between M2 and M3
+   * - M3
+     - 236 more shapes, 9.39 um2 more
+     - wiring of the change
+   * - V3
+     - 241 more placements
+     - vias of the change between M3 and M4
+   * - M4
+     - 126 more shapes, 7.04 um2 more
+     - wiring of the change, top of the M4 cap
+
+No timing reason called for a layer above M4. The worst setup of the
+changed paths is +632.2 ps at SS, at the D of ``irq``, and their hold at
+FF is +25.7 ps (run 30).
+
+5.5 Limits that it showed
+-------------------------
+
+- A group holds one AOI21. Read data bits 0 and 1 and the interrupt term
+  took those of groups 30, 39 and 31, so bit 2 went to group 21, 33.6 um
+  from its pins. A change that needs more of one kind than the nearest
+  groups hold pays in wire.
+- A net whose release wiring reaches M5 or above cannot be cut or loaded
+  without changing those masks. The first change list took the D net of
+  ``irq``, the SLVERR decode and an address decode, all routed up to M5
+  and M6. The stage routed them again whole within the cap, and M5, M6,
+  V4 and V5 changed. The list was rewritten to join the logic on nets
+  that stay at or below M4.
+- The abstract changes with the metal. Pins and pin order stay, but the
+  new wires leave the release's obstructions by 1.85 um2 on M3 and 19.9
+  um2 on M4, so the release 1.2 LEF does not describe metal revision 1
+  and the SoC must take the new one.
+
+6 Limits of a metal-only change
 ===============================
 
 A change that needs any of the following cannot be made in metal and
@@ -235,8 +560,9 @@ needs new base layers:
 - A new clock gate, or a register on a gate that no free spare flop
   hangs on. A spare flop can be clocked only by the leaf that it sits on.
 - More flops or cells of one kind than the groups near the change hold.
-  A group has two flops, one XOR and one select. A gate mapped to a group
-  far from its pins adds wire delay that the path may not afford.
+  A group has two flops, one AOI21, one XOR and one select. A gate mapped
+  to a group far from its pins adds wire delay that the path may not
+  afford.
 - A flop with an asynchronous reset, or a register that needs Q. The
   spare flop has only QN, so the change inverts its D or its load.
 - A path that the spares cannot time. Setup suffers from the wire to a
@@ -245,3 +571,6 @@ needs new base layers:
   and HB4, the macro-edge cluster one more set.
 - A change of a cell's size or threshold voltage, or a new buffer on a
   long net: those are base-layer changes.
+
+A change that must cut or load a net routed above M4 can still be made in
+metal, but it makes new masks on those layers too.

@@ -23,10 +23,19 @@ adds spare cells for changes that touch only metal and via layers (section
 7.1), and a four-beat skid at the merge input and in the luma quad-sum
 queue, which take a whole raw burst, so a tile's raw beats land at one a
 cycle (section 8.5). Run 24 is the whole sign-off of that layout with the
-project's own checks (SIGNOFF PASS, 28 checks, every own check passing). The clean-checkout release of
-release 1.2 is run 26, which is still to be run, so no figure below comes
-from it. Release 1.1 is commit ``78392d9``, and its clean-checkout release
-gave SIGNOFF PASS (run 21).
+project's own checks (SIGNOFF PASS, 28 checks, every own check passing).
+The clean-checkout release of release 1.2 is run 26, which gave SIGNOFF
+PASS on the same layout, byte for byte. Release 1.1 is commit
+``78392d9``, and its clean-checkout release gave SIGNOFF PASS (run 21).
+
+Release 1.3 is metal revision 1, a change of the register file made only
+in metal and via layers on the base layers of release 1.2 (section 1.4).
+It adds ERR_IRQ_EN to CTRL and the REVISION register (section 2.1). Its
+layout is the release 1.2 layout with 28 spare cells connected and 52
+nets routed on M2 to M4 (run 30). The figures below are those of release
+1.2. The change leaves every cell in place and the clock tree untouched,
+and its sign-off gave the same worst setup and hold slack, +71.0 ps at SS
+and +9.6 ps at FF (run 30), whose record holds its other figures.
 
 Every figure below names the run that gave it. Figures that rest on the
 macros' typical-only views are marked as estimates.
@@ -196,6 +205,47 @@ its own, so the check scales it by the 5% late derate first. In run 24
 (views) the setup arcs agreed to within 0.01 ps and the clock-to-output
 arcs to 1.0 ps. No port path starts or ends at a macro, so no port arc rests on a
 typical-only macro view.
+
+1.4 Views of release 1.3
+------------------------
+
+Release 1.3 keeps every base layer of release 1.2 and the metal and via
+masks V4 to M9. It makes seven masks new, M1, V1, M2, V2, M3, V3 and M4,
+all within x 0 to 50 um and y 90 to 180 um, west of the register file
+(run 30). ``make r13-views`` writes its views from the changed layout
+into ``build/r13/views``, with the same files as section 1, and runs the
+same view check on them. In run 30 the check passed with 0 mismatches
+over the ports, outline, pins, reserved tracks and 20 port arcs.
+
+The SoC must replace every view of release 1.2 with those of release 1.3,
+as listed below.
+
+.. list-table:: Views of release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - View
+     - Against release 1.2
+   * - ``hdr_recon.gds``
+     - base layers and V4 to M9 equal, M1 to M4 and V1 to V3 changed
+   * - ``hdr_recon.lef``
+     - size, pins and pin shapes equal; obstructions changed on M3 and M4
+   * - ``hdr_recon.pins``
+     - equal
+   * - ``hdr_recon_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - written again from the changed layout, with the same ports and the
+       ``irq`` arc
+   * - ``hdr_recon.v``
+     - 28 spare cells connected; the used spare flop keeps its instance
+       name ``spare_g39_dff1`` and its place in scan chain order
+   * - ``hdr_recon.spef``
+     - written again from the changed layout
+   * - ``hdr_recon_func.sdc``, ``hdr_recon_shift.sdc``
+     - written again from the changed layout
+
+The new LEF must be used. Its pins are unchanged, but the new wires of the
+change leave the obstructions of release 1.2 by 1.85 um2 on M3 and
+19.9 um2 on M4, so a SoC route that is legal against the release 1.2
+abstract can short to them (run 30).
 
 2 Ports and boundary budgets
 ============================
@@ -1318,8 +1368,9 @@ the run that gave it.
    * - DRC
      - No marker beyond a stock block's, in 313 of the die's 500 windows
        over seven draws; the windows left are listed in
-       ``runs/drc_windows.txt``
-     - runs 24 and 27, sign-off
+       ``runs/drc_windows.txt``. The windows that the wiring of release
+       1.3 crosses are drawn in run 31
+     - runs 24 and 27, sign-off; run 31 for release 1.3
      - sampled
 
 The tile rate with every vector differing was the open goal of release

@@ -1383,3 +1383,12 @@ review findings DR-11 to DR-13: passes of two tile rows (section 3.1), the
 (section 5.2), two sets of kept beats (section 5.3), the ordered read requests
 (section 6.2) and the 20-cycle slot (section 6.4). It went through the same
 regression and a new layout in the frozen outline (``runs/``).
+
+Release 1.3 changes no file of ``rtl/``. Its register change, ERR_IRQ_EN
+in CTRL bit 3 and the REVISION register at 0x058 (*hdr_recon interface*,
+section 4), is made in metal and via layers on the spare cells of section
+12.1, on the masks of release 1.2. The RTL and testbench changes are
+patches in ``eco/r13`` that make applies to copies, so the frozen RTL
+still builds the release 1.2 layout that the change starts from. The
+change list, its masks and its sign-off are described in *hdr_recon
+metal-only changes*, sections 4 and 5.
