@@ -20,15 +20,18 @@ and requests its reads in the order in which the tiles use them
 (`doc/plan.rst` sections 3.1 and 6). Release 1.2 adds spare cells and a
 metal-only change stage for fixes after tape-out (`doc/eco.rst`), lets a
 tile's raw burst land at one beat a cycle, and runs frames of the
-product's size. Releases 1.1 and 1.0 stay buildable from their commits
-(sections below).
+product's size. Release 1.3 is a metal change on release 1.2's base
+layers: CTRL bit 3 becomes ERR_IRQ_EN, an interrupt enable for the error
+flags alone, and REVISION at 0x058 reads the metal revision, 1. Releases
+1.2, 1.1 and 1.0 stay buildable from their commits (sections below).
 
 ## Targets and results
 
 Each figure names the run that made it. The records are in
 [runs/](runs/README.rst). Run 24 is the whole sign-off of the release 1.2
 layout, and the clean-checkout release run 26 gave the same layout and
-figures.
+figures. The metal change of release 1.3 left the worst setup and hold
+slack at +71.0 ps and +9.6 ps (run 30).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -84,6 +87,17 @@ Closed in release 1.2:
   the committed base-layer digest (`signoff/base_digest.json`). Its trial
   is run 25 (`doc/eco.rst`).
 
+Closed for release 1.3:
+
+- The base of a metal change. A clean export of the head, without git
+  history, rebuilds the release 1.2 layout byte for byte, and the digest
+  now holds every metal and via layer of release 1.2, so a start that
+  differs in one wire is refused (run 29, `doc/eco.rst` section 2).
+- The change itself. The stage maps metal revision 1 onto 28 spares west
+  of the register file and routes 52 nets on M2 to M4 only. Seven masks
+  are new (M1 to M4, V1 to V3), and the base layers and V4 to M9 are
+  reused (run 30, `doc/eco.rst` section 5).
+
 Limits of what was run:
 
 - The worst-case tile rate is 21.47 cycles a tile at the testbench NoC
@@ -104,11 +118,13 @@ Limits of what was run:
   registers free, and it runs in CI. Equivalence compares with `scan_en`
   at 0 only.
 - DRC ran on 313 of the die's 500 windows over seven draws
-  (`runs/27_drc_draws.rst`, which lists the windows left unsampled).
+  (`runs/27_drc_draws.rst`, which lists the windows left unsampled). The
+  windows that release 1.3's new wiring crosses are drawn in run 31.
 - The default mutant draw catches every mutant (run 24). Three further
   draws (run 23, on the RTL before the four-beat skid) leave 10 survivors
   that pass every bench run, three of them the whole 8K frame compared
-  with the model; each draw still meets the mutation bars.
+  with the model; each draw still meets the mutation bars. Run 28 draws
+  those seeds again on the release RTL.
 - A last pass of one tile row (odd frame heights) runs at up to about 35
   cycles a tile; the `oddrows` run measures 26.5 for it, and the 960 x 3
   frame of `reset_core` 25.98 over the whole frame.
@@ -120,6 +136,35 @@ Limits of what was run:
   bounds taken at the write port, so they excuse some overtakes that they
   cannot prove legal.
 
+## Release 1.3
+
+Release 1.3 is a metal change on release 1.2's base layers, metal
+revision 1. Its layout is the release 1.2 layout, rebuilt by the frozen
+flow and held to the committed digest, with 28 spare cells connected and
+52 nets routed on M2 to M4. It reuses every base layer and the masks V4 to
+M9, and makes M1 to M4 and V1 to V3 new. `rtl/`, `tb/` and `tests/` stay
+those of release 1.2; the register change and its tests are patches in
+`eco/r13`, which make applies to copies in `build/r13`, and the change
+list is `eco/r13/changes.eco` (`doc/eco.rst` sections 4 and 5). The SoC
+must take the new LEF: its pins are those of release 1.2, but its
+obstructions change on M3 and M4 (`doc/integration.rst` section 1.4).
+
+`make signoff` builds and signs off both configurations: the release 1.2
+layout with `signoff/hdr_recon.toml` and the own checks, then the change
+(`make r13`), `signoff run signoff/hdr_recon_r13.toml`, the own checks of
+the changed layout and its views. The change's configuration has the same
+locked limits and freezes the base layers, pins, outline and every metal
+and via layer of the rebuilt base, except the 52 nets of the change.
+
+Run 30 made the change, proved it, and ran its sign-off, own checks and
+views. Every layout check of its sign-off but DRC passed, the frozen check
+holding every layer outside the 52 nets among them. In that run the bench,
+coverage and mutation checks failed because the copy of the bench had
+been made before the register tests were patched in, and the DRC item
+found no GDS; the patched bench passes on its own (run 30), and DRC of
+the changed windows is run 31. The release run from a clean clone is
+run 32, so release 1.3 is **not yet signed off**.
+
 ## Release 1.2
 
 Release 1.2 is commit `55763c8`. From a clean clone of it with an empty
@@ -127,19 +172,22 @@ Release 1.2 is commit `55763c8`. From a clean clone of it with an empty
 PASS** from the sign-off command (29 checks passed, lock and record
 included) with every own check passing, the whole 960 x 540 frame
 included, and `signoff run signoff/hdr_recon.toml --release` gave
-**SIGNOFF PASS** (29 checks passed), so release 1.2 is **signed off** (`runs/26_release.rst`). Its synthesized netlist and final
-DEF are byte for byte those of run 24, and its base layers equal the
-committed digest. `signoff/pending` is empty.
+**SIGNOFF PASS** (29 checks passed), so release 1.2 is **signed off**
+(`runs/26_release.rst`). Its synthesized netlist and final DEF are byte
+for byte those of run 24, and its base layers equal the committed
+digest. `signoff/pending` is empty.
 
-In the continuous-integration run of `55763c8` the layout equivalence
-step (`make equiv`) stopped on the 114 spare flops, which have no partner
-in the synthesized netlist. Commit `88db70c` compares the placed netlist
-without them (`scripts/drop_spare_flops.py`), which changes no command of
-the layout or the sign-off, and CI passed on it. The make include that
-holds the job is among the stamped inputs of synthesis, so a build of
-`88db70c` redoes every stage with the same commands; that build was not
-run. The trial metal-only
-change of run 25 is not part of the release.
+The commit `55763c8` builds release 1.2, but its own `make ci` stops at
+the layout equivalence of the spare flops, which have no partner in the
+synthesized netlist. Commit `88db70c` compares the placed netlist without
+them (`scripts/drop_spare_flops.py`), and it is the first commit whose
+`make ci` passes on release 1.2. To build and test release 1.2, use
+`88db70c` or any later commit. The RTL, the testbench and the stages
+that build the layout have not changed since, and the current head
+rebuilds the same layout, byte for byte in its DEF and netlist (run 29).
+`make gds` builds it, and `signoff run signoff/hdr_recon.toml` with `make
+own-checks` signs it off.
+The trial metal-only change of run 25 is not part of the release.
 
 ## Release 1.1
 
@@ -177,12 +225,16 @@ installed (`$FLOW_HOME/platforms/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests; `signoff run --only lock,design,bench,mutants,coverage`; synthesis, floorplan, scan and global placement with the flow checks; equivalence of the RTL, the synthesized and the placed netlist; `signoff run --early` on the placed DEF |
+| `make ci` | The test command: model tests; `signoff run --only lock,design,bench,mutants,coverage`; the patched bench of release 1.3 on the patched copy (`make ci-r13`); synthesis, floorplan, scan and global placement with the flow checks; equivalence of the RTL, the synthesized and the placed netlist; `signoff run --early` on the placed DEF |
 | `make gds` | RTL to GDS: synthesis, floorplan and power grid, scan, placement, clock tree, routing, ECO in both modes, fill, GDS |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order, the rule script and its report, then a check of the views against each other (`doc/integration.rst` section 1) |
-| `make signoff` | `make gds` and `make views`, then the whole `signoff run signoff/hdr_recon.toml` and the project's own checks (`make own-checks`) |
-| `make base-digest`, `make base-digest-check` | Writes `signoff/base_digest.json` from the final layout, or compares a rebuilt final layout with it (`doc/eco.rst` section 2) |
+| `make signoff` | `make gds` and `make views`, then the whole `signoff run signoff/hdr_recon.toml` and the project's own checks (`make own-checks`), then release 1.3: `make r13`, `signoff run signoff/hdr_recon_r13.toml`, `make r13-own-checks` and `make r13-views` |
+| `make base-digest`, `make base-digest-check` | Writes `signoff/base_digest.json` from the final layout, or compares a rebuilt final layout with it; `DIGEST_FLAGS=--metal-only` fails on any routing or metal difference (`doc/eco.rst` section 2) |
+| `make base-masks MASK_GDS=FILE`, `make digest-refusal` | Lists each layer of a changed GDS as reused or changed against the digest; shows the metal-only check refusing a copy of the final layout with one wire moved (`doc/eco.rst` section 2) |
 | `make metal-eco ECO_CHANGES=FILE` | Metal-only change on the spare cells, after the start is held to the digest; `make eco-synth ECO_RTL_PATCH=FILE` synthesizes the patched RTL (`doc/eco.rst` section 3) |
+| `make r13` | Release 1.3: the patched copies (`make r13-copy`), their synthesis and the metal-only stage with `eco/r13/changes.eco` on the rebuilt release 1.2 layout, into `build/r13` |
+| `make r13-equiv`, `make r13-equiv-fault` | The patched RTL against its synthesis, and that against the changed netlist with the used spare flop paired to its register; the same proof with the flop's D tied low, which must fail |
+| `make r13-own-checks`, `make r13-paths`, `make r13-views` | The own checks on the changed layout; the sign-off's slack at every endpoint that the changed nets reach; the views of the changed layout and their check (`doc/eco.rst` section 4) |
 | `make own-checks` | Vt mix, outline, insertion delay and skew in both modes at SS, TT and FF, the technology-rule compliance report, the spare cells against their placement record, scan chain trace and shift simulation, four-state reset check on RTL and netlist, and a whole 960 x 540 frame on the RTL against the reference model (`make own-frame8k`, about 10 minutes) |
 | `make noc-sweep` | Tile rates of the `workload` and `incoherent` runs at read round trips of 100 to 400 cycles, in issue order and reordered, fixed and spread (`doc/integration.rst` section 8.6) |
 
@@ -199,7 +251,7 @@ and what is still open stands in `signoff/pending`.
 | `doc/plan.rst` | Specification: algorithm, memory formats, memories, bandwidth, schedule, clocks, floorplan, budgets |
 | `doc/interface.rst` | Ports, AXI behaviour, register map, resets, test |
 | `doc/integration.rst` | Datasheet for the SoC: hand-off views, ports and budgets, clocks, resets, test, power, physical, open items |
-| `doc/eco.rst` | Spare cells, the base-layer digest and the metal-only change stage |
+| `doc/eco.rst` | Spare cells, the base-layer digest, the metal-only change stage, release 1.3 and its first use |
 | `doc/design_review.rst` | Review findings and the test or run that covers each |
 | `rtl/` | SystemVerilog, one module per file; macros, clock gates and synchronizers behind wrappers |
 | `model/` | Bit-exact reference model and its tests |
@@ -207,6 +259,7 @@ and what is still open stands in `signoff/pending`.
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | Floorplan, power grid, technology rules, scan, placement, clock tree, routing, ECO, finish, views |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, locked limits, pending items |
+| `eco/r13/` | Release 1.3: patches of the RTL and testbench, change list, design description of the patched copies |
+| `signoff/` | Sign-off configurations of releases 1.2 and 1.3, the base digest, locked limits, pending items |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 | `tools/` | Everything that names a tool: make include, synthesis script, router hook, equivalence jobs, simulator calls |
