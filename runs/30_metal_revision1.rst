@@ -178,14 +178,22 @@ signoff/hdr_recon_r13.toml --record``) gave::
     ERROR mutants      0 of 1 items passed
     ERROR drc          2 of 3 items passed
             error run: files.gds: there is no file build/r13/metal_eco/hdr_recon.gds
+    FAIL  gatesim      22 of 24 items passed
+            fail synth/test=registers: fails from seed1, seed2, seed3, ones: ...
+            fail final/test=registers: fails from seed1, seed2, seed3, ones: ...
+    PASS  goals        4 of 4 items passed
+    SIGNOFF FAIL hdr_recon_r13 (not signed off): 24 passed; failed: bench, coverage, mutants,
+      gatesim, drc; not applicable: antenna, rebuilt, levels, faults, record
 
-Structure, grid, crossings, design, placement, macros, parasitics,
-corners, power, routing, IR, RTL, constrained and SDC passed as well. The
-bench, coverage and mutation checks failed on one cause. That copy of the
-bench was made before the bench patch was added to ``eco/r13``, so the
-frozen ``registers`` run, which expects CTRL bit 3 to read 0, ran on the
-patched RTL. The DRC item found no GDS because the stage was run again
-into the same folder while the sign-off ran. The rerun gave the same
+Lock, size, structure, grid, crossings, design, placement, macros,
+parasitics, corners, power (144.18 mW), routing, IR, RTL, exceptions,
+constrained and SDC passed as well, and the run took 72 minutes on three
+threads. The bench, coverage, mutation and gate-level checks failed on
+one cause. That copy of the bench was made before the bench patch was
+added to ``eco/r13``, so the frozen ``registers`` run, which expects CTRL
+bit 3 to read 0, ran on the patched RTL and on both netlists. The DRC
+item found no GDS because the stage was run again into the same folder
+while the sign-off ran. The rerun gave the same
 report, spares and nets, but whether its files are byte for byte those
 that the sign-off's other items read was not checked.
 
@@ -278,9 +286,11 @@ run 29 for the base), and the change's from this run.
 Not run
 -------
 
-The bench, coverage and mutation checks of the whole sign-off failed on
-the stale bench copy and were not run again inside a whole sign-off. The
-patched bench's own group runs passed, as above. The sign-off's default
+The bench, coverage, mutation and gate-level checks of the whole
+sign-off failed on the stale bench copy. The patched bench's own group
+runs passed bench, coverage and mutants, as above, but the gate-level
+runs of the patched bench on the patched synthesis and the changed
+netlist have not been run yet. The sign-off's default
 DRC draw did not run, and the windows that the changed nets cross are
 drawn in run 31. The whole 960 x 540 frame was not run on the patched
 RTL, because the change touches only the register file. The REVISION bump

@@ -158,12 +158,15 @@ and via layer of the rebuilt base, except the 52 nets of the change.
 
 Run 30 made the change, proved it, and ran its sign-off, own checks and
 views. Every layout check of its sign-off but DRC passed, the frozen check
-holding every layer outside the 52 nets among them. In that run the bench,
-coverage and mutation checks failed because the copy of the bench had
-been made before the register tests were patched in, and the DRC item
-found no GDS; the patched bench passes on its own (run 30), and DRC of
-the changed windows is run 31. The release run from a clean clone is
-run 32, so release 1.3 is **not yet signed off**.
+holding every layer outside the 52 nets among them, and every own check
+passed. The whole sign-off ended in SIGNOFF FAIL (24 passed): the bench,
+coverage, mutation and gate-level checks ran a copy of the bench made
+before the register tests were patched in, and the DRC item found no GDS
+while the stage was being run again. The patched bench, coverage and
+mutants pass in their own runs (run 30), the gate-level runs of the
+patched bench have not been run yet, and DRC of the changed windows is run
+31. The release run from a clean clone is run 32, so release 1.3 is **not
+yet signed off**.
 
 ## Release 1.2
 
