@@ -286,12 +286,13 @@ run 29 for the base), and the change's from this run.
 Not run
 -------
 
-The bench, coverage, mutation and gate-level checks of the whole sign-
-off failed on the stale bench copy. The patched bench's own group runs
-passed bench, coverage and mutants, as above, but the gate-level runs of
-the patched bench on the patched synthesis and the changed netlist have
-not been run yet. The sign-off's default DRC draw did not run, and the
-windows that the changed nets cross are drawn in run 31. The whole 960 x
-540 frame was not run on the patched RTL, because the change touches
-only the register file. The REVISION bump to a later metal revision has
-not been tried. The release run of 1.3 from a clean clone is run 32.
+The bench, coverage, mutation and gate-level checks of the whole
+sign-off failed on the stale bench copy. The patched bench's own group
+runs passed bench, coverage and mutants, as above, but the gate-level
+runs of the patched bench on the patched synthesis and the changed
+netlist have not been run yet. The sign-off's default DRC draw did not
+run, and the windows that the changed nets cross are drawn in run 31.
+The whole 960 x 540 frame was not run on the patched RTL, because the
+change touches only the register file. The REVISION bump to a later
+metal revision has not been tried. The release run of 1.3 from a clean
+clone is run 32.
