@@ -295,3 +295,21 @@ area in um2. The records beside this file give cause, fix and figures.
      - run 31
      - 29,854
      - ``30_metal_revision1.rst``
+   * - 31 DRC draws over the windows that metal revision 1 crosses
+     - sign-off DRC
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``31_drc_changed_windows.rst``
+   * - 32 release 1.3 (3483c28), clean export and release bars
+     - sign-off and own checks of both configurations
+     - +71.0
+     - 0
+     - +9.6
+     - 2
+     - 0
+     - 29,854
+     - ``32_release13.rst``

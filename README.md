@@ -157,16 +157,21 @@ locked limits and freezes the base layers, pins, outline and every metal
 and via layer of the rebuilt base, except the 52 nets of the change.
 
 Run 30 made the change, proved it, and ran its sign-off, own checks and
-views. Every layout check of its sign-off but DRC passed, the frozen check
-holding every layer outside the 52 nets among them, and every own check
-passed. The whole sign-off ended in SIGNOFF FAIL (24 passed): the bench,
-coverage, mutation and gate-level checks ran a copy of the bench made
-before the register tests were patched in, and the DRC item found no GDS
-while the stage was being run again. The patched bench, coverage and
-mutants pass in their own runs (run 30), the gate-level runs of the
-patched bench have not been run yet, and DRC of the changed windows is run
-31. The release run from a clean clone is run 32, so release 1.3 is **not
-yet signed off**.
+views on main. Release 1.3 is commit `3483c28`. From a `git archive`
+export of it, with no history, an empty `build/` and the locked limits
+beside it, `signoff run signoff/hdr_recon_r13.toml --release` gave
+**SIGNOFF PASS** (30 checks passed, the frozen check, both equivalence
+checks, gate-level runs of the patched bench, timing in both modes at SS
+and FF, DRC, LVS and IR among them), so release 1.3 passes the release
+bars (run 32). `make signoff` in that export rebuilt the release 1.2 layout
+byte for byte, signed it off (SIGNOFF PASS, 29 checks, and every own
+check), made the change and passed every own check and the views of the
+changed layout. Its sign-off of the change failed one item only: the
+gate-level build of the changed netlist, whose compiler was stopped by a
+cleanup of another job on the machine. That check passed whole in the
+release run, but a second `make signoff` without the interruption has not
+been run, so that half of the criterion rests on the release run. The DRC
+windows that the new wiring crosses are listed in run 31.
 
 ## Release 1.2
 
