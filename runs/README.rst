@@ -277,3 +277,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      -
      - ``27_drc_draws.rst``
+   * - 28 mutant draws on the release 1.3 RTL, seeds 1 to 4 before and after new tests
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``28_mutant_draws.rst``
