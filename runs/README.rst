@@ -277,6 +277,15 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      -
      - ``27_drc_draws.rst``
+   * - 28 mutant draws on the release 1.3 RTL, seeds 1 to 4 before and after new tests
+     - sign-off mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``28_mutant_draws.rst``
    * - 29 release 1.2 base rebuilt from a clean export, digest with the metal layers
      - GDS and metal-only digest check
      - +71.0
