@@ -94,5 +94,3 @@ define EQUIV_RUN
 	cd $(EQ_DIR) && $(EQUIV) --config layout.yaml > layout.log 2>&1; status=$$?; tail -1 layout.log; exit $$status
 	cd $(EQ_DIR) && $(EQUIV) --config rtl.yaml > rtl.log 2>&1; status=$$?; tail -1 rtl.log; exit $$status
 endef
-
-include tools/mutant_equiv.mk
