@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/backend.mk
 include flow/metal_eco.mk
 include scripts/checks.mk
+include tools/mutant_equiv.mk
 
 .PHONY: all synth floorplan scan place picture picture-final check check-flow check-floorplan equiv early ci-flow clean FORCE
 .DELETE_ON_ERROR:
