@@ -8,15 +8,20 @@ import argparse
 import glob
 import json
 import os
+import re
 import sys
+from collections import defaultdict
 
 import klayout.db as kdb
+
+from base_digest import Unreadable, split_net, via_layers
 
 COLUMNS = 25
 ROWS = 20
 DIE = (249.75, 199.80)
 M8 = (80, 0)
 M9 = (90, 0)
+WEST = range(0, 5)
 
 
 def window_of(path):
@@ -40,14 +45,19 @@ def window_of(path):
     return column, row
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="+", help="sign-off output folders of DRC draws")
-    parser.add_argument("--report", required=True)
-    args = parser.parse_args()
+def draw_name(run):
+    match = re.search(r"seed(\d+)/*$", run)
+    return f"seed {match.group(1)}" if match else "default"
 
+
+# ======================================================================
+# Map of the draws
+# ======================================================================
+
+def write_map(args):
     covered = set()
     lines = []
+    draws = []
     failed = False
     for run in args.runs:
         try:
@@ -64,8 +74,10 @@ def main():
         failed |= check["status"] != "pass" or markers != 0
         new = drawn - covered
         covered |= drawn
+        west = sum(1 for column, _ in covered if column in WEST)
         lines.append(f"{run}: {check['status']}, {markers} markers, {len(drawn)} windows, "
-                     f"{len(new)} new, {len(covered)} covered")
+                     f"{len(new)} new, {len(covered)} covered, {west} of the west columns")
+        draws.append((draw_name(run), sorted(drawn)))
 
     missing = [(c, r) for r in range(ROWS) for c in range(COLUMNS) if (c, r) not in covered]
     with open(args.report, "w") as report:
@@ -80,10 +92,205 @@ def main():
         report.write("map, south row last (# drawn, . unsampled):\n")
         for row in reversed(range(ROWS)):
             report.write("  " + "".join("#" if (c, row) in covered else "." for c in range(COLUMNS)) + "\n")
+        report.write("windows of each draw (column,row):\n")
+        for name, drawn in draws:
+            report.write(f"  {name}: {' '.join(f'{c},{r}' for c, r in drawn)}\n")
     print("\n".join(lines))
     print(f"{'FAIL' if failed else 'PASS'} drc windows: {len(covered)} of {COLUMNS * ROWS} covered by "
           f"{len(args.runs)} draws, {len(missing)} unsampled")
     return 1 if failed else 0
+
+
+def read_map(path):
+    """Draw name to its windows, from the map that write_map made."""
+    draws = {}
+    inside = False
+    with open(path) as text:
+        for line in text:
+            if line.startswith("windows of each draw"):
+                inside = True
+                continue
+            if not inside:
+                continue
+            name, _, windows = line.strip().partition(":")
+            try:
+                draws[name] = {tuple(int(value) for value in window.split(",")) for window in windows.split()}
+            except ValueError:
+                raise Unreadable(f"{path}: unreadable draw line: {line.strip()}")
+    if not draws:
+        raise Unreadable(f"{path}: no windows of each draw")
+    return draws
+
+
+def reached_by(draws):
+    seeds = defaultdict(list)
+    for name, windows in draws.items():
+        for window in windows:
+            seeds[window].append(name)
+    return seeds
+
+
+def seed_order(name):
+    return -1 if name == "default" else int(name.split()[-1])
+
+
+# ======================================================================
+# Windows of changed nets
+# ======================================================================
+
+def read_plan(path):
+    nets = []
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:1] == ["net"] and len(words) > 1:
+                nets.append(words[1])
+    return nets
+
+
+def net_windows(def_file, names, platform):
+    """Windows crossed by each named net's wiring in a routed DEF."""
+    vias = via_layers(platform, def_file)
+    wanted = {name.replace("\\", "") for name in names}
+    units = None
+    die = None
+    windows = {}
+    inside = False
+    statement = None
+    skipping = False
+    with open(def_file) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = int(words[3])
+                elif words[0] == "DIEAREA":
+                    die = [int(word) for word in words if word.lstrip("-").isdigit()]
+                elif words[0] == "NETS":
+                    inside = True
+                continue
+            if words[:2] == ["END", "NETS"]:
+                break
+            if statement is None and not skipping:
+                if words[0] == "-" and len(words) > 1 and words[1].replace("\\", "") in wanted:
+                    statement = []
+                else:
+                    skipping = True
+            if skipping:
+                skipping = words[-1] != ";"
+                continue
+            statement.extend(words)
+            if words[-1] != ";":
+                continue
+            if units is None or die is None or len(die) != 4:
+                raise Unreadable(f"{def_file}: no units or die area before its nets")
+            _, wiring = split_net(statement, vias)
+            crossed = set()
+            for _, _, box in wiring:
+                if box:
+                    crossed |= box_windows(box, die)
+            windows[statement[1].replace("\\", "")] = crossed
+            statement = None
+    if not inside:
+        raise Unreadable(f"{def_file}: no NETS section")
+    return windows
+
+
+def box_windows(box, die):
+    width = (die[2] - die[0]) / COLUMNS
+    height = (die[3] - die[1]) / ROWS
+    low_x, low_y, high_x, high_y = box
+    columns = range(max(0, int((low_x - die[0]) // width)), min(COLUMNS - 1, int((high_x - die[0]) // width)) + 1)
+    rows = range(max(0, int((low_y - die[1]) // height)), min(ROWS - 1, int((high_y - die[1]) // height)) + 1)
+    return {(column, row) for column in columns for row in rows}
+
+
+def show_nets(args):
+    names = list(args.nets)
+    if args.plan:
+        names += read_plan(args.plan)
+    if not names:
+        print("FAIL drc windows: no net given or listed in the plan")
+        return 1
+    draws = read_map(args.map)
+    seeds = reached_by(draws)
+    windows = net_windows(args.def_file, names, args.platform)
+    missing = [name for name in names if name.replace("\\", "") not in windows]
+    if missing:
+        print(f"FAIL drc windows: not routed in {args.def_file}: {' '.join(missing)}")
+        return 1
+
+    crossed = defaultdict(list)
+    for name in names:
+        for window in windows[name.replace("\\", "")]:
+            crossed[window].append(name)
+    unreached = []
+    print(f"windows crossed by {len(names)} nets of {args.def_file}, against the draws of {args.map}")
+    print(f"  {'window':8s} {'draws':30s} nets")
+    for window in sorted(crossed):
+        reached = sorted(seeds.get(window, []), key=seed_order)
+        if not reached:
+            unreached.append(window)
+        text = ", ".join(reached) if reached else "none"
+        print(f"  {window[0]:2d},{window[1]:<5d} {text:30s} {' '.join(sorted(crossed[window]))}")
+    needed = set()
+    for window in crossed:
+        if seeds.get(window):
+            needed.add(min(seeds[window], key=seed_order))
+    print(f"{len(crossed)} windows crossed, {len(crossed) - len(unreached)} reached by a known draw, "
+          f"{len(unreached)} by none: {' '.join(f'{c},{r}' for c, r in unreached) or '-'}")
+    print(f"draws that cover every reached window: {', '.join(sorted(needed, key=seed_order)) or '-'}")
+    return 0
+
+
+def show_columns(args):
+    low, _, high = args.columns.partition("-")
+    columns = range(int(low), int(high or low) + 1)
+    seeds = reached_by(read_map(args.map))
+    table = []
+    for row in reversed(range(ROWS)):
+        cells = []
+        for column in columns:
+            reached = sorted(seeds.get((column, row), []), key=seed_order)
+            cells.append(",".join("d" if name == "default" else name.split()[-1] for name in reached) or "-")
+        table.append((row, cells))
+    width = max(len(cell) for _, cells in table for cell in cells)
+    print(f"draws reaching each window of columns {args.columns} (d the default draw, - none), against {args.map}")
+    print("  column  " + " ".join(f"{column:<{width}d}" for column in columns))
+    for row, cells in table:
+        print(f"  row {row:2d}  " + " ".join(f"{cell:{width}s}" for cell in cells))
+    unreached = sum(1 for _, cells in table for cell in cells if cell == "-")
+    print(f"{len(columns) * ROWS - unreached} of {len(columns) * ROWS} windows reached, {unreached} by none")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*", help="sign-off output folders of DRC draws")
+    parser.add_argument("--report", help="map to write from the runs")
+    parser.add_argument("--map", default="runs/drc_windows.txt", help="map to read")
+    parser.add_argument("--def", dest="def_file", help="routed DEF of a change")
+    parser.add_argument("--plan", help="the stage's plan.txt, whose 'net' lines name the changed nets")
+    parser.add_argument("--nets", nargs="*", default=[])
+    parser.add_argument("--columns", help="A-B: the draws that reach each window of these columns")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
+    args = parser.parse_args()
+
+    try:
+        if args.runs:
+            if not args.report:
+                parser.error("give --report with the runs")
+            return write_map(args)
+        if args.def_file:
+            return show_nets(args)
+        if args.columns:
+            return show_columns(args)
+    except (OSError, Unreadable, ValueError) as error:
+        print(f"FAIL drc windows: {error}")
+        return 1
+    parser.error("give runs and --report, --def with --plan or --nets, or --columns")
 
 
 if __name__ == "__main__":
