@@ -269,7 +269,8 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
        rate or order, or a complete equivalence proof against the
        original RTL, and one that stays is listed with what it changes.
        The design is not changed for a mutant.
-     - run 28
+     - run 28: 4 caught by new tests, 1 proved equivalent, 11 listed
+       with what they change
    * - DR-19
      - A rebuilt base that routes one net differently passes the digest,
        whose GDS part leaves out metal, so the reused metal masks no
@@ -324,7 +325,8 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
      - Draws run until every window crossed by a changed net has been
        checked, found with the window map; a window that no draw reaches
        is listed as unchecked.
-     - run 31
+     - run 31: all 26 crossed windows drawn on the changed layout, no
+       marker, none unchecked
 
 2 Open points
 =============

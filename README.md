@@ -118,13 +118,16 @@ Limits of what was run:
   registers free, and it runs in CI. Equivalence compares with `scan_en`
   at 0 only.
 - DRC ran on 313 of the die's 500 windows over seven draws
-  (`runs/27_drc_draws.rst`, which lists the windows left unsampled). The
-  windows that release 1.3's new wiring crosses are drawn in run 31.
-- The default mutant draw catches every mutant (run 24). Three further
-  draws (run 23, on the RTL before the four-beat skid) leave 10 survivors
-  that pass every bench run, three of them the whole 8K frame compared
-  with the model; each draw still meets the mutation bars. Run 28 draws
-  those seeds again on the release RTL.
+  (`runs/27_drc_draws.rst`, which lists the windows left unsampled). All
+  26 windows that release 1.3's new wiring crosses were drawn on the
+  changed layout, with no marker (run 31, `runs/drc_windows_r13.txt`).
+- The default mutant draw catches every mutant (runs 24 and 32). Seeds 1
+  to 4, drawn again on the release 1.3 RTL (run 28), meet the mutation
+  bars. Of their 16 survivors, 4 are caught by new tests
+  (`eco/r13/03-bench-mutants.patch`), 1 is proved equivalent
+  (`make mutant-equiv`) and 11 stay, each listed with what it changes.
+  The new tests landed after the release 1.3 commit, so release 1.3's
+  sign-off ran the bench with the register tests alone.
 - A last pass of one tile row (odd frame heights) runs at up to about 35
   cycles a tile; the `oddrows` run measures 26.5 for it, and the 960 x 3
   frame of `reset_core` 25.98 over the whole frame.
@@ -170,8 +173,9 @@ changed layout. Its sign-off of the change failed one item only: the
 gate-level build of the changed netlist, whose compiler was stopped by a
 cleanup of another job on the machine. That check passed whole in the
 release run, but a second `make signoff` without the interruption has not
-been run, so that half of the criterion rests on the release run. The DRC
-windows that the new wiring crosses are listed in run 31.
+been run, so that half of the criterion rests on the release run. Every
+DRC window that the new wiring crosses was drawn on the changed layout,
+with no marker (run 31).
 
 ## Release 1.2
 
