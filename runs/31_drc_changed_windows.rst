@@ -7,9 +7,10 @@ Run 31: DRC of the changed windows
 ==================================
 
 The sign-off command runs the kit's DRC deck on 100 of the die's 500
-windows of 10 um a draw, and ``--seed`` draws others. Release 1.2 kept the
-map of its draws (run 27, and seeds 7 to 16 on the release 1.2 layout for
-the window map). ``scripts/drc_windows.py`` now also takes a routed DEF and
+windows of 10 um a draw, and ``--seed`` draws others. The map of the draws
+on the release 1.2 layout, ``runs/drc_windows.txt``, now holds the default
+draw and seeds 1 to 6 of run 27 and seeds 7 to 16 of this run, 381 of the
+500 windows and each draw's own windows. ``scripts/drc_windows.py`` now also takes a routed DEF and
 the stage's ``plan.txt`` and lists every window that a changed net's wire
 crosses, with the draws of a map that reach it. On the release 1.2 map it
 found 26 windows crossed by the 52 nets of metal revision 1, all in
