@@ -117,8 +117,9 @@ Limits of what was run:
   RTL with the synthesized netlist at every output and macro pin with the
   registers free, and it runs in CI. Equivalence compares with `scan_en`
   at 0 only.
-- DRC ran on 313 of the die's 500 windows over seven draws
-  (`runs/27_drc_draws.rst`, which lists the windows left unsampled). All
+- DRC ran on 381 of the release 1.2 layout's 500 windows over 17 draws
+  (runs 27 and 31; `runs/drc_windows.txt` lists the windows left
+  unsampled). All
   26 windows that release 1.3's new wiring crosses were drawn on the
   changed layout, with no marker (run 31, `runs/drc_windows_r13.txt`).
 - The default mutant draw catches every mutant (runs 24 and 32). Seeds 1
