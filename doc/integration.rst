@@ -196,6 +196,15 @@ the following mismatches:
   from. The ports are NoC read data, ``m_axi_arready``, ``m_axi_arvalid``,
   ``m_axi_araddr`` and write data, and the register port's write data,
   ``s_axil_awvalid``, read data and ``s_axil_rvalid``.
+- A clock-to-output arc of any output bit does not read faster at FF
+  than at TT, and at TT than at SS, at 20 ps of clock slew and 2.88 fF.
+  A model written with several corners loaded carries the slow corner's
+  clock-to-output in its fast view, which hides hold misses at the SoC;
+  each model is written in a session of its own, and this item holds it
+  so. On the views of the release 1.2 layout (``build/views`` rebuilt
+  for run 29) the 842 arcs were ordered, FF reading 0.579 to 0.631 of SS.
+  The item failed on all 842 arcs with the SS model copied in as the FF
+  model.
 
 A setup arc of the model equals the data path from the port less the
 capture clock's delay from ``clk`` plus the register's setup time, with

@@ -20,6 +20,8 @@ CLOCK_CORNER = 12.0
 LISTED = 12
 RESERVED_LAYER = "M7"
 RESERVED_EVERY = 5
+ORDER_SLEW = 20.0
+ORDER_LOAD = 2.88
 
 NORTH_PORTS = [r"m_axi_"]
 WEST_PORTS = [r"s_axil_", r"irq$", r"scan_", r"test_mode$", r"rst_n$", r"ctrl_rst_n$", r"ctrl_phase$"]
@@ -836,6 +838,43 @@ def check_timing(library, bits, paths, macro_paths, derates, path, faults):
     return lines
 
 
+def check_corner_order(libraries, faults):
+    # Each corner's model is written in a session of its own. With several
+    # corners loaded in one session, a fast model takes the slow corner's
+    # clock-to-output, which hides hold misses at the top. Every output
+    # bit's clock-to-output arc must therefore read faster at FF than at TT,
+    # and at TT than at SS, at one common slew and load.
+    point = {"input_net_transition": ORDER_SLEW, "related_pin_transition": ORDER_SLEW,
+             "total_output_net_capacitance": ORDER_LOAD}
+    order = ("FF", "TT", "SS")
+    arcs = 0
+    ratios = []
+    for name, pin in sorted(libraries["SS"][4].items()):
+        if pin.attributes.get("direction") != "output":
+            continue
+        if not any(unquote(t.attributes.get("related_pin", "")) == CLOCK_PORT
+                   and t.attributes.get("timing_type") == "rising_edge" for t in pin.find("timing")):
+            continue
+        for edge in ("rise", "fall"):
+            values = {}
+            for corner in order:
+                library, bits = libraries[corner][0], libraries[corner][4]
+                if name not in bits:
+                    raise Unreadable(f"{corner} Liberty: no pin {name}")
+                values[corner], _ = model_arc(bits[name], "rising_edge", f"cell_{edge}", point,
+                                              templates(library), f"{corner} Liberty")
+            arcs += 1
+            ratios.append(values["FF"] / values["SS"])
+            if not values["FF"] < values["TT"] < values["SS"]:
+                faults.append(f"{name} {edge} clock-to-out not ordered by corner: FF {values['FF']:.2f}, "
+                              f"TT {values['TT']:.2f}, SS {values['SS']:.2f} ps")
+    if not arcs:
+        raise Unreadable("SS Liberty: no clock-to-output arc")
+    return [f"Corner order of the clock-to-output arcs (at {ORDER_SLEW:.0f} ps, {ORDER_LOAD} fF)",
+            f"  {arcs} arcs of output bits, FF below TT below SS required in each",
+            f"  FF / SS from {min(ratios):.3f} to {max(ratios):.3f}"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
@@ -876,6 +915,7 @@ def main():
         lines += [""] + check_pins(lef, rows, die, faults)
         lines += [""] + check_reserved_tracks(lef, header, width, rule_counts, faults)
         lines += [""] + check_timing(library, bits, paths, macro_paths, derates, files[TIMING_CORNER], faults)
+        lines += [""] + check_corner_order(libraries, faults)
     except (OSError, Unreadable, ValueError, IndexError, KeyError) as error:
         print(f"FAIL views: cannot read the views: {error}")
         return 1
@@ -886,7 +926,7 @@ def main():
         lines.append(f"  and {len(faults) - LISTED} more")
     verdict = "PASS" if not faults else "FAIL"
     lines.append(f"{verdict} views: {len(faults)} mismatches in ports, outline, pins, reserved tracks "
-                 f"and {len(paths)} port arcs")
+                 f"and {len(paths)} port arcs, clock-to-output ordered by corner")
     print("\n".join(lines))
     return 0 if not faults else 1
 
