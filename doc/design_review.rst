@@ -294,8 +294,9 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
        limits.
      - run 29 (a clean export builds the base and passes the digest
        check); run 30 (patched bench passes on the patched copy, six runs
-       fail on the frozen RTL); run 32 for both configurations from a
-       clean clone
+       fail on the frozen RTL); runs 32 (release run) and 33 (``make
+       signoff`` in one call) for both configurations from a clean
+       export
    * - DR-21
      - The layout equivalence removes every spare flop, the used one
        included, so the proof of the changed netlist fails on every
@@ -336,6 +337,7 @@ no ``dx`` a multiple of 4 the block runs at 21.47 cycles a tile against
 the goal of 24 (run 24), and it meets 24 up to a read round trip of about
 250 cycles with bursts returned in issue order (run 22).
 
-The findings of release 1.3 rest on runs 28 to 32. Runs 28 and 31 have
-records of their own, and the run of release 1.3 from a clean clone,
-which completes the test of DR-20, is run 32.
+The findings of release 1.3 rest on runs 28 to 33. Runs 28 and 31 have
+records of their own, and the runs of release 1.3 from a clean export,
+which complete the test of DR-20, are run 32 (the release bars) and run
+33 (``make signoff`` in one call from an empty ``build/``).

@@ -201,9 +201,9 @@ the following mismatches:
   A model written with several corners loaded carries the slow corner's
   clock-to-output in its fast view, which hides hold misses at the SoC;
   each model is written in a session of its own, and this item holds it
-  so. On the views of the release 1.2 layout (``build/views`` rebuilt
-  for run 29) the 842 arcs were ordered, FF reading 0.579 to 0.631 of SS.
-  The item failed on all 842 arcs with the SS model copied in as the FF
+  so. On run 33's views the 842 arcs were ordered, FF reading 0.579 to
+  0.631 of SS for release 1.2 and 0.569 to 0.618 for release 1.3. The
+  item failed on all 842 arcs with the SS model copied in as the FF
   model.
 
 A setup arc of the model equals the data path from the port less the

@@ -123,8 +123,8 @@ What this run leaves
   sign-off inside it lost its gate-level build to the stopped compiler.
   Its release 1.2 half passed whole, and every check of its release 1.3
   half but that one passed; the release run passed the whole change's
-  configuration. A second ``make signoff`` of the export, with nothing
-  else stopping its processes, was not run within this record.
+  configuration. A second ``make signoff``, from an empty ``build/`` with
+  nothing else on the machine, passed whole in run 33.
 - The DRC windows that the changed nets cross are drawn in run 31.
 - The mutant draws of run 28 and the tests that answer their survivors
   are not part of this commit.

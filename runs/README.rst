@@ -322,3 +322,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 29,854
      - ``32_release13.rst``
+   * - 33 release 1.3 (3483c28), make signoff from an empty build/
+     - sign-off and own checks of both configurations
+     - +71.0
+     - 0
+     - +9.6
+     - 2
+     - 0
+     - 29,854
+     - ``33_make_signoff13.rst``

@@ -167,14 +167,14 @@ beside it, `signoff run signoff/hdr_recon_r13.toml --release` gave
 **SIGNOFF PASS** (30 checks passed, the frozen check, both equivalence
 checks, gate-level runs of the patched bench, timing in both modes at SS
 and FF, DRC, LVS and IR among them), so release 1.3 passes the release
-bars (run 32). `make signoff` in that export rebuilt the release 1.2 layout
-byte for byte, signed it off (SIGNOFF PASS, 29 checks, and every own
-check), made the change and passed every own check and the views of the
-changed layout. Its sign-off of the change failed one item only: the
-gate-level build of the changed netlist, whose compiler was stopped by a
-cleanup of another job on the machine. That check passed whole in the
-release run, but a second `make signoff` without the interruption has not
-been run, so that half of the criterion rests on the release run. Every
+bars (run 32). `make signoff` in a second such export, in one call from
+an empty `build/` with nothing else on the machine, rebuilt the release
+1.2 layout byte for byte, signed it off (SIGNOFF PASS, 29 checks, and
+every own check, the whole 960 x 540 frame included), made the change,
+signed it off (SIGNOFF PASS, 30 checks, gate-level runs included) and
+passed every own check and the views of the changed layout, exit 0 in 76
+minutes (run 33). Run 32's own `make signoff` had lost that gate-level
+build to a cleanup of another job. Every
 DRC window that the new wiring crosses was drawn on the changed layout,
 with no marker (run 31).
 
