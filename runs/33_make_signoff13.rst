@@ -65,7 +65,7 @@ With this run and run 32's ``--release`` run, release 1.3 passes both
 Corner order of the views
 -------------------------
 
-After this run the view check (``scripts/check_views.py``, on main after
+Beside this run the view check (``scripts/check_views.py``, on main after
 the release commit) gained an item that every output bit's
 clock-to-output arc read faster at FF than at TT and at TT than at SS
 (``doc/integration.rst`` section 1.3). Run by hand on this run's views:
