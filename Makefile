@@ -129,12 +129,12 @@ clean:
 # Continuous integration and sign-off
 # ======================================================================
 
-.PHONY: ci ci-model ci-function ci-r13 signoff
+.PHONY: ci ci-model ci-function signoff
 
 # The test command of the README: the model's own tests, the function
 # checks of sign-off on the RTL and testbench, and the flow through
 # global placement with its checks, equivalence and early sign-off.
-ci: ci-model ci-function ci-r13 ci-flow
+ci: ci-model ci-function ci-flow
 
 ci-model:
 	python3 model/test_model.py
@@ -142,22 +142,12 @@ ci-model:
 ci-function:
 	signoff run signoff/hdr_recon.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
-# Release 1.3: the patched bench on the patched copy of the RTL
-ci-r13:
-	$(MAKE) --no-print-directory r13-copy
-	signoff run signoff/hdr_recon_r13.toml --only lock,design,bench --out $(BUILD)/signoff/ci_r13
-
-# The whole sign-off from the committed files: the release 1.2 layout
-# rebuilt to GDS, the sign-off command and the project's own checks on it,
-# then release 1.3, the metal change on that layout held to the release's
-# digest, with its own configuration, checks and views. Every part runs.
+# The whole sign-off from the committed files: the layout built to GDS,
+# its views, the sign-off command and the project's own checks. Every part
+# runs.
 signoff: gds picture-final views
 	signoff run signoff/hdr_recon.toml; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory r13 || exit 1; \
-	signoff run signoff/hdr_recon_r13.toml || status=1; \
-	$(MAKE) --no-print-directory r13-own-checks || status=1; \
-	$(MAKE) --no-print-directory r13-views || status=1; \
 	exit $$status
 
 # ======================================================================

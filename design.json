@@ -8,6 +8,7 @@
     "rtl/hdr_rf_128x64.sv",
     "rtl/hdr_walk.sv",
     "rtl/hdr_clkrst.sv",
+    "rtl/hdr_revision.sv",
     "rtl/hdr_regs.sv",
     "rtl/hdr_fetch_ar.sv",
     "rtl/hdr_fetch_lwalk.sv",

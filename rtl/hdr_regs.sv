@@ -85,6 +85,7 @@ module hdr_regs (
   localparam logic [11:0] ADDR_SEED      = 12'h048;
   localparam logic [11:0] ADDR_TILES     = 12'h050;
   localparam logic [11:0] ADDR_CYCLES    = 12'h054;
+  localparam logic [11:0] ADDR_REVISION  = 12'h058;
 
   localparam logic [31:0] BLOCK_ID       = 32'h4844_5231;
 
@@ -241,6 +242,7 @@ module hdr_regs (
 
   logic        reg_clk;
   logic        irq_en;
+  logic        err_irq_en;
 
   logic [31:0] write_mask;
   logic [31:0] ctrl_word;
@@ -274,7 +276,7 @@ module hdr_regs (
   assign write_mask = {{8{write_strobe_q[3]}}, {8{write_strobe_q[2]}}, {8{write_strobe_q[1]}}, {8{write_strobe_q[0]}}};
 
   // Register views
-  assign ctrl_word    = {29'd0, irq_en, reg_cur_long, 1'b0};
+  assign ctrl_word    = {28'd0, err_irq_en, irq_en, reg_cur_long, 1'b0};
   assign size_word    = {6'd0, reg_height, 6'd0, reg_width};
   assign gain_word    = {reg_gain_l, reg_gain_s};
   assign sat_word     = {8'd0, reg_sat_slope, 4'd0, reg_sat_hi};
@@ -312,6 +314,7 @@ module hdr_regs (
     if (rst) begin
       reg_cur_long  <= 1'b0;
       irq_en        <= 1'b0;
+      err_irq_en    <= 1'b0;
       reg_width     <= 10'd0;
       reg_height    <= 10'd0;
       reg_raw_cur   <= 28'd0;
@@ -336,6 +339,7 @@ module hdr_regs (
       if (select_ctrl) begin
         reg_cur_long <= ctrl_next[1];
         irq_en       <= ctrl_next[2];
+        err_irq_en   <= ctrl_next[3];
       end
       if (select_size) begin
         reg_width  <= size_next[9:0];
@@ -413,6 +417,7 @@ module hdr_regs (
   logic cfg_err_next;
   logic abort_next;
   logic irq_en_next;
+  logic err_irq_en_next;
 
   // core_rst is asserted asynchronously. It is sampled by this one flop
   // alone, so that every decision below sees the same value.
@@ -443,6 +448,7 @@ module hdr_regs (
   assign cfg_err_next = start_refuse || (cfg_err && !(status_write && write_data_q[3]));
   assign abort_next   = (busy_flag && core_rst_seen) || (abort && !(status_write && write_data_q[4]));
   assign irq_en_next  = (write_go && select_ctrl && write_strobe_q[0]) ? write_data_q[2] : irq_en;
+  assign err_irq_en_next = (write_go && select_ctrl && write_strobe_q[0]) ? write_data_q[3] : err_irq_en;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -458,7 +464,8 @@ module hdr_regs (
       axi_err   <= axi_err_next;
       cfg_err   <= cfg_err_next;
       abort     <= abort_next;
-      irq       <= irq_en_next && (done_next || axi_err_next || cfg_err_next || abort_next);
+      irq       <= (irq_en_next && (done_next || axi_err_next || cfg_err_next || abort_next))
+                || (err_irq_en_next && (axi_err_next || cfg_err_next || abort_next));
     end
   end
 
@@ -476,6 +483,17 @@ module hdr_regs (
   // ====================================================================
   // Read data
   // ====================================================================
+
+  // REVISION names the register map. Its bits come from tie cells that
+  // synthesis keeps, so that a metal change can move a bit's connection
+  // to the opposite tie of the spare group beside them.
+  logic [3:0] revision;
+
+  hdr_revision #(
+    .VALUE (4'd1)
+  ) u_revision (
+    .value (revision)
+  );
 
   always_comb begin
     addr_in_map = 1'b1;
@@ -501,6 +519,7 @@ module hdr_regs (
       ADDR_SEED:      read_word = {16'd0, reg_seed};
       ADDR_TILES:     read_word = {12'd0, tiles_done};
       ADDR_CYCLES:    read_word = frame_cycles;
+      ADDR_REVISION:  read_word = {28'd0, revision};
       default:        addr_in_map = 1'b0;
     endcase
   end

@@ -141,7 +141,7 @@ own-scan: $(SIM_CELLS)
 
 own-xcheck-rtl:
 	@mkdir -p $(CHECK_DIR)/xcheck
-	@$(call XCHECK_SIM,rtl,$(RTL_FILES) sim/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS),$(CHECK_DIR)/xcheck/rtl.log)
+	@$(call XCHECK_SIM,rtl,$(RTL_FILES) $(RTL_CELLS) $(MACRO_MODELS),$(CHECK_DIR)/xcheck/rtl.log)
 
 own-xcheck-netlist: $(SIM_CELLS)
 	@mkdir -p $(CHECK_DIR)/xcheck

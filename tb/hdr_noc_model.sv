@@ -73,7 +73,10 @@ module hdr_noc_model (
   bit          reorder_writes   = 1'b0;
   int          write_latency    = 4;
   bit          ar_hold          = 1'b0;
+  bit          wait_for_valid   = 1'b0;
   longint      w_stall_until    = 0;
+  int          w_pause_beat     = -1;
+  int          w_pause_cycles   = 64;
   longint      read_error_beat  = -1;
   longint      write_error_resp = -1;
   bit          enabled          = 1'b0;
@@ -141,6 +144,7 @@ module hdr_noc_model (
   longint r_order         = -1;
   longint current_order   = -1;
   int     aw_beat         = 0;
+  int     w_burst_beat    = 0;
   int     b_slot          = 0;
   int     response_number = -1;
 
@@ -405,6 +409,7 @@ module hdr_noc_model (
       r_order         = -1;
       current_order   = -1;
       aw_beat         = 0;
+      w_burst_beat    = 0;
       response_number = -1;
 
       arready <= 1'b0;
@@ -473,6 +478,11 @@ module hdr_noc_model (
         beat.last = wlast;
         w_queue.push_back(beat);
         w_beat_count++;
+
+        // Pause inside a burst, with its first beats taken and the rest held
+        if (w_burst_beat == w_pause_beat && !wlast)
+          w_stall_until = cycle + w_pause_cycles;
+        w_burst_beat = wlast ? 0 : w_burst_beat + 1;
       end
       match_write_data();
 
@@ -507,10 +517,14 @@ module hdr_noc_model (
           bvalid <= 1'b0;
       end
 
-      // Ready back-pressure
-      arready <= enabled && !ar_hold && chance(ar_ready_percent);
-      awready <= enabled && chance(aw_ready_percent);
-      wready  <= enabled && cycle >= w_stall_until && chance(w_ready_percent);
+      // Ready back-pressure. AXI4 lets a subordinate wait for VALID before
+      // it raises READY, so READY may also come only in the cycle after a
+      // VALID that is still waiting.
+      arready <= enabled && !ar_hold && chance(ar_ready_percent) &&
+                 (!wait_for_valid || (arvalid && !arready));
+      awready <= enabled && chance(aw_ready_percent) && (!wait_for_valid || (awvalid && !awready));
+      wready  <= enabled && cycle >= w_stall_until && chance(w_ready_percent) &&
+                 (!wait_for_valid || (wvalid && !wready));
     end
   end
 

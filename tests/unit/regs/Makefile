@@ -9,6 +9,9 @@ BUILD ?= $(ROOT)/build/unit/regs
 VERILATOR_FLAGS := --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -O2
 
 REGS_FILES   := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv \
+                $(ROOT)/sim/TIEHIx1_ASAP7_75t_L.sv \
+                $(ROOT)/sim/TIELOx1_ASAP7_75t_L.sv \
+                $(ROOT)/rtl/hdr_revision.sv \
                 $(ROOT)/rtl/hdr_cg.sv \
                 $(ROOT)/rtl/hdr_rst_sync.sv \
                 $(ROOT)/rtl/hdr_clkrst.sv \

@@ -1,0 +1,12 @@
+// ----------------------------------------------------------------------
+// TIEHIx1_ASAP7_75t_L.sv
+// Simulation model of the tie-high cell
+// ----------------------------------------------------------------------
+
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
