@@ -20,6 +20,7 @@ CELL_MODELS    := $(addprefix $(CELL_MODEL_DIR)/, \
     asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 SIM_CELLS      := $(BUILD)/sim/cells.v
 MACRO_MODELS   := sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv
+RTL_CELLS      := sim/ICGx1_ASAP7_75t_R.sv sim/TIEHIx1_ASAP7_75t_L.sv sim/TIELOx1_ASAP7_75t_L.sv
 
 $(SIM_CELLS): $(CELL_MODELS)
 	mkdir -p $(dir $@)
@@ -67,13 +68,13 @@ BENCH_EXE     := $(BENCH_DIR)/obj/bench
 BENCH_SOURCES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_THREADS ?= 3
 
-$(BENCH_EXE): $(MACRO_MODELS) sim/ICGx1_ASAP7_75t_R.sv $(BENCH_SOURCES) design.json
+$(BENCH_EXE): $(MACRO_MODELS) $(RTL_CELLS) $(BENCH_SOURCES) design.json
 	rm -rf $(BENCH_DIR)/obj
 	mkdir -p $(BENCH_DIR)
 	$(PIN) poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(BENCH_THREADS) \
 	    --Mdir $(BENCH_DIR)/obj --top-module hdr_recon_tb -o bench \
-	    $(MACRO_MODELS) sim/ICGx1_ASAP7_75t_R.sv $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	    $(MACRO_MODELS) $(RTL_CELLS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
 # ======================================================================
@@ -86,7 +87,7 @@ BENCH_FILES := tb/hdr_fabric_driver.sv tb/hdr_noc_model.sv tb/hdr_noc_checker.sv
 
 define BENCH_SIM
 	$(SIM) --top hdr_recon_tb --timescale 1ns/1ps --seed 1 \
-	    $(RTL_FILES) sim/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS) $(BENCH_FILES) $(2) +period_ns=1.122 > $(3) 2>&1; \
+	    $(RTL_FILES) $(RTL_CELLS) $(MACRO_MODELS) $(BENCH_FILES) $(2) +period_ns=1.122 > $(3) 2>&1; \
 	status=$$?; grep '^ERROR' $(3) | head -5; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(3))" = "BENCH PASS" ]; then exit 0; fi; \
 	if grep -q '^BENCH FAIL' $(3); then sed -n 's/^BENCH FAIL: /FAIL $(1): /p' $(3); \

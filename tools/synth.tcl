@@ -62,7 +62,7 @@ set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 # ======================================================================
 
 read_rtl -top hdr_recon {*}$::env(RTL_FILES)
-set_keep_hierarchy hdr_fetch hdr_luma hdr_me hdr_comp hdr_merge hdr_regs hdr_clkrst
+set_keep_hierarchy hdr_fetch hdr_luma hdr_me hdr_comp hdr_merge hdr_regs hdr_clkrst hdr_revision
 
 # Registers pair by name and polarity with the RTL for the equivalence
 # and sign-off checks.
@@ -74,6 +74,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # A clock gate whose enable is held open would otherwise be removed.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+
+# The register map revision ties stay cells of their own for a metal change.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ TIE*" *]
 
 # ======================================================================
 # Synthesis
