@@ -148,6 +148,27 @@ own-xcheck-netlist: $(SIM_CELLS)
 	@$(call XCHECK_SIM,netlist,$(SIM_CELLS) $(MACRO_MODELS) $(CHECK_NETLIST),$(CHECK_DIR)/xcheck/netlist.log)
 
 # ======================================================================
+# Power table
+# ======================================================================
+
+# Workload power of a sign-off run by unit and kind. POWER_DIR may name
+# the output of another configuration, such as a release's, and
+# POWER_RUN the release and run for the table's first line.
+POWER_DIR     ?= $(BUILD)/signoff/hdr_recon
+POWER_NETLIST ?= $(POWER_DIR)/layout/final.v
+POWER_LIMITS  ?= signoff/hdr_recon.limits.toml
+POWER_RUN     ?=
+
+.PHONY: power-table
+
+power-table:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/power_table.py $(POWER_DIR) --netlist $(POWER_NETLIST) --limits $(POWER_LIMITS) \
+	    $(if $(POWER_RUN),--run "$(POWER_RUN)") > $(CHECK_DIR)/power_table.txt; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_DIR)/power_table.txt || echo "FAIL power table: no verdict"; \
+	exit $$status
+
+# ======================================================================
 # Product-size frame
 # ======================================================================
 
