@@ -172,3 +172,59 @@ own-frame8k: $(FRAME8K_DIR)/expect.hex
 	    echo "FAIL frame8k: figures missing from $$log"; exit 1; fi; \
 	echo "PASS frame8k: 960 x 540 tiles done (irq, STATUS DONE, TILES 518400), $$cycles cycles, $$rate cycles a tile" \
 	     "($$steady after the first pass), every write once at its address, $$beats beats equal to the reference model"
+
+# ======================================================================
+# Macro clock duty
+# ======================================================================
+
+# Probes bound into the macro wrappers count the access cycles of every
+# macro clock pin. DUTY_R13=1 runs the patched copies of release 1.3
+# (make r13-copy) in place of rtl/ and tb/.
+DUTY_DIR     ?= $(CHECK_DIR)/duty$(if $(DUTY_R13),_r13)
+DUTY_PROBE   := tests/duty/hdr_duty_probe.sv
+DUTY_THREADS ?= 2
+DUTY_RTL     := $(if $(DUTY_R13),$(R13_RTL),$(RTL_FILES))
+DUTY_BENCH   := $(if $(DUTY_R13),$(addprefix $(R13_DIR)/,$(BENCH_FILES)),$(BENCH_FILES))
+DUTY_INPUTS  := $(DUTY_PROBE) $(MACRO_MODELS) sim/ICGx1_ASAP7_75t_R.sv \
+                $(if $(DUTY_R13),$(R13_DIR)/copy.sha,$(DUTY_RTL) $(DUTY_BENCH))
+DUTY_ARGS    := $(DUTY_PROBE) --threads $(DUTY_THREADS)
+DUTY_SOURCE  ?= $(if $(DUTY_R13),the release 1.3 RTL and testbench (rtl/ and tb/ with eco/r13),the RTL of rtl/ and testbench of tb/) \
+                at commit $(shell git rev-parse --short HEAD)
+
+.PHONY: duty-workload duty-frame8k duty-table
+
+duty-workload: $(DUTY_DIR)/workload.txt
+duty-frame8k: $(DUTY_DIR)/frame8k.txt
+
+# Sign-off measures workload power from frame start to frame end, which
+# the bench prints only at the end of its run. The first run finds the
+# window, and the second counts inside it. The run repeats exactly, and
+# the table holds the second run's window to the figures of its own log.
+$(DUTY_DIR)/workload.txt $(DUTY_DIR)/frame8k.txt: private RTL_FILES := $(DUTY_RTL)
+$(DUTY_DIR)/workload.txt $(DUTY_DIR)/frame8k.txt: private BENCH_FILES := $(DUTY_BENCH)
+
+$(DUTY_DIR)/workload.txt: $(DUTY_INPUTS)
+	@mkdir -p $(dir $@)
+	@rm -f $@.new $(DUTY_DIR)/workload.window
+	@$(call BENCH_SIM,duty-workload,+test=workload,$(DUTY_DIR)/workload_window.log)
+	@log=$(DUTY_DIR)/workload_window.log; \
+	from=$$(sed -n 's/^FIGURE frame_start_ns //p' $$log); to=$$(sed -n 's/^FIGURE frame_end_ns //p' $$log); \
+	if [ -z "$$from" ] || [ -z "$$to" ]; then echo "FAIL duty-workload: no frame window in $$log"; exit 1; fi; \
+	echo "+duty_from_ns=$$from +duty_to_ns=$$to" > $(DUTY_DIR)/workload.window
+	@$(call BENCH_SIM,duty-workload,+test=workload $(DUTY_ARGS) +duty_out=$@.new $$(cat $(DUTY_DIR)/workload.window),$(DUTY_DIR)/workload.log)
+	@mv $@.new $@
+	@echo "duty-workload: $$(grep -c '^DUTY' $@) macro clock pins counted, $$(cat $(DUTY_DIR)/workload.window)"
+
+# The product frame's bench prints no frame window, so the probes count
+# every cycle after the core reset.
+$(DUTY_DIR)/frame8k.txt: $(FRAME8K_DIR)/expect.hex $(DUTY_INPUTS)
+	@mkdir -p $(dir $@)
+	@rm -f $@.new
+	@$(call BENCH_SIM,duty-frame8k,+test=frame8k +expect=$(FRAME8K_EXPECT) $(DUTY_ARGS) +duty_out=$@.new,$(DUTY_DIR)/frame8k.log)
+	@mv $@.new $@
+
+duty-table: $(DUTY_DIR)/workload.txt $(DUTY_DIR)/frame8k.txt
+	@python3 scripts/duty_table.py --source "$(strip $(DUTY_SOURCE))" \
+	    --workload $(DUTY_DIR)/workload.txt $(DUTY_DIR)/workload.log \
+	    --frame8k $(DUTY_DIR)/frame8k.txt $(DUTY_DIR)/frame8k.log \
+	    --output $(CHECK_DIR)/duty_table.txt
