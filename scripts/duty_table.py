@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
 
@@ -124,7 +125,7 @@ def check_workload(pins, cycles, window, log):
     frame_cycles = round((float(end) - float(start)) / period)
     if cycles != frame_cycles:
         raise DutyError(f"probes counted {cycles} cycles, the frame window holds {frame_cycles}")
-    return f"window {start} to {end} ns (frame start to frame end), {cycles} cycles"
+    return f"window {start} to {end} ns (frame start to frame end), {cycles:,} cycles"
 
 
 def check_frame8k(pins, cycles, window, log):
@@ -136,8 +137,8 @@ def check_frame8k(pins, cycles, window, log):
         raise DutyError(f"{log}: no FIGURE frame8k_cycles")
     if cycles < int(frame):
         raise DutyError(f"probes counted {cycles} cycles, fewer than the frame's {frame}")
-    return (f"whole run after core reset, {cycles} cycles, of which {int(frame)} in the frame "
-            f"(CYCLES register) and {cycles - int(frame)} outside it")
+    return (f"whole run after core reset, {cycles:,} cycles, of which {int(frame):,} in the frame "
+            f"(CYCLES register) and {cycles - int(frame):,} outside it")
 
 
 # ======================================================================
@@ -172,6 +173,7 @@ def table(source, runs):
     lines.append(f"Instances below {prefix.rstrip('.')}; each macro is u_macro inside the wrapper named.")
     lines.append(f"Clock power of a pin = duty x {ENERGY_PJ} pJ x {CLOCK_MHZ:.0f} MHz "
                  f"({PIN_MW:.3f} mW when free-running).")
+    lines.append("Subtotals and the total give the mean duty of their pins and the sum of their power.")
     lines.append("")
 
     rows = []
@@ -189,7 +191,7 @@ def table(source, runs):
         power = [sum(run["pins"][key]["access"] / run["pins"][key]["cycles"] for key in group) * PIN_MW
                  for run in runs]
         mean = [value / (len(group) * PIN_MW) for value in power]
-        summary.append([f"{len(group)} x {KIND_NAMES[kind]}", pin, "mean",
+        summary.append([f"{len(group)} x {KIND_NAMES[kind]}", pin, "subtotal",
                         f"{100 * mean[0]:.2f}", f"{100 * mean[1]:.2f}", f"{power[0]:.2f}", f"{power[1]:.2f}"])
     total = [sum(run["pins"][key]["access"] / run["pins"][key]["cycles"] for key in keys) * PIN_MW for run in runs]
     summary.append([f"all {len(keys)} pins", "", "total", f"{100 * total[0] / (len(keys) * PIN_MW):.2f}",
@@ -226,6 +228,10 @@ def main():
     parser.add_argument("--frame8k", nargs=2, required=True, metavar=("PROBE", "LOG"))
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
+
+    # A failed run must not leave the last table behind
+    if os.path.exists(options.output):
+        os.remove(options.output)
 
     runs = []
     try:
