@@ -146,12 +146,14 @@ module hdr_comp (
 
   for (genvar m = 0; m < 4; m++) begin : g_cache
     hdr_sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (cache_ce),
-      .we    (write_valid),
-      .addr  (cache_addr),
-      .wdata (cache_wdata[64*m +: 64]),
-      .rdata (cache_data[64*m +: 64])
+      .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .ce      (cache_ce),
+      .we      (write_valid),
+      .addr    (cache_addr),
+      .wdata   (cache_wdata[64*m +: 64]),
+      .rdata   (cache_data[64*m +: 64])
     );
   end
 

@@ -354,32 +354,38 @@ module hdr_me_vectors (
 
     if (m < 3) begin : g_prev
       hdr_sram_256x128 u_sram (
-        .clk   (clk),
-        .ce    (read_req[m] || write_en[m]),
-        .we    (write_en[m]),
-        .addr  (write_en[m] ? prev_word : read_addr[m]),
-        .wdata (prev_hold_full ? prev_hold : pvec_data[127:0]),
-        .rdata (macro_data[m])
+        .clk     (clk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .ce      (read_req[m] || write_en[m]),
+        .we      (write_en[m]),
+        .addr    (write_en[m] ? prev_word : read_addr[m]),
+        .wdata   (prev_hold_full ? prev_hold : pvec_data[127:0]),
+        .rdata   (macro_data[m])
       );
     end else if (m == 3) begin : g_above
       hdr_sram_256x128 u_sram (
-        .clk   (clk),
-        .ce    (read_req[m] || write_en[m] || above_read || above_write),
-        .we    (write_en[m] || above_write),
-        .addr  (read_req[m] ? read_addr[m] :
-                write_en[m] ? word_addr :
-                above_read     ? {ABOVE_PAGE, above_read_ptr} : {ABOVE_PAGE, above_write_ptr}),
-        .wdata (write_en[m] ? word_data : above_data),
-        .rdata (macro_data[m])
+        .clk     (clk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .ce      (read_req[m] || write_en[m] || above_read || above_write),
+        .we      (write_en[m] || above_write),
+        .addr    (read_req[m] ? read_addr[m] :
+                  write_en[m] ? word_addr :
+                  above_read     ? {ABOVE_PAGE, above_read_ptr} : {ABOVE_PAGE, above_write_ptr}),
+        .wdata   (write_en[m] ? word_data : above_data),
+        .rdata   (macro_data[m])
       );
     end else begin : g_cur
       hdr_sram_256x128 u_sram (
-        .clk   (clk),
-        .ce    (read_req[m] || write_en[m]),
-        .we    (write_en[m]),
-        .addr  (write_en[m] ? word_addr : read_addr[m]),
-        .wdata (word_data),
-        .rdata (macro_data[m])
+        .clk     (clk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .ce      (read_req[m] || write_en[m]),
+        .we      (write_en[m]),
+        .addr    (write_en[m] ? word_addr : read_addr[m]),
+        .wdata   (word_data),
+        .rdata   (macro_data[m])
       );
     end
 

@@ -115,14 +115,16 @@ module hdr_me_window (
 
   for (genvar m = 0; m < 8; m++) begin : g_macro
     hdr_rf_128x64 u_rf (
-      .clk   (clk),
-      .wen   (write_go && (write_group[0] == m[0])),
-      .waddr (write_word),
-      .wdata ({2{write_tile[32*(m/2) +: 32]}}),
-      .wmask (write_mask),
-      .ren   (read_en),
-      .raddr (read_addr[7*m +: 7]),
-      .rdata (macro_data[64*m +: 64])
+      .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .wen     (write_go && (write_group[0] == m[0])),
+      .waddr   (write_word),
+      .wdata   ({2{write_tile[32*(m/2) +: 32]}}),
+      .wmask   (write_mask),
+      .ren     (read_en),
+      .raddr   (read_addr[7*m +: 7]),
+      .rdata   (macro_data[64*m +: 64])
     );
   end
 

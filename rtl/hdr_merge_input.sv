@@ -129,12 +129,14 @@ module hdr_merge_input (
 
   for (genvar m = 0; m < 2; m++) begin : g_sram
     hdr_sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
-      .wdata (wdata[64*m +: 64]),
-      .rdata (rdata[64*m +: 64])
+      .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .ce      (ce),
+      .we      (we),
+      .addr    (addr),
+      .wdata   (wdata[64*m +: 64]),
+      .rdata   (rdata[64*m +: 64])
     );
   end
 

@@ -115,12 +115,14 @@ module hdr_merge_output (
 
   for (genvar m = 0; m < 2; m++) begin : g_sram
     hdr_sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (writing || read),
-      .we    (writing),
-      .addr  (writing ? write_word[7:0] : read_word[7:0]),
-      .wdata (wdata[64*m +: 64]),
-      .rdata (rdata[64*m +: 64])
+      .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .ce      (writing || read),
+      .we      (writing),
+      .addr    (writing ? write_word[7:0] : read_word[7:0]),
+      .wdata   (wdata[64*m +: 64]),
+      .rdata   (rdata[64*m +: 64])
     );
   end
 
