@@ -12,9 +12,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # ======================================================================
 
 set group_cells {
-    tielo TIELOx1  inv0 INVx1    inv1 INVx1   inv2 INVx2   buf0 BUFx2
+    tielo TIELOx1  inv0 INVx1    inv1 INVx1   aoi0 AOI21x1 buf0 BUFx2
     buf1  BUFx4    nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1  nor1 NOR2x1
-    aoi   AOI21x1  oai OAI21x1   xor XOR2x1   sel AO22x1   hb1 HB1xp67
+    aoi1  AOI21x1  oai OAI21x1   xor XOR2x1   sel AO22x1   hb1 HB1xp67
     hb2   HB2xp67  hb4 HB4xp67   dff0 SDFHx1  dff1 SDFHx1  tiehi TIEHIx1
 }
 set edge_cells {tielo TIELOx1 hb1 HB1xp67 hb2 HB2xp67 hb4 HB4xp67}
@@ -141,13 +141,9 @@ proc place_cluster {prefix cells x y} {
     return [list [expr {$cx / [llength $centres]}] [expr {$cy / [llength $centres]}]]
 }
 
-# Two free sites between cells hold the padding of both neighbours.
-proc place_row {prefix cells x y} {
-    set gap   [expr {2 * $::site_width}]
-    set width $gap
-    foreach {role master} $cells {
-        incr width [expr {[cell_width $master] + $gap}]
-    }
+# The free span of a width nearest to (x, y) over all rows, taken as
+# occupied. Returns the row and the span's left edge.
+proc take_span {name width x y} {
     set best ""
     foreach row $::rows {
         lassign $row rx0 ry0 rx1 ry1
@@ -165,11 +161,23 @@ proc place_row {prefix cells x y} {
         }
     }
     if {$best eq ""} {
-        error "spares: no room for $prefix"
+        error "spares: no room for $name"
     }
     lassign $best cost row start
-    lassign $row rx0 ry0 rx1 ry1 orient
+    lassign $row rx0 ry0 rx1 ry1
     occupy $start $ry0 [expr {$start + $width}] $ry1
+    return [list $row $start]
+}
+
+# Two free sites between cells hold the padding of both neighbours.
+proc place_row {prefix cells x y} {
+    set gap   [expr {2 * $::site_width}]
+    set width $gap
+    foreach {role master} $cells {
+        incr width [expr {[cell_width $master] + $gap}]
+    }
+    lassign [take_span $prefix $width $x $y] row start
+    lassign $row rx0 ry0 rx1 ry1 orient
 
     set x [expr {$start + $gap}]
     foreach {role master} $cells {
@@ -271,11 +279,13 @@ foreach point $points {
 
 # Each sample keeps its distance to the nearest group centre.
 set groups  {}
+set centres {}
 set nearest [lrepeat [llength $samples] 1e12]
 proc add_group {point} {
     set name [format spare_g%02d [llength $::groups]]
     lassign [place_cluster $name $::group_cells {*}$point] cx cy
     lappend ::groups $name
+    lappend ::centres [list $cx $cy]
     set updated {}
     foreach sample $::samples d $::nearest {
         lassign $sample x y
@@ -305,6 +315,40 @@ while 1 {
     add_group $worst
 }
 set farthest [expr {[tcl::mathfunc::max {*}$nearest] / $dbu}]
+
+# ======================================================================
+# Register map revision
+# ======================================================================
+
+# Each REVISION tie moves beside the group nearest to its global place,
+# so that a metal change flips the bit by moving its one connection to
+# the group's other tie.
+set revision_ties {}
+foreach inst [$block getInsts] {
+    if {[string first u_regs.u_revision. [$inst getName]] == 0} {
+        lappend revision_ties $inst
+    }
+}
+if {[llength $revision_ties] != 4} {
+    error "spares: [llength $revision_ties] REVISION ties, expected 4"
+}
+foreach inst $revision_ties {
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach centre $centres {
+        set d [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+        if {$best eq "" || $d < [lindex $best 0]} {
+            set best [list $d {*}$centre]
+        }
+    }
+    lassign $best d cx cy
+    set width [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
+    lassign [take_span [$inst getName] $width $cx $cy] row start
+    lassign $row rx0 ry0 rx1 ry1 orient
+    $inst setOrient $orient
+    $inst setLocation [expr {$start + $site_width}] $ry0
+    $inst setPlacementStatus FIRM
+}
 
 # ======================================================================
 # Delay cells along the macro pin edges
@@ -430,6 +474,9 @@ foreach inst [$block getInsts] {
     }
 }
 set_dont_touch [get_cells $protected]
+foreach inst $revision_ties {
+    $inst setDoNotTouch 1
+}
 set_dont_touch [get_nets spare_*_lo]
 
 set record [open $::env(PLACE_DIR)/spares.txt w]

@@ -18,6 +18,9 @@ PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE", "R90": "W", "R270": "E"}
 TREE_CELL = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 OUTPUTS = {"Y", "H", "L", "QN", "GCLK", "CON", "SN", "Q"}
+REVISION = "u_regs.u_revision."
+REVISION_VALUE = 1
+BESIDE_UM = 5.0
 
 
 # ======================================================================
@@ -313,6 +316,55 @@ def main():
     if farthest > REACH_UM:
         faults.append(f"a site lies {farthest:.1f} um from every group")
 
+    # REVISION ties beside a group with both ties free
+    cluster_cells = collections.defaultdict(dict)
+    for name in present & set(record):
+        if name.startswith("spare_g"):
+            cluster, role = name.rsplit("_", 1)
+            cluster_cells[cluster][role] = name
+    ties = sorted(name for name in components if name.startswith(REVISION))
+    if len(ties) != 4:
+        faults.append(f"{len(ties)} REVISION ties, 4 expected")
+    value = 0
+    for name in ties:
+        master, place = components[name]
+        bit = int(re.search(r"g_bit\[(\d)\]", name).group(1))
+        high = master.startswith("TIEHI")
+        if not master.startswith(("TIEHI", "TIELO")):
+            faults.append(f"{name} is {master}, not a tie cell")
+            continue
+        value |= high << bit
+        if place is None or place[0] != "FIXED":
+            faults.append(f"{name} not fixed")
+            continue
+        width, height = sizes[master]
+        x, y = place[1] + width / 2, place[2] + height / 2
+        nearest = None
+        for cluster, roles in cluster_cells.items():
+            if "tiehi" not in roles or "tielo" not in roles:
+                continue
+            spare = roles["tielo" if high else "tiehi"]
+            sx, sy = record[spare][1:3]
+            cells = [record[cell][1:3] for cell in roles.values()]
+            gap = min(math.hypot(x - cx, y - cy) for cx, cy in cells) / 1000
+            if nearest is None or gap < nearest[0]:
+                nearest = (gap, cluster, spare, math.hypot(x - sx, y - sy) / 1000)
+        driven = [net for net, pins in nets.items() if (name, "H" if high else "L") in pins]
+        loads = [pin for pin in nets[driven[0]] if pin[0] != name] if driven else []
+        if not loads:
+            faults.append(f"{name} drives nothing")
+        if nearest is None or nearest[0] > BESIDE_UM:
+            faults.append(f"{name} stands {nearest[0] if nearest else 0:.1f} um from every group")
+            continue
+        spare_pin = "L" if high else "H"
+        if spare_pin in pins_of[nearest[2]] and pins_of[nearest[2]][spare_pin] not in (f"{nearest[1]}_lo",):
+            faults.append(f"{nearest[2]} of the group beside {name} is used")
+        lines.append(f"REVISION bit {bit}: {name} {master} at ({place[1] / 1000:.3f}, {place[2] / 1000:.3f}) um, "
+                     f"{len(loads)} loads, {nearest[0]:.1f} um from group {nearest[1]}, whose {nearest[2]} "
+                     f"stands {nearest[3]:.1f} um away")
+    if ties and value != REVISION_VALUE:
+        faults.append(f"REVISION ties read {value}, {REVISION_VALUE} expected")
+
     # Figures
     placed = sum(1 for master, place in components.values()
                  if place and not master.startswith(PHYSICAL) and not master.startswith("fake"))
@@ -345,7 +397,7 @@ def main():
     verdict = "FAIL" if faults else "PASS"
     summary = (f"{verdict} spares: {count} cells ({100.0 * count / placed:.2f}%), {area:.1f} um2, {len(groups)} groups and {len(edges)} edge clusters, "
                f"{len(flops)} clock sinks, {total_leakage / 1e6:.2f} uW at TT, every site within "
-               f"{farthest:.1f} um, {len(used)} used by a change, {len(faults)} faults")
+               f"{farthest:.1f} um, {len(used)} used by a change, {len(ties)} REVISION ties beside groups, {len(faults)} faults")
     with open(args.report, "w") as report:
         report.write(f"# spare cells of {args.def_file} against {args.record}\n")
         report.write("\n".join(lines) + "\n")
