@@ -82,6 +82,66 @@ proc clock_figures {file} {
     close $out
 }
 
+# Worst pin slack of a set, over the loaded corners
+proc worst_pin_slack {pins property} {
+    set worst ""
+    foreach pin $pins {
+        set slack [get_property $pin $property]
+        if {$slack ne "" && [string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        return "-"
+    }
+    return [format %.1f $worst]
+}
+
+# Paths of the gated macros: the enable of the gate on each clock pin,
+# the macro's inputs and what its outputs launch
+proc macro_paths {file} {
+    set out [open $file w]
+    puts $out [format "%-48s %-5s %-10s %12s %9s %9s %9s" macro pin gate enable_setup in_setup out_setup in_hold]
+    foreach cell [get_cells -filter "ref_name =~ fake*" *] {
+        set inputs  {}
+        set outputs {}
+        set clocks  {}
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_clock]} {
+                lappend clocks $pin
+            } elseif {[get_property $pin direction] eq "input"} {
+                lappend inputs $pin
+            } elseif {[get_property $pin direction] eq "output"} {
+                lappend outputs $pin
+            }
+        }
+        foreach clock $clocks {
+            set gate "-"
+            set enable "-"
+            set pin $clock
+            for {set level 0} {$level < 8 && $gate eq "-"} {incr level} {
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+                if {[llength $driver] != 1} {
+                    break
+                }
+                set inst [get_property $driver instance]
+                if {[string match ICG* [get_property $inst ref_name]]} {
+                    set gate   [lindex [split [get_full_name $inst] .] end-1]
+                    set enable [worst_pin_slack [get_pins -of_objects $inst -filter "name == ENA"] slack_max]
+                }
+                set pin [get_pins -of_objects $inst -filter "direction == input"]
+                if {[llength $pin] != 1} {
+                    break
+                }
+            }
+            puts $out [format "%-48s %-5s %-10s %12s %9s %9s %9s" [get_full_name $cell] [get_property $clock name] \
+                $gate $enable [worst_pin_slack $inputs slack_max] \
+                [worst_pin_slack $outputs slack_max] [worst_pin_slack $inputs slack_min]]
+        }
+    }
+    close $out
+}
+
 proc stage_report {stage dir} {
     set report $dir/timing.rpt
     set block  [ord::get_db_block]
@@ -167,6 +227,7 @@ proc stage_report {stage dir} {
         }
     }
     close $macros
+    macro_paths $dir/macro_paths.txt
 
     clock_figures $dir/clock_figures.txt
     puts [exec cat $dir/summary.txt]

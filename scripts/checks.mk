@@ -199,18 +199,13 @@ own-frame8k: $(FRAME8K_DIR)/expect.hex
 # ======================================================================
 
 # Probes bound into the macro wrappers count the access cycles of every
-# macro clock pin. DUTY_R13=1 runs the patched copies of release 1.3
-# (make r13-copy) in place of rtl/ and tb/.
-DUTY_DIR     ?= $(CHECK_DIR)/duty$(if $(DUTY_R13),_r13)
+# macro clock pin.
+DUTY_DIR     ?= $(CHECK_DIR)/duty
 DUTY_PROBE   := tests/duty/hdr_duty_probe.sv
 DUTY_THREADS ?= 2
-DUTY_RTL     := $(if $(DUTY_R13),$(R13_RTL),$(RTL_FILES))
-DUTY_BENCH   := $(if $(DUTY_R13),$(addprefix $(R13_DIR)/,$(BENCH_FILES)),$(BENCH_FILES))
-DUTY_INPUTS  := $(DUTY_PROBE) $(MACRO_MODELS) sim/ICGx1_ASAP7_75t_R.sv \
-                $(if $(DUTY_R13),$(R13_DIR)/copy.sha,$(DUTY_RTL) $(DUTY_BENCH))
+DUTY_INPUTS  := $(DUTY_PROBE) $(MACRO_MODELS) $(RTL_CELLS) $(RTL_FILES) $(BENCH_FILES)
 DUTY_ARGS    := $(DUTY_PROBE) --threads $(DUTY_THREADS)
-DUTY_SOURCE  ?= $(if $(DUTY_R13),the release 1.3 RTL and testbench (rtl/ and tb/ with eco/r13),the RTL of rtl/ and testbench of tb/) \
-                at commit $(shell git rev-parse --short HEAD)
+DUTY_SOURCE  ?= the RTL of rtl/ and testbench of tb/ at commit $(shell git rev-parse --short HEAD)
 
 .PHONY: duty-workload duty-frame8k duty-table
 
@@ -221,9 +216,6 @@ duty-frame8k: $(DUTY_DIR)/frame8k.txt
 # the bench prints only at the end of its run. The first run finds the
 # window, and the second counts inside it. The run repeats exactly, and
 # the table holds the second run's window to the figures of its own log.
-$(DUTY_DIR)/workload.txt $(DUTY_DIR)/frame8k.txt: private RTL_FILES := $(DUTY_RTL)
-$(DUTY_DIR)/workload.txt $(DUTY_DIR)/frame8k.txt: private BENCH_FILES := $(DUTY_BENCH)
-
 $(DUTY_DIR)/workload.txt: $(DUTY_INPUTS)
 	@mkdir -p $(dir $@)
 	@rm -f $@.new $(DUTY_DIR)/workload.window

@@ -14,6 +14,10 @@ set source   $::env(CHECK_PARASITICS)
 set latency_limit [dict create clk 350.0 clk_ctrl 420.0]
 set skew_limit    80.0
 
+# Macro clock pins of each clock: 13 SRAMs with one, 8 register files
+# with a write and a read clock
+set macro_pins [dict create clk 29 clk_ctrl 0]
+
 foreach path [list $::env(CHECK_DEF) $sdc $spef] {
     if {![file readable $path]} {
         puts "FAIL clock tree $mode $corner: cannot read $path"
@@ -80,6 +84,24 @@ foreach clock {clk clk_ctrl} {
         exit 1
     }
 
+    # Macro clock pins, each behind its own gate, are sinks of the core
+    # clock as well.
+    set macro_sinks {}
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*" *]] {
+        if {[get_property $pin is_clock]} {
+            foreach domain [get_property $pin clocks] {
+                if {[get_name $domain] eq $clock} {
+                    lappend macro_sinks $pin
+                }
+            }
+        }
+    }
+    if {[llength $macro_sinks] != [dict get $macro_pins $clock]} {
+        puts "FAIL clock tree $mode $corner: $clock reaches [llength $macro_sinks] macro clock pins, [dict get $macro_pins $clock] expected"
+        exit 1
+    }
+    set sinks [concat $sinks $macro_sinks]
+
     # Insertion delay is the late arrival from the clk port at the slow
     # derate; skew is the spread of those arrivals over the sinks, without
     # the early-late derate pair, which the timing sign-off already takes.
@@ -106,7 +128,7 @@ foreach clock {clk clk_ctrl} {
         incr faults
     }
     lappend rows [list $clock [llength $sinks] $insertion $limit $skew $verdict \
-                      [lindex $latest 1] [lindex $earliest 1]]
+                      [lindex $latest 1] [lindex $earliest 1] [llength $macro_sinks]]
 }
 
 # ======================================================================
@@ -168,8 +190,9 @@ if {$slew_limit ne ""} {
 puts "clock tree $mode $corner, parasitics $source"
 puts [format "  %-9s %7s %10s %7s %8s %7s  %s" clock sinks insertion limit skew limit result]
 foreach row $rows {
-    lassign $row clock sinks insertion limit skew verdict latest earliest
+    lassign $row clock sinks insertion limit skew verdict latest earliest macros
     puts [format "  %-9s %7d %10.1f %7.0f %8.1f %7.0f  %s" $clock $sinks $insertion $limit $skew $skew_limit $verdict]
+    puts "            of them $macros macro clock pins"
     puts "            latest $latest"
     puts "            earliest $earliest"
 }

@@ -169,6 +169,23 @@ names  = ["m_axi_bid[2]", "m_axi_bid[3]", "m_axi_bid[4]", "m_axi_bid[5]", "m_axi
 reason = "response ID bits above the block's largest ID, and AXI4-Lite protection bits, which the register port ignores"
 
 # ----------------------------------------------------------------------
+# Power goals
+# ----------------------------------------------------------------------
+
+# Workload power at TT over the bench's workload frame of 48 x 4 tiles.
+# The macro part rests on the kit's placeholder views, so the figure is
+# an estimate.
+[[goal]]
+figure = "power_mw"
+max    = 110.0
+
+# The standard-cell part stays within release 1.3's.
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 19.5
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 
