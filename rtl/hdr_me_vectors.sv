@@ -90,6 +90,7 @@ module hdr_me_vectors (
   logic         prev_grant;
   logic [1:0]   prev_macro;
   logic [7:0]   prev_word;
+  logic [127:0] prev_wdata;
   logic         prev_gclk;
 
   assign prev_macro_busy = read_req[{1'b0, prev_hold_macro}];
@@ -99,6 +100,11 @@ module hdr_me_vectors (
   assign prev_grant      = prev_take || prev_flush;
   assign prev_macro      = prev_hold_full ? prev_hold_macro : pvec_macro;
   assign prev_word       = prev_hold_full ? {prev_hold_beat, 1'b1} : {pvec_beat, 1'b0};
+
+  // The write data follow the read channel only in a take cycle and rest
+  // on the held upper word otherwise, so the macro inputs stay quiet
+  // between writes. A flush writes the held word, and a take the lower.
+  assign prev_wdata      = prev_take ? pvec_data[127:0] : prev_hold;
 
   hdr_cg u_cg_pvec (
     .clk     (clk),
@@ -360,7 +366,7 @@ module hdr_me_vectors (
         .ce      (read_req[m] || write_en[m]),
         .we      (write_en[m]),
         .addr    (write_en[m] ? prev_word : read_addr[m]),
-        .wdata   (prev_hold_full ? prev_hold : pvec_data[127:0]),
+        .wdata   (prev_wdata),
         .rdata   (macro_data[m])
       );
     end else if (m == 3) begin : g_above
