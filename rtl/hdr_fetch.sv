@@ -395,6 +395,7 @@ module hdr_fetch (
   hdr_fetch_ar u_ar (
     .clk            (clk),
     .clear          (clear),
+    .scan_en        (scan_en),
     .load           (start_accept),
     .setup          (setup),
     .issue_en       (issue_en),

@@ -6,6 +6,7 @@
 module hdr_fetch_ar (
   input  logic        clk,
   input  logic        clear,
+  input  logic        scan_en,
   input  logic        load,
   input  logic        setup,
   input  logic        issue_en,
@@ -109,14 +110,15 @@ module hdr_fetch_ar (
   end
 
   hdr_fetch_twalk u_raw_walk (
-    .clk    (clk),
-    .rst    (clear),
-    .load   (load),
-    .base   (base_raw),
-    .step   (grant_raw),
-    .width  (width),
-    .height (height),
-    .addr   (raw_addr)
+    .clk     (clk),
+    .rst     (clear),
+    .scan_en (scan_en),
+    .load    (load),
+    .base    (base_raw),
+    .step    (grant_raw),
+    .width   (width),
+    .height  (height),
+    .addr    (raw_addr)
   );
 
   // ====================================================================
@@ -172,6 +174,7 @@ module hdr_fetch_ar (
   hdr_fetch_lwalk u_above_walk (
     .clk         (clk),
     .rst         (clear),
+    .scan_en     (scan_en),
     .load        (load),
     .base        (base_luma),
     .step        (grant_above),
@@ -253,7 +256,17 @@ module hdr_fetch_ar (
   end
 
   // Column address s*pairs kept as a running sum
-  always_ff @(posedge clk) begin
+  logic column_clk;
+
+  hdr_cg u_cg_column (
+    .clk     (clk),
+    .en      (load || win_strip_end),
+    .test_en (scan_en),
+    .rst     (clear),
+    .gclk    (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     if (clear) begin
       win_strip       <= 20'd0;
       win_column      <= 10'd0;
@@ -278,7 +291,17 @@ module hdr_fetch_ar (
 
   // Split at 4 KB. The inverted low address bits count the beats left
   // to the boundary, less one.
-  always_ff @(posedge clk) begin
+  logic split_clk;
+
+  hdr_cg u_cg_split (
+    .clk     (clk),
+    .en      (win_state == WS_ADDR || win_state == WS_LEN || grant_win),
+    .test_en (scan_en),
+    .rst     (clear),
+    .gclk    (split_clk)
+  );
+
+  always_ff @(posedge split_clk) begin
     if (clear) begin
       win_addr   <= 35'd0;
       win_left   <= 4'd0;
@@ -374,7 +397,17 @@ module hdr_fetch_ar (
   assign pvec_rows = pvec_row[1] ? {5'd0, row_beats, 1'b0} : (pvec_row[0] ? {6'd0, row_beats} : 13'd0);
   assign pvec_back = 13'd1 - pvec_rows;
 
-  always_ff @(posedge clk) begin
+  logic pvec_clk;
+
+  hdr_cg u_cg_pvec (
+    .clk     (clk),
+    .en      (load || grant_pvec),
+    .test_en (scan_en),
+    .rst     (clear),
+    .gclk    (pvec_clk)
+  );
+
+  always_ff @(posedge pvec_clk) begin
     if (clear) begin
       pvec_addr <= 35'd0;
     end else if (load) begin
@@ -444,7 +477,17 @@ module hdr_fetch_ar (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic comp_clk;
+
+  hdr_cg u_cg_comp (
+    .clk     (clk),
+    .en      (comp_push),
+    .test_en (scan_en),
+    .rst     (clear),
+    .gclk    (comp_clk)
+  );
+
+  always_ff @(posedge comp_clk) begin
     if (comp_push) begin
       comp_addr[comp_wr] <= creq_addr[39:5];
     end

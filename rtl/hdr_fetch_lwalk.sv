@@ -6,6 +6,7 @@
 module hdr_fetch_lwalk (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        load,
   input  logic [27:0] base,
   input  logic        step,
@@ -22,7 +23,17 @@ module hdr_fetch_lwalk (
 
   assign last_column = (column == width_m1);
 
-  always_ff @(posedge clk) begin
+  logic walk_clk;
+
+  hdr_cg u_cg_walk (
+    .clk     (clk),
+    .en      (load || step),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (rst) begin
       column    <= 10'd0;
       addr      <= 35'd0;

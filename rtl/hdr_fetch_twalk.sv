@@ -6,6 +6,7 @@
 module hdr_fetch_twalk (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        load,
   input  logic [27:0] base,
   input  logic        step,
@@ -43,7 +44,17 @@ module hdr_fetch_twalk (
   assign row_down = {23'd0, width, 2'd0};
   assign row_up   = 13'sd4 - $signed({1'b0, width, 2'd0});
 
-  always_ff @(posedge clk) begin
+  logic walk_clk;
+
+  hdr_cg u_cg_walk (
+    .clk     (clk),
+    .en      (load || step),
+    .test_en (scan_en),
+    .rst     (rst),
+    .gclk    (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (rst) begin
       addr <= 35'd0;
     end else if (load) begin

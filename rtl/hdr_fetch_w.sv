@@ -147,14 +147,15 @@ module hdr_fetch_w (
   end
 
   hdr_fetch_twalk u_hdr_walk (
-    .clk    (clk),
-    .rst    (clear),
-    .load   (load),
-    .base   (base_hdr),
-    .step   (grant_hdr),
-    .width  (width),
-    .height (height),
-    .addr   (hdr_addr)
+    .clk     (clk),
+    .rst     (clear),
+    .scan_en (scan_en),
+    .load    (load),
+    .base    (base_hdr),
+    .step    (grant_hdr),
+    .width   (width),
+    .height  (height),
+    .addr    (hdr_addr)
   );
 
   // ====================================================================
@@ -248,6 +249,7 @@ module hdr_fetch_w (
   hdr_fetch_lwalk u_luma_walk (
     .clk         (clk),
     .rst         (clear),
+    .scan_en     (scan_en),
     .load        (load),
     .base        (base_luma),
     .step        (grant_luma),
