@@ -361,13 +361,14 @@ cycle (section 5).
      - +15.5
      - +9.6
 
-2.1 Registers of metal revision 1
----------------------------------
+2.1 Register map revision 1
+---------------------------
 
-Release 1.3 changes the register file in metal and via layers only, on
-the masks of release 1.2, and its register map is metal revision 1. The
-register port's budgets and every other register stay as in release
-1.2. The map is specified in *hdr_recon interface*, section 4, and the
+Release 1.3 changed the register file in metal and via layers only, on
+the masks of release 1.2, and its register map is revision 1 (metal
+revision 1). Release 1.4 keeps that map and that function exactly on new
+base layers. The register port's budgets and every other register stay as
+in release 1.2. The map is specified in *hdr_recon interface*, section 4, and the
 registers that software sees differently are listed below.
 
 .. list-table:: Register changes of metal revision 1
@@ -384,8 +385,8 @@ registers that software sees differently are listed below.
    * - 0x058
      - REVISION
      - outside the map, SLVERR with read data 0
-     - read-only, reads 0x00000001 (metal revision in bits [3:0]) with
-       OKAY, and a write is ignored and answered OKAY
+     - read-only, reads 0x00000001 (register map revision in bits
+       [3:0]) with OKAY, and a write is ignored and answered OKAY
 
 With ERR_IRQ_EN set, ``irq`` rises for AXI_ERR, CFG_ERR and ABORT whatever
 IRQ_EN holds, and ERR_IRQ_EN alone gives no interrupt for DONE, so software
@@ -394,9 +395,13 @@ error. IRQ_EN keeps its meaning, and with both enables set ``irq`` rises
 for every flag. ``irq`` is a level and stays
 high until software clears each flag that holds it by writing 1 to it.
 
-Software tells the revisions apart by a read of 0x058, which release 1.2
-answers with SLVERR and metal revision 1 with OKAY and 1. A later change
-of the same kind counts REVISION up. A driver written for release 1.2 runs
+Software tells the register maps apart by a read of 0x058, which release
+1.2 answers with SLVERR and releases 1.3 and 1.4 with OKAY and 1. REVISION
+names the map, so it reads 1 on both, and the SoC's own identification
+tells the silicon of release 1.3 from that of release 1.4. A later change
+of the map counts REVISION up. Its bits come from four tie cells that
+stand beside spare groups (section 7.1), so a metal change moves one
+connection a bit. A driver written for release 1.2 runs
 unchanged, unless it writes CTRL with bit 3 set, which release 1.2
 ignored and which now enables the error interrupt.
 

@@ -251,10 +251,14 @@ return SLVERR, with read data 0. Writes honour ``WSTRB`` per byte. Writes to
 read-only fields are ignored and answered OKAY. ``AWPROT`` and ``ARPROT``
 are ignored.
 
-The map below is that of metal revision 1, the revision that REVISION
-reads. Metal revision 1 is a change made in metal and via layers on the
-masks of release 1.2, whose map is metal revision 0. The rows that it
-changes are marked (rev. 1).
+The map below is that of revision 1, the register map revision that
+REVISION reads. Revision 1 was first made as metal revision 1 of release
+1.3, a change in metal and via layers on the masks of release 1.2, whose
+map is revision 0. Release 1.4 builds the same map on new base layers and
+reads 1 as well, since neither the map nor the function changes. REVISION
+therefore names the register map and not the silicon, which the SoC's own
+identification tells apart. The rows that revision 1 changes are marked
+(rev. 1).
 
 .. list-table:: Register map of metal revision 1
    :header-rows: 1
@@ -372,10 +376,11 @@ changes are marked (rev. 1).
      - REVISION (rev. 1)
      - RO
      - 0x00000001
-     - [3:0] metal revision, 1
+     - [3:0] register map revision, 1
 
-Unused bits read 0. REVISION is tied off in the layout, so no reset
-changes it, and a write to it is ignored and answered OKAY.
+Unused bits read 0. Each REVISION bit comes from a tie cell beside a spare
+group, so no reset changes it, and a write to it is ignored and answered
+OKAY.
 
 ``irq`` is driven from a flop, so it changes only on ``clk_ctrl`` edges,
 and follows the equation below::

@@ -140,6 +140,19 @@ Limits of what was run:
   bounds taken at the write port, so they excuse some overtakes that they
   cannot prove legal.
 
+## Release 1.4
+
+Release 1.4 is a new base-layer revision of release 1.3's function that
+lowers the block's workload power for the camera head. Metal revision 1
+is folded into `rtl/` and `tb/`, and the testbench of release 1.3 is
+locked. Each of the 29 macro clock pins runs behind a clock gate of its
+own, opened by the cycle's access, the fetch address walkers are gated,
+and the write data of the previous-row vector macros stay quiet between
+writes.
+
+The release 1.4 RTL is frozen at commit `95b9d85`. A later RTL change
+needs a reason from a report, a review or a failing test.
+
 ## Release 1.3
 
 Release 1.3 is a metal change on release 1.2's base layers, metal
