@@ -53,7 +53,7 @@ $(BUILD)/syn/hdr_recon.v: $(BUILD)/syn/inputs.sha
 
 floorplan: $(BUILD)/floorplan/hdr_recon.odb
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/syn/hdr_recon.v flow/floorplan.tcl flow/libraries.tcl \
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/syn/hdr_recon.v flow/floorplan.tcl flow/pins.csv flow/libraries.tcl \
                                flow/tech_rules.tcl flow/pdn.tcl FORCE
 	$(call stamp,$(PLATFORM_DIR))
 

@@ -191,16 +191,33 @@ source flow/pdn.tcl
 # Pins
 # ======================================================================
 
-# NoC ports north; register port, interrupt, scan, resets and ctrl_phase
-# west; the clock at the south-west corner next to ctrl_phase.
-set top_edge   "top:[expr {$core_x0 + 10}]-[expr {$core_x1 - 10}]"
-set fabric_y0  [expr {$window_y + 2 * $window_height + 4}]
-set_io_pin_constraint -pin_names [get_ports m_axi_*] -region $top_edge
-set_io_pin_constraint -pin_names [get_ports {s_axil_* irq}] -region "left:[expr {$fabric_y0 + 30}]-[expr {$core_y1 - 4}]"
-set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out* scan_en test_mode}] -region "left:$fabric_y0-[expr {$fabric_y0 + 28}]"
-set_io_pin_constraint -pin_names [get_ports {rst_n ctrl_rst_n ctrl_phase}] -region "left:[expr {$core_y0 + 2}]-[expr {$core_y0 + 10}]"
-place_pin -pin_name clk -layer M4 -location [list 0 [expr {$core_y0 + 0.6}]] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Every signal pin stands where release 1.3 put it. The places were found
+# once by the pin placer (NoC ports north; register port, interrupt, scan,
+# resets and ctrl_phase west; the clock at the south-west corner) and are
+# read from the pin order of the release 1.3 layout.
+set pin_file [open flow/pins.csv]
+set pin_count 0
+foreach line [split [read $pin_file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match edge,* $line]} {
+        continue
+    }
+    lassign [split $line ,] edge order name direction use layer x y
+    if {$use ne "signal"} {
+        continue
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr pin_count
+}
+close $pin_file
+set signal_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_ports
+    }
+}
+if {$pin_count != $signal_ports} {
+    error "floorplan: $pin_count pins placed from flow/pins.csv, $signal_ports signal ports"
+}
 
 # ======================================================================
 # Results
