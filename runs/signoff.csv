@@ -5,19 +5,20 @@ hdr_recon,bench_frame_end_ns,5187
 hdr_recon,bench_frame_start_ns,189.6
 hdr_recon,bench_tile_cycles,19.78
 hdr_recon,bench_tile_cycles_incoherent,21.47
-hdr_recon,cell_area_um2,14754.7
+hdr_recon,cell_area_um2,14721.2
 hdr_recon,core_area_um2,47976.7
 hdr_recon,die_area_um2,49900.1
 hdr_recon,excepted_endpoints,8
 hdr_recon,exceptions,5
-hdr_recon,hold_slack_ns,0.009552
+hdr_recon,hold_slack_ns,0.007219
 hdr_recon,max_delays_ns,1.122
 hdr_recon,period_ns,1.122
-hdr_recon,power_mw,144.182
-hdr_recon,setup_slack_ns,0.071048
-hdr_recon,synth_cells,71158
-hdr_recon,timed_endpoints,112742
-hdr_recon,wire_length_um,769201
+hdr_recon,power_mw,97.7869
+hdr_recon,setup_slack_ns,0.070808
+hdr_recon,standard_cell_power_mw,18.1448
+hdr_recon,synth_cells,71025
+hdr_recon,timed_endpoints,112858
+hdr_recon,wire_length_um,752031
 hdr_recon_r13,bench_cycles,4454
 hdr_recon_r13,bench_cycles_tall,5513
 hdr_recon_r13,bench_frame_end_ns,5187

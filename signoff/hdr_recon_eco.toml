@@ -4,16 +4,16 @@
 # ----------------------------------------------------------------------
 
 # The trial build (make eco-synth and make metal-eco with the files of
-# tests/cases/eco_trial) against the release's final layout. Limits,
-# modes and lists are those of hdr_recon.toml.
+# tests/eco_trial14) against the release's final layout. Limits, modes
+# and lists are those of hdr_recon.toml.
 include  = "signoff/hdr_recon.limits.toml"
 design   = "design.json"
 patience = 3
 
 [files]
-synth = "build/trial/syn/hdr_recon.v"
-def   = "build/trial/metal_eco/hdr_recon.def"
-gds   = "build/trial/metal_eco/hdr_recon.gds"
+synth = "build/trial14/syn/hdr_recon.v"
+def   = "build/trial14/metal_eco/hdr_recon.def"
+gds   = "build/trial14/metal_eco/hdr_recon.gds"
 
 # Base layers, outline and pins as released, and every metal and via
 # mask but on the nets that the change names.
@@ -21,8 +21,8 @@ gds   = "build/trial/metal_eco/hdr_recon.gds"
 start  = "build/final/hdr_recon.def"
 keep   = ["base_layers", "pins", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-except = ["eco_mixed_bit", "eco_mixed_bit_late", "net10101", "spare_g45_lo", "spare_g54_dff1_scan_q", "spare_g54_lo", "u_merge._00001_"]
-reason = "the trial change: the spares' new nets, the nets that gained or lost a pin, and the spare groups' tie nets whose inputs were cut"
+except = ["revision_bit1", "spare_g30_lo", "u_regs._0485_", "u_regs._0525_"]
+reason = "the trial change: the new net of REVISION bit 1 from a spare tie-high, the low tie net of the group that bit 0 joins, and the tie nets of bits 0 and 1, which lost their loads"
 
 # ----------------------------------------------------------------------
 # Modes
