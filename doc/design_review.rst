@@ -328,6 +328,71 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
        is listed as unchecked.
      - run 31: all 26 crossed windows drawn on the changed layout, no
        marker, none unchecked
+   * - DR-24
+     - Nearly all of the cut comes from the macro clock pins, which the
+       kit's placeholder views charge 1.345 pJ an edge whatever the
+       enables do, so the gain says little about heat at the camera head.
+     - serious
+     - The target, the gain and every release figure that touches the
+       macros are marked as estimates on the kit's views and an upper
+       bound of the silicon gain; the standard-cell part is reported on
+       its own and may not rise.
+     - run 34 (power table of release 1.3 by unit and kind); run 35 (each
+       lever with total and standard-cell part); run 36 (sign-off goals
+       ``power_mw`` and ``standard_cell_power_mw``)
+   * - DR-25
+     - Levers other than the macro clocks are nearly empty, and data
+       gating would put cells on 512 lane bits in the hardest path.
+     - serious
+     - Macro clock gating carries the target; quiet inputs are bounded;
+       register gating only where the per-instance power finds registers
+       on the free-running clock; no data gating.
+     - run 34 (2,454 free-running registers, 2.74 mW; no internal power
+       counted on macro data pins); run 35 (gains 45.6, 0.03 and 0.67 mW)
+   * - DR-26
+     - The bench frame is 15% fill and drain and fetches short strips,
+       so it flatters gated power against an 8K frame.
+     - serious
+     - Each macro's clocked-cycle duty is counted over the whole 960 x
+       540 RTL frame beside the bench's, with the macro clock power it
+       implies; the frame size is stated with every power figure.
+     - run 34: ``make duty-table``, 24.5 mW on the workload frame and
+       32.6 mW over the 960 x 540 frame
+   * - DR-27
+     - Written as a designer would, REVISION becomes a constant that
+       synthesis folds, so no later metal change can bump it; and the
+       plan kept it at 1 on new base layers.
+     - serious
+     - REVISION names the register map and reads 1; the SoC's
+       identification tells the silicon apart; each bit comes from a tie
+       cell in ``hdr_revision``, kept by synthesis and placed beside a
+       spare group.
+     - run 36: the locked ``registers`` run on the RTL and both netlists
+       (gatesim), the four ties in the final netlist and beside groups 30
+       and 31 (``own-spares``); run 37 (a bump to 2 by the metal-only
+       stage)
+   * - R6-1
+     - Release 1.3 was signed off with the register tests only; the
+       mutant tests of ``eco/r13/03`` came after its commit.
+     - serious
+     - The bench of release 1.3 with both patches is locked, and release
+       1.4's sign-off runs it.
+     - runs 36 and 40: bench, gatesim, mutants and coverage on the
+       locked bench
+   * - R6-2
+     - Eleven mutant survivors stay listed, four on proofs with no
+       answer.
+     - serious
+     - The default draw and seeds 1 to 4 on the release 1.4 RTL; each
+       survivor gets a better test, a complete proof or a listing with
+       what it changes.
+     - run 38
+   * - R6-3
+     - 119 of 500 DRC windows were never drawn on the release 1.2 layout.
+     - serious
+     - The default draw and eight more seeds on the release 1.4 layout,
+       with the windows no draw reached listed.
+     - run 39
 
 2 Open points
 =============

@@ -28,6 +28,11 @@ are placed. The release 1.2 layout holds 57 groups and 44 macro-edge
 clusters, 1,316 cells in all, which is 1.46% of the placed logic cells and
 141 um2.
 
+Release 1.4 gives each group a second AOI21 in place of its INVx2, so
+that a change near the register file finds two in its own group (section
+5.5), and stands the four REVISION tie cells beside groups (section 1.1).
+Its layout holds 57 groups and 44 macro-edge clusters, 1,316 cells.
+
 Each group holds the cells in the table below. Every instance is named
 ``spare_gNN_ROLE`` after its group and role, and every cell is the LVT
 variant (``_ASAP7_75t_L``).
@@ -41,9 +46,6 @@ variant (``_ASAP7_75t_L``).
    * - ``inv0``, ``inv1``
      - INVx1
      - inverter
-   * - ``inv2``
-     - INVx2
-     - inverter of twice the drive
    * - ``buf0``, ``buf1``
      - BUFx2, BUFx4
      - buffers
@@ -53,8 +55,8 @@ variant (``_ASAP7_75t_L``).
    * - ``nor0``, ``nor1``
      - NOR2x1
      - two-input NOR
-   * - ``aoi``, ``oai``
-     - AOI21x1, OAI21x1
+   * - ``aoi0``, ``aoi1``, ``oai``
+     - AOI21x1, AOI21x1, OAI21x1
      - and-or-invert and or-and-invert
    * - ``xor``
      - XOR2x1
@@ -85,6 +87,20 @@ layout, 17 hang on the ungated clock ``clk`` and the others behind 53
 different clock gates (``own-spares`` lists them). Combinational spares and ties
 are dont_touch. The flops are dont_touch from the clock tree on, since the
 tree builder stops at a dont_touch flop.
+
+1.1 REVISION ties
+-----------------
+
+The four bits of REVISION come from tie cells in ``hdr_revision``, a
+wrapper that synthesis keeps. After the spare groups are placed, each tie
+moves from its global place to a free span beside the nearest group and
+is fixed and dont_touch. A metal change flips a bit by moving its one
+connection to the group's other tie: a bit that reads 1 joins the group's
+low tie net, and a bit that reads 0 takes the group's TIEHI. A change of
+the map that counts REVISION up from 1 to 2 therefore touches bits 0 and
+1. ``own-spares`` finds the ties in the final layout, fails when one
+stands more than 5 um from every group or when the opposite tie of its
+group is used, and reports each tie with its place and loads.
 
 2 Base-layer digest
 ===================
@@ -560,7 +576,8 @@ needs new base layers:
 - A new clock gate, or a register on a gate that no free spare flop
   hangs on. A spare flop can be clocked only by the leaf that it sits on.
 - More flops or cells of one kind than the groups near the change hold.
-  A group has two flops, one AOI21, one XOR and one select. A gate mapped
+  A group has two flops, two AOI21 (one before release 1.4), one XOR
+  and one select. A gate mapped
   to a group far from its pins adds wire delay that the path may not
   afford.
 - A flop with an asynchronous reset, or a register that needs Q. The

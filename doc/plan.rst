@@ -1326,6 +1326,13 @@ the sign-off parasitics (run 19). With SLVT it comes at about 279 ps (run
 limit. A clock net whose loads are only clock gates and buffers is a
 trunk by the technology rule and is routed on M6 and M7, beyond pin access.
 
+From release 1.4 every macro clock pin sits behind a gate of its own in
+the macro's wrapper (section 17), so the tree builder sees the macro pins
+at the leaf level behind their gates, like gated registers. The own clock
+check counts the 29 macro clock pins as sinks of ``clk`` in both modes, and
+the window files' read clock keeps the arrival of release 1.3 within a few
+picoseconds.
+
 14 Power grid
 =============
 
@@ -1392,3 +1399,55 @@ patches in ``eco/r13`` that make applies to copies, so the frozen RTL
 still builds the release 1.2 layout that the change starts from. The
 change list, its masks and its sign-off are described in *hdr_recon
 metal-only changes*, sections 4 and 5.
+
+Release 1.4 folds metal revision 1 into ``rtl/hdr_regs.sv``, written as
+an ordinary register and a read-only field of tie cells, and locks the
+testbench of release 1.3. Its power changes (section 17) follow, and the
+release 1.4 RTL is frozen at commit ``95b9d85``.
+
+17 Power
+========
+
+The kit's macro views charge 1.345 pJ on every edge of a macro clock pin,
+whatever the enables do, and almost nothing on the other pins. With the 13
+SRAMs' clock pins and the 8 window files' write and read clocks on the
+free-running clock, the 29 pins took 69.5 mW of release 1.3's 144.2 mW of
+workload power at TT, and an idle macro cost as much as one in use. The
+sign-off adds 52 mW of fixed per-macro power to every macro, which the
+design cannot recover. The standard-cell part (clock tree, registers,
+combinational cells and the clock nets to the macro pins) was 19.5 mW.
+
+Each macro clock therefore runs through a clock gate of its own on
+``hdr_cg``, opened by the cycle's access. The SRAMs' gates take the chip
+enable, and a window file's write and read clocks take the write and the
+read enable apart. Every user of a macro already takes its read data only
+in the cycle after the read, so the gate adds no stage to the 11-cycle
+loop or to the tile slot. The gates take ``scan_en`` as their test enable
+and open in reset. Every enable is a register output or short logic, and
+each meets the gate's setup at SS with more than 200 ps to spare, so none
+had to be taken a cycle earlier.
+
+The macro clock power that remains follows the clocked-cycle duty of each
+pin, 2.69 pJ a clocked cycle a pin. The window files read in about 69% of
+the cycles of the testbench's workload frame and 76% of a 960 x 540 frame,
+and write in 4% and 19%. The compensation caches run in 35% and 67%, the
+merge buffers in 69% and 76%, and the vector macros in 2% to 7%. The
+workload frame of 48 x 4 tiles spends some 15% of its cycles filling and
+draining and fetches short window strips, so it implies 24.5 mW of macro
+clock power, against 32.6 mW over a whole 960 x 540 frame.
+
+Two smaller levers follow the per-instance power. The three previous-row
+vector macros took write data straight from the read data channel, so
+their data pins switched with every beat. The write data now rest on the
+held word between writes. The sign-off counts no internal power on the
+macros' data pins, so the gain is only in those nets. Of the 2,454
+registers on the free-running clock, the fetch address walkers were the
+largest groups, and they are gated by their load and step. Data gating of
+the estimator's lanes was not taken, since its registers are already
+gated and the cells would sit in the hardest path.
+
+The target is 110 mW of workload power at TT on the sign-off's workload
+run, with the standard-cell part no higher than 19.5 mW. Figures that
+touch the macros rest on the kit's placeholder views. A compiled SRAM
+draws far less with its enable low, so the gain these views show for a
+stopped macro clock is an upper bound of the silicon gain.

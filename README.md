@@ -159,14 +159,17 @@ Release 1.3 is a metal change on release 1.2's base layers, metal
 revision 1. Its layout is the release 1.2 layout, rebuilt by the frozen
 flow and held to the committed digest, with 28 spare cells connected and
 52 nets routed on M2 to M4. It reuses every base layer and the masks V4 to
-M9, and makes M1 to M4 and V1 to V3 new. `rtl/`, `tb/` and `tests/` stay
-those of release 1.2; the register change and its tests are patches in
-`eco/r13`, which make applies to copies in `build/r13`, and the change
+M9, and makes M1 to M4 and V1 to V3 new. At its commit, `rtl/`, `tb/`
+and `tests/` are those of release 1.2; the register change and its tests
+are patches in `eco/r13`, which make applies to copies in `build/r13`, and
+the change
 list is `eco/r13/changes.eco` (`doc/eco.rst` sections 4 and 5). The SoC
 must take the new LEF: its pins are those of release 1.2, but its
 obstructions change on M3 and M4 (`doc/integration.rst` section 1.4).
 
-`make signoff` builds and signs off both configurations: the release 1.2
+To build release 1.3, check out `3483c28` and put the locked limits
+beside the checkout. There `make signoff` builds and signs off both
+configurations: the release 1.2
 layout with `signoff/hdr_recon.toml` and the own checks, then the change
 (`make r13`), `signoff run signoff/hdr_recon_r13.toml`, the own checks of
 the changed layout and its views. The change's configuration has the same
@@ -251,16 +254,15 @@ installed (`$FLOW_HOME/platforms/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests; `signoff run --only lock,design,bench,mutants,coverage`; the patched bench of release 1.3 on the patched copy (`make ci-r13`); synthesis, floorplan, scan and global placement with the flow checks; equivalence of the RTL, the synthesized and the placed netlist; `signoff run --early` on the placed DEF |
+| `make ci` | The test command: model tests; `signoff run --only lock,design,bench,mutants,coverage`; synthesis, floorplan, scan and global placement with the flow checks; equivalence of the RTL, the synthesized and the placed netlist; `signoff run --early` on the placed DEF |
 | `make gds` | RTL to GDS: synthesis, floorplan and power grid, scan, placement, clock tree, routing, ECO in both modes, fill, GDS |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order, the rule script and its report, then a check of the views against each other (`doc/integration.rst` section 1) |
-| `make signoff` | `make gds` and `make views`, then the whole `signoff run signoff/hdr_recon.toml` and the project's own checks (`make own-checks`), then release 1.3: `make r13`, `signoff run signoff/hdr_recon_r13.toml`, `make r13-own-checks` and `make r13-views` |
+| `make signoff` | `make gds` and `make views`, then the whole `signoff run signoff/hdr_recon.toml` and the project's own checks (`make own-checks`) |
 | `make base-digest`, `make base-digest-check` | Writes `signoff/base_digest.json` from the final layout, or compares a rebuilt final layout with it; `DIGEST_FLAGS=--metal-only` fails on any routing or metal difference (`doc/eco.rst` section 2) |
 | `make base-masks MASK_GDS=FILE`, `make digest-refusal` | Lists each layer of a changed GDS as reused or changed against the digest; shows the metal-only check refusing a copy of the final layout with one wire moved (`doc/eco.rst` section 2) |
 | `make metal-eco ECO_CHANGES=FILE` | Metal-only change on the spare cells, after the start is held to the digest; `make eco-synth ECO_RTL_PATCH=FILE` synthesizes the patched RTL (`doc/eco.rst` section 3) |
-| `make r13` | Release 1.3: the patched copies (`make r13-copy`), their synthesis and the metal-only stage with `eco/r13/changes.eco` on the rebuilt release 1.2 layout, into `build/r13` |
-| `make r13-equiv`, `make r13-equiv-fault` | The patched RTL against its synthesis, and that against the changed netlist with the used spare flop paired to its register; the same proof with the flop's D tied low, which must fail |
-| `make r13-own-checks`, `make r13-paths`, `make r13-views` | The own checks on the changed layout; the sign-off's slack at every endpoint that the changed nets reach; the views of the changed layout and their check (`doc/eco.rst` section 4) |
+| `make power-table` | The sign-off's workload power of a layout by unit and by kind: macro clock pins, other macro pins, fixed macro power, clock tree, gated and free-running registers, combinational cells and leakage (`POWER_DIR`, default `build/signoff/hdr_recon`) |
+| `make duty-table` | Each macro clock pin's clocked-cycle duty on the RTL in the workload run and over a whole 960 x 540 frame, with the macro clock power it implies (`build/checks/duty_table.txt`) |
 | `make own-checks` | Vt mix, outline, insertion delay and skew in both modes at SS, TT and FF, the technology-rule compliance report, the spare cells against their placement record, scan chain trace and shift simulation, four-state reset check on RTL and netlist, and a whole 960 x 540 frame on the RTL against the reference model (`make own-frame8k`, about 10 minutes) |
 | `make noc-sweep` | Tile rates of the `workload` and `incoherent` runs at read round trips of 100 to 400 cycles, in issue order and reordered, fixed and spread (`doc/integration.rst` section 8.6) |
 
@@ -285,7 +287,8 @@ and what is still open stands in `signoff/pending`.
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | Floorplan, power grid, technology rules, scan, placement, clock tree, routing, ECO, finish, views |
 | `scripts/` | The project's own checks |
-| `eco/r13/` | Release 1.3: patches of the RTL and testbench, change list, design description of the patched copies |
-| `signoff/` | Sign-off configurations of releases 1.2 and 1.3, the base digest, locked limits, pending items |
+| `eco/r13/` | Record of release 1.3: patches of the RTL and testbench, change list, design description of the patched copies |
+| `tests/eco_trial14/` | The trial change list on the release 1.4 layout, not released |
+| `signoff/` | Sign-off configuration, the trial change's configuration, the base digest, locked limits, pending items |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 | `tools/` | Everything that names a tool: make include, synthesis script, router hook, equivalence jobs, simulator calls |
