@@ -1424,7 +1424,7 @@ read enable apart. Every user of a macro already takes its read data only
 in the cycle after the read, so the gate adds no stage to the 11-cycle
 loop or to the tile slot. The gates take ``scan_en`` as their test enable
 and open in reset. Every enable is a register output or short logic, and
-each meets the gate's setup at SS with more than 200 ps to spare, so none
+each meets the gate's setup at SS with 198 ps or more to spare (run 36), so none
 had to be taken a cycle earlier.
 
 The macro clock power that remains follows the clocked-cycle duty of each

@@ -331,3 +331,39 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 29,854
      - ``33_make_signoff13.rst``
+   * - 34 power by unit and kind and macro duty of release 1.3
+     - power table and RTL duty
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``34_power_analysis.rst``
+   * - 35 macro clock gates, quiet vector write data, gated fetch walkers
+     - GDS and sign-off power of each
+     - +67.5
+     - 0
+     - +10.2
+     -
+     -
+     -
+     - ``35_power_levers.rst``
+   * - 36 release 1.4 layout with release 1.3's pins, recorded
+     - sign-off, own checks and views
+     - +70.8
+     - 0
+     - +7.2
+     - 1
+     - 0
+     - 29,609
+     - ``36_release14_layout.rst``
+   * - 37 metal-only trial on the release 1.4 layout, REVISION 2
+     - metal-only change, frozen and equivalence checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``37_eco_trial14.rst``

@@ -11,9 +11,10 @@ flat ASAP7 block at 891 MHz with 21 SRAM macros, in a frozen outline of
 
 <img src="runs/hdr_recon_layout.png" alt="Routed hdr_recon" width="560">
 
-The picture shows the routed block of run 24: macros by group, the pins on
-the north and west edges, the clock trunk (M6 cyan, M7 pink) and the spare
-cell groups as small hatched boxes, with the signal wiring hidden.
+The picture shows the routed block of release 1.4 (run 36): macros by
+group, the pins on the north and west edges, the clock trunk (M6 cyan, M7
+pink) and the spare cell groups as small hatched boxes, with the signal
+wiring hidden.
 
 The block walks each frame in passes of two tile rows, a column at a time,
 and requests its reads in the order in which the tiles use them
@@ -22,43 +23,45 @@ metal-only change stage for fixes after tape-out (`doc/eco.rst`), lets a
 tile's raw burst land at one beat a cycle, and runs frames of the
 product's size. Release 1.3 is a metal change on release 1.2's base
 layers: CTRL bit 3 becomes ERR_IRQ_EN, an interrupt enable for the error
-flags alone, and REVISION at 0x058 reads the metal revision, 1. Releases
-1.2, 1.1 and 1.0 stay buildable from their commits (sections below).
+flags alone, and REVISION at 0x058 reads the register map revision, 1.
+Release 1.4 builds that function on new base layers at two thirds of the
+power, with every macro clock pin behind a clock gate of its own
+(`doc/plan.rst` section 17). Releases 1.3, 1.2, 1.1 and 1.0 stay buildable
+from their commits (sections below).
 
 ## Targets and results
 
 Each figure names the run that made it. The records are in
-[runs/](runs/README.rst). Run 24 is the whole sign-off of the release 1.2
-layout, and the clean-checkout release run 26 gave the same layout and
-figures. The metal change of release 1.3 left the worst setup and hold
-slack at +71.0 ps and +9.6 ps (run 30).
+[runs/](runs/README.rst). Run 36 is the whole sign-off of the release 1.4
+layout with the project's own checks and views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz | +71.0 ps | run 24, sign-off |
-| Control clock | 445.5 MHz, synchronous | met in all 45 slack items | run 24, sign-off |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +25.1 ps SS, +9.6 ps FF | run 24, sign-off |
-| Scan shift and capture | 100 MHz | setup +6.48 ns at SS, hold +9.6 ps at FF | run 24, sign-off |
-| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | run 24, bench run `workload` |
-| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6) | 21.47 | run 24, bench run `incoherent` |
-| Whole 960 x 540 frame on the RTL | 24 cycles a tile | 20.97, 10,871,179 cycles, every beat equal to the model | run 24, `make own-frame8k` |
-| Estimator loop | 11 cycles | 11, assertion in every run | run 24, bench |
-| Core insertion delay, SS with 5% derate | 350 ps | 278.3 ps on sign-off's parasitics | run 24, own check |
-| Control insertion delay | 420 ps | 271.7 ps | run 24, own check |
-| Skew | 80 ps | 39 ps | run 24, own check |
-| Clock-pin slew at TT | 60 ps | 38.9 ps | run 24, sign-off |
-| Port registers from mean arrival | 56 ps | 15.7 ps | run 24, sign-off |
-| SLVT share | 35% of instances | 2.4% of placed logic cells | run 24, own check |
-| Outline | 1.25:1, 52% at RTL freeze | 249.75 x 199.80 um, 52.5% at freeze, 55.8% at the start, 62.2% placed | run 24, own check |
-| Scan | 16 chains within 5% | 1,336 flops each, 114 spare flops among them, all 16 shift | run 24, own checks |
-| Spare cells | about 1% of instances, every site within 20 um of a group | 1,316 (1.46%), 57 groups and 44 macro-edge clusters, 19.7 um | run 24, own check |
-| Clock gating in every unit | yes | every unit gates through `hdr_cg` | RTL |
-| Static IR drop | 3% per rail | VDD 1.98%, VSS 2.66% | run 24, sign-off |
-| DRC | nothing beyond a stock block | 0 in each of 7 draws, 313 of 500 windows | runs 24 and 27 |
-| Technology rules | compliance report clean | clean on all three rules | run 24, `runs/rules_report.txt` |
-| Size | about 50,000 placed (estimate) | 71,158 synthesized, 90,071 placed | run 24, sign-off |
-| Power, workload at TT | | 144.2 mW (macros estimated) | run 24, sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% and 99.7%; 100% (30 of 30) and 100% (20 of 20) | run 24, sign-off |
+| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz | +70.8 ps | run 36, sign-off |
+| Control clock | 445.5 MHz, synchronous | met in all 45 slack items | run 36, sign-off |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +22.5 ps SS, +7.2 ps FF | run 36, sign-off |
+| Scan shift and capture | 100 MHz | setup +6.46 ns at SS, hold +7.2 ps at FF | run 36, sign-off |
+| Workload power at TT, 48 x 4 tile frame (estimate on the kit's macro views) | 110 mW | 97.79 mW (release 1.3: 144.18 mW) | run 36, sign-off goal |
+| Standard-cell part of that power | release 1.3's 19.5 mW | 18.14 mW | run 36, sign-off goal |
+| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | run 36, bench run `workload` |
+| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6) | 21.47 | run 36, bench run `incoherent` |
+| Whole 960 x 540 frame on the RTL | 24 cycles a tile | 20.97, 10,871,179 cycles, every beat equal to the model | run 36, `make own-frame8k` |
+| Estimator loop | 11 cycles | 11, assertion in every run | run 36, bench |
+| Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | 305.3 ps on sign-off's parasitics | run 36, own check |
+| Control insertion delay | 420 ps | 294.5 ps | run 36, own check |
+| Skew, registers and macro clock pins | 80 ps | 51.3 ps at SS | run 36, own check |
+| Clock-pin slew at TT | 60 ps | 38.5 ps | run 36, sign-off |
+| Port registers from mean arrival | 56 ps | 18.6 ps | run 36, sign-off |
+| SLVT share | 35% of instances | 3.8% of placed logic cells | run 36, own check |
+| Outline and pins | 1.25:1, 52% at RTL freeze; pins of release 1.3 | 249.75 x 199.80 um, 52.5% at freeze, 55.8% at the start, 62.16% placed; pin order and LEF pins equal release 1.3's | run 36, own check and views |
+| Scan | 16 chains within 5% | 1,336 to 1,337 flops, 114 spare flops among them, all 16 shift | run 36, own checks |
+| Spare cells | about 1% of instances, every site within 20 um of a group | 1,316 (1.46%), 57 groups with two AOI21 each and 44 macro-edge clusters, 19.7 um | run 36, own check |
+| Clock gating in every unit | yes | every unit gates through `hdr_cg`, and every macro clock pin | RTL |
+| Static IR drop | 3% per rail | VDD 1.10%, VSS 1.43% | run 36, sign-off |
+| DRC | nothing beyond a stock block | 0 markers | run 36, sign-off; run 39 for further draws |
+| Technology rules | compliance report clean | clean on all three rules | run 36, own check |
+| Size | about 50,000 placed (estimate); cells within 1% of release 1.3 | 71,025 synthesized, 89,960 placed (release 1.3: 90,071) | run 36, sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% and 99.2%; 100% (30 of 30) and 100% (20 of 20) | run 36, sign-off |
 
 Figures that touch the SRAM macros rest on their typical-only timing views
 and are estimates.
@@ -98,8 +101,30 @@ Closed for release 1.3:
   are new (M1 to M4, V1 to V3), and the base layers and V4 to M9 are
   reused (run 30, `doc/eco.rst` section 5).
 
+Closed for release 1.4:
+
+- Where the power goes. The sign-off's per-instance power of release 1.3
+  split by unit and kind (`make power-table`): the 29 free-running macro
+  clock pins took 69.5 of 144.2 mW, on views that charge a stopped macro
+  like a busy one (run 34).
+- The macro clocks. Each pin runs behind a gate of its own opened by the
+  access, which brings the pins to 24.55 mW, the figure that each macro's
+  clocked-cycle duty implies (`make duty-table`, runs 34 and 35). The
+  fetch walkers' clock gates and quiet vector write data take 0.7 mW more.
+- The power target. 97.79 mW against 110 mW, with the standard-cell part
+  at 18.14 mW against release 1.3's 19.5 mW, both as sign-off goals (run
+  36). Over a whole 960 x 540 frame the macros' duty implies 8.1 mW more
+  macro clock power than on the bench frame (run 34).
+- The spare plan. Every group holds two AOI21, and the REVISION ties stand
+  beside groups, so a metal change can count the map revision up (run 37).
+
 Limits of what was run:
 
+- Every power figure that touches the macros rests on the kit's
+  placeholder views, which charge a clocked cycle 2.69 pJ a pin whatever
+  the enables do, and on the specification's fixed 52 mW for IR analysis.
+  The gain of the macro clock gates is an upper bound of what silicon
+  gains, and the power is that of the bench's 48 x 4 tile frame.
 - The worst-case tile rate is 21.47 cycles a tile at the testbench NoC
   model's 200-cycle round trip with bursts in issue order, a margin of
   2.53 cycles. It stays under 24 up to a round trip of 250 cycles in issue
@@ -109,9 +134,9 @@ Limits of what was run:
   100 cycles. These figures are the block's requirement on the NoC
   (`doc/integration.rst` section 8.6, run 22), and every frame stays
   correct in each case.
-- The placed utilization is 62.2%, over the plan's budget of 62%: the
-  spares take 141 um2 (0.3 points) and the four-beat raw buffers about as
-  much.
+- The placed utilization is 62.16%, within release 1.3's 62.2% but over
+  the plan's first budget of 62%: the spares take 144 um2 (0.3 points)
+  and the four-beat raw buffers about as much.
 - The sign-off command's RTL check leaves some 700 registers to random
   cycles. The project's own equivalence proof (`make equiv`) compares the
   RTL with the synthesized netlist at every output and macro pin with the
