@@ -296,10 +296,13 @@ connections, and a listed spare that left no tie is a fault.
 =============
 
 Release 1.3 is the first release whose layout is not built from the RTL
-in ``rtl/``. ``rtl/``, ``tb/``, ``tests/`` and the flow stay those of
-release 1.2, so ``make gds`` still builds the release 1.2 layout, which the
-change starts from. The change is kept in ``eco/r13``, whose files are
-listed below.
+in ``rtl/``. At its commit, ``3483c28``, ``rtl/``, ``tb/``, ``tests/`` and
+the flow are those of release 1.2, so ``make gds`` there builds the release
+1.2 layout, which the change starts from. The change is kept in
+``eco/r13``, whose files are listed below. Release 1.4 folds the change
+into ``rtl/`` and ``tb/``, so the targets of this section and the
+configuration ``signoff/hdr_recon_r13.toml`` exist only at release 1.3's
+commit, and ``eco/r13`` stays as its record.
 
 .. list-table:: Files of the release 1.3 change
    :header-rows: 1
