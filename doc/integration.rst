@@ -13,32 +13,46 @@ write master on the NoC at 891 MHz, and it is programmed over AXI4-Lite on
 a 445.5 MHz control clock that it derives from its core clock. It walks
 each frame in passes of two tile rows and requests its reads in the order
 of use (section 8). It is one flat ASAP7 block of 249.75 x 199.80 um with
-21 SRAM macros, and the SoC carries one instance. Synthesis gives 71,158
-cells, and the final layout places 90,071 cells besides taps, fill and
-decoupling cells (run 24, sign-off). The block was closed at SS 0.63 V
+21 SRAM macros, and the SoC carries one instance. Synthesis gives 71,025
+cells, and the final layout places 89,960 cells besides taps, fill and
+decoupling cells (run 36, sign-off). The block was closed at SS 0.63 V
 100 C with 5% OCV, and for hold also at FF.
 
-The final layout is that of run 24, the layout of release 1.2. Release 1.2
-adds spare cells for changes that touch only metal and via layers (section
-7.1), and a four-beat skid at the merge input and in the luma quad-sum
-queue, which take a whole raw burst, so a tile's raw beats land at one a
-cycle (section 8.5). Run 24 is the whole sign-off of that layout with the
-project's own checks (SIGNOFF PASS, 28 checks, every own check passing).
-The clean-checkout release of release 1.2 is run 26, which gave SIGNOFF
-PASS on the same layout, byte for byte. Release 1.1 is commit
-``78392d9``, and its clean-checkout release gave SIGNOFF PASS (run 21).
+The final layout is that of release 1.4, a new base-layer revision of
+release 1.3's function that lowers the block's workload power. Metal
+revision 1 is part of its RTL. Each of the 29 macro clock pins runs behind
+a clock gate of its own, which opens only in the cycles of an access
+(section 3). The write data of the three previous-row vector macros stay
+quiet between writes, and the fetch address walkers are clock gated. The
+RTL is frozen at commit ``95b9d85``. Pins and outline are those of release
+1.3, but every layer of the layout is new, so the SoC must take every view
+of release 1.4 (section 1.5).
+
+Run 34 split release 1.3's workload power by kind and counted the
+clocked cycles of each macro, and run 35 measured each change against
+it. Run 36 is the whole sign-off of the release 1.4 layout with the
+project's own checks (SIGNOFF PASS, 28 checks, all six goals met). The
+workload power at TT fell from 144.2 mW to 97.8 mW on the bench's
+workload frame of 48 x 4 tiles, an estimate on the kit's macro views
+(section 6). Run 37 is the metal-only trial on this layout, run 38 the
+mutant draws, run 39 the DRC draws and run 40 the clean-checkout release
+runs, each with a record of its own.
 
 Release 1.3 is metal revision 1, a change of the register file made only
 in metal and via layers on the base layers of release 1.2 (section 1.4).
-It adds ERR_IRQ_EN to CTRL and the REVISION register (section 2.1). Its
-layout is the release 1.2 layout with 28 spare cells connected and 52
-nets routed on M2 to M4 (run 30). The figures below are those of release
-1.2. The change leaves every cell in place and the clock tree untouched,
-and its sign-off gave the same worst setup and hold slack, +71.0 ps at SS
-and +9.6 ps at FF (run 30), whose record holds its other figures.
+It adds ERR_IRQ_EN to CTRL and the REVISION register (section 2.1) on 28
+spare cells, with 52 nets routed on M2 to M4, and its sign-off gave a
+worst slack of +71.0 ps for setup at SS and +9.6 ps for hold at FF (run
+30). Release 1.2 is the layout of run 24. It added the spare cells
+(section 7.1), and a four-beat skid at the merge input and in the luma
+quad-sum queue, which take a whole raw burst, so a tile's raw beats land
+at one a cycle (section 8.5). Its clean-checkout release is run 26.
+Release 1.1 is commit ``78392d9``, and its clean-checkout release gave
+SIGNOFF PASS (run 21).
 
-Every figure below names the run that gave it. Figures that rest on the
-macros' typical-only views are marked as estimates.
+The figures below are those of release 1.4 unless a release is named.
+Every figure names the run that gave it. Figures that rest on the macros'
+typical-only views are marked as estimates.
 
 1 Hand-off views
 ================
@@ -97,11 +111,11 @@ The committed SDC places the port delays at the mean clock arrival of the
 layout through the sign-off tool's helper. The written SDC views name the
 reference register instead, so they read in any OpenROAD-based timer. In
 run 8 they gave the same worst setup and hold slack at SS as the committed
-files, and this comparison was not repeated on run 24. The Liberty models
-were written with no port drivers, so the SoC's constraints add its own
-drivers and loads. The models leave out the reset exceptions (the maximum
-delay to the synchronizer clears), so the arcs of ``rst_n`` and
-``ctrl_rst_n`` can be tighter than the block's own timing.
+files, and this comparison has not been repeated on a later layout. The
+Liberty models were written with no port drivers, so the SoC's
+constraints add its own drivers and loads. The models leave out the reset
+exceptions (the maximum delay to the synchronizer clears), so the arcs of
+``rst_n`` and ``ctrl_rst_n`` can be tighter than the block's own timing.
 
 Every arc of the models is related to ``clk``, because the control clock
 is made inside the block. The register port changes and is sampled only
@@ -143,7 +157,7 @@ below.
 -----------------
 
 The clock figures of the models at the ``clk`` pin, with an ideal input
-slew, are given below (run 24, views). The minimum period covers every
+slew, are given below (run 36, views). The minimum period covers every
 path inside the block, macro reads included. The macros have a typical
 view only, which serves every corner, so the minimum period is an estimate
 at each corner.
@@ -156,17 +170,17 @@ at each corner.
      - Clock tree delay, late
      - Minimum period (estimate)
    * - SS
-     - 203.4
-     - 250.4
-     - 1,055.5
+     - 220.1
+     - 275.0
+     - 1,058.0
    * - TT
-     - 162.3
-     - 196.7
-     - 752.1
+     - 173.5
+     - 217.5
+     - 757.0
    * - FF
-     - 140.4
-     - 171.4
-     - 589.8
+     - 147.8
+     - 187.4
+     - 599.1
 
 1.3 View check
 --------------
@@ -201,19 +215,20 @@ the following mismatches:
   A model written with several corners loaded carries the slow corner's
   clock-to-output in its fast view, which hides hold misses at the SoC;
   each model is written in a session of its own, and this item holds it
-  so. On run 33's views the 842 arcs were ordered, FF reading 0.579 to
-  0.631 of SS for release 1.2 and 0.569 to 0.618 for release 1.3. The
-  item failed on all 842 arcs with the SS model copied in as the FF
-  model.
+  so. On run 36's views the 842 arcs were ordered, FF reading 0.572 to
+  0.628 of SS (on run 33's, 0.579 to 0.631 for release 1.2 and 0.569 to
+  0.618 for release 1.3). The item failed on all 842 arcs with the SS
+  model copied in as the FF model.
 
 A setup arc of the model equals the data path from the port less the
 capture clock's delay from ``clk`` plus the register's setup time, with
 the SDC's derates and without uncertainty, which the SoC adds. A
 clock-to-output arc is written without derates, because the SoC applies
-its own, so the check scales it by the 5% late derate first. In run 24
-(views) the setup arcs agreed to within 0.01 ps and the clock-to-output
-arcs to 1.0 ps. No port path starts or ends at a macro, so no port arc rests on a
-typical-only macro view.
+its own, so the check scales it by the 5% late derate first. In run 36
+(views) the check passed with 0 mismatches, the setup arcs agreeing to
+within 0.01 ps and the clock-to-output arcs to 0.82 ps. No port path
+starts or ends at a macro, so no port arc rests on a typical-only macro
+view.
 
 1.4 Views of release 1.3
 ------------------------
@@ -221,10 +236,11 @@ typical-only macro view.
 Release 1.3 keeps every base layer of release 1.2 and the metal and via
 masks V4 to M9. It makes seven masks new, M1, V1, M2, V2, M3, V3 and M4,
 all within x 0 to 50 um and y 90 to 180 um, west of the register file
-(run 30). ``make r13-views`` writes its views from the changed layout
-into ``build/r13/views``, with the same files as section 1, and runs the
-same view check on them. In run 30 the check passed with 0 mismatches
-over the ports, outline, pins, reserved tracks and 20 port arcs.
+(run 30). At the release 1.3 commit ``3483c28``, ``make r13-views``
+writes its views from the changed layout into ``build/r13/views``, with
+the same files as section 1, and runs the same view check on them. In run
+30 the check passed with 0 mismatches over the ports, outline, pins,
+reserved tracks and 20 port arcs.
 
 The SoC must replace every view of release 1.2 with those of release 1.3,
 as listed below.
@@ -255,6 +271,51 @@ The new LEF must be used. Its pins are unchanged, but the new wires of the
 change leave the obstructions of release 1.2 by 1.85 um2 on M3 and
 19.9 um2 on M4, so a SoC route that is legal against the release 1.2
 abstract can short to them (run 30).
+
+1.5 Views of release 1.4
+------------------------
+
+Release 1.4 is synthesized, placed and routed anew from its own RTL, so
+every layer of its GDS is new, the base layers included. Its pins are
+placed from the pin order of release 1.3 (``flow/pins.csv``), and its
+outline is the frozen one. ``make views`` writes its views into
+``build/views`` as section 1 describes. In run 36 the view check passed
+with 0 mismatches over the ports, outline, pins, reserved tracks and 20
+port arcs, with all 842 clock-to-output arcs ordered by corner.
+
+The SoC must replace every view of release 1.3 with those of release 1.4,
+as listed below (run 36, views, compared with the views of release 1.3).
+
+.. list-table:: Views of release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - View
+     - Against release 1.3
+   * - ``hdr_recon.gds``
+     - base layers and every metal and via layer new
+   * - ``hdr_recon.lef``
+     - size, site, pins and pin shapes equal, obstructions changed on M2
+       to M6 and on the threshold-voltage layers, and equal on M1, M7, M8
+       and M9
+   * - ``hdr_recon.pins``
+     - equal, row for row
+   * - ``hdr_recon_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - written from the new layout, with the same ports and the clock
+       figures of section 1.2, and a ``clk`` pin of 14.51 fF at SS
+       against 13.69 fF
+   * - ``hdr_recon.v``
+     - synthesized from the release 1.4 RTL, with new instance names and
+       a new scan chain order (section 5)
+   * - ``hdr_recon.spef``
+     - written from the new layout
+   * - ``hdr_recon_func.sdc``, ``hdr_recon_shift.sdc``
+     - written from the new layout
+
+The new LEF must be used. Its size and pins are those of release 1.3,
+but its M2 to M6 obstructions follow the new placement and routing, so a
+SoC route that is legal against the release 1.3 abstract can short to the
+block. The M7 obstruction, with a channel over each of the 781 reserved
+tracks, is unchanged (section 7).
 
 2 Ports and boundary budgets
 ============================
@@ -338,7 +399,7 @@ sections 2 and 3.
 The timing models relate every arc to ``clk``, so the SoC times the
 register port and ``irq`` as two-cycle paths of ``clk`` (section 1). The
 worst slack of the whole block in each mode and corner is given
-below (run 24, sign-off). The scan shift mode also times the capture
+below (run 36, sign-off). The scan shift mode also times the capture
 cycle (section 5).
 
 .. list-table:: Worst slack of the block (ps)
@@ -349,17 +410,17 @@ cycle (section 5).
      - TT
      - FF
    * - Setup, functional mode
-     - +71.0
-     - +236.1
-     - +315.3
+     - +70.8
+     - +227.1
+     - +309.5
    * - Setup, scan shift and capture
-     - +6,485
-     - +6,590
-     - +6,649
+     - +6,461
+     - +6,573
+     - +6,634
    * - Hold, both modes
-     - +25.1
-     - +15.5
-     - +9.6
+     - +22.5
+     - +12.1
+     - +7.2
 
 2.1 Register map revision 1
 ---------------------------
@@ -423,17 +484,32 @@ the same generator as ``clk`` and keep its phase through every reset and
 after scan, because the control clock follows it directly. With
 ``test_mode`` high the gate passes every ``clk`` pulse.
 
-The latency from the ``clk`` pin to the registers of each clock is given
-below for each corner. The mean arrival is the reference of every budget
-in section 2, so the adjacent NoC router port and the fabric port are
-balanced with the block when their own port registers see the clock that
-much later than the block's ``clk`` pin. The mean is taken midway between
-the early and late arrival with 5% OCV. The latest register carries the 5%
-late derate, and the skew is the spread of the late arrivals over all
-registers of the clock. The arrivals and skews are the same in scan shift.
-More registers lie on port paths there, because the resets are timed as
-inputs of the shift clock, and those of ``clk`` lie within 15.7 ps of the
-mean at SS (run 24, sign-off).
+Each of the 29 macro clock pins, one on each of the 13 SRAMs and a write
+and a read clock on each of the 8 window register files, is behind a
+clock gate of its own in the macro's wrapper. It is an ``hdr_cg`` gate
+like those of the units, with ``scan_en`` as its test enable, and it is
+open in reset. The gate opens in the cycles of an access: an SRAM's by
+its chip enable, a window file's write clock by its write enable and its
+read clock by its read enable. The tree builder sees the macro clock pins
+at the leaf level behind their gates, like gated registers, so they are
+balanced with the registers. At SS they see the clock 250 to 270 ps after
+the pin with the late derate (run 36, final stage report). Nothing changes
+for the SoC at the ``clk`` pin, and in scan shift ``scan_en`` opens every
+gate.
+
+The latency from the ``clk`` pin to the registers and macro clock pins of
+each clock is given below for each corner. The mean arrival at the
+registers is the reference of every budget in section 2, so the adjacent
+NoC router port and the fabric port are balanced with the block when their
+own port registers see the clock that much later than the block's ``clk``
+pin. The mean is taken midway between the early and late arrival with 5%
+OCV. The latest sink carries the 5% late derate, and the skew is the
+spread of the late arrivals over all registers and macro clock pins of the
+clock. The earliest sink of ``clk`` is the write clock of window file 6.
+The arrivals and skews are the same in scan shift. More registers lie on
+port paths there, because the resets are timed as inputs of the shift
+clock, and those of ``clk`` lie within 18.6 ps of the mean at SS (run 36,
+sign-off).
 
 .. list-table:: Clock latency from the clk pin (ps)
    :header-rows: 1
@@ -444,53 +520,58 @@ mean at SS (run 24, sign-off).
      - FF
      - Run
    * - ``clk``, mean arrival at the registers
-     - 247
-     - 193
-     - 164
-     - run 24, sign-off
+     - 272.8
+     - 212.3
+     - 180.2
+     - run 36, sign-off
    * - ``clk``, port registers from the mean, at most
-     - 9.6
-     - 10.0
-     - 11.3
-     - run 24, sign-off
-   * - ``clk``, latest register
-     - 278.3
-     - 218.8
-     - 188.3
-     - run 24, own check
+     - 14.4
+     - 11.2
+     - 9.4
+     - run 36, sign-off
+   * - ``clk``, latest sink (21,431 with the macro clock pins)
+     - 302.4
+     - 236.4
+     - 202.1
+     - run 36, own check
    * - ``clk``, skew
-     - 39.4
-     - 31.6
-     - 28.2
-     - run 24, own check
+     - 52.0
+     - 42.3
+     - 38.5
+     - run 36, own check
    * - ``clk_ctrl``, mean arrival at the registers
-     - 248
-     - 193
-     - 163
-     - run 24, sign-off
-   * - ``clk_ctrl``, port registers from the mean, at most
-     - 5.6
-     - 5.3
-     - 5.4
-     - run 24, sign-off
-   * - ``clk_ctrl``, latest register
-     - 271.7
+     - 270.7
      - 211.6
-     - 180.0
-     - run 24, own check
+     - 180.4
+     - run 36, sign-off
+   * - ``clk_ctrl``, port registers from the mean, at most
+     - 4.6
+     - 2.9
+     - 2.5
+     - run 36, sign-off
+   * - ``clk_ctrl``, latest register (458)
+     - 289.5
+     - 224.8
+     - 191.5
+     - run 36, own check
    * - ``clk_ctrl``, skew
-     - 12.4
-     - 11.4
-     - 11.4
-     - run 24, own check
+     - 9.3
+     - 7.8
+     - 7.9
+     - run 36, own check
 
 The insertion delay limits are 350 ps for ``clk`` and 420 ps for
 ``clk_ctrl``, with skew within 80 ps. Both clocks meet them at every
-corner, and the latest ``clk`` register at SS leaves 71.7 ps. The own
-check reads the arrivals on the sign-off command's parasitics. The tree's
-buffers and clock gates are SLVT, because with LVT cells the latest
-``clk`` register of run 19 came 350.2 ps after the pin at SS (section 9).
-The timing models carry the tree as their clock delay at the ``clk`` pin
+corner, and the latest ``clk`` sink at SS leaves 47.6 ps, against 71.7 ps
+in releases 1.2 and 1.3 (run 24). In run 36 the own check read the
+arrivals on the layout's own extraction of its routed wires, where run 24
+read them on the sign-off command's parasitics. The sign-off command's own
+skew figure is 30.8 ps, and the slew at every clock pin is at most 38.5 ps
+at TT against 60 ps (run 36, sign-off). The tree's buffers and clock gates
+are SLVT, because with LVT cells the latest ``clk`` register of run 19
+came 350.2 ps after the pin at SS (section 9). SLVT cells make up 3.8% of
+the placed logic cells against the limit of 35% (run 36, own check). The
+timing models carry the tree as their clock delay at the ``clk`` pin
 (section 1.2).
 
 4 Resets
@@ -528,11 +609,11 @@ outcomes are specified in *hdr_recon interface*, section 6.
 Each reset must reach its adjacent port at the same time, because no
 transaction survives a reset on either side. Both resets together return
 every flop to its reset value. Inside the block a reset reaches both
-stages of its synchronizer within one core period of the pin, with +949 ps
-of recovery slack at SS (run 24, sign-off). In scan shift the resets are
+stages of its synchronizer within one core period of the pin, with +952 ps
+of recovery slack at SS (run 36, sign-off). In scan shift the resets are
 timed as inputs of the shift clock (section 2). There the worst recovery
-slack is +7.75 ns at SS, and the worst removal slack is +26.6 ps at FF,
-from ``ctrl_rst_n`` to the first stage of its synchronizer (run 24,
+slack is +7.75 ns at SS, and the worst removal slack is +22.0 ps at FF,
+from ``ctrl_rst_n`` to the second stage of its synchronizer (run 36,
 sign-off). The layout's hold repair is also run under the shift
 constraints, because the functional constraints give this removal path no
 check.
@@ -555,14 +636,14 @@ register with pattern data. In functional mode ``test_mode`` and
 
 To capture, the SoC lowers ``scan_en`` with ``test_mode`` still high for
 one or more ``clk`` pulses of the shift clock. Every flop then takes its
-functional input, the unit clock gates follow their enables, and the
-control clock still follows every ``clk`` pulse. The block's shift
+functional input, the unit and macro clock gates follow their enables, and
+the control clock still follows every ``clk`` pulse. The block's shift
 constraints leave ``scan_en`` free, so one mode times shift and capture at
 10 ns, with ``scan_en`` budgeted as the other test inputs (section 2). The
 SoC's scan constraints must likewise time ``scan_en`` to the block's
 ``scan_en`` pin, not hold it.
 
-The chains of the final netlist are given below (run 24, own check). The
+The chains of the final netlist are given below (run 36, own check). The
 netlist is the only record of the chain order. Each chain runs from
 ``scan_in[i]`` through the SI pins of its flops to ``scan_out[i]``, and no
 separate order file is delivered. The chains lie in horizontal bands
@@ -577,60 +658,204 @@ near the west edge.
    * - Chains
      - 16
    * - Scan flops in a chain
-     - 1,336
+     - 1,337 in chain 0, 1,336 in the others
    * - Scan flops in all
-     - 21,376, of them 114 spare flops
+     - 21,377, of them 114 spare flops
    * - Chains inverted at ``scan_out``
-     - none
+     - chain 0
 
-Every chain holds exactly 1,336 flops, and the spare flops of section 7.1
-lie 0 to 18 on a chain. The own check reads the length and the polarity
-of each chain from the netlist, and the SoC's test patterns must take the
-order of the flops from the netlist too.
+The chains differ by one flop, well within 5%, and the spare flops of
+section 7.1 lie 0 to 18 on a chain. Chain 0, the northernmost band,
+reaches ``scan_out[0]`` inverted, so the test patterns must take the
+polarity of each chain from the netlist as well as the order of its
+flops. The own check reads both from the netlist. Releases 1.2 and 1.3
+had 21,376 flops, 1,336 in every chain, none inverted (run 24).
 
-Shift and capture met timing at 10 ns with +6.48 ns of setup slack at SS
-and +9.6 ps of hold slack at FF (run 24, sign-off). The capture paths of
-the D pins and of ``scan_en`` were not read separately from the path
-tables of run 24 (run 20 gave +6.86 ns and +7.55 ns of setup at SS, +9.9
-and +15.5 ps of hold at FF). A shift simulation of the final netlist
-passed 256 bits through each of the 16 chains (run 24, own check).
+Shift and capture met timing at 10 ns with +6.46 ns of setup slack at SS
+and +7.2 ps of hold slack at FF (run 36, sign-off). The worst setup to a
+register's D pin in this mode is +6.89 ns at SS, from ``ctrl_rst_n``.
+The capture paths of the D pins and of ``scan_en`` were not read apart
+from the other paths of run 36. Run 20 gave them +6.86 ns and +7.55 ns of
+setup at SS, and +9.9 and +15.5 ps of hold at FF. A shift simulation of
+the final netlist passed 256 bits through each of the 16 chains (run 36,
+own check).
 
 6 Power
 =======
 
-The block's power in the sustained workload run at TT is given below (run
-24, sign-off). The run streams coherent motion at 891 MHz with a 200-cycle
-read round trip, and its activity is counted over the frame, from 189.6 to
-5,187 ns.
+The block's workload power at TT is 97.79 mW, an estimate, against the
+target of 110 mW, and its standard-cell part is 18.14 mW against release
+1.3's 19.51 mW (run 36, sign-off). Both come from the sign-off command's
+power check on the testbench's workload run, a frame of 48 x 4 tiles with
+coherent motion at 891 MHz and a 200-cycle read round trip. Its activity
+is taken from the final netlist and counted from frame start to frame
+end, 189.6 to 5,187 ns (4,454 cycles). That run has no cell delays, so
+glitch power is not counted.
 
-.. list-table:: Workload power at TT (mW)
+The workload power of release 1.3 (run 34, from the sign-off of run 33)
+and of release 1.4 (run 36) is split by kind below, both on that frame of
+48 x 4 tiles. The split is made by ``make power-table`` from the sign-off
+command's power of each instance, and it adds up to the sign-off total.
+
+.. list-table:: Workload power at TT by kind, 48 x 4 tiles (mW)
    :header-rows: 1
 
-   * - Part
-     - Power
+   * - Kind
+     - Release 1.3, run 34
+     - Release 1.4, run 36
+   * - Macro clock pins (29), estimate
+     - 69.53
+     - 24.55
+   * - Macro other pins, estimate
+     - 0.44
+     - 0.39
+   * - Fixed macro figures, estimate
+     - 52.00
+     - 52.00
    * - Clock tree
-     - 4.9
-   * - Registers
-     - 9.8
+     - 4.89
+     - 4.21
+   * - Registers on gated clocks
+     - 7.00
+     - 6.95
+   * - Registers on the free-running clock
+     - 2.74
+     - 2.19
    * - Combinational cells
-     - 4.8
-   * - Macros (estimate)
-     - 124.7
-   * - Total (estimate)
-     - 144.2
+     - 4.70
+     - 4.60
+   * - Leakage
+     - 2.89
+     - 2.91
+   * - Total, estimate
+     - 144.18
+     - 97.79
+   * - Standard-cell part
+     - 19.51
+     - 18.14
 
-The total includes 2.9 mW of leakage. The macro figure is the macros'
-Liberty power in the run (72.7 mW) plus the per-macro figures that the
-specification sets for IR analysis (4 mW per 256x128, 2.5 mW per 256x64,
-1.5 mW per 128x64, 52 mW in all), which the sign-off command adds. Both
-rest on typical-only views.
+The macro clock pins' part is the kit's Liberty energy of 1.345 pJ on
+each edge of a macro clock pin times that pin's toggle rate. The fixed
+macro figures are those that the specification sets for IR analysis
+(4 mW per 256x128, 2.5 mW per 256x64 and 1.5 mW per 128x64 macro), which
+the sign-off command adds to every macro whatever it does, so no design
+change reaches them. The leakage holds 2.71 mW of the macros in both
+releases. The standard-cell part is the clock tree with its nets to the
+macro clock pins, the registers, the combinational cells and their
+leakage. It rests on the kit's cell models and is reported apart from the
+total. Release 1.4 has 19,413 registers on gated clocks and 1,968 on the
+free-running clock, against 18,926 and 2,454 in release 1.3.
+
+Every macro figure rests on the kit's placeholder macro views, which are
+typical only and charge an idle clock edge as much as an access. A
+compiled SRAM draws far less with its enable low, so the 44.98 mW that
+the macro clock gates save on these views is an upper bound of what they
+save in silicon, and the totals are estimates.
+
+Each change of release 1.4 was measured on a layout of its own, on the
+same workload frame of 48 x 4 tiles, as given below (run 35). Those
+layouts had the pin placer's pins. The release layout, with the pins of
+release 1.3, is that of run 36.
+
+.. list-table:: Workload power at TT by change, 48 x 4 tiles (mW)
+   :header-rows: 1
+
+   * - Layout
+     - Total, estimate
+     - Macro clock pins, estimate
+     - Standard-cell part
+   * - Release 1.3 (run 34)
+     - 144.18
+     - 69.53
+     - 19.51
+   * - Macro clock gating (``304f018``, run 35)
+     - 98.60
+     - 24.55
+     - 18.89
+   * - And quiet vector write data (``110ad32``, run 35)
+     - 98.57
+     - 24.55
+     - 18.87
+   * - And gated fetch walkers (``95b9d85``, run 35)
+     - 97.90
+     - 24.55
+     - 18.10
+   * - Release 1.4 (run 36)
+     - 97.79
+     - 24.55
+     - 18.14
+
+The macro clock gates carry the cut, 45.58 mW of the total, of which 44.98
+mW is on the macro clock pins and about 0.5 mW in the clock nets to them.
+Quiet write data on the three previous-row vector macros gain 0.03 to 0.08
+mW, no more than the figures move from one layout to the next, because the
+sign-off command counts no internal power on the macros' data pins. The
+gated fetch walkers move 481 registers off the free-running clock and take
+0.77 mW off the standard-cell part.
+
+A gated macro clock pin draws 2.69 pJ in each cycle in which it is
+clocked, so its power follows its clocked-cycle duty at 891 MHz. The duty
+of each pin was counted on the release 1.3 RTL over the bench's workload
+frame of 48 x 4 tiles and over a whole 960 x 540 frame, as given below
+(run 34). The bench frame spends about 15% of its cycles filling and
+draining with the macros idle, and it fetches window strips of 2 beats
+instead of 8, so it implies less macro clock power than a product frame.
+
+.. list-table:: Clocked-cycle duty of the macro clock pins and the power it implies (run 34)
+   :header-rows: 1
+
+   * - Pins
+     - Duty, 48 x 4 tiles
+     - Duty, 960 x 540 tiles
+     - mW, 48 x 4 tiles (estimate)
+     - mW, 960 x 540 tiles (estimate)
+   * - 8 window files, read clock
+     - 69.0%
+     - 76.3%
+     - 13.22
+     - 14.63
+   * - 8 window files, write clock
+     - 4.3%
+     - 18.9%
+     - 0.83
+     - 3.63
+   * - 4 compensation caches (256x64)
+     - 35.2%
+     - 67.1%
+     - 3.38
+     - 6.43
+   * - 4 merge buffers (256x64)
+     - 69.0%
+     - 76.3%
+     - 6.61
+     - 7.32
+   * - 5 vector macros (256x128)
+     - 4.2%
+     - 5.1%
+     - 0.50
+     - 0.61
+   * - All 29 pins
+     - 35.3%
+     - 46.9%
+     - 24.54
+     - 32.62
+
+Clocked in every cycle, the 29 pins would take 69.51 mW. On the bench
+frame the gated pins of run 36 take 24.55 mW, the 24.54 mW that the duty
+implies, so each gate opens only in the cycles of an access. Over a whole
+960 x 540 frame the duty implies 32.62 mW of macro clock power, 8.1 mW
+more than on the bench frame. This is an analysis of duty on the
+placeholder views, and no power has been measured over a 960 x 540
+frame.
 
 The block's own static drop on each rail is given below with the share of
-the 3% limit that is left for the SoC (run 24, sign-off). The drop was
-found at the workload power of 144.2 mW, on the 0.7 V supply of the TT
-corner, with an ideal source at each bump feed point named below. The
-limit is then 21.0 mV per rail. The drop rests on the estimated macro
-power, so it is an estimate too.
+the 3% limit that is left for the SoC (run 36, sign-off). The drop was
+found at the workload power of 97.79 mW on the frame of 48 x 4 tiles, on
+the 0.7 V supply of the TT corner, with an ideal source at each bump feed
+point named below. The limit is then 21.0 mV per rail. The drop rests on
+the estimated macro power, so it is an estimate too. At release 1.3's
+144.2 mW it was 13.8 mV on VDD and 18.6 mV on VSS, on the layout of
+releases 1.2 and 1.3 (run 24).
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -640,13 +865,13 @@ power, so it is an estimate too.
      - Worst point
      - Left for the SoC
    * - VDD
-     - 13.8 mV, 1.98%
-     - window macro 2, at (38.7, 34.2) um
-     - 7.2 mV, 1.02%
+     - 7.72 mV, 1.10%
+     - merge output buffer 1, at (239.2, 155.1) um
+     - 13.28 mV, 1.90%
    * - VSS
-     - 18.6 mV, 2.66%
+     - 10.00 mV, 1.43%
      - window macro 1, at (6.3, 67.4) um
-     - 2.4 mV, 0.34%
+     - 11.00 mV, 1.57%
 
 The share that is left covers the SoC's grid from the supply to the bumps,
 the bumps themselves and anything above the block's M9. The block was fed
@@ -701,13 +926,14 @@ power. The straps are listed below.
 The outline was frozen at RTL freeze as a rectangle of 249.75 x 199.80 um
 (1.25:1), and every position in this document is in um from its south-west
 corner. The rows and cells stand 2.16 um inside the outline. The cells and
-macros, fill and decoupling cells aside, cover 62.2% of the core of
-245.43 x 195.48 um (run 24, own check). Signals are
-routed on M1 to M7, and the supply on M8 and M9. The pins stand on two
-edges as given below, as the final DEF places them. The exact position of
-every pin is in the pin order (section 1.1).
+macros, fill and decoupling cells aside, cover 62.16% of the core of
+245.43 x 195.48 um (run 36, sign-off), against 62.2% in release 1.3.
+Signals are routed on M1 to M7, and the supply on M8 and M9. The pins
+stand on two edges as given below, as the final DEF places them, at the
+places of release 1.3. The exact position of every pin is in the pin
+order (section 1.1).
 
-.. list-table:: Pin sides (run 24, pin order)
+.. list-table:: Pin sides (run 36, pin order)
    :header-rows: 1
 
    * - Edge
@@ -750,7 +976,7 @@ sensor-interface routing. M7 runs north to south on the kit's 0.064 um
 pitch from x = 0.016, and the reserved tracks are every fifth one from the
 first. They lie at x = 0.016 + 0.32k for k = 0 to 780, 781 tracks over the
 full height, each kept clear over the 0.032 um width of an M7 wire. The
-compliance report finds no block shape on any of them (run 24). The tracks
+compliance report finds no block shape on any of them (run 36). The tracks
 fall on the SoC's M7 grid when the block's x origin is a multiple of 0.064
 um, and they continue a pattern counted the same way from the SoC's origin
 when it is a multiple of 0.32 um.
@@ -766,7 +992,7 @@ SoC wire on a reserved track must therefore be of the default width and
 centred on the track. The nearest block shapes on M7 lie on the
 neighbouring tracks, 0.032 um from the channel edges, which is the M7
 spacing. This was measured by hand on the layout of run 7 (run 8) and has
-not been measured on run 24. Neither the compliance report nor the view
+not been measured on a later layout. Neither the compliance report nor the view
 check measures this spacing. The other layers keep the obstructions that
 ``write_abstract_lef`` gives them.
 
@@ -789,9 +1015,9 @@ The block carries spare cells for changes after tape-out that touch only
 metal and via layers. They are fixed at placement and no later stage
 moves, resizes or removes them, which the own check ``own-spares`` holds
 against the placement's record. Their figures from the final layout are
-given below (run 24, own check).
+given below (run 36, own check).
 
-.. list-table:: Spare cells (run 24)
+.. list-table:: Spare cells (run 36)
    :header-rows: 1
 
    * - Item
@@ -801,27 +1027,62 @@ given below (run 24, own check).
    * - Macro-edge clusters
      - 44, each of ``HB1xp67``, ``HB2xp67``, ``HB4xp67`` and a tie
    * - Spare cells
-     - 1,316, 1.46% of the 90,071 placed cells, 141.0 um2
+     - 1,316, 1.46% of the 89,960 placed cells, 144.3 um2
    * - Reach
      - every site within 19.7 um of a group centre
    * - Clock sinks
-     - 114 scan flops, 17 on the ``clk`` net and 97 on 53 clock gates
+     - 114 scan flops, 8 on the ``clk`` net and 106 behind 59 clock gates
    * - Leakage at TT
      - 0.64 uW
+   * - REVISION ties
+     - 4, beside groups 30 and 31
 
-A group holds two ``INVx1``, an ``INVx2``, a ``BUFx2`` and a ``BUFx4``,
-two ``NAND2x1`` and two ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an
-``XOR2x1``, an ``AO22x1`` as a 2:1 select, ``HB1xp67``, ``HB2xp67`` and
-``HB4xp67``, two ``SDFHx1`` scan flops, and a ``TIELOx1`` and a
-``TIEHIx1``, all LVT. Every spare input and each spare flop's D pin is on
-the group's low tie net (``spare_gNN_lo``), and every output is open. The
-spare flops are in the scan chains (0 to 18 a chain), with scan enable on
-``scan_en``, and each is clocked from a leaf near it. The groups stand on
-a grid of about 27 um with extra groups in the macro channels, and the
-clusters along the pin edge of every macro, outside its 2 um halo, at
-most 20 um apart. Their places are in ``build/place/spares.txt`` and on
-the layout picture as hatched boxes. The ECO guide (``doc/eco.rst``)
+A group holds two ``INVx1``, a ``BUFx2`` and a ``BUFx4``, two ``NAND2x1``,
+two ``NOR2x1``, two ``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, an
+``AO22x1`` as a 2:1 select, ``HB1xp67``, ``HB2xp67`` and ``HB4xp67``, two
+``SDFHx1`` scan flops, and a ``TIELOx1`` and a ``TIEHIx1``, all LVT. The
+second ``AOI21x1`` takes the place of the ``INVx2`` of releases 1.2 and
+1.3. With one ``AOI21x1`` a group, the change of release 1.3 had to take
+one for read data bit 2 from a group 33.6 um from its pins (*hdr_recon
+metal-only changes*, section 5.5). Every spare input and each spare flop's
+D pin is on the group's low tie net (``spare_gNN_lo``), and every output
+is open. The spare flops are in the scan chains (0 to 18 a chain), with
+scan enable on ``scan_en``, and each is clocked from a leaf near it. The
+groups stand on a grid of about 27 um with extra groups in the macro
+channels, and the clusters along the pin edge of every macro, outside its
+2 um halo, at most 20 um apart. Their places are in
+``build/place/spares.txt``, and *hdr_recon metal-only changes*, section 3,
 describes how a change uses them.
+
+The four bits of REVISION (section 2.1) come from tie cells that stand
+beside spare groups 30 and 31, fixed and dont_touch, as listed below (run
+36, own check). A metal change flips a bit by moving its one connection
+to the group's other tie. A bit that reads 1 joins the group's low tie
+net, and a bit that reads 0 takes the group's ``TIEHIx1``.
+
+.. list-table:: REVISION ties (run 36)
+   :header-rows: 1
+
+   * - Bit
+     - Cell
+     - Place (um)
+     - Beside
+   * - 0
+     - ``TIEHIx1``
+     - (15.7, 127.4)
+     - ``spare_g30``
+   * - 1
+     - ``TIELOx1``
+     - (43.0, 127.7)
+     - ``spare_g31``
+   * - 2
+     - ``TIELOx1``
+     - (43.3, 127.7)
+     - ``spare_g31``
+   * - 3
+     - ``TIELOx1``
+     - (42.7, 127.7)
+     - ``spare_g31``
 
 8 Operation on the NoC
 ======================
@@ -829,8 +1090,8 @@ describes how a change uses them.
 Software programs a frame as *hdr_recon interface*, section 5, describes.
 The output buffers must not overlap the input buffers or each other. The
 frame layouts in memory are those of release 1.0, and release 1.1 changed
-only the order and the volume of the traffic, as described below. Release
-1.2 keeps that traffic.
+only the order and the volume of the traffic, as described below.
+Releases 1.2 to 1.4 keep that traffic.
 
 8.1 Walk order
 --------------
@@ -1006,12 +1267,16 @@ and 8K60 needs 28.6. The measured rates are given below.
      - Run
    * - Coherent motion (bench run ``workload``)
      - 19.78
-     - run 24, sign-off
+     - run 36, sign-off
    * - Every vector differs from its left and upper neighbours' and no
        ``dx`` is a multiple of 4, tile rows 8 to 13 of a 24 x 20 frame
        (bench run ``incoherent``)
      - 21.47, against 23.67 in release 1.1
-     - run 24, sign-off (23.67 in release 1.1, run 20)
+     - run 36, sign-off (23.67 in release 1.1, run 20)
+   * - Whole 960 x 540 frame on the RTL (``make own-frame8k``), every
+       output beat equal to the reference model
+     - 20.97, 10,871,179 cycles
+     - run 36, own check
    * - One-row last pass of a 48 x 5 frame with coherent motion (bench
        run ``oddrows``)
      - 26.52, against 20.55 in the pass before
@@ -1043,7 +1308,9 @@ for a NoC that returns bursts in issue order or reorders them, at a fixed
 or a varying latency. The rates were measured with the testbench's NoC
 model (``make noc-sweep``, run 22) in the four cases below. A burst is
 returned whole, without interleaving, one beat a cycle, and bursts of one
-ID always return in their issue order.
+ID always return in their issue order. The sweep ran on the RTL of release
+1.2 and has not been repeated on release 1.4, whose bench runs give the
+same tile rates at 200 cycles (run 36).
 
 .. list-table:: NoC cases of the sweep
    :header-rows: 1
@@ -1310,9 +1577,9 @@ correct frames, and the NoC checker passed in each.
 =============================
 
 The items below are limits of the block, its views or its surroundings
-that the SoC has to allow for, and items of release 1.1 that were open and
-are now closed or met. None is open on run 24. Each names its figure and
-the run that gave it.
+that the SoC has to allow for, and items of earlier releases that are now
+closed or met. On run 36 only the release 1.4 items marked open remain.
+Each names its figure and the run that gave it.
 
 .. list-table:: Known limits and open items
    :header-rows: 1
@@ -1329,13 +1596,13 @@ the run that gave it.
      - closed
    * - Throughput when every tile's vector differs from its neighbours'
      - 21.47 cycles a tile over tile rows 8 to 13 of a 24 x 20 frame,
-       against 24, a margin of 2.53 cycles (10.5%). It rests on the NoC
-       assumptions of section 8.4. The estimator starts the same tiles
-       at 21.53 to 21.69 cycles a tile at round trips of 100 to 200
-       cycles, and the figure moves between 21.47 and 21.85. Release 1.1
-       ran 23.67, a margin of 0.33 cycles.
+       against 24, a margin of 2.53 cycles (10.5%), also on release 1.4.
+       It rests on the NoC assumptions of section 8.4. The estimator
+       starts the same tiles at 21.53 to 21.69 cycles a tile at round
+       trips of 100 to 200 cycles, and the figure moves between 21.47
+       and 21.85. Release 1.1 ran 23.67, a margin of 0.33 cycles.
      - run 22, sign-off bench and probe run, after the raw-burst fix;
-       runs 17 and 20 for release 1.1
+       run 36, sign-off bench; runs 17 and 20 for release 1.1
      - met
    * - Read round trip and return order
      - The worst case meets 24 cycles a tile up to a round trip of 250
@@ -1343,6 +1610,7 @@ the run that gave it.
        at a latency spread by +/-50% in issue order. Reordered with that
        spread it meets 24 on the mean up to 118 cycles, and its worst
        seed misses 24 at every round trip from 100 cycles (section 8.6).
+       The sweep ran on the RTL of release 1.2.
      - run 22, sweep, after the raw-burst fix
      - requirement on the NoC
    * - Read data channel in the worst case
@@ -1362,30 +1630,67 @@ the run that gave it.
      - run 17, probe run
      - limit
    * - Core clock insertion delay
-     - The latest ``clk`` register sees the clock 278.3 ps after the pin
-       at SS with the 5% late derate, on the sign-off command's
-       parasitics, against 350 ps, so 71.7 ps are left. With LVT clock
-       cells run 19 gave 350.2 ps.
-     - run 24, own check
+     - The latest ``clk`` sink, with the 29 macro clock pins among the
+       sinks, sees the clock 302.4 ps after the pin at SS with the 5%
+       late derate, on the layout's own extraction, against 350 ps, so
+       47.6 ps are left. Releases 1.2 and 1.3 left 71.7 ps on the
+       sign-off command's parasitics (run 24). With LVT clock cells run
+       19 gave 350.2 ps.
+     - run 36, own check
      - met
    * - Static IR drop against 0.63 V
      - The specification states the limit as 3% of 0.63 V (18.9 mV).
-       Against it the drops of section 6 leave 5.0 mV on VDD and 0.3 mV
-       on VSS for the SoC.
-     - run 24, sign-off
+       Against it the drops of section 6 leave 11.2 mV on VDD and
+       8.9 mV on VSS for the SoC.
+     - run 36, sign-off
      - limit
-   * - Macro timing and power
-     - Typical-only views, with timing derated by 10% and 124.7 mW of
-       power
-     - run 24, sign-off
+   * - Workload power
+     - 97.79 mW at TT on the bench's workload frame of 48 x 4 tiles,
+       against 110 mW, with a standard-cell part of 18.14 mW against
+       19.5 mW. The macro part rests on the kit's placeholder views, so
+       the total is an estimate and the 44.98 mW that the macro clock
+       gates save on them is an upper bound of the silicon gain
+       (section 6).
+     - runs 34 and 35; run 36, sign-off
+     - met, estimate
+   * - Power over a product frame
+     - No power has been measured over a 960 x 540 frame. The macro
+       clock duty of that frame implies 32.62 mW of macro clock power on
+       the placeholder views, against 24.54 mW on the bench frame of
+       48 x 4 tiles.
+     - run 34, duty on the RTL
      - estimate
+   * - Macro timing and power
+     - Typical-only views, with timing derated by 10% and 79.64 mW of
+       power on the frame of 48 x 4 tiles, 52.00 mW of it the fixed
+       figures of the specification
+     - run 36, sign-off
+     - estimate
+   * - Abstract of release 1.4
+     - Size and pins equal release 1.3's, but the obstructions on M2 to
+       M6 are new, so the SoC must take the release 1.4 LEF (section
+       1.5).
+     - run 36, views
+     - requirement on the SoC
    * - DRC
-     - No marker beyond a stock block's, in 313 of the die's 500 windows
-       over seven draws; the windows left are listed in
-       ``runs/drc_windows.txt``. The windows that the wiring of release
-       1.3 crosses are drawn in run 31
-     - runs 24 and 27, sign-off; run 31 for release 1.3
+     - No marker beyond a stock block's in the 100 of the die's 500
+       windows of the default draw on the release 1.4 layout. The
+       further draws of that layout are run 39. The release 1.2 layout
+       was drawn in 381 windows over 17 draws, and every window that
+       the wiring of release 1.3 crosses in run 31.
+     - run 36, sign-off; runs 27 and 31 for releases 1.2 and 1.3
      - sampled
+   * - Metal-only change on release 1.4
+     - The trial change that counts REVISION up to 2 made masks new up
+       to M5, not only up to M4, because the tie net of REVISION bit 1
+       is routed up to M5 in the release layout. It is not released.
+     - run 37
+     - open
+   * - Release runs of release 1.4
+     - The mutant draws, the DRC draws and the clean-checkout release
+       runs of release 1.4 are recorded apart.
+     - runs 38, 39 and 40
+     - open
 
 The tile rate with every vector differing was the open goal of release
 1.0, which ran the same frame and measure at 29.81 cycles a tile (run 14).
@@ -1396,5 +1701,5 @@ round trip of 200 cycles the rate is set by the read data channel, and
 beyond that by the round trip over a lead of 12 tile slots, so a NoC with
 a longer or more varying round trip can take it above 24 while every frame
 stays correct (section 8.6). Technology rule 1 holds on the layout of
-run 24, where none of the 27,324 clock trunk shapes below M6 lies beyond
-1 um of a pin of its net (run 24, compliance report).
+release 1.4, where none of the 27,415 clock trunk shapes below M6 lies
+beyond 1 um of a pin of its net (run 36, compliance report).
