@@ -530,14 +530,14 @@ sign-off).
      - 9.4
      - run 36, sign-off
    * - ``clk``, latest sink (21,431 with the macro clock pins)
-     - 302.4
-     - 236.4
-     - 202.1
+     - 305.3
+     - 239.2
+     - 206.6
      - run 36, own check
    * - ``clk``, skew
-     - 52.0
-     - 42.3
-     - 38.5
+     - 51.3
+     - 42.1
+     - 40.2
      - run 36, own check
    * - ``clk_ctrl``, mean arrival at the registers
      - 270.7
@@ -550,22 +550,21 @@ sign-off).
      - 2.5
      - run 36, sign-off
    * - ``clk_ctrl``, latest register (458)
-     - 289.5
-     - 224.8
-     - 191.5
+     - 294.5
+     - 229.2
+     - 195.3
      - run 36, own check
    * - ``clk_ctrl``, skew
-     - 9.3
-     - 7.8
-     - 7.9
+     - 10.5
+     - 8.6
+     - 8.2
      - run 36, own check
 
 The insertion delay limits are 350 ps for ``clk`` and 420 ps for
 ``clk_ctrl``, with skew within 80 ps. Both clocks meet them at every
-corner, and the latest ``clk`` sink at SS leaves 47.6 ps, against 71.7 ps
-in releases 1.2 and 1.3 (run 24). In run 36 the own check read the
-arrivals on the layout's own extraction of its routed wires, where run 24
-read them on the sign-off command's parasitics. The sign-off command's own
+corner, and the latest ``clk`` sink at SS leaves 44.7 ps, against 71.7 ps
+in releases 1.2 and 1.3 (run 24), both on the sign-off command's
+parasitics. The sign-off command's own
 skew figure is 30.8 ps, and the slew at every clock pin is at most 38.5 ps
 at TT against 60 ps (run 36, sign-off). The tree's buffers and clock gates
 are SLVT, because with LVT cells the latest ``clk`` register of run 19
@@ -1631,10 +1630,9 @@ Each names its figure and the run that gave it.
      - limit
    * - Core clock insertion delay
      - The latest ``clk`` sink, with the 29 macro clock pins among the
-       sinks, sees the clock 302.4 ps after the pin at SS with the 5%
-       late derate, on the layout's own extraction, against 350 ps, so
-       47.6 ps are left. Releases 1.2 and 1.3 left 71.7 ps on the
-       sign-off command's parasitics (run 24). With LVT clock cells run
+       sinks, sees the clock 305.3 ps after the pin at SS with the 5%
+       late derate, on the sign-off command's parasitics, against 350 ps,
+       so 44.7 ps are left. Releases 1.2 and 1.3 left 71.7 ps (run 24). With LVT clock cells run
        19 gave 350.2 ps.
      - run 36, own check
      - met

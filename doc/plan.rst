@@ -1329,9 +1329,9 @@ trunk by the technology rule and is routed on M6 and M7, beyond pin access.
 From release 1.4 every macro clock pin sits behind a gate of its own in
 the macro's wrapper (section 17), so the tree builder sees the macro pins
 at the leaf level behind their gates, like gated registers. The own clock
-check counts the 29 macro clock pins as sinks of ``clk`` in both modes, and
-the window files' read clock keeps the arrival of release 1.3 within a few
-picoseconds.
+check counts the 29 macro clock pins as sinks of ``clk`` in both modes.
+Against the registers, the window files' read clock, which launches the
+block's hardest path, arrives no later than in release 1.3 (run 36).
 
 14 Power grid
 =============
