@@ -367,3 +367,12 @@ area in um2. The records beside this file give cause, fix and figures.
      -
      -
      - ``37_eco_trial14.rst``
+   * - 39 DRC draws on the release 1.4 layout, default and seeds 1 to 8
+     - sign-off DRC
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``39_drc_draws14.rst``
