@@ -58,7 +58,7 @@ layout with the project's own checks and views.
 | Spare cells | about 1% of instances, every site within 20 um of a group | 1,316 (1.46%), 57 groups with two AOI21 each and 44 macro-edge clusters, 19.7 um | run 36, own check |
 | Clock gating in every unit | yes | every unit gates through `hdr_cg`, and every macro clock pin | RTL |
 | Static IR drop | 3% per rail | VDD 1.10%, VSS 1.43% | run 36, sign-off |
-| DRC | nothing beyond a stock block | 0 markers | run 36, sign-off; run 39 for further draws |
+| DRC | nothing beyond a stock block | 0 in each of 9 draws, 334 of 500 windows | runs 36 and 39 |
 | Technology rules | compliance report clean | clean on all three rules | run 36, own check |
 | Size | about 50,000 placed (estimate); cells within 1% of release 1.3 | 71,025 synthesized, 89,960 placed (release 1.3: 90,071) | run 36, sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% and 99.2%; 100% (30 of 30) and 100% (20 of 20) | run 36, sign-off |
@@ -142,11 +142,11 @@ Limits of what was run:
   RTL with the synthesized netlist at every output and macro pin with the
   registers free, and it runs in CI. Equivalence compares with `scan_en`
   at 0 only.
-- DRC ran on 381 of the release 1.2 layout's 500 windows over 17 draws
-  (runs 27 and 31; `runs/drc_windows.txt` lists the windows left
-  unsampled). All
-  26 windows that release 1.3's new wiring crosses were drawn on the
-  changed layout, with no marker (run 31, `runs/drc_windows_r13.txt`).
+- DRC ran on 334 of the release 1.4 layout's 500 windows over 9 draws,
+  with no marker (run 39; `runs/drc_windows14.txt` lists the 166 windows
+  that no draw reached, most of them over macros and along the west
+  edge). Release 1.2's layout was drawn on 381 windows over 17 draws
+  (runs 27 and 31).
 - The default mutant draw catches every mutant (runs 24 and 32). Seeds 1
   to 4, drawn again on the release 1.3 RTL (run 28), meet the mutation
   bars. Of their 16 survivors, 4 are caught by new tests
