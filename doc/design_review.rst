@@ -406,3 +406,8 @@ The findings of release 1.3 rest on runs 28 to 33. Runs 28 and 31 have
 records of their own, and the runs of release 1.3 from a clean export,
 which complete the test of DR-20, are run 32 (the release bars) and run
 33 (``make signoff`` in one call from an empty ``build/``).
+
+The findings of release 1.4 rest on runs 34 to 40. The power target is
+met on the kit's placeholder macro views (DR-24), so its gain is an
+estimate and an upper bound of what silicon gains. Of the windows that
+R6-3 asks for, 166 stay undrawn after nine draws (run 39).
