@@ -376,3 +376,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      -
      - ``39_drc_draws14.rst``
+   * - 40 release 1.4 (288e7a5), clean clone, make signoff and release bars
+     - sign-off, own checks and views
+     - +70.8
+     - 0
+     - +7.2
+     - 1
+     - 0
+     - 29,609
+     - ``40_release14.rst``
