@@ -35,8 +35,10 @@ project's own checks (SIGNOFF PASS, 28 checks, all six goals met). The
 workload power at TT fell from 144.2 mW to 97.8 mW on the bench's
 workload frame of 48 x 4 tiles, an estimate on the kit's macro views
 (section 6). Run 37 is the metal-only trial on this layout, run 38 the
-mutant draws, run 39 the DRC draws and run 40 the clean-checkout release
-runs, each with a record of its own.
+mutant draws and run 39 the DRC draws. Release 1.4 is commit
+``288e7a5``, whose clean-clone ``make signoff`` and release run both gave
+SIGNOFF PASS with every own check passing, on a final DEF byte for byte
+that of run 36 (run 40).
 
 Release 1.3 is metal revision 1, a change of the register file made only
 in metal and via layers on the base layers of release 1.2 (section 1.4).
@@ -1671,12 +1673,13 @@ Each names its figure and the run that gave it.
      - run 36, views
      - requirement on the SoC
    * - DRC
-     - No marker beyond a stock block's in the 100 of the die's 500
-       windows of the default draw on the release 1.4 layout. The
-       further draws of that layout are run 39. The release 1.2 layout
-       was drawn in 381 windows over 17 draws, and every window that
-       the wiring of release 1.3 crosses in run 31.
-     - run 36, sign-off; runs 27 and 31 for releases 1.2 and 1.3
+     - No marker beyond a stock block's in any of nine draws on the
+       release 1.4 layout, which reached 334 of the die's 500 windows;
+       the 166 others, most over macros and along the west edge, are
+       listed in ``runs/drc_windows14.txt``. The release 1.2 layout was
+       drawn in 381 windows over 17 draws, and every window that the
+       wiring of release 1.3 crosses in run 31.
+     - runs 36 and 39; runs 27 and 31 for releases 1.2 and 1.3
      - sampled
    * - Metal-only change on release 1.4
      - The trial change that counts REVISION up to 2 made masks new up
@@ -1684,11 +1687,11 @@ Each names its figure and the run that gave it.
        is routed up to M5 in the release layout. It is not released.
      - run 37
      - open
-   * - Release runs of release 1.4
-     - The mutant draws, the DRC draws and the clean-checkout release
-       runs of release 1.4 are recorded apart.
-     - runs 38, 39 and 40
-     - open
+   * - Mutant survivors of release 1.4
+     - The default draw catches every mutant; seeds 1 to 4 meet the
+       bars and their survivors are answered or listed in run 38.
+     - run 38
+     - listed
 
 The tile rate with every vector differing was the open goal of release
 1.0, which ran the same frame and measure at 29.81 cycles a tile (run 14).

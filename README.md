@@ -171,12 +171,33 @@ Release 1.4 is a new base-layer revision of release 1.3's function that
 lowers the block's workload power for the camera head. Metal revision 1
 is folded into `rtl/` and `tb/`, and the testbench of release 1.3 is
 locked. Each of the 29 macro clock pins runs behind a clock gate of its
-own, opened by the cycle's access, the fetch address walkers are gated,
-and the write data of the previous-row vector macros stay quiet between
-writes.
+own, opened by the access, the fetch address walkers are gated, and the
+write data of the previous-row vector macros stay quiet between writes.
+Pins, pin order, outline and the LEF's pins and size are those of release
+1.3; the LEF's obstructions are new, so the SoC must take release 1.4's
+LEF. REVISION still reads 1, since it names the register map, and the
+SoC's identification tells the silicon apart.
 
 The release 1.4 RTL is frozen at commit `95b9d85`. A later RTL change
 needs a reason from a report, a review or a failing test.
+
+Release 1.4 is commit `288e7a5`. From a clean clone of it with an empty
+`build/` and the locked limits and bench beside it, `make signoff` ended
+with exit 0 in 45 minutes (**SIGNOFF PASS**, 29 checks passed, every own
+check and the views passing), and `signoff run signoff/hdr_recon.toml
+--release` in the same clone gave **SIGNOFF PASS** (29 checks passed), so
+release 1.4 is **signed off** (run 40). The final DEF is byte for byte
+that of run 36. The workload power is 97.79 mW at TT on the bench's 48 x
+4 tile frame against the goal of 110 mW, and its standard-cell part 18.14
+mW against release 1.3's 19.5 mW (estimates on the kit's macro views, an
+upper bound of the silicon gain). The metal-only stage was tried once on
+the release layout (run 37) and is not part of the release.
+
+Releases 1.3 and 1.2 build from their own commits, with only the locked
+limits beside the checkout, as their sign-off ran: release 1.3 from
+`3483c28`, whose `make signoff` builds and signs off both release 1.2 and
+release 1.3, and release 1.2 from `88db70c` or any later commit up to
+`3483c28` (section Release 1.2).
 
 ## Release 1.3
 
@@ -236,11 +257,11 @@ the layout equivalence of the spare flops, which have no partner in the
 synthesized netlist. Commit `88db70c` compares the placed netlist without
 them (`scripts/drop_spare_flops.py`), and it is the first commit whose
 `make ci` passes on release 1.2. To build and test release 1.2, use
-`88db70c` or any later commit. The RTL, the testbench and the stages
-that build the layout have not changed since, and the current head
-rebuilds the same layout, byte for byte in its DEF and netlist (run 29).
-`make gds` builds it, and `signoff run signoff/hdr_recon.toml` with `make
-own-checks` signs it off.
+`88db70c` or any later commit up to release 1.3's `3483c28`, which
+rebuilds the same layout byte for byte in its DEF and netlist (runs 29
+and 33). There `make gds` builds it, and `signoff run
+signoff/hdr_recon.toml` with `make own-checks` signs it off. From
+`af92043` on, `rtl/` holds release 1.4.
 The trial metal-only change of run 25 is not part of the release.
 
 ## Release 1.1
