@@ -5,7 +5,8 @@
 # ----------------------------------------------------------------------
 
 # Arguments: the mutant's patch, the RTL folder it applies to, an empty
-# output folder, the platform folder and the thread count. The patch's
+# output folder, the platform folder, the thread count and the wall budget
+# of each proof in seconds (600 if not given). The patch's
 # first lines name the unit that is proved, its reset and the inputs held
 # constant, as "unit: NAME", "reset: {PORT: LEVEL}" and "constants:
 # {PORT: VALUE}".
@@ -15,6 +16,7 @@ rtl_dir=$2
 out=$3
 platform=$4
 threads=$5
+budget=${6:-600}
 
 unit=$(sed -n 's/^unit: *//p' "$patch_file" | head -1)
 reset=$(sed -n 's/^reset: *//p' "$patch_file" | head -1)
@@ -93,7 +95,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 hints: ['in/${netlist}_stages']
-budget_wall_s: 600
+budget_wall_s: $budget
 threads: $threads
 report_json: '$(basename "$job").json'
 EOF
