@@ -15,6 +15,7 @@ include flow/backend.mk
 include flow/metal_eco.mk
 include scripts/checks.mk
 include tools/mutant_equiv.mk
+include tests/mutants/unit.mk
 
 .PHONY: all synth floorplan scan place picture picture-final check check-flow check-floorplan equiv early ci-flow clean FORCE
 .DELETE_ON_ERROR:
