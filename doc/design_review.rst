@@ -386,7 +386,10 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
      - The default draw and seeds 1 to 4 on the release 1.4 RTL; each
        survivor gets a better test, a complete proof or a listing with
        what it changes.
-     - run 38
+     - run 38: every draw meets the bars; of 14 survivors, 2 caught by
+       unit testbenches, 1 proved, 11 listed, among them the two new ones
+       on a merge output macro's gate, whose complete proof found no
+       answer
    * - R6-3
      - 119 of 500 DRC windows were never drawn on the release 1.2 layout.
      - serious

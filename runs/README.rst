@@ -367,6 +367,15 @@ area in um2. The records beside this file give cause, fix and figures.
      -
      -
      - ``37_eco_trial14.rst``
+   * - 38 mutant draws on the release 1.4 RTL, default and seeds 1 to 4
+     - sign-off mutants and proofs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``38_mutant_draws14.rst``
    * - 39 DRC draws on the release 1.4 layout, default and seeds 1 to 8
      - sign-off DRC
      -

@@ -1,9 +1,9 @@
 .. ======================================================================
-.. XX_mutant_draws14.rst
+.. 38_mutant_draws14.rst
 .. Mutant draws on the release 1.4 RTL
 .. ======================================================================
 
-Run XX: mutant draws on the release 1.4 RTL
+Run 38: mutant draws on the release 1.4 RTL
 ===========================================
 
 Release 1.4 puts each of the 29 macro clock pins behind a gate opened by
@@ -110,7 +110,7 @@ The other survivors were sent to ``make mutant-equiv
 MUTANT=tests/mutants/NAME.patch``. Jobs that run 28 had answered kept the
 default budget of 600 s, and the others ran with ``MUTANT_BUDGET=1800``.
 Section 3 gives every job, and the checker's lines are in
-``tools/excerpts/XX_mutant_equiv14.txt``. The place below is that of
+``tools/excerpts/38_mutant_equiv14.txt``. The place below is that of
 ``mutants.csv``, in ``rtl/``.
 
 .. list-table:: Survivors and answers

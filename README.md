@@ -147,13 +147,15 @@ Limits of what was run:
   that no draw reached, most of them over macros and along the west
   edge). Release 1.2's layout was drawn on 381 windows over 17 draws
   (runs 27 and 31).
-- The default mutant draw catches every mutant (runs 24 and 32). Seeds 1
-  to 4, drawn again on the release 1.3 RTL (run 28), meet the mutation
-  bars. Of their 16 survivors, 4 are caught by new tests
-  (`eco/r13/03-bench-mutants.patch`), 1 is proved equivalent
-  (`make mutant-equiv`) and 11 stay, each listed with what it changes.
-  The new tests landed after the release 1.3 commit, so release 1.3's
-  sign-off ran the bench with the register tests alone.
+- The default mutant draw catches every mutant (runs 36, 38 and 40).
+  Seeds 1 to 4, drawn on the release 1.4 RTL (run 38), meet the mutation
+  bars. Of their 14 survivors, 2 are caught by unit testbenches (`make
+  mutant-unit`), 1 is proved equivalent (`make mutant-equiv`) and 11 stay,
+  each listed with what it changes. Two of them are new and sit on a new
+  macro clock gate: the chip enable of a merge output macro held high,
+  which clocks the macro in idle cycles whose read data no register
+  takes. Their proof at the macro pins finds that difference, and a
+  proof through the macro's behaviour found no answer, so they stay.
 - A last pass of one tile row (odd frame heights) runs at up to about 35
   cycles a tile; the `oddrows` run measures 26.5 for it, and the 960 x 3
   frame of `reset_core` 25.98 over the whole frame.
@@ -307,6 +309,7 @@ installed (`$FLOW_HOME/platforms/asap7`).
 | `make base-digest`, `make base-digest-check` | Writes `signoff/base_digest.json` from the final layout, or compares a rebuilt final layout with it; `DIGEST_FLAGS=--metal-only` fails on any routing or metal difference (`doc/eco.rst` section 2) |
 | `make base-masks MASK_GDS=FILE`, `make digest-refusal` | Lists each layer of a changed GDS as reused or changed against the digest; shows the metal-only check refusing a copy of the final layout with one wire moved (`doc/eco.rst` section 2) |
 | `make metal-eco ECO_CHANGES=FILE` | Metal-only change on the spare cells, after the start is held to the digest; `make eco-synth ECO_RTL_PATCH=FILE` synthesizes the patched RTL (`doc/eco.rst` section 3) |
+| `make mutant-equiv MUTANT=FILE`, `make mutant-unit MUTANT=FILE` | A mutant of `tests/mutants` proved against `rtl/` unit by unit, or run through the unit testbench that its patch names, which must pass on `rtl/` and fail on the mutant (run 38) |
 | `make power-table` | The sign-off's workload power of a layout by unit and by kind: macro clock pins, other macro pins, fixed macro power, clock tree, gated and free-running registers, combinational cells and leakage (`POWER_DIR`, default `build/signoff/hdr_recon`) |
 | `make duty-table` | Each macro clock pin's clocked-cycle duty on the RTL in the workload run and over a whole 960 x 540 frame, with the macro clock power it implies (`build/checks/duty_table.txt`) |
 | `make own-checks` | Vt mix, outline, insertion delay and skew in both modes at SS, TT and FF, the technology-rule compliance report, the spare cells against their placement record, scan chain trace and shift simulation, four-state reset check on RTL and netlist, and a whole 960 x 540 frame on the RTL against the reference model (`make own-frame8k`, about 10 minutes) |
