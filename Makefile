@@ -6,7 +6,10 @@
 PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/asap7
 BUILD              ?= build
 RTL_FILES          ?= $(sort $(wildcard rtl/*.sv))
-FUNC_SDC           := constraints/hdr_recon.sdc
+GRADE_SDC_891      := constraints/hdr_recon.sdc
+GRADE_SDC_1G       := constraints/hdr_recon_1g.sdc
+FUNC_SDC           := $(GRADE_SDC_1G)
+FUNC_SDC_FILES     := $(FUNC_SDC) constraints/hdr_recon_func.sdc
 SHIFT_SDC          := constraints/hdr_recon_shift.sdc
 DETAILED_PLACEMENT ?= 1
 
@@ -41,7 +44,7 @@ endef
 
 synth: $(BUILD)/syn/hdr_recon.v
 
-$(BUILD)/syn/inputs.sha: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) FORCE
+$(BUILD)/syn/inputs.sha: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC_FILES) FORCE
 	$(call stamp,$(RTL_FILES) $(PLATFORM_DIR))
 
 $(BUILD)/syn/hdr_recon.v: $(BUILD)/syn/inputs.sha
@@ -76,7 +79,7 @@ $(BUILD)/scan/hdr_recon.odb: $(BUILD)/scan/inputs.sha
 place: $(BUILD)/place/hdr_recon.odb
 
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/hdr_recon.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
-                           flow/settings.tcl flow/libraries.tcl flow/tech_rules.tcl $(FUNC_SDC) FORCE
+                           flow/settings.tcl flow/libraries.tcl flow/tech_rules.tcl $(FUNC_SDC_FILES) FORCE
 	$(call stamp,$(PLATFORM_DIR) $(DETAILED_PLACEMENT))
 
 $(BUILD)/place/hdr_recon.odb: $(BUILD)/place/inputs.sha
@@ -112,8 +115,10 @@ check-floorplan: $(BUILD)/place/hdr_recon.odb
 equiv: $(BUILD)/place/hdr_recon.odb
 	$(call EQUIV_RUN,$(BUILD)/place/hdr_recon.v)
 
+# Both grades judge the one placed layout, which the flow builds at 1 GHz.
 early: $(BUILD)/place/hdr_recon.odb
-	signoff run signoff/hdr_recon.toml --early $(BUILD)/place/hdr_recon.def
+	signoff run signoff/hdr_recon.toml --early $(BUILD)/place/hdr_recon.def --out $(BUILD)/signoff/early
+	signoff run signoff/hdr_recon_1g.toml --early $(BUILD)/place/hdr_recon.def --out $(BUILD)/signoff/early_1g
 
 # CI takes the flow through global placement and holds the result to the
 # checks, the RTL and the early sign-off; detailed placement is left out.
@@ -142,13 +147,16 @@ ci-model:
 
 ci-function:
 	signoff run signoff/hdr_recon.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+	signoff run signoff/hdr_recon_1g.toml --only lock,design,bench --out $(BUILD)/signoff/ci_1g
 
-# The whole sign-off from the committed files: the layout built to GDS,
-# its views, the sign-off command and the project's own checks. Every part
-# runs.
-signoff: gds picture-final views
+# The whole sign-off from the committed files: the one layout built to
+# GDS, the sign-off command at 891 MHz and at 1 GHz, the project's own
+# checks, then the views. Every part runs.
+signoff: gds picture-final
 	signoff run signoff/hdr_recon.toml; status=$$?; \
+	signoff run signoff/hdr_recon_1g.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # ======================================================================

@@ -7,7 +7,7 @@ CTS_DIR   := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 
-BACKEND_TCL := flow/clock_cells.tcl flow/corners.tcl flow/report.tcl flow/settings.tcl flow/tech_rules.tcl $(FUNC_SDC) $(ROUTER_HOOKS)
+BACKEND_TCL := flow/clock_cells.tcl flow/corners.tcl flow/report.tcl flow/settings.tcl flow/tech_rules.tcl $(FUNC_SDC_FILES) $(ROUTER_HOOKS)
 BACKEND_RUN  = CTS_DIR=$(CTS_DIR) ROUTE_DIR=$(ROUTE_DIR) FINAL_DIR=$(FINAL_DIR) THREADS=$(THREADS) $(PNR_RUN)
 
 .PHONY: cts route eco finish gds
@@ -90,12 +90,16 @@ TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 views: $(VIEWS_DIR)/views_check.txt
 
-$(VIEWS_DIR)/inputs.sha: $(FINAL_FILES) $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+# Hand-off SDC of each grade and mode, as name:source
+VIEW_SDCS    := hdr_recon_func:$(GRADE_SDC_891) hdr_recon_shift:$(SHIFT_SDC) \
+                hdr_recon_1g_func:$(GRADE_SDC_1G) hdr_recon_1g_shift:$(SHIFT_SDC)
+
+$(VIEWS_DIR)/inputs.sha: $(FINAL_FILES) $(VIEW_SCRIPTS) $(GRADE_SDC_891) $(FUNC_SDC_FILES) $(SHIFT_SDC) FORCE
 	$(call stamp,$(PLATFORM_DIR))
 
-# LEF and one Liberty model a corner, the constraints of both modes, the
-# pin order, the rule script with its report, and the final layout's
-# netlist, parasitics, DEF and GDS. The rule report goes out with whatever
+# LEF and one Liberty model a corner for both grades, the constraints of
+# each grade and mode, the pin order, the rule script with its report,
+# and the final layout's netlist, parasitics, DEF and GDS. The rule report goes out with whatever
 # it finds, so only a missing report stops the views. The abstract covers
 # all of M7, so the reserved tracks are opened in it afterwards.
 $(VIEWS_DIR)/hdr_recon_SS.lib: $(VIEWS_DIR)/inputs.sha
@@ -105,10 +109,11 @@ $(VIEWS_DIR)/hdr_recon_SS.lib: $(VIEWS_DIR)/inputs.sha
 	        || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/open_reserved_tracks.py $(VIEWS_DIR)/hdr_recon.lef --def $(FINAL_DIR)/hdr_recon.def --tech $(TECH_LEF)
-	VIEW_CORNER=SS VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) $(VIEW_RUN) flow/view_sdc.tcl > $(VIEWS_DIR)/sdc_func.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/sdc_func.log; exit 1; }
-	VIEW_CORNER=SS VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC) $(VIEW_RUN) flow/view_sdc.tcl > $(VIEWS_DIR)/sdc_shift.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/sdc_shift.log; exit 1; }
+	for view in $(VIEW_SDCS); do \
+	    set -- $$(echo $$view | tr : ' '); \
+	    VIEW_CORNER=SS VIEW_NAME=$$1 VIEW_SDC=$$2 $(VIEW_RUN) flow/view_sdc.tcl > $(VIEWS_DIR)/sdc_$$1.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/sdc_$$1.log; exit 1; }; \
+	done
 	python3 scripts/pin_order.py $(FINAL_DIR)/hdr_recon.def --output $(VIEWS_DIR)/hdr_recon.pins
 	cp flow/tech_rules.tcl $(VIEWS_DIR)/tech_rules.tcl
 	python3 scripts/check_tech_rules.py $(FINAL_DIR)/hdr_recon.def --platform $(PLATFORM_DIR) \

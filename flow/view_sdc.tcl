@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # view_sdc.tcl
-# Hand-off constraints of one mode
+# Hand-off constraints of one grade and mode
 # ----------------------------------------------------------------------
 
 source flow/view_corner.tcl
@@ -10,4 +10,4 @@ source flow/view_corner.tcl
 # the reference register itself and reads without it.
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-write_sdc $::env(VIEWS_DIR)/hdr_recon_$::env(VIEW_MODE).sdc
+write_sdc $::env(VIEWS_DIR)/$::env(VIEW_NAME).sdc

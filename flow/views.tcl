@@ -13,14 +13,23 @@ set out $::env(VIEWS_DIR)
 # The SDC's port drivers would be counted into every arc of the model, so
 # the views are written from a copy without them; the integrator's SDC
 # adds the real drivers.
-set source [open $::env(FLOW_SDC)]
-set copy   [open $out/views_$corner.sdc w]
-foreach line [split [read $source] "\n"] {
-    if {![string match "set_driving_cell *" $line]} {
-        puts $copy $line
+# The grade's SDC sources the shared functional file, which is copied in
+# its place.
+proc copy_without_drivers {path copy} {
+    set source [open $path]
+    set lines  [split [read $source] "\n"]
+    close $source
+    foreach line $lines {
+        if {[regexp {^source (constraints/\S+\.sdc)$} $line -> shared]} {
+            copy_without_drivers $shared $copy
+        } elseif {![string match "set_driving_cell *" $line]} {
+            puts $copy $line
+        }
     }
 }
-close $source
+
+set copy [open $out/views_$corner.sdc w]
+copy_without_drivers $::env(FLOW_SDC) $copy
 close $copy
 
 read_sdc $out/views_$corner.sdc

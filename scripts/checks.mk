@@ -23,7 +23,7 @@ SDC_func      := $(FUNC_SDC)
 SDC_shift     := $(SHIFT_SDC)
 
 CLOCK_CHECKS  := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),own-clock-$(mode)-$(corner)))
-OWN_CHECKS    := own-vt own-outline $(CLOCK_CHECKS) own-rules own-spares own-scan own-xcheck-rtl own-xcheck-netlist own-frame8k
+OWN_CHECKS    := own-vt own-outline own-size $(CLOCK_CHECKS) own-rules own-spares own-scan own-xcheck-rtl own-xcheck-netlist own-frame8k
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -68,6 +68,15 @@ own-outline:
 	figure="die $$die um (frozen 249.75 x 199.80 um), aspect $$aspect, $(FREEZE_UTILIZATION)% at RTL freeze, starting utilization $$start%, now $$final%"; \
 	if [ $$status -eq 0 ] && awk -v s=$$start 'BEGIN { exit !(s <= $(START_LIMIT)) }'; then \
 	    echo "PASS outline: $$figure"; else echo "FAIL outline: $$figure"; exit 1; fi
+
+# ======================================================================
+# Size
+# ======================================================================
+
+# Placed utilization at most 64% and cells within 3% of release 1.4's,
+# the same bounds at both grades, since both run this one layout.
+own-size:
+	@python3 scripts/check_size.py $(CHECK_DEF) --platform $(PLATFORM_DIR)
 
 # ======================================================================
 # Clock tree
