@@ -257,6 +257,131 @@ module tb_merge;
   end
 
   // ----------------------------------------------------------------------
+  // Macro clock pins
+  // ----------------------------------------------------------------------
+
+  // Macros 0 and 1 are the input buffer, 2 and 3 the output buffer
+  localparam int MACROS = 4;
+
+  logic [MACROS-1:0] pin_clk;
+  logic [MACROS-1:0] pin_we;
+  logic [MACROS-1:0] pin_toggle;
+  logic [MACROS-1:0] pin_write;
+
+  assign pin_clk[0] = u_dut.u_input.g_sram[0].u_sram.u_macro.clk;
+  assign pin_clk[1] = u_dut.u_input.g_sram[1].u_sram.u_macro.clk;
+  assign pin_clk[2] = u_dut.u_output.g_sram[0].u_sram.u_macro.clk;
+  assign pin_clk[3] = u_dut.u_output.g_sram[1].u_sram.u_macro.clk;
+  assign pin_we[0]  = u_dut.u_input.g_sram[0].u_sram.u_macro.we_in;
+  assign pin_we[1]  = u_dut.u_input.g_sram[1].u_sram.u_macro.we_in;
+  assign pin_we[2]  = u_dut.u_output.g_sram[0].u_sram.u_macro.we_in;
+  assign pin_we[3]  = u_dut.u_output.g_sram[1].u_sram.u_macro.we_in;
+
+  // Each edge at a pin flips its toggle and keeps the write enable that
+  // the macro saw
+  for (genvar k = 0; k < MACROS; k++) begin : g_pin
+    logic toggle = 1'b0;
+    logic write;
+
+    always @(posedge pin_clk[k]) begin
+      toggle <= !toggle;
+      write  <= pin_we[k];
+    end
+
+    assign pin_toggle[k] = toggle;
+    assign pin_write[k]  = write;
+  end
+
+  // Handshakes of each cycle, counted at its closing edge
+  logic cycle_reset;
+  logic cycle_read;
+  int   beats_in;
+  int   pixels_in;
+  int   beats_out;
+
+  always @(posedge clk) begin
+    cycle_reset <= rst;
+    cycle_read  <= cur_rd_valid && cur_rd_ready;
+    if (rst) begin
+      beats_in  <= 0;
+      pixels_in <= 0;
+      beats_out <= 0;
+    end else begin
+      beats_in  <= beats_in + int'(raw_valid && raw_ready);
+      pixels_in <= pixels_in + int'(px_valid && px_ready);
+      beats_out <= beats_out + int'(hwb_valid && hwb_ready);
+    end
+  end
+
+  // A macro clock may pulse only for an access that the handshakes call
+  // for (reset cycles aside, since the gates open in reset). The input
+  // buffer reads in the cycle of a row request and writes two rows for
+  // each raw beat. The output buffer writes a row for every two pixel
+  // groups, reads only written rows, and reads at most two beats ahead of
+  // the write-back. A drained unit leaves every pin still. Each row
+  // request must get its pulse, and the totals are checked at the end.
+  logic [MACROS-1:0] pin_seen = '0;
+  int                writes [MACROS];
+  int                reads  [MACROS];
+  int                clock_errors = 0;
+
+  initial begin
+    for (int k = 0; k < MACROS; k++) begin
+      writes[k] = 0;
+      reads[k]  = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    logic  pulsed;
+    string fault;
+
+    for (int k = 0; k < MACROS; k++) begin
+      pulsed      = pin_toggle[k] != pin_seen[k];
+      pin_seen[k] = pin_toggle[k];
+      fault       = "";
+      if (cycle_reset) begin
+        continue;
+      end
+      if (k < 2) begin
+        if (pulsed && pin_write[k]) begin
+          if (writes[k] >= 2 * beats_in) begin
+            fault = "write with every raw beat written";
+          end
+          writes[k]++;
+        end else if (pulsed) begin
+          if (!cycle_read) begin
+            fault = "read without a current-row request";
+          end
+          reads[k]++;
+        end else if (cycle_read) begin
+          fault = "no pulse for a current-row request";
+        end
+      end else begin
+        if (pulsed && pin_write[k]) begin
+          if (writes[k] >= pixels_in / 2) begin
+            fault = "write with every pixel pair written";
+          end
+          writes[k]++;
+        end else if (pulsed) begin
+          if (reads[k] >= writes[k]) begin
+            fault = "read with every written row read";
+          end else if (reads[k] >= 2 * beats_out + 4) begin
+            fault = "read beyond the two beats ahead of the write-back";
+          end
+          reads[k]++;
+        end
+      end
+      if (fault != "") begin
+        if (clock_errors < 10) begin
+          $display("macro %0d clock pin at cycle %0d: %s", k, cycle - 1, fault);
+        end
+        clock_errors++;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // End of test
   // ----------------------------------------------------------------------
 
@@ -264,10 +389,24 @@ module tb_merge;
 
   initial begin
     wait (cycle > 10 && (cycle == 200000 || (frame == frames - 1 && frame_done)));
-    repeat (10) @(posedge clk);
+
+    // Drained and idle, with every macro clock held
+    repeat (32) @(posedge clk);
     if (beats_checked != 4 * TILES || rows_checked != 8 * TILES) begin
       $display("incomplete: beats %0d rows %0d", beats_checked, rows_checked);
       errors = errors + 1;
+    end
+    for (int k = 0; k < MACROS; k++) begin
+      $display("macro %0d clock pin: %0d writes %0d reads in %0d cycles", k, writes[k], reads[k], cycle);
+      if (k < 2 ? (writes[k] != 2 * beats_in) : (writes[k] != pixels_in / 2 || reads[k] != 2 * beats_out)) begin
+        $display("macro %0d clock pin: %0d writes and %0d reads for %0d raw beats, %0d pixel groups, %0d hdr beats",
+                 k, writes[k], reads[k], beats_in, pixels_in, beats_out);
+        clock_errors++;
+      end
+    end
+    if (clock_errors != 0) begin
+      $display("macro clock pins: %0d faults", clock_errors);
+      errors = errors + clock_errors;
     end
     if (stall == 0) begin
       $display("FIGURE merge_tile_cycles %0.2f",
