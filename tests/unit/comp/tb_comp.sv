@@ -342,6 +342,114 @@ module tb_comp;
   end
 
   // ----------------------------------------------------------------------
+  // Macro clock pins
+  // ----------------------------------------------------------------------
+
+  // The four cache macros share one port and take every access together
+  localparam int MACROS = 4;
+
+  logic [MACROS-1:0] pin_clk;
+  logic [MACROS-1:0] pin_we;
+  logic [MACROS-1:0] pin_toggle;
+  logic [MACROS-1:0] pin_write;
+
+  assign pin_clk[0] = u_dut.g_cache[0].u_sram.u_macro.clk;
+  assign pin_clk[1] = u_dut.g_cache[1].u_sram.u_macro.clk;
+  assign pin_clk[2] = u_dut.g_cache[2].u_sram.u_macro.clk;
+  assign pin_clk[3] = u_dut.g_cache[3].u_sram.u_macro.clk;
+  assign pin_we[0]  = u_dut.g_cache[0].u_sram.u_macro.we_in;
+  assign pin_we[1]  = u_dut.g_cache[1].u_sram.u_macro.we_in;
+  assign pin_we[2]  = u_dut.g_cache[2].u_sram.u_macro.we_in;
+  assign pin_we[3]  = u_dut.g_cache[3].u_sram.u_macro.we_in;
+
+  // Each edge at a pin flips its toggle and keeps the write enable that
+  // the macro saw
+  for (genvar k = 0; k < MACROS; k++) begin : g_pin
+    logic toggle = 1'b0;
+    logic write;
+
+    always @(posedge pin_clk[k]) begin
+      toggle <= !toggle;
+      write  <= pin_we[k];
+    end
+
+    assign pin_toggle[k] = toggle;
+    assign pin_write[k]  = write;
+  end
+
+  // Handshakes of each cycle, counted at its closing edge
+  logic cycle_reset;
+  int   beats_in;
+  int   pixels_out;
+  int   blocks;
+
+  always @(posedge clk) begin
+    cycle_reset <= rst;
+    if (rst) begin
+      beats_in   <= 0;
+      pixels_out <= 0;
+      blocks     <= 0;
+    end else begin
+      beats_in   <= beats_in + int'(cdat_valid && cdat_ready);
+      pixels_out <= pixels_out + int'(px_valid && px_ready);
+      blocks     <= blocks + int'(u_dut.desc_push);
+    end
+  end
+
+  // A cache macro clock may pulse only for an access that the handshakes
+  // call for (reset cycles aside, since the gates open in reset). Each
+  // row written takes at least one previous-frame beat, and each row
+  // written is read once. Reads stay within three groups of two beat rows
+  // ahead of the pixels issued, which the five-stage median pipeline keeps
+  // within five pixels of those taken. A drained unit leaves every pin
+  // still, and each block described must be written and read as four
+  // rows (checked at the end).
+  logic [MACROS-1:0] pin_seen = '0;
+  int                writes [MACROS];
+  int                reads  [MACROS];
+  int                clock_errors = 0;
+
+  initial begin
+    for (int k = 0; k < MACROS; k++) begin
+      writes[k] = 0;
+      reads[k]  = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    logic  pulsed;
+    string fault;
+
+    for (int k = 0; k < MACROS; k++) begin
+      pulsed      = pin_toggle[k] != pin_seen[k];
+      pin_seen[k] = pin_toggle[k];
+      if (cycle_reset || !pulsed) begin
+        continue;
+      end
+      fault = "";
+      if (pin_write[k]) begin
+        if (writes[k] >= beats_in) begin
+          fault = "write with no beat left to write";
+        end
+        writes[k]++;
+      end else begin
+        if (reads[k] >= writes[k]) begin
+          fault = "read with every written row read";
+        end else if (reads[k] >= 2 * ((pixels_out + 5) / 4 + 3)) begin
+          fault = "read beyond three groups ahead of the pixels";
+        end
+        reads[k]++;
+      end
+      if (fault != "") begin
+        if (clock_errors < 10) begin
+          $display("macro %0d clock pin at cycle %0d: %s", k, cycle - 1, fault);
+        end
+        clock_errors++;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // End of test
   // ----------------------------------------------------------------------
 
@@ -349,11 +457,24 @@ module tb_comp;
 
   initial begin
     wait (cycle > 10 && (cycle == 400000 || (frame == frames - 1 && frame_done)));
-    repeat (20) @(posedge clk);
+
+    // Drained and idle, with every macro clock held
+    repeat (32) @(posedge clk);
     if (px_count != 16 * tiles || req_count != requests || freed != tiles || desc_tile != tiles) begin
       $display("incomplete: px %0d of %0d, requests %0d of %0d, freed %0d, tiles described %0d", px_count,
                16 * tiles, req_count, requests, freed, desc_tile);
       errors = errors + 1;
+    end
+    for (int k = 0; k < MACROS; k++) begin
+      $display("macro %0d clock pin: %0d writes %0d reads for %0d blocks in %0d cycles", k, writes[k], reads[k],
+               blocks, cycle);
+      if (writes[k] != 4 * blocks || reads[k] != 4 * blocks) begin
+        clock_errors++;
+      end
+    end
+    if (clock_errors != 0) begin
+      $display("macro clock pins: %0d faults", clock_errors);
+      errors = errors + clock_errors;
     end
     $display("FIGURE comp_beats_per_tile %0.2f", real'(all_beats) / real'(tiles));
     if (interior_tiles > 0) begin
