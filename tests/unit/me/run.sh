@@ -7,7 +7,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=${1:-$root/build/me}
+out=${1:-${BUILD:-$root/build/me}}
 jobs=${JOBS:-3}
 
 python3 "$root/tests/unit/me/me_stimulus.py" "$out"

@@ -316,6 +316,231 @@ module tb_me;
   end
 
   // ----------------------------------------------------------------------
+  // Macro clock pins
+  // ----------------------------------------------------------------------
+
+  // Pins 0 to 7 are the window files' write clocks, 8 to 15 their read
+  // clocks, 16 to 18 the previous-row vector macros, 19 the macro of the
+  // current row and the tiles above, and 20 the other current-row macro.
+  localparam int PINS = 21;
+
+  logic [PINS-1:0] pin_clk;
+  logic [PINS-1:0] pin_we;
+  logic [PINS-1:0] pin_toggle;
+  logic [PINS-1:0] pin_write;
+
+  for (genvar m = 0; m < 8; m++) begin : g_window_pin
+    assign pin_clk[m]     = u_dut.u_window.g_macro[m].u_rf.u_macro.wclk;
+    assign pin_clk[8 + m] = u_dut.u_window.g_macro[m].u_rf.u_macro.rclk;
+    assign pin_we[m]      = 1'b1;
+    assign pin_we[8 + m]  = 1'b0;
+  end
+
+  assign pin_clk[16] = u_dut.u_vectors.g_macro[0].g_prev.u_sram.u_macro.clk;
+  assign pin_clk[17] = u_dut.u_vectors.g_macro[1].g_prev.u_sram.u_macro.clk;
+  assign pin_clk[18] = u_dut.u_vectors.g_macro[2].g_prev.u_sram.u_macro.clk;
+  assign pin_clk[19] = u_dut.u_vectors.g_macro[3].g_above.u_sram.u_macro.clk;
+  assign pin_clk[20] = u_dut.u_vectors.g_macro[4].g_cur.u_sram.u_macro.clk;
+  assign pin_we[16]  = u_dut.u_vectors.g_macro[0].g_prev.u_sram.u_macro.we_in;
+  assign pin_we[17]  = u_dut.u_vectors.g_macro[1].g_prev.u_sram.u_macro.we_in;
+  assign pin_we[18]  = u_dut.u_vectors.g_macro[2].g_prev.u_sram.u_macro.we_in;
+  assign pin_we[19]  = u_dut.u_vectors.g_macro[3].g_above.u_sram.u_macro.we_in;
+  assign pin_we[20]  = u_dut.u_vectors.g_macro[4].g_cur.u_sram.u_macro.we_in;
+
+  // Each edge at a pin flips its toggle and keeps the write enable that
+  // the macro saw
+  for (genvar k = 0; k < PINS; k++) begin : g_pin
+    logic toggle = 1'b0;
+    logic write;
+
+    always @(posedge pin_clk[k]) begin
+      toggle <= !toggle;
+      write  <= pin_we[k];
+    end
+
+    assign pin_toggle[k] = toggle;
+    assign pin_write[k]  = write;
+  end
+
+  // Handshakes of the frame, counted at each cycle's closing edge
+  logic cycle_reset;
+  logic cycle_clear;
+  logic cycle_quiet;
+  logic quiet = 1'b1;
+  int   tiles_in;
+  int   above_in;
+  int   win_in  [2];
+  int   pvec_in [3];
+
+  always @(posedge clk) begin
+    cycle_reset <= rst;
+    cycle_clear <= rst || frame_start;
+    cycle_quiet <= quiet;
+    if (rst || frame_start) begin
+      tiles_in <= 0;
+      above_in <= 0;
+      win_in   <= '{0, 0};
+      pvec_in  <= '{0, 0, 0};
+    end else begin
+      tiles_in <= tiles_in + int'(luma_valid && luma_ready);
+      above_in <= above_in + int'(above_valid && above_ready);
+      if (win_valid && win_ready) begin
+        win_in[win_strip[1]] <= win_in[win_strip[1]] + 1;
+      end
+      if (pvec_valid && pvec_ready && pvec_macro != 2'd3) begin
+        pvec_in[pvec_macro] <= pvec_in[pvec_macro] + 1;
+      end
+    end
+  end
+
+  // A macro clock may pulse only for an access that the frame calls for.
+  // A window file writes each beat of its strip parity in two cycles and
+  // reads 16 times a tile. The previous-row macros write each of their
+  // beats as two words and read three times a tile between them. Macros
+  // 19 and 20 read twice for an upper tile and write a word for four lower
+  // tiles, and 19 also writes and reads each tile above once. No pulse may
+  // come before its beat or luma tile (the candidate fetch may run one
+  // tile ahead), beyond the frame's count or while the estimator is
+  // drained (quiet), and the count must be met by the frame's end. Reset
+  // cycles are skipped because the gates open in reset.
+  logic [PINS-1:0] pin_seen = '0;
+  int              writes        [PINS];
+  int              reads         [PINS];
+  int              expect_writes [PINS];
+  int              expect_reads  [PINS];
+  int              prev_reads;
+  int              expect_prev_reads;
+  int              clock_errors = 0;
+
+  always @(negedge clk) begin
+    logic  pulsed;
+    int    credit;
+    string fault;
+
+    if (cycle_clear) begin
+      for (int k = 0; k < PINS; k++) begin
+        writes[k] = 0;
+        reads[k]  = 0;
+      end
+      prev_reads = 0;
+    end
+
+    for (int k = 0; k < PINS; k++) begin
+      pulsed      = pin_toggle[k] != pin_seen[k];
+      pin_seen[k] = pin_toggle[k];
+      if (cycle_reset || !pulsed) begin
+        continue;
+      end
+      fault = "";
+      if (pin_write[k]) begin
+        writes[k]++;
+        if (k < 8) begin
+          credit = 2 * win_in[k % 2];
+        end else if (k < 19) begin
+          credit = 2 * pvec_in[k - 16];
+        end else begin
+          credit = (k == 19 ? above_in : 0) + tiles_in / 4;
+        end
+        if (writes[k] > expect_writes[k]) begin
+          fault = "write beyond the frame's count";
+        end else if (writes[k] > credit) begin
+          fault = "write ahead of its beat or tile";
+        end
+      end else begin
+        reads[k]++;
+        if (k < 16) begin
+          credit = 16 * tiles_in;
+        end else if (k < 19) begin
+          prev_reads++;
+          credit = 3 * (tiles_in + 1);
+        end else begin
+          credit = (k == 19 ? above_in : 0) + 2 * (tiles_in + 1);
+        end
+        if (k >= 16 && k < 19 ? prev_reads > expect_prev_reads : reads[k] > expect_reads[k]) begin
+          fault = "read beyond the frame's count";
+        end else if ((k >= 16 && k < 19 ? prev_reads : reads[k]) > credit) begin
+          fault = "read ahead of its luma tile";
+        end
+      end
+      if (cycle_quiet) begin
+        fault = "pulse while the estimator is drained";
+      end
+      if (fault != "") begin
+        if (clock_errors < 10) begin
+          $display("pin %0d at cycle %0d: %s", k, cycle - 1, fault);
+        end
+        clock_errors++;
+      end
+    end
+  end
+
+  // Pulses that a frame calls for at each pin
+  task automatic expect_pulses(input int win_first, input int win_beats, input int pvec_first, input int pvec_beats,
+                               input int above_tiles, input int frame_width, input int frame_height);
+    int parity_beats [2];
+    int macro_beats  [3];
+    int lower_even;
+    int lower_odd;
+    int upper_even;
+    int upper_odd;
+
+    parity_beats = '{0, 0};
+    macro_beats  = '{0, 0, 0};
+    for (int b = 0; b < win_beats; b++) begin
+      parity_beats[win_info[win_first + b][1]]++;
+    end
+    for (int b = 0; b < pvec_beats; b++) begin
+      macro_beats[pvec_info[pvec_first + b][1:0]]++;
+    end
+
+    // Pass p holds tile rows 2p and 2p+1
+    lower_even = 0;
+    lower_odd  = 0;
+    upper_even = 0;
+    upper_odd  = 0;
+    for (int p = 0; 2 * p < frame_height; p++) begin
+      if (p % 2 == 0) begin
+        upper_even++;
+        lower_even += int'(2 * p + 1 < frame_height);
+      end else begin
+        upper_odd++;
+        lower_odd += int'(2 * p + 1 < frame_height);
+      end
+    end
+
+    for (int m = 0; m < 8; m++) begin
+      expect_writes[m]     = 2 * parity_beats[m % 2];
+      expect_reads[m]      = 0;
+      expect_writes[8 + m] = 0;
+      expect_reads[8 + m]  = 16 * frame_width * frame_height;
+    end
+    for (int m = 0; m < 3; m++) begin
+      expect_writes[16 + m] = 2 * macro_beats[m];
+      expect_reads[16 + m]  = 0;
+    end
+    expect_prev_reads = 3 * frame_width * frame_height;
+    expect_writes[19] = above_tiles + frame_width / 4 * lower_even;
+    expect_reads[19]  = above_tiles + 2 * frame_width * upper_odd;
+    expect_writes[20] = frame_width / 4 * lower_odd;
+    expect_reads[20]  = 2 * frame_width * upper_even;
+  endtask
+
+  // Counts of the frame against those it called for
+  task automatic check_pulses(input int f);
+    for (int k = 0; k < PINS; k++) begin
+      if (writes[k] != expect_writes[k] || (!(k >= 16 && k < 19) && reads[k] != expect_reads[k])) begin
+        $display("frame %0d pin %0d: %0d writes %0d reads, expected %0d and %0d", f, k, writes[k], reads[k],
+                 expect_writes[k], expect_reads[k]);
+        clock_errors++;
+      end
+    end
+    if (prev_reads != expect_prev_reads) begin
+      $display("frame %0d previous-row macros: %0d reads, expected %0d", f, prev_reads, expect_prev_reads);
+      clock_errors++;
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
   // Sequence
   // ----------------------------------------------------------------------
 
@@ -399,7 +624,9 @@ module tb_me;
       steady_from = 2 * width * middle + 2 * (row_tiles / width);
       steady_to   = 2 * width * middle + row_tiles - 1;
 
+      expect_pulses(win_base, win_count, pvec_base, pvec_count, above_count, width, height);
       frame_start = 1'b1;
+      quiet       = 1'b0;
       @(negedge clk);
       frame_start = 1'b0;
       active      = 1'b1;
@@ -417,7 +644,18 @@ module tb_me;
                f, width, height, vwb_seen, real'(done_last - done_first) / real'(tiles - 1),
                real'(steady_last - steady_first) / real'(steady_to - steady_from), gap_min, gap_max);
       frames = frames + 1;
-      repeat (3) @(negedge clk);
+
+      // Drained and idle, with every macro clock held
+      quiet = 1'b1;
+      repeat (16) @(negedge clk);
+      @(posedge clk);
+      check_pulses(f);
+      @(negedge clk);
+    end
+
+    if (clock_errors != 0) begin
+      $display("macro clock pins: %0d faults", clock_errors);
+      errors = errors + clock_errors;
     end
 
     if (errors == 0) begin
