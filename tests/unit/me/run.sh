@@ -21,7 +21,7 @@ verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style 
 
 cd "$out"
 ./obj/Vtb_me | tee run.log
-grep -q '^PASS' run.log
+grep -q '^PASS' run.log || { echo "FAIL estimator bench stopped without a result"; exit 1; }
 
 # Previous vectors sent without the estimator's lead must trip the
 # overwrite check of the vector store.
