@@ -7,7 +7,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=${1:-$root/build/me}
+out=${1:-${BUILD:-$root/build/me}}
 jobs=${JOBS:-3}
 
 python3 "$root/tests/unit/me/me_stimulus.py" "$out"
@@ -21,7 +21,7 @@ verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style 
 
 cd "$out"
 ./obj/Vtb_me | tee run.log
-grep -q '^PASS' run.log
+grep -q '^PASS' run.log || { echo "FAIL estimator bench stopped without a result"; exit 1; }
 
 # Previous vectors sent without the estimator's lead must trip the
 # overwrite check of the vector store.
