@@ -50,8 +50,8 @@ endef
 
 # Layout stages run one script each on the database of the stage before.
 # The routing stages source the router's hooks named here.
-ROUTER_HOOKS := tools/trunk_layers.tcl
-PNR_RUN = TRUNK_HOOK=tools/trunk_layers.tcl PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FUNC_SDC) BUILD=$(BUILD) \
+ROUTER_HOOKS := tools/trunk_layers.tcl tools/tie_layers.tcl
+PNR_RUN = TRUNK_HOOK=tools/trunk_layers.tcl TIE_HOOK=tools/tie_layers.tcl PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FUNC_SDC) BUILD=$(BUILD) \
           SYNTH_NETLIST=$(BUILD)/syn/hdr_recon.v FLOORPLAN_DIR=$(BUILD)/floorplan \
           PDN_DIR=$(BUILD)/floorplan PLACE_DIR=$(BUILD)/place SHIFT_SDC=$(SHIFT_SDC) DETAILED_PLACEMENT=$(DETAILED_PLACEMENT) \
           $(PNR)
