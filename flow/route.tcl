@@ -107,6 +107,32 @@ write_db $out/hdr_recon_groute.odb
 check_antennas -report_file $out/antenna.rpt
 
 # ======================================================================
+# REVISION tie nets
+# ======================================================================
+
+# A metal-only REVISION bump must stay within M1 to M4 and V1 to V3, and
+# it removes the wire of every tie net whose bit changes. The four tie
+# nets of hdr_revision are therefore held to M2 and M3 by the router's
+# hook. They carry constants, so the range is set after repair and only
+# the detailed route sees it.
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {[string first u_regs.u_revision. [$inst getName]] != 0} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend tie_nets [[$iterm getNet] getName]
+        }
+    }
+}
+if {[llength $tie_nets] != 4} {
+    error "route: [llength $tie_nets] REVISION tie nets, expected 4"
+}
+set tie_layers M2-M3
+source $::env(TIE_HOOK)
+
+# ======================================================================
 # Detailed route
 # ======================================================================
 
