@@ -102,6 +102,18 @@ the map that counts REVISION up from 1 to 2 therefore touches bits 0 and
 stands more than 5 um from every group or when the opposite tie of its
 group is used, and reports each tie with its place and loads.
 
+A bit that changes leaves its tie net without a load, and the stage
+removes that net's wire, so every layer that the wire reaches becomes a
+new mask. Routing therefore holds the four tie nets to M2 and M3, with
+M1 only at the pins (``flow/route.tcl``), after repair and before the
+detailed route. The range is stored with the nets, so the ECO rounds
+keep it. A bump then changes M1 to M4 and V1 to V3 at most, since the
+stage routes its new connections up to M4. ``own-spares`` reports the
+metal layers and wire length of each tie net, and fails when one
+reaches above M3 or has no wire. Release 1.4 was routed before this
+hold, and the tie net of its bit 1 reaches M5 (run 37), so
+``own-spares`` fails on that layout.
+
 2 Base-layer digest
 ===================
 

@@ -21,6 +21,9 @@ OUTPUTS = {"Y", "H", "L", "QN", "GCLK", "CON", "SN", "Q"}
 REVISION = "u_regs.u_revision."
 REVISION_VALUE = 1
 BESIDE_UM = 5.0
+TIE_TOP_LAYER = 3
+WIRE_START = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 
 # ======================================================================
@@ -83,11 +86,104 @@ def statements(text, section, inside=False):
     raise ValueError(f"no complete {section} section")
 
 
-def read_def(path):
+# Layers of each via of the technology LEF
+def lef_vias(platform):
+    vias = {}
+    for path in glob.glob(f"{platform}/lef/*_tech_*.lef"):
+        name = None
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if words[:1] == ["VIA"]:
+                    name = words[1]
+                    vias[name] = set()
+                elif words[:1] == ["END"] and name and words[1:2] == [name]:
+                    name = None
+                elif words[:1] == ["LAYER"] and name:
+                    vias[name].add(words[1])
+    if not vias:
+        raise ValueError(f"no via in a technology LEF under {platform}/lef")
+    return vias
+
+
+def def_via(statement):
+    layers = set()
+    for at, word in enumerate(statement[:-1]):
+        if word == "LAYERS":
+            layers.update(statement[at + 1:at + 4])
+        elif word in ("RECT", "POLYGON"):
+            layers.add(statement[at + 1])
+    return layers
+
+
+# Metal layers and wire length of a net's regular wiring. A via counts
+# with every layer of its definition, so a VIA34 reaches M4.
+def wiring(statement, vias):
+    layers = set()
+    length = collections.Counter()
+    count = 0
+    layer = None
+    last = None
+    at = 0
+    while at < len(statement):
+        word = statement[at]
+        if word == "+":
+            if statement[at + 1] in WIRE_START:
+                layer = statement[at + 2]
+                layers.add(layer)
+                last = None
+                at += 3
+                continue
+            layer = None
+        elif layer is None:
+            pass
+        elif word == "NEW":
+            layer = statement[at + 1]
+            layers.add(layer)
+            last = None
+            at += 2
+            continue
+        elif word == "(":
+            close = statement.index(")", at)
+            point = statement[at + 1:close]
+            if last is not None and len(point) >= 2:
+                x = last[0] if point[0] == "*" else int(point[0])
+                y = last[1] if point[1] == "*" else int(point[1])
+                length[layer] += abs(x - last[0]) + abs(y - last[1])
+                last = (x, y)
+            elif len(point) >= 2:
+                last = (int(point[0]), int(point[1]))
+            at = close + 1
+            continue
+        elif word == "RECT":
+            at = statement.index(")", at) + 1
+            continue
+        elif word in ("MASK", "STYLE", "TAPERRULE"):
+            at += 2
+            continue
+        elif word == "VIRTUAL":
+            at = statement.index(")", at) + 1
+            last = None
+            continue
+        elif word in ORIENTS or word in ("TAPER", ";"):
+            pass
+        else:
+            if word not in vias:
+                raise ValueError(f"net {statement[1]}: unknown via {word}")
+            count += 1
+            layers.update(vias[word])
+        at += 1
+    metals = sorted((name for name in layers if re.fullmatch(r"M\d+", name)), key=lambda name: int(name[1:]))
+    others = sorted(name for name in layers if not re.fullmatch(r"[MV]\d+", name))
+    return metals + others, {name: value / 1000 for name, value in length.items()}, count
+
+
+def read_def(path, vias, watched=()):
     units = None
     rows = []
     components = {}
     nets = {}
+    wires = {}
     with open(path) as text:
         for line in text:
             words = line.split()
@@ -96,6 +192,10 @@ def read_def(path):
             elif words and words[0] == "ROW":
                 x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
                 rows.append((x, y, x + count * step))
+            elif words and words[0] == "VIAS":
+                vias = dict(vias)
+                for statement in statements(text, "VIAS", inside=True):
+                    vias[statement[1]] = def_via(statement)
             elif words and words[0] == "COMPONENTS":
                 break
         for statement in statements(text, "COMPONENTS", inside=True):
@@ -112,12 +212,15 @@ def read_def(path):
             while at + 3 < len(statement) and statement[at] == "(":
                 pins.append((statement[at + 1].replace("\\", ""), statement[at + 2]))
                 at += 4
-            nets[statement[1].replace("\\", "")] = pins
+            name = statement[1].replace("\\", "")
+            nets[name] = pins
+            if any(inst.startswith(watched) for inst, _ in pins):
+                wires[name] = wiring(statement, vias)
     if units != 1000:
         raise ValueError(f"DEF units {units}, 1000 expected")
     if not components or not nets:
         raise ValueError(f"no components or nets in {path}")
-    return rows, components, nets
+    return rows, components, nets, wires
 
 
 def cell_sizes(platform):
@@ -179,7 +282,7 @@ def main():
     try:
         record = read_record(args.record)
         used = read_used(args.used, record) if args.used else {}
-        rows, components, nets = read_def(args.def_file)
+        rows, components, nets, wires = read_def(args.def_file, lef_vias(args.platform), (REVISION,))
         sizes = cell_sizes(args.platform)
         power = leakage(args.platform, {entry[0] for entry in record.values()})
     except (OSError, ValueError, IndexError) as error:
@@ -326,6 +429,8 @@ def main():
     if len(ties) != 4:
         faults.append(f"{len(ties)} REVISION ties, 4 expected")
     value = 0
+    tie_layers = set()
+    net_lines = []
     for name in ties:
         master, place = components[name]
         bit = int(re.search(r"g_bit\[(\d)\]", name).group(1))
@@ -353,6 +458,23 @@ def main():
         loads = [pin for pin in nets[driven[0]] if pin[0] != name] if driven else []
         if not loads:
             faults.append(f"{name} drives nothing")
+
+        # A bump removes the wire of a tie net, and may change only M1 to
+        # M4 and V1 to V3, so the release keeps every tie net at or below M3.
+        if driven:
+            layers, length, via_count = wires[driven[0]]
+            high_layers = [layer for layer in layers
+                           if not re.fullmatch(r"M\d+", layer) or int(layer[1:]) > TIE_TOP_LAYER]
+            spans = ", ".join(f"{layer} {length[layer]:.2f} um" for layer in layers if length.get(layer))
+            net_lines.append(f"  bit {bit}: {driven[0]} on {' '.join(layers) or 'no layer'}"
+                         f" ({spans or 'no wire'}; {via_count} vias)")
+            tie_layers.update(layers)
+            if not layers:
+                faults.append(f"REVISION bit {bit} net {driven[0]} has no wire")
+            elif high_layers:
+                faults.append(f"REVISION bit {bit} net {driven[0]} reaches {' '.join(high_layers)}, "
+                              f"above M{TIE_TOP_LAYER}")
+
         if nearest is None or nearest[0] > BESIDE_UM:
             faults.append(f"{name} stands {nearest[0] if nearest else 0:.1f} um from every group")
             continue
@@ -362,6 +484,8 @@ def main():
         lines.append(f"REVISION bit {bit}: {name} {master} at ({place[1] / 1000:.3f}, {place[2] / 1000:.3f}) um, "
                      f"{len(loads)} loads, {nearest[0]:.1f} um from group {nearest[1]}, whose {nearest[2]} "
                      f"stands {nearest[3]:.1f} um away")
+    lines.append(f"REVISION tie nets, at most M{TIE_TOP_LAYER} allowed:")
+    lines.extend(net_lines)
     if ties and value != REVISION_VALUE:
         faults.append(f"REVISION ties read {value}, {REVISION_VALUE} expected")
 
@@ -397,7 +521,8 @@ def main():
     verdict = "FAIL" if faults else "PASS"
     summary = (f"{verdict} spares: {count} cells ({100.0 * count / placed:.2f}%), {area:.1f} um2, {len(groups)} groups and {len(edges)} edge clusters, "
                f"{len(flops)} clock sinks, {total_leakage / 1e6:.2f} uW at TT, every site within "
-               f"{farthest:.1f} um, {len(used)} used by a change, {len(ties)} REVISION ties beside groups, {len(faults)} faults")
+               f"{farthest:.1f} um, {len(used)} used by a change, {len(ties)} REVISION ties beside groups, their nets on {' '.join(sorted(tie_layers)) or 'no layer'}, "
+               f"{len(faults)} faults")
     with open(args.report, "w") as report:
         report.write(f"# spare cells of {args.def_file} against {args.record}\n")
         report.write("\n".join(lines) + "\n")
