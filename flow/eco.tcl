@@ -113,6 +113,70 @@ if {$setup_worst < 0 || $hold_worst < $hold_floor || [dict size $drivers] > 0 ||
     extract_parasitics -for_timing -ext_model_file $rules
 }
 
+# ======================================================================
+# SLVT only where a path needs it
+# ======================================================================
+
+# Synthesis and repair pick SLVT cells by their own estimates, and most
+# of them end with slack to spare. Each data cell goes back to its LVT
+# twin, the one with the most slack through it first, unless the worst
+# setup slack would fall under the margin. The clock tree keeps its SLVT
+# buffers and gates. The twins share the footprint and pins, so no wire
+# changes.
+set vt_margin 30.0
+set vt_tried  {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch]} {
+        continue
+    }
+    set twin [[ord::get_db] findMaster "[string range $master 0 end-2]L"]
+    set slack ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+            set slack ""
+            break
+        }
+        set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack eq "" || $pin_slack < $slack} {
+            set slack $pin_slack
+        }
+    }
+    if {$twin ne "NULL" && $slack ne ""} {
+        lappend vt_tried [list $inst $slack [$inst getMaster] $twin]
+    }
+}
+set vt_tried [lsort -real -decreasing -index 1 $vt_tried]
+
+# A batch that breaks the margin is taken back and tried again in halves.
+proc swap_to_twins {batch margin} {
+    foreach entry $batch {
+        [lindex $entry 0] swapMaster [lindex $entry 3]
+    }
+    if {[worst_slack max] >= $margin} {
+        return [llength $batch]
+    }
+    foreach entry $batch {
+        [lindex $entry 0] swapMaster [lindex $entry 2]
+    }
+    if {[llength $batch] <= 8} {
+        return 0
+    }
+    set half [expr {[llength $batch] / 2}]
+    return [expr {[swap_to_twins [lrange $batch 0 [expr {$half - 1}]] $margin]
+                  + [swap_to_twins [lrange $batch $half end] $margin]}]
+}
+
+set vt_swapped 0
+for {set first 0} {$first < [llength $vt_tried]} {incr first 512} {
+    incr vt_swapped [swap_to_twins [lrange $vt_tried $first [expr {$first + 511}]] $vt_margin]
+}
+puts [format "eco: %d of %d SLVT data cells back to LVT, setup %.1f ps, hold %.1f ps" \
+    $vt_swapped [llength $vt_tried] [worst_slack max] [worst_slack min]]
+
 stage_report eco $out
 
 # ======================================================================
