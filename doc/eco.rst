@@ -606,3 +606,32 @@ needs new base layers:
 
 A change that must cut or load a net routed above M4 can still be made in
 metal, but it makes new masks on those layers too.
+
+7 REVISION trial
+================
+
+``make revision-trial`` tries a bump of REVISION from 1 to 2 on a final
+layout (``ECO_START_DIR``, by default ``build/final``) in
+``TRIAL_BUILD`` (``build/trial15``). The trial is not released, and the
+layout that it starts from must match the digest given as
+``BASE_DIGEST``. It takes these steps:
+
+#. ``scripts/revision_change.py`` writes the change list from the start's
+   DEF. A bit that becomes 0 moves its loads to the low tie net of the
+   group beside its tie, and a bit that becomes 1 moves them to a new
+   net driven by a spare TIEHI. The names of loads and tie nets come from
+   synthesis, so the list is written again for every start.
+#. ``eco-synth`` with ``tests/eco_trial14/rtl.patch``, which sets
+   ``VALUE`` of ``hdr_revision`` to 2.
+#. ``metal-eco`` with the written list.
+#. The sign-off's ``frozen`` and ``equiv`` checks with
+   ``signoff/hdr_recon_eco15.toml``. The four nets of the stage's
+   ``report.txt`` are given to its ``[frozen]`` table as ``-D net_1`` to
+   ``net_4``, and the start and trial folders as ``-D start`` and ``-D
+   trial``.
+#. ``revision-trial-masks``, which fails when ``masks.txt`` names a new
+   mask other than M1 to M4 and V1 to V3.
+
+``tests/eco_trial15/changes.eco`` is the list written from a 1 GHz
+layout routed with the hold of section 1.1, and ``own-spares`` on the changed layout lists the moved
+bits as faults, as it must, since it holds the ties to revision 1.

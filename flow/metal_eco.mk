@@ -107,3 +107,37 @@ eco-synth:
 	cp $(RTL_FILES) $(ECO_BUILD)/rtl/
 	patch -d $(ECO_BUILD) -p1 < $(ECO_RTL_PATCH)
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(addprefix $(ECO_BUILD)/rtl/,$(notdir $(RTL_FILES)))"
+
+# ======================================================================
+# REVISION trial
+# ======================================================================
+
+# REVISION 1 to 2 on the start layout: the change list written from it,
+# the patched RTL's synthesis, the metal-only stage, the frozen and
+# equivalence checks, and a refusal of any new mask outside M1 to M4 and
+# V1 to V3. The sign-off excepts the four nets of the stage's report.
+TRIAL_BUILD ?= $(BUILD)/trial15
+TRIAL_MASKS := M1 M2 M3 M4 V1 V2 V3
+
+.PHONY: revision-trial revision-trial-masks
+
+revision-trial:
+	mkdir -p $(TRIAL_BUILD)
+	python3 scripts/revision_change.py $(ECO_START_DIR)/hdr_recon.def --value 2 --output $(TRIAL_BUILD)/changes.eco
+	$(MAKE) --no-print-directory eco-synth ECO_RTL_PATCH=tests/eco_trial14/rtl.patch ECO_BUILD=$(TRIAL_BUILD)
+	$(MAKE) --no-print-directory metal-eco ECO_CHANGES=$(TRIAL_BUILD)/changes.eco ECO_DIR=$(TRIAL_BUILD)/metal_eco
+	nets=$$(awk '$$1 == "net" && $$2 == "kind" {table = 1; next} table && NF == 0 {table = 0} table {print $$1}' \
+	    $(TRIAL_BUILD)/metal_eco/report.txt); \
+	set -- $$nets; \
+	test $$# -eq 4 || { echo "revision trial: $$# nets rerouted, 4 expected"; exit 1; }; \
+	$(PIN) signoff run signoff/hdr_recon_eco15.toml --only frozen,equiv --out $(TRIAL_BUILD)/signoff \
+	    -D start=$(ECO_START_DIR) -D trial=$(TRIAL_BUILD) -D net_1=$$1 -D net_2=$$2 -D net_3=$$3 -D net_4=$$4
+	$(MAKE) --no-print-directory revision-trial-masks
+
+revision-trial-masks:
+	@new=$$(sed -n 's/.*masks made new (\(.*\)), .*/\1/p' $(TRIAL_BUILD)/metal_eco/masks.txt); \
+	test -n "$$new" -a "$$new" != none || { echo "revision trial: no new mask listed in masks.txt"; exit 1; }; \
+	for mask in $$new; do \
+	    case " $(TRIAL_MASKS) " in *" $$mask "*) ;; *) echo "revision trial: $$mask is a new mask"; exit 1;; esac; \
+	done; \
+	echo "revision trial: new masks $$new, within $(TRIAL_MASKS)"
