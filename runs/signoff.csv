@@ -5,20 +5,40 @@ hdr_recon,bench_frame_end_ns,5187
 hdr_recon,bench_frame_start_ns,189.6
 hdr_recon,bench_tile_cycles,19.78
 hdr_recon,bench_tile_cycles_incoherent,21.47
-hdr_recon,cell_area_um2,14721.2
+hdr_recon,cell_area_um2,14915.9
 hdr_recon,core_area_um2,47976.7
 hdr_recon,die_area_um2,49900.1
 hdr_recon,excepted_endpoints,8
 hdr_recon,exceptions,5
-hdr_recon,hold_slack_ns,0.007219
+hdr_recon,hold_slack_ns,0.007843
 hdr_recon,max_delays_ns,1.122
 hdr_recon,period_ns,1.122
-hdr_recon,power_mw,97.7869
-hdr_recon,setup_slack_ns,0.070808
-hdr_recon,standard_cell_power_mw,18.1448
-hdr_recon,synth_cells,71025
+hdr_recon,power_mw,97.8396
+hdr_recon,setup_slack_ns,0.155076
+hdr_recon,standard_cell_power_mw,18.1984
+hdr_recon,synth_cells,71365
 hdr_recon,timed_endpoints,112858
-hdr_recon,wire_length_um,752031
+hdr_recon,wire_length_um,756073
+hdr_recon_1g,bench_cycles,4454
+hdr_recon_1g,bench_cycles_tall,5513
+hdr_recon_1g,bench_frame_end_ns,4623
+hdr_recon_1g,bench_frame_start_ns,169
+hdr_recon_1g,bench_tile_cycles,19.78
+hdr_recon_1g,bench_tile_cycles_incoherent,21.47
+hdr_recon_1g,cell_area_um2,14915.9
+hdr_recon_1g,core_area_um2,47976.7
+hdr_recon_1g,die_area_um2,49900.1
+hdr_recon_1g,excepted_endpoints,8
+hdr_recon_1g,exceptions,5
+hdr_recon_1g,hold_slack_ns,0.007843
+hdr_recon_1g,max_delays_ns,1
+hdr_recon_1g,period_ns,1
+hdr_recon_1g,power_mw,103.08
+hdr_recon_1g,setup_slack_ns,0.033076
+hdr_recon_1g,standard_cell_power_mw,20.3963
+hdr_recon_1g,synth_cells,71365
+hdr_recon_1g,timed_endpoints,112858
+hdr_recon_1g,wire_length_um,756073
 hdr_recon_r13,bench_cycles,4454
 hdr_recon_r13,bench_cycles_tall,5513
 hdr_recon_r13,bench_frame_end_ns,5187
