@@ -394,3 +394,39 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 29,609
      - ``40_release14.rst``
+   * - 41 release 1.4 layout timed at 1 GHz, failing endpoints by class
+     - sign-off timing at 1 GHz
+     - -51.2
+     - -2,391
+     - +7.2
+     - 1
+     -
+     - 29,609
+     - ``41_baseline_1g.rst``
+   * - 42 first 1 GHz layout, the flow at 1 GHz from synthesis on
+     - sign-off at 1 GHz
+     - +65.1
+     - 0
+     - +6.9
+     - 3
+     - 0
+     - 29,804
+     - ``42_first_1g_layout.rst``
+   * - 43 release 1.5 layout: SLVT recovery, REVISION tie nets on M2 and M3, both grades recorded
+     - sign-off timing, layout and power at both grades
+     - +33.1 (1 GHz), +155.1 (891 MHz)
+     - 0
+     - +7.8
+     - 3
+     - run 47
+     - 29,803
+     - ``43_release15_layout.rst``
+   * - 46 every macro clock pin checked in the unit testbenches (bench)
+     - unit benches and ``make mutant-unit``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``46_macro_clock_benches.rst``
