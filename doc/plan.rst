@@ -28,9 +28,11 @@ SS 0.63 V 100 C with 5% OCV for setup and at SS and FF for hold.
    * - Item
      - Value
    * - Core clock ``clk``
-     - 891 MHz (1.122 ns)
+     - 891 MHz (1.122 ns), or 1 GHz (1.000 ns) in the 1 GHz grade
+       (section 18)
    * - Control clock ``clk_ctrl``
-     - 445.5 MHz (2.244 ns), divided from ``clk`` inside the block
+     - 445.5 MHz (2.244 ns), or 500 MHz (2.000 ns), divided from ``clk``
+       inside the block
    * - Tile
      - 8x8 raw samples, 12 bits in 16-bit words
    * - Tile slot
@@ -1330,8 +1332,9 @@ From release 1.4 every macro clock pin sits behind a gate of its own in
 the macro's wrapper (section 17), so the tree builder sees the macro pins
 at the leaf level behind their gates, like gated registers. The own clock
 check counts the 29 macro clock pins as sinks of ``clk`` in both modes.
-Against the registers, the window files' read clock, which launches the
-block's hardest path, arrives no later than in release 1.3 (run 36).
+Against the registers, the window files' read clock arrives no later
+than in release 1.3 (run 36). Release 1.5 gives the read clocks no
+offset of their own (section 18.3).
 
 14 Power grid
 =============
@@ -1347,7 +1350,8 @@ with the macros counted at 4 mW per 256x128, 2.5 mW per 256x64 and
 15 Timing budgets
 =================
 
-The period is 1,122 ps. Setup uncertainty takes 34 ps, and 5% OCV applies
+The period is 1,122 ps in the 891 MHz grade, and section 18.2 gives the
+budgets of the 1 GHz grade. Setup uncertainty takes 34 ps, and 5% OCV applies
 to cells and nets, 10% to the typical-only macros. The NoC ports are
 registered at the pins, so an input arriving 500 ps after the edge leaves
 588 ps for the port buffer, the wire to the pin register and its setup,
@@ -1405,6 +1409,10 @@ an ordinary register and a read-only field of tie cells, and locks the
 testbench of release 1.3. Its power changes (section 17) follow, and the
 release 1.4 RTL is frozen at commit ``95b9d85``.
 
+Release 1.5 changes no file of ``rtl/``. Its layout is built from the
+RTL of ``95b9d85``, so that commit is the RTL freeze of release 1.5 as
+well (section 18).
+
 17 Power
 ========
 
@@ -1451,3 +1459,182 @@ run, with the standard-cell part no higher than 19.5 mW. Figures that
 touch the macros rest on the kit's placeholder views. A compiled SRAM
 draws far less with its enable low, so the gain these views show for a
 stopped macro clock is an upper bound of the silicon gain.
+
+18 Speed grades
+===============
+
+Release 1.5 is one layout of release 1.4's function, closed at 1 GHz and
+signed off at two speed grades: 891 MHz with the locked limits
+(``signoff/hdr_recon.toml``) and 1 GHz with the grade's own configuration
+(``signoff/hdr_recon_1g.toml``). The SoC's higher tier clocks its NoC at
+1 GHz, and the block is synchronous to the NoC, so that tier needs the
+block at 1 GHz. One mask set serves both tiers, and the SoC takes one
+LEF. The RTL is that of release 1.4 (section 16).
+
+The grade's limits (``signoff/hdr_recon_1g.limits.toml``) are the locked
+limits with the functional periods of ``clk`` and ``clk_ctrl`` changed and
+nothing else. Its design description (``design_1g.json``) gives the
+testbench the 1 GHz clock, because the workload run that the power check
+reads must run at the SDC's period. Settings common to both grades stand
+in ``signoff/hdr_recon_common.toml``. The functional constraints are
+shared (``constraints/hdr_recon_func.sdc``), and each grade's file sets
+only ``core_period``: ``constraints/hdr_recon.sdc`` 1,122 ps and
+``constraints/hdr_recon_1g.sdc`` 1,000 ps. The shift constraints serve
+both. A miss of the grade is listed in ``signoff/pending`` under a key
+that begins ``hdr_recon_1g:``, and a miss of the project's own scripts
+under a key without a colon.
+
+18.1 Targets
+------------
+
+The targets of both grades are given below, at SS 0.63 V 100 C with 5%
+OCV and hold also at FF. The external delays and the uncertainty are
+absolute, because the router's and the fabric's share of a cycle and the
+clock's jitter do not shrink with this block's clock.
+
+.. list-table:: Targets of the two grades
+   :header-rows: 1
+
+   * - Item
+     - 891 MHz grade
+     - 1 GHz grade
+   * - ``clk``, functional mode
+     - 1,122 ps
+     - 1,000 ps
+   * - ``clk_ctrl``, functional mode
+     - 2,244 ps (445.5 MHz)
+     - 2,000 ps (500 MHz)
+   * - ``clk``, scan shift
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, setup and hold
+     - 34 ps, 8 ps
+     - 34 ps, 8 ps
+   * - ``m_axi_*`` and ``ctrl_phase``
+     - 500 ps in, 500 ps out
+     - 500 ps in, 500 ps out
+   * - ``s_axil_*`` and ``irq``
+     - 1,100 ps in and out
+     - 1,100 ps in and out
+   * - Insertion delay, core and control; skew
+     - 350 ps, 420 ps; 80 ps
+     - 350 ps, 420 ps; 80 ps
+   * - Workload power at TT, bench frame of 48 x 4 tiles
+     - 110 mW
+     - 110 mW
+   * - Standard-cell part of that power
+     - 19.5 mW
+     - 21.9 mW
+   * - SLVT share
+     - 35% of instances
+     - 35% of instances
+
+Everything counted in cycles is the same at both grades: the tile rates,
+the 20-cycle slot, the 11-cycle loop and the NoC round trip of 200 cycles
+that the rates assume, which is 224 ns at 891 MHz and 200 ns at 1 GHz.
+8K60 allows 28.6 cycles a tile at 891 MHz and 32.2 at 1 GHz. IR, DRC,
+LVS, the technology rules, scan, spares, the outline, every pin place and
+the pin order are those of release 1.4. Own checks hold the layout to a
+placed utilization of at most 64% and a cell count within 3% of release
+1.4's 89,960 (``own-size``).
+
+18.2 Budgets
+------------
+
+Release 1.4 had +70.8 ps of setup at 1,122 ps, so its worst path needed
+about 1,051 ps and would be 51 ps short at 1,000 ps before any work. Run
+41 timed the release 1.4 layout at 1,000 ps: 101 endpoints failed, by up
+to 51.2 ps, in the pixel arithmetic and on the NoC write-ready input, and
+none in the window select and lanes.
+
+The NoC ports keep their 500 ps outside the block, so an input leaves
+500 - 34 = 466 ps for the port buffer, the wire to the pin register and
+its setup, against 588 ps at 891 MHz, and an output the same for
+clock-to-output and wire. These budgets count from the mean clock arrival
+at the registers, and the port registers lie within 5% of the period of
+it (50 ps at 1 GHz), so the north branch of the tree is not a lever. The
+register port runs at 2,000 ps in the 1 GHz grade, and after the fabric's
+1,100 ps its flops keep 900 ps, 866 ps after uncertainty. Paths between
+``clk`` and ``clk_ctrl`` are timed at the core period and lose 122 ps like
+the core.
+
+A macro read costs about 240 ps with its derate at both grades, and its
+data are registered before the select (section 15), so the read has a
+cycle of its own. The select, the lanes and their wiring get 122 ps less
+a cycle like every other register-to-register path.
+
+Power rises with the clock, leakage aside. At 1 GHz release 1.4's
+netlist would take the 52 mW of fixed macro figures, 24.55 x 1.122 = 27.6
+mW on the macro clock pins, about 3.1 mW of other macro power and
+leakage, and about 20.3 mW of standard cells, 103.0 mW in all, about 7 mW
+under the 110 mW goal. The standard-cell goal binds at 891 MHz rather
+than at 1 GHz, because leakage does not scale with the clock (review
+DR-28): release 1.4's 18.14 mW leaves about 1.36 mW for upsizing, SLVT
+cells and hold buffers, counted with dynamic power at 891 MHz and leakage
+whole. These figures are estimates on the kit's macro views, on the
+bench frame of 48 x 4 tiles. The figures measured in run 43 are given
+below.
+
+.. list-table:: Workload power of the release 1.5 layout (run 43, sign-off, estimates)
+   :header-rows: 1
+
+   * - Figure
+     - 891 MHz grade
+     - 1 GHz grade
+   * - Workload power at TT
+     - 97.84 mW
+     - 103.08 mW
+   * - Standard-cell part
+     - 18.20 mW
+     - 20.40 mW
+   * - Macro clock pins
+     - 24.55 mW
+     - 27.54 mW
+
+18.3 Window read clocks
+-----------------------
+
+The window files' read clocks carry no designed offset. They are
+balanced with the registers, because a window file's read data are
+captured in ``u_me.u_window.read_data`` before the select, so the hard
+path starts at those registers and not at the macro. An earlier read
+clock would give the select nothing, and its gate enable, which sits
+upstream of the macro pin, would lose the same time (review DR-30).
+
+On the final layout at the slow corner, on the flow's extraction, the
+eight read clock pins see the clock 238.2 to 260.7 ps after the ``clk``
+pin on the late edge. Taken as the mean of the early and late arrival,
+as the registers' mean is, they arrive 9.1 to 29.8 ps before the mean of
+252.3 ps, inside the registers' own spread of 222.5 to 266.8 ps. The read
+gate enables keep 255.5 ps or more at 1 GHz, and every macro gate enable
+56.2 ps or more, and the macro read into ``read_data`` keeps 656.4 ps or
+more (run 43).
+
+18.4 Flow
+---------
+
+The flow builds the one layout at 1 GHz: synthesis, timing-driven
+placement and repair read the 1 GHz grade's constraints, and the 891 MHz
+grade times the same layout. With only that change the layout closed 1
+GHz at +65.1 ps of setup at SS (run 42), so no clock offset, placement
+constraint or RTL change was made.
+
+Repair at 1 GHz used SLVT on 6,757 data cells. SLVT leakage counts whole
+at both grades, so the ECO stage takes SLVT data cells back to their LVT
+twins, most slack first, as long as setup stays at 30 ps or more on the
+flow's extraction, and keeps the SLVT clock tree. On the release layout
+5,948 went back, the flow's setup fell from 59.5 to 31.3 ps, and SLVT
+fell from 8.8% to 2.4% of the placed logic cells (run 43).
+
+18.5 REVISION tie nets
+----------------------
+
+A metal-only bump of REVISION leaves a tie net without a load, and the
+stage removes its wire, so every layer that the wire reaches becomes a
+new mask. Routing therefore holds the four REVISION tie nets to M2 and
+M3, with M1 at the pins, before the detailed route, and the range is
+stored with the nets for the ECO rounds. A bump then makes M1 to M4 and
+V1 to V3 new at most, since the stage routes its new connections up to
+M4. ``own-spares`` fails on a tie net above M3 or without wire. On the
+release layout all four stay on M1 to M3, where three reached M4 in run
+42 and bit 1 reached M5 in release 1.4 (runs 37 and 43).
