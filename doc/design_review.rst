@@ -396,6 +396,114 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
      - The default draw and eight more seeds on the release 1.4 layout,
        with the windows no draw reached listed.
      - run 39
+   * - DR-28
+     - The standard-cell part was capped at 21.9 mW at 1 GHz only. Leakage
+       does not scale with the clock, so on one layout 1.6 mW added at
+       1 GHz, 0.5 mW of it leakage, reads 19.58 mW at 891 MHz, over that
+       grade's 19.5 mW while the 1 GHz grade passes.
+     - serious
+     - The budget is set at 891 MHz: release 1.4's 18.14 mW leaves about
+       1.36 mW, counted with dynamic power at 891 MHz and leakage whole;
+       SLVT data cells go back to LVT where timing allows (plan 18.2 and
+       18.4).
+     - run 43: 18.20 mW at 891 MHz against 19.5 mW, 20.40 mW at 1 GHz
+       against 21.9 mW, both as goals of their configurations; power
+       tables of both grades
+   * - DR-29
+     - The NoC output budget was counted from the clock pin, leaving 160
+       to 195 ps after the insertion delay, and the north branch of the
+       tree was named as the lever; the sign-off counts port budgets from
+       the mean register arrival.
+     - serious
+     - Port budgets count from the mean arrival: about 466 ps at 1 GHz,
+       less the port register's offset within 5% of the period; the north
+       branch is no lever (plan 18.2).
+     - run 41 (NoC class of the release 1.4 layout at 1 GHz); run 43:
+       NoC inputs +40.3 ps, outputs +117.0 ps, port registers within
+       11.5 ps of the mean
+   * - DR-30
+     - A window read clock taken earlier gives the select that time but
+       takes the same from its gate's enable, which keeps about 76 ps at
+       1 GHz, so a larger offset moves the failure to the gate.
+     - serious
+     - No offset is designed: the read data are registered before the
+       select, so an earlier read clock gains nothing; the arrivals are
+       measured and stated (plan 18.3).
+     - run 43: read clocks 9.1 to 29.8 ps before the register mean on the
+       flow's extraction, read gate enables 255.5 ps or more, every gate
+       enable 56.2 ps or more (+74.7 ps in the sign-off at 1 GHz)
+   * - R7-1
+     - The trial bump of REVISION on the release 1.4 layout made M5 and
+       V4 new masks, because the tie net of bit 1 was routed up to M5.
+     - serious
+     - Routing holds the four REVISION tie nets to M2 and M3, and
+       ``own-spares`` fails on a tie net above M3 (plan 18.5); the
+       metal-only stage is tried once on the new layout with a bump to 2.
+     - run 43: all four tie nets on M1 to M3 (``own-spares`` seen failing
+       on the release 1.4 layout and on run 42's, where three reach M4);
+       run 44: the trial on the release 1.5 layout
+   * - R7-2
+     - Two mutant survivors hold a merge output macro's chip enable high,
+       so the macro is clocked in idle cycles, which no output shows.
+     - serious
+     - The unit testbenches check every macro clock pin against the
+       accesses that the unit's handshakes call for, and a drained unit
+       against any pulse; the design is not changed for a mutant.
+     - run 46: both survivors caught by ``make mutant-unit``, all 29
+       macro clock pins checked, each check seen failing on a copy made
+       wrong by hand
+   * - R7-3
+     - The window read clocks were named as a timing lever for 1 GHz with
+       no designed offset and no measured figure; plan 13 said only that
+       they arrive no later than in release 1.3.
+     - minor
+     - The offset is designed as zero, with its reason, and the measured
+       arrivals and gate enable slacks are stated (plan 18.3).
+     - run 43, section 4
+   * - R7-4
+     - 166 of the release 1.4 layout's 500 DRC windows were never drawn
+       in nine draws.
+     - serious
+     - Further draws on the release 1.5 layout, with every window that
+       no draw reaches listed.
+     - run 45
+
+The reading of release 1.5 also gave the minor findings below, with
+their answers.
+
+.. list-table:: Minor findings of the release 1.5 reading
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Finding
+     - Answer
+     - Covered by
+   * - Paths between ``clk`` and ``clk_ctrl`` are timed at the core
+       period and lose 122 ps like the core, and the register port keeps
+       900 ps of 2,000 ps at 1 GHz.
+     - Stated in plan 18.2; not expected to limit.
+     - run 43: register-port inputs +537.3 ps, outputs +655.9 ps, the
+       ``clk_ctrl`` class +79.5 ps at 1 GHz
+   * - The NoC round trips of the integration notes were given in cycles
+       only, and the register port's fabric runs at 500 MHz in the 1 GHz
+       tier.
+     - The integration notes give each round trip in cycles and in ns at
+       both grades (200 cycles are 224 ns at 891 MHz and 200 ns at
+       1 GHz), and the register port's rate in each tier.
+     - integration notes, sections 2, 3 and 8
+   * - Misses of the project's own scripts (SLVT share, insertion delay,
+       skew, utilization, cell count) need a place in the pending list.
+     - Listed under keys without a colon; the grade's own misses under
+       ``hdr_recon_1g:``.
+     - ``signoff/pending`` (empty)
+   * - Not taken: that the grade's limits must be locked.
+     - The grade's configuration would then set its own targets and fail
+       the lock. Its power goals stand in the project's configuration as
+       release 1.4's do, and a later grade stays out of the locked limits
+       so that earlier releases keep building beside the lock. The lock
+       check passes on the grade's configuration and notes that its
+       limits are its own.
+     - run 43: ``lock`` passes at both grades
 
 2 Open points
 =============
@@ -414,3 +522,10 @@ The findings of release 1.4 rest on runs 34 to 40. The power target is
 met on the kit's placeholder macro views (DR-24), so its gain is an
 estimate and an upper bound of what silicon gains. Of the windows that
 R6-3 asks for, 166 stay undrawn after nine draws (run 39).
+
+The findings of release 1.5 rest on runs 41 to 47. The flow at 1 GHz
+closed the grade without a clock offset, a placement constraint or an RTL
+change (runs 42 and 43), so DR-30 is answered by stating the offset as
+zero. The REVISION trial on the release layout is run 44 and the DRC
+draws are run 45. The unit testbenches of R7-2 run outside CI and the
+sign-off (run 46).
