@@ -9,24 +9,38 @@ hdr_recon integration notes
 
 hdr_recon is the motion-compensated HDR reconstructor of the 8K camera
 SoC. It works memory to memory through a 256-bit AXI4 read master and
-write master on the NoC at 891 MHz, and it is programmed over AXI4-Lite on
-a 445.5 MHz control clock that it derives from its core clock. It walks
+write master on the NoC, and it is programmed over AXI4-Lite on a control
+clock of half the core rate that it derives from its core clock. It comes
+in two speed grades on one layout: 891 MHz, with a control clock of 445.5
+MHz, and 1 GHz, with 500 MHz, one for each NoC tier of the SoC. It walks
 each frame in passes of two tile rows and requests its reads in the order
 of use (section 8). It is one flat ASAP7 block of 249.75 x 199.80 um with
-21 SRAM macros, and the SoC carries one instance. Synthesis gives 71,025
-cells, and the final layout places 89,960 cells besides taps, fill and
-decoupling cells (run 36, sign-off). The block was closed at SS 0.63 V
-100 C with 5% OCV, and for hold also at FF.
+21 SRAM macros, and the SoC carries one instance. Synthesis gives 71,365
+cells, and the final layout places 92,420 cells besides taps, fill and
+decoupling cells (run 43, sign-off). The block was closed at 1 GHz at SS
+0.63 V 100 C with 5% OCV, and for hold also at FF, and it is signed off
+at both grades.
 
-The final layout is that of release 1.4, a new base-layer revision of
-release 1.3's function that lowers the block's workload power. Metal
+The final layout is that of release 1.5, one new layout of release 1.4's
+function. The flow builds it at 1 GHz from synthesis on, takes SLVT data
+cells back to LVT where the timing allows, and holds the REVISION tie
+nets to M2 and M3 (*hdr_recon motion-compensated HDR block*, section
+18). The RTL is that of release 1.4, frozen at commit ``95b9d85``. Pins
+and outline are those of release 1.4, but every layer of the layout is
+new, so the SoC must take every view of release 1.5 (section 1.6). Both
+grades use the same views, with an SDC for each grade and mode. Run 42 is
+the first layout at 1 GHz and run 43 the release 1.5 layout with the
+timing and power of both grades. Release 1.5 is commit @@R47: release
+commit@@, and its clean-clone sign-off is run 47.
+
+Release 1.4 is a new base-layer revision of release 1.3's function that
+lowers the block's workload power. Metal
 revision 1 is part of its RTL. Each of the 29 macro clock pins runs behind
 a clock gate of its own, which opens only in the cycles of an access
 (section 3). The write data of the three previous-row vector macros stay
 quiet between writes, and the fetch address walkers are clock gated. The
 RTL is frozen at commit ``95b9d85``. Pins and outline are those of release
-1.3, but every layer of the layout is new, so the SoC must take every view
-of release 1.4 (section 1.5).
+1.3, and every layer of its layout was new (section 1.5).
 
 Run 34 split release 1.3's workload power by kind and counted the
 clocked cycles of each macro, and run 35 measured each change against
@@ -52,9 +66,10 @@ at one a cycle (section 8.5). Its clean-checkout release is run 26.
 Release 1.1 is commit ``78392d9``, and its clean-checkout release gave
 SIGNOFF PASS (run 21).
 
-The figures below are those of release 1.4 unless a release is named.
-Every figure names the run that gave it. Figures that rest on the macros'
-typical-only views are marked as estimates.
+The figures below are those of release 1.5 unless a release is named,
+and a figure that depends on the grade is given for both. Every figure
+names the run that gave it. Figures that rest on the macros' typical-only
+views are marked as estimates.
 
 1 Hand-off views
 ================
@@ -80,10 +95,11 @@ was made are listed below.
      - ``write_abstract_lef`` in the SS session of ``flow/views.tcl``,
        then ``scripts/open_reserved_tracks.py``
    * - ``hdr_recon_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models, one corner each
+     - timing models, one corner each, for both grades
      - ``write_timing_model`` in ``flow/views.tcl``, one session a corner
-       with only that corner's Liberty loaded, from the functional SDC
-       without its port drivers (``views_SS.sdc`` and so on)
+       with only that corner's Liberty loaded, from the 1 GHz grade's
+       functional SDC without its port drivers (``views_SS.sdc`` and so
+       on)
    * - ``hdr_recon.v``
      - final netlist with the 16 scan chains stitched
      - the end of the flow (``flow/finish.tcl``)
@@ -91,10 +107,14 @@ was made are listed below.
      - parasitics of the final layout
      - extraction at the end of the flow
    * - ``hdr_recon_func.sdc``, ``hdr_recon_shift.sdc``
-     - constraints of the functional and scan shift modes
+     - constraints of the 891 MHz grade, functional and scan shift modes
      - ``write_sdc`` after ``constraints/hdr_recon.sdc`` or
        ``constraints/hdr_recon_shift.sdc`` was read on the final layout at
        SS (``flow/view_sdc.tcl``)
+   * - ``hdr_recon_1g_func.sdc``, ``hdr_recon_1g_shift.sdc``
+     - constraints of the 1 GHz grade, functional and scan shift modes
+     - the same, after ``constraints/hdr_recon_1g.sdc`` or
+       ``constraints/hdr_recon_shift.sdc``
    * - ``hdr_recon.pins``
      - pin order (section 1.1)
      - ``scripts/pin_order.py`` from the final DEF
@@ -119,7 +139,9 @@ constraints add its own drivers and loads. The models leave out the reset
 exceptions (the maximum delay to the synchronizer clears), so the arcs of
 ``rst_n`` and ``ctrl_rst_n`` can be tighter than the block's own timing.
 
-Every arc of the models is related to ``clk``, because the control clock
+The models serve both grades. Their arcs are delays, which do not depend
+on the period, and the SoC times them at its own clock. Every arc of the
+models is related to ``clk``, because the control clock
 is made inside the block. The register port changes and is sampled only
 on the ``clk`` edges that are also fabric clock edges, so the SoC's
 constraints must time the register port and ``irq`` as two-cycle paths
@@ -159,12 +181,15 @@ below.
 -----------------
 
 The clock figures of the models at the ``clk`` pin, with an ideal input
-slew, are given below (run 36, views). The minimum period covers every
-path inside the block, macro reads included. The macros have a typical
-view only, which serves every corner, so the minimum period is an estimate
-at each corner.
+slew, come from the views of the release run: @@R47: model figures of
+the release 1.5 views (clock tree delay early and late, minimum period)
+at SS, TT and FF@@. The minimum period covers every path inside the
+block, macro reads included, and must be below 1,000 ps at SS for the
+1 GHz grade. The macros have a typical view only, which serves every
+corner, so the minimum period is an estimate at each corner. The figures
+of release 1.4's models are given below (run 36, views).
 
-.. list-table:: Model figures (ps)
+.. list-table:: Model figures of release 1.4 (ps)
    :header-rows: 1
 
    * - Corner
@@ -228,7 +253,11 @@ the SDC's derates and without uncertainty, which the SoC adds. A
 clock-to-output arc is written without derates, because the SoC applies
 its own, so the check scales it by the 5% late derate first. In run 36
 (views) the check passed with 0 mismatches, the setup arcs agreeing to
-within 0.01 ps and the clock-to-output arcs to 0.82 ps. No port path
+within 0.01 ps and the clock-to-output arcs to 0.82 ps. On the release
+1.5 views the port arcs are compared under the 1 GHz grade's SDC, from
+which the models are written: @@R47: view check of the release 1.5
+views (mismatches, port arcs, clock-to-output arcs ordered by
+corner)@@. No port path
 starts or ends at a macro, so no port arc rests on a typical-only macro
 view.
 
@@ -319,12 +348,54 @@ SoC route that is legal against the release 1.3 abstract can short to the
 block. The M7 obstruction, with a channel over each of the 781 reserved
 tracks, is unchanged (section 7).
 
+1.6 Views of release 1.5
+------------------------
+
+Release 1.5 is synthesized, placed and routed anew at 1 GHz from the RTL
+of release 1.4, so every layer of its GDS is new again. Its pins are
+placed from the same pin order (``flow/pins.csv``), and its outline is
+the frozen one. One GDS, LEF, netlist, SPEF and one Liberty model a
+corner serve both grades, and the SDC is given for each grade and mode.
+The SoC must replace every view of release 1.4 with those of release
+1.5, as listed below.
+
+.. list-table:: Views of release 1.5 against release 1.4
+   :header-rows: 1
+
+   * - View
+     - Against release 1.4
+   * - ``hdr_recon.gds``
+     - base layers and every metal and via layer new
+   * - ``hdr_recon.lef``
+     - @@R47: abstract of release 1.5 compared with release 1.4's (size,
+       pins, obstructions by layer)@@
+   * - ``hdr_recon.pins``
+     - @@R47: pin order of release 1.5 compared with release 1.4's@@
+   * - ``hdr_recon_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - written from the new layout under the 1 GHz grade's SDC, for both
+       grades
+   * - ``hdr_recon.v``
+     - synthesized at 1 GHz, with new instance names and a new scan chain
+       order (section 5)
+   * - ``hdr_recon.spef``
+     - written from the new layout
+   * - ``hdr_recon_func.sdc``, ``hdr_recon_shift.sdc``
+     - the 891 MHz grade, written from the new layout
+   * - ``hdr_recon_1g_func.sdc``, ``hdr_recon_1g_shift.sdc``
+     - new, the 1 GHz grade
+
+The SoC takes the SDC of the grade that it builds. The two shift SDC
+files hold the same constraints, since scan shift runs at 10 ns in both
+grades.
+
 2 Ports and boundary budgets
 ============================
 
 The ports are grouped by interface below, with the budgets that the block
-was closed against in the functional mode (``clk`` at 1,122 ps) and in
-scan shift and capture (``clk`` at 10 ns). A budget is the delay outside
+was closed against in the functional mode of each grade (``clk`` at
+1,122 ps or 1,000 ps) and in scan shift and capture (``clk`` at 10 ns).
+The budgets are absolute, the same at both grades, so the block's share
+of a cycle shrinks at 1 GHz. A budget is the delay outside
 the block, counted from the clock edge as it reaches the block's
 registers, which is the mean arrival of section 3. Every minimum delay is
 0 ps. The driver and load are those that the block's constraints assume
@@ -358,7 +429,8 @@ sections 2 and 3.
    * - Register port
      - ``s_axil_*``
      - ``clk_ctrl``
-     - 1,100 ps in, 1,100 ps out, of 2,244 ps
+     - 1,100 ps in, 1,100 ps out, of 2,244 ps (891 MHz) or 2,000 ps
+       (1 GHz)
      - 1,100 ps in, 1,100 ps out, of 10 ns
      - ``BUFx2``, 10 fF
    * - Interrupt
@@ -399,9 +471,12 @@ sections 2 and 3.
      - ``BUFx8``
 
 The timing models relate every arc to ``clk``, so the SoC times the
-register port and ``irq`` as two-cycle paths of ``clk`` (section 1). The
-worst slack of the whole block in each mode and corner is given
-below (run 36, sign-off). The scan shift mode also times the capture
+register port and ``irq`` as two-cycle paths of ``clk`` (section 1). In
+the 1 GHz tier the register port runs at 500 MHz, so the SoC's peripheral
+fabric meets it at that rate. The worst slack of the whole block in each
+mode and corner is given below (run 43, sign-off of both grades). Hold
+and the scan shift mode do not depend on the functional period, so they
+are the same at both grades. The scan shift mode also times the capture
 cycle (section 5).
 
 .. list-table:: Worst slack of the block (ps)
@@ -411,26 +486,58 @@ cycle (section 5).
      - SS
      - TT
      - FF
-   * - Setup, functional mode
-     - +70.8
-     - +227.1
-     - +309.5
+   * - Setup, functional mode, 891 MHz
+     - +155.1
+     - +285.4
+     - +350.7
+   * - Setup, functional mode, 1 GHz
+     - +33.1
+     - +163.4
+     - +228.7
    * - Setup, scan shift and capture
-     - +6,461
-     - +6,573
-     - +6,634
-   * - Hold, both modes
-     - +22.5
-     - +12.1
-     - +7.2
+     - +6,540
+     - +6,632
+     - +6,683
+   * - Hold, both modes and grades
+     - +23.7
+     - +13.3
+     - +7.8
+
+The worst paths through the ports at SS are given below for each grade
+(run 43, sign-off). No port path limits the block at either grade.
+
+.. list-table:: Worst port paths at SS (ps)
+   :header-rows: 1
+
+   * - Path
+     - 891 MHz
+     - 1 GHz
+   * - NoC input to a register (``m_axi_wready``)
+     - +162.3
+     - +40.3
+   * - NoC output (``m_axi_rready``, driven low by the core reset)
+     - +239.0
+     - +117.0
+   * - NoC output from a port register (``m_axi_wdata``)
+     - +298.9
+     - +176.9
+   * - ``ctrl_phase`` to the control clock gate
+     - +321.3
+     - +199.3
+   * - Register port input to a register
+     - +781.3
+     - +537.3
+   * - Register port output (``s_axil_wready``)
+     - +899.9
+     - +655.9
 
 2.1 Register map revision 1
 ---------------------------
 
 Release 1.3 changed the register file in metal and via layers only, on
 the masks of release 1.2, and its register map is revision 1 (metal
-revision 1). Release 1.4 keeps that map and that function exactly on new
-base layers. The register port's budgets and every other register stay as
+revision 1). Releases 1.4 and 1.5 keep that map and that function
+exactly on new base layers. The register port's budgets and every other register stay as
 in release 1.2. The map is specified in *hdr_recon interface*, section 4, and the
 registers that software sees differently are listed below.
 
@@ -459,9 +566,9 @@ for every flag. ``irq`` is a level and stays
 high until software clears each flag that holds it by writing 1 to it.
 
 Software tells the register maps apart by a read of 0x058, which release
-1.2 answers with SLVERR and releases 1.3 and 1.4 with OKAY and 1. REVISION
-names the map, so it reads 1 on both, and the SoC's own identification
-tells the silicon of release 1.3 from that of release 1.4. A later change
+1.2 answers with SLVERR and releases 1.3 to 1.5 with OKAY and 1. REVISION
+names the map, so it reads 1 on all three, and the SoC's own
+identification tells the silicon revisions and the speed grades apart. A later change
 of the map counts REVISION up. Its bits come from four tie cells that
 stand beside spare groups (section 7.1), so a metal change moves one
 connection a bit. A driver written for release 1.2 runs
@@ -471,12 +578,13 @@ ignored and which now enables the error interrupt.
 3 Clocks
 ========
 
-``clk`` is the core clock of 891 MHz. It enters on the west edge 2.75 um
-above the south-west corner, next to the SoC's clock generator, and the
-block's tree is built from that pin. Both clocks were closed with
-34 ps of setup and 8 ps of hold uncertainty.
+``clk`` is the core clock, 891 MHz in the 891 MHz grade and 1 GHz in the
+1 GHz grade. It enters on the west edge 2.75 um above the south-west
+corner, next to the SoC's clock generator, and the block's tree is built
+from that pin. Both clocks were closed with 34 ps of setup and 8 ps of
+hold uncertainty at both grades.
 
-The control clock ``clk_ctrl`` of 445.5 MHz is ``clk`` through a clock
+The control clock ``clk_ctrl``, 445.5 MHz or 500 MHz, is ``clk`` through a clock
 gate in the south-west corner, whose enable is ``ctrl_phase`` or
 ``test_mode``. ``ctrl_phase`` must be high in exactly the ``clk`` cycle
 before each rising edge of the fabric clock, so that ``clk_ctrl`` rises
@@ -494,8 +602,11 @@ open in reset. The gate opens in the cycles of an access: an SRAM's by
 its chip enable, a window file's write clock by its write enable and its
 read clock by its read enable. The tree builder sees the macro clock pins
 at the leaf level behind their gates, like gated registers, so they are
-balanced with the registers. At SS they see the clock 250 to 270 ps after
-the pin with the late derate (run 36, final stage report). Nothing changes
+balanced with the registers. At SS they see the clock 238 to 263 ps after
+the pin with the late derate (run 43, final stage report). The window
+files' read clocks carry no offset of their own: taken as the mean of
+early and late arrival, they arrive 9.1 to 29.8 ps before the mean of the
+registers, inside the registers' own spread. Nothing changes
 for the SoC at the ``clk`` pin, and in scan shift ``scan_en`` opens every
 gate.
 
@@ -507,10 +618,11 @@ own port registers see the clock that much later than the block's ``clk``
 pin. The mean is taken midway between the early and late arrival with 5%
 OCV. The latest sink carries the 5% late derate, and the skew is the
 spread of the late arrivals over all registers and macro clock pins of the
-clock. The earliest sink of ``clk`` is the write clock of window file 6.
+clock. The earliest sink of ``clk`` is @@R47: earliest sink of clk on
+the release 1.5 layout@@.
 The arrivals and skews are the same in scan shift. More registers lie on
 port paths there, because the resets are timed as inputs of the shift
-clock, and those of ``clk`` lie within 18.6 ps of the mean at SS (run 36,
+clock, and those of ``clk`` lie within 15.4 ps of the mean at SS (run 43,
 sign-off).
 
 .. list-table:: Clock latency from the clk pin (ps)
@@ -522,57 +634,59 @@ sign-off).
      - FF
      - Run
    * - ``clk``, mean arrival at the registers
-     - 272.8
-     - 212.3
-     - 180.2
-     - run 36, sign-off
+     - 253.1
+     - 196.7
+     - 167.1
+     - run 43, sign-off
    * - ``clk``, port registers from the mean, at most
-     - 14.4
-     - 11.2
-     - 9.4
-     - run 36, sign-off
-   * - ``clk``, latest sink (21,431 with the macro clock pins)
-     - 305.3
-     - 239.2
-     - 206.6
-     - run 36, own check
+     - 11.5
+     - 11.8
+     - 12.4
+     - run 43, sign-off
+   * - ``clk``, latest sink, with the macro clock pins
+     - @@R47: own clock check, latest clk sink SS@@
+     - @@R47: TT@@
+     - @@R47: FF@@
+     - run 47, own check
    * - ``clk``, skew
-     - 51.3
-     - 42.1
-     - 40.2
-     - run 36, own check
+     - @@R47: own clock check, clk skew SS@@
+     - @@R47: TT@@
+     - @@R47: FF@@
+     - run 47, own check
    * - ``clk_ctrl``, mean arrival at the registers
-     - 270.7
-     - 211.6
-     - 180.4
-     - run 36, sign-off
+     - 250.0
+     - 192.8
+     - 162.5
+     - run 43, sign-off
    * - ``clk_ctrl``, port registers from the mean, at most
-     - 4.6
-     - 2.9
-     - 2.5
-     - run 36, sign-off
-   * - ``clk_ctrl``, latest register (458)
-     - 294.5
-     - 229.2
-     - 195.3
-     - run 36, own check
+     - 3.9
+     - 2.8
+     - 1.9
+     - run 43, sign-off
+   * - ``clk_ctrl``, latest register
+     - @@R47: own clock check, latest clk_ctrl register SS@@
+     - @@R47: TT@@
+     - @@R47: FF@@
+     - run 47, own check
    * - ``clk_ctrl``, skew
-     - 10.5
-     - 8.6
-     - 8.2
-     - run 36, own check
+     - @@R47: own clock check, clk_ctrl skew SS@@
+     - @@R47: TT@@
+     - @@R47: FF@@
+     - run 47, own check
 
 The insertion delay limits are 350 ps for ``clk`` and 420 ps for
-``clk_ctrl``, with skew within 80 ps. Both clocks meet them at every
-corner, and the latest ``clk`` sink at SS leaves 44.7 ps, against 71.7 ps
-in releases 1.2 and 1.3 (run 24), both on the sign-off command's
-parasitics. The sign-off command's own
-skew figure is 30.8 ps, and the slew at every clock pin is at most 38.5 ps
-at TT against 60 ps (run 36, sign-off). The tree's buffers and clock gates
-are SLVT, because with LVT cells the latest ``clk`` register of run 19
-came 350.2 ps after the pin at SS (section 9). SLVT cells make up 3.8% of
-the placed logic cells against the limit of 35% (run 36, own check). The
-timing models carry the tree as their clock delay at the ``clk`` pin
+``clk_ctrl``, with skew within 80 ps, at both grades. On release 1.4 the
+latest ``clk`` sink at SS left 44.7 ps, against 71.7 ps in releases 1.2
+and 1.3 (runs 36 and 24), both on the sign-off command's parasitics. On
+the release 1.5 layout the flow's own extraction puts the registers of
+``clk`` at 222.5 to 266.8 ps at the slow corner, taken as the mean of
+early and late arrival (run 43). The sign-off command's own skew figure
+is 27.8 ps, and the slew at every clock pin is at most 39.1 ps at TT
+against 60 ps (run 43, sign-off). The tree's buffers and clock gates are
+SLVT, because with LVT cells the latest ``clk`` register of run 19 came
+350.2 ps after the pin at SS (section 9). SLVT cells make up 2.4% of the
+placed logic cells (2,174) against the limit of 35% (run 43, Vt check).
+The timing models carry the tree as their clock delay at the ``clk`` pin
 (section 1.2).
 
 4 Resets
@@ -595,13 +709,14 @@ outcomes are specified in *hdr_recon interface*, section 6.
      - Alone
      - Adjacent port
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 4 ``clk`` cycles (4.49 ns at 891 MHz, 4 ns at 1 GHz)
      - The core and its AXI4 master return to idle at once and every
        buffer is emptied. The registers keep their values,
        STATUS.CORE_RST reads 1, and a running frame sets ABORT.
      - The SoC resets the NoC router port with it.
    * - ``ctrl_rst_n``
-     - 4 ``clk_ctrl`` cycles (8 ``clk`` cycles)
+     - 4 ``clk_ctrl`` cycles (8 ``clk`` cycles, 8.98 ns at 891 MHz, 8 ns
+       at 1 GHz)
      - The registers, the interrupt and the register port return to reset.
        A running frame stops issuing requests, completes those
        outstanding, discards its prefetched tiles and idles.
@@ -610,12 +725,12 @@ outcomes are specified in *hdr_recon interface*, section 6.
 Each reset must reach its adjacent port at the same time, because no
 transaction survives a reset on either side. Both resets together return
 every flop to its reset value. Inside the block a reset reaches both
-stages of its synchronizer within one core period of the pin, with +952 ps
-of recovery slack at SS (run 36, sign-off). In scan shift the resets are
-timed as inputs of the shift clock (section 2). There the worst recovery
-slack is +7.75 ns at SS, and the worst removal slack is +22.0 ps at FF,
-from ``ctrl_rst_n`` to the second stage of its synchronizer (run 36,
-sign-off). The layout's hold repair is also run under the shift
+stages of its synchronizer within one core period of the pin, with +995 ps
+of recovery slack at SS at 891 MHz and +873 ps at 1 GHz (run 43,
+sign-off). In scan shift the resets are timed as inputs of the shift
+clock (section 2). There the worst recovery slack is +7.80 ns at SS, and
+the worst removal slack is +19.5 ps at FF, from ``rst_n`` to the second
+stage of its synchronizer (run 43, sign-off). The layout's hold repair is also run under the shift
 constraints, because the functional constraints give this removal path no
 check.
 
@@ -644,7 +759,7 @@ constraints leave ``scan_en`` free, so one mode times shift and capture at
 SoC's scan constraints must likewise time ``scan_en`` to the block's
 ``scan_en`` pin, not hold it.
 
-The chains of the final netlist are given below (run 36, own check). The
+The chains of the final netlist are given below (run 47, own check). The
 netlist is the only record of the chain order. Each chain runs from
 ``scan_in[i]`` through the SI pins of its flops to ``scan_out[i]``, and no
 separate order file is delivered. The chains lie in horizontal bands
@@ -659,43 +774,62 @@ near the west edge.
    * - Chains
      - 16
    * - Scan flops in a chain
-     - 1,337 in chain 0, 1,336 in the others
+     - @@R47: scan flops in each chain@@
    * - Scan flops in all
-     - 21,377, of them 114 spare flops
+     - @@R47: scan flops in all, spare flops among them@@
    * - Chains inverted at ``scan_out``
-     - chain 0
+     - @@R47: chains inverted at scan_out@@
 
-The chains differ by one flop, well within 5%, and the spare flops of
-section 7.1 lie 0 to 18 on a chain. Chain 0, the northernmost band,
-reaches ``scan_out[0]`` inverted, so the test patterns must take the
-polarity of each chain from the netlist as well as the order of its
-flops. The own check reads both from the netlist. Releases 1.2 and 1.3
-had 21,376 flops, 1,336 in every chain, none inverted (run 24).
+A chain may reach its ``scan_out`` inverted, so the test patterns must
+take the polarity of each chain from the netlist as well as the order of
+its flops. The own check reads both from the netlist. In release 1.4
+chain 0 was inverted and the chains held 1,336 or 1,337 flops, 21,377 in
+all with 114 spare flops (run 36). Releases 1.2 and 1.3 had 21,376
+flops, 1,336 in every chain, none inverted (run 24).
 
-Shift and capture met timing at 10 ns with +6.46 ns of setup slack at SS
-and +7.2 ps of hold slack at FF (run 36, sign-off). The worst setup to a
-register's D pin in this mode is +6.89 ns at SS, from ``ctrl_rst_n``.
-The capture paths of the D pins and of ``scan_en`` were not read apart
-from the other paths of run 36. Run 20 gave them +6.86 ns and +7.55 ns of
-setup at SS, and +9.9 and +15.5 ps of hold at FF. A shift simulation of
-the final netlist passed 256 bits through each of the 16 chains (run 36,
-own check).
+Shift and capture met timing at 10 ns with +6.54 ns of setup slack at SS
+and +7.8 ps of hold slack at FF, the same at both grades (run 43,
+sign-off). The worst setup to a register's D pin in this mode is +6.95 ns
+at SS, from ``ctrl_rst_n``. The capture paths of the D pins and of
+``scan_en`` were not read apart from the other paths of run 43. Run 20
+gave them +6.86 ns and +7.55 ns of setup at SS, and +9.9 and +15.5 ps of
+hold at FF. @@R47: shift simulation of the release 1.5 final netlist
+through the 16 chains@@.
 
 6 Power
 =======
 
-The block's workload power at TT is 97.79 mW, an estimate, against the
-target of 110 mW, and its standard-cell part is 18.14 mW against release
-1.3's 19.51 mW (run 36, sign-off). Both come from the sign-off command's
-power check on the testbench's workload run, a frame of 48 x 4 tiles with
-coherent motion at 891 MHz and a 200-cycle read round trip. Its activity
-is taken from the final netlist and counted from frame start to frame
-end, 189.6 to 5,187 ns (4,454 cycles). That run has no cell delays, so
-glitch power is not counted.
+The block's workload power at TT is given below for each grade, with its
+standard-cell part apart (run 43, sign-off). Both come from the sign-off
+command's power check on the testbench's workload run, a frame of 48 x 4
+tiles with coherent motion and a 200-cycle read round trip, run at the
+grade's clock. Its activity is taken from the final netlist and counted
+from frame start to frame end, 4,454 cycles: 189.6 to 5,187 ns at 891 MHz
+and 169 to 4,623 ns at 1 GHz. That run has no cell delays, so glitch
+power is not counted. The totals are estimates on the kit's macro views.
 
-The workload power of release 1.3 (run 34, from the sign-off of run 33)
-and of release 1.4 (run 36) is split by kind below, both on that frame of
-48 x 4 tiles. The split is made by ``make power-table`` from the sign-off
+.. list-table:: Workload power at TT of each grade (run 43, sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - 891 MHz grade
+     - 1 GHz grade
+   * - Workload power, estimate
+     - 97.84 mW (target 110 mW)
+     - 103.08 mW (target 110 mW)
+   * - Standard-cell part
+     - 18.20 mW (target 19.5 mW)
+     - 20.40 mW (target 21.9 mW)
+
+The standard-cell target of the 1 GHz grade is release 1.3's 19.5 mW
+scaled to 1 GHz. The 891 MHz target binds first, because leakage does not
+scale with the clock, and the layout meets it 0.06 mW above release
+1.4's 18.14 mW. The camera head's thermal budget does not grow with the
+tier.
+
+The workload power of release 1.3 (run 34, from the sign-off of run 33),
+of release 1.4 (run 36) and of release 1.5 at each grade (run 43) is
+split by kind below, all on that frame of 48 x 4 tiles. The split is made by ``make power-table`` from the sign-off
 command's power of each instance, and it adds up to the sign-off total.
 
 .. list-table:: Workload power at TT by kind, 48 x 4 tiles (mW)
@@ -704,36 +838,58 @@ command's power of each instance, and it adds up to the sign-off total.
    * - Kind
      - Release 1.3, run 34
      - Release 1.4, run 36
+     - Release 1.5 at 891 MHz, run 43
+     - Release 1.5 at 1 GHz, run 43
    * - Macro clock pins (29), estimate
      - 69.53
      - 24.55
+     - 24.55
+     - 27.54
    * - Macro other pins, estimate
      - 0.44
      - 0.39
+     - 0.38
+     - 0.43
    * - Fixed macro figures, estimate
+     - 52.00
+     - 52.00
      - 52.00
      - 52.00
    * - Clock tree
      - 4.89
      - 4.21
+     - 4.22
+     - 4.73
    * - Registers on gated clocks
      - 7.00
      - 6.95
+     - 6.97
+     - 7.82
    * - Registers on the free-running clock
      - 2.74
      - 2.19
+     - 2.20
+     - 2.47
    * - Combinational cells
      - 4.70
      - 4.60
+     - 4.62
+     - 5.19
    * - Leakage
      - 2.89
      - 2.91
+     - 2.89
+     - 2.89
    * - Total, estimate
      - 144.18
      - 97.79
+     - 97.84
+     - 103.08
    * - Standard-cell part
      - 19.51
      - 18.14
+     - 18.20
+     - 20.40
 
 The macro clock pins' part is the kit's Liberty energy of 1.345 pJ on
 each edge of a macro clock pin times that pin's toggle rate. The fixed
@@ -744,8 +900,10 @@ change reaches them. The leakage holds 2.71 mW of the macros in both
 releases. The standard-cell part is the clock tree with its nets to the
 macro clock pins, the registers, the combinational cells and their
 leakage. It rests on the kit's cell models and is reported apart from the
-total. Release 1.4 has 19,413 registers on gated clocks and 1,968 on the
-free-running clock, against 18,926 and 2,454 in release 1.3.
+total. Release 1.5 has 19,412 registers on gated clocks and 1,969 on the
+free-running clock, against 19,413 and 1,968 in release 1.4 and 18,926
+and 2,454 in release 1.3. The SLVT cells leak 0.063 mW of the 0.182 mW of
+standard-cell leakage (run 43, ``runs/power_table_r15_891.txt``).
 
 Every macro figure rests on the kit's placeholder macro views, which are
 typical only and charge an idle clock edge as much as an access. A
@@ -795,7 +953,9 @@ gated fetch walkers move 481 registers off the free-running clock and take
 0.77 mW off the standard-cell part.
 
 A gated macro clock pin draws 2.69 pJ in each cycle in which it is
-clocked, so its power follows its clocked-cycle duty at 891 MHz. The duty
+clocked, so its power follows its clocked-cycle duty and the grade's
+clock. The figures below are at 891 MHz, and at 1 GHz each power figure
+is 1.122 times larger. The duty
 of each pin was counted on the release 1.3 RTL over the bench's workload
 frame of 48 x 4 tiles and over a whole 960 x 540 frame, as given below
 (run 34). The bench frame spends about 15% of its cycles filling and
@@ -842,23 +1002,29 @@ instead of 8, so it implies less macro clock power than a product frame.
      - 32.62
 
 Clocked in every cycle, the 29 pins would take 69.51 mW. On the bench
-frame the gated pins of run 36 take 24.55 mW, the 24.54 mW that the duty
-implies, so each gate opens only in the cycles of an access. Over a whole
-960 x 540 frame the duty implies 32.62 mW of macro clock power, 8.1 mW
-more than on the bench frame. This is an analysis of duty on the
+frame the gated pins of runs 36 and 43 take 24.55 mW, the 24.54 mW that
+the duty implies, so each gate opens only in the cycles of an access; at
+1 GHz they take 27.54 mW (run 43). Over a whole 960 x 540 frame the duty
+implies 32.62 mW of macro clock power at 891 MHz and 36.6 mW at 1 GHz,
+8.1 and 9.1 mW more than on the bench frame. This is an analysis of duty on the
 placeholder views, and no power has been measured over a 960 x 540
 frame.
 
-The block's own static drop on each rail is given below with the share of
-the 3% limit that is left for the SoC (run 36, sign-off). The drop was
-found at the workload power of 97.79 mW on the frame of 48 x 4 tiles, on
-the 0.7 V supply of the TT corner, with an ideal source at each bump feed
-point named below. The limit is then 21.0 mV per rail. The drop rests on
-the estimated macro power, so it is an estimate too. At release 1.3's
+The sign-off finds the block's own static drop at the workload power of
+the grade, on the frame of 48 x 4 tiles, on the 0.7 V supply of the TT
+corner, with an ideal source at each bump feed point named below. The
+limit is then 21.0 mV per rail. The drop rests on the estimated macro
+power, so it is an estimate too. The 1 GHz grade draws more and sets the
+SoC's share. On the release 1.5 layout the drop is @@R47: static IR drop
+on VDD and VSS at each grade, with the worst points and the share left
+for the SoC@@. The first layout at 1 GHz, with the same grid, gave 9.44
+mV (1.35%) on VDD and 10.7 mV (1.53%) on VSS at 103.25 mW (run 42). The
+drop of release 1.4 at 97.79 mW is given below with the share of the 3%
+limit that it left for the SoC (run 36, sign-off). At release 1.3's
 144.2 mW it was 13.8 mV on VDD and 18.6 mV on VSS, on the layout of
 releases 1.2 and 1.3 (run 24).
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop of release 1.4
    :header-rows: 1
 
    * - Rail
@@ -927,12 +1093,15 @@ power. The straps are listed below.
 The outline was frozen at RTL freeze as a rectangle of 249.75 x 199.80 um
 (1.25:1), and every position in this document is in um from its south-west
 corner. The rows and cells stand 2.16 um inside the outline. The cells and
-macros, fill and decoupling cells aside, cover 62.16% of the core of
-245.43 x 195.48 um (run 36, sign-off), against 62.2% in release 1.3.
+macros, fill and decoupling cells aside, cover 62.56% of the core of
+245.43 x 195.48 um (run 43, sign-off), against 62.16% in release 1.4 and
+the own check's limit of 64%.
 Signals are routed on M1 to M7, and the supply on M8 and M9. The pins
 stand on two edges as given below, as the final DEF places them, at the
 places of release 1.3. The exact position of every pin is in the pin
-order (section 1.1).
+order (section 1.1). The figures below are those of release 1.4's pin
+order, from which release 1.5's pins are placed: @@R47: pin sides of the
+release 1.5 pin order confirmed against this table@@.
 
 .. list-table:: Pin sides (run 36, pin order)
    :header-rows: 1
@@ -977,7 +1146,9 @@ sensor-interface routing. M7 runs north to south on the kit's 0.064 um
 pitch from x = 0.016, and the reserved tracks are every fifth one from the
 first. They lie at x = 0.016 + 0.32k for k = 0 to 780, 781 tracks over the
 full height, each kept clear over the 0.032 um width of an M7 wire. The
-compliance report finds no block shape on any of them (run 36). The tracks
+compliance report found no block shape on any of them on release 1.4 (run
+36), and on release 1.5 @@R47: compliance report of the release 1.5
+layout, rule 3@@. The tracks
 fall on the SoC's M7 grid when the block's x origin is a multiple of 0.064
 um, and they continue a pattern counted the same way from the SoC's origin
 when it is a multiple of 0.32 um.
@@ -1016,9 +1187,9 @@ The block carries spare cells for changes after tape-out that touch only
 metal and via layers. They are fixed at placement and no later stage
 moves, resizes or removes them, which the own check ``own-spares`` holds
 against the placement's record. Their figures from the final layout are
-given below (run 36, own check).
+given below (run 43, own check on the final DEF).
 
-.. list-table:: Spare cells (run 36)
+.. list-table:: Spare cells (run 43)
    :header-rows: 1
 
    * - Item
@@ -1028,15 +1199,15 @@ given below (run 36, own check).
    * - Macro-edge clusters
      - 44, each of ``HB1xp67``, ``HB2xp67``, ``HB4xp67`` and a tie
    * - Spare cells
-     - 1,316, 1.46% of the 89,960 placed cells, 144.3 um2
+     - 1,316, 1.42% of the 92,420 placed cells, 144.3 um2
    * - Reach
      - every site within 19.7 um of a group centre
    * - Clock sinks
-     - 114 scan flops, 8 on the ``clk`` net and 106 behind 59 clock gates
+     - 114 scan flops, 9 on the ``clk`` net and 105 behind 60 clock gates
    * - Leakage at TT
      - 0.64 uW
    * - REVISION ties
-     - 4, beside groups 30 and 31
+     - 4, beside groups 30 and 31, their nets on M1 to M3
 
 A group holds two ``INVx1``, a ``BUFx2`` and a ``BUFx4``, two ``NAND2x1``,
 two ``NOR2x1``, two ``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, an
@@ -1047,7 +1218,7 @@ second ``AOI21x1`` takes the place of the ``INVx2`` of releases 1.2 and
 one for read data bit 2 from a group 33.6 um from its pins (*hdr_recon
 metal-only changes*, section 5.5). Every spare input and each spare flop's
 D pin is on the group's low tie net (``spare_gNN_lo``), and every output
-is open. The spare flops are in the scan chains (0 to 18 a chain), with
+is open. The spare flops are in the scan chains, with
 scan enable on ``scan_en``, and each is clocked from a leaf near it. The
 groups stand on a grid of about 27 um with extra groups in the macro
 channels, and the clusters along the pin edge of every macro, outside its
@@ -1057,11 +1228,12 @@ describes how a change uses them.
 
 The four bits of REVISION (section 2.1) come from tie cells that stand
 beside spare groups 30 and 31, fixed and dont_touch, as listed below (run
-36, own check). A metal change flips a bit by moving its one connection
+43, own check). Their tie nets are routed on M2 and M3 only, with M1 at
+the pins, so a change of a bit makes no mask above M4 and V3 new. A metal change flips a bit by moving its one connection
 to the group's other tie. A bit that reads 1 joins the group's low tie
 net, and a bit that reads 0 takes the group's ``TIEHIx1``.
 
-.. list-table:: REVISION ties (run 36)
+.. list-table:: REVISION ties (run 43)
    :header-rows: 1
 
    * - Bit
@@ -1092,7 +1264,9 @@ Software programs a frame as *hdr_recon interface*, section 5, describes.
 The output buffers must not overlap the input buffers or each other. The
 frame layouts in memory are those of release 1.0, and release 1.1 changed
 only the order and the volume of the traffic, as described below.
-Releases 1.2 to 1.4 keep that traffic.
+Releases 1.2 to 1.5 keep that traffic. Every figure of this section is
+in core cycles and holds at both grades. A core cycle is 1.122 ns at 891
+MHz and 1 ns at 1 GHz, so a round trip in ns differs by grade.
 
 8.1 Walk order
 --------------
@@ -1217,8 +1391,9 @@ free. The strips thus leave one a column, also at a pass change, where the
 otherwise leave together and hold the read channel for some 100 cycles.
 
 The lead of each read stream over its use is given below, in tile slots
-and in core cycles at the 20-cycle slot. Each lead covers the 200-cycle
-round trip and the 8 beats of a strip while the block runs at its slot.
+and in core cycles at the 20-cycle slot (240 cycles are 269 ns at 891
+MHz and 240 ns at 1 GHz). Each lead covers the 200-cycle round trip and
+the 8 beats of a strip while the block runs at its slot.
 
 .. list-table:: Lead of the read streams
    :header-rows: 1
@@ -1243,7 +1418,8 @@ The throughput figures of section 8.5 rest on a NoC that returns read
 bursts in the order in which it accepted them, across IDs as well as
 within one, after a fixed read round trip (``ARVALID`` and ``ARREADY``
 high to the first ``RVALID`` of that burst) of 200 core cycles, as the
-testbench's NoC model does by default. They also assume a read data
+testbench's NoC model does by default. That is 224 ns at 891 MHz and 200
+ns at 1 GHz. They also assume a read data
 channel that can deliver a beat every cycle, and write channels that
 accept a beat every cycle on average. AXI4 lets a NoC return the bursts of
 different IDs in any order, and the block writes correct frames on such a
@@ -1257,8 +1433,9 @@ few cycles when a destination buffer is full.
 -------------
 
 The tile slot is 20 core cycles, so after a NoC stall the block catches up
-by running faster than 24 cycles a tile. The target is 24 cycles a tile,
-and 8K60 needs 28.6. The measured rates are given below.
+by running faster than 24 cycles a tile. The target is 24 cycles a tile
+at both grades. 8K60 needs 28.6 cycles a tile at 891 MHz and 32.2 at
+1 GHz. The measured rates are given below.
 
 .. list-table:: Tile rate
    :header-rows: 1
@@ -1268,16 +1445,16 @@ and 8K60 needs 28.6. The measured rates are given below.
      - Run
    * - Coherent motion (bench run ``workload``)
      - 19.78
-     - run 36, sign-off
+     - run 43, sign-off of both grades
    * - Every vector differs from its left and upper neighbours' and no
        ``dx`` is a multiple of 4, tile rows 8 to 13 of a 24 x 20 frame
        (bench run ``incoherent``)
      - 21.47, against 23.67 in release 1.1
-     - run 36, sign-off (23.67 in release 1.1, run 20)
+     - run 43, sign-off of both grades (23.67 in release 1.1, run 20)
    * - Whole 960 x 540 frame on the RTL (``make own-frame8k``), every
        output beat equal to the reference model
      - 20.97, 10,871,179 cycles
-     - run 36, own check
+     - run 36, own check, on the RTL that release 1.5 keeps
    * - One-row last pass of a 48 x 5 frame with coherent motion (bench
        run ``oddrows``)
      - 26.52, against 20.55 in the pass before
@@ -1296,7 +1473,8 @@ tile, mostly behind raw beats (plan, section 6.4).
 In a one-row last pass a column is one tile, so on a wide frame the
 strips lead by only 6 tile slots and that row runs at the pace of the
 round trip, (200 + 8) / 6 or about 35 cycles a tile. At 960 tiles wide this
-adds some 14,000 cycles (16 us) to a frame. This is an estimate, and no
+adds some 14,000 cycles to a frame, 15.7 us at 891 MHz and 14 us at
+1 GHz. This is an estimate, and no
 run has measured a frame of that width with an odd number of tile rows.
 An 8K frame has 540 tile rows and no such pass.
 
@@ -1304,14 +1482,15 @@ An 8K frame has 540 tile rows and no such pass.
 --------------------------
 
 The block's requirement on the NoC is the read round trip at which its
-tile rates cross the target of 24 cycles a tile and the 28.6 of 8K60,
-for a NoC that returns bursts in issue order or reorders them, at a fixed
-or a varying latency. The rates were measured with the testbench's NoC
+tile rates cross the target of 24 cycles a tile and the 28.6 of 8K60 at
+891 MHz, for a NoC that returns bursts in issue order or reorders them,
+at a fixed or a varying latency. The round trips are counted in core
+cycles, and the tables give them in ns at each grade as well. The rates were measured with the testbench's NoC
 model (``make noc-sweep``, run 22) in the four cases below. A burst is
 returned whole, without interleaving, one beat a cycle, and bursts of one
 ID always return in their issue order. The sweep ran on the RTL of release
-1.2 and has not been repeated on release 1.4, whose bench runs give the
-same tile rates at 200 cycles (run 36).
+1.2 and has not been repeated on releases 1.4 and 1.5, whose bench runs
+give the same tile rates at 200 cycles (runs 36 and 43).
 
 .. list-table:: NoC cases of the sweep
    :header-rows: 1
@@ -1342,7 +1521,7 @@ bench runs are the in-order rates at 200 cycles.
 .. list-table:: Tile rate against the mean read round trip (run 22, after the raw-burst fix)
    :header-rows: 1
 
-   * - Round trip
+   * - Round trip, cycles (ns at 891 MHz, ns at 1 GHz)
      - In order, workload
      - In order, incoherent
      - Reordered, workload
@@ -1351,7 +1530,7 @@ bench runs are the in-order rates at 200 cycles.
      - Spread, incoherent
      - Reordered and spread, workload
      - Reordered and spread, incoherent
-   * - 100
+   * - 100 (112, 100)
      - 19.78
      - 21.85
      - 19.78 (19.78)
@@ -1360,7 +1539,7 @@ bench runs are the in-order rates at 200 cycles.
      - 21.54 (21.81)
      - 20.94 (21.00)
      - 23.77 (24.06)
-   * - 125
+   * - 125 (140, 125)
      - 19.64
      - 21.48
      - 19.70 (19.73)
@@ -1369,7 +1548,7 @@ bench runs are the in-order rates at 200 cycles.
      - 21.79 (21.89)
      - 21.32 (21.64)
      - 24.09 (24.26)
-   * - 150
+   * - 150 (168, 150)
      - 19.73
      - 21.74
      - 19.73 (19.73)
@@ -1378,7 +1557,7 @@ bench runs are the in-order rates at 200 cycles.
      - 22.46 (22.72)
      - 21.54 (21.73)
      - 24.28 (24.46)
-   * - 175
+   * - 175 (196, 175)
      - 19.73
      - 21.69
      - 19.73 (19.73)
@@ -1387,7 +1566,7 @@ bench runs are the in-order rates at 200 cycles.
      - 24.25 (24.40)
      - 21.94 (22.17)
      - 24.48 (24.74)
-   * - 200
+   * - 200 (224, 200)
      - 19.78
      - 21.47
      - 19.78 (19.78)
@@ -1396,7 +1575,7 @@ bench runs are the in-order rates at 200 cycles.
      - 26.92 (27.21)
      - 24.45 (25.03)
      - 25.34 (26.04)
-   * - 225
+   * - 225 (253, 225)
      - 20.65
      - 22.97
      - 20.67 (20.67)
@@ -1405,7 +1584,7 @@ bench runs are the in-order rates at 200 cycles.
      - 29.53 (29.89)
      - 27.10 (27.59)
      - 28.24 (29.25)
-   * - 250
+   * - 250 (281, 250)
      - 22.60
      - 23.90
      - 22.64 (22.68)
@@ -1414,7 +1593,7 @@ bench runs are the in-order rates at 200 cycles.
      - 32.44 (32.76)
      - 29.94 (30.42)
      - 30.95 (32.06)
-   * - 275
+   * - 275 (309, 275)
      - 24.56
      - 25.68
      - 24.59 (24.60)
@@ -1423,7 +1602,7 @@ bench runs are the in-order rates at 200 cycles.
      - 35.11 (35.34)
      - 32.58 (33.59)
      - 33.43 (34.85)
-   * - 300
+   * - 300 (337, 300)
      - 26.39
      - 27.60
      - 26.41 (26.43)
@@ -1432,7 +1611,7 @@ bench runs are the in-order rates at 200 cycles.
      - 37.84 (38.30)
      - 35.28 (36.18)
      - 36.23 (36.61)
-   * - 325
+   * - 325 (365, 325)
      - 28.21
      - 29.69
      - 28.23 (28.25)
@@ -1441,7 +1620,7 @@ bench runs are the in-order rates at 200 cycles.
      - 40.72 (41.09)
      - 37.91 (39.92)
      - 38.88 (39.42)
-   * - 350
+   * - 350 (393, 350)
      - 30.03
      - 31.77
      - 30.05 (30.07)
@@ -1450,7 +1629,7 @@ bench runs are the in-order rates at 200 cycles.
      - 43.66 (44.16)
      - 40.68 (41.39)
      - 41.61 (42.68)
-   * - 375
+   * - 375 (421, 375)
      - 31.85
      - 33.85
      - 31.88 (31.90)
@@ -1459,7 +1638,7 @@ bench runs are the in-order rates at 200 cycles.
      - 46.30 (46.46)
      - 43.05 (46.12)
      - 44.06 (45.99)
-   * - 400
+   * - 400 (449, 400)
      - 33.68
      - 35.94
      - 33.70 (33.72)
@@ -1472,7 +1651,8 @@ bench runs are the in-order rates at 200 cycles.
 The round trips at which each rate crosses 24 and 28.6 cycles a tile are
 given below, interpolated linearly between the points of the sweep, which
 are 25 cycles apart. The worst rate is that of the worst seed at each
-point.
+point. Each figure is in core cycles, which are ns at 1 GHz, with ns at
+891 MHz in parentheses.
 
 .. list-table:: Round trip in core cycles at which the tile rate crosses each limit (run 22, after the raw-burst fix)
    :header-rows: 1
@@ -1485,67 +1665,71 @@ point.
      - 28.6, worst
    * - In order
      - workload
-     - 268
-     - 268
-     - 330
-     - 330
+     - 268 (301 ns)
+     - 268 (301 ns)
+     - 330 (370 ns)
+     - 330 (370 ns)
    * - In order
      - incoherent
-     - 251
-     - 251
-     - 312
-     - 312
+     - 251 (282 ns)
+     - 251 (282 ns)
+     - 312 (350 ns)
+     - 312 (350 ns)
    * - Reordered
      - workload
-     - 267
-     - 267
-     - 330
-     - 330
+     - 267 (300 ns)
+     - 267 (300 ns)
+     - 330 (370 ns)
+     - 330 (370 ns)
    * - Reordered
      - incoherent
-     - 254
-     - 253
-     - 312
-     - 311
+     - 254 (285 ns)
+     - 253 (284 ns)
+     - 312 (350 ns)
+     - 311 (349 ns)
    * - Spread
      - workload
-     - 187
-     - 184
-     - 228
-     - 220
+     - 187 (210 ns)
+     - 184 (207 ns)
+     - 228 (256 ns)
+     - 220 (247 ns)
    * - Spread
      - incoherent
-     - 171
-     - 169
-     - 216
-     - 213
+     - 171 (192 ns)
+     - 169 (190 ns)
+     - 216 (242 ns)
+     - 213 (239 ns)
    * - Reordered and spread
      - workload
-     - 195
-     - 191
-     - 238
-     - 234
+     - 195 (219 ns)
+     - 191 (214 ns)
+     - 238 (267 ns)
+     - 234 (263 ns)
    * - Reordered and spread
      - incoherent
-     - 118
+     - 118 (132 ns)
      - above 24 at 100
-     - 228
-     - 220
+     - 228 (256 ns)
+     - 220 (247 ns)
 
 The block therefore needs the NoC to meet one of the following for the
 target of 24 cycles a tile in the worst case:
 
 - Bursts in issue order, or reordered across IDs, at a round trip of at
-  most 250 cycles under load.
+  most 250 cycles under load (281 ns at 891 MHz, 250 ns at 1 GHz).
 - Bursts in issue order at a varying latency whose mean is at most 165
-  cycles and whose longest is at most 1.5 times the mean.
+  cycles (185 ns at 891 MHz, 165 ns at 1 GHz) and whose longest is at
+  most 1.5 times the mean.
 
-For 8K60 alone the limits are 310 cycles, and a mean of 210 cycles with
-the same spread. A NoC that both reorders and varies its latency by
+For 8K60 alone at 891 MHz the limits are 310 cycles (348 ns), and a mean
+of 210 cycles (236 ns) with the same spread. At 1 GHz 8K60 allows 32.2
+cycles a tile. In issue order the rates reach it at round trips of about
+380 cycles (workload) and 355 cycles (incoherent), and at a latency
+spread by +/-50% at means of about 264 and 248 cycles, in ns the same. A NoC that both reorders and varies its latency by
 +/-50% meets 24 on the mean over the seeds up to a mean round trip of 118
-cycles, but its worst seed misses it at every point of the sweep, at 100
-cycles by 0.06 cycles a tile (24.06). It meets 8K60 up to a mean of 220
-cycles.
+cycles (132 ns at 891 MHz, 118 ns at 1 GHz), but its worst seed misses
+it at every point of the sweep, at 100 cycles by 0.06 cycles a tile
+(24.06). It meets 8K60 at 891 MHz up to a mean of 220 cycles (247 ns).
 
 In issue order a burst also waits for every older burst, so under load a
 varying latency acts close to a fixed round trip at its longest value, and
@@ -1579,8 +1763,7 @@ correct frames, and the NoC checker passed in each.
 
 The items below are limits of the block, its views or its surroundings
 that the SoC has to allow for, and items of earlier releases that are now
-closed or met. On run 36 only the release 1.4 items marked open remain.
-Each names its figure and the run that gave it.
+closed or met. Each names its figure and the run that gave it.
 
 .. list-table:: Known limits and open items
    :header-rows: 1
@@ -1597,13 +1780,14 @@ Each names its figure and the run that gave it.
      - closed
    * - Throughput when every tile's vector differs from its neighbours'
      - 21.47 cycles a tile over tile rows 8 to 13 of a 24 x 20 frame,
-       against 24, a margin of 2.53 cycles (10.5%), also on release 1.4.
+       against 24, a margin of 2.53 cycles (10.5%), also on releases 1.4
+       and 1.5 at both grades.
        It rests on the NoC assumptions of section 8.4. The estimator
        starts the same tiles at 21.53 to 21.69 cycles a tile at round
        trips of 100 to 200 cycles, and the figure moves between 21.47
        and 21.85. Release 1.1 ran 23.67, a margin of 0.33 cycles.
      - run 22, sign-off bench and probe run, after the raw-burst fix;
-       run 36, sign-off bench; runs 17 and 20 for release 1.1
+       runs 36 and 43, sign-off bench; runs 17 and 20 for release 1.1
      - met
    * - Read round trip and return order
      - The worst case meets 24 cycles a tile up to a round trip of 250
@@ -1631,66 +1815,85 @@ Each names its figure and the run that gave it.
      - run 17, probe run
      - limit
    * - Core clock insertion delay
-     - The latest ``clk`` sink, with the 29 macro clock pins among the
-       sinks, sees the clock 305.3 ps after the pin at SS with the 5%
-       late derate, on the sign-off command's parasitics, against 350 ps,
-       so 44.7 ps are left. Releases 1.2 and 1.3 left 71.7 ps (run 24). With LVT clock cells run
-       19 gave 350.2 ps.
-     - run 36, own check
-     - met
+     - On release 1.5 the latest ``clk`` sink, with the 29 macro clock
+       pins among the sinks, sees the clock @@R47: latest clk sink at SS
+       on the sign-off's parasitics@@ after the pin against 350 ps. On
+       release 1.4 it was 305.3 ps, 44.7 ps inside the limit, and
+       releases 1.2 and 1.3 left 71.7 ps (run 24). With LVT clock cells
+       run 19 gave 350.2 ps.
+     - run 47, own check; run 36 for release 1.4
+     - @@R47: met or not@@
    * - Static IR drop against 0.63 V
      - The specification states the limit as 3% of 0.63 V (18.9 mV).
-       Against it the drops of section 6 leave 11.2 mV on VDD and
-       8.9 mV on VSS for the SoC.
-     - run 36, sign-off
+       Against it the drops of release 1.5 at 1 GHz leave @@R47: share
+       of 18.9 mV left for the SoC on VDD and VSS at 1 GHz@@. Release
+       1.4's drops left 11.2 mV on VDD and 8.9 mV on VSS.
+     - run 47, sign-off; run 36 for release 1.4
      - limit
    * - Workload power
-     - 97.79 mW at TT on the bench's workload frame of 48 x 4 tiles,
-       against 110 mW, with a standard-cell part of 18.14 mW against
-       19.5 mW. The macro part rests on the kit's placeholder views, so
-       the total is an estimate and the 44.98 mW that the macro clock
-       gates save on them is an upper bound of the silicon gain
-       (section 6).
-     - runs 34 and 35; run 36, sign-off
-     - met, estimate
+     - At TT on the bench's workload frame of 48 x 4 tiles, 97.84 mW at
+       891 MHz and 103.08 mW at 1 GHz against 110 mW, with a
+       standard-cell part of 18.20 mW against 19.5 mW and 20.40 mW
+       against 21.9 mW. The macro part rests on the kit's placeholder
+       views, so the totals are estimates and the 44.98 mW that the
+       macro clock gates save on them at 891 MHz is an upper bound of
+       the silicon gain (section 6).
+     - runs 34 and 35; run 43, sign-off of both grades
+     - met at both grades, estimate
    * - Power over a product frame
      - No power has been measured over a 960 x 540 frame. The macro
        clock duty of that frame implies 32.62 mW of macro clock power on
-       the placeholder views, against 24.54 mW on the bench frame of
-       48 x 4 tiles.
+       the placeholder views at 891 MHz and 36.6 mW at 1 GHz, against
+       24.54 and 27.54 mW on the bench frame of 48 x 4 tiles.
      - run 34, duty on the RTL
      - estimate
    * - Macro timing and power
      - Typical-only views, with timing derated by 10% and 79.64 mW of
-       power on the frame of 48 x 4 tiles, 52.00 mW of it the fixed
-       figures of the specification
-     - run 36, sign-off
+       power at 891 MHz and 82.68 mW at 1 GHz on the frame of 48 x 4
+       tiles, 52.00 mW of it the fixed figures of the specification
+     - run 43, sign-off
      - estimate
-   * - Abstract of release 1.4
-     - Size and pins equal release 1.3's, but the obstructions on M2 to
-       M6 are new, so the SoC must take the release 1.4 LEF (section
-       1.5).
-     - run 36, views
+   * - Abstract of release 1.5
+     - Every layer of the layout is new, so the SoC must take the
+       release 1.5 LEF (section 1.6). @@R47: abstract of release 1.5
+       compared with release 1.4's@@
+     - run 47, views
      - requirement on the SoC
+   * - Speed grade
+     - One layout serves 891 MHz and 1 GHz, with the SDC of each grade
+       and mode. The 1 GHz grade closes with +33.1 ps of setup at SS,
+       the 891 MHz grade with +155.1 ps. REVISION reads 1 on both, and
+       the SoC's identification tells them apart.
+     - run 43, sign-off of both grades
+     - met
    * - DRC
      - No marker beyond a stock block's in any of nine draws on the
        release 1.4 layout, which reached 334 of the die's 500 windows;
        the 166 others, most over macros and along the west edge, are
        listed in ``runs/drc_windows14.txt``. The release 1.2 layout was
        drawn in 381 windows over 17 draws, and every window that the
-       wiring of release 1.3 crosses in run 31.
-     - runs 36 and 39; runs 27 and 31 for releases 1.2 and 1.3
+       wiring of release 1.3 crosses in run 31. The release 1.5 layout
+       is drawn in run 45 and the release run: @@R47: DRC of the release
+       1.5 layout (markers, windows drawn over all draws, windows never
+       drawn)@@.
+     - runs 45 and 47; runs 36 and 39 for release 1.4; runs 27 and 31
+       for releases 1.2 and 1.3
      - sampled
-   * - Metal-only change on release 1.4
-     - The trial change that counts REVISION up to 2 made masks new up
-       to M5, not only up to M4, because the tie net of REVISION bit 1
-       is routed up to M5 in the release layout. It is not released.
-     - run 37
-     - open
-   * - Mutant survivors of release 1.4
+   * - Metal-only change of REVISION
+     - On release 1.4 the trial change that counts REVISION up to 2 made
+       masks new up to M5, because the tie net of bit 1 was routed up to
+       M5. On release 1.5 the four tie nets stay on M1 to M3, so such a
+       change makes M1 to M4 and V1 to V3 new at most. The trial on the
+       release 1.5 layout is not released.
+     - run 37 for release 1.4; runs 43 and 44
+     - closed
+   * - Mutant survivors
      - The default draw catches every mutant; seeds 1 to 4 meet the
-       bars and their survivors are answered or listed in run 38.
-     - run 38
+       bars and their survivors are answered or listed in run 38. The
+       two on a merge output macro's chip enable are now caught by the
+       merge unit testbench, which checks every macro clock pin, so 4
+       are caught by unit testbenches, 1 is proved and 9 stay listed.
+     - runs 38 and 46
      - listed
 
 The tile rate with every vector differing was the open goal of release
@@ -1701,6 +1904,8 @@ item is closed. The raw-burst fix brings it to 21.47 (run 22). Up to a
 round trip of 200 cycles the rate is set by the read data channel, and
 beyond that by the round trip over a lead of 12 tile slots, so a NoC with
 a longer or more varying round trip can take it above 24 while every frame
-stays correct (section 8.6). Technology rule 1 holds on the layout of
-release 1.4, where none of the 27,415 clock trunk shapes below M6 lies
-beyond 1 um of a pin of its net (run 36, compliance report).
+stays correct (section 8.6). Technology rule 1 held on the layout of
+release 1.4, where none of the 27,415 clock trunk shapes below M6 lay
+beyond 1 um of a pin of its net (run 36, compliance report), and on
+release 1.5 @@R47: compliance report of the release 1.5 layout, rule 1
+(clock trunk shapes below M6)@@.
