@@ -36,13 +36,13 @@ and AXI4-Lite protocols.
      - in
      - 1
      -
-     - core clock, 891 MHz
+     - core clock, 891 MHz or 1 GHz by speed grade
    * - ``ctrl_phase``
      - in
      - 1
      - ``clk``
      - high in the core cycle just before each rising edge of the fabric
-       clock (445.5 MHz)
+       clock (445.5 MHz, or 500 MHz in the 1 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -232,7 +232,8 @@ never waits for a write.
 
 The block sustains one tile per 24 core cycles or less for any motion when
 the read round trip (``ARVALID`` and ``ARREADY`` high to the first
-``RVALID`` of that burst) is 200 core cycles or less, the NoC returns read
+``RVALID`` of that burst) is 200 core cycles or less (224 ns at 891 MHz,
+200 ns at 1 GHz), the NoC returns read
 bursts in issue order, the read data channel can deliver a beat every
 cycle, and the write channels accept a beat every cycle on average. Its
 tile slot is 20 cycles. A tile reads 12.6 beats with coherent motion and
@@ -254,10 +255,11 @@ are ignored.
 The map below is that of revision 1, the register map revision that
 REVISION reads. Revision 1 was first made as metal revision 1 of release
 1.3, a change in metal and via layers on the masks of release 1.2, whose
-map is revision 0. Release 1.4 builds the same map on new base layers and
-reads 1 as well, since neither the map nor the function changes. REVISION
-therefore names the register map and not the silicon, which the SoC's own
-identification tells apart. The rows that revision 1 changes are marked
+map is revision 0. Releases 1.4 and 1.5 build the same map on new base
+layers and read 1 as well, since neither the map nor the function
+changes, and both speed grades of release 1.5 read 1. REVISION therefore
+names the register map and not the silicon or the grade, which the SoC's
+own identification tells apart. The rows that revision 1 changes are marked
 (rev. 1).
 
 .. list-table:: Register map of metal revision 1
