@@ -6,12 +6,13 @@ exposures it estimates motion against the previous frame by 3D recursive
 search, synthesizes the missing exposure with two cascaded medians, and
 merges both into 16-bit linear HDR, memory to memory on 8x8 raw Bayer
 tiles through a 256-bit AXI4 master, programmed over AXI4-Lite. It is one
-flat ASAP7 block at 891 MHz with 21 SRAM macros, in a frozen outline of
-249.75 x 199.80 um.
+flat ASAP7 block with 21 SRAM macros, in a frozen outline of 249.75 x
+199.80 um, and one layout serves two speed grades: 891 MHz and 1 GHz,
+one for each NoC tier of the SoC.
 
 <img src="runs/hdr_recon_layout.png" alt="Routed hdr_recon" width="560">
 
-The picture shows the routed block of release 1.4 (run 36): macros by
+The picture shows the routed block of release 1.5 (run 47): macros by
 group, the pins on the north and west edges, the clock trunk (M6 cyan, M7
 pink) and the spare cell groups as small hatched boxes, with the signal
 wiring hidden.
@@ -26,47 +27,80 @@ layers: CTRL bit 3 becomes ERR_IRQ_EN, an interrupt enable for the error
 flags alone, and REVISION at 0x058 reads the register map revision, 1.
 Release 1.4 builds that function on new base layers at two thirds of the
 power, with every macro clock pin behind a clock gate of its own
-(`doc/plan.rst` section 17). Releases 1.3, 1.2, 1.1 and 1.0 stay buildable
-from their commits (sections below).
+(`doc/plan.rst` section 17). Release 1.5 is one new layout of that
+function, closed at 1 GHz, with a sign-off at each grade (`doc/plan.rst`
+section 18). Releases 1.4, 1.3, 1.2, 1.1 and 1.0 stay buildable from
+their commits (sections below).
 
 ## Targets and results
 
 Each figure names the run that made it. The records are in
-[runs/](runs/README.rst). Run 36 is the whole sign-off of the release 1.4
-layout with the project's own checks and views.
+[runs/](runs/README.rst). Run 43 is the release 1.5 layout with the
+timing, layout and power checks of both grades, and run 47 its whole
+sign-off, own checks and views from a clean clone. A figure that is the
+same at both grades is given once.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz | +70.8 ps | run 36, sign-off |
-| Control clock | 445.5 MHz, synchronous | met in all 45 slack items | run 36, sign-off |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +22.5 ps SS, +7.2 ps FF | run 36, sign-off |
-| Scan shift and capture | 100 MHz | setup +6.46 ns at SS, hold +7.2 ps at FF | run 36, sign-off |
-| Workload power at TT, 48 x 4 tile frame (estimate on the kit's macro views) | 110 mW | 97.79 mW (release 1.3: 144.18 mW) | run 36, sign-off goal |
-| Standard-cell part of that power | release 1.3's 19.5 mW | 18.14 mW | run 36, sign-off goal |
-| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | run 36, bench run `workload` |
-| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6) | 21.47 | run 36, bench run `incoherent` |
-| Whole 960 x 540 frame on the RTL | 24 cycles a tile | 20.97, 10,871,179 cycles, every beat equal to the model | run 36, `make own-frame8k` |
-| Estimator loop | 11 cycles | 11, assertion in every run | run 36, bench |
-| Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | 305.3 ps on sign-off's parasitics | run 36, own check |
-| Control insertion delay | 420 ps | 294.5 ps | run 36, own check |
-| Skew, registers and macro clock pins | 80 ps | 51.3 ps at SS | run 36, own check |
-| Clock-pin slew at TT | 60 ps | 38.5 ps | run 36, sign-off |
-| Port registers from mean arrival | 56 ps | 18.6 ps | run 36, sign-off |
-| SLVT share | 35% of instances | 3.8% of placed logic cells | run 36, own check |
-| Outline and pins | 1.25:1, 52% at RTL freeze; pins of release 1.3 | 249.75 x 199.80 um, 52.5% at freeze, 55.8% at the start, 62.16% placed; pin order and LEF pins equal release 1.3's | run 36, own check and views |
-| Scan | 16 chains within 5% | 1,336 to 1,337 flops, 114 spare flops among them, all 16 shift | run 36, own checks |
-| Spare cells | about 1% of instances, every site within 20 um of a group | 1,316 (1.46%), 57 groups with two AOI21 each and 44 macro-edge clusters, 19.7 um | run 36, own check |
-| Clock gating in every unit | yes | every unit gates through `hdr_cg`, and every macro clock pin | RTL |
-| Static IR drop | 3% per rail | VDD 1.10%, VSS 1.43% | run 36, sign-off |
-| DRC | nothing beyond a stock block | 0 in each of 9 draws, 334 of 500 windows | runs 36 and 39 |
-| Technology rules | compliance report clean | clean on all three rules | run 36, own check |
-| Size | about 50,000 placed (estimate); cells within 1% of release 1.3 | 71,025 synthesized, 89,960 placed (release 1.3: 90,071) | run 36, sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% and 99.2%; 100% (30 of 30) and 100% (20 of 20) | run 36, sign-off |
+| Target | Specification | 891 MHz grade | 1 GHz grade | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz; 1 GHz | +155.1 ps | +33.1 ps | run 43, sign-off |
+| Control clock | 445.5 MHz; 500 MHz, synchronous | met in all 45 slack items | met in all 45 slack items | run 43, sign-off |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +23.7 ps SS, +7.8 ps FF | same | run 43, sign-off |
+| Scan shift and capture | 100 MHz | setup +6.54 ns at SS, hold +7.8 ps at FF | same | run 43, sign-off |
+| Workload power at TT, 48 x 4 tile frame (estimate on the kit's macro views) | 110 mW | 97.84 mW | 103.08 mW | run 43, sign-off goal |
+| Standard-cell part of that power | 19.5 mW; 21.9 mW | 18.20 mW (release 1.4: 18.14 mW) | 20.40 mW | run 43, sign-off goal |
+| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | same | run 43, bench run `workload` |
+| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6 at 891 MHz, 32.2 at 1 GHz) | 21.47 | same | run 43, bench run `incoherent` |
+| Whole 960 x 540 frame on the RTL | 24 cycles a tile | @@R47: own-frame8k tile rate, cycles and beats compared@@ | same | run 47, `make own-frame8k` |
+| Estimator loop | 11 cycles | 11, assertion in every run | same | run 43, bench |
+| Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | @@R47: own clock check, core insertion delay at SS@@ | same | run 47, own check |
+| Control insertion delay | 420 ps | @@R47: own clock check, control insertion delay at SS@@ | same | run 47, own check |
+| Skew, registers and macro clock pins | 80 ps | @@R47: own clock check, skew at SS@@ | same | run 47, own check |
+| Window read clocks against the register mean | no designed offset; within the gate enables' slack | 9.1 to 29.8 ps early, read gate enables 255.5 ps or more at 1 GHz | same | run 43, flow extraction |
+| Clock-pin slew at TT | 60 ps | 39.1 ps | same | run 43, sign-off |
+| Port registers from mean arrival | 56 ps; 50 ps | 15.4 ps | same | run 43, sign-off |
+| SLVT share | 35% of instances | 2.4% of placed logic cells | same | run 43, Vt check |
+| Outline and pins | 1.25:1, 52% at RTL freeze, at most 64% placed; pins of release 1.4 | 249.75 x 199.80 um, 62.56% placed; @@R47: pin order and LEF pins against release 1.4@@ | same | runs 43 and 47 |
+| Scan | 16 chains within 5% | @@R47: scan chains (flops a chain, spare flops, shift simulation)@@ | same | run 47, own checks |
+| Spare cells | about 1% of instances, every site within 20 um of a group; REVISION tie nets on M1 to M3 | 1,316 (1.42%), 57 groups and 44 macro-edge clusters, 19.7 um; tie nets on M1 to M3 | same | run 43, own check |
+| Clock gating in every unit | yes | every unit gates through `hdr_cg`, and every macro clock pin | same | RTL |
+| Static IR drop | 3% per rail | @@R47: IR drop VDD and VSS at 891 MHz@@ | @@R47: IR drop VDD and VSS at 1 GHz@@ | run 47, sign-off |
+| DRC | nothing beyond a stock block | @@R47: DRC markers and windows drawn on the release 1.5 layout (with run 45)@@ | same | runs 45 and 47 |
+| Technology rules | compliance report clean | @@R47: compliance report of the release 1.5 layout@@ | same | run 47, own check |
+| Size | about 50,000 placed (estimate); cells within 3% of release 1.4 | 71,365 synthesized, 92,420 placed (+2.73% against 89,960) | same | run 43, sign-off and own check |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | @@R47: coverage and mutant figures of the release run@@ | same | run 47, sign-off |
 
 Figures that touch the SRAM macros rest on their typical-only timing views
 and are estimates.
 
 ## Closed and open
+
+Closed for release 1.5:
+
+- The 1 GHz grade. Timed at 1 GHz, the release 1.4 layout failed 101
+  endpoints by up to 51.2 ps, in the pixel arithmetic and on the NoC
+  write-ready input, and none in the window select and lanes (run 41).
+  The flow at 1 GHz from synthesis on closed it at +65.1 ps without a
+  clock offset, a placement constraint or an RTL change (run 42).
+- The standard-cell budget, which binds at 891 MHz because leakage does
+  not scale with the clock. Repair at 1 GHz had put 8.8% of the logic
+  cells on SLVT; the ECO stage takes data cells back to LVT where setup
+  stays at 30 ps or more, which leaves 2.4%, and the part is 18.20 mW at
+  891 MHz against 19.5 mW (run 43).
+- The REVISION tie nets. They are held to M2 and M3, so a metal-only bump
+  of REVISION makes M1 to M4 and V1 to V3 new at most, where release 1.4
+  made M5 new (runs 37 and 43). `own-spares` fails on a tie net above M3.
+  The metal-only trial on the release 1.5 layout is run 44.
+- The macro clock pins in the unit testbenches. The merge, compensator
+  and estimator benches check all 29 pins against the accesses that the
+  unit's handshakes call for, and the two survivors on a merge output
+  macro's chip enable are caught (run 46).
+- The window read clocks. They carry no designed offset, because the
+  read data are registered before the select, and on the release layout
+  they arrive 9.1 to 29.8 ps before the register mean with the read gate
+  enables keeping 255.5 ps or more at 1 GHz (run 43, `doc/plan.rst`
+  section 18.3).
+- The DRC windows that no draw of release 1.4 reached are answered by
+  further draws on the release 1.5 layout (run 45).
 
 Closed in release 1.2:
 
@@ -134,28 +168,40 @@ Limits of what was run:
   100 cycles. These figures are the block's requirement on the NoC
   (`doc/integration.rst` section 8.6, run 22), and every frame stays
   correct in each case.
-- The placed utilization is 62.16%, within release 1.3's 62.2% but over
-  the plan's first budget of 62%: the spares take 144 um2 (0.3 points)
-  and the four-beat raw buffers about as much.
+- The placed utilization is 62.56% (release 1.4: 62.16%), within the
+  64% that the own size check allows for release 1.5 but over the plan's
+  first budget of 62%: the spares take 144 um2 (0.3 points), the
+  four-beat raw buffers about as much, and the layout at 1 GHz 0.4 points
+  more than release 1.4's.
 - The sign-off command's RTL check leaves some 700 registers to random
   cycles. The project's own equivalence proof (`make equiv`) compares the
   RTL with the synthesized netlist at every output and macro pin with the
   registers free, and it runs in CI. Equivalence compares with `scan_en`
   at 0 only.
-- DRC ran on 334 of the release 1.4 layout's 500 windows over 9 draws,
-  with no marker (run 39; `runs/drc_windows14.txt` lists the 166 windows
-  that no draw reached, most of them over macros and along the west
-  edge). Release 1.2's layout was drawn on 381 windows over 17 draws
-  (runs 27 and 31).
+- DRC is sampled. On the release 1.5 layout: @@R47: DRC windows drawn
+  and never drawn on the release 1.5 layout, with run 45@@. The release
+  1.4 layout was drawn on 334 of its 500 windows over 9 draws, with no
+  marker (run 39; `runs/drc_windows14.txt`), and release 1.2's on 381
+  windows over 17 draws (runs 27 and 31).
 - The default mutant draw catches every mutant (runs 36, 38 and 40).
-  Seeds 1 to 4, drawn on the release 1.4 RTL (run 38), meet the mutation
-  bars. Of their 14 survivors, 2 are caught by unit testbenches (`make
-  mutant-unit`), 1 is proved equivalent (`make mutant-equiv`) and 11 stay,
-  each listed with what it changes. Two of them are new and sit on a new
-  macro clock gate: the chip enable of a merge output macro held high,
-  which clocks the macro in idle cycles whose read data no register
-  takes. Their proof at the macro pins finds that difference, and a
-  proof through the macro's behaviour found no answer, so they stay.
+  Seeds 1 to 4, drawn on the release 1.4 RTL, which release 1.5 keeps
+  (run 38), meet the mutation bars. Of their 14 survivors, 4 are caught
+  by unit testbenches (`make mutant-unit`), among them the two that hold
+  a merge output macro's chip enable high (run 46), 1 is proved
+  equivalent (`make mutant-equiv`) and 9 stay, each listed with what it
+  changes. The estimator bench also stops on mutant 95 of seed 4 at an
+  assertion, but that patch names no bench yet, so it still counts as a
+  survivor. The unit testbenches run only through `make mutant-unit` and
+  their own scripts, not in CI or the sign-off, and their macro clock
+  checks allow counts of accesses rather than exact cycles in most
+  places.
+- The 1 GHz grade's limits are its own: the locked limits with the two
+  functional periods changed. They are not locked, so that earlier
+  releases keep building beside the lock (`doc/design_review.rst`).
+- The run 43 sign-offs ran the timing, layout, power and goal checks of
+  both grades; DRC, LVS, IR, gate-level runs, mutants, coverage, the own
+  clock, scan and rule checks and the views of the release 1.5 layout
+  come from the release run (run 47).
 - A last pass of one tile row (odd frame heights) runs at up to about 35
   cycles a tile; the `oddrows` run measures 26.5 for it, and the 960 x 3
   frame of `reset_core` 25.98 over the whole frame.
@@ -166,6 +212,27 @@ Limits of what was run:
 - The testbench's checks of request order see the credits only through
   bounds taken at the write port, so they excuse some overtakes that they
   cannot prove legal.
+
+## Release 1.5
+
+Release 1.5 is one new layout of release 1.4's function, closed at 1 GHz
+and taken to sign-off at two speed grades: 891 MHz with `signoff/hdr_recon.toml`
+and the locked limits, and 1 GHz with `signoff/hdr_recon_1g.toml`, whose
+limits are the locked ones with the functional periods of `clk` and
+`clk_ctrl` set to 1.000 and 2.000 ns. The flow builds the one layout at
+1 GHz, and `make signoff` runs the sign-off of both grades and the own
+checks and writes the views: one GDS, LEF, netlist and SPEF, one Liberty
+model a corner for both grades, and the SDC of each grade and mode. Pins,
+pin order and outline are those of release 1.4, but every layer is new,
+so the SoC must take release 1.5's views. REVISION still reads 1, and the
+SoC's identification tells the grades and the silicon revisions apart.
+
+The RTL is unchanged since `95b9d85`, release 1.4's RTL freeze, so that
+commit is the RTL freeze of release 1.5 as well.
+
+Release 1.5 is commit @@R47: release commit@@. @@R47: outcome of make
+signoff and of the release runs of both grades from a clean clone, with
+the elapsed time and the verdict lines@@ (run 47).
 
 ## Release 1.4
 
@@ -195,11 +262,13 @@ mW against release 1.3's 19.5 mW (estimates on the kit's macro views, an
 upper bound of the silicon gain). The metal-only stage was tried once on
 the release layout (run 37) and is not part of the release.
 
-Releases 1.3 and 1.2 build from their own commits, with only the locked
-limits beside the checkout, as their sign-off ran: release 1.3 from
-`3483c28`, whose `make signoff` builds and signs off both release 1.2 and
-release 1.3, and release 1.2 from `88db70c` or any later commit up to
-`3483c28` (section Release 1.2).
+Releases 1.4, 1.3 and 1.2 build from their own commits, with only the
+locked limits beside the checkout, as their sign-off ran: release 1.4
+from `288e7a5`, whose `make signoff` builds the release 1.4 layout and
+signs it off at 891 MHz; release 1.3 from `3483c28`, whose `make signoff`
+builds and signs off both release 1.2 and release 1.3; and release 1.2
+from `88db70c` or any later commit up to `3483c28` (section Release
+1.2).
 
 ## Release 1.3
 
@@ -302,17 +371,17 @@ installed (`$FLOW_HOME/platforms/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests; `signoff run --only lock,design,bench,mutants,coverage`; synthesis, floorplan, scan and global placement with the flow checks; equivalence of the RTL, the synthesized and the placed netlist; `signoff run --early` on the placed DEF |
+| `make ci` | The test command: model tests; `signoff run --only lock,design,bench,mutants,coverage` at 891 MHz and `--only lock,design,bench` at 1 GHz; synthesis, floorplan, scan and global placement with the flow checks; equivalence of the RTL, the synthesized and the placed netlist; `signoff run --early` of both grades on the placed DEF |
 | `make gds` | RTL to GDS: synthesis, floorplan and power grid, scan, placement, clock tree, routing, ECO in both modes, fill, GDS |
-| `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order, the rule script and its report, then a check of the views against each other (`doc/integration.rst` section 1) |
-| `make signoff` | `make gds` and `make views`, then the whole `signoff run signoff/hdr_recon.toml` and the project's own checks (`make own-checks`) |
+| `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each grade and mode, pin order, the rule script and its report, then a check of the views against each other (`doc/integration.rst` section 1) |
+| `make signoff` | `make gds`, then the whole `signoff run` of both grades (`signoff/hdr_recon.toml` and `signoff/hdr_recon_1g.toml`), the project's own checks (`make own-checks`) and `make views` |
 | `make base-digest`, `make base-digest-check` | Writes `signoff/base_digest.json` from the final layout, or compares a rebuilt final layout with it; `DIGEST_FLAGS=--metal-only` fails on any routing or metal difference (`doc/eco.rst` section 2) |
 | `make base-masks MASK_GDS=FILE`, `make digest-refusal` | Lists each layer of a changed GDS as reused or changed against the digest; shows the metal-only check refusing a copy of the final layout with one wire moved (`doc/eco.rst` section 2) |
 | `make metal-eco ECO_CHANGES=FILE` | Metal-only change on the spare cells, after the start is held to the digest; `make eco-synth ECO_RTL_PATCH=FILE` synthesizes the patched RTL (`doc/eco.rst` section 3) |
 | `make mutant-equiv MUTANT=FILE`, `make mutant-unit MUTANT=FILE` | A mutant of `tests/mutants` proved against `rtl/` unit by unit, or run through the unit testbench that its patch names, which must pass on `rtl/` and fail on the mutant (run 38) |
 | `make power-table` | The sign-off's workload power of a layout by unit and by kind: macro clock pins, other macro pins, fixed macro power, clock tree, gated and free-running registers, combinational cells and leakage (`POWER_DIR`, default `build/signoff/hdr_recon`) |
 | `make duty-table` | Each macro clock pin's clocked-cycle duty on the RTL in the workload run and over a whole 960 x 540 frame, with the macro clock power it implies (`build/checks/duty_table.txt`) |
-| `make own-checks` | Vt mix, outline, insertion delay and skew in both modes at SS, TT and FF, the technology-rule compliance report, the spare cells against their placement record, scan chain trace and shift simulation, four-state reset check on RTL and netlist, and a whole 960 x 540 frame on the RTL against the reference model (`make own-frame8k`, about 10 minutes) |
+| `make own-checks` | Vt mix, outline, placed utilization and cell count (`own-size`), insertion delay and skew in both modes at SS, TT and FF, the technology-rule compliance report, the spare cells against their placement record, scan chain trace and shift simulation, four-state reset check on RTL and netlist, and a whole 960 x 540 frame on the RTL against the reference model (`make own-frame8k`, about 10 minutes) |
 | `make noc-sweep` | Tile rates of the `workload` and `incoherent` runs at read round trips of 100 to 400 cycles, in issue order and reordered, fixed and spread (`doc/integration.rst` section 8.6) |
 
 `build/` holds every result and is never committed; each stage is redone
@@ -333,11 +402,11 @@ and what is still open stands in `signoff/pending`.
 | `rtl/` | SystemVerilog, one module per file; macros, clock gates and synchronizers behind wrappers |
 | `model/` | Bit-exact reference model and its tests |
 | `tb/`, `tests/` | Top-level testbench, generated cases, unit benches, scan and four-state benches |
-| `constraints/` | SDC for the functional and shift modes |
+| `constraints/` | SDC of the functional mode, shared by both grades with a file of each grade that sets the period, and of the shift mode |
 | `flow/` | Floorplan, power grid, technology rules, scan, placement, clock tree, routing, ECO, finish, views |
 | `scripts/` | The project's own checks |
 | `eco/r13/` | Record of release 1.3: patches of the RTL and testbench, change list, design description of the patched copies |
 | `tests/eco_trial14/` | The trial change list on the release 1.4 layout, not released |
-| `signoff/` | Sign-off configuration, the trial change's configuration, the base digest, locked limits, pending items |
+| `signoff/` | Sign-off configurations of both grades and their shared settings, the trial changes' configurations, the base digest, locked limits, the 1 GHz grade's limits, pending items |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 | `tools/` | Everything that names a tool: make include, synthesis script, router hook, equivalence jobs, simulator calls |
