@@ -18,8 +18,9 @@ of use (section 8). It is one flat ASAP7 block of 249.75 x 199.80 um with
 21 SRAM macros, and the SoC carries one instance. Synthesis gives 71,365
 cells, and the final layout places 92,420 cells besides taps, fill and
 decoupling cells (run 43, sign-off). The block was closed at 1 GHz at SS
-0.63 V 100 C with 5% OCV, and for hold also at FF, and it is signed off
-at both grades.
+0.63 V 100 C with 5% OCV, and for hold also at FF. It meets timing and
+power at both grades (run 43), and its whole sign-off at both grades is
+run 47.
 
 The final layout is that of release 1.5, one new layout of release 1.4's
 function. The flow builds it at 1 GHz from synthesis on, takes SLVT data
