@@ -94,6 +94,8 @@ count it. Trial copies of ``s2-110``, ``s2-112`` and ``s4-92`` in the
 estimator bench and of ``s1-11`` in the compensator bench were not
 caught.
 
+The answers to the survivors of run 38 change as follows.
+
 .. list-table:: Survivors of run 38 before and after
    :header-rows: 1
 
