@@ -679,8 +679,9 @@ def main():
     print(f"Standard-cell part {mw(cells_w):.2f} mW: clock tree {mw(totals['clock_tree']):.2f},"
           f" registers {mw(totals['gated'] + totals['free']):.2f}, combinational {mw(totals['logic']):.2f},"
           f" leakage {mw(totals['leakage'] - macro_leakage):.2f}")
-    slvt = [leakage for cell_name, _, _, leakage in instances.values() if cell_name.endswith("_ASAP7_75t_SL")]
-    print(f"SLVT cells: {len(slvt)}, leakage {mw(sum(slvt)):.3f} mW of the standard-cell leakage"
+    slvt = [leakage for cell_name, _, _, leakage in instances.values()
+            if cell_name.endswith("_ASAP7_75t_SL") and not cell_name.startswith(("FILLER", "DECAP", "TAPCELL"))]
+    print(f"SLVT logic cells: {len(slvt)}, leakage {mw(sum(slvt)):.3f} mW of the standard-cell leakage"
           f" {mw(totals['leakage'] - macro_leakage):.3f} mW")
     print(f"Clock tree: {network['buffers'][0]} buffers and inverters {mw(network['buffers'][1]):.2f} mW,"
           f" {network['gates'][0]} clock gates {mw(network['gates'][1]):.2f} mW, leakage included")

@@ -11,7 +11,7 @@ from pathlib import Path
 
 # First match wins, so the port and gate classes go ahead of the units.
 CLASSES = [
-    ("NoC ports",                  lambda end, start, kind: kind == "output" and end.startswith(("m_axi_", "ctrl_phase"))
+    ("NoC ports",                  lambda end, start, kind: kind == "output setup" and end.startswith(("m_axi_", "ctrl_phase"))
                                                             or start.startswith(("m_axi_", "ctrl_phase"))),
     ("register port and clk_ctrl", lambda end, start, kind: end.startswith(("s_axil_", "irq")) or start.startswith("s_axil_")
                                                             or end.startswith(("u_regs.", "u_clkrst.")) or start.startswith(("u_regs.", "u_clkrst."))),
@@ -39,7 +39,7 @@ def main():
     rows = []
     for line in args.tsv.read_text().splitlines():
         field = line.split("\t")
-        if field[0] != "slack" or field[1] != "max" or field[2] not in ("setup", "output"):
+        if field[0] != "slack" or field[1] != "max" or field[2] not in ("setup", "output setup"):
             continue
         if len(field) < 7:
             sys.exit(f"FAIL slack classes: unreadable row {line!r}")
