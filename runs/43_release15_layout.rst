@@ -272,9 +272,8 @@ mW that the plan allowed. At 1 GHz it is 20.40 mW against 21.9 mW.
      - 18.20
      - 20.40
 
-The SLVT cells leak 0.063 mW of the 0.182 mW of standard-cell leakage.
-The table's count of 10,425 SLVT cells includes 8,251 SLVT filler cells,
-which the Vt check leaves out. On run 42's layout, before the recovery,
+The 2,174 SLVT logic cells leak 0.063 mW of the 0.182 mW of
+standard-cell leakage. On run 42's layout, before the recovery,
 the 1 GHz grade drew 103.25 mW with a standard-cell part of 20.56 mW, so
 the recovery saved 0.17 mW at 1 GHz.
 
