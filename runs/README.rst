@@ -421,6 +421,15 @@ area in um2. The records beside this file give cause, fix and figures.
      - run 47
      - 29,803
      - ``43_release15_layout.rst``
+   * - 44 metal-only REVISION trial on the release 1.5 layout, not released
+     - metal-only stage, frozen and equivalence
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``44_revision_trial15.rst``
    * - 46 every macro clock pin checked in the unit testbenches (bench)
      - unit benches and ``make mutant-unit``
      -
