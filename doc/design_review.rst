@@ -453,9 +453,9 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
        macro clock pins checked, each check seen failing on a copy made
        wrong by hand
    * - R7-3
-     - The window read clocks were named as a timing lever for 1 GHz with
-       no designed offset and no measured figure; plan 13 said only that
-       they arrive no later than in release 1.3.
+     - Release 1.4's window read clocks arrived up to 26 ps earlier
+       against the registers than in release 1.3, without a plan for it,
+       and they were named as a timing lever for 1 GHz.
      - minor
      - The offset is designed as zero, with its reason, and the measured
        arrivals and gate enable slacks are stated (plan 18.3).
