@@ -50,24 +50,24 @@ same at both grades is given once.
 | Standard-cell part of that power | 19.5 mW; 21.9 mW | 18.20 mW (release 1.4: 18.14 mW) | 20.40 mW | run 43, sign-off goal |
 | Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | same | run 43, bench run `workload` |
 | Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6 at 891 MHz, 32.2 at 1 GHz) | 21.47 | same | run 43, bench run `incoherent` |
-| Whole 960 x 540 frame on the RTL | 24 cycles a tile | @@R47: own-frame8k tile rate, cycles and beats compared@@ | same | run 47, `make own-frame8k` |
+| Whole 960 x 540 frame on the RTL | 24 cycles a tile | 20.97 over 518,400 tiles in 10,871,179 cycles, 2,397,600 beats equal to the reference model | same | run 47, `make own-frame8k` |
 | Estimator loop | 11 cycles | 11, assertion in every run | same | run 43, bench |
-| Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | @@R47: own clock check, core insertion delay at SS@@ | same | run 47, own check |
-| Control insertion delay | 420 ps | @@R47: own clock check, control insertion delay at SS@@ | same | run 47, own check |
-| Skew, registers and macro clock pins | 80 ps | @@R47: own clock check, skew at SS@@ | same | run 47, own check |
+| Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | 286.8 ps at 21,431 sinks, 29 of them macro clock pins | same | run 47, own check |
+| Control insertion delay | 420 ps | 272.1 ps | same | run 47, own check |
+| Skew, registers and macro clock pins | 80 ps | 48.1 ps (`clk_ctrl` 6.5 ps) | same | run 47, own check |
 | Window read clocks against the register mean | no designed offset; within the gate enables' slack | 9.1 to 29.8 ps early, read gate enables 255.5 ps or more at 1 GHz | same | run 43, flow extraction |
 | Clock-pin slew at TT | 60 ps | 39.1 ps | same | run 43, sign-off |
 | Port registers from mean arrival | 56 ps; 50 ps | 15.4 ps | same | run 43, sign-off |
 | SLVT share | 35% of instances | 2.4% of placed logic cells | same | run 43, Vt check |
-| Outline and pins | 1.25:1, 52% at RTL freeze, at most 64% placed; pins of release 1.4 | 249.75 x 199.80 um, 62.56% placed; @@R47: pin order and LEF pins against release 1.4@@ | same | runs 43 and 47 |
-| Scan | 16 chains within 5% | @@R47: scan chains (flops a chain, spare flops, shift simulation)@@ | same | run 47, own checks |
+| Outline and pins | 1.25:1, 52% at RTL freeze, at most 64% placed; pins of release 1.4 | 249.75 x 199.80 um, 62.56% placed; pin order identical to release 1.4's, LEF size and 867 pins equal | same | runs 43 and 47 |
+| Scan | 16 chains within 5% | 1,336 to 1,337 flops a chain, 21,377 with 114 spare flops; shift simulation of 256 bits through every chain | same | run 47, own checks |
 | Spare cells | about 1% of instances, every site within 20 um of a group; REVISION tie nets on M1 to M3 | 1,316 (1.42%), 57 groups and 44 macro-edge clusters, 19.7 um; tie nets on M1 to M3 | same | run 43, own check |
 | Clock gating in every unit | yes | every unit gates through `hdr_cg`, and every macro clock pin | same | RTL |
-| Static IR drop | 3% per rail | @@R47: IR drop VDD and VSS at 891 MHz@@ | @@R47: IR drop VDD and VSS at 1 GHz@@ | run 47, sign-off |
-| DRC | nothing beyond a stock block | @@R47: DRC markers and windows drawn on the release 1.5 layout (with run 45)@@ | same | runs 45 and 47 |
-| Technology rules | compliance report clean | @@R47: compliance report of the release 1.5 layout@@ | same | run 47, own check |
+| Static IR drop | 3% per rail | VDD 1.21%, VSS 1.43% | VDD 1.34%, VSS 1.53% | run 47, sign-off |
+| DRC | nothing beyond a stock block | no marker beyond a stock block's in the default 100 of 500 windows; @@R47: DRC markers and windows drawn on the release 1.5 layout (with run 45)@@ | same | runs 45 and 47 |
+| Technology rules | compliance report clean | clean: 0 of 27,861 trunk shapes below M6 off pin access, 0 unpadded sides of 46,334 pin-dense cells, 0 shapes on 781 reserved tracks | same | run 47, own check |
 | Size | about 50,000 placed (estimate); cells within 3% of release 1.4 | 71,365 synthesized, 92,420 placed (+2.73% against 89,960) | same | run 43, sign-off and own check |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | @@R47: coverage and mutant figures of the release run@@ | same | run 47, sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | run 47, sign-off |
 
 Figures that touch the SRAM macros rest on their typical-only timing views
 and are estimates.
@@ -178,7 +178,10 @@ Limits of what was run:
   RTL with the synthesized netlist at every output and macro pin with the
   registers free, and it runs in CI. Equivalence compares with `scan_en`
   at 0 only.
-- DRC is sampled. On the release 1.5 layout: @@R47: DRC windows drawn
+- DRC is sampled. The sign-off of each grade ran the deck on the same
+  default 100 of the die's 500 windows of the release 1.5 layout, with no
+  marker beyond a stock block's (run 47). Over all draws on that layout:
+  @@R47: DRC windows drawn
   and never drawn on the release 1.5 layout, with run 45@@. The release
   1.4 layout was drawn on 334 of its 500 windows over 9 draws, with no
   marker (run 39; `runs/drc_windows14.txt`), and release 1.2's on 381
@@ -230,9 +233,12 @@ SoC's identification tells the grades and the silicon revisions apart.
 The RTL is unchanged since `95b9d85`, release 1.4's RTL freeze, so that
 commit is the RTL freeze of release 1.5 as well.
 
-Release 1.5 is commit @@R47: release commit@@. @@R47: outcome of make
-signoff and of the release runs of both grades from a clean clone, with
-the elapsed time and the verdict lines@@ (run 47).
+Release 1.5 is commit `aa0204e`. From a clean clone of it with an empty
+`build/` and the locked limits and bench beside it, `make signoff` ended
+with exit 0 in 76 minutes. Both grades gave **SIGNOFF PASS** (29 checks
+passed, the record check 22 of 22 against `runs/signoff.csv`), and every
+own check and the views passed. The final DEF is byte for byte that of
+run 43. @@R47: release runs@@ (run 47).
 
 ## Release 1.4
 
