@@ -31,8 +31,8 @@ and outline are those of release 1.4, but every layer of the layout is
 new, so the SoC must take every view of release 1.5 (section 1.6). Both
 grades use the same views, with an SDC for each grade and mode. Run 42 is
 the first layout at 1 GHz and run 43 the release 1.5 layout with the
-timing and power of both grades. Release 1.5 is commit @@R47: release
-commit@@, and its clean-clone sign-off is run 47.
+timing and power of both grades. Release 1.5 is commit ``aa0204e``, and
+its clean-clone sign-off is run 47.
 
 Release 1.4 is a new base-layer revision of release 1.3's function that
 lowers the block's workload power. Metal
@@ -182,13 +182,34 @@ below.
 -----------------
 
 The clock figures of the models at the ``clk`` pin, with an ideal input
-slew, come from the views of the release run: @@R47: model figures of
-the release 1.5 views (clock tree delay early and late, minimum period)
-at SS, TT and FF@@. The minimum period covers every path inside the
-block, macro reads included, and must be below 1,000 ps at SS for the
-1 GHz grade. The macros have a typical view only, which serves every
-corner, so the minimum period is an estimate at each corner. The figures
-of release 1.4's models are given below (run 36, views).
+slew and a rising edge, are given below for the views of the release run
+(run 47, views). The minimum period covers every path inside the block,
+macro reads included, and must be below 1,000 ps at SS for the 1 GHz
+grade, which the 968.7 ps of release 1.5 meets. The macros have a
+typical view only, which serves every corner, so the minimum period is
+an estimate at each corner.
+
+.. list-table:: Model figures of release 1.5 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Clock tree delay, early
+     - Clock tree delay, late
+     - Minimum period (estimate)
+   * - SS
+     - 205.5
+     - 259.1
+     - 968.7
+   * - TT
+     - 162.0
+     - 203.4
+     - 702.1
+   * - FF
+     - 138.7
+     - 174.7
+     - 561.8
+
+The figures of release 1.4's models are given below (run 36, views).
 
 .. list-table:: Model figures of release 1.4 (ps)
    :header-rows: 1
@@ -256,9 +277,11 @@ its own, so the check scales it by the 5% late derate first. In run 36
 (views) the check passed with 0 mismatches, the setup arcs agreeing to
 within 0.01 ps and the clock-to-output arcs to 0.82 ps. On the release
 1.5 views the port arcs are compared under the 1 GHz grade's SDC, from
-which the models are written: @@R47: view check of the release 1.5
-views (mismatches, port arcs, clock-to-output arcs ordered by
-corner)@@. No port path
+which the models are written. In run 47 the check passed with 0
+mismatches over the ports (65 ports, 865 bits), outline, pins, reserved
+tracks and 20 port arcs, the setup arcs agreeing to within 0.01 ps and
+the clock-to-output arcs to 0.73 ps, with all 842 clock-to-output arcs
+ordered by corner. No port path
 starts or ends at a macro, so no port arc rests on a typical-only macro
 view.
 
@@ -358,7 +381,8 @@ placed from the same pin order (``flow/pins.csv``), and its outline is
 the frozen one. One GDS, LEF, netlist, SPEF and one Liberty model a
 corner serve both grades, and the SDC is given for each grade and mode.
 The SoC must replace every view of release 1.4 with those of release
-1.5, as listed below.
+1.5, as listed below (run 47, views, compared with the views of release
+1.4).
 
 .. list-table:: Views of release 1.5 against release 1.4
    :header-rows: 1
@@ -368,10 +392,11 @@ The SoC must replace every view of release 1.4 with those of release
    * - ``hdr_recon.gds``
      - base layers and every metal and via layer new
    * - ``hdr_recon.lef``
-     - @@R47: abstract of release 1.5 compared with release 1.4's (size,
-       pins, obstructions by layer)@@
+     - size, site, 867 pins and pin shapes equal, obstructions changed on
+       M2 to M6 and on the threshold-voltage layers, and equal on M1, M7,
+       M8 and M9
    * - ``hdr_recon.pins``
-     - @@R47: pin order of release 1.5 compared with release 1.4's@@
+     - equal, byte for byte
    * - ``hdr_recon_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - written from the new layout under the 1 GHz grade's SDC, for both
        grades
@@ -384,6 +409,12 @@ The SoC must replace every view of release 1.4 with those of release
      - the 891 MHz grade, written from the new layout
    * - ``hdr_recon_1g_func.sdc``, ``hdr_recon_1g_shift.sdc``
      - new, the 1 GHz grade
+
+The new LEF must be used. Its size and pins are those of release 1.4,
+but its M2 to M6 obstructions follow the new placement and routing, so a
+SoC route that is legal against the release 1.4 abstract can short to
+the block. The M7 obstruction, with its channels over the reserved
+tracks, is unchanged.
 
 The SoC takes the SDC of the grade that it builds. The two shift SDC
 files hold the same constraints, since scan shift runs at 10 ns in both
@@ -619,8 +650,9 @@ own port registers see the clock that much later than the block's ``clk``
 pin. The mean is taken midway between the early and late arrival with 5%
 OCV. The latest sink carries the 5% late derate, and the skew is the
 spread of the late arrivals over all registers and macro clock pins of the
-clock. The earliest sink of ``clk`` is @@R47: earliest sink of clk on
-the release 1.5 layout@@.
+clock. The earliest sink of ``clk`` at every corner is the read clock of
+window file 1 (``u_me.u_window.g_macro[1].u_rf.u_macro/rclk``), 238.7 ps
+after the pin at SS with the late derate (run 47, own check).
 The arrivals and skews are the same in scan shift. More registers lie on
 port paths there, because the resets are timed as inputs of the shift
 clock, and those of ``clk`` lie within 15.4 ps of the mean at SS (run 43,
@@ -644,15 +676,15 @@ sign-off).
      - 11.8
      - 12.4
      - run 43, sign-off
-   * - ``clk``, latest sink, with the macro clock pins
-     - @@R47: own clock check, latest clk sink SS@@
-     - @@R47: TT@@
-     - @@R47: FF@@
+   * - ``clk``, latest sink (21,431 with the 29 macro clock pins)
+     - 286.8
+     - 223.4
+     - 192.1
      - run 47, own check
    * - ``clk``, skew
-     - @@R47: own clock check, clk skew SS@@
-     - @@R47: TT@@
-     - @@R47: FF@@
+     - 48.1
+     - 38.3
+     - 35.1
      - run 47, own check
    * - ``clk_ctrl``, mean arrival at the registers
      - 250.0
@@ -664,22 +696,24 @@ sign-off).
      - 2.8
      - 1.9
      - run 43, sign-off
-   * - ``clk_ctrl``, latest register
-     - @@R47: own clock check, latest clk_ctrl register SS@@
-     - @@R47: TT@@
-     - @@R47: FF@@
+   * - ``clk_ctrl``, latest register (459)
+     - 272.1
+     - 209.3
+     - 176.0
      - run 47, own check
    * - ``clk_ctrl``, skew
-     - @@R47: own clock check, clk_ctrl skew SS@@
-     - @@R47: TT@@
-     - @@R47: FF@@
+     - 6.5
+     - 5.1
+     - 4.3
      - run 47, own check
 
 The insertion delay limits are 350 ps for ``clk`` and 420 ps for
-``clk_ctrl``, with skew within 80 ps, at both grades. On release 1.4 the
-latest ``clk`` sink at SS left 44.7 ps, against 71.7 ps in releases 1.2
-and 1.3 (runs 36 and 24), both on the sign-off command's parasitics. On
-the release 1.5 layout the flow's own extraction puts the registers of
+``clk_ctrl``, with skew within 80 ps, at both grades. Both clocks meet
+them at every corner and in both modes. The latest ``clk`` sink at SS
+(``u_me.u_vectors.g_macro[3].word_q[0]``) leaves 63.2 ps, against
+44.7 ps in release 1.4 and 71.7 ps in releases 1.2 and 1.3 (runs 47, 36
+and 24), all on the sign-off command's parasitics. On the release 1.5
+layout the flow's own extraction puts the registers of
 ``clk`` at 222.5 to 266.8 ps at the slow corner, taken as the mean of
 early and late arrival (run 43). The sign-off command's own skew figure
 is 27.8 ps, and the slew at every clock pin is at most 39.1 ps at TT
@@ -775,18 +809,19 @@ near the west edge.
    * - Chains
      - 16
    * - Scan flops in a chain
-     - @@R47: scan flops in each chain@@
+     - 1,337 in chain 0, 1,336 in the others
    * - Scan flops in all
-     - @@R47: scan flops in all, spare flops among them@@
+     - 21,377, of them 114 spare flops, 0 to 18 on a chain
    * - Chains inverted at ``scan_out``
-     - @@R47: chains inverted at scan_out@@
+     - chain 0
+   * - Chains ending on a synchronizer
+     - none
 
 A chain may reach its ``scan_out`` inverted, so the test patterns must
 take the polarity of each chain from the netlist as well as the order of
-its flops. The own check reads both from the netlist. In release 1.4
-chain 0 was inverted and the chains held 1,336 or 1,337 flops, 21,377 in
-all with 114 spare flops (run 36). Releases 1.2 and 1.3 had 21,376
-flops, 1,336 in every chain, none inverted (run 24).
+its flops. The own check reads both from the netlist. Release 1.4 had
+the same counts, with chain 0 inverted (run 36). Releases 1.2 and 1.3
+had 21,376 flops, 1,336 in every chain, none inverted (run 24).
 
 Shift and capture met timing at 10 ns with +6.54 ns of setup slack at SS
 and +7.8 ps of hold slack at FF, the same at both grades (run 43,
@@ -794,8 +829,8 @@ sign-off). The worst setup to a register's D pin in this mode is +6.95 ns
 at SS, from ``ctrl_rst_n``. The capture paths of the D pins and of
 ``scan_en`` were not read apart from the other paths of run 43. Run 20
 gave them +6.86 ns and +7.55 ns of setup at SS, and +9.9 and +15.5 ps of
-hold at FF. @@R47: shift simulation of the release 1.5 final netlist
-through the 16 chains@@.
+hold at FF. A shift simulation of the final netlist passed 256 bits
+through each of the 16 chains (run 47, own check).
 
 6 Power
 =======
@@ -1016,9 +1051,34 @@ the grade, on the frame of 48 x 4 tiles, on the 0.7 V supply of the TT
 corner, with an ideal source at each bump feed point named below. The
 limit is then 21.0 mV per rail. The drop rests on the estimated macro
 power, so it is an estimate too. The 1 GHz grade draws more and sets the
-SoC's share. On the release 1.5 layout the drop is @@R47: static IR drop
-on VDD and VSS at each grade, with the worst points and the share left
-for the SoC@@. The first layout at 1 GHz, with the same grid, gave 9.44
+SoC's share. The drop of release 1.5 at each grade is given below with
+the share of the 3% limit that it leaves for the SoC (run 47, sign-off).
+
+.. list-table:: Static IR drop of release 1.5
+   :header-rows: 1
+
+   * - Grade and rail
+     - Drop in the block
+     - Worst point
+     - Left for the SoC
+   * - 891 MHz, VDD
+     - 8.48 mV, 1.21%
+     - clock buffer ``clkbuf_leaf_16_clk``, at (182.8, 177.4) um
+     - 12.52 mV, 1.79%
+   * - 891 MHz, VSS
+     - 10.04 mV, 1.43%
+     - window macro 1, at (6.3, 67.4) um
+     - 10.96 mV, 1.57%
+   * - 1 GHz, VDD
+     - 9.39 mV, 1.34%
+     - clock buffer ``clkbuf_leaf_16_clk``, at (182.8, 177.4) um
+     - 11.61 mV, 1.66%
+   * - 1 GHz, VSS
+     - 10.70 mV, 1.53%
+     - window macro 1, at (6.3, 67.4) um
+     - 10.30 mV, 1.47%
+
+The first layout at 1 GHz, with the same grid, gave 9.44
 mV (1.35%) on VDD and 10.7 mV (1.53%) on VSS at 103.25 mW (run 42). The
 drop of release 1.4 at 97.79 mW is given below with the share of the 3%
 limit that it left for the SoC (run 36, sign-off). At release 1.3's
@@ -1101,8 +1161,10 @@ Signals are routed on M1 to M7, and the supply on M8 and M9. The pins
 stand on two edges as given below, as the final DEF places them, at the
 places of release 1.3. The exact position of every pin is in the pin
 order (section 1.1). The figures below are those of release 1.4's pin
-order, from which release 1.5's pins are placed: @@R47: pin sides of the
-release 1.5 pin order confirmed against this table@@.
+order, from which release 1.5's pins are placed. The pin order of release
+1.5 is byte for byte the same, and its view check finds 714 pins of 37
+ports on the north edge and, besides ``clk``, 150 pins of 27 ports on the
+west edge (run 47, views).
 
 .. list-table:: Pin sides (run 36, pin order)
    :header-rows: 1
@@ -1147,9 +1209,8 @@ sensor-interface routing. M7 runs north to south on the kit's 0.064 um
 pitch from x = 0.016, and the reserved tracks are every fifth one from the
 first. They lie at x = 0.016 + 0.32k for k = 0 to 780, 781 tracks over the
 full height, each kept clear over the 0.032 um width of an M7 wire. The
-compliance report found no block shape on any of them on release 1.4 (run
-36), and on release 1.5 @@R47: compliance report of the release 1.5
-layout, rule 3@@. The tracks
+compliance report found no block shape on any of them, on release 1.4
+(run 36) or on release 1.5 (run 47). The tracks
 fall on the SoC's M7 grid when the block's x origin is a multiple of 0.064
 um, and they continue a pattern counted the same way from the SoC's origin
 when it is a multiple of 0.32 um.
@@ -1817,17 +1878,17 @@ closed or met. Each names its figure and the run that gave it.
      - limit
    * - Core clock insertion delay
      - On release 1.5 the latest ``clk`` sink, with the 29 macro clock
-       pins among the sinks, sees the clock @@R47: latest clk sink at SS
-       on the sign-off's parasitics@@ after the pin against 350 ps. On
+       pins among the sinks, sees the clock 286.8 ps after the pin at SS
+       on the sign-off's parasitics, 63.2 ps inside the 350 ps limit. On
        release 1.4 it was 305.3 ps, 44.7 ps inside the limit, and
        releases 1.2 and 1.3 left 71.7 ps (run 24). With LVT clock cells
        run 19 gave 350.2 ps.
      - run 47, own check; run 36 for release 1.4
-     - @@R47: met or not@@
+     - met
    * - Static IR drop against 0.63 V
      - The specification states the limit as 3% of 0.63 V (18.9 mV).
-       Against it the drops of release 1.5 at 1 GHz leave @@R47: share
-       of 18.9 mV left for the SoC on VDD and VSS at 1 GHz@@. Release
+       Against it the drops of release 1.5 at 1 GHz leave 9.5 mV on VDD
+       and 8.2 mV on VSS. Release
        1.4's drops left 11.2 mV on VDD and 8.9 mV on VSS.
      - run 47, sign-off; run 36 for release 1.4
      - limit
@@ -1856,8 +1917,9 @@ closed or met. Each names its figure and the run that gave it.
      - estimate
    * - Abstract of release 1.5
      - Every layer of the layout is new, so the SoC must take the
-       release 1.5 LEF (section 1.6). @@R47: abstract of release 1.5
-       compared with release 1.4's@@
+       release 1.5 LEF (section 1.6). Its size, 867 pins and pin order
+       are those of release 1.4, and its obstructions change on M2 to
+       M6 and on the threshold-voltage layers.
      - run 47, views
      - requirement on the SoC
    * - Speed grade
@@ -1874,7 +1936,9 @@ closed or met. Each names its figure and the run that gave it.
        listed in ``runs/drc_windows14.txt``. The release 1.2 layout was
        drawn in 381 windows over 17 draws, and every window that the
        wiring of release 1.3 crosses in run 31. The release 1.5 layout
-       is drawn in run 45 and the release run: @@R47: DRC of the release
+       is drawn in run 45 and the release run. The sign-off of each
+       grade drew the same default 100 windows, with no marker beyond a
+       stock block's (run 47). @@R47: DRC of the release
        1.5 layout (markers, windows drawn over all draws, windows never
        drawn)@@.
      - runs 45 and 47; runs 36 and 39 for release 1.4; runs 27 and 31
@@ -1907,6 +1971,6 @@ beyond that by the round trip over a lead of 12 tile slots, so a NoC with
 a longer or more varying round trip can take it above 24 while every frame
 stays correct (section 8.6). Technology rule 1 held on the layout of
 release 1.4, where none of the 27,415 clock trunk shapes below M6 lay
-beyond 1 um of a pin of its net (run 36, compliance report), and on
-release 1.5 @@R47: compliance report of the release 1.5 layout, rule 1
-(clock trunk shapes below M6)@@.
+beyond 1 um of a pin of its net (run 36, compliance report), and on the
+layout of release 1.5, where none of 27,861 did (run 47, compliance
+report).
