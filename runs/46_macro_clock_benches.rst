@@ -89,8 +89,14 @@ a copy of the RTL made wrong by hand:
 
 Mutant 95 of seed 4 (``s4-95-run-last``) stops the estimator bench at
 the assertion in ``hdr_me.sv`` line 438, which ``cdd047f`` turns into a
-FAIL line. Its patch names no bench yet, so ``make mutant-unit`` does not
-count it. Trial copies of ``s2-110``, ``s2-112`` and ``s4-92`` in the
+FAIL line. Its patch now names that bench, and ``make mutant-unit``
+counts it::
+
+    tests/unit/me/run.sh on rtl/: exit 0, 2 PASS, 0 FAIL
+    tests/unit/me/run.sh with tests/mutants/s4-95-run-last.patch: exit 1, 0 PASS, 1 FAIL
+    mutant unit bench: caught
+
+Trial copies of ``s2-110``, ``s2-112`` and ``s4-92`` in the
 estimator bench and of ``s1-11`` in the compensator bench were not
 caught.
 
@@ -104,13 +110,13 @@ The answers to the survivors of run 38 change as follows.
      - Run 46
    * - Caught by a unit testbench (``make mutant-unit``)
      - 2 (seed 3, 31; seed 4, 15)
-     - 4 (and seed 1, 15; seed 2, 101)
+     - 5 (and seed 1, 15; seed 2, 101; seed 4, 95)
    * - Proved equivalent
      - 1
      - 1
    * - Listed with what they change
      - 11
-     - 9
+     - 8
 
 3 Limits
 --------

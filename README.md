@@ -173,8 +173,8 @@ Limits of what was run:
   first budget of 62%: the spares take 144 um2 (0.3 points), the
   four-beat raw buffers about as much, and the layout at 1 GHz 0.4 points
   more than release 1.4's.
-- The sign-off command's RTL check leaves some 700 registers to random
-  cycles. The project's own equivalence proof (`make equiv`) compares the
+- The sign-off command's RTL check leaves 429 of 66,876 compare points
+  at 891 MHz and 754 at 1 GHz to 20,000 random cycles (run 47). The project's own equivalence proof (`make equiv`) compares the
   RTL with the synthesized netlist at every output and macro pin with the
   registers free, and it runs in CI. Equivalence compares with `scan_en`
   at 0 only.
@@ -188,13 +188,12 @@ Limits of what was run:
   windows over 17 draws (runs 27 and 31).
 - The default mutant draw catches every mutant (runs 36, 38 and 40).
   Seeds 1 to 4, drawn on the release 1.4 RTL, which release 1.5 keeps
-  (run 38), meet the mutation bars. Of their 14 survivors, 4 are caught
+  (run 38), meet the mutation bars. Of their 14 survivors, 5 are caught
   by unit testbenches (`make mutant-unit`), among them the two that hold
-  a merge output macro's chip enable high (run 46), 1 is proved
-  equivalent (`make mutant-equiv`) and 9 stay, each listed with what it
-  changes. The estimator bench also stops on mutant 95 of seed 4 at an
-  assertion, but that patch names no bench yet, so it still counts as a
-  survivor. The unit testbenches run only through `make mutant-unit` and
+  a merge output macro's chip enable high and the last-tile flag of seed
+  4's mutant 95, which stops the estimator bench at an assertion (run
+  46), 1 is proved equivalent (`make mutant-equiv`) and 8 stay, each
+  listed with what it changes. The unit testbenches run only through `make mutant-unit` and
   their own scripts, not in CI or the sign-off, and their macro clock
   checks allow counts of accesses rather than exact cycles in most
   places.
