@@ -383,8 +383,9 @@ installed (`$FLOW_HOME/platforms/asap7`).
 | `make base-digest`, `make base-digest-check` | Writes `signoff/base_digest.json` from the final layout, or compares a rebuilt final layout with it; `DIGEST_FLAGS=--metal-only` fails on any routing or metal difference (`doc/eco.rst` section 2) |
 | `make base-masks MASK_GDS=FILE`, `make digest-refusal` | Lists each layer of a changed GDS as reused or changed against the digest; shows the metal-only check refusing a copy of the final layout with one wire moved (`doc/eco.rst` section 2) |
 | `make metal-eco ECO_CHANGES=FILE` | Metal-only change on the spare cells, after the start is held to the digest; `make eco-synth ECO_RTL_PATCH=FILE` synthesizes the patched RTL (`doc/eco.rst` section 3) |
+| `make revision-trial` | The metal-only stage tried with a REVISION-2 change on the final layout: change list, patched synthesis, routing of the four nets, frozen and equivalence checks, and a refusal of any new mask outside M1 to M4 and V1 to V3 (run 44) |
 | `make mutant-equiv MUTANT=FILE`, `make mutant-unit MUTANT=FILE` | A mutant of `tests/mutants` proved against `rtl/` unit by unit, or run through the unit testbench that its patch names, which must pass on `rtl/` and fail on the mutant (run 38) |
-| `make power-table` | The sign-off's workload power of a layout by unit and by kind: macro clock pins, other macro pins, fixed macro power, clock tree, gated and free-running registers, combinational cells and leakage (`POWER_DIR`, default `build/signoff/hdr_recon`) |
+| `make power-table` | The sign-off's workload power of a layout by unit and by kind: macro clock pins, other macro pins, fixed macro power, clock tree, gated and free-running registers, combinational cells and leakage (`POWER_DIR`, default `build/signoff/hdr_recon`; for 1 GHz `POWER_DIR=build/signoff/hdr_recon_1g POWER_LIMITS=signoff/hdr_recon_1g.limits.toml`), with the SLVT cells' leakage apart |
 | `make duty-table` | Each macro clock pin's clocked-cycle duty on the RTL in the workload run and over a whole 960 x 540 frame, with the macro clock power it implies (`build/checks/duty_table.txt`) |
 | `make own-checks` | Vt mix, outline, placed utilization and cell count (`own-size`), insertion delay and skew in both modes at SS, TT and FF, the technology-rule compliance report, the spare cells against their placement record, scan chain trace and shift simulation, four-state reset check on RTL and netlist, and a whole 960 x 540 frame on the RTL against the reference model (`make own-frame8k`, about 10 minutes) |
 | `make noc-sweep` | Tile rates of the `workload` and `incoherent` runs at read round trips of 100 to 400 cycles, in issue order and reordered, fixed and spread (`doc/integration.rst` section 8.6) |
