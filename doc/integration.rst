@@ -1938,9 +1938,10 @@ closed or met. Each names its figure and the run that gave it.
        wiring of release 1.3 crosses in run 31. The release 1.5 layout
        is drawn in run 45 and the release run. The sign-off of each
        grade drew the same default 100 windows, with no marker beyond a
-       stock block's (run 47). @@R47: DRC of the release
-       1.5 layout (markers, windows drawn over all draws, windows never
-       drawn)@@.
+       stock block's (run 47). Fourteen more seeds found no marker
+       either, and the fifteen draws reach 368 of the 500 windows; the
+       132 never drawn, most of them over the macros, are listed in
+       ``runs/drc_windows15.txt`` (run 45).
      - runs 45 and 47; runs 36 and 39 for release 1.4; runs 27 and 31
        for releases 1.2 and 1.3
      - sampled

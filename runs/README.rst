@@ -430,6 +430,15 @@ area in um2. The records beside this file give cause, fix and figures.
      -
      -
      - ``44_revision_trial15.rst``
+   * - 45 DRC draws on the release 1.5 layout, default and seeds 1 to 14
+     - sign-off DRC
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``45_drc_draws15.rst``
    * - 46 every macro clock pin checked in the unit testbenches (bench)
      - unit benches and ``make mutant-unit``
      -
@@ -439,3 +448,12 @@ area in um2. The records beside this file give cause, fix and figures.
      -
      -
      - ``46_macro_clock_benches.rst``
+   * - 47 release 1.5 (aa0204e), clean clone, make signoff and release bars at both grades
+     - sign-off at both grades, own checks and views
+     - +33.1 (1 GHz), +155.1 (891 MHz)
+     - 0
+     - +7.8
+     - 3
+     - 0
+     - 29,803
+     - ``47_release15.rst``

@@ -64,7 +64,7 @@ same at both grades is given once.
 | Spare cells | about 1% of instances, every site within 20 um of a group; REVISION tie nets on M1 to M3 | 1,316 (1.42%), 57 groups and 44 macro-edge clusters, 19.7 um; tie nets on M1 to M3 | same | run 43, own check |
 | Clock gating in every unit | yes | every unit gates through `hdr_cg`, and every macro clock pin | same | RTL |
 | Static IR drop | 3% per rail | VDD 1.21%, VSS 1.43% | VDD 1.34%, VSS 1.53% | run 47, sign-off |
-| DRC | nothing beyond a stock block | no marker beyond a stock block's in the default 100 of 500 windows; @@R47: DRC markers and windows drawn on the release 1.5 layout (with run 45)@@ | same | runs 45 and 47 |
+| DRC | nothing beyond a stock block | no marker beyond a stock block's in any of 15 draws, which reach 368 of the 500 windows (132 listed as never drawn) | same | runs 45 and 47 |
 | Technology rules | compliance report clean | clean: 0 of 27,861 trunk shapes below M6 off pin access, 0 unpadded sides of 46,334 pin-dense cells, 0 shapes on 781 reserved tracks | same | run 47, own check |
 | Size | about 50,000 placed (estimate); cells within 3% of release 1.4 | 71,365 synthesized, 92,420 placed (+2.73% against 89,960) | same | run 43, sign-off and own check |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | run 47, sign-off |
@@ -180,9 +180,10 @@ Limits of what was run:
   at 0 only.
 - DRC is sampled. The sign-off of each grade ran the deck on the same
   default 100 of the die's 500 windows of the release 1.5 layout, with no
-  marker beyond a stock block's (run 47). Over all draws on that layout:
-  @@R47: DRC windows drawn
-  and never drawn on the release 1.5 layout, with run 45@@. The release
+  marker beyond a stock block's (run 47). With fourteen more seeds the
+  draws reach 368 of the 500 windows, none with a marker, and the 132
+  windows that no draw reached, most of them over the macros, are listed
+  in `runs/drc_windows15.txt` (run 45). The release
   1.4 layout was drawn on 334 of its 500 windows over 9 draws, with no
   marker (run 39; `runs/drc_windows14.txt`), and release 1.2's on 381
   windows over 17 draws (runs 27 and 31).
@@ -237,7 +238,10 @@ Release 1.5 is commit `aa0204e`. From a clean clone of it with an empty
 with exit 0 in 76 minutes. Both grades gave **SIGNOFF PASS** (29 checks
 passed, the record check 22 of 22 against `runs/signoff.csv`), and every
 own check and the views passed. The final DEF is byte for byte that of
-run 43. @@R47: release runs@@ (run 47).
+run 43. In the same clone, `signoff run signoff/hdr_recon.toml
+--release` and `signoff run signoff/hdr_recon_1g.toml --release` each gave
+**SIGNOFF PASS** (29 checks passed, the power goals met), so release 1.5
+is **signed off** at 891 MHz and at 1 GHz (run 47).
 
 ## Release 1.4
 
