@@ -174,8 +174,9 @@ Limits of what was run:
   four-beat raw buffers about as much, and the layout at 1 GHz 0.4 points
   more than release 1.4's.
 - The sign-off command's RTL check leaves 429 of 66,876 compare points
-  at 891 MHz and 754 at 1 GHz to 20,000 random cycles (run 47). The project's own equivalence proof (`make equiv`) compares the
-  RTL with the synthesized netlist at every output and macro pin with the
+  at 891 MHz and 754 at 1 GHz to 20,000 random cycles (run 47). The
+  project's own equivalence proof (`make equiv`) compares the RTL with
+  the synthesized netlist at every output and macro pin with the
   registers free, and it runs in CI. Equivalence compares with `scan_en`
   at 0 only.
 - DRC is sampled. The sign-off of each grade ran the deck on the same
@@ -194,10 +195,26 @@ Limits of what was run:
   a merge output macro's chip enable high and the last-tile flag of seed
   4's mutant 95, which stops the estimator bench at an assertion (run
   46), 1 is proved equivalent (`make mutant-equiv`) and 8 stay, each
-  listed with what it changes. The unit testbenches run only through `make mutant-unit` and
-  their own scripts, not in CI or the sign-off, and their macro clock
+  listed with what it changes. The unit testbenches run only through
+  `make mutant-unit` and their own scripts, not in CI or the sign-off, and their macro clock
   checks allow counts of accesses rather than exact cycles in most
   places.
+- The 1 GHz grade keeps +33.1 ps of setup at SS, because the ECO stage
+  takes SLVT data cells back to LVT down to 30 ps on the flow's own
+  extraction (runs 43 and 47). The tightest clock-gate enable is that of
+  cache macro 3, 56.2 ps on the flow's extraction and +74.7 ps in the
+  sign-off at 1 GHz. The window read clocks carry no designed offset and
+  arrive 9.1 to 29.8 ps before the register mean (`doc/plan.rst` section
+  18.3).
+- The layout places 92,420 cells, +2.73% against release 1.4, inside the
+  3% bound by 0.27 points.
+- The REVISION tie nets stay on M1 to M3 by the router's own per-net
+  layer range (`tools/tie_layers.tcl`); another router needs another
+  hook, and `own-spares` is the guard. The low tie net of a spare group
+  that a bump joins is not held, and it was routed again whole in the
+  trial (run 44).
+- `clk_ctrl` clocks 459 registers in the flow's clock report against
+  458 in release 1.4; the extra register was not looked into.
 - The 1 GHz grade's limits are its own: the locked limits with the two
   functional periods changed. They are not locked, so that earlier
   releases keep building beside the lock (`doc/design_review.rst`).
