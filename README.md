@@ -213,8 +213,11 @@ Limits of what was run:
   hook, and `own-spares` is the guard. The low tie net of a spare group
   that a bump joins is not held, and it was routed again whole in the
   trial (run 44).
-- `clk_ctrl` clocks 459 registers in the flow's clock report against
-  458 in release 1.4; the extra register was not looked into.
+- `clk_ctrl` clocks 459 registers against 458 in release 1.4, because
+  two spare flops (`spare_g30_dff0` and `spare_g31_dff0`) now take their
+  clock from the nearest leaf, a gated leaf of the register file, where
+  release 1.4 had one. They are spares of the control domain beside the
+  register file, and a change that uses them must time them there.
 - The 1 GHz grade's limits are its own: the locked limits with the two
   functional periods changed. They are not locked, so that earlier
   releases keep building beside the lock (`doc/design_review.rst`).
