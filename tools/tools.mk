@@ -52,6 +52,7 @@ endef
 # The routing stages source the router's hooks named here.
 ROUTER_HOOKS := tools/trunk_layers.tcl tools/tie_layers.tcl
 PNR_RUN = TRUNK_HOOK=tools/trunk_layers.tcl TIE_HOOK=tools/tie_layers.tcl PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FUNC_SDC) BUILD=$(BUILD) \
+          OUTLINE_FILE=$(OUTLINE_FILE) \
           SYNTH_NETLIST=$(BUILD)/syn/hdr_recon.v FLOORPLAN_DIR=$(BUILD)/floorplan \
           PDN_DIR=$(BUILD)/floorplan PLACE_DIR=$(BUILD)/place SHIFT_SDC=$(SHIFT_SDC) DETAILED_PLACEMENT=$(DETAILED_PLACEMENT) \
           $(PNR)
