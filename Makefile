@@ -4,7 +4,27 @@
 # ----------------------------------------------------------------------
 
 PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/asap7
-BUILD              ?= build
+
+# The outline: slot (the SoC's 236.25 x 189.00 um slot, release 1.6) or
+# base (release 1.5's 249.75 x 199.80 um). Its settings file gives the
+# die, pins, macro places, bumps, guards, bounds and paths, and its build
+# folder, so that the two layouts never share one.
+OUTLINE            ?= slot
+OUTLINE_FILE       := flow/outlines/$(OUTLINE).toml
+ifeq ($(wildcard $(OUTLINE_FILE)),)
+$(error OUTLINE $(OUTLINE) has no settings file $(OUTLINE_FILE))
+endif
+define newline
+
+
+endef
+OUTLINE_SETTINGS   := $(shell python3 scripts/outline.py make $(OUTLINE_FILE) || echo OUTLINE_ERROR:=1)
+$(eval $(subst ;,$(newline),$(OUTLINE_SETTINGS)))
+ifdef OUTLINE_ERROR
+$(error $(OUTLINE_FILE) cannot be read)
+endif
+OUTLINE_VARS       := $(shell python3 scripts/outline.py digest $(OUTLINE_FILE))
+BUILD              ?= $(OUTLINE_BUILD)
 RTL_FILES          ?= $(sort $(wildcard rtl/*.sv))
 GRADE_SDC_891      := constraints/hdr_recon.sdc
 GRADE_SDC_1G       := constraints/hdr_recon_1g.sdc
@@ -57,9 +77,11 @@ $(BUILD)/syn/hdr_recon.v: $(BUILD)/syn/inputs.sha
 
 floorplan: $(BUILD)/floorplan/hdr_recon.odb
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/syn/hdr_recon.v flow/floorplan.tcl flow/pins.csv flow/libraries.tcl \
-                               flow/tech_rules.tcl flow/pdn.tcl FORCE
-	$(call stamp,$(PLATFORM_DIR))
+# The outline's settings count by their [vars] only: the feed points that
+# the power grid's output writes back into the same file change no stage.
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/syn/hdr_recon.v flow/floorplan.tcl $(OUTLINE_PIN_FILE) flow/libraries.tcl \
+                               flow/tech_rules.tcl flow/pdn.tcl flow/outline.tcl scripts/outline.py FORCE
+	$(call stamp,$(PLATFORM_DIR) $(OUTLINE_VARS))
 
 $(BUILD)/floorplan/hdr_recon.odb: $(BUILD)/floorplan/inputs.sha
 	$(PNR_RUN) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan/floorplan.log; exit 1; }
@@ -79,8 +101,8 @@ $(BUILD)/scan/hdr_recon.odb: $(BUILD)/scan/inputs.sha
 place: $(BUILD)/place/hdr_recon.odb
 
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/hdr_recon.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
-                           flow/settings.tcl flow/libraries.tcl flow/tech_rules.tcl $(FUNC_SDC_FILES) FORCE
-	$(call stamp,$(PLATFORM_DIR) $(DETAILED_PLACEMENT))
+                           flow/settings.tcl flow/libraries.tcl flow/tech_rules.tcl flow/outline.tcl $(FUNC_SDC_FILES) FORCE
+	$(call stamp,$(PLATFORM_DIR) $(DETAILED_PLACEMENT) $(OUTLINE_VARS))
 
 $(BUILD)/place/hdr_recon.odb: $(BUILD)/place/inputs.sha
 	$(PNR_RUN) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || { tail -20 $(BUILD)/place/place.log; exit 1; }
@@ -110,15 +132,33 @@ check-flow: $(BUILD)/place/hdr_recon.odb
 	$(PNR_RUN) scripts/check_flow.tcl 2>&1 | tee $(BUILD)/place/check_flow.log | grep -E '^(check|FAIL)'
 
 check-floorplan: $(BUILD)/place/hdr_recon.odb
-	python3 scripts/check_floorplan.py $(BUILD)/place/hdr_recon.def --settings flow/tech_rules.tcl
+	python3 scripts/check_floorplan.py $(BUILD)/place/hdr_recon.def --settings flow/tech_rules.tcl --outline $(OUTLINE_FILE)
 
 equiv: $(BUILD)/place/hdr_recon.odb
 	$(call EQUIV_RUN,$(BUILD)/place/hdr_recon.v)
 
-# Both grades judge the one placed layout, which the flow builds at 1 GHz.
+# Both grades of the outline judge its one placed layout, which the flow
+# builds at 1 GHz.
 early: $(BUILD)/place/hdr_recon.odb
-	signoff run signoff/hdr_recon.toml --early $(BUILD)/place/hdr_recon.def --out $(BUILD)/signoff/early
-	signoff run signoff/hdr_recon_1g.toml --early $(BUILD)/place/hdr_recon.def --out $(BUILD)/signoff/early_1g
+	for config in $(OUTLINE_SIGNOFF_CONFIGS); do \
+	    signoff run $$config --early $(BUILD)/place/hdr_recon.def --out $(BUILD)/signoff/early_$$(basename $$config .toml) \
+	        || exit 1; \
+	done
+
+# ======================================================================
+# Outline settings
+# ======================================================================
+
+.PHONY: feed-points slot-pins
+
+# The bump feed points of the outline's sign-off, from the power grid
+# script's output, written into the outline's settings
+feed-points: $(BUILD)/floorplan/hdr_recon.odb
+	python3 scripts/outline.py feed $(OUTLINE_FILE) $(BUILD)/floorplan/power_sources.toml
+
+# The slot's pin file from release 1.5's
+slot-pins:
+	python3 scripts/place_pins.py --reference flow/pins.csv --die 236.25 189.00 --output flow/pins_slot.csv
 
 # CI takes the flow through global placement and holds the result to the
 # checks, the RTL and the early sign-off; detailed placement is left out.
@@ -149,12 +189,12 @@ ci-function:
 	signoff run signoff/hdr_recon.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 	signoff run signoff/hdr_recon_1g.toml --only lock,design,bench --out $(BUILD)/signoff/ci_1g
 
-# The whole sign-off from the committed files: the one layout built to
-# GDS, the sign-off command at 891 MHz and at 1 GHz, the project's own
-# checks, then the views. Every part runs.
+# The whole sign-off of the outline from the committed files: its one
+# layout built to GDS, the sign-off command at 891 MHz and at 1 GHz, the
+# project's own checks, then the views. Every part runs.
 signoff: gds picture-final
-	signoff run signoff/hdr_recon.toml; status=$$?; \
-	signoff run signoff/hdr_recon_1g.toml || status=1; \
+	status=0; \
+	for config in $(OUTLINE_SIGNOFF_CONFIGS); do signoff run $$config || status=1; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

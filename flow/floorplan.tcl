@@ -15,16 +15,17 @@ set dbu   [[$db getTech] getDbUnitsPerMicron]
 # Outline
 # ======================================================================
 
-# The outline is frozen at RTL freeze (doc/plan.rst section 16): the die
-# is 249.75 x 199.80 um, 1.25 times as wide as high, chosen when the
-# synthesized cells and macros filled 52% of the core. Later netlists keep
-# it; their utilization is measured against it below and by the floorplan
-# check. The height is a multiple of 1.08 um and the width of 1.35 um, so
-# the rows and the site grid fill the core.
-set die_width   249.75
-set die_height  199.80
-set utilization 0.52
-set aspect      1.25
+# The outline is the one that flow/outlines/$OUTLINE.toml gives. The base
+# outline was frozen at RTL freeze (doc/plan.rst section 16): 249.75 x
+# 199.80 um, 1.25 times as wide as high, chosen when the synthesized cells
+# and macros filled 52% of the core. The slot is the SoC's smaller one
+# (doc/plan.rst section 19). Heights are multiples of 1.08 um and widths
+# of 1.35 um, so the rows and the site grid fill the core. The netlist's
+# utilization of the core is measured below against the outline's guard.
+source flow/outline.tcl
+set die_width   $::outline(die_width_um)
+set die_height  $::outline(die_height_um)
+set start_limit [expr {$::outline(start_utilization_max_pct) / 100.0}]
 set margin      2.16
 set grid        2.16
 set step        1.08
@@ -42,9 +43,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
 set start_utilization [expr {($cell_area + $macro_area) / $core_area}]
-if {$start_utilization > 0.60} {
-    error [format "floorplan: the netlist fills %.1f%% of the frozen core, over 60%%" \
-        [expr {100.0 * $start_utilization}]]
+if {$start_utilization > $start_limit} {
+    error [format "floorplan: the netlist fills %.1f%% of the %s core, over %s%%" \
+        [expr {100.0 * $start_utilization}] $::outline(outline) $::outline(start_utilization_max_pct)]
 }
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -105,15 +106,15 @@ proc place_group {names x y orients step_x step_y} {
 }
 
 # NoC north band above the buffer row, under the NoC pins
-set north_band 20.0
+set north_band $::outline(north_band_um)
 
 # Buffer row: cache pairs at the centre, merge pairs to the east
 set buffer_width   16.72
 set buffer_height  42.0
-set buffer_channel 12.0
+set buffer_channel $::outline(buffer_channel_um)
 set buffer_pair    [expr {2 * $buffer_width + $buffer_channel}]
 set buffer_y [expr {$grid * floor(($core_y1 - $north_band - $buffer_height) / $grid)}]
-set buffer_x [expr {$core_x1 - 4 * $buffer_pair}]
+set buffer_x [expr {$core_x1 - $::outline(buffer_east_um) - 4 * $buffer_pair}]
 foreach {west east} [concat $cache $merge] {
     place_macro -macro_name $west -location [list $buffer_x $buffer_y] -orientation MY -exact
     place_macro -macro_name $east -location [list [expr {$buffer_x + $buffer_width + $buffer_channel}] $buffer_y] -orientation R0 -exact
@@ -124,9 +125,9 @@ foreach {west east} [concat $cache $merge] {
 # control to its west, then two facing pairs, flush with the east edge
 set vector_width   16.72
 set vector_height  84.0
-set vector_channel 12.0
+set vector_channel $::outline(vector_channel_um)
 set vector_pair    [expr {2 * $vector_width + $vector_channel}]
-set vector_x [expr {$core_x1 - $vector_width - 2 * $vector_pair}]
+set vector_x [expr {$core_x1 - $::outline(vector_east_um) - $vector_width - 2 * $vector_pair}]
 set vector_row_x $vector_x
 place_macro -macro_name [lindex $vector 0] -location [list $vector_x $core_y0] -orientation R0 -exact
 set vector_x [expr {$vector_x + $vector_width}]
@@ -141,10 +142,10 @@ foreach {west east} [lrange $vector 1 end] {
 # corner below it is kept for the clock gate and reset synchronizers.
 set window_width   8.36
 set window_height  33.6
-set window_channel 24.0
+set window_channel $::outline(window_channel_um)
 set window_pair    [expr {2 * $window_width + $window_channel}]
-set window_x  $core_x0
-set window_y  [expr {$grid * ceil(($core_y0 + 14.0) / $grid)}]
+set window_x  [expr {$core_x0 + $::outline(window_west_um)}]
+set window_y  [expr {$grid * ceil(($core_y0 + $::outline(window_south_um)) / $grid)}]
 foreach {west_low west_high east_low east_high} $window {
     place_macro -macro_name $west_low  -location [list $window_x $window_y] -orientation MY -exact
     place_macro -macro_name $west_high -location [list $window_x [expr {$window_y + $window_height}]] -orientation MY -exact
@@ -195,7 +196,7 @@ source flow/pdn.tcl
 # once by the pin placer (NoC ports north; register port, interrupt, scan,
 # resets and ctrl_phase west; the clock at the south-west corner) and are
 # read from the pin order of the release 1.3 layout.
-set pin_file [open flow/pins.csv]
+set pin_file [open $::outline(pin_file)]
 set pin_count 0
 foreach line [split [read $pin_file] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#" || [string match edge,* $line]} {
@@ -216,7 +217,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 if {$pin_count != $signal_ports} {
-    error "floorplan: $pin_count pins placed from flow/pins.csv, $signal_ports signal ports"
+    error "floorplan: $pin_count pins placed from $::outline(pin_file), $signal_ports signal ports"
 }
 
 # ======================================================================

@@ -9,7 +9,7 @@
 # Base-layer digest
 # ======================================================================
 
-BASE_DIGEST  ?= signoff/base_digest.json
+BASE_DIGEST  ?= $(OUTLINE_BASE_DIGEST)
 DIGEST_DIR   ?= $(FINAL_DIR)
 DIGEST_FLAGS ?=
 DIGEST_ARGS   = --def $(DIGEST_DIR)/hdr_recon.def --gds $(DIGEST_DIR)/hdr_recon.gds --digest $(BASE_DIGEST) \

@@ -189,18 +189,23 @@ puts "pdn: $stacks via stacks"
 # ======================================================================
 
 # VDD and VSS bumps each lie on a 50 um array, the VSS array offset by
-# 25 um in both directions. The arrays are centred on the die together,
-# so that the two nets reach the edges alike. Each bump feeds the M9
-# straps of its net that run under its 16 um pad, at points 3 um apart
-# along each strap.
+# 25 um in both directions. The outline's settings give the VDD array's
+# origin, or "centred": the arrays centred on the die together, so that
+# the two nets reach the edges alike. Every pad must lie inside the die.
+# Each bump feeds the M9 straps of its net that run under its 16 um pad,
+# at points 3 um apart along each strap.
 set die        [$block getDieArea]
 set die_x      [expr {double([$die xMax]) / $dbu}]
 set die_y      [expr {double([$die yMax]) / $dbu}]
 set bump_pitch 50.0
 set pad_half   8.0
 set feed_step  3.0
-set bump_x     [expr {fmod($die_x / 2 - 12.5, $bump_pitch)}]
-set bump_y     [expr {fmod($die_y / 2 - 12.5, $bump_pitch)}]
+if {$::outline(bump_origin) eq "centred"} {
+    set bump_x [expr {fmod($die_x / 2 - 12.5, $bump_pitch)}]
+    set bump_y [expr {fmod($die_y / 2 - 12.5, $bump_pitch)}]
+} else {
+    lassign $::outline(bump_origin) bump_x bump_y
+}
 set sources    [dict create VDD {} VSS {}]
 foreach net {VDD VSS} start_x [list $bump_x [expr {fmod($bump_x + 25.0, $bump_pitch)}]] \
         start_y [list $bump_y [expr {fmod($bump_y + 25.0, $bump_pitch)}]] {
@@ -214,6 +219,9 @@ foreach net {VDD VSS} start_x [list $bump_x [expr {fmod($bump_x + 25.0, $bump_pi
     }
     for {set y $start_y} {$y < $die_y} {set y [expr {$y + $bump_pitch}]} {
         for {set x $start_x} {$x < $die_x} {set x [expr {$x + $bump_pitch}]} {
+            if {$x - $pad_half < 0 || $x + $pad_half > $die_x || $y - $pad_half < 0 || $y + $pad_half > $die_y} {
+                error [format "pdn: the %s bump at %.3f, %.3f um reaches over the die's edge" $net $x $y]
+            }
             foreach strap [lsort -unique -real $straps] {
                 if {abs($strap - $x) > $pad_half} {
                     continue

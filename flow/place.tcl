@@ -7,12 +7,14 @@ source flow/libraries.tcl
 read_db $::env(BUILD)/scan/hdr_recon.odb
 source flow/settings.tcl
 source flow/tech_rules.tcl
+source flow/outline.tcl
 
 # ======================================================================
 # Global placement
 # ======================================================================
 
-global_placement -timing_driven -density 0.62
+# The target density is the outline's.
+global_placement -timing_driven -density $::outline(place_density)
 
 # ======================================================================
 # Spare cells

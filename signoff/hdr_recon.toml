@@ -1,16 +1,16 @@
 # ----------------------------------------------------------------------
 # hdr_recon.toml
-# Sign-off of hdr_recon at 891 MHz
+# Sign-off of hdr_recon, base outline (release 1.5), at 891 MHz
 # ----------------------------------------------------------------------
 
-include  = ["signoff/hdr_recon.limits.toml", "signoff/hdr_recon_common.toml"]
+include  = ["signoff/hdr_recon.limits.toml", "signoff/hdr_recon_common.toml", "flow/outlines/base.toml"]
 design   = "design.json"
 patience = 3
 
 [files]
-synth = "build/syn/hdr_recon.v"
-def   = "build/final/hdr_recon.def"
-gds   = "build/final/hdr_recon.gds"
+synth = "$build/syn/hdr_recon.v"
+def   = "$build/final/hdr_recon.def"
+gds   = "$build/final/hdr_recon.gds"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -156,9 +156,4 @@ workload = "test=workload"
 from_ns  = "frame_start_ns"
 to_ns    = "frame_end_ns"
 
-# Bump feed points on M9, written by flow/floorplan.tcl for the frozen
-# outline: VDD and VSS bumps on 50 um arrays offset by 25 um and centred
-# on the die together, each fed at points along the straps under its
-# 16 um pad.
-sources.VDD = [["M9", 5.160, 31.400], ["M9", 5.160, 34.400], ["M9", 5.160, 37.400], ["M9", 5.160, 40.400], ["M9", 5.160, 43.400], ["M9", 11.560, 31.400], ["M9", 11.560, 34.400], ["M9", 11.560, 37.400], ["M9", 11.560, 40.400], ["M9", 11.560, 43.400], ["M9", 17.960, 31.400], ["M9", 17.960, 34.400], ["M9", 17.960, 37.400], ["M9", 17.960, 40.400], ["M9", 17.960, 43.400], ["M9", 56.360, 31.400], ["M9", 56.360, 34.400], ["M9", 56.360, 37.400], ["M9", 56.360, 40.400], ["M9", 56.360, 43.400], ["M9", 62.760, 31.400], ["M9", 62.760, 34.400], ["M9", 62.760, 37.400], ["M9", 62.760, 40.400], ["M9", 62.760, 43.400], ["M9", 69.160, 31.400], ["M9", 69.160, 34.400], ["M9", 69.160, 37.400], ["M9", 69.160, 40.400], ["M9", 69.160, 43.400], ["M9", 107.560, 31.400], ["M9", 107.560, 34.400], ["M9", 107.560, 37.400], ["M9", 107.560, 40.400], ["M9", 107.560, 43.400], ["M9", 113.960, 31.400], ["M9", 113.960, 34.400], ["M9", 113.960, 37.400], ["M9", 113.960, 40.400], ["M9", 113.960, 43.400], ["M9", 120.360, 31.400], ["M9", 120.360, 34.400], ["M9", 120.360, 37.400], ["M9", 120.360, 40.400], ["M9", 120.360, 43.400], ["M9", 158.760, 31.400], ["M9", 158.760, 34.400], ["M9", 158.760, 37.400], ["M9", 158.760, 40.400], ["M9", 158.760, 43.400], ["M9", 165.160, 31.400], ["M9", 165.160, 34.400], ["M9", 165.160, 37.400], ["M9", 165.160, 40.400], ["M9", 165.160, 43.400], ["M9", 209.960, 31.400], ["M9", 209.960, 34.400], ["M9", 209.960, 37.400], ["M9", 209.960, 40.400], ["M9", 209.960, 43.400], ["M9", 216.360, 31.400], ["M9", 216.360, 34.400], ["M9", 216.360, 37.400], ["M9", 216.360, 40.400], ["M9", 216.360, 43.400], ["M9", 5.160, 81.400], ["M9", 5.160, 84.400], ["M9", 5.160, 87.400], ["M9", 5.160, 90.400], ["M9", 5.160, 93.400], ["M9", 11.560, 81.400], ["M9", 11.560, 84.400], ["M9", 11.560, 87.400], ["M9", 11.560, 90.400], ["M9", 11.560, 93.400], ["M9", 17.960, 81.400], ["M9", 17.960, 84.400], ["M9", 17.960, 87.400], ["M9", 17.960, 90.400], ["M9", 17.960, 93.400], ["M9", 56.360, 81.400], ["M9", 56.360, 84.400], ["M9", 56.360, 87.400], ["M9", 56.360, 90.400], ["M9", 56.360, 93.400], ["M9", 62.760, 81.400], ["M9", 62.760, 84.400], ["M9", 62.760, 87.400], ["M9", 62.760, 90.400], ["M9", 62.760, 93.400], ["M9", 69.160, 81.400], ["M9", 69.160, 84.400], ["M9", 69.160, 87.400], ["M9", 69.160, 90.400], ["M9", 69.160, 93.400], ["M9", 107.560, 81.400], ["M9", 107.560, 84.400], ["M9", 107.560, 87.400], ["M9", 107.560, 90.400], ["M9", 107.560, 93.400], ["M9", 113.960, 81.400], ["M9", 113.960, 84.400], ["M9", 113.960, 87.400], ["M9", 113.960, 90.400], ["M9", 113.960, 93.400], ["M9", 120.360, 81.400], ["M9", 120.360, 84.400], ["M9", 120.360, 87.400], ["M9", 120.360, 90.400], ["M9", 120.360, 93.400], ["M9", 158.760, 81.400], ["M9", 158.760, 84.400], ["M9", 158.760, 87.400], ["M9", 158.760, 90.400], ["M9", 158.760, 93.400], ["M9", 165.160, 81.400], ["M9", 165.160, 84.400], ["M9", 165.160, 87.400], ["M9", 165.160, 90.400], ["M9", 165.160, 93.400], ["M9", 209.960, 81.400], ["M9", 209.960, 84.400], ["M9", 209.960, 87.400], ["M9", 209.960, 90.400], ["M9", 209.960, 93.400], ["M9", 216.360, 81.400], ["M9", 216.360, 84.400], ["M9", 216.360, 87.400], ["M9", 216.360, 90.400], ["M9", 216.360, 93.400], ["M9", 5.160, 131.400], ["M9", 5.160, 134.400], ["M9", 5.160, 137.400], ["M9", 5.160, 140.400], ["M9", 5.160, 143.400], ["M9", 11.560, 131.400], ["M9", 11.560, 134.400], ["M9", 11.560, 137.400], ["M9", 11.560, 140.400], ["M9", 11.560, 143.400], ["M9", 17.960, 131.400], ["M9", 17.960, 134.400], ["M9", 17.960, 137.400], ["M9", 17.960, 140.400], ["M9", 17.960, 143.400], ["M9", 56.360, 131.400], ["M9", 56.360, 134.400], ["M9", 56.360, 137.400], ["M9", 56.360, 140.400], ["M9", 56.360, 143.400], ["M9", 62.760, 131.400], ["M9", 62.760, 134.400], ["M9", 62.760, 137.400], ["M9", 62.760, 140.400], ["M9", 62.760, 143.400], ["M9", 69.160, 131.400], ["M9", 69.160, 134.400], ["M9", 69.160, 137.400], ["M9", 69.160, 140.400], ["M9", 69.160, 143.400], ["M9", 107.560, 131.400], ["M9", 107.560, 134.400], ["M9", 107.560, 137.400], ["M9", 107.560, 140.400], ["M9", 107.560, 143.400], ["M9", 113.960, 131.400], ["M9", 113.960, 134.400], ["M9", 113.960, 137.400], ["M9", 113.960, 140.400], ["M9", 113.960, 143.400], ["M9", 120.360, 131.400], ["M9", 120.360, 134.400], ["M9", 120.360, 137.400], ["M9", 120.360, 140.400], ["M9", 120.360, 143.400], ["M9", 158.760, 131.400], ["M9", 158.760, 134.400], ["M9", 158.760, 137.400], ["M9", 158.760, 140.400], ["M9", 158.760, 143.400], ["M9", 165.160, 131.400], ["M9", 165.160, 134.400], ["M9", 165.160, 137.400], ["M9", 165.160, 140.400], ["M9", 165.160, 143.400], ["M9", 209.960, 131.400], ["M9", 209.960, 134.400], ["M9", 209.960, 137.400], ["M9", 209.960, 140.400], ["M9", 209.960, 143.400], ["M9", 216.360, 131.400], ["M9", 216.360, 134.400], ["M9", 216.360, 137.400], ["M9", 216.360, 140.400], ["M9", 216.360, 143.400], ["M9", 5.160, 181.400], ["M9", 5.160, 184.400], ["M9", 5.160, 187.400], ["M9", 5.160, 190.400], ["M9", 5.160, 193.400], ["M9", 11.560, 181.400], ["M9", 11.560, 184.400], ["M9", 11.560, 187.400], ["M9", 11.560, 190.400], ["M9", 11.560, 193.400], ["M9", 17.960, 181.400], ["M9", 17.960, 184.400], ["M9", 17.960, 187.400], ["M9", 17.960, 190.400], ["M9", 17.960, 193.400], ["M9", 56.360, 181.400], ["M9", 56.360, 184.400], ["M9", 56.360, 187.400], ["M9", 56.360, 190.400], ["M9", 56.360, 193.400], ["M9", 62.760, 181.400], ["M9", 62.760, 184.400], ["M9", 62.760, 187.400], ["M9", 62.760, 190.400], ["M9", 62.760, 193.400], ["M9", 69.160, 181.400], ["M9", 69.160, 184.400], ["M9", 69.160, 187.400], ["M9", 69.160, 190.400], ["M9", 69.160, 193.400], ["M9", 107.560, 181.400], ["M9", 107.560, 184.400], ["M9", 107.560, 187.400], ["M9", 107.560, 190.400], ["M9", 107.560, 193.400], ["M9", 113.960, 181.400], ["M9", 113.960, 184.400], ["M9", 113.960, 187.400], ["M9", 113.960, 190.400], ["M9", 113.960, 193.400], ["M9", 120.360, 181.400], ["M9", 120.360, 184.400], ["M9", 120.360, 187.400], ["M9", 120.360, 190.400], ["M9", 120.360, 193.400], ["M9", 158.760, 181.400], ["M9", 158.760, 184.400], ["M9", 158.760, 187.400], ["M9", 158.760, 190.400], ["M9", 158.760, 193.400], ["M9", 165.160, 181.400], ["M9", 165.160, 184.400], ["M9", 165.160, 187.400], ["M9", 165.160, 190.400], ["M9", 165.160, 193.400], ["M9", 209.960, 181.400], ["M9", 209.960, 184.400], ["M9", 209.960, 187.400], ["M9", 209.960, 190.400], ["M9", 209.960, 193.400], ["M9", 216.360, 181.400], ["M9", 216.360, 184.400], ["M9", 216.360, 187.400], ["M9", 216.360, 190.400], ["M9", 216.360, 193.400]]
-sources.VSS = [["M9", 33.960, 6.400], ["M9", 33.960, 9.400], ["M9", 33.960, 12.400], ["M9", 33.960, 15.400], ["M9", 33.960, 18.400], ["M9", 40.360, 6.400], ["M9", 40.360, 9.400], ["M9", 40.360, 12.400], ["M9", 40.360, 15.400], ["M9", 40.360, 18.400], ["M9", 85.160, 6.400], ["M9", 85.160, 9.400], ["M9", 85.160, 12.400], ["M9", 85.160, 15.400], ["M9", 85.160, 18.400], ["M9", 91.560, 6.400], ["M9", 91.560, 9.400], ["M9", 91.560, 12.400], ["M9", 91.560, 15.400], ["M9", 91.560, 18.400], ["M9", 129.960, 6.400], ["M9", 129.960, 9.400], ["M9", 129.960, 12.400], ["M9", 129.960, 15.400], ["M9", 129.960, 18.400], ["M9", 136.360, 6.400], ["M9", 136.360, 9.400], ["M9", 136.360, 12.400], ["M9", 136.360, 15.400], ["M9", 136.360, 18.400], ["M9", 142.760, 6.400], ["M9", 142.760, 9.400], ["M9", 142.760, 12.400], ["M9", 142.760, 15.400], ["M9", 142.760, 18.400], ["M9", 181.160, 6.400], ["M9", 181.160, 9.400], ["M9", 181.160, 12.400], ["M9", 181.160, 15.400], ["M9", 181.160, 18.400], ["M9", 187.560, 6.400], ["M9", 187.560, 9.400], ["M9", 187.560, 12.400], ["M9", 187.560, 15.400], ["M9", 187.560, 18.400], ["M9", 193.960, 6.400], ["M9", 193.960, 9.400], ["M9", 193.960, 12.400], ["M9", 193.960, 15.400], ["M9", 193.960, 18.400], ["M9", 232.360, 6.400], ["M9", 232.360, 9.400], ["M9", 232.360, 12.400], ["M9", 232.360, 15.400], ["M9", 232.360, 18.400], ["M9", 238.760, 6.400], ["M9", 238.760, 9.400], ["M9", 238.760, 12.400], ["M9", 238.760, 15.400], ["M9", 238.760, 18.400], ["M9", 245.160, 6.400], ["M9", 245.160, 9.400], ["M9", 245.160, 12.400], ["M9", 245.160, 15.400], ["M9", 245.160, 18.400], ["M9", 33.960, 56.400], ["M9", 33.960, 59.400], ["M9", 33.960, 62.400], ["M9", 33.960, 65.400], ["M9", 33.960, 68.400], ["M9", 40.360, 56.400], ["M9", 40.360, 59.400], ["M9", 40.360, 62.400], ["M9", 40.360, 65.400], ["M9", 40.360, 68.400], ["M9", 85.160, 56.400], ["M9", 85.160, 59.400], ["M9", 85.160, 62.400], ["M9", 85.160, 65.400], ["M9", 85.160, 68.400], ["M9", 91.560, 56.400], ["M9", 91.560, 59.400], ["M9", 91.560, 62.400], ["M9", 91.560, 65.400], ["M9", 91.560, 68.400], ["M9", 129.960, 56.400], ["M9", 129.960, 59.400], ["M9", 129.960, 62.400], ["M9", 129.960, 65.400], ["M9", 129.960, 68.400], ["M9", 136.360, 56.400], ["M9", 136.360, 59.400], ["M9", 136.360, 62.400], ["M9", 136.360, 65.400], ["M9", 136.360, 68.400], ["M9", 142.760, 56.400], ["M9", 142.760, 59.400], ["M9", 142.760, 62.400], ["M9", 142.760, 65.400], ["M9", 142.760, 68.400], ["M9", 181.160, 56.400], ["M9", 181.160, 59.400], ["M9", 181.160, 62.400], ["M9", 181.160, 65.400], ["M9", 181.160, 68.400], ["M9", 187.560, 56.400], ["M9", 187.560, 59.400], ["M9", 187.560, 62.400], ["M9", 187.560, 65.400], ["M9", 187.560, 68.400], ["M9", 193.960, 56.400], ["M9", 193.960, 59.400], ["M9", 193.960, 62.400], ["M9", 193.960, 65.400], ["M9", 193.960, 68.400], ["M9", 232.360, 56.400], ["M9", 232.360, 59.400], ["M9", 232.360, 62.400], ["M9", 232.360, 65.400], ["M9", 232.360, 68.400], ["M9", 238.760, 56.400], ["M9", 238.760, 59.400], ["M9", 238.760, 62.400], ["M9", 238.760, 65.400], ["M9", 238.760, 68.400], ["M9", 245.160, 56.400], ["M9", 245.160, 59.400], ["M9", 245.160, 62.400], ["M9", 245.160, 65.400], ["M9", 245.160, 68.400], ["M9", 33.960, 106.400], ["M9", 33.960, 109.400], ["M9", 33.960, 112.400], ["M9", 33.960, 115.400], ["M9", 33.960, 118.400], ["M9", 40.360, 106.400], ["M9", 40.360, 109.400], ["M9", 40.360, 112.400], ["M9", 40.360, 115.400], ["M9", 40.360, 118.400], ["M9", 85.160, 106.400], ["M9", 85.160, 109.400], ["M9", 85.160, 112.400], ["M9", 85.160, 115.400], ["M9", 85.160, 118.400], ["M9", 91.560, 106.400], ["M9", 91.560, 109.400], ["M9", 91.560, 112.400], ["M9", 91.560, 115.400], ["M9", 91.560, 118.400], ["M9", 129.960, 106.400], ["M9", 129.960, 109.400], ["M9", 129.960, 112.400], ["M9", 129.960, 115.400], ["M9", 129.960, 118.400], ["M9", 136.360, 106.400], ["M9", 136.360, 109.400], ["M9", 136.360, 112.400], ["M9", 136.360, 115.400], ["M9", 136.360, 118.400], ["M9", 142.760, 106.400], ["M9", 142.760, 109.400], ["M9", 142.760, 112.400], ["M9", 142.760, 115.400], ["M9", 142.760, 118.400], ["M9", 181.160, 106.400], ["M9", 181.160, 109.400], ["M9", 181.160, 112.400], ["M9", 181.160, 115.400], ["M9", 181.160, 118.400], ["M9", 187.560, 106.400], ["M9", 187.560, 109.400], ["M9", 187.560, 112.400], ["M9", 187.560, 115.400], ["M9", 187.560, 118.400], ["M9", 193.960, 106.400], ["M9", 193.960, 109.400], ["M9", 193.960, 112.400], ["M9", 193.960, 115.400], ["M9", 193.960, 118.400], ["M9", 232.360, 106.400], ["M9", 232.360, 109.400], ["M9", 232.360, 112.400], ["M9", 232.360, 115.400], ["M9", 232.360, 118.400], ["M9", 238.760, 106.400], ["M9", 238.760, 109.400], ["M9", 238.760, 112.400], ["M9", 238.760, 115.400], ["M9", 238.760, 118.400], ["M9", 245.160, 106.400], ["M9", 245.160, 109.400], ["M9", 245.160, 112.400], ["M9", 245.160, 115.400], ["M9", 245.160, 118.400], ["M9", 33.960, 156.400], ["M9", 33.960, 159.400], ["M9", 33.960, 162.400], ["M9", 33.960, 165.400], ["M9", 33.960, 168.400], ["M9", 40.360, 156.400], ["M9", 40.360, 159.400], ["M9", 40.360, 162.400], ["M9", 40.360, 165.400], ["M9", 40.360, 168.400], ["M9", 85.160, 156.400], ["M9", 85.160, 159.400], ["M9", 85.160, 162.400], ["M9", 85.160, 165.400], ["M9", 85.160, 168.400], ["M9", 91.560, 156.400], ["M9", 91.560, 159.400], ["M9", 91.560, 162.400], ["M9", 91.560, 165.400], ["M9", 91.560, 168.400], ["M9", 129.960, 156.400], ["M9", 129.960, 159.400], ["M9", 129.960, 162.400], ["M9", 129.960, 165.400], ["M9", 129.960, 168.400], ["M9", 136.360, 156.400], ["M9", 136.360, 159.400], ["M9", 136.360, 162.400], ["M9", 136.360, 165.400], ["M9", 136.360, 168.400], ["M9", 142.760, 156.400], ["M9", 142.760, 159.400], ["M9", 142.760, 162.400], ["M9", 142.760, 165.400], ["M9", 142.760, 168.400], ["M9", 181.160, 156.400], ["M9", 181.160, 159.400], ["M9", 181.160, 162.400], ["M9", 181.160, 165.400], ["M9", 181.160, 168.400], ["M9", 187.560, 156.400], ["M9", 187.560, 159.400], ["M9", 187.560, 162.400], ["M9", 187.560, 165.400], ["M9", 187.560, 168.400], ["M9", 193.960, 156.400], ["M9", 193.960, 159.400], ["M9", 193.960, 162.400], ["M9", 193.960, 165.400], ["M9", 193.960, 168.400], ["M9", 232.360, 156.400], ["M9", 232.360, 159.400], ["M9", 232.360, 162.400], ["M9", 232.360, 165.400], ["M9", 232.360, 168.400], ["M9", 238.760, 156.400], ["M9", 238.760, 159.400], ["M9", 238.760, 162.400], ["M9", 238.760, 165.400], ["M9", 238.760, 168.400], ["M9", 245.160, 156.400], ["M9", 245.160, 159.400], ["M9", 245.160, 162.400], ["M9", 245.160, 165.400], ["M9", 245.160, 168.400]]
+# The bump feed points are the outline's: flow/outlines/NAME.toml.
