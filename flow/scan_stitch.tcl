@@ -3,7 +3,9 @@
 # Sixteen scan chains stitched by location
 # ----------------------------------------------------------------------
 
+source flow/outline.tcl
 set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
 set chains 16
 
 # ======================================================================
@@ -35,6 +37,47 @@ for {set i 0} {$i < $chains} {incr i} {
 set ports [lsort -integer -index 1 $ports]
 
 # ======================================================================
+# Clock-group order
+# ======================================================================
+
+# With scan_order "clock" (the outline's setting), each half band is cut
+# into windows of scan_window_um along its run, and inside a window the
+# flops follow one another by clock net, the group that ended the window
+# before going first. Almost every shift hold buffer sat between flops of
+# two clock gates, whose leaves the tree balances only coarsely, and few
+# between flops of one gate.
+proc clock_order {members} {
+    set window [expr {round($::outline(scan_window_um) * $::dbu)}]
+    set result {}
+    set last ""
+    set start [lindex $members 0 1]
+    set bucket {}
+    foreach entry [concat $members [list {}]] {
+        if {$entry ne "" && abs([lindex $entry 1] - $start) < $window} {
+            lappend bucket $entry
+            continue
+        }
+        set groups {}
+        foreach member $bucket {
+            dict lappend groups [[[[lindex $member 0] findITerm CLK] getNet] getName] $member
+        }
+        set names [dict keys $groups]
+        if {$last ne "" && [dict exists $groups $last]} {
+            set names [concat [list $last] [lsearch -all -inline -not -exact $names $last]]
+        }
+        foreach name $names {
+            lappend result {*}[dict get $groups $name]
+            set last $name
+        }
+        if {$entry ne ""} {
+            set start [lindex $entry 1]
+            set bucket [list $entry]
+        }
+    }
+    return $result
+}
+
+# ======================================================================
 # Stitching
 # ======================================================================
 
@@ -58,7 +101,11 @@ for {set band 0} {$band < $chains} {incr band} {
     set half  [expr {[llength $members] / 2}]
     set lower [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
     set upper [lsort -integer -index 1 [lrange $members $half end]]
-    set order [concat $upper $lower]
+    if {$::outline(scan_order) eq "clock"} {
+        set order [concat [clock_order $upper] [clock_order $lower]]
+    } else {
+        set order [concat $upper $lower]
+    }
     set index [lindex $ports $band 0]
 
     # scan_out was tied low in the netlist: free it from its tie first.
