@@ -96,6 +96,9 @@ def regions(layout, masters):
         ("window-vector gap",        [(wx1, cy0, vx0, vy1)]),
         ("window channels",          gaps(columns, wy0, wy1)),
         ("south-west clock corner",  [(cx0, cy0, wx1, wy0)]),
+        ("over buffer macros",       buffers),
+        ("over vector macros",       vectors),
+        ("over window macros",       windows),
         ("remainder",                [(cx0, cy0, cx1, cy1)]),
     ]
 
@@ -233,12 +236,9 @@ def main():
     for index, (_, boxes) in enumerate(named):
         for box in boxes:
             region_area[index] += max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
-    # The remainder's area is what the regions before it and the macros
-    # leave of the core.
+    # The remainder's area is what the regions before it leave of the core.
     remainder = len(named) - 1
-    macro_area = sum(masters[c.master].area for c in layout.components
-                     if c.master in masters and masters[c.master].kind.startswith("BLOCK"))
-    region_area[remainder] -= sum(region_area[index] for index in range(remainder)) + macro_area
+    region_area[remainder] -= sum(region_area[index] for index in range(remainder))
 
     cell_area = defaultdict(float)
     cell_count = defaultdict(int)
@@ -257,13 +257,12 @@ def main():
                      f"{density:>7.1f}% {cell_count[index]:>7d}")
     total_sites = sum(site_area.values())
     total_cells = sum(cell_area.values())
-    lines.append(f"{'macros':<24} {macro_area:>9.1f}")
-    lines.append(f"{'core':<24} {sum(region_area.values()) + macro_area:>9.1f} {total_sites:>9.1f} {total_cells:>9.1f} "
+    lines.append(f"{'core':<24} {sum(region_area.values()):>9.1f} {total_sites:>9.1f} {total_cells:>9.1f} "
                  f"{100 * total_cells / total_sites:>7.1f}% {len(cells):>7d}")
 
     # Region boxes, for the record
     lines.append("")
-    for name, boxes in named[:-1]:
+    for name, boxes in named[:-4]:
         text = "  ".join(f"({b[0]:.2f},{b[1]:.2f})-({b[2]:.2f},{b[3]:.2f})" for b in boxes)
         lines.append(f"{name:<24} {text}")
 

@@ -36,3 +36,33 @@ density-map:
 	@$(PIN) python3 scripts/density_map.py $(BUILD)/place/hdr_recon.def --lef $(PROBE_LEFS) \
 	    --png $(PROBE_DIR)/density.png --tsv $(PROBE_DIR)/density.tsv > $(PROBE_DIR)/density.txt; \
 	status=$$?; cat $(PROBE_DIR)/density.txt; exit $$status
+
+# ======================================================================
+# Global-route overflow
+# ======================================================================
+
+.PHONY: congestion
+
+congestion:
+	@mkdir -p $(PROBE_DIR)
+	@rm -f $(PROBE_DIR)/congestion*.rpt
+	@THREADS=$(THREADS) PROBE_DIR=$(PROBE_DIR) $(PNR_RUN) scripts/congestion.tcl > $(PROBE_DIR)/congestion.log 2>&1 \
+	    || { tail -20 $(PROBE_DIR)/congestion.log; exit 1; }
+	@python3 scripts/congestion_regions.py $(BUILD)/place/hdr_recon.def --log $(PROBE_DIR)/congestion.log \
+	    --reports $(PROBE_DIR) --lef $(PROBE_LEFS) > $(PROBE_DIR)/congestion.txt; \
+	status=$$?; cat $(PROBE_DIR)/congestion.txt; exit $$status
+
+# ======================================================================
+# Timing at placement
+# ======================================================================
+
+.PHONY: placed-timing
+
+placed-timing:
+	@mkdir -p $(PROBE_DIR)
+	@THREADS=$(THREADS) PROBE_DIR=$(PROBE_DIR) $(PNR_RUN) scripts/placed_timing.tcl > $(PROBE_DIR)/placed_timing.log 2>&1 \
+	    || { tail -20 $(PROBE_DIR)/placed_timing.log; exit 1; }
+	@grep -E '^(worst slack|tns|placed timing:)' $(PROBE_DIR)/placed_timing.log
+	@{ python3 scripts/slack_classes.py $(PROBE_DIR)/placed_timing.tsv && echo && \
+	   python3 scripts/slack_margin.py $(PROBE_DIR)/placed_timing.tsv; } > $(PROBE_DIR)/placed_timing.txt; \
+	status=$$?; cat $(PROBE_DIR)/placed_timing.txt; exit $$status
