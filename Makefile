@@ -37,6 +37,7 @@ include tools/tools.mk
 include flow/backend.mk
 include flow/metal_eco.mk
 include scripts/checks.mk
+include scripts/probes.mk
 include tools/mutant_equiv.mk
 include tests/mutants/unit.mk
 

@@ -116,7 +116,7 @@ eco-synth:
 # the patched RTL's synthesis, the metal-only stage, the frozen and
 # equivalence checks, and a refusal of any new mask outside M1 to M4 and
 # V1 to V3. The sign-off excepts the four nets of the stage's report.
-TRIAL_BUILD ?= $(BUILD)/trial15
+TRIAL_BUILD ?= $(BUILD)/trial
 TRIAL_MASKS := M1 M2 M3 M4 V1 V2 V3
 
 .PHONY: revision-trial revision-trial-masks
@@ -130,8 +130,11 @@ revision-trial:
 	    $(TRIAL_BUILD)/metal_eco/report.txt); \
 	set -- $$nets; \
 	test $$# -eq 4 || { echo "revision trial: $$# nets rerouted, 4 expected"; exit 1; }; \
-	$(PIN) signoff run signoff/hdr_recon_eco15.toml --only frozen,equiv --out $(TRIAL_BUILD)/signoff \
-	    -D start=$(ECO_START_DIR) -D trial=$(TRIAL_BUILD) -D net_1=$$1 -D net_2=$$2 -D net_3=$$3 -D net_4=$$4
+	for config in $(OUTLINE_ECO_CONFIGS); do \
+	    $(PIN) signoff run $$config --only frozen,equiv --out $(TRIAL_BUILD)/signoff_$$(basename $$config .toml) \
+	        -D start=$(ECO_START_DIR) -D trial=$(TRIAL_BUILD) -D net_1=$$1 -D net_2=$$2 -D net_3=$$3 -D net_4=$$4 \
+	        || exit 1; \
+	done
 	$(MAKE) --no-print-directory revision-trial-masks
 
 revision-trial-masks:
