@@ -390,9 +390,18 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 # ======================================================================
 
 # Every input but a flop's scan pins and clock sits on its cluster's low
-# tie, so one cut frees it. Each flop takes the clock of the nearest
-# design flop, the second one the nearest other clock, so that a group
-# offers two leaves.
+# tie, so one cut frees it. The outline's spare_clock chooses the clock of
+# a spare flop:
+#   nearest  the clock of the nearest design flop, the second flop of a
+#            group the nearest other clock, so that a group offers two
+#            leaves (release 1.5)
+#   planned  the group's planned domain, on the net of the nearest design
+#            flop that no functional clock gate stands in front of
+set spare_clock $::outline(spare_clock)
+if {$spare_clock ni {nearest planned}} {
+    error "spares: spare_clock is $spare_clock, not nearest or planned"
+}
+
 set design_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
@@ -403,9 +412,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc nearest_clocks {x y} {
+proc nearest_clocks {x y flops} {
     set order {}
-    foreach flop $::design_flops {
+    foreach flop $flops {
         lassign $flop fx fy clock
         lappend order [list [expr {hypot($fx - $x, $fy - $y)}] $clock]
     }
@@ -425,8 +434,107 @@ proc nearest_clocks {x y} {
     return $clocks
 }
 
+# ======================================================================
+# Planned clock domains
+# ======================================================================
+
+# The domain of a clock net and whether a functional gate stands between
+# it and the clk port. The gate of the clock and reset unit is the root of
+# clk_ctrl, as the constraints define it, and every other gate is
+# functional. An inverter ends the search, so an inverted net is never
+# chosen.
+proc clock_origin {net} {
+    set domain clk
+    set gated  0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "clk"} {
+                return [list $domain $gated]
+            }
+            return ""
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            if {[string match u_clkrst.* [$inst getName]]} {
+                set domain clk_ctrl
+            } else {
+                set gated 1
+            }
+            set input [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set input [$inst findITerm A]
+        } else {
+            return ""
+        }
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# A group's planned domain is that of most design flops within reach of
+# its centre, clk on a tie, and that of the nearest design flop when
+# none is within reach. Its flops take ungated nets of that domain only.
+proc planned_domain {x y} {
+    set count   [dict create clk 0 clk_ctrl 0]
+    set nearest ""
+    foreach flop $::domain_flops {
+        lassign $flop fx fy domain
+        set distance [expr {hypot($fx - $x, $fy - $y)}]
+        if {$distance <= $::reach * $::dbu} {
+            dict incr count $domain
+        }
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $domain]
+        }
+    }
+    if {[dict get $count clk] + [dict get $count clk_ctrl] == 0} {
+        return [lindex $nearest 1]
+    }
+    return [expr {[dict get $count clk_ctrl] > [dict get $count clk] ? "clk_ctrl" : "clk"}]
+}
+
+set domain_flops {}
+set leaves       [dict create clk {} clk_ctrl {}]
+if {$spare_clock eq "planned"} {
+    set origins {}
+    foreach flop $design_flops {
+        lassign $flop fx fy clock
+        if {![dict exists $origins $clock]} {
+            dict set origins $clock [clock_origin $clock]
+        }
+        set origin [dict get $origins $clock]
+        if {$origin eq ""} {
+            error "spares: clock net [$clock getName] reaches no clk port through buffers and gates"
+        }
+        lassign $origin domain gated
+        lappend domain_flops [list $fx $fy $domain]
+        if {!$gated} {
+            dict lappend leaves $domain $flop
+        }
+    }
+    dict for {domain flops} $leaves {
+        if {![llength $flops]} {
+            error "spares: no design flop on an ungated net of $domain"
+        }
+    }
+}
+
 set scan_en [[$block findBTerm scan_en] getNet]
 set spares  {}
+set flop_domain {}
 foreach cluster [concat $groups $edges] {
     set tie_net [odb::dbNet_create $block ${cluster}_lo]
     [[$block findInst ${cluster}_tielo] findITerm L] connect $tie_net
@@ -449,8 +557,16 @@ foreach cluster [concat $groups $edges] {
             }
         }
     }
+    if {[llength $flops] && $spare_clock eq "nearest"} {
+        set clocks [nearest_clocks {*}[[lindex $flops 0] getLocation] $design_flops]
+    } elseif {[llength $flops]} {
+        set domain [planned_domain {*}[lindex $centres [lsearch -exact $groups $cluster]]]
+        set clocks [nearest_clocks {*}[[lindex $flops 0] getLocation] [dict get $leaves $domain]]
+        foreach flop $flops {
+            dict set flop_domain [$flop getName] $domain
+        }
+    }
     if {[llength $flops]} {
-        set clocks [nearest_clocks {*}[[lindex $flops 0] getLocation]]
         foreach flop $flops clock $clocks {
             if {$clock eq ""} {
                 set clock [lindex $clocks 0]
@@ -479,26 +595,44 @@ foreach inst $revision_ties {
 }
 set_dont_touch [get_nets spare_*_lo]
 
+# A planned clock adds the flop's domain to its line.
 set record [open $::env(PLACE_DIR)/spares.txt w]
-puts $record "# name master x_um y_um orient clock"
+if {$spare_clock eq "planned"} {
+    puts $record "# name master x_um y_um orient clock domain"
+} else {
+    puts $record "# name master x_um y_um orient clock"
+}
 set area  0.0
 set count 0
 set flop_count 0
+set domain_count [dict create clk 0 clk_ctrl 0]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {![string match spare_* [$inst getName]]} {
         continue
     }
     lassign [$inst getLocation] x y
     set master [$inst getMaster]
-    set clock "-"
+    set clock  "-"
+    set domain "-"
     if {[string match SDF* [$master getName]]} {
         set clock [[[$inst findITerm CLK] getNet] getName]
         incr flop_count
+        if {$spare_clock eq "planned"} {
+            set domain [dict get $flop_domain [$inst getName]]
+            dict incr domain_count $domain
+        }
     }
-    puts $record [format "%s %s %.3f %.3f %s %s" [$inst getName] [$master getName] [um $x] [um $y] [$inst getOrient] $clock]
+    set line [format "%s %s %.3f %.3f %s %s" [$inst getName] [$master getName] [um $x] [um $y] [$inst getOrient] $clock]
+    if {$spare_clock eq "planned"} {
+        append line " $domain"
+    }
+    puts $record $line
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     incr count
 }
 close $record
 puts [format "spares: %d groups, %d edge clusters, %d cells (%d flops), %.1f um2, farthest site %.1f um from a group" \
     [llength $groups] [llength $edges] $count $flop_count $area $farthest]
+if {$spare_clock eq "planned"} {
+    puts "spares: planned clocks, [dict get $domain_count clk] flops on clk and [dict get $domain_count clk_ctrl] on clk_ctrl, none behind a functional gate"
+}
