@@ -12,6 +12,8 @@ import math
 import re
 import sys
 
+import outline
+
 REACH_UM = 20.0
 SAMPLE_UM = 1.0
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -23,6 +25,9 @@ REVISION_VALUE = 1
 BESIDE_UM = 5.0
 TIE_TOP_LAYER = 3
 WIRE_START = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+CLOCK_PORT = "clk"
+CONTROL_GATE = "u_clkrst."
+INVERTER = re.compile(r"^(INV|CKINV)")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 
@@ -30,20 +35,38 @@ ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 # Reading
 # ======================================================================
 
+# A record of planned clocks adds each flop's domain as a seventh word.
 def read_record(path):
     spares = {}
+    widths = set()
     with open(path) as text:
         for line in text:
             if line.startswith("#") or not line.strip():
                 continue
             words = line.split()
-            if len(words) != 6:
+            widths.add(len(words))
+            if len(words) not in (6, 7) or len(widths) > 1:
                 raise ValueError(f"unreadable record line: {line.strip()}")
-            name, master, x, y, orient, clock = words
-            spares[name] = (master, round(float(x) * 1000), round(float(y) * 1000), ORIENT[orient], clock)
+            name, master, x, y, orient, clock = words[:6]
+            domain = words[6] if len(words) == 7 else None
+            if domain is not None and master.startswith("SDF") and domain not in ("clk", "clk_ctrl"):
+                raise ValueError(f"{name} has the unknown domain {domain}")
+            spares[name] = (master, round(float(x) * 1000), round(float(y) * 1000), ORIENT[orient], clock, domain)
     if not spares:
         raise ValueError(f"no spare in {path}")
     return spares
+
+
+# Spare flops that the outline lets keep another clock, with the reason
+def read_listed(path):
+    values = outline.load(path)["vars"]
+    if "spare_clock_listed" not in values:
+        raise ValueError(f"{path} has no spare_clock_listed")
+    listed = values["spare_clock_listed"].split()
+    reason = values.get("spare_clock_reason", "").strip()
+    if listed and not reason:
+        raise ValueError(f"{path} lists spare flops without a spare_clock_reason")
+    return listed, reason
 
 
 # Spares that a metal-only change took, from the stage's plan
@@ -277,11 +300,13 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--used", help="plan of a metal-only change, whose spares may leave their ties")
+    parser.add_argument("--outline", required=True, help="outline settings with the listed spare clocks")
     args = parser.parse_args()
 
     try:
         record = read_record(args.record)
         used = read_used(args.used, record) if args.used else {}
+        listed, listed_reason = read_listed(args.outline)
         rows, components, nets, wires = read_def(args.def_file, lef_vias(args.platform), (REVISION,))
         sizes = cell_sizes(args.platform)
         power = leakage(args.platform, {entry[0] for entry in record.values()})
@@ -299,7 +324,7 @@ def main():
     for name in sorted(present - set(record)):
         faults.append(f"{name} added")
     for name in sorted(present & set(record)):
-        master, x, y, orient, _ = record[name]
+        master, x, y, orient = record[name][:4]
         found, place = components[name]
         if found != master:
             faults.append(f"{name} is {found}, was {master}")
@@ -367,26 +392,133 @@ def main():
             net = net_at.get((inst, "A"))
         return None
 
+    # The path of a clock net up to its port: the gates passed, their
+    # domain and the inverters. The gate of the clock and reset unit is the
+    # root of clk_ctrl, as the constraints define it; every other gate is
+    # functional, and a spare flop behind one is clocked only when that
+    # unit's enable is.
+    origins = {}
+
+    def clock_origin(net):
+        if net in origins:
+            return origins[net]
+        start = net
+        gates_passed = []
+        inversions = 0
+        origins[start] = None
+        for _ in range(64):
+            sources = drivers.get(net, [])
+            if len(sources) != 1:
+                return None
+            inst, pin = sources[0]
+            if inst == "PIN":
+                if pin != CLOCK_PORT:
+                    return None
+                domain = "clk_ctrl" if any(gate.startswith(CONTROL_GATE) for gate in gates_passed) else "clk"
+                functional = [gate for gate in gates_passed if not gate.startswith(CONTROL_GATE)]
+                origins[start] = (domain, functional, inversions, gates_passed[0] if gates_passed else f"port {pin}")
+                return origins[start]
+            master = instance_master.get(inst, "")
+            if master.startswith("ICG"):
+                gates_passed.append(inst)
+                net = net_at.get((inst, "CLK"))
+            elif TREE_CELL.match(master):
+                inversions += bool(INVERTER.match(master))
+                net = net_at.get((inst, "A"))
+            else:
+                return None
+        return None
+
     net_of_pin = {}
     for net, pins in nets.items():
         for inst, pin in pins:
             if inst.startswith("spare_") and pin in ("CLK", "SE", "SI", "QN"):
                 net_of_pin[(inst, pin)] = net
     gates = collections.Counter()
+    clocks = {}
     flops = [name for name in sorted(present & set(record)) if record[name][0].startswith("SDF")]
     for name in flops:
         for pin in ("CLK", "SE", "SI", "QN"):
             if (name, pin) not in net_of_pin:
                 faults.append(f"{name}/{pin} unconnected")
         if (name, "CLK") in net_of_pin:
-            gate = trace_clock(net_of_pin[(name, "CLK")])
-            if gate is None:
+            origin = clock_origin(net_of_pin[(name, "CLK")])
+            if origin is None:
                 faults.append(f"{name}/CLK not on the clock tree")
             else:
-                gates[gate] += 1
+                gates[origin[3]] += 1
+                clocks[name] = origin
+                if origin[2] % 2:
+                    faults.append(f"{name}/CLK on {net_of_pin[(name, 'CLK')]} is inverted")
         if (name, "SE") in net_of_pin:
             if trace_clock(net_of_pin[(name, "SE")]) != "port scan_en":
                 faults.append(f"{name}/SE not on scan_en")
+
+    # Planned domains: the record's, or else that of most design flops
+    # within reach of the group's centre, clk on a tie, as the placement
+    # stage plans them.
+    design = []
+    for name, (master, place) in components.items():
+        if master.startswith("SDF") and not name.startswith("spare_") and place and (name, "CLK") in net_at:
+            origin = clock_origin(net_at[(name, "CLK")])
+            if origin is None:
+                faults.append(f"design flop {name}/CLK not on the clock tree")
+                continue
+            design.append((place[1], place[2], origin[0]))
+    if not design:
+        faults.append("no design flop on the clock tree")
+
+    def majority(cells):
+        xs = [cell[0] for cell in cells]
+        ys = [cell[1] for cell in cells]
+        cx, cy = (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
+        count = collections.Counter()
+        nearest = None
+        for x, y, domain in design:
+            distance = math.hypot(x - cx, y - cy)
+            if distance <= REACH_UM * 1000:
+                count[domain] += 1
+            if nearest is None or distance < nearest[0]:
+                nearest = (distance, domain)
+        if not count:
+            return nearest[1] if nearest else None
+        return "clk_ctrl" if count["clk_ctrl"] > count["clk"] else "clk"
+
+    group_cells = collections.defaultdict(list)
+    for name in set(record):
+        group_cells[name.rsplit("_", 1)[0]].append(record[name][1:3])
+    recorded = any(record[name][5] is not None for name in flops)
+    planned = {}
+    moved_majority = []
+    for name in flops:
+        group = name.rsplit("_", 1)[0]
+        derived = majority(group_cells[group])
+        planned[name] = record[name][5] if recorded else derived
+        if recorded and derived != planned[name]:
+            moved_majority.append(f"{name} ({planned[name]} planned, {derived} by today's design flops)")
+
+    # Listed flops keep release 1.5's clock; a listed flop that no longer
+    # needs it is a fault, so that the list cannot outlive its reason.
+    exceptions = []
+    for name in listed:
+        if name not in flops:
+            faults.append(f"{name} is listed in {args.outline} but is no spare flop of the record")
+    for name in flops:
+        if name not in clocks:
+            continue
+        domain, functional, _, _ = clocks[name]
+        wrong = []
+        if functional:
+            wrong.append(f"behind the functional clock gate {functional[0]}")
+        if domain != planned[name]:
+            wrong.append(f"on {domain}, planned {planned[name]}")
+        if name in listed:
+            if not wrong:
+                faults.append(f"{name} is listed in {args.outline} but is clocked as planned")
+            else:
+                exceptions.append(f"  {name:18s} {' and '.join(wrong)}")
+        elif wrong:
+            faults.append(f"{name}/CLK {' and '.join(wrong)}")
 
     # Every standard-cell site within reach of a group centre
     macros = []
@@ -514,13 +646,26 @@ def main():
     lines.append(f"clock sinks {len(flops)} on {len(gates)} clock gates or ports")
     for gate, number in gates.most_common():
         lines.append(f"  {number:3d}  {gate}")
+    found = collections.Counter((planned[name], clocks[name][0], bool(clocks[name][1])) for name in clocks)
+    source = "the record" if recorded else f"most design flops within {REACH_UM:.0f} um of the group"
+    lines.append(f"spare flop clocks against the planned domain (from {source}):")
+    for (domain, reached, gated), number in sorted(found.items()):
+        lines.append(f"  {number:3d}  planned {domain:8s} on {reached:8s} {'behind a functional gate' if gated else 'ungated'}")
+    if moved_majority:
+        lines.append(f"groups whose design flops now lean to the other domain ({len(moved_majority)} flops, not a fault):")
+        lines.extend(f"  {entry}" for entry in moved_majority)
+    if listed:
+        lines.append(f"listed exceptions of {args.outline}: {len(exceptions)} flops; {listed_reason}")
+        lines.extend(exceptions)
     lines.append(f"leakage at TT {total_leakage / 1e6:.3f} uW")
     lines.append(f"farthest standard-cell site from a group centre {farthest:.1f} um (limit {REACH_UM:.0f}, "
                  f"sampled every {SAMPLE_UM:.0f} um along every row)")
 
     verdict = "FAIL" if faults else "PASS"
     summary = (f"{verdict} spares: {count} cells ({100.0 * count / placed:.2f}%), {area:.1f} um2, {len(groups)} groups and {len(edges)} edge clusters, "
-               f"{len(flops)} clock sinks, {total_leakage / 1e6:.2f} uW at TT, every site within "
+               f"{len(flops)} clock sinks ({sum(1 for name in clocks if clocks[name][0] == 'clk')} clk, "
+               f"{sum(1 for name in clocks if clocks[name][0] == 'clk_ctrl')} clk_ctrl, {len(exceptions)} listed), "
+               f"{total_leakage / 1e6:.2f} uW at TT, every site within "
                f"{farthest:.1f} um, {len(used)} used by a change, {len(ties)} REVISION ties beside groups, their nets on {' '.join(sorted(tie_layers)) or 'no layer'}, "
                f"{len(faults)} faults")
     with open(args.report, "w") as report:
@@ -531,6 +676,8 @@ def main():
         report.write(summary + "\n")
     for fault in faults[:10]:
         print(f"  {fault}")
+    if len(faults) > 10:
+        print(f"  and {len(faults) - 10} more in {args.report}")
     print(summary)
     return 1 if faults else 0
 

@@ -133,7 +133,7 @@ SPARES_USED  ?=
 own-spares:
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/check_spares.py $(CHECK_DEF) --record $(SPARE_RECORD) --platform $(PLATFORM_DIR) \
-	    --report $(CHECK_DIR)/spares_report.txt $(if $(SPARES_USED),--used $(SPARES_USED))
+	    --outline $(OUTLINE_FILE) --report $(CHECK_DIR)/spares_report.txt $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # ======================================================================
 # Scan
