@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------
+# hdr_recon_c1g_eco.toml
+# Metal-only change on the slot's layout at 1 GHz
+# ----------------------------------------------------------------------
+
+# The trial build of make revision-trial against the slot's final layout,
+# with the slot's limits and feed points. The target gives the start, the
+# trial folder and the four nets of the stage's report as -D start,
+# -D trial and -D net_1 to net_4.
+include  = ["signoff/hdr_recon_c1g.limits.toml", "signoff/hdr_recon_common.toml", "flow/outlines/slot.toml"]
+design   = "design_1g.json"
+patience = 3
+
+[vars]
+start = "build/slot/final"
+trial = "build/slot/trial16"
+net_1 = "revision_bit1"
+net_2 = "revision_bit0"
+net_3 = "revision_bit1_old"
+net_4 = "revision_bit0_old"
+
+[files]
+synth = "$trial/syn/hdr_recon.v"
+def   = "$trial/metal_eco/hdr_recon.def"
+gds   = "$trial/metal_eco/hdr_recon.gds"
+
+# Base layers, outline and pins as at the start, and every metal and via
+# mask but on the nets that the change names.
+[frozen]
+start  = "$start/hdr_recon.def"
+keep   = ["base_layers", "pins", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+except = ["$net_1", "$net_2", "$net_3", "$net_4"]
+reason = "the trial change: the new net of REVISION bit 1 from a spare tie-high, the low tie net of the group that bit 0 joins, and the tie nets of bits 0 and 1, which lost their loads"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hdr_recon_1g.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hdr_recon_shift.sdc"]
