@@ -109,16 +109,19 @@ $(BUILD)/place/hdr_recon.odb: $(BUILD)/place/inputs.sha
 	$(PNR_RUN) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || { tail -20 $(BUILD)/place/place.log; exit 1; }
 	grep -A3 '^worst slack' $(BUILD)/place/timing.rpt || true
 
-picture: runs/hdr_recon_place.png
+# Pictures of the slot keep the plain names; the base outline's get _base.
+PICTURE_NAME := hdr_recon$(if $(filter slot,$(OUTLINE)),,_$(OUTLINE))
 
-runs/hdr_recon_place.png: $(BUILD)/place/hdr_recon.odb flow/picture.tcl
+picture: runs/$(PICTURE_NAME)_place.png
+
+runs/$(PICTURE_NAME)_place.png: $(BUILD)/place/hdr_recon.odb flow/picture.tcl
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/place/hdr_recon.def VIEW=density \
 	    IMAGE=$(abspath $@) openroad -no_init -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-picture-final: runs/hdr_recon_layout.png
+picture-final: runs/$(PICTURE_NAME)_layout.png
 
-runs/hdr_recon_layout.png: $(BUILD)/final/hdr_recon.def flow/picture.tcl
+runs/$(PICTURE_NAME)_layout.png: $(BUILD)/final/hdr_recon.def flow/picture.tcl
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/final/hdr_recon.def VIEW=wires \
 	    IMAGE=$(abspath $@) openroad -no_init -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
