@@ -10,9 +10,10 @@ import re
 import sys
 from collections import defaultdict
 
+import outline
+
 ASPECT = 1.25
 UTILIZATION = 0.52
-DIE = (249.75, 199.80)
 EDGE_CLEARANCE = 14.0
 CHANNEL = 8.0
 CHAINS = 16
@@ -117,6 +118,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/tech_rules.tcl")
     parser.add_argument("--floorplan", default="flow/floorplan.tcl")
+    parser.add_argument("--outline", required=True, help="the outline's settings, flow/outlines/NAME.toml")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     args = parser.parse_args()
 
@@ -124,6 +126,9 @@ def main():
     lefs = [os.path.join(lef_dir, name) for name in os.listdir(lef_dir) if name.endswith(".lef")]
     sizes = read_lef_sizes(lefs)
     design = read_def(args.def_file)
+    target = outline.load(args.outline)["vars"]
+    die = (float(target["die_width_um"]), float(target["die_height_um"]))
+    ceiling = float(target["placed_utilization_max_pct"]) / 100
     faults = []
 
     # Outline and utilization
@@ -131,24 +136,24 @@ def main():
     width, height = x1 - x0, y1 - y0
     if abs(width / height - ASPECT) > 0.001:
         faults.append(f"aspect {width / height:.3f}, target {ASPECT}")
+    if abs(die[0] / die[1] - ASPECT) > 0.001:
+        faults.append(f"the {target['outline']} outline's aspect is {die[0] / die[1]:.3f}, target {ASPECT}")
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 0.27)
+    if abs(width - die[0]) > 0.001 or abs(height - die[1]) > 0.001:
+        faults.append(f"die {width:.2f} x {height:.2f} um, {target['outline']} outline {die[0]:.2f} x {die[1]:.2f} um")
+
+    # The floorplan script must take its die from the outline's settings
     floorplan_text = open(args.floorplan).read()
-    if abs(width - DIE[0]) > 0.001 or abs(height - DIE[1]) > 0.001:
-        faults.append(f"die {width:.2f} x {height:.2f} um, frozen outline {DIE[0]:.2f} x {DIE[1]:.2f} um")
-    for name, value in (("die_width", DIE[0]), ("die_height", DIE[1])):
-        setting = re.search(rf"^set {name}\s+([\d.]+)", floorplan_text, re.M)
-        if not setting or abs(float(setting.group(1)) - value) > 1e-6:
-            faults.append(f"the floorplan script does not fix {name} at {value:.2f} um")
-    setting = re.search(r"^set aspect\s+([\d.]+)", floorplan_text, re.M)
-    if not setting or abs(float(setting.group(1)) - ASPECT) > 1e-6:
-        faults.append(f"the floorplan's aspect is not {ASPECT}")
+    for name in ("die_width", "die_height"):
+        if not re.search(rf"^set {name}\s+\$::outline\({name}_um\)\s*$", floorplan_text, re.M):
+            faults.append(f"the floorplan script does not take {name} from the outline's settings")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(sizes[master][0] * sizes[master][1] for master, place in design["components"].values()
                if master in sizes and not master.startswith(("FILLER", "DECAP")))
     utilization = used / core_area
-    if not UTILIZATION - 0.02 <= utilization <= 0.70:
-        faults.append(f"utilization {utilization:.1%} outside {UTILIZATION:.0%} to 70%")
+    if not UTILIZATION - 0.02 <= utilization <= ceiling:
+        faults.append(f"utilization {utilization:.1%} outside {UTILIZATION - 0.02:.0%} to {ceiling:.0%}")
 
     # Macros
     macros = []
@@ -281,6 +286,8 @@ def main():
         faults.append(f"supply wires on {layer}")
 
     # Report
+    print(f"outline {target['outline']}, die {die[0]:.2f} x {die[1]:.2f} um, "
+          f"utilization {UTILIZATION - 0.02:.0%} to {ceiling:.0%}")
     print(f"die {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, utilization {utilization:.1%}")
     print(f"macros {len(macros)}, pins {len(design['pins'])}")

@@ -1,28 +1,41 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # check_size.py
-# Placed utilization and cell count of a layout
+# Placed utilization, cell count and area of a layout
 # ----------------------------------------------------------------------
 
 import argparse
 import os
 import sys
 
+import outline
 from check_floorplan import read_def, read_lef_sizes
 
-# Release 1.4's final layout by this script (run 40's clean build)
-REFERENCE_CELLS = 89960
-CELL_SPREAD = 0.03
-UTILIZATION_LIMIT = 0.64
-
 NOT_COUNTED = ("FILLER", "DECAP", "TAPCELL", "fakeram", "fakeregfile")
+
+
+def bound(settings, key):
+    value = settings.get(key, "")
+    return float(value) if value else None
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("--outline", required=True, help="the outline's settings, flow/outlines/NAME.toml")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     args = parser.parse_args()
+
+    # Bounds of the outline
+    settings = outline.load(args.outline)["vars"]
+    outline_name = settings["outline"]
+    utilization_limit = float(settings["placed_utilization_max_pct"]) / 100
+    reference = int(settings["cells_reference"])
+    spread = bound(settings, "cells_spread_pct")
+    cells_max = bound(settings, "cells_max")
+    area_max = bound(settings, "cell_area_max_um2")
+    if spread is None and cells_max is None:
+        sys.exit(f"FAIL size: {args.outline} bounds the cells by neither cells_spread_pct nor cells_max")
 
     lef_dir = os.path.join(args.platform, "lef")
     sizes = read_lef_sizes([os.path.join(lef_dir, name) for name in os.listdir(lef_dir) if name.endswith(".lef")])
@@ -42,16 +55,26 @@ def main():
                if not master.startswith(("FILLER", "DECAP")))
     utilization = used / core_area
     cells = len(placed)
-    change = cells / REFERENCE_CELLS - 1
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master in placed)
+    change = cells / reference - 1
 
+    # Bounds
     faults = []
-    if utilization > UTILIZATION_LIMIT:
-        faults.append(f"utilization {utilization:.2%} over {UTILIZATION_LIMIT:.0%}")
-    if abs(change) > CELL_SPREAD:
-        faults.append(f"{cells} cells, {change:+.2%} against release 1.4's {REFERENCE_CELLS}, outside {CELL_SPREAD:.0%}")
+    if utilization > utilization_limit:
+        faults.append(f"utilization {utilization:.2%} over {utilization_limit:.0%}")
+    if spread is not None and abs(change) > spread / 100:
+        faults.append(f"{cells} cells, {change:+.2%} against {reference}, outside {spread:g}%")
+    if cells_max is not None and cells > cells_max:
+        faults.append(f"{cells} cells, over {cells_max:.0f}")
+    if area_max is not None and cell_area > area_max:
+        faults.append(f"cell area {cell_area:.1f} um2, over {area_max:.0f} um2")
 
-    figure = (f"placed utilization {utilization:.2%} (at most {UTILIZATION_LIMIT:.0%}), {cells} cells without macros, "
-              f"taps, fill and decoupling, {change:+.2%} against release 1.4's {REFERENCE_CELLS} (within {CELL_SPREAD:.0%})")
+    # Report
+    cell_bound = f"within {spread:g}%" if spread is not None else f"at most {cells_max:.0f}"
+    area_bound = f" (at most {area_max:.0f} um2)" if area_max is not None else ""
+    figure = (f"{outline_name} outline, placed utilization {utilization:.2%} (at most {utilization_limit:.0%}), "
+              f"{cells} cells without macros, taps, fill and decoupling, {change:+.2%} against {reference} "
+              f"({cell_bound}), cell area {cell_area:.1f} um2{area_bound}")
     if faults:
         print(f"FAIL size: {figure}; " + "; ".join(faults))
         sys.exit(1)

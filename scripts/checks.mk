@@ -43,29 +43,31 @@ own-vt:
 # Outline
 # ======================================================================
 
-# The floorplan check holds the layout to the aspect ratio and the flow
-# to its 52% setting. The utilization that the floorplan really starts
-# at is read from the same script's figure on the floorplan's DEF, whose
-# chains are not yet stitched, so only that line of its output counts.
-# The outline was frozen with the RTL at 52.5% starting utilization
-# (doc/plan.rst section 16). Since then the check holds the die to the
-# frozen outline and reports the netlist's utilization of it, which must
-# stay within the floorplan's own 60% bound.
-FREEZE_UTILIZATION ?= 52.5
-START_LIMIT        ?= 60
+# The floorplan check holds the layout to the aspect ratio and to the
+# outline's die and placed bound. The utilization that the floorplan
+# really starts at is read from the same script's figure on the
+# floorplan's DEF, whose chains are not yet stitched, so only that line of
+# its output counts. It must stay within the outline's starting bound, the
+# floorplan's own guard. The outline was frozen with the RTL at 52.5%
+# starting utilization (doc/plan.rst section 16).
+FREEZE_UTILIZATION ?= $(OUTLINE_FREEZE_UTILIZATION_PCT)
+START_LIMIT        ?= $(OUTLINE_START_UTILIZATION_MAX_PCT)
 
 own-outline:
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/tech_rules.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
+	@python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/tech_rules.tcl --outline $(OUTLINE_FILE) \
+	    > $(CHECK_DIR)/floorplan.log 2>&1; \
 	status=$$?; grep '^FAIL' $(CHECK_DIR)/floorplan.log; \
 	die=$$(sed -n 's/^die \([0-9.]* x [0-9.]*\) um.*$$/\1/p' $(CHECK_DIR)/floorplan.log); \
 	aspect=$$(sed -n 's/^die .*aspect \([0-9.]*\)$$/\1/p' $(CHECK_DIR)/floorplan.log); \
 	final=$$(sed -n 's/^core .*utilization \([0-9.]*\)%$$/\1/p' $(CHECK_DIR)/floorplan.log); \
-	python3 scripts/check_floorplan.py $(START_DEF) --settings flow/tech_rules.tcl > $(CHECK_DIR)/floorplan_start.log 2>&1; \
+	python3 scripts/check_floorplan.py $(START_DEF) --settings flow/tech_rules.tcl --outline $(OUTLINE_FILE) \
+	    > $(CHECK_DIR)/floorplan_start.log 2>&1; \
 	start=$$(sed -n 's/^core .*utilization \([0-9.]*\)%$$/\1/p' $(CHECK_DIR)/floorplan_start.log); \
-	if [ -z "$$die" ] || [ -z "$$aspect" ] || [ -z "$$final" ] || [ -z "$$start" ]; then \
+	if [ -z "$$die" ] || [ -z "$$aspect" ] || [ -z "$$final" ] || [ -z "$$start" ] || [ -z "$(START_LIMIT)" ]; then \
 	    echo "FAIL outline: no figures from the floorplan check (see $(CHECK_DIR)/floorplan*.log)"; exit 1; fi; \
-	figure="die $$die um (frozen 249.75 x 199.80 um), aspect $$aspect, $(FREEZE_UTILIZATION)% at RTL freeze, starting utilization $$start%, now $$final%"; \
+	figure="die $$die um ($(OUTLINE_OUTLINE) outline $(OUTLINE_DIE_WIDTH_UM) x $(OUTLINE_DIE_HEIGHT_UM) um), aspect $$aspect,"; \
+	figure="$$figure $(FREEZE_UTILIZATION)% at RTL freeze, starting utilization $$start% (at most $(START_LIMIT)%), now $$final%"; \
 	if [ $$status -eq 0 ] && awk -v s=$$start 'BEGIN { exit !(s <= $(START_LIMIT)) }'; then \
 	    echo "PASS outline: $$figure"; else echo "FAIL outline: $$figure"; exit 1; fi
 
@@ -73,10 +75,10 @@ own-outline:
 # Size
 # ======================================================================
 
-# Placed utilization at most 64% and cells within 3% of release 1.4's,
-# the same bounds at both grades, since both run this one layout.
+# Placed utilization, cell count and cell area within the outline's
+# bounds, the same at both grades, since both run this one layout.
 own-size:
-	@python3 scripts/check_size.py $(CHECK_DEF) --platform $(PLATFORM_DIR)
+	@python3 scripts/check_size.py $(CHECK_DEF) --outline $(OUTLINE_FILE) --platform $(PLATFORM_DIR)
 
 # ======================================================================
 # Clock tree
