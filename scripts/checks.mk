@@ -14,6 +14,7 @@ LAYOUT_DIR    ?= $(if $(wildcard $(BUILD)/final/hdr_recon.def),$(BUILD)/final,$(
 CHECK_DEF     ?= $(LAYOUT_DIR)/hdr_recon.def
 CHECK_NETLIST ?= $(LAYOUT_DIR)/hdr_recon.v
 START_DEF     ?= $(BUILD)/floorplan/hdr_recon.def
+FEED_SOURCES  ?= $(BUILD)/floorplan/power_sources.toml
 CHECK_DIR     ?= $(BUILD)/checks
 
 CLOCK_RUN     ?= $(PNR_RUN)
@@ -23,7 +24,7 @@ SDC_func      := $(FUNC_SDC)
 SDC_shift     := $(SHIFT_SDC)
 
 CLOCK_CHECKS  := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),own-clock-$(mode)-$(corner)))
-OWN_CHECKS    := own-vt own-outline own-size $(CLOCK_CHECKS) own-rules own-spares own-scan own-xcheck-rtl own-xcheck-netlist own-frame8k
+OWN_CHECKS    := own-vt own-outline own-size own-pin-order own-feed $(CLOCK_CHECKS) own-rules own-spares own-scan own-xcheck-rtl own-xcheck-netlist own-frame8k
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -79,6 +80,18 @@ own-outline:
 # bounds, the same at both grades, since both run this one layout.
 own-size:
 	@python3 scripts/check_size.py $(CHECK_DEF) --outline $(OUTLINE_FILE) --platform $(PLATFORM_DIR)
+
+# ======================================================================
+# Pins and feed points
+# ======================================================================
+
+# Each edge's signal pins in release 1.5's order, on their layer's tracks
+# and on the die edge, in either outline
+own-pin-order:
+	@python3 scripts/check_pin_order.py $(CHECK_DEF) --reference flow/pins.csv
+
+own-feed:
+	@python3 scripts/outline.py feed-check $(OUTLINE_FILE) $(FEED_SOURCES)
 
 # ======================================================================
 # Clock tree
