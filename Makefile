@@ -37,6 +37,7 @@ include tools/tools.mk
 include flow/backend.mk
 include flow/metal_eco.mk
 include scripts/checks.mk
+include scripts/signoff.mk
 include tools/mutant_equiv.mk
 include tests/mutants/unit.mk
 
@@ -175,7 +176,7 @@ clean:
 # Continuous integration and sign-off
 # ======================================================================
 
-.PHONY: ci ci-model ci-function signoff
+.PHONY: ci ci-model ci-function
 
 # The test command of the README: the model's own tests, the function
 # checks of sign-off on the RTL and testbench, and the flow through
@@ -188,16 +189,6 @@ ci-model:
 ci-function:
 	signoff run signoff/hdr_recon.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 	signoff run signoff/hdr_recon_1g.toml --only lock,design,bench --out $(BUILD)/signoff/ci_1g
-
-# The whole sign-off of the outline from the committed files: its one
-# layout built to GDS, the sign-off command at 891 MHz and at 1 GHz, the
-# project's own checks, then the views. Every part runs.
-signoff: gds picture-final
-	status=0; \
-	for config in $(OUTLINE_SIGNOFF_CONFIGS); do signoff run $$config || status=1; done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	exit $$status
 
 # ======================================================================
 # NoC tolerance

@@ -101,7 +101,7 @@ own-feed:
 # extraction where it is newer than the layout, else the layout's own:
 # extracted from its wires once routed, estimated by global routing before.
 CLOCK_SPEF       ?=
-SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/hdr_recon/parasitics
+SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/$(basename $(notdir $(firstword $(OUTLINE_SIGNOFF_CONFIGS))))/parasitics
 LAYOUT_SPEF      := $(CHECK_DIR)/clock/$(subst /,_,$(CHECK_DEF:.def=)).spef
 spef_names_SS    := SS ss slow
 spef_names_TT    := TT tt typical typ
