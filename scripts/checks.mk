@@ -14,6 +14,7 @@ LAYOUT_DIR    ?= $(if $(wildcard $(BUILD)/final/hdr_recon.def),$(BUILD)/final,$(
 CHECK_DEF     ?= $(LAYOUT_DIR)/hdr_recon.def
 CHECK_NETLIST ?= $(LAYOUT_DIR)/hdr_recon.v
 START_DEF     ?= $(BUILD)/floorplan/hdr_recon.def
+FEED_SOURCES  ?= $(BUILD)/floorplan/power_sources.toml
 CHECK_DIR     ?= $(BUILD)/checks
 
 CLOCK_RUN     ?= $(PNR_RUN)
@@ -23,7 +24,7 @@ SDC_func      := $(FUNC_SDC)
 SDC_shift     := $(SHIFT_SDC)
 
 CLOCK_CHECKS  := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),own-clock-$(mode)-$(corner)))
-OWN_CHECKS    := own-vt own-outline own-size $(CLOCK_CHECKS) own-rules own-spares own-scan own-xcheck-rtl own-xcheck-netlist own-frame8k
+OWN_CHECKS    := own-vt own-outline own-size own-pin-order own-feed $(CLOCK_CHECKS) own-rules own-spares own-scan own-xcheck-rtl own-xcheck-netlist own-frame8k
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -43,29 +44,31 @@ own-vt:
 # Outline
 # ======================================================================
 
-# The floorplan check holds the layout to the aspect ratio and the flow
-# to its 52% setting. The utilization that the floorplan really starts
-# at is read from the same script's figure on the floorplan's DEF, whose
-# chains are not yet stitched, so only that line of its output counts.
-# The outline was frozen with the RTL at 52.5% starting utilization
-# (doc/plan.rst section 16). Since then the check holds the die to the
-# frozen outline and reports the netlist's utilization of it, which must
-# stay within the floorplan's own 60% bound.
-FREEZE_UTILIZATION ?= 52.5
-START_LIMIT        ?= 60
+# The floorplan check holds the layout to the aspect ratio and to the
+# outline's die and placed bound. The utilization that the floorplan
+# really starts at is read from the same script's figure on the
+# floorplan's DEF, whose chains are not yet stitched, so only that line of
+# its output counts. It must stay within the outline's starting bound, the
+# floorplan's own guard. The outline was frozen with the RTL at 52.5%
+# starting utilization (doc/plan.rst section 16).
+FREEZE_UTILIZATION ?= $(OUTLINE_FREEZE_UTILIZATION_PCT)
+START_LIMIT        ?= $(OUTLINE_START_UTILIZATION_MAX_PCT)
 
 own-outline:
 	@mkdir -p $(CHECK_DIR)
-	@python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/tech_rules.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
+	@python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/tech_rules.tcl --outline $(OUTLINE_FILE) \
+	    > $(CHECK_DIR)/floorplan.log 2>&1; \
 	status=$$?; grep '^FAIL' $(CHECK_DIR)/floorplan.log; \
 	die=$$(sed -n 's/^die \([0-9.]* x [0-9.]*\) um.*$$/\1/p' $(CHECK_DIR)/floorplan.log); \
 	aspect=$$(sed -n 's/^die .*aspect \([0-9.]*\)$$/\1/p' $(CHECK_DIR)/floorplan.log); \
 	final=$$(sed -n 's/^core .*utilization \([0-9.]*\)%$$/\1/p' $(CHECK_DIR)/floorplan.log); \
-	python3 scripts/check_floorplan.py $(START_DEF) --settings flow/tech_rules.tcl > $(CHECK_DIR)/floorplan_start.log 2>&1; \
+	python3 scripts/check_floorplan.py $(START_DEF) --settings flow/tech_rules.tcl --outline $(OUTLINE_FILE) \
+	    > $(CHECK_DIR)/floorplan_start.log 2>&1; \
 	start=$$(sed -n 's/^core .*utilization \([0-9.]*\)%$$/\1/p' $(CHECK_DIR)/floorplan_start.log); \
-	if [ -z "$$die" ] || [ -z "$$aspect" ] || [ -z "$$final" ] || [ -z "$$start" ]; then \
+	if [ -z "$$die" ] || [ -z "$$aspect" ] || [ -z "$$final" ] || [ -z "$$start" ] || [ -z "$(START_LIMIT)" ]; then \
 	    echo "FAIL outline: no figures from the floorplan check (see $(CHECK_DIR)/floorplan*.log)"; exit 1; fi; \
-	figure="die $$die um (frozen 249.75 x 199.80 um), aspect $$aspect, $(FREEZE_UTILIZATION)% at RTL freeze, starting utilization $$start%, now $$final%"; \
+	figure="die $$die um ($(OUTLINE_OUTLINE) outline $(OUTLINE_DIE_WIDTH_UM) x $(OUTLINE_DIE_HEIGHT_UM) um), aspect $$aspect,"; \
+	figure="$$figure $(FREEZE_UTILIZATION)% at RTL freeze, starting utilization $$start% (at most $(START_LIMIT)%), now $$final%"; \
 	if [ $$status -eq 0 ] && awk -v s=$$start 'BEGIN { exit !(s <= $(START_LIMIT)) }'; then \
 	    echo "PASS outline: $$figure"; else echo "FAIL outline: $$figure"; exit 1; fi
 
@@ -73,10 +76,22 @@ own-outline:
 # Size
 # ======================================================================
 
-# Placed utilization at most 64% and cells within 3% of release 1.4's,
-# the same bounds at both grades, since both run this one layout.
+# Placed utilization, cell count and cell area within the outline's
+# bounds, the same at both grades, since both run this one layout.
 own-size:
-	@python3 scripts/check_size.py $(CHECK_DEF) --platform $(PLATFORM_DIR)
+	@python3 scripts/check_size.py $(CHECK_DEF) --outline $(OUTLINE_FILE) --platform $(PLATFORM_DIR)
+
+# ======================================================================
+# Pins and feed points
+# ======================================================================
+
+# Each edge's signal pins in release 1.5's order, on their layer's tracks
+# and on the die edge, in either outline
+own-pin-order:
+	@python3 scripts/check_pin_order.py $(CHECK_DEF) --reference flow/pins.csv
+
+own-feed:
+	@python3 scripts/outline.py feed-check $(OUTLINE_FILE) $(FEED_SOURCES)
 
 # ======================================================================
 # Clock tree
@@ -86,7 +101,7 @@ own-size:
 # extraction where it is newer than the layout, else the layout's own:
 # extracted from its wires once routed, estimated by global routing before.
 CLOCK_SPEF       ?=
-SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/hdr_recon/parasitics
+SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/$(basename $(notdir $(firstword $(OUTLINE_SIGNOFF_CONFIGS))))/parasitics
 LAYOUT_SPEF      := $(CHECK_DIR)/clock/$(subst /,_,$(CHECK_DEF:.def=)).spef
 spef_names_SS    := SS ss slow
 spef_names_TT    := TT tt typical typ
@@ -160,12 +175,14 @@ own-xcheck-netlist: $(SIM_CELLS)
 # Power table
 # ======================================================================
 
-# Workload power of a sign-off run by unit and kind. POWER_DIR may name
-# the output of another configuration, such as a release's, and
-# POWER_RUN the release and run for the table's first line.
-POWER_DIR     ?= $(BUILD)/signoff/hdr_recon
+# Workload power of a sign-off run by unit and kind, by default of the
+# outline's first configuration. POWER_CONFIG names another (such as
+# hdr_recon_c1g), POWER_DIR the output of a run elsewhere, and POWER_RUN
+# the release and run for the table's first line.
+POWER_CONFIG  ?= $(basename $(notdir $(firstword $(OUTLINE_SIGNOFF_CONFIGS))))
+POWER_DIR     ?= $(BUILD)/signoff/$(POWER_CONFIG)
 POWER_NETLIST ?= $(POWER_DIR)/layout/final.v
-POWER_LIMITS  ?= signoff/hdr_recon.limits.toml
+POWER_LIMITS  ?= signoff/$(POWER_CONFIG).limits.toml
 POWER_RUN     ?=
 
 .PHONY: power-table
