@@ -484,10 +484,13 @@ proc clock_origin {net} {
     return ""
 }
 
-# A group's planned domain is that of most design flops within reach of
-# its centre, clk on a tie, and that of the nearest design flop when
-# none is within reach. Its flops take ungated nets of that domain only.
-proc planned_domain {x y} {
+# A group's planned domain is the control clock where at least a quarter
+# of the design flops within reach of its centre are on it, else the core
+# clock; with none within reach, that of the nearest design flop. The
+# control domain holds one flop in fifty, so a plain majority can leave it
+# without a spare flop; the group with the largest control share is then
+# given it. Its flops take ungated nets of that domain only.
+proc control_share {x y} {
     set count   [dict create clk 0 clk_ctrl 0]
     set nearest ""
     foreach flop $::domain_flops {
@@ -500,10 +503,27 @@ proc planned_domain {x y} {
             set nearest [list $distance $domain]
         }
     }
-    if {[dict get $count clk] + [dict get $count clk_ctrl] == 0} {
-        return [lindex $nearest 1]
+    set total [expr {[dict get $count clk] + [dict get $count clk_ctrl]}]
+    if {$total == 0} {
+        return [expr {[lindex $nearest 1] eq "clk_ctrl" ? 1.0 : 0.0}]
     }
-    return [expr {[dict get $count clk_ctrl] > [dict get $count clk] ? "clk_ctrl" : "clk"}]
+    return [expr {double([dict get $count clk_ctrl]) / $total}]
+}
+
+proc planned_domains {} {
+    set domains {}
+    set best ""
+    foreach group $::groups centre $::centres {
+        set share [control_share {*}$centre]
+        dict set domains $group [expr {$share >= 0.25 ? "clk_ctrl" : "clk"}]
+        if {$best eq "" || $share > [lindex $best 1]} {
+            set best [list $group $share]
+        }
+    }
+    if {"clk_ctrl" ni [dict values $domains]} {
+        dict set domains [lindex $best 0] clk_ctrl
+    }
+    return $domains
 }
 
 set domain_flops {}
@@ -560,7 +580,10 @@ foreach cluster [concat $groups $edges] {
     if {[llength $flops] && $spare_clock eq "nearest"} {
         set clocks [nearest_clocks {*}[[lindex $flops 0] getLocation] $design_flops]
     } elseif {[llength $flops]} {
-        set domain [planned_domain {*}[lindex $centres [lsearch -exact $groups $cluster]]]
+        if {![info exists planned]} {
+            set planned [planned_domains]
+        }
+        set domain [dict get $planned $cluster]
         set clocks [nearest_clocks {*}[[lindex $flops 0] getLocation] [dict get $leaves $domain]]
         foreach flop $flops {
             dict set flop_domain [$flop getName] $domain
