@@ -396,14 +396,52 @@ module tb_comp;
     end
   end
 
-  // A cache macro clock may pulse only for an access that the handshakes
-  // call for (reset cycles aside, since the gates open in reset). Each
-  // row written takes at least one previous-frame beat, and each row
-  // written is read once. Reads stay within three groups of two beat rows
-  // ahead of the pixels issued, which the five-stage median pipeline keeps
-  // within five pixels of those taken. A drained unit leaves every pin
-  // still, and each block described must be written and read as four
-  // rows (checked at the end).
+  // Rows that the beats complete. A block's descriptor gives each of its
+  // four beat rows one beat (a kept or one-column row) or two, and the
+  // fill writes a row in the cycle after the beat that completes it.
+  localparam int MAX_ROWS = 4 * 2 * MAX_TILES;
+
+  int   row_need [MAX_ROWS];
+  int   rows_described;
+  int   row_next;
+  int   row_beats;
+  logic row_done;
+  logic write_due;
+
+  always @(posedge clk) begin
+    if (restart) begin
+      rows_described <= 0;
+      row_next       <= 0;
+      row_beats      <= 0;
+      row_done       <= 1'b0;
+      write_due      <= 1'b0;
+    end else begin
+      if (u_dut.desc_push) begin
+        for (int k = 0; k < 4; k++) begin
+          row_need[rows_described + k] <= (desc[k] || desc[4]) ? 1 : 2;
+        end
+        rows_described <= rows_described + 4;
+      end
+      row_done  <= 1'b0;
+      write_due <= row_done;
+      if (cdat_valid && cdat_ready) begin
+        if (row_next >= rows_described) begin
+          $display("beat at cycle %0d before its block is described", cycle);
+          errors <= errors + 1;
+        end else if (row_beats + 1 == row_need[row_next]) begin
+          row_done  <= 1'b1;
+          row_next  <= row_next + 1;
+          row_beats <= 0;
+        end else begin
+          row_beats <= row_beats + 1;
+        end
+      end
+    end
+  end
+
+  // Reset cycles are skipped, since the gates open in reset, and a
+  // drained unit must leave every pin still. Each block described must be
+  // written and read as four rows (checked at the end).
   logic [MACROS-1:0] pin_seen = '0;
   int                writes [MACROS];
   int                reads  [MACROS];
@@ -423,23 +461,37 @@ module tb_comp;
     for (int k = 0; k < MACROS; k++) begin
       pulsed      = pin_toggle[k] != pin_seen[k];
       pin_seen[k] = pin_toggle[k];
-      if (cycle_reset || !pulsed) begin
+      if (cycle_reset) begin
         continue;
       end
       fault = "";
-      if (pin_write[k]) begin
-        if (writes[k] >= beats_in) begin
-          fault = "write with no beat left to write";
-        end
+
+      // Cache writes, exact cycle: the previous-frame beat handshake and
+      // the block's descriptor fix them
+      if (write_due && !(pulsed && pin_write[k])) begin
+        fault = "no write pulse in the cycle after a row's last beat";
+      end else if (pulsed && pin_write[k] && !write_due) begin
+        fault = "write outside the cycle after a row's last beat";
+      end
+      if (pulsed && pin_write[k]) begin
         writes[k]++;
-      end else begin
-        if (reads[k] >= writes[k]) begin
+      end
+
+      // Cache reads, counted. The reader fetches up to two groups ahead
+      // whenever the fill leaves the port free, so no handshake fixes the
+      // cycle. A read must find its row written and stay within three
+      // groups of two beat rows ahead of the pixels issued, which the
+      // five-stage median pipeline keeps within five pixels of those
+      // taken.
+      if (pulsed && !pin_write[k]) begin
+        if (fault == "" && reads[k] >= writes[k]) begin
           fault = "read with every written row read";
-        end else if (reads[k] >= 2 * ((pixels_out + 5) / 4 + 3)) begin
+        end else if (fault == "" && reads[k] >= 2 * ((pixels_out + 5) / 4 + 3)) begin
           fault = "read beyond three groups ahead of the pixels";
         end
         reads[k]++;
       end
+
       if (fault != "") begin
         if (clock_errors < 10) begin
           $display("macro %0d clock pin at cycle %0d: %s", k, cycle - 1, fault);

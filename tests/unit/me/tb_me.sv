@@ -363,19 +363,25 @@ module tb_me;
   end
 
   // Handshakes of the frame, counted at each cycle's closing edge
-  logic cycle_reset;
-  logic cycle_clear;
-  logic cycle_quiet;
-  logic quiet = 1'b1;
-  int   tiles_in;
-  int   above_in;
-  int   win_in  [2];
-  int   pvec_in [3];
+  logic       cycle_reset;
+  logic       cycle_clear;
+  logic       cycle_quiet;
+  logic       quiet = 1'b1;
+  logic       cycle_pvec;
+  logic [1:0] cycle_pvec_macro;
+  logic       cycle_above;
+  int         tiles_in;
+  int         above_in;
+  int         win_in  [2];
+  int         pvec_in [3];
 
   always @(posedge clk) begin
-    cycle_reset <= rst;
-    cycle_clear <= rst || frame_start;
-    cycle_quiet <= quiet;
+    cycle_reset      <= rst;
+    cycle_clear      <= rst || frame_start;
+    cycle_quiet      <= quiet;
+    cycle_pvec       <= !rst && pvec_valid && pvec_ready;
+    cycle_pvec_macro <= pvec_macro;
+    cycle_above      <= !rst && above_valid && above_ready;
     if (rst || frame_start) begin
       tiles_in <= 0;
       above_in <= 0;
@@ -393,16 +399,40 @@ module tb_me;
     end
   end
 
-  // A macro clock may pulse only for an access that the frame calls for.
-  // A window file writes each beat of its strip parity in two cycles and
-  // reads 16 times a tile. The previous-row macros write each of their
-  // beats as two words and read three times a tile between them. Macros
-  // 19 and 20 read twice for an upper tile and write a word for four lower
-  // tiles, and 19 also writes and reads each tile above once. No pulse may
-  // come before its beat or luma tile (the candidate fetch may run one
-  // tile ahead), beyond the frame's count or while the estimator is
-  // drained (quiet), and the count must be met by the frame's end. Reset
-  // cycles are skipped because the gates open in reset.
+  // Window writes that the beats place in each cycle. The files write one
+  // tile row a cycle, from the cycle after a beat is taken until both
+  // rows of every beat taken are written, in beat order, on the four
+  // files of the beat's strip parity.
+  logic win_parity [MAX_BEATS];
+  int   win_taken;
+  int   win_rows_written;
+  int   win_rows_owed;
+  logic win_write_due;
+  logic win_write_parity;
+
+  always @(posedge clk) begin
+    if (rst || frame_start) begin
+      win_taken        <= 0;
+      win_rows_written <= 0;
+      win_rows_owed    <= 0;
+      win_write_due    <= 1'b0;
+    end else begin
+      win_write_due    <= win_rows_owed != 0;
+      win_write_parity <= win_parity[win_rows_written / 2];
+      if (win_rows_owed != 0) begin
+        win_rows_written <= win_rows_written + 1;
+      end
+      if (win_valid && win_ready) begin
+        win_parity[win_taken] <= win_strip[1];
+        win_taken             <= win_taken + 1;
+      end
+      win_rows_owed <= win_rows_owed + 2 * int'(win_valid && win_ready) - int'(win_rows_owed != 0);
+    end
+  end
+
+  // Reset cycles are skipped because the gates open in reset. No pulse may
+  // come while the estimator is drained (quiet), and every count must be
+  // met by the frame's end.
   logic [PINS-1:0] pin_seen = '0;
   int              writes        [PINS];
   int              reads         [PINS];
@@ -410,10 +440,14 @@ module tb_me;
   int              expect_reads  [PINS];
   int              prev_reads;
   int              expect_prev_reads;
+  int              row_writes    [2];
+  logic [2:0]      high_owed;
   int              clock_errors = 0;
 
   always @(negedge clk) begin
     logic  pulsed;
+    logic  wrote;
+    logic  read;
     int    credit;
     string fault;
 
@@ -423,46 +457,114 @@ module tb_me;
         reads[k]  = 0;
       end
       prev_reads = 0;
+      row_writes = '{0, 0};
+      high_owed  = '0;
     end
 
     for (int k = 0; k < PINS; k++) begin
       pulsed      = pin_toggle[k] != pin_seen[k];
       pin_seen[k] = pin_toggle[k];
-      if (cycle_reset || !pulsed) begin
+      wrote       = pulsed && pin_write[k];
+      read        = pulsed && !pin_write[k];
+      if (cycle_reset) begin
         continue;
       end
       fault = "";
-      if (pin_write[k]) begin
+      if (wrote) begin
         writes[k]++;
-        if (k < 8) begin
-          credit = 2 * win_in[k % 2];
-        end else if (k < 19) begin
-          credit = 2 * pvec_in[k - 16];
-        end else begin
-          credit = (k == 19 ? above_in : 0) + tiles_in / 4;
-        end
-        if (writes[k] > expect_writes[k]) begin
-          fault = "write beyond the frame's count";
-        end else if (writes[k] > credit) begin
-          fault = "write ahead of its beat or tile";
-        end
-      end else begin
+      end
+      if (read) begin
         reads[k]++;
-        if (k < 16) begin
-          credit = 16 * tiles_in;
-        end else if (k < 19) begin
-          prev_reads++;
-          credit = 3 * (tiles_in + 1);
-        end else begin
-          credit = (k == 19 ? above_in : 0) + 2 * (tiles_in + 1);
+      end
+
+      // Window writes, exact cycle: the beat handshake and the two cycles
+      // a beat fix them
+      if (k < 8) begin
+        if (win_write_due && win_write_parity == k[0] && !wrote) begin
+          fault = "no write pulse for a tile row of a beat taken";
+        end else if (wrote && !(win_write_due && win_write_parity == k[0])) begin
+          fault = "write outside the two cycles of its beat";
         end
-        if (k >= 16 && k < 19 ? prev_reads > expect_prev_reads : reads[k] > expect_reads[k]) begin
+      end
+
+      // Window reads, counted. The slot schedule issues 16 reads a tile
+      // once the tile's inputs have landed, and the cycle a tile starts is
+      // the estimator's own choice.
+      if (k >= 8 && k < 16 && read) begin
+        if (reads[k] > expect_reads[k]) begin
           fault = "read beyond the frame's count";
-        end else if ((k >= 16 && k < 19 ? prev_reads : reads[k]) > credit) begin
+        end else if (reads[k] > 16 * tiles_in) begin
           fault = "read ahead of its luma tile";
         end
       end
-      if (cycle_quiet) begin
+
+      // Previous-row writes, exact cycle. The low word of a beat is
+      // written in the cycle of its handshake and the high word in the
+      // next cycle that no read of the same macro takes, since the
+      // candidate fetch has the port first.
+      if (k >= 16 && k < 19) begin
+        if (cycle_pvec && cycle_pvec_macro == 2'(k - 16)) begin
+          if (high_owed != '0) begin
+            fault = "beat taken with a high word still held";
+          end else if (!wrote) begin
+            fault = "no write pulse for the low word of a beat taken";
+          end
+          high_owed[k - 16] = 1'b1;
+        end else if (high_owed[k - 16]) begin
+          if (!pulsed) begin
+            fault = "high word not written in its macro's first free cycle";
+          end else if (wrote) begin
+            high_owed[k - 16] = 1'b0;
+          end
+        end else if (wrote) begin
+          fault = "write with no word of a beat owed";
+        end
+      end
+
+      // Previous-row reads, counted. The candidate fetch reads three
+      // times a tile between the three macros, at cycles of the slot
+      // schedule.
+      if (k >= 16 && k < 19 && read) begin
+        prev_reads++;
+        if (prev_reads > expect_prev_reads) begin
+          fault = "read beyond the frame's count";
+        end else if (prev_reads > 3 * (tiles_in + 1)) begin
+          fault = "read ahead of its luma tile";
+        end
+      end
+
+      // Writes of the tiles above to macro 19, exact cycle: a tile is
+      // written in the cycle of its handshake.
+      if (k == 19 && cycle_above && !wrote) begin
+        fault = "no write pulse for a tile above taken";
+      end
+
+      // Current-row writes, counted. A word of four lower tiles is written
+      // after the estimator finishes its last tile and waits out the
+      // candidate reads of its macro, cycles that no handshake fixes.
+      if (k >= 19 && wrote && !(k == 19 && cycle_above)) begin
+        row_writes[k - 19]++;
+        if (writes[k] > expect_writes[k]) begin
+          fault = "write beyond the frame's count";
+        end else if (row_writes[k - 19] > tiles_in / 4) begin
+          fault = "write ahead of its four luma tiles";
+        end
+      end
+
+      // Reads of macros 19 and 20, counted. The candidate fetch reads
+      // twice for an upper tile, and the queue of tiles above reads each
+      // once when its slot and the port are free, both by the estimator's
+      // own schedule.
+      if (k >= 19 && read) begin
+        credit = (k == 19 ? above_in : 0) + 2 * (tiles_in + 1);
+        if (reads[k] > expect_reads[k]) begin
+          fault = "read beyond the frame's count";
+        end else if (reads[k] > credit) begin
+          fault = "read ahead of its luma tile";
+        end
+      end
+
+      if (pulsed && cycle_quiet) begin
         fault = "pulse while the estimator is drained";
       end
       if (fault != "") begin

@@ -313,13 +313,36 @@ module tb_merge;
     end
   end
 
-  // A macro clock may pulse only for an access that the handshakes call
-  // for (reset cycles aside, since the gates open in reset). The input
-  // buffer reads in the cycle of a row request and writes two rows for
-  // each raw beat. The output buffer writes a row for every two pixel
-  // groups, reads only written rows, and reads at most two beats ahead of
-  // the write-back. A drained unit leaves every pin still. Each row
-  // request must get its pulse, and the totals are checked at the end.
+  // Writes that the handshakes place in each cycle. The input buffer
+  // writes one row a cycle from the cycle after a raw beat is taken until
+  // both rows of every beat taken are written. The output buffer writes a
+  // row six cycles after the second pixel group of each pair, the depth
+  // of the blend pipeline.
+  int         rows_owed;
+  int         pair_pixels;
+  logic [6:0] pair_taken;
+  logic       input_write_due;
+  logic       output_write_due;
+
+  always @(posedge clk) begin
+    if (restart) begin
+      rows_owed       <= 0;
+      pair_pixels     <= 0;
+      pair_taken      <= '0;
+      input_write_due <= 1'b0;
+    end else begin
+      input_write_due <= rows_owed != 0;
+      rows_owed       <= rows_owed + 2 * int'(raw_valid && raw_ready) - int'(rows_owed != 0);
+      pair_pixels     <= pair_pixels + int'(px_valid && px_ready);
+      pair_taken      <= {pair_taken[5:0], px_valid && px_ready && pair_pixels % 2 == 1};
+    end
+  end
+
+  assign output_write_due = pair_taken[6];
+
+  // Reset cycles are skipped, since the gates open in reset, and a
+  // drained unit must leave every pin still. Totals are checked at the
+  // end.
   logic [MACROS-1:0] pin_seen = '0;
   int                writes [MACROS];
   int                reads  [MACROS];
@@ -343,33 +366,42 @@ module tb_merge;
       if (cycle_reset) begin
         continue;
       end
+      if (pulsed && pin_write[k]) begin
+        writes[k]++;
+      end else if (pulsed) begin
+        reads[k]++;
+      end
       if (k < 2) begin
-        if (pulsed && pin_write[k]) begin
-          if (writes[k] >= 2 * beats_in) begin
-            fault = "write with every raw beat written";
-          end
-          writes[k]++;
-        end else if (pulsed) begin
-          if (!cycle_read) begin
-            fault = "read without a current-row request";
-          end
-          reads[k]++;
-        end else if (cycle_read) begin
-          fault = "no pulse for a current-row request";
+        // Input buffer writes and reads, exact cycle: rows owed and row
+        // requests fix both, and a request is never taken in a write cycle
+        if (input_write_due && cycle_read) begin
+          fault = "row request taken in a write cycle";
+        end else if (input_write_due && !(pulsed && pin_write[k])) begin
+          fault = "no write pulse with rows owed";
+        end else if (cycle_read && !(pulsed && !pin_write[k])) begin
+          fault = "no read pulse for a current-row request";
+        end else if (pulsed && !input_write_due && !cycle_read) begin
+          fault = pin_write[k] ? "write with no row owed" : "read without a current-row request";
         end
       end else begin
-        if (pulsed && pin_write[k]) begin
-          if (writes[k] >= pixels_in / 2) begin
-            fault = "write with every pixel pair written";
-          end
-          writes[k]++;
-        end else if (pulsed) begin
-          if (reads[k] >= writes[k]) begin
+        // Output buffer writes, exact cycle: the pixel handshake and the
+        // blend depth fix them
+        if (output_write_due && !(pulsed && pin_write[k])) begin
+          fault = "no write pulse six cycles after a pixel pair";
+        end else if (pulsed && pin_write[k] && !output_write_due) begin
+          fault = "write outside the sixth cycle after a pixel pair";
+        end
+
+        // Output buffer reads, counted. The unit reads ahead into its two
+        // beat registers whenever the port and a register are free, so no
+        // handshake fixes the cycle. A read must find its row written and
+        // stay within two beats of the write-back.
+        if (fault == "" && pulsed && !pin_write[k]) begin
+          if (reads[k] > writes[k]) begin
             fault = "read with every written row read";
-          end else if (reads[k] >= 2 * beats_out + 4) begin
+          end else if (reads[k] > 2 * beats_out + 4) begin
             fault = "read beyond the two beats ahead of the write-back";
           end
-          reads[k]++;
         end
       end
       if (fault != "") begin
