@@ -187,7 +187,7 @@ clean:
 # The test command of the README: the model's own tests, the function
 # checks of sign-off on the RTL and testbench, and the flow through
 # global placement with its checks, equivalence and early sign-off.
-ci: ci-model ci-function ci-flow
+ci: ci-model ci-function ci-unit ci-flow
 
 ci-model:
 	python3 model/test_model.py
