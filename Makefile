@@ -185,7 +185,8 @@ clean:
 .PHONY: ci ci-model ci-function
 
 # The test command of the README: the model's own tests, the function
-# checks of sign-off on the RTL and testbench, and the flow through
+# checks of sign-off on the RTL and testbench (locked configuration), the
+# unit testbenches with their caught mutants, and the slot's flow through
 # global placement with its checks, equivalence and early sign-off.
 ci: ci-model ci-function ci-unit ci-flow
 
