@@ -46,6 +46,9 @@ SS 0.63 V 100 C with 5% OCV for setup and at SS and FF for hold.
      - 24 to 960 tiles wide in steps of 8, 1 to 540 tiles high
    * - Macros
      - 21: eight fakeregfile_128x64, five fakeram_256x128, eight fakeram_256x64
+   * - Outline
+     - 249.75 x 199.80 um (section 12), or 236.25 x 189.00 um in the
+       SoC's slot (section 19)
 
 8K60 gives 960 x 540 = 518,400 tiles a frame and 31.1 Mtiles/s, so at
 891 MHz a tile may take 891e6 / 31.1e6 = 28.6 cycles. The block's target
@@ -1239,7 +1242,8 @@ channels. The registers sit on the west edge beside their pins, and the
 clock gate and the reset synchronizers in the southwest corner beside the
 clock pin. NoC pins are on the north edge. AXI4-Lite, interrupt, scan,
 resets and ``ctrl_phase`` are on the west edge, and ``clk`` is at its south
-end.
+end. This section gives the outline of releases 1.0 to 1.5, and section
+19 the slot of release 1.6.
 
 The three product rules are applied over the installed kit at build time
 by ``flow/tech_rules.tcl``. Clock nets above the leaf level route on M6
@@ -1294,9 +1298,11 @@ stands every 20 um or less, because a fix into a macro input needs 25 to
 
 Every input of a spare, and the D pin of a spare flop, is tied low by its
 group's ``TIELOx1``, so a single via cut frees it, and every output is
-open. Each spare flop takes its clock net from the nearest design flop,
-the second flop of a group from the nearest flop on another clock net
-within 20 um, so that a group offers two leaves of the tree. The flops
+open. Up to release 1.5 each spare flop takes its clock net from the
+nearest design flop, the second flop of a group from the nearest flop on
+another clock net within 20 um, so that a group offers two leaves of the
+tree. The slot gives each spare flop an ungated clock of a planned
+domain instead (section 19.8). The flops
 are stitched into the chains with the rest, with scan enable on
 ``scan_en``, so a flop that a later change uses is already scanned and
 clocked. The combinational spares, the ties and the tie nets are
@@ -1345,7 +1351,8 @@ between the reserved M7 tracks, so M3 to M7 carry no power straps. VDD
 and VSS bumps each lie on a 50 um array, offset by 25 um, and feed the M9
 straps under their pads. The static drop limit is 3% of 0.63 V per rail,
 with the macros counted at 4 mW per 256x128, 2.5 mW per 256x64 and
-1.5 mW per 128x64, 52 mW in all.
+1.5 mW per 128x64, 52 mW in all. The bump arrays of the slot are
+given in section 19.5.
 
 15 Timing budgets
 =================
@@ -1412,6 +1419,11 @@ release 1.4 RTL is frozen at commit ``95b9d85``.
 Release 1.5 changes no file of ``rtl/``. Its layout is built from the
 RTL of ``95b9d85``, so that commit is the RTL freeze of release 1.5 as
 well (section 18).
+
+Release 1.6 changes no file of ``rtl/`` either. Both of its outlines are
+built from the RTL of ``95b9d85``, and the limits of the slot's
+configurations give the slot's die in place of the frozen one (section
+19.2).
 
 17 Power
 ========
@@ -1638,3 +1650,488 @@ V1 to V3 new at most, since the stage routes its new connections up to
 M4. ``own-spares`` fails on a tie net above M3 or without wire. On the
 release layout all four stay on M1 to M3, where three reached M4 in run
 42 and bit 1 reached M5 in release 1.4 (runs 37 and 43).
+
+19 Release 1.6: the slot
+========================
+
+Release 1.6 is release 1.5's function at both grades, laid out in the
+slot that the SoC's next tapeout gives the block. The slot is 10.5%
+smaller than release 1.5's outline, and die area is the SoC's cost, so
+the placed utilization follows from it. The RTL is that of ``95b9d85``
+(section 16), and no RTL change was made. One mask set serves both
+grades, and the SoC takes one LEF. Release 1.5 stays the block of the
+SoC's first tapeout, and its outline stays buildable on the same flow
+(section 19.2).
+
+19.1 Outline
+------------
+
+The slot keeps the aspect ratio and the grids of section 12: its height
+is 175 rows of 1.08 um and its width 4,375 sites. The core keeps the
+2.16 um ring. The figures of both outlines are given below.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 (base)
+     - Release 1.6 (slot)
+   * - Die
+     - 249.75 x 199.80 um, 49,900 um2
+     - 236.25 x 189.00 um, 44,651 um2
+   * - Core
+     - 245.43 x 195.48 um, 47,977 um2
+     - 231.93 x 184.68 um, 42,833 um2
+   * - Macros
+     - 14,887.5 um2
+     - 14,887.5 um2
+   * - Core left for standard cells
+     - 33,089 um2
+     - 27,945 um2 (15.5% less)
+   * - Starting utilization of release 1.5's netlist
+     - 55.9% (run 48)
+     - 62.1% (run 48)
+   * - Placed utilization
+     - 62.56% (run 43)
+     - @@% (run 51)
+
+Release 1.5's 14,916 um2 of placed cells fill 53.4% of the slot's
+standard-cell area against 45.1% in the base. The padding of technology
+rule 2, one site on each side of 46,334 pin-dense cells, adds about
+1,350 um2, so the cells and their padding fill about 58% of it. Density
+rather than wire is therefore the risk. The wire shortens with the die,
+and global routing of release 1.5's netlist in the slot ended without
+overflow with no layer over 32% used (run 48), while the cells crowd the
+macro channels, where the hold buffers of the macro pins stand.
+
+19.2 Two outlines on one flow
+-----------------------------
+
+The make variable ``OUTLINE`` chooses the outline: ``slot``, the
+default, or ``base``, which is release 1.5's. Each outline has one
+settings file, ``flow/outlines/NAME.toml``, and one build folder,
+``build/slot`` or ``build/base``, so the two layouts never share files.
+The ``[vars]`` table of the settings file is read by make, by the layout
+scripts and by the own checks. Its ``[power]`` table holds the sign-off's
+bump feed points, which ``make feed-points`` writes from the power grid
+script's output. Every sign-off configuration of the outline includes the
+file, the metal-change ones too. A stage setting that the slot changes is
+a key of this file, so that the base layout stays as it was. The keys
+that differ between the outlines are given below.
+
+.. list-table:: Settings that differ between the outlines
+   :header-rows: 1
+
+   * - Key
+     - Base
+     - Slot
+   * - ``die_width_um``, ``die_height_um``
+     - 249.75, 199.80
+     - 236.25, 189.00
+   * - ``pin_file``
+     - ``flow/pins.csv``
+     - ``flow/pins_slot.csv`` (section 19.4)
+   * - ``north_band_um``, ``window_channel_um``
+     - 20.0, 24.0
+     - 18.0, 18.0 (section 19.3)
+   * - ``scan_order``
+     - ``location``
+     - ``clock`` (section 19.7)
+   * - ``bump_origin``
+     - ``centred``
+     - 18.125 44.5 (section 19.5)
+   * - Guards and bounds
+     - section 19.6
+     - section 19.6
+   * - ``spare_clock``
+     - ``nearest``, with release 1.5's 105 gated spare flops listed
+     - ``planned`` (section 19.8)
+   * - ``base_digest``
+     - ``signoff/base_digest.json``
+     - ``signoff/base_digest_slot.json``
+   * - ``signoff_configs``
+     - ``hdr_recon.toml``, ``hdr_recon_1g.toml``
+     - ``hdr_recon_c.toml``, ``hdr_recon_c1g.toml``
+   * - ``eco_configs``
+     - ``hdr_recon_eco15.toml``
+     - ``hdr_recon_c_eco.toml``, ``hdr_recon_c1g_eco.toml``
+
+The base outline rebuilds release 1.5's layout byte for byte. Built from
+commit ``9618569`` with ``make OUTLINE=base``, its final DEF equals
+release 1.5's (SHA-256 ``2d90a2e4...``), and the check against
+``signoff/base_digest.json``, at the path that release 1.5 gave it,
+passes (run 48). A metal-only change of the first tapeout's masks can
+therefore start from the main line. The slot's layout has its own digest,
+``signoff/base_digest_slot.json``, written from run 50's final layout.
+
+The slot is signed off with configurations of its own, because the
+locked limits hold the base outline. Their limits are the locked ones
+with the die-area goal set to the slot, 44,650 to 44,652 um2, and for the
+1 GHz grade also the two functional periods of section 18. They are not
+locked, so that earlier releases keep building beside the lock. The
+configurations of both outlines are listed below.
+
+.. list-table:: Sign-off configurations
+   :header-rows: 1
+
+   * - Outline and grade
+     - Configuration
+     - Limits
+     - Pending key
+   * - Base, 891 MHz
+     - ``signoff/hdr_recon.toml``
+     - ``hdr_recon.limits.toml`` (locked)
+     - ``hdr_recon:``
+   * - Base, 1 GHz
+     - ``signoff/hdr_recon_1g.toml``
+     - ``hdr_recon_1g.limits.toml``
+     - ``hdr_recon_1g:``
+   * - Slot, 891 MHz
+     - ``signoff/hdr_recon_c.toml``
+     - ``hdr_recon_c.limits.toml``
+     - ``hdr_recon_c:``
+   * - Slot, 1 GHz
+     - ``signoff/hdr_recon_c1g.toml``
+     - ``hdr_recon_c1g.limits.toml``
+     - ``hdr_recon_c1g:``
+
+Each slot configuration also holds release 1.5's power goals of its
+grade and the goal ``cell_area_um2`` at most 14,916 um2. CI's function
+checks keep running the locked configuration, since the function does
+not depend on the outline.
+
+19.3 Floorplan
+--------------
+
+The slot's floorplan keeps release 1.5's data flow and groups: the
+eight 256x64 buffers in one row under the NoC pins, the five vector
+macros along the south edge at the east, the window files in the west
+half with the select and lanes in their channels, and the register file
+and clock entry in the west and south-west. With release 1.5's band and
+channel widths, all of the lost height would fall on the band between
+the buffer row and the vector row (47.8 to 37.0 um), where the
+compensator and merge logic sit, and the lost width on the gap between
+the window files and the vector row (56.4 to 42.9 um).
+
+The widths were therefore taken from the cell area that each region held
+in release 1.5's final layout (``make density-map``), set against the
+site area that the region has in the slot. The table below gives the
+placed cells and taps of release 1.5 by region and the sites of each
+region in the slot, first with release 1.5's widths and then with the
+slot's (run 50).
+
+.. list-table:: Cell area and sites by region (um2)
+   :header-rows: 1
+
+   * - Region
+     - Release 1.5 cells
+     - Slot sites, release 1.5's widths
+     - Slot sites, slot's widths
+   * - North band
+     - 2,607
+     - 4,722
+     - 4,221
+   * - Buffer channels
+     - 828
+     - 1,337
+     - 1,337
+   * - West of the buffer row
+     - 1,256
+     - 2,029
+     - 2,029
+   * - Above the window cluster
+     - 2,132
+     - 3,000
+     - 2,697
+   * - Buffer-vector band
+     - 4,017
+     - 5,089
+     - 5,874
+   * - Vector channels
+     - 475
+     - 1,333
+     - 1,333
+   * - Window-vector gap
+     - 2,337
+     - 3,287
+     - 4,297
+   * - Window channels
+     - 1,047
+     - 2,687
+     - 1,881
+   * - South-west clock corner
+     - 429
+     - 1,142
+     - 960
+   * - Total
+     - 15,128
+     - 24,626
+     - 24,629
+
+Over the whole slot the cells fill 61.4% of the sites. At that density
+release 1.5's widths leave the window channels 982 um2 and the north band
+476 um2 more than their cells need, while the buffer-vector band lacks
+1,454 um2 and the window-vector gap 519 um2. The window channels
+therefore narrow from 24 to 18 um, which widens the window-vector gap
+from 42.9 to 54.9 um, and the north band falls from 21.7 to 19.6 um,
+which raises the buffer-vector band from 37.0 to 39.1 um.
+``north_band_um`` is the least band, and putting the buffer row on the
+macro grid makes it 19.6 um.
+
+Three widths are kept. The vector and buffer channels stay 12 um, because
+each holds the pins and the hold buffers of two facing macro edges. The
+clock corner keeps 15.1 um, because a macro stands flush with the core
+edge or at least 14 um from it (``check-floorplan``). The groups keep
+release 1.5's edges and orientations.
+
+One M7 track in five is reserved over the slot's width, 739 of its 3,691
+tracks, at x = 0.016 + 0.32k um for k = 0 to 738.
+
+19.4 Pins
+---------
+
+Release 1.5's pin places do not fit the slot. Its north pins stand at
+y = 199.758 um, three ``m_axi_bid`` pins lie past x = 236.25 um and the
+top west pins above y = 189 um, and pins scaled by 236.25/249.75 or
+189.00/199.80 would leave the 0.048 um track grid of M4 and M5.
+``scripts/place_pins.py`` (``make slot-pins``) therefore writes
+``flow/pins_slot.csv`` from release 1.5's ``flow/pins.csv``. Every pin
+keeps its edge and its order, is moved to its place scaled by the edge's
+ratio, and is then snapped to the tracks at 0.012 + 0.048n um, at least
+0.096 um from its neighbour. The result is given below.
+
+.. list-table:: Signal pins of the slot
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span of the pin centres
+     - Largest move from the scaled place
+   * - North
+     - 714
+     - M5
+     - x = 11.580 to 224.268 um
+     - 0.316 um
+   * - West
+     - 151
+     - M4
+     - y = 2.604 to 183.180 um
+     - 0.573 um
+
+``clk`` stays at the south end of the west edge, at y = 2.604 um beside
+the clock generator. The own check ``own-pin-order``
+(``scripts/check_pin_order.py``) compares each edge's order in the layout
+with release 1.5's and holds every pin to its layer's track pitch and to
+the die edge. It was seen to fail on two swapped pins, on a pin moved by
+half a pitch and on a pin off the edge.
+
+19.5 Bumps and feed points
+--------------------------
+
+The bump arrays keep their 50 um pitch and the 25 um offset of the VSS
+array in x and y, and stand so that every 16 um pad lies inside the die.
+``flow/pdn.tcl`` stops with an error on a pad over the die's edge. The
+arrays of the slot are given below, in um from the die's south-west
+corner.
+
+.. list-table:: Bump arrays of the slot
+   :header-rows: 1
+
+   * - Net
+     - Bump centres, x
+     - Bump centres, y
+     - Bumps
+     - Feed points
+   * - VDD
+     - 18.125 + 50i, i = 0 to 4
+     - 44.5 + 50j, j = 0 to 2
+     - 15
+     - 180
+   * - VSS
+     - 43.125 + 50i, i = 0 to 3
+     - 19.5 + 50j, j = 0 to 3
+     - 16
+     - 220
+
+Release 1.5 has 20 bumps of each net and 260 feed points on each. Each
+bump feeds the M9 straps of its net under its pad, at five points 3 um
+apart along each strap. The feed points are generated from the power
+grid script's output into the slot's settings file, and the own check
+``own-feed`` (``scripts/outline.py feed-check``) fails when the file's
+points differ from that output. It was seen to fail on the slot's file
+against the base's output.
+
+Power density rises by the ratio of the areas, so the static drop is
+expected about a tenth higher than release 1.5's, about 1.7% at 1 GHz
+against the 3% limit.
+
+19.6 Guards and bounds
+----------------------
+
+The floorplan guard and the own checks take their bounds from the
+outline's settings, which are given below. ``check_floorplan.py``,
+``check_size.py`` and ``drc_windows.py`` read the die from the settings
+or from the layout, so the DRC window map of the slot has 24 x 19 = 456
+windows, against 25 x 20 = 500 in the base.
+
+.. list-table:: Guards and bounds
+   :header-rows: 1
+
+   * - Bound
+     - Base
+     - Slot
+   * - Starting utilization, floorplan guard and ``own-outline``
+     - at most 60%
+     - at most 64%
+   * - Placed utilization, ``own-size``
+     - at most 64%
+     - at most 75%
+   * - Placed cells, ``own-size``
+     - within 3% of release 1.4's 89,960
+     - at most 93,344 (1% over release 1.5's 92,420)
+   * - Placed cell area, ``own-size`` and sign-off goal
+     - none
+     - at most 14,916 um2 (release 1.5's)
+
+19.7 Area recovery
+------------------
+
+``make area-table`` splits the placed cells of a layout by kind, and the
+recovery went where the table pointed. Release 1.5's netlist, placed in
+the slot with release 1.5's widths, came to 97,689 cells and 15,213.4 um2,
+over both bounds (run 48). Hold buffers made up the difference: 16,709
+against 11,424 in release 1.5, 13,907 of them on scan inputs. Nearly all
+of those stood between flops of two different clock gates, because the
+chains were stitched by location only, so every second link crossed
+from one gated branch to another, which the tree builder balances only
+coarsely.
+
+With ``scan_order = "clock"`` the chains still take horizontal bands of
+equal length, but each half band is cut into windows of 10 um along its
+run, and inside a window the flops follow one another by clock net,
+starting with the net that ended the window before
+(``flow/scan_stitch.tcl``). The base keeps ``location``. The chains stay
+within 1,335 to 1,336 flops. The figures of the final layouts are given
+below (runs 48 to 50).
+
+.. list-table:: Area by cause, final layouts of the slot
+   :header-rows: 1
+
+   * - Figure
+     - Run 48, by location
+     - Run 49, by clock net
+     - Run 50, slot floorplan
+   * - Hold buffers
+     - 16,709 (1,013.8 um2)
+     - 5,977 (372.7 um2)
+     - 7,075 (439.7 um2)
+   * - Hold buffers on scan inputs
+     - 13,907
+     - 3,438
+     -
+   * - Cells without taps
+     - 97,689
+     - 86,116
+     - 87,780
+   * - Cell area without taps
+     - 15,213.4 um2
+     - 14,512.4 um2
+     - 14,657.8 um2
+   * - Setup at SS, 1 GHz (flow)
+     - -10.7 ps
+     - +30.0 ps
+     - +30.2 ps
+
+Run 50's layout meets both bounds, 87,780 cells against 93,344 and
+14,657.8 um2 against 14,916 um2.
+
+19.8 Spare clocks
+-----------------
+
+In release 1.5 each spare flop takes the clock net of the design flop
+nearest to it, so 105 of its 114 spare flops hang behind functional
+clock gates, two of them on the register file's gate in ``clk_ctrl``.
+A change that used one would depend on an enable that it did not
+choose. The slot gives each spare flop a planned clock
+(``spare_clock = "planned"``, ``flow/spares.tcl``).
+
+A group's planned domain is ``clk_ctrl`` where at least a quarter of the
+design flops within 20 um of it are on that clock, and ``clk`` otherwise.
+The control domain holds about one flop in fifty, so a plain majority can
+leave it without a spare, and at least one group is given it. Each spare
+flop takes the nearest ungated net of its group's domain. At placement
+that is the domain's root net, and the tree builder then chooses the
+leaf. The domain is a seventh column of the spare list
+(``place/spares.txt``).
+
+``own-spares`` traces the clock of every spare flop back to the ``clk``
+port and fails on a flop behind a functional clock gate or off its
+planned domain. Every clock gate but the root gate of ``clk_ctrl`` counts
+as functional. The test enables of all gates are ``scan_en`` or
+``test_mode``, which only hold a gate open. On release 1.5's layout the
+check fails on 105 spare flops, so the base's settings list those 105
+with the reason, and its ``own-spares`` reports them as listed. The slot
+lists none. Run 50's layout has 110 spare flops, 108 on ``clk`` and 2 on
+``clk_ctrl``, none behind a gate.
+
+The ungated tree now reaches every spare group, which adds a level to it
+and about 16 ps of core insertion delay (run 50). A metal-only change
+that needs a register behind a gate must take an ungated spare flop with
+a select that feeds its output back while the enable is low, and an
+inverter too, because the spare flop has only QN (*hdr_recon metal-only
+changes*, section 6).
+
+19.9 Targets and results
+------------------------
+
+Every target of release 1.5 holds at both grades except the outline, and
+the die is 236.25 x 189.00 um. The figures of the slot's sign-off are
+given below (run 51). Figures that touch the macros rest on their
+typical-only views and are estimates, and the power is that of the
+bench's workload frame of 48 x 4 tiles.
+
+.. list-table:: The slot at both grades (run 51)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - 891 MHz
+     - 1 GHz
+   * - Setup at SS
+     - 0 ps or more
+     - +@@ ps
+     - +@@ ps
+   * - Hold at FF
+     - 0 ps or more
+     - +@@ ps
+     - same
+   * - Workload power at TT (estimate)
+     - 110 mW
+     - @@ mW
+     - @@ mW
+   * - Standard-cell part
+     - 19.5 mW; 21.9 mW
+     - @@ mW
+     - @@ mW
+   * - Static IR drop, VDD and VSS
+     - 3% per rail
+     - @@%, @@%
+     - @@%, @@%
+   * - Core insertion delay and skew at SS
+     - 350 ps; 80 ps
+     - @@ ps, @@ ps
+     - same
+   * - Placed cells and cell area
+     - 93,344; 14,916 um2
+     - @@, @@ um2
+     - same
+   * - Placed utilization
+     - 75%
+     - @@%
+     - same
+
+Before the Vt recovery run 50's layout had +46.7 ps of setup at SS at
+1 GHz on the flow's extraction, and the recovery took 4,640 of its 5,231
+SLVT data cells back to LVT down to the 30 ps margin, leaving +30.2 ps.
+The standard-cell power goal still binds at 891 MHz (section 18.2).
