@@ -467,6 +467,111 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
      - Further draws on the release 1.5 layout, with every window that
        no draw reaches listed.
      - run 45
+   * - DR-31
+     - The old outline was a constant of the flow. The floorplan stopped
+       a start above 60% of the core, and release 1.5's netlist starts at
+       62.1% in the slot. The CI floorplan check and the DRC window map
+       held the die as 249.75 x 199.80 um, so CI failed with the slot and
+       a clip near x = 231.5 um fell in the wrong window column.
+     - serious
+     - Each outline has one settings file with its die and bounds (slot:
+       start at most 64%, placed at most 75%), which the floorplan guard
+       and the own checks read; the window map takes the die from the
+       layout (plan 19.2 and 19.6).
+     - ``make ci`` with the slot; the window list of the slot's DRC
+       draws (run @@)
+   * - DR-32
+     - Rewriting the floorplan, pin file and digest for the slot would
+       leave no commit on the main line that rebuilds release 1.5, the
+       block of the first tapeout, so a metal fix to its masks could not
+       start from the main line.
+     - serious
+     - ``OUTLINE`` chooses the outline; the base rebuilds release 1.5
+       byte for byte, held by its digest at its own path, and the slot
+       has a digest of its own; a setting that the slot changes is a key
+       of the outline's settings (plan 19.2).
+     - run 48: the base rebuilt from ``9618569``, final DEF equal to
+       release 1.5's, digest check passes; the same check from the
+       release 1.6 commit (run @@)
+   * - DR-33
+     - The feed points were one list in the shared settings. 66 of the
+       520 lay off the slot's die and the others at the old bumps, so
+       the slot's IR check would fail or measure the wrong bumps, and the
+       integration notes' bump table would be wrong.
+     - serious
+     - The feed points are written from the power grid script's output
+       into each outline's settings, which every configuration of the
+       outline includes; the arrays keep pitch and offset with every pad
+       inside the die (plan 19.5).
+     - run 51: the IR check of ``hdr_recon_c`` and ``hdr_recon_c1g``;
+       ``own-feed``, seen failing on the slot's file against the base's
+       output; the bump table of the integration notes against the
+       layout
+   * - DR-34
+     - The floorplan places each pin at the absolute place of the pin
+       file. Release 1.5's north pins stand above the slot's edge, three
+       ``m_axi_bid`` pins past its east edge and the top west pins above
+       it, and scaled places leave the M4 and M5 track grid.
+     - serious
+     - Pins are placed anew along the slot's edges in release 1.5's order
+       on the track pitch (``make slot-pins``), and ``own-pin-order``
+       compares each edge's order with release 1.5's (plan 19.4).
+     - ``own-pin-order``, seen failing on two swapped pins, on a pin half
+       a pitch off and on a pin off the edge; the view check of the
+       slot's LEF (run 51)
+   * - DR-35
+     - The metal-change configurations included the locked limits and the
+       old feed points, so on the slot's layout they would fail the
+       die-area goal and the IR check.
+     - serious
+     - The slot has metal-change configurations at both grades,
+       ``hdr_recon_c_eco.toml`` and ``hdr_recon_c1g_eco.toml``, with its
+       own limits and feed points.
+     - the metal-only trial on the slot's layout (run @@)
+   * - R8-1
+     - Each spare flop took the clock of its nearest design flop, so 105
+       of release 1.5's 114 spare flops hang behind functional clock
+       gates, and a change that uses one depends on an enable that it did
+       not choose. ``clk_ctrl`` gained a register on the register file's
+       gate.
+     - serious
+     - Each spare group has a planned domain, and its flops take an
+       ungated net of it; ``own-spares`` fails on a spare flop behind a
+       functional gate or off its domain; the base lists its 105 with
+       the reason (plan 19.8).
+     - ``own-spares`` seen failing on release 1.5's layout (105 flops);
+       run 50: 110 spare flops, 108 on ``clk`` and 2 on ``clk_ctrl``,
+       none behind a gate
+   * - R8-2
+     - The unit testbenches and their macro clock checks ran only through
+       ``make mutant-unit``, outside CI, so a change could break them
+       unseen.
+     - minor
+     - ``make ci-unit``, part of ``make ci``, runs the merge, compensator
+       and estimator benches on ``rtl/`` and ``make mutant-unit`` on
+       every mutant and fault that names a bench.
+     - ``make ci-unit``: 14 of 14 runs pass in 150 s on three cores (5
+       mutants and 6 faults caught)
+   * - R8-3
+     - Most macro clock checks counted accesses, so a clock pulse one
+       cycle late passed.
+     - minor
+     - Each check is exact to the cycle where the unit's handshake fixes
+       the cycle, and counted where it does not, with the reason at the
+       check (README, unit testbenches).
+     - six deliberate faults in ``tests/unit/faults``, one-cycle shifts
+       that pass release 1.5's counted checks and fail the new ones; the
+       five caught mutants still caught
+   * - R8-4
+     - The clocks, SDC, constrained and exceptions items of run 41 read a
+       layout folder that a flow rewrote while they ran, so one sign-off
+       judged two layouts.
+     - serious
+     - ``make signoff`` copies the files that the sign-off reads into a
+       read-only folder named by their hash, runs the sign-off and the
+       own checks on it, and fails if that copy or the build folder's
+       layout changed by the end.
+     - the target seen failing on a touched file; run 51
 
 The reading of release 1.5 also gave the minor findings below, with
 their answers.
@@ -505,6 +610,52 @@ their answers.
        limits are its own.
      - run 43: ``lock`` passes at both grades
 
+The reading of release 1.6 gave the minor findings below.
+
+.. list-table:: Minor findings of the release 1.6 reading
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Finding
+     - Answer
+     - Covered by
+   * - With release 1.5's bands, the lost height falls on the compensator
+       and merge band (47.8 to 37.0 um) and the lost width on the gap
+       between the window files and the vector row (56.4 to 42.9 um),
+       well above the 15.5% average.
+     - Band heights and channel widths come from each region's cell area
+       and pins (plan 19.3).
+     - runs 48 and 50: density by region, cell area and sites by region
+   * - The own size bounds in the scripts (64% and 70%) disagreed with
+       each other and with the slot.
+     - The bounds stand in the outline's settings (plan 19.6).
+     - ``own-outline`` and ``own-size`` of both outlines (run 51)
+   * - A cell-count bound of 3% over release 1.5 would allow 5.8% over
+       release 1.4.
+     - At most 1% over release 1.5's 92,420, 93,344 cells, with the cell
+       area goal of 14,916 um2.
+     - ``own-size`` and the goal ``cell_area_um2`` (run 51)
+   * - The bump arrays, moved with the outline, put pads over the die's
+       edge beside the clock corner.
+     - Every pad lies inside the die, and the power grid script stops on
+       one that does not (plan 19.5).
+     - every floorplan of the slot from run 48 on
+   * - The slot is fixed by the SoC, so a miss cannot fall back to
+       another outline.
+     - If the slot is missed after three well-founded attempts, release
+       1.5 stays the block of both tapeouts, and the smallest outline
+       reached stays in the pending list (plan 19).
+     - none needed
+   * - Not taken: that the slot's limits must be locked and the starting
+       utilization restated before the slot can be signed off.
+     - A late change's targets stay out of the locked limits so that
+       earlier releases keep building beside the lock. The base outline,
+       with the specification's 52% start, stays on the main line with
+       the locked limits. The slot is a derivative with configurations of
+       its own, whose limits are the locked ones with the die-area goal
+       changed.
+     - ``lock`` of both slot configurations (run 51)
+
 2 Open points
 =============
 
@@ -527,5 +678,11 @@ The findings of release 1.5 rest on runs 41 to 47. The flow at 1 GHz
 closed the grade without a clock offset, a placement constraint or an RTL
 change (runs 42 and 43), so DR-30 is answered by stating the offset as
 zero. The REVISION trial on the release layout is run 44 and the DRC
-draws are run 45. The unit testbenches of R7-2 run outside CI and the
-sign-off (run 46).
+draws are run 45. The unit testbenches of R7-2 ran outside CI and the
+sign-off (run 46), and run in CI from release 1.6 on (R8-2).
+
+The findings of release 1.6 rest on runs 48 to @@. Runs 48 to 50 placed
+release 1.5's netlist in the slot, stitched the chains by clock net and
+designed the floorplan, and run 51 is the slot's sign-off at both grades.
+The metal-only trial of DR-35 and the DRC draws of DR-31 are runs @@ and
+@@.

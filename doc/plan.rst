@@ -1661,7 +1661,10 @@ the placed utilization follows from it. The RTL is that of ``95b9d85``
 (section 16), and no RTL change was made. One mask set serves both
 grades, and the SoC takes one LEF. Release 1.5 stays the block of the
 SoC's first tapeout, and its outline stays buildable on the same flow
-(section 19.2).
+(section 19.2). The slot is fixed by the SoC, so if it is missed after
+three different, well-founded attempts, release 1.5 stays the block of
+both tapeouts, and the smallest outline reached stays in the pending list
+with what limits it.
 
 19.1 Outline
 ------------
