@@ -32,6 +32,8 @@ Release 1.4 gives each group a second AOI21 in place of its INVx2, so
 that a change near the register file finds two in its own group (section
 5.5), and stands the four REVISION tie cells beside groups (section 1.1).
 Its layout holds 57 groups and 44 macro-edge clusters, 1,316 cells.
+Release 1.6 sets the groups over the slot's smaller core with the same
+reach, and gives each spare flop a planned clock (section 1.2).
 
 Each group holds the cells in the table below. Every instance is named
 ``spare_gNN_ROLE`` after its group and role, and every cell is the LVT
@@ -80,12 +82,8 @@ its own ``tielo``. Every input of a combinational spare, and the D input
 of each spare flop, is on its cluster's low tie net ``spare_gNN_lo`` (or
 ``spare_eMM_K_lo``), so that cutting one connection frees it. Outputs are
 open. The flops have SE on ``scan_en`` and are stitched into the scan
-chains by SI and QN. Each takes the clock of the design flop nearest to
-it, the second flop of a group the nearest other clock, so that a group
-offers two leaves of the tree. Of the 114 spare flops of the release 1.2
-layout, 17 hang on the ungated clock ``clk`` and the others behind 53
-different clock gates (``own-spares`` lists them). Combinational spares and ties
-are dont_touch. The flops are dont_touch from the clock tree on, since the
+chains by SI and QN. Their clocks are described in section 1.2.
+Combinational spares and ties are dont_touch. The flops are dont_touch from the clock tree on, since the
 tree builder stops at a dont_touch flop.
 
 1.1 REVISION ties
@@ -114,6 +112,36 @@ reaches above M3 or has no wire. Release 1.4 was routed before this
 hold, and the tie net of its bit 1 reaches M5 (run 37), so
 ``own-spares`` fails on that layout.
 
+1.2 Clocks of the spare flops
+-----------------------------
+
+The outline's settings choose how a spare flop is clocked
+(``spare_clock``). In the base outline (``nearest``), as up to release
+1.5, each spare flop takes the clock net of the design flop nearest to
+it, the second flop of a group the nearest other clock, so that a group
+offers two leaves of the tree. Of the 114 spare flops of the release 1.2
+layout, 17 hang on the ungated clock ``clk`` and the others behind 53
+different clock gates. On release 1.5's layout 105 of the 114 hang
+behind functional clock gates, among them ``spare_g30_dff0`` and
+``spare_g31_dff0`` on the register file's gate in ``clk_ctrl``.
+
+In the slot (``planned``) each group has a planned domain. It is
+``clk_ctrl`` where at least a quarter of the design flops within 20 um
+of the group are on that clock, and ``clk`` otherwise, and at least one
+group is given ``clk_ctrl``. Each spare flop takes the nearest ungated net
+of its group's domain, and the domain is the seventh column of
+``place/spares.txt``. Run 50's layout has 110 spare flops, 108 on ``clk``
+and 2 on ``clk_ctrl`` in one group, none behind a gate.
+
+``own-spares`` traces the clock of every spare flop back to the ``clk``
+port. It fails on a flop behind a functional clock gate, which is every
+gate but the root gate of ``clk_ctrl`` (``u_clkrst.u_ctrl_cg.u_icg``),
+and on a flop off its planned domain. The test enables of the gates are
+``scan_en`` or ``test_mode``, which only hold a gate open, so they do not
+make a gate functional. The base's settings list release 1.5's 105 gated
+spare flops with the reason, and its ``own-spares`` reports them as
+listed rather than failing.
+
 2 Base-layer digest
 ===================
 
@@ -121,10 +149,17 @@ A metal-only change must start from the taped-out layout, not from a
 rebuild that happens to differ in one legalized cell, one filler or one
 wire. Every metal and via mask that the change does not touch is reused
 from the release, so the routing must match as well as the base layers.
-The release commits a digest of its layout, ``signoff/base_digest.json``,
-which ``scripts/base_digest.py`` writes from ``build/final`` with ``make
-base-digest``. ``make base-digest-check`` compares a rebuilt final layout
-with it. The digest holds the items in the table below.
+The release commits a digest of its layout, which ``scripts/base_digest.py``
+writes from the final layout with ``make base-digest``, and ``make
+base-digest-check`` compares a rebuilt final layout with it. Each outline
+names its digest in its settings (``base_digest``), and ``BASE_DIGEST``
+takes that path unless it is given. The base outline keeps
+``signoff/base_digest.json``, the digest of release 1.5's layout at the
+path that release 1.5 gave it, and the slot has
+``signoff/base_digest_slot.json``, written from run 50's final layout.
+Built from commit ``9618569`` with ``OUTLINE=base``, the base's final DEF
+equals release 1.5's and passes its digest check (run 48). The digest
+holds the items in the table below.
 
 .. list-table:: Contents of the digest
    :header-rows: 1
@@ -198,9 +233,11 @@ release record.
 3 Running a change
 ==================
 
-A change starts from the release rebuilt by ``make gds``. The stage does
-not remake that start. It checks it against the committed digest and
-refuses to go on if they differ.
+A change starts from the release rebuilt by ``make gds``, with
+``OUTLINE=base`` for a change on the masks of release 1.5 and the
+default outline for one on the slot's. The stage does not remake that
+start. It checks it against the outline's committed digest and refuses
+to go on if they differ.
 
 .. code-block:: sh
 
@@ -218,7 +255,9 @@ against its synthesis. ``metal-eco`` runs these steps in ``ECO_DIR``:
    onto the nearest free spare of its function, measured from the pins
    that it will join (``flow/metal_eco.tcl``). A flop goes only to a spare
    whose clock, traced back through the tree's buffers and inverters,
-   comes from the clock gate or port that the change names.
+   comes from the clock gate or port that the change names. In the slot
+   that is the ``clk`` port or the root gate of ``clk_ctrl`` (section
+   1.2).
 #. The greedy pass gives early gates the nearest cells, so a later gate of
    a scarce kind can land far away. Moves and swaps among spares of the
    same master, within 60 um of the centre of a gate's pins, follow while
@@ -285,7 +324,13 @@ M4 (run 30). The logic can usually be joined one gate earlier or later,
 on a net that stays low.
 
 The change is signed off by a configuration of its own, such as
-``signoff/hdr_recon_r13.toml`` for release 1.3. Its ``[frozen]`` table
+``signoff/hdr_recon_r13.toml`` for release 1.3. It includes the limits
+and the settings file of the outline that it changes, so that it is
+judged with that outline's die and bump feed points. The outline's
+settings name its metal-change configurations (``eco_configs``):
+``signoff/hdr_recon_eco15.toml`` for the base, and
+``signoff/hdr_recon_c_eco.toml`` and ``signoff/hdr_recon_c1g_eco.toml``
+for the slot at 891 MHz and 1 GHz. Its ``[frozen]`` table
 starts from the release's final DEF and keeps ``base_layers``, ``pins``
 and ``outline`` and every metal and via layer, except the nets of
 ``report.txt`` by name. Equivalence compares the final netlist with the
@@ -588,8 +633,18 @@ FF is +25.7 ps (run 30).
 A change that needs any of the following cannot be made in metal and
 needs new base layers:
 
-- A new clock gate, or a register on a gate that no free spare flop
-  hangs on. A spare flop can be clocked only by the leaf that it sits on.
+- A new clock gate, or in the base outline a register on a gate that no
+  free spare flop hangs on, since a spare flop can be clocked only by the
+  leaf that it sits on.
+- In the slot, a register behind a clock gate, made in the plain way.
+  Every spare flop there is ungated, so such a register takes a spare
+  flop with a select that feeds its output back while the gate's enable
+  is low, and an inverter in that loop, because the spare flop has only
+  QN. The change list names ``clock=clk`` for it. A change list written as
+  in release 1.3, with ``clock=u_regs.u_reg_cg.u_icg``, finds no free
+  spare in the slot.
+- More than two registers of ``clk_ctrl`` in the slot, whose two spare
+  flops of that clock stand in one group.
 - More flops or cells of one kind than the groups near the change hold.
   A group has two flops, two AOI21 (one before release 1.4), one XOR
   and one select. A gate mapped
@@ -612,7 +667,7 @@ metal, but it makes new masks on those layers too.
 
 ``make revision-trial`` tries a bump of REVISION from 1 to 2 on a final
 layout (``ECO_START_DIR``, by default ``build/final``) in
-``TRIAL_BUILD`` (``build/trial15``). The trial is not released, and the
+``TRIAL_BUILD`` (``$(BUILD)/trial``). The trial is not released, and the
 layout that it starts from must match the digest given as
 ``BASE_DIGEST``. It takes these steps:
 
@@ -624,9 +679,11 @@ layout that it starts from must match the digest given as
 #. ``eco-synth`` with ``tests/eco_trial14/rtl.patch``, which sets
    ``VALUE`` of ``hdr_revision`` to 2.
 #. ``metal-eco`` with the written list.
-#. The sign-off's ``frozen`` and ``equiv`` checks with
-   ``signoff/hdr_recon_eco15.toml``. The four nets of the stage's
-   ``report.txt`` are given to its ``[frozen]`` table as ``-D net_1`` to
+#. The sign-off's ``frozen`` and ``equiv`` checks with each
+   metal-change configuration of the outline, ``hdr_recon_eco15.toml``
+   for the base and ``hdr_recon_c_eco.toml`` and
+   ``hdr_recon_c1g_eco.toml`` for the slot. The four nets of the stage's
+   ``report.txt`` are given to the ``[frozen]`` table as ``-D net_1`` to
    ``net_4``, and the start and trial folders as ``-D start`` and ``-D
    trial``.
 #. ``revision-trial-masks``, which fails when ``masks.txt`` names a new
@@ -635,3 +692,6 @@ layout that it starts from must match the digest given as
 ``tests/eco_trial15/changes.eco`` is the list written from a 1 GHz
 layout routed with the hold of section 1.1, and ``own-spares`` on the changed layout lists the moved
 bits as faults, as it must, since it holds the ties to revision 1.
+
+On the slot's layout the trial runs the frozen and equivalence checks of
+both slot configurations, and its result is run @@.
