@@ -14,25 +14,37 @@ clock of half the core rate that it derives from its core clock. It comes
 in two speed grades on one layout: 891 MHz, with a control clock of 445.5
 MHz, and 1 GHz, with 500 MHz, one for each NoC tier of the SoC. It walks
 each frame in passes of two tile rows and requests its reads in the order
-of use (section 8). It is one flat ASAP7 block of 249.75 x 199.80 um with
-21 SRAM macros, and the SoC carries one instance. Synthesis gives 71,365
-cells, and the final layout places 92,420 cells besides taps, fill and
-decoupling cells (run 43, sign-off). The block was closed at 1 GHz at SS
-0.63 V 100 C with 5% OCV, and for hold also at FF. It meets timing and
-power at both grades (run 43), and its whole sign-off at both grades is
-run 47.
+of use (section 8). It is one flat ASAP7 block with 21 SRAM macros, and
+the SoC carries one instance. Synthesis gives 71,365 cells (run 43). The
+block is closed at 1 GHz at SS 0.63 V 100 C with 5% OCV, and for hold
+also at FF.
 
-The final layout is that of release 1.5, one new layout of release 1.4's
-function. The flow builds it at 1 GHz from synthesis on, takes SLVT data
-cells back to LVT where the timing allows, and holds the REVISION tie
-nets to M2 and M3 (*hdr_recon motion-compensated HDR block*, section
-18). The RTL is that of release 1.4, frozen at commit ``95b9d85``. Pins
-and outline are those of release 1.4, but every layer of the layout is
-new, so the SoC must take every view of release 1.5 (section 1.6). Both
-grades use the same views, with an SDC for each grade and mode. Run 42 is
-the first layout at 1 GHz and run 43 the release 1.5 layout with the
-timing and power of both grades. Release 1.5 is commit ``aa0204e``, and
-its clean-clone sign-off is run 47.
+Release 1.6 is release 1.5's function at both grades, laid out in the
+slot of 236.25 x 189.00 um that the SoC's next tapeout gives the block
+(*hdr_recon motion-compensated HDR block*, section 19). Its RTL is that
+of ``95b9d85``, and its function, register map, ports, port budgets,
+clocks and the periods of each grade are those of release 1.5. Its
+outline, pin places, supply bumps and every layer are new, so the SoC
+must take every view of release 1.6 (section 1.7). Its final layout
+places @@ cells besides taps, fill and decoupling cells, and its whole
+sign-off at both grades is run 51. The flow builds both outlines, and
+the outline of release 1.5 still rebuilds release 1.5's layout byte for
+byte (run 48), so a metal-only change of the first tapeout's masks can
+still be made.
+
+Release 1.5, the block of the SoC's first tapeout, is one new layout of
+release 1.4's function in the outline of 249.75 x 199.80 um. The flow
+builds it at 1 GHz from synthesis on, takes SLVT data cells back to LVT
+where the timing allows, and holds the REVISION tie nets to M2 and M3
+(*hdr_recon motion-compensated HDR block*, section 18). The RTL is that
+of release 1.4, frozen at commit ``95b9d85``. Pins and outline are those
+of release 1.4, but every layer of the layout is new, so the SoC must
+take every view of release 1.5 (section 1.6). Both grades use the same
+views, with an SDC for each grade and mode. The final layout places
+92,420 cells besides taps, fill and decoupling cells (run 43, sign-off).
+Run 42 is the first layout at 1 GHz and run 43 the release 1.5 layout
+with the timing and power of both grades. Release 1.5 is commit
+``aa0204e``, and its clean-clone sign-off is run 47.
 
 Release 1.4 is a new base-layer revision of release 1.3's function that
 lowers the block's workload power. Metal
@@ -67,17 +79,20 @@ at one a cycle (section 8.5). Its clean-checkout release is run 26.
 Release 1.1 is commit ``78392d9``, and its clean-checkout release gave
 SIGNOFF PASS (run 21).
 
-The figures below are those of release 1.5 unless a release is named,
-and a figure that depends on the grade is given for both. Every figure
-names the run that gave it. Figures that rest on the macros' typical-only
-views are marked as estimates.
+The figures below are those of release 1.5 unless release 1.6 or another
+release is named, and a figure that depends on the grade is given for
+both. The figures of release 1.6 come from its sign-off, run 51. Every
+figure names the run that gave it. Figures that rest on the macros'
+typical-only views are marked as estimates.
 
 1 Hand-off views
 ================
 
-``make views`` writes the hand-off views of the final layout into
-``build/views/`` and then checks them against each other. Its own steps
-read only the final layout in ``build/final/``. Each view and the way it
+``make views`` writes the hand-off views of the final layout into the
+build folder of the outline, ``build/slot/views/`` for release 1.6 and
+``build/base/views/`` with ``OUTLINE=base`` for release 1.5, and then
+checks them against each other. Its own steps read only the final layout
+in the same folder's ``final/``. Each view and the way it
 was made are listed below.
 
 .. list-table:: Hand-off views
@@ -90,9 +105,9 @@ was made are listed below.
      - layout with fill cells, merged with the kit's cell layouts
      - the GDS merge of the final DEF (``flow/gds_merge.py``)
    * - ``hdr_recon.lef``
-     - abstract, 249.75 x 199.80 um, signal pins on M4 (west) and M5
-       (north), supply pins on M8 and M9, obstructions, with M7 open over
-       the reserved tracks (section 7)
+     - abstract of the outline (236.25 x 189.00 um for release 1.6),
+       signal pins on M4 (west) and M5 (north), supply pins on M8 and M9,
+       obstructions, with M7 open over the reserved tracks (section 7)
      - ``write_abstract_lef`` in the SS session of ``flow/views.tcl``,
        then ``scripts/open_reserved_tracks.py``
    * - ``hdr_recon_SS.lib``, ``_TT.lib``, ``_FF.lib``
@@ -208,6 +223,9 @@ an estimate at each corner.
      - 138.7
      - 174.7
      - 561.8
+
+The models of release 1.6 give clock tree delays of @@ to @@ ps and a
+minimum period of @@ ps at SS (run 51, views).
 
 The figures of release 1.4's models are given below (run 36, views).
 
@@ -420,6 +438,105 @@ The SoC takes the SDC of the grade that it builds. The two shift SDC
 files hold the same constraints, since scan shift runs at 10 ns in both
 grades.
 
+1.7 Views of release 1.6
+------------------------
+
+Release 1.6 is placed and routed anew in the slot from the RTL of
+release 1.5, so every layer of its GDS is new, and its outline, pin
+places and supply bumps change. The figures that change for the SoC are
+given below, at both grades.
+
+.. list-table:: Release 1.6 against release 1.5
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - Die
+     - 249.75 x 199.80 um
+     - 236.25 x 189.00 um
+   * - Core, 2.16 um inside the die
+     - 245.43 x 195.48 um
+     - 231.93 x 184.68 um
+   * - Signal pins
+     - 865 on the north and west edges
+     - the same pins, edges and order, placed anew (section 7)
+   * - Supply bumps
+     - 20 VDD, 20 VSS
+     - 15 VDD, 16 VSS, at new places (section 6)
+   * - Reserved M7 tracks
+     - 781
+     - 739
+   * - Workload power at TT, 891 MHz and 1 GHz (estimate)
+     - 97.84 mW, 103.08 mW
+     - @@ mW, @@ mW
+   * - Static IR drop at 1 GHz, VDD and VSS
+     - 1.34%, 1.53%
+     - @@%, @@%
+
+Nothing else that the SoC sees changes. The function, the register map
+with REVISION reading 1, the ports with their names, directions and
+widths, the port budgets of section 2, both clocks with the periods of
+each grade, the resets and the scan mode with its 16 chains are those of
+release 1.5. The SoC's identification tells release 1.5 and release 1.6
+apart.
+
+The SoC must replace every view of release 1.5 with those of release
+1.6, as listed below (run 51, views).
+
+.. list-table:: Views of release 1.6 against release 1.5
+   :header-rows: 1
+
+   * - View
+     - Against release 1.5
+   * - ``hdr_recon.gds``
+     - base layers and every metal and via layer new, in the slot's
+       outline
+   * - ``hdr_recon.lef``
+     - size 236.25 x 189.00 um; 867 pins with the same names, layers,
+       edges and order at new places; obstructions new, with the M7
+       channels over the slot's 739 reserved tracks
+   * - ``hdr_recon.pins``
+     - the same rows in the same order, with new places
+   * - ``hdr_recon_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - written from the new layout under the 1 GHz grade's SDC, for both
+       grades, with the same ports
+   * - ``hdr_recon.v``
+     - the same synthesis, with new buffers from the layout, new spare
+       flops and a new scan chain order (section 5)
+   * - ``hdr_recon.spef``
+     - written from the new layout
+   * - ``hdr_recon_func.sdc``, ``hdr_recon_shift.sdc``
+     - the 891 MHz grade, written from the new layout
+   * - ``hdr_recon_1g_func.sdc``, ``hdr_recon_1g_shift.sdc``
+     - the 1 GHz grade, written from the new layout
+
+One set of views serves both grades except the SDC, as in release 1.5.
+The views of each grade and mode are given below.
+
+.. list-table:: Views by grade and mode
+   :header-rows: 1
+
+   * - View
+     - 891 MHz grade
+     - 1 GHz grade
+   * - Layout, abstract, netlist, parasitics
+     - ``hdr_recon.gds``, ``.lef``, ``.v``, ``.spef``
+     - the same files
+   * - Timing models, SS, TT and FF
+     - ``hdr_recon_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the same files
+   * - Functional mode constraints
+     - ``hdr_recon_func.sdc``
+     - ``hdr_recon_1g_func.sdc``
+   * - Scan shift constraints
+     - ``hdr_recon_shift.sdc``
+     - ``hdr_recon_1g_shift.sdc``, the same constraints
+
+The view check of section 1.3 holds the slot's views to its final DEF,
+its die and its 739 reserved tracks, and the own check ``own-pin-order``
+holds each edge's order to release 1.5's (run 51).
+
 2 Ports and boundary budgets
 ============================
 
@@ -535,8 +652,12 @@ cycle (section 5).
      - +13.3
      - +7.8
 
-The worst paths through the ports at SS are given below for each grade
-(run 43, sign-off). No port path limits the block at either grade.
+Release 1.6 keeps +@@ ps of setup at SS at 891 MHz and +@@ ps at
+1 GHz, and +@@ ps of hold at FF (run 51, sign-off).
+
+The worst paths through the ports at SS of release 1.5 are given below
+for each grade (run 43, sign-off). No port path limits the block at
+either grade.
 
 .. list-table:: Worst port paths at SS (ps)
    :header-rows: 1
@@ -568,7 +689,7 @@ The worst paths through the ports at SS are given below for each grade
 
 Release 1.3 changed the register file in metal and via layers only, on
 the masks of release 1.2, and its register map is revision 1 (metal
-revision 1). Releases 1.4 and 1.5 keep that map and that function
+revision 1). Releases 1.4 to 1.6 keep that map and that function
 exactly on new base layers. The register port's budgets and every other register stay as
 in release 1.2. The map is specified in *hdr_recon interface*, section 4, and the
 registers that software sees differently are listed below.
@@ -598,8 +719,8 @@ for every flag. ``irq`` is a level and stays
 high until software clears each flag that holds it by writing 1 to it.
 
 Software tells the register maps apart by a read of 0x058, which release
-1.2 answers with SLVERR and releases 1.3 to 1.5 with OKAY and 1. REVISION
-names the map, so it reads 1 on all three, and the SoC's own
+1.2 answers with SLVERR and releases 1.3 to 1.6 with OKAY and 1. REVISION
+names the map, so it reads 1 on all of them, and the SoC's own
 identification tells the silicon revisions and the speed grades apart. A later change
 of the map counts REVISION up. Its bits come from four tie cells that
 stand beside spare groups (section 7.1), so a metal change moves one
@@ -611,9 +732,9 @@ ignored and which now enables the error interrupt.
 ========
 
 ``clk`` is the core clock, 891 MHz in the 891 MHz grade and 1 GHz in the
-1 GHz grade. It enters on the west edge 2.75 um above the south-west
-corner, next to the SoC's clock generator, and the block's tree is built
-from that pin. Both clocks were closed with 34 ps of setup and 8 ps of
+1 GHz grade. It enters on the west edge next to the SoC's clock
+generator, 2.604 um above the south-west corner in release 1.6 and
+2.748 um in release 1.5, and the block's tree is built from that pin. Both clocks were closed with 34 ps of setup and 8 ps of
 hold uncertainty at both grades.
 
 The control clock ``clk_ctrl``, 445.5 MHz or 500 MHz, is ``clk`` through a clock
@@ -658,7 +779,7 @@ port paths there, because the resets are timed as inputs of the shift
 clock, and those of ``clk`` lie within 15.4 ps of the mean at SS (run 43,
 sign-off).
 
-.. list-table:: Clock latency from the clk pin (ps)
+.. list-table:: Clock latency of release 1.5 from the clk pin (ps)
    :header-rows: 1
 
    * - Figure
@@ -706,6 +827,35 @@ sign-off).
      - 5.1
      - 4.3
      - run 47, own check
+
+The same figures of release 1.6 are given below (run 51, sign-off and
+own check). Its ungated tree also reaches every spare group, since each
+spare flop hangs on an ungated net (section 7.1), which added about
+16 ps of core insertion delay on the flow's extraction (run 50).
+
+.. list-table:: Clock latency of release 1.6 from the clk pin (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean arrival at the registers
+     - @@
+     - @@
+     - @@
+   * - ``clk``, latest sink
+     - @@
+     - @@
+     - @@
+   * - ``clk``, skew
+     - @@
+     - @@
+     - @@
+   * - ``clk_ctrl``, mean arrival at the registers
+     - @@
+     - @@
+     - @@
 
 The insertion delay limits are 350 ps for ``clk`` and 420 ps for
 ``clk_ctrl``, with skew within 80 ps, at both grades. Both clocks meet
@@ -772,8 +922,10 @@ check.
 5 Test
 ======
 
-The block has full scan in 16 chains, stitched by location after
-placement. Every flop is on a chain except the four stages of the two
+The block has full scan in 16 chains, stitched after placement. Release
+1.5 stitches them by location. Release 1.6 cuts each band of a chain into
+windows of 10 um along its run and orders the flops inside a window by
+clock net, which leaves far fewer hold buffers on scan inputs (run 49). Every flop is on a chain except the four stages of the two
 reset synchronizers. To shift, the SoC asserts both resets, raises
 ``test_mode`` and holds ``scan_en`` high, and the chains shift from
 ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz. In test mode the
@@ -794,7 +946,8 @@ constraints leave ``scan_en`` free, so one mode times shift and capture at
 SoC's scan constraints must likewise time ``scan_en`` to the block's
 ``scan_en`` pin, not hold it.
 
-The chains of the final netlist are given below (run 47, own check). The
+The chains of the final netlists are given below (run 47 and run 51,
+own check). The
 netlist is the only record of the chain order. Each chain runs from
 ``scan_in[i]`` through the SI pins of its flops to ``scan_out[i]``, and no
 separate order file is delivered. The chains lie in horizontal bands
@@ -805,17 +958,23 @@ near the west edge.
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.5
+     - Release 1.6
    * - Chains
+     - 16
      - 16
    * - Scan flops in a chain
      - 1,337 in chain 0, 1,336 in the others
+     - @@ to @@
    * - Scan flops in all
      - 21,377, of them 114 spare flops, 0 to 18 on a chain
+     - @@, of them 110 spare flops
    * - Chains inverted at ``scan_out``
      - chain 0
+     - @@
    * - Chains ending on a synchronizer
      - none
+     - @@
 
 A chain may reach its ``scan_out`` inverted, so the test patterns must
 take the polarity of each chain from the netlist as well as the order of
@@ -830,13 +989,14 @@ at SS, from ``ctrl_rst_n``. The capture paths of the D pins and of
 ``scan_en`` were not read apart from the other paths of run 43. Run 20
 gave them +6.86 ns and +7.55 ns of setup at SS, and +9.9 and +15.5 ps of
 hold at FF. A shift simulation of the final netlist passed 256 bits
-through each of the 16 chains (run 47, own check).
+through each of the 16 chains (run 47, own check). The same simulation
+of release 1.6 is part of run 51.
 
 6 Power
 =======
 
 The block's workload power at TT is given below for each grade, with its
-standard-cell part apart (run 43, sign-off). Both come from the sign-off
+standard-cell part apart (run 43 and run 51, sign-off). Both come from the sign-off
 command's power check on the testbench's workload run, a frame of 48 x 4
 tiles with coherent motion and a 200-cycle read round trip, run at the
 grade's clock. Its activity is taken from the final netlist and counted
@@ -844,23 +1004,32 @@ from frame start to frame end, 4,454 cycles: 189.6 to 5,187 ns at 891 MHz
 and 169 to 4,623 ns at 1 GHz. That run has no cell delays, so glitch
 power is not counted. The totals are estimates on the kit's macro views.
 
-.. list-table:: Workload power at TT of each grade (run 43, sign-off)
+.. list-table:: Workload power at TT of each grade (runs 43 and 51, sign-off)
    :header-rows: 1
 
    * - Figure
-     - 891 MHz grade
-     - 1 GHz grade
+     - Target
+     - Release 1.5, 891 MHz
+     - Release 1.5, 1 GHz
+     - Release 1.6, 891 MHz
+     - Release 1.6, 1 GHz
    * - Workload power, estimate
-     - 97.84 mW (target 110 mW)
-     - 103.08 mW (target 110 mW)
+     - 110 mW
+     - 97.84 mW
+     - 103.08 mW
+     - @@ mW
+     - @@ mW
    * - Standard-cell part
-     - 18.20 mW (target 19.5 mW)
-     - 20.40 mW (target 21.9 mW)
+     - 19.5 mW; 21.9 mW
+     - 18.20 mW
+     - 20.40 mW
+     - @@ mW
+     - @@ mW
 
 The standard-cell target of the 1 GHz grade is release 1.3's 19.5 mW
 scaled to 1 GHz. The 891 MHz target binds first, because leakage does not
-scale with the clock, and the layout meets it 0.06 mW above release
-1.4's 18.14 mW. The camera head's thermal budget does not grow with the
+scale with the clock, and the layout of release 1.5 meets it 0.06 mW
+above release 1.4's 18.14 mW. The camera head's thermal budget does not grow with the
 tier.
 
 The workload power of release 1.3 (run 34, from the sign-off of run 33),
@@ -1051,8 +1220,32 @@ the grade, on the frame of 48 x 4 tiles, on the 0.7 V supply of the TT
 corner, with an ideal source at each bump feed point named below. The
 limit is then 21.0 mV per rail. The drop rests on the estimated macro
 power, so it is an estimate too. The 1 GHz grade draws more and sets the
-SoC's share. The drop of release 1.5 at each grade is given below with
-the share of the 3% limit that it leaves for the SoC (run 47, sign-off).
+SoC's share. The drop of release 1.6 at each grade is given below with
+the share of the 3% limit that it leaves for the SoC (run 51, sign-off).
+Its power density is about a tenth higher than release 1.5's, and the
+drop follows it.
+
+.. list-table:: Static IR drop of release 1.6
+   :header-rows: 1
+
+   * - Grade and rail
+     - Drop in the block
+     - Left for the SoC
+   * - 891 MHz, VDD
+     - @@ mV, @@%
+     - @@ mV, @@%
+   * - 891 MHz, VSS
+     - @@ mV, @@%
+     - @@ mV, @@%
+   * - 1 GHz, VDD
+     - @@ mV, @@%
+     - @@ mV, @@%
+   * - 1 GHz, VSS
+     - @@ mV, @@%
+     - @@ mV, @@%
+
+The drop of release 1.5 at each grade is given below with the share of
+the 3% limit that it leaves for the SoC (run 47, sign-off).
 
 .. list-table:: Static IR drop of release 1.5
    :header-rows: 1
@@ -1102,14 +1295,39 @@ releases 1.2 and 1.3 (run 24).
      - 11.00 mV, 1.57%
 
 The share that is left covers the SoC's grid from the supply to the bumps,
-the bumps themselves and anything above the block's M9. The block was fed
-from VDD and VSS bumps on the 50 um arrays below, in um from the block's
-south-west corner, which together are centred on the block. Each bump fed
-the M9 straps of its net under its 16 um pad, at five points 3 um apart
-along each strap. The SoC's bumps must stand at these positions, or the
-drop must be found again.
+the bumps themselves and anything above the block's M9. The block is fed
+from VDD and VSS bumps on 50 um arrays, the VSS array offset by 25 um in
+x and y. Each bump feeds the M9 straps of its net under its 16 um pad, at
+five points 3 um apart along each strap. The SoC's bumps must stand at
+the positions of the release that it takes, or the drop must be found
+again.
 
-.. list-table:: Supply bumps
+The bumps of release 1.6 are given below, in um from the block's
+south-west corner. Every pad lies inside the die. They come from the
+slot's settings (``flow/outlines/slot.toml``), which also hold the 180
+VDD and 220 VSS feed points of the sign-off's drop analysis, written from
+the power grid script's output.
+
+.. list-table:: Supply bumps of release 1.6
+   :header-rows: 1
+
+   * - Net
+     - Bump centres, x
+     - Bump centres, y
+     - Bumps
+   * - VDD
+     - 18.125 + 50i, i = 0 to 4
+     - 44.5 + 50j, j = 0 to 2
+     - 15
+   * - VSS
+     - 43.125 + 50i, i = 0 to 3
+     - 19.5 + 50j, j = 0 to 3
+     - 16
+
+The bumps of release 1.5 are given below. Together the two
+arrays are centred on that block, and they feed 260 points on each net.
+
+.. list-table:: Supply bumps of release 1.5
    :header-rows: 1
 
    * - Net
@@ -1126,7 +1344,8 @@ drop must be found again.
      - 20
 
 The block's supply straps are on M8 and M9 only, and M3 to M7 carry no
-power. The straps are listed below.
+power. The straps are listed below, with the range of each index in
+release 1.5 and in release 1.6 (run 50, floorplan).
 
 .. list-table:: Supply straps
    :header-rows: 1
@@ -1140,33 +1359,79 @@ power. The straps are listed below.
      - north to south
      - 1.6 um
      - VDD at x = 5.16 + 6.4k, VSS at x = 8.36 + 6.4k, k = 0 to 37
+       (release 1.5) or 0 to 35 (release 1.6)
      - full height
    * - M8
      - east to west
      - 0.144 um
-     - over every row edge at y = 2.16 + 0.27n, n = 0 to 724, VSS for
-       even n and VDD for odd n
+     - over every row edge at y = 2.16 + 0.27n, n = 0 to 724 (release
+       1.5) or 0 to 684 (release 1.6), VSS for even n and VDD for odd n
      - full width
 
 7 Physical
 ==========
 
-The outline was frozen at RTL freeze as a rectangle of 249.75 x 199.80 um
-(1.25:1), and every position in this document is in um from its south-west
-corner. The rows and cells stand 2.16 um inside the outline. The cells and
-macros, fill and decoupling cells aside, cover 62.56% of the core of
-245.43 x 195.48 um (run 43, sign-off), against 62.16% in release 1.4 and
-the own check's limit of 64%.
-Signals are routed on M1 to M7, and the supply on M8 and M9. The pins
-stand on two edges as given below, as the final DEF places them, at the
-places of release 1.3. The exact position of every pin is in the pin
-order (section 1.1). The figures below are those of release 1.4's pin
-order, from which release 1.5's pins are placed. The pin order of release
-1.5 is byte for byte the same, and its view check finds 714 pins of 37
-ports on the north edge and, besides ``clk``, 150 pins of 27 ports on the
-west edge (run 47, views).
+Release 1.6 is a rectangle of 236.25 x 189.00 um (1.25:1), the SoC's
+slot, and release 1.5 one of 249.75 x 199.80 um, the outline frozen at
+RTL freeze. Every position in this document is in um from the south-west
+corner of the outline of the release that it names. The rows and cells
+stand 2.16 um inside the outline, so the core is 231.93 x 184.68 um in
+release 1.6 and 245.43 x 195.48 um in release 1.5. The cells and macros,
+fill and decoupling cells aside, cover @@% of the core of release 1.6
+(run 51, sign-off) against the own check's limit of 75%. In release 1.5
+they cover 62.56% (run 43, sign-off), against 62.16% in release 1.4 and
+the limit of 64%. Signals are routed on M1 to M7, and the supply on M8
+and M9. The exact position of every pin is in the pin order (section
+1.1).
 
-.. list-table:: Pin sides (run 36, pin order)
+The pins of release 1.6 keep the edges and the order of release 1.5's
+and are placed anew along the slot's edges. Each pin moves to its place
+of release 1.5 scaled by the edge's length and is snapped to the track
+pitch of its layer, 0.048 um from 0.012 um, at least 0.096 um from its
+neighbour. The north pins move by at most 0.316 um from their scaled
+places and the west pins by at most 0.573 um. The pins of release 1.6
+are given below (``flow/pins_slot.csv``).
+
+.. list-table:: Pin sides of release 1.6
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span of the pin centres
+   * - North
+     - ``m_axi_*``, 714 pins
+     - M5
+     - x = 11.580 to 224.268
+   * - West
+     - ``clk``
+     - M4
+     - y = 2.604
+   * - West
+     - ``rst_n``, ``ctrl_rst_n``, ``ctrl_phase``
+     - M4
+     - y = 11.340 to 11.532
+   * - West
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - M4
+     - y = 83.772 to 110.220
+   * - West
+     - ``s_axil_*``, ``irq``
+     - M4
+     - y = 112.140 to 183.180
+   * - East, south
+     - none
+     -
+     -
+
+The pins of release 1.5 stand on the same edges at the places of release
+1.3, as given below. The figures are those of release 1.4's pin order,
+from which release 1.5's pins are placed. The pin order of release 1.5
+is byte for byte the same, and its view check finds 714 pins of 37 ports
+on the north edge and, besides ``clk``, 150 pins of 27 ports on the west
+edge (run 47, views).
+
+.. list-table:: Pin sides of release 1.5 (run 36, pin order)
    :header-rows: 1
 
    * - Edge
@@ -1207,18 +1472,20 @@ north edge.
 Technology rule 3 keeps one M7 track in five free for the SoC's
 sensor-interface routing. M7 runs north to south on the kit's 0.064 um
 pitch from x = 0.016, and the reserved tracks are every fifth one from the
-first. They lie at x = 0.016 + 0.32k for k = 0 to 780, 781 tracks over the
-full height, each kept clear over the 0.032 um width of an M7 wire. The
-compliance report found no block shape on any of them, on release 1.4
-(run 36) or on release 1.5 (run 47). The tracks
+first. They lie at x = 0.016 + 0.32k, for k = 0 to 738 in release 1.6
+(739 tracks of 3,691) and for k = 0 to 780 in release 1.5 (781 tracks),
+over the full height, each kept clear over the 0.032 um width of an M7
+wire. The compliance report found no block shape on any of them, on
+release 1.4 (run 36) or on release 1.5 (run 47), and its result on
+release 1.6 is part of run 51. The tracks
 fall on the SoC's M7 grid when the block's x origin is a multiple of 0.064
 um, and they continue a pattern counted the same way from the SoC's origin
 when it is a multiple of 0.32 um.
 
 The abstract LEF shows each reserved track as a channel in its M7
-obstruction. The obstruction is 781 rectangles over the full height, one
+obstruction. The obstruction is one rectangle over the full height
 between each pair of neighbouring reserved tracks and one at the east
-edge, and the channel over the track at x = 0.016 + 0.32k runs from x =
+edge, 739 in release 1.6 and 781 in release 1.5, and the channel over the track at x = 0.016 + 0.32k runs from x =
 0.32k to 0.032 + 0.32k. The channel width is the M7 pitch less the M7
 spacing of the kit's technology LEF (0.064 - 0.032 um), one wire of the
 default width, so it is no wider than the band that rule 3 keeps free. A
@@ -1248,28 +1515,38 @@ At the block's edges the SoC must respect the following:
 The block carries spare cells for changes after tape-out that touch only
 metal and via layers. They are fixed at placement and no later stage
 moves, resizes or removes them, which the own check ``own-spares`` holds
-against the placement's record. Their figures from the final layout are
-given below (run 43, own check on the final DEF).
+against the placement's record. Their figures from the final layouts are
+given below (runs 43 and 51, own check on the final DEF).
 
-.. list-table:: Spare cells (run 43)
+.. list-table:: Spare cells
    :header-rows: 1
 
    * - Item
-     - Value
-   * - Groups
-     - 57, each of 20 cells in two rows about 5 um wide
-   * - Macro-edge clusters
-     - 44, each of ``HB1xp67``, ``HB2xp67``, ``HB4xp67`` and a tie
+     - Release 1.5 (run 43)
+     - Release 1.6 (run 51)
+   * - Groups, each of 20 cells in two rows about 5 um wide
+     - 57
+     - @@
+   * - Macro-edge clusters, each of ``HB1xp67``, ``HB2xp67``,
+       ``HB4xp67`` and a tie
+     - 44
+     - @@
    * - Spare cells
      - 1,316, 1.42% of the 92,420 placed cells, 144.3 um2
-   * - Reach
-     - every site within 19.7 um of a group centre
+     - @@, @@% of the @@ placed cells, @@ um2
+   * - Reach, every site within this distance of a group centre
+     - 19.7 um
+     - @@ um
    * - Clock sinks
      - 114 scan flops, 9 on the ``clk`` net and 105 behind 60 clock gates
+     - 110 scan flops, 108 on ungated nets of ``clk`` and 2 of
+       ``clk_ctrl`` (run 50)
    * - Leakage at TT
      - 0.64 uW
+     - @@ uW
    * - REVISION ties
      - 4, beside groups 30 and 31, their nets on M1 to M3
+     - 4, beside spare groups
 
 A group holds two ``INVx1``, a ``BUFx2`` and a ``BUFx4``, two ``NAND2x1``,
 two ``NOR2x1``, two ``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, an
@@ -1281,7 +1558,12 @@ one for read data bit 2 from a group 33.6 um from its pins (*hdr_recon
 metal-only changes*, section 5.5). Every spare input and each spare flop's
 D pin is on the group's low tie net (``spare_gNN_lo``), and every output
 is open. The spare flops are in the scan chains, with
-scan enable on ``scan_en``, and each is clocked from a leaf near it. The
+scan enable on ``scan_en``. In release 1.5 each is clocked from a leaf
+near it, so most hang behind the clock gates of the logic around them. In
+release 1.6 each spare group has a planned clock, ``clk_ctrl`` where at
+least a quarter of the design flops within 20 um are on it and ``clk``
+elsewhere, and its flops hang on ungated nets of that clock (*hdr_recon
+metal-only changes*, section 1.2). The
 groups stand on a grid of about 27 um with extra groups in the macro
 channels, and the clusters along the pin edge of every macro, outside its
 2 um halo, at most 20 um apart. Their places are in
@@ -1289,13 +1571,14 @@ channels, and the clusters along the pin edge of every macro, outside its
 describes how a change uses them.
 
 The four bits of REVISION (section 2.1) come from tie cells that stand
-beside spare groups 30 and 31, fixed and dont_touch, as listed below (run
-43, own check). Their tie nets are routed on M2 and M3 only, with M1 at
+beside spare groups, fixed and dont_touch. In release 1.5 they stand
+beside groups 30 and 31, as listed below (run 43, own check), and in
+release 1.6 ``own-spares`` reports their places (run 51). Their tie nets are routed on M2 and M3 only, with M1 at
 the pins, so a change of a bit makes no mask above M4 and V3 new. A metal change flips a bit by moving its one connection
 to the group's other tie. A bit that reads 1 joins the group's low tie
 net, and a bit that reads 0 takes the group's ``TIEHIx1``.
 
-.. list-table:: REVISION ties (run 43)
+.. list-table:: REVISION ties of release 1.5 (run 43)
    :header-rows: 1
 
    * - Bit
@@ -1326,7 +1609,7 @@ Software programs a frame as *hdr_recon interface*, section 5, describes.
 The output buffers must not overlap the input buffers or each other. The
 frame layouts in memory are those of release 1.0, and release 1.1 changed
 only the order and the volume of the traffic, as described below.
-Releases 1.2 to 1.5 keep that traffic. Every figure of this section is
+Releases 1.2 to 1.6 keep that traffic. Every figure of this section is
 in core cycles and holds at both grades. A core cycle is 1.122 ns at 891
 MHz and 1 ns at 1 GHz, so a round trip in ns differs by grade.
 
@@ -1882,15 +2165,16 @@ closed or met. Each names its figure and the run that gave it.
        on the sign-off's parasitics, 63.2 ps inside the 350 ps limit. On
        release 1.4 it was 305.3 ps, 44.7 ps inside the limit, and
        releases 1.2 and 1.3 left 71.7 ps (run 24). With LVT clock cells
-       run 19 gave 350.2 ps.
-     - run 47, own check; run 36 for release 1.4
+       run 19 gave 350.2 ps. On release 1.6 it is @@ ps.
+     - run 47, own check; run 36 for release 1.4; run 51 for release
+       1.6
      - met
    * - Static IR drop against 0.63 V
      - The specification states the limit as 3% of 0.63 V (18.9 mV).
        Against it the drops of release 1.5 at 1 GHz leave 9.5 mV on VDD
-       and 8.2 mV on VSS. Release
-       1.4's drops left 11.2 mV on VDD and 8.9 mV on VSS.
-     - run 47, sign-off; run 36 for release 1.4
+       and 8.2 mV on VSS, and those of release 1.6 @@ mV and @@ mV.
+       Release 1.4's drops left 11.2 mV on VDD and 8.9 mV on VSS.
+     - run 47, sign-off; run 51 for release 1.6; run 36 for release 1.4
      - limit
    * - Workload power
      - At TT on the bench's workload frame of 48 x 4 tiles, 97.84 mW at
@@ -1899,8 +2183,10 @@ closed or met. Each names its figure and the run that gave it.
        against 21.9 mW. The macro part rests on the kit's placeholder
        views, so the totals are estimates and the 44.98 mW that the
        macro clock gates save on them at 891 MHz is an upper bound of
-       the silicon gain (section 6).
-     - runs 34 and 35; run 43, sign-off of both grades
+       the silicon gain (section 6). Release 1.6 takes @@ mW and @@ mW,
+       with standard-cell parts of @@ mW and @@ mW.
+     - runs 34 and 35; run 43, sign-off of both grades; run 51 for
+       release 1.6
      - met at both grades, estimate
    * - Power over a product frame
      - No power has been measured over a 960 x 540 frame. The macro
@@ -1922,12 +2208,33 @@ closed or met. Each names its figure and the run that gave it.
        M6 and on the threshold-voltage layers.
      - run 47, views
      - requirement on the SoC
+   * - Abstract of release 1.6
+     - Outline, pin places and every layer are new, so the SoC must
+       take the release 1.6 LEF (section 1.7). Its size is 236.25 x
+       189.00 um, and its 867 pins keep the names, layers, edges and
+       order of release 1.5.
+     - run 51, views
+     - requirement on the SoC
+   * - Supply bumps of release 1.6
+     - 15 VDD and 16 VSS bumps at the places of section 6, against 20
+       of each in release 1.5. The drop of release 1.6 holds only for
+       bumps at these places.
+     - run 51, sign-off
+     - requirement on the SoC
+   * - Spare flops behind clock gates
+     - In release 1.5, 105 of the 114 spare flops hang behind functional
+       clock gates, which a metal change must take as they are;
+       ``own-spares`` lists them. In release 1.6 none do: 108 hang on
+       ungated nets of ``clk`` and 2 of ``clk_ctrl``.
+     - run 50; ``own-spares`` on release 1.5's layout
+     - closed in release 1.6
    * - Speed grade
      - One layout serves 891 MHz and 1 GHz, with the SDC of each grade
        and mode. The 1 GHz grade closes with +33.1 ps of setup at SS,
-       the 891 MHz grade with +155.1 ps. REVISION reads 1 on both, and
-       the SoC's identification tells them apart.
-     - run 43, sign-off of both grades
+       the 891 MHz grade with +155.1 ps. Release 1.6 closes with +@@ ps
+       and +@@ ps. REVISION reads 1 on both grades and both releases,
+       and the SoC's identification tells them apart.
+     - run 43, sign-off of both grades; run 51 for release 1.6
      - met
    * - DRC
      - No marker beyond a stock block's in any of nine draws on the
@@ -1941,24 +2248,29 @@ closed or met. Each names its figure and the run that gave it.
        stock block's (run 47). Fourteen more seeds found no marker
        either, and the fifteen draws reach 368 of the 500 windows; the
        132 never drawn, most of them over the macros, are listed in
-       ``runs/drc_windows15.txt`` (run 45).
+       ``runs/drc_windows15.txt`` (run 45). The layout of release 1.6
+       has 456 windows, of which its draws reach @@ (run @@).
      - runs 45 and 47; runs 36 and 39 for release 1.4; runs 27 and 31
-       for releases 1.2 and 1.3
+       for releases 1.2 and 1.3; run @@ for release 1.6
      - sampled
    * - Metal-only change of REVISION
      - On release 1.4 the trial change that counts REVISION up to 2 made
        masks new up to M5, because the tie net of bit 1 was routed up to
        M5. On release 1.5 the four tie nets stay on M1 to M3, so such a
        change makes M1 to M4 and V1 to V3 new at most. The trial on the
-       release 1.5 layout is not released.
+       release 1.5 layout is not released, and the trial on release
+       1.6 is run @@.
      - run 37 for release 1.4; runs 43 and 44
      - closed
    * - Mutant survivors
      - The default draw catches every mutant; seeds 1 to 4 meet the
        bars and their survivors are answered or listed in run 38. The
        two on a merge output macro's chip enable are now caught by the
-       merge unit testbench, which checks every macro clock pin, so 4
-       are caught by unit testbenches, 1 is proved and 9 stay listed.
+       merge unit testbench, which checks every macro clock pin, and
+       the estimator testbench catches mutant 95 of seed 4, so 5 are
+       caught by unit testbenches, 1 is proved and 8 stay listed.
+       From release 1.6 on CI runs the unit testbenches and every
+       caught mutant.
      - runs 38 and 46
      - listed
 
