@@ -457,3 +457,30 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 29,803
      - ``47_release15.rst``
+   * - 48 release 1.5's netlist in the slot with release 1.5's floorplan rules; base outline rebuilt byte for byte
+     - GDS (flow, 1 GHz)
+     - -10.7
+     - -10.7
+     - +11.8
+     - 0
+     -
+     - 30,101
+     - ``48_slot_baseline.rst``
+   * - 49 scan chains stitched by clock net in the slot
+     - GDS (flow, 1 GHz)
+     - +30.0
+     - 0
+     - +11.0
+     -
+     -
+     - 29,400
+     - ``49_scan_by_clock.rst``
+   * - 50 slot floorplan and planned spare clocks, three trials (C kept)
+     - GDS (flow, 1 GHz)
+     - +30.2
+     - 0
+     - +8.3
+     -
+     -
+     - 29,545
+     - ``50_slot_floorplan.rst``
