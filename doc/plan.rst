@@ -1109,6 +1109,102 @@ frame's cycles and tile rate and fails on any difference. In
 ``runs/23_product_frame.rst`` the frame took 10,880,016 cycles, 20.99 a
 tile, and all 2,397,600 beats matched.
 
+10.1 Unit testbenches
+---------------------
+
+The merge, compensator and estimator unit testbenches
+(``tests/unit/NAME/run.sh``) check every one of the 29 macro clock pins
+against the accesses that the unit's port handshakes call for, not
+against the enable that the RTL computes, so a fault in the enable cannot
+change both sides. A pulse counts as a read or a write by the macro's own
+write enable at the edge. Where a handshake fixes the cycle of an access,
+the bench requires the pulse in exactly that cycle. Where the unit
+chooses the cycle, the bench counts the pulses against the accesses and
+bounds them, and the totals are compared at the end. Every pin must stay
+still while the unit is drained. The checks are given below.
+
+.. list-table:: Macro clock checks of the unit testbenches
+   :header-rows: 1
+
+   * - Unit
+     - Macros
+     - Access
+     - Check
+     - When
+   * - Merge
+     - input buffer, 2 x 256x64
+     - write
+     - exact cycle
+     - one row a cycle from the cycle after a raw beat is taken, until both rows of every taken beat are written
+   * - Merge
+     - input buffer
+     - read
+     - exact cycle
+     - in the cycle of the current-row request handshake, never in a write cycle
+   * - Merge
+     - output buffer, 2 x 256x64
+     - write
+     - exact cycle
+     - six cycles after the second pixel group of each pair, after the six-stage blend
+   * - Merge
+     - output buffer
+     - read
+     - counted
+     - reads ahead into two beat registers when the port and a register are free, only rows already written and at most two beats ahead of the write-back
+   * - Compensator
+     - cache, 4 x 256x64
+     - write
+     - exact cycle
+     - the cycle after the beat that completes a row, which takes one or two beats
+   * - Compensator
+     - cache
+     - read
+     - counted
+     - fetches up to two groups ahead when the fill leaves the port free, only rows already written and within three groups
+   * - Estimator
+     - window files, 8 write clocks
+     - write
+     - exact cycle
+     - from the cycle after a beat is taken, two cycles a beat in beat order, on the four files of the strip's parity
+   * - Estimator
+     - window files, 8 read clocks
+     - read
+     - counted
+     - 16 a tile on the slot schedule, and when a tile starts is the estimator's choice
+   * - Estimator
+     - previous-row vector macros, 3 x 256x128
+     - write
+     - exact cycle
+     - low word in the handshake cycle, high word in the first later cycle without a read of the same macro
+   * - Estimator
+     - previous-row vector macros
+     - read
+     - counted
+     - three a tile across the three macros, the candidate fetch on the slot schedule
+   * - Estimator
+     - macro 19, current row and queue of tiles above
+     - write of a tile above
+     - exact cycle
+     - in the cycle of its handshake
+   * - Estimator
+     - macros 19 and 20
+     - write of a row word
+     - counted
+     - after a lower tile (column mod 4 = 3), then waiting for candidate reads, so no handshake fixes the cycle
+   * - Estimator
+     - macros 19 and 20
+     - read
+     - counted
+     - the candidate fetch twice an upper tile, and macro 19 also reads each queued tile above when the slot and the port are free
+
+``make ci-unit``, part of ``make ci``, runs the three testbenches on
+``rtl/``, and ``make mutant-unit`` on every patch that names a bench:
+the caught mutant survivors of ``tests/mutants`` and six deliberate
+faults in ``tests/unit/faults``. Each fault delays one macro clock enable
+by a cycle. It passes the counted checks of release 1.5's testbenches
+and fails the exact-cycle checks, which shows each of those checks
+failing once.
+
 11 Size
 =======
 
