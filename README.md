@@ -6,16 +6,19 @@ exposures it estimates motion against the previous frame by 3D recursive
 search, synthesizes the missing exposure with two cascaded medians, and
 merges both into 16-bit linear HDR, memory to memory on 8x8 raw Bayer
 tiles through a 256-bit AXI4 master, programmed over AXI4-Lite. It is one
-flat ASAP7 block with 21 SRAM macros, in a frozen outline of 249.75 x
-199.80 um, and one layout serves two speed grades: 891 MHz and 1 GHz,
-one for each NoC tier of the SoC.
+flat ASAP7 block with 21 SRAM macros, and one layout serves two speed
+grades: 891 MHz and 1 GHz, one for each NoC tier of the SoC. Release 1.6
+lays it out in the SoC's slot of 236.25 x 189.00 um. Release 1.5, the
+block of the SoC's first tapeout, keeps the outline of 249.75 x 199.80 um
+that the RTL freeze fixed, and the same flow still builds it.
 
 <img src="runs/hdr_recon_layout.png" alt="Routed hdr_recon" width="560">
 
-The picture shows the routed block of release 1.5 (run 47): macros by
-group, the pins on the north and west edges, the clock trunk (M6 cyan, M7
-pink) and the spare cell groups as small hatched boxes, with the signal
-wiring hidden.
+The picture shows the routed block of release 1.6 in the slot (run 51):
+macros by group, the pins on the north and west edges, the clock trunk
+(M6 cyan, M7 pink) and the spare cell groups as small hatched boxes, with
+the signal wiring hidden. Release 1.5's picture is
+`runs/hdr_recon_base_layout.png`.
 
 The block walks each frame in passes of two tile rows, a column at a time,
 and requests its reads in the order in which the tiles use them
@@ -29,50 +32,96 @@ Release 1.4 builds that function on new base layers at two thirds of the
 power, with every macro clock pin behind a clock gate of its own
 (`doc/plan.rst` section 17). Release 1.5 is one new layout of that
 function, closed at 1 GHz, with a sign-off at each grade (`doc/plan.rst`
-section 18). Releases 1.4, 1.3, 1.2, 1.1 and 1.0 stay buildable from
-their commits (sections below).
+section 18). Release 1.6 is release 1.5's function at both grades in the
+SoC's smaller slot (`doc/plan.rst` section 19). Releases 1.5 to 1.0 stay
+buildable from their commits (sections below).
 
 ## Targets and results
 
 Each figure names the run that made it. The records are in
 [runs/](runs/README.rst). Run 43 is the release 1.5 layout with the
 timing, layout and power checks of both grades, and run 47 its whole
-sign-off, own checks and views from a clean clone. A figure that is the
-same at both grades is given once.
+sign-off, own checks and views from a clean clone. Run 51 is the whole
+sign-off of release 1.6 at both grades. A figure that is the same at both
+grades of a release is given once, with "same" in the other column.
 
-| Target | Specification | 891 MHz grade | 1 GHz grade | Run |
-|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz; 1 GHz | +155.1 ps | +33.1 ps | run 43, sign-off |
-| Control clock | 445.5 MHz; 500 MHz, synchronous | met in all 45 slack items | met in all 45 slack items | run 43, sign-off |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +23.7 ps SS, +7.8 ps FF | same | run 43, sign-off |
-| Scan shift and capture | 100 MHz | setup +6.54 ns at SS, hold +7.8 ps at FF | same | run 43, sign-off |
-| Workload power at TT, 48 x 4 tile frame (estimate on the kit's macro views) | 110 mW | 97.84 mW | 103.08 mW | run 43, sign-off goal |
-| Standard-cell part of that power | 19.5 mW; 21.9 mW | 18.20 mW (release 1.4: 18.14 mW) | 20.40 mW | run 43, sign-off goal |
-| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | same | run 43, bench run `workload` |
-| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6 at 891 MHz, 32.2 at 1 GHz) | 21.47 | same | run 43, bench run `incoherent` |
-| Whole 960 x 540 frame on the RTL | 24 cycles a tile | 20.97 over 518,400 tiles in 10,871,179 cycles, 2,397,600 beats equal to the reference model | same | run 47, `make own-frame8k` |
-| Estimator loop | 11 cycles | 11, assertion in every run | same | run 43, bench |
-| Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | 286.8 ps at 21,431 sinks, 29 of them macro clock pins | same | run 47, own check |
-| Control insertion delay | 420 ps | 272.1 ps | same | run 47, own check |
-| Skew, registers and macro clock pins | 80 ps | 48.1 ps (`clk_ctrl` 6.5 ps) | same | run 47, own check |
-| Window read clocks against the register mean | no designed offset; within the gate enables' slack | 9.1 to 29.8 ps early, read gate enables 255.5 ps or more at 1 GHz | same | run 43, flow extraction |
-| Clock-pin slew at TT | 60 ps | 39.1 ps | same | run 43, sign-off |
-| Port registers from mean arrival | 56 ps; 50 ps | 15.4 ps | same | run 43, sign-off |
-| SLVT share | 35% of instances | 2.4% of placed logic cells | same | run 43, Vt check |
-| Outline and pins | 1.25:1, 52% at RTL freeze, at most 64% placed; pins of release 1.4 | 249.75 x 199.80 um, 62.56% placed; pin order identical to release 1.4's, LEF size and 867 pins equal | same | runs 43 and 47 |
-| Scan | 16 chains within 5% | 1,336 to 1,337 flops a chain, 21,377 with 114 spare flops; shift simulation of 256 bits through every chain | same | run 47, own checks |
-| Spare cells | about 1% of instances, every site within 20 um of a group; REVISION tie nets on M1 to M3 | 1,316 (1.42%), 57 groups and 44 macro-edge clusters, 19.7 um; tie nets on M1 to M3 | same | run 43, own check |
-| Clock gating in every unit | yes | every unit gates through `hdr_cg`, and every macro clock pin | same | RTL |
-| Static IR drop | 3% per rail | VDD 1.21%, VSS 1.43% | VDD 1.34%, VSS 1.53% | run 47, sign-off |
-| DRC | nothing beyond a stock block | no marker beyond a stock block's in any of 15 draws, which reach 368 of the 500 windows (132 listed as never drawn) | same | runs 45 and 47 |
-| Technology rules | compliance report clean | clean: 0 of 27,861 trunk shapes below M6 off pin access, 0 unpadded sides of 46,334 pin-dense cells, 0 shapes on 781 reserved tracks | same | run 47, own check |
-| Size | about 50,000 placed (estimate); cells within 3% of release 1.4 | 71,365 synthesized, 92,420 placed (+2.73% against 89,960) | same | run 43, sign-off and own check |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | run 47, sign-off |
+| Target | Specification | Release 1.5, 891 MHz | Release 1.5, 1 GHz | Release 1.6, 891 MHz | Release 1.6, 1 GHz | Run |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz; 1 GHz | +155.1 ps | +33.1 ps | +@@ ps | +@@ ps | runs 43 and 51, sign-off |
+| Control clock | 445.5 MHz; 500 MHz, synchronous | met in all 45 slack items | same | met in all @@ slack items | same | runs 43 and 51, sign-off |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +23.7 ps SS, +7.8 ps FF | same | +@@ ps SS, +@@ ps FF | same | runs 43 and 51, sign-off |
+| Scan shift and capture | 100 MHz | setup +6.54 ns at SS, hold +7.8 ps at FF | same | setup +@@ ns at SS, hold +@@ ps at FF | same | runs 43 and 51, sign-off |
+| Workload power at TT, 48 x 4 tile frame (estimate on the kit's macro views) | 110 mW | 97.84 mW | 103.08 mW | @@ mW | @@ mW | runs 43 and 51, sign-off goal |
+| Standard-cell part of that power | 19.5 mW; 21.9 mW | 18.20 mW (release 1.4: 18.14 mW) | 20.40 mW | @@ mW | @@ mW | runs 43 and 51, sign-off goal |
+| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | same | @@ | same | runs 43 and 51, bench run `workload` |
+| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6 at 891 MHz, 32.2 at 1 GHz) | 21.47 | same | @@ | same | runs 43 and 51, bench run `incoherent` |
+| Whole 960 x 540 frame on the RTL | 24 cycles a tile | 20.97 over 518,400 tiles in 10,871,179 cycles, 2,397,600 beats equal to the reference model | same | @@ | same | runs 47 and 51, `make own-frame8k` |
+| Estimator loop | 11 cycles | 11, assertion in every run | same | @@ | same | runs 43 and 51, bench |
+| Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | 286.8 ps at 21,431 sinks, 29 of them macro clock pins | same | @@ ps at @@ sinks | same | runs 47 and 51, own check |
+| Control insertion delay | 420 ps | 272.1 ps | same | @@ ps | same | runs 47 and 51, own check |
+| Skew, registers and macro clock pins | 80 ps | 48.1 ps (`clk_ctrl` 6.5 ps) | same | @@ ps (`clk_ctrl` @@ ps) | same | runs 47 and 51, own check |
+| Window read clocks against the register mean | no designed offset; within the gate enables' slack | 9.1 to 29.8 ps early, read gate enables 255.5 ps or more at 1 GHz | same | @@ to @@ ps early, read gate enables @@ ps or more at 1 GHz | same | runs 43 and 51, flow extraction |
+| Clock-pin slew at TT | 60 ps | 39.1 ps | same | @@ ps | same | runs 43 and 51, sign-off |
+| Port registers from mean arrival | 56 ps; 50 ps | 15.4 ps | same | @@ ps | same | runs 43 and 51, sign-off |
+| SLVT share | 35% of instances | 2.4% of placed logic cells | same | @@% of placed logic cells | same | runs 43 and 51, Vt check |
+| Outline and pins | 1.25:1; release 1.5: 52% at RTL freeze, at most 64% placed, pins of release 1.4; release 1.6: the SoC's slot, at most 64% at the start and 75% placed, pins in release 1.5's order on the same edges | 249.75 x 199.80 um, 62.56% placed; pin order identical to release 1.4's, LEF size and 867 pins equal | same | 236.25 x 189.00 um, @@% placed; each edge in release 1.5's order on its track pitch (`own-pin-order`) | same | runs 43, 47 and 51 |
+| Scan | 16 chains within 5% | 1,336 to 1,337 flops a chain, 21,377 with 114 spare flops; shift simulation of 256 bits through every chain | same | @@ to @@ flops a chain, @@ with 110 spare flops; shift simulation through every chain | same | runs 47 and 51, own checks |
+| Spare cells | about 1% of instances, every site within 20 um of a group; REVISION tie nets on M1 to M3; spare flops on ungated clocks (release 1.6) | 1,316 (1.42%), 57 groups and 44 macro-edge clusters, 19.7 um; tie nets on M1 to M3; 105 of 114 spare flops behind clock gates, listed | same | @@ (@@%), @@ groups and @@ macro-edge clusters, @@ um; 110 spare flops, 108 on `clk` and 2 on `clk_ctrl`, none behind a gate | same | runs 43, 50 and 51, own check |
+| Clock gating in every unit | yes | every unit gates through `hdr_cg`, and every macro clock pin | same | same RTL | same | RTL |
+| Static IR drop | 3% per rail | VDD 1.21%, VSS 1.43% | VDD 1.34%, VSS 1.53% | VDD @@%, VSS @@% | VDD @@%, VSS @@% | runs 47 and 51, sign-off |
+| DRC | nothing beyond a stock block | no marker beyond a stock block's in any of 15 draws, which reach 368 of the 500 windows (132 listed as never drawn) | same | @@ draws reaching @@ of the 456 windows | same | runs 45 and 47; run @@ |
+| Technology rules | compliance report clean | clean: 0 of 27,861 trunk shapes below M6 off pin access, 0 unpadded sides of 46,334 pin-dense cells, 0 shapes on 781 reserved tracks | same | @@ of @@ trunk shapes below M6 off pin access, @@ unpadded sides of @@ pin-dense cells, @@ shapes on 739 reserved tracks | same | runs 47 and 51, own check |
+| Size | about 50,000 placed (estimate); release 1.5: cells within 3% of release 1.4; release 1.6: at most 93,344 cells and 14,916 um2 | 71,365 synthesized, 92,420 placed (+2.73% against 89,960) | same | @@ placed, @@ um2 | same | runs 43 and 51, sign-off and own check |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | @@% lines, @@% branches; @@ of @@ and @@ of @@ mutants caught | same | runs 47 and 51, sign-off |
 
 Figures that touch the SRAM macros rest on their typical-only timing views
 and are estimates.
 
 ## Closed and open
+
+Closed for release 1.6:
+
+- The slot. Release 1.5's netlist, laid out in the slot with release
+  1.5's floorplan rules, placed 97,689 cells and 15,213.4 um2, over both
+  bounds of the slot, and missed 1 GHz by 10.7 ps (run 48). Hold buffers
+  made up the excess: 13,907 of 16,709 sat on scan inputs, nearly all
+  between flops of two clock gates. Stitching the chains by clock net
+  inside 10 um windows took the hold buffers to 5,977 and the layout to
+  86,116 cells and 14,512.4 um2 (run 49). The floorplan, designed again
+  from release 1.5's cell area by region, gained 14 ps of setup before
+  the Vt recovery and took the tightest gcell from 119% to 113%, at
+  87,780 cells and 14,657.8 um2 (run 50, `doc/plan.rst` sections 19.3
+  and 19.7).
+- Two outlines on one flow. `OUTLINE` chooses the slot or release 1.5's
+  outline, each with one settings file and one build folder. Rebuilt
+  from `9618569` with `OUTLINE=base`, release 1.5's final DEF is equal
+  byte for byte and passes its digest at the path that release 1.5 gave
+  it, so a metal-only change of the first tapeout's masks can still start
+  from the head (run 48). The flow's guards and the own checks read the
+  die and the bounds of the outline (`doc/design_review.rst`, DR-31 and
+  DR-32).
+- Pins and bumps of the slot. The pins keep release 1.5's edges and
+  order on the slot's track pitch, held by `own-pin-order`, and the
+  sign-off's feed points are written from the power grid script's output
+  into the slot's settings, held by `own-feed` (DR-33, DR-34).
+- Spare flop clocks. Each spare flop of the slot hangs on an ungated net
+  of its group's planned clock, and `own-spares` fails on one behind a
+  functional clock gate or off its planned clock. On release 1.5's layout
+  it finds 105 of 114 spare flops behind functional gates, not only the
+  two on the register file's gate, and the base outline lists those 105.
+  The slot has 110 spare flops, 108 on `clk` and 2 on `clk_ctrl`, none
+  behind a gate (run 50, R8-1).
+- The unit testbenches in CI. `make ci-unit`, part of `make ci`, runs
+  the merge, compensator and estimator testbenches on `rtl/` and `make
+  mutant-unit` on the 5 caught mutants and 6 deliberate faults, 14 runs
+  in 150 s on three cores (R8-2). Their macro clock checks are exact to
+  the cycle wherever a handshake fixes it and counted elsewhere, and each
+  fault, a clock enable one cycle late, passes release 1.5's counted
+  checks and fails the new ones (`doc/plan.rst` section 10.1, R8-3).
+- The sign-off's input. `make signoff` copies the layout that the
+  sign-off reads into a read-only folder named by its hash, runs the
+  sign-off and the own checks on that copy, and fails if the copy or the
+  build folder's layout changed by the end (R8-4).
 
 Closed for release 1.5:
 
@@ -168,11 +217,12 @@ Limits of what was run:
   100 cycles. These figures are the block's requirement on the NoC
   (`doc/integration.rst` section 8.6, run 22), and every frame stays
   correct in each case.
-- The placed utilization is 62.56% (release 1.4: 62.16%), within the
-  64% that the own size check allows for release 1.5 but over the plan's
-  first budget of 62%: the spares take 144 um2 (0.3 points), the
-  four-beat raw buffers about as much, and the layout at 1 GHz 0.4 points
-  more than release 1.4's.
+- The placed utilization of release 1.5 is 62.56% (release 1.4:
+  62.16%), within the 64% that the own size check allows for release 1.5
+  but over the plan's first budget of 62%. The spares take 144 um2 (0.3
+  points), the four-beat raw buffers about as much, and the layout at
+  1 GHz 0.4 points more than release 1.4's. The slot is 10.5% smaller,
+  and its bound is 75%.
 - The sign-off command's RTL check leaves 429 of 66,876 compare points
   at 891 MHz and 754 at 1 GHz to 20,000 random cycles (run 47). The
   project's own equivalence proof (`make equiv`) compares the RTL with
@@ -187,7 +237,9 @@ Limits of what was run:
   in `runs/drc_windows15.txt` (run 45). The release
   1.4 layout was drawn on 334 of its 500 windows over 9 draws, with no
   marker (run 39; `runs/drc_windows14.txt`), and release 1.2's on 381
-  windows over 17 draws (runs 27 and 31).
+  windows over 17 draws (runs 27 and 31). The slot's layout has 456
+  windows of the same size, and the windows that its draws do not reach
+  are listed in run @@.
 - The default mutant draw catches every mutant (runs 36, 38 and 40).
   Seeds 1 to 4, drawn on the release 1.4 RTL, which release 1.5 keeps
   (run 38), meet the mutation bars. Of their 14 survivors, 5 are caught
@@ -195,32 +247,53 @@ Limits of what was run:
   a merge output macro's chip enable high and the last-tile flag of seed
   4's mutant 95, which stops the estimator bench at an assertion (run
   46), 1 is proved equivalent (`make mutant-equiv`) and 8 stay, each
-  listed with what it changes. The unit testbenches run only through
-  `make mutant-unit` and their own scripts, not in CI or the sign-off, and their macro clock
-  checks allow counts of accesses rather than exact cycles in most
-  places.
-- The 1 GHz grade keeps +33.1 ps of setup at SS, because the ECO stage
-  takes SLVT data cells back to LVT down to 30 ps on the flow's own
-  extraction (runs 43 and 47). The tightest clock-gate enable is that of
-  cache macro 3, 56.2 ps on the flow's extraction and +74.7 ps in the
-  sign-off at 1 GHz. The window read clocks carry no designed offset and
+  listed with what it changes. The unit testbenches run in CI but not in
+  the sign-off, and six of their thirteen macro clock checks count
+  accesses, because the unit and not a handshake chooses the cycle
+  (`doc/plan.rst` section 10.1).
+- The 1 GHz grade keeps +33.1 ps of setup at SS in release 1.5 and
+  +@@ ps in release 1.6, because the ECO stage takes SLVT data cells back
+  to LVT down to 30 ps on the flow's own extraction (runs 43, 47 and
+  51). In the slot it took 4,640 of 5,231 back, from +46.7 ps to
+  +30.2 ps on that extraction (run 50). In release 1.5 the tightest
+  clock-gate enable is that of cache macro 3, 56.2 ps on the flow's
+  extraction and +74.7 ps in the sign-off at 1 GHz. The window read clocks carry no designed offset and
   arrive 9.1 to 29.8 ps before the register mean (`doc/plan.rst` section
   18.3).
-- The layout places 92,420 cells, +2.73% against release 1.4, inside the
-  3% bound by 0.27 points.
+- Release 1.5 places 92,420 cells, +2.73% against release 1.4, inside
+  the 3% bound by 0.27 points. The slot's bounds are 1% over release
+  1.5's cell count and release 1.5's cell area.
 - The REVISION tie nets stay on M1 to M3 by the router's own per-net
   layer range (`tools/tie_layers.tcl`); another router needs another
   hook, and `own-spares` is the guard. The low tie net of a spare group
   that a bump joins is not held, and it was routed again whole in the
   trial (run 44).
-- `clk_ctrl` clocks 459 registers against 458 in release 1.4, because
-  two spare flops (`spare_g30_dff0` and `spare_g31_dff0`) now take their
-  clock from the nearest leaf, a gated leaf of the register file, where
-  release 1.4 had one. They are spares of the control domain beside the
-  register file, and a change that uses them must time them there.
-- The 1 GHz grade's limits are its own: the locked limits with the two
-  functional periods changed. They are not locked, so that earlier
+- Release 1.5's spare flops stay as they were built, and the base
+  outline rebuilds them so: 105 of the 114 hang behind functional clock
+  gates, among them `spare_g30_dff0` and `spare_g31_dff0` on a gated
+  leaf of the register file, which is why `clk_ctrl` clocks 459
+  registers there against 458 in release 1.4. `own-spares` of the base
+  reports the 105 as listed. A change that uses one must time it behind
+  its gate.
+- In the slot no spare flop hangs behind a functional clock gate. A
+  metal-only change that needs a register behind a gate takes an ungated
+  spare flop with a select that feeds its output back while the enable
+  is low, and an inverter, because the spare flop has only QN. A change
+  list written as in release 1.3, with `clock=u_regs.u_reg_cg.u_icg`,
+  finds no free spare there. The slot has only two spare flops on
+  `clk_ctrl`, both in one group (`doc/eco.rst` section 6).
+- The ungated tree reaches every spare group in the slot, which added
+  about 16 ps of core insertion delay (run 50). Between two trials that
+  differed only in the planned clock of two spare flops, the tree came
+  out 7.5 ps later with 1,160 more hold buffers, which was not traced
+  further (run 50).
+- The limits of the 1 GHz grade and of the slot are their own: the
+  locked limits with the two functional periods changed, or the die-area
+  goal set to the slot, or both. They are not locked, so that earlier
   releases keep building beside the lock (`doc/design_review.rst`).
+- `make signoff` guards the layout that it signs off. A sign-off run by
+  hand (`signoff run signoff/hdr_recon_c.toml`) reads the build folder
+  directly, and nothing stops a flow from rewriting it meanwhile.
 - The run 43 sign-offs ran the timing, layout, power and goal checks of
   both grades; DRC, LVS, IR, gate-level runs, mutants, coverage, the own
   clock, scan and rule checks and the views of the release 1.5 layout
@@ -235,6 +308,46 @@ Limits of what was run:
 - The testbench's checks of request order see the credits only through
   bounds taken at the write port, so they excuse some overtakes that they
   cannot prove legal.
+
+## Release 1.6
+
+Release 1.6 is release 1.5's function at both grades, laid out in the
+slot of 236.25 x 189.00 um (44,651 um2, 1.25:1) that the SoC's next
+tapeout gives the block, 10.5% less than release 1.5's outline. The RTL
+is unchanged since `95b9d85`. The macros keep their 14,887.5 um2, so the
+area left for standard cells falls by 15.5%. The floorplan is designed
+again from release 1.5's cell area by region, the scan chains are
+stitched by clock net, and every spare flop hangs on an ungated clock of
+a planned domain (`doc/plan.rst` section 19). The pins keep release
+1.5's edges and order at new places, and the bumps and every layer are
+new, so the SoC must take release 1.6's views (`doc/integration.rst`
+section 1.7). REVISION still reads 1.
+
+The slot is signed off with its own configurations,
+`signoff/hdr_recon_c.toml` at 891 MHz and `signoff/hdr_recon_c1g.toml`
+at 1 GHz. Their limits are the locked ones with the die-area goal set to
+the slot, and at 1 GHz also the two functional periods. They are not
+locked, so that earlier releases keep building beside the lock. Both
+hold release 1.5's power goals of their grade and a goal of at most
+14,916 um2 of placed cells. Misses stand in `signoff/pending` under
+`hdr_recon_c:` and `hdr_recon_c1g:`.
+
+The flow builds either outline from the same commit:
+
+- `make signoff` builds the slot in `build/slot`, signs it off at both
+  grades, runs the own checks and writes the views. The sign-off output
+  is in `build/slot/signoff/hdr_recon_c` and `hdr_recon_c1g`.
+- `make OUTLINE=base signoff` builds release 1.5's layout in
+  `build/base` byte for byte and signs it off with
+  `signoff/hdr_recon.toml` and `signoff/hdr_recon_1g.toml`. Built from
+  `9618569`, its final DEF equals release 1.5's and passes
+  `signoff/base_digest.json` (run 48).
+- Releases 1.5 and 1.4 also build from their own commits, `aa0204e` and
+  `288e7a5`, where `make signoff` with the locked limits beside the
+  checkout builds and signs off that release as its release run did.
+
+Release 1.6 is commit @@. Its whole sign-off at both grades is run 51,
+and its release run is run @@.
 
 ## Release 1.5
 
@@ -261,7 +374,8 @@ own check and the views passed. The final DEF is byte for byte that of
 run 43. In the same clone, `signoff run signoff/hdr_recon.toml
 --release` and `signoff run signoff/hdr_recon_1g.toml --release` each gave
 **SIGNOFF PASS** (29 checks passed, the power goals met), so release 1.5
-is **signed off** at 891 MHz and at 1 GHz (run 47).
+is **signed off** at 891 MHz and at 1 GHz (run 47). From release 1.6 on,
+the head builds it as well, with `OUTLINE=base` (section Release 1.6).
 
 ## Release 1.4
 
@@ -398,20 +512,30 @@ equivalence tools named in [tools/README.rst](tools/README.rst), which
 also says which tool runs each step. The ASAP7 kit is read where it is
 installed (`$FLOW_HOME/platforms/asap7`).
 
+Every target works on the outline that `OUTLINE` chooses, `slot` (the
+default, release 1.6) or `base` (release 1.5), in that outline's build
+folder, `build/slot` or `build/base`, which `BUILD` overrides. Each
+outline's settings are in `flow/outlines/NAME.toml`.
+
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests; `signoff run --only lock,design,bench,mutants,coverage` at 891 MHz and `--only lock,design,bench` at 1 GHz; synthesis, floorplan, scan and global placement with the flow checks; equivalence of the RTL, the synthesized and the placed netlist; `signoff run --early` of both grades on the placed DEF |
+| `make ci` | The test command, in @@ minutes: model tests; `signoff run --only lock,design,bench,mutants,coverage` of the locked configuration at 891 MHz and `--only lock,design,bench` at 1 GHz; `make ci-unit`; the slot through synthesis, floorplan, scan and global placement with the flow checks; equivalence of the RTL, the synthesized and the placed netlist; `signoff run --early` of `hdr_recon_c` and `hdr_recon_c1g` on the placed DEF |
+| `make ci-unit` | The merge, compensator and estimator unit testbenches on `rtl/`, and `make mutant-unit` on every mutant and deliberate fault that names a bench, three at a time with a time limit each (`doc/plan.rst` section 10.1) |
 | `make gds` | RTL to GDS: synthesis, floorplan and power grid, scan, placement, clock tree, routing, ECO in both modes, fill, GDS |
-| `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each grade and mode, pin order, the rule script and its report, then a check of the views against each other (`doc/integration.rst` section 1) |
-| `make signoff` | `make gds`, then the whole `signoff run` of both grades (`signoff/hdr_recon.toml` and `signoff/hdr_recon_1g.toml`), the project's own checks (`make own-checks`) and `make views` |
-| `make base-digest`, `make base-digest-check` | Writes `signoff/base_digest.json` from the final layout, or compares a rebuilt final layout with it; `DIGEST_FLAGS=--metal-only` fails on any routing or metal difference (`doc/eco.rst` section 2) |
+| `make views` | Hand-off views in `$(BUILD)/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each grade and mode, pin order, the rule script and its report, then a check of the views against each other (`doc/integration.rst` section 1) |
+| `make signoff` | `make gds`, a read-only copy of the layout named by its hash in `$(BUILD)/signoff_input/`, the whole `signoff run` of both grades of the outline on that copy into `$(BUILD)/signoff/NAME`, the project's own checks (`make own-checks`) on the same copy and `make views`; fails if the copy or the build folder's layout changed by the end. `SIGNOFF_FLAGS=--only CHECKS` narrows a trial |
+| `make base-digest`, `make base-digest-check` | Writes the outline's digest (`signoff/base_digest.json` for the base, `signoff/base_digest_slot.json` for the slot) from the final layout, or compares a rebuilt final layout with it; `DIGEST_FLAGS=--metal-only` fails on any routing or metal difference (`doc/eco.rst` section 2) |
 | `make base-masks MASK_GDS=FILE`, `make digest-refusal` | Lists each layer of a changed GDS as reused or changed against the digest; shows the metal-only check refusing a copy of the final layout with one wire moved (`doc/eco.rst` section 2) |
 | `make metal-eco ECO_CHANGES=FILE` | Metal-only change on the spare cells, after the start is held to the digest; `make eco-synth ECO_RTL_PATCH=FILE` synthesizes the patched RTL (`doc/eco.rst` section 3) |
-| `make revision-trial` | The metal-only stage tried with a REVISION-2 change on the final layout: change list, patched synthesis, routing of the four nets, frozen and equivalence checks, and a refusal of any new mask outside M1 to M4 and V1 to V3 (run 44) |
+| `make revision-trial` | The metal-only stage tried with a REVISION-2 change on the final layout: change list, patched synthesis, routing of the four nets, frozen and equivalence checks with each metal-change configuration of the outline, and a refusal of any new mask outside M1 to M4 and V1 to V3 (run 44 on release 1.5) |
 | `make mutant-equiv MUTANT=FILE`, `make mutant-unit MUTANT=FILE` | A mutant of `tests/mutants` proved against `rtl/` unit by unit, or run through the unit testbench that its patch names, which must pass on `rtl/` and fail on the mutant (run 38) |
-| `make power-table` | The sign-off's workload power of a layout by unit and by kind: macro clock pins, other macro pins, fixed macro power, clock tree, gated and free-running registers, combinational cells and leakage (`POWER_DIR`, default `build/signoff/hdr_recon`; for 1 GHz `POWER_DIR=build/signoff/hdr_recon_1g POWER_LIMITS=signoff/hdr_recon_1g.limits.toml`), with the SLVT cells' leakage apart |
-| `make duty-table` | Each macro clock pin's clocked-cycle duty on the RTL in the workload run and over a whole 960 x 540 frame, with the macro clock power it implies (`build/checks/duty_table.txt`) |
-| `make own-checks` | Vt mix, outline, placed utilization and cell count (`own-size`), insertion delay and skew in both modes at SS, TT and FF, the technology-rule compliance report, the spare cells against their placement record, scan chain trace and shift simulation, four-state reset check on RTL and netlist, and a whole 960 x 540 frame on the RTL against the reference model (`make own-frame8k`, about 10 minutes) |
+| `make power-table` | The sign-off's workload power of a layout by unit and by kind: macro clock pins, other macro pins, fixed macro power, clock tree, gated and free-running registers, combinational cells and leakage, with the SLVT cells' leakage apart. By default of the outline's first configuration (`hdr_recon_c` for the slot); `POWER_CONFIG=hdr_recon_c1g` names another, `POWER_DIR` a run elsewhere |
+| `make duty-table` | Each macro clock pin's clocked-cycle duty on the RTL in the workload run and over a whole 960 x 540 frame, with the macro clock power it implies (`$(BUILD)/checks/duty_table.txt`) |
+| `make own-checks` | Vt mix, outline and starting utilization (`own-outline`), placed utilization, cell count and cell area (`own-size`), pin order against release 1.5 (`own-pin-order`), feed points against the power grid (`own-feed`), insertion delay and skew in both modes at SS, TT and FF, the technology-rule compliance report, the spare cells against their placement record and their clocks (`own-spares`), scan chain trace and shift simulation, four-state reset check on RTL and netlist, and a whole 960 x 540 frame on the RTL against the reference model (`make own-frame8k`, about 10 minutes) |
+| `make area-table`, `make density-map` | Placed cells by kind, and standard-cell density by floorplan region, of the layout in `$(BUILD)`, into `PROBE_DIR` (default `$(BUILD)/probes`) |
+| `make congestion`, `make placed-timing` | Global-route overflow by layer and region, and placed timing at 1 GHz by endpoint class, of the placed layout |
+| `make feed-points` | Writes the sign-off's bump feed points of the outline from the power grid script's output into its settings file |
+| `make slot-pins` | Writes `flow/pins_slot.csv` from release 1.5's `flow/pins.csv`: the same edges and order on the slot's edges and track pitch |
 | `make noc-sweep` | Tile rates of the `workload` and `incoherent` runs at read round trips of 100 to 400 cycles, in issue order and reordered, fixed and spread (`doc/integration.rst` section 8.6) |
 
 `build/` holds every result and is never committed; each stage is redone
@@ -424,19 +548,19 @@ and what is still open stands in `signoff/pending`.
 
 | Path | Contents |
 |---|---|
-| `doc/plan.rst` | Specification: algorithm, memory formats, memories, bandwidth, schedule, clocks, floorplan, budgets |
+| `doc/plan.rst` | Specification: algorithm, memory formats, memories, bandwidth, schedule, clocks, floorplan, budgets, speed grades, the slot |
 | `doc/interface.rst` | Ports, AXI behaviour, register map, resets, test |
 | `doc/integration.rst` | Datasheet for the SoC: hand-off views, ports and budgets, clocks, resets, test, power, physical, open items |
 | `doc/eco.rst` | Spare cells, the base-layer digest, the metal-only change stage, release 1.3 and its first use |
 | `doc/design_review.rst` | Review findings and the test or run that covers each |
 | `rtl/` | SystemVerilog, one module per file; macros, clock gates and synchronizers behind wrappers |
 | `model/` | Bit-exact reference model and its tests |
-| `tb/`, `tests/` | Top-level testbench, generated cases, unit benches, scan and four-state benches |
+| `tb/`, `tests/` | Top-level testbench, generated cases, unit benches and their deliberate faults (`tests/unit/faults`), scan and four-state benches |
 | `constraints/` | SDC of the functional mode, shared by both grades with a file of each grade that sets the period, and of the shift mode |
-| `flow/` | Floorplan, power grid, technology rules, scan, placement, clock tree, routing, ECO, finish, views |
-| `scripts/` | The project's own checks |
+| `flow/` | Floorplan, power grid, technology rules, scan, placement, clock tree, routing, ECO, finish, views; the settings of each outline (`flow/outlines/`) and the pin files of release 1.5 and the slot |
+| `scripts/` | The project's own checks, the probes of a layout and the sign-off on a frozen copy |
 | `eco/r13/` | Record of release 1.3: patches of the RTL and testbench, change list, design description of the patched copies |
 | `tests/eco_trial14/` | The trial change list on the release 1.4 layout, not released |
-| `signoff/` | Sign-off configurations of both grades and their shared settings, the trial changes' configurations, the base digest, locked limits, the 1 GHz grade's limits, pending items |
+| `signoff/` | Sign-off configurations of both grades of each outline and their shared settings, the metal-change configurations, the base digests of release 1.5 and the slot, locked limits, the limits of the 1 GHz grade and of the slot, pending items |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 | `tools/` | Everything that names a tool: make include, synthesis script, router hook, equivalence jobs, simulator calls |
