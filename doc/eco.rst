@@ -636,15 +636,8 @@ needs new base layers:
 - A new clock gate, or in the base outline a register on a gate that no
   free spare flop hangs on, since a spare flop can be clocked only by the
   leaf that it sits on.
-- In the slot, a register behind a clock gate, made in the plain way.
-  Every spare flop there is ungated, so such a register takes a spare
-  flop with a select that feeds its output back while the gate's enable
-  is low, and an inverter in that loop, because the spare flop has only
-  QN. The change list names ``clock=clk`` for it. A change list written as
-  in release 1.3, with ``clock=u_regs.u_reg_cg.u_icg``, finds no free
-  spare in the slot.
-- More than two registers of ``clk_ctrl`` in the slot, whose two spare
-  flops of that clock stand in one group.
+- In the slot, more than two registers of ``clk_ctrl``, or one far from
+  the group that holds the two spare flops of that clock.
 - More flops or cells of one kind than the groups near the change hold.
   A group has two flops, two AOI21 (one before release 1.4), one XOR
   and one select. A gate mapped
@@ -661,6 +654,14 @@ needs new base layers:
 
 A change that must cut or load a net routed above M4 can still be made in
 metal, but it makes new masks on those layers too.
+
+In the slot every spare flop is ungated, so a register behind a clock
+gate cannot be taken as one. It is made from an ungated spare flop with
+a select that feeds its output back while the gate's enable is low, and
+an inverter in that loop, because the spare flop has only QN. The change
+list names ``clock=clk`` for the flop. A change list written as in
+release 1.3, with ``clock=u_regs.u_reg_cg.u_icg``, finds no free spare
+in the slot.
 
 7 REVISION trial
 ================
