@@ -2148,7 +2148,8 @@ Run 50's layout meets both bounds, 87,780 cells against 93,344 and
 19.8 Spare clocks
 -----------------
 
-In release 1.5 each spare flop takes the clock net of the design flop
+The spare groups are set over the slot's core by the rules of section
+12.1, every site within 20 um of a group. In release 1.5 each spare flop takes the clock net of the design flop
 nearest to it, so 105 of its 114 spare flops hang behind functional
 clock gates, two of them on the register file's gate in ``clk_ctrl``.
 A change that used one would depend on an enable that it did not
