@@ -1977,6 +1977,14 @@ which raises the buffer-vector band from 37.0 to 39.1 um.
 ``north_band_um`` is the least band, and putting the buffer row on the
 macro grid makes it 19.6 um.
 
+The narrower window cluster moves the boundary between the region above
+it and the gap, so that region alone falls to 2,697 um2 of sites. The
+region above the cluster, the buffer-vector band and the gap form one
+open area around the compensator and merge logic, and the placer spreads
+their cells across it. Together they hold 8,486 um2 of release 1.5's
+cells on 12,868 um2 of sites (66%), against 11,376 um2 (75%) with
+release 1.5's widths.
+
 Three widths are kept. The vector and buffer channels stay 12 um, because
 each holds the pins and the hold buffers of two facing macro edges. The
 clock corner keeps 15.1 um, because a macro stands flush with the core
