@@ -6,18 +6,19 @@
 # The trial build of make revision-trial against the slot's final layout,
 # with the slot's limits and feed points. The target gives the start, the
 # trial folder and the four nets of the stage's report as -D start,
-# -D trial and -D net_1 to net_4.
+# -D trial and -D net_1 to net_4; the defaults are those of the trial on
+# the slot's layout (run 52).
 include  = ["signoff/hdr_recon_c.limits.toml", "signoff/hdr_recon_common.toml", "flow/outlines/slot.toml"]
 design   = "design.json"
 patience = 3
 
 [vars]
 start = "build/slot/final"
-trial = "build/slot/trial16"
+trial = "build/slot/trial"
 net_1 = "revision_bit1"
-net_2 = "revision_bit0"
-net_3 = "revision_bit1_old"
-net_4 = "revision_bit0_old"
+net_2 = "spare_g21_lo"
+net_3 = "u_regs._0565_"
+net_4 = "u_regs._0690_"
 
 [files]
 synth = "$trial/syn/hdr_recon.v"
