@@ -39,6 +39,26 @@ hdr_recon_1g,standard_cell_power_mw,20.3963
 hdr_recon_1g,synth_cells,71365
 hdr_recon_1g,timed_endpoints,112858
 hdr_recon_1g,wire_length_um,756073
+hdr_recon_c1g,bench_cycles,4454
+hdr_recon_c1g,bench_cycles_tall,5513
+hdr_recon_c1g,bench_frame_end_ns,4623
+hdr_recon_c1g,bench_frame_start_ns,169
+hdr_recon_c1g,bench_tile_cycles,19.78
+hdr_recon_c1g,bench_tile_cycles_incoherent,21.47
+hdr_recon_c1g,cell_area_um2,14657.8
+hdr_recon_c1g,core_area_um2,42832.8
+hdr_recon_c1g,die_area_um2,44651.2
+hdr_recon_c1g,excepted_endpoints,8
+hdr_recon_c1g,exceptions,5
+hdr_recon_c1g,hold_slack_ns,0.009145
+hdr_recon_c1g,max_delays_ns,1
+hdr_recon_c1g,period_ns,1
+hdr_recon_c1g,power_mw,103.365
+hdr_recon_c1g,setup_slack_ns,0.027862
+hdr_recon_c1g,standard_cell_power_mw,20.6806
+hdr_recon_c1g,synth_cells,71365
+hdr_recon_c1g,timed_endpoints,112846
+hdr_recon_c1g,wire_length_um,753791
 hdr_recon_r13,bench_cycles,4454
 hdr_recon_r13,bench_cycles_tall,5513
 hdr_recon_r13,bench_frame_end_ns,5187
