@@ -484,3 +484,21 @@ area in um2. The records beside this file give cause, fix and figures.
      -
      - 29,545
      - ``50_slot_floorplan.rst``
+   * - 51 release 1.6 layout in the slot (run 50 C), make signoff at both grades with --record, 891 MHz run again after an out-of-memory stop
+     - sign-off at both grades, own checks and views
+     - +27.9 (1 GHz), +149.9 (891 MHz)
+     - 0
+     - +9.1
+     -
+     - 0
+     - 29,545
+     - ``51_slot_signoff.rst``
+   * - 52 metal-only REVISION trial on the slot's layout, not released
+     - metal-only stage, frozen and equivalence
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``52_revision_trial16.rst``
