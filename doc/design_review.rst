@@ -479,7 +479,7 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
        and the own checks read; the window map takes the die from the
        layout (plan 19.2 and 19.6).
      - ``make ci`` with the slot; the window list of the slot's DRC
-       draws (run @@)
+       draws (run 53)
    * - DR-32
      - Rewriting the floorplan, pin file and digest for the slot would
        leave no commit on the main line that rebuilds release 1.5, the
@@ -492,7 +492,7 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
        of the outline's settings (plan 19.2).
      - run 48: the base rebuilt from ``9618569``, final DEF equal to
        release 1.5's, digest check passes; the same check from the
-       release 1.6 commit (run @@)
+       release 1.6 commit (run 54)
    * - DR-33
      - The feed points were one list in the shared settings. 66 of the
        520 lay off the slot's die and the others at the old bumps, so
@@ -527,7 +527,7 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
      - The slot has metal-change configurations at both grades,
        ``hdr_recon_c_eco.toml`` and ``hdr_recon_c1g_eco.toml``, with its
        own limits and feed points.
-     - the metal-only trial on the slot's layout (run @@)
+     - the metal-only trial on the slot's layout (run 52)
    * - R8-1
      - Each spare flop took the clock of its nearest design flop, so 105
        of release 1.5's 114 spare flops hang behind functional clock
@@ -681,8 +681,8 @@ zero. The REVISION trial on the release layout is run 44 and the DRC
 draws are run 45. The unit testbenches of R7-2 ran outside CI and the
 sign-off (run 46), and run in CI from release 1.6 on (R8-2).
 
-The findings of release 1.6 rest on runs 48 to @@. Runs 48 to 50 placed
+The findings of release 1.6 rest on runs 48 to 54. Runs 48 to 50 placed
 release 1.5's netlist in the slot, stitched the chains by clock net and
 designed the floorplan, and run 51 is the slot's sign-off at both grades.
-The metal-only trial of DR-35 and the DRC draws of DR-31 are runs @@ and
-@@.
+The metal-only trial of DR-35 and the DRC draws of DR-31 are runs 52 and
+53, and run 54 is the release from a clean clone.

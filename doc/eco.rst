@@ -695,4 +695,4 @@ layout routed with the hold of section 1.1, and ``own-spares`` on the changed la
 bits as faults, as it must, since it holds the ties to revision 1.
 
 On the slot's layout the trial runs the frozen and equivalence checks of
-both slot configurations, and its result is run @@.
+both slot configurations, and its result is run 52.

@@ -26,7 +26,7 @@ of ``95b9d85``, and its function, register map, ports, port budgets,
 clocks and the periods of each grade are those of release 1.5. Its
 outline, pin places, supply bumps and every layer are new, so the SoC
 must take every view of release 1.6 (section 1.7). Its final layout
-places @@ cells besides taps, fill and decoupling cells, and its whole
+places 87,780 cells besides taps, fill and decoupling cells, and its whole
 sign-off at both grades is run 51. The flow builds both outlines, and
 the outline of release 1.5 still rebuilds release 1.5's layout byte for
 byte (run 48), so a metal-only change of the first tapeout's masks can
@@ -224,8 +224,8 @@ an estimate at each corner.
      - 174.7
      - 561.8
 
-The models of release 1.6 give clock tree delays of @@ to @@ ps and a
-minimum period of @@ ps at SS (run 51, views).
+The models of release 1.6 give clock tree delays of 218.6 to 265.1 ps and a
+minimum period of 969.8 ps at SS (run 51, views).
 
 The figures of release 1.4's models are given below (run 36, views).
 
@@ -469,10 +469,10 @@ given below, at both grades.
      - 739
    * - Workload power at TT, 891 MHz and 1 GHz (estimate)
      - 97.84 mW, 103.08 mW
-     - @@ mW, @@ mW
+     - 98.09 mW, 103.37 mW
    * - Static IR drop at 1 GHz, VDD and VSS
      - 1.34%, 1.53%
-     - @@%, @@%
+     - 1.31%, 1.94%
 
 Nothing else that the SoC sees changes. The function, the register map
 with REVISION reading 1, the ports with their names, directions and
@@ -652,8 +652,8 @@ cycle (section 5).
      - +13.3
      - +7.8
 
-Release 1.6 keeps +@@ ps of setup at SS at 891 MHz and +@@ ps at
-1 GHz, and +@@ ps of hold at FF (run 51, sign-off).
+Release 1.6 keeps +149.9 ps of setup at SS at 891 MHz and +27.9 ps at
+1 GHz, and +9.1 ps of hold at FF (run 51, sign-off).
 
 The worst paths through the ports at SS of release 1.5 are given below
 for each grade (run 43, sign-off). No port path limits the block at
@@ -841,21 +841,21 @@ spare flop hangs on an ungated net (section 7.1), which added about
      - TT
      - FF
    * - ``clk``, mean arrival at the registers
-     - @@
-     - @@
-     - @@
+     - 267.6
+     - 210.8
+     - 181.2
    * - ``clk``, latest sink
-     - @@
-     - @@
-     - @@
+     - 292.4
+     - 232.3
+     - 201.1
    * - ``clk``, skew
-     - @@
-     - @@
-     - @@
+     - 40.0
+     - 34.0
+     - 31.1
    * - ``clk_ctrl``, mean arrival at the registers
-     - @@
-     - @@
-     - @@
+     - 270.4
+     - 214.2
+     - 185.0
 
 The insertion delay limits are 350 ps for ``clk`` and 420 ps for
 ``clk_ctrl``, with skew within 80 ps, at both grades. Both clocks meet
@@ -965,16 +965,16 @@ near the west edge.
      - 16
    * - Scan flops in a chain
      - 1,337 in chain 0, 1,336 in the others
-     - @@ to @@
+     - 1,335 to 1,336
    * - Scan flops in all
      - 21,377, of them 114 spare flops, 0 to 18 on a chain
-     - @@, of them 110 spare flops
+     - 21,373, of them 110 spare flops, 0 to 18 on a chain
    * - Chains inverted at ``scan_out``
      - chain 0
-     - @@
+     - 3 chains
    * - Chains ending on a synchronizer
      - none
-     - @@
+     - none
 
 A chain may reach its ``scan_out`` inverted, so the test patterns must
 take the polarity of each chain from the netlist as well as the order of
@@ -989,8 +989,10 @@ at SS, from ``ctrl_rst_n``. The capture paths of the D pins and of
 ``scan_en`` were not read apart from the other paths of run 43. Run 20
 gave them +6.86 ns and +7.55 ns of setup at SS, and +9.9 and +15.5 ps of
 hold at FF. A shift simulation of the final netlist passed 256 bits
-through each of the 16 chains (run 47, own check). The same simulation
-of release 1.6 is part of run 51.
+through each of the 16 chains (run 47, own check). In release 1.6 shift
+and capture keep +6.49 ns of setup at SS and +9.1 ps of hold at FF at
+both grades, and the same shift simulation passes on its final netlist
+(run 51).
 
 6 Power
 =======
@@ -1017,14 +1019,14 @@ power is not counted. The totals are estimates on the kit's macro views.
      - 110 mW
      - 97.84 mW
      - 103.08 mW
-     - @@ mW
-     - @@ mW
+     - 98.09 mW
+     - 103.37 mW
    * - Standard-cell part
      - 19.5 mW; 21.9 mW
      - 18.20 mW
      - 20.40 mW
-     - @@ mW
-     - @@ mW
+     - 18.45 mW
+     - 20.68 mW
 
 The standard-cell target of the 1 GHz grade is release 1.3's 19.5 mW
 scaled to 1 GHz. The 891 MHz target binds first, because leakage does not
@@ -1222,8 +1224,10 @@ limit is then 21.0 mV per rail. The drop rests on the estimated macro
 power, so it is an estimate too. The 1 GHz grade draws more and sets the
 SoC's share. The drop of release 1.6 at each grade is given below with
 the share of the 3% limit that it leaves for the SoC (run 51, sign-off).
-Its power density is about a tenth higher than release 1.5's, and the
-drop follows it.
+Its power density is about a tenth higher than release 1.5's. The VSS
+drop rose by about a quarter, worst at window macro 1 as in release 1.5,
+while the VDD drop stayed within 0.03 points of release 1.5's, worst at
+window macro 4.
 
 .. list-table:: Static IR drop of release 1.6
    :header-rows: 1
@@ -1232,17 +1236,17 @@ drop follows it.
      - Drop in the block
      - Left for the SoC
    * - 891 MHz, VDD
-     - @@ mV, @@%
-     - @@ mV, @@%
+     - 8.57 mV, 1.22%
+     - 12.43 mV, 1.78%
    * - 891 MHz, VSS
-     - @@ mV, @@%
-     - @@ mV, @@%
+     - 12.71 mV, 1.82%
+     - 8.29 mV, 1.18%
    * - 1 GHz, VDD
-     - @@ mV, @@%
-     - @@ mV, @@%
+     - 9.14 mV, 1.31%
+     - 11.86 mV, 1.69%
    * - 1 GHz, VSS
-     - @@ mV, @@%
-     - @@ mV, @@%
+     - 13.57 mV, 1.94%
+     - 7.43 mV, 1.06%
 
 The drop of release 1.5 at each grade is given below with the share of
 the 3% limit that it leaves for the SoC (run 47, sign-off).
@@ -1377,7 +1381,7 @@ RTL freeze. Every position in this document is in um from the south-west
 corner of the outline of the release that it names. The rows and cells
 stand 2.16 um inside the outline, so the core is 231.93 x 184.68 um in
 release 1.6 and 245.43 x 195.48 um in release 1.5. The cells and macros,
-fill and decoupling cells aside, cover @@% of the core of release 1.6
+fill and decoupling cells aside, cover 69.44% of the core of release 1.6
 (run 51, sign-off) against the own check's limit of 75%. In release 1.5
 they cover 62.56% (run 43, sign-off), against 62.16% in release 1.4 and
 the limit of 64%. Signals are routed on M1 to M7, and the supply on M8
@@ -1476,8 +1480,8 @@ first. They lie at x = 0.016 + 0.32k, for k = 0 to 738 in release 1.6
 (739 tracks of 3,691) and for k = 0 to 780 in release 1.5 (781 tracks),
 over the full height, each kept clear over the 0.032 um width of an M7
 wire. The compliance report found no block shape on any of them, on
-release 1.4 (run 36) or on release 1.5 (run 47), and its result on
-release 1.6 is part of run 51. The tracks
+release 1.4 (run 36), on release 1.5 (run 47) or on release 1.6 (run
+51). The tracks
 fall on the SoC's M7 grid when the block's x origin is a multiple of 0.064
 um, and they continue a pattern counted the same way from the SoC's origin
 when it is a multiple of 0.32 um.
@@ -1526,24 +1530,24 @@ given below (runs 43 and 51, own check on the final DEF).
      - Release 1.6 (run 51)
    * - Groups, each of 20 cells in two rows about 5 um wide
      - 57
-     - @@
+     - 55
    * - Macro-edge clusters, each of ``HB1xp67``, ``HB2xp67``,
        ``HB4xp67`` and a tie
      - 44
-     - @@
+     - 44
    * - Spare cells
      - 1,316, 1.42% of the 92,420 placed cells, 144.3 um2
-     - @@, @@% of the @@ placed cells, @@ um2
+     - 1,276, 1.45% of the 87,780 placed cells, 139.7 um2
    * - Reach, every site within this distance of a group centre
      - 19.7 um
-     - @@ um
+     - 19.8 um
    * - Clock sinks
      - 114 scan flops, 9 on the ``clk`` net and 105 behind 60 clock gates
      - 110 scan flops, 108 on ungated nets of ``clk`` and 2 of
        ``clk_ctrl`` (run 50)
    * - Leakage at TT
      - 0.64 uW
-     - @@ uW
+     - 0.62 uW
    * - REVISION ties
      - 4, beside groups 30 and 31, their nets on M1 to M3
      - 4, beside spare groups
@@ -2165,14 +2169,14 @@ closed or met. Each names its figure and the run that gave it.
        on the sign-off's parasitics, 63.2 ps inside the 350 ps limit. On
        release 1.4 it was 305.3 ps, 44.7 ps inside the limit, and
        releases 1.2 and 1.3 left 71.7 ps (run 24). With LVT clock cells
-       run 19 gave 350.2 ps. On release 1.6 it is @@ ps.
+       run 19 gave 350.2 ps. On release 1.6 it is 292.4 ps.
      - run 47, own check; run 36 for release 1.4; run 51 for release
        1.6
      - met
    * - Static IR drop against 0.63 V
      - The specification states the limit as 3% of 0.63 V (18.9 mV).
        Against it the drops of release 1.5 at 1 GHz leave 9.5 mV on VDD
-       and 8.2 mV on VSS, and those of release 1.6 @@ mV and @@ mV.
+       and 8.2 mV on VSS, and those of release 1.6 9.8 mV and 5.3 mV.
        Release 1.4's drops left 11.2 mV on VDD and 8.9 mV on VSS.
      - run 47, sign-off; run 51 for release 1.6; run 36 for release 1.4
      - limit
@@ -2183,8 +2187,8 @@ closed or met. Each names its figure and the run that gave it.
        against 21.9 mW. The macro part rests on the kit's placeholder
        views, so the totals are estimates and the 44.98 mW that the
        macro clock gates save on them at 891 MHz is an upper bound of
-       the silicon gain (section 6). Release 1.6 takes @@ mW and @@ mW,
-       with standard-cell parts of @@ mW and @@ mW.
+       the silicon gain (section 6). Release 1.6 takes 98.09 mW and 103.37 mW,
+       with standard-cell parts of 18.45 mW and 20.68 mW.
      - runs 34 and 35; run 43, sign-off of both grades; run 51 for
        release 1.6
      - met at both grades, estimate
@@ -2231,8 +2235,8 @@ closed or met. Each names its figure and the run that gave it.
    * - Speed grade
      - One layout serves 891 MHz and 1 GHz, with the SDC of each grade
        and mode. The 1 GHz grade closes with +33.1 ps of setup at SS,
-       the 891 MHz grade with +155.1 ps. Release 1.6 closes with +@@ ps
-       and +@@ ps. REVISION reads 1 on both grades and both releases,
+       the 891 MHz grade with +155.1 ps. Release 1.6 closes with +27.9 ps
+       and +149.9 ps. REVISION reads 1 on both grades and both releases,
        and the SoC's identification tells them apart.
      - run 43, sign-off of both grades; run 51 for release 1.6
      - met
@@ -2249,9 +2253,11 @@ closed or met. Each names its figure and the run that gave it.
        either, and the fifteen draws reach 368 of the 500 windows; the
        132 never drawn, most of them over the macros, are listed in
        ``runs/drc_windows15.txt`` (run 45). The layout of release 1.6
-       has 456 windows, of which its draws reach @@ (run @@).
+       has 456 windows. The sign-off of each grade drew the same default
+       92, with no marker beyond a stock block's (run 51), and the
+       draws of run 53 reach @@ of the 456.
      - runs 45 and 47; runs 36 and 39 for release 1.4; runs 27 and 31
-       for releases 1.2 and 1.3; run @@ for release 1.6
+       for releases 1.2 and 1.3; runs 51 and 53 for release 1.6
      - sampled
    * - Metal-only change of REVISION
      - On release 1.4 the trial change that counts REVISION up to 2 made
@@ -2259,7 +2265,7 @@ closed or met. Each names its figure and the run that gave it.
        M5. On release 1.5 the four tie nets stay on M1 to M3, so such a
        change makes M1 to M4 and V1 to V3 new at most. The trial on the
        release 1.5 layout is not released, and the trial on release
-       1.6 is run @@.
+       1.6 is run 52.
      - run 37 for release 1.4; runs 43 and 44
      - closed
    * - Mutant survivors

@@ -1792,7 +1792,7 @@ is 175 rows of 1.08 um and its width 4,375 sites. The core keeps the
      - 62.1% (run 48)
    * - Placed utilization
      - 62.56% (run 43)
-     - @@% (run 51)
+     - 69.44% (run 51)
 
 Release 1.5's 14,916 um2 of placed cells fill 53.4% of the slot's
 standard-cell area against 45.1% in the base. The padding of technology
@@ -2208,35 +2208,35 @@ bench's workload frame of 48 x 4 tiles.
      - 1 GHz
    * - Setup at SS
      - 0 ps or more
-     - +@@ ps
-     - +@@ ps
+     - +149.9 ps
+     - +27.9 ps
    * - Hold at FF
      - 0 ps or more
-     - +@@ ps
+     - +9.1 ps
      - same
    * - Workload power at TT (estimate)
      - 110 mW
-     - @@ mW
-     - @@ mW
+     - 98.09 mW
+     - 103.37 mW
    * - Standard-cell part
      - 19.5 mW; 21.9 mW
-     - @@ mW
-     - @@ mW
+     - 18.45 mW
+     - 20.68 mW
    * - Static IR drop, VDD and VSS
      - 3% per rail
-     - @@%, @@%
-     - @@%, @@%
+     - 1.22%, 1.82%
+     - 1.31%, 1.94%
    * - Core insertion delay and skew at SS
      - 350 ps; 80 ps
-     - @@ ps, @@ ps
+     - 292.4 ps, 40.0 ps
      - same
    * - Placed cells and cell area
      - 93,344; 14,916 um2
-     - @@, @@ um2
+     - 87,780, 14,657.8 um2
      - same
    * - Placed utilization
      - 75%
-     - @@%
+     - 69.44%
      - same
 
 Before the Vt recovery run 50's layout had +46.7 ps of setup at SS at

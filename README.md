@@ -47,32 +47,32 @@ grades of a release is given once, with "same" in the other column.
 
 | Target | Specification | Release 1.5, 891 MHz | Release 1.5, 1 GHz | Release 1.6, 891 MHz | Release 1.6, 1 GHz | Run |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz; 1 GHz | +155.1 ps | +33.1 ps | +@@ ps | +@@ ps | runs 43 and 51, sign-off |
-| Control clock | 445.5 MHz; 500 MHz, synchronous | met in all 45 slack items | same | met in all @@ slack items | same | runs 43 and 51, sign-off |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +23.7 ps SS, +7.8 ps FF | same | +@@ ps SS, +@@ ps FF | same | runs 43 and 51, sign-off |
-| Scan shift and capture | 100 MHz | setup +6.54 ns at SS, hold +7.8 ps at FF | same | setup +@@ ns at SS, hold +@@ ps at FF | same | runs 43 and 51, sign-off |
-| Workload power at TT, 48 x 4 tile frame (estimate on the kit's macro views) | 110 mW | 97.84 mW | 103.08 mW | @@ mW | @@ mW | runs 43 and 51, sign-off goal |
-| Standard-cell part of that power | 19.5 mW; 21.9 mW | 18.20 mW (release 1.4: 18.14 mW) | 20.40 mW | @@ mW | @@ mW | runs 43 and 51, sign-off goal |
-| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | same | @@ | same | runs 43 and 51, bench run `workload` |
-| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6 at 891 MHz, 32.2 at 1 GHz) | 21.47 | same | @@ | same | runs 43 and 51, bench run `incoherent` |
-| Whole 960 x 540 frame on the RTL | 24 cycles a tile | 20.97 over 518,400 tiles in 10,871,179 cycles, 2,397,600 beats equal to the reference model | same | @@ | same | runs 47 and 51, `make own-frame8k` |
-| Estimator loop | 11 cycles | 11, assertion in every run | same | @@ | same | runs 43 and 51, bench |
-| Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | 286.8 ps at 21,431 sinks, 29 of them macro clock pins | same | @@ ps at @@ sinks | same | runs 47 and 51, own check |
-| Control insertion delay | 420 ps | 272.1 ps | same | @@ ps | same | runs 47 and 51, own check |
-| Skew, registers and macro clock pins | 80 ps | 48.1 ps (`clk_ctrl` 6.5 ps) | same | @@ ps (`clk_ctrl` @@ ps) | same | runs 47 and 51, own check |
+| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz; 1 GHz | +155.1 ps | +33.1 ps | +149.9 ps | +27.9 ps | runs 43 and 51, sign-off |
+| Control clock | 445.5 MHz; 500 MHz, synchronous | met in all 45 slack items | same | met in all 45 slack items | same | runs 43 and 51, sign-off |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +23.7 ps SS, +7.8 ps FF | same | +26.8 ps SS, +9.1 ps FF | same | runs 43 and 51, sign-off |
+| Scan shift and capture | 100 MHz | setup +6.54 ns at SS, hold +7.8 ps at FF | same | setup +6.49 ns at SS, hold +9.1 ps at FF | same | runs 43 and 51, sign-off |
+| Workload power at TT, 48 x 4 tile frame (estimate on the kit's macro views) | 110 mW | 97.84 mW | 103.08 mW | 98.09 mW | 103.37 mW | runs 43 and 51, sign-off goal |
+| Standard-cell part of that power | 19.5 mW; 21.9 mW | 18.20 mW (release 1.4: 18.14 mW) | 20.40 mW | 18.45 mW | 20.68 mW | runs 43 and 51, sign-off goal |
+| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | same | 19.78 | same | runs 43 and 51, bench run `workload` |
+| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6 at 891 MHz, 32.2 at 1 GHz) | 21.47 | same | 21.47 | same | runs 43 and 51, bench run `incoherent` |
+| Whole 960 x 540 frame on the RTL | 24 cycles a tile | 20.97 over 518,400 tiles in 10,871,179 cycles, 2,397,600 beats equal to the reference model | same | 20.97 over 518,400 tiles in 10,871,179 cycles, 2,397,600 beats equal to the reference model | same | runs 47 and 51, `make own-frame8k` |
+| Estimator loop | 11 cycles | 11, assertion in every run | same | 11, assertion in every run | same | runs 43 and 51, bench |
+| Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | 286.8 ps at 21,431 sinks, 29 of them macro clock pins | same | 292.4 ps at 21,427 sinks | same | runs 47 and 51, own check |
+| Control insertion delay | 420 ps | 272.1 ps | same | 290.2 ps | same | runs 47 and 51, own check |
+| Skew, registers and macro clock pins | 80 ps | 48.1 ps (`clk_ctrl` 6.5 ps) | same | 40.0 ps (`clk_ctrl` 11.5 ps) | same | runs 47 and 51, own check |
 | Window read clocks against the register mean | no designed offset; within the gate enables' slack | 9.1 to 29.8 ps early, read gate enables 255.5 ps or more at 1 GHz | same | @@ to @@ ps early, read gate enables @@ ps or more at 1 GHz | same | runs 43 and 51, flow extraction |
-| Clock-pin slew at TT | 60 ps | 39.1 ps | same | @@ ps | same | runs 43 and 51, sign-off |
-| Port registers from mean arrival | 56 ps; 50 ps | 15.4 ps | same | @@ ps | same | runs 43 and 51, sign-off |
-| SLVT share | 35% of instances | 2.4% of placed logic cells | same | @@% of placed logic cells | same | runs 43 and 51, Vt check |
-| Outline and pins | 1.25:1; release 1.5: 52% at RTL freeze, at most 64% placed, pins of release 1.4; release 1.6: the SoC's slot, at most 64% at the start and 75% placed, pins in release 1.5's order on the same edges | 249.75 x 199.80 um, 62.56% placed; pin order identical to release 1.4's, LEF size and 867 pins equal | same | 236.25 x 189.00 um, @@% placed; each edge in release 1.5's order on its track pitch (`own-pin-order`) | same | runs 43, 47 and 51 |
-| Scan | 16 chains within 5% | 1,336 to 1,337 flops a chain, 21,377 with 114 spare flops; shift simulation of 256 bits through every chain | same | @@ to @@ flops a chain, @@ with 110 spare flops; shift simulation through every chain | same | runs 47 and 51, own checks |
-| Spare cells | about 1% of instances, every site within 20 um of a group; REVISION tie nets on M1 to M3; spare flops on ungated clocks (release 1.6) | 1,316 (1.42%), 57 groups and 44 macro-edge clusters, 19.7 um; tie nets on M1 to M3; 105 of 114 spare flops behind clock gates, listed | same | @@ (@@%), @@ groups and @@ macro-edge clusters, @@ um; 110 spare flops, 108 on `clk` and 2 on `clk_ctrl`, none behind a gate | same | runs 43, 50 and 51, own check |
+| Clock-pin slew at TT | 60 ps | 39.1 ps | same | 38.9 ps | same | runs 43 and 51, sign-off |
+| Port registers from mean arrival | 56 ps; 50 ps | 15.4 ps | same | 18.3 ps | same | runs 43 and 51, sign-off |
+| SLVT share | 35% of instances | 2.4% of placed logic cells | same | 2.1% of placed logic cells | same | runs 43 and 51, Vt check |
+| Outline and pins | 1.25:1; release 1.5: 52% at RTL freeze, at most 64% placed, pins of release 1.4; release 1.6: the SoC's slot, at most 64% at the start and 75% placed, pins in release 1.5's order on the same edges | 249.75 x 199.80 um, 62.56% placed; pin order identical to release 1.4's, LEF size and 867 pins equal | same | 236.25 x 189.00 um, 69.44% placed; each edge in release 1.5's order on its track pitch (`own-pin-order`) | same | runs 43, 47 and 51 |
+| Scan | 16 chains within 5% | 1,336 to 1,337 flops a chain, 21,377 with 114 spare flops; shift simulation of 256 bits through every chain | same | 1,335 to 1,336 flops a chain, 21,373 with 110 spare flops; shift simulation through every chain | same | runs 47 and 51, own checks |
+| Spare cells | about 1% of instances, every site within 20 um of a group; REVISION tie nets on M1 to M3; spare flops on ungated clocks (release 1.6) | 1,316 (1.42%), 57 groups and 44 macro-edge clusters, 19.7 um; tie nets on M1 to M3; 105 of 114 spare flops behind clock gates, listed | same | 1,276 (1.45%), 55 groups and 44 macro-edge clusters, 19.8 um; 110 spare flops, 108 on `clk` and 2 on `clk_ctrl`, none behind a gate | same | runs 43, 50 and 51, own check |
 | Clock gating in every unit | yes | every unit gates through `hdr_cg`, and every macro clock pin | same | same RTL | same | RTL |
-| Static IR drop | 3% per rail | VDD 1.21%, VSS 1.43% | VDD 1.34%, VSS 1.53% | VDD @@%, VSS @@% | VDD @@%, VSS @@% | runs 47 and 51, sign-off |
-| DRC | nothing beyond a stock block | no marker beyond a stock block's in any of 15 draws, which reach 368 of the 500 windows (132 listed as never drawn) | same | @@ draws reaching @@ of the 456 windows | same | runs 45 and 47; run @@ |
-| Technology rules | compliance report clean | clean: 0 of 27,861 trunk shapes below M6 off pin access, 0 unpadded sides of 46,334 pin-dense cells, 0 shapes on 781 reserved tracks | same | @@ of @@ trunk shapes below M6 off pin access, @@ unpadded sides of @@ pin-dense cells, @@ shapes on 739 reserved tracks | same | runs 47 and 51, own check |
-| Size | about 50,000 placed (estimate); release 1.5: cells within 3% of release 1.4; release 1.6: at most 93,344 cells and 14,916 um2 | 71,365 synthesized, 92,420 placed (+2.73% against 89,960) | same | @@ placed, @@ um2 | same | runs 43 and 51, sign-off and own check |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | @@% lines, @@% branches; @@ of @@ and @@ of @@ mutants caught | same | runs 47 and 51, sign-off |
+| Static IR drop | 3% per rail | VDD 1.21%, VSS 1.43% | VDD 1.34%, VSS 1.53% | VDD 1.22%, VSS 1.82% | VDD 1.31%, VSS 1.94% | runs 47 and 51, sign-off |
+| DRC | nothing beyond a stock block | no marker beyond a stock block's in any of 15 draws, which reach 368 of the 500 windows (132 listed as never drawn) | same | default draw of 92 of the 456 windows with no marker beyond a stock block's; @@ draws reaching @@ of the 456 windows | same | runs 45 and 47; runs 51 and 53 |
+| Technology rules | compliance report clean | clean: 0 of 27,861 trunk shapes below M6 off pin access, 0 unpadded sides of 46,334 pin-dense cells, 0 shapes on 781 reserved tracks | same | clean: 0 of 24,862 trunk shapes below M6 off pin access, 0 unpadded sides of 46,330 pin-dense cells, 0 shapes on 739 reserved tracks | same | runs 47 and 51, own check |
+| Size | about 50,000 placed (estimate); release 1.5: cells within 3% of release 1.4; release 1.6: at most 93,344 cells and 14,916 um2 | 71,365 synthesized, 92,420 placed (+2.73% against 89,960) | same | 87,780 placed, 14,657.8 um2 | same | runs 43 and 51, sign-off and own check |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | 99.9% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | runs 47 and 51, sign-off |
 
 Figures that touch the SRAM macros rest on their typical-only timing views
 and are estimates.
@@ -239,7 +239,7 @@ Limits of what was run:
   marker (run 39; `runs/drc_windows14.txt`), and release 1.2's on 381
   windows over 17 draws (runs 27 and 31). The slot's layout has 456
   windows of the same size, and the windows that its draws do not reach
-  are listed in run @@.
+  are listed in run 53.
 - The default mutant draw catches every mutant (runs 36, 38 and 40).
   Seeds 1 to 4, drawn on the release 1.4 RTL, which release 1.5 keeps
   (run 38), meet the mutation bars. Of their 14 survivors, 5 are caught
@@ -252,7 +252,7 @@ Limits of what was run:
   accesses, because the unit and not a handshake chooses the cycle
   (`doc/plan.rst` section 10.1).
 - The 1 GHz grade keeps +33.1 ps of setup at SS in release 1.5 and
-  +@@ ps in release 1.6, because the ECO stage takes SLVT data cells back
+  +27.9 ps in release 1.6, because the ECO stage takes SLVT data cells back
   to LVT down to 30 ps on the flow's own extraction (runs 43, 47 and
   51). In the slot it took 4,640 of 5,231 back, from +46.7 ps to
   +30.2 ps on that extraction (run 50). In release 1.5 the tightest
@@ -347,7 +347,7 @@ The flow builds either outline from the same commit:
   checkout builds and signs off that release as its release run did.
 
 Release 1.6 is commit @@. Its whole sign-off at both grades is run 51,
-and its release run is run @@.
+and its release run is run 54.
 
 ## Release 1.5
 
