@@ -60,7 +60,7 @@ grades of a release is given once, with "same" in the other column.
 | Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | 286.8 ps at 21,431 sinks, 29 of them macro clock pins | same | 292.4 ps at 21,427 sinks | same | runs 47 and 51, own check |
 | Control insertion delay | 420 ps | 272.1 ps | same | 290.2 ps | same | runs 47 and 51, own check |
 | Skew, registers and macro clock pins | 80 ps | 48.1 ps (`clk_ctrl` 6.5 ps) | same | 40.0 ps (`clk_ctrl` 11.5 ps) | same | runs 47 and 51, own check |
-| Window read clocks against the register mean | no designed offset; within the gate enables' slack | 9.1 to 29.8 ps early, read gate enables 255.5 ps or more at 1 GHz | same | @@ to @@ ps early, read gate enables @@ ps or more at 1 GHz | same | runs 43 and 51, flow extraction |
+| Window read clocks against the register mean | no designed offset; within the gate enables' slack | 9.1 to 29.8 ps early, read gate enables 255.5 ps or more at 1 GHz | same | 12.0 to 19.9 ps early, read gate enables 182.4 ps or more at 1 GHz | same | runs 43 and 51, flow extraction |
 | Clock-pin slew at TT | 60 ps | 39.1 ps | same | 38.9 ps | same | runs 43 and 51, sign-off |
 | Port registers from mean arrival | 56 ps; 50 ps | 15.4 ps | same | 18.3 ps | same | runs 43 and 51, sign-off |
 | SLVT share | 35% of instances | 2.4% of placed logic cells | same | 2.1% of placed logic cells | same | runs 43 and 51, Vt check |
@@ -346,7 +346,7 @@ The flow builds either outline from the same commit:
   `288e7a5`, where `make signoff` with the locked limits beside the
   checkout builds and signs off that release as its release run did.
 
-Release 1.6 is commit @@. Its whole sign-off at both grades is run 51,
+Release 1.6 is commit e87190d. Its whole sign-off at both grades is run 51,
 and its release run is run 54.
 
 ## Release 1.5
