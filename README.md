@@ -224,7 +224,8 @@ Limits of what was run:
   1 GHz 0.4 points more than release 1.4's. The slot is 10.5% smaller,
   and its bound is 75%.
 - The sign-off command's RTL check leaves 429 of 66,876 compare points
-  at 891 MHz and 754 at 1 GHz to 20,000 random cycles (run 47). The
+  at 891 MHz and 754 at 1 GHz to 20,000 random cycles (run 47), and 719
+  and 432 on the slot's layout (run 51). The
   project's own equivalence proof (`make equiv`) compares the RTL with
   the synthesized netlist at every output and macro pin with the
   registers free, and it runs in CI. Equivalence compares with `scan_en`
@@ -291,6 +292,12 @@ Limits of what was run:
   locked limits with the two functional periods changed, or the die-area
   goal set to the slot, or both. They are not locked, so that earlier
   releases keep building beside the lock (`doc/design_review.rst`).
+- The ECO stage repairs hold in the shift mode after the functional
+  round, with the shift constraints alone loaded. In run 48 that round
+  slowed the `m_axi_wready` input and left the functional setup of the
+  flow at -10.7 ps, which only the flow's final summary showed; the
+  slot's layout kept +30.2 ps. No step of the flow checks the functional
+  setup after the shift round.
 - `make signoff` guards the layout that it signs off. A sign-off run by
   hand (`signoff run signoff/hdr_recon_c.toml`) reads the build folder
   directly, and nothing stops a flow from rewriting it meanwhile.
