@@ -2255,7 +2255,7 @@ closed or met. Each names its figure and the run that gave it.
        ``runs/drc_windows15.txt`` (run 45). The layout of release 1.6
        has 456 windows. The sign-off of each grade drew the same default
        92, with no marker beyond a stock block's (run 51), and the
-       draws of run 53 reach @@ of the 456.
+       draws of run 53 reach 323 of the 456.
      - runs 45 and 47; runs 36 and 39 for release 1.4; runs 27 and 31
        for releases 1.2 and 1.3; runs 51 and 53 for release 1.6
      - sampled

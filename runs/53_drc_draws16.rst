@@ -18,6 +18,7 @@ input of run 51, whose final DEF is byte for byte that of the release run
 
 A first start of seeds 1 to 3 beside run 51 was stopped when the machine
 ran out of memory, and the draws were started again two at a time.
+Seeds 13 and 14 were dropped to leave the machine to the release run.
 ``scripts/drc_windows.py`` counted the union of the windows drawn
 (``runs/drc_windows16.txt``, generated), with the window grid read from
 the layout.
@@ -85,9 +86,20 @@ the layout.
      - 7
      - 316
      - 720
+   * - seed 11
+     - 0
+     - 3
+     - 319
+     - 632
+   * - seed 12
+     - 0
+     - 4
+     - 323
+     - 642
 
-No draw found a marker beyond a stock block's. The draws cover 316 of the
-456 windows; the 140 never drawn are listed in ``runs/drc_windows16.txt``.
+No draw found a marker beyond a stock block's. The thirteen draws cover
+323 of the 456 windows; the 133 never drawn are listed in
+``runs/drc_windows16.txt``.
 Most of them lie over the vector row (columns 13 to 23, rows 0 to 8), the
 buffer row (columns 6 to 23, rows 13 to 16) and the window files
 (columns 0, 3 and 4).

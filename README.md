@@ -69,7 +69,7 @@ grades of a release is given once, with "same" in the other column.
 | Spare cells | about 1% of instances, every site within 20 um of a group; REVISION tie nets on M1 to M3; spare flops on ungated clocks (release 1.6) | 1,316 (1.42%), 57 groups and 44 macro-edge clusters, 19.7 um; tie nets on M1 to M3; 105 of 114 spare flops behind clock gates, listed | same | 1,276 (1.45%), 55 groups and 44 macro-edge clusters, 19.8 um; 110 spare flops, 108 on `clk` and 2 on `clk_ctrl`, none behind a gate | same | runs 43, 50 and 51, own check |
 | Clock gating in every unit | yes | every unit gates through `hdr_cg`, and every macro clock pin | same | same RTL | same | RTL |
 | Static IR drop | 3% per rail | VDD 1.21%, VSS 1.43% | VDD 1.34%, VSS 1.53% | VDD 1.22%, VSS 1.82% | VDD 1.31%, VSS 1.94% | runs 47 and 51, sign-off |
-| DRC | nothing beyond a stock block | no marker beyond a stock block's in any of 15 draws, which reach 368 of the 500 windows (132 listed as never drawn) | same | default draw of 92 of the 456 windows with no marker beyond a stock block's; @@ draws reaching @@ of the 456 windows | same | runs 45 and 47; runs 51 and 53 |
+| DRC | nothing beyond a stock block | no marker beyond a stock block's in any of 15 draws, which reach 368 of the 500 windows (132 listed as never drawn) | same | default draw of 92 of the 456 windows with no marker beyond a stock block's; no marker in any of 13 draws, which reach 323 of the 456 windows (133 listed as never drawn) | same | runs 45 and 47; runs 51 and 53 |
 | Technology rules | compliance report clean | clean: 0 of 27,861 trunk shapes below M6 off pin access, 0 unpadded sides of 46,334 pin-dense cells, 0 shapes on 781 reserved tracks | same | clean: 0 of 24,862 trunk shapes below M6 off pin access, 0 unpadded sides of 46,330 pin-dense cells, 0 shapes on 739 reserved tracks | same | runs 47 and 51, own check |
 | Size | about 50,000 placed (estimate); release 1.5: cells within 3% of release 1.4; release 1.6: at most 93,344 cells and 14,916 um2 | 71,365 synthesized, 92,420 placed (+2.73% against 89,960) | same | 87,780 placed, 14,657.8 um2 | same | runs 43 and 51, sign-off and own check |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | 99.9% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | runs 47 and 51, sign-off |
