@@ -2038,9 +2038,12 @@ half a pitch and on a pin off the edge.
 
 The bump arrays keep their 50 um pitch and the 25 um offset of the VSS
 array in x and y, and stand so that every 16 um pad lies inside the die.
-``flow/pdn.tcl`` stops with an error on a pad over the die's edge. The
-arrays of the slot are given below, in um from the die's south-west
-corner.
+``flow/pdn.tcl`` stops with an error on a pad over the die's edge.
+Release 1.5's rule, both arrays centred on the die together, would put
+the first VDD bump of the slot at (5.625, 32.0) um with its pad over the
+west edge, and the floorplan stage stops there with that error. The
+slot's settings therefore give the VDD array's origin, and the arrays of
+the slot are given below, in um from the die's south-west corner.
 
 .. list-table:: Bump arrays of the slot
    :header-rows: 1
