@@ -502,3 +502,12 @@ area in um2. The records beside this file give cause, fix and figures.
      -
      -
      - ``52_revision_trial16.rst``
+   * - 53 DRC draws on the slot's layout: default and seeds 1 to 12
+     - sign-off DRC
+     -
+     -
+     -
+     -
+     - 0 (323 of 456 windows)
+     -
+     - ``53_drc_draws16.rst``
