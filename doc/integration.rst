@@ -829,7 +829,9 @@ sign-off).
      - run 47, own check
 
 The same figures of release 1.6 are given below (run 51, sign-off and
-own check). Its ungated tree also reaches every spare group, since each
+own check, the own check on the layout's own extraction; on the
+sign-off's parasitics the release run gives 298.6 ps and 38.8 ps of skew
+for ``clk`` at SS, run 54). Its ungated tree also reaches every spare group, since each
 spare flop hangs on an ungated net (section 7.1), which added about
 16 ps of core insertion delay on the flow's extraction (run 50).
 
@@ -2169,8 +2171,8 @@ closed or met. Each names its figure and the run that gave it.
        on the sign-off's parasitics, 63.2 ps inside the 350 ps limit. On
        release 1.4 it was 305.3 ps, 44.7 ps inside the limit, and
        releases 1.2 and 1.3 left 71.7 ps (run 24). With LVT clock cells
-       run 19 gave 350.2 ps. On release 1.6 it is 292.4 ps.
-     - run 47, own check; run 36 for release 1.4; run 51 for release
+       run 19 gave 350.2 ps. On release 1.6 it is 298.6 ps (run 54).
+     - run 47, own check; run 36 for release 1.4; run 54 for release
        1.6
      - met
    * - Static IR drop against 0.63 V

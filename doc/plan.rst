@@ -2231,7 +2231,7 @@ bench's workload frame of 48 x 4 tiles.
      - 1.31%, 1.94%
    * - Core insertion delay and skew at SS
      - 350 ps; 80 ps
-     - 292.4 ps, 40.0 ps
+     - 298.6 ps, 38.8 ps (run 54)
      - same
    * - Placed cells and cell area
      - 93,344; 14,916 um2

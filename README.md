@@ -57,9 +57,9 @@ grades of a release is given once, with "same" in the other column.
 | Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6 at 891 MHz, 32.2 at 1 GHz) | 21.47 | same | 21.47 | same | runs 43 and 51, bench run `incoherent` |
 | Whole 960 x 540 frame on the RTL | 24 cycles a tile | 20.97 over 518,400 tiles in 10,871,179 cycles, 2,397,600 beats equal to the reference model | same | 20.97 over 518,400 tiles in 10,871,179 cycles, 2,397,600 beats equal to the reference model | same | runs 47 and 51, `make own-frame8k` |
 | Estimator loop | 11 cycles | 11, assertion in every run | same | 11, assertion in every run | same | runs 43 and 51, bench |
-| Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | 286.8 ps at 21,431 sinks, 29 of them macro clock pins | same | 292.4 ps at 21,427 sinks | same | runs 47 and 51, own check |
-| Control insertion delay | 420 ps | 272.1 ps | same | 290.2 ps | same | runs 47 and 51, own check |
-| Skew, registers and macro clock pins | 80 ps | 48.1 ps (`clk_ctrl` 6.5 ps) | same | 40.0 ps (`clk_ctrl` 11.5 ps) | same | runs 47 and 51, own check |
+| Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | 286.8 ps at 21,431 sinks, 29 of them macro clock pins | same | 298.6 ps at 21,427 sinks (292.4 ps on the layout's own extraction, run 51) | same | runs 47 and 54, own check on sign-off's parasitics |
+| Control insertion delay | 420 ps | 272.1 ps | same | 295.8 ps | same | runs 47 and 54, own check |
+| Skew, registers and macro clock pins | 80 ps | 48.1 ps (`clk_ctrl` 6.5 ps) | same | 38.8 ps (`clk_ctrl` 10.6 ps) | same | runs 47 and 54, own check |
 | Window read clocks against the register mean | no designed offset; within the gate enables' slack | 9.1 to 29.8 ps early, read gate enables 255.5 ps or more at 1 GHz | same | 12.0 to 19.9 ps early, read gate enables 182.4 ps or more at 1 GHz | same | runs 43 and 51, flow extraction |
 | Clock-pin slew at TT | 60 ps | 39.1 ps | same | 38.9 ps | same | runs 43 and 51, sign-off |
 | Port registers from mean arrival | 56 ps; 50 ps | 15.4 ps | same | 18.3 ps | same | runs 43 and 51, sign-off |
