@@ -511,3 +511,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0 (323 of 456 windows)
      -
      - ``53_drc_draws16.rst``
+   * - 54 release 1.6 (e87190d), clean clone, make signoff and release bars at both grades, release 1.5 rebuilt to its digest
+     - sign-off at both grades, own checks and views
+     - +27.9 (1 GHz), +149.9 (891 MHz)
+     - 0
+     - +9.1
+     -
+     - 0
+     - 29,545
+     - ``54_release16.rst``
