@@ -3,6 +3,7 @@
   "files": [
     "rtl/hdr_cg.sv",
     "rtl/hdr_rst_sync.sv",
+    "rtl/hdr_sync.sv",
     "rtl/hdr_sram_256x128.sv",
     "rtl/hdr_sram_256x64.sv",
     "rtl/hdr_rf_128x64.sv",

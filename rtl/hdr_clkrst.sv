@@ -11,7 +11,8 @@ module hdr_clkrst (
   input  logic test_mode,
   output logic clk_ctrl,
   output logic core_rst,
-  output logic ctrl_rst
+  output logic ctrl_rst,
+  output logic ctrl_rst_core
 );
 
   // Control clock
@@ -41,5 +42,20 @@ module hdr_clkrst (
     .test_mode (test_mode),
     .rst       (ctrl_rst)
   );
+
+  // Control reset in the core
+  // ctrl_rst rises at any moment relative to clk, and the core's grants
+  // and state moves read it in every cycle, so the core takes it only
+  // through a synchronizer on clk. It asserts there 2 to 3 clk cycles
+  // after the pin and releases 2 clk cycles after the control domain.
+  logic ctrl_rst_synced;
+
+  hdr_sync u_ctrl_core_sync (
+    .clk (clk),
+    .in  (ctrl_rst),
+    .out (ctrl_rst_synced)
+  );
+
+  assign ctrl_rst_core = test_mode ? ctrl_rst : ctrl_rst_synced;
 
 endmodule

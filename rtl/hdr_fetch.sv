@@ -157,6 +157,8 @@ module hdr_fetch (
   logic        accept_en;
   logic        discard;
   logic        frame_done;
+  logic        frame_end;
+  logic        status_clear;
   logic        drained;
   logic        reads_idle;
   logic        writes_idle;
@@ -171,9 +173,12 @@ module hdr_fetch (
   // Frame control
   // ====================================================================
 
+  // ctrl_rst is the core's synchronized copy of the control reset.
   // The toggle is followed in every cycle, so a START that arrives while
-  // busy, draining or in control reset is dropped rather than queued.
-  assign start_accept = (state == ST_IDLE) & (start_toggle ^ start_toggle_q) & ~ctrl_rst;
+  // busy, draining or in control reset is dropped rather than queued. The
+  // register block clears the toggle during a core reset, and that change
+  // is no START.
+  assign start_accept = (state == ST_IDLE) & (start_toggle ^ start_toggle_q) & ~ctrl_rst & ~rst;
   assign setup        = (state == ST_SETUP);
   assign issue_en     = (state == ST_RUN) & ~ctrl_rst;
   assign accept_en    = (state == ST_SETUP) | (state == ST_RUN);
@@ -181,6 +186,13 @@ module hdr_fetch (
   assign drained      = reads_idle & writes_idle;
   assign clear        = rst | flush;
   assign core_busy    = (state != ST_IDLE);
+  assign frame_end    = (state == ST_RUN) & ~ctrl_rst & frame_done;
+
+  // The status that the register block reads (done_toggle, tiles_done,
+  // frame_cycles) survives either reset alone, so that the control domain
+  // never sees a core reset's effect before the reset itself. Both resets
+  // together clear it.
+  assign status_clear = rst & ctrl_rst;
 
   always_ff @(posedge clk) begin
     start_toggle_q <= start_toggle;
@@ -192,7 +204,6 @@ module hdr_fetch (
       setup_count <= 4'd0;
       frame_start <= 1'b0;
       flush       <= 1'b0;
-      done_toggle <= 1'b0;
     end else begin
       frame_start <= start_accept;
       flush       <= (state == ST_DRAIN) & drained;
@@ -215,8 +226,7 @@ module hdr_fetch (
           if (ctrl_rst) begin
             state <= ST_DRAIN;
           end else if (frame_done) begin
-            state       <= ST_IDLE;
-            done_toggle <= ~done_toggle;
+            state <= ST_IDLE;
           end
         end
         ST_DRAIN: begin
@@ -228,6 +238,14 @@ module hdr_fetch (
           state <= ST_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_clear) begin
+      done_toggle <= 1'b0;
+    end else if (frame_end & ~rst) begin
+      done_toggle <= ~done_toggle;
     end
   end
 
@@ -347,16 +365,24 @@ module hdr_fetch (
   logic        error_q1;
   logic        error_q2;
 
+  // A response taken before the core reset still counts in the edge
+  // after it, since hdr_written comes from a register.
+  always_ff @(posedge clk) begin
+    if (status_clear | start_accept) begin
+      tiles_done <= 20'd0;
+    end else begin
+      tiles_done <= tiles_done + 20'(hdr_written);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | start_accept) begin
-      tiles_done    <= 20'd0;
       luma_count    <= 20'd0;
       vec_count     <= 17'd0;
       hdr_complete  <= 1'b0;
       luma_complete <= 1'b0;
       vec_complete  <= 1'b0;
     end else begin
-      tiles_done    <= tiles_done + 20'(hdr_written);
       luma_count    <= luma_count + 20'(luma_written);
       vec_count     <= vec_count + 17'(vec_written);
       hdr_complete  <= (tiles_done == total);
@@ -368,22 +394,19 @@ module hdr_fetch (
   assign frame_done = hdr_complete & luma_complete & vec_complete & reads_idle;
 
   always_ff @(posedge clk) begin
-    if (rst | start_accept) begin
+    if (status_clear | start_accept) begin
       frame_cycles <= 32'd0;
     end else if (accept_en & (frame_cycles != 32'hFFFF_FFFF)) begin
       frame_cycles <= frame_cycles + 32'd1;
     end
   end
 
-  // Stretched to two cycles for the half-rate register block
+  // Stretched to two cycles for the half-rate register block. Not reset,
+  // so that an error response taken before a core reset still reaches
+  // the register block; both sources are cleared by the reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      error_q1 <= 1'b0;
-      error_q2 <= 1'b0;
-    end else begin
-      error_q1 <= read_error | write_error;
-      error_q2 <= error_q1;
-    end
+    error_q1 <= read_error | write_error;
+    error_q2 <= error_q1;
   end
 
   assign err_pulse = error_q1 | error_q2;

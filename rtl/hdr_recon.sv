@@ -84,18 +84,20 @@ module hdr_recon (
   logic clk_ctrl;
   logic core_rst;
   logic ctrl_rst;
+  logic ctrl_rst_core;
   logic flush;
   logic unit_rst;
 
   hdr_clkrst u_clkrst (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .ctrl_rst_n (ctrl_rst_n),
-    .ctrl_phase (ctrl_phase),
-    .test_mode  (test_mode),
-    .clk_ctrl   (clk_ctrl),
-    .core_rst   (core_rst),
-    .ctrl_rst   (ctrl_rst)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ctrl_rst_n    (ctrl_rst_n),
+    .ctrl_phase    (ctrl_phase),
+    .test_mode     (test_mode),
+    .clk_ctrl      (clk_ctrl),
+    .core_rst      (core_rst),
+    .ctrl_rst      (ctrl_rst),
+    .ctrl_rst_core (ctrl_rst_core)
   );
 
   assign unit_rst = core_rst || flush;
@@ -283,7 +285,7 @@ module hdr_recon (
     .clk           (clk),
     .rst           (core_rst),
     .scan_en       (scan_en),
-    .ctrl_rst      (ctrl_rst),
+    .ctrl_rst      (ctrl_rst_core),
     .reg_width     (reg_width),
     .reg_height    (reg_height),
     .reg_raw_cur   (reg_raw_cur),

@@ -13,7 +13,7 @@ CHAINS = 16
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(SL|L|R)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(SL|L|R)$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(SL|L|R)$")
-SYNC_FIRST = re.compile(r"_sync\.first_n")
+SYNC_FIRST = re.compile(r"_sync\.first")
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")

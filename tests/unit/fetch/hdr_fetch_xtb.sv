@@ -16,6 +16,9 @@ module hdr_fetch_xtb;
   // Device under test, every input held low
   // ====================================================================
 
+  // Both resets, as at power-on: the status outputs keep their values
+  // through either reset alone.
+
   logic              core_busy;
   logic              done_toggle;
   logic              err_pulse;
@@ -52,7 +55,7 @@ module hdr_fetch_xtb;
     .clk            (clk),
     .rst            (rst),
     .scan_en        (1'b0),
-    .ctrl_rst       (1'b0),
+    .ctrl_rst       (rst),
     .reg_width      (10'd24),
     .reg_height     (10'd4),
     .reg_raw_cur    (28'd1),

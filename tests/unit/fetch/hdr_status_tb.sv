@@ -20,6 +20,7 @@ module hdr_status_tb;
   logic clk_ctrl;
   logic core_rst;
   logic ctrl_rst;
+  logic ctrl_rst_core;
   int   cycle      = 0;
 
   always #CLK_HALF_PS clk = !clk;
@@ -34,14 +35,15 @@ module hdr_status_tb;
   end
 
   hdr_clkrst u_clkrst (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .ctrl_rst_n (ctrl_rst_n),
-    .ctrl_phase (ctrl_phase),
-    .test_mode  (1'b0),
-    .clk_ctrl   (clk_ctrl),
-    .core_rst   (core_rst),
-    .ctrl_rst   (ctrl_rst)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ctrl_rst_n    (ctrl_rst_n),
+    .ctrl_phase    (ctrl_phase),
+    .test_mode     (1'b0),
+    .clk_ctrl      (clk_ctrl),
+    .core_rst      (core_rst),
+    .ctrl_rst      (ctrl_rst),
+    .ctrl_rst_core (ctrl_rst_core)
   );
 
   // ====================================================================
@@ -243,7 +245,7 @@ module hdr_status_tb;
     .clk            (clk),
     .rst            (core_rst),
     .scan_en        (1'b0),
-    .ctrl_rst       (ctrl_rst),
+    .ctrl_rst       (ctrl_rst_core),
     .reg_width      (reg_width),
     .reg_height     (reg_height),
     .reg_raw_cur    (reg_raw_cur),

@@ -14,6 +14,7 @@ REGS_FILES   := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv \
                 $(ROOT)/rtl/hdr_revision.sv \
                 $(ROOT)/rtl/hdr_cg.sv \
                 $(ROOT)/rtl/hdr_rst_sync.sv \
+                $(ROOT)/rtl/hdr_sync.sv \
                 $(ROOT)/rtl/hdr_clkrst.sv \
                 $(ROOT)/rtl/hdr_regs.sv \
                 hdr_regs_tb.sv
@@ -21,6 +22,7 @@ REGS_FILES   := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv \
 CLKRST_FILES := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv \
                 $(ROOT)/rtl/hdr_cg.sv \
                 $(ROOT)/rtl/hdr_rst_sync.sv \
+                $(ROOT)/rtl/hdr_sync.sv \
                 $(ROOT)/rtl/hdr_clkrst.sv \
                 hdr_clkrst_tb.sv
 
