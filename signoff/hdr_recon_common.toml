@@ -104,17 +104,58 @@ to     = ["u_clkrst.u_core_sync.*", "u_clkrst.u_ctrl_sync.*"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each released through a two-flop synchronizer in its own domain"
 
-# The synchronizers assert their output at once, so the assertion reaches
-# the synchronous resets, the clock-gate enables and the port gating of
-# its domain without a clock. A flop that samples it mid-cycle can go
-# metastable for one cycle only: the reset is held for at least 4 cycles of
-# its domain, every flop takes it on the following edges, and release is
-# synchronous through the second stage.
+# The control reset enters the core domain only through its own
+# synchronizer on clk, whose output is the one control-reset input of the
+# fetch unit.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ctrl_rst_n"]
+to     = ["u_clkrst.u_ctrl_core_sync.first"]
+modes  = ["func"]
+reason = "control reset into the core domain, through a two-flop synchronizer on clk"
+
+# The register block samples the core reset in one flop, and every
+# decision of the next control cycle reads that flop alone. A second
+# stage would delay the end of CORE_RST past the first START that the
+# register port can take after rst_n rises.
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "ctrl_rst_n"]
+from   = ["rst_n"]
+to     = ["u_regs.core_rst_seen"]
 modes  = ["func"]
-reason = "asynchronous assertion of a synchronized reset into its own domain's synchronous resets; held 4 cycles, released synchronously"
+reason = "core reset sampled by one control flop, which every decision of the next control cycle reads alone; that cycle less the decision logic is left to resolve it"
+
+# The synchronizers assert their output at once, so the assertion reaches
+# the synchronous resets, the clock-gate enables, the enables that hold a
+# flop in reset and the port gating of its domain without a clock. A flop
+# that samples it mid-cycle can go metastable for one cycle only: the
+# reset is held for at least 4 cycles of its domain, every flop takes it
+# on the following edges, and release is synchronous through the second
+# stage. The lists hold only such flops, so that any other path from a
+# reset pin is reported.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_fetch.*", "u_luma.*", "u_me.*", "u_comp.*", "u_merge.*", "u_regs.start_toggle"]
+modes  = ["func"]
+reason = "asynchronous assertion of the synchronized core reset into the synchronous resets and clock-gate enables of the core units, and into the reset of the start toggle; held 4 cycles, released synchronously"
+
+[[crossing]]
+scheme = "other"
+from   = ["ctrl_rst_n"]
+to     = ["u_regs.abort", "u_regs.arready_q", "u_regs.awready_q", "u_regs.axi_err", "u_regs.bresp_q",
+          "u_regs.busy_flag", "u_regs.bvalid_q", "u_regs.cfg_err", "u_regs.done", "u_regs.err_irq_en",
+          "u_regs.irq", "u_regs.irq_en", "u_regs.rdata_q", "u_regs.read_go", "u_regs.rresp_q",
+          "u_regs.rvalid_q", "u_regs.start_toggle", "u_regs.wready_q", "u_regs.write_go",
+          "u_regs.u_reg_cg.u_icg.ENA",
+          "u_regs.reg_cur_long", "u_regs.reg_gain_l", "u_regs.reg_gain_s", "u_regs.reg_hdr_out",
+          "u_regs.reg_height", "u_regs.reg_luma_cur", "u_regs.reg_luma_gain", "u_regs.reg_luma_prev",
+          "u_regs.reg_pen_s", "u_regs.reg_pen_t", "u_regs.reg_pen_u", "u_regs.reg_raw_cur",
+          "u_regs.reg_raw_prev", "u_regs.reg_sat_hi", "u_regs.reg_sat_slope", "u_regs.reg_seed",
+          "u_regs.reg_tol", "u_regs.reg_vec_cur", "u_regs.reg_vec_prev", "u_regs.reg_width",
+          "u_regs.reg_xgain"]
+modes  = ["func"]
+reason = "asynchronous assertion of the synchronized control reset into the register block's synchronous resets, its clock-gate enable and the hold of the start toggle in reset; held 4 cycles, released synchronously"
 
 [[crossing]]
 scheme = "other"
