@@ -155,11 +155,13 @@ order of the tile that first uses their data, none more than 12 tiles
 ahead of the tile that the estimator runs (plan section 6.2). A stream
 held by its own limit of section 3.3 does not hold back the others. Compensation
 reads come first among those three, and window strips go out in their own
-order whenever the window store has room. Responses of different IDs may
-interleave at beat granularity, and those of one ID must return in request
-order, as AXI4 requires. The throughput of section 3.4 assumes a NoC that
-returns bursts in the order of their requests across IDs. ``RREADY`` can be low
-for a few cycles when a destination buffer is full. A response with
+order whenever the window store has room. The beats of one compensation
+block, and the reads of one vector group, go out in any order. Responses of
+different IDs may interleave at beat granularity, and those of one ID must
+return in request order, as AXI4 requires. The throughput of section 3.4
+assumes a NoC that returns bursts in the order of their requests across
+IDs. ``RREADY`` falls while a destination buffer is full, and it is low for
+at most 5 consecutive cycles while ``RVALID`` is high. A response with
 ``RRESP`` other than OKAY sets ``STATUS.AXI_ERR``, and its data is used as
 it came.
 
@@ -239,8 +241,9 @@ cycle, and the write channels accept a beat every cycle on average. Its
 tile slot is 20 cycles. A tile reads 12.6 beats with coherent motion and
 20.6 in the worst case, every vector differing from its neighbours' and no
 ``dx`` a multiple of 4 (plan section 6). The last tile row of a frame with
-an odd height runs at up to about 35 cycles a tile (plan section 6.4). A
-longer round trip slows the block without a functional error.
+an odd height runs at up to 38 cycles a tile at a round trip of 200 cycles
+(plan section 6.4). A longer round trip slows the block without a
+functional error.
 
 4 Registers
 ===========
@@ -251,6 +254,14 @@ writes of addresses outside the map (0x02C, 0x04C, and 0x05C to 0xFFC)
 return SLVERR, with read data 0. Writes honour ``WSTRB`` per byte. Writes to
 read-only fields are ignored and answered OKAY. ``AWPROT`` and ``ARPROT``
 are ignored.
+
+The port is idle from the control cycle after a response handshake. On an
+idle port ``AWREADY`` and ``WREADY`` rise together in the control cycle
+after the first one in which ``AWVALID`` is high, so ``WREADY`` waits for
+``AWVALID``. ``ARREADY`` rises in the control cycle after the first one in
+which ``ARVALID`` is high and ``AWVALID`` is low. ``BVALID`` rises in the
+second control cycle after the later of the AW and W handshakes, and
+``RVALID`` in the second control cycle after the AR handshake.
 
 The map below is that of revision 1, the register map revision that
 REVISION reads. Revision 1 was first made as metal revision 1 of release
@@ -372,8 +383,9 @@ own identification tells apart. The rows that revision 1 changes are marked
      - CYCLES
      - RO
      - 0
-     - core cycles from the start of the running or last frame to its end,
-       saturating at 0xFFFFFFFF
+     - core cycles from the accepted START of the running or last frame to
+       its end, or to the reset that stopped it (section 6), saturating at
+       0xFFFFFFFF
    * - 0x058
      - REVISION (rev. 1)
      - RO
@@ -437,6 +449,8 @@ SIZE the block sets CFG_ERR and does not start. A START while BUSY or
 CORE_RST is 1 is ignored and changes nothing. At an accepted START the core
 copies every configuration register, so writes while BUSY take effect at the
 next START. The counters TILES and CYCLES restart at an accepted START.
+An accepted START leaves DONE, AXI_ERR, CFG_ERR and ABORT as they are, and
+each of them is cleared only by a write of 1 to it or by a control reset.
 
 The block writes every byte of the HDR frame, the current vectors and, for
 each tile, the 16 bytes of its luma tile, and no other byte.
@@ -455,6 +469,12 @@ The outcome is fixed wherever requests meet, as listed below.
      - the register takes the value; the running frame uses its copy
    * - START while BUSY, or while CORE_RST
      - ignored
+   * - START written as the frame's last write response is taken
+       (``BVALID`` and ``BREADY`` high)
+     - ignored when the later of the write's AW and W handshakes falls in
+       the control cycle in which that response is taken or in the next
+       one, and taken as a new frame when it falls later. DONE is set in both cases, and BUSY
+       reading 1 after DONE is set shows that the START was taken.
    * - Write of 1 to DONE in the cycle in which a frame completes
      - DONE stays set (setting wins)
    * - Read and write addresses of the same register in one cycle
@@ -511,25 +531,44 @@ transfer is accepted.
    * - Reset
      - Outcome
    * - ``rst_n`` alone
-     - the core and its AXI4 master return to idle at once; every buffer is
-       emptied; the SoC must reset the adjacent NoC port with it. The
-       registers keep their values, CORE_RST reads 1 during the reset, BUSY
-       reads 0, and if a frame was running ABORT is set. START is ignored
-       until the reset ends.
+     - The core and its AXI4 master return to idle at once and every buffer
+       is emptied. The SoC must reset the adjacent NoC port with it. A read
+       beat or write response taken before ``rst_n`` falls sets AXI_ERR when
+       its response is not OKAY, and an HDR write response taken before
+       ``rst_n`` falls counts in TILES. From the cycle in which ``rst_n``
+       falls the port takes none. The registers keep their values, TILES
+       and CYCLES included, so after a frame lost to ``rst_n`` TILES holds
+       its HDR write responses taken before ``rst_n`` fell and CYCLES the
+       core cycles from its accepted START to the reset, until the next
+       accepted START restarts both. If a frame was running, ABORT is set
+       and DONE is not, whatever frames completed before. CORE_RST reads 1
+       during the reset, BUSY reads 0, and START is ignored until the reset
+       ends.
    * - ``ctrl_rst_n`` alone
-     - the registers and the interrupt return to their reset values and the
-       register port is idle; the SoC must reset the fabric port with it. A
-       running frame stops granting new requests at once (an AR or AW
-       already presented on the port, at most two of each, still
-       completes, as AXI4 requires), completes every outstanding read and
-       write (including the W beats of accepted AW requests), discards all
-       prefetched tiles and idles. BUSY reads 1
-       until the core is idle, and a START before that is ignored.
+     - The registers and the interrupt return to their reset values and the
+       register port is idle. The SoC must reset the fabric port with it.
+       The core takes the control reset through a two-flop synchronizer on
+       ``clk``, so after ``ctrl_rst_n`` falls a running frame can still
+       grant at most three AR and three AW requests (two or three ``clk``
+       cycles of the synchronizer, one grant of each kind a cycle). Every
+       request granted goes out on the port and completes, W beats
+       included. The frame then completes every outstanding read and write,
+       discards all prefetched tiles and idles. BUSY reads 1 until the core
+       is idle, and a START before that is ignored. The drained frame sets
+       neither DONE nor ABORT. It sets AXI_ERR for a response other than
+       OKAY taken from the third ``clk_ctrl`` edge after ``ctrl_rst_n``
+       rises, never for one taken while ``ctrl_rst_n`` is low, and either
+       way for one taken in between. TILES and CYCLES are not cleared.
+       TILES goes on counting the HDR write responses of the drained frame,
+       and CYCLES stops within three ``clk`` cycles of the assertion of
+       ``ctrl_rst_n`` and keeps that count until the next accepted START.
    * - both
-     - every flop returns to its reset value
+     - Every flop returns to its reset value, and TILES and CYCLES read 0.
    * - after either
-     - an access in the first cycle after the reset ends is accepted
-       normally (the port's READY rises within a few cycles)
+     - An access in the first cycle after the reset ends is accepted
+       normally. For a VALID that is already high, the register port raises
+       READY at the third ``clk_ctrl`` edge after ``ctrl_rst_n`` rises.
+       ``rst_n`` alone leaves the register port in service.
 
 7 Test
 ======

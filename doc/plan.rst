@@ -722,8 +722,10 @@ figures as the block's requirement on the NoC.
 A one-row last pass (``H`` odd) reads one tile a column, so its strips lead
 by 6 tile slots where the 32 slots bind (wide frames) and by the 12-tile
 lookahead where they free early (narrow frames). With 6 slots it runs at
-the round trip's pace, (200 + 8) / 6, about 35 cycles a tile, which at
-``W = 960`` adds some 14,000 cycles, 16 us, to a frame. The bench run
+the round trip's pace, about (R + 22) / 6 cycles a tile for a round trip
+of R cycles, and at up to 38 at 200 cycles (36.97 at most in testbench
+probes on frames up to 960 tiles wide). At ``W = 960`` this adds some
+15,600 cycles, 17.5 us, to a frame. The bench run
 ``oddrows`` (48 x 5) measures 26.5 cycles a tile for its last row against
 20.6 for the pass before (``runs/17_pass_order.rst``). An 8K frame has 540
 tile rows and no such pass.
