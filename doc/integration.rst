@@ -884,9 +884,12 @@ synchronizer in its own domain, so the SoC needs no synchronizer of its
 own. ``clk`` and ``ctrl_phase`` must run while either reset is low. While
 a domain is in reset its port drives every VALID and READY low from the
 asserting edge and accepts no transfer. An access in the first cycle after
-a reset ends is accepted normally, and the port's READY rises within a
-few cycles. What each reset does alone is summarized below, and the
-outcomes are specified in *hdr_recon interface*, section 6.
+a reset ends is accepted normally, and the register port raises READY at
+the third ``clk_ctrl`` edge after ``ctrl_rst_n`` rises. ``rst_n`` alone
+does not reset the register port. The core also takes ``ctrl_rst_n``
+through a two-flop synchronizer on ``clk``. What each reset does alone is
+summarized below, and the outcomes are specified in *hdr_recon
+interface*, section 6.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -898,24 +901,28 @@ outcomes are specified in *hdr_recon interface*, section 6.
    * - ``rst_n``
      - 4 ``clk`` cycles (4.49 ns at 891 MHz, 4 ns at 1 GHz)
      - The core and its AXI4 master return to idle at once and every
-       buffer is emptied. The registers keep their values,
-       STATUS.CORE_RST reads 1, and a running frame sets ABORT.
+       buffer is emptied. The registers keep their values, TILES and
+       CYCLES included, STATUS.CORE_RST reads 1, and a running frame sets
+       ABORT and not DONE.
      - The SoC resets the NoC router port with it.
    * - ``ctrl_rst_n``
      - 4 ``clk_ctrl`` cycles (8 ``clk`` cycles, 8.98 ns at 891 MHz, 8 ns
        at 1 GHz)
-     - The registers, the interrupt and the register port return to reset.
-       A running frame stops issuing requests, completes those
-       outstanding, discards its prefetched tiles and idles.
+     - The registers, the interrupt and the register port return to reset,
+       and TILES and CYCLES are not cleared. A running frame can still
+       grant at most three AR and three AW requests, which go out and
+       complete, W beats included. It then completes every request
+       outstanding, discards its prefetched tiles and idles, and sets
+       neither DONE nor ABORT.
      - The SoC resets the fabric port with it.
 
 Each reset must reach its adjacent port at the same time, because no
 transaction survives a reset on either side. Both resets together return
-every flop to its reset value. Inside the block a reset reaches both
-stages of its synchronizer within one core period of the pin, with +995 ps
-of recovery slack at SS at 891 MHz and +873 ps at 1 GHz (run 43,
-sign-off). In scan shift the resets are timed as inputs of the shift
-clock (section 2). There the worst recovery slack is +7.80 ns at SS, and
+every flop to its reset value, so TILES and CYCLES read 0. Inside the
+block a reset reaches both stages of its synchronizer within one core
+period of the pin, with a recovery slack at SS of +995 ps at 891 MHz and
+of +873 ps at 1 GHz (run 43, sign-off). In scan shift the resets are timed
+as inputs of the shift clock (section 2). There the worst recovery slack is +7.80 ns at SS, and
 the worst removal slack is +19.5 ps at FF, from ``rst_n`` to the second
 stage of its synchronizer (run 43, sign-off). The layout's hold repair is also run under the shift
 constraints, because the functional constraints give this removal path no
@@ -1777,8 +1784,9 @@ different IDs in any order, and the block writes correct frames on such a
 NoC because it steers every response by its ID. A longer round trip, a
 latency that varies, or bursts returned out of issue order slow the block
 without a functional error. Section 8.6 gives the rates for these cases,
-and so the block's requirement on the NoC. ``RREADY`` can be low for a
-few cycles when a destination buffer is full.
+and so the block's requirement on the NoC. ``RREADY`` falls while a
+destination buffer is full, for at most 5 consecutive cycles while
+``RVALID`` is high.
 
 8.5 Tile rate
 -------------
@@ -1823,11 +1831,13 @@ tile, mostly behind raw beats (plan, section 6.4).
 
 In a one-row last pass a column is one tile, so on a wide frame the
 strips lead by only 6 tile slots and that row runs at the pace of the
-round trip, (200 + 8) / 6 or about 35 cycles a tile. At 960 tiles wide this
-adds some 14,000 cycles to a frame, 15.7 us at 891 MHz and 14 us at
-1 GHz. This is an estimate, and no
-run has measured a frame of that width with an odd number of tile rows.
-An 8K frame has 540 tile rows and no such pass.
+round trip. At a round trip of 200 cycles in issue order it runs at up to
+38 cycles a tile. Testbench probes on the RTL of release 1.6 measured
+36.97 at most over 640 frames 24 to 960 tiles wide with 1 to 539 tile
+rows. The rate rises with the height up to 9 rows and then levels off,
+from 35.98 on 960 x 3 to 36.96 on 960 x 539. At 960 tiles wide the pass
+adds some 15,600 cycles to a frame, 17.5 us at 891 MHz and 15.6 us at
+1 GHz. An 8K frame has 540 tile rows and no such pass.
 
 8.6 Requirement on the NoC
 --------------------------
@@ -2162,8 +2172,10 @@ closed or met. Each names its figure and the run that gave it.
      - limit
    * - One-row last pass
      - 26.52 cycles a tile against 20.55 in the pass before, on a frame
-       48 tiles wide. About 35 on a wide frame (estimate).
-     - run 17, probe run
+       48 tiles wide. Up to 38 at a round trip of 200 cycles on any width,
+       with 36.97 the highest measured, on frames 936 to 960 tiles wide
+       (section 8.5).
+     - run 17, probe run; testbench probes on the RTL of release 1.6
      - limit
    * - Core clock insertion delay
      - On release 1.5 the latest ``clk`` sink, with the 29 macro clock
