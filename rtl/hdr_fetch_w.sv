@@ -272,6 +272,9 @@ module hdr_fetch_w (
   logic         vec_push;
   logic         upper_req;
   logic         lower_req;
+  logic         lower_older;
+  logic         pick_upper;
+  logic         pick_lower;
   logic [34:0]  upper_addr;
   logic [34:0]  lower_addr;
   logic [255:0] upper_beat;
@@ -335,6 +338,23 @@ module hdr_fetch_w (
     .beat      (lower_beat)
   );
 
+  // Older beat first. A two-row pass completes the upper beat first, but
+  // in a one-row pass every tile goes to the upper assembler, which can
+  // fill a beat while the lower one still holds the row above. Requests
+  // rise on a push, one a cycle, so a side that requests alone is older.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      lower_older <= 1'b0;
+    end else if (upper_req & ~lower_req) begin
+      lower_older <= 1'b0;
+    end else if (lower_req & ~upper_req) begin
+      lower_older <= 1'b1;
+    end
+  end
+
+  assign pick_upper = upper_req & ~(lower_req & lower_older);
+  assign pick_lower = lower_req & ~pick_upper;
+
   // ====================================================================
   // AW arbitration
   // ====================================================================
@@ -349,17 +369,17 @@ module hdr_fetch_w (
   // Luma first, since the next pass waits for its response
   assign can_issue   = issue_en & stage_ready & ~writes_open[5];
   assign grant_luma  = can_issue & luma_req;
-  assign grant_upper = can_issue & ~luma_req & upper_req;
-  assign grant_lower = can_issue & ~luma_req & ~upper_req & lower_req;
+  assign grant_upper = can_issue & ~luma_req & pick_upper;
+  assign grant_lower = can_issue & ~luma_req & pick_lower;
   assign grant_hdr   = can_issue & ~luma_req & ~upper_req & ~lower_req & hdr_req;
   assign grant_any   = grant_luma | grant_upper | grant_lower | grant_hdr;
 
   always_comb begin
     if (luma_req) begin
       req_data = {SRC_LUMA, luma_addr, 1'b0};
-    end else if (upper_req) begin
+    end else if (pick_upper) begin
       req_data = {SRC_VEC_UPPER, upper_addr, 1'b0};
-    end else if (lower_req) begin
+    end else if (pick_lower) begin
       req_data = {SRC_VEC_LOWER, lower_addr, 1'b0};
     end else begin
       req_data = {SRC_HDR, hdr_addr, 1'b1};
