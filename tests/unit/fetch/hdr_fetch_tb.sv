@@ -412,8 +412,7 @@ module hdr_fetch_tb;
   burst_t     exp_ar4[$];
   burst_t     exp_aw0[$];
   burst_t     exp_aw1[$];
-  burst_t     exp_awu[$];
-  burst_t     exp_awl[$];
+  burst_t     exp_aw2[$];
   win_beat_t  exp_win[$];
   pvec_beat_t exp_pvec[$];
   int         exp_above_tile[$];
@@ -488,8 +487,7 @@ module hdr_fetch_tb;
     exp_ar4.delete();
     exp_aw0.delete();
     exp_aw1.delete();
-    exp_awu.delete();
-    exp_awl.delete();
+    exp_aw2.delete();
     exp_win.delete();
     exp_pvec.delete();
     exp_above_tile.delete();
@@ -600,16 +598,18 @@ module hdr_fetch_tb;
         b.tag  = pass_two_rows(p);
         exp_aw1.push_back(b);
       end
+    end
+
+    // Vector beats in the walk order of their last tile, which completes
+    // them, and keyed by that tile
+    for (int p = 0; p < fpairs; p++) begin
       for (int k = 0; k < frow_beats; k++) begin
-        b.addr = b_vec + longint'(2 * p) * frow_beats + k;
-        b.len  = 0;
-        b.key  = 0;
-        b.tag  = 2 * p;
-        exp_awu.push_back(b);
-        if (pass_two_rows(p)) begin
-          b.addr = b_vec + longint'(2 * p + 1) * frow_beats + k;
-          b.tag  = 2 * p + 1;
-          exp_awl.push_back(b);
+        for (int ty = 2 * p; ty < 2 * p + 2 && ty < fh; ty++) begin
+          b.addr = b_vec + longint'(ty) * frow_beats + k;
+          b.len  = 0;
+          b.key  = walk_index(8 * k + 7, ty);
+          b.tag  = ty;
+          exp_aw2.push_back(b);
         end
       end
     end
@@ -669,6 +669,9 @@ module hdr_fetch_tb;
   int      creq_time[$];
   int      win_ar_time;
 
+  // AW count at the vector word of each walk tile
+  int      vec_aw_at[$];
+
   // Knobs
   int  ready_pct   = 70;
   int  lat_max     = 120;
@@ -683,6 +686,9 @@ module hdr_fetch_tb;
   int  rvalid_pct  = 85;
   int  r_err_at    = -1;
   int  b_err_at    = -1;
+  int  aw_hold_vec  = 0;
+  int  aw_hold_word = 0;
+  int  aw_hold_len  = 0;
   bit  models_on   = 1'b0;
 
   // Counters
@@ -712,6 +718,9 @@ module hdr_fetch_tb;
   int  luma_b;
   int  ar_count;
   int  aw_count;
+  int  aw_vec;
+  int  aw_hold_left;
+  int  aw_hold_at;
   int  ar_prev1;
   int  ar_prev2;
   int  last_key;
@@ -728,6 +737,8 @@ module hdr_fetch_tb;
   int  strips_at_lookahead = 0;
   int  win_at_credit = 0;
   int  fixed_waits   = 0;
+  int  vec_both_held = 0;
+  int  vec_lower_held = 0;
 
   function automatic void reset_models();
     rq.delete();
@@ -746,6 +757,7 @@ module hdr_fetch_tb;
     above_pop_time.delete();
     win_free_time.delete();
     creq_time.delete();
+    vec_aw_at.delete();
     me_time.push_back(cycle);
     luma_free_time.push_back(cycle);
     cur_free_time.push_back(cycle);
@@ -777,6 +789,9 @@ module hdr_fetch_tb;
     merge_beat = 0;
     hdr_sent = 0;
     luma_b = 0;
+    aw_vec = 0;
+    aw_hold_left = 0;
+    aw_hold_at = -1;
     ar_prev1 = -1000000;
     ar_prev2 = -1000000;
     last_key = -1;
@@ -1007,6 +1022,36 @@ module hdr_fetch_tb;
   // AW, W and B
   // --------------------------------------------------------------------
 
+  // Vector beats go out in the walk order of the tile that completes
+  // them. An AW that overtakes is reported once, and the beat that it
+  // overtook stays expected next.
+  function automatic void vector_out_of_order(input longint addr, input burst_t e);
+    for (int i = 0; i < exp_aw2.size(); i++) begin
+      if (exp_aw2[i].addr == addr) begin
+        fail($sformatf("vector AW at %h (row %0d, complete at walk tile %0d) went before %h (row %0d, complete at walk tile %0d)",
+                       addr << 5, exp_aw2[i].tag, exp_aw2[i].key, e.addr << 5, e.tag, e.key));
+        exp_aw2.delete(i);
+        exp_aw2.push_front(e);
+        return;
+      end
+    end
+    fail($sformatf("unexpected vector AW at %h, expected %h", addr << 5, e.addr << 5));
+  endfunction
+
+  // The stage holds two requests, so a beat that had two other AW ahead
+  // of it after the next beat of the other row was complete was still
+  // waiting for its grant beside that beat.
+  function automatic void vector_held_check(input burst_t e);
+    burst_t next;
+    if (exp_aw2.size() == 0) return;
+    next = exp_aw2[0];
+    if (next.tag % 2 == e.tag % 2 || next.key >= vec_aw_at.size()) return;
+    if (aw_count - 1 - vec_aw_at[next.key] >= 2) begin
+      vec_both_held++;
+      if (e.tag % 2 == 1) vec_lower_held++;
+    end
+  endfunction
+
   task automatic model_aw_w();
     burst_t e;
     aw_t aw;
@@ -1030,10 +1075,14 @@ module hdr_fetch_tb;
         end else if (aw.id == 1 && exp_aw1.size() > 0) begin
           e = exp_aw1.pop_front();
           if (e.tag == 0) aw.strb = 32'h0000FFFF;
-        end else if (aw.id == 2 && exp_awu.size() > 0 && exp_awu[0].addr == aw.addr) begin
-          e = exp_awu.pop_front();
-        end else if (aw.id == 2 && exp_awl.size() > 0) begin
-          e = exp_awl.pop_front();
+        end else if (aw.id == 2 && exp_aw2.size() > 0) begin
+          e = exp_aw2.pop_front();
+          if (e.addr != aw.addr) begin
+            vector_out_of_order(aw.addr, e);
+            e.addr = aw.addr;
+          end else begin
+            vector_held_check(e);
+          end
         end else begin
           found = 1'b0;
           fail($sformatf("unexpected AW id %0d addr %h", aw.id, awaddr));
@@ -1042,8 +1091,19 @@ module hdr_fetch_tb;
           fail($sformatf("AW id %0d: addr %h len %0d, expected %h len %0d", aw.id, awaddr, awlen, e.addr << 5, e.len));
         end
       end
+      if (aw.id == 2) aw_vec++;
       awq.push_back(aw);
     end
+
+    // AWREADY held low from the given vector word, once the vector AW
+    // before it have been issued
+    if (aw_hold_len > 0 && aw_hold_at < 0 && vec_aw_at.size() >= aw_hold_word && aw_vec >= aw_hold_vec) begin
+      aw_hold_at   = cycle;
+      aw_hold_left = aw_hold_len;
+    end else if (aw_hold_left > 0) begin
+      aw_hold_left--;
+    end
+
     if (wvalid && wready) begin
       w.data = wdata;
       w.strb = wstrb;
@@ -1190,6 +1250,7 @@ module hdr_fetch_tb;
     end
     if (vwb_valid && vwb_ready) begin
       void'(vwb_q.pop_front());
+      vec_aw_at.push_back(aw_count);
     end
     if (above_pop) begin
       above_popped++;
@@ -1340,7 +1401,7 @@ module hdr_fetch_tb;
       model_comp();
     end
     arready <= chance(ready_pct);
-    awready <= chance(ready_pct);
+    awready <= chance(ready_pct) && aw_hold_left == 0;
     wready  <= chance(wready_pct);
     if (err_pulse && !err_prev) err_edges++;
     if (err_pulse) err_len++;
@@ -1402,7 +1463,7 @@ module hdr_fetch_tb;
     if (rq.size() != 0) fail($sformatf("%s: %0d R beats pending", when, rq.size()));
     if (exp_aw0.size() != 0) fail($sformatf("%s: %0d HDR AW missing", when, exp_aw0.size()));
     if (exp_aw1.size() != 0) fail($sformatf("%s: %0d luma AW missing", when, exp_aw1.size()));
-    if (exp_awu.size() + exp_awl.size() != 0) fail($sformatf("%s: %0d vector AW missing", when, exp_awu.size() + exp_awl.size()));
+    if (exp_aw2.size() != 0) fail($sformatf("%s: %0d vector AW missing", when, exp_aw2.size()));
     if (bq.size() != 0) fail($sformatf("%s: %0d B pending", when, bq.size()));
     if (exp_win.size() != 0) fail($sformatf("%s: %0d window beats missing", when, exp_win.size()));
     if (exp_pvec.size() != 0) fail($sformatf("%s: %0d vector beats missing", when, exp_pvec.size()));
@@ -1588,6 +1649,17 @@ module hdr_fetch_tb;
     aw_count = 0;
   endtask
 
+  // AWREADY low from the vector word that completes the last beat of
+  // row 2p, once the beats before it have been issued
+  task automatic run_held_frame(input string name, input int w, input int h, input int page, input int pass);
+    aw_hold_vec  = (w / 8) * 2 * (pass + 1) - 2;
+    aw_hold_word = 2 * w * (pass + 1) - 1;
+    run_frame(name, w, h, page);
+    if (aw_hold_at < 0) fail($sformatf("%s: AWREADY never held", name));
+    $display("      AWREADY low %0d cycles from cycle %0d, at the last vector word of row %0d",
+             aw_hold_len, aw_hold_at, 2 * pass);
+  endtask
+
   real tile_cycles;
 
   initial begin
@@ -1637,6 +1709,22 @@ module hdr_fetch_tb;
     run_reset_frame(40, 6, 28'h0740000, 700);
     run_frame("after-rst", 32, 4, 28'h0780000);
 
+    // AWREADY held low from the last vector word of a pass's upper row,
+    // with reads of 34 to 266 cycles. Before a one-row pass the next row
+    // fills a beat while the last beat of the lower row still waits for
+    // its grant.
+    r_lat_min = 34;
+    lat_max = 233;
+    aw_hold_len = 900;
+    run_held_frame("aw-held", 24, 3, 28'h07A0000, 0);
+    run_held_frame("aw-held", 24, 5, 28'h07C0000, 0);
+    run_held_frame("aw-held", 24, 5, 28'h07E0000, 1);
+    run_held_frame("aw-held", 32, 5, 28'h0820000, 0);
+    run_held_frame("aw-held", 32, 5, 28'h0840000, 1);
+    aw_hold_len = 0;
+    r_lat_min = 4;
+    lat_max = 120;
+
     // Sustained rate over the inner passes with 200-cycle reads, every
     // channel ready and a 20-cycle estimator slot
     ready_pct = 100;
@@ -1655,8 +1743,10 @@ module hdr_fetch_tb;
     // The rules must have been reached, not only kept
     $display("rules: %0d lower keys held by credit, %0d equal keys, %0d requests at the lookahead, %0d strips at the credit, %0d strips at the lookahead, %0d strips split, %0d requests with a strip or compensation read waiting",
              order_blocked, key_ties, at_lookahead, win_at_credit, strips_at_lookahead, split_strips, fixed_waits);
+    $display("rules: %0d vector beats waiting beside a complete beat of the other row, %0d of them of a lower row",
+             vec_both_held, vec_lower_held);
     if (order_blocked == 0 || key_ties == 0 || at_lookahead == 0 || win_at_credit == 0 || strips_at_lookahead == 0
-        || split_strips == 0 || fixed_waits == 0) begin
+        || split_strips == 0 || fixed_waits == 0 || vec_both_held == 0 || vec_lower_held == 0) begin
       fail("a request rule was never reached");
     end
 
