@@ -32,13 +32,14 @@ mutant-unit:
 # Unit testbenches in CI
 # ======================================================================
 
-# The benches that check macro clock pins run on rtl/, and every patch
-# that names a bench goes through mutant-unit: the caught survivors of
-# tests/mutants and the deliberate faults of tests/unit/faults, which
-# show that the exact-cycle clock checks still fail a shifted enable.
+# The benches that check macro clock pins, and the fetch benches with the
+# status bench, run on rtl/, and every patch that names a bench goes
+# through mutant-unit: the caught survivors of tests/mutants and the
+# deliberate faults of tests/unit/faults, which show that the exact-cycle
+# clock checks still fail a shifted enable.
 # Each run has a time limit, since a hung simulation must fail.
 UNIT_DIR      = $(BUILD)/unit
-UNIT_BENCHES  = merge comp me
+UNIT_BENCHES  = merge comp me fetch
 UNIT_MUTANTS  = $(shell grep -l '^bench:' tests/mutants/*.patch 2>/dev/null)
 UNIT_FAULTS   = $(shell grep -l '^bench:' tests/unit/faults/*.patch 2>/dev/null)
 UNIT_PATCHES  = $(basename $(notdir $(UNIT_MUTANTS) $(UNIT_FAULTS)))
