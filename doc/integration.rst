@@ -1637,7 +1637,8 @@ the upper tile of a column before the lower one::
 
 When the frame has an odd number of tile rows, the last row is a pass of
 its own, walked from west to east. HDR tiles, luma beats and vector beats
-are written in walk order, and every read is requested for the tile of the
+are written in walk order (a vector beat at the position of the last of
+its 8 tiles), and every read is requested for the tile of the
 walk that first uses its data (*hdr_recon motion-compensated HDR block*,
 sections 3.1 and 6.2).
 

@@ -199,7 +199,10 @@ presented before its AW.
      - all ones
 
 HDR tiles, luma beats and vector beats are written in walk order, and the
-vectors of each tile row are gathered into beats of their own. A response
+vectors of each tile row are gathered into beats of their own. A vector
+beat takes the walk position of the last of its 8 tiles, so in a one-row
+last pass the last beat of the row above is written before the first beat
+of the one-row pass. A response
 with ``BRESP`` other than OKAY sets ``STATUS.AXI_ERR``. A frame is done when
 every write of the frame has its response.
 

@@ -820,6 +820,18 @@ gates (wrapper ``hdr_cg``), whose test enable is ``scan_en`` and which open
 while their domain is in reset. In test mode the synchronizers are bypassed
 and the reset pins drive the domains directly.
 
+The fetch unit stops a frame on the control reset, and it reads the reset
+in every core cycle in its grants and state moves. It therefore takes the
+control reset only through a second two-flop synchronizer, on ``clk``
+(wrapper ``hdr_sync``), which asserts 2 to 3 core cycles after the pin and
+releases 2 core cycles after the control domain. The register block samples
+the core reset in one flop, and every decision of a control cycle reads
+that flop. What the register block reads from the core (``done_toggle``,
+``err_pulse``, ``tiles_done`` and ``frame_cycles``) is not changed by
+either reset alone, so a core reset can never reach the register block
+through these signals before the reset itself. Both resets together clear
+them.
+
 .. list-table:: Reset minimum lengths
    :header-rows: 1
 
@@ -945,6 +957,9 @@ until the next one. A handshake moves data in a cycle with ``valid`` and
    * - ``core_rst``, ``ctrl_rst``
      - clkrst to all
      - synchronized resets, active high
+   * - ``ctrl_rst_core``
+     - clkrst to fetch
+     - the control reset synchronized to ``clk``, active high
 
 10 Verification
 ===============
