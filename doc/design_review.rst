@@ -572,6 +572,48 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
        own checks on it, and fails if that copy or the build folder's
        layout changed by the end.
      - the target seen failing on a touched file; run 51
+   * - R9-1
+     - The fetch unit cleared ``done_toggle`` at the first core edge of a
+       core reset. When that edge was not a control edge, the register
+       block saw a completion before it saw the reset, so a frame lost to
+       ``rst_n`` after an odd number of completed frames set DONE instead
+       of ABORT.
+     - serious
+     - What the register block reads from the core keeps its value
+       through either reset alone and is cleared by both together; a
+       response taken before ``rst_n`` falls still sets AXI_ERR (plan
+       section 8).
+     - status bench, 8 cases of both phases of ``rst_n`` (3 fail before
+       the fix); run 55
+   * - R9-2
+     - TILES and CYCLES were the core's counters, which the core reset
+       cleared, so ``rst_n`` alone did not keep them.
+     - minor
+     - Both counters keep their values through either reset alone and
+       restart at an accepted START; the register block's clearing of the
+       start toggle in a core reset is no START (interface section 6).
+     - status bench, 4 cases (all fail before the fix); run 55
+   * - R9-3
+     - The two vector beat assemblers were granted at a fixed priority,
+       so in a one-row last pass with AW stalled a beat of the last row
+       overtook the beat of the row above.
+     - minor
+     - The grant between the assemblers follows the order in which their
+       beats became complete.
+     - fetch bench, vector AW order checked in every frame, with AWREADY
+       held at pass changes (3 errors before the fix); run 55
+   * - R9-4
+     - The fetch unit's grants and state moves read the control reset,
+       which rises at any moment against ``clk``, so counters, pin stages
+       and the W order queue could disagree at its assertion. The
+       crossing check's entry for the reset pins had no ``to`` list and
+       took these paths as resets of their own domain.
+     - serious
+     - The core takes the control reset through a two-flop synchronizer
+       on ``clk``; the crossing entries list only the resets' own
+       synchronous resets, and the synchronizer under its own scheme.
+     - ``crossings`` with the narrowed entries: 1,051 unlisted crossings
+       on the previous netlist, 10 of 10 items on this one; run 55
 
 The reading of release 1.5 also gave the minor findings below, with
 their answers.
@@ -686,3 +728,8 @@ release 1.5's netlist in the slot, stitched the chains by clock net and
 designed the floorplan, and run 51 is the slot's sign-off at both grades.
 The metal-only trial of DR-35 and the DRC draws of DR-31 are runs 52 and
 53, and run 54 is the release from a clean clone.
+
+The findings of release 1.7 rest on runs 55 and 56. Run 55 shows each
+new test and the narrowed crossing entries failing on release 1.6's RTL
+and passing on release 1.7's, and run 56 is the sign-off of the new
+layout at both grades.

@@ -19,6 +19,16 @@ the SoC carries one instance. Synthesis gives 71,365 cells (run 43). The
 block is closed at 1 GHz at SS 0.63 V 100 C with 5% OCV, and for hold
 also at FF.
 
+Release 1.7 mends four faults of release 1.6's RTL in the handling of
+the resets and in the order of vector writes, and is laid out once more
+in the same slot with the same outline, pins, bumps and flow (section
+1.8). Its RTL is that of ``6cc8066``. What the SoC sees changes only in
+the resets (section 4 and *hdr_recon interface*, section 6) and in the
+order of two vector writes at the change to a one-row last pass; the
+register map, ports, port budgets, clocks and periods are those of
+release 1.6. Every layer of its layout is new, so the SoC must take
+every view of release 1.7.
+
 Release 1.6 is release 1.5's function at both grades, laid out in the
 slot of 236.25 x 189.00 um that the SoC's next tapeout gives the block
 (*hdr_recon motion-compensated HDR block*, section 19). Its RTL is that
@@ -537,6 +547,51 @@ The view check of section 1.3 holds the slot's views to its final DEF,
 its die and its 739 reserved tracks, and the own check ``own-pin-order``
 holds each edge's order to release 1.5's (run 51).
 
+1.8 Views of release 1.7
+------------------------
+
+Release 1.7 is placed and routed anew from its own RTL in the slot, with
+release 1.6's outline, pin file, supply bumps, floorplan and flow, so
+every layer of its GDS is new while the die, the pin places and the bump
+places stay. The figures that change for the SoC are given below (runs 51
+and 56).
+
+.. list-table:: Release 1.7 against release 1.6
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+     - Release 1.7
+   * - Placed cells, taps aside, and their area
+     - 87,780, 14,657.8 um2
+     - 85,471, 14,468.7 um2
+   * - Setup at SS, 891 MHz and 1 GHz
+     - +149.9 ps, +27.9 ps
+     - +147.7 ps, +25.7 ps
+   * - Hold at FF
+     - +9.1 ps
+     - +3.2 ps
+   * - ``clk`` insertion delay and skew at SS
+     - 298.6 ps, 38.8 ps
+     - 284.3 ps, 49.0 ps
+   * - Workload power at TT, 891 MHz and 1 GHz (estimate)
+     - 98.09 mW, 103.37 mW
+     - 97.81 mW, 103.05 mW
+   * - Static IR drop at 1 GHz, VDD and VSS
+     - 1.31%, 1.94%
+     - 1.44%, 1.94%
+
+The resets behave as section 4 gives, and a vector beat is written at the
+walk position of the last of its 8 tiles (section 8.1). The register
+map, the ports with their names, directions and widths, the port budgets,
+both clocks with the periods of each grade and the scan mode with its 16
+chains are those of release 1.6. The SoC must replace every view of
+release 1.6 with those of release 1.7, written by ``make views`` from the
+final layout of run 56: the GDS, the LEF (the same size, and pins at the
+places of the same pin file), the pin order, the Liberty models of each corner, the
+netlist, the SPEF and the SDC of each grade and mode. The view check of
+section 1.3 and ``own-pin-order`` pass on them (run 56).
+
 2 Ports and boundary budgets
 ============================
 
@@ -719,7 +774,7 @@ for every flag. ``irq`` is a level and stays
 high until software clears each flag that holds it by writing 1 to it.
 
 Software tells the register maps apart by a read of 0x058, which release
-1.2 answers with SLVERR and releases 1.3 to 1.6 with OKAY and 1. REVISION
+1.2 answers with SLVERR and releases 1.3 to 1.7 with OKAY and 1. REVISION
 names the map, so it reads 1 on all of them, and the SoC's own
 identification tells the silicon revisions and the speed grades apart. A later change
 of the map counts REVISION up. Its bits come from four tie cells that

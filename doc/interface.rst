@@ -269,9 +269,9 @@ second control cycle after the later of the AW and W handshakes, and
 The map below is that of revision 1, the register map revision that
 REVISION reads. Revision 1 was first made as metal revision 1 of release
 1.3, a change in metal and via layers on the masks of release 1.2, whose
-map is revision 0. Releases 1.4 and 1.5 build the same map on new base
-layers and read 1 as well, since neither the map nor the function
-changes, and both speed grades of release 1.5 read 1. REVISION therefore
+map is revision 0. Releases 1.4 to 1.7 build the same map on new base
+layers and read 1 as well at both speed grades, since the map does not
+change. REVISION therefore
 names the register map and not the silicon or the grade, which the SoC's
 own identification tells apart. The rows that revision 1 changes are marked
 (rev. 1).
@@ -476,8 +476,9 @@ The outcome is fixed wherever requests meet, as listed below.
        (``BVALID`` and ``BREADY`` high)
      - ignored when the later of the write's AW and W handshakes falls in
        the control cycle in which that response is taken or in the next
-       one, and taken as a new frame when it falls later. DONE is set in both cases, and BUSY
-       reading 1 after DONE is set shows that the START was taken.
+       one, and taken as a new frame when it falls later. DONE is set in
+       both cases, and BUSY reading 1 after DONE is set shows that the
+       START was taken.
    * - Write of 1 to DONE in the cycle in which a frame completes
      - DONE stays set (setting wins)
    * - Read and write addresses of the same register in one cycle
