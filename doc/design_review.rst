@@ -579,10 +579,10 @@ the ``+test=`` runs of ``tb/hdr_recon_tb.sv``.
        ``rst_n`` after an odd number of completed frames set DONE instead
        of ABORT.
      - serious
-     - What the register block reads from the core keeps its value
-       through either reset alone and is cleared by both together; a
-       response taken before ``rst_n`` falls still sets AXI_ERR (plan
-       section 8).
+     - The completion toggle and the counters keep their values through
+       either reset alone and are cleared by both together, and the
+       error pulse has no reset, so a response taken before ``rst_n``
+       falls still sets AXI_ERR (plan section 8).
      - status bench, 8 cases of both phases of ``rst_n`` (3 fail before
        the fix); run 55
    * - R9-2

@@ -156,9 +156,12 @@ names its digest in its settings (``base_digest``), and ``BASE_DIGEST``
 takes that path unless it is given. The base outline keeps
 ``signoff/base_digest.json``, the digest of release 1.5's layout at the
 path that release 1.5 gave it, and the slot has
-``signoff/base_digest_slot.json``, written from run 50's final layout.
-Built from commit ``9618569`` with ``OUTLINE=base``, the base's final DEF
-equals release 1.5's and passes its digest check (run 48). The digest
+``signoff/base_digest_slot.json``, written from the final layout of
+release 1.7 (run 56; release 1.6's digest of run 50's layout stays at
+``e87190d``). Built from commits ``9618569`` and ``e87190d`` with
+``OUTLINE=base``, the base's final DEF equals release 1.5's and passes
+its digest check (runs 48 and 54); release 1.7's RTL no longer builds
+it. The digest
 holds the items in the table below.
 
 .. list-table:: Contents of the digest
@@ -695,4 +698,6 @@ layout routed with the hold of section 1.1, and ``own-spares`` on the changed la
 bits as faults, as it must, since it holds the ties to revision 1.
 
 On the slot's layout the trial runs the frozen and equivalence checks of
-both slot configurations, and its result is run 52.
+both slot configurations. Its result is run 52 on release 1.6 and run 56
+on release 1.7, where the same change takes a tie-high of group 30 and
+reroutes four nets.

@@ -2231,7 +2231,8 @@ closed or met. Each names its figure and the run that gave it.
        48 tiles wide. Up to 38 at a round trip of 200 cycles on any width,
        with 36.97 the highest measured, on frames 936 to 960 tiles wide
        (section 8.5).
-     - run 17, probe run; testbench probes on the RTL of release 1.6
+     - run 17, probe run; run 55, probes on the RTL of releases 1.6
+       and 1.7
      - limit
    * - Core clock insertion delay
      - On release 1.5 the latest ``clk`` sink, with the 29 macro clock
@@ -2239,16 +2240,19 @@ closed or met. Each names its figure and the run that gave it.
        on the sign-off's parasitics, 63.2 ps inside the 350 ps limit. On
        release 1.4 it was 305.3 ps, 44.7 ps inside the limit, and
        releases 1.2 and 1.3 left 71.7 ps (run 24). With LVT clock cells
-       run 19 gave 350.2 ps. On release 1.6 it is 298.6 ps (run 54).
-     - run 47, own check; run 36 for release 1.4; run 54 for release
-       1.6
+       run 19 gave 350.2 ps. On release 1.6 it is 298.6 ps (run 54),
+       and on release 1.7 284.3 ps (run 56).
+     - run 47, own check; run 36 for release 1.4; runs 54 and 56 for
+       releases 1.6 and 1.7
      - met
    * - Static IR drop against 0.63 V
      - The specification states the limit as 3% of 0.63 V (18.9 mV).
        Against it the drops of release 1.5 at 1 GHz leave 9.5 mV on VDD
-       and 8.2 mV on VSS, and those of release 1.6 9.8 mV and 5.3 mV.
-       Release 1.4's drops left 11.2 mV on VDD and 8.9 mV on VSS.
-     - run 47, sign-off; run 51 for release 1.6; run 36 for release 1.4
+       and 8.2 mV on VSS, those of release 1.6 9.8 mV and 5.3 mV, and
+       those of release 1.7 8.8 mV and 5.3 mV. Release 1.4's drops left
+       11.2 mV on VDD and 8.9 mV on VSS.
+     - run 47, sign-off; runs 51 and 56 for releases 1.6 and 1.7; run
+       36 for release 1.4
      - limit
    * - Workload power
      - At TT on the bench's workload frame of 48 x 4 tiles, 97.84 mW at
@@ -2257,10 +2261,11 @@ closed or met. Each names its figure and the run that gave it.
        against 21.9 mW. The macro part rests on the kit's placeholder
        views, so the totals are estimates and the 44.98 mW that the
        macro clock gates save on them at 891 MHz is an upper bound of
-       the silicon gain (section 6). Release 1.6 takes 98.09 mW and 103.37 mW,
-       with standard-cell parts of 18.45 mW and 20.68 mW.
-     - runs 34 and 35; run 43, sign-off of both grades; run 51 for
-       release 1.6
+       the silicon gain (section 6). Release 1.6 takes 98.09 mW and
+       103.37 mW, with standard-cell parts of 18.45 mW and 20.68 mW, and
+       release 1.7 97.81 mW and 103.05 mW, with 18.17 mW and 20.36 mW.
+     - runs 34 and 35; run 43, sign-off of both grades; runs 51 and 56
+       for releases 1.6 and 1.7
      - met at both grades, estimate
    * - Power over a product frame
      - No power has been measured over a 960 x 540 frame. The macro
@@ -2289,10 +2294,15 @@ closed or met. Each names its figure and the run that gave it.
        order of release 1.5.
      - run 51, views
      - requirement on the SoC
-   * - Supply bumps of release 1.6
+   * - Abstract of release 1.7
+     - Every layer is new, so the SoC must take the release 1.7 LEF
+       (section 1.8). Its size and pin places are those of release 1.6.
+     - run 56, views
+     - requirement on the SoC
+   * - Supply bumps of releases 1.6 and 1.7
      - 15 VDD and 16 VSS bumps at the places of section 6, against 20
-       of each in release 1.5. The drop of release 1.6 holds only for
-       bumps at these places.
+       of each in release 1.5. The drops of releases 1.6 and 1.7 hold
+       only for bumps at these places.
      - run 51, sign-off
      - requirement on the SoC
    * - Spare flops behind clock gates
@@ -2306,9 +2316,11 @@ closed or met. Each names its figure and the run that gave it.
      - One layout serves 891 MHz and 1 GHz, with the SDC of each grade
        and mode. The 1 GHz grade closes with +33.1 ps of setup at SS,
        the 891 MHz grade with +155.1 ps. Release 1.6 closes with +27.9 ps
-       and +149.9 ps. REVISION reads 1 on both grades and both releases,
-       and the SoC's identification tells them apart.
-     - run 43, sign-off of both grades; run 51 for release 1.6
+       and +149.9 ps, and release 1.7 with +25.7 ps and +147.7 ps.
+       REVISION reads 1 on both grades of every release from 1.3 on, and
+       the SoC's identification tells them apart.
+     - run 43, sign-off of both grades; runs 51 and 56 for releases 1.6
+       and 1.7
      - met
    * - DRC
      - No marker beyond a stock block's in any of nine draws on the
@@ -2325,18 +2337,23 @@ closed or met. Each names its figure and the run that gave it.
        ``runs/drc_windows15.txt`` (run 45). The layout of release 1.6
        has 456 windows. The sign-off of each grade drew the same default
        92, with no marker beyond a stock block's (run 51), and the
-       draws of run 53 reach 323 of the 456.
+       draws of run 53 reach 323 of the 456. The default draw and nine
+       seeds on the layout of release 1.7 found no marker and reach 311
+       of the 456 windows; the 145 others are listed in
+       ``runs/drc_windows17.txt``.
      - runs 45 and 47; runs 36 and 39 for release 1.4; runs 27 and 31
-       for releases 1.2 and 1.3; runs 51 and 53 for release 1.6
+       for releases 1.2 and 1.3; runs 51 and 53 for release 1.6; run 56
+       for release 1.7
      - sampled
    * - Metal-only change of REVISION
      - On release 1.4 the trial change that counts REVISION up to 2 made
        masks new up to M5, because the tie net of bit 1 was routed up to
        M5. On release 1.5 the four tie nets stay on M1 to M3, so such a
        change makes M1 to M4 and V1 to V3 new at most. The trial on the
-       release 1.5 layout is not released, and the trial on release
-       1.6 is run 52.
-     - run 37 for release 1.4; runs 43 and 44
+       release 1.5 layout is not released, and the trials on releases
+       1.6 and 1.7 are runs 52 and 56, each with M1 to M4 and V1 to V3
+       new.
+     - run 37 for release 1.4; runs 43 and 44; runs 52 and 56
      - closed
    * - Mutant survivors
      - The default draw catches every mutant; seeds 1 to 4 meet the

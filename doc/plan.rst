@@ -826,11 +826,12 @@ control reset only through a second two-flop synchronizer, on ``clk``
 (wrapper ``hdr_sync``), which asserts 2 to 3 core cycles after the pin and
 releases 2 core cycles after the control domain. The register block samples
 the core reset in one flop, and every decision of a control cycle reads
-that flop. What the register block reads from the core (``done_toggle``,
-``err_pulse``, ``tiles_done`` and ``frame_cycles``) is not changed by
-either reset alone, so a core reset can never reach the register block
-through these signals before the reset itself. Both resets together clear
-them.
+that flop. ``done_toggle``, ``tiles_done`` and ``frame_cycles``, which the
+register block reads from the core, keep their values through either
+reset alone and are cleared by both together, so a core reset can never
+reach the register block through them before the reset itself. The
+stretch of ``err_pulse`` has no reset, so a pulse that has started still
+reaches the register block.
 
 .. list-table:: Reset minimum lengths
    :header-rows: 1
@@ -1538,6 +1539,12 @@ built from the RTL of ``95b9d85``, and the limits of the slot's
 configurations give the slot's die in place of the frozen one (section
 19.2).
 
+Release 1.7 mends the fetch unit's status across the resets, its grant
+between the two vector beat assemblers and its reading of the control
+reset (sections 8 and 9), in ``hdr_fetch``, ``hdr_fetch_w``,
+``hdr_clkrst`` and the top, and adds the wrapper ``hdr_sync``. Its
+layout in the slot is built from the RTL of ``6cc8066``, its RTL freeze.
+
 17 Power
 ========
 
@@ -1872,13 +1879,15 @@ that differ between the outlines are given below.
      - ``hdr_recon_eco15.toml``
      - ``hdr_recon_c_eco.toml``, ``hdr_recon_c1g_eco.toml``
 
-The base outline rebuilds release 1.5's layout byte for byte. Built from
-commit ``9618569`` with ``make OUTLINE=base``, its final DEF equals
-release 1.5's (SHA-256 ``2d90a2e4...``), and the check against
-``signoff/base_digest.json``, at the path that release 1.5 gave it,
-passes (run 48). A metal-only change of the first tapeout's masks can
-therefore start from the main line. The slot's layout has its own digest,
-``signoff/base_digest_slot.json``, written from run 50's final layout.
+From release 1.5's RTL the base outline rebuilds release 1.5's layout
+byte for byte. Built from commits ``9618569`` and ``e87190d`` with ``make
+OUTLINE=base``, its final DEF equals release 1.5's (SHA-256
+``2d90a2e4...``), and the check against ``signoff/base_digest.json``, at
+the path that release 1.5 gave it, passes (runs 48 and 54). A metal-only
+change of the first tapeout's masks therefore starts from ``e87190d``,
+since release 1.7's RTL differs. The slot's layout has its own digest,
+``signoff/base_digest_slot.json``, written from the final layout of the
+release in the slot, now release 1.7's (run 56).
 
 The slot is signed off with configurations of its own, because the
 locked limits hold the base outline. Their limits are the locked ones

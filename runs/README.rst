@@ -520,3 +520,21 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 29,545
      - ``54_release16.rst``
+   * - 55 four RTL faults of release 1.6: tests and crossing entries on release 1.6's and release 1.7's RTL
+     - unit benches, crossings on the placed netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``55_reset_faults.rst``
+   * - 56 release 1.7 layout in the slot, make signoff at both grades with --record
+     - sign-off at both grades, own checks and views
+     - +25.7 (1 GHz), +147.7 (891 MHz)
+     - 0
+     - +3.2
+     -
+     - 0
+     - 29,356
+     - ``56_release17_signoff.rst``

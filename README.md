@@ -7,14 +7,15 @@ search, synthesizes the missing exposure with two cascaded medians, and
 merges both into 16-bit linear HDR, memory to memory on 8x8 raw Bayer
 tiles through a 256-bit AXI4 master, programmed over AXI4-Lite. It is one
 flat ASAP7 block with 21 SRAM macros, and one layout serves two speed
-grades: 891 MHz and 1 GHz, one for each NoC tier of the SoC. Release 1.6
-lays it out in the SoC's slot of 236.25 x 189.00 um. Release 1.5, the
-block of the SoC's first tapeout, keeps the outline of 249.75 x 199.80 um
-that the RTL freeze fixed, and the same flow still builds it.
+grades: 891 MHz and 1 GHz, one for each NoC tier of the SoC. Release 1.7
+mends four faults of release 1.6's RTL in its resets and write order and
+lays it out once more in the SoC's slot of 236.25 x 189.00 um, as
+release 1.6 did. Release 1.5, the block of the SoC's first tapeout, keeps
+the outline of 249.75 x 199.80 um that the RTL freeze fixed.
 
 <img src="runs/hdr_recon_layout.png" alt="Routed hdr_recon" width="560">
 
-The picture shows the routed block of release 1.6 in the slot (run 51):
+The picture shows the routed block of release 1.7 in the slot (run 56):
 macros by group, the pins on the north and west edges, the clock trunk
 (M6 cyan, M7 pink) and the spare cell groups as small hatched boxes, with
 the signal wiring hidden. Release 1.5's picture is
@@ -33,51 +34,72 @@ power, with every macro clock pin behind a clock gate of its own
 (`doc/plan.rst` section 17). Release 1.5 is one new layout of that
 function, closed at 1 GHz, with a sign-off at each grade (`doc/plan.rst`
 section 18). Release 1.6 is release 1.5's function at both grades in the
-SoC's smaller slot (`doc/plan.rst` section 19). Releases 1.5 to 1.0 stay
-buildable from their commits (sections below).
+SoC's smaller slot (`doc/plan.rst` section 19), and release 1.7 is release
+1.6 with four faults of its reset handling and write order mended.
+Releases 1.6 to 1.0 stay buildable from their commits (sections below).
 
 ## Targets and results
 
 Each figure names the run that made it. The records are in
-[runs/](runs/README.rst). Run 43 is the release 1.5 layout with the
-timing, layout and power checks of both grades, and run 47 its whole
-sign-off, own checks and views from a clean clone. Run 51 is the whole
-sign-off of release 1.6 at both grades. A figure that is the same at both
-grades of a release is given once, with "same" in the other column.
+[runs/](runs/README.rst). Run 51 is the whole sign-off of release 1.6 at
+both grades and run 54 its release from a clean clone. Run 56 is the
+whole sign-off of release 1.7 at both grades, with its own checks and
+views, and run 57 its run from a clean clone. Release 1.5's figures are
+in its records, runs 43 and 47. A figure that is the same at both grades
+of a release is given once, with "same" in the other column.
 
-| Target | Specification | Release 1.5, 891 MHz | Release 1.5, 1 GHz | Release 1.6, 891 MHz | Release 1.6, 1 GHz | Run |
+| Target | Specification | Release 1.6, 891 MHz | Release 1.6, 1 GHz | Release 1.7, 891 MHz | Release 1.7, 1 GHz | Run |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz; 1 GHz | +155.1 ps | +33.1 ps | +149.9 ps | +27.9 ps | runs 43 and 51, sign-off |
-| Control clock | 445.5 MHz; 500 MHz, synchronous | met in all 45 slack items | same | met in all 45 slack items | same | runs 43 and 51, sign-off |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +23.7 ps SS, +7.8 ps FF | same | +26.8 ps SS, +9.1 ps FF | same | runs 43 and 51, sign-off |
-| Scan shift and capture | 100 MHz | setup +6.54 ns at SS, hold +7.8 ps at FF | same | setup +6.49 ns at SS, hold +9.1 ps at FF | same | runs 43 and 51, sign-off |
-| Workload power at TT, 48 x 4 tile frame (estimate on the kit's macro views) | 110 mW | 97.84 mW | 103.08 mW | 98.09 mW | 103.37 mW | runs 43 and 51, sign-off goal |
-| Standard-cell part of that power | 19.5 mW; 21.9 mW | 18.20 mW (release 1.4: 18.14 mW) | 20.40 mW | 18.45 mW | 20.68 mW | runs 43 and 51, sign-off goal |
-| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | same | 19.78 | same | runs 43 and 51, bench run `workload` |
-| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6 at 891 MHz, 32.2 at 1 GHz) | 21.47 | same | 21.47 | same | runs 43 and 51, bench run `incoherent` |
-| Whole 960 x 540 frame on the RTL | 24 cycles a tile | 20.97 over 518,400 tiles in 10,871,179 cycles, 2,397,600 beats equal to the reference model | same | 20.97 over 518,400 tiles in 10,871,179 cycles, 2,397,600 beats equal to the reference model | same | runs 47 and 51, `make own-frame8k` |
-| Estimator loop | 11 cycles | 11, assertion in every run | same | 11, assertion in every run | same | runs 43 and 51, bench |
-| Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | 286.8 ps at 21,431 sinks, 29 of them macro clock pins | same | 298.6 ps at 21,427 sinks (292.4 ps on the layout's own extraction, run 51) | same | runs 47 and 54, own check on sign-off's parasitics |
-| Control insertion delay | 420 ps | 272.1 ps | same | 295.8 ps | same | runs 47 and 54, own check |
-| Skew, registers and macro clock pins | 80 ps | 48.1 ps (`clk_ctrl` 6.5 ps) | same | 38.8 ps (`clk_ctrl` 10.6 ps) | same | runs 47 and 54, own check |
-| Window read clocks against the register mean | no designed offset; within the gate enables' slack | 9.1 to 29.8 ps early, read gate enables 255.5 ps or more at 1 GHz | same | 12.0 to 19.9 ps early, read gate enables 182.4 ps or more at 1 GHz | same | runs 43 and 51, flow extraction |
-| Clock-pin slew at TT | 60 ps | 39.1 ps | same | 38.9 ps | same | runs 43 and 51, sign-off |
-| Port registers from mean arrival | 56 ps; 50 ps | 15.4 ps | same | 18.3 ps | same | runs 43 and 51, sign-off |
-| SLVT share | 35% of instances | 2.4% of placed logic cells | same | 2.1% of placed logic cells | same | runs 43 and 51, Vt check |
-| Outline and pins | 1.25:1; release 1.5: 52% at RTL freeze, at most 64% placed, pins of release 1.4; release 1.6: the SoC's slot, at most 64% at the start and 75% placed, pins in release 1.5's order on the same edges | 249.75 x 199.80 um, 62.56% placed; pin order identical to release 1.4's, LEF size and 867 pins equal | same | 236.25 x 189.00 um, 69.44% placed; each edge in release 1.5's order on its track pitch (`own-pin-order`) | same | runs 43, 47 and 51 |
-| Scan | 16 chains within 5% | 1,336 to 1,337 flops a chain, 21,377 with 114 spare flops; shift simulation of 256 bits through every chain | same | 1,335 to 1,336 flops a chain, 21,373 with 110 spare flops; shift simulation through every chain | same | runs 47 and 51, own checks |
-| Spare cells | about 1% of instances, every site within 20 um of a group; REVISION tie nets on M1 to M3; spare flops on ungated clocks (release 1.6) | 1,316 (1.42%), 57 groups and 44 macro-edge clusters, 19.7 um; tie nets on M1 to M3; 105 of 114 spare flops behind clock gates, listed | same | 1,276 (1.45%), 55 groups and 44 macro-edge clusters, 19.8 um; 110 spare flops, 108 on `clk` and 2 on `clk_ctrl`, none behind a gate | same | runs 43, 50 and 51, own check |
-| Clock gating in every unit | yes | every unit gates through `hdr_cg`, and every macro clock pin | same | same RTL | same | RTL |
-| Static IR drop | 3% per rail | VDD 1.21%, VSS 1.43% | VDD 1.34%, VSS 1.53% | VDD 1.22%, VSS 1.82% | VDD 1.31%, VSS 1.94% | runs 47 and 51, sign-off |
-| DRC | nothing beyond a stock block | no marker beyond a stock block's in any of 15 draws, which reach 368 of the 500 windows (132 listed as never drawn) | same | default draw of 92 of the 456 windows with no marker beyond a stock block's; no marker in any of 13 draws, which reach 323 of the 456 windows (133 listed as never drawn) | same | runs 45 and 47; runs 51 and 53 |
-| Technology rules | compliance report clean | clean: 0 of 27,861 trunk shapes below M6 off pin access, 0 unpadded sides of 46,334 pin-dense cells, 0 shapes on 781 reserved tracks | same | clean: 0 of 24,862 trunk shapes below M6 off pin access, 0 unpadded sides of 46,330 pin-dense cells, 0 shapes on 739 reserved tracks | same | runs 47 and 51, own check |
-| Size | about 50,000 placed (estimate); release 1.5: cells within 3% of release 1.4; release 1.6: at most 93,344 cells and 14,916 um2 | 71,365 synthesized, 92,420 placed (+2.73% against 89,960) | same | 87,780 placed, 14,657.8 um2 | same | runs 43 and 51, sign-off and own check |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | 99.9% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | runs 47 and 51, sign-off |
+| Core clock, setup at SS, 5% OCV, 34 ps uncertainty | 891 MHz; 1 GHz | +149.9 ps | +27.9 ps | +147.7 ps | +25.7 ps | runs 51 and 56, sign-off |
+| Control clock | 445.5 MHz; 500 MHz, synchronous | met in all 45 slack items | same | met in all 45 slack items | same | runs 51 and 56, sign-off |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | +26.8 ps SS, +9.1 ps FF | same | +10.7 ps SS, +3.2 ps FF | same | runs 51 and 56, sign-off |
+| Scan shift and capture | 100 MHz | setup +6.49 ns at SS, hold +9.1 ps at FF | same | setup +6.50 ns at SS, hold +3.2 ps at FF | same | runs 51 and 56, sign-off |
+| Workload power at TT, 48 x 4 tile frame (estimate on the kit's macro views) | 110 mW | 98.09 mW | 103.37 mW | 97.81 mW | 103.05 mW | runs 51 and 56, sign-off goal |
+| Standard-cell part of that power | 19.5 mW; 21.9 mW | 18.45 mW | 20.68 mW | 18.17 mW | 20.36 mW | runs 51 and 56, sign-off goal |
+| Throughput, coherent motion, 200-cycle round trip | 24 cycles a tile | 19.78 | same | 19.78 | same | runs 51 and 56, bench run `workload` |
+| Throughput, every vector differing, no `dx` a multiple of 4 | 24 cycles a tile (8K60 needs 28.6 at 891 MHz, 32.2 at 1 GHz) | 21.47 | same | 21.47 | same | runs 51 and 56, bench run `incoherent` |
+| Whole 960 x 540 frame on the RTL | 24 cycles a tile | 20.97 over 518,400 tiles in 10,871,179 cycles, 2,397,600 beats equal to the reference model | same | 20.97 over 518,400 tiles in 10,871,179 cycles, 2,397,600 beats equal to the reference model | same | runs 51 and 56, `make own-frame8k` |
+| Estimator loop | 11 cycles | 11, assertion in every run | same | 11, assertion in every run | same | runs 51 and 56, bench |
+| Core insertion delay to every register and macro clock pin, SS with 5% derate | 350 ps | 298.6 ps at 21,427 sinks (292.4 ps on the layout's own extraction, run 51) | same | 284.3 ps at 21,430 sinks, 29 of them macro clock pins | same | runs 54 and 56, own check on sign-off's parasitics |
+| Control insertion delay | 420 ps | 295.8 ps | same | 271.5 ps | same | runs 54 and 56, own check |
+| Skew, registers and macro clock pins | 80 ps | 38.8 ps (`clk_ctrl` 10.6 ps) | same | 49.0 ps (`clk_ctrl` 8.3 ps) | same | runs 54 and 56, own check |
+| Window read clocks against the register mean | no designed offset; within the gate enables' slack | 12.0 to 19.9 ps early, read gate enables 182.4 ps or more at 1 GHz | same | 6.1 to 15.5 ps early, read gate enables 301.1 ps or more at 1 GHz | same | runs 51 and 56, flow extraction |
+| Clock-pin slew at TT | 60 ps | 38.9 ps | same | 38.3 ps | same | runs 51 and 56, sign-off |
+| Port registers from mean arrival | 56 ps; 50 ps | 18.3 ps | same | 17.5 ps | same | runs 51 and 56, sign-off |
+| SLVT share | 35% of instances | 2.1% of placed logic cells | same | 2.5% of placed logic cells | same | runs 51 and 56, Vt check |
+| Outline and pins | 1.25:1, 52% at RTL freeze; releases 1.6 and 1.7: the SoC's slot, at most 64% at the start and 75% placed, pins in release 1.5's order on the same edges | 236.25 x 189.00 um, 69.44% placed; each edge in release 1.5's order on its track pitch (`own-pin-order`) | same | 236.25 x 189.00 um, 69.00% placed; pins of release 1.6, held by `own-pin-order` | same | runs 51 and 56 |
+| Scan | 16 chains within 5% | 1,335 to 1,336 flops a chain, 21,373 with 110 spare flops; shift simulation through every chain | same | 1,336 flops in each chain, 21,376 with 110 spare flops; shift simulation through every chain | same | runs 51 and 56, own checks |
+| Spare cells | about 1% of instances, every site within 20 um of a group; REVISION tie nets on M1 to M3; spare flops on ungated clocks (from release 1.6) | 1,276 (1.45%), 55 groups and 44 macro-edge clusters, 19.8 um; 110 spare flops, 108 on `clk` and 2 on `clk_ctrl`, none behind a gate | same | 1,276 (1.49%), 55 groups and 44 macro-edge clusters, 19.8 um; 110 spare flops, 108 on `clk` and 2 on `clk_ctrl`, none behind a gate | same | runs 51 and 56, own check |
+| Clock gating in every unit | yes | every unit gates through `hdr_cg`, and every macro clock pin | same | same RTL structure | same | RTL |
+| Static IR drop | 3% per rail | VDD 1.22%, VSS 1.82% | VDD 1.31%, VSS 1.94% | VDD 1.31%, VSS 1.81% | VDD 1.44%, VSS 1.94% | runs 51 and 56, sign-off |
+| DRC | nothing beyond a stock block | default draw of 92 of the 456 windows with no marker beyond a stock block's; no marker in any of 13 draws, which reach 323 of the 456 windows (133 listed as never drawn) | same | default draw of 92 of the 456 windows with no marker beyond a stock block's; no marker in any of 10 draws, which reach 311 of the 456 windows (145 listed as never drawn) | same | runs 51 and 53; run 56 |
+| Technology rules | compliance report clean | clean: 0 of 24,862 trunk shapes below M6 off pin access, 0 unpadded sides of 46,330 pin-dense cells, 0 shapes on 739 reserved tracks | same | clean: 0 of 27,205 trunk shapes below M6 off pin access, 0 unpadded sides of 46,534 pin-dense cells, 0 shapes on 739 reserved tracks | same | runs 51 and 56, own check |
+| Size | about 50,000 placed (estimate); releases 1.6 and 1.7: at most 93,344 cells and 14,916 um2 | 87,780 placed, 14,657.8 um2 | same | 85,471 placed, 14,468.7 um2 | same | runs 51 and 56, sign-off and own check |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.9% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants caught | same | 99.9% lines, 99.3% branches; 30 of 30 and 20 of 20 mutants caught | same | runs 51 and 56, sign-off |
 
 Figures that touch the SRAM macros rest on their typical-only timing views
 and are estimates.
 
 ## Closed and open
+
+Closed for release 1.7:
+
+- ABORT for a frame lost to `rst_n`. The status bench drives both
+  phases of `rst_n` against `clk_ctrl`, with DONE cleared, DONE left set
+  and AXI_ERR pending, and a first frame: release 1.6's RTL reads STATUS
+  0x02, 0x02 and 0x06 where 0x10, 0x12 and 0x14 are due, release 1.7's
+  passes all 8 cases (run 55, `doc/design_review.rst` R9-1).
+- TILES and CYCLES through `rst_n`. Kept after a completed frame and
+  after a lost one (TILES 30 after the 30th HDR write response); release
+  1.6's RTL read 0 in all 4 cases (run 55, R9-2).
+- Vector beats in walk order. The fetch bench checks the order of every
+  vector AW against the walk and holds AWREADY for 900 cycles at pass
+  changes; release 1.6's RTL sent 3 beats of a one-row last pass ahead of
+  the row above (run 55, R9-3).
+- The control reset in the core. A synchronizer on `clk`, and crossing
+  entries whose `to` lists hold only the paths that their reasons cover:
+  on release 1.6's placed netlist they report 1,051 crossings from
+  `ctrl_rst_n` into the fetch unit, on release 1.7's none (run 55, R9-4).
 
 Closed for release 1.6:
 
@@ -305,9 +327,11 @@ Limits of what was run:
   both grades; DRC, LVS, IR, gate-level runs, mutants, coverage, the own
   clock, scan and rule checks and the views of the release 1.5 layout
   come from the release run (run 47).
-- A last pass of one tile row (odd frame heights) runs at up to about 35
-  cycles a tile; the `oddrows` run measures 26.5 for it, and the 960 x 3
-  frame of `reset_core` 25.98 over the whole frame.
+- A last pass of one tile row (odd frame heights) runs at up to 38
+  cycles a tile at a 200-cycle round trip; probes of the locked bench
+  measured at most 36.97 over 640 frames, outside the repository (run
+  55). The `oddrows` run measures 26.5 for it, and the 960 x 3 frame of
+  `reset_core` 25.98 over the whole frame.
 - The compensation check holds each block's reads to the one list that the
   rule of `doc/plan.rst` section 5.3 gives; the beats of one block may come
   in any order. The product frames do not check the compensation reads,
@@ -315,6 +339,82 @@ Limits of what was run:
 - The testbench's checks of request order see the credits only through
   bounds taken at the write port, so they excuse some overtakes that they
   cannot prove legal.
+- Release 1.7 keeps +3.2 ps of hold at FF (release 1.6: +9.1 ps), on the
+  path from the `scan_in[8]` port into a scan input of the window store,
+  and its flow placed 3,802 hold buffers against release 1.6's 7,075. Why
+  the new layout needed fewer was not traced (run 56).
+- The register block samples the core reset in one flop. The crossing
+  check lists it with a reason under scheme `other`, which the command
+  prints as not verified, because its synchronizer scheme needs two
+  stages and a second stage would delay the end of CORE_RST past the
+  first START that the register port can take after `rst_n` rises.
+- The bound of three AR and three AW grants after `ctrl_rst_n` falls
+  follows from the synchronizer. RTL simulation gives every flop the same
+  edge and so never shows the third grant, which needs a first stage
+  that resolves late.
+- The status bench's NoC and unit models check no data, and its CYCLES
+  check of a lost frame accepts the count with or without the cycle in
+  which `rst_n` falls, which the definition leaves open. The fetch
+  bench's stalled pass changes depend on the bench's fixed random timing;
+  a change of timing makes its counts of held beats fail, not pass.
+- The register unit testbench (`tests/unit/regs/hdr_regs_tb.sv`) still
+  expects register map revision 0 and fails 4 of its checks, on CTRL bit
+  3 and on REVISION at 0x058. It is outside CI and was not brought up to
+  date.
+- The interface's one-row pass bound, the longest run of RREADY low and
+  the register port latencies come from probes of the locked bench that
+  are not in the repository (run 55).
+
+## Release 1.7
+
+Release 1.7 mends four faults of release 1.6's RTL and is laid out once
+more in the same slot, with the same outline, pins, bumps, floorplan and
+flow. Release 1.6's function is otherwise kept, and REVISION still reads 1,
+since the register map does not change.
+
+- A frame lost to `rst_n` after an odd number of completed frames set
+  DONE instead of ABORT, and TILES and CYCLES read 0 after any core
+  reset. The completion toggle, TILES and CYCLES now keep their values
+  through either reset alone and are cleared by both together, and an
+  error pulse that has started still reaches the register block
+  (`doc/plan.rst` section 8, `doc/interface.rst` section 6).
+- In a one-row last pass with AW stalled, a vector beat of the last row
+  could overtake the beat of the row above. The two vector beat
+  assemblers are now granted in the order in which their beats became
+  complete.
+- The fetch unit read the control reset, which rises at any moment
+  against `clk`, in its grants and state moves. It now takes it through a
+  two-flop synchronizer on `clk`, so a running frame grants at most three
+  more AR and three more AW requests after `ctrl_rst_n` falls. The
+  crossing entries of the sign-off list only the paths that their reasons
+  cover, and the new synchronizer under its own scheme.
+
+Each fault has a test that fails on release 1.6's RTL and passes on
+release 1.7's: the status bench and the fetch bench (`make -C
+tests/unit/fetch`, also in `make ci-unit`) and the narrowed crossing
+entries (run 55). The RTL of release 1.7 is that of `6cc8066`.
+
+`make signoff` builds and signs off release 1.7 in the slot.
+`signoff/base_digest_slot.json` is now the digest of release 1.7's
+layout, so a metal-only change on the slot starts from this release. The
+slot's metal-change configurations take the nets of a change from the
+stage (`-D net_1` to `net_4`), and `make revision-trial` passes on
+release 1.7's layout with new masks M1 to M4 and V1 to V3 only (run 56;
+run 52 on release 1.6). Release 1.6 builds from its own
+commit, `e87190d`, where the slot digest is release 1.6's. With
+`OUTLINE=base` the head builds release 1.7's RTL in release 1.5's
+outline, which is not a release and was not run. Release 1.5's layout,
+with its digest `signoff/base_digest.json`, builds from `e87190d` or
+`aa0204e`, and so do the metal-change configuration of the base
+(`signoff/hdr_recon_eco15.toml`) and its trial (run 44), which need
+release 1.5's RTL. The record of release 1.3's change (`eco/r13`) runs
+at `3483c28` and the change list of the trial on release 1.5
+(`tests/eco_trial15`) at `aa0204e`; `make revision-trial` applies the
+REVISION-2 patch of `tests/eco_trial14` to this RTL. None of them is
+part of the build or CI.
+
+Release 1.7 is commit `88d8e7d`. Its whole sign-off at both grades is
+run 56, and its sign-off from a clean clone is run 57.
 
 ## Release 1.6
 
@@ -339,7 +439,7 @@ hold release 1.5's power goals of their grade and a goal of at most
 14,916 um2 of placed cells. Misses stand in `signoff/pending` under
 `hdr_recon_c:` and `hdr_recon_c1g:`.
 
-The flow builds either outline from the same commit:
+At release 1.6's commit the flow builds either outline:
 
 - `make signoff` builds the slot in `build/slot`, signs it off at both
   grades, runs the own checks and writes the views. The sign-off output
@@ -347,8 +447,8 @@ The flow builds either outline from the same commit:
 - `make OUTLINE=base signoff` builds release 1.5's layout in
   `build/base` byte for byte and signs it off with
   `signoff/hdr_recon.toml` and `signoff/hdr_recon_1g.toml`. Built from
-  `9618569`, its final DEF equals release 1.5's and passes
-  `signoff/base_digest.json` (run 48).
+  `9618569` and from `e87190d`, its final DEF equals release 1.5's and
+  passes `signoff/base_digest.json` (runs 48 and 54).
 - Releases 1.5 and 1.4 also build from their own commits, `aa0204e` and
   `288e7a5`, where `make signoff` with the locked limits beside the
   checkout builds and signs off that release as its release run did.
@@ -520,14 +620,14 @@ also says which tool runs each step. The ASAP7 kit is read where it is
 installed (`$FLOW_HOME/platforms/asap7`).
 
 Every target works on the outline that `OUTLINE` chooses, `slot` (the
-default, release 1.6) or `base` (release 1.5), in that outline's build
-folder, `build/slot` or `build/base`, which `BUILD` overrides. Each
-outline's settings are in `flow/outlines/NAME.toml`.
+default, releases 1.6 and 1.7) or `base` (release 1.5's outline), in that
+outline's build folder, `build/slot` or `build/base`, which `BUILD`
+overrides. Each outline's settings are in `flow/outlines/NAME.toml`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, in 24 minutes beside a sign-off run (run 54; 35 minutes at 21ef15f beside three): model tests; `signoff run --only lock,design,bench,mutants,coverage` of the locked configuration at 891 MHz and `--only lock,design,bench` at 1 GHz; `make ci-unit`; the slot through synthesis, floorplan, scan and global placement with the flow checks; equivalence of the RTL, the synthesized and the placed netlist; `signoff run --early` of `hdr_recon_c` and `hdr_recon_c1g` on the placed DEF |
-| `make ci-unit` | The merge, compensator and estimator unit testbenches on `rtl/`, and `make mutant-unit` on every mutant and deliberate fault that names a bench, three at a time with a time limit each (`doc/plan.rst` section 10.1) |
+| `make ci` | The test command, in 24.0 minutes at `1968d76` beside a sign-off run (35 minutes at 21ef15f beside three runs): model tests; `signoff run --only lock,design,bench,mutants,coverage` of the locked configuration at 891 MHz and `--only lock,design,bench` at 1 GHz; `make ci-unit`; the slot through synthesis, floorplan, scan and global placement with the flow checks; equivalence of the RTL, the synthesized and the placed netlist; `signoff run --early` of `hdr_recon_c` and `hdr_recon_c1g` on the placed DEF |
+| `make ci-unit` | The merge, compensator and estimator unit testbenches and the fetch testbenches (fetch unit, its four-state check and the status bench with the register block) on `rtl/`, and `make mutant-unit` on every mutant and deliberate fault that names a bench, three at a time with a time limit each (`doc/plan.rst` section 10.1) |
 | `make gds` | RTL to GDS: synthesis, floorplan and power grid, scan, placement, clock tree, routing, ECO in both modes, fill, GDS |
 | `make views` | Hand-off views in `$(BUILD)/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each grade and mode, pin order, the rule script and its report, then a check of the views against each other (`doc/integration.rst` section 1) |
 | `make signoff` | `make gds`, a read-only copy of the layout named by its hash in `$(BUILD)/signoff_input/`, the whole `signoff run` of both grades of the outline on that copy into `$(BUILD)/signoff/NAME`, the project's own checks (`make own-checks`) on the same copy and `make views`; fails if the copy or the build folder's layout changed by the end. `SIGNOFF_FLAGS=--only CHECKS` narrows a trial |
