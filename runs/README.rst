@@ -538,3 +538,12 @@ area in um2. The records beside this file give cause, fix and figures.
      - 0
      - 29,356
      - ``56_release17_signoff.rst``
+   * - 57 release 1.7 (88d8e7d), clean clone, make signoff and release bars at both grades
+     - sign-off at both grades, own checks and views
+     - +25.7 (1 GHz), +147.7 (891 MHz)
+     - 0
+     - +3.2
+     -
+     - 0
+     - 29,356
+     - ``57_release17.rst``

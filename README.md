@@ -626,7 +626,7 @@ overrides. Each outline's settings are in `flow/outlines/NAME.toml`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, in 24.0 minutes at `1968d76` beside a sign-off run (35 minutes at 21ef15f beside three runs): model tests; `signoff run --only lock,design,bench,mutants,coverage` of the locked configuration at 891 MHz and `--only lock,design,bench` at 1 GHz; `make ci-unit`; the slot through synthesis, floorplan, scan and global placement with the flow checks; equivalence of the RTL, the synthesized and the placed netlist; `signoff run --early` of `hdr_recon_c` and `hdr_recon_c1g` on the placed DEF |
+| `make ci` | The test command, in 23.5 minutes at `6e72408` and 24.0 minutes at `1968d76`, each beside a sign-off run: model tests; `signoff run --only lock,design,bench,mutants,coverage` of the locked configuration at 891 MHz and `--only lock,design,bench` at 1 GHz; `make ci-unit`; the slot through synthesis, floorplan, scan and global placement with the flow checks; equivalence of the RTL, the synthesized and the placed netlist; `signoff run --early` of `hdr_recon_c` and `hdr_recon_c1g` on the placed DEF |
 | `make ci-unit` | The merge, compensator and estimator unit testbenches and the fetch testbenches (fetch unit, its four-state check and the status bench with the register block) on `rtl/`, and `make mutant-unit` on every mutant and deliberate fault that names a bench, three at a time with a time limit each (`doc/plan.rst` section 10.1) |
 | `make gds` | RTL to GDS: synthesis, floorplan and power grid, scan, placement, clock tree, routing, ECO in both modes, fill, GDS |
 | `make views` | Hand-off views in `$(BUILD)/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each grade and mode, pin order, the rule script and its report, then a check of the views against each other (`doc/integration.rst` section 1) |
