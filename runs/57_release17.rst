@@ -47,3 +47,10 @@ The release bars, in the same clone after ``make signoff``, with nothing
 pending::
 
     SIGNOFF PASS hdr_recon_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults  (37.7 min)
+    SIGNOFF PASS hdr_recon_c1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults  (34.6 min)
+
+3 Not run
+---------
+
+The base outline was not rebuilt from this commit; release 1.5's layout
+builds from ``e87190d``, where run 54 rebuilt it to its digest.
